@@ -1,0 +1,19 @@
+// ============================================================================
+// dle_pad_inout.sv  Bidirectional pad, 16 mA
+// ============================================================================
+
+module dle_pad_inout (
+  inout  wire pad,
+  input  wire data_out,
+  input  wire output_enable,
+  output wire data_in
+);
+
+  sg13g2_IOPadInOut16mA u_cell (
+    .pad    (pad),
+    .c2p    (data_out),
+    .c2p_en (output_enable),
+    .p2c    (data_in)
+  );
+
+endmodule

@@ -1,0 +1,190 @@
+// ============================================================================
+// dle_pkg.sv  Shared parameters and engine bus types
+// ============================================================================
+
+package dle_pkg;
+
+  // ---------------------------------------------------------------- sizes
+  localparam int LANES      = 4;
+  localparam int LAT_PIX    = 4;      // issue to blend stage 1
+  localparam int LINE_WORDS = 200;    // words per lane bank for 800 pixels
+  localparam int ACTIVE_W   = 800;
+  localparam int ACTIVE_H   = 480;
+
+  // ---------------------------------------------------------------- primitives
+  typedef enum logic [2:0] {
+    PRIM_NONE   = 3'd0,
+    PRIM_BITMAP = 3'd1,
+    PRIM_POINT  = 3'd2,
+    PRIM_LINE   = 3'd3,
+    PRIM_RECT   = 3'd4
+  } prim_t;
+
+  // ---------------------------------------------------------------- stencil, blend and bitmap codes
+  localparam logic [2:0] STENCIL_NEVER       = 3'd0;
+  localparam logic [2:0] STENCIL_LESS        = 3'd1;
+  localparam logic [2:0] STENCIL_LEQUAL      = 3'd2;
+  localparam logic [2:0] STENCIL_GREATER     = 3'd3;
+  localparam logic [2:0] STENCIL_GEQUAL      = 3'd4;
+  localparam logic [2:0] STENCIL_EQUAL       = 3'd5;
+  localparam logic [2:0] STENCIL_NOTEQUAL    = 3'd6;
+  localparam logic [2:0] STENCIL_ALWAYS      = 3'd7;
+
+  localparam logic [2:0] STENCIL_OP_ZERO     = 3'd0;
+  localparam logic [2:0] STENCIL_OP_KEEP     = 3'd1;
+  localparam logic [2:0] STENCIL_OP_REPLACE  = 3'd2;
+  localparam logic [2:0] STENCIL_OP_INCR     = 3'd3;
+  localparam logic [2:0] STENCIL_OP_DECR     = 3'd4;
+  localparam logic [2:0] STENCIL_OP_INVERT   = 3'd5;
+
+  localparam logic [2:0] BLEND_ZERO          = 3'd0;
+  localparam logic [2:0] BLEND_ONE           = 3'd1;
+  localparam logic [2:0] BLEND_SRC_ALPHA     = 3'd2;
+  localparam logic [2:0] BLEND_ONE_MINUS_SRC = 3'd3;
+
+  localparam logic [3:0] FORMAT_L1           = 4'd0;
+  localparam logic [3:0] FORMAT_L2           = 4'd1;
+  localparam logic [3:0] FORMAT_L4           = 4'd2;
+  localparam logic [3:0] FORMAT_L8           = 4'd3;
+  localparam logic [3:0] FORMAT_RGB565       = 4'd4;
+  localparam logic [3:0] FORMAT_ARGB1555     = 4'd5;
+  localparam logic [3:0] FORMAT_ARGB4        = 4'd6;
+
+  // ---------------------------------------------------------------- render state carried to the blend lanes
+  typedef struct packed {
+    logic [23:0] color;          // COLOR_RGB
+    logic [7:0]  alpha;          // COLOR_A
+    logic [10:0] scissor_x0;     // first column inside
+    logic [11:0] scissor_x1;     // first column outside
+    logic        scissor_row;    // row inside the scissor
+    logic [2:0]  stencil_func;
+    logic [7:0]  stencil_ref;
+    logic [7:0]  stencil_mask;
+    logic [2:0]  stencil_sfail;
+    logic [2:0]  stencil_spass;
+    logic [2:0]  blend_src;
+    logic [2:0]  blend_dst;
+  } draw_state_t;
+
+  // ---------------------------------------------------------------- paint state stored with each span
+  typedef struct packed {
+    logic [23:0] color;
+    logic [7:0]  alpha;
+    logic [2:0]  stencil_func;
+    logic [7:0]  stencil_ref;
+    logic [7:0]  stencil_mask;
+    logic [2:0]  stencil_sfail;
+    logic [2:0]  stencil_spass;
+    logic [2:0]  blend_src;
+    logic [2:0]  blend_dst;
+  } paint_state_t;
+
+  // Spans are clipped to the scissor window before they are queued, so the
+  // scissor fields handed to the blend lanes always pass.
+  function automatic draw_state_t draw_state_of(paint_state_t paint);
+    draw_state_t state;
+    state.color         = paint.color;
+    state.alpha         = paint.alpha;
+    state.scissor_x0    = 11'd0;
+    state.scissor_x1    = 12'd2048;
+    state.scissor_row   = 1'b1;
+    state.stencil_func  = paint.stencil_func;
+    state.stencil_ref   = paint.stencil_ref;
+    state.stencil_mask  = paint.stencil_mask;
+    state.stencil_sfail = paint.stencil_sfail;
+    state.stencil_spass = paint.stencil_spass;
+    state.blend_src     = paint.blend_src;
+    state.blend_dst     = paint.blend_dst;
+    return state;
+  endfunction
+
+  // ---------------------------------------------------------------- coverage terms of one span row
+  typedef struct packed {
+    logic signed [15:0] x0;        // rect left edge, x-major line x minimum
+    logic signed [15:0] x1;        // rect right edge, x-major line x maximum
+    logic        [4:0]  row_cov;   // rect cy, y-major line ce
+    logic signed [15:0] xa;        // line anchor x
+    logic signed [15:0] v;         // line py - ya
+    logic signed [17:0] slope;     // line S
+    logic        [12:0] band;      // line half width + 8
+  } line_terms_t;
+
+  typedef struct packed {
+    logic        [20:0] spare;
+    logic signed [15:0] xc;        // centre x
+    logic        [17:0] scale;     // K
+    logic        [26:0] reach;     // outer - dy*dy
+    logic        [17:0] ramp;      // outer - inner
+  } point_terms_t;
+
+  typedef struct packed {
+    logic        [36:0] spare;
+    logic        [3:0]  format;
+    logic        [2:0]  bpp_log2;
+    logic        [16:0] lo_bit;    // texel bit of lane 0 in the first word
+    logic        [16:0] hi_bit;    // texel bit of lane 0 in the last word
+    logic        [10:0] lo_word;   // 64-bit read word of the first group
+    logic        [10:0] hi_word;   // 64-bit read word of the last group
+  } bitmap_setup_t;
+
+  typedef union packed {
+    line_terms_t   line;           // rects use x0, x1 and row_cov
+    point_terms_t  point;
+    bitmap_setup_t bitmap;
+  } span_terms_t;
+
+  typedef struct packed {
+    prim_t       prim;
+    logic        y_major;          // lines
+    span_terms_t terms;
+  } cov_terms_t;
+
+  // ---------------------------------------------------------------- one queued span
+  typedef struct packed {
+    cov_terms_t   cov;
+    paint_state_t paint;
+    logic         empty;           // no pixel of the row is drawn
+    logic [9:0]   x_lo;
+    logic [9:0]   x_hi;
+  } span_t;
+
+  // ---------------------------------------------------------------- bitmap terms of one group
+  typedef struct packed {
+    logic [3:0]  format;
+    logic [2:0]  bpp_log2;         // 0..4
+    logic [16:0] lane0_bit;        // texel bit address of lane 0's pixel (mod 2^17)
+    logic [10:0] word;             // 64-bit word index w of the read window
+  } bmp_terms_t;
+
+  // ---------------------------------------------------------------- one issued group
+  typedef struct packed {
+    logic              valid;
+    logic              buf_sel;     // render buffer
+    logic [7:0]        word;        // X div 4
+    logic [LANES-1:0]  lane_mask;   // pixels of the span
+    cov_terms_t        cov;
+    bmp_terms_t        bmp;
+    draw_state_t       state;
+  } group_t;
+
+  // ---------------------------------------------------------------- coverage lane to blend lane
+  typedef struct packed {
+    logic              valid;       // lane selected and cov > 0
+    logic              buf_sel;
+    logic [7:0]        word;
+    logic [9:0]        x;
+    logic [7:0]        cov;
+    logic              is_bitmap;
+    draw_state_t       state;
+  } pixel_op_t;
+
+  // ---------------------------------------------------------------- texel from the bitmap unit
+  typedef struct packed {
+    logic        valid;             // inside the bitmap and a drawable format
+    logic [7:0]  a;
+    logic [7:0]  r;
+    logic [7:0]  g;
+    logic [7:0]  b;
+  } texel_t;
+
+endpackage

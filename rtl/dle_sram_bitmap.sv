@@ -1,0 +1,56 @@
+// ============================================================================
+// dle_sram_bitmap.sv  Bitmap memory bank, 1024 by 64
+// ============================================================================
+
+module dle_sram_bitmap (
+  // functional port
+  input  logic        clk,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [9:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bm,
+  input  logic        clk_capture,
+  output logic [63:0] dout_q,
+
+  // test port, driven by the BIST collar alone
+  input  logic        bist_clk,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [9:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm
+);
+
+  logic [63:0] dout;
+
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (bist_clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
+  );
+
+  // The slow-corner access leaves no room for logic behind the macro, so the
+  // read data is registered here and every reader takes this register.
+  always_ff @(posedge clk_capture) begin
+    dout_q <= dout;
+  end
+
+endmodule
