@@ -1,0 +1,732 @@
+.. ============================================================================
+.. specification.rst  Adak-DLE datasheet, floorplan and budgets
+.. ============================================================================
+
+=======================
+Adak-DLE Specification
+=======================
+
+1 Design Overview
+=================
+
+Adak-DLE is a display-list graphics controller for MCU panels that have no
+frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
+renders every scanline afresh from a list of up to 1,024 commands held on
+chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
+about 31,000 standard cells, and it contains memory BIST and four scan chains.
+
+In normal operation the host writes the display list and the bitmaps over
+quad SPI, sets the panel timing and enables the display. From then on the
+pixel side sends a line token near the end of every line. On each token the
+scanout starts sending the line that the engine has just finished, and the
+engine starts the line after it in the other line buffer. The engine reads
+the whole list, skips the primitives that miss the line, reduces the others to
+spans and draws them four pixels per cycle with antialiased coverage, bitmap
+texels, scissor, stencil and alpha blend. The scanout reads the finished
+buffer through a dual-clock FIFO to the panel and clears each word behind it.
+
+Everything visible at the ports, the registers, the command set and the exact
+pixel arithmetic are specified in the Adak-DLE Interface Specification. This
+document covers the internal design, the floorplan and the budgets.
+
+The design is one flat level. The top module ``adak_dle`` holds the pad ring
+and the core ``dle_core``. The figures below are for four pixel lanes
+(``LANES = 4``). The RTL also builds with two lanes and 512-word line-buffer
+banks, at half the drawing rate, and such a build states its own workload.
+
+2 Units and Pipeline
+====================
+
+The core is divided into the units in the following table. The cell counts
+are the planned estimate and are compared with the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 46 10
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells
+   * - ``spi_target``
+     - clk_spi
+     - Quad-SPI command, address and data shifting, read dummy cycles
+     - 1,200
+   * - ``host_bridge``, ``mem_arbiter``
+     - clk_spi, clk_core
+     - Write FIFO and read handshake into the core, host priority on the list
+       and bitmap macros
+     - 1,300
+   * - ``regs``
+     - clk_core
+     - Control, status, panel timing, interrupt and BIST registers
+     - 1,500
+   * - ``fetch``
+     - clk_core
+     - List read, state commands, line test, per-line setup, span queue,
+       issue
+     - 4,500
+   * - ``coverage_lane`` x4
+     - clk_core
+     - Coverage of points, lines and rectangles, one pixel per lane per cycle
+     - 6,400
+   * - ``bitmap_unit``
+     - clk_core
+     - Texel address, 128-bit read of both banks, unpack for four lanes
+     - 3,500
+   * - ``blend_lane`` x4
+     - clk_core
+     - Scissor, stencil, blend, read-modify-write of its line-buffer bank
+     - 7,600
+   * - ``scanout``
+     - clk_core, clk_pix
+     - Buffer swap, read and clear, pixel FIFO, RGB666, sync timing
+     - 2,200
+   * - ``mbist``
+     - clk_core
+     - March C- sequencer and one collar per macro
+     - 2,000
+   * - ``dle_clock_reset``, wrappers
+     - all
+     - Pad wrappers, test clock muxes, reset synchronizers, clock gates,
+       memory wrappers
+     - 800
+   * - Total
+     -
+     -
+     - 31,000
+
+The fetch unit reads one list word per cycle and waits only for a full span
+queue or a host access to the list. A list read presented in cycle t returns
+its word in cycle t+2. State commands update the state at once. A primitive
+whose vertical extent misses the line is skipped in the same cycle. A
+primitive that hits it is set up for the line, which reduces it to a span
+(its first and last column and the incremental coverage or texel terms), and
+the span enters an eight-entry queue.
+
+The issue stage splits each span into groups of four pixels. Group word k
+covers pixels X = 4k + lane for lanes 0 to 3, with a mask for the pixels of
+the span. A group issued in cycle t goes to the four coverage lanes and to
+the bitmap unit at once, and both deliver to the blend lanes in cycle t+4
+(``LAT_PIX = 4``). The issue stage loses no cycle between spans. The columns
+of a span are given in the following table. Every span is clipped to columns
+0 to 799.
+
+=========  ==================================================================
+Primitive  Span columns on a row
+=========  ==================================================================
+RECTS      columns with cx > 0
+POINTS     columns with \|16X+8 - cx\| < R + 8
+BITMAPS    bx to bx + width - 1, on rows inside the bitmap
+LINES      columns with non-zero coverage, at most 4 pixels wider at each end
+=========  ==================================================================
+
+Each lane owns one bank of each line buffer, and pixel X is in lane X mod 4
+at word X div 4 (0 to 199).
+
+3 Line-Buffer Read-Modify-Write Loop
+====================================
+
+Each blend lane reads its destination word, blends it and writes it back in
+six stages, SRAM access included. The stages are given in the following
+table, counted from the group's issue in cycle t.
+
+=====  =====  =================================================================
+Stage  Cycle  Action
+=====  =====  =================================================================
+1      t+4    address register of port A of the render bank
+2      t+5    SRAM read
+3      t+6    capture register at the macro, (buffer, word) compare and forward
+4      t+7    scissor, stencil and blend
+5      t+8    blend, result registered
+6      t+9    write of colour and stencil through port B
+=====  =====  =================================================================
+
+The macros have no conflict handling between their ports, so a read that
+meets a write to the same word must not use the SRAM data. Stage 3 takes the
+forwarded value when its (buffer, word) equals that of a write in stage 6 in
+the same cycle or in one of the two cycles before. When several match, the
+youngest write wins. The compare covers the buffer select as well as the word.
+
+Forwarding reaches back only to the write in stage 6. The issue stage
+therefore holds a group whose (buffer, word) equals that of either of the two
+groups issued just before it, until three cycles have passed since the later
+of them. The stall is two cycles after a group on the same word and one cycle
+when one group lies between. The issue stage may fill the wait with groups of
+another queued span that touch other words, as long as the operations on
+every pixel keep their list order.
+
+When the engine abandons a line (underrun, ENGINE_RESET or a scanout reset),
+the operations in stages 1 to 5 are cancelled, so none of them writes after
+the swap. The write in stage 6 in that cycle lands in the abandoned buffer,
+which is cleared before it is used again.
+
+The ports of the line buffers are used as in the following table.
+
+==============  =======================================  ===========================================
+Buffer          Port A                                   Port B
+==============  =======================================  ===========================================
+render buffer   engine read, stage 2                     engine write, stage 6
+display buffer  scanout read, four banks at one address  scanout clear of each word after its read
+either          BIST only                                clear-only pass, all four banks, 200 cycles
+==============  =======================================  ===========================================
+
+The clear of a display word is written at least one cycle after its read, so
+no port pair meets on one word in one cycle. A clear-only pass runs on both
+buffers after a display enable, after a scanout reset and after BIST, and
+on the buffer of a line that was abandoned. The engine is held while a pass
+runs on both buffers.
+
+4 Memories
+==========
+
+The 11 macros are the kit's BIST variants in the following table. Sizes are
+from the macro LEF views, and the total area is 1.438 mm2.
+
+===========  ================================  =====  ===============  =========  ==========================================
+Group        Macro                             Count  Size (um)        Total mm2  Contents
+===========  ================================  =====  ===============  =========  ==========================================
+List         RM_IHPSG13_1P_1024x32_c2_bm_bist  1      416.64 x 336.46  0.140      1,024 command words
+Bitmap       RM_IHPSG13_1P_1024x64_c2_bm_bist  2      784.48 x 336.46  0.528      16 KB, even and odd 64-bit words
+Line buffer  RM_IHPSG13_2P_256x32_c2_bm_bist   8      702.83 x 136.97  0.770      two buffers of four lanes, RGB888, stencil
+===========  ================================  =====  ===============  =========  ==========================================
+
+Each macro sits behind a wrapper (``dle_sram_list``, ``dle_sram_bitmap``,
+``dle_sram_linebuf``) that ties ``A_DLY`` and ``B_DLY`` to 1. Each functional
+``A_DOUT`` goes straight into one capture register at the macro, which the
+engine, the scanout and the BIST collar all read. ``B_DOUT`` of a line-buffer
+macro feeds only a register of its BIST collar. BIST drives only the macro's
+own ``*_BIST_*`` pins and adds no gate, mux or load on a functional pin. While
+BIST runs it holds open the clock gates of the capture registers it reads.
+
+The kit's datasheet forbids any access in the cycle before and after a change
+of ``*_BIST_EN``. BIST entry therefore stops the engine and the scanout,
+waits until the host write FIFO is empty and no macro is enabled, waits one
+more cycle, raises every ``*_BIST_EN`` and waits one cycle before the first
+march operation. Exit mirrors it. BIST runs March C- on all macros in
+parallel, through port A and then port B of each two-port macro, and its
+last element leaves every word at zero.
+
+Host accesses to the list and the bitmap banks have priority. The arbiter
+announces a host access one cycle ahead (``list_host_next``,
+``bmp_host_next``), and in that cycle the fetch unit reads no list word and
+the issue stage issues no bitmap group.
+
+5 Line Deadline
+===============
+
+5.1 Line Time
+-------------
+
+At the reset timing a line lasts 1,056 pixel clocks. At 33.3 MHz that is
+31.71 us, or 3,266 core cycles at 103 MHz. The engine must finish each line
+within 3,260 core cycles, from the cycle in which it starts the line to its
+last line-buffer write. The 6 cycles left cover the token's synchronization
+and its one-cycle jitter.
+
+5.2 Bound
+---------
+
+A line is finished in time if the sum of the terms in the following table is
+at most 3,260.
+
+====  ===============================================================  =======================
+Term  Content                                                          Cycles
+====  ===============================================================  =======================
+F     list words fetched while the span queue is empty                 one each, at most 1,024
+P     pipeline fill and drain (list read, setup, issue, lanes, blend)  at most 25
+G     groups of four pixels over all spans of the line                 one each
+H     hazard stalls (section 3)                                        at most two per group
+W     host reads and writes of the list or bitmap memory               one each, at most 121
+====  ===============================================================  =======================
+
+F counts in full every word fetched while the queue holds no span, because
+the issue stage then has nothing to draw. Words fetched while the queue is
+not empty overlap drawing and cost nothing. A stall counts only where the
+issue stage does not fill it with a group of another span. One host word
+takes 8 SPI clocks, or 27.5 core cycles at 30 MHz, so host accesses are at
+least 27 cycles apart and at most 121 fall into 3,260 cycles. The RTL must
+keep P at 25 cycles or fewer.
+
+A list that is safe for every line counts all its words in F. For a full list
+that leaves 3,260 - 1,024 - 25 - 121 = 2,090 cycles for groups and stalls,
+or 8,360 pixel writes without stalls. A list that breaks the bound can fail.
+For example, a line whose list holds 900 words that miss it ahead of 15
+full-width rectangles needs about 900 + 15 x 200 + 25 = 3,925 cycles and
+underruns, although its drawing alone would fit.
+
+5.3 Reference Workload and Measurement
+--------------------------------------
+
+The reference workload is defined in the section Reference workload of
+:doc:`reference_workload`. The testbench runs it, reads LINE_CYCLES over SPI
+and prints ``FIGURE line_cycles N`` for the busiest line. Sign-off holds
+``bench_line_cycles`` to 3,260. The same run gives the switching activity for
+power analysis.
+
+A line that is not finished at its token is handled as an underrun, as
+defined in the Adak-DLE Interface Specification, section 8.3.
+
+6 Clocks, Resets and Test Modes
+===============================
+
+6.1 Clocks and Modes
+--------------------
+
+The clocks are given in the following table by mode, as periods in ns. The
+three pad clocks are mutually asynchronous.
+
+===========  =================  =====  =====  =============  =============
+Clock        Source             func   bist   shift          capture
+===========  =================  =====  =====  =============  =============
+clk_core     pad ``clk_core``   9.708  9.708  40             40
+clk_pix      pad ``clk_pix``    30.03  30.03  from clk_core  from clk_core
+clk_spi      pad ``spi_sclk``   33.33  33.33  from clk_core  from clk_core
+clk_pix_fwd  port ``lcd_pclk``  30.03  30.03  not used       not used
+===========  =================  =====  =====  =============  =============
+
+The modes are selected as in the following table.
+
+=======  =========  =======  =======  ==============================================
+Mode     test_mode  scan_en  BIST     Timing
+=======  =========  =======  =======  ==============================================
+func     0          0        idle     all clocks, crossing exceptions
+bist     0          0        running  as func, march at 103 MHz
+shift    1          1        idle     one clock at 25 MHz, scan paths
+capture  1          0        idle     one clock at 25 MHz, every path, no exceptions
+=======  =========  =======  =======  ==============================================
+
+In test mode the clock-mux wrappers beside the north pads (``u_mux_pix``,
+``u_mux_spi``) feed the pixel and SPI trees from the ``clk_core`` pad. Capture
+mode is timed for setup and hold on every path, including the paths between
+the three trees, because on the tester they share one clock and the
+functional crossing exceptions do not apply. The test modes are described in
+Adak-DLE Test Modes.
+
+The SRAM clock pins are driven from a branch that arrives about 0.5 ns ahead
+of the register tree. Clock gates with a test enable (``dle_clock_gate``) gate
+each lane, the scanout read side and the BIST logic as in the following table.
+
+==============  ===============================================  ====================================
+Gate            Clock of                                         Enable
+==============  ===============================================  ====================================
+u_cg_lane_0..3  coverage lane, blend lane, capture registers of  engine running, ENGINE_RESET or BIST
+                the lane's two line-buffer macros
+u_cg_scan_rd    scanout read side                                display enabled or BIST
+u_cg_bist       BIST sequencer and collars                       BIST requested or running
+==============  ===============================================  ====================================
+
+6.2 Resets
+----------
+
+``rst_n`` asserts every reset asynchronously. It is released through a
+two-flop synchronizer for clk_core and one for clk_pix, and the SPI side is
+released at once but accepts a transfer only after ``spi_cs_n`` has been high
+and the core is ready. ``spi_cs_n`` high resets only the transfer state of the
+SPI target. The register bits ENGINE_RESET and SCANOUT_RESET reset the render
+engine alone and the scanout alone. The scanout reset crosses into clk_pix
+through its own synchronizer and completes a handshake in both directions.
+What each reset does, and each reset's minimum length, are given in the
+Adak-DLE Interface Specification, section 10.
+
+In test mode the reset synchronizers pass ``rst_n`` straight through, the
+``spi_cs_n`` term of the SPI reset is removed, the ``spi_io`` output enables
+are forced off and the clock gates are opened by their test enable.
+
+6.3 Crossings
+-------------
+
+The clock-domain crossings are listed in the following table. Each is bounded
+in the functional modes by a maximum delay of one core period (9.708 ns) that
+ignores clock latency, with a false path for hold. No clock groups are used.
+A frame start is not a crossing of its own, because the core takes it from the
+line number that travels with the line token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - clk_spi
+     - clk_core
+     - Host write requests, address and data
+     - Dual-clock FIFO with Gray pointers
+   * - clk_spi
+     - clk_core
+     - Read request
+     - Toggle and two-flop synchronizer, address held stable
+   * - clk_core
+     - clk_spi
+     - Read data
+     - Held register, qualified by a synchronized toggle in the dummy cycles
+   * - clk_core
+     - clk_spi
+     - Core ready
+     - Two-flop synchronizer clocked by ``spi_sclk``, sampled on edge 1 and used on edge 3
+   * - clk_core
+     - clk_pix
+     - Pixels
+     - Dual-clock FIFO with Gray pointers
+   * - clk_pix
+     - clk_core
+     - Line token with the line number
+     - One toggle synchronizer, line number held stable for the line
+   * - clk_core
+     - clk_pix
+     - Display enable and panel timing
+     - Synchronized enable, timing registers static while enabled or active
+   * - clk_pix
+     - clk_core
+     - Display active
+     - Two-flop synchronizer
+   * - clk_core
+     - clk_pix
+     - HSYNC_POL, VSYNC_POL
+     - Two-flop synchronizer per bit
+   * - clk_core
+     - clk_pix
+     - Scanout reset
+     - Reset synchronizer, acknowledged back to clk_core
+   * - ``rst_n``
+     - clk_core, clk_pix
+     - Chip reset
+     - Reset synchronizers, asynchronous assertion
+
+7 Pads and Package
+==================
+
+The package is QFN-56 with 14 pads on each side, 34 for signals and 22 for
+supplies (6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS). The pads of each side are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Side
+     - Signal pads, in order
+     - Supply pads
+   * - North
+     - ``clk_core``, ``clk_pix``, ``spi_sclk``
+     - 3 VDD, 4 VSS, 2 IOVDD, 2 IOVSS
+   * - West
+     - ``spi_cs_n``, ``spi_io[3:0]``, ``irq``, ``rst_n``, ``test_mode``,
+       ``scan_en``
+     - 2 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+   * - South
+     - ``lcd_r[0]`` to ``lcd_r[5]``, ``lcd_g[0]`` to ``lcd_g[4]``, west to
+       east
+     - 1 VDD, 1 IOVDD, 1 IOVSS
+   * - East
+     - ``lcd_g[5]``, ``lcd_b[0]`` to ``lcd_b[5]``, ``lcd_pclk``,
+       ``lcd_hsync``, ``lcd_vsync``, ``lcd_de``, south to north
+     - 1 VSS, 1 IOVDD, 1 IOVSS
+
+The panel pads follow the connector's order counterclockwise from the
+southwest corner, in ascending bit order. Outputs use
+``sg13g2_IOPadOut16mA``, ``spi_io`` uses ``sg13g2_IOPadInOut16mA`` and inputs
+use ``sg13g2_IOPadIn``. The supply pads are spread along their sides. The
+ring has 180 um corner cells, I/O fillers between the 80 um pads, bond pads
+and the seal ring. Each side offers 2,110 um between the corner cells for
+1,120 um of pads, a pitch of about 150 um.
+
+8 Floorplan
+===========
+
+8.1 Size
+--------
+
+The core is sized from the utilization target, which is counted over the
+core less the keep-out. The derivation is given in the following table. The
+standard-cell area is an estimate for after scan, clock tree and repair.
+
+===============================================================  =========
+Item                                                             Value
+===============================================================  =========
+Standard cells (estimate)                                        0.70 mm2
+Macros, from the LEF sizes                                       1.438 mm2
+Placed area at 52% utilization, (0.70 + 1.438) / 0.52            4.112 mm2
+Keep-out at the southwest core corner, 300 x 300 um              0.09 mm2
+Core area                                                        4.202 mm2
+Core side, square                                                2,050 um
+Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30 ring  350 um
+Die side                                                         2,750 um
+===============================================================  =========
+
+The outline is set again by the same rule from the measured cell area at RTL
+freeze and then fixed.
+
+8.2 Macro Placement
+-------------------
+
+The macros are placed as in the following table.
+
+============  =====================================================  ==================
+Group         Place                                                  Pins face
+============  =====================================================  ==================
+Bitmap banks  side by side along the north core edge                 south
+List          west edge at mid-height beside the host pads, rotated  east
+Line buffers  south-east, four lane pairs in a two-by-two array      the pair's channel
+Keep-out      southwest core corner, 300 x 300 um                    none
+============  =====================================================  ==================
+
+In a lane pair, the bank of buffer 0 is mirrored above the bank of buffer 1,
+so both pin rows face one channel that holds the lane's blend logic and its
+two BIST collars. The pair sizes are derived in the following table.
+
+===================================================  ===========
+Item                                                 Value
+===================================================  ===========
+Channel between the two pin rows                     220 um
+Halo on each pin edge                                20 um
+Placeable channel, 180 um x 702.8 um                 126,000 um2
+Cells of a blend lane and two collars                about 2,200
+Their area at 22.6 um2 per cell (0.70 mm2 / 31,000)  49,700 um2
+Channel density                                      about 40%
+Pair height, 137.0 + 220 + 137.0                     494 um
+Array height, two pairs and an 80 um gap             1,068 um
+Array width, two banks and an 80 um gap              1,486 um
+===================================================  ===========
+
+Any other channel in front of a pin edge is at least 80 um wide, a pinless
+gap at least 40 um, and other halos are 40 um. The keep-out is a hard
+placement blockage with a routing blockage on Metal1 to Metal5. Between the
+bitmap banks with their channel (417 um from the north edge) and the lane
+array, 565 um of core height remain for the fetch unit, the coverage lanes
+and the bitmap unit.
+
+The host logic lies on the west, the fetch unit beside the list, the bitmap
+unit below the bitmap banks, the coverage lanes above the lane pairs and the
+scanout at the east end of the line-buffer array near the panel pads. Each
+BIST collar sits at its macro's pin edge, so only a narrow control bus crosses
+the core. The 128-bit bitmap read crosses the middle of the core between a
+register at each end. Scan chains are stitched by placement order.
+
+8.3 Power and Routing
+---------------------
+
+Signals use Metal1 to Metal5. The core ring and straps are on TopMetal1
+(vertical) and TopMetal2 (horizontal), fed by the 6 VDD and 6 VSS pads.
+Metal5 straps cross each SRAM's Metal4 supply pins and are tied up to
+TopMetal1. Where a TopMetal2 line is wider than 5 um, a parallel neighbour
+runs at least 5 um away over any length above 50 um, in straps and rings
+too. Fill cells contain no decap.
+
+9 Timing Budgets
+================
+
+9.1 Corners and Margins
+-----------------------
+
+Every mode is timed at the slow corner (1.08 V, 125 C) with maximum RC and
+at the fast corner (1.32 V, -40 C) with minimum RC, with a 5% derate (late
+1.05, early 0.95). The clock uncertainty is 0.3 ns for setup and 0.05 ns for
+hold on every clock. Every output is loaded with 10 pF, and inputs are driven
+by ``sg13g2_buf_4``. The pad delays below are read from the kit's IO Liberty,
+for outputs at 10 pF and a core-side transition of 0.17 ns, and for inputs at
+a pad transition of 0.6 ns and a 48 fF load.
+
+9.2 SRAM Read Path
+------------------
+
+The capture register at each macro has the budget in the following table, at
+the slow corner. The access time is the Liberty value at a clock transition
+of 0.107 ns and a 10 fF load. The early SRAM clock is a planned value, so the
+last line is an estimate until the clock tree is built.
+
+=========================================  =====  ======  ===========
+Item (ns)                                  List   Bitmap  Line buffer
+=========================================  =====  ======  ===========
+Period                                     9.708  9.708   9.708
+Early SRAM clock                           +0.50  +0.50   +0.50
+Setup uncertainty                          -0.30  -0.30   -0.30
+Access time, slow corner                   -7.32  -7.35   -5.32
+Late derate on the access                  -0.37  -0.37   -0.27
+Capture register setup                     -0.36  -0.36   -0.36
+Left for the output wire and clock derate  1.86   1.83    3.96
+=========================================  =====  ======  ===========
+
+At the largest transition and load in the Liberty tables the access grows by
+0.23 ns, which still leaves 1.6 ns. No logic may sit between ``A_DOUT`` and
+the capture register.
+
+9.3 SRAM Inputs
+---------------
+
+The hold requirements at the SRAM inputs are given in the following table,
+from the slow-corner Liberty at a data transition of 0.107 ns and clock
+transitions of 0.107 ns and 0.192 ns.
+
+=============  ==========  ==========  ===========
+Pin (ns)       List        Bitmap      Line buffer
+=============  ==========  ==========  ===========
+ADDR           0.85, 0.92  0.85, 0.92  0.85, 0.92
+DIN, BM        0.85, 0.87  0.99, 1.01  0.98, 1.00
+MEN, WEN, REN  0.41, 0.49  0.41, 0.49  0.41, 0.49
+=============  ==========  ==========  ===========
+
+Because the SRAM clock arrives 0.5 ns early, the path from a launching
+register to an SRAM input needs at least 1.01 - 0.50 + 0.05 = 0.56 ns at the
+slow corner. The register's clock-to-output covers most of it, and hold repair
+adds the rest. At the fast corner the requirement falls to 0.38 ns for ADDR,
+and the timer checks it there with the early branch as built. The early clock
+costs setup at the SRAM inputs, which leaves 9.708 - 0.50 - 0.30 - 0.45 =
+8.46 ns from a launching register to ``MEN``.
+
+9.4 Host Port
+-------------
+
+SPI inputs are sampled on the rising edge of ``spi_sclk``, and outputs are
+launched on a rising edge and sampled by the host on the next one. A launch
+on the falling edge would leave 16.67 - 15 = 1.7 ns, so it is not used. The
+budgets are given in the following table, at the slow corner.
+
+==========================================================  =====
+Item (ns)                                                   Value
+==========================================================  =====
+Input: period less 13 ns input delay                        20.33
+Input: setup uncertainty                                    -0.30
+Input: ``spi_io`` pad fall, late                            -0.96
+Input: left for wiring and setup, plus the clock insertion  19.07
+Output: period less 15 ns output delay                      18.33
+Output: setup uncertainty                                   -0.30
+Output: ``spi_sclk`` pad rise, late                         -0.17
+Output: ``spi_io`` pad to 10 pF, late                       -4.57
+Output: left for clock tree, clock-to-output and wiring     13.29
+==========================================================  =====
+
+The output enable has the same budget within 0.02 ns. The input hold check
+is the tight one, because the host may change data 0 ns after the edge while
+the capturing clock passes the pad, the test mux and the clk_spi tree. Each
+SPI input path therefore needs about the insertion delay of that tree, which
+hold repair adds and the fast corner checks.
+
+9.5 Chip-Select Reset Race
+--------------------------
+
+The host may raise ``spi_cs_n`` 0 ns after the last rising edge of
+``spi_sclk``, and the clock then stops. The chip-select reset clears the
+command, address and bit count asynchronously. If it reaches those registers
+before the last edge has been taken by the registers it does not reset, the
+last word is lost. Timing analysis checks a reset when it is released, not
+when it is asserted, so this order is a separate requirement of the layout.
+
+For every path from the ``spi_cs_n`` pin through the reset of a chip-select
+register and its output to a register that ``spi_cs_n`` does not reset (host
+FIFO write side, read-request toggle and held read address), at each corner::
+
+   t(spi_cs_n to that register's input), minimum with early derate
+   >= t(spi_sclk to that register's clock), maximum with late derate
+   + that register's hold requirement + 0.05 ns
+
+The layout meets it with a delay in the chip-select reset path, and a script
+measures both sides on the routed design at every corner. The delay must
+still release ``spi_io`` within the limit of the Adak-DLE Interface
+Specification, section 3.2, and release the reset before edge 1, which the
+chip-select setup time in that table bounds through the recovery check.
+
+9.6 Panel
+---------
+
+Panel data and syncs are launched on the rising edge of clk_pix. ``lcd_pclk``
+is forwarded with the same polarity through a matching 16 mA pad, and the
+panel samples on its next rising edge. The budgets are given in the following
+table.
+
+==========================================================  =====  =====
+Item (ns)                                                   Slow   Fast
+==========================================================  =====  =====
+Setup: period less 13.5 ns output delay                     16.53
+Setup: uncertainty                                          -0.30
+Setup: data pad rise late less ``lcd_pclk`` pad rise early  -0.43
+Setup: left for clock-to-output and clock skew              15.80
+Hold: ``lcd_pclk`` pad rise late                            4.51   1.96
+Hold: data pad fall early                                   3.85   1.43
+Hold: extra delay the data path needs, with uncertainty     0.71   0.58
+==========================================================  =====  =====
+
+The hold side is the tight one. The output register's clock-to-output and the
+skew between its clock and the ``lcd_pclk`` branch must exceed the last line,
+and hold repair adds the rest.
+
+9.7 Other Ports
+---------------
+
+The remaining ports use 20% of the period of the clock they are timed
+against. ``irq`` leaves 9.708 - 0.30 - 1.94 - 4.51 = 2.96 ns for the
+clk_core insertion and the register's clock-to-output. ``rst_n`` is bounded
+to one core period with no hold check.
+
+10 Sign-off Targets
+===================
+
+The targets are listed in the following table. Those that the sign-off
+command does not measure are checked by the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock, func and bist
+     - 103 MHz (9.708 ns)
+     - sign-off
+   * - Clock uncertainty
+     - 0.3 ns setup, 0.05 ns hold
+     - sign-off
+   * - Corners
+     - slow 1.08 V 125 C, hold also at fast, 5% OCV
+     - sign-off
+   * - SPI ports against ``spi_sclk``
+     - 13 ns input, 15 ns output delay
+     - sign-off
+   * - Panel outputs against ``lcd_pclk``
+     - 13.5 ns output delay, 10 pF loads
+     - sign-off
+   * - Scan shift and capture
+     - 25 MHz, capture without crossing exceptions
+     - sign-off
+   * - BIST mode
+     - closed at 103 MHz
+     - sign-off
+   * - Chip-select reset race
+     - section 9.5 at every corner
+     - script
+   * - Line deadline
+     - ``bench_line_cycles`` at most 3,260
+     - testbench
+   * - Cell count
+     - planned 31,000, ceiling 62,000
+     - sign-off
+   * - Utilization over the core less the keep-out
+     - 52%
+     - script
+   * - Core and outline
+     - square, outline fixed at RTL freeze
+     - script
+   * - Keep-out
+     - 300 x 300 um at the southwest core corner
+     - script
+   * - Routing layers
+     - signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2
+     - sign-off, script
+   * - TopMetal2 spacing
+     - 5 um beside a line wider than 5 um over 50 um
+     - script
+   * - Static IR drop
+     - 3% per rail
+     - sign-off
+   * - Electromigration of grid and supply pads
+     - within the DC limits
+     - script
+   * - Scan chains
+     - four, balanced within 2%
+     - script
+   * - DRC and LVS
+     - clean, no waiver
+     - sign-off
