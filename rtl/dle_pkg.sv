@@ -148,6 +148,41 @@ package dle_pkg;
     logic [9:0]   x_hi;
   } span_t;
 
+  // ---------------------------------------------------------------- primitive from the list decoder
+  typedef struct packed {
+    prim_t              prim;
+    logic signed [14:0] xa;
+    logic signed [14:0] ya;
+    logic signed [14:0] xb;        // second vertex of lines and rects
+    logic signed [14:0] yb;
+  } prim_token_t;
+
+  // ---------------------------------------------------------------- draw state as the setup stages use it
+  typedef struct packed {
+    logic               row_pass;      // row inside the scissor
+    logic               win_empty;
+    logic [9:0]         win_lo;        // scissor and screen, pixels
+    logic [9:0]         win_hi;
+    logic [12:0]        row_top;       // 16Y
+    logic [12:0]        row_centre;    // 16Y+8
+    logic signed [16:0] point_lo;      // hit bounds for a point centre
+    logic signed [16:0] point_hi;
+    logic               point_busy;    // radius terms not yet valid
+    logic [26:0]        point_outer;
+    logic [17:0]        point_ramp;
+    logic [17:0]        point_scale;
+    logic [12:0]        line_band;     // W+8
+    logic signed [16:0] line_lo;       // hit bounds for line vertices
+    logic signed [16:0] line_hi;
+    logic signed [16:0] edge_lo;       // py -/+ (W+10)
+    logic signed [16:0] edge_hi;
+    logic [13:0]        bitmap_source;
+    logic [3:0]         bitmap_format;
+    logic [11:0]        bitmap_stride;
+    logic [10:0]        bitmap_width;
+    logic [10:0]        bitmap_height;
+  } setup_state_t;
+
   // ---------------------------------------------------------------- bitmap terms of one group
   typedef struct packed {
     logic [3:0]  format;

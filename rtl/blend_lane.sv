@@ -1,0 +1,341 @@
+// ============================================================================
+// blend_lane.sv  Scissor, stencil and alpha blend for one lane
+// ============================================================================
+
+module blend_lane
+  import dle_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             cancel,
+
+  // pixel and texel in stage 1
+  input  pixel_op_t        op_in,
+  input  texel_t           texel_in,
+
+  // render bank, port A read and capture registers of both buffers
+  output logic             rd_en,
+  output logic [7:0]       rd_addr,
+  output logic             rd_buf,
+  input  logic [1:0][31:0] bank_q,
+
+  // render bank, port B write
+  output logic             wr_en,
+  output logic [7:0]       wr_addr,
+  output logic             wr_buf,
+  output logic [31:0]      wr_data,
+
+  output logic             busy
+);
+
+  // ==========================================================================
+  // Arithmetic
+  // ==========================================================================
+
+  function automatic logic [7:0] mul8(input logic [7:0] a, input logic [7:0] b);
+    logic [15:0] product;
+    product = a * b + 16'd128;
+    return 8'((product + {8'd0, product[15:8]}) >> 8);
+  endfunction
+
+  function automatic logic [7:0] factor(input logic [2:0] code, input logic [7:0] alpha);
+    case (code)
+      BLEND_ONE:           return 8'd255;
+      BLEND_SRC_ALPHA:     return alpha;
+      BLEND_ONE_MINUS_SRC: return ~alpha;
+      default:             return 8'd0;
+    endcase
+  endfunction
+
+  function automatic logic stencil_test(input logic [2:0] func,
+                                         input logic [7:0] ref_value,
+                                         input logic [7:0] value);
+    case (func)
+      STENCIL_NEVER:    return 1'b0;
+      STENCIL_LESS:     return ref_value < value;
+      STENCIL_LEQUAL:   return ref_value <= value;
+      STENCIL_GREATER:  return ref_value > value;
+      STENCIL_GEQUAL:   return ref_value >= value;
+      STENCIL_EQUAL:    return ref_value == value;
+      STENCIL_NOTEQUAL: return ref_value != value;
+      default:          return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] stencil_update(input logic [2:0] op,
+                                                input logic [7:0] value,
+                                                input logic [7:0] ref_value);
+    case (op)
+      STENCIL_OP_ZERO:    return 8'd0;
+      STENCIL_OP_REPLACE: return ref_value;
+      STENCIL_OP_INCR:    return (value == 8'd255) ? value : value + 8'd1;
+      STENCIL_OP_DECR:    return (value == 8'd0) ? value : value - 8'd1;
+      STENCIL_OP_INVERT:  return ~value;
+      default:            return value;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] add_saturate(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[8] ? 8'd255 : sum[7:0];
+  endfunction
+
+  // ==========================================================================
+  // Stage 1: read request, scissor, source alpha
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0] func;
+    logic [7:0] ref_value;
+    logic [7:0] mask;
+    logic [2:0] sfail;
+    logic [2:0] spass;
+  } stencil_t;
+
+  logic        take;
+  logic        in_scissor;
+  logic [7:0]  alpha_term;
+  logic [23:0] source_color;
+  stencil_t    stencil_in;
+
+  assign take = op_in.valid & ~cancel & (~op_in.is_bitmap | texel_in.valid);
+
+  assign rd_en   = take;
+  assign rd_addr = op_in.word;
+  assign rd_buf  = op_in.buf_sel;
+
+  assign in_scissor = op_in.state.scissor_row
+                    & ({1'b0, op_in.x} >= op_in.state.scissor_x0)
+                    & ({2'b0, op_in.x} < op_in.state.scissor_x1);
+
+  // Bitmap pixels always carry coverage 255 and other primitives a source
+  // alpha of 255, and mul8(v, 255) is v, so one product gives the alpha.
+  assign alpha_term   = op_in.is_bitmap ? texel_in.a : op_in.cov;
+  assign source_color = op_in.is_bitmap ? {texel_in.r, texel_in.g, texel_in.b} : op_in.state.color;
+
+  assign stencil_in = '{func:      op_in.state.stencil_func,
+                        ref_value: op_in.state.stencil_ref,
+                        mask:      op_in.state.stencil_mask,
+                        sfail:     op_in.state.stencil_sfail,
+                        spass:     op_in.state.stencil_spass};
+
+  logic        stage2_valid;
+  logic        stage2_buf;
+  logic [7:0]  stage2_word;
+  logic [7:0]  stage2_alpha;
+  logic [23:0] stage2_color;
+  logic [2:0]  stage2_blend_src;
+  logic [2:0]  stage2_blend_dst;
+  stencil_t    stage2_stencil;
+
+  // A scissored pixel is dropped here and never written, so it needs no forwarding.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= take & in_scissor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_buf       <= op_in.buf_sel;
+    stage2_word      <= op_in.word;
+    stage2_alpha     <= mul8(op_in.state.alpha, alpha_term);
+    stage2_color     <= source_color;
+    stage2_blend_src <= op_in.state.blend_src;
+    stage2_blend_dst <= op_in.state.blend_dst;
+    stage2_stencil   <= stencil_in;
+  end
+
+  // ==========================================================================
+  // Stage 2: blend factors, source terms
+  // ==========================================================================
+
+  logic [7:0] factor_src;
+
+  assign factor_src = factor(stage2_blend_src, stage2_alpha);
+
+  logic        stage3_valid;
+  logic        stage3_buf;
+  logic [7:0]  stage3_word;
+  logic [23:0] stage3_source;
+  logic [7:0]  stage3_factor_dst;
+  stencil_t    stage3_stencil;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid & ~cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_buf           <= stage2_buf;
+    stage3_word          <= stage2_word;
+    stage3_source[23:16] <= mul8(stage2_color[23:16], factor_src);
+    stage3_source[15:8]  <= mul8(stage2_color[15:8], factor_src);
+    stage3_source[7:0]   <= mul8(stage2_color[7:0], factor_src);
+    stage3_factor_dst    <= factor(stage2_blend_dst, stage2_alpha);
+    stage3_stencil       <= stage2_stencil;
+  end
+
+  // ==========================================================================
+  // Stage 3: destination word with forwarding
+  // ==========================================================================
+
+  logic        last1_valid;
+  logic        last1_buf;
+  logic [7:0]  last1_addr;
+  logic [31:0] last1_data;
+  logic        last2_valid;
+  logic        last2_buf;
+  logic [7:0]  last2_addr;
+  logic [31:0] last2_data;
+
+  logic        hit_now;
+  logic        hit_last1;
+  logic        hit_last2;
+  logic [31:0] destination;
+
+  // A read of a word written in the same cycle or the two before it saw the
+  // old contents at the macro, so the newest of those writes replaces it.
+  assign hit_now   = wr_en & (wr_buf == stage3_buf) & (wr_addr == stage3_word);
+  assign hit_last1 = last1_valid & (last1_buf == stage3_buf) & (last1_addr == stage3_word);
+  assign hit_last2 = last2_valid & (last2_buf == stage3_buf) & (last2_addr == stage3_word);
+
+  always_comb begin
+    if (hit_now) begin
+      destination = wr_data;
+    end else if (hit_last1) begin
+      destination = last1_data;
+    end else if (hit_last2) begin
+      destination = last2_data;
+    end else begin
+      destination = bank_q[stage3_buf];
+    end
+  end
+
+  logic        stage4_valid;
+  logic        stage4_buf;
+  logic [7:0]  stage4_word;
+  logic [31:0] stage4_destination;
+  logic [23:0] stage4_source;
+  logic [7:0]  stage4_factor_dst;
+  stencil_t    stage4_stencil;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid & ~cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_buf         <= stage3_buf;
+    stage4_word        <= stage3_word;
+    stage4_destination <= destination;
+    stage4_source      <= stage3_source;
+    stage4_factor_dst  <= stage3_factor_dst;
+    stage4_stencil     <= stage3_stencil;
+  end
+
+  // ==========================================================================
+  // Stage 4: stencil test and op, destination terms
+  // ==========================================================================
+
+  logic [7:0]  old_stencil;
+  logic [23:0] old_color;
+  logic        stencil_pass;
+  logic [2:0]  stencil_op;
+  logic [23:0] kept;
+
+  assign old_stencil = stage4_destination[31:24];
+  assign old_color   = stage4_destination[23:0];
+
+  assign stencil_pass = stencil_test(stage4_stencil.func,
+                                     stage4_stencil.ref_value & stage4_stencil.mask,
+                                     old_stencil & stage4_stencil.mask);
+  assign stencil_op   = stencil_pass ? stage4_stencil.spass : stage4_stencil.sfail;
+
+  assign kept[23:16] = mul8(old_color[23:16], stage4_factor_dst);
+  assign kept[15:8]  = mul8(old_color[15:8], stage4_factor_dst);
+  assign kept[7:0]   = mul8(old_color[7:0], stage4_factor_dst);
+
+  logic        stage5_valid;
+  logic        stage5_buf;
+  logic [7:0]  stage5_word;
+  logic [7:0]  stage5_stencil;
+  logic [23:0] stage5_source;
+  logic [23:0] stage5_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid & ~cancel;
+    end
+  end
+
+  // A failed stencil test keeps the colour, sent on as a zero source term
+  // and the old colour in place of the destination term.
+  always_ff @(posedge clk) begin
+    stage5_buf     <= stage4_buf;
+    stage5_word    <= stage4_word;
+    stage5_stencil <= stencil_update(stencil_op, old_stencil, stage4_stencil.ref_value);
+    stage5_source  <= stencil_pass ? stage4_source : 24'd0;
+    stage5_kept    <= stencil_pass ? kept : old_color;
+  end
+
+  // ==========================================================================
+  // Stage 5: colour sum
+  // ==========================================================================
+
+  logic [23:0] new_color;
+
+  assign new_color[23:16] = add_saturate(stage5_source[23:16], stage5_kept[23:16]);
+  assign new_color[15:8]  = add_saturate(stage5_source[15:8], stage5_kept[15:8]);
+  assign new_color[7:0]   = add_saturate(stage5_source[7:0], stage5_kept[7:0]);
+
+  // ==========================================================================
+  // Stage 6: write through port B, forwarding history
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en       <= 1'b0;
+      last1_valid <= 1'b0;
+      last2_valid <= 1'b0;
+    end else begin
+      wr_en       <= stage5_valid & ~cancel;
+      last1_valid <= wr_en;
+      last2_valid <= last1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_buf     <= stage5_buf;
+    wr_addr    <= stage5_word;
+    wr_data    <= {stage5_stencil, new_color};
+    last1_buf  <= wr_buf;
+    last1_addr <= wr_addr;
+    last1_data <= wr_data;
+    last2_buf  <= last1_buf;
+    last2_addr <= last1_addr;
+    last2_data <= last1_data;
+  end
+
+  assign busy = op_in.valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid | wr_en;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  pixel_in_lane: assert property (@(posedge clk) disable iff (!rst_n)
+    op_in.valid |-> (op_in.x == 10'(LANES * op_in.word + LANE)));
+
+endmodule
