@@ -1,0 +1,402 @@
+// ============================================================================
+// scanout_read.sv  Scanout core side: line handshake, read and clear
+// ============================================================================
+
+module scanout_read
+  import dle_pkg::*;
+#(
+  parameter int ENTRY_BITS = 18 * LANES
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        display_en,
+  input  logic                        scanout_reset,
+  input  logic                        bist_stop_req,
+  input  logic [23:0]                 clear_color,
+  input  logic [9:0]                  v_total,
+
+  output logic                        pix_hold_n,
+  input  logic                        pix_running,
+  input  logic                        line_toggle,
+  input  logic [9:0]                  line_next,
+
+  output logic                        run,
+  output logic                        fifo_wr_en,
+  output logic [ENTRY_BITS-1:0]       fifo_wr_data,
+  input  logic                        fifo_full,
+
+  output logic                        display_active,
+  output logic                        clear_busy,
+  output logic                        underrun_set,
+  output logic                        scanout_idle,
+
+  output logic                        eng_start,
+  output logic [8:0]                  eng_line,
+  output logic                        eng_buf,
+  output logic                        eng_abandon,
+  input  logic                        eng_busy,
+
+  output logic                        scan_rd_en,
+  output logic [7:0]                  scan_rd_addr,
+  output logic                        scan_rd_buf,
+  output logic [1:0][LANES-1:0]       scan_wr_en,
+  output logic [7:0]                  scan_wr_addr,
+  output logic [31:0]                 scan_wr_data,
+  output logic                        lb_capture_en,
+  input  logic [1:0][LANES-1:0][31:0] lb_q
+);
+
+  localparam logic [7:0] LAST_WORD    = 8'(LINE_WORDS - 1);
+  localparam logic [2:0] CLEAR_SETTLE = 3'd4;
+
+  // ==========================================================================
+  // Reset and enable handshake
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    SEQ_HOLD    = 2'd0,
+    SEQ_RELEASE = 2'd1,
+    SEQ_RUN     = 2'd2
+  } seq_state_t;
+
+  seq_state_t seq_state;
+  logic       stop;
+  logic       pix_seen_running;
+  logic       stopping;
+
+  dle_sync u_sync_running (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pix_running),
+    .q     (pix_seen_running)
+  );
+
+  assign stop     = scanout_reset | ~display_en | bist_stop_req;
+  assign stopping = (seq_state == SEQ_RUN) & stop;
+
+  // The core side runs only after the pixel side has been seen in reset and
+  // then out of it. Both FIFO pointers are therefore held at zero together
+  // at some instant of every restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_state  <= SEQ_HOLD;
+      pix_hold_n <= 1'b0;
+      run        <= 1'b0;
+    end else begin
+      case (seq_state)
+        SEQ_HOLD: begin
+          if (!stop && !pix_seen_running) begin
+            seq_state  <= SEQ_RELEASE;
+            pix_hold_n <= 1'b1;
+          end
+        end
+        SEQ_RELEASE: begin
+          if (stop) begin
+            seq_state  <= SEQ_HOLD;
+            pix_hold_n <= 1'b0;
+          end else if (pix_seen_running) begin
+            seq_state  <= SEQ_RUN;
+            run        <= 1'b1;
+          end
+        end
+        default: begin
+          if (stop) begin
+            seq_state  <= SEQ_HOLD;
+            pix_hold_n <= 1'b0;
+            run        <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanout_idle <= 1'b0;
+    end else begin
+      scanout_idle <= (seq_state == SEQ_HOLD) & ~pix_seen_running;
+    end
+  end
+
+  assign display_active = pix_seen_running;
+
+  // ==========================================================================
+  // Line token
+  // ==========================================================================
+
+  logic       token_sync;
+  logic       token_seen;
+  logic       token_event;
+  logic [9:0] next_line;
+
+  dle_sync u_sync_token (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (line_toggle),
+    .q     (token_sync)
+  );
+
+  // line_next is held for a whole line, so it is safe to take on the edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_seen  <= 1'b0;
+      token_event <= 1'b0;
+      next_line   <= '0;
+    end else if (!run) begin
+      token_seen  <= 1'b0;
+      token_event <= 1'b0;
+    end else begin
+      token_seen  <= token_sync;
+      token_event <= token_sync ^ token_seen;
+      if (token_sync ^ token_seen) begin
+        next_line <= line_next;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Swap, underrun and engine start
+  // ==========================================================================
+
+  logic       display_buf;
+  logic       render_valid;
+  logic       start_pending;
+  logic [8:0] start_line;
+  logic [1:0] start_shadow;
+  logic       start_allowed;
+  logic       line_shown;
+  logic [9:0] line_after;
+  logic       render_next;
+  logic       engine_owes;
+  logic       underrun;
+  logic [1:0] clear_pending;
+  logic [1:0] clear_mask;
+
+  assign line_shown  = next_line < 10'(ACTIVE_H);
+  assign line_after  = (next_line == v_total - 10'd1) ? 10'd0 : next_line + 10'd1;
+  assign render_next = line_after < 10'(ACTIVE_H);
+
+  // eng_busy may lag a start by a cycle or two, so a fresh start counts too
+  assign engine_owes = eng_busy | start_pending | (|start_shadow);
+  assign underrun    = run & token_event & render_valid & engine_owes;
+
+  assign start_allowed = ~clear_pending[~display_buf] & ~clear_mask[~display_buf];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      display_buf   <= 1'b0;
+      render_valid  <= 1'b0;
+      start_pending <= 1'b0;
+      start_line    <= '0;
+      start_shadow  <= '0;
+      eng_start     <= 1'b0;
+      eng_line      <= '0;
+      eng_buf       <= 1'b0;
+      eng_abandon   <= 1'b0;
+      underrun_set  <= 1'b0;
+    end else begin
+      eng_abandon  <= stopping | underrun;
+      underrun_set <= underrun & ~bist_stop_req;
+      start_shadow <= {start_shadow[0], eng_start};
+      eng_start    <= 1'b0;
+
+      if (!run) begin
+        display_buf   <= 1'b0;
+        render_valid  <= 1'b0;
+        start_pending <= 1'b0;
+      end else if (token_event) begin
+        display_buf   <= ~display_buf;
+        render_valid  <= render_next;
+        start_pending <= render_next;
+        start_line    <= line_after[8:0];
+      end else if (start_pending && start_allowed) begin
+        start_pending <= 1'b0;
+        eng_start     <= 1'b1;
+        eng_line      <= start_line;
+        eng_buf       <= ~display_buf;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Display buffer read
+  // ==========================================================================
+
+  logic [7:0] send_left;
+  logic       send_read;
+  logic [7:0] read_addr;
+  logic       issue;
+  logic       s1_valid;
+  logic       s2_valid;
+  logic       s2_read;
+  logic       s2_buf;
+  logic [7:0] s2_addr;
+  logic       s3_valid;
+  logic       s3_read;
+  logic       s3_buf;
+
+  // One word in flight at a time keeps wr_full exact, and at five cycles a
+  // word the read still runs about two and a half times the pixel rate.
+  assign issue = run & ~token_event & (send_left != 8'd0) & ~fifo_full
+               & ~(s1_valid | s2_valid | s3_valid | fifo_wr_en);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_left    <= '0;
+      send_read    <= 1'b0;
+      read_addr    <= '0;
+      s1_valid     <= 1'b0;
+      scan_rd_en   <= 1'b0;
+      scan_rd_addr <= '0;
+      scan_rd_buf  <= 1'b0;
+      s2_valid     <= 1'b0;
+      s2_read      <= 1'b0;
+      s2_buf       <= 1'b0;
+      s2_addr      <= '0;
+      s3_valid     <= 1'b0;
+      s3_read      <= 1'b0;
+      s3_buf       <= 1'b0;
+      fifo_wr_en   <= 1'b0;
+    end else if (!run) begin
+      send_left    <= '0;
+      s1_valid     <= 1'b0;
+      scan_rd_en   <= 1'b0;
+      s2_valid     <= 1'b0;
+      s2_read      <= 1'b0;
+      s3_valid     <= 1'b0;
+      s3_read      <= 1'b0;
+      fifo_wr_en   <= 1'b0;
+    end else begin
+      if (token_event) begin
+        send_left <= line_shown ? 8'(LINE_WORDS) : 8'd0;
+        send_read <= render_valid & ~engine_owes;
+        read_addr <= '0;
+      end else if (issue) begin
+        send_left <= send_left - 8'd1;
+        read_addr <= read_addr + 8'd1;
+      end
+
+      s1_valid     <= issue;
+      scan_rd_en   <= issue & send_read;
+      scan_rd_addr <= read_addr;
+      scan_rd_buf  <= display_buf;
+
+      s2_valid     <= s1_valid;
+      s2_read      <= scan_rd_en;
+      s2_buf       <= scan_rd_buf;
+      s2_addr      <= scan_rd_addr;
+
+      s3_valid     <= s2_valid;
+      s3_read      <= s2_read;
+      s3_buf       <= s2_buf;
+
+      fifo_wr_en   <= s3_valid;
+    end
+  end
+
+  // pixel FIFO word, RGB666 of each lane
+  logic [ENTRY_BITS-1:0] read_word;
+  logic [ENTRY_BITS-1:0] clear_word;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_word[18*lane +: 18]  = {lb_q[s3_buf][lane][23:18], lb_q[s3_buf][lane][15:10], lb_q[s3_buf][lane][7:2]};
+      clear_word[18*lane +: 18] = {clear_color[23:18], clear_color[15:10], clear_color[7:2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      fifo_wr_data <= s3_read ? read_word : clear_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_capture_en <= 1'b0;
+    end else begin
+      lb_capture_en <= run & (((send_left != 8'd0) & send_read) | scan_rd_en | s2_read);
+    end
+  end
+
+  // ==========================================================================
+  // Clear writes
+  // ==========================================================================
+
+  logic [7:0] clear_addr;
+  logic [2:0] clear_wait;
+  logic       read_clear;
+
+  // Each word read is cleared two cycles later, after its capture, and that
+  // write takes port B ahead of a clear-only pass.
+  assign read_clear = s2_valid & s2_read;
+
+  // An abandoned buffer waits a few cycles so that the engine's last write,
+  // issued before its cancel took effect, lands ahead of the pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 2'b11;
+      clear_mask    <= 2'b00;
+      clear_addr    <= '0;
+      clear_wait    <= '0;
+    end else if (!run) begin
+      clear_pending <= 2'b11;
+      clear_mask    <= 2'b00;
+      clear_addr    <= '0;
+      clear_wait    <= '0;
+    end else begin
+      if (clear_wait != 3'd0) begin
+        clear_wait <= clear_wait - 3'd1;
+      end
+
+      if (clear_mask != 2'b00) begin
+        if (!read_clear) begin
+          clear_addr <= clear_addr + 8'd1;
+          if (clear_addr == LAST_WORD) begin
+            clear_addr <= '0;
+            clear_mask <= 2'b00;
+          end
+        end
+      end else if (clear_pending != 2'b00 && clear_wait == 3'd0) begin
+        clear_mask    <= clear_pending;
+        clear_pending <= 2'b00;
+      end
+
+      if (underrun) begin
+        clear_pending[~display_buf] <= 1'b1;
+        clear_wait                  <= CLEAR_SETTLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_wr_en   <= '0;
+      scan_wr_addr <= '0;
+    end else if (!run) begin
+      scan_wr_en   <= '0;
+    end else if (read_clear) begin
+      scan_wr_en[s2_buf]  <= '1;
+      scan_wr_en[~s2_buf] <= '0;
+      scan_wr_addr        <= s2_addr;
+    end else if (clear_mask != 2'b00) begin
+      scan_wr_en[0] <= {LANES{clear_mask[0]}};
+      scan_wr_en[1] <= {LANES{clear_mask[1]}};
+      scan_wr_addr  <= clear_addr;
+    end else begin
+      scan_wr_en    <= '0;
+    end
+  end
+
+  assign scan_wr_data = {8'h00, clear_color};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b0;
+    end else begin
+      clear_busy <= run & ((clear_pending != 2'b00) | (clear_mask != 2'b00));
+    end
+  end
+
+endmodule
