@@ -25,6 +25,7 @@ module dle_fifo_async #(
   localparam logic [PTR_W-1:0] FULL_FLIP = PTR_W'(3) << (PTR_W - 2);
 
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [PTR_W-1:0] rd_gray;
 
   // ------------------------------------------------------------------------
   // Write side
@@ -78,7 +79,6 @@ module dle_fifo_async #(
 
   logic [PTR_W-1:0] rd_bin;
   logic [PTR_W-1:0] rd_bin_next;
-  logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] rd_gray_next;
   logic [PTR_W-1:0] wr_gray_at_rd;
   logic             rd_pop;
