@@ -193,14 +193,32 @@ package dle_pkg;
 
   // ---------------------------------------------------------------- one issued group
   typedef struct packed {
-    logic              valid;
-    logic              buf_sel;     // render buffer
-    logic [7:0]        word;        // X div 4
-    logic [LANES-1:0]  lane_mask;   // pixels of the span
-    cov_terms_t        cov;
-    bmp_terms_t        bmp;
-    draw_state_t       state;
+    logic               valid;
+    logic               buf_sel;     // render buffer
+    logic [7:0]         word;        // X div 4
+    logic [LANES-1:0]   lane_mask;   // pixels of the span
+    logic signed [15:0] offset;      // 64*word + 8 - anchor x (line xa, point centre)
+    cov_terms_t         cov;
+    bmp_terms_t         bmp;
+    draw_state_t        state;
   } group_t;
+
+  // ---------------------------------------------------------------- products shared by the four coverage lanes
+  // Each field is valid in the lane stage named in its comment, counted from
+  // the cycle of the group.
+  typedef struct packed {
+    logic signed [33:0] product;         // 1: u0*S, v*S or u0*u0
+    logic signed [17:0] slope;           // 1: S
+    logic signed [23:0] slope_48;        // 1: 48*S
+    logic signed [15:0] v;               // 1: py - ya
+    logic        [12:0] band;            // 1: W+8
+    logic        [26:0] reach;           // 1: outer - dy*dy
+    logic        [17:0] ramp;            // 2: outer - inner
+    logic        [23:0] ramp_product;    // 3: (reach - u0*u0)*K mod 2^24
+    logic        [23:0] offset_product;  // 3: u0*K mod 2^24
+    logic        [17:0] scale;           // 3: K
+    logic        [4:0]  row_cov;         // 3: cy or ce
+  } cov_share_t;
 
   // ---------------------------------------------------------------- coverage lane to blend lane
   typedef struct packed {

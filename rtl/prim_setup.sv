@@ -1,0 +1,864 @@
+// ============================================================================
+// prim_setup.sv  Row hit test and span setup of each primitive
+// ============================================================================
+
+module prim_setup
+  import dle_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          clear,
+  // primitives from the decoder
+  input  logic          prim_valid,
+  input  prim_token_t   prim,
+  output logic          prim_take,
+  input  setup_state_t  setup,
+  // queue allocation, in list order
+  input  logic          queue_full,
+  input  logic [2:0]    queue_tail,
+  output logic          alloc,
+  // span terms and range
+  output logic          fill_valid,
+  output logic [2:0]    fill_slot,
+  output cov_terms_t    fill_cov,
+  output logic          fill_empty,
+  output logic [9:0]    fill_lo,
+  output logic [9:0]    fill_hi,
+  output logic          fill_ready,
+  // line results after division
+  output logic [2:0]    look_slot,
+  input  logic [15:0]   look_xa,
+  input  logic [12:0]   look_band,
+  input  logic          look_empty,
+  input  logic [9:0]    look_lo,
+  input  logic [9:0]    look_hi,
+  output logic          slope_valid,
+  output logic [2:0]    slope_slot,
+  output logic [17:0]   slope,
+  output logic          range_valid,
+  output logic [2:0]    range_slot,
+  output logic          range_empty,
+  output logic [9:0]    range_lo,
+  output logic [9:0]    range_hi,
+  output logic          busy
+);
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       empty;
+    logic [9:0] lo;
+    logic [9:0] hi;
+  } range_t;
+
+  function automatic range_t clip(logic signed [15:0] lo, logic signed [15:0] hi,
+                                  logic [9:0] win_lo, logic [9:0] win_hi, logic win_empty);
+    range_t result;
+    result.empty = win_empty || lo > signed'({6'd0, win_hi}) || hi < signed'({6'd0, win_lo}) || lo > hi;
+    result.lo    = lo > signed'({6'd0, win_lo}) ? lo[9:0] : win_lo;
+    result.hi    = hi < signed'({6'd0, win_hi}) ? hi[9:0] : win_hi;
+    return result;
+  endfunction
+
+  function automatic logic [4:0] clamp16(logic signed [16:0] value);
+    if (value < 0) begin
+      return 5'd0;
+    end else if (value > 17'sd16) begin
+      return 5'd16;
+    end
+    return value[4:0];
+  endfunction
+
+  function automatic logic [2:0] bpp_log2_of(logic [3:0] format);
+    case (format)
+      4'd0:    return 3'd0;
+      4'd1:    return 3'd1;
+      4'd2:    return 3'd2;
+      4'd3:    return 3'd3;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  // ceil(4*sqrt(t+1)) for a normalised t in 16..63
+  function automatic logic [383:0] root_table();
+    logic [383:0] table_bits;
+    table_bits = '0;
+    for (int t = 16; t < 64; t++) begin
+      for (int g = 32; g >= 16; g--) begin
+        if (g * g >= 16 * (t + 1)) begin
+          table_bits[t*6 +: 6] = 6'(g);
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [383:0] ROOT_BOUND = root_table();
+
+  localparam logic [1:0] JOB_SLOPE  = 2'd0;
+  localparam logic [1:0] JOB_CENTRE = 2'd1;
+  localparam logic [1:0] JOB_EDGE_A = 2'd2;
+  localparam logic [1:0] JOB_EDGE_B = 2'd3;
+
+  // ==========================================================================
+  // Hit test
+  // ==========================================================================
+
+  logic signed [16:0] xa;
+  logic signed [16:0] ya;
+  logic signed [16:0] xb;
+  logic signed [16:0] yb;
+  logic signed [16:0] row_top;
+  logic signed [16:0] row_end;
+  logic signed [16:0] row_centre;
+  logic signed [10:0] bitmap_y;
+  logic signed [11:0] bitmap_row;
+  logic               rect_hit;
+  logic               point_hit;
+  logic               line_hit;
+  logic               bitmap_hit;
+  logic               hit;
+  logic               is_line;
+  logic               stall;
+  logic [1:0]         phase;
+  logic [2:0]         line_slot;
+  logic               go;
+
+  assign xa         = 17'(prim.xa);
+  assign ya         = 17'(prim.ya);
+  assign xb         = 17'(prim.xb);
+  assign yb         = 17'(prim.yb);
+  assign row_top    = signed'({4'd0, setup.row_top});
+  assign row_end    = row_top + 17'sd16;
+  assign row_centre = signed'({4'd0, setup.row_centre});
+  assign bitmap_y   = prim.ya[14:4];
+  assign bitmap_row = signed'({3'd0, setup.row_top[12:4]}) - 12'(bitmap_y);
+
+  assign rect_hit   = (ya < row_end || yb < row_end) && (ya > row_top || yb > row_top) && xa != xb;
+  assign point_hit  = ya > setup.point_lo && ya < setup.point_hi;
+  assign line_hit   = (ya < setup.line_hi || yb < setup.line_hi) && (ya > setup.line_lo || yb > setup.line_lo)
+                    && !(xa == xb && ya == yb);
+  assign bitmap_hit = setup.bitmap_format <= 4'd6 && setup.bitmap_width != 11'd0
+                    && bitmap_row >= 0 && bitmap_row < signed'({1'b0, setup.bitmap_height});
+
+  always_comb begin
+    case (prim.prim)
+      PRIM_RECT:   hit = rect_hit;
+      PRIM_POINT:  hit = point_hit;
+      PRIM_LINE:   hit = line_hit;
+      PRIM_BITMAP: hit = bitmap_hit;
+      default:     hit = 1'b0;
+    endcase
+    hit = hit && setup.row_pass;
+  end
+
+  // A line leaves three tokens, one for each division it needs, so it holds
+  // the decoder for two extra cycles. Only its first token takes a slot.
+  assign is_line   = prim.prim == PRIM_LINE;
+  assign stall     = hit && phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy));
+  assign go        = prim_valid && hit && !stall;
+  assign prim_take = prim_valid && !stall && (!(is_line && hit) || phase == 2'd2);
+  assign alloc     = go && phase == 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else if (clear) begin
+      phase <= 2'd0;
+    end else if (go && is_line) begin
+      phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      line_slot <= queue_tail;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1
+  // ==========================================================================
+
+  logic               s1_valid;
+  prim_t              s1_kind;
+  logic [1:0]         s1_phase;
+  logic [2:0]         s1_slot;
+  logic signed [16:0] s1_xa;
+  logic signed [16:0] s1_ya;
+  logic signed [16:0] s1_xb;
+  logic signed [16:0] s1_yb;
+  logic signed [16:0] s1_v;
+  logic signed [16:0] s1_edge_a;
+  logic signed [16:0] s1_edge_b;
+  logic [9:0]         s1_win_lo;
+  logic [9:0]         s1_win_hi;
+  logic               s1_win_empty;
+  logic [12:0]        s1_band;
+  logic [12:0]        s1_row_top;
+  logic [10:0]        s1_bitmap_row;
+  logic [13:0]        s1_source;
+  logic [11:0]        s1_stride;
+  logic [3:0]         s1_format;
+  logic [10:0]        s1_width;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= go && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_kind       <= prim.prim;
+    s1_phase      <= phase;
+    s1_slot       <= phase == 2'd0 ? queue_tail : line_slot;
+    s1_xa         <= xa;
+    s1_ya         <= ya;
+    s1_xb         <= xb;
+    s1_yb         <= yb;
+    s1_v          <= row_centre - ya;
+    s1_edge_a     <= setup.edge_lo - ya;
+    s1_edge_b     <= setup.edge_hi - ya;
+    s1_win_lo     <= setup.win_lo;
+    s1_win_hi     <= setup.win_hi;
+    s1_win_empty  <= setup.win_empty;
+    s1_band       <= setup.line_band;
+    s1_row_top    <= setup.row_top;
+    s1_bitmap_row <= bitmap_row[10:0];
+    s1_source     <= setup.bitmap_source;
+    s1_stride     <= setup.bitmap_stride;
+    s1_format     <= setup.bitmap_format;
+    s1_width      <= setup.bitmap_width;
+  end
+
+  // ==========================================================================
+  // Stage 2
+  // ==========================================================================
+
+  logic               s2_valid;
+  prim_t              s2_kind;
+  logic [1:0]         s2_phase;
+  logic [2:0]         s2_slot;
+  logic signed [16:0] s2_x0;
+  logic signed [16:0] s2_x1;
+  logic signed [16:0] s2_y0;
+  logic signed [16:0] s2_y1;
+  logic signed [16:0] s2_ex;
+  logic signed [16:0] s2_ey;
+  logic signed [15:0] s2_xa;
+  logic signed [15:0] s2_v;
+  logic [16:0]        s2_v_abs;
+  logic               s2_v_neg;
+  logic [16:0]        s2_edge_abs;
+  logic               s2_edge_neg;
+  logic [9:0]         s2_win_lo;
+  logic [9:0]         s2_win_hi;
+  logic               s2_win_empty;
+  logic [12:0]        s2_band;
+  logic [12:0]        s2_row_top;
+  logic [26:0]        s2_dy_square;
+  logic [13:0]        s2_texel_row;
+  logic signed [11:0] s2_bitmap_x;
+  logic signed [12:0] s2_bitmap_last;
+  logic [13:0]        s2_source;
+  logic [3:0]         s2_format;
+
+  logic signed [16:0] s1_edge;
+  logic signed [14:0] s1_dy;
+
+  // A point only reaches setup when |dy| < R+8 < 2^14.
+  assign s1_edge = s1_phase == 2'd2 ? s1_edge_b : s1_edge_a;
+  assign s1_dy   = s1_v[14:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind        <= s1_kind;
+    s2_phase       <= s1_phase;
+    s2_slot        <= s1_slot;
+    s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
+    s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
+    s2_y0          <= s1_ya < s1_yb ? s1_ya : s1_yb;
+    s2_y1          <= s1_ya < s1_yb ? s1_yb : s1_ya;
+    s2_ex          <= s1_xb - s1_xa;
+    s2_ey          <= s1_yb - s1_ya;
+    s2_xa          <= 16'(s1_xa);
+    s2_v           <= 16'(s1_v);
+    s2_v_abs       <= s1_v < 0 ? 17'(-s1_v) : 17'(s1_v);
+    s2_v_neg       <= s1_v < 0;
+    s2_edge_abs    <= s1_edge < 0 ? 17'(-s1_edge) : 17'(s1_edge);
+    s2_edge_neg    <= s1_edge < 0;
+    s2_win_lo      <= s1_win_lo;
+    s2_win_hi      <= s1_win_hi;
+    s2_win_empty   <= s1_win_empty;
+    s2_band        <= s1_band;
+    s2_row_top     <= s1_row_top;
+    s2_dy_square   <= 27'(s1_dy * s1_dy);
+    s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
+    s2_bitmap_x    <= 12'(s1_xa >>> 4);
+    s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
+    s2_source      <= s1_source;
+    s2_format      <= s1_format;
+  end
+
+  // ==========================================================================
+  // Stage 3 and the fill of rects and lines
+  // ==========================================================================
+
+  logic               s3_valid;
+  prim_t              s3_kind;
+  logic [1:0]         s3_phase;
+  logic [2:0]         s3_slot;
+  logic signed [15:0] s3_x0;
+  logic signed [15:0] s3_x1;
+  logic signed [15:0] s3_xa;
+  logic signed [15:0] s3_v;
+  logic [16:0]        s3_v_abs;
+  logic               s3_v_neg;
+  logic [16:0]        s3_edge_abs;
+  logic               s3_edge_neg;
+  logic [14:0]        s3_ex_abs;
+  logic               s3_ex_neg;
+  logic [14:0]        s3_ey_abs;
+  logic               s3_ey_neg;
+  logic [4:0]         s3_row_cov;
+  logic signed [11:0] s3_lo;
+  logic signed [11:0] s3_hi;
+  logic               s3_clipped_empty;
+  logic [9:0]         s3_win_lo;
+  logic [9:0]         s3_win_hi;
+  logic               s3_win_empty;
+  logic [12:0]        s3_band;
+  logic [26:0]        s3_reach;
+  logic [16:0]        s3_row_bit;
+  logic signed [11:0] s3_bitmap_x;
+  logic [3:0]         s3_format;
+
+  logic signed [16:0] s2_row_lo;
+  logic signed [16:0] s2_row_hi;
+  range_t             s2_bitmap_range;
+
+  assign s2_row_lo       = s2_y0 > signed'({4'd0, s2_row_top}) ? s2_y0 : signed'({4'd0, s2_row_top});
+  assign s2_row_hi       = s2_y1 < signed'({4'd0, s2_row_top}) + 17'sd16 ? s2_y1 : signed'({4'd0, s2_row_top}) + 17'sd16;
+  assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_kind          <= s2_kind;
+    s3_phase         <= s2_phase;
+    s3_slot          <= s2_slot;
+    s3_x0            <= 16'(s2_x0);
+    s3_x1            <= 16'(s2_x1);
+    s3_xa            <= s2_xa;
+    s3_v             <= s2_v;
+    s3_v_abs         <= s2_v_abs;
+    s3_v_neg         <= s2_v_neg;
+    s3_edge_abs      <= s2_edge_abs;
+    s3_edge_neg      <= s2_edge_neg;
+    s3_ex_abs        <= s2_ex < 0 ? 15'(-s2_ex) : 15'(s2_ex);
+    s3_ex_neg        <= s2_ex < 0;
+    s3_ey_abs        <= s2_ey < 0 ? 15'(-s2_ey) : 15'(s2_ey);
+    s3_ey_neg        <= s2_ey < 0;
+    s3_row_cov       <= clamp16(s2_row_hi - s2_row_lo);
+    s3_clipped_empty <= s2_bitmap_range.empty;
+    s3_win_lo        <= s2_win_lo;
+    s3_win_hi        <= s2_win_hi;
+    s3_win_empty     <= s2_win_empty;
+    s3_band          <= s2_band;
+    s3_reach         <= setup.point_outer - s2_dy_square;
+    s3_row_bit       <= {14'(s2_source + s2_texel_row), 3'd0};
+    s3_bitmap_x      <= s2_bitmap_x;
+    s3_format        <= s2_format;
+    if (s2_kind == PRIM_BITMAP) begin
+      s3_lo <= 12'(s2_bitmap_range.lo);
+      s3_hi <= 12'(s2_bitmap_range.hi);
+    end else begin
+      s3_lo <= 12'(s2_x0 >>> 4);
+      s3_hi <= 12'((s2_x1 - 17'sd1) >>> 4);
+    end
+  end
+
+  logic               s3_y_major;
+  logic               s3_first;
+  logic               s3_early_fill;
+  logic signed [15:0] s3_range_lo;
+  logic signed [15:0] s3_range_hi;
+  range_t             s3_range;
+  span_terms_t        s3_terms;
+
+  assign s3_y_major    = s3_ey_abs > s3_ex_abs;
+  assign s3_first      = s3_phase == 2'd0;
+  assign s3_early_fill = s3_valid && s3_first && (s3_kind == PRIM_RECT || s3_kind == PRIM_LINE);
+
+  // A y-major line gets its range after division, so only the window applies here.
+  always_comb begin
+    if (s3_kind == PRIM_LINE && s3_y_major) begin
+      s3_range_lo = 16'sd0;
+      s3_range_hi = 16'sd799;
+    end else begin
+      s3_range_lo = 16'(s3_lo);
+      s3_range_hi = 16'(s3_hi);
+    end
+    s3_range = clip(s3_range_lo, s3_range_hi, s3_win_lo, s3_win_hi, s3_win_empty);
+    if (s3_row_cov == 5'd0 && (s3_kind == PRIM_RECT || s3_y_major)) begin
+      s3_range.empty = 1'b1;
+    end
+  end
+
+  always_comb begin
+    s3_terms              = '0;
+    s3_terms.line.x0      = s3_x0;
+    s3_terms.line.x1      = s3_x1;
+    s3_terms.line.row_cov = s3_row_cov;
+    s3_terms.line.xa      = s3_xa;
+    s3_terms.line.v       = s3_v;
+    s3_terms.line.band    = s3_band;
+  end
+
+  // ==========================================================================
+  // Stage 4, points and bitmaps
+  // ==========================================================================
+
+  logic               s4_valid;
+  prim_t              s4_kind;
+  logic [2:0]         s4_slot;
+  range_t             s4_range;
+  logic [26:0]        s4_reach;
+  logic [3:0]         s4_root_exponent;
+  logic [5:0]         s4_root_bound;
+  logic signed [15:0] s4_xa;
+  logic [16:0]        s4_row_bit;
+  logic signed [11:0] s4_lo_offset;
+  logic signed [11:0] s4_hi_offset;
+  logic [1:0]         s4_first_lane;
+  logic [3:0]         s4_format;
+
+  // Normalise the reach to six bits with an even shift, so that a small table
+  // gives an upper bound of its square root.
+  logic [3:0] s3_exponent;
+  logic [5:0] s3_mantissa;
+
+  always_comb begin
+    s3_exponent = '0;
+    for (int e = 1; e < 14; e++) begin
+      if (s3_reach >= (27'd1 << (2 * e))) begin
+        s3_exponent = 4'(e);
+      end
+    end
+  end
+
+  assign s3_mantissa = 6'({s3_reach, 4'd0} >> {s3_exponent, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid && (s3_kind == PRIM_POINT || s3_kind == PRIM_BITMAP) && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_kind          <= s3_kind;
+    s4_slot          <= s3_slot;
+    s4_reach         <= s3_reach;
+    s4_root_exponent <= s3_exponent;
+    s4_root_bound    <= ROOT_BOUND[s3_mantissa*6 +: 6];
+    s4_xa            <= s3_xa;
+    s4_row_bit       <= s3_row_bit;
+    s4_lo_offset     <= signed'({s3_lo[11:2], 2'd0}) - s3_bitmap_x;
+    s4_hi_offset     <= signed'({s3_hi[11:2], 2'd0}) - s3_bitmap_x;
+    s4_first_lane    <= s3_lo[1:0];
+    s4_format        <= s3_format;
+    if (s3_kind == PRIM_BITMAP) begin
+      s4_range.empty <= s3_clipped_empty;
+      s4_range.lo    <= s3_lo[9:0];
+      s4_range.hi    <= s3_hi[9:0];
+    end else begin
+      s4_range.empty <= s3_win_empty;
+      s4_range.lo    <= s3_win_lo;
+      s4_range.hi    <= s3_win_hi;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 5 and the fill of points and bitmaps
+  // ==========================================================================
+
+  logic               s5_valid;
+  prim_t              s5_kind;
+  logic [2:0]         s5_slot;
+  range_t             s5_range;
+  logic [26:0]        s5_reach;
+  logic signed [15:0] s5_xa;
+  logic signed [12:0] s5_point_lo;
+  logic signed [12:0] s5_point_hi;
+  logic [16:0]        s5_lo_bit;
+  logic [16:0]        s5_hi_bit;
+  logic [1:0]         s5_first_lane;
+  logic [3:0]         s5_format;
+
+  // Pixel X may be lit when |16X+8-cx| is below the root bound U/16, which
+  // gives X from (16cx-128-U)/256 to (16cx-128+U)/256.
+  logic [18:0]        s4_root_scaled;
+  logic signed [19:0] s4_centre;
+  logic [2:0]         s4_bpp_log2;
+
+  assign s4_root_scaled = 19'(s4_root_bound) << s4_root_exponent;
+  assign s4_centre      = signed'({s4_xa, 4'd0}) - 20'sd128;
+  assign s4_bpp_log2    = bpp_log2_of(s4_format);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_kind       <= s4_kind;
+    s5_slot       <= s4_slot;
+    s5_range      <= s4_range;
+    s5_reach      <= s4_reach;
+    s5_xa         <= s4_xa;
+    s5_point_lo   <= 13'((s4_centre - signed'({1'b0, s4_root_scaled})) >>> 8);
+    s5_point_hi   <= 13'((s4_centre + signed'({1'b0, s4_root_scaled})) >>> 8);
+    s5_lo_bit     <= s4_row_bit + (17'(s4_lo_offset) <<< s4_bpp_log2);
+    s5_hi_bit     <= s4_row_bit + (17'(s4_hi_offset) <<< s4_bpp_log2);
+    s5_first_lane <= s4_first_lane;
+    s5_format     <= s4_format;
+  end
+
+  logic [2:0]  s5_bpp_log2;
+  range_t      s5_point_range;
+  span_terms_t s5_terms;
+
+  assign s5_bpp_log2    = bpp_log2_of(s5_format);
+  assign s5_point_range = clip(16'(s5_point_lo), 16'(s5_point_hi), s5_range.lo, s5_range.hi, s5_range.empty);
+
+  always_comb begin
+    s5_terms = '0;
+    if (s5_kind == PRIM_POINT) begin
+      s5_terms.point.xc    = s5_xa;
+      s5_terms.point.scale = setup.point_scale;
+      s5_terms.point.reach = s5_reach;
+      s5_terms.point.ramp  = setup.point_ramp;
+    end else begin
+      s5_terms.bitmap.format   = s5_format;
+      s5_terms.bitmap.bpp_log2 = s5_bpp_log2;
+      s5_terms.bitmap.lo_bit   = s5_lo_bit;
+      s5_terms.bitmap.hi_bit   = s5_hi_bit;
+      s5_terms.bitmap.lo_word  = 11'((s5_lo_bit + (17'(s5_first_lane) << s5_bpp_log2)) >> 6);
+      s5_terms.bitmap.hi_word  = s5_hi_bit[16:6];
+    end
+  end
+
+  // ---------------------------------------------------------------- fill port
+  // Rects and lines fill from stage 3, points and bitmaps from stage 5, and
+  // they never meet here: a rect or line takes a BEGIN and two vertices after
+  // a point or bitmap, so it reaches stage 3 after the other has left stage 5.
+  fill_port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(s5_valid && s3_early_fill));
+
+  always_comb begin
+    if (s5_valid) begin
+      fill_valid         = 1'b1;
+      fill_slot          = s5_slot;
+      fill_cov.prim      = s5_kind;
+      fill_cov.y_major   = 1'b0;
+      fill_cov.terms     = s5_terms;
+      fill_empty         = s5_kind == PRIM_POINT ? s5_point_range.empty : s5_range.empty;
+      fill_lo            = s5_kind == PRIM_POINT ? s5_point_range.lo : s5_range.lo;
+      fill_hi            = s5_kind == PRIM_POINT ? s5_point_range.hi : s5_range.hi;
+      fill_ready         = 1'b1;
+    end else begin
+      fill_valid         = s3_early_fill;
+      fill_slot          = s3_slot;
+      fill_cov.prim      = s3_kind;
+      fill_cov.y_major   = s3_y_major;
+      fill_cov.terms     = s3_terms;
+      fill_empty         = s3_range.empty;
+      fill_lo            = s3_range.lo;
+      fill_hi            = s3_range.hi;
+      fill_ready         = s3_kind == PRIM_RECT;
+    end
+  end
+
+  // ==========================================================================
+  // Line jobs
+  // ==========================================================================
+
+  // Token 0 divides for the slope S. The others divide |y - ya| * |ex| by |ey|,
+  // giving where the line crosses a row: its centre row for y-major lines, and
+  // both edges of the band py -/+ (W+10) for x-major lines.
+  logic        j1_valid;
+  logic [1:0]  j1_kind;
+  logic [2:0]  j1_slot;
+  logic        j1_negative;
+  logic [16:0] j1_factor;
+  logic [14:0] j1_ex;
+  logic [14:0] j1_den;
+
+  logic        s3_job;
+  logic [1:0]  s3_job_kind;
+
+  always_comb begin
+    s3_job      = s3_valid && s3_kind == PRIM_LINE;
+    s3_job_kind = JOB_SLOPE;
+    case (s3_phase)
+      2'd1:    s3_job_kind = s3_y_major ? JOB_CENTRE : JOB_EDGE_A;
+      2'd2:    s3_job_kind = JOB_EDGE_B;
+      default: s3_job_kind = JOB_SLOPE;
+    endcase
+    if (s3_phase == 2'd2 && s3_y_major) begin
+      s3_job = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j1_valid <= 1'b0;
+    end else begin
+      j1_valid <= s3_job && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    j1_kind <= s3_job_kind;
+    j1_slot <= s3_slot;
+    j1_ex   <= s3_ex_abs;
+    j1_den  <= s3_job_kind == JOB_SLOPE && !s3_y_major ? s3_ex_abs : s3_ey_abs;
+    case (s3_job_kind)
+      JOB_SLOPE: begin
+        j1_factor   <= {2'd0, s3_y_major ? s3_ex_abs : s3_ey_abs};
+        j1_negative <= s3_ex_neg ^ s3_ey_neg;
+      end
+      JOB_CENTRE: begin
+        j1_factor   <= s3_v_abs;
+        j1_negative <= s3_v_neg ^ s3_ex_neg ^ s3_ey_neg;
+      end
+      default: begin
+        j1_factor   <= s3_edge_abs;
+        j1_negative <= s3_edge_neg ^ s3_ex_neg ^ s3_ey_neg;
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------- product, split in two halves
+  logic        j2_valid;
+  logic [1:0]  j2_kind;
+  logic [2:0]  j2_slot;
+  logic        j2_negative;
+  logic [14:0] j2_factor;
+  logic [14:0] j2_den;
+  logic [24:0] j2_low;
+  logic [23:0] j2_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j2_valid <= 1'b0;
+    end else begin
+      j2_valid <= j1_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    j2_kind     <= j1_kind;
+    j2_slot     <= j1_slot;
+    j2_negative <= j1_negative;
+    j2_factor   <= j1_factor[14:0];
+    j2_den      <= j1_den;
+    j2_low      <= j1_factor * j1_ex[7:0];
+    j2_high     <= j1_factor * j1_ex[14:8];
+  end
+
+  logic        j3_valid;
+  logic [31:0] j3_num;
+  logic [14:0] j3_den;
+  logic [5:0]  j3_meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j3_valid <= 1'b0;
+    end else begin
+      j3_valid <= j2_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    j3_den  <= j2_den;
+    j3_meta <= {j2_kind, j2_slot, j2_negative};
+    if (j2_kind == JOB_SLOPE) begin
+      j3_num <= {1'b0, j2_factor, 16'd0};
+    end else begin
+      j3_num <= 32'(j2_low) + {j2_high, 8'd0};
+    end
+  end
+
+  // ---------------------------------------------------------------- divider
+  logic        quot_valid;
+  logic [16:0] quot;
+  logic        quot_sat;
+  logic [5:0]  quot_meta;
+  logic        divider_active;
+
+  setup_divider #(
+    .META (6)
+  ) u_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear),
+    .in_valid  (j3_valid),
+    .in_num    (j3_num),
+    .in_den    (j3_den),
+    .in_meta   (j3_meta),
+    .out_valid (quot_valid),
+    .out_quot  (quot),
+    .out_sat   (quot_sat),
+    .out_meta  (quot_meta),
+    .active    (divider_active)
+  );
+
+  // ==========================================================================
+  // Line results
+  // ==========================================================================
+
+  logic [1:0]         quot_kind;
+  logic               quot_negative;
+  logic signed [18:0] quot_offset;
+
+  assign quot_kind     = quot_meta[5:4];
+  assign look_slot     = quot_meta[3:1];
+  assign quot_negative = quot_meta[0];
+
+  always_comb begin
+    if (quot_sat) begin
+      quot_offset = quot_negative ? -19'sd131072 : 19'sd131072;
+    end else begin
+      quot_offset = quot_negative ? -signed'({2'd0, quot}) : signed'({2'd0, quot});
+    end
+  end
+
+  logic               r1_valid;
+  logic [1:0]         r1_kind;
+  logic [2:0]         r1_slot;
+  logic signed [18:0] r1_offset;
+  logic signed [18:0] r1_xa;
+  logic signed [18:0] r1_band;
+  range_t             r1_static;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= quot_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_kind          <= quot_kind;
+    r1_slot          <= look_slot;
+    r1_offset        <= quot_offset;
+    r1_xa            <= 19'(signed'(look_xa));
+    r1_band          <= signed'({6'd0, look_band});
+    r1_static.empty  <= look_empty;
+    r1_static.lo     <= look_lo;
+    r1_static.hi     <= look_hi;
+  end
+
+  // ---------------------------------------------------------------- band edges in 1/16 pixel
+  // The centre job is within 3 of xl, and an edge job within 1 of the band.
+  // The margins below make the pixel range a superset of the lit pixels.
+  logic               r2_valid;
+  logic [1:0]         r2_kind;
+  logic [2:0]         r2_slot;
+  logic signed [18:0] r2_low;
+  logic signed [18:0] r2_high;
+  range_t             r2_static;
+
+  logic signed [18:0] r1_cross;
+
+  assign r1_cross = r1_xa + r1_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_kind   <= r1_kind;
+    r2_slot   <= r1_slot;
+    r2_static <= r1_static;
+    if (r1_kind == JOB_CENTRE) begin
+      r2_low  <= r1_cross - r1_band + 19'sd3;
+      r2_high <= r1_cross + r1_band - 19'sd4;
+    end else if (r1_kind == JOB_SLOPE) begin
+      r2_low  <= r1_offset;
+      r2_high <= r1_offset;
+    end else begin
+      r2_low  <= r1_cross + 19'sd6;
+      r2_high <= r1_cross - 19'sd7;
+    end
+  end
+
+  logic signed [18:0] edge_low;
+  logic signed [18:0] edge_high;
+
+  always_ff @(posedge clk) begin
+    if (r2_valid && r2_kind == JOB_EDGE_A) begin
+      edge_low  <= r2_low;
+      edge_high <= r2_high;
+    end
+  end
+
+  logic signed [18:0] r2_span_low;
+  logic signed [18:0] r2_span_high;
+  range_t             r2_range;
+
+  always_comb begin
+    r2_span_low  = r2_low;
+    r2_span_high = r2_high;
+    if (r2_kind == JOB_EDGE_B) begin
+      r2_span_low  = edge_low < r2_low ? edge_low : r2_low;
+      r2_span_high = edge_high > r2_high ? edge_high : r2_high;
+    end
+  end
+
+  assign r2_range = clip(16'(r2_span_low >>> 4), 16'(r2_span_high >>> 4), r2_static.lo, r2_static.hi, r2_static.empty);
+
+  assign slope_valid = r2_valid && r2_kind == JOB_SLOPE;
+  assign slope_slot  = r2_slot;
+  assign slope       = 18'(r2_low);
+  assign range_valid = r2_valid && (r2_kind == JOB_CENTRE || r2_kind == JOB_EDGE_B);
+  assign range_slot  = r2_slot;
+  assign range_empty = r2_range.empty;
+  assign range_lo    = r2_range.lo;
+  assign range_hi    = r2_range.hi;
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  assign busy = prim_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid
+             || j1_valid || j2_valid || j3_valid || divider_active || quot_valid || r1_valid || r2_valid;
+
+endmodule
