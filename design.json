@@ -1,0 +1,114 @@
+{
+  "top": "adak_dle",
+  "files": [
+    "rtl/dle_pkg.sv",
+    "rtl/adak_dle.sv",
+    "rtl/bitmap_unit.sv",
+    "rtl/blend_lane.sv",
+    "rtl/coverage_lane.sv",
+    "rtl/coverage_share.sv",
+    "rtl/dle_clock_gate.sv",
+    "rtl/dle_clock_mux.sv",
+    "rtl/dle_clock_reset.sv",
+    "rtl/dle_core.sv",
+    "rtl/dle_fifo_async.sv",
+    "rtl/dle_pad_in.sv",
+    "rtl/dle_pad_inout.sv",
+    "rtl/dle_pad_out.sv",
+    "rtl/dle_pad_supply.sv",
+    "rtl/dle_reset_sync.sv",
+    "rtl/dle_scan_mux.sv",
+    "rtl/dle_sram_bitmap.sv",
+    "rtl/dle_sram_linebuf.sv",
+    "rtl/dle_sram_list.sv",
+    "rtl/dle_sync.sv",
+    "rtl/fetch.sv",
+    "rtl/host_bridge.sv",
+    "rtl/issue.sv",
+    "rtl/line_buffer.sv",
+    "rtl/list_decode.sv",
+    "rtl/mbist.sv",
+    "rtl/mbist_collar_1p.sv",
+    "rtl/mbist_collar_2p.sv",
+    "rtl/mem_arbiter.sv",
+    "rtl/panel_timing.sv",
+    "rtl/point_scale.sv",
+    "rtl/prim_setup.sv",
+    "rtl/regs.sv",
+    "rtl/scanout.sv",
+    "rtl/scanout_read.sv",
+    "rtl/setup_divider.sv",
+    "rtl/span_queue.sv",
+    "rtl/spi_target.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 30.03,
+      "target_ns": 30.03
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 33.33,
+      "target_ns": 33.33
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "adak_dle_tb",
+    "files": [
+      "model/dle_model_pkg.sv",
+      "tb/dle_check_pkg.sv",
+      "tb/dle_lists_pkg.sv",
+      "tb/dle_spi_host.sv",
+      "tb/dle_panel_monitor.sv",
+      "tb/adak_dle_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=render",
+      "+test=frames",
+      "+test=underrun",
+      "+test=spi_resets",
+      "+test=resets",
+      "+test=soft_resets",
+      "+test=reset_sweep",
+      "+test=bist",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dle_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/adak_dle.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,132 @@
+# ============================================================================
+# adak_dle.sdc  Timing constraints for every mode
+# ============================================================================
+
+# ---------------------------------------------------------------- mode
+# Sign-off names the mode; the flow runs without one and times the
+# functional clocks with scan_en left free, so shift paths get hold repair.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set test_modes {shift capture}
+set is_test [expr {$mode in $test_modes}]
+
+# ---------------------------------------------------------------- clocks
+set core_period 9.708
+set pix_period  30.03
+set spi_period  33.33
+set test_period 40.0
+
+if {$is_test} {
+  # clk_core pad feeds every tree through the test clock muxes
+  create_clock -name clk_core -period $test_period [get_ports clk_core]
+} else {
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  create_clock -name clk_pix  -period $pix_period  [get_ports clk_pix]
+  create_clock -name clk_spi  -period $spi_period  [get_ports spi_sclk]
+  create_generated_clock -name clk_pix_fwd -source [get_ports clk_pix] -divide_by 1 [get_ports lcd_pclk]
+}
+
+set_clock_uncertainty -setup 0.3  [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---------------------------------------------------------------- test pins
+# test_mode selects the clock muxes, reset bypasses and scan outputs
+if {$is_test} {
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# scan_en is held in sign-off modes only; the flow times it free
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode ne "flow"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------- board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ---------------------------------------------------------------- host interface
+set spi_inputs  [get_ports {spi_io[*] spi_cs_n}]
+set spi_outputs [get_ports {spi_io[*]}]
+
+if {$is_test} {
+  # scan data in on spi_io, scan enable beside it
+  set_input_delay  -clock clk_core -max [expr {0.2 * $test_period}] [concat $spi_inputs [get_ports scan_en]]
+  set_input_delay  -clock clk_core -min 0.0                         [concat $spi_inputs [get_ports scan_en]]
+} else {
+  set_input_delay  -clock clk_spi -max 13.0 $spi_inputs
+  set_input_delay  -clock clk_spi -min 0.0  $spi_inputs
+  set_output_delay -clock clk_spi -max 15.0 $spi_outputs
+  set_output_delay -clock clk_spi -min 0.0  $spi_outputs
+
+  # An spi_io port is both start and end point of its own pad net. Every
+  # output bit comes from a register, so no path leads from an SPI input to
+  # an SPI output through logic, and only that net is cut here.
+  set_false_path -from $spi_outputs -to $spi_outputs
+  set_input_delay  -clock clk_core -max [expr {0.2 * $core_period}] [get_ports scan_en]
+  set_input_delay  -clock clk_core -min 0.0                         [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------- panel interface
+set panel_outputs [get_ports {lcd_r[*] lcd_g[*] lcd_b[*] lcd_hsync lcd_vsync lcd_de}]
+
+if {$is_test} {
+  # scan data out on lcd_r[3:0]; the other panel pins only toggle
+  set_output_delay -clock clk_core -max [expr {0.2 * $test_period}] [concat $panel_outputs [get_ports lcd_pclk]]
+  set_output_delay -clock clk_core -min 0.0                         [concat $panel_outputs [get_ports lcd_pclk]]
+} else {
+  set_output_delay -clock clk_pix_fwd -max 13.5 $panel_outputs
+  set_output_delay -clock clk_pix_fwd -min 0.0  $panel_outputs
+}
+
+# ---------------------------------------------------------------- interrupt
+if {$is_test} {
+  set_output_delay -clock clk_core -max [expr {0.2 * $test_period}] [get_ports irq]
+} else {
+  set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] [get_ports irq]
+}
+set_output_delay -clock clk_core -min 0.0 [get_ports irq]
+
+# ---------------------------------------------------------------- reset
+# rst_n is asynchronous to every clock and enters through reset
+# synchronizers, so it gets a bound and no hold check.
+set reset_bound $core_period
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ---------------------------------------------------------------- crossings
+# The three pad clocks are asynchronous. Every crossing is a Gray-pointer
+# FIFO, a toggle synchronizer or data held stable under one, so a bound of one
+# core period keeps the skew between bits within a destination cycle.
+if {!$is_test} {
+  # host write FIFO pointers and read request toggle
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+
+  # read data held under the returned toggle, core-ready level
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+  # pixel FIFO, enables, timing registers held static, scanout reset
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
+
+  # line token with the line number held stable, acknowledges
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
+}
