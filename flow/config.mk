@@ -1,0 +1,124 @@
+# ==============================================================================
+# config.mk  Layout flow settings for adak_dle on IHP SG13G2
+# ==============================================================================
+
+FLOW_DIR                   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR                := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD_DIR             ?= $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME          = adak_dle
+export DESIGN_NICKNAME      = adak_dle
+export PLATFORM             = ihp-sg13g2
+
+export NUM_CORES            = 8
+export OR_SEED              = 1
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD_DIR)/synth/adak_dle.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(FLOW_DIR)/constraints/adak_dle.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and macros
+# ------------------------------------------------------------------------------
+
+SRAM_DIR                    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS                 = RM_IHPSG13_1P_1024x32_c2_bm_bist \
+                              RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                              $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                              $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                              $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES            = $(TYP_LIB_FILES)
+
+# Pad cells would otherwise serve as buffers. Scan flops, lockup latches and
+# the clock gate with a test enable are placed by hand only.
+export DONT_USE_CELLS       = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
+                              sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                              sg13g2_sdf* sg13g2_dllrq_1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the cell area after scan, tree and repair, here the placed cells
+# with scan and repair plus 10% for the tree. Cells and macros take 52% of the
+# core less the keep-out. The side is rounded up to 30.24 um, a whole number of
+# sites and rows, and the die adds at least 350 um a side for seal ring, bond
+# pad, pad and core ring, with the core corner on the site and row grid.
+export CELL_AREA_UM2        = 1250000
+MACRO_AREA_UM2              = 1438210
+export KEEPOUT_SIDE         = 300
+export PAD_DEPTH            = 350
+
+export CORE_SIDE           := $(shell awk 'BEGIN { \
+                                 s = sqrt(($(CELL_AREA_UM2) + $(MACRO_AREA_UM2)) / 0.52 + $(KEEPOUT_SIDE) ^ 2); \
+                                 n = int(s / 30.24); if (n * 30.24 < s) n++; printf "%.2f", n * 30.24 }')
+CORE_X                     := $(shell awk 'BEGIN { \
+                                 n = int($(PAD_DEPTH) / 0.48); if (n * 0.48 < $(PAD_DEPTH)) n++; printf "%.2f", n * 0.48 }')
+CORE_Y                     := $(shell awk 'BEGIN { \
+                                 n = int($(PAD_DEPTH) / 3.78); if (n * 3.78 < $(PAD_DEPTH)) n++; printf "%.2f", n * 3.78 }')
+DIE_SIDE                   := $(shell awk 'BEGIN { \
+                                 printf "%.2f", ($(CORE_X) > $(CORE_Y) ? $(CORE_X) : $(CORE_Y)) + $(CORE_SIDE) + $(PAD_DEPTH) }')
+export DIE_AREA             = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA            = $(CORE_X) $(CORE_Y) $(shell awk 'BEGIN { \
+                                 printf "%.2f %.2f", $(CORE_X) + $(CORE_SIDE), $(CORE_Y) + $(CORE_SIDE) }')
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export DONT_BUFFER_PORTS    = 1
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# The macro script blocks placement in the halos itself, 20 um on pin edges
+# and 40 um on the others.
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO     = 0 0
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.50
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT      = 100
+export SKIP_REPORT_METRICS  = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Liberty limits every net to a fanout of 8, clock nets included.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 100
+export HOLD_SLACK_MARGIN    = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing next to some cells.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
