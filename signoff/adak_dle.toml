@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/adak_dle.v"
+synth = "build/flow/synth/adak_dle.v"
 def   = "build/flow/final/adak_dle.def"
 gds   = "build/flow/final/adak_dle.gds"
 

@@ -1,0 +1,114 @@
+# ============================================================================
+# Makefile  Build, check and sign-off targets of adak_dle
+# ============================================================================
+
+include flow/flow.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/adak_dle.toml
+VERILATOR      ?= verilator
+SIM_THREADS    ?= 2
+
+BUILD          := build
+KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: all lint unit bench ci-signoff early check-all signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# RTL lint
+# ----------------------------------------------------------------------------
+
+RTL_FILES  := rtl/dle_pkg.sv $(filter-out rtl/dle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME \
+	  -Wno-UNUSEDPARAM -Wno-PINMISSING -DFUNCTIONAL --top-module adak_dle \
+	  $(RTL_FILES) $(KIT_MODELS) 2> $(BUILD)/lint.log; \
+	  status=$$?; grep -E '^%Error' $(BUILD)/lint.log; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES := blend_path:blend_path_tb engine_front:engine_front_tb \
+                host_path:host_path_tb mbist:mbist_tb scanout_tb:scanout_tb
+
+unit:
+	@mkdir -p $(BUILD)/unit
+	@set -e; for entry in $(UNIT_BENCHES); do \
+	  list=$${entry%%:*}; top=$${entry##*:}; \
+	  echo "unit bench $$top"; \
+	  $(VERILATOR) --binary --timing --assert -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $$top -Mdir $(BUILD)/unit/$$top -f tests/unit/$$list.f > $(BUILD)/unit/$$top.build.log 2>&1; \
+	  ./$(BUILD)/unit/$$top/V$$top +seed=1 > $(BUILD)/unit/$$top.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $(BUILD)/unit/$$top.log || ! grep -q '^BENCH PASS' $(BUILD)/unit/$$top.log; then \
+	    tail -n 20 $(BUILD)/unit/$$top.log; exit 1; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+export SIM_CMD SIM_NETLIST_OPTIONS PNR_CMD
+export SIM_OPTIONS ?= --threads 1 --build-threads 3
+
+FINAL_DEF ?= $(BUILD)/flow/final/adak_dle.def
+FINAL_GDS ?= $(BUILD)/flow/final/adak_dle.gds
+IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
+
+.PHONY: xprop xprop-netlist march march-netlist scan-shift tm2-spacing em own-checks
+
+xprop:
+	python3 scripts/xprop_check.py
+
+xprop-netlist: $(FLOW_NETLIST)
+	python3 scripts/xprop_check.py --netlist $(FLOW_NETLIST)
+
+march:
+	python3 scripts/march_sim.py
+
+march-netlist: $(FLOW_NETLIST)
+	python3 scripts/march_sim.py --netlist $(FLOW_NETLIST)
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS)
+
+em:
+	python3 scripts/check_em.py --ir $(IR_DIR) --def $(FINAL_DEF)
+
+own-checks: xprop-netlist march-netlist scan-shift check_floorplan tm2-spacing em
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+# Function checks that need only the sources
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# Every check of the command on the final layout
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*

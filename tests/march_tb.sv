@@ -1,0 +1,167 @@
+// ============================================================================
+// march_tb.sv  Memory BIST over SPI with per-macro result
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module march_tb;
+
+  localparam realtime CORE_PERIOD = 9.708;
+  localparam realtime PIX_PERIOD  = 30.03;
+  localparam realtime POLL_GAP    = 20000.0;
+  localparam realtime BIST_LIMIT  = 80000 * CORE_PERIOD;
+
+  localparam bit [23:0] REG_STATUS      = 24'h020008;
+  localparam bit [23:0] REG_IRQ_ENABLE  = 24'h02000C;
+  localparam bit [23:0] REG_BIST_CTRL   = 24'h020014;
+  localparam bit [23:0] REG_BIST_RESULT = 24'h020018;
+
+  localparam int STATUS_BIST_BUSY = 2;
+  localparam int STATUS_BIST_DONE = 3;
+  localparam int STATUS_BIST_FAIL = 4;
+  localparam int RESULT_DONE      = 16;
+  localparam int MACROS           = 11;
+
+  // ==========================================================================
+  // Chip and host
+  // ==========================================================================
+
+  logic       clk_core  = 0;
+  logic       clk_pix   = 0;
+  logic       rst_n     = 0;
+  logic       test_mode = 0;
+  logic       scan_en   = 0;
+  wire        spi_sclk;
+  wire        spi_cs_n;
+  wire  [3:0] spi_io;
+  wire        irq;
+  wire  [5:0] lcd_r;
+  wire  [5:0] lcd_g;
+  wire  [5:0] lcd_b;
+  wire        lcd_hsync;
+  wire        lcd_vsync;
+  wire        lcd_de;
+  wire        lcd_pclk;
+
+  adak_dle dut (
+    .clk_core  (clk_core),
+    .clk_pix   (clk_pix),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_io    (spi_io),
+    .irq       (irq),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .lcd_r     (lcd_r),
+    .lcd_g     (lcd_g),
+    .lcd_b     (lcd_b),
+    .lcd_hsync (lcd_hsync),
+    .lcd_vsync (lcd_vsync),
+    .lcd_de    (lcd_de),
+    .lcd_pclk  (lcd_pclk)
+  );
+
+  quad_spi_host host (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_io   (spi_io)
+  );
+
+  always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+  always #(PIX_PERIOD / 2.0)  clk_pix  = !clk_pix;
+
+  // ==========================================================================
+  // Stuck bit on line buffer 1, lane 2 (fail flag 9)
+  // ==========================================================================
+
+  // The force acts on the output of the kit's macro model, so the fault sits
+  // behind every register of the design, as a defective bit cell would.
+  string stuck_port;
+
+  initial begin
+    if (!$value$plusargs("stuck=%s", stuck_port))
+      stuck_port = "none";
+    case (stuck_port)
+      "none": ;
+`ifdef NETLIST
+      "a":    force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .A_DOUT[13] = 1'b1;
+      "b":    force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .B_DOUT[7] = 1'b0;
+`else
+      "a":    force dut.u_core.u_linebuf.u_lb_1_2.u_macro.A_DOUT[13] = 1'b1;
+      "b":    force dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[7] = 1'b0;
+`endif
+      default: $fatal(1, "march: unknown +stuck=%s", stuck_port);
+    endcase
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function automatic string macro_name(int index);
+    if (index == 0)
+      return "display list";
+    if (index <= 2)
+      return $sformatf("bitmap bank %0d", index - 1);
+    return $sformatf("line buffer %0d lane %0d", (index - 3) / 4, (index - 3) % 4);
+  endfunction
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [10:0] expected;
+    realtime     started;
+    int          failures;
+
+    if (!$value$plusargs("expect_fail=%h", expected))
+      expected = '0;
+
+    #(100.0);
+    rst_n = 1;
+    #(10 * CORE_PERIOD);
+
+    host.write_word(REG_IRQ_ENABLE, 32'h00000004);
+    host.write_word(REG_BIST_CTRL, 32'h00000001);
+    started = $realtime;
+
+    host.read_word(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
+      $fatal(1, "march: STATUS 0x%08h right after the start, expected BIST_BUSY 1 and BIST_DONE 0", status);
+
+    do begin
+      #(POLL_GAP);
+      host.read_word(REG_STATUS, status);
+      if ($isunknown(status))
+        $fatal(1, "march: STATUS read 0x%08h at %0.1f us", status, $realtime / 1000.0);
+    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_LIMIT + POLL_GAP);
+    if (!status[STATUS_BIST_DONE])
+      $fatal(1, "march: BIST_DONE still 0 after %0.1f us", ($realtime - started) / 1000.0);
+    $display("march: BIST_DONE seen %0.1f us after the start", ($realtime - started) / 1000.0);
+
+    host.read_word(REG_BIST_RESULT, result);
+    if ($isunknown(result) || !result[RESULT_DONE])
+      $fatal(1, "march: BIST_RESULT read 0x%08h, DONE not set", result);
+    for (int index = 0; index < MACROS; index++)
+      $display("march: macro %2d  %-22s %s", index, macro_name(index), result[index] ? "fail" : "pass");
+
+    failures = 0;
+    if (result[10:0] !== expected) begin
+      $display("march: fail flags 0x%03h, expected 0x%03h", result[10:0], expected);
+      failures++;
+    end
+    if (status[STATUS_BIST_FAIL] !== |expected) begin
+      $display("march: STATUS.BIST_FAIL is %b, expected %b", status[STATUS_BIST_FAIL], |expected);
+      failures++;
+    end
+    if (irq !== 1'b1) begin
+      $display("march: irq is %b with BIST_DONE enabled", irq);
+      failures++;
+    end
+    if (failures != 0)
+      $fatal(1, "march: FAIL with stuck=%s", stuck_port);
+    $display("march: PASS with stuck=%s, fail flags 0x%03h", stuck_port, result[10:0]);
+    $finish;
+  end
+
+endmodule
