@@ -10,6 +10,9 @@ package dle_pkg;
   localparam int LINE_WORDS = 200;    // words per lane bank for 800 pixels
   localparam int ACTIVE_W   = 800;
   localparam int ACTIVE_H   = 480;
+  localparam int PAINTS     = 4;      // paint table entries
+
+  typedef logic [1:0] paint_index_t;
 
   // ---------------------------------------------------------------- primitives
   typedef enum logic [2:0] {
@@ -142,7 +145,7 @@ package dle_pkg;
   // ---------------------------------------------------------------- one queued span
   typedef struct packed {
     cov_terms_t   cov;
-    paint_state_t paint;
+    paint_index_t paint;           // paint table entry
     logic         empty;           // no pixel of the row is drawn
     logic [9:0]   x_lo;
     logic [9:0]   x_hi;

@@ -186,6 +186,7 @@ module fetch
   prim_token_t   prim;
   logic          prim_take;
   paint_state_t  paint;
+  logic          paint_load;
   setup_state_t  setup;
 
   list_decode u_decode (
@@ -203,10 +204,12 @@ module fetch
     .prim       (prim),
     .prim_take  (prim_take),
     .paint      (paint),
+    .paint_load (paint_load),
     .setup      (setup)
   );
 
   logic          queue_full;
+  logic          alloc_block;
   logic [2:0]    queue_tail;
   logic          alloc;
   logic          fill_valid;
@@ -240,7 +243,7 @@ module fetch
     .prim        (prim),
     .prim_take   (prim_take),
     .setup       (setup),
-    .queue_full  (queue_full),
+    .queue_full  (alloc_block),
     .queue_tail  (queue_tail),
     .alloc       (alloc),
     .fill_valid  (fill_valid),
@@ -267,17 +270,56 @@ module fetch
     .busy        (setup_busy)
   );
 
+  // ---------------------------------------------------------------- paint table
+  // Spans refer to their paint state by a table entry. A primitive whose paint
+  // changed since the last one writes the next entry, and waits while a span
+  // or a group in flight still refers to that entry.
+  paint_state_t      paint_table [PAINTS];
+  paint_index_t      paint_index;
+  paint_index_t      paint_next;
+  logic              paint_stored;
+  logic              paint_write;
+  paint_index_t      alloc_paint;
+  logic [PAINTS-1:0] paint_used;
+
+  assign paint_used  = queue_paint_used | issue_paint_used;
+  assign paint_next  = paint_index + 2'd1;
+  assign alloc_block = queue_full || (!paint_stored && paint_used[paint_next]);
+  assign paint_write = alloc && !paint_stored;
+  assign alloc_paint = paint_stored ? paint_index : paint_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paint_index  <= '0;
+      paint_stored <= 1'b0;
+    end else if (flush) begin
+      paint_stored <= 1'b0;
+    end else begin
+      if (paint_write) begin
+        paint_index <= paint_next;
+      end
+      paint_stored <= (paint_stored || paint_write) && !paint_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (paint_write) begin
+      paint_table[paint_next] <= paint;
+    end
+  end
+
   logic          head_ready;
   span_t         head;
   logic          pop;
   logic          queue_idle;
+  logic [PAINTS-1:0] queue_paint_used;
 
   span_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (flush),
     .alloc       (alloc),
-    .alloc_paint (paint),
+    .alloc_paint (alloc_paint),
     .full        (queue_full),
     .tail        (queue_tail),
     .fill_valid  (fill_valid),
@@ -304,14 +346,16 @@ module fetch
     .head_ready  (head_ready),
     .head        (head),
     .pop         (pop),
-    .idle        (queue_idle)
+    .idle        (queue_idle),
+    .paint_used  (queue_paint_used)
   );
 
   // ==========================================================================
   // Issue
   // ==========================================================================
 
-  logic issue_idle;
+  logic              issue_idle;
+  logic [PAINTS-1:0] issue_paint_used;
 
   issue u_issue (
     .clk           (clk),
@@ -324,7 +368,9 @@ module fetch
     .bmp_host_next (bmp_host_next),
     .group         (group),
     .op_state      (op_state),
-    .idle          (issue_idle)
+    .idle          (issue_idle),
+    .paint_table   (paint_table),
+    .paint_used    (issue_paint_used)
   );
 
   assign finish = running && list_end && !setup_busy && queue_idle && issue_idle && blend_busy == '0;

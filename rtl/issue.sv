@@ -18,7 +18,10 @@ module issue
   // group bus, and the paint state of the pixels leaving the lanes
   output group_t       group,
   output draw_state_t  op_state,
-  output logic         idle
+  output logic         idle,
+  // paint table and the entries that spans and groups still refer to
+  input  paint_state_t paint_table [PAINTS],
+  output logic [PAINTS-1:0] paint_used
 );
 
   // ==========================================================================
@@ -32,7 +35,7 @@ module issue
   typedef struct packed {
     logic         valid;
     cov_terms_t   cov;
-    paint_state_t paint;
+    paint_index_t paint;
     logic [7:0]   lo;
     logic [7:0]   hi;
     logic [3:0]   lo_mask;
@@ -259,7 +262,7 @@ module issue
   logic         chosen_younger;
   logic         chosen_hi;
   cov_terms_t   chosen_cov;
-  paint_state_t chosen_paint;
+  paint_index_t chosen_paint;
   logic [7:0]   chosen_word;
   logic [15:0]  chosen_offset;
   logic [3:0]   chosen_mask;
@@ -301,7 +304,7 @@ module issue
   logic [15:0]  group_offset;
   cov_terms_t   group_cov;
   bmp_terms_t   group_bmp;
-  paint_state_t group_paint;
+  paint_index_t group_paint;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -331,7 +334,7 @@ module issue
   assign group.offset    = group_offset;
   assign group.cov       = group_cov;
   assign group.bmp       = group_bmp;
-  assign group.state     = draw_state_of(group_paint);
+  assign group.state     = draw_state_of(paint_table[group_paint]);
 
   // ---------------------------------------------------------------- the two groups issued last
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,16 +362,24 @@ module issue
   // Lane pipeline
   // ==========================================================================
 
-  // The paint state is common to the four lanes, so it is delayed here once
-  // instead of in every lane.
-  paint_state_t [LAT_PIX-1:0] paint_delay;
+  // The paint state is common to the four lanes, so its table entry is
+  // delayed here once and read as the pixels leave the lanes.
+  paint_index_t [LAT_PIX-1:0] paint_delay;
   logic         [LAT_PIX-1:0] flight;
 
   always_ff @(posedge clk) begin
     paint_delay <= {paint_delay[LAT_PIX-2:0], group_paint};
   end
 
-  assign op_state = draw_state_of(paint_delay[LAT_PIX-1]);
+  // The entry is read a cycle early and registered, because the blend lanes
+  // multiply with its alpha in their first stage.
+  paint_state_t op_paint;
+
+  always_ff @(posedge clk) begin
+    op_paint <= paint_table[paint_delay[LAT_PIX-2]];
+  end
+
+  assign op_state = draw_state_of(op_paint);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,5 +392,24 @@ module issue
   end
 
   assign idle = !older.valid && !younger.valid && !group_valid && flight == '0;
+
+  // ---------------------------------------------------------------- paint entries in use
+  always_comb begin
+    paint_used = '0;
+    if (older.valid) begin
+      paint_used[older.paint] = 1'b1;
+    end
+    if (younger.valid) begin
+      paint_used[younger.paint] = 1'b1;
+    end
+    if (group_valid) begin
+      paint_used[group_paint] = 1'b1;
+    end
+    for (int d = 0; d < LAT_PIX; d++) begin
+      if (flight[d]) begin
+        paint_used[paint_delay[d]] = 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -22,6 +22,7 @@ module list_decode
   input  logic          prim_take,
   // state
   output paint_state_t  paint,
+  output logic          paint_load,
   output setup_state_t  setup
 );
 
@@ -89,8 +90,11 @@ module list_decode
   logic [14:0] first_x;
   logic [14:0] first_y;
   logic        radius_load;
+  logic        radius_loaded;
 
   assign radius_load = take && is_command && opcode == OP_POINT_SIZE;
+  assign paint_load  = take && is_command && (opcode == OP_COLOR_RGB || opcode == OP_COLOR_A
+                    || opcode == OP_STENCIL_FUNC || opcode == OP_STENCIL_OP || opcode == OP_BLEND_FUNC);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,12 +260,22 @@ module list_decode
   logic [17:0] point_ramp;
   logic [17:0] point_scale;
 
+  // The terms start from the radius register a cycle after the command, which
+  // keeps the list handshake out of their load path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radius_loaded <= 1'b0;
+    end else begin
+      radius_loaded <= radius_load && !(start || clear);
+    end
+  end
+
   point_scale u_point (
     .clk          (clk),
     .rst_n        (rst_n),
     .load_default (start || clear),
-    .start        (radius_load),
-    .radius       (word[12:0]),
+    .start        (radius_loaded),
+    .radius       (radius),
     .busy         (point_busy),
     .outer        (point_outer),
     .ramp         (point_ramp),
@@ -269,8 +283,9 @@ module list_decode
   );
 
   // ---------------------------------------------------------------- derived setup state
-  // Registered one cycle behind the draw state. A primitive reaches setup two
-  // cycles after the last command ahead of it, so it always sees its own state.
+  // Sums are registered one cycle behind the draw state. A primitive reaches
+  // setup two cycles after the last command ahead of it, so it always sees its
+  // own state. Plain fields are passed as they are.
   logic [11:0] scissor_x_end;
   logic [11:0] scissor_y_end;
   logic [11:0] window_last;
@@ -278,6 +293,7 @@ module list_decode
   logic [12:0] row_centre;
   logic [13:0] point_reach;
   logic [12:0] line_band;
+  setup_state_t setup_sums;
 
   assign scissor_x_end = 12'({1'b0, scissor_x} + scissor_w);
   assign scissor_y_end = 12'({1'b0, scissor_y} + scissor_h);
@@ -288,28 +304,32 @@ module list_decode
   assign line_band     = {1'b0, half_width} + 13'd8;
 
   always_ff @(posedge clk) begin
-    setup.row_pass      <= ({1'b0, scissor_y} <= {3'd0, line}) && ({3'd0, line} < scissor_y_end);
-    setup.win_empty     <= scissor_x_end == 12'd0 || {1'b0, scissor_x} >= scissor_x_end || scissor_x > 11'd799;
-    setup.win_lo        <= scissor_x[9:0];
-    setup.win_hi        <= window_last > 12'd799 ? 10'd799 : window_last[9:0];
-    setup.row_top       <= row_top;
-    setup.row_centre    <= row_centre;
-    setup.point_lo      <= 17'(signed'({4'd0, row_centre}) - signed'({3'd0, point_reach}));
-    setup.point_hi      <= 17'(signed'({4'd0, row_centre}) + signed'({3'd0, point_reach}));
-    setup.point_busy    <= point_busy || radius_load;
-    setup.point_outer   <= point_outer;
-    setup.point_ramp    <= point_ramp;
-    setup.point_scale   <= point_scale;
-    setup.line_band     <= line_band;
-    setup.line_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd10);
-    setup.line_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd10);
-    setup.edge_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd2);
-    setup.edge_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd2);
-    setup.bitmap_source <= bitmap_source;
-    setup.bitmap_format <= bitmap_format;
-    setup.bitmap_stride <= bitmap_stride;
-    setup.bitmap_width  <= bitmap_width;
-    setup.bitmap_height <= bitmap_height;
+    setup_sums.row_pass      <= ({1'b0, scissor_y} <= {3'd0, line}) && ({3'd0, line} < scissor_y_end);
+    setup_sums.win_empty     <= scissor_x_end == 12'd0 || {1'b0, scissor_x} >= scissor_x_end || scissor_x > 11'd799;
+    setup_sums.win_lo        <= scissor_x[9:0];
+    setup_sums.win_hi        <= window_last > 12'd799 ? 10'd799 : window_last[9:0];
+    setup_sums.point_lo      <= 17'(signed'({4'd0, row_centre}) - signed'({3'd0, point_reach}));
+    setup_sums.point_hi      <= 17'(signed'({4'd0, row_centre}) + signed'({3'd0, point_reach}));
+    setup_sums.point_busy    <= point_busy || radius_load || radius_loaded;
+    setup_sums.line_band     <= line_band;
+    setup_sums.line_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd10);
+    setup_sums.line_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd10);
+    setup_sums.edge_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd2);
+    setup_sums.edge_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd2);
+  end
+
+  always_comb begin
+    setup               = setup_sums;
+    setup.row_top       = row_top;
+    setup.row_centre    = row_centre;
+    setup.point_outer   = point_outer;
+    setup.point_ramp    = point_ramp;
+    setup.point_scale   = point_scale;
+    setup.bitmap_source = bitmap_source;
+    setup.bitmap_format = bitmap_format;
+    setup.bitmap_stride = bitmap_stride;
+    setup.bitmap_width  = bitmap_width;
+    setup.bitmap_height = bitmap_height;
   end
 
 endmodule

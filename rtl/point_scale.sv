@@ -37,22 +37,25 @@ module point_scale (
   endfunction
 
   // ---------------------------------------------------------------- iteration state
+  // The square is a right-shifting multiply, so each step adds only 14 bits.
   logic [12:0] divisor;
   logic [13:0] factor;
   logic [12:0] remainder;
-  logic [14:0] quotient;
-  logic [26:0] square;
+  logic [15:0] quotient;
+  logic [27:0] product;
   logic [4:0]  step;
 
   logic [13:0] trial;
   logic        fits;
   logic [3:0]  bit_index;
   logic        small_radius;
+  logic [14:0] product_sum;
 
   assign bit_index    = 4'(STEPS - 1 - int'(step));
   assign trial        = {remainder, SCALE_LOW[bit_index]};
   assign fits         = trial >= {1'b0, divisor};
   assign small_radius = divisor < 13'd8;
+  assign product_sum  = {1'b0, product[27:14]} + (product[0] ? {1'b0, factor} : 15'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,28 +75,29 @@ module point_scale (
       step <= '0;
     end else if (busy) begin
       step <= step + 5'd1;
-      if (int'(step) == STEPS - 1) begin
+      if (int'(step) == STEPS) begin
         busy  <= 1'b0;
-        outer <= square;
-        ramp  <= small_radius ? square[17:0] : {divisor, 5'd0};
-        scale <= small_radius ? small_scale(divisor[2:0]) : {2'b00, quotient, fits};
+        outer <= 27'(product);
+        ramp  <= small_radius ? product[17:0] : {divisor, 5'd0};
+        scale <= small_radius ? small_scale(divisor[2:0]) : {2'b00, quotient};
       end
     end
   end
 
-  // Division 522240 / R and the square (R+8)^2 run side by side, one bit per cycle.
+  // Division 522240 / R and the square (R+8)^2 run side by side, one bit per
+  // cycle, and the results are taken one cycle after the last step.
   always_ff @(posedge clk) begin
     if (start) begin
       divisor   <= radius;
       factor    <= {1'b0, radius} + 14'd8;
       remainder <= {10'd0, SCALE_NUM[18:16]};
       quotient  <= '0;
-      square    <= '0;
-    end else if (busy) begin
+      product   <= {14'd0, {1'b0, radius} + 14'd8};
+    end else if (busy && int'(step) < STEPS) begin
       remainder <= fits ? 13'(trial - {1'b0, divisor}) : trial[12:0];
-      quotient  <= {quotient[13:0], fits};
-      if (step < 5'd14 && factor[step[3:0]]) begin
-        square <= square + (27'(factor) << step);
+      quotient  <= {quotient[14:0], fits};
+      if (step < 5'd14) begin
+        product <= {product_sum, product[13:1]};
       end
     end
   end

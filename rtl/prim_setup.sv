@@ -97,6 +97,10 @@ module prim_setup
 
   localparam logic [383:0] ROOT_BOUND = root_table();
 
+  // A divider unit takes a job every 18 cycles, the next line's first job
+  // reaching it that many cycles after this line's.
+  localparam int         LINE_GAP   = 17;
+
   localparam logic [1:0] JOB_SLOPE  = 2'd0;
   localparam logic [1:0] JOB_CENTRE = 2'd1;
   localparam logic [1:0] JOB_EDGE_A = 2'd2;
@@ -124,6 +128,7 @@ module prim_setup
   logic               stall;
   logic [1:0]         phase;
   logic [2:0]         line_slot;
+  logic [4:0]         line_wait;
   logic               go;
 
   assign xa         = 17'(prim.xa);
@@ -157,7 +162,8 @@ module prim_setup
   // A line leaves three tokens, one for each division it needs, so it holds
   // the decoder for two extra cycles. Only its first token takes a slot.
   assign is_line   = prim.prim == PRIM_LINE;
-  assign stall     = hit && phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy));
+  assign stall     = hit && phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy)
+                                              || (is_line && line_wait != 5'd0));
   assign go        = prim_valid && hit && !stall;
   assign prim_take = prim_valid && !stall && (!(is_line && hit) || phase == 2'd2);
   assign alloc     = go && phase == 2'd0;
@@ -175,6 +181,18 @@ module prim_setup
   always_ff @(posedge clk) begin
     if (alloc) begin
       line_slot <= queue_tail;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_wait <= '0;
+    end else if (clear) begin
+      line_wait <= '0;
+    end else if (alloc && is_line) begin
+      line_wait <= 5'(LINE_GAP);
+    end else if (line_wait != 5'd0) begin
+      line_wait <= line_wait - 5'd1;
     end
   end
 
@@ -245,8 +263,8 @@ module prim_setup
   logic [2:0]         s2_slot;
   logic signed [16:0] s2_x0;
   logic signed [16:0] s2_x1;
-  logic signed [16:0] s2_y0;
-  logic signed [16:0] s2_y1;
+  logic [4:0]         s2_cover_a;
+  logic [4:0]         s2_cover_b;
   logic signed [16:0] s2_ex;
   logic signed [16:0] s2_ey;
   logic signed [15:0] s2_xa;
@@ -259,7 +277,6 @@ module prim_setup
   logic [9:0]         s2_win_hi;
   logic               s2_win_empty;
   logic [12:0]        s2_band;
-  logic [12:0]        s2_row_top;
   logic [26:0]        s2_dy_square;
   logic [13:0]        s2_texel_row;
   logic signed [11:0] s2_bitmap_x;
@@ -288,8 +305,8 @@ module prim_setup
     s2_slot        <= s1_slot;
     s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
-    s2_y0          <= s1_ya < s1_yb ? s1_ya : s1_yb;
-    s2_y1          <= s1_ya < s1_yb ? s1_yb : s1_ya;
+    s2_cover_a     <= clamp16(s1_ya - signed'({4'd0, s1_row_top}));
+    s2_cover_b     <= clamp16(s1_yb - signed'({4'd0, s1_row_top}));
     s2_ex          <= s1_xb - s1_xa;
     s2_ey          <= s1_yb - s1_ya;
     s2_xa          <= 16'(s1_xa);
@@ -302,7 +319,6 @@ module prim_setup
     s2_win_hi      <= s1_win_hi;
     s2_win_empty   <= s1_win_empty;
     s2_band        <= s1_band;
-    s2_row_top     <= s1_row_top;
     s2_dy_square   <= 27'(s1_dy * s1_dy);
     s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
     s2_bitmap_x    <= 12'(s1_xa >>> 4);
@@ -344,12 +360,14 @@ module prim_setup
   logic signed [11:0] s3_bitmap_x;
   logic [3:0]         s3_format;
 
-  logic signed [16:0] s2_row_lo;
-  logic signed [16:0] s2_row_hi;
+  // Each vertex row is clamped to the pixel row first, so cy is the distance
+  // between the two clamped values.
+  logic [4:0]         s2_cover_lo;
+  logic [4:0]         s2_cover_hi;
   range_t             s2_bitmap_range;
 
-  assign s2_row_lo       = s2_y0 > signed'({4'd0, s2_row_top}) ? s2_y0 : signed'({4'd0, s2_row_top});
-  assign s2_row_hi       = s2_y1 < signed'({4'd0, s2_row_top}) + 17'sd16 ? s2_y1 : signed'({4'd0, s2_row_top}) + 17'sd16;
+  assign s2_cover_lo     = s2_cover_a < s2_cover_b ? s2_cover_a : s2_cover_b;
+  assign s2_cover_hi     = s2_cover_a < s2_cover_b ? s2_cover_b : s2_cover_a;
   assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -376,7 +394,7 @@ module prim_setup
     s3_ex_neg        <= s2_ex < 0;
     s3_ey_abs        <= s2_ey < 0 ? 15'(-s2_ey) : 15'(s2_ey);
     s3_ey_neg        <= s2_ey < 0;
-    s3_row_cov       <= clamp16(s2_row_hi - s2_row_lo);
+    s3_row_cov       <= s2_cover_hi - s2_cover_lo;
     s3_clipped_empty <= s2_bitmap_range.empty;
     s3_win_lo        <= s2_win_lo;
     s3_win_hi        <= s2_win_hi;
@@ -660,15 +678,19 @@ module prim_setup
     endcase
   end
 
-  // ---------------------------------------------------------------- product, split in two halves
+  // ---------------------------------------------------------------- product in four parts
+  // The product |y - ya| * |ex| is formed from 9 by 8 bit parts and summed
+  // over two stages, so no stage holds a long carry chain.
   logic        j2_valid;
   logic [1:0]  j2_kind;
   logic [2:0]  j2_slot;
   logic        j2_negative;
   logic [14:0] j2_factor;
   logic [14:0] j2_den;
-  logic [24:0] j2_low;
-  logic [23:0] j2_high;
+  logic [16:0] j2_part_ll;
+  logic [15:0] j2_part_lh;
+  logic [15:0] j2_part_hl;
+  logic [14:0] j2_part_hh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -684,12 +706,17 @@ module prim_setup
     j2_negative <= j1_negative;
     j2_factor   <= j1_factor[14:0];
     j2_den      <= j1_den;
-    j2_low      <= j1_factor * j1_ex[7:0];
-    j2_high     <= j1_factor * j1_ex[14:8];
+    j2_part_ll  <= j1_factor[8:0] * j1_ex[7:0];
+    j2_part_lh  <= j1_factor[8:0] * j1_ex[14:8];
+    j2_part_hl  <= j1_factor[16:9] * j1_ex[7:0];
+    j2_part_hh  <= j1_factor[16:9] * j1_ex[14:8];
   end
 
   logic        j3_valid;
-  logic [31:0] j3_num;
+  logic [1:0]  j3_kind;
+  logic [14:0] j3_factor;
+  logic [24:0] j3_low;
+  logic [23:0] j3_high;
   logic [14:0] j3_den;
   logic [5:0]  j3_meta;
 
@@ -702,16 +729,46 @@ module prim_setup
   end
 
   always_ff @(posedge clk) begin
-    j3_den  <= j2_den;
-    j3_meta <= {j2_kind, j2_slot, j2_negative};
-    if (j2_kind == JOB_SLOPE) begin
-      j3_num <= {1'b0, j2_factor, 16'd0};
+    j3_kind   <= j2_kind;
+    j3_factor <= j2_factor;
+    j3_low    <= 25'(j2_part_ll) + {j2_part_lh, 8'd0};
+    j3_high   <= 24'(j2_part_hl) + {j2_part_hh, 8'd0};
+    j3_den    <= j2_den;
+    j3_meta   <= {j2_kind, j2_slot, j2_negative};
+  end
+
+  logic        j4_valid;
+  logic [1:0]  j4_unit;
+  logic [31:0] j4_num;
+  logic [14:0] j4_den;
+  logic [5:0]  j4_meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j4_valid <= 1'b0;
     end else begin
-      j3_num <= 32'(j2_low) + {j2_high, 8'd0};
+      j4_valid <= j3_valid && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    j4_den  <= j3_den;
+    j4_meta <= j3_meta;
+    case (j3_kind)
+      JOB_SLOPE:  j4_unit <= 2'd0;
+      JOB_EDGE_B: j4_unit <= 2'd2;
+      default:    j4_unit <= 2'd1;
+    endcase
+    if (j3_kind == JOB_SLOPE) begin
+      j4_num <= {1'b0, j3_factor, 16'd0};
+    end else begin
+      j4_num <= 32'(j3_low) + {j3_high[22:0], 9'd0};
     end
   end
 
   // ---------------------------------------------------------------- divider
+  // Each job of a line has its own unit, so a line holds the divider for
+  // LINE_GAP cycles and the next line waits at the hit test.
   logic        quot_valid;
   logic [16:0] quot;
   logic        quot_sat;
@@ -719,15 +776,17 @@ module prim_setup
   logic        divider_active;
 
   setup_divider #(
-    .META (6)
+    .META  (6),
+    .UNITS (3)
   ) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (clear),
-    .in_valid  (j3_valid),
-    .in_num    (j3_num),
-    .in_den    (j3_den),
-    .in_meta   (j3_meta),
+    .in_valid  (j4_valid),
+    .in_unit   (j4_unit),
+    .in_num    (j4_num),
+    .in_den    (j4_den),
+    .in_meta   (j4_meta),
     .out_valid (quot_valid),
     .out_quot  (quot),
     .out_sat   (quot_sat),
@@ -760,7 +819,8 @@ module prim_setup
   logic [2:0]         r1_slot;
   logic signed [18:0] r1_offset;
   logic signed [18:0] r1_xa;
-  logic signed [18:0] r1_band;
+  logic signed [14:0] r1_low_margin;
+  logic signed [14:0] r1_high_margin;
   range_t             r1_static;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -776,7 +836,8 @@ module prim_setup
     r1_slot          <= look_slot;
     r1_offset        <= quot_offset;
     r1_xa            <= 19'(signed'(look_xa));
-    r1_band          <= signed'({6'd0, look_band});
+    r1_low_margin    <= quot_kind == JOB_CENTRE ? 15'sd3 - signed'({2'd0, look_band}) : 15'sd6;
+    r1_high_margin   <= quot_kind == JOB_CENTRE ? signed'({2'd0, look_band}) - 15'sd4 : -15'sd7;
     r1_static.empty  <= look_empty;
     r1_static.lo     <= look_lo;
     r1_static.hi     <= look_hi;
@@ -784,17 +845,13 @@ module prim_setup
 
   // ---------------------------------------------------------------- band edges in 1/16 pixel
   // The centre job is within 3 of xl, and an edge job within 1 of the band.
-  // The margins below make the pixel range a superset of the lit pixels.
+  // The margins make the pixel range a superset of the lit pixels.
   logic               r2_valid;
   logic [1:0]         r2_kind;
   logic [2:0]         r2_slot;
   logic signed [18:0] r2_low;
   logic signed [18:0] r2_high;
   range_t             r2_static;
-
-  logic signed [18:0] r1_cross;
-
-  assign r1_cross = r1_xa + r1_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -808,15 +865,12 @@ module prim_setup
     r2_kind   <= r1_kind;
     r2_slot   <= r1_slot;
     r2_static <= r1_static;
-    if (r1_kind == JOB_CENTRE) begin
-      r2_low  <= r1_cross - r1_band + 19'sd3;
-      r2_high <= r1_cross + r1_band - 19'sd4;
-    end else if (r1_kind == JOB_SLOPE) begin
+    if (r1_kind == JOB_SLOPE) begin
       r2_low  <= r1_offset;
       r2_high <= r1_offset;
     end else begin
-      r2_low  <= r1_cross + 19'sd6;
-      r2_high <= r1_cross - 19'sd7;
+      r2_low  <= r1_xa + r1_offset + 19'(r1_low_margin);
+      r2_high <= r1_xa + r1_offset + 19'(r1_high_margin);
     end
   end
 
@@ -832,7 +886,6 @@ module prim_setup
 
   logic signed [18:0] r2_span_low;
   logic signed [18:0] r2_span_high;
-  range_t             r2_range;
 
   always_comb begin
     r2_span_low  = r2_low;
@@ -843,22 +896,45 @@ module prim_setup
     end
   end
 
-  assign r2_range = clip(16'(r2_span_low >>> 4), 16'(r2_span_high >>> 4), r2_static.lo, r2_static.hi, r2_static.empty);
+  // The pixel range is clipped one stage later, after the two edges meet.
+  logic               r3_valid;
+  logic [2:0]         r3_slot;
+  logic signed [15:0] r3_low;
+  logic signed [15:0] r3_high;
+  range_t             r3_static;
+  range_t             r3_range;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_valid <= 1'b0;
+    end else begin
+      r3_valid <= r2_valid && (r2_kind == JOB_CENTRE || r2_kind == JOB_EDGE_B) && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_slot   <= r2_slot;
+    r3_low    <= 16'(r2_span_low >>> 4);
+    r3_high   <= 16'(r2_span_high >>> 4);
+    r3_static <= r2_static;
+  end
+
+  assign r3_range = clip(r3_low, r3_high, r3_static.lo, r3_static.hi, r3_static.empty);
 
   assign slope_valid = r2_valid && r2_kind == JOB_SLOPE;
   assign slope_slot  = r2_slot;
   assign slope       = 18'(r2_low);
-  assign range_valid = r2_valid && (r2_kind == JOB_CENTRE || r2_kind == JOB_EDGE_B);
-  assign range_slot  = r2_slot;
-  assign range_empty = r2_range.empty;
-  assign range_lo    = r2_range.lo;
-  assign range_hi    = r2_range.hi;
+  assign range_valid = r3_valid;
+  assign range_slot  = r3_slot;
+  assign range_empty = r3_range.empty;
+  assign range_lo    = r3_range.lo;
+  assign range_hi    = r3_range.hi;
 
   // ==========================================================================
   // Activity
   // ==========================================================================
 
   assign busy = prim_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid
-             || j1_valid || j2_valid || j3_valid || divider_active || quot_valid || r1_valid || r2_valid;
+             || j1_valid || j2_valid || j3_valid || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
 
 endmodule

@@ -10,7 +10,7 @@ module span_queue
   input  logic          clear,
   // allocation at the tail
   input  logic          alloc,
-  input  paint_state_t  alloc_paint,
+  input  paint_index_t  alloc_paint,
   output logic          full,
   output logic [2:0]    tail,
   // setup results
@@ -40,7 +40,8 @@ module span_queue
   output logic          head_ready,
   output span_t         head,
   input  logic          pop,
-  output logic          idle
+  output logic          idle,
+  output logic [PAINTS-1:0] paint_used
 );
 
   // Six entries here and the two spans open in the issue stage hold eight
@@ -53,25 +54,21 @@ module span_queue
 
   span_t            entry [DEPTH];
   logic [DEPTH-1:0] ready;
-  logic [2:0]       head_index;
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] head_select;
   logic [3:0]       count;
 
   // ---------------------------------------------------------------- pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_index <= '0;
       tail       <= '0;
       count      <= '0;
     end else if (clear) begin
-      head_index <= '0;
       tail       <= '0;
       count      <= '0;
     end else begin
       if (alloc) begin
         tail <= next_index(tail);
-      end
-      if (pop) begin
-        head_index <= next_index(head_index);
       end
       if (alloc && !pop) begin
         count <= count + 4'd1;
@@ -85,25 +82,38 @@ module span_queue
   assign idle = count == 4'd0;
 
   // ---------------------------------------------------------------- reads
+  // The head is read through a one-hot select, which is the issue stage's
+  // shortest path into its open spans.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_select <= DEPTH'(1);
+    end else if (clear) begin
+      head_select <= DEPTH'(1);
+    end else if (pop) begin
+      head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+    end
+  end
+
   always_comb begin
-    head       = entry[0];
-    head_ready = 1'b0;
-    look_xa    = entry[0].cov.terms.line.xa;
-    look_band  = entry[0].cov.terms.line.band;
-    look_empty = entry[0].empty;
-    look_lo    = entry[0].x_lo;
-    look_hi    = entry[0].x_hi;
+    head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (head_index == 3'(i)) begin
-        head       = entry[i];
-        head_ready = count != 4'd0 && ready[i];
-      end
-      if (look_slot == 3'(i)) begin
-        look_xa    = entry[i].cov.terms.line.xa;
-        look_band  = entry[i].cov.terms.line.band;
-        look_empty = entry[i].empty;
-        look_lo    = entry[i].x_lo;
-        look_hi    = entry[i].x_hi;
+      head = head | (entry[i] & {$bits(span_t){head_select[i]}});
+    end
+  end
+
+  assign head_ready = |(occupied & ready & head_select);
+  assign look_xa    = entry[look_slot].cov.terms.line.xa;
+  assign look_band  = entry[look_slot].cov.terms.line.band;
+  assign look_empty = entry[look_slot].empty;
+  assign look_lo    = entry[look_slot].x_lo;
+  assign look_hi    = entry[look_slot].x_hi;
+
+  // ---------------------------------------------------------------- paint entries in use
+  always_comb begin
+    paint_used = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (occupied[i]) begin
+        paint_used[entry[i].paint] = 1'b1;
       end
     end
   end
@@ -119,6 +129,18 @@ module span_queue
     assign take_fill  = fill_valid && fill_slot == 3'(i);
     assign take_slope = slope_valid && slope_slot == 3'(i);
     assign take_range = range_valid && range_slot == 3'(i);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupied[i] <= 1'b0;
+      end else if (clear) begin
+        occupied[i] <= 1'b0;
+      end else if (take_alloc) begin
+        occupied[i] <= 1'b1;
+      end else if (pop && head_select[i]) begin
+        occupied[i] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
