@@ -61,7 +61,9 @@ set_dont_touch [get_cells -quiet [list u_pad_* *${sep}u_mux_*${sep}u_cell \
 
 set stages [file join [setting SYNTH_REPORTS] stages]
 file mkdir [setting SYNTH_REPORTS]
-synthesize -stages $stages
+# High effort builds at medium too and keeps the better; it took the
+# total negative slack from -402 to -155 ns for twice the run time.
+synthesize -stages $stages -effort high
 
 # ------------------------------------------------------------------------------
 # Results
