@@ -12,7 +12,7 @@ SIM_THREADS    ?= 2
 BUILD          := build
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: all lint unit bench ci-signoff early check-all signoff clean
+.PHONY: all lint unit bench ci-signoff early signoff ci clean
 
 all: place
 
@@ -100,7 +100,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -109,6 +109,14 @@ early: $(PLACED_DEF)
 # Every check of the command on the final layout
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks, the unit benches, the flow through placement with its
+# floorplan check, and the early sign-off of the placed design.
+ci: ci-signoff unit place check_floorplan early
 
 clean:
 	rm -rf $(BUILD)/*
