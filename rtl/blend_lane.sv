@@ -34,10 +34,54 @@ module blend_lane
   // Arithmetic
   // ==========================================================================
 
-  function automatic logic [7:0] mul8(input logic [7:0] a, input logic [7:0] b);
-    logic [15:0] product;
-    product = a * b + 16'd128;
-    return 8'((product + {8'd0, product[15:8]}) >> 8);
+  // mul8(a, b) = (t + (t >> 8)) >> 8 with t = a * b + 128 equals t[15:8] plus
+  // the carry out of t[7:0] + t[15:8]. A blend term keeps that carry apart
+  // for a stage, so that a product and its carry fit one cycle.
+  typedef struct packed {
+    logic [7:0] high;
+    logic       carry;
+  } term_t;
+
+  // Partial products are picked from 0, f, 2f and 3f, so each blend factor
+  // is registered with its triple.
+  typedef struct packed {
+    logic [7:0] value;
+    logic [9:0] triple;
+  } factor_t;
+
+  function automatic logic carry_out(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
+    return ({1'b0, a} + {1'b0, b} + {8'd0, carry_in}) > 9'd255;
+  endfunction
+
+  // mul8 of a bare product, with the 128 folded into both adds
+  function automatic logic [7:0] round_product(input logic [15:0] product);
+    logic carry;
+    carry = carry_out({~product[7], product[6:0]}, product[15:8], product[7]);
+    return product[15:8] + {7'd0, product[7]} + {7'd0, carry};
+  endfunction
+
+  function automatic factor_t with_triple(input logic [7:0] value);
+    return '{value: value, triple: {2'b0, value} + {1'b0, value, 1'b0}};
+  endfunction
+
+  function automatic logic [9:0] factor_multiple(input logic [1:0] digit, input factor_t factor);
+    case (digit)
+      2'd0:    return 10'd0;
+      2'd1:    return {2'b0, factor.value};
+      2'd2:    return {1'b0, factor.value, 1'b0};
+      default: return factor.triple;
+    endcase
+  endfunction
+
+  // radix-4 product plus 128, rounded to a term
+  function automatic term_t blend_term(input logic [7:0] x, input factor_t factor);
+    logic [15:0] scaled;
+    scaled = {6'd0, factor_multiple(x[1:0], factor)}
+           + {4'd0, factor_multiple(x[3:2], factor), 2'd0}
+           + {2'd0, factor_multiple(x[5:4], factor), 4'd0}
+           + {factor_multiple(x[7:6], factor), 6'd0}
+           + 16'd128;
+    return '{high: scaled[15:8], carry: carry_out(scaled[7:0], scaled[15:8], 1'b0)};
   endfunction
 
   function automatic logic [7:0] factor(input logic [2:0] code, input logic [7:0] alpha);
@@ -77,14 +121,15 @@ module blend_lane
     endcase
   endfunction
 
-  function automatic logic [7:0] add_saturate(input logic [7:0] a, input logic [7:0] b);
+  // Each term is at most 255, so the sum fits nine bits.
+  function automatic logic [7:0] add_saturate(input logic [7:0] a, input term_t b);
     logic [8:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
+    sum = {1'b0, a} + {1'b0, b.high} + {8'd0, b.carry};
     return sum[8] ? 8'd255 : sum[7:0];
   endfunction
 
   // ==========================================================================
-  // Stage 1: read request, scissor, source alpha
+  // Stage 1: read request, scissor, alpha product
   // ==========================================================================
 
   typedef struct packed {
@@ -125,7 +170,7 @@ module blend_lane
   logic        stage2_valid;
   logic        stage2_buf;
   logic [7:0]  stage2_word;
-  logic [7:0]  stage2_alpha;
+  logic [15:0] stage2_alpha_product;
   logic [23:0] stage2_color;
   logic [2:0]  stage2_blend_src;
   logic [2:0]  stage2_blend_dst;
@@ -141,27 +186,28 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage2_buf       <= op_in.buf_sel;
-    stage2_word      <= op_in.word;
-    stage2_alpha     <= mul8(op_in.state.alpha, alpha_term);
-    stage2_color     <= source_color;
-    stage2_blend_src <= op_in.state.blend_src;
-    stage2_blend_dst <= op_in.state.blend_dst;
-    stage2_stencil   <= stencil_in;
+    stage2_buf           <= op_in.buf_sel;
+    stage2_word          <= op_in.word;
+    stage2_alpha_product <= op_in.state.alpha * alpha_term;
+    stage2_color         <= source_color;
+    stage2_blend_src     <= op_in.state.blend_src;
+    stage2_blend_dst     <= op_in.state.blend_dst;
+    stage2_stencil       <= stencil_in;
   end
 
   // ==========================================================================
-  // Stage 2: blend factors, source terms
+  // Stage 2: source alpha, blend factors
   // ==========================================================================
 
-  logic [7:0] factor_src;
+  logic [7:0] alpha;
 
-  assign factor_src = factor(stage2_blend_src, stage2_alpha);
+  assign alpha = round_product(stage2_alpha_product);
 
   logic        stage3_valid;
   logic        stage3_buf;
   logic [7:0]  stage3_word;
-  logic [23:0] stage3_source;
+  logic [23:0] stage3_color;
+  factor_t     stage3_factor_src;
   logic [7:0]  stage3_factor_dst;
   stencil_t    stage3_stencil;
 
@@ -174,17 +220,16 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage3_buf           <= stage2_buf;
-    stage3_word          <= stage2_word;
-    stage3_source[23:16] <= mul8(stage2_color[23:16], factor_src);
-    stage3_source[15:8]  <= mul8(stage2_color[15:8], factor_src);
-    stage3_source[7:0]   <= mul8(stage2_color[7:0], factor_src);
-    stage3_factor_dst    <= factor(stage2_blend_dst, stage2_alpha);
-    stage3_stencil       <= stage2_stencil;
+    stage3_buf        <= stage2_buf;
+    stage3_word       <= stage2_word;
+    stage3_color      <= stage2_color;
+    stage3_factor_src <= with_triple(factor(stage2_blend_src, alpha));
+    stage3_factor_dst <= factor(stage2_blend_dst, alpha);
+    stage3_stencil    <= stage2_stencil;
   end
 
   // ==========================================================================
-  // Stage 3: destination word with forwarding
+  // Stage 3: destination word with forwarding, source terms
   // ==========================================================================
 
   logic        last1_valid;
@@ -219,12 +264,20 @@ module blend_lane
     end
   end
 
+  term_t [2:0] source_term;
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      source_term[channel] = blend_term(stage3_color[8*channel +: 8], stage3_factor_src);
+    end
+  end
+
   logic        stage4_valid;
   logic        stage4_buf;
   logic [7:0]  stage4_word;
   logic [31:0] stage4_destination;
-  logic [23:0] stage4_source;
-  logic [7:0]  stage4_factor_dst;
+  term_t [2:0] stage4_source;
+  factor_t     stage4_factor_dst;
   stencil_t    stage4_stencil;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,8 +292,8 @@ module blend_lane
     stage4_buf         <= stage3_buf;
     stage4_word        <= stage3_word;
     stage4_destination <= destination;
-    stage4_source      <= stage3_source;
-    stage4_factor_dst  <= stage3_factor_dst;
+    stage4_source      <= source_term;
+    stage4_factor_dst  <= with_triple(stage3_factor_dst);
     stage4_stencil     <= stage3_stencil;
   end
 
@@ -252,7 +305,8 @@ module blend_lane
   logic [23:0] old_color;
   logic        stencil_pass;
   logic [2:0]  stencil_op;
-  logic [23:0] kept;
+  logic [23:0] source_value;
+  term_t [2:0] kept_term;
 
   assign old_stencil = stage4_destination[31:24];
   assign old_color   = stage4_destination[23:0];
@@ -262,16 +316,25 @@ module blend_lane
                                      old_stencil & stage4_stencil.mask);
   assign stencil_op   = stencil_pass ? stage4_stencil.spass : stage4_stencil.sfail;
 
-  assign kept[23:16] = mul8(old_color[23:16], stage4_factor_dst);
-  assign kept[15:8]  = mul8(old_color[15:8], stage4_factor_dst);
-  assign kept[7:0]   = mul8(old_color[7:0], stage4_factor_dst);
+  // A failed stencil test keeps the colour, sent on as a zero source term
+  // and the old colour in place of the destination term.
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      source_value[8*channel +: 8] = stage4_source[channel].high + {7'd0, stage4_source[channel].carry};
+      if (stencil_pass) begin
+        kept_term[channel] = blend_term(old_color[8*channel +: 8], stage4_factor_dst);
+      end else begin
+        kept_term[channel] = '{high: old_color[8*channel +: 8], carry: 1'b0};
+      end
+    end
+  end
 
   logic        stage5_valid;
   logic        stage5_buf;
   logic [7:0]  stage5_word;
   logic [7:0]  stage5_stencil;
   logic [23:0] stage5_source;
-  logic [23:0] stage5_kept;
+  term_t [2:0] stage5_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,14 +344,12 @@ module blend_lane
     end
   end
 
-  // A failed stencil test keeps the colour, sent on as a zero source term
-  // and the old colour in place of the destination term.
   always_ff @(posedge clk) begin
     stage5_buf     <= stage4_buf;
     stage5_word    <= stage4_word;
     stage5_stencil <= stencil_update(stencil_op, old_stencil, stage4_stencil.ref_value);
-    stage5_source  <= stencil_pass ? stage4_source : 24'd0;
-    stage5_kept    <= stencil_pass ? kept : old_color;
+    stage5_source  <= stencil_pass ? source_value : 24'd0;
+    stage5_kept    <= kept_term;
   end
 
   // ==========================================================================
@@ -297,9 +358,11 @@ module blend_lane
 
   logic [23:0] new_color;
 
-  assign new_color[23:16] = add_saturate(stage5_source[23:16], stage5_kept[23:16]);
-  assign new_color[15:8]  = add_saturate(stage5_source[15:8], stage5_kept[15:8]);
-  assign new_color[7:0]   = add_saturate(stage5_source[7:0], stage5_kept[7:0]);
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      new_color[8*channel +: 8] = add_saturate(stage5_source[8*channel +: 8], stage5_kept[channel]);
+    end
+  end
 
   // ==========================================================================
   // Stage 6: write through port B, forwarding history
