@@ -78,16 +78,19 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=render",
-      "+test=frames",
-      "+test=underrun",
-      "+test=spi_resets",
-      "+test=resets",
-      "+test=soft_resets",
-      "+test=reset_sweep",
-      "+test=bist",
-      "+test=registers"
-    ]
+      "+test=render +seed=1",
+      "+test=render +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=frames +seed=3",
+      "+test=underrun +seed=4",
+      "+test=spi_resets +seed=5",
+      "+test=resets +seed=6",
+      "+test=soft_resets +seed=7",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=bist +seed=10",
+      "+test=registers +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dle_model_pkg.sv",
