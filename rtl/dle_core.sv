@@ -557,6 +557,7 @@ module dle_core
     .rst_pix_n      (rst_pix_n),
     .test_mode      (test_mode),
     .display_en     (display_en),
+    .engine_reset   (engine_reset),
     .scanout_reset  (scanout_reset),
     .hsync_pol      (hsync_pol),
     .vsync_pol      (vsync_pol),

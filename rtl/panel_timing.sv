@@ -36,7 +36,8 @@ module panel_timing
   output logic                  lcd_de
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANE_BITS  = $clog2(LANES);
+  localparam int TOKEN_LEAD = 8;
 
   // ==========================================================================
   // Sync polarity
@@ -89,11 +90,14 @@ module panel_timing
   // Line token
   // ==========================================================================
 
+  // The token comes a few clocks before the end of the active line, so that
+  // the next line's first word crosses the pixel FIFO within the shortest
+  // blank of three clocks. The line's last word has left the buffer by then.
   always_ff @(posedge clk or negedge scanout_rst_n) begin
     if (!scanout_rst_n) begin
       line_toggle <= 1'b0;
       line_next   <= '0;
-    end else if (running && h == 11'(ACTIVE_W)) begin
+    end else if (running && h == 11'(ACTIVE_W - TOKEN_LEAD)) begin
       line_toggle <= ~line_toggle;
       line_next   <= v_following;
     end

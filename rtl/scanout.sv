@@ -12,6 +12,7 @@ module scanout
   input  logic                        test_mode,
 
   input  logic                        display_en,
+  input  logic                        engine_reset,
   input  logic                        scanout_reset,
   input  logic                        hsync_pol,
   input  logic                        vsync_pol,
@@ -96,6 +97,7 @@ module scanout
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .display_en     (display_en),
+    .engine_reset   (engine_reset),
     .scanout_reset  (scanout_reset),
     .bist_stop_req  (bist_stop_req),
     .clear_color    (clear_color),

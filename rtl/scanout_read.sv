@@ -11,6 +11,7 @@ module scanout_read
   input  logic                        rst_n,
 
   input  logic                        display_en,
+  input  logic                        engine_reset,
   input  logic                        scanout_reset,
   input  logic                        bist_stop_req,
   input  logic [23:0]                 clear_color,
@@ -169,6 +170,7 @@ module scanout_read
   logic [9:0] line_after;
   logic       render_next;
   logic       engine_owes;
+  logic       render_lost;
   logic       underrun;
   logic [1:0] clear_pending;
   logic [1:0] clear_mask;
@@ -179,7 +181,7 @@ module scanout_read
 
   // eng_busy may lag a start by a cycle or two, so a fresh start counts too
   assign engine_owes = eng_busy | start_pending | (|start_shadow);
-  assign underrun    = run & token_event & render_valid & engine_owes;
+  assign underrun    = run & token_event & render_valid & (engine_owes | render_lost);
 
   assign start_allowed = ~clear_pending[~display_buf] & ~clear_mask[~display_buf];
 
@@ -197,7 +199,7 @@ module scanout_read
       underrun_set  <= 1'b0;
     end else begin
       eng_abandon  <= stopping | underrun;
-      underrun_set <= underrun & ~bist_stop_req;
+      underrun_set <= underrun & ~render_lost & ~engine_reset & ~bist_stop_req;
       start_shadow <= {start_shadow[0], eng_start};
       eng_start    <= 1'b0;
 
@@ -216,6 +218,19 @@ module scanout_read
         eng_line      <= start_line;
         eng_buf       <= ~display_buf;
       end
+    end
+  end
+
+  // An engine reset leaves its line unfinished and the engine idle, so the
+  // line is remembered as lost until its token, which shows and clears it
+  // like an underrun without raising UNDERRUN.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      render_lost <= 1'b0;
+    end else if (!run || token_event) begin
+      render_lost <= 1'b0;
+    end else if (engine_reset && engine_owes) begin
+      render_lost <= 1'b1;
     end
   end
 
@@ -270,7 +285,7 @@ module scanout_read
     end else begin
       if (token_event) begin
         send_left <= line_shown ? 8'(LINE_WORDS) : 8'd0;
-        send_read <= render_valid & ~engine_owes;
+        send_read <= render_valid & ~engine_owes & ~render_lost;
         read_addr <= '0;
       end else if (issue) begin
         send_left <= send_left - 8'd1;

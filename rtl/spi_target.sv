@@ -45,16 +45,16 @@ module spi_target (
   // Transfer start
   // ------------------------------------------------------------------------
 
-  logic started;
+  logic armed;
 
-  // Set by every SCLK edge and cleared only by chip select, not by rst_n. An
-  // edge that finds it set belongs to a transfer already under way, so a
-  // reset released in mid-burst does not parse the rest as a command.
-  always_ff @(posedge clk_spi or posedge cs_clear) begin
-    if (cs_clear) begin
-      started <= 1'b0;
-    end else begin
-      started <= 1'b1;
+  // Cleared by rst_n and set while chip select is high, with SCLK stopped, so
+  // it is a latch. A transfer whose chip select fell before the reset ended
+  // finds it clear and is ignored to its end.
+  always_latch begin
+    if (!rst_spi_n) begin
+      armed = 1'b0;
+    end else if (spi_cs_n | test_mode) begin
+      armed = 1'b1;
     end
   end
 
@@ -101,7 +101,7 @@ module spi_target (
     end else begin
       if (count == 4'd0) begin
         command_high <= spi_io_in;
-        fresh        <= ~started;
+        fresh        <= armed;
       end
       if (count == 4'd1) begin
         is_write <= fresh & ({command_high, spi_io_in} == CMD_WRITE);
