@@ -600,8 +600,12 @@ full frame from the same state.
 8.3 Line Token
 --------------
 
-At h = 800 of every line v, the pixel side sends one line token carrying
-next = (v + 1) mod V_TOTAL, held stable for the whole line. On the token the
+At h = 792 of every line v, eight pixel clocks before the end of the active
+line, the pixel side sends one line token carrying next = (v + 1) mod
+V_TOTAL, held stable for the whole line. The lead of eight clocks lets the
+first word of the next line reach the pixel FIFO before h = 0 at the
+shortest legal H_TOTAL of 803, and the last word of the current line has
+then long been read from its buffer. On the token the
 core does the following, in this order:
 
 1. If the line in the render buffer was started by the engine, is active
