@@ -31,8 +31,11 @@ document covers the internal design, the floorplan and the budgets.
 
 The design is one flat level. The top module ``adak_dle`` holds the pad ring
 and the core ``dle_core``. The figures below are for four pixel lanes
-(``LANES = 4``). The RTL also builds with two lanes and 512-word line-buffer
-banks, at half the drawing rate, and such a build states its own workload.
+(``LANES = 4``). Four lanes are built because two lanes, the other size
+the requirements accept, draw at half the rate and miss the reference
+workload's deadline (a two-lane build would need 512-word line-buffer banks
+and a workload of its own). The RTL is written and verified for four lanes
+only.
 
 2 Units and Pipeline
 ====================
