@@ -43,6 +43,7 @@ module dle_core
     .clk_pix_in     (clk_pix),
     .spi_sclk       (spi_sclk),
     .rst_n          (rst_n),
+    .spi_cs_n       (spi_cs_n),
     .test_mode      (test_mode),
     .clk_pix        (clk_pix_tree),
     .clk_spi        (clk_spi),

@@ -42,23 +42,6 @@ module spi_target (
   assign transfer_rst_n = rst_spi_n & ~cs_clear;
 
   // ------------------------------------------------------------------------
-  // Transfer start
-  // ------------------------------------------------------------------------
-
-  logic armed;
-
-  // Cleared by rst_n and set while chip select is high, with SCLK stopped, so
-  // it is a latch. A transfer whose chip select fell before the reset ended
-  // finds it clear and is ignored to its end.
-  always_latch begin
-    if (!rst_spi_n) begin
-      armed = 1'b0;
-    end else if (spi_cs_n | test_mode) begin
-      armed = 1'b1;
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // Edge count
   // ------------------------------------------------------------------------
 
@@ -84,28 +67,27 @@ module spi_target (
   // ------------------------------------------------------------------------
 
   logic [3:0] command_high;
-  logic       fresh;
   logic       is_write;
   logic       is_read;
 
   // SCLK runs only inside a transfer, so the core-ready synchronizer still
   // holds the previous transfer's level on the first edge. Its output on the
   // third edge is the level sampled on the first, and the command is dropped
-  // there if the core was in reset when the transfer started.
+  // there if the core was not ready when the transfer started. Core ready
+  // also waits for chip select high after rst_n, so a burst that was running
+  // at the release is ignored to its end.
   always_ff @(posedge clk_spi or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       command_high <= 4'd0;
-      fresh        <= 1'b0;
       is_write     <= 1'b0;
       is_read      <= 1'b0;
     end else begin
       if (count == 4'd0) begin
         command_high <= spi_io_in;
-        fresh        <= armed;
       end
       if (count == 4'd1) begin
-        is_write <= fresh & ({command_high, spi_io_in} == CMD_WRITE);
-        is_read  <= fresh & ({command_high, spi_io_in} == CMD_READ);
+        is_write <= ({command_high, spi_io_in} == CMD_WRITE);
+        is_read  <= ({command_high, spi_io_in} == CMD_READ);
       end
       if ((count == 4'd2) & ~core_ready) begin
         is_write <= 1'b0;

@@ -61,6 +61,7 @@ module host_path_tb;
     .clk_pix_in     (1'b0),
     .spi_sclk       (sclk),
     .rst_n          (rst_n),
+    .spi_cs_n       (cs_n),
     .test_mode      (test_mode),
     .clk_pix        (),
     .clk_spi        (clk_spi),
