@@ -209,7 +209,12 @@ nothing, drives nothing and changes no status.
 
 After ``rst_n`` rises, the SPI target ignores every transfer until
 ``spi_cs_n`` has been high, so a transfer that was running when the reset
-ended is ignored to its end.
+ended is ignored to its end. The chip watches ``spi_cs_n`` through a
+synchronizer on ``clk_core`` and includes it in the core-ready level, so
+the core is ready three ``clk_core`` cycles after ``rst_n`` rises when
+``spi_cs_n`` is high, and otherwise three cycles after ``spi_cs_n`` next
+rises. A transfer whose edge 1 comes at least four ``clk_core`` cycles
+after that point is accepted.
 
 3.4 Address Map
 ---------------
