@@ -24,10 +24,6 @@ sdc  = ["flow/constraints/adak_dle.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/adak_dle.sdc"]
 
-[[mode]]
-name = "capture"
-sdc  = ["flow/constraints/adak_dle.sdc"]
-
 # ---------------------------------------------------------------- pad views
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -56,3 +52,20 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops, chains, lockup latches and the scan enable tree are added in layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# ---------------------------------------------------------------- pads
+[[timing.macro_pin]]
+name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
+reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, within their tables' 15 pF"

@@ -11,8 +11,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set test_modes {shift capture}
-set is_test [expr {$mode in $test_modes}]
+set is_test [expr {$mode eq "shift"}]
 
 # ---------------------------------------------------------------- clocks
 set core_period 9.708
@@ -49,10 +48,10 @@ if {$is_test} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# scan_en is held in sign-off modes only; the flow times it free
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
+# The test mode leaves scan_en free, so it times the shift paths and the
+# capture paths together at the test clock, with no crossing exceptions.
+# The flow also times it free, so shift paths get hold repair.
+if {$mode in {func bist}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -68,16 +67,16 @@ if {$is_test} {
   # scan data in on spi_io, scan enable beside it
   set_input_delay  -clock clk_core -max [expr {0.2 * $test_period}] [concat $spi_inputs [get_ports scan_en]]
   set_input_delay  -clock clk_core -min 0.0                         [concat $spi_inputs [get_ports scan_en]]
+
+  # test_mode holds the pads' output enables off, but each output keeps a budget
+  set_output_delay -clock clk_core -max [expr {0.2 * $test_period}] $spi_outputs
+  set_output_delay -clock clk_core -min 0.0                         $spi_outputs
 } else {
   set_input_delay  -clock clk_spi -max 13.0 $spi_inputs
   set_input_delay  -clock clk_spi -min 0.0  $spi_inputs
   set_output_delay -clock clk_spi -max 15.0 $spi_outputs
   set_output_delay -clock clk_spi -min 0.0  $spi_outputs
 
-  # An spi_io port is both start and end point of its own pad net. Every
-  # output bit comes from a register, so no path leads from an SPI input to
-  # an SPI output through logic, and only that net is cut here.
-  set_false_path -from $spi_outputs -to $spi_outputs
   set_input_delay  -clock clk_core -max [expr {0.2 * $core_period}] [get_ports scan_en]
   set_input_delay  -clock clk_core -min 0.0                         [get_ports scan_en]
 }
