@@ -17,17 +17,18 @@ SYNTH_CMD               = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 SYNTH_KIT_DIR           = $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_SRAM_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SYNTH_CELL_LIBERTY      = $(SYNTH_KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTH_PAD_LIBERTY       = $(SYNTH_KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SYNTH_MACRO_LIBERTY     = $(SYNTH_SRAM_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+                          $(SYNTH_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                          $(SYNTH_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Read by the script from the environment. The cells' slow corner comes first,
 # as it sets the units, then the pads, then the macros.
 export SYNTH_TOP        = adak_dle
 export SYNTH_THREADS    = $(TOOL_THREADS)
 export SYNTH_SEPARATOR  = .
-export SYNTH_LIBERTY    = $(SYNTH_KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                          $(SYNTH_KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                          $(SYNTH_SRAM_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
-                          $(SYNTH_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-                          $(SYNTH_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export SYNTH_LIBERTY    = $(SYNTH_CELL_LIBERTY) $(SYNTH_PAD_LIBERTY) $(SYNTH_MACRO_LIBERTY)
 export SYNTH_LEF        = $(SYNTH_KIT_DIR)/lef/sg13g2_tech.lef $(SYNTH_KIT_DIR)/lef/sg13g2_stdcell.lef
 export SYNTH_WIRE_RC    = $(SYNTH_KIT_DIR)/setRC.tcl
 
@@ -59,5 +60,19 @@ SIM_NETLIST_OPTIONS     = -nospecify
 # ------------------------------------------------------------------------------
 
 EQUIV_EXE              := eqcheck
-EQUIV_REF_CMD           = $(SYNTH_EXE) ref
-EQUIV_CMD               = $(EQUIV_EXE) --config
+EQUIV_SCRIPT           := $(TOOLS_DIR)/equiv.tcl
+EQUIV_CMD               = tclsh $(EQUIV_SCRIPT)
+
+# Read by the script from the environment, beside the top, sources,
+# constraints, netlist, clocks and held inputs that the caller gives.
+export EQUIV_SYNTH_EXE    = $(SYNTH_EXE)
+export EQUIV_SYNTH_SCRIPT = $(SYNTH_SCRIPT)
+export EQUIV_CHECK_EXE    = $(EQUIV_EXE)
+export EQUIV_THREADS      = $(TOOL_THREADS)
+export EQUIV_LIBERTY      = $(SYNTH_CELL_LIBERTY) $(SYNTH_MACRO_LIBERTY)
+export EQUIV_PAD_LIBERTY  = $(SYNTH_PAD_LIBERTY)
+
+# The placed chip took under two minutes. The budget ends a run that would
+# hang, and such a run fails.
+export EQUIV_WALL_S       = 900
+export EQUIV_MEMORY_GB    = 16
