@@ -104,7 +104,7 @@ ci-signoff:
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # Every check of the command on the final layout
 signoff:
@@ -116,7 +116,7 @@ signoff:
 
 # The function checks, the unit benches, the flow through placement with its
 # floorplan check, and the early sign-off of the placed design.
-ci: ci-signoff unit place check_floorplan early
+ci: ci-signoff unit place check_floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -111,14 +111,49 @@ export SKIP_REPORT_METRICS  = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Liberty limits every net to a fanout of 8, clock nets included.
+# Liberty limits every net to a fanout of 8, clock nets included, so leaf
+# clusters hold 8 sinks. The tree builder spaces its buffers itself: a
+# distance of 160 um made every tree about 1 ns longer. CTS_ARGS replaces the
+# flow's own options, and clock_tree.tcl adds the tree roots to it.
 export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 100
+export CTS_MAX_SKEW         = 0.25
+export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+
+# Repair follows the tree in post_cts.tcl, with the constraints read again
+# under propagated clocks. SDC_FILE is unset by then.
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC     ?= $(FLOW_DIR)/constraints/adak_dle.sdc
+
+# The SRAM inputs hold for about 1 ns at the slow corner, more than their early
+# clock branch covers.
+export SETUP_SLACK_MARGIN   = 0.0
 export HOLD_SLACK_MARGIN    = 0.1
 
 # ------------------------------------------------------------------------------
-# Routing and finishing
+# Global routing
 # ------------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# Signals stay on Metal1 to Metal5, power takes the layers above.
+export DETAILED_ROUTE_ARGS  = -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+                              -or_seed $(OR_SEED) -drc_report_iter_step 5 -verbose 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Metal fill in the database from the platform's rules, then the seal ring and
+# the front-end fill at the stream.
+export USE_FILL             = 1

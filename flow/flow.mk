@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk  Make targets from synthesis to placement
+# flow.mk  Make targets from synthesis to GDS
 # ==============================================================================
 
 FLOW_MK_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -42,10 +42,12 @@ flow_same = $(shell cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 flow_hold = $(if $(flow_same),$(foreach file,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc,\
               -o $(FLOW_RESULTS)/$(file)))
 
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(flow_hold) \
+# One run at a time: each call of the flow waits for the lock on the build.
+flow_make = flock $(FLOW_BUILD_DIR)/flow.lock \
+            $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(flow_hold) \
             DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
-            FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD_DIR) \
-            OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(FLOW_SDC) \
+            FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD_DIR) NUM_CORES=$(TOOL_THREADS) \
+            OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(FLOW_SDC) CONSTRAINTS_SDC=$(FLOW_SDC) \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
 
 .PHONY: floorplan place place_report place_images check_floorplan
@@ -73,3 +75,132 @@ place_images: $(PLACED_DEF)
 check_floorplan: $(PLACED_DEF)
 	$(flow_make) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan PLACED_DEF=$(PLACED_DEF)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the saved database of the stage before. Its key holds
+# the checksums of its inputs and is rewritten only when one of them changes,
+# so a stage is redone on a change of content, not of time stamp.
+STAGE_DIR       := $(FLOW_BUILD_DIR)/stages
+FINAL_DIR       := $(FLOW_BUILD_DIR)/final
+FINAL_DEF       := $(FINAL_DIR)/adak_dle.def
+FINAL_GDS       := $(FINAL_DIR)/adak_dle.gds
+SEAL_RING_GDS   := $(FLOW_BUILD_DIR)/objects/ihp-sg13g2/adak_dle/base/seal_ring.gds
+KIT_KLAYOUT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_EXE     ?= $(shell command -v klayout)
+PYTHON_EXE      ?= python3
+IMAGE_DIR       := $(PROJECT_DIR)/doc/images
+FLOW_SETTINGS   := $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/tracks.tcl $(FLOW_MK_DIR)/fastroute.tcl
+
+STAGE_INPUTS_cts   = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
+                     $(FLOW_MK_DIR)/clock_tree.tcl $(FLOW_MK_DIR)/post_cts.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_grt   = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS)
+STAGE_INPUTS_route = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS)
+STAGE_INPUTS_final = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
+                     $(FLOW_MK_DIR)/write_final.tcl
+STAGE_INPUTS_gds   = $(FINAL_DEF) $(FLOW_MK_DIR)/front_fill.py
+
+.PHONY: FORCE
+$(STAGE_DIR)/%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: cts grt route final gds
+cts:   $(FLOW_RESULTS)/4_cts.odb
+grt:   $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FINAL_DEF)
+gds:   $(FINAL_GDS)
+
+$(STAGE_DIR)/cts.key: place
+$(FLOW_RESULTS)/4_cts.odb: $(STAGE_DIR)/cts.key
+	$(flow_make) do-cts
+
+$(STAGE_DIR)/grt.key: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAGE_DIR)/grt.key
+	$(flow_make) do-5_1_grt
+
+$(STAGE_DIR)/route.key: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(STAGE_DIR)/route.key
+	$(flow_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final DEF comes from the database as saved ahead of extraction, with the
+# keep-out's routing obstructions, which the flow's own DEF leaves out.
+$(STAGE_DIR)/final.key: $(FLOW_RESULTS)/5_route.odb
+$(FINAL_DEF): $(STAGE_DIR)/final.key
+	$(flow_make) do-finish
+	mkdir -p $(FINAL_DIR)
+	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_final.tcl RUN_LOG_NAME_STEM=write_final \
+	  FINAL_DEF=$@
+
+# The seal ring is the kit's cell, sized to the die of the final DEF. The
+# stream merges it, and the Activ and GatPoly fill is added to the stream.
+$(STAGE_DIR)/gds.key: $(FINAL_DEF)
+$(FINAL_GDS): $(STAGE_DIR)/gds.key
+	mkdir -p $(dir $(SEAL_RING_GDS))
+	side=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", $$7 / unit }' $(FINAL_DEF)); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT_EXE) -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING_GDS) > $(FLOW_BUILD_DIR)/seal_ring.log 2>&1
+	$(flow_make) do-gds SEAL_GDS=$(SEAL_RING_GDS)
+	$(KLAYOUT_EXE) -zz -r $(FLOW_MK_DIR)/front_fill.py \
+	  -rd input_file=$(FLOW_RESULTS)/6_final.gds -rd output_file=$@ > $(FLOW_BUILD_DIR)/front_fill.log 2>&1
+
+# The kit's density rules on the final stream
+.PHONY: density
+density: $(FINAL_GDS)
+	rm -rf $(FLOW_BUILD_DIR)/density
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(FINAL_GDS) --topcell=adak_dle \
+	  --density_only --density_thr=$(TOOL_THREADS) --run_dir=$(FLOW_BUILD_DIR)/density \
+	  > $(FLOW_BUILD_DIR)/density.log 2>&1
+	grep -i -E 'density|violation|total' $(FLOW_BUILD_DIR)/density.log | tail -n 20
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Small enough to keep with the documents. openroad draws them from DEF, and
+# draws no cell or wire narrower than a pixel, so they are drawn twice as
+# large and then shrunk.
+CONVERT_EXE     ?= $(shell command -v convert)
+
+.PHONY: layout_images
+layout_images: $(FINAL_DEF) $(PLACED_DEF)
+	mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen $(flow_make) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+	  IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(IMAGE_DIR)/adak_dle_layout.png
+	QT_QPA_PLATFORM=offscreen $(flow_make) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/layout_picture.tcl RUN_LOG_NAME_STEM=placement_picture \
+	  IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(IMAGE_DIR)/adak_dle_placement.png
+	$(CONVERT_EXE) $(IMAGE_DIR)/adak_dle_layout.png -resize 800x800 -colors 64 $(IMAGE_DIR)/adak_dle_layout.png
+	$(CONVERT_EXE) $(IMAGE_DIR)/adak_dle_placement.png -resize 800x800 -colors 64 $(IMAGE_DIR)/adak_dle_placement.png
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The placed netlist holds the scan flops, chains and lockup latches. With
+# test_mode and scan_en held low, the scan muxes and flops take functional
+# data, as in the RTL.
+PLACED_NETLIST  ?= $(PROJECT_DIR)/build/equiv/placed.v
+EQUIV_NETLIST   ?= $(PLACED_NETLIST)
+EQUIV_DIR       ?= $(PROJECT_DIR)/build/equiv/proof
+EQUIV_CLOCKS    := clk_core clk_pix spi_sclk
+EQUIV_HOLD      := scan_en=0 test_mode=0
+
+$(PLACED_NETLIST): place
+	mkdir -p $(dir $@)
+	LOGIC_NETLIST_DB=$(FLOW_RESULTS)/3_place.odb LOGIC_NETLIST=$@ \
+	$(PNR_CMD) $(PROJECT_DIR)/scripts/write_logic_netlist.tcl > $(basename $@).log 2>&1
+
+# The reference is written from the same sources as the synthesis, so that
+# the netlist is always proved against the RTL that it was built from.
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	EQUIV_TOP=adak_dle EQUIV_SOURCES="$(FLOW_RTL)" EQUIV_SDC=$(FLOW_SDC) \
+	EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_DIR=$(EQUIV_DIR) \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HOLD="$(EQUIV_HOLD)" $(EQUIV_CMD)

@@ -1,0 +1,11 @@
+# ==============================================================================
+# layout_picture.tcl  Small layout picture from a DEF
+# ==============================================================================
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+gui::show "source [file join [file dirname [info script]] layout_picture_view.tcl]" false
+exit

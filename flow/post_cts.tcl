@@ -1,0 +1,277 @@
+# ==============================================================================
+# post_cts.tcl  Early branches, timing repair and legalization after the tree
+# ==============================================================================
+
+# The port delays and crossings follow the tree once the constraints are read
+# with propagated clocks.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------------------
+
+# The trees below the pad, the muxes and the gates are built each on its own.
+# A gate's clock pin, and a mux's test input, then takes a branch early
+# enough that the registers behind it meet those of the pad's tree. The SRAM
+# clock pins take a branch that leads the registers. Each branch is a new
+# buffer on the tree net of the same polarity whose arrival, plus the
+# buffer's delay, comes nearest to the target.
+set ::block          [ord::get_db_block]
+set ::branch_master  [[ord::get_db] findMaster sg13g2_buf_8]
+set ::branch_delay   0.2
+set ::branch_count   0
+set ::branches       [dict create]
+set ::max_fanout     8
+set branch_tolerance 0.15
+set branch_pins      [dict create]
+
+proc sta_pin { iterm } {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival { iterm } {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ 0.0 {*}$values] / max([llength $values], 1) }]
+}
+
+# The nets from a pin up to its tree root, each with its driver and whether
+# the clock there is inverted against the pin.
+proc nets_above { iterm } {
+  set nets   {}
+  set net    [$iterm getNet]
+  set parity 0
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    lappend nets [list $net $driver $parity]
+    if { $driver eq "" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      set parity [expr { 1 - $parity }]
+    } elseif { ![string match sg13g2_buf_* $master] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc tree_root { iterm } {
+  lassign [lindex [nets_above $iterm] end] net driver parity
+  if { $driver eq "" } {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# A branch buffer stands beside the driver of its tree net, so that the tree
+# net gets no long wire. It serves the pins of one instance only, since a
+# branch that ran to several macros missed their clock slew limit.
+proc lead_branch { iterm target } {
+  global block branch_master branch_delay branch_count branches max_fanout
+
+  set owner [[$iterm getInst] getName]
+  set best  ""
+  foreach entry [lrange [nets_above $iterm] 1 end] {
+    lassign $entry net driver parity
+    if { $parity || $driver eq "" } {
+      continue
+    }
+    if { ![dict exists $branches [list $net $owner]] && [llength [$net getITerms]] > $max_fanout } {
+      continue
+    }
+    set error [expr { abs([arrival $driver] + $branch_delay - $target) }]
+    if { $best eq "" || $error < [lindex $best 2] } {
+      set best [list $net $driver $error]
+    }
+  }
+  if { $best eq "" } {
+    utl::warn FLW 954 "[get_full_name [sta_pin $iterm]]: no tree net for an early branch"
+    return
+  }
+  lassign $best net driver
+  set key [list $net $owner]
+
+  if { ![dict exists $branches $key] } {
+    incr branch_count
+    set name   clock_lead_$branch_count
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set box    [[$driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $net
+    set_dont_touch [get_cells $name]
+    dict set branches $key $branch
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [dict get $branches $key]
+
+  # A branch that a pin left without loads is removed.
+  dict for {old_key branch} $branches {
+    if { $branch eq $old_net && [llength [$branch getITerms]] == 1 } {
+      set buffer [[lindex [$branch getITerms] 0] getInst]
+      dict unset branches $old_key
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+      break
+    }
+  }
+}
+
+# Clock arrivals of the registers of clk_core, by tree root
+proc register_arrivals { skip_cells } {
+  global block
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if { $cell_name in $skip_cells } {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if { $value eq "" } {
+      continue
+    }
+    set iterm [[$block findInst $cell_name] findITerm [get_property $pin lib_pin_name]]
+    dict lappend arrivals [tree_root $iterm] $value
+  }
+  return $arrivals
+}
+
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set sram_names {}
+foreach cell $sram_cells {
+  lappend sram_names [get_full_name $cell]
+}
+
+# Gates and test clock muxes. A second round corrects the branches by the
+# arrivals that the first one gave. The pixel and SPI trees are shallower
+# than the core tree: balanced at the slow corner, they came 0.3 ns early at
+# the fast one, where the first stages of the synchronizers then missed hold
+# in the test modes. Their muxes' test inputs aim that much later.
+set mux_delay 0.3
+foreach inst [$::block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^u_pad_clk_core[./]} $name] } {
+    set core_root $name
+  } elseif { $master in {sg13g2_slgcp_1 sg13g2_lgcp_1} } {
+    dict set branch_pins $name [list [$inst findITerm CLK] [$inst findITerm CLK] 0.0]
+  } elseif { [regexp {u_clkrst[./]u_mux_(pix|spi)[./]} $name] } {
+    dict set branch_pins $name [list [$inst findITerm A1] [$inst findITerm A0] $mux_delay]
+  }
+}
+
+for { set round 0 } { $round < 2 } { incr round } {
+  set arrivals  [register_arrivals $sram_names]
+  set core_mean [mean [dict get $arrivals $core_root]]
+  dict for {name pins} $branch_pins {
+    lassign $pins pin reference delay
+    if { ![dict exists $arrivals $name] } {
+      continue
+    }
+    set target [expr { $core_mean - [mean [dict get $arrivals $name]] + [arrival $reference] + $delay }]
+    if { abs([arrival $pin] - $target) > $branch_tolerance } {
+      lead_branch $pin $target
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# SRAM clock pins. Their inputs hold for 0.85 to 1.0 ns after the clock at
+# the slow corner (hold_rising of ADDR, DIN and BM at clock slews of 0.1 to
+# 0.2 ns), while a register launches 0.35 to 0.4 ns after its clock. The
+# setup of those inputs is negative by 0.65 to 0.8 ns at the same slews. A
+# lead of 0.5 ns covers the gap between hold and clock-to-output, leaves the
+# write paths their full period, and gives the read paths that much more.
+set sram_lead 0.5
+set sram_pins {}
+foreach pin [get_pins -of_objects $sram_cells -filter "direction == input && name =~ *CLK"] {
+  lappend sram_pins [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] \
+                       findITerm [get_property $pin lib_pin_name]]
+}
+
+# Each pin leads the registers of its own tree, the BIST clock pins those
+# behind the BIST clock gate.
+proc tree_mean { arrivals iterm } {
+  set root [tree_root $iterm]
+  if { [dict exists $arrivals $root] } {
+    return [mean [dict get $arrivals $root]]
+  }
+  set values {}
+  dict for {root tree_values} $arrivals {
+    lappend values {*}$tree_values
+  }
+  return [mean $values]
+}
+
+for { set round 0 } { $round < 2 } { incr round } {
+  set arrivals [register_arrivals $sram_names]
+  foreach iterm $sram_pins {
+    set target [expr { [tree_mean $arrivals $iterm] - $sram_lead }]
+    if { abs([arrival $iterm] - $target) > $branch_tolerance } {
+      lead_branch $iterm $target
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Arrivals after the branches
+set arrivals [register_arrivals $sram_names]
+dict for {root values} $arrivals {
+  utl::info FLW 951 [format "%-44s registers %5d, clock arrival %.3f to %.3f ns, mean %.3f ns" \
+                       $root [llength $values] [tcl::mathfunc::min {*}$values] \
+                       [tcl::mathfunc::max {*}$values] [mean $values]]
+}
+foreach iterm $sram_pins {
+  set value [arrival $iterm]
+  utl::info FLW 953 [format "%-44s arrival %.3f ns, lead %.3f ns" [get_full_name [sta_pin $iterm]] \
+                       $value [expr { [tree_mean $arrivals $iterm] - $value }]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+repair_timing_helper
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ------------------------------------------------------------------------------
+# Forwarded pixel clock
+# ------------------------------------------------------------------------------
+
+set panel_ports [get_ports {lcd_r[*] lcd_g[*] lcd_b[*] lcd_hsync lcd_vsync lcd_de}]
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -to $panel_ports -format end -group_path_count 3
+  report_checks -corner $corner -path_delay min -to $panel_ports -format end -group_path_count 3
+}
+report_checks -corner slow -path_delay min -to $panel_ports -fields {slew cap} -digits 3
