@@ -55,12 +55,13 @@ export DONT_USE_CELLS       = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the cell area after scan, tree and repair, here the placed cells
-# with scan and repair plus 10% for the tree. Cells and macros take 52% of the
-# core less the keep-out. The side is rounded up to 30.24 um, a whole number of
-# sites and rows, and the die adds at least 350 um a side for seal ring, bond
-# pad, pad and core ring, with the core corner on the site and row grid.
-export CELL_AREA_UM2        = 1250000
+# Outline, frozen at RTL freeze. The cell area is that of the first routed
+# layout, after scan, tree and repair (1,144,144 um2). Cells and macros take
+# 52% of the core less the keep-out. The side is rounded up to 30.24 um, a
+# whole number of sites and rows, and the die adds at least 350 um a side for
+# seal ring, bond pad, pad and core ring, with the core corner on the site and
+# row grid.
+export CELL_AREA_UM2        = 1144144
 MACRO_AREA_UM2              = 1438210
 export KEEPOUT_SIDE         = 300
 export PAD_DEPTH            = 350

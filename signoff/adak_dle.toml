@@ -69,3 +69,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 [[timing.macro_pin]]
 name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
 reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, within their tables' 15 pF"
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: a 2,268.00 um core and a 2,969.54 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 8818168
