@@ -61,13 +61,15 @@ the following table with the run that must show each fix.
        edge, and march data reached the panel.
      - serious
      - Entry and exit sequence with idle macros, panel blanked.
-     - bench run test=bist
+     - bench run test=bist, unit bench mbist_tb (no access next to a
+       ``BIST_EN`` edge)
    * - DR-7
      - BIST compared against capture registers behind closed clock gates,
        and ``B_DOUT`` had no register.
      - serious
      - BIST opens the gates, each two-port collar registers ``B_DOUT``.
-     - netlist run test=bist, stuck-bit run not yet written
+     - march test over SPI on the synthesized netlist with stuck bits on
+       port A and port B (own check), unit bench mbist_tb
    * - DR-8
      - A scanout reset cleared only the FIFO write pointer, and the pixel
        side replayed stale entries.
@@ -98,7 +100,8 @@ the following table with the run that must show each fix.
        lane and collars.
      - serious
      - 220 um channel with 20 um halos, about 40% density.
-     - density map and lane-channel overflow of the first placed run
+     - lane-channel overflow of the first placed runs (line-buffer column
+       gap record)
    * - DR-13
      - The locked cell limit is twice the planned size.
      - serious
@@ -133,8 +136,9 @@ the following table with the run that must show each fix.
      - Scan capture with all trees on one clock was timed in no mode, so
        crossings could race on the tester.
      - serious
-     - Capture mode timed without the crossing exceptions.
-     - sign-off timing in capture mode
+     - The test mode leaves ``scan_en`` free, so shift and capture are
+       timed together at 25 MHz without the crossing exceptions.
+     - sign-off timing in mode shift
    * - SR-5
      - A scanout reset cleared the buffer the engine was drawing, and the
        damaged line was shown without an underrun.
