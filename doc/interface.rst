@@ -663,6 +663,16 @@ Bit         Macro
 3 + 4b + l  line buffer b (0 or 1), lane l (0 to 3)
 ==========  =======================================
 
+The run time follows from the March C- test. Its six elements, up(w0),
+up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0), make ten
+operations on each word, and BIST performs one operation per core cycle. All
+macros march in parallel over one sequence of 1,024 word addresses, which the
+list and bitmap macros fill. The line-buffer macros hold 256 words, and their
+test through port A and port B ends within that sequence. The march therefore
+lasts 10 x 1,024 = 10,240 core cycles (99.4 us), and BIST_DONE does not rise
+earlier than 10,240 core cycles after the START write takes effect. Entry and
+exit add to that time, within the limit of step 3.
+
 A START written while BIST_BUSY is 1 is ignored. BIST stops the engine and the
 scanout at once, in mid-line if need be, and the panel is blank for the whole
 run (``lcd_de`` and the colour outputs 0, syncs inactive, ``lcd_pclk``

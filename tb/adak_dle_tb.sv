@@ -536,6 +536,114 @@ module adak_dle_tb;
     return 1;
   endfunction
 
+  // Budget with line setup
+  function automatic bit within_line_budget(int rows);
+    for (int y = 0; y < rows; y++) begin
+      model.render_line(y);
+      if (model.words_fetched + 3 * model.groups + 20 * model.primitives_hit > 2800)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  bit list_traffic_run  = 0;
+  bit list_traffic_done = 1;
+
+  // Host writes of the list with its own values, and reads of it, at the
+  // full SPI rate while the engine replays it
+  task automatic list_traffic(int words);
+    bit [31:0] burst[$];
+    bit [31:0] data[$];
+    int first;
+    list_traffic_done = 0;
+    first = 0;
+    while (list_traffic_run) begin
+      burst = {};
+      for (int i = 0; i < 32 && first + i < words; i++)
+        burst.push_back(model.list[first + i]);
+      host.write(ADDR_LIST + 4 * first, burst);
+      host.read(ADDR_LIST + 4 * first, (words - first < 8) ? words - first : 8, data);
+      foreach (data[i])
+        expect_equal($sformatf("list word %0d read during a replay", first + i), data[i], model.list[first + i]);
+      first = (first + 32 < words) ? first + 32 : 0;
+    end
+    list_traffic_done = 1;
+  endtask
+
+  task automatic show_list(string what, bit with_traffic = 0);
+    bit [31:0] status;
+    reg_write(REG_CLEAR_COLOR, model.clear_color);
+    load_list(0, list_length());
+    clear_status();
+    display_on();
+    if (with_traffic) begin
+      list_traffic_run = 1;
+      fork
+        list_traffic(list_length());
+      join_none
+    end
+    monitor.wait_lines(CHECK_LINES);
+    list_traffic_run = 0;
+    wait (list_traffic_done);
+    display_off();
+    read_status(status);
+    expect_equal($sformatf("STATUS.UNDERRUN after %s", what), status[STATUS_UNDERRUN], 0);
+  endtask
+
+  // A list read returns in cycle t+2 of its request, and a group sent to the
+  // lanes in cycle t is written in cycle t+9 (Adak-DLE Specification,
+  // sections 2 and 3), so a line whose last vertex is word k takes at least
+  // k+12 cycles. The bound in section 5.2 of that document gives at most
+  // F+P+G: the words up to DISPLAY, 25 cycles of pipeline and one per group.
+  task automatic check_short_line();
+    bit [31:0] value;
+    int low;
+    int high;
+    foreach (model.list[i])
+      model.list[i] = cmd_display();
+    model.list[0] = cmd_begin(PRIM_RECTS);
+    model.list[1] = vertex(16 * 4 + 3, 0);
+    model.list[2] = vertex(16 * 8 - 5, 16 * ACTIVE_HEIGHT);
+    low = 2 + 12;
+    high = 4 + 25 + 1;
+    reg_write(REG_CLEAR_COLOR, model.clear_color);
+    load_list(0, 4);
+    display_on();
+    monitor.wait_lines(2);
+    reg_write(REG_LINE_CYCLES, 0);
+    monitor.wait_lines(3);
+    reg_read(REG_LINE_CYCLES, value);
+    note($sformatf("one rectangle of one group: LINE_CYCLES 0x%08h", value));
+    expect_true($sformatf("LINE_CYCLES.LAST %0d of a one-group line at least %0d", value[11:0], low),
+                value[11:0] >= low);
+    expect_true($sformatf("LINE_CYCLES.LAST %0d of a one-group line at most %0d", value[11:0], high),
+                value[11:0] <= high);
+    expect_true($sformatf("LINE_CYCLES.MAX %0d of one-group lines from %0d to %0d", value[27:16], low, high),
+                value[27:16] >= low && value[27:16] <= high);
+    display_off();
+  endtask
+
+  task automatic run_directed();
+    int lines;
+    for (int pass = 0; pass < 2; pass++) begin
+      lines = 90;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        void'(dle_lists::build_lines(model, CHECK_LINES, lines));
+        if (within_line_budget(CHECK_LINES))
+          break;
+        lines = lines * 3 / 4;
+      end
+      note($sformatf("line list %0d: %0d lines", pass, lines));
+      show_list($sformatf("line list %0d", pass));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      void'(dle_lists::build_paint_churn(model, CHECK_LINES, 17 + 3 * pass));
+      show_list($sformatf("paint list %0d", pass), pass == 1);
+    end
+    check_short_line();
+    expect_clean_lines("directed lists", 7 * CHECK_LINES);
+  endtask
+
   task automatic run_render();
     int drawn;
     int words;
@@ -566,6 +674,7 @@ module adak_dle_tb;
       expect_equal($sformatf("STATUS.UNDERRUN after random list %0d", pass), status[STATUS_UNDERRUN], 0);
     end
     expect_clean_lines("random lists", 3 * CHECK_LINES);
+    run_directed();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1041,11 +1150,24 @@ module adak_dle_tb;
   // Memory BIST (DR-6, DR-7)
   // --------------------------------------------------------------------------
 
+  // March C- makes ten operations on each of 1,024 words, one per core cycle
+  // (Adak-DLE Interface Specification, section 9)
+  localparam int BIST_MARCH_CYCLES = 10 * 1024;
+  localparam int BIST_MAX_CYCLES   = 80000;
+  localparam int BIST_MARGIN       = 16;
+
+  realtime irq_rose = 0;
+
+  always @(posedge irq)
+    irq_rose = $realtime;
+
   task automatic run_bist();
     bit [31:0] status;
     bit [31:0] result;
     bit [31:0] value;
     realtime last_busy;
+    realtime started;
+    real cycles;
     int polls;
 
     bring_up();
@@ -1063,6 +1185,7 @@ module adak_dle_tb;
       monitor.off();
       watch_panel = 0;
       reg_write(REG_BIST_CTRL, 1);
+      started = $realtime;
       #(200.0);
       monitor.quiet();
       read_status(status);
@@ -1108,6 +1231,15 @@ module adak_dle_tb;
         expect_equal($sformatf("BIST_RESULT fail flag of macro %0d", m), result[m], 0);
       note($sformatf("BIST %0d: result 0x%08h after %0d polls, all 11 macros passed", run, result, polls));
       expect_equal("irq with BIST_DONE enabled", irq, 1);
+
+      // run length
+      cycles = (irq_rose - started) / core_period;
+      note($sformatf("BIST %0d: BIST_DONE %0.1f core cycles after the START write", run, cycles));
+      expect_true($sformatf("BIST_DONE %0.1f core cycles after START, at least %0d expected", cycles,
+                            BIST_MARCH_CYCLES - BIST_MARGIN),
+                  irq_rose > started && cycles >= real'(BIST_MARCH_CYCLES - BIST_MARGIN));
+      expect_true($sformatf("BIST_DONE %0.1f core cycles after START, at most %0d allowed", cycles, BIST_MAX_CYCLES),
+                  cycles <= real'(BIST_MAX_CYCLES));
       expect_true("panel stayed blank while BIST was busy", monitor.quiet_end == 0 || monitor.quiet_end > last_busy);
       check_list(0, 16);
       if (run == 0) begin

@@ -233,6 +233,147 @@ package dle_lists_pkg;
       return low + int'($urandom % (high - low + 1));
     endfunction
 
+    static function automatic bit in_range(int value);
+      return value >= -16384 && value <= 16383;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Directed geometry and state lists
+    // ------------------------------------------------------------------------
+
+    // Lines over rows 0 to rows-1 in every direction: short and long y-major
+    // lines at any column up to the right edge, and x-major lines at large
+    // coordinates whose first vertex lies below the rows. Returns the words.
+    static function automatic int build_lines(dle_model model, int rows, int count);
+      int n;
+      int xa;
+      int ya;
+      int xb;
+      int yb;
+      int ey;
+      int middle;
+      int crossing;
+      int made;
+
+      foreach (model.list[i])
+        model.list[i] = cmd_display();
+      model.clear_color = 24'($urandom);
+      middle = 8 * rows;
+      n = 0;
+      model.list[n++] = cmd_begin(PRIM_LINES);
+      made = 0;
+      while (made < count && n < LIST_WORDS - 8) begin
+        case (made % 4)
+          // short y-major lines
+          0: begin
+            xa = (made % 3 == 0) ? pick(16 * 700, 16 * ACTIVE_WIDTH + 200) : pick(-200, 16 * ACTIVE_WIDTH);
+            ya = pick(-40, 16 * rows + 40);
+            ey = pick(24, 16 * rows + 80);
+            yb = (pick(0, 1) == 0) ? ya + ey : ya - ey;
+            xb = xa + pick(1 - ey, ey - 1);
+          end
+          // long y-major lines
+          1: begin
+            ya = (pick(0, 1) == 0) ? pick(-6000, -100) : pick(16 * rows + 100, 6000);
+            yb = (ya < 0) ? pick(16 * rows + 100, 6000) : pick(-6000, -100);
+            crossing = pick(-100, 16 * ACTIVE_WIDTH + 100);
+            ey = yb - ya;
+            xb = pick(-999, 999);
+            xa = crossing - (middle - ya) * xb / 1000;
+            xb = crossing + (yb - middle) * xb / 1000;
+          end
+          // x-major lines at large x
+          2: begin
+            xa = pick(6000, 16383);
+            xb = xa - pick(1400, 9000);
+            ya = pick(16 * rows - 8, 16 * rows + 600);
+            yb = pick(-600, 8);
+          end
+          // lines from below upwards
+          default: begin
+            xa = pick(-300, 16 * ACTIVE_WIDTH + 300);
+            ya = pick(8, 16 * rows + 60);
+            yb = ya - pick(-40, 16 * rows + 60);
+            xb = xa + pick(-400, 400);
+          end
+        endcase
+        if (!in_range(xa) || !in_range(xb) || !in_range(ya) || !in_range(yb))
+          continue;
+        if (made % 5 == 0)
+          model.list[n++] = cmd_line_width((made % 10 == 0) ? pick(0, 8) : pick(8, 48));
+        if (made % 3 == 0)
+          model.list[n++] = cmd_color_a(pick(120, 255));
+        model.list[n++] = cmd_color_rgb(24'($urandom));
+        model.list[n++] = vertex(xa, ya);
+        model.list[n++] = vertex(xb, yb);
+        made++;
+      end
+      model.list[n++] = cmd_end();
+      model.list[n] = cmd_display();
+      return n + 1;
+    endfunction
+
+    // A new paint for every primitive, so that each slot of the paint state is
+    // reused while spans still wait in the queue: chains of points, then a
+    // line that waits for its divisions while rectangles with their own paint
+    // queue up behind it. The chains grow by one point a row, so the line
+    // takes each queue entry in turn. Returns the words.
+    static function automatic int build_paint_churn(dle_model model, int rows, int points);
+      int n;
+      int x;
+      int width;
+
+      foreach (model.list[i])
+        model.list[i] = cmd_display();
+      model.clear_color = 24'($urandom);
+      n = 0;
+      for (int y = 0; y < rows; y++) begin
+        // chain of points
+        model.list[n++] = cmd_point_size(pick(6, 26));
+        model.list[n++] = cmd_color_a(8'd255);
+        model.list[n++] = cmd_begin(PRIM_POINTS);
+        x = pick(0, 400);
+        for (int k = 0; k < points + y; k++) begin
+          model.list[n++] = cmd_color_rgb(24'($urandom));
+          if (k % 7 == 5)
+            model.list[n++] = cmd_color_a(pick(100, 255));
+          if (k % 11 == 9)
+            model.list[n++] = cmd_blend_func(BLEND_ONE, BLEND_ONE_MINUS_SRC_ALPHA);
+          model.list[n++] = vertex(16 * x + pick(0, 15), 16 * y + pick(2, 14));
+          x += pick(1, 7);
+        end
+        model.list[n++] = cmd_blend_func(BLEND_SRC_ALPHA, BLEND_ONE_MINUS_SRC_ALPHA);
+        model.list[n++] = cmd_color_a(8'd255);
+
+        // The no-ops let the points drain, so the line heads an empty queue
+        // and its divisions hold it there.
+        for (int k = 0; k < 24; k++)
+          model.list[n++] = 32'h8000_0000 | 32'(k);
+        // line, then rectangles
+        model.list[n++] = cmd_color_rgb(24'($urandom));
+        model.list[n++] = cmd_begin(PRIM_LINES);
+        x = pick(20, 760);
+        if (y % 2 == 0) begin
+          model.list[n++] = vertex(16 * x + pick(0, 15), 16 * y + pick(20, 90));
+          model.list[n++] = vertex(16 * (x + pick(-30, 30)), 16 * y - pick(20, 90));
+        end else begin
+          model.list[n++] = vertex(16 * x, 16 * y + pick(0, 16));
+          model.list[n++] = vertex(16 * (x + pick(-400, 400)) + 7, 16 * y + pick(-40, 56));
+        end
+        model.list[n++] = cmd_begin(PRIM_RECTS);
+        for (int k = 0; k < 5; k++) begin
+          model.list[n++] = cmd_color_rgb(24'($urandom));
+          x = pick(0, 780);
+          width = pick(1, 14);
+          model.list[n++] = vertex(16 * x + pick(0, 15), 16 * y + pick(0, 6));
+          model.list[n++] = vertex(16 * (x + width) + pick(0, 15), 16 * y + pick(10, 16));
+        end
+        model.list[n++] = cmd_end();
+      end
+      model.list[n] = cmd_display();
+      return n + 1;
+    endfunction
+
     static function automatic void randomize_bitmap(dle_model model);
       foreach (model.bitmap[i])
         model.bitmap[i] = 8'($urandom);
