@@ -24,6 +24,13 @@ module dle_reset_sync (
   end
 
   // The tester owns every reset in test mode, so the pin bypasses both flops.
-  assign rst_out_n = test_mode ? rst_n : sync_q2;
+  // The bypass is a kit mux cell, because a mux built by synthesis may add a
+  // consensus term that passes the raw reset in functional mode.
+  dle_scan_mux u_mux_reset (
+    .data_func (sync_q2),
+    .data_scan (rst_n),
+    .test_mode (test_mode),
+    .data_out  (rst_out_n)
+  );
 
 endmodule

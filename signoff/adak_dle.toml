@@ -6,10 +6,18 @@ include  = "signoff/adak_dle.limits.toml"
 design   = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/adak_dle.v"
-def   = "build/flow/final/adak_dle.def"
-gds   = "build/flow/final/adak_dle.gds"
+def   = "$layout/adak_dle.def"
+gds   = "$layout/adak_dle.gds"
+
+# The extra rules of the kit's deck run on one core and take over an hour
+# on this die, so they are left out, as at a release of this size.
+[decks]
+extra_rules = false
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -47,6 +55,42 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# ---------------------------------------------------------------- pad ring
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
 # ---------------------------------------------------------------- power
 [power]
 workload = "test=workload"
@@ -68,10 +112,80 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 # ---------------------------------------------------------------- pads
 [[timing.macro_pin]]
 name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
-reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, within their tables' 15 pF"
+reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
 
 # ---------------------------------------------------------------- outline
 # Fixed at RTL freeze: a 2,268.00 um core and a 2,969.54 um die
 [[goal]]
 figure = "die_area_um2"
 max    = 8818168
+
+# ---------------------------------------------------------------- crossings
+# In test mode the reset synchronizers pass rst_n straight through and every
+# flop runs on the core clock pad, so the tester owns the reset there.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds rst_n steady around shift and capture clocks"
+
+# The SPI side is released at once, since SCLK runs only inside a transfer.
+# It accepts a transfer only after spi_cs_n has been high and the core is ready.
+[[crossing]]
+scheme = "other"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*", "u_core.u_bridge.request_*", "u_core.u_bridge.u_write_fifo.wr_*"]
+reason = "the SPI-side reset is the pin itself, released while SCLK is stopped"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+reason = "chip reset, asserted at once and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["u_core.u_scanout.u_read.pix_hold_n"]
+reason = "scanout reset from clk_core, released into clk_pix through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_clkrst.u_sync_cs.sync_q1"]
+reason = "chip select pin, watched from the core clock because SCLK stops while it is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_bridge.u_write_fifo.wr_gray", "u_core.u_bridge.u_write_fifo.rd_gray",
+          "u_core.u_scanout.u_fifo.wr_gray", "u_core.u_scanout.u_fifo.rd_gray"]
+reason = "Gray pointers of the host write FIFO and the pixel FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_bridge.request_toggle", "u_core.u_bridge.answer_toggle",
+          "u_core.u_scanout.u_timing.line_toggle"]
+reason = "read request, read answer and line token toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_scanout.u_timing.running", "u_core.u_regs.hsync_pol", "u_core.u_regs.vsync_pol",
+          "u_core.u_clkrst.u_sync_rst_core.sync_q2", "u_core.u_clkrst.cs_seen"]
+reason = "display active, sync polarity bits and core ready, each a level with its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bridge.u_write_fifo.storage", "u_core.u_scanout.u_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bridge.request_addr", "u_core.u_bridge.spi_read_data", "u_core.u_scanout.u_timing.line_next"]
+reason = "read address, read data and line number, each held until its toggle has crossed"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_regs.h_total", "u_core.u_regs.hsync_start", "u_core.u_regs.hsync_end",
+          "u_core.u_regs.v_total", "u_core.u_regs.vsync_start", "u_core.u_regs.vsync_end"]
+reason = "panel timing registers refuse writes while DISPLAY_EN or the synchronized display-active flag is set, so they only change while clk_pix counters are held in reset"

@@ -1,5 +1,6 @@
 +define+FUNCTIONAL
 rtl/dle_sync.sv
+rtl/dle_scan_mux.sv
 rtl/dle_reset_sync.sv
 rtl/dle_clock_mux.sv
 rtl/dle_clock_reset.sv
