@@ -89,7 +89,7 @@ tm2-spacing:
 em:
 	python3 scripts/check_em.py --ir $(IR_DIR) --def $(FINAL_DEF)
 
-own-checks: xprop-netlist march-netlist scan-shift check_floorplan tm2-spacing em
+own-checks: xprop-netlist march-netlist scan-shift check_floorplan tm2-spacing em cs-race
 
 # ----------------------------------------------------------------------------
 # Sign-off command

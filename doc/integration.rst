@@ -85,18 +85,39 @@ board that does not use them.
 7 Hand-Off Views
 ================
 
-The repository builds the views that a chip-level integration needs. Each
-is made by ``make`` from a clean checkout and written under ``build/``. They
-are listed in the following table.
+The repository builds the views that a chip-level integration needs from
+the final layout. ``make handoff`` writes them under ``build/handoff/``, and
+the layout files that they come from stay under ``build/flow/``. They are
+listed in the following table.
 
-===========  =========================================  ==================
-View         File                                       Make target
-===========  =========================================  ==================
-GDS          ``build/flow/final/adak_dle.gds``          ``gds``
-DEF          ``build/flow/final/adak_dle.def``          ``gds``
-Netlist      ``build/flow/synth/adak_dle.v``            ``synth``
-SDC          ``flow/constraints/adak_dle.sdc``          (source file)
-===========  =========================================  ==================
+=================  ==========================================  ==============
+View               File                                        Make target
+=================  ==========================================  ==============
+GDS                ``build/handoff/adak_dle.gds``              ``handoff``
+Abstract           ``build/handoff/adak_dle.lef``              ``handoff``
+Liberty, slow      ``build/handoff/adak_dle_slow.lib``         ``handoff``
+Liberty, typical   ``build/handoff/adak_dle_typ.lib``          ``handoff``
+Liberty, fast      ``build/handoff/adak_dle_fast.lib``         ``handoff``
+Netlist            ``build/handoff/adak_dle.v``                ``handoff``
+SPEF, slow         ``build/handoff/adak_dle_slow.spef``        ``handoff``
+SPEF, typical      ``build/handoff/adak_dle_typ.spef``         ``handoff``
+SPEF, fast         ``build/handoff/adak_dle_fast.spef``        ``handoff``
+SDC                ``build/handoff/adak_dle.sdc``              ``handoff``
+DEF                ``build/flow/final/adak_dle.def``           ``final``
+=================  ==========================================  ==============
+
+Each timing model is written in a session that has loaded only its own
+corner's Liberty, so that no other corner's delays enter it. The models
+time the functional mode, and the board's driving cell is left out of them,
+since it would otherwise be counted into every arc from an input. The
+routed netlist holds the scan chains, tree and repair buffers, filler and
+tap cells. The SDC holds every mode, chosen by ``SIGNOFF_MODE`` as the sign-off
+configuration does.
+
+The platform's RC rules hold a single corner, so the SPEF files are
+extracted with the kit's maximum, nominal and minimum rules for the slow,
+typical and fast corners. The fill is added to the GDS alone and is in
+neither the DEF nor the SPEF.
 
 The open items of the layout and sign-off are listed in the README, with the
 figures that each rests on.

@@ -155,6 +155,6 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Finishing
 # ------------------------------------------------------------------------------
 
-# Metal fill in the database from the platform's rules, then the seal ring and
-# the front-end fill at the stream.
-export USE_FILL             = 1
+# Fill goes into the stream alone, after the seal ring (fill.py). The
+# platform's fill rules left Metal1 and Metal2 under their density limits.
+export USE_FILL             = 0

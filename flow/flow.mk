@@ -100,7 +100,7 @@ STAGE_INPUTS_grt   = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_
 STAGE_INPUTS_route = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS)
 STAGE_INPUTS_final = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
                      $(FLOW_MK_DIR)/write_final.tcl
-STAGE_INPUTS_gds   = $(FINAL_DEF) $(FLOW_MK_DIR)/front_fill.py
+STAGE_INPUTS_gds   = $(FINAL_DEF) $(FLOW_MK_DIR)/fill.py
 
 .PHONY: FORCE
 $(STAGE_DIR)/%.key: FORCE
@@ -128,16 +128,19 @@ $(FLOW_RESULTS)/5_route.odb: $(STAGE_DIR)/route.key
 	$(flow_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final DEF comes from the database as saved ahead of extraction, with the
-# keep-out's routing obstructions, which the flow's own DEF leaves out.
+# keep-out's routing obstructions, which the flow's own DEF leaves out. The
+# final DEF and GDS replace their old copies by a rename, since sign-off may
+# be reading them.
 $(STAGE_DIR)/final.key: $(FLOW_RESULTS)/5_route.odb
 $(FINAL_DEF): $(STAGE_DIR)/final.key
 	$(flow_make) do-finish
 	mkdir -p $(FINAL_DIR)
 	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_final.tcl RUN_LOG_NAME_STEM=write_final \
-	  FINAL_DEF=$@
+	  FINAL_DEF=$@.new
+	mv -f $@.new $@
 
 # The seal ring is the kit's cell, sized to the die of the final DEF. The
-# stream merges it, and the Activ and GatPoly fill is added to the stream.
+# stream merges it, and the fill is added to the stream.
 $(STAGE_DIR)/gds.key: $(FINAL_DEF)
 $(FINAL_GDS): $(STAGE_DIR)/gds.key
 	mkdir -p $(dir $(SEAL_RING_GDS))
@@ -146,8 +149,9 @@ $(FINAL_GDS): $(STAGE_DIR)/gds.key
 	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING_GDS) > $(FLOW_BUILD_DIR)/seal_ring.log 2>&1
 	$(flow_make) do-gds SEAL_GDS=$(SEAL_RING_GDS)
-	$(KLAYOUT_EXE) -zz -r $(FLOW_MK_DIR)/front_fill.py \
-	  -rd input_file=$(FLOW_RESULTS)/6_final.gds -rd output_file=$@ > $(FLOW_BUILD_DIR)/front_fill.log 2>&1
+	$(PYTHON_EXE) $(FLOW_MK_DIR)/fill.py --threads $(TOOL_THREADS) \
+	  $(FLOW_RESULTS)/6_final.gds $@.new > $(FLOW_BUILD_DIR)/fill.log 2>&1
+	mv -f $@.new $@
 
 # The kit's density rules on the final stream
 .PHONY: density
@@ -157,6 +161,63 @@ density: $(FINAL_GDS)
 	  --density_only --density_thr=$(TOOL_THREADS) --run_dir=$(FLOW_BUILD_DIR)/density \
 	  > $(FLOW_BUILD_DIR)/density.log 2>&1
 	grep -i -E 'density|violation|total' $(FLOW_BUILD_DIR)/density.log | tail -n 20
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing model and SPEF come from a session of their own, so
+# that no other corner's Liberty is loaded. The platform's RC rules hold one
+# corner, so the kit's minimum, nominal and maximum rules are taken instead.
+HANDOFF_DIR     := $(PROJECT_DIR)/build/handoff
+VIEW_CORNERS    := slow typ fast
+KIT_RCX         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RC_RULES_slow   := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+RC_RULES_typ    := $(KIT_RCX)/ihp-sg13g2.nom.magic.rules
+RC_RULES_fast   := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds $(HANDOFF_DIR)/adak_dle.sdc \
+                   $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v \
+                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).lib \
+                     $(HANDOFF_DIR)/adak_dle_$(corner).spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/adak_dle.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/adak_dle.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef: $(FINAL_DEF) $(FLOW_SDC) $(FLOW_MK_DIR)/write_views.tcl
+	mkdir -p $(@D)
+	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=write_views_$* \
+	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(FLOW_SDC) > /dev/null
+
+# The slow session also writes the abstract and the netlist.
+$(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v: $(HANDOFF_DIR)/adak_dle_slow.lib
+
+# ------------------------------------------------------------------------------
+# Chip-select reset race
+# ------------------------------------------------------------------------------
+
+# The margin asked beyond the hold requirement, which may be raised to see
+# the check fail.
+CS_RACE_MARGIN  ?= 0.0
+FLOW_LOG_DIR    := $(FLOW_BUILD_DIR)/logs/ihp-sg13g2/adak_dle/base
+
+.PHONY: cs-race
+cs-race: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(flow_make) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_cs_race.tcl RUN_LOG_NAME_STEM=cs_race_$$corner \
+	    CORNERS=$$corner CS_RACE_SPEF=$(HANDOFF_DIR)/adak_dle_$$corner.spef CS_RACE_SDC=$(FLOW_SDC) \
+	    CS_RACE_MARGIN=$(CS_RACE_MARGIN) > /dev/null 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|slow|typ|fast) ' $(FLOW_LOG_DIR)/cs_race_$$corner.log; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures

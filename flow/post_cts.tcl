@@ -254,6 +254,27 @@ report_tns -digits 3
 repair_timing_helper
 
 # ------------------------------------------------------------------------------
+# Hold in the test mode
+# ------------------------------------------------------------------------------
+
+# The shift mode clocks every tree from the clk_core pad through the test
+# muxes, so it times for hold the crossings that the flow's constraints
+# exempt, mostly the first stages of synchronizers. Its hold alone is
+# repaired here. Deleting the clocks also drops the port delays and
+# exceptions that name them, before the other mode is read.
+delete_clock [all_clocks]
+set ::SIGNOFF_MODE shift
+source $::env(CONSTRAINTS_SDC)
+report_worst_slack -min -digits 3
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -min -digits 3
+
+delete_clock [all_clocks]
+unset ::SIGNOFF_MODE
+source $::env(CONSTRAINTS_SDC)
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 

@@ -104,9 +104,26 @@ set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 # ---------------------------------------------------------------- reset
 # rst_n is asynchronous to every clock and enters through reset
 # synchronizers, so it gets a bound and no hold check.
-set reset_bound $core_period
+# In the test mode the pin drives every reset through the bypass muxes, and
+# the tester moves it only between clock pulses, so its bound is one test
+# clock period there.
+if {$is_test} {
+  set reset_bound $test_period
+} else {
+  set reset_bound $core_period
+}
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ---------------------------------------------------------------- chip select into the core
+# spi_cs_n is also watched by a two-flop synchronizer on clk_core for the
+# core-ready level. Its input delay counts from the SCLK edge, so the
+# one-period bound is taken from the pin by adding that delay.
+if {!$is_test} {
+  set_max_delay [expr {13.0 + $core_period}] -ignore_clock_latency \
+    -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+}
 
 # ---------------------------------------------------------------- crossings
 # The three pad clocks are asynchronous. Every crossing is a Gray-pointer

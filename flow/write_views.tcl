@@ -1,0 +1,51 @@
+# ==============================================================================
+# write_views.tcl  Hand-off views of the final layout at one corner
+# ==============================================================================
+
+# Only the Liberty of the one corner is read, so that the timing model holds
+# that corner alone.
+set corner $::env(CORNERS)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set view $::env(HANDOFF_DIR)/adak_dle
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+write_spef ${view}_$corner.spef
+read_spef ${view}_$corner.spef
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The functional mode, with the board's driving cell left out: the timing
+# model would otherwise count that cell into every arc from an input.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+set sdc_file [open $::env(VIEW_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+regsub -all -line {^set_driving_cell .*$} $sdc_text {} sdc_text
+uplevel #0 $sdc_text
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name adak_dle_$corner ${view}_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Abstract and netlist
+# ------------------------------------------------------------------------------
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $view.lef
+  write_verilog $view.v
+}
