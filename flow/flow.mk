@@ -153,6 +153,34 @@ $(FINAL_GDS): $(STAGE_DIR)/gds.key
 	  $(FLOW_RESULTS)/6_final.gds $@.new > $(FLOW_BUILD_DIR)/fill.log 2>&1
 	mv -f $@.new $@
 
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the routed database each time and runs as a variant of
+# its own, through the flow's final report and stream. The final DEF and GDS
+# are then replaced together, and the stream's key is brought up to date, so
+# that the gds target does not stream the layout from before the ECO again.
+ECO_RESULTS     := $(FLOW_BUILD_DIR)/results/ihp-sg13g2/adak_dle/eco
+
+.PHONY: eco
+eco: $(FINAL_GDS)
+	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
+	$(flow_make) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) > $(FLOW_BUILD_DIR)/eco.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(flow_make) FLOW_VARIANT=eco do-6_report
+	$(flow_make) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_MK_DIR)/write_final.tcl \
+	  RUN_LOG_NAME_STEM=write_final FINAL_DEF=$(FINAL_DEF).new
+	$(flow_make) FLOW_VARIANT=eco do-gds SEAL_GDS=$(SEAL_RING_GDS)
+	$(PYTHON_EXE) $(FLOW_MK_DIR)/fill.py --threads $(TOOL_THREADS) \
+	  $(ECO_RESULTS)/6_final.gds $(FINAL_GDS).new > $(FLOW_BUILD_DIR)/eco_fill.log 2>&1
+	mv -f $(FINAL_DEF).new $(FINAL_DEF)
+	mv -f $(FINAL_GDS).new $(FINAL_GDS)
+	sha256sum $(STAGE_INPUTS_gds) > $(STAGE_DIR)/gds.key
+	grep -E 'FLW-096[1-4]|worst slack|tns' $(FLOW_BUILD_DIR)/eco.log
+
 # The kit's density rules on the final stream
 .PHONY: density
 density: $(FINAL_GDS)

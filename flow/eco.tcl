@@ -1,0 +1,191 @@
+# ==============================================================================
+# eco.tcl  Clock slew and hold repair on the routed layout
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+
+# The platform's rules read clock slews about a sixth under sign-off's maximum
+# wires, and hold slack some 20 ps over its minimum ones, hence the targets.
+set clock_slew_target 0.45
+set hold_margin       0.07
+set clock_buffer      sg13g2_buf_8
+set hold_buffer       sg13g2_dlygate4sd3_1
+
+define_process_corner -ext_model_index 0 X
+
+proc extract {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+proc sram_pins { filter } {
+  set cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  return [get_pins -of_objects $cells -filter "direction == input && $filter"]
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_iterm { pin } {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc report_state { label } {
+  utl::info FLW 960 "$label"
+  foreach pin [sram_pins "name =~ *CLK"] {
+    set slew [get_property $pin slew_max]
+    if { $slew > 0.3 } {
+      utl::info FLW 961 [format "%-44s slew %.3f ns" [get_full_name $pin] $slew]
+    }
+  }
+  report_checks -corner fast -path_delay min -to [sram_pins "name !~ *CLK"] \
+    -group_path_count 8 -format end
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+proc report_clock_pins { pins } {
+  foreach pin $pins {
+    utl::info FLW 964 [format "%-44s slew %.3f ns, arrival %.3f ns" [get_full_name $pin] \
+                         [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------------------
+
+extract
+report_state "before the ECO"
+
+# SRAM clock slew
+set clock_pins {}
+foreach pin [sram_pins "name =~ *CLK"] {
+  if { [get_property $pin slew_max] > $clock_slew_target } {
+    lappend clock_pins $pin
+  }
+}
+# Hold slack of both corners
+set hold_pins {}
+foreach pin [sram_pins "name !~ *CLK"] {
+  set slack [get_property $pin slack_min]
+  if { $slack ne "" && $slack < $hold_margin } {
+    lappend hold_pins $pin
+  }
+}
+
+report_clock_pins $clock_pins
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set old_insts [$block getInsts]
+set new_cells {}
+
+# Clock slew
+# A branch net runs from its driver beside the pad's tree across the core to
+# the SRAM. A buffer halfway splits the wire, and adds 0.1 to 0.2 ns to the
+# SRAM's clock.
+set branch_nets {}
+foreach pin $clock_pins {
+  set net [[pin_iterm $pin] getNet]
+  if { $net in $branch_nets } {
+    continue
+  }
+  lappend branch_nets $net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  set from [[$driver getInst] getLocation]
+  set to   [[[pin_iterm $pin] getInst] getLocation]
+  set dbu  [$block getDbUnitsPerMicron]
+  set x    [expr { ([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu }]
+  set y    [expr { ([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu }]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+                -buffer_name eco_clock -net_name eco_clock_net]
+  lappend new_cells $buffer
+  lappend branch_nets [[pin_iterm $pin] getNet]
+  utl::info FLW 962 "[$net getName]: [get_full_name $buffer] at $x $y um"
+}
+
+# Hold
+foreach pin $hold_pins {
+  set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+                -buffer_name eco_hold -net_name eco_hold_net]
+  lappend new_cells $buffer
+  utl::info FLW 963 "[get_full_name $pin]: [get_full_name $buffer]"
+}
+
+# Only new cells move
+set locked {}
+foreach inst $old_insts {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched {}
+foreach cell $new_cells {
+  foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && $net ni $touched } {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+detailed_route {*}$::env(DETAILED_ROUTE_ARGS) \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------------------
+
+extract
+report_state "after the ECO"
+report_clock_pins $clock_pins
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
