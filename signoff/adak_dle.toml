@@ -56,10 +56,14 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------- pad ring
+# The bond pad is a metal cover cell; its timing view and model are the
+# project's own, with one pin and nothing else.
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
 
 [[macro]]
 name = "sg13g2_Corner"
