@@ -1,0 +1,42 @@
+.. ============================================================================
+.. runs.rst  Table of the runs of adak_dle
+.. ============================================================================
+
+Runs
+====
+
+Every run that decided something is listed in the following table, with the
+commit or tree it ran on. Slack figures are in ns at the slow corner; flow
+figures come from the layout tool's own timing, sign-off figures from
+``signoff run`` (marked SO). Area is the standard-cell area without fill.
+A dash marks a figure that the run did not produce. The records beside this
+file give the paths, causes and fixes.
+
+=====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
+Run    Tree        Stage reached   WNS              TNS      Hold        Overflow  DRC    Area (mm2)   Record
+=====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
+S1     c11de55     synthesis       -1.99 (ideal)    -402     -           -         -      0.86         first_synthesis
+S2     c33fcb2     synthesis       -1.80 (ideal)    -155     -           -         -      0.84         first_synthesis
+P1     a14b86d-    placement       -1.885           -49.9    -0.49       346       -      1.05         lane_channel_gap
+P2     a14b86d-    placement       -1.885           -49.9    -0.49       3         -      1.05         lane_channel_gap
+C1     80f8614-    clock tree      -2.60            -        -6.95       -         -      -            clock_tree
+C2     80f8614-    clock tree      -1.49            -        -           -         -      -            clock_tree
+R5     80f8614-    GDS             +0.142 SO        0        +0.028 SO   1         0      1.145        clock_tree
+R7     80f8614-    GDS             +0.095 SO        0        -0.105 SO   1         0      -            clock_tree
+R8     80f8614-    GDS             +0.137 SO        0        +0.023 SO   1         0      -            clock_tree
+R9     80f8614-    GDS             +0.220 SO        0        -0.003 SO   27        0      1.144        clock_tree
+B1     e2e9f56     bench           -                -        -           -         -      -            bench_faults
+W1     80f8614-    sign-off        +0.220 SO        0        -0.003 SO   -         -      1.144        signoff_runs
+F1     f954b85     GDS             +0.195 SO        0        -0.019 SO   3         36     1.156        signoff_runs
+W2     f954b85     sign-off        +0.195 SO        0        -0.019 SO   -         0 SO   1.156        signoff_runs
+E1     4a9d13b     ECO             +0.195 SO        0        +0.056 SO   -         36     1.156        signoff_runs
+=====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
+
+W1 and W2 are whole sign-off runs; E1 was checked with ``--only
+slack,electrical,routing``. The DRC column counts the router's own markers
+(F1 and E1: 36 cuts on TopVia1 and one Metal5 spacing in the power grid,
+which the sign-off routing check does not count) or, marked SO, the
+sign-off routing check. S1 and S2 are synthesis estimates with ideal clocks before any repair. A
+tree marked with - ran the working changes that the named commit then
+holds; R9 ran the RTL of cd80a57. Placement figures are with ideal clocks, so the
+SPI input paths, which gain the clock tree's latency, lead them.

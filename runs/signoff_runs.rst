@@ -1,0 +1,91 @@
+.. ============================================================================
+.. signoff_runs.rst  Whole sign-off runs of the routed layout
+.. ============================================================================
+
+Sign-off Runs
+=============
+
+Two whole runs of the sign-off command were made on routed layouts. The
+first (W1) read layout R9, whose RTL predated the freeze, and was stopped in
+its DRC step after 85 minutes, when the layout had been rebuilt from the
+frozen RTL. The second (W2) read layout F1, built from commit f954b85, and
+is the run behind the README's figures. The groups of both runs are
+compared in the following table.
+
+============  =====================================  =====================================
+Check         W1, layout R9                          W2, layout F1
+============  =====================================  =====================================
+structure     fail: latch u_core.u_spi.armed         pass
+crossings     fail: raw rst_n past the reset         pass, 17 of 17
+              synchronizers (1,048 flops), latch
+equiv         fail: 3 registers (stale layout)       pass
+constrained   fail: latch with no clock              pass
+slack         fail: hold -3.1 ps, shift, fast        fail: hold -18.9 ps, 2 endpoints into
+                                                     an SRAM's B_DIN, fast corner
+electrical    fail: spi_io 10.29 pF                  fail: spi_io 10.29 pF; one SRAM's
+                                                     clock pins 0.657 ns slew (0.595)
+lvs           pass, 26 of 26                         W2_LVS
+ir            pass (VDD 0.52%)                       pass (VDD 0.52%, VSS 0.37%)
+gatesim       pass, 24 of 24                         pass, 24 of 24
+drc           stopped                                fail: 43 markers where a TopMetal1
+                                                     strap meets a macro grid edge
+                                                     (TV1.a 8, TV1.b 34, M5.b 1);
+                                                     density passes
+============  =====================================  =====================================
+
+The latch and the stale registers of W1 came from the layout's RTL (a chip
+select latch replaced at cd80a57). The crossing failure was real in the
+frozen RTL as well: synthesis had built the reset synchronizers' test
+bypass as a mux with a consensus term, which carried the raw reset to
+1,048 flops in functional mode. A kit mux cell in its place (1780d85)
+passed all 17 crossing items.
+
+The 10.29 pF on each ``spi_io`` port is the 10 pF board load that the
+locked limits put on every port plus the pad's own pin. It is past the end
+of the bidirectional pad's delay tables (10 pF) and far past the 1.2 pF
+limit of the ``sg13g2_buf_4`` that the limits name as the board driver of
+every input. No bidirectional pad of the kit is characterized beyond
+10 pF, so the item stays open against the limits as they are written.
+
+After W2 two of its failures were closed on the routed database. The ECO
+stage (E1, 4a9d13b) adds two buf_8 cells on the long clock branches of two
+line-buffer SRAMs and 14 delay cells on one SRAM's B_DIN bits; a sign-off
+run of slack, electrical and routing on E1 then gives the lines below. The
+macro check failed in W2 because the bond pad had no timing view or model;
+with the project's own views (1a3bd24) it passes 29 of 29.
+
+::
+
+   FAIL  electrical   19 of 28 items passed
+         fail capacitance/{func,bist,shift}/{slow,typ,fast}: 8 pins over;
+              worst spi_io[0] 1.029e+04 fF (at most 1200)
+   PASS  slack        60 of 60 items passed
+   PASS  routing      6 of 6 items passed
+   figures: setup_slack_ns=0.19499 hold_slack_ns=0.055586
+
+The DRC markers of W2 all lie at x = 2,421.6 to 2,422.7 um, where a
+TopMetal1 strap of the core grid runs along the east edge of the line-buffer
+macros and the macro grid's Metal5-to-TopMetal1 connections place clipped
+TopVia1 arrays beside the core grid's own. The earlier outline (R9) put no
+strap there and had no such marker. The fix is to set the TopMetal1 strap
+offset so that no strap straddles a macro edge, which needs a new layout
+and a new DRC run; it is listed as open.
+
+Short excerpts of W2's reports follow.
+
+::
+
+   PASS  crossings    17 of 17 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed      (VDD 0.52%, VSS 0.37%)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed      (30 of 30, control 16 of 20)
+   FAIL  slack        57 of 60 items passed
+         fail hold/func/fast_1p32V_m40C: -0.018897 ns, u_core.g_lane[2].u_blend.
+              wr_data[0] to u_core.u_linebuf.u_lb_1_2.u_macro/B_DIN[0];
+              2 of 20864 endpoints miss
+   FAIL  drc          3 of 6 items passed
+         fail rule/M5.b: 1 at (2422.24, 945.32)
+         fail rule/TV1.a: 8 at (2421.75, 1307.78) and 7 more
+         fail rule/TV1.b: 34 at (2422.17, 408.02) and 33 more
+         note: the kit's extra rules were not run: decks.extra_rules is false
