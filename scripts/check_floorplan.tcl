@@ -605,6 +605,54 @@ foreach inst [$block getInsts] {
 check [expr { $unreached == 0 }] "scan enable of every scan flop comes from the scan_en pad ($unreached not)"
 
 # ------------------------------------------------------------------------------
+# Supplies and macro legality
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every placed instance is on a supply net.
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni {POWER GROUND} } {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr { [llength $open_supplies] == 0 }] \
+  "every supply pin is on a supply net ([llength $open_supplies] not: [lrange $open_supplies 0 4])"
+
+# Macros lie inside the core and overlap nothing.
+set core [$block getCoreArea]
+set blocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    lappend blocks $inst
+  }
+}
+set illegal {}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  foreach other $blocks {
+    if { [$other getName] <= [$inst getName] } {
+      continue
+    }
+    set obox [$other getBBox]
+    if { [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+         [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+check [expr { [llength $illegal] == 0 }] "macros inside the core and apart ([llength $illegal] not: $illegal)"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
