@@ -24,7 +24,7 @@ slack         fail: hold -3.1 ps, shift, fast        fail: hold -18.9 ps, 2 endp
                                                      an SRAM's B_DIN, fast corner
 electrical    fail: spi_io 10.29 pF                  fail: spi_io 10.29 pF; one SRAM's
                                                      clock pins 0.657 ns slew (0.595)
-lvs           pass, 26 of 26                         W2_LVS
+lvs           pass, 26 of 26                         pass, 26 of 26
 ir            pass (VDD 0.52%)                       pass (VDD 0.52%, VSS 0.37%)
 gatesim       pass, 24 of 24                         pass, 24 of 24
 drc           stopped                                fail: 43 markers where a TopMetal1

@@ -31,7 +31,7 @@ unless a row names another run; `runs/runs.rst` lists every run.
 | Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | bench test=workload |
 | SPI input / output delay against SCLK | 13 ns / 15 ns | met in every corner (inputs +0.245 ns on R8) | W2 |
 | RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met; output hold +0.37 ns at fast on R8 | W2 |
-| Standard cells | about 31,000 (ceiling 62,000) | 53,216 flat at synthesis, 66,239 placed with scan, tree and repair | S at f954b85, F1 |
+| Standard cells | about 31,000 (ceiling 62,000) | 53,183 at synthesis, 66,239 routed with scan, tree and repair | S at f954b85, F1 |
 | Utilization over core less keep-out | 52% | 51.3% routed (core rounded up to whole rows and sites) | F1 |
 | Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um | F1 |
 | Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | floorplan check |
@@ -41,8 +41,9 @@ unless a row names another run; `runs/runs.rst` lists every run.
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 244 wide parts | own check on F1 |
 | BIST closed at 103 MHz | bist mode | same paths as func, met | W2 |
 | Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%) | floorplan check, scan flush |
+| Power, reference workload | (no limit) | 78.1 mW at the typical corner | W2 |
 | Seal ring and fill | included | included; kit density deck clean | F1, density deck |
-| DRC and LVS | clean, no waiver | DRC: 43 markers at one power-grid seam, all other rules and density clean; LVS: W2_LVS | W2 |
+| DRC and LVS | clean, no waiver | DRC: 43 markers at one power-grid seam, all other rules and density clean; LVS clean, 26 of 26 | W2 |
 | Coverage | 90% lines and branches | met | W2 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | W2 |
 
@@ -71,7 +72,7 @@ Open, each with its figure in `signoff/pending`:
   kit's bidirectional pad tables (10 pF) and the driver's 1.2 pF limit, and
   no pad of the kit reaches further, so the item is open against the limits
   as written.
-- **Size**: 53,216 cells at synthesis against about 31,000 planned, within
+- **Size**: 53,183 cells at synthesis (run W2) against about 31,000 planned, within
   the 62,000 ceiling. The fetch unit (20,585 cells against 4,500) and the
   blend lanes (about 3,100 each against 1,900) hold the excess
   (`runs/first_synthesis.rst`).
