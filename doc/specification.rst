@@ -301,9 +301,11 @@ capture  1          0        idle     one clock at 25 MHz, every path, no except
 
 In test mode the clock-mux wrappers beside the north pads (``u_mux_pix``,
 ``u_mux_spi``) feed the pixel and SPI trees from the ``clk_core`` pad. Capture
-mode is timed for setup and hold on every path, including the paths between
-the three trees, because on the tester they share one clock and the
-functional crossing exceptions do not apply. The test modes are described in
+is timed for setup and hold on every path, including the paths between the
+three trees, because on the tester they share one clock and the functional
+crossing exceptions do not apply. The timing mode ``shift`` leaves
+``scan_en`` free, so it times the shift paths and the capture paths together
+at 25 MHz, and capture needs no timing mode of its own. The test modes are described in
 Adak-DLE Test Modes.
 
 The SRAM clock pins are driven from a branch that arrives about 0.5 ns ahead
