@@ -29,8 +29,8 @@ unless a row names another run; `runs/runs.rst` lists every run.
 | Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.195 ns (func, bist; the `irq` output) | W2 |
 | Hold, slow and fast | 0.05 ns uncertainty | -0.019 ns at fast on 2 endpoints (W2); +0.056 ns after the ECO | W2, E1 |
 | Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | bench test=workload |
-| SPI input / output delay against SCLK | 13 ns / 15 ns | met in every corner (inputs +0.245 ns on R8) | W2 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met; output hold +0.37 ns at fast on R8 | W2 |
+| SPI input / output delay against SCLK | 13 ns / 15 ns | met in every corner (W2); inputs +0.245 ns in R8 | W2, R8 |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner (W2); output hold +0.37 ns at fast in R8 | W2, R8 |
 | Standard cells | about 31,000 (ceiling 62,000) | 53,183 at synthesis, 66,239 routed with scan, tree and repair | S at f954b85, F1 |
 | Utilization over core less keep-out | 52% | 51.3% routed (core rounded up to whole rows and sites) | F1 |
 | Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um | F1 |
