@@ -62,8 +62,10 @@ The host port is quad SPI in mode 0, with the command, address and data
 phases all on four lines. The commands, dummy cycles and pin timing are
 specified in the Adak-DLE Interface Specification, section 3. The board
 timing assumed for sign-off is an input delay of at most 13 ns and an output
-delay of at most 15 ns against ``spi_sclk`` at the pins, with 10 pF on every
-``spi_io`` line.
+delay of at most 15 ns against ``spi_sclk`` at the pins, with 5 pF on every
+``spi_io`` line (the host's pin and trace) and a host edge of at most 1.0 ns
+at each ``spi_io`` pin. ``spi_sclk`` and ``spi_cs_n`` are timed as driven
+by a ``sg13g2_buf_4``.
 
 5 Panel Port
 ============

@@ -26,7 +26,9 @@ described in the Adak-DLE Specification.
 =======
 
 The 34 signal ports are listed in the following table. Outputs use 16 mA
-pads and are specified into 10 pF. The core supply is 1.2 V (1.08 V to
+pads. The panel outputs (RGB, syncs, ``lcd_de``, ``lcd_pclk``) and ``irq``
+are specified into 10 pF, and each ``spi_io`` line into 5 pF, the host's pin
+and trace. The core supply is 1.2 V (1.08 V to
 1.32 V) and the pad supply 3.3 V (3.0 V to 3.6 V).
 
 .. list-table::
@@ -171,8 +173,9 @@ Addresses wrap at 2\ :sup:`24`.
 ----------
 
 The timing at the pins is given in the following table. Input delays are
-measured from the rising edge of ``spi_sclk`` at its pin, and outputs are
-loaded with 10 pF.
+measured from the rising edge of ``spi_sclk`` at its pin. Each ``spi_io``
+line is loaded with 5 pF (the host's pin and trace), and the host drives it
+with an edge (10% to 90%) of at most 1.0 ns at the chip's pin.
 
 ===========================================================  =======  =======
 Parameter                                                    Min      Max
@@ -185,6 +188,8 @@ Parameter                                                    Min      Max
 ``spi_cs_n`` rise after the last rising edge                 0 ns
 ``spi_cs_n`` high time                                       33.3 ns
 ``spi_cs_n`` rise to ``spi_io`` released                              33.3 ns
+``spi_io`` input transition at the pin, driven by the host            1.0 ns
+``spi_io`` load, host pin and trace                                   5 pF
 ===========================================================  =======  =======
 
 The output delay leaves the host 15 ns before the next rising edge at 30 MHz.

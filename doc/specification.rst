@@ -529,10 +529,14 @@ too. Fill cells contain no decap.
 Every mode is timed at the slow corner (1.08 V, 125 C) with maximum RC and
 at the fast corner (1.32 V, -40 C) with minimum RC, with a 5% derate (late
 1.05, early 0.95). The clock uncertainty is 0.3 ns for setup and 0.05 ns for
-hold on every clock. Every output is loaded with 10 pF, and inputs are driven
-by ``sg13g2_buf_4``. The pad delays below are read from the kit's IO Liberty,
-for outputs at 10 pF and a core-side transition of 0.17 ns, and for inputs at
-a pad transition of 0.6 ns and a 48 fF load.
+hold on every clock. The panel outputs and ``irq`` are loaded with 10 pF and
+each ``spi_io`` line with 5 pF, the host's pin and trace. Inputs are driven
+by ``sg13g2_buf_4``, except the ``spi_io`` lines, which the host drives with
+an edge of at most 1.0 ns at the pad; a standard cell cannot stand for a
+board driver into 5 pF. The pad delays below are read from the kit's IO
+Liberty, for outputs at their line's load and a core-side transition of
+0.17 ns, and for the ``spi_io`` inputs at a pad transition of 1.0 ns and a
+48 fF load.
 
 9.2 SRAM Read Path
 ------------------
@@ -594,13 +598,13 @@ Item (ns)                                                   Value
 ==========================================================  =====
 Input: period less 13 ns input delay                        20.33
 Input: setup uncertainty                                    -0.30
-Input: ``spi_io`` pad fall, late                            -0.96
-Input: left for wiring and setup, plus the clock insertion  19.07
+Input: ``spi_io`` pad fall at 1.0 ns, late                  -1.18
+Input: left for wiring and setup, plus the clock insertion  18.85
 Output: period less 15 ns output delay                      18.33
 Output: setup uncertainty                                   -0.30
 Output: ``spi_sclk`` pad rise, late                         -0.17
-Output: ``spi_io`` pad to 10 pF, late                       -4.57
-Output: left for clock tree, clock-to-output and wiring     13.29
+Output: ``spi_io`` pad to 5 pF, late                        -3.67
+Output: left for clock tree, clock-to-output and wiring     14.19
 ==========================================================  =====
 
 The output enable has the same budget within 0.02 ns. The input hold check

@@ -75,14 +75,22 @@ output_ns = [0.0, 13.5]        # against the forwarded pixel clock
 against   = "pin"
 
 [[timing.port]]
+name      = ["spi_io*"]
+load_ff   = 5000               # host pin and trace on the bidirectional data lines
+
+[[timing.port]]
 name       = "*"               # test and other timed ports, in every mode
 input_pct  = [0.0, 20.0]       # of the period of the delay's clock
 output_pct = [0.0, 20.0]
 driver     = "sg13g2_buf_4"
-load_ff    = 10000             # 10 pF board load on every output
+load_ff    = 10000             # 10 pF panel load on the RGB, sync, clock and interrupt outputs
 
 # ---------------------------------------------------------------- goals
 
 [[goal]]
 figure = "bench_line_cycles"   # busiest line of the reference workload
 max    = 3260
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 2,969.54 um square die
+max    = 8818168

@@ -118,12 +118,6 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
 reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
 
-# ---------------------------------------------------------------- outline
-# Fixed at RTL freeze: a 2,268.00 um core and a 2,969.54 um die
-[[goal]]
-figure = "die_area_um2"
-max    = 8818168
-
 # ---------------------------------------------------------------- crossings
 # In test mode the reset synchronizers pass rst_n straight through and every
 # flop runs on the core clock pad, so the tester owns the reset there.

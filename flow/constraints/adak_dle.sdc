@@ -56,8 +56,19 @@ if {$mode in {func bist}} {
 }
 
 # ---------------------------------------------------------------- board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input is driven by a buf_4, except the bidirectional data lines. The
+# host drives those through its own pin and trace into the 5 pF line, which a
+# standard cell cannot stand for (a buf_4 may carry 1.2 pF). They get the
+# edge that the interface asks of the host at the pad instead: 1.0 ns, within
+# the pad's input tables (up to 2.5 ns).
+set board_inputs [get_ports {spi_io[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" *]
+set_input_transition 1.0 $board_inputs
+
+# The panel loads the RGB, sync, clock and interrupt outputs with 10 pF; the
+# host pin and trace load each data line with 5 pF.
 set_load 10.0 [all_outputs]
+set_load 5.0 $board_inputs
 
 # ---------------------------------------------------------------- host interface
 set spi_inputs  [get_ports {spi_io[*] spi_cs_n}]
