@@ -20,6 +20,90 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------
+# Strap offsets clear of the macro grids
+# ------------------------------------------------------------------------------
+
+# A macro grid joins its Metal5 straps to any TopMetal1 strap that crosses
+# them, and clips that connection at the macro's edge. A core strap that
+# straddles or runs beside a macro edge so gets clipped TopVia1 arrays next
+# to the core grid's own via stacks, which break TV1.a, TV1.b and M5.b. The
+# offsets of the upright TopMetal1 straps are therefore derived from the
+# macros' east and west edges, and those of the level TopMetal2 straps from
+# the north and south edges of the macros whose grid reaches TopMetal2 (the
+# turned list macro), so that every strap keeps the clearance below from
+# every such edge, whatever the outline. Of the offsets that keep it, the
+# one with the widest clearance is taken.
+set ::strap_width     6.0
+set ::strap_spacing   44.0
+set ::strap_pitch     100.0
+set ::strap_clearance 2.0
+
+set pdn_block [ord::get_db_block]
+set pdn_dbu   [$pdn_block getDbUnitsPerMicron]
+set pdn_core  [$pdn_block getCoreArea]
+set macro_x_edges {}
+set macro_y_edges {}
+foreach inst [$pdn_block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macro_x_edges [expr { [$box xMin] / double($pdn_dbu) }] [expr { [$box xMax] / double($pdn_dbu) }]
+  if { [$inst getOrient] in {R90 R270 MXR90 MYR90} } {
+    lappend macro_y_edges [expr { [$box yMin] / double($pdn_dbu) }] [expr { [$box yMax] / double($pdn_dbu) }]
+  }
+}
+if { [llength $macro_x_edges] == 0 } {
+  utl::error FLW 921 "No macro found for the strap offsets."
+}
+
+# Straps of a pair stand at offset and offset + width + spacing from the
+# origin, repeated at the pitch, and pdngen measures the offset to a strap's
+# centre line. The clearance from an edge is its distance to the nearer side
+# of the nearest strap, negative where a strap covers the edge.
+proc strap_clearance { edges origin offset } {
+  set worst 1e9
+  foreach centre [list $offset [expr { $offset + $::strap_width + $::strap_spacing }]] {
+    foreach edge $edges {
+      set t [expr { fmod($edge - $origin - $centre, $::strap_pitch) }]
+      if { $t < 0 } {
+        set t [expr { $t + $::strap_pitch }]
+      }
+      set distance [expr { min($t, $::strap_pitch - $t) - $::strap_width / 2.0 }]
+      set worst [expr { min($worst, $distance) }]
+    }
+  }
+  return $worst
+}
+
+proc strap_offset { layer edges origin } {
+  set best_offset ""
+  set best_clearance -1e9
+  for { set step 0 } { $step < round($::strap_pitch * 10) } { incr step } {
+    set offset [expr { $step / 10.0 }]
+    set clearance [strap_clearance $edges $origin $offset]
+    if { $clearance > $best_clearance + 1e-9 } {
+      set best_offset $offset
+      set best_clearance $clearance
+    }
+  }
+  if { $best_clearance < $::strap_clearance } {
+    utl::error FLW 922 [format "%s straps: no offset keeps %.2f um from the macro edges (best %.2f um)." \
+                          $layer $::strap_clearance $best_clearance]
+  }
+  utl::info FLW 923 [format "%s strap offset %.1f um, %.2f um clear of %d macro edges" \
+                       $layer $best_offset $best_clearance [llength $edges]]
+  return $best_offset
+}
+
+set tm1_offset [strap_offset TopMetal1 $macro_x_edges [expr { [$pdn_core xMin] / double($pdn_dbu) }]]
+if { [llength $macro_y_edges] > 0 } {
+  set tm2_offset [strap_offset TopMetal2 $macro_y_edges [expr { [$pdn_core yMin] / double($pdn_dbu) }]]
+} else {
+  set tm2_offset 20.0
+}
+
+# ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
 
@@ -31,10 +115,10 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
              -widths 8.0 -spacings 5.0 -core_offsets 4.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 \
-               -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -spacing 44.0 -pitch 100.0 \
-               -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::strap_width -spacing $::strap_spacing \
+               -pitch $::strap_pitch -offset $tm1_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::strap_width -spacing $::strap_spacing \
+               -pitch $::strap_pitch -offset $tm2_offset -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
