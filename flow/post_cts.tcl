@@ -77,7 +77,76 @@ proc tree_root { iterm } {
 
 # A branch buffer stands beside the driver of its tree net, so that the tree
 # net gets no long wire. It serves the pins of one instance only, since a
-# branch that ran to several macros missed their clock slew limit.
+# branch that ran to several macros missed their clock slew limit. The tree
+# nets early enough for an SRAM lie near the root, often a millimetre or more
+# from the macro: one buffer driving such a wire gave 0.66 ns of slew at the
+# SRAM clock pins (limit 0.595 ns). A branch to a macro longer than the reach
+# below therefore gets repeaters spaced evenly on the line to its pins, and
+# each repeater counts as one more branch delay when the tap is chosen. The
+# clock gates and muxes keep a single buffer: their pins' slew limit is far
+# above what such a wire gives, and repeaters there made the branches too
+# late for the gated trees below them, which are up to 1.6 ns deep. A tap is
+# always a net of the tree itself, never one of an earlier branch.
+set ::branch_reach 450.0
+set ::branch_parts [dict create]
+
+proc pin_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list $x $y]
+}
+
+proc branch_stages { driver iterm } {
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    return 1
+  }
+  lassign [pin_xy $driver] x0 y0
+  lassign [pin_xy $iterm]  x1 y1
+  set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron]) }]
+  return [expr { max(1, int(ceil($length / $::branch_reach))) }]
+}
+
+# The delay of a branch is estimated as one branch delay a stage, scaled for
+# each instance by what its last branch measured, so that the next round
+# corrects the estimate as well as the tap.
+set ::branch_taps  [dict create]
+set ::branch_scale [dict create]
+
+proc stage_scale { owner } {
+  if { [dict exists $::branch_scale $owner] } {
+    return [dict get $::branch_scale $owner]
+  }
+  return 1.0
+}
+
+proc measure_branches {} {
+  dict for {iterm tap} $::branch_taps {
+    lassign $tap driver stages owner target
+    set delay [expr { [arrival $iterm] - [arrival $driver] }]
+    set scale [expr { max(0.5, min(3.0, $delay / ($::branch_delay * $stages))) }]
+    dict set ::branch_scale $owner $scale
+    utl::info FLW 956 [format "%-44s aim %.3f, arrival %.3f ns, %d stages, %.3f ns a stage" \
+                         [get_full_name [sta_pin $iterm]] $target [arrival $iterm] $stages \
+                         [expr { $delay / $stages }]]
+  }
+}
+
+proc new_branch_buffer { name location net } {
+  set buffer [odb::dbInst_create $::block $::branch_master $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm A] connect $net
+  set_dont_touch [get_cells $name]
+  return [list $buffer $output]
+}
+
 proc lead_branch { iterm target } {
   global block branch_master branch_delay branch_count branches max_fanout
 
@@ -91,7 +160,11 @@ proc lead_branch { iterm target } {
     if { ![dict exists $branches [list $net $owner]] && [llength [$net getITerms]] > $max_fanout } {
       continue
     }
-    set error [expr { abs([arrival $driver] + $branch_delay - $target) }]
+    if { [string match clock_lead_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set delay [expr { $branch_delay * [branch_stages $driver $iterm] * [stage_scale $owner] }]
+    set error [expr { abs([arrival $driver] + $delay - $target) }]
     if { $best eq "" || $error < [lindex $best 2] } {
       set best [list $net $driver $error]
     }
@@ -102,32 +175,45 @@ proc lead_branch { iterm target } {
   }
   lassign $best net driver
   set key [list $net $owner]
+  dict set ::branch_taps $iterm [list $driver [branch_stages $driver $iterm] $owner $target]
 
   if { ![dict exists $branches $key] } {
     incr branch_count
-    set name   clock_lead_$branch_count
-    set buffer [odb::dbInst_create $block $branch_master $name]
-    set box    [[$driver getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm X] connect $branch
-    [$buffer findITerm A] connect $net
-    set_dont_touch [get_cells $name]
+    set name  clock_lead_$branch_count
+    set box   [[$driver getInst] getBBox]
+    lassign [new_branch_buffer $name [list [$box xMin] [$box yMin]] $net] buffer branch
+    set parts [list $buffer $branch]
+    set stages [branch_stages $driver $iterm]
+    lassign [pin_xy $driver] x0 y0
+    lassign [pin_xy $iterm]  x1 y1
+    for { set stage 1 } { $stage < $stages } { incr stage } {
+      set x [expr { round($x0 + ($x1 - $x0) * $stage / double($stages)) }]
+      set y [expr { round($y0 + ($y1 - $y0) * $stage / double($stages)) }]
+      lassign [new_branch_buffer ${name}_r$stage [list $x $y] $branch] buffer branch
+      lappend parts $buffer $branch
+    }
+    dict set ::branch_parts $key $parts
     dict set branches $key $branch
+    if { $stages > 1 } {
+      utl::info FLW 955 [format "%s: %d repeaters on the branch to %s" $name [expr { $stages - 1 }] $owner]
+    }
   }
   set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $branches $key]
 
-  # A branch that a pin left without loads is removed.
+  # A branch that a pin left without loads is removed, repeaters and all.
   dict for {old_key branch} $branches {
     if { $branch eq $old_net && [llength [$branch getITerms]] == 1 } {
-      set buffer [[lindex [$branch getITerms] 0] getInst]
+      foreach {buffer part_net} [dict get $::branch_parts $old_key] {
+        $buffer setDoNotTouch 0
+      }
+      foreach {buffer part_net} [dict get $::branch_parts $old_key] {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $part_net
+      }
+      dict unset ::branch_parts $old_key
       dict unset branches $old_key
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $branch
       break
     }
   }
@@ -176,7 +262,7 @@ foreach inst [$::block getInsts] {
   }
 }
 
-for { set round 0 } { $round < 2 } { incr round } {
+for { set round 0 } { $round < 3 } { incr round } {
   set arrivals  [register_arrivals $sram_names]
   set core_mean [mean [dict get $arrivals $core_root]]
   dict for {name pins} $branch_pins {
@@ -190,6 +276,7 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
   }
   estimate_parasitics -placement
+  measure_branches
 }
 
 # SRAM clock pins. Their inputs hold for 0.85 to 1.0 ns after the clock at
@@ -219,7 +306,7 @@ proc tree_mean { arrivals iterm } {
   return [mean $values]
 }
 
-for { set round 0 } { $round < 2 } { incr round } {
+for { set round 0 } { $round < 3 } { incr round } {
   set arrivals [register_arrivals $sram_names]
   foreach iterm $sram_pins {
     set target [expr { [tree_mean $arrivals $iterm] - $sram_lead }]
@@ -228,6 +315,7 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
   }
   estimate_parasitics -placement
+  measure_branches
 }
 
 # Arrivals after the branches
