@@ -62,8 +62,6 @@ unit:
 export SIM_CMD SIM_NETLIST_OPTIONS PNR_CMD
 export SIM_OPTIONS ?= --threads 1 --build-threads 3
 
-FINAL_DEF ?= $(BUILD)/flow/final/adak_dle.def
-FINAL_GDS ?= $(BUILD)/flow/final/adak_dle.gds
 IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
 
 .PHONY: xprop xprop-netlist march march-netlist scan-shift tm2-spacing em own-checks
@@ -71,25 +69,37 @@ IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
 xprop:
 	python3 scripts/xprop_check.py
 
-xprop-netlist: $(FLOW_NETLIST)
-	python3 scripts/xprop_check.py --netlist $(FLOW_NETLIST)
+# The netlist checks read the netlist of the final layout, after the ECO.
+xprop-netlist: $(FINAL_NETLIST)
+	python3 scripts/xprop_check.py --netlist $(FINAL_NETLIST)
 
 march:
 	python3 scripts/march_sim.py
 
-march-netlist: $(FLOW_NETLIST)
-	python3 scripts/march_sim.py --netlist $(FLOW_NETLIST)
+march-netlist: $(FINAL_NETLIST)
+	python3 scripts/march_sim.py --netlist $(FINAL_NETLIST)
 
-scan-shift:
-	python3 scripts/scan_shift_sim.py
+scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST)
 
-tm2-spacing:
+check-floorplan-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check_floorplan PLACED_DEF=$(abspath $(FINAL_DEF))
+
+tm2-spacing: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS)
 
-em:
+em: $(FINAL_DEF)
 	python3 scripts/check_em.py --ir $(IR_DIR) --def $(FINAL_DEF)
 
-own-checks: xprop-netlist march-netlist scan-shift check_floorplan tm2-spacing em cs-race
+# Each check runs even where one before it failed, and the target fails if
+# any did.
+OWN_CHECKS := xprop-netlist march-netlist scan-shift check-floorplan-final tm2-spacing em cs-race
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  own check $$check"; status=1; }; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -106,9 +116,19 @@ ci-signoff:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Every check of the command on the final layout
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off from the checkout: synthesis, the layout to a routed GDS
+# with seal ring and fill, the ECO stage, then every check of the command on
+# the final layout, then the project's own checks on the same layout and its
+# netlist. The own checks run even where the command fails, and the target
+# fails if either did.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -5,8 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
@@ -14,6 +12,9 @@ set block [ord::get_db_block]
 
 # The platform's rules read clock slews about a sixth under sign-off's maximum
 # wires, and hold slack some 20 ps over its minimum ones, hence the targets.
+# Its worst slacks are port paths: this extraction counts the bond pads'
+# metal into the port nets (1.9 pF on clk_core, 1.6 pF beside the board load
+# on irq), which sign-off leaves out. Only the SRAM pins' figures are used.
 set clock_slew_target 0.45
 set hold_margin       0.07
 set clock_buffer      sg13g2_buf_8
@@ -23,6 +24,23 @@ define_process_corner -ext_model_index 0 X
 
 proc extract {} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+# The ECO judges each sign-off mode in turn. The port budgets are set from the
+# mean clock arrival, so the constraints are read once the parasitics are
+# there, and the loads that they set are extracted again. Deleting the clocks
+# drops the port delays and exceptions that name them, and the test pins'
+# case values are cleared, since the shift mode leaves scan_en free.
+set ::clock_tree_built 1
+
+proc read_mode { mode } {
+  if { [llength [all_clocks]] > 0 } {
+    delete_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set ::SIGNOFF_MODE $mode
+  source $::env(ECO_SDC)
+  extract
 }
 
 proc sram_pins { filter } {
@@ -65,24 +83,34 @@ proc report_clock_pins { pins } {
 # Before
 # ------------------------------------------------------------------------------
 
+# SRAM clock slew and the hold slack of both corners, in every mode
+set clock_names {}
+set hold_names  {}
 extract
-report_state "before the ECO"
-
-# SRAM clock slew
+foreach mode {func bist shift} {
+  read_mode $mode
+  report_state "before the ECO, mode $mode"
+  foreach pin [sram_pins "name =~ *CLK"] {
+    if { [get_property $pin slew_max] > $clock_slew_target } {
+      lappend clock_names [get_full_name $pin]
+    }
+  }
+  foreach pin [sram_pins "name !~ *CLK"] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack < $hold_margin } {
+      lappend hold_names [get_full_name $pin]
+    }
+  }
+}
 set clock_pins {}
-foreach pin [sram_pins "name =~ *CLK"] {
-  if { [get_property $pin slew_max] > $clock_slew_target } {
-    lappend clock_pins $pin
-  }
+foreach name [lsort -unique $clock_names] {
+  lappend clock_pins [get_pins $name]
 }
-# Hold slack of both corners
 set hold_pins {}
-foreach pin [sram_pins "name !~ *CLK"] {
-  set slack [get_property $pin slack_min]
-  if { $slack ne "" && $slack < $hold_margin } {
-    lappend hold_pins $pin
-  }
+foreach name [lsort -unique $hold_names] {
+  lappend hold_pins [get_pins $name]
 }
+utl::info FLW 965 "[llength $clock_pins] SRAM clock pins over the slew target, [llength $hold_pins] SRAM inputs under the hold margin"
 
 report_clock_pins $clock_pins
 
@@ -184,8 +212,10 @@ check_placement
 # After
 # ------------------------------------------------------------------------------
 
-extract
-report_state "after the ECO"
+foreach mode {func bist shift} {
+  read_mode $mode
+  report_state "after the ECO, mode $mode"
+}
 report_clock_pins $clock_pins
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -83,10 +83,19 @@ check_floorplan: $(PLACED_DEF)
 # Each stage starts from the saved database of the stage before. Its key holds
 # the checksums of its inputs and is rewritten only when one of them changes,
 # so a stage is redone on a change of content, not of time stamp.
+#
+# The routed layout before the ECO goes to routed/, the layout after the ECO,
+# which sign-off reads, to final/.
 STAGE_DIR       := $(FLOW_BUILD_DIR)/stages
+ROUTED_DIR      := $(FLOW_BUILD_DIR)/routed
+ROUTED_DEF      := $(ROUTED_DIR)/adak_dle.def
+ROUTED_GDS      := $(ROUTED_DIR)/adak_dle.gds
 FINAL_DIR       := $(FLOW_BUILD_DIR)/final
 FINAL_DEF       := $(FINAL_DIR)/adak_dle.def
 FINAL_GDS       := $(FINAL_DIR)/adak_dle.gds
+FINAL_NETLIST   := $(FINAL_DIR)/adak_dle.v
+ECO_RESULTS     := $(FLOW_BUILD_DIR)/results/ihp-sg13g2/adak_dle/eco
+FINAL_ODB       := $(ECO_RESULTS)/6_final.odb
 SEAL_RING_GDS   := $(FLOW_BUILD_DIR)/objects/ihp-sg13g2/adak_dle/base/seal_ring.gds
 KIT_KLAYOUT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_EXE     ?= $(shell command -v klayout)
@@ -100,7 +109,11 @@ STAGE_INPUTS_grt   = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_
 STAGE_INPUTS_route = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS)
 STAGE_INPUTS_final = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
                      $(FLOW_MK_DIR)/write_final.tcl
-STAGE_INPUTS_gds   = $(FINAL_DEF) $(FLOW_MK_DIR)/fill.py
+STAGE_INPUTS_gds   = $(ROUTED_DEF) $(FLOW_MK_DIR)/fill.py
+STAGE_INPUTS_eco   = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) \
+                     $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/write_final.tcl $(FLOW_MK_DIR)/fill.py \
+                     $(SEAL_RING_GDS) $(FLOW_SETTINGS)
+STAGE_INPUTS_netlist = $(FINAL_DEF) $(PROJECT_DIR)/scripts/write_logic_netlist.tcl
 
 .PHONY: FORCE
 $(STAGE_DIR)/%.key: FORCE
@@ -108,12 +121,14 @@ $(STAGE_DIR)/%.key: FORCE
 	@sha256sum $(STAGE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route final gds eco final_netlist
 cts:   $(FLOW_RESULTS)/4_cts.odb
 grt:   $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
-final: $(FINAL_DEF)
-gds:   $(FINAL_GDS)
+final: $(ROUTED_DEF)
+gds:   $(ROUTED_GDS)
+eco:   $(FINAL_GDS)
+final_netlist: $(FINAL_NETLIST)
 
 $(STAGE_DIR)/cts.key: place
 $(FLOW_RESULTS)/4_cts.odb: $(STAGE_DIR)/cts.key
@@ -127,27 +142,31 @@ $(STAGE_DIR)/route.key: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_route.odb: $(STAGE_DIR)/route.key
 	$(flow_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final DEF comes from the database as saved ahead of extraction, with the
-# keep-out's routing obstructions, which the flow's own DEF leaves out. The
-# final DEF and GDS replace their old copies by a rename, since sign-off may
-# be reading them.
+# The routed DEF comes from the database as saved ahead of extraction, with
+# the keep-out's routing obstructions, which the flow's own DEF leaves out.
+# DEF and GDS replace their old copies by a rename, since sign-off may be
+# reading them.
 $(STAGE_DIR)/final.key: $(FLOW_RESULTS)/5_route.odb
-$(FINAL_DEF): $(STAGE_DIR)/final.key
+$(FLOW_RESULTS)/6_final.odb $(ROUTED_DEF) &: $(STAGE_DIR)/final.key
 	$(flow_make) do-finish
-	mkdir -p $(FINAL_DIR)
+	mkdir -p $(ROUTED_DIR)
 	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_final.tcl RUN_LOG_NAME_STEM=write_final \
-	  FINAL_DEF=$@.new
-	mv -f $@.new $@
+	  FINAL_DEF=$(ROUTED_DEF).new
+	mv -f $(ROUTED_DEF).new $(ROUTED_DEF)
 
-# The seal ring is the kit's cell, sized to the die of the final DEF. The
-# stream merges it, and the fill is added to the stream.
-$(STAGE_DIR)/gds.key: $(FINAL_DEF)
-$(FINAL_GDS): $(STAGE_DIR)/gds.key
-	mkdir -p $(dir $(SEAL_RING_GDS))
-	side=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", $$7 / unit }' $(FINAL_DEF)); \
+# The seal ring is the kit's cell, sized to the die of the routed DEF.
+$(SEAL_RING_GDS): $(ROUTED_DEF)
+	mkdir -p $(dir $@)
+	side=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", $$7 / unit }' $(ROUTED_DEF)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT_EXE) -n sg13g2 -zz \
 	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$$side -rd height=$$side -rd output=$(SEAL_RING_GDS) > $(FLOW_BUILD_DIR)/seal_ring.log 2>&1
+	  -rd width=$$side -rd height=$$side -rd output=$@.new > $(FLOW_BUILD_DIR)/seal_ring.log 2>&1
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The stream of the layout before the ECO, with seal ring and fill, for
+# comparison only: sign-off reads the layout after the ECO.
+$(STAGE_DIR)/gds.key: $(ROUTED_DEF)
+$(ROUTED_GDS): $(STAGE_DIR)/gds.key $(SEAL_RING_GDS)
 	$(flow_make) do-gds SEAL_GDS=$(SEAL_RING_GDS)
 	$(PYTHON_EXE) $(FLOW_MK_DIR)/fill.py --threads $(TOOL_THREADS) \
 	  $(FLOW_RESULTS)/6_final.gds $@.new > $(FLOW_BUILD_DIR)/fill.log 2>&1
@@ -157,14 +176,14 @@ $(FINAL_GDS): $(STAGE_DIR)/gds.key
 # ECO on the routed layout
 # ------------------------------------------------------------------------------
 
-# The ECO starts from the routed database each time and runs as a variant of
-# its own, through the flow's final report and stream. The final DEF and GDS
-# are then replaced together, and the stream's key is brought up to date, so
-# that the gds target does not stream the layout from before the ECO again.
-ECO_RESULTS     := $(FLOW_BUILD_DIR)/results/ihp-sg13g2/adak_dle/eco
-
-.PHONY: eco
-eco: $(FINAL_GDS)
+# The ECO is the last stage of the layout. It starts from the routed database
+# each time and runs as a variant of its own, through the flow's final report
+# and stream, and writes the final DEF and GDS, with seal ring and fill, that
+# sign-off and the hand-off views read. It repairs what the routed database
+# still misses (SRAM clock slew and hold) and changes nothing where nothing
+# is missed.
+$(STAGE_DIR)/eco.key: $(FLOW_RESULTS)/6_final.odb $(SEAL_RING_GDS)
+$(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB) &: $(STAGE_DIR)/eco.key
 	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
 	$(flow_make) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) > $(FLOW_BUILD_DIR)/eco.log 2>&1
@@ -178,8 +197,15 @@ eco: $(FINAL_GDS)
 	  $(ECO_RESULTS)/6_final.gds $(FINAL_GDS).new > $(FLOW_BUILD_DIR)/eco_fill.log 2>&1
 	mv -f $(FINAL_DEF).new $(FINAL_DEF)
 	mv -f $(FINAL_GDS).new $(FINAL_GDS)
-	sha256sum $(STAGE_INPUTS_gds) > $(STAGE_DIR)/gds.key
-	grep -E 'FLW-096[1-4]|worst slack|tns' $(FLOW_BUILD_DIR)/eco.log
+	grep -E 'FLW-096[0-4]|worst slack|tns' $(FLOW_BUILD_DIR)/eco.log
+
+# The netlist of the final layout without physical-only cells, for the
+# project's simulations of the signed-off netlist
+$(STAGE_DIR)/netlist.key: $(FINAL_DEF)
+$(FINAL_NETLIST): $(STAGE_DIR)/netlist.key
+	LOGIC_NETLIST_DB=$(FINAL_ODB) LOGIC_NETLIST=$@.new \
+	$(PNR_CMD) $(PROJECT_DIR)/scripts/write_logic_netlist.tcl > $(FINAL_DIR)/netlist.log 2>&1
+	mv -f $@.new $@
 
 # The kit's density rules on the final stream
 .PHONY: density
@@ -203,8 +229,10 @@ KIT_RCX         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 RC_RULES_slow   := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
 RC_RULES_typ    := $(KIT_RCX)/ihp-sg13g2.nom.magic.rules
 RC_RULES_fast   := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds $(HANDOFF_DIR)/adak_dle.sdc \
-                   $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v \
+HANDOFF_MODES   := func bist shift
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adak_dle_$(mode).sdc) \
+                   $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v $(HANDOFF_DIR)/adak_dle_physical.v \
                    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).lib \
                      $(HANDOFF_DIR)/adak_dle_$(corner).spef)
 
@@ -215,17 +243,22 @@ $(HANDOFF_DIR)/adak_dle.gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/adak_dle.sdc: $(FLOW_SDC)
+# One SDC a mode: the constraint set with its mode chosen, so that each file
+# stands alone.
+$(HANDOFF_DIR)/adak_dle_%.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
-	cp $< $@
+	printf '# adak_dle constraints, mode %s. Generated by make handoff from\n# flow/constraints/adak_dle.sdc: do not edit.\nset ::SIGNOFF_MODE %s\n' $* $* > $@.new
+	cat $< >> $@.new
+	mv -f $@.new $@
 
 $(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef: $(FINAL_DEF) $(FLOW_SDC) $(FLOW_MK_DIR)/write_views.tcl
 	mkdir -p $(@D)
 	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=write_views_$* \
-	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(FLOW_SDC) > /dev/null
+	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(FLOW_SDC) \
+	  VIEW_DB=$(FINAL_ODB) > /dev/null
 
-# The slow session also writes the abstract and the netlist.
-$(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v: $(HANDOFF_DIR)/adak_dle_slow.lib
+# The slow session also writes the abstract and the netlists.
+$(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v $(HANDOFF_DIR)/adak_dle_physical.v: $(HANDOFF_DIR)/adak_dle_slow.lib
 
 # ------------------------------------------------------------------------------
 # Chip-select reset race
@@ -242,7 +275,7 @@ cs-race: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef
 	for corner in $(VIEW_CORNERS); do \
 	  $(flow_make) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_cs_race.tcl RUN_LOG_NAME_STEM=cs_race_$$corner \
 	    CORNERS=$$corner CS_RACE_SPEF=$(HANDOFF_DIR)/adak_dle_$$corner.spef CS_RACE_SDC=$(FLOW_SDC) \
-	    CS_RACE_MARGIN=$(CS_RACE_MARGIN) > /dev/null 2>&1 || status=1; \
+	    CS_RACE_MARGIN=$(CS_RACE_MARGIN) CS_RACE_DB=$(FINAL_ODB) > /dev/null 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|slow|typ|fast) ' $(FLOW_LOG_DIR)/cs_race_$$corner.log; \
 	done; \
 	exit $$status

@@ -8,7 +8,7 @@ set corner $::env(CORNERS)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_DB)
 
 set view $::env(HANDOFF_DIR)/adak_dle
 
@@ -45,7 +45,20 @@ write_timing_model -library_name adak_dle_$corner ${view}_$corner.lib
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
+# The netlist comes twice: with the physical-only cells (fill, taps, antenna
+# diodes, bond pads and pad fillers), as laid out, and without them, for
+# simulation and timing.
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $view.lef
-  write_verilog $view.v
+  write_verilog ${view}_physical.v
+  set physical_types {COVER PAD_SPACER CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+  set physical_cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master getType] in $physical_types } {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $view.v
 }

@@ -6,7 +6,7 @@ set corner $::env(CORNERS)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(CS_RACE_DB)
 read_spef $::env(CS_RACE_SPEF)
 
 set ::SIGNOFF_MODE func
