@@ -533,7 +533,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
 
   # Walk back from the mux's scan input to the scan-in pad, through the
-  # buffers that repair put on long scan nets.
+  # buffers, delay cells and inverter pairs that repair put on scan nets.
   set net [[$mux findITerm A1] getNet]
   set flops {}
   set ok 1
@@ -541,6 +541,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last_flop ""
   set lockup 0
   set missing_lockup 0
+  set inversions 0
   while { 1 } {
     set driver [driver_of $net]
     if { $driver eq "NULL" } {
@@ -561,6 +562,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set lockup 1
       set net [[$cell findITerm D] getNet]
     } elseif { [regexp {^sg13g2_(buf|dlygate)} $master] } {
+      set net [[$cell findITerm A] getNet]
+    } elseif { [string match sg13g2_inv_* $master] } {
+      incr inversions
       set net [[$cell findITerm A] getNet]
     } elseif { [regexp {^u_pad_spi_io_(\d)[./]} [$cell getName] -> pad_bit] && [[$driver getMTerm] getName] eq "p2c" } {
       set start $pad_bit
@@ -583,6 +587,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     check [expr { ![string match *sync_q1* $ends_on] }] "chain $chain does not end on a synchronizer's first stage ($ends_on)"
   }
   check [expr { $missing_lockup == 0 }] "chain $chain has a lockup latch at each change of clock tree ($missing_lockup missing)"
+  check [expr { $inversions % 2 == 0 }] "chain $chain passes an even number of inverters ($inversions)"
 }
 
 if { [llength $lengths] == $chain_count } {
