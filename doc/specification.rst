@@ -13,7 +13,8 @@ Adak-DLE is a display-list graphics controller for MCU panels that have no
 frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
 renders every scanline afresh from a list of up to 1,024 commands held on
 chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
-about 31,000 standard cells, and it contains memory BIST and four scan chains.
+53,183 standard cells at synthesis (planned at about 31,000, section 2), and
+it contains memory BIST and four scan chains.
 
 In normal operation the host writes the display list and the bitmaps over
 quad SPI, sets the panel timing and enables the display. From then on the
@@ -40,64 +41,98 @@ only.
 2 Units and Pipeline
 ====================
 
-The core is divided into the units in the following table. The cell counts
-are the planned estimate and are compared with the first synthesis.
+The core is divided into the units in the following table. The planned
+cell counts were the first estimate. Beside them stand the counts of the
+synthesis of the frozen RTL (commit 1bf2248) with the unit boundaries kept,
+as standard cells without pads and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 46 10
+   :widths: 22 12 42 10 10
 
    * - Unit
      - Clock
      - Function
-     - Cells
+     - Planned
+     - Synthesis
    * - ``spi_target``
      - clk_spi
      - Quad-SPI command, address and data shifting, read dummy cycles
      - 1,200
+     - 342
    * - ``host_bridge``, ``mem_arbiter``
      - clk_spi, clk_core
      - Write FIFO and read handshake into the core, host priority on the list
        and bitmap macros
      - 1,300
+     - 2,109
    * - ``regs``
      - clk_core
      - Control, status, panel timing, interrupt and BIST registers
      - 1,500
+     - 726
    * - ``fetch``
      - clk_core
      - List read, state commands, line test, per-line setup, span queue,
        issue
      - 4,500
+     - 20,585
    * - ``coverage_lane`` x4
      - clk_core
      - Coverage of points, lines and rectangles, one pixel per lane per cycle
      - 6,400
+     - 8,441
    * - ``bitmap_unit``
      - clk_core
      - Texel address, 128-bit read of both banks, unpack for four lanes
      - 3,500
+     - 2,666
    * - ``blend_lane`` x4
      - clk_core
      - Scissor, stencil, blend, read-modify-write of its line-buffer bank
      - 7,600
+     - 12,360
    * - ``scanout``
      - clk_core, clk_pix
      - Buffer swap, read and clear, pixel FIFO, RGB666, sync timing
      - 2,200
+     - 2,933
    * - ``mbist``
      - clk_core
      - March C- sequencer and one collar per macro
      - 2,000
+     - 2,238
    * - ``dle_clock_reset``, wrappers
      - all
      - Pad wrappers, test clock muxes, reset synchronizers, clock gates,
        memory wrappers
      - 800
+     - 1,857
    * - Total
-     -
-     -
+     - 
+     - 
      - 31,000
+     - 54,257
+
+The design is 1.75 times its planned size. Flat synthesis of the same RTL
+gives 53,183 cells, since it merges equal registers across units, and the
+routed layout holds about 66,000 with scan, clock tree, repair buffers and
+hold cells. The locked ceiling of 62,000 synthesized cells holds. Two units
+hold nearly all of the excess:
+
+* The fetch unit (20,585 against 4,500) holds the eight-entry span queue,
+  two open spans, the per-line setup stages with their pipelined and serial
+  dividers, and the issue stage's hazard history. Its 4,200 or so registers
+  are most of its area. The plan counted the setup arithmetic but not the
+  queue and the pipeline registers that the 103 MHz clock needs around it.
+* Each blend lane (3,090 against 1,900) needs seven exact 8 x 8 rounding
+  products (alpha and six colour terms) of about 250 cells each, and about
+  470 registers for the six-stage loop with its forwarding compare.
+
+The coverage lanes, the scanout and the host path are up to 60% over their
+estimates for the same reason, registers that the pipeline needs at this
+clock. The regs, spi_target and bitmap units came out smaller. No change
+for size was made after the freeze.
 
 The fetch unit reads one list word per cycle and waits only for a full span
 queue or a host access to the list. A list read presented in cycle t returns
@@ -405,38 +440,50 @@ line number that travels with the line token.
 
 The package is QFN-56 with 14 pads on each side, 34 for signals and 22 for
 supplies (6 VDD, 6 VSS, 5 IOVDD, 5 IOVSS). The pads of each side are given in
-the following table.
+order in the following table, the north and south sides from west to east and
+the east and west sides from south to north. A supply pad is named by its net.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 10 14 76
 
    * - Side
-     - Signal pads, in order
-     - Supply pads
+     - Order
+     - Pads
    * - North
-     - ``clk_core``, ``clk_pix``, ``spi_sclk``
-     - 3 VDD, 4 VSS, 2 IOVDD, 2 IOVSS
+     - west to east
+     - VSS, ``spi_sclk``, VDD, IOVSS, VSS, IOVDD, VDD, VSS, IOVDD, IOVSS,
+       VDD, VSS, ``clk_core``, ``clk_pix``
    * - West
-     - ``spi_cs_n``, ``spi_io[3:0]``, ``irq``, ``rst_n``, ``test_mode``,
-       ``scan_en``
-     - 2 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+     - south to north
+     - VSS, IOVDD, ``test_mode``, ``scan_en``, ``rst_n``, ``irq``, VDD,
+       IOVSS, ``spi_cs_n``, ``spi_io[0]``, ``spi_io[1]``, VDD, ``spi_io[2]``,
+       ``spi_io[3]``
    * - South
-     - ``lcd_r[0]`` to ``lcd_r[5]``, ``lcd_g[0]`` to ``lcd_g[4]``, west to
-       east
-     - 1 VDD, 1 IOVDD, 1 IOVSS
+     - west to east
+     - VDD, IOVSS, ``lcd_r[0]`` to ``lcd_r[4]``, IOVDD, ``lcd_r[5]``,
+       ``lcd_g[0]`` to ``lcd_g[4]``
    * - East
-     - ``lcd_g[5]``, ``lcd_b[0]`` to ``lcd_b[5]``, ``lcd_pclk``,
-       ``lcd_hsync``, ``lcd_vsync``, ``lcd_de``, south to north
-     - 1 VSS, 1 IOVDD, 1 IOVSS
+     - south to north
+     - ``lcd_g[5]``, ``lcd_b[0]`` to ``lcd_b[2]``, IOVSS, ``lcd_b[3]`` to
+       ``lcd_b[5]``, IOVDD, ``lcd_pclk``, VSS, ``lcd_hsync``, ``lcd_vsync``,
+       ``lcd_de``
 
 The panel pads follow the connector's order counterclockwise from the
-southwest corner, in ascending bit order. Outputs use
-``sg13g2_IOPadOut16mA``, ``spi_io`` uses ``sg13g2_IOPadInOut16mA`` and inputs
-use ``sg13g2_IOPadIn``. The supply pads are spread along their sides. The
-ring has 180 um corner cells, I/O fillers between the 80 um pads, bond pads
-and the seal ring. Each side offers 2,110 um between the corner cells for
-1,120 um of pads, a pitch of about 150 um.
+southwest corner, which is red, green and blue in ascending bit order and
+then ``lcd_pclk``, ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de``. Supply pads
+take the places in front of the keep-out and the list macro, where a signal
+would have to be routed around them. The clock pads sit near the ends of the
+north side, clear of the bitmap banks.
+
+Outputs use ``sg13g2_IOPadOut16mA``, ``spi_io`` uses ``sg13g2_IOPadInOut16mA``
+and inputs use ``sg13g2_IOPadIn``. The ring has 180 um corner cells, I/O
+fillers between the 80 um pads, bond pads and the seal ring. Each side has
+2,329 um between its corner cells for 1,120 um of pads, and the pads sit at a
+160 um pitch. Each 70 um bond pad lies outside its pad, centred on it.
+
+The package pin, pad cell, supply domain and bond-pad centre of every pad are
+given in the Adak-DLE Pad List, which is written from the final layout.
 
 8 Floorplan
 ===========
@@ -445,24 +492,35 @@ and the seal ring. Each side offers 2,110 um between the corner cells for
 --------
 
 The core is sized from the utilization target, which is counted over the
-core less the keep-out. The derivation is given in the following table. The
-standard-cell area is an estimate for after scan, clock tree and repair.
+core less the keep-out. The outline was fixed at RTL freeze from the
+standard-cell area of the first routed layout, after scan, clock tree and
+repair. The derivation is given in the following table, beside the plan's
+first estimate.
 
-===============================================================  =========
-Item                                                             Value
-===============================================================  =========
-Standard cells (estimate)                                        0.70 mm2
-Macros, from the LEF sizes                                       1.438 mm2
-Placed area at 52% utilization, (0.70 + 1.438) / 0.52            4.112 mm2
-Keep-out at the southwest core corner, 300 x 300 um              0.09 mm2
-Core area                                                        4.202 mm2
-Core side, square                                                2,050 um
-Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30 ring  350 um
-Die side                                                         2,750 um
-===============================================================  =========
+===============================================================  ==============  ============
+Item                                                             First estimate  Frozen
+===============================================================  ==============  ============
+Standard cells                                                   0.70 mm2        1.144 mm2
+Macros, from the LEF sizes                                       1.438 mm2       1.438 mm2
+Placed area at 52% utilization, (cells + macros) / 0.52          4.112 mm2       4.966 mm2
+Keep-out at the southwest core corner, 300 x 300 um              0.09 mm2        0.09 mm2
+Core area needed                                                 4.202 mm2       5.056 mm2
+Core side, square, rounded up to 30.24 um (80 rows of 3.78 um)   2,050 um        2,268.00 um
+Core origin, on the site and row grid                            350 um          350.40 um x,
+                                                                                 351.54 um y
+Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30 ring  350 um          350 um
+Die side                                                         2,750 um        2,969.54 um
+Die area                                                         7.56 mm2        8.818 mm2
+===============================================================  ==============  ============
 
-The outline is set again by the same rule from the measured cell area at RTL
-freeze and then fixed.
+The frozen cell area (1,144,144 um2) is that of the first routed layout
+of the frozen RTL. The side of 30.24 um is a whole number of sites
+(0.48 um) and rows (3.78 um). The core corner is rounded up to the site
+grid in x and the row grid in y, and the die adds the larger of the two
+to the core side and the 350 um margin. The die area is a locked goal of
+the sign-off limits. The first estimate counted about 31,000 cells at
+22.6 um2 each; the design came out at 1.7 times that count (section 2), so
+the outline grew with it while the 52% rule held.
 
 8.2 Macro Placement
 -------------------
