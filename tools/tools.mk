@@ -55,6 +55,10 @@ SIM_EXE                := poppy
 SIM_CMD                 = $(SIM_EXE) sim
 SIM_NETLIST_OPTIONS     = -nospecify
 
+# One thread a run and two to build it, so that three march runs side by
+# side stay within six cores
+SIM_OPTIONS            ?= --threads 1 --build-threads 2
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
