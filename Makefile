@@ -59,8 +59,7 @@ unit:
 # Own checks
 # ----------------------------------------------------------------------------
 
-export SIM_CMD SIM_NETLIST_OPTIONS PNR_CMD
-export SIM_OPTIONS ?= --threads 1 --build-threads 3
+export SIM_CMD SIM_NETLIST_OPTIONS SIM_OPTIONS PNR_CMD
 
 IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
 
@@ -77,7 +76,7 @@ march:
 	python3 scripts/march_sim.py
 
 march-netlist: $(FINAL_NETLIST)
-	python3 scripts/march_sim.py --netlist $(FINAL_NETLIST)
+	python3 scripts/march_sim.py --jobs 3 --netlist $(FINAL_NETLIST)
 
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST)

@@ -9,9 +9,10 @@ Adak-DLE Integration Notes
 1 Package and Supplies
 ======================
 
-Adak-DLE comes in a QFN-56 package with 14 pads on each side. The signal
-pads, their order and the supply pads of each side are listed in the
-Adak-DLE Specification, section 7. The supplies are given in the following
+Adak-DLE comes in a QFN-56 package with 14 pads on each side. Every pad,
+with its package pin, cell, side, supply and bond-pad centre, is listed in
+the Adak-DLE Pad List, which is written from the final layout, and the order
+of each side is given in the Adak-DLE Specification, section 7. The supplies are given in the following
 table.
 
 =========  =====  ================  =======================================
@@ -88,38 +89,44 @@ board that does not use them.
 ================
 
 The repository builds the views that a chip-level integration needs from
-the final layout. ``make handoff`` writes them under ``build/handoff/``, and
-the layout files that they come from stay under ``build/flow/``. They are
-listed in the following table.
+the final layout, which is the routed database after the ECO stage
+(``build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb``), the database
+that sign-off reads. ``make handoff`` writes them under ``build/handoff/``.
+They are listed in the following table, each with the corner and mode that
+it was written for.
 
-=================  ==========================================  ==============
-View               File                                        Make target
-=================  ==========================================  ==============
-GDS                ``build/handoff/adak_dle.gds``              ``handoff``
-Abstract           ``build/handoff/adak_dle.lef``              ``handoff``
-Liberty, slow      ``build/handoff/adak_dle_slow.lib``         ``handoff``
-Liberty, typical   ``build/handoff/adak_dle_typ.lib``          ``handoff``
-Liberty, fast      ``build/handoff/adak_dle_fast.lib``         ``handoff``
-Netlist            ``build/handoff/adak_dle.v``                ``handoff``
-SPEF, slow         ``build/handoff/adak_dle_slow.spef``        ``handoff``
-SPEF, typical      ``build/handoff/adak_dle_typ.spef``         ``handoff``
-SPEF, fast         ``build/handoff/adak_dle_fast.spef``        ``handoff``
-SDC                ``build/handoff/adak_dle.sdc``              ``handoff``
-DEF                ``build/flow/final/adak_dle.def``           ``final``
-=================  ==========================================  ==============
+=====================  ===========================  ===========  ==========
+View                   File                         Corner       Mode
+=====================  ===========================  ===========  ==========
+GDS, seal ring, fill   ``adak_dle.gds``             all          all
+Abstract (LEF)         ``adak_dle.lef``             all          all
+Liberty                ``adak_dle_slow.lib``        slow         func
+Liberty                ``adak_dle_typ.lib``         typical      func
+Liberty                ``adak_dle_fast.lib``        fast         func
+Netlist, logic only    ``adak_dle.v``               all          all
+Netlist, physical      ``adak_dle_physical.v``      all          all
+SPEF                   ``adak_dle_slow.spef``       slow         all
+SPEF                   ``adak_dle_typ.spef``        typical      all
+SPEF                   ``adak_dle_fast.spef``       fast         all
+SDC                    ``adak_dle_func.sdc``        all          func
+SDC                    ``adak_dle_bist.sdc``        all          bist
+SDC                    ``adak_dle_shift.sdc``       all          shift
+=====================  ===========================  ===========  ==========
 
-Each timing model is written in a session that has loaded only its own
-corner's Liberty, so that no other corner's delays enter it. The models
-time the functional mode, and the board's driving cell is left out of them,
-since it would otherwise be counted into every arc from an input. The
-routed netlist holds the scan chains, tree and repair buffers, filler and
-tap cells. The SDC holds every mode, chosen by ``SIGNOFF_MODE`` as the sign-off
-configuration does.
+The slow, typical and fast corners are 1.08 V and 125 C, 1.2 V and 25 C,
+and 1.32 V and -40 C. Each timing model is written in a session that has
+loaded only its own corner's Liberty, so that no other corner's delays
+enter it. The models time the functional mode, and the board's driving cell
+is left out of them, since it would otherwise be counted into every arc from
+an input. The logic netlist holds the scan chains, lockup latches, tree,
+repair and hold buffers, and leaves out fill, tap and antenna cells, bond
+pads and pad fillers, which the physical netlist keeps. Each SDC is the
+constraint set with its mode chosen in its first lines.
 
 The platform's RC rules hold a single corner, so the SPEF files are
 extracted with the kit's maximum, nominal and minimum rules for the slow,
 typical and fast corners. The fill is added to the GDS alone and is in
-neither the DEF nor the SPEF.
+neither the DEF (``build/flow/final/adak_dle.def``) nor the SPEF.
 
 The open items of the layout and sign-off are listed in the README, with the
 figures that each rests on.

@@ -57,17 +57,26 @@ gate is opened by its test enable.
 2 Scan Chains
 =============
 
-The chains are listed in the following table. Scan flops and the chains are
-inserted by synthesis and stitched in placement order.
+The chains are listed in the following table, with their lengths in the
+final layout (run W3). Scan flops are swapped in after the floorplan and the
+chains are stitched in placement order.
 
-=====  =============  ============  ================
-Chain  Scan input     Scan output   Output mux
-=====  =============  ============  ================
-0      ``spi_io[0]``  ``lcd_r[0]``  ``u_scan_mux_0``
-1      ``spi_io[1]``  ``lcd_r[1]``  ``u_scan_mux_1``
-2      ``spi_io[2]``  ``lcd_r[2]``  ``u_scan_mux_2``
-3      ``spi_io[3]``  ``lcd_r[3]``  ``u_scan_mux_3``
-=====  =============  ============  ================
+=====  =============  ============  =====================  =====  =======
+Chain  Scan input     Scan output   Output mux             Flops  Lockups
+=====  =============  ============  =====================  =====  =======
+0      ``spi_io[0]``  ``lcd_r[0]``  ``g_scan_out[0]``      2,441  2
+1      ``spi_io[1]``  ``lcd_r[1]``  ``g_scan_out[1]``      2,443  2
+2      ``spi_io[2]``  ``lcd_r[2]``  ``g_scan_out[2]``      2,441  2
+3      ``spi_io[3]``  ``lcd_r[3]``  ``g_scan_out[3]``      2,444  2
+Total                                                      9,769  8
+=====  =============  ============  =====================  =====  =======
+
+Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1``), and the
+lockup latches are ``sg13g2_dllrq_1`` cells with their reset tied inactive.
+The longest chain sets the shift length of a pattern, 2,444 clocks or
+97.8 us at 25 MHz. Repair put buffers, delay cells and inverter pairs on
+some scan nets; each chain passes an even number of inverters, so no chain
+inverts its data.
 
 The chains are balanced, so the longest is at most 2% longer than the
 shortest. A chain gets a lockup latch, transparent while the launching clock
@@ -123,10 +132,7 @@ Step  Command  Address   Data        Purpose
 ====  =======  ========  ==========  ================================
 
 Step 1 is needed only when the host waits for ``irq`` instead of polling. A
-macro passes when its fail flag is 0 after BIST_DONE has risen. The netlist
-simulation of the march test runs these transfers and reports the result of
-each macro. A second run injects a stuck bit on port A and on port B of one
-macro and expects a fail for that macro alone.
+macro passes when its fail flag is 0 after BIST_DONE has risen.
 
 4.2 Entry and Exit
 ------------------
@@ -142,14 +148,116 @@ served.
 A passing run leaves every memory word at zero, so the host reloads the
 display list and the bitmaps afterwards.
 
-5 Panel During Test
-===================
+4.3 Netlist Simulation
+----------------------
 
-During BIST the panel is blank: ``lcd_de`` and the colour outputs are 0, the
-syncs are inactive and ``lcd_pclk`` keeps running. UNDERRUN is not set. When
-BIST ends with the display enabled, the display starts a new frame as after
-an enable.
+The BIST was run on the post-ECO netlist of the final layout (run M1) with
+the transfers of section 4.1, the display disabled. The simulation is
+zero-delay. The kit's cell models run without their specify blocks, the
+SRAMs use the kit's functional models, and no SDF is read, so no cell, wire
+or clock tree carries a delay. The run checks the BIST logic, its wiring to
+each macro and the result path over SPI, and leaves the timing at 103 MHz
+to static timing in the bist mode.
 
-In shift and capture mode ``lcd_r[3:0]`` carry the scan outputs, the other
-panel outputs follow their registers and ``lcd_pclk`` carries the 25 MHz test
-clock. A panel must therefore not be connected on the tester.
+Beside a run without a fault, each further run forces one data output bit
+of one macro model to a constant, on port A of every macro and on port B of
+every line-buffer macro. March C- reads every word as all zeros and as all
+ones, so an output bit stuck at either value must fail its macro. The stuck
+bits and the results of M1 are given in the following table, where "fail
+alone" means that the fail flag of that macro was the only one set.
+
+====  ====================  =====  ==============  ==========  ==============  ==========
+Flag  Macro                 Clean  Port A stuck    Result      Port B stuck    Result
+====  ====================  =====  ==============  ==========  ==============  ==========
+0     display list          pass   A_DOUT[5] = 1   fail alone  -               -
+1     bitmap bank 0         pass   A_DOUT[40] = 0  fail alone  -               -
+2     bitmap bank 1         pass   A_DOUT[63] = 1  fail alone  -               -
+3     line buffer 0 lane 0  pass   A_DOUT[0] = 0   fail alone  B_DOUT[31] = 1  fail alone
+4     line buffer 0 lane 1  pass   A_DOUT[9] = 1   fail alone  B_DOUT[22] = 0  fail alone
+5     line buffer 0 lane 2  pass   A_DOUT[18] = 0  fail alone  B_DOUT[16] = 1  fail alone
+6     line buffer 0 lane 3  pass   A_DOUT[27] = 1  fail alone  B_DOUT[3] = 0   fail alone
+7     line buffer 1 lane 0  pass   A_DOUT[31] = 0  fail alone  B_DOUT[12] = 1  fail alone
+8     line buffer 1 lane 1  pass   A_DOUT[24] = 1  fail alone  B_DOUT[0] = 0   fail alone
+9     line buffer 1 lane 2  pass   A_DOUT[13] = 1  fail alone  B_DOUT[7] = 0   fail alone
+10    line buffer 1 lane 3  pass   A_DOUT[2] = 0   fail alone  B_DOUT[25] = 1  fail alone
+====  ====================  =====  ==============  ==========  ==============  ==========
+
+In every run of M1, BIST_DONE rose 10,256 core cycles (99.6 us) after the
+last SCLK edge of the START write. The march takes 10,240 of them, as an
+RTL run showed, and the rest carry the write into the core and the entry
+and exit.
+
+5 Pad States
+============
+
+The state of every signal pad in each mode is given in the following table.
+Inputs that a mode ignores may be held at either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pads
+     - func
+     - bist
+     - shift and capture
+   * - ``clk_core``
+     - core clock, 103 MHz
+     - core clock, 103 MHz
+     - test clock, 25 MHz, for every tree
+   * - ``clk_pix``
+     - pixel clock, 33.3 MHz
+     - pixel clock, must run
+     - ignored
+   * - ``spi_sclk``
+     - SPI clock
+     - SPI clock
+     - ignored
+   * - ``spi_cs_n``
+     - chip select
+     - chip select
+     - ignored; the chip-select reset is removed
+   * - ``spi_io[3:0]``
+     - SPI data, driven by the chip only in a READ
+     - SPI data, as func
+     - inputs, scan data in; the output enables are held off
+   * - ``rst_n``
+     - reset, through the synchronizers
+     - reset, as func
+     - held high in shift; acts directly on every register
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1 in shift, 0 in capture
+   * - ``irq``
+     - interrupt
+     - interrupt, at BIST_DONE if enabled
+     - follows its register
+   * - ``lcd_r[3:0]``
+     - panel red
+     - 0
+     - scan data out of chains 0 to 3
+   * - ``lcd_r[5:4]``, ``lcd_g[5:0]``, ``lcd_b[5:0]``
+     - panel colour
+     - 0
+     - follow their registers
+   * - ``lcd_hsync``, ``lcd_vsync``
+     - panel syncs
+     - inactive
+     - follow their registers
+   * - ``lcd_de``
+     - data enable
+     - 0
+     - follows its register
+   * - ``lcd_pclk``
+     - forwarded pixel clock
+     - forwarded pixel clock, running
+     - the test clock
+
+During BIST UNDERRUN is not set. When BIST ends with the display enabled,
+the display starts a new frame as after an enable. Because the panel outputs
+toggle in shift and capture, a panel must not be connected on the tester.

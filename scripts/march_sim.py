@@ -1,38 +1,151 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# march_sim.py  March test over SPI, clean and with stuck bits
+# march_sim.py  March test over SPI with a stuck bit per macro
 # ==============================================================================
 
 import argparse
+import contextlib
+import io
 import re
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 from simulation import ROOT, design_files, simulate
 
-# Stuck bits sit in line buffer 1, lane 2, whose fail flag is bit 9
-CASES = (
-    ("clean",   "none", 0x000),
-    ("stuck_a", "a",    0x200),
-    ("stuck_b", "b",    0x200),
-)
+# ------------------------------------------------------------------------------
+# Macros in fail-flag order
+# ------------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", help="gate netlist of adak_dle; the RTL when left out")
-parser.add_argument("--timeout", type=int, default=3600)
-options = parser.parse_args()
+MACROS = ["display list", "bitmap bank 0", "bitmap bank 1"]
+MACROS += [f"line buffer {buffer} lane {lane}" for buffer in range(2) for lane in range(4)]
+TWO_PORT = range(3, 11)
 
-design  = Path(options.netlist).stem if options.netlist else "rtl"
-files   = design_files(options.netlist) + [ROOT / "tests/quad_spi_host.sv", ROOT / "tests/march_tb.sv"]
-defines = ("NETLIST",) if options.netlist else ()
+CASES = [("clean", None, None)]
+CASES += [(f"stuck_{macro}a", macro, "a") for macro in range(len(MACROS))]
+CASES += [(f"stuck_{macro}b", macro, "b") for macro in TWO_PORT]
 
-summary = []
-for case, stuck, expected in CASES:
-    log = simulate(f"march_{design}_{case}", "march_tb", files, defines=defines,
-                   plusargs=(f"stuck={stuck}", f"expect_fail={expected:x}"),
-                   netlist=bool(options.netlist), timeout=options.timeout, expect=r"^march: PASS")
-    failing = [int(match.group(1)) for line in log if (match := re.match(r"march: macro\s+(\d+) .* fail$", line))]
-    summary.append(f"{case:8s} failing macros {failing or 'none'}")
+# ------------------------------------------------------------------------------
+# One run
+# ------------------------------------------------------------------------------
 
-for line in summary:
-    print(f"  {line}")
-print(f"PASS  march_{design}: every macro passes, and a stuck bit fails line buffer 1 lane 2 alone")
+def run_case(case, macro, port, design, files, defines, netlist, timeout):
+    plusargs = () if macro is None else (f"stuck_macro={macro}", f"stuck_port={port}")
+    faults = []
+    output = io.StringIO()
+    started = time.monotonic()
+
+    # The run's own messages are kept and printed whole, so that parallel runs
+    # do not interleave. A failing run ends in SystemExit.
+    with contextlib.redirect_stdout(output):
+        try:
+            log = simulate(f"march_{design}_{case}", "march_tb", files, defines=defines,
+                           plusargs=plusargs, netlist=netlist, timeout=timeout,
+                           expect=r"^march: PASS")
+        except SystemExit:
+            log = []
+            faults.append("the bench did not pass")
+
+    results = {}
+    cycles = None
+    for line in log:
+        if match := re.match(r"march: macro\s+(\d+)\s.*\s(pass|fail)$", line):
+            results[int(match.group(1))] = match.group(2)
+        if match := re.match(r"march: BIST_DONE rose (\d+) core cycles", line):
+            cycles = int(match.group(1))
+
+    expected = set() if macro is None else {macro}
+    failing = {index for index, result in results.items() if result == "fail"}
+    if log and sorted(results) != list(range(len(MACROS))):
+        faults.append(f"result lines for macros {sorted(results)}")
+    elif log and failing != expected:
+        faults.append(f"failing macros {sorted(failing)}, expected {sorted(expected)}")
+    if log and cycles is None:
+        faults.append("no BIST run time in the log")
+    stuck = "none" if macro is None else f"{macro}{port}"
+    if log and not any(line.startswith(f"march: PASS with stuck={stuck},") for line in log):
+        faults.append(f"the pass line names another case than {stuck}")
+
+    return {"case": case, "macro": macro, "port": port, "faults": faults, "cycles": cycles,
+            "failing": failing, "seconds": time.monotonic() - started,
+            "output": output.getvalue()}
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+
+def verdict(outcome):
+    if outcome is None:
+        return "-"
+    if outcome["faults"]:
+        return "WRONG"
+    if outcome["macro"] is None:
+        return "pass"
+    return "fails alone"
+
+
+def print_table(outcomes):
+    clean = outcomes["clean"]
+    print(f"  {'Flag':<5} {'Macro':<24} {'Clean':<7} {'Stuck A':<12} Stuck B")
+    for index, name in enumerate(MACROS):
+        if clean["faults"]:
+            clean_result = "WRONG"
+        else:
+            clean_result = "pass" if index not in clean["failing"] else "fail"
+        stuck_a = verdict(outcomes.get(f"stuck_{index}a"))
+        stuck_b = verdict(outcomes.get(f"stuck_{index}b"))
+        print(f"  {index:<5} {name:<24} {clean_result:<7} {stuck_a:<12} {stuck_b}")
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", help="gate netlist of adak_dle; the RTL when left out")
+    parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    options = parser.parse_args()
+
+    if options.netlist:
+        netlist = Path(options.netlist)
+        design  = f"{netlist.resolve().parent.name}_{netlist.stem}"
+    else:
+        design  = "rtl"
+    files   = design_files(options.netlist) + [ROOT / "tests/quad_spi_host.sv", ROOT / "tests/march_tb.sv"]
+    defines = ("NETLIST",) if options.netlist else ()
+
+    started = time.monotonic()
+    with ProcessPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(run_case, case, macro, port, design, files, defines,
+                               bool(options.netlist), options.timeout)
+                   for case, macro, port in CASES]
+        outcomes = {}
+        for future in futures:
+            outcome = future.result()
+            outcomes[outcome["case"]] = outcome
+            sys.stdout.write(outcome["output"])
+            for fault in outcome["faults"]:
+                print(f"  {outcome['case']}: {fault}")
+    wall = time.monotonic() - started
+
+    print()
+    print_table(outcomes)
+    print()
+
+    cycles = sorted({outcome["cycles"] for outcome in outcomes.values() if outcome["cycles"] is not None})
+    longest = max(outcome["seconds"] for outcome in outcomes.values())
+    print(f"  BIST_DONE after the START write: {', '.join(map(str, cycles)) or 'not measured'} core cycles")
+    print(f"  {len(CASES)} runs, {options.jobs} at a time: wall time {wall:.0f} s, longest run {longest:.0f} s")
+
+    wrong = [case for case, outcome in outcomes.items() if outcome["faults"]]
+    if wrong:
+        print(f"FAIL  march_{design}: {len(wrong)} of {len(CASES)} runs wrong ({', '.join(wrong)})")
+        sys.exit(1)
+    print(f"PASS  march_{design}: every macro passes clean, and a stuck bit fails its own macro alone "
+          f"on each of its ports ({len(CASES)} runs)")
+
+
+if __name__ == "__main__":
+    main()

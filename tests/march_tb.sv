@@ -6,10 +6,12 @@
 
 module march_tb;
 
-  localparam realtime CORE_PERIOD = 9.708;
-  localparam realtime PIX_PERIOD  = 30.03;
-  localparam realtime POLL_GAP    = 20000.0;
-  localparam realtime BIST_LIMIT  = 80000 * CORE_PERIOD;
+  localparam realtime CORE_PERIOD  = 9.708;
+  localparam realtime PIX_PERIOD   = 30.03;
+  localparam realtime POLL_GAP     = 20000.0;
+  localparam int      MARCH_CYCLES = 10240;
+  localparam int      BIST_CYCLES  = 80000;
+  localparam realtime BIST_LIMIT   = BIST_CYCLES * CORE_PERIOD;
 
   localparam bit [23:0] REG_STATUS      = 24'h020008;
   localparam bit [23:0] REG_IRQ_ENABLE  = 24'h02000C;
@@ -72,39 +74,107 @@ module march_tb;
   always #(PIX_PERIOD / 2.0)  clk_pix  = !clk_pix;
 
   // ==========================================================================
-  // Stuck bit on line buffer 1, lane 2 (fail flag 9)
+  // Stuck bit
   // ==========================================================================
 
   // The force acts on the output of the kit's macro model, so the fault sits
-  // behind every register of the design, as a defective bit cell would.
+  // behind every register of the design, as a defective bit cell would. Every
+  // March C- word is read as all zeros and as all ones, so a data output bit
+  // stuck at either value fails the macro. The bits and values are spread
+  // over both ends of the word and both polarities.
+  int    stuck_macro;
   string stuck_port;
+  string stuck_case;
 
   initial begin
-    if (!$value$plusargs("stuck=%s", stuck_port))
-      stuck_port = "none";
-    case (stuck_port)
+    if (!$value$plusargs("stuck_macro=%d", stuck_macro))
+      stuck_macro = -1;
+    if (!$value$plusargs("stuck_port=%s", stuck_port))
+      stuck_port = "a";
+    stuck_case = stuck_macro < 0 ? "none" : $sformatf("%0d%s", stuck_macro, stuck_port);
+
+    case (stuck_case)
       "none": ;
 `ifdef NETLIST
-      "a":    force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .A_DOUT[13] = 1'b1;
-      "b":    force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .B_DOUT[7] = 1'b0;
+      "0a":  force dut.\u_core.u_list_ram.u_macro .A_DOUT[5]           = 1'b1;
+      "1a":  force dut.\u_core.u_bmp_ram_0.u_macro .A_DOUT[40]         = 1'b0;
+      "2a":  force dut.\u_core.u_bmp_ram_1.u_macro .A_DOUT[63]         = 1'b1;
+      "3a":  force dut.\u_core.u_linebuf.u_lb_0_0.u_macro .A_DOUT[0]   = 1'b0;
+      "4a":  force dut.\u_core.u_linebuf.u_lb_0_1.u_macro .A_DOUT[9]   = 1'b1;
+      "5a":  force dut.\u_core.u_linebuf.u_lb_0_2.u_macro .A_DOUT[18]  = 1'b0;
+      "6a":  force dut.\u_core.u_linebuf.u_lb_0_3.u_macro .A_DOUT[27]  = 1'b1;
+      "7a":  force dut.\u_core.u_linebuf.u_lb_1_0.u_macro .A_DOUT[31]  = 1'b0;
+      "8a":  force dut.\u_core.u_linebuf.u_lb_1_1.u_macro .A_DOUT[24]  = 1'b1;
+      "9a":  force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .A_DOUT[13]  = 1'b1;
+      "10a": force dut.\u_core.u_linebuf.u_lb_1_3.u_macro .A_DOUT[2]   = 1'b0;
+      "3b":  force dut.\u_core.u_linebuf.u_lb_0_0.u_macro .B_DOUT[31]  = 1'b1;
+      "4b":  force dut.\u_core.u_linebuf.u_lb_0_1.u_macro .B_DOUT[22]  = 1'b0;
+      "5b":  force dut.\u_core.u_linebuf.u_lb_0_2.u_macro .B_DOUT[16]  = 1'b1;
+      "6b":  force dut.\u_core.u_linebuf.u_lb_0_3.u_macro .B_DOUT[3]   = 1'b0;
+      "7b":  force dut.\u_core.u_linebuf.u_lb_1_0.u_macro .B_DOUT[12]  = 1'b1;
+      "8b":  force dut.\u_core.u_linebuf.u_lb_1_1.u_macro .B_DOUT[0]   = 1'b0;
+      "9b":  force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .B_DOUT[7]   = 1'b0;
+      "10b": force dut.\u_core.u_linebuf.u_lb_1_3.u_macro .B_DOUT[25]  = 1'b1;
 `else
-      "a":    force dut.u_core.u_linebuf.u_lb_1_2.u_macro.A_DOUT[13] = 1'b1;
-      "b":    force dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[7] = 1'b0;
+      "0a":  force dut.u_core.u_list_ram.u_macro.A_DOUT[5]             = 1'b1;
+      "1a":  force dut.u_core.u_bmp_ram_0.u_macro.A_DOUT[40]           = 1'b0;
+      "2a":  force dut.u_core.u_bmp_ram_1.u_macro.A_DOUT[63]           = 1'b1;
+      "3a":  force dut.u_core.u_linebuf.u_lb_0_0.u_macro.A_DOUT[0]     = 1'b0;
+      "4a":  force dut.u_core.u_linebuf.u_lb_0_1.u_macro.A_DOUT[9]     = 1'b1;
+      "5a":  force dut.u_core.u_linebuf.u_lb_0_2.u_macro.A_DOUT[18]    = 1'b0;
+      "6a":  force dut.u_core.u_linebuf.u_lb_0_3.u_macro.A_DOUT[27]    = 1'b1;
+      "7a":  force dut.u_core.u_linebuf.u_lb_1_0.u_macro.A_DOUT[31]    = 1'b0;
+      "8a":  force dut.u_core.u_linebuf.u_lb_1_1.u_macro.A_DOUT[24]    = 1'b1;
+      "9a":  force dut.u_core.u_linebuf.u_lb_1_2.u_macro.A_DOUT[13]    = 1'b1;
+      "10a": force dut.u_core.u_linebuf.u_lb_1_3.u_macro.A_DOUT[2]     = 1'b0;
+      "3b":  force dut.u_core.u_linebuf.u_lb_0_0.u_macro.B_DOUT[31]    = 1'b1;
+      "4b":  force dut.u_core.u_linebuf.u_lb_0_1.u_macro.B_DOUT[22]    = 1'b0;
+      "5b":  force dut.u_core.u_linebuf.u_lb_0_2.u_macro.B_DOUT[16]    = 1'b1;
+      "6b":  force dut.u_core.u_linebuf.u_lb_0_3.u_macro.B_DOUT[3]     = 1'b0;
+      "7b":  force dut.u_core.u_linebuf.u_lb_1_0.u_macro.B_DOUT[12]    = 1'b1;
+      "8b":  force dut.u_core.u_linebuf.u_lb_1_1.u_macro.B_DOUT[0]     = 1'b0;
+      "9b":  force dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[7]     = 1'b0;
+      "10b": force dut.u_core.u_linebuf.u_lb_1_3.u_macro.B_DOUT[25]    = 1'b1;
 `endif
-      default: $fatal(1, "march: unknown +stuck=%s", stuck_port);
+      default: $fatal(1, "march: no stuck bit for macro %0d port %s", stuck_macro, stuck_port);
     endcase
   end
+
+  // ==========================================================================
+  // Run time at the ports
+  // ==========================================================================
+
+  // Counted from the last SCLK edge of the START write to the rise of irq,
+  // which is registered from BIST_DONE one core cycle later.
+  int core_edges     = 0;
+  int sclk_core_edge = 0;
+  int irq_core_edge  = -1;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(posedge spi_sclk)
+    sclk_core_edge = core_edges;
+
+  always @(posedge irq)
+    if (irq_core_edge < 0)
+      irq_core_edge = core_edges;
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
   function automatic string macro_name(int index);
+    string name;
     if (index == 0)
-      return "display list";
-    if (index <= 2)
-      return $sformatf("bitmap bank %0d", index - 1);
-    return $sformatf("line buffer %0d lane %0d", (index - 3) / 4, (index - 3) % 4);
+      name = "display list";
+    else if (index <= 2)
+      name = $sformatf("bitmap bank %0d", index - 1);
+    else
+      name = $sformatf("line buffer %0d lane %0d", (index - 3) / 4, (index - 3) % 4);
+    while (name.len() < 22)
+      name = {name, " "};
+    return name;
   endfunction
 
   initial begin
@@ -112,18 +182,19 @@ module march_tb;
     logic [31:0] result;
     logic [10:0] expected;
     realtime     started;
+    int          start_edge;
+    int          done_cycles;
     int          failures;
-
-    if (!$value$plusargs("expect_fail=%h", expected))
-      expected = '0;
 
     #(100.0);
     rst_n = 1;
     #(10 * CORE_PERIOD);
+    expected = stuck_macro < 0 ? '0 : 11'(1) << stuck_macro;
 
     host.write_word(REG_IRQ_ENABLE, 32'h00000004);
     host.write_word(REG_BIST_CTRL, 32'h00000001);
-    started = $realtime;
+    started    = $realtime;
+    start_edge = sclk_core_edge;
 
     host.read_word(REG_STATUS, status);
     if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
@@ -139,11 +210,14 @@ module march_tb;
       $fatal(1, "march: BIST_DONE still 0 after %0.1f us", ($realtime - started) / 1000.0);
     $display("march: BIST_DONE seen %0.1f us after the start", ($realtime - started) / 1000.0);
 
+    done_cycles = irq_core_edge - start_edge - 1;
+    $display("march: BIST_DONE rose %0d core cycles after the last SCLK edge of the START write", done_cycles);
+
     host.read_word(REG_BIST_RESULT, result);
     if ($isunknown(result) || !result[RESULT_DONE])
       $fatal(1, "march: BIST_RESULT read 0x%08h, DONE not set", result);
     for (int index = 0; index < MACROS; index++)
-      $display("march: macro %2d  %-22s %s", index, macro_name(index), result[index] ? "fail" : "pass");
+      $display("march: macro %2d  %s %s", index, macro_name(index), result[index] ? "fail" : "pass");
 
     failures = 0;
     if (result[10:0] !== expected) begin
@@ -154,13 +228,17 @@ module march_tb;
       $display("march: STATUS.BIST_FAIL is %b, expected %b", status[STATUS_BIST_FAIL], |expected);
       failures++;
     end
-    if (irq !== 1'b1) begin
+    if (irq !== 1'b1 || irq_core_edge < 0) begin
       $display("march: irq is %b with BIST_DONE enabled", irq);
       failures++;
     end
+    if (irq_core_edge >= 0 && (done_cycles < MARCH_CYCLES || done_cycles > BIST_CYCLES)) begin
+      $display("march: BIST took %0d core cycles, outside %0d to %0d", done_cycles, MARCH_CYCLES, BIST_CYCLES);
+      failures++;
+    end
     if (failures != 0)
-      $fatal(1, "march: FAIL with stuck=%s", stuck_port);
-    $display("march: PASS with stuck=%s, fail flags 0x%03h", stuck_port, result[10:0]);
+      $fatal(1, "march: FAIL with stuck=%s", stuck_case);
+    $display("march: PASS with stuck=%s, fail flags 0x%03h", stuck_case, result[10:0]);
     $finish;
   end
 
