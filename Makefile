@@ -63,7 +63,7 @@ export SIM_CMD SIM_NETLIST_OPTIONS SIM_OPTIONS PNR_CMD
 
 IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
 
-.PHONY: xprop xprop-netlist march march-netlist scan-shift tm2-spacing em own-checks
+.PHONY: xprop xprop-netlist march march-netlist scan-shift check-floorplan-final pad-list tm2-spacing em own-checks
 
 xprop:
 	python3 scripts/xprop_check.py
@@ -83,6 +83,11 @@ scan-shift: $(FINAL_NETLIST)
 
 check-floorplan-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check_floorplan PLACED_DEF=$(abspath $(FINAL_DEF))
+	python3 scripts/check_pad_order.py $(FINAL_DEF)
+
+# The pad list is written from the final layout and committed.
+pad-list: $(FINAL_DEF)
+	python3 scripts/write_pad_list.py $(FINAL_DEF) --out doc/pad_list.rst
 
 tm2-spacing: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS)

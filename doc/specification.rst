@@ -296,8 +296,8 @@ underruns, although its drawing alone would fit.
 5.3 Reference Workload and Measurement
 --------------------------------------
 
-The reference workload is defined in the section Reference workload of
-:doc:`reference_workload`. The testbench runs it, reads LINE_CYCLES over SPI
+The reference workload is defined in the Adak-DLE Reference Workload,
+section 1. The testbench runs it, reads LINE_CYCLES over SPI
 and prints ``FIGURE line_cycles N`` for the busiest line. Sign-off holds
 ``bench_line_cycles`` to 3,260. The same run gives the switching activity for
 power analysis.
