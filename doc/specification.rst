@@ -13,7 +13,7 @@ Adak-DLE is a display-list graphics controller for MCU panels that have no
 frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
 renders every scanline afresh from a list of up to 1,024 commands held on
 chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
-53,183 standard cells at synthesis (planned at about 31,000, section 2), and
+52,507 standard cells at synthesis (planned at about 31,000, section 2), and
 it contains memory BIST and four scan chains.
 
 In normal operation the host writes the display list and the bitmaps over
@@ -115,9 +115,9 @@ as standard cells without pads and macros.
      - 54,257
 
 The design is 1.75 times its planned size. Flat synthesis of the same RTL
-gives 53,183 cells, since it merges equal registers across units, and the
-routed layout holds about 66,000 with scan, clock tree, repair buffers and
-hold cells. The locked ceiling of 62,000 synthesized cells holds. Two units
+gives 52,507 cells (run W3), since it merges equal registers across units,
+and the final netlist holds 64,439 standard cells with scan, clock tree,
+repair buffers and hold cells. The locked ceiling of 62,000 synthesized cells holds. Two units
 hold nearly all of the excess:
 
 * The fetch unit (20,585 against 4,500) holds the eight-entry span queue,

@@ -28,15 +28,21 @@ R9     80f8614-    GDS             +0.220 SO        0        -0.003 SO   27     
 B1     e2e9f56     bench           -                -        -           -         -      -            bench_faults
 W1     80f8614-    sign-off        +0.220 SO        0        -0.003 SO   -         -      1.144        signoff_runs
 F1     f954b85     GDS             +0.195 SO        0        -0.019 SO   3         36     1.156        signoff_runs
-W2     f954b85     sign-off        +0.195 SO        0        -0.019 SO   -         0 SO   1.156        signoff_runs
+W2     f954b85     sign-off        +0.195 SO        0        -0.019 SO   -         43 SO  1.156        signoff_runs
 E1     4a9d13b     ECO             +0.195 SO        0        +0.056 SO   -         36     1.156        signoff_runs
+R10    b465b77-    GDS             +0.145 SO        0        +0.043 SO   4         0      1.144        closure
+E2     b465b77-    ECO             +0.145 SO        0        +0.039 SO   -         0      1.144        closure
+M1     a7a0fd6-    march, netlist  -                -        -           -         -      -            march_test
+W3     a7a0fd6     sign-off        +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
-W1 and W2 are whole sign-off runs; E1 was checked with ``--only
-slack,electrical,routing``. The DRC column counts the router's own markers
+W1, W2 and W3 are whole sign-off runs, and W3 was made by ``make signoff``
+from a clean checkout, which rebuilt the layout (the same as R10) with its
+ECO. E1 was checked with ``--only slack,electrical,routing``, and R10 and
+E2 with ``--only slack,electrical`` (E2 also clocks). The DRC column counts the router's own markers
 (F1 and E1: 36 cuts on TopVia1 and one Metal5 spacing in the power grid,
 which the sign-off routing check does not count) or, marked SO, the
-sign-off routing check. S1 and S2 are synthesis estimates with ideal clocks before any repair. A
+markers of the sign-off DRC deck. S1 and S2 are synthesis estimates with ideal clocks before any repair. A
 tree marked with - ran the working changes that the named commit then
 holds; R9 ran the RTL of cd80a57. Placement figures are with ideal clocks, so the
 SPI input paths, which gain the clock tree's latency, lead them.

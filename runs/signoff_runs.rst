@@ -89,3 +89,45 @@ Short excerpts of W2's reports follow.
          fail rule/TV1.a: 8 at (2421.75, 1307.78) and 7 more
          fail rule/TV1.b: 34 at (2422.17, 408.02) and 33 more
          note: the kit's extra rules were not run: decks.extra_rules is false
+
+Run W3: ``make signoff`` from a Clean Checkout
+==============================================
+
+W3 cloned commit a7a0fd6 into an empty folder and ran ``make signoff``
+there: synthesis, the layout to a routed database, the ECO stage, the final
+DEF and GDS with seal ring and fill, then the whole sign-off command and the
+project's own checks on that layout and its netlist. It took 65 minutes,
+the layout about 5 on eight threads and the sign-off command 56 on seven,
+most of them in DRC and LVS, which ran side by side. Its synthesized netlist, final
+DEF and final netlist were byte for byte those of R10, built in the working
+tree from the same sources.
+
+Every check of the command passed except three items of DRC, which failed
+because the rows that signoff/pending still held for the grid seam no longer
+matched any marker. The deck itself found nothing::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  ir           2 of 2 items passed        (VDD 0.563%, VSS 0.411%)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed        (30 of 30, control 16 of 20)
+   FAIL  drc          3 of 6 items passed
+         fail pending/rule/TV1.a: nothing fails under the pending row
+              adak_dle:drc:rule/TV1.a: remove the row
+         (the same for TV1.b and M5.b)
+         note: the kit's extra rules were not run: decks.extra_rules is false
+              in a design of over 10,000 cells
+   PASS  lvs          26 of 26 items passed
+   PASS  goals        2 of 2 items passed
+   figures: synth_cells=52507 die_area_um2=8.8182e+06 cell_area_um2=1.1445e+06
+            power_mw=79.144 setup_slack_ns=0.14491 hold_slack_ns=0.033826
+   SIGNOFF FAIL adak_dle (not signed off): 27 passed; failed: drc
+
+The rows were removed, so that a run of the same layout ends with nothing
+pending. The worst setup is the ``irq`` output at the slow corner
+(+0.145 ns) and the worst hold a BIST address pin of ``u_lb_0_1`` at the
+fast corner (+0.034 ns), both in every mode that times them. The own checks
+passed on the same layout; their figures are in the record of the own
+checks. The kit's extra DRC rules (``decks.extra_rules``) were not run, as
+the command leaves them out at this size.

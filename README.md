@@ -11,88 +11,85 @@ at a 103 MHz core clock.
 
 <img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle">
 
-**The design is not signed off.** The last whole run of the sign-off command
-(run W2 in `runs/`, on layout F1) ends SIGNOFF FAIL. Two of its failures,
-fast-corner hold into one SRAM and the clock slew of two SRAMs, were closed by
-the scripted ECO (layout E1, checked by the sign-off timer), and a third, a
-missing view of the bond pad, by the configuration. Every item that still
-fails is listed in `signoff/pending` with its figure and cause. The RTL is frozen and the
-layout reaches a routed, filled GDS with a seal ring.
+**The design is not yet signed off.** The last whole run, W3, was made by
+`make signoff` from a clean checkout of a7a0fd6: it rebuilt the layout with
+its ECO stage, and every check of the sign-off command passed on it, DRC
+and LVS included, except three DRC items that failed only because
+`signoff/pending` still listed the power-grid markers of W2, which the new
+grid no longer has. The rows are removed and `signoff/pending` is empty.
+The project's own checks all passed on the same layout.
 
-The figures below come from commit f954b85 (layout F1 and sign-off run W2)
-unless a row names another run; `runs/runs.rst` lists every run.
+The figures below come from run W3 at commit a7a0fd6 unless a row names
+another run; `runs/runs.rst` lists every run.
 
 ## Targets and results
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.195 ns (func, bist; the `irq` output) | W2 |
-| Hold, slow and fast | 0.05 ns uncertainty | -0.019 ns at fast on 2 endpoints (W2); +0.056 ns after the ECO | W2, E1 |
-| Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | bench test=workload |
-| SPI input / output delay against SCLK | 13 ns / 15 ns | met in every corner (W2); inputs +0.245 ns in R8 | W2, R8 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner (W2); output hold +0.37 ns at fast in R8 | W2, R8 |
-| Standard cells | about 31,000 (ceiling 62,000) | 53,183 at synthesis, 66,239 routed with scan, tree and repair | S at f954b85, F1 |
-| Utilization over core less keep-out | 52% | 51.3% routed (core rounded up to whole rows and sites) | F1 |
-| Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um | F1 |
-| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | floorplan check |
-| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | floorplan check, W2 routing |
-| Static IR drop | 3% per rail | VDD 0.52%, VSS 0.37% | W2 |
-| DC electromigration, grid and supply pads | within limits | worst grid piece at 32.9% of its limit; pads at most 20.8 mA | own check on W2 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 244 wide parts | own check on F1 |
-| BIST closed at 103 MHz | bist mode | same paths as func, met | W2 |
-| Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%) | floorplan check, scan flush |
-| Power, reference workload | (no limit) | 78.1 mW at the typical corner | W2 |
-| Seal ring and fill | included | included; kit density deck clean | F1, density deck |
-| DRC and LVS | clean, no waiver | DRC: 43 markers at one power-grid seam, all other rules and density clean; LVS clean, 26 of 26 | W2 |
-| Coverage | 90% lines and branches | met | W2 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | W2 |
+| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.145 ns (func, bist; the `irq` output); worst register path +0.906 ns | W3 |
+| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.034 ns at fast (an SRAM BIST address pin) | W3 |
+| Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | W3 (bench test=workload) |
+| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W3 |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner; output hold +0.358 ns at fast | W3 |
+| Standard cells | about 31,000 | 52,507 at synthesis; 64,439 in the final netlist with scan, tree and repair | W3, M1 |
+| Utilization over core less keep-out | 52% | 51.1% in the final layout (core rounded up to whole rows and sites) | W3 own check |
+| Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um (8.818 mm2, the locked goal) | W3 |
+| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W3 own check |
+| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W3 own check, routing |
+| Static IR drop | 3% per rail | VDD 0.563%, VSS 0.411% | W3 |
+| DC electromigration, grid and supply pads | within limits | worst grid piece at 31.9% of its limit; pads at most 21.2 mA | W3 own check |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 245 wide parts | W3 own check |
+| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W3, M1 |
+| Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%), flushed with 0 wrong bits | W3 own checks |
+| Power, reference workload | (no limit) | 79.1 mW at the typical corner | W3 |
+| Seal ring and fill | included | included | W3 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers (the kit's extra rules not run, see below); LVS 26 of 26 | W3 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W3 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 16 of 20 | W3 |
 
 ## Closed and open
 
 Closed: the specification with its floorplan, clocking and budgets
-(`doc/`), the reference model and the self-checking testbench (twelve runs,
-all passing), the full RTL at four lanes, frozen at 1bf2248 with one later
-fix that the sign-off crossing check called for (1780d85), constraints for
-the modes func, bist and shift (the test mode times scan capture too), the
-layout flow from synthesis to a filled GDS with seal ring, the project's
-own checks (four-state reset, the march test over SPI on the netlist with
-stuck bits on port A and B, the scan flush through all four chains with
-chip select high and low, floorplan and scan, TopMetal2 spacing, the
-chip-select race, electromigration), the hand-off views, and CI.
+(`doc/`), the pad list written from the final layout, the test-mode note,
+the integration notes, the reference model and the self-checking testbench
+(twelve runs, all passing), the full RTL at four lanes, frozen at 1bf2248
+with one later fix that the sign-off crossing check called for (1780d85),
+constraints for the modes func, bist and shift, the layout flow from
+synthesis to a filled GDS with seal ring and a scripted ECO stage, all run
+by `make signoff` from a clean checkout, the project's own checks, each
+seen to fail once on a bad input (`runs/own_checks.rst`), the hand-off
+views, and CI.
 
-Open, each with its figure in `signoff/pending`:
+The closure of W2's failures is recorded in `runs/closure.rst`: the power
+grid's top strap offsets are now derived from the macro edges (DRC clean),
+long SRAM clock branches get repeaters (clock slew met before the ECO), and
+hold into the SRAMs is met by the flow's own repair (+0.043 ns before the
+ECO).
 
-- **DRC at one power-grid seam** (43 markers, TV1.a, TV1.b, M5.b): a
-  TopMetal1 strap of the core grid runs along the east edge of the
-  line-buffer macros at x = 2,422 um, beside the macro grid's TopVia1 arrays.
-  The strap offset must clear every macro edge, which takes a new layout.
-- **Capacitance at the `spi_io` ports** (10.29 pF in every mode and corner):
-  the limits put a 10 pF board load and a `sg13g2_buf_4` driver on every
-  port, and a bidirectional port gets both. That is past the end of the
-  kit's bidirectional pad tables (10 pF) and the driver's 1.2 pF limit, and
-  no pad of the kit reaches further, so the item is open against the limits
-  as written.
-- **Size**: 53,183 cells at synthesis (run W2) against about 31,000 planned, within
-  the 62,000 ceiling. The fetch unit (20,585 cells against 4,500) and the
-  blend lanes (about 3,100 each against 1,900) hold the excess
-  (`runs/first_synthesis.rst`).
-- **Whole sign-off of the final layout**: W2 read layout F1; the ECO layout
-  E1 was checked only for slack, electrical and routing. A whole run on E1
-  after the grid fix is the next step.
-- The router's own checker counts the same 36 grid cuts that DRC marks; the
-  sign-off routing check passes, since it leaves supply spacing to DRC.
+Open:
+
+- **No run has yet ended SIGNOFF PASS.** W3's only failures were the three
+  stale pending rows; the run after their removal is the next step.
+- **Size**: 52,507 cells at synthesis against about 31,000 planned. The
+  fetch unit (20,585 cells against 4,500) and the blend lanes (about 3,100
+  each against 1,900) hold the excess (specification, section 2).
+- **Mutants**: four control mutants survive the bench (16 of 20 caught,
+  above the 70% bar).
+- **Not run**: the kit's extra DRC rules, which the sign-off command leaves
+  out at this size (`decks.extra_rules` is false), and any simulation with
+  cell and wire delays; the netlist simulations are zero-delay.
 
 ## Repository
 
 | Path | Content |
 |---|---|
-| `doc/` | Specification, interface, test-mode note, integration notes, reference workload, review table |
+| `doc/` | Specification, interface, pad list, test-mode note, integration notes, reference workload, review table |
 | `rtl/` | SystemVerilog RTL, one module per file; `adak_dle` is the top, `dle_core` the core |
 | `model/` | Bit-accurate reference model used by the testbench |
 | `tb/` | Self-checking top-level testbench (twelve runs) |
 | `tests/` | Unit benches and the benches of the project's own checks |
 | `flow/` | Constraints, layout flow settings and hook scripts |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and the pad-list writer |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -110,9 +107,11 @@ runs `make ci` from an empty home folder: the function checks of `signoff`
 placement with the floorplan and scan check, the equivalence proof of the
 placed netlist against the RTL, and the early sign-off of the placed design.
 
-Other targets: `make gds` (the layout to a routed, filled GDS with seal
-ring), `make eco` (the scripted fix on the routed database), `make handoff`
-(GDS, LEF, Liberty and SPEF per corner, netlist, SDC), `make own-checks`
-(the project's own checks on the final layout), `make signoff` (every check
-of the sign-off command). `build/` holds every result and is never
-committed.
+`make signoff` rebuilds everything from the checkout: synthesis, the layout
+to a routed database, the ECO stage, the final DEF and GDS with seal ring
+and fill, then every check of the sign-off command on that layout, then the
+project's own checks on the same layout and its netlist. It fails if either
+fails. Other targets: `make eco` (the layout up to the final GDS),
+`make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, one SDC a
+mode), `make own-checks`, `make pad-list`. `build/` holds every result and
+is never committed.
