@@ -26,7 +26,17 @@ IOVSS      5      0 V               pad ring ground
 
 Every supply pad must be bonded and decoupled on the board, because the core
 grid is fed from all of them and its static drop is held to 3% per rail only
-with every pad in place.
+with every pad in place. Each side carries at least one IOVDD and one IOVSS
+pad, and the core pads are spread as the pad list gives: VDD on the north,
+west and south sides, VSS on the north, west and east sides. Each supply pad
+should get its own decoupling capacitor beside its package pin, and the VDD
+and VSS pins of one side should share a low-inductance return.
+
+On the reference workload the core draws 79.1 mW at the typical corner
+(run W3). The static IR analysis of the same run puts 53.1 mA through the
+six VDD pads and as much through the six VSS pads, 8.85 mA a pad on average
+and at most 16.7 mA (VDD) and 21.2 mA (VSS). The pads' own current is not
+in these figures.
 
 2 Clocks
 ========
@@ -49,9 +59,15 @@ and capture.
 3 Reset and Power-Up
 ====================
 
+The chip has no power-on reset. ``rst_n`` must be held low from power-up
+until VDD and IOVDD are both within their ranges and ``clk_core`` and
+``clk_pix`` are running, and then for at least its minimum low time. The
+design places no order on the two supplies, and the outputs are undefined
+until both are up and the reset has been applied.
+
 ``rst_n`` resets the whole chip and may be asserted at any time. Its minimum
-low time is given in the Adak-DLE Interface Specification, section 10. After
-power-up ``spi_cs_n`` must be high at least once before the first transfer,
+low time, 20 ns, is given in the Adak-DLE Interface Specification, section
+10.2. After power-up ``spi_cs_n`` must be high at least once before the first transfer,
 because the SPI target ignores a transfer that was already running when
 ``rst_n`` rose. A transfer that starts while the core is still in reset is
 ignored and must be repeated.
