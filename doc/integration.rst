@@ -137,7 +137,8 @@ is left out of them, since it would otherwise be counted into every arc from
 an input. The logic netlist holds the scan chains, lockup latches, tree,
 repair and hold buffers, and leaves out fill, tap and antenna cells, bond
 pads and pad fillers, which the physical netlist keeps. Each SDC is the
-constraint set with its mode chosen in its first lines.
+constraint set with its mode chosen and its clocks propagated in its first
+lines.
 
 The platform's RC rules hold a single corner, so the SPEF files are
 extracted with the kit's maximum, nominal and minimum rules for the slow,
