@@ -1,0 +1,70 @@
+.. ============================================================================
+.. mutant_survivors.rst  Control-logic mutants that the bench leaves alive
+.. ============================================================================
+
+Surviving Control Mutants
+=========================
+
+The mutation check of sign-off (``--only bench,mutants``, fixed seed) kills
+all 30 general mutants and 16 of the 20 control mutants. The four survivors
+were traced through the RTL to the pins. None of them changes a value at a
+port under any stimulus that the Adak-DLE Interface Specification allows, so
+no test can catch them and the bench was left as it was. They stay listed.
+The survivors are given in the following table.
+
+======  ==========================  ==========================================================
+Mutant  Place                       Change
+======  ==========================  ==========================================================
+94      point_scale.sv line 96      divider and square step in every cycle without a start
+98      blend_lane.sv line 377      stage-6 write no longer dropped by cancel (lane 1)
+105     mem_arbiter.sv line 197     host list write also returns a read answer
+109     line_buffer.sv line 73      port A of buffer 1, lane 3, reads in every cycle
+======  ==========================  ==========================================================
+
+Mutant 94 lets the radius divider and the (R+8)^2 square keep stepping while
+the unit is idle. The outputs take their values only in the cycle with step
+16 of a busy run, every run begins with a start that reloads all five
+iteration registers, and a busy run steps exactly as before. The extra step
+at step 16 does not touch the product and changes the quotient only after it
+has been sampled.
+
+Mutant 98 adds one write, one cycle after a cancel, of the operation that was
+in stage 5. It lands in the abandoned buffer, as the stage-6 write of the
+cancel cycle already does (Adak-DLE Specification, section 3). After an
+underrun or an engine reset that buffer is cleared by a pass that starts
+four cycles later at the earliest, and after a scanout reset, a display
+disable or BIST both buffers are cleared before the restart. The scanout
+never writes that buffer in that cycle, no new line reaches stage 3 within
+the two cycles of forwarding history, and the one extra busy cycle is hidden
+by the lost-line state and by the pixel-side handshake that BIST entry waits
+for.
+
+Mutant 105 makes a list write return a read answer five cycles after it
+leaves the host FIFO, which overwrites the held read word. A read is only
+corrupted if its request is seen within four core cycles of such a write.
+The request of a READ comes on edge 8 of a new transfer, at least 287 ns
+(about 29 core cycles) after the last write edge at the SPI timing of the
+interface specification (section 3.2), and the write and the request pass
+the same three flops into clk_core. The word is therefore always overwritten
+before a request needs it, and the SPI side never loads it.
+
+Mutant 109 adds reads on a read-only port. They change only ``A_DOUT`` of
+that macro, and the engine and the scanout use the capture register exactly
+two cycles after their own read, before an extra read can reach it. During
+BIST the macro takes its BIST pins and ignores ``A_MEN``.
+
+The runs are compared in the following table. The bench did not change, so
+the sign-off runs after the analysis repeat the figures of the last whole run.
+
+================================  ========  ========  ========  ==========================
+Run                               General   Control   Bench     Coverage (lines, branches)
+================================  ========  ========  ========  ==========================
+Last whole run (W2)               30 of 30  16 of 20  pass      met
+``--only bench,mutants``          30 of 30  16 of 20  17 of 17  not run
+``--only design,bench,coverage``  not run   not run   17 of 17  99.73 %, 98.85 %
+================================  ========  ========  ========  ==========================
+
+The check itself does not prove any of the four equivalent, since the design
+is too large for its proof. A model-checking run (abc pdr) of mutant 94 against
+the original point_scale module reached no result before it was stopped at a
+ten-minute limit, so the arguments above rest on reading the RTL.

@@ -74,7 +74,8 @@ Open:
   fetch unit (20,585 cells against 4,500) and the blend lanes (about 3,100
   each against 1,900) hold the excess (specification, section 2).
 - **Mutants**: four control mutants survive the bench (16 of 20 caught,
-  above the 70% bar).
+  above the 70% bar). Each was traced to the pins and judged equivalent, by
+  reading the RTL, not by proof (`runs/mutant_survivors.rst`).
 - **Not run**: the kit's extra DRC rules, which the sign-off command leaves
   out at this size (`decks.extra_rules` is false), and any simulation with
   cell and wire delays; the netlist simulations are zero-delay.
