@@ -72,7 +72,25 @@ the line to its pins whenever it is longer than 450 um, and the tap choice
 counts one branch delay a stage, scaled by what the instance's last branch
 measured, over three correcting rounds. Clock gates and test muxes keep a
 single buffer: repeaters there made their branches up to 0.33 ns later, and
-the gated trees below them fell further behind the pad's tree. At global
+the gated trees below them fell further behind the pad's tree. The mean
+clock arrivals after the tree in the two trials (C3 with every branch
+repeated, R10 with the gates' branches left single) are given in the
+following table, at the slow corner with placement parasitics.
+
+===================  ===========  ===========
+Registers behind     C3 (ns)      R10 (ns)
+===================  ===========  ===========
+the pad's tree       2.209        2.209
+lane 0 gate          2.476        2.263
+lane 1 gate          2.972        2.698
+lane 2 gate          2.412        2.198
+lane 3 gate          2.559        2.283
+BIST gate            3.042        2.818
+===================  ===========  ===========
+
+Lane 1's gated tree stays 0.49 ns behind the pad's: its branch already taps
+the earliest tree net within reach, and its own tree is 1.7 ns deep. Setup
+and hold close with that skew (section 3). At global
 route the SRAM clock pins read at most 0.232 ns of slew at the slow corner,
 and the sign-off electrical check passed on the routed layout before the
 ECO.

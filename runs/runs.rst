@@ -30,6 +30,7 @@ W1     80f8614-    sign-off        +0.220 SO        0        -0.003 SO   -      
 F1     f954b85     GDS             +0.195 SO        0        -0.019 SO   3         36     1.156        signoff_runs
 W2     f954b85     sign-off        +0.195 SO        0        -0.019 SO   -         43 SO  1.156        signoff_runs
 E1     4a9d13b     ECO             +0.195 SO        0        +0.056 SO   -         36     1.156        signoff_runs
+C3     7f0c279-    clock tree      -0.144           -        +0.100      -         -      -            closure
 R10    b465b77-    GDS             +0.145 SO        0        +0.043 SO   4         0      1.144        closure
 E2     b465b77-    ECO             +0.145 SO        0        +0.039 SO   -         0      1.144        closure
 M1     a7a0fd6-    march, netlist  -                -        -           -         -      -            march_test
