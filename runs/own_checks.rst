@@ -7,9 +7,10 @@ Own Checks on the Final Layout
 
 ``make signoff`` runs the project's own checks after the sign-off command,
 on the same final layout and on its netlist after the ECO. Their results in
-run W3 (commit a7a0fd6) are listed in the following table. The march test
-of W3 was still the three-case version; the 20-case version ran as M1 on
-the same netlist (record march_test).
+run W3 (commit a7a0fd6) are listed in the following table. The release run
+W4 (commit 0c49ff2) gave the same figures on the same layout, with the
+20-case march test (record march_test) and the pad-order check added, both
+passing.
 
 ====================  ===========================================================  ======
 Check                 Result in W3                                                 Pass

@@ -35,11 +35,12 @@ R10    b465b77-    GDS             +0.145 SO        0        +0.043 SO   4      
 E2     b465b77-    ECO             +0.145 SO        0        +0.039 SO   -         0      1.144        closure
 M1     a7a0fd6-    march, netlist  -                -        -           -         -      -            march_test
 W3     a7a0fd6     sign-off        +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
+W4     0c49ff2     release         +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
-W1, W2 and W3 are whole sign-off runs, and W3 was made by ``make signoff``
+W1 to W4 are whole sign-off runs. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
-ECO. E1 was checked with ``--only slack,electrical,routing``, and R10 and
+ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
 E2 with ``--only slack,electrical`` (E2 also clocks). The DRC column counts the router's own markers
 (F1 and E1: 36 cuts on TopVia1 and one Metal5 spacing in the power grid,
 which the sign-off routing check does not count) or, marked SO, the

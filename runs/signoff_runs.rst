@@ -131,3 +131,33 @@ fast corner (+0.034 ns), both in every mode that times them. The own checks
 passed on the same layout; their figures are in the record of the own
 checks. The kit's extra DRC rules (``decks.extra_rules``) were not run, as
 the command leaves them out at this size.
+
+Run W4: Release 1.0
+===================
+
+W4 cloned commit 0c49ff2, which differs from a7a0fd6 by the empty pending
+list, the 20-case march test, the pad-order check and documents, and ran
+``make signoff`` there with the release bars (``signoff run --release``).
+It rebuilt the same layout as W3, byte for byte in the final DEF, and took
+60 minutes. Its report ends as follows::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   figures: synth_cells=52507 die_area_um2=8.8182e+06 cell_area_um2=1.1445e+06
+            power_mw=79.144 period_ns=9.708 setup_slack_ns=0.14491
+            hold_slack_ns=0.033826
+   SIGNOFF PASS adak_dle: 29 passed; not applicable: lock, frozen, rebuilt,
+            levels, faults
+
+The lock check does not apply in a clone that has no locked files beside
+it; the same configuration's lock comparison passes in the working tree
+(``signoff lock``: LOCK PASS). The figures equal W3's, which the record check
+held within 2% of ``runs/signoff.csv``. The own checks passed on the same
+layout and netlist, among them the 20-case march test (every macro passes
+clean, each stuck bit fails its own macro alone, BIST_DONE after 10,256
+core cycles) and the pad-order check (56 pads in the order of the
+specification, section 7). The kit's extra DRC rules were not run, as the
+command leaves them out at this size. ``make handoff`` then wrote the
+hand-off views from W4's final database.

@@ -11,41 +11,43 @@ at a 103 MHz core clock.
 
 <img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle">
 
-**The design is not yet signed off.** The last whole run, W3, was made by
-`make signoff` from a clean checkout of a7a0fd6: it rebuilt the layout with
-its ECO stage, and every check of the sign-off command passed on it, DRC
-and LVS included, except three DRC items that failed only because
-`signoff/pending` still listed the power-grid markers of W2, which the new
-grid no longer has. The rows are removed and `signoff/pending` is empty.
-The project's own checks all passed on the same layout.
+**Release 1.0. The design is signed off.** The release run, W4, was made by
+`make signoff` from a clean checkout of commit 0c49ff2 with the sign-off
+command's release bars (`signoff run --release`): it rebuilt the layout from
+synthesis through the ECO stage to the final GDS with seal ring and fill, and
+ended **SIGNOFF PASS** with 29 checks passed, DRC and LVS included, and
+nothing pending (`signoff/pending` is empty). The project's own checks all
+passed on the same layout and its netlist. The hand-off views were written
+from that layout by `make handoff`.
 
-The figures below come from run W3 at commit a7a0fd6 unless a row names
-another run; `runs/runs.rst` lists every run.
+The figures below come from run W4 at commit 0c49ff2 unless a row names
+another run; `runs/runs.rst` lists every run. The layout of W4 is byte for
+byte that of W3 and R10.
 
 ## Targets and results
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.145 ns (func, bist; the `irq` output); worst register path +0.906 ns | W3 |
-| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.034 ns at fast (an SRAM BIST address pin) | W3 |
-| Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | W3 (bench test=workload) |
-| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W3 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner; output hold +0.358 ns at fast | W3 |
-| Standard cells | about 31,000 | 52,507 at synthesis; 64,439 in the final netlist with scan, tree and repair | W3, M1 |
-| Utilization over core less keep-out | 52% | 51.1% in the final layout (core rounded up to whole rows and sites) | W3 own check |
-| Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um (8.818 mm2, the locked goal) | W3 |
-| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W3 own check |
-| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W3 own check, routing |
-| Static IR drop | 3% per rail | VDD 0.563%, VSS 0.411% | W3 |
-| DC electromigration, grid and supply pads | within limits | worst grid piece at 31.9% of its limit; pads at most 21.2 mA | W3 own check |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 245 wide parts | W3 own check |
-| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W3, M1 |
-| Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%), flushed with 0 wrong bits | W3 own checks |
-| Power, reference workload | (no limit) | 79.1 mW at the typical corner | W3 |
-| Seal ring and fill | included | included | W3 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers (the kit's extra rules not run, see below); LVS 26 of 26 | W3 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W3 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 16 of 20 | W3 |
+| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.145 ns (func, bist; the `irq` output); worst register path +0.906 ns | W4 |
+| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.034 ns at fast (an SRAM BIST address pin) | W4 |
+| Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | W4 (bench test=workload) |
+| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W4 |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner; output hold +0.358 ns at fast | W4 |
+| Standard cells | about 31,000 | 52,507 at synthesis; 64,439 in the final netlist with scan, tree and repair | W4, M1 |
+| Utilization over core less keep-out | 52% | 51.1% in the final layout (core rounded up to whole rows and sites) | W4 own check |
+| Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um (8.818 mm2, the locked goal) | W4 |
+| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W4 own check |
+| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W4 own check, routing |
+| Static IR drop | 3% per rail | VDD 0.563%, VSS 0.411% | W4 |
+| DC electromigration, grid and supply pads | within limits | worst grid piece at 31.9% of its limit; pads at most 21.2 mA | W4 own check |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 245 wide parts | W4 own check |
+| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W4, M1 |
+| Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%), flushed with 0 wrong bits | W4 own checks |
+| Power, reference workload | (no limit) | 79.1 mW at the typical corner | W4 |
+| Seal ring and fill | included | included | W4 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers (the kit's extra rules not run, see below); LVS 26 of 26 | W4 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W4 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 16 of 20 | W4 |
 
 ## Closed and open
 
@@ -56,9 +58,10 @@ the integration notes, the reference model and the self-checking testbench
 with one later fix that the sign-off crossing check called for (1780d85),
 constraints for the modes func, bist and shift, the layout flow from
 synthesis to a filled GDS with seal ring and a scripted ECO stage, all run
-by `make signoff` from a clean checkout, the project's own checks, each
-seen to fail once on a bad input (`runs/own_checks.rst`), the hand-off
-views, and CI.
+by `make signoff` from a clean checkout, the sign-off itself (W4, SIGNOFF
+PASS under the release bars), the project's own checks, each seen to fail
+once on a bad input (`runs/own_checks.rst`), the march test over SPI on the
+final netlist for every macro and port, the hand-off views, and CI.
 
 The closure of W2's failures is recorded in `runs/closure.rst`: the power
 grid's top strap offsets are now derived from the macro edges (DRC clean),
@@ -66,16 +69,17 @@ long SRAM clock branches get repeaters (clock slew met before the ECO), and
 hold into the SRAMs is met by the flow's own repair (+0.043 ns before the
 ECO).
 
-Open:
+Open, and listed with their reasons:
 
-- **No run has yet ended SIGNOFF PASS.** W3's only failures were the three
-  stale pending rows; the run after their removal is the next step.
 - **Size**: 52,507 cells at synthesis against about 31,000 planned. The
   fetch unit (20,585 cells against 4,500) and the blend lanes (about 3,100
-  each against 1,900) hold the excess (specification, section 2).
+  each against 1,900) hold the excess (specification, section 2). No RTL
+  change for size was made after the freeze.
 - **Mutants**: four control mutants survive the bench (16 of 20 caught,
   above the 70% bar). Each was traced to the pins and judged equivalent, by
   reading the RTL, not by proof (`runs/mutant_survivors.rst`).
+- **Four-state check**: it misses an unreset register whose next value
+  comes from registers that are reset (`runs/own_checks.rst`).
 - **Not run**: the kit's extra DRC rules, which the sign-off command leaves
   out at this size (`decks.extra_rules` is false), and any simulation with
   cell and wire delays; the netlist simulations are zero-delay.
