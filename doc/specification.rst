@@ -474,7 +474,9 @@ southwest corner, which is red, green and blue in ascending bit order and
 then ``lcd_pclk``, ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de``. Supply pads
 take the places in front of the keep-out and the list macro, where a signal
 would have to be routed around them. The clock pads sit near the ends of the
-north side, clear of the bitmap banks.
+north side, clear of the bitmap banks. ``spi_sclk`` is a clock input, so it
+stands on the north side with the other two clocks, beside the test clock
+mux that feeds its tree, while the rest of the host port is on the west.
 
 Outputs use ``sg13g2_IOPadOut16mA``, ``spi_io`` uses ``sg13g2_IOPadInOut16mA``
 and inputs use ``sg13g2_IOPadIn``. The ring has 180 um corner cells, I/O
