@@ -34,6 +34,12 @@ set_layout_estimate -no_port_buffers
 # Design
 # ------------------------------------------------------------------------------
 
+# Unit reports only: every module is kept under its own name, so that cells
+# and registers can be counted by instance. The flow's netlist is flat.
+if { [info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne "" } {
+  set_keep_hierarchy -all
+}
+
 read_rtl -top [setting SYNTH_TOP] -ignore_assertions {*}[setting SYNTH_SOURCES]
 
 set_flatten_separator [setting SYNTH_SEPARATOR]
@@ -41,8 +47,15 @@ set_flatten_separator [setting SYNTH_SEPARATOR]
 # Registers keep their source names and are neither merged nor dropped when
 # constant or equal from reset, so that the equivalence check and the sign-off
 # RTL check pair them one to one.
-set_register_policy keep
-set_keep_registers
+#
+# A measure of what that costs is taken with SYNTH_REGISTER_POLICY=free, which
+# is never used for the flow's netlist.
+if { [info exists ::env(SYNTH_REGISTER_POLICY)] && $::env(SYNTH_REGISTER_POLICY) eq "free" } {
+  set_register_policy free
+} else {
+  set_register_policy keep
+  set_keep_registers
+}
 set_design_rules -same_polarity -keep_cells -keep_macros
 
 set_clock_gating -off
