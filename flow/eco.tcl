@@ -11,12 +11,13 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
 # The platform's rules read clock slews about a sixth under sign-off's maximum
-# wires, and hold slack some 20 ps over its minimum ones, hence the targets.
+# wires, hence the slew target.
 # Its worst slacks are port paths: this extraction counts the bond pads'
 # metal into the port nets (1.9 pF on clk_core, 1.6 pF beside the board load
 # on irq), which sign-off leaves out. Only the SRAM pins' figures are used.
 set clock_slew_target 0.45
-set hold_margin       0.07
+# Own extraction reads SRAM hold up to 61 ps over sign-off, and a neighbour's delay cell took 40 ps more.
+set hold_margin       0.11
 set clock_buffer      sg13g2_buf_8
 set hold_buffer       sg13g2_dlygate4sd3_1
 
