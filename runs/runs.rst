@@ -36,6 +36,8 @@ E2     b465b77-    ECO             +0.145 SO        0        +0.039 SO   -      
 M1     a7a0fd6-    march, netlist  -                -        -           -         -      -            march_test
 W3     a7a0fd6     sign-off        +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
 W4     0c49ff2     release         +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
+E3     0c49ff2     ECO timing      -                -        +0.034 SO   -         -      1.144        eco_correlation
+                   correlation
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W4 are whole sign-off runs. W3 and W4 were made by ``make signoff``
