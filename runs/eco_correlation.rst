@@ -84,7 +84,7 @@ On the 19 SRAM endpoints the difference runs from -14.1 to +42.1 ps (mean
 
 The ECO's session was then run with its parasitics and corners changed one
 at a time. The derates are the same in both sessions, because both read
-``set_timing_derate -early 0.95`` and ``-late 1.05`` from the shared SDC
+``set_timing_derate -early 0.95`` and ``-late 1.05`` from ``flow/constraints/adak_dle.sdc``
 (sign-off's ``effective.sdc`` shows them unchanged). The slacks of four
 endpoints in each variant are given in the following table, in ns.
 
