@@ -37,6 +37,27 @@ lint:
 	  status=$$?; grep -E '^%Error' $(BUILD)/lint.log; test $$status -eq 0
 
 # ----------------------------------------------------------------------------
+# Synthesis by unit
+# ----------------------------------------------------------------------------
+
+# For reports only: a build with every module kept and a flat build without
+# the register keep policy. The flow's own netlist is read, not changed.
+UNITS_DIR := $(BUILD)/units
+
+.PHONY: synth-units
+synth-units: $(FLOW_NETLIST)
+	mkdir -p $(UNITS_DIR)/reports $(UNITS_DIR)/free/reports
+	SYNTH_SOURCES="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_KEEP_UNITS=1 \
+	SYNTH_NETLIST=$(UNITS_DIR)/adak_dle.v SYNTH_REPORTS=$(UNITS_DIR)/reports \
+	$(SYNTH_CMD) > $(UNITS_DIR)/synth.log 2>&1
+	SYNTH_SOURCES="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_REGISTER_POLICY=free \
+	SYNTH_NETLIST=$(UNITS_DIR)/free/adak_dle.v SYNTH_REPORTS=$(UNITS_DIR)/free/reports \
+	$(SYNTH_CMD) > $(UNITS_DIR)/free/synth.log 2>&1
+	python3 scripts/unit_report.py --units $(UNITS_DIR) --flat $(dir $(FLOW_NETLIST))reports \
+	  --free $(UNITS_DIR)/free/reports > $(UNITS_DIR)/unit_report.txt
+	cat $(UNITS_DIR)/unit_report.txt
+
+# ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
 
