@@ -17,6 +17,8 @@ Run    Tree        Stage reached   WNS              TNS      Hold        Overflo
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 S1     c11de55     synthesis       -1.99 (ideal)    -402     -           -         -      0.86         first_synthesis
 S2     c33fcb2     synthesis       -1.80 (ideal)    -155     -           -         -      0.84         first_synthesis
+U1     164b199     synthesis by    -1.90 (ideal)    -135     -           -         -      0.89         unit_synthesis
+                   unit
 P1     a14b86d-    placement       -1.885           -49.9    -0.49       346       -      1.05         lane_channel_gap
 P2     a14b86d-    placement       -1.885           -49.9    -0.49       3         -      1.05         lane_channel_gap
 C1     80f8614-    clock tree      -2.60            -        -6.95       -         -      -            clock_tree
