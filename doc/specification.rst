@@ -134,6 +134,63 @@ estimates for the same reason, registers that the pipeline needs at this
 clock. The regs, spi_target and bitmap units came out smaller. No change
 for size was made after the freeze.
 
+2.1 Area Recovery Plan
+----------------------
+
+Release 1.1 recovers area and power without removing any command, texel
+format, blend or stencil mode, register or test feature. It aims at the
+planned 31,000 cells and needs at least 15% fewer than 52,507 (44,600 or
+fewer). The figures come from the synthesis of the frozen RTL by unit (run
+U1): the fetch unit holds 38% of the cells and 43% of the registers, and the
+span queue (6 x 127 bits), the two open spans of the issue stage (2 x 162)
+and the paint table (4 x 63) have the largest cones.
+
+The changes are listed in the following table. A saving marked as measured
+comes from a synthesis of the change alone on the frozen RTL, the others are
+estimates. Cycles are those of the busiest line of the reference workload
+(2,032 at 1.0), which must stay at 2,934 or fewer, 10% under the deadline.
+
+====  ===========================================================  ===========  ===========================
+Step  Change                                                       Saving       Cycles and timing
+====  ===========================================================  ===========  ===========================
+A1    Span queue of two entries in place of six, so four spans     2,530        2,201 (measured), late
+      are in flight with the two open in the issue stage           measured     rectangles unchanged
+A2    One serial divider unit for the three jobs of a line in      600          a line holds the hit test
+      place of three, which holds the next line for 53 cycles                   53 cycles in place of 17
+      in place of 17
+A3    Open spans of the issue stage in two fixed places with an    400          none
+      age flag, in place of moving the younger span into the
+      older place
+A4    Pipeline state that is equal in the four blend lanes         500          none; the shared registers
+      (stencil function, reference, mask and operations, blend                  drive four lanes, so they
+      codes, buffer and word, and the forwarding compares) held                 are placed at the lanes'
+      once for the four lanes                                                   centre
+A5    Registers that are constant, or equal to another, from       1,580        none
+      reset joined by synthesis, with the sign-off RTL check
+      following the joined registers
+A6    Paint table of two entries in place of four                  400          a span waits for a free
+                                                                                entry more often
+A7    One open span in the issue stage in place of two             1,500        hazard stalls are no
+                                                                                longer hidden
+A8    The line product formed serially in the divider unit in      900          a line holds the hit test
+      place of four partial products over two stages                            about 100 cycles
+====  ===========================================================  ===========  ===========================
+
+Steps A1 to A5 are the first attempt and save about 5,600 cells, which
+leaves about 47,000. Steps A6 to A8 cost cycles and are taken in that order,
+each only while the busiest line stays at 2,934 cycles or fewer and the
+late-rectangles case of the testbench meets its deadline. No step lengthens a
+path at 103 MHz by design: A2 and A8 replace parallel logic by the same
+logic used in turn, and A4 adds wire from the shared registers to the lanes,
+which have at least 0.9 ns of slack at 1.0. The seven 8 x 8 rounding products
+of each blend lane stay, because the blend needs all of them for one pixel
+per lane per cycle, and exact rounding leaves no product that another one
+gives.
+
+Each line primitive that hits a line holds the hit test for its divider jobs.
+The bound of section 5.2 counts that hold as term L whenever the span queue
+is empty.
+
 The fetch unit reads one list word per cycle and waits only for a full span
 queue or a host access to the list. A list read presented in cycle t returns
 its word in cycle t+2. State commands update the state at once. A primitive
@@ -276,6 +333,8 @@ P     pipeline fill and drain (list read, setup, issue, lanes, blend)  at most 2
 G     groups of four pixels over all spans of the line                 one each
 H     hazard stalls (section 3)                                        at most two per group
 W     host reads and writes of the list or bitmap memory               one each, at most 121
+L     hit-test hold of each line primitive while the span queue is     53 each (17 at 1.0)
+      empty
 ====  ===============================================================  =======================
 
 F counts in full every word fetched while the queue holds no span, because
