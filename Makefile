@@ -84,37 +84,47 @@ export SIM_CMD SIM_NETLIST_OPTIONS SIM_OPTIONS PNR_CMD
 
 IR_DIR    ?= $(BUILD)/signoff/adak_dle/ir
 
+# Inputs of the checks, the final layout and its netlist unless named. A path
+# named relative to the checkout matches no rule of the flow, so the check
+# reads that file as it stands and nothing is remade.
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+CHECK_DEF     ?= $(FINAL_DEF)
+CHECK_GDS     ?= $(FINAL_GDS)
+
+# Cases of the march test, every one unless named (clean, stuck_9a, ...)
+MARCH_CASES   ?=
+
 .PHONY: xprop xprop-netlist march march-netlist scan-shift check-floorplan-final pad-list tm2-spacing em own-checks
 
 xprop:
 	python3 scripts/xprop_check.py
 
 # The netlist checks read the netlist of the final layout, after the ECO.
-xprop-netlist: $(FINAL_NETLIST)
-	python3 scripts/xprop_check.py --netlist $(FINAL_NETLIST)
+xprop-netlist: $(CHECK_NETLIST)
+	python3 scripts/xprop_check.py --netlist $(CHECK_NETLIST)
 
 march:
 	python3 scripts/march_sim.py
 
-march-netlist: $(FINAL_NETLIST)
-	python3 scripts/march_sim.py --jobs 3 --netlist $(FINAL_NETLIST)
+march-netlist: $(CHECK_NETLIST)
+	python3 scripts/march_sim.py --jobs 3 --netlist $(CHECK_NETLIST) $(addprefix --case ,$(MARCH_CASES))
 
-scan-shift: $(FINAL_NETLIST)
-	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST)
+scan-shift: $(CHECK_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST)
 
-check-floorplan-final: $(FINAL_DEF)
-	$(MAKE) --no-print-directory check_floorplan PLACED_DEF=$(abspath $(FINAL_DEF))
-	python3 scripts/check_pad_order.py $(FINAL_DEF)
+check-floorplan-final: $(CHECK_DEF)
+	$(MAKE) --no-print-directory check_floorplan PLACED_DEF=$(CHECK_DEF)
+	python3 scripts/check_pad_order.py $(CHECK_DEF)
 
 # The pad list is written from the final layout and committed.
 pad-list: $(FINAL_DEF)
 	python3 scripts/write_pad_list.py $(FINAL_DEF) --out doc/pad_list.rst
 
-tm2-spacing: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS)
+tm2-spacing: $(CHECK_GDS)
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_GDS)
 
-em: $(FINAL_DEF)
-	python3 scripts/check_em.py --ir $(IR_DIR) --def $(FINAL_DEF)
+em: $(CHECK_DEF)
+	python3 scripts/check_em.py --ir $(IR_DIR) --def $(CHECK_DEF)
 
 # Each check runs even where one before it failed, and the target fails if
 # any did.

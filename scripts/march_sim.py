@@ -86,10 +86,12 @@ def verdict(outcome):
 
 
 def print_table(outcomes):
-    clean = outcomes["clean"]
+    clean = outcomes.get("clean")
     print(f"  {'Flag':<5} {'Macro':<24} {'Clean':<7} {'Stuck A':<12} Stuck B")
     for index, name in enumerate(MACROS):
-        if clean["faults"]:
+        if clean is None:
+            clean_result = "-"
+        elif clean["faults"]:
             clean_result = "WRONG"
         else:
             clean_result = "pass" if index not in clean["failing"] else "fail"
@@ -106,7 +108,15 @@ def main():
     parser.add_argument("--netlist", help="gate netlist of adak_dle; the RTL when left out")
     parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--case", action="append", help="run only this case (repeatable), e.g. stuck_9a")
     options = parser.parse_args()
+
+    names = [case for case, _, _ in CASES]
+    unknown = [case for case in options.case or [] if case not in names]
+    if unknown:
+        print(f"FAIL  unknown march case {', '.join(unknown)}; the cases are {', '.join(names)}")
+        sys.exit(1)
+    cases = [entry for entry in CASES if not options.case or entry[0] in options.case]
 
     if options.netlist:
         netlist = Path(options.netlist)
@@ -120,7 +130,7 @@ def main():
     with ProcessPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(run_case, case, macro, port, design, files, defines,
                                bool(options.netlist), options.timeout)
-                   for case, macro, port in CASES]
+                   for case, macro, port in cases]
         outcomes = {}
         for future in futures:
             outcome = future.result()
@@ -137,14 +147,17 @@ def main():
     cycles = sorted({outcome["cycles"] for outcome in outcomes.values() if outcome["cycles"] is not None})
     longest = max(outcome["seconds"] for outcome in outcomes.values())
     print(f"  BIST_DONE after the START write: {', '.join(map(str, cycles)) or 'not measured'} core cycles")
-    print(f"  {len(CASES)} runs, {options.jobs} at a time: wall time {wall:.0f} s, longest run {longest:.0f} s")
+    print(f"  {len(cases)} runs, {options.jobs} at a time: wall time {wall:.0f} s, longest run {longest:.0f} s")
 
     wrong = [case for case, outcome in outcomes.items() if outcome["faults"]]
     if wrong:
-        print(f"FAIL  march_{design}: {len(wrong)} of {len(CASES)} runs wrong ({', '.join(wrong)})")
+        print(f"FAIL  march_{design}: {len(wrong)} of {len(cases)} runs wrong ({', '.join(wrong)})")
         sys.exit(1)
+    if options.case:
+        print(f"PASS  march_{design}: {', '.join(options.case)} as expected")
+        return
     print(f"PASS  march_{design}: every macro passes clean, and a stuck bit fails its own macro alone "
-          f"on each of its ports ({len(CASES)} runs)")
+          f"on each of its ports ({len(cases)} runs)")
 
 
 if __name__ == "__main__":
