@@ -187,3 +187,61 @@ scheme = "static"
 from   = ["u_core.u_regs.h_total", "u_core.u_regs.hsync_start", "u_core.u_regs.hsync_end",
           "u_core.u_regs.v_total", "u_core.u_regs.vsync_start", "u_core.u_regs.vsync_end"]
 reason = "panel timing registers refuse writes while DISPLAY_EN or the synchronized display-active flag is set, so they only change while clk_pix counters are held in reset"
+
+# ---------------------------------------------------------------- faults
+# Each build writes its damaged file over the built one in the fault's copy,
+# because the command runs on an undamaged copy too and must pass there. The
+# inputs are named relative to the checkout, so make remakes nothing of the
+# layout.
+[[fault]]
+name    = "unreset_counter"
+build   = "python3 tests/faults/drop_counter_reset.py build/flow/final/adak_dle.v build/flow/final/adak_dle.v"
+command = "make xprop-netlist CHECK_NETLIST=build/flow/final/adak_dle.v"
+says    = "xprop: lcd_hsync is x at"
+needs   = ["build/flow/final/adak_dle.v"]
+
+[[fault]]
+name    = "short_scan_chain"
+build   = "python3 tests/faults/bypass_scan_flop.py build/flow/final/adak_dle.v build/flow/final/adak_dle.v --chain 1"
+command = "make scan-shift CHECK_NETLIST=build/flow/final/adak_dle.v"
+says    = "scan: chain 1 behaves as"
+needs   = ["build/flow/final/adak_dle.v"]
+
+# One case of the march test shows the swap: the stuck bit of macro 9.
+[[fault]]
+name    = "swapped_fail_flags"
+build   = "python3 tests/faults/swap_fail_flags.py build/flow/final/adak_dle.v build/flow/final/adak_dle.v --flags 9 10"
+command = "make march-netlist CHECK_NETLIST=build/flow/final/adak_dle.v MARCH_CASES=stuck_9a"
+says    = "march: fail flags 0x400, expected 0x200"
+needs   = ["build/flow/final/adak_dle.v"]
+
+[[fault]]
+name    = "tm2_gap"
+build   = "python3 tests/faults/tm2_gap.py build/flow/final/adak_dle.gds build/flow/final/adak_dle.gds --gap 4"
+command = "make tm2-spacing CHECK_GDS=build/flow/final/adak_dle.gds"
+says    = "4.000 um apart"
+needs   = ["build/flow/final/adak_dle.gds"]
+
+[[fault]]
+name    = "swapped_pads"
+build   = "python3 tests/faults/swap_pads.py build/flow/final/adak_dle.def build/flow/final/adak_dle.def --pads lcd_r_2 lcd_r_3"
+command = "python3 scripts/check_pad_order.py build/flow/final/adak_dle.def"
+says    = "south side, pad 5 from the west: the specification has lcd_r[2], the layout lcd_r[3]"
+needs   = ["build/flow/final/adak_dle.def"]
+
+[[fault]]
+name    = "open_array_supply"
+build   = "python3 tests/faults/drop_array_supply.py build/flow/final/adak_dle.def build/flow/final/adak_dle.def"
+command = "make check-floorplan-final CHECK_DEF=build/flow/final/adak_dle.def"
+says    = "FAIL  every supply pin is on a supply net"
+needs   = ["build/flow/final/adak_dle.def"]
+
+# The hand-off parasitics are held as built (make -o), since their rule would
+# rebuild the layout in the copy. The fast corner gives the smallest margin
+# (1.245 ns), so 2.0 ns asked there must fail.
+[[fault]]
+name    = "cs_race_margin"
+build   = "python3 tests/faults/ask_cs_margin.py flow/flow.mk 2.0"
+command = "make cs-race VIEW_CORNERS=fast -o \"$PWD/build/handoff/adak_dle_fast.spef\""
+says    = "FAIL  fast: chip select resets the transfer before the last SPI edge is taken"
+needs   = ["build/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb"]
