@@ -46,9 +46,9 @@ in the kit's documents and were not judged.
 Seen to Fail
 ============
 
-Each check was run once on a bad input and failed, as listed in the
-following table. The inputs were made from the final layout and netlist of
-W3 (or the identical ones of R10) and were not committed.
+Each check was first run once by hand on a bad input and failed, as listed
+in the following table. The inputs were made from the final layout and
+netlist of W3 (or the identical ones of R10) and were not committed.
 
 ================  ===============================================  =========================================================
 Check             Bad input                                        Result
@@ -64,7 +64,7 @@ cs-race           W3's layout with a margin of 1.0 ns asked        FAIL at typic
 march-netlist     swapped fail flags 9 and 10, a 1 s time-out,     FAIL in each (record march_test)
                   a missing netlist
 pad order         lcd_r[2] and lcd_r[3] swapped in the DEF         FAIL, south side, pad 5 (record pad_order_check)
-floorplan         a DEF without the SRAMs' VDDARRAY! connection    FAIL, supply pins off their net (at 3124e0a)          
+floorplan         a DEF without the SRAMs' VDDARRAY! connection    FAIL, supply pins off their net (at 3124e0a)
 ================  ===============================================  =========================================================
 
 One weakness was found on the way. The four-state check watches the
@@ -73,3 +73,103 @@ value comes from registers that are reset is known after one clock, whether
 it is reset or not. With the reset of the ``irq`` register tied off, the
 check still passed, so it shows an unreset register only where the register
 feeds back on itself or stays unknown for a cycle at a sampled output.
+
+Faults of the Sign-off Run
+--------------------------
+
+These cases now run as ``[[fault]]`` entries of ``signoff/adak_dle.toml``,
+so the ``faults`` check of every whole sign-off run plants them again. A
+script in ``tests/faults/`` writes the damaged file over the built one in
+the fault's copy of the project, and the own check then runs on it with its
+input named relative to the checkout (``CHECK_NETLIST``, ``CHECK_DEF``,
+``CHECK_GDS``), which keeps make from remaking the layout. The sign-off
+command runs the same command on an undamaged copy first, and the fault
+counts only if that run passes and the damaged one fails with the message
+given. The faults are listed in the following table.
+
+==================  =========================================  ==============================  ==============================================
+Fault               Damaged input                              Command                         Message
+==================  =========================================  ==============================  ==============================================
+unreset_counter     final netlist, reset of ``h[0]`` of the    ``make xprop-netlist``          ``xprop: lcd_hsync is x at``
+                    panel timing tied high
+short_scan_chain    final netlist, one flop of chain 1 left    ``make scan-shift``             ``scan: chain 1 behaves as``
+                    out, ten flops from the scan output
+swapped_fail_flags  final netlist, status readers of fail      ``make march-netlist``,         ``march: fail flags 0x400, expected 0x200``
+                    flags 9 and 10 swapped                     case ``stuck_9a`` only
+tm2_gap             final GDS, a 6 um TopMetal2 line and a     ``make tm2-spacing``            ``4.000 um apart``
+                    2 um line 4 um away over 100 um, placed
+                    beyond the die
+swapped_pads        final DEF, pads and bond pads of           ``check_pad_order.py`` alone    ``south side, pad 5 from the west: the
+                    ``lcd_r[2]`` and ``lcd_r[3]`` swapped                                      specification has lcd_r[2], the layout
+                                                                                               lcd_r[3]``
+open_array_supply   final DEF without ``( * VDDARRAY! )``      ``make check-floorplan-final``  ``FAIL  every supply pin is on a supply net``
+cs_race_margin      2.0 ns of margin asked                     ``make cs-race``, fast corner   ``FAIL  fast: chip select resets the transfer
+                                                               only                            before the last SPI edge is taken``
+==================  =========================================  ==============================  ==============================================
+
+Run F1 (commit 3a926d0, ``signoff run signoff/adak_dle.toml --only faults
+-j 4 --out build/signoff_faults``) caught all seven in 82 s, on the build
+of W4's layout. Its summary line and three items of its ``report.json``
+(name, status and text) are shown below::
+
+    PASS  faults       7 of 7 items passed, 82 s
+    short_scan_chain    pass  the command exited with 2 and printed 'scan: chain 1 behaves as'
+    swapped_fail_flags  pass  the command exited with 2 and printed 'march: fail flags 0x400, expected 0x200'
+    open_array_supply   pass  the command exited with 2 and printed 'FAIL  every supply pin is on a supply net'
+
+The times of F1 are listed in the following table, in seconds. Each fault
+also copies the project and its named built files, which took most of the
+82 s.
+
+==================  =====  ==============  ===============
+Fault               Build  Damaged check   Undamaged check
+==================  =====  ==============  ===============
+unreset_counter     1      7               5
+short_scan_chain    2      5               4
+swapped_fail_flags  1      6               7
+tm2_gap             2      12              10
+swapped_pads        5      9               6
+open_array_supply   0      6               14
+cs_race_margin      1      3               3
+==================  =====  ==============  ===============
+
+Every own check was also run once by hand on the same build, with its
+input named as in the faults, and the results are listed in the following
+table. The electromigration check failed there, because the current files
+in ``build/signoff/adak_dle/ir`` come from the last whole sign-off run,
+made on ``build/release/adak_dle.def`` at 18:10, while the final DEF was
+written again by the ECO at 20:13. It is judged again by the next whole
+run, which writes both.
+
+=====================  ==========================================================  ===========
+Check                  Result                                                      Seconds
+=====================  ==========================================================  ===========
+xprop-netlist          PASS, no unknown control output                             5
+march-netlist          PASS, 20 runs, each stuck bit fails its own macro alone     34
+scan-shift             PASS, four chains, 0 wrong bits                             4
+check-floorplan-final  PASS, floorplan check and pad order                         13
+tm2-spacing            PASS, 245 wide TopMetal2 parts, 0 violations                10
+cs-race                PASS, margin 3.588, 2.077 and 1.245 ns at slow, typical     8
+                       and fast, hand-off parasitics held as built
+em                     FAIL, 8,942 VDD and 8,902 VSS current pieces lie on no      69
+                       supply shape of the final DEF, worst piece 32.9% of its
+                       limit
+=====================  ==========================================================  ===========
+
+Two cases differ from the hand runs. The chip-select fault asks 2.0 ns
+instead of 1.0 ns, because the fast corner now gives 1.245 ns (slow
+3.588 ns, typical 2.077 ns) where W3 gave 0.582 ns. Note that these figures
+come from the hand-off parasitics of 17:51, which are older than the final
+database of 20:13 that the check reads beside them. The fault holds them
+with ``make -o``, because their rule would rebuild the layout in the copy,
+and the figures should be taken again once the hand-off views are rebuilt.
+The march fault runs the one case that shows the swap. The time-out and the
+missing netlist of the hand runs are not planted, since a check that stops
+on them has not judged the design, and the sign-off command counts such a
+stop as no catch.
+
+The electromigration check is not planted. It reads the current files that
+the IR check of the sign-off run writes into its own run folder, and a
+fault's copy holds only the report of a run folder. The project cannot
+write those files itself without repeating the IR check, so an undamaged
+copy has nothing to pass on, and the case stays a hand run.
