@@ -146,3 +146,114 @@ the following table with the run that must show each fix.
      - The reset abandons the engine's line, and the engine waits for the
        clear pass.
      - bench run test=soft_resets
+
+2 Review of the Area Recovery
+=============================
+
+The area recovery plan of release 1.1 (Adak-DLE Specification, section 2.1)
+changes the architecture, so it was reviewed again before the RTL changed, by
+a reviewer who had only the requirements and the plan. The cases worked were
+the busiest line of the reference workload, the late-rectangles list, the
+blend loop with state shared by the lanes, host access mid-line and resets
+mid-span. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - AR-1
+     - With one open span (A7) the 735 stall cycles of line 6 (316 glyph
+       joins of 2 cycles, 99 point joins of 1, 4 rectangle joins) are no
+       longer hidden, and with the serial line product (A8) each line holds
+       the hit test about 100 cycles. The bound then gives 3,029 to 3,045
+       cycles against the 2,934 bar.
+     - serious
+     - A7 and A8 are dropped. A9, one multiplier in setup stage 2 for the
+       point, bitmap and line products, takes their place and costs no
+       cycle.
+     - bench run test=workload, ``bench_line_cycles`` held to 2,934 by a
+       goal
+   * - AR-2
+     - The savings were estimated on the hierarchical build, and A3 saves
+       on the open spans that A7 removes, so the sum could be counted twice.
+     - moderate
+     - Every step is measured alone and together on the flat netlist of
+       the flow. A7 is dropped, so A3 stands.
+     - synthesis cell counts of each step (area recovery record)
+   * - AR-3
+     - Term L counted a line's hit-test hold only while the span queue is
+       empty. Eight words repeated (two 48-pixel rectangles and a 20-pixel
+       line) take 62 cycles a repeat with A2 while only 31 issue groups, so
+       53 repeats need about 3,286 cycles and the bound gave 1,792.
+     - serious
+     - L counts the hold of every line primitive that hits the line, in
+       full.
+     - unit bench engine_front, case line_holds
+   * - AR-4
+     - A paint table of two entries (A6) halves the rate of short spans that
+       each take a new entry. The 420 short spans of line 6 then need at
+       least 2,520 cycles and the line underruns. The bound had no term for
+       waits on a paint entry, also at 1.0 (510 one-group points each after
+       its own COLOR_RGB take about 1,400 cycles, the bound gave 660).
+     - serious
+     - A6 is dropped and the table keeps four entries. The bound gets
+       term K for spans that take a new paint entry.
+     - unit bench engine_front, case paint_waits
+   * - AR-5
+     - An underrun, scanout reset, display enable or BIST entry ends a line
+       without an engine reset. Groups in the coverage lanes, a running
+       divider job, an age flag or a paint entry left in use could write
+       after the swap, block the next line or reorder two spans.
+     - serious
+     - The engine flush (abandon, engine reset, BIST stop and line start)
+       empties the queue, the open spans with their age flag, the setup
+       stages, the divider and the paint allocation, and the coverage lanes
+       and the bitmap unit drop every group in flight on the cancel.
+     - bench runs test=underrun, soft_resets, resets and reset_sweep
+   * - AR-6
+     - With the forwarding compare shared (A4), a lane whose pixel was
+       masked, scissored or had coverage 0 in the matching operation would
+       take that operation's data, which it never wrote.
+     - moderate
+     - The shared compare gives only the address match. Each lane qualifies
+       it with its own write valid, as each lane's history did at 1.0, and
+       otherwise takes the SRAM data.
+     - bench run test=render, unit bench blend_path
+   * - AR-7
+     - The lanes' centre lies between pinless macro edges with no room for
+       cells, so a shared register sits up to 1.3 mm from a lane, and the
+       stage-3 select fans out to 128 mux inputs.
+     - moderate
+     - No lane uses a shared register's output in arithmetic or a select in
+       the cycle it crosses to the lane. The placed trial of the 1.1 RTL
+       shows the paths.
+     - placed and routed trial of the 1.1 RTL (runs table)
+   * - AR-8
+     - Registers equal from the power-up reset may differ after an engine
+       reset, a scanout reset or BIST, and a check that follows joined
+       registers assumes the equality it should prove.
+     - moderate
+     - Synthesis joins only registers that it proves equal over every input
+       sequence, resets included. The join is taken only if the
+       equivalence check of the flow proves the joined netlist against the
+       RTL.
+     - equivalence check of the placed netlist
+   * - AR-9
+     - The queue was stated as six entries in section 2.1 and eight in
+       section 2, the fetch unit's waits omitted the line holds, and the
+       gate for the cycle-costing steps used cases that those steps do not
+       change.
+     - minor
+     - Sections 2 and 5.2 are made consistent with the 1.1 RTL. The
+       cycle-costing steps are dropped.
+     - specification sections 2 and 5.2
+
+The cases that held were the late-rectangles list (3,049 cycles by the
+bound for ten rectangles, unchanged by every step), back-to-back operations
+on one word, the buffer select in the compare, the write of stage 6 at an
+abandon, and host writes to the list and the bitmap memory mid-line.

@@ -161,35 +161,34 @@ A2    One serial divider unit for the three jobs of a line in      600          
 A3    Open spans of the issue stage in two fixed places with an    400          none
       age flag, in place of moving the younger span into the
       older place
-A4    Pipeline state that is equal in the four blend lanes         500          none; the shared registers
-      (stencil function, reference, mask and operations, blend                  drive four lanes, so they
-      codes, buffer and word, and the forwarding compares) held                 are placed at the lanes'
-      once for the four lanes                                                   centre
+A4    Pipeline state that is equal in the four blend lanes         500          none; a shared register
+      (stencil function, reference, mask and operations, blend                  reaches a lane a cycle
+      codes, buffer and word, and the forwarding compares) held                 before the lane uses it
+      once for the four lanes
 A5    Registers that are constant, or equal to another, from       1,580        none
-      reset joined by synthesis, with the sign-off RTL check
-      following the joined registers
-A6    Paint table of two entries in place of four                  400          a span waits for a free
-                                                                                entry more often
-A7    One open span in the issue stage in place of two             1,500        hazard stalls are no
-                                                                                longer hidden
-A8    The line product formed serially in the divider unit in      900          a line holds the hit test
-      place of four partial products over two stages                            about 100 cycles
+      reset joined by synthesis, taken only if the flow's
+      equivalence check proves the joined netlist
+A9    One multiplier in setup stage 2 for the point's dy x dy,     1,000        none; the line product is
+      the bitmap's row offset and the line's product, since one                 formed a stage earlier
+      primitive token stands in that stage at a time
 ====  ===========================================================  ===========  ===========================
 
-Steps A1 to A5 are the first attempt and save about 5,600 cells, which
-leaves about 47,000. Steps A6 to A8 cost cycles and are taken in that order,
-each only while the busiest line stays at 2,934 cycles or fewer and the
-late-rectangles case of the testbench meets its deadline. No step lengthens a
-path at 103 MHz by design: A2 and A8 replace parallel logic by the same
-logic used in turn, and A4 adds wire from the shared registers to the lanes,
-which have at least 0.9 ns of slack at 1.0. The seven 8 x 8 rounding products
-of each blend lane stay, because the blend needs all of them for one pixel
-per lane per cycle, and exact rounding leaves no product that another one
-gives.
+Three further steps were planned and dropped in the design review (Adak-DLE
+Design Review, section 2): a paint table of two entries, one open span in the
+issue stage, and the line product formed serially in the divider. Each would
+have saved 400 to 1,500 cells, but together they would have taken the
+busiest line over 2,934 cycles, and the two-entry table alone over the
+deadline. The seven 8 x 8 rounding products of each blend lane stay, because
+the blend needs all of them for one pixel per lane per cycle, and exact
+rounding leaves no product that another one gives.
 
-Each line primitive that hits a line holds the hit test for its divider jobs.
-The bound of section 5.2 counts that hold as term L whenever the span queue
-is empty.
+No step lengthens a path at 103 MHz by design. A2 and A9 use one unit in
+turn where three stood side by side, and A4 adds wire from the shared
+registers to the lanes, so no lane uses a shared register in arithmetic in
+the cycle it arrives.
+
+Each line primitive that hits a line holds the hit test for its divider jobs,
+which the bound of section 5.2 counts as term L.
 
 The fetch unit reads one list word per cycle and waits only for a full span
 queue or a host access to the list. A list read presented in cycle t returns
@@ -333,8 +332,7 @@ P     pipeline fill and drain (list read, setup, issue, lanes, blend)  at most 2
 G     groups of four pixels over all spans of the line                 one each
 H     hazard stalls (section 3)                                        at most two per group
 W     host reads and writes of the list or bitmap memory               one each, at most 121
-L     hit-test hold of each line primitive while the span queue is     53 each (17 at 1.0)
-      empty
+L     hit-test hold of each line primitive that hits the line          53 each (17 at 1.0)
 ====  ===============================================================  =======================
 
 F counts in full every word fetched while the queue holds no span, because
