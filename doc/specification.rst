@@ -333,7 +333,14 @@ G     groups of four pixels over all spans of the line                 one each
 H     hazard stalls (section 3)                                        at most two per group
 W     host reads and writes of the list or bitmap memory               one each, at most 121
 L     hit-test hold of each line primitive that hits the line          53 each (17 at 1.0)
+K     spans that take a new paint entry                                4 each
 ====  ===============================================================  =======================
+
+A span whose paint state differs from the span before it takes the next of
+the four paint-table entries, which is free again once that entry's last
+group has left the coverage lanes. A one-group span holds its
+entry for about 13 cycles from the hit test, so four entries allow a new one
+every 4 cycles, which term K counts.
 
 F counts in full every word fetched while the queue holds no span, because
 the issue stage then has nothing to draw. Words fetched while the queue is
