@@ -12,7 +12,7 @@ SIM_THREADS    ?= 2
 BUILD          := build
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: all lint unit bench ci-signoff early signoff ci clean
+.PHONY: all lint unit bench ci-signoff early signoff drc-extra ci clean
 
 all: place
 
@@ -164,6 +164,11 @@ signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS, alone, since they run on one
+# core for over an hour. Start it beside the whole run.
+drc-extra: $(FINAL_GDS) $(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff_drc_extra
 
 # ----------------------------------------------------------------------------
 # Continuous integration

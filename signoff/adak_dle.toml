@@ -2,22 +2,31 @@
 # adak_dle.toml  Sign-off configuration of the chip
 # ============================================================================
 
-include  = "signoff/adak_dle.limits.toml"
+include  = ["signoff/adak_dle.limits.toml", "signoff/adak_dle.drc_$drc_rules.toml"]
 design   = "design.json"
 patience = 3
 
+# The whole run takes the release deck. The kit's extra rules run alone,
+# with -D drc_rules=extra --only drc and an output folder of their own.
 [vars]
-layout = "build/flow/final"
+layout    = "build/flow/final"
+drc_rules = "release"
 
 [files]
 synth = "build/flow/synth/adak_dle.v"
 def   = "$layout/adak_dle.def"
 gds   = "$layout/adak_dle.gds"
 
-# The extra rules of the kit's deck run on one core and take over an hour
-# on this die, so they are left out, as at a release of this size.
-[decks]
-extra_rules = false
+# ---------------------------------------------------------------- goals
+# Release 1.1: 15% fewer cells than the 52,507 of release 1.0, and the
+# busiest line of the reference workload 10% under the line deadline.
+[[goal]]
+figure = "synth_cells"
+max    = 44600
+
+[[goal]]
+figure = "bench_line_cycles"
+max    = 2934
 
 # ---------------------------------------------------------------- modes
 [[mode]]
