@@ -5,6 +5,7 @@
     "rtl/adak_dle.sv",
     "rtl/bitmap_unit.sv",
     "rtl/blend_lane.sv",
+    "rtl/blend_share.sv",
     "rtl/coverage_lane.sv",
     "rtl/coverage_share.sv",
     "rtl/dle_clock_gate.sv",

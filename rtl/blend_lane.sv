@@ -14,6 +14,7 @@ module blend_lane
   // pixel and texel in stage 1
   input  pixel_op_t        op_in,
   input  texel_t           texel_in,
+  input  blend_share_t     share,
 
   // render bank, port A read and capture registers of both buffers
   output logic             rd_en,
@@ -21,10 +22,8 @@ module blend_lane
   output logic             rd_buf,
   input  logic [1:0][31:0] bank_q,
 
-  // render bank, port B write
+  // render bank, port B write at the shared buffer and word
   output logic             wr_en,
-  output logic [7:0]       wr_addr,
-  output logic             wr_buf,
   output logic [31:0]      wr_data,
 
   output logic             busy
@@ -132,19 +131,10 @@ module blend_lane
   // Stage 1: read request, scissor, alpha product
   // ==========================================================================
 
-  typedef struct packed {
-    logic [2:0] func;
-    logic [7:0] ref_value;
-    logic [7:0] mask;
-    logic [2:0] sfail;
-    logic [2:0] spass;
-  } stencil_t;
-
   logic        take;
   logic        in_scissor;
   logic [7:0]  alpha_term;
   logic [23:0] source_color;
-  stencil_t    stencil_in;
 
   assign take = op_in.valid & ~cancel & (~op_in.is_bitmap | texel_in.valid);
 
@@ -161,20 +151,11 @@ module blend_lane
   assign alpha_term   = op_in.is_bitmap ? texel_in.a : op_in.cov;
   assign source_color = op_in.is_bitmap ? {texel_in.r, texel_in.g, texel_in.b} : op_in.state.color;
 
-  assign stencil_in = '{func:      op_in.state.stencil_func,
-                        ref_value: op_in.state.stencil_ref,
-                        mask:      op_in.state.stencil_mask,
-                        sfail:     op_in.state.stencil_sfail,
-                        spass:     op_in.state.stencil_spass};
-
   logic        stage2_valid;
-  logic        stage2_buf;
-  logic [7:0]  stage2_word;
   logic [15:0] stage2_alpha_product;
   logic [23:0] stage2_color;
   logic [2:0]  stage2_blend_src;
   logic [2:0]  stage2_blend_dst;
-  stencil_t    stage2_stencil;
 
   // A scissored pixel is dropped here and never written, so it needs no forwarding.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,13 +167,10 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage2_buf           <= op_in.buf_sel;
-    stage2_word          <= op_in.word;
     stage2_alpha_product <= op_in.state.alpha * alpha_term;
     stage2_color         <= source_color;
     stage2_blend_src     <= op_in.state.blend_src;
     stage2_blend_dst     <= op_in.state.blend_dst;
-    stage2_stencil       <= stencil_in;
   end
 
   // ==========================================================================
@@ -204,12 +182,9 @@ module blend_lane
   assign alpha = round_product(stage2_alpha_product);
 
   logic        stage3_valid;
-  logic        stage3_buf;
-  logic [7:0]  stage3_word;
   logic [23:0] stage3_color;
   factor_t     stage3_factor_src;
   logic [7:0]  stage3_factor_dst;
-  stencil_t    stage3_stencil;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,12 +195,9 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage3_buf        <= stage2_buf;
-    stage3_word       <= stage2_word;
     stage3_color      <= stage2_color;
     stage3_factor_src <= with_triple(factor(stage2_blend_src, alpha));
     stage3_factor_dst <= factor(stage2_blend_dst, alpha);
-    stage3_stencil    <= stage2_stencil;
   end
 
   // ==========================================================================
@@ -233,12 +205,8 @@ module blend_lane
   // ==========================================================================
 
   logic        last1_valid;
-  logic        last1_buf;
-  logic [7:0]  last1_addr;
   logic [31:0] last1_data;
   logic        last2_valid;
-  logic        last2_buf;
-  logic [7:0]  last2_addr;
   logic [31:0] last2_data;
 
   logic        hit_now;
@@ -248,9 +216,9 @@ module blend_lane
 
   // A read of a word written in the same cycle or the two before it saw the
   // old contents at the macro, so the newest of those writes replaces it.
-  assign hit_now   = wr_en & (wr_buf == stage3_buf) & (wr_addr == stage3_word);
-  assign hit_last1 = last1_valid & (last1_buf == stage3_buf) & (last1_addr == stage3_word);
-  assign hit_last2 = last2_valid & (last2_buf == stage3_buf) & (last2_addr == stage3_word);
+  assign hit_now   = wr_en & share.match_now;
+  assign hit_last1 = last1_valid & share.match_last1;
+  assign hit_last2 = last2_valid & share.match_last2;
 
   always_comb begin
     if (hit_now) begin
@@ -260,7 +228,7 @@ module blend_lane
     end else if (hit_last2) begin
       destination = last2_data;
     end else begin
-      destination = bank_q[stage3_buf];
+      destination = bank_q[share.stage3_buf];
     end
   end
 
@@ -273,8 +241,6 @@ module blend_lane
   end
 
   logic        stage4_valid;
-  logic        stage4_buf;
-  logic [7:0]  stage4_word;
   logic [31:0] stage4_destination;
   term_t [2:0] stage4_source;
   factor_t     stage4_factor_dst;
@@ -289,12 +255,10 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage4_buf         <= stage3_buf;
-    stage4_word        <= stage3_word;
     stage4_destination <= destination;
     stage4_source      <= source_term;
     stage4_factor_dst  <= with_triple(stage3_factor_dst);
-    stage4_stencil     <= stage3_stencil;
+    stage4_stencil     <= share.stencil;
   end
 
   // ==========================================================================
@@ -330,8 +294,6 @@ module blend_lane
   end
 
   logic        stage5_valid;
-  logic        stage5_buf;
-  logic [7:0]  stage5_word;
   logic [7:0]  stage5_stencil;
   logic [23:0] stage5_source;
   term_t [2:0] stage5_kept;
@@ -345,8 +307,6 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    stage5_buf     <= stage4_buf;
-    stage5_word    <= stage4_word;
     stage5_stencil <= stencil_update(stencil_op, old_stencil, stage4_stencil.ref_value);
     stage5_source  <= stencil_pass ? source_value : 24'd0;
     stage5_kept    <= kept_term;
@@ -381,14 +341,8 @@ module blend_lane
   end
 
   always_ff @(posedge clk) begin
-    wr_buf     <= stage5_buf;
-    wr_addr    <= stage5_word;
     wr_data    <= {stage5_stencil, new_color};
-    last1_buf  <= wr_buf;
-    last1_addr <= wr_addr;
     last1_data <= wr_data;
-    last2_buf  <= last1_buf;
-    last2_addr <= last1_addr;
     last2_data <= last1_data;
   end
 

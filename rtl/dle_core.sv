@@ -447,6 +447,21 @@ module dle_core
     .share (share)
   );
 
+  // The shared blend state sits on lane 0's clock, which is gated by the same
+  // enable as the other lanes, so it holds and moves with every lane.
+  blend_share_t blend_shared;
+  logic         blend_wr_buf;
+  logic [7:0]   blend_wr_addr;
+
+  blend_share u_blend_share (
+    .clk     (clk_lane[0]),
+    .rst_n   (rst_core_n),
+    .op_in   (pixel_op),
+    .share   (blend_shared),
+    .wr_buf  (blend_wr_buf),
+    .wr_addr (blend_wr_addr)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     coverage_lane #(
       .LANE (lane)
@@ -468,16 +483,18 @@ module dle_core
       .cancel   (eng_cancel),
       .op_in    (pixel_op[lane]),
       .texel_in (texel[lane]),
+      .share    (blend_shared),
       .rd_en    (eng_rd_en[lane]),
       .rd_addr  (eng_rd_addr[lane]),
       .rd_buf   (eng_rd_buf[lane]),
       .bank_q   ({lb_q[1][lane], lb_q[0][lane]}),
       .wr_en    (eng_wr_en[lane]),
-      .wr_addr  (eng_wr_addr[lane]),
-      .wr_buf   (eng_wr_buf[lane]),
       .wr_data  (eng_wr_data[lane]),
       .busy     (blend_busy[lane])
     );
+
+    assign eng_wr_addr[lane] = blend_wr_addr;
+    assign eng_wr_buf[lane]  = blend_wr_buf;
   end
 
   // ==========================================================================

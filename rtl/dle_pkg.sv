@@ -234,6 +234,26 @@ package dle_pkg;
     draw_state_t       state;
   } pixel_op_t;
 
+  // ---------------------------------------------------------------- stencil state of one blend operation
+  typedef struct packed {
+    logic [2:0] func;
+    logic [7:0] ref_value;
+    logic [7:0] mask;
+    logic [2:0] sfail;
+    logic [2:0] spass;
+  } stencil_t;
+
+  // ---------------------------------------------------------------- blend state shared by the four lanes
+  // The lanes of one group carry the same buffer, word and state, so these
+  // are held once. Fields are valid in the blend stage named in the comment.
+  typedef struct packed {
+    logic       stage3_buf;      // 3: buffer of the destination read
+    logic       match_now;       // 3: (buffer, word) equals that of the write in stage 6
+    logic       match_last1;     // 3: ... of the write one cycle before
+    logic       match_last2;     // 3: ... of the write two cycles before
+    stencil_t   stencil;         // 3: registered by each lane for stage 4
+  } blend_share_t;
+
   // ---------------------------------------------------------------- texel from the bitmap unit
   typedef struct packed {
     logic        valid;             // inside the bitmap and a drawable format

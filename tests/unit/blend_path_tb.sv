@@ -68,6 +68,9 @@ module blend_path_tb;
   logic [LANES-1:0]            wr_buf;
   logic [LANES-1:0][31:0]      wr_data;
   logic [LANES-1:0]            busy;
+  blend_share_t                share;
+  logic                        shared_wr_buf;
+  logic [7:0]                  shared_wr_addr;
 
   logic                        scan_rd_en;
   logic [7:0]                  scan_rd_addr;
@@ -93,6 +96,15 @@ module blend_path_tb;
     .texel           (texels)
   );
 
+  blend_share u_share (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .op_in   (ops),
+    .share   (share),
+    .wr_buf  (shared_wr_buf),
+    .wr_addr (shared_wr_addr)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_blend
     blend_lane #(
       .LANE (lane)
@@ -102,16 +114,18 @@ module blend_path_tb;
       .cancel   (cancel),
       .op_in    (ops[lane]),
       .texel_in (texels[lane]),
+      .share    (share),
       .rd_en    (rd_en[lane]),
       .rd_addr  (rd_addr[lane]),
       .rd_buf   (rd_buf[lane]),
       .bank_q   ({lb_q[1][lane], lb_q[0][lane]}),
       .wr_en    (wr_en[lane]),
-      .wr_addr  (wr_addr[lane]),
-      .wr_buf   (wr_buf[lane]),
       .wr_data  (wr_data[lane]),
       .busy     (busy[lane])
     );
+
+    assign wr_addr[lane] = shared_wr_addr;
+    assign wr_buf[lane]  = shared_wr_buf;
   end
 
   line_buffer u_linebuf (
@@ -294,6 +308,11 @@ module blend_path_tb;
     bit          valid;
     bit          is_bitmap;
     bit          dropped;
+    bit          buf_sel;
+    int          word;
+    draw_state_t state;
+    int          scissor_x;
+    int          scissor_w;
     int          format;
     int          lane0_bit;
     bit [23:0]   color;
@@ -423,9 +442,9 @@ module blend_path_tb;
     return state;
   endfunction
 
-  // Word and buffer for the next operation of a lane, or -1 when the choice
-  // would put two operations on one word less than three cycles apart.
-  function automatic int choose_word(input int lane, input int now, input bit only_zero, output bit buf_sel);
+  // Word and buffer of the next group. The four lanes of a group share them,
+  // as they do in the engine.
+  function automatic int choose_word(input int now, input bit only_zero, output bit buf_sel);
     int word;
     int distance;
     group_plan_t earlier;
@@ -434,33 +453,37 @@ module blend_path_tb;
     if (chance(55)) begin
       distance = 3 + pick(5);
       earlier  = plan[(now - distance) % RING];
-      if (earlier.valid && earlier.lane[lane].valid) begin
-        word    = earlier.lane[lane].word;
-        buf_sel = earlier.lane[lane].buf_sel;
+      if (earlier.valid) begin
+        word    = earlier.word;
+        buf_sel = earlier.buf_sel;
       end
     end else if (!only_zero && chance(20)) begin
       distance = 1 + pick(5);
       earlier  = plan[(now - distance) % RING];
-      if (earlier.valid && earlier.lane[lane].valid) begin
-        word    = earlier.lane[lane].word;
-        buf_sel = !earlier.lane[lane].buf_sel;
-      end
-    end
-    for (int d = 1; d <= 2; d++) begin
-      earlier = plan[(now - d) % RING];
-      if (earlier.valid && earlier.lane[lane].valid && earlier.lane[lane].word == word
-          && earlier.lane[lane].buf_sel == buf_sel) begin
-        return -1;
+      if (earlier.valid) begin
+        word    = earlier.word;
+        buf_sel = !earlier.buf_sel;
       end
     end
     return word;
+  endfunction
+
+  // A lane may not touch a word that it touched less than three cycles before.
+  function automatic bit lane_hazard(input int lane, input int now, input int word, input bit buf_sel);
+    group_plan_t earlier;
+    for (int d = 1; d <= 2; d++) begin
+      earlier = plan[(now - d) % RING];
+      if (earlier.valid && earlier.lane[lane].valid && earlier.word == word && earlier.buf_sel == buf_sel) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic group_plan_t random_group(input int now, input bit only_zero);
     group_plan_t g;
     int bpp;
     bit buf_sel;
-    int word;
     g.valid     = 1'b1;
     g.dropped   = 1'b0;
     g.is_bitmap = chance(40);
@@ -470,30 +493,28 @@ module blend_path_tb;
     g.lane0_bit = g.lane0_bit - (g.lane0_bit % ((bpp < 8) ? bpp : 8));
     g.color     = 24'(random_word());
     g.mask      = '0;
+    g.state     = random_state(g.scissor_x, g.scissor_w);
+    g.word      = choose_word(now, only_zero, buf_sel);
+    g.buf_sel   = buf_sel;
+    if (g.is_bitmap) begin
+      g.state.color = g.color;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_op_t op;
-      op.valid       = chance(g.is_bitmap ? 75 : 70);
+      op.valid       = chance(g.is_bitmap ? 75 : 70) && !lane_hazard(lane, now, g.word, g.buf_sel);
       op.killed      = 1'b0;
       op.dropped     = 1'b0;
       op.is_bitmap   = g.is_bitmap;
-      op.state       = random_state(op.scissor_x, op.scissor_w);
+      op.state       = g.state;
+      op.scissor_x   = g.scissor_x;
+      op.scissor_w   = g.scissor_w;
       op.cov         = g.is_bitmap ? 255 : (chance(30) ? 255 : (chance(30) ? 1 + pick(16) : 1 + pick(255)));
       op.texel_valid = 1'b0;
       op.texel       = '0;
-      op.buf_sel     = 1'b0;
-      op.word        = 0;
-      if (op.valid) begin
-        word = choose_word(lane, now, only_zero, buf_sel);
-        if (word < 0) begin
-          op.valid = 1'b0;
-        end else begin
-          op.word    = word;
-          op.buf_sel = buf_sel;
-        end
-      end
+      op.buf_sel     = g.buf_sel;
+      op.word        = g.word;
       if (g.is_bitmap) begin
         g.mask[lane]   = op.valid;
-        op.state.color = g.color;
         if (op.valid && g.format < 7) begin
           op.texel_valid = 1'b1;
           op.texel       = texel_at(g.format, g.lane0_bit + lane * bpp, g.color);
@@ -612,19 +633,22 @@ module blend_path_tb;
     group_color     = g.color;
   endfunction
 
+  // Every lane carries the group's buffer, word and state, selected or not.
   function automatic void drive_ops(input group_plan_t g);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_op_t op;
       op              = g.lane[lane];
       ops[lane]       = '0;
+      if (g.valid) begin
+        ops[lane].buf_sel   = g.buf_sel;
+        ops[lane].word      = 8'(g.word);
+        ops[lane].x         = 10'(pixel_x(g.word, lane));
+        ops[lane].state     = g.state;
+      end
       if (g.valid && op.valid && !op.dropped) begin
         ops[lane].valid     = 1'b1;
-        ops[lane].buf_sel   = op.buf_sel;
-        ops[lane].word      = 8'(op.word);
-        ops[lane].x         = 10'(pixel_x(op.word, lane));
         ops[lane].cov       = 8'(op.cov);
         ops[lane].is_bitmap = op.is_bitmap;
-        ops[lane].state     = op.state;
       end
     end
   endfunction
