@@ -29,29 +29,26 @@ module coverage_share
   assign factor_a = group.cov.y_major && !is_point ? line_in.v : group.offset;
   assign factor_b = is_point ? 18'(group.offset) : line_in.slope;
 
-  logic signed [33:0] s1_product;
-  logic        [23:0] s1_offset_product;
-  logic signed [17:0] s1_slope;
-  logic signed [23:0] s1_slope_48;
-  logic signed [15:0] s1_v;
-  logic        [12:0] s1_band;
-  logic        [26:0] s1_reach;
-  logic        [17:0] s1_ramp;
-  logic        [17:0] s1_scale;
-  logic        [4:0]  s1_row_cov;
+  // The line and point terms overlay one another in the span terms, so the
+  // low bits that either reads are registered once and read through both.
+  localparam int TERM_BITS = 68;
+
+  logic signed [33:0]       s1_product;
+  logic        [23:0]       s1_offset_product;
+  logic signed [23:0]       s1_slope_48;
+  logic [TERM_BITS-1:0]     s1_terms;
+  line_terms_t              s1_line;
+  point_terms_t             s1_point;
 
   always_ff @(posedge clk) begin
     s1_product        <= factor_a * factor_b;
     s1_offset_product <= 24'(group.offset) * {6'd0, point_in.scale};
-    s1_slope          <= line_in.slope;
     s1_slope_48       <= 24'(line_in.slope) * 24'sd48;
-    s1_v              <= line_in.v;
-    s1_band           <= line_in.band;
-    s1_reach          <= point_in.reach;
-    s1_ramp           <= point_in.ramp;
-    s1_scale          <= point_in.scale;
-    s1_row_cov        <= line_in.row_cov;
+    s1_terms          <= group.cov.terms[TERM_BITS-1:0];
   end
+
+  assign s1_line  = line_terms_t'({{($bits(line_terms_t) - TERM_BITS){1'b0}}, s1_terms});
+  assign s1_point = point_terms_t'({{($bits(point_terms_t) - TERM_BITS){1'b0}}, s1_terms});
 
   // ==========================================================================
   // Stage 1: reach - u0*u0, low bits only
@@ -64,11 +61,11 @@ module coverage_share
   logic [4:0]  s2_row_cov;
 
   always_ff @(posedge clk) begin
-    s2_ramp_start     <= s1_reach[23:0] - s1_product[23:0];
+    s2_ramp_start     <= s1_point.reach[23:0] - s1_product[23:0];
     s2_offset_product <= s1_offset_product;
-    s2_ramp           <= s1_ramp;
-    s2_scale          <= s1_scale;
-    s2_row_cov        <= s1_row_cov;
+    s2_ramp           <= s1_point.ramp;
+    s2_scale          <= s1_point.scale;
+    s2_row_cov        <= s1_line.row_cov;
   end
 
   // ==========================================================================
@@ -92,11 +89,11 @@ module coverage_share
   // ==========================================================================
 
   assign share.product        = s1_product;
-  assign share.slope          = s1_slope;
+  assign share.slope          = s1_line.slope;
   assign share.slope_48       = s1_slope_48;
-  assign share.v              = s1_v;
-  assign share.band           = s1_band;
-  assign share.reach          = s1_reach;
+  assign share.v              = s1_line.v;
+  assign share.band           = s1_line.band;
+  assign share.reach          = s1_point.reach;
   assign share.ramp           = s2_ramp;
   assign share.ramp_product   = s3_ramp_product;
   assign share.offset_product = s3_offset_product;
