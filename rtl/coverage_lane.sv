@@ -62,10 +62,6 @@ module coverage_lane
   assign selected = group.valid && group.lane_mask[LANE] && !cancel;
 
   logic               s1_valid;
-  prim_t              s1_prim;
-  logic               s1_y_major;
-  logic               s1_buf;
-  logic [7:0]         s1_word;
   logic signed [15:0] s1_offset;
   logic [4:0]         s1_edge_in;
   logic [4:0]         s1_edge_out;
@@ -79,10 +75,6 @@ module coverage_lane
   end
 
   always_ff @(posedge clk) begin
-    s1_prim     <= group.cov.prim;
-    s1_y_major  <= group.cov.y_major;
-    s1_buf      <= group.buf_sel;
-    s1_word     <= group.word;
     s1_offset   <= group.offset;
     s1_edge_in  <= clamp16(19'(17'(group.cov.terms.line.x0) - left));
     s1_edge_out <= clamp16(19'(17'(group.cov.terms.line.x1) - left));
@@ -101,20 +93,16 @@ module coverage_lane
   logic signed [18:0] s1_far;
   logic signed [30:0] s1_ramp_pos;
 
-  assign s1_line_sum = s1_y_major ? share.product : share.product + 34'(slope_step(share.slope, share.slope_48));
+  assign s1_line_sum = share.y_major ? share.product : share.product + 34'(slope_step(share.slope, share.slope_48));
   assign s1_line_y   = 18'(s1_line_sum >>> 16);
   assign s1_pixel_u  = s1_offset + 16'(STEP);
-  assign s1_other    = s1_y_major ? s1_pixel_u : share.v;
+  assign s1_other    = share.y_major ? s1_pixel_u : share.v;
   assign s1_near     = signed'({6'd0, share.band}) - 19'(s1_other) + 19'(s1_line_y);
   assign s1_far      = signed'({6'd0, share.band}) + 19'(s1_other) - 19'(s1_line_y);
   assign s1_ramp_pos = signed'({4'd0, share.reach}) - 31'(share.product)
                      - (31'(s1_offset) * 31'(2 * STEP)) - SQUARE_STEP;
 
   logic               s2_valid;
-  prim_t              s2_prim;
-  logic               s2_y_major;
-  logic               s2_buf;
-  logic [7:0]         s2_word;
   logic [4:0]         s2_near;
   logic [4:0]         s2_far;
   logic [4:0]         s2_column_cov;
@@ -129,10 +117,6 @@ module coverage_lane
   end
 
   always_ff @(posedge clk) begin
-    s2_prim       <= s1_prim;
-    s2_y_major    <= s1_y_major;
-    s2_buf        <= s1_buf;
-    s2_word       <= s1_word;
     s2_near       <= clamp16(s1_near);
     s2_far        <= clamp16(s1_far);
     s2_column_cov <= s1_edge_out > s1_edge_in ? s1_edge_out - s1_edge_in : 5'd0;
@@ -144,10 +128,6 @@ module coverage_lane
   // ==========================================================================
 
   logic               s3_valid;
-  prim_t              s3_prim;
-  logic               s3_y_major;
-  logic               s3_buf;
-  logic [7:0]         s3_word;
   logic [4:0]         s3_distance_cov;
   logic [4:0]         s3_column_cov;
   logic               s3_full;
@@ -162,10 +142,6 @@ module coverage_lane
   end
 
   always_ff @(posedge clk) begin
-    s3_prim         <= s2_prim;
-    s3_y_major      <= s2_y_major;
-    s3_buf          <= s2_buf;
-    s3_word         <= s2_word;
     s3_distance_cov <= s2_near < s2_far ? s2_near : s2_far;
     s3_column_cov   <= s2_column_cov;
     s3_full         <= s2_ramp_pos >= signed'({13'd0, share.ramp});
@@ -183,8 +159,8 @@ module coverage_lane
   logic [7:0]  s3_point_cov;
   logic [7:0]  s3_cov;
 
-  assign s3_extent_cov   = s3_prim == PRIM_LINE && !s3_y_major ? s3_column_cov : share.row_cov;
-  assign s3_area         = s3_prim == PRIM_LINE ? s3_distance_cov * s3_extent_cov : s3_column_cov * share.row_cov;
+  assign s3_extent_cov   = share.x_major_line ? s3_column_cov : share.row_cov;
+  assign s3_area         = share.prim == PRIM_LINE ? s3_distance_cov * s3_extent_cov : s3_column_cov * share.row_cov;
   assign s3_ramp_product = share.ramp_product - share.offset_product * 24'(2 * STEP) - share.scale * SCALE_STEP;
 
   always_comb begin
@@ -198,7 +174,7 @@ module coverage_lane
   end
 
   always_comb begin
-    case (s3_prim)
+    case (share.prim)
       PRIM_BITMAP: s3_cov = 8'd255;
       PRIM_POINT:  s3_cov = s3_point_cov;
       PRIM_LINE:   s3_cov = saturate(s3_area);
@@ -208,10 +184,7 @@ module coverage_lane
   end
 
   logic       out_valid;
-  logic       out_buf;
-  logic [7:0] out_word;
   logic [7:0] out_cov;
-  logic       out_bitmap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,18 +195,15 @@ module coverage_lane
   end
 
   always_ff @(posedge clk) begin
-    out_buf    <= s3_buf;
-    out_word   <= s3_word;
-    out_cov    <= s3_cov;
-    out_bitmap <= s3_prim == PRIM_BITMAP;
+    out_cov <= s3_cov;
   end
 
   assign pixel_op.valid     = out_valid && !cancel;
-  assign pixel_op.buf_sel   = out_buf;
-  assign pixel_op.word      = out_word;
-  assign pixel_op.x         = {out_word, 2'(LANE)};
+  assign pixel_op.buf_sel   = share.buf_sel;
+  assign pixel_op.word      = share.word;
+  assign pixel_op.x         = {share.word, 2'(LANE)};
   assign pixel_op.cov       = out_cov;
-  assign pixel_op.is_bitmap = out_bitmap;
+  assign pixel_op.is_bitmap = share.is_bitmap;
   assign pixel_op.state     = op_state;
 
 endmodule

@@ -85,8 +85,50 @@ module coverage_share
   end
 
   // ==========================================================================
+  // Group fields, stages 1 to 4
+  // ==========================================================================
+
+  // These fields are the same in every lane, which hold only their valid bits
+  // and the terms of their own pixel.
+  prim_t              s1_prim;
+  logic               s1_y_major;
+  logic               s1_buf;
+  logic [7:0]         s1_word;
+  prim_t              s2_prim;
+  logic               s2_y_major;
+  logic               s2_buf;
+  logic [7:0]         s2_word;
+  prim_t              s3_prim;
+  logic               s3_x_major_line;
+  logic               s3_buf;
+  logic [7:0]         s3_word;
+  logic               out_buf;
+  logic [7:0]         out_word;
+  logic               out_bitmap;
+
+  always_ff @(posedge clk) begin
+    s1_prim         <= group.cov.prim;
+    s1_y_major      <= group.cov.y_major;
+    s1_buf          <= group.buf_sel;
+    s1_word         <= group.word;
+    s2_prim         <= s1_prim;
+    s2_y_major      <= s1_y_major;
+    s2_buf          <= s1_buf;
+    s2_word         <= s1_word;
+    s3_prim         <= s2_prim;
+    s3_x_major_line <= s2_prim == PRIM_LINE && !s2_y_major;
+    s3_buf          <= s2_buf;
+    s3_word         <= s2_word;
+    out_buf         <= s3_buf;
+    out_word        <= s3_word;
+    out_bitmap      <= s3_prim == PRIM_BITMAP;
+  end
+
+  // ==========================================================================
   // Outputs by lane stage
   // ==========================================================================
+
+  assign share.y_major        = s1_y_major;
 
   assign share.product        = s1_product;
   assign share.slope          = s1_line.slope;
@@ -99,5 +141,10 @@ module coverage_share
   assign share.offset_product = s3_offset_product;
   assign share.scale          = s3_scale;
   assign share.row_cov        = s3_row_cov;
+  assign share.prim           = s3_prim;
+  assign share.x_major_line   = s3_x_major_line;
+  assign share.buf_sel        = out_buf;
+  assign share.word           = out_word;
+  assign share.is_bitmap      = out_bitmap;
 
 endmodule

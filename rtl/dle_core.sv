@@ -441,8 +441,9 @@ module dle_core
   // Products common to the four lanes are formed once per group
   cov_share_t share;
 
+  // The shared coverage terms move with the lanes, so they take a lane clock.
   coverage_share u_share (
-    .clk   (clk_core),
+    .clk   (clk_lane[0]),
     .group (group),
     .share (share)
   );

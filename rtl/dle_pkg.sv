@@ -210,6 +210,7 @@ package dle_pkg;
   // Each field is valid in the lane stage named in its comment, counted from
   // the cycle of the group.
   typedef struct packed {
+    logic               y_major;         // 1: y-major line
     logic signed [33:0] product;         // 1: u0*S, v*S or u0*u0
     logic signed [17:0] slope;           // 1: S
     logic signed [23:0] slope_48;        // 1: 48*S
@@ -221,6 +222,11 @@ package dle_pkg;
     logic        [23:0] offset_product;  // 3: u0*K mod 2^24
     logic        [17:0] scale;           // 3: K
     logic        [4:0]  row_cov;         // 3: cy or ce
+    prim_t              prim;            // 3: primitive
+    logic               x_major_line;    // 3: line whose extent is the column
+    logic               buf_sel;         // 4: buffer and word at the lane output
+    logic        [7:0]  word;
+    logic               is_bitmap;       // 4: bitmap primitive
   } cov_share_t;
 
   // ---------------------------------------------------------------- coverage lane to blend lane
