@@ -29,29 +29,26 @@ module coverage_share
   assign factor_a = group.cov.y_major && !is_point ? line_in.v : group.offset;
   assign factor_b = is_point ? 18'(group.offset) : line_in.slope;
 
-  logic signed [33:0] s1_product;
-  logic        [23:0] s1_offset_product;
-  logic signed [17:0] s1_slope;
-  logic signed [23:0] s1_slope_48;
-  logic signed [15:0] s1_v;
-  logic        [12:0] s1_band;
-  logic        [26:0] s1_reach;
-  logic        [17:0] s1_ramp;
-  logic        [17:0] s1_scale;
-  logic        [4:0]  s1_row_cov;
+  // The line and point terms overlay one another in the span terms, so the
+  // low bits that either reads are registered once and read through both.
+  localparam int TERM_BITS = 68;
+
+  logic signed [33:0]       s1_product;
+  logic        [23:0]       s1_offset_product;
+  logic signed [23:0]       s1_slope_48;
+  logic [TERM_BITS-1:0]     s1_terms;
+  line_terms_t              s1_line;
+  point_terms_t             s1_point;
 
   always_ff @(posedge clk) begin
     s1_product        <= factor_a * factor_b;
     s1_offset_product <= 24'(group.offset) * {6'd0, point_in.scale};
-    s1_slope          <= line_in.slope;
     s1_slope_48       <= 24'(line_in.slope) * 24'sd48;
-    s1_v              <= line_in.v;
-    s1_band           <= line_in.band;
-    s1_reach          <= point_in.reach;
-    s1_ramp           <= point_in.ramp;
-    s1_scale          <= point_in.scale;
-    s1_row_cov        <= line_in.row_cov;
+    s1_terms          <= group.cov.terms[TERM_BITS-1:0];
   end
+
+  assign s1_line  = line_terms_t'({{($bits(line_terms_t) - TERM_BITS){1'b0}}, s1_terms});
+  assign s1_point = point_terms_t'({{($bits(point_terms_t) - TERM_BITS){1'b0}}, s1_terms});
 
   // ==========================================================================
   // Stage 1: reach - u0*u0, low bits only
@@ -64,11 +61,11 @@ module coverage_share
   logic [4:0]  s2_row_cov;
 
   always_ff @(posedge clk) begin
-    s2_ramp_start     <= s1_reach[23:0] - s1_product[23:0];
+    s2_ramp_start     <= s1_point.reach[23:0] - s1_product[23:0];
     s2_offset_product <= s1_offset_product;
-    s2_ramp           <= s1_ramp;
-    s2_scale          <= s1_scale;
-    s2_row_cov        <= s1_row_cov;
+    s2_ramp           <= s1_point.ramp;
+    s2_scale          <= s1_point.scale;
+    s2_row_cov        <= s1_line.row_cov;
   end
 
   // ==========================================================================
@@ -88,19 +85,66 @@ module coverage_share
   end
 
   // ==========================================================================
+  // Group fields, stages 1 to 4
+  // ==========================================================================
+
+  // These fields are the same in every lane, which hold only their valid bits
+  // and the terms of their own pixel.
+  prim_t              s1_prim;
+  logic               s1_y_major;
+  logic               s1_buf;
+  logic [7:0]         s1_word;
+  prim_t              s2_prim;
+  logic               s2_y_major;
+  logic               s2_buf;
+  logic [7:0]         s2_word;
+  prim_t              s3_prim;
+  logic               s3_x_major_line;
+  logic               s3_buf;
+  logic [7:0]         s3_word;
+  logic               out_buf;
+  logic [7:0]         out_word;
+  logic               out_bitmap;
+
+  always_ff @(posedge clk) begin
+    s1_prim         <= group.cov.prim;
+    s1_y_major      <= group.cov.y_major;
+    s1_buf          <= group.buf_sel;
+    s1_word         <= group.word;
+    s2_prim         <= s1_prim;
+    s2_y_major      <= s1_y_major;
+    s2_buf          <= s1_buf;
+    s2_word         <= s1_word;
+    s3_prim         <= s2_prim;
+    s3_x_major_line <= s2_prim == PRIM_LINE && !s2_y_major;
+    s3_buf          <= s2_buf;
+    s3_word         <= s2_word;
+    out_buf         <= s3_buf;
+    out_word        <= s3_word;
+    out_bitmap      <= s3_prim == PRIM_BITMAP;
+  end
+
+  // ==========================================================================
   // Outputs by lane stage
   // ==========================================================================
 
+  assign share.y_major        = s1_y_major;
+
   assign share.product        = s1_product;
-  assign share.slope          = s1_slope;
+  assign share.slope          = s1_line.slope;
   assign share.slope_48       = s1_slope_48;
-  assign share.v              = s1_v;
-  assign share.band           = s1_band;
-  assign share.reach          = s1_reach;
+  assign share.v              = s1_line.v;
+  assign share.band           = s1_line.band;
+  assign share.reach          = s1_point.reach;
   assign share.ramp           = s2_ramp;
   assign share.ramp_product   = s3_ramp_product;
   assign share.offset_product = s3_offset_product;
   assign share.scale          = s3_scale;
   assign share.row_cov        = s3_row_cov;
+  assign share.prim           = s3_prim;
+  assign share.x_major_line   = s3_x_major_line;
+  assign share.buf_sel        = out_buf;
+  assign share.word           = out_word;
+  assign share.is_bitmap      = out_bitmap;
 
 endmodule

@@ -441,10 +441,26 @@ module dle_core
   // Products common to the four lanes are formed once per group
   cov_share_t share;
 
+  // The shared coverage terms move with the lanes, so they take a lane clock.
   coverage_share u_share (
-    .clk   (clk_core),
+    .clk   (clk_lane[0]),
     .group (group),
     .share (share)
+  );
+
+  // The shared blend state sits on lane 0's clock, which is gated by the same
+  // enable as the other lanes, so it holds and moves with every lane.
+  blend_share_t blend_shared;
+  logic         blend_wr_buf;
+  logic [7:0]   blend_wr_addr;
+
+  blend_share u_blend_share (
+    .clk     (clk_lane[0]),
+    .rst_n   (rst_core_n),
+    .op_in   (pixel_op),
+    .share   (blend_shared),
+    .wr_buf  (blend_wr_buf),
+    .wr_addr (blend_wr_addr)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -468,16 +484,18 @@ module dle_core
       .cancel   (eng_cancel),
       .op_in    (pixel_op[lane]),
       .texel_in (texel[lane]),
+      .share    (blend_shared),
       .rd_en    (eng_rd_en[lane]),
       .rd_addr  (eng_rd_addr[lane]),
       .rd_buf   (eng_rd_buf[lane]),
       .bank_q   ({lb_q[1][lane], lb_q[0][lane]}),
       .wr_en    (eng_wr_en[lane]),
-      .wr_addr  (eng_wr_addr[lane]),
-      .wr_buf   (eng_wr_buf[lane]),
       .wr_data  (eng_wr_data[lane]),
       .busy     (blend_busy[lane])
     );
+
+    assign eng_wr_addr[lane] = blend_wr_addr;
+    assign eng_wr_buf[lane]  = blend_wr_buf;
   end
 
   // ==========================================================================

@@ -210,6 +210,7 @@ package dle_pkg;
   // Each field is valid in the lane stage named in its comment, counted from
   // the cycle of the group.
   typedef struct packed {
+    logic               y_major;         // 1: y-major line
     logic signed [33:0] product;         // 1: u0*S, v*S or u0*u0
     logic signed [17:0] slope;           // 1: S
     logic signed [23:0] slope_48;        // 1: 48*S
@@ -221,6 +222,11 @@ package dle_pkg;
     logic        [23:0] offset_product;  // 3: u0*K mod 2^24
     logic        [17:0] scale;           // 3: K
     logic        [4:0]  row_cov;         // 3: cy or ce
+    prim_t              prim;            // 3: primitive
+    logic               x_major_line;    // 3: line whose extent is the column
+    logic               buf_sel;         // 4: buffer and word at the lane output
+    logic        [7:0]  word;
+    logic               is_bitmap;       // 4: bitmap primitive
   } cov_share_t;
 
   // ---------------------------------------------------------------- coverage lane to blend lane
@@ -233,6 +239,26 @@ package dle_pkg;
     logic              is_bitmap;
     draw_state_t       state;
   } pixel_op_t;
+
+  // ---------------------------------------------------------------- stencil state of one blend operation
+  typedef struct packed {
+    logic [2:0] func;
+    logic [7:0] ref_value;
+    logic [7:0] mask;
+    logic [2:0] sfail;
+    logic [2:0] spass;
+  } stencil_t;
+
+  // ---------------------------------------------------------------- blend state shared by the four lanes
+  // The lanes of one group carry the same buffer, word and state, so these
+  // are held once. Fields are valid in the blend stage named in the comment.
+  typedef struct packed {
+    logic       stage3_buf;      // 3: buffer of the destination read
+    logic       match_now;       // 3: (buffer, word) equals that of the write in stage 6
+    logic       match_last1;     // 3: ... of the write one cycle before
+    logic       match_last2;     // 3: ... of the write two cycles before
+    stencil_t   stencil;         // 3: registered by each lane for stage 4
+  } blend_share_t;
 
   // ---------------------------------------------------------------- texel from the bitmap unit
   typedef struct packed {
