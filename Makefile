@@ -62,7 +62,7 @@ synth-units: $(FLOW_NETLIST)
 # ----------------------------------------------------------------------------
 
 UNIT_BENCHES := blend_path:blend_path_tb engine_front:engine_front_tb \
-                host_path:host_path_tb mbist:mbist_tb scanout_tb:scanout_tb
+                host_path:host_path_tb mbist:mbist_tb scanout_tb:scanout_tb line_bound:line_bound_tb
 
 unit:
 	@mkdir -p $(BUILD)/unit
