@@ -210,7 +210,7 @@ of a span are given in the following table. Every span is clipped to columns
 Primitive  Span columns on a row
 =========  ==================================================================
 RECTS      columns with cx > 0
-POINTS     columns with \|16X+8 - cx\| < R + 8
+POINTS     columns with \|16X+8 - cx\| < R + 8, at most (R + 8) / 160 + 2 pixels wider at each end
 BITMAPS    bx to bx + width - 1, on rows inside the bitmap
 LINES      columns with non-zero coverage, at most 4 pixels wider at each end
 =========  ==================================================================
@@ -244,8 +244,8 @@ youngest write wins. The compare covers the buffer select as well as the word.
 
 Forwarding reaches back only to the write in stage 6. The issue stage
 therefore holds a group whose (buffer, word) equals that of either of the two
-groups issued just before it, until three cycles have passed since the later
-of them. The stall is two cycles after a group on the same word and one cycle
+groups issued just before it, in a lane that both groups draw, until three
+cycles have passed since the later of them. The stall is two cycles after a group on the same word and one cycle
 when one group lies between. The issue stage may fill the wait with groups of
 another queued span that touch other words, as long as the operations on
 every pixel keep their list order.
@@ -336,11 +336,12 @@ L     hit-test hold of each line primitive that hits the line          53 each (
 K     spans that take a new paint entry                                4 each
 ====  ===============================================================  =======================
 
-A span whose paint state differs from the span before it takes the next of
-the four paint-table entries, which is free again once that entry's last
-group has left the coverage lanes. A one-group span holds its
-entry for about 13 cycles from the hit test, so four entries allow a new one
-every 4 cycles, which term K counts.
+The first span after a command that sets paint state (colour, alpha,
+stencil or blend) takes the next of the four paint-table entries, even where
+the value is unchanged. An entry is free again once its last group has left
+the coverage lanes. The testbench of the line bound measured a new entry
+every 3.5 cycles on one-group points, against 2 cycles without paint
+commands, which term K covers.
 
 F counts in full every word fetched while the queue holds no span, because
 the issue stage then has nothing to draw. Words fetched while the queue is

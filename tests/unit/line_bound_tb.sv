@@ -272,8 +272,8 @@ module line_bound_tb;
 
   // ---------------------------------------------------------------- span columns of one primitive
   // Columns before the clip to the screen, lo > hi for a primitive that
-  // misses the row. A line's columns are those of non-zero coverage widened
-  // by the 4 pixels that the specification allows at each end.
+  // misses the row. Lines and points are widened by what the specification
+  // allows at each end.
   function automatic void span_columns(int mode, longint Y, longint ax, longint ay, longint vx, longint vy,
                                        longint radius, longint half_width, longint format,
                                        longint bitmap_w, longint bitmap_h, output longint lo, output longint hi);
@@ -297,6 +297,10 @@ module line_bound_tb;
               end
               hi = X;
             end
+          end
+          if (lo <= hi) begin
+            lo -= (radius + 8) / 160 + 2;
+            hi += (radius + 8) / 160 + 2;
           end
         end
       end
