@@ -641,9 +641,6 @@ module line_bound_tb;
       last_group = cycle;
       group_count++;
     end
-    if (checking && group_delay[LAT_PIX-1].valid) begin
-      last_output = cycle;
-    end
   end
 
   always @(posedge clk) begin
@@ -672,6 +669,7 @@ module line_bound_tb;
         expect_t e;
         x = int'(pixel_op[l].x);
         received_count++;
+        last_output = cycle;
         if (x >= 800 || pixel_op[l].x != {pixel_op[l].word, 2'(l)} || pixel_op[l].buf_sel != eng_buf) begin
           $display("BENCH FAIL cycle %0d: lane %0d bad pixel address %0d", cycle, l, x);
           errors++;
@@ -939,8 +937,8 @@ module line_bound_tb;
     repeat (2) @(negedge clk);
     checking = 1'b0;
 
-    // Counted as line_cycles counts, which ends when the stand-in blend loop
-    // has been idle for a cycle after the last lane output.
+    // Counted as line_cycles counts, to the write of the last pixel that a
+    // lane sends on. A trailing group that draws nothing does not count.
     cycles = last_output - start_cycle + 7;
 
     $display("%-12s line %3d  measured %5d  bound %5d  F %4d  P %2d  G %4d  H %4d  W %0d  L %5d  K %4d  groups %4d  writes %5d",
