@@ -11,8 +11,10 @@ package dle_pkg;
   localparam int ACTIVE_W   = 800;
   localparam int ACTIVE_H   = 480;
   localparam int PAINTS     = 4;      // paint table entries
+  localparam int SPANS      = 2;      // span queue entries
 
-  typedef logic [1:0] paint_index_t;
+  typedef logic [$clog2(PAINTS)-1:0] paint_index_t;
+  typedef logic [$clog2(SPANS)-1:0]  span_slot_t;
 
   // ---------------------------------------------------------------- primitives
   typedef enum logic [2:0] {

@@ -15,28 +15,28 @@ module prim_setup
   input  setup_state_t  setup,
   // queue allocation, in list order
   input  logic          queue_full,
-  input  logic [2:0]    queue_tail,
+  input  span_slot_t    queue_tail,
   output logic          alloc,
   // span terms and range
   output logic          fill_valid,
-  output logic [2:0]    fill_slot,
+  output span_slot_t    fill_slot,
   output cov_terms_t    fill_cov,
   output logic          fill_empty,
   output logic [9:0]    fill_lo,
   output logic [9:0]    fill_hi,
   output logic          fill_ready,
   // line results after division
-  output logic [2:0]    look_slot,
+  output span_slot_t    look_slot,
   input  logic [15:0]   look_xa,
   input  logic [12:0]   look_band,
   input  logic          look_empty,
   input  logic [9:0]    look_lo,
   input  logic [9:0]    look_hi,
   output logic          slope_valid,
-  output logic [2:0]    slope_slot,
+  output span_slot_t    slope_slot,
   output logic [17:0]   slope,
   output logic          range_valid,
-  output logic [2:0]    range_slot,
+  output span_slot_t    range_slot,
   output logic          range_empty,
   output logic [9:0]    range_lo,
   output logic [9:0]    range_hi,
@@ -106,6 +106,12 @@ module prim_setup
   localparam logic [1:0] JOB_EDGE_A = 2'd2;
   localparam logic [1:0] JOB_EDGE_B = 2'd3;
 
+  typedef struct packed {
+    logic [1:0] kind;
+    span_slot_t slot;
+    logic       negative;
+  } job_meta_t;
+
   // ==========================================================================
   // Hit test
   // ==========================================================================
@@ -127,7 +133,7 @@ module prim_setup
   logic               is_line;
   logic               stall;
   logic [1:0]         phase;
-  logic [2:0]         line_slot;
+  span_slot_t         line_slot;
   logic [4:0]         line_wait;
   logic               go;
 
@@ -203,7 +209,7 @@ module prim_setup
   logic               s1_valid;
   prim_t              s1_kind;
   logic [1:0]         s1_phase;
-  logic [2:0]         s1_slot;
+  span_slot_t         s1_slot;
   logic signed [16:0] s1_xa;
   logic signed [16:0] s1_ya;
   logic signed [16:0] s1_xb;
@@ -260,7 +266,7 @@ module prim_setup
   logic               s2_valid;
   prim_t              s2_kind;
   logic [1:0]         s2_phase;
-  logic [2:0]         s2_slot;
+  span_slot_t         s2_slot;
   logic signed [16:0] s2_x0;
   logic signed [16:0] s2_x1;
   logic [4:0]         s2_cover_a;
@@ -334,7 +340,7 @@ module prim_setup
   logic               s3_valid;
   prim_t              s3_kind;
   logic [1:0]         s3_phase;
-  logic [2:0]         s3_slot;
+  span_slot_t         s3_slot;
   logic signed [15:0] s3_x0;
   logic signed [15:0] s3_x1;
   logic signed [15:0] s3_xa;
@@ -456,7 +462,7 @@ module prim_setup
 
   logic               s4_valid;
   prim_t              s4_kind;
-  logic [2:0]         s4_slot;
+  span_slot_t         s4_slot;
   range_t             s4_range;
   logic [26:0]        s4_reach;
   logic [3:0]         s4_root_exponent;
@@ -521,7 +527,7 @@ module prim_setup
 
   logic               s5_valid;
   prim_t              s5_kind;
-  logic [2:0]         s5_slot;
+  span_slot_t         s5_slot;
   range_t             s5_range;
   logic [26:0]        s5_reach;
   logic signed [15:0] s5_xa;
@@ -627,7 +633,7 @@ module prim_setup
   // both edges of the band py -/+ (W+10) for x-major lines.
   logic        j1_valid;
   logic [1:0]  j1_kind;
-  logic [2:0]  j1_slot;
+  span_slot_t  j1_slot;
   logic        j1_negative;
   logic [16:0] j1_factor;
   logic [14:0] j1_ex;
@@ -683,7 +689,7 @@ module prim_setup
   // over two stages, so no stage holds a long carry chain.
   logic        j2_valid;
   logic [1:0]  j2_kind;
-  logic [2:0]  j2_slot;
+  span_slot_t  j2_slot;
   logic        j2_negative;
   logic [14:0] j2_factor;
   logic [14:0] j2_den;
@@ -718,7 +724,7 @@ module prim_setup
   logic [24:0] j3_low;
   logic [23:0] j3_high;
   logic [14:0] j3_den;
-  logic [5:0]  j3_meta;
+  job_meta_t   j3_meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -741,7 +747,7 @@ module prim_setup
   logic [1:0]  j4_unit;
   logic [31:0] j4_num;
   logic [14:0] j4_den;
-  logic [5:0]  j4_meta;
+  job_meta_t   j4_meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -772,11 +778,11 @@ module prim_setup
   logic        quot_valid;
   logic [16:0] quot;
   logic        quot_sat;
-  logic [5:0]  quot_meta;
+  job_meta_t   quot_meta;
   logic        divider_active;
 
   setup_divider #(
-    .META  (6),
+    .META  ($bits(job_meta_t)),
     .UNITS (3)
   ) u_divider (
     .clk       (clk),
@@ -802,9 +808,9 @@ module prim_setup
   logic               quot_negative;
   logic signed [18:0] quot_offset;
 
-  assign quot_kind     = quot_meta[5:4];
-  assign look_slot     = quot_meta[3:1];
-  assign quot_negative = quot_meta[0];
+  assign quot_kind     = quot_meta.kind;
+  assign look_slot     = quot_meta.slot;
+  assign quot_negative = quot_meta.negative;
 
   always_comb begin
     if (quot_sat) begin
@@ -816,7 +822,7 @@ module prim_setup
 
   logic               r1_valid;
   logic [1:0]         r1_kind;
-  logic [2:0]         r1_slot;
+  span_slot_t         r1_slot;
   logic signed [18:0] r1_offset;
   logic signed [18:0] r1_xa;
   logic signed [14:0] r1_low_margin;
@@ -848,7 +854,7 @@ module prim_setup
   // The margins make the pixel range a superset of the lit pixels.
   logic               r2_valid;
   logic [1:0]         r2_kind;
-  logic [2:0]         r2_slot;
+  span_slot_t         r2_slot;
   logic signed [18:0] r2_low;
   logic signed [18:0] r2_high;
   range_t             r2_static;
@@ -898,7 +904,7 @@ module prim_setup
 
   // The pixel range is clipped one stage later, after the two edges meet.
   logic               r3_valid;
-  logic [2:0]         r3_slot;
+  span_slot_t         r3_slot;
   logic signed [15:0] r3_low;
   logic signed [15:0] r3_high;
   range_t             r3_static;

@@ -12,27 +12,27 @@ module span_queue
   input  logic          alloc,
   input  paint_index_t  alloc_paint,
   output logic          full,
-  output logic [2:0]    tail,
+  output span_slot_t    tail,
   // setup results
   input  logic          fill_valid,
-  input  logic [2:0]    fill_slot,
+  input  span_slot_t    fill_slot,
   input  cov_terms_t    fill_cov,
   input  logic          fill_empty,
   input  logic [9:0]    fill_lo,
   input  logic [9:0]    fill_hi,
   input  logic          fill_ready,
   // line results
-  input  logic [2:0]    look_slot,
+  input  span_slot_t    look_slot,
   output logic [15:0]   look_xa,
   output logic [12:0]   look_band,
   output logic          look_empty,
   output logic [9:0]    look_lo,
   output logic [9:0]    look_hi,
   input  logic          slope_valid,
-  input  logic [2:0]    slope_slot,
+  input  span_slot_t    slope_slot,
   input  logic [17:0]   slope,
   input  logic          range_valid,
-  input  logic [2:0]    range_slot,
+  input  span_slot_t    range_slot,
   input  logic          range_empty,
   input  logic [9:0]    range_lo,
   input  logic [9:0]    range_hi,
@@ -44,19 +44,20 @@ module span_queue
   output logic [PAINTS-1:0] paint_used
 );
 
-  // Six entries here and the two spans open in the issue stage hold eight
+  // Two entries here and the two spans open in the issue stage hold four
   // spans in all.
-  localparam int DEPTH = 6;
+  localparam int DEPTH      = SPANS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  function automatic logic [2:0] next_index(logic [2:0] index);
-    return index == 3'(DEPTH - 1) ? 3'd0 : index + 3'd1;
+  function automatic span_slot_t next_index(span_slot_t index);
+    return index == span_slot_t'(DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
-  span_t            entry [DEPTH];
-  logic [DEPTH-1:0] ready;
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] head_select;
-  logic [3:0]       count;
+  span_t                 entry [DEPTH];
+  logic [DEPTH-1:0]      ready;
+  logic [DEPTH-1:0]      occupied;
+  logic [DEPTH-1:0]      head_select;
+  logic [COUNT_BITS-1:0] count;
 
   // ---------------------------------------------------------------- pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,15 +72,15 @@ module span_queue
         tail <= next_index(tail);
       end
       if (alloc && !pop) begin
-        count <= count + 4'd1;
+        count <= count + 1'b1;
       end else if (pop && !alloc) begin
-        count <= count - 4'd1;
+        count <= count - 1'b1;
       end
     end
   end
 
-  assign full = count == 4'(DEPTH);
-  assign idle = count == 4'd0;
+  assign full = count == COUNT_BITS'(DEPTH);
+  assign idle = count == '0;
 
   // ---------------------------------------------------------------- reads
   // The head is read through a one-hot select, which is the issue stage's
@@ -125,10 +126,10 @@ module span_queue
     logic take_slope;
     logic take_range;
 
-    assign take_alloc = alloc && tail == 3'(i);
-    assign take_fill  = fill_valid && fill_slot == 3'(i);
-    assign take_slope = slope_valid && slope_slot == 3'(i);
-    assign take_range = range_valid && range_slot == 3'(i);
+    assign take_alloc = alloc && tail == span_slot_t'(i);
+    assign take_fill  = fill_valid && fill_slot == span_slot_t'(i);
+    assign take_slope = slope_valid && slope_slot == span_slot_t'(i);
+    assign take_range = range_valid && range_slot == span_slot_t'(i);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
