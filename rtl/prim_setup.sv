@@ -97,9 +97,10 @@ module prim_setup
 
   localparam logic [383:0] ROOT_BOUND = root_table();
 
-  // A divider unit takes a job every 18 cycles, the next line's first job
-  // reaching it that many cycles after this line's.
-  localparam int         LINE_GAP   = 17;
+  // The divider takes a job every JOB_GAP + 1 cycles, so each line token
+  // waits that long after the one before it.
+  localparam int QUOTIENT_STEP = 2;
+  localparam int JOB_GAP       = 18 / QUOTIENT_STEP;
 
   localparam logic [1:0] JOB_SLOPE  = 2'd0;
   localparam logic [1:0] JOB_CENTRE = 2'd1;
@@ -165,11 +166,11 @@ module prim_setup
     hit = hit && setup.row_pass;
   end
 
-  // A line leaves three tokens, one for each division it needs, so it holds
-  // the decoder for two extra cycles. Only its first token takes a slot.
+  // A line leaves three tokens, one for each division it needs, and holds
+  // the decoder until the last has gone. Only its first token takes a slot.
   assign is_line   = prim.prim == PRIM_LINE;
-  assign stall     = hit && phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy)
-                                              || (is_line && line_wait != 5'd0));
+  assign stall     = hit && ((phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy)))
+                             || (is_line && line_wait != 5'd0));
   assign go        = prim_valid && hit && !stall;
   assign prim_take = prim_valid && !stall && (!(is_line && hit) || phase == 2'd2);
   assign alloc     = go && phase == 2'd0;
@@ -195,8 +196,8 @@ module prim_setup
       line_wait <= '0;
     end else if (clear) begin
       line_wait <= '0;
-    end else if (alloc && is_line) begin
-      line_wait <= 5'(LINE_GAP);
+    end else if (go && is_line) begin
+      line_wait <= 5'(JOB_GAP);
     end else if (line_wait != 5'd0) begin
       line_wait <= line_wait - 5'd1;
     end
@@ -744,7 +745,6 @@ module prim_setup
   end
 
   logic        j4_valid;
-  logic [1:0]  j4_unit;
   logic [31:0] j4_num;
   logic [14:0] j4_den;
   job_meta_t   j4_meta;
@@ -760,11 +760,6 @@ module prim_setup
   always_ff @(posedge clk) begin
     j4_den  <= j3_den;
     j4_meta <= j3_meta;
-    case (j3_kind)
-      JOB_SLOPE:  j4_unit <= 2'd0;
-      JOB_EDGE_B: j4_unit <= 2'd2;
-      default:    j4_unit <= 2'd1;
-    endcase
     if (j3_kind == JOB_SLOPE) begin
       j4_num <= {1'b0, j3_factor, 16'd0};
     end else begin
@@ -773,8 +768,6 @@ module prim_setup
   end
 
   // ---------------------------------------------------------------- divider
-  // Each job of a line has its own unit, so a line holds the divider for
-  // LINE_GAP cycles and the next line waits at the hit test.
   logic        quot_valid;
   logic [16:0] quot;
   logic        quot_sat;
@@ -782,14 +775,13 @@ module prim_setup
   logic        divider_active;
 
   setup_divider #(
-    .META  ($bits(job_meta_t)),
-    .UNITS (3)
+    .META      ($bits(job_meta_t)),
+    .STEP_BITS (QUOTIENT_STEP)
   ) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (clear),
     .in_valid  (j4_valid),
-    .in_unit   (j4_unit),
     .in_num    (j4_num),
     .in_den    (j4_den),
     .in_meta   (j4_meta),
