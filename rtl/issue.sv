@@ -28,10 +28,11 @@ module issue
   // Open spans
   // ==========================================================================
 
-  // Two spans are open at a time, an older and a younger one. Groups of a span
-  // may go out from either end, since the pixels of one primitive are
-  // independent. The younger span only issues words that the older one no
-  // longer covers, which keeps the order of operations on every pixel.
+  // Two spans are open at a time, each in a fixed place, and the age flag
+  // names the place of the older one. Groups of a span may go out from either
+  // end, since the pixels of one primitive are independent. The younger span
+  // only issues words that the older one no longer covers, which keeps the
+  // order of operations on every pixel.
   typedef struct packed {
     logic         valid;
     cov_terms_t   cov;
@@ -44,8 +45,8 @@ module issue
     logic [15:0]  hi_offset;
   } open_t;
 
-  open_t       older;
-  open_t       younger;
+  open_t       place [2];
+  logic        age;
   open_t       loaded;
   logic [15:0] anchor;
 
@@ -67,23 +68,22 @@ module issue
   // Candidates
   // ==========================================================================
 
-  localparam int OLDER_LO   = 0;
-  localparam int OLDER_HI   = 1;
-  localparam int YOUNGER_LO = 2;
-  localparam int YOUNGER_HI = 3;
-
+  // Candidate 2p is the low end of place p and 2p+1 its high end.
   logic            last_valid;
   logic [7:0]      last_word;
   logic [3:0]      last_mask;
   logic            before_valid;
   logic [7:0]      before_word;
   logic [3:0]      before_mask;
+  logic [1:0]      older;
   logic [3:0]      offered;
   logic [3:0][7:0] word;
   logic [3:0][3:0] mask;
   logic [3:0]      bitmap;
   logic [3:0]      hazard;
   logic [3:0]      allowed;
+  logic [3:0]      ranked;
+  logic [3:0]      first;
   logic [3:0]      pick;
   logic            issued;
 
@@ -101,27 +101,21 @@ module issue
     return valid && issued_word == value && (issued_mask & lanes) != 4'd0;
   endfunction
 
+  assign older = age ? 2'b10 : 2'b01;
+
   always_comb begin
-    offered[OLDER_LO]   = older.valid;
-    offered[OLDER_HI]   = older.valid && older.hi != older.lo;
-    offered[YOUNGER_LO] = younger.valid && outside(older.valid, older.lo, older.hi, younger.lo);
-    offered[YOUNGER_HI] = younger.valid && younger.hi != younger.lo
-                       && outside(older.valid, older.lo, older.hi, younger.hi);
-
-    word[OLDER_LO]      = older.lo;
-    word[OLDER_HI]      = older.hi;
-    word[YOUNGER_LO]    = younger.lo;
-    word[YOUNGER_HI]    = younger.hi;
-
-    mask[OLDER_LO]      = low_mask(older.lo, older.hi, older.lo_mask, older.hi_mask);
-    mask[OLDER_HI]      = older.hi_mask;
-    mask[YOUNGER_LO]    = low_mask(younger.lo, younger.hi, younger.lo_mask, younger.hi_mask);
-    mask[YOUNGER_HI]    = younger.hi_mask;
-
-    bitmap[OLDER_LO]    = older.cov.prim == PRIM_BITMAP;
-    bitmap[OLDER_HI]    = older.cov.prim == PRIM_BITMAP;
-    bitmap[YOUNGER_LO]  = younger.cov.prim == PRIM_BITMAP;
-    bitmap[YOUNGER_HI]  = younger.cov.prim == PRIM_BITMAP;
+    for (int p = 0; p < 2; p++) begin
+      offered[2*p]     = place[p].valid
+                      && (older[p] || outside(place[1-p].valid, place[1-p].lo, place[1-p].hi, place[p].lo));
+      offered[2*p+1]   = place[p].valid && place[p].hi != place[p].lo
+                      && (older[p] || outside(place[1-p].valid, place[1-p].lo, place[1-p].hi, place[p].hi));
+      word[2*p]        = place[p].lo;
+      word[2*p+1]      = place[p].hi;
+      mask[2*p]        = low_mask(place[p].lo, place[p].hi, place[p].lo_mask, place[p].hi_mask);
+      mask[2*p+1]      = place[p].hi_mask;
+      bitmap[2*p]      = place[p].cov.prim == PRIM_BITMAP;
+      bitmap[2*p+1]    = place[p].cov.prim == PRIM_BITMAP;
+    end
 
     for (int c = 0; c < 4; c++) begin
       hazard[c]  = conflict(last_valid, last_word, last_mask, word[c], mask[c])
@@ -129,16 +123,10 @@ module issue
       allowed[c] = offered[c] && !hazard[c] && !(bitmap[c] && bmp_host_next) && !clear;
     end
 
-    pick = 4'd0;
-    if (allowed[OLDER_LO]) begin
-      pick[OLDER_LO] = 1'b1;
-    end else if (allowed[OLDER_HI]) begin
-      pick[OLDER_HI] = 1'b1;
-    end else if (allowed[YOUNGER_LO]) begin
-      pick[YOUNGER_LO] = 1'b1;
-    end else if (allowed[YOUNGER_HI]) begin
-      pick[YOUNGER_HI] = 1'b1;
-    end
+    // Older span first, its low end ahead of its high end
+    ranked = age ? {allowed[1:0], allowed[3:2]} : allowed;
+    first  = ranked & (~ranked + 4'd1);
+    pick   = age ? {first[1:0], first[3:2]} : first;
   end
 
   assign issued = |pick;
@@ -178,88 +166,83 @@ module issue
     return next;
   endfunction
 
-  open_t older_next;
-  open_t younger_next;
-  open_t older_load;
-  open_t younger_load;
+  open_t place_next [2];
+  open_t place_load [2];
+  logic  load_place;
+  logic  age_next;
 
   always_comb begin
-    older_next   = older;
-    younger_next = younger;
-    if (pick[OLDER_LO]) begin
-      older_next = advance_lo(older);
-    end
-    if (pick[OLDER_HI]) begin
-      older_next = advance_hi(older);
-    end
-    if (pick[YOUNGER_LO]) begin
-      younger_next = advance_lo(younger);
-    end
-    if (pick[YOUNGER_HI]) begin
-      younger_next = advance_hi(younger);
-    end
-  end
-
-  // A finished older span is replaced by the younger one, and the queue head
-  // fills whichever place is free. An empty span is popped and dropped.
-  assign pop = head_ready && !(older_next.valid && younger_next.valid) && !clear;
-
-  always_comb begin
-    if (older_next.valid) begin
-      older_load = older_next;
-      if (younger_next.valid) begin
-        younger_load = younger_next;
-      end else begin
-        younger_load       = loaded;
-        younger_load.valid = pop && loaded.valid;
+    for (int p = 0; p < 2; p++) begin
+      place_next[p] = place[p];
+      if (pick[2*p]) begin
+        place_next[p] = advance_lo(place[p]);
       end
-    end else if (younger_next.valid) begin
-      older_load         = younger_next;
-      younger_load       = loaded;
-      younger_load.valid = pop && loaded.valid;
-    end else begin
-      older_load         = loaded;
-      older_load.valid   = pop && loaded.valid;
-      younger_load       = younger_next;
-      younger_load.valid = 1'b0;
+      if (pick[2*p+1]) begin
+        place_next[p] = advance_hi(place[p]);
+      end
     end
   end
 
-  logic  older_valid;
-  logic  younger_valid;
-  open_t older_held;
-  open_t younger_held;
+  // The queue head fills a free place, and an empty span is popped and
+  // dropped. A span left alone in its place is the older one.
+  assign pop        = head_ready && !(place_next[0].valid && place_next[1].valid) && !clear;
+  assign load_place = place_next[0].valid;
+  assign age_next   = place_next[0].valid && place_next[1].valid ? age : place_next[0].valid == 1'b0 && place_next[1].valid;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      place_load[p] = place_next[p];
+      if (load_place == 1'(p) && !place_next[p].valid) begin
+        place_load[p]       = loaded;
+        place_load[p].valid = pop && loaded.valid;
+      end
+    end
+  end
+
+  logic  place_valid [2];
+  open_t place_held  [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older_valid   <= 1'b0;
-      younger_valid <= 1'b0;
+      place_valid[0] <= 1'b0;
+      place_valid[1] <= 1'b0;
+      age            <= 1'b0;
     end else if (clear) begin
-      older_valid   <= 1'b0;
-      younger_valid <= 1'b0;
+      place_valid[0] <= 1'b0;
+      place_valid[1] <= 1'b0;
+      age            <= 1'b0;
     end else begin
-      older_valid   <= older_load.valid;
-      younger_valid <= younger_load.valid;
+      place_valid[0] <= place_load[0].valid;
+      place_valid[1] <= place_load[1].valid;
+      age            <= age_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    older_held   <= older_load;
-    younger_held <= younger_load;
+    place_held[0] <= place_load[0];
+    place_held[1] <= place_load[1];
   end
 
   always_comb begin
-    older         = older_held;
-    older.valid   = older_valid;
-    younger       = younger_held;
-    younger.valid = younger_valid;
+    for (int p = 0; p < 2; p++) begin
+      place[p]       = place_held[p];
+      place[p].valid = place_valid[p];
+    end
   end
+
+  // A lone span is the older one, and a span loaded beside another is the
+  // younger.
+  age_names_open : assert property (@(posedge clk) disable iff (!rst_n)
+                                    (place_valid[0] || place_valid[1]) |-> place_valid[age]);
+  age_of_load    : assert property (@(posedge clk) disable iff (!rst_n || clear)
+                                    pop && loaded.valid && place_next[~load_place].valid
+                                    |=> age != $past(load_place));
 
   // ==========================================================================
   // Group bus
   // ==========================================================================
 
-  logic         chosen_younger;
+  logic         chosen_place;
   logic         chosen_hi;
   cov_terms_t   chosen_cov;
   paint_index_t chosen_paint;
@@ -267,35 +250,13 @@ module issue
   logic [15:0]  chosen_offset;
   logic [3:0]   chosen_mask;
 
-  assign chosen_younger = pick[YOUNGER_LO] || pick[YOUNGER_HI];
-  assign chosen_hi      = pick[OLDER_HI] || pick[YOUNGER_HI];
-  assign chosen_cov     = chosen_younger ? younger.cov : older.cov;
-  assign chosen_paint   = chosen_younger ? younger.paint : older.paint;
-
-  always_comb begin
-    case ({chosen_younger, chosen_hi})
-      2'b00: begin
-        chosen_word   = older.lo;
-        chosen_offset = older.lo_offset;
-        chosen_mask   = mask[OLDER_LO];
-      end
-      2'b01: begin
-        chosen_word   = older.hi;
-        chosen_offset = older.hi_offset;
-        chosen_mask   = mask[OLDER_HI];
-      end
-      2'b10: begin
-        chosen_word   = younger.lo;
-        chosen_offset = younger.lo_offset;
-        chosen_mask   = mask[YOUNGER_LO];
-      end
-      default: begin
-        chosen_word   = younger.hi;
-        chosen_offset = younger.hi_offset;
-        chosen_mask   = mask[YOUNGER_HI];
-      end
-    endcase
-  end
+  assign chosen_place  = pick[2] || pick[3];
+  assign chosen_hi     = pick[1] || pick[3];
+  assign chosen_cov    = place[chosen_place].cov;
+  assign chosen_paint  = place[chosen_place].paint;
+  assign chosen_word   = word[{chosen_place, chosen_hi}];
+  assign chosen_mask   = mask[{chosen_place, chosen_hi}];
+  assign chosen_offset = chosen_hi ? place[chosen_place].hi_offset : place[chosen_place].lo_offset;
 
   logic         group_valid;
   logic         group_buf;
@@ -391,16 +352,15 @@ module issue
     end
   end
 
-  assign idle = !older.valid && !younger.valid && !group_valid && flight == '0;
+  assign idle = !place[0].valid && !place[1].valid && !group_valid && flight == '0;
 
   // ---------------------------------------------------------------- paint entries in use
   always_comb begin
     paint_used = '0;
-    if (older.valid) begin
-      paint_used[older.paint] = 1'b1;
-    end
-    if (younger.valid) begin
-      paint_used[younger.paint] = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      if (place[p].valid) begin
+        paint_used[place[p].paint] = 1'b1;
+      end
     end
     if (group_valid) begin
       paint_used[group_paint] = 1'b1;
