@@ -283,7 +283,7 @@ module fetch
   logic [PAINTS-1:0] paint_used;
 
   assign paint_used  = queue_paint_used | issue_paint_used;
-  assign paint_next  = paint_index + 2'd1;
+  assign paint_next  = paint_index + 1'b1;
   assign alloc_block = queue_full || (!paint_stored && paint_used[paint_next]);
   assign paint_write = alloc && !paint_stored;
   assign alloc_paint = paint_stored ? paint_index : paint_next;
