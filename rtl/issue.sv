@@ -1,5 +1,5 @@
 // ============================================================================
-// issue.sv  Group issue from two open spans with hazard check
+// issue.sv  Group issue from the open span with hazard check
 // ============================================================================
 
 module issue
@@ -28,11 +28,10 @@ module issue
   // Open spans
   // ==========================================================================
 
-  // Two spans are open at a time, each in a fixed place, and the age flag
-  // names the place of the older one. Groups of a span may go out from either
-  // end, since the pixels of one primitive are independent. The younger span
-  // only issues words that the older one no longer covers, which keeps the
-  // order of operations on every pixel.
+  // One span is open at a time. Its groups may go out from either end, since
+  // the pixels of one primitive are independent. The next span is loaded
+  // only when the open one has issued its last group, which keeps the order
+  // of operations on every pixel.
   typedef struct packed {
     logic         valid;
     cov_terms_t   cov;
@@ -45,8 +44,7 @@ module issue
     logic [15:0]  hi_offset;
   } open_t;
 
-  open_t       place [2];
-  logic        age;
+  open_t       span;
   open_t       loaded;
   logic [15:0] anchor;
 
@@ -68,32 +66,23 @@ module issue
   // Candidates
   // ==========================================================================
 
-  // Candidate 2p is the low end of place p and 2p+1 its high end.
+  localparam int LOW  = 0;
+  localparam int HIGH = 1;
+
   logic            last_valid;
   logic [7:0]      last_word;
   logic [3:0]      last_mask;
   logic            before_valid;
   logic [7:0]      before_word;
   logic [3:0]      before_mask;
-  logic [1:0]      older;
-  logic [3:0]      offered;
-  logic [3:0][7:0] word;
-  logic [3:0][3:0] mask;
-  logic [3:0]      bitmap;
-  logic [3:0]      hazard;
-  logic [3:0]      allowed;
-  logic [3:0]      ranked;
-  logic [3:0]      first;
-  logic [3:0]      pick;
+  logic [1:0]      offered;
+  logic [1:0][7:0] word;
+  logic [1:0][3:0] mask;
+  logic            bitmap;
+  logic [1:0]      hazard;
+  logic [1:0]      allowed;
+  logic [1:0]      pick;
   logic            issued;
-
-  function automatic logic [3:0] low_mask(logic [7:0] lo, logic [7:0] hi, logic [3:0] lo_mask, logic [3:0] hi_mask);
-    return lo == hi ? lo_mask & hi_mask : lo_mask;
-  endfunction
-
-  function automatic logic outside(logic valid, logic [7:0] lo, logic [7:0] hi, logic [7:0] value);
-    return !valid || value < lo || value > hi;
-  endfunction
 
   // A lane's blend loop needs three cycles between two operations on a word.
   function automatic logic conflict(logic valid, logic [7:0] issued_word, logic [3:0] issued_mask,
@@ -101,32 +90,23 @@ module issue
     return valid && issued_word == value && (issued_mask & lanes) != 4'd0;
   endfunction
 
-  assign older = age ? 2'b10 : 2'b01;
-
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      offered[2*p]     = place[p].valid
-                      && (older[p] || outside(place[1-p].valid, place[1-p].lo, place[1-p].hi, place[p].lo));
-      offered[2*p+1]   = place[p].valid && place[p].hi != place[p].lo
-                      && (older[p] || outside(place[1-p].valid, place[1-p].lo, place[1-p].hi, place[p].hi));
-      word[2*p]        = place[p].lo;
-      word[2*p+1]      = place[p].hi;
-      mask[2*p]        = low_mask(place[p].lo, place[p].hi, place[p].lo_mask, place[p].hi_mask);
-      mask[2*p+1]      = place[p].hi_mask;
-      bitmap[2*p]      = place[p].cov.prim == PRIM_BITMAP;
-      bitmap[2*p+1]    = place[p].cov.prim == PRIM_BITMAP;
-    end
+    offered[LOW]  = span.valid;
+    offered[HIGH] = span.valid && span.hi != span.lo;
+    word[LOW]     = span.lo;
+    word[HIGH]    = span.hi;
+    mask[LOW]     = span.lo == span.hi ? span.lo_mask & span.hi_mask : span.lo_mask;
+    mask[HIGH]    = span.hi_mask;
+    bitmap        = span.cov.prim == PRIM_BITMAP;
 
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 2; c++) begin
       hazard[c]  = conflict(last_valid, last_word, last_mask, word[c], mask[c])
                 || conflict(before_valid, before_word, before_mask, word[c], mask[c]);
-      allowed[c] = offered[c] && !hazard[c] && !(bitmap[c] && bmp_host_next) && !clear;
+      allowed[c] = offered[c] && !hazard[c] && !(bitmap && bmp_host_next) && !clear;
     end
 
-    // Older span first, its low end ahead of its high end
-    ranked = age ? {allowed[1:0], allowed[3:2]} : allowed;
-    first  = ranked & (~ranked + 4'd1);
-    pick   = age ? {first[1:0], first[3:2]} : first;
+    pick[LOW]  = allowed[LOW];
+    pick[HIGH] = allowed[HIGH] && !allowed[LOW];
   end
 
   assign issued = |pick;
@@ -135,114 +115,73 @@ module issue
   // Span updates
   // ==========================================================================
 
-  function automatic open_t advance_lo(open_t span);
-    open_t       next;
-    logic [16:0] step;
-    next           = span;
-    step           = 17'd4 << span.cov.terms.bitmap.bpp_log2;
-    next.valid     = span.lo != span.hi;
-    next.lo        = span.lo + 8'd1;
-    next.lo_mask   = 4'b1111;
-    next.lo_offset = span.lo_offset + 16'd64;
-    if (span.cov.prim == PRIM_BITMAP) begin
-      next.cov.terms.bitmap.lo_bit  = span.cov.terms.bitmap.lo_bit + step;
-      next.cov.terms.bitmap.lo_word = 11'((span.cov.terms.bitmap.lo_bit + step) >> 6);
-    end
-    return next;
-  endfunction
+  open_t       span_next;
+  open_t       span_load;
+  logic [16:0] texel_step;
 
-  function automatic open_t advance_hi(open_t span);
-    open_t       next;
-    logic [16:0] step;
-    next           = span;
-    step           = 17'd4 << span.cov.terms.bitmap.bpp_log2;
-    next.hi        = span.hi - 8'd1;
-    next.hi_mask   = 4'b1111;
-    next.hi_offset = span.hi_offset - 16'd64;
-    if (span.cov.prim == PRIM_BITMAP) begin
-      next.cov.terms.bitmap.hi_bit  = span.cov.terms.bitmap.hi_bit - step;
-      next.cov.terms.bitmap.hi_word = 11'((span.cov.terms.bitmap.hi_bit - step) >> 6);
-    end
-    return next;
-  endfunction
-
-  open_t place_next [2];
-  open_t place_load [2];
-  logic  load_place;
-  logic  age_next;
+  assign texel_step = 17'd4 << span.cov.terms.bitmap.bpp_log2;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      place_next[p] = place[p];
-      if (pick[2*p]) begin
-        place_next[p] = advance_lo(place[p]);
+    span_next = span;
+    if (pick[LOW]) begin
+      span_next.valid     = span.lo != span.hi;
+      span_next.lo        = span.lo + 8'd1;
+      span_next.lo_mask   = 4'b1111;
+      span_next.lo_offset = span.lo_offset + 16'd64;
+      if (bitmap) begin
+        span_next.cov.terms.bitmap.lo_bit  = span.cov.terms.bitmap.lo_bit + texel_step;
+        span_next.cov.terms.bitmap.lo_word = 11'((span.cov.terms.bitmap.lo_bit + texel_step) >> 6);
       end
-      if (pick[2*p+1]) begin
-        place_next[p] = advance_hi(place[p]);
+    end
+    if (pick[HIGH]) begin
+      span_next.hi        = span.hi - 8'd1;
+      span_next.hi_mask   = 4'b1111;
+      span_next.hi_offset = span.hi_offset - 16'd64;
+      if (bitmap) begin
+        span_next.cov.terms.bitmap.hi_bit  = span.cov.terms.bitmap.hi_bit - texel_step;
+        span_next.cov.terms.bitmap.hi_word = 11'((span.cov.terms.bitmap.hi_bit - texel_step) >> 6);
       end
     end
   end
 
-  // The queue head fills a free place, and an empty span is popped and
-  // dropped. A span left alone in its place is the older one.
-  assign pop        = head_ready && !(place_next[0].valid && place_next[1].valid) && !clear;
-  assign load_place = place_next[0].valid;
-  assign age_next   = place_next[0].valid && place_next[1].valid ? age : place_next[0].valid == 1'b0 && place_next[1].valid;
+  // The queue head is loaded as the open span issues its last group, and an
+  // empty span is popped and dropped.
+  assign pop = head_ready && !span_next.valid && !clear;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      place_load[p] = place_next[p];
-      if (load_place == 1'(p) && !place_next[p].valid) begin
-        place_load[p]       = loaded;
-        place_load[p].valid = pop && loaded.valid;
-      end
+    span_load = span_next;
+    if (!span_next.valid) begin
+      span_load       = loaded;
+      span_load.valid = pop && loaded.valid;
     end
   end
 
-  logic  place_valid [2];
-  open_t place_held  [2];
+  logic  span_valid;
+  open_t span_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      place_valid[0] <= 1'b0;
-      place_valid[1] <= 1'b0;
-      age            <= 1'b0;
+      span_valid <= 1'b0;
     end else if (clear) begin
-      place_valid[0] <= 1'b0;
-      place_valid[1] <= 1'b0;
-      age            <= 1'b0;
+      span_valid <= 1'b0;
     end else begin
-      place_valid[0] <= place_load[0].valid;
-      place_valid[1] <= place_load[1].valid;
-      age            <= age_next;
+      span_valid <= span_load.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    place_held[0] <= place_load[0];
-    place_held[1] <= place_load[1];
+    span_held <= span_load;
   end
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      place[p]       = place_held[p];
-      place[p].valid = place_valid[p];
-    end
+    span       = span_held;
+    span.valid = span_valid;
   end
-
-  // A lone span is the older one, and a span loaded beside another is the
-  // younger.
-  age_names_open : assert property (@(posedge clk) disable iff (!rst_n)
-                                    (place_valid[0] || place_valid[1]) |-> place_valid[age]);
-  age_of_load    : assert property (@(posedge clk) disable iff (!rst_n || clear)
-                                    pop && loaded.valid && place_next[~load_place].valid
-                                    |=> age != $past(load_place));
 
   // ==========================================================================
   // Group bus
   // ==========================================================================
 
-  logic         chosen_place;
   logic         chosen_hi;
   cov_terms_t   chosen_cov;
   paint_index_t chosen_paint;
@@ -250,13 +189,12 @@ module issue
   logic [15:0]  chosen_offset;
   logic [3:0]   chosen_mask;
 
-  assign chosen_place  = pick[2] || pick[3];
-  assign chosen_hi     = pick[1] || pick[3];
-  assign chosen_cov    = place[chosen_place].cov;
-  assign chosen_paint  = place[chosen_place].paint;
-  assign chosen_word   = word[{chosen_place, chosen_hi}];
-  assign chosen_mask   = mask[{chosen_place, chosen_hi}];
-  assign chosen_offset = chosen_hi ? place[chosen_place].hi_offset : place[chosen_place].lo_offset;
+  assign chosen_hi     = pick[HIGH];
+  assign chosen_cov    = span.cov;
+  assign chosen_paint  = span.paint;
+  assign chosen_word   = word[chosen_hi];
+  assign chosen_mask   = mask[chosen_hi];
+  assign chosen_offset = chosen_hi ? span.hi_offset : span.lo_offset;
 
   logic         group_valid;
   logic         group_buf;
@@ -352,15 +290,13 @@ module issue
     end
   end
 
-  assign idle = !place[0].valid && !place[1].valid && !group_valid && flight == '0;
+  assign idle = !span.valid && !group_valid && flight == '0;
 
   // ---------------------------------------------------------------- paint entries in use
   always_comb begin
     paint_used = '0;
-    for (int p = 0; p < 2; p++) begin
-      if (place[p].valid) begin
-        paint_used[place[p].paint] = 1'b1;
-      end
+    if (span.valid) begin
+      paint_used[span.paint] = 1'b1;
     end
     if (group_valid) begin
       paint_used[group_paint] = 1'b1;
