@@ -179,8 +179,6 @@ package dle_pkg;
     logic [12:0]        line_band;     // W+8
     logic signed [16:0] line_lo;       // hit bounds for line vertices
     logic signed [16:0] line_hi;
-    logic signed [16:0] edge_lo;       // py -/+ (W+10)
-    logic signed [16:0] edge_hi;
     logic [13:0]        bitmap_source;
     logic [3:0]         bitmap_format;
     logic [11:0]        bitmap_stride;

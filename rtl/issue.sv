@@ -202,6 +202,7 @@ module issue
   logic [3:0]   group_mask;
   logic [15:0]  group_offset;
   cov_terms_t   group_cov;
+  logic         group_hi;
   bmp_terms_t   group_bmp;
   paint_index_t group_paint;
 
@@ -219,11 +220,16 @@ module issue
     group_mask          <= chosen_mask;
     group_offset        <= chosen_offset;
     group_cov           <= chosen_cov;
-    group_bmp.format    <= chosen_cov.terms.bitmap.format;
-    group_bmp.bpp_log2  <= chosen_cov.terms.bitmap.bpp_log2;
-    group_bmp.lane0_bit <= chosen_hi ? chosen_cov.terms.bitmap.hi_bit : chosen_cov.terms.bitmap.lo_bit;
-    group_bmp.word      <= chosen_hi ? chosen_cov.terms.bitmap.hi_word : chosen_cov.terms.bitmap.lo_word;
+    group_hi            <= chosen_hi;
     group_paint         <= chosen_paint;
+  end
+
+  // The bitmap terms of the group are taken from its registered span terms.
+  always_comb begin
+    group_bmp.format    = group_cov.terms.bitmap.format;
+    group_bmp.bpp_log2  = group_cov.terms.bitmap.bpp_log2;
+    group_bmp.lane0_bit = group_hi ? group_cov.terms.bitmap.hi_bit : group_cov.terms.bitmap.lo_bit;
+    group_bmp.word      = group_hi ? group_cov.terms.bitmap.hi_word : group_cov.terms.bitmap.lo_word;
   end
 
   assign group.valid     = group_valid;

@@ -314,8 +314,6 @@ module list_decode
     setup_sums.line_band     <= line_band;
     setup_sums.line_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd10);
     setup_sums.line_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd10);
-    setup_sums.edge_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd2);
-    setup_sums.edge_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd2);
   end
 
   always_comb begin

@@ -222,7 +222,6 @@ module prim_setup
   logic [9:0]         s1_win_hi;
   logic               s1_win_empty;
   logic [12:0]        s1_band;
-  logic [12:0]        s1_row_top;
   logic [10:0]        s1_bitmap_row;
   logic [13:0]        s1_source;
   logic [11:0]        s1_stride;
@@ -246,13 +245,12 @@ module prim_setup
     s1_xb         <= xb;
     s1_yb         <= yb;
     s1_v          <= row_centre - ya;
-    s1_edge_a     <= setup.edge_lo - ya;
-    s1_edge_b     <= setup.edge_hi - ya;
+    s1_edge_a     <= setup.line_lo + 17'sd8 - ya;
+    s1_edge_b     <= setup.line_hi - 17'sd8 - ya;
     s1_win_lo     <= setup.win_lo;
     s1_win_hi     <= setup.win_hi;
     s1_win_empty  <= setup.win_empty;
     s1_band       <= setup.line_band;
-    s1_row_top    <= setup.row_top;
     s1_bitmap_row <= bitmap_row[10:0];
     s1_source     <= setup.bitmap_source;
     s1_stride     <= setup.bitmap_stride;
@@ -286,7 +284,6 @@ module prim_setup
   logic [12:0]        s2_band;
   logic [26:0]        s2_dy_square;
   logic [13:0]        s2_texel_row;
-  logic signed [11:0] s2_bitmap_x;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
@@ -312,8 +309,8 @@ module prim_setup
     s2_slot        <= s1_slot;
     s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
-    s2_cover_a     <= clamp16(s1_ya - signed'({4'd0, s1_row_top}));
-    s2_cover_b     <= clamp16(s1_yb - signed'({4'd0, s1_row_top}));
+    s2_cover_a     <= clamp16(s1_ya - row_top);
+    s2_cover_b     <= clamp16(s1_yb - row_top);
     s2_ex          <= s1_xb - s1_xa;
     s2_ey          <= s1_yb - s1_ya;
     s2_xa          <= 16'(s1_xa);
@@ -328,7 +325,6 @@ module prim_setup
     s2_band        <= s1_band;
     s2_dy_square   <= 27'(s1_dy * s1_dy);
     s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
-    s2_bitmap_x    <= 12'(s1_xa >>> 4);
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
     s2_format      <= s1_format;
@@ -364,15 +360,18 @@ module prim_setup
   logic [12:0]        s3_band;
   logic [26:0]        s3_reach;
   logic [16:0]        s3_row_bit;
-  logic signed [11:0] s3_bitmap_x;
   logic [3:0]         s3_format;
 
   // Each vertex row is clamped to the pixel row first, so cy is the distance
   // between the two clamped values.
+  logic signed [11:0] s2_bitmap_x;
+  logic signed [11:0] s3_bitmap_x;
   logic [4:0]         s2_cover_lo;
   logic [4:0]         s2_cover_hi;
   range_t             s2_bitmap_range;
 
+  assign s2_bitmap_x     = s2_xa[15:4];
+  assign s3_bitmap_x     = s3_xa[15:4];
   assign s2_cover_lo     = s2_cover_a < s2_cover_b ? s2_cover_a : s2_cover_b;
   assign s2_cover_hi     = s2_cover_a < s2_cover_b ? s2_cover_b : s2_cover_a;
   assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
@@ -409,7 +408,6 @@ module prim_setup
     s3_band          <= s2_band;
     s3_reach         <= setup.point_outer - s2_dy_square;
     s3_row_bit       <= {14'(s2_source + s2_texel_row), 3'd0};
-    s3_bitmap_x      <= s2_bitmap_x;
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
