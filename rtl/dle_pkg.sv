@@ -10,9 +10,11 @@ package dle_pkg;
   localparam int LINE_WORDS = 200;    // words per lane bank for 800 pixels
   localparam int ACTIVE_W   = 800;
   localparam int ACTIVE_H   = 480;
-  localparam int PAINTS     = 4;      // paint table entries
+  localparam int PAINTS     = 2;      // paint table entries
+  localparam int SPANS      = 2;      // span queue entries
 
-  typedef logic [1:0] paint_index_t;
+  typedef logic [$clog2(PAINTS)-1:0] paint_index_t;
+  typedef logic [$clog2(SPANS)-1:0]  span_slot_t;
 
   // ---------------------------------------------------------------- primitives
   typedef enum logic [2:0] {
@@ -177,8 +179,6 @@ package dle_pkg;
     logic [12:0]        line_band;     // W+8
     logic signed [16:0] line_lo;       // hit bounds for line vertices
     logic signed [16:0] line_hi;
-    logic signed [16:0] edge_lo;       // py -/+ (W+10)
-    logic signed [16:0] edge_hi;
     logic [13:0]        bitmap_source;
     logic [3:0]         bitmap_format;
     logic [11:0]        bitmap_stride;

@@ -210,26 +210,26 @@ module fetch
 
   logic          queue_full;
   logic          alloc_block;
-  logic [2:0]    queue_tail;
+  span_slot_t    queue_tail;
   logic          alloc;
   logic          fill_valid;
-  logic [2:0]    fill_slot;
+  span_slot_t    fill_slot;
   cov_terms_t    fill_cov;
   logic          fill_empty;
   logic [9:0]    fill_lo;
   logic [9:0]    fill_hi;
   logic          fill_ready;
-  logic [2:0]    look_slot;
+  span_slot_t    look_slot;
   logic [15:0]   look_xa;
   logic [12:0]   look_band;
   logic          look_empty;
   logic [9:0]    look_lo;
   logic [9:0]    look_hi;
   logic          slope_valid;
-  logic [2:0]    slope_slot;
+  span_slot_t    slope_slot;
   logic [17:0]   slope;
   logic          range_valid;
-  logic [2:0]    range_slot;
+  span_slot_t    range_slot;
   logic          range_empty;
   logic [9:0]    range_lo;
   logic [9:0]    range_hi;
@@ -283,7 +283,7 @@ module fetch
   logic [PAINTS-1:0] paint_used;
 
   assign paint_used  = queue_paint_used | issue_paint_used;
-  assign paint_next  = paint_index + 2'd1;
+  assign paint_next  = paint_index + 1'b1;
   assign alloc_block = queue_full || (!paint_stored && paint_used[paint_next]);
   assign paint_write = alloc && !paint_stored;
   assign alloc_paint = paint_stored ? paint_index : paint_next;

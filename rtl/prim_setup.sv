@@ -15,28 +15,28 @@ module prim_setup
   input  setup_state_t  setup,
   // queue allocation, in list order
   input  logic          queue_full,
-  input  logic [2:0]    queue_tail,
+  input  span_slot_t    queue_tail,
   output logic          alloc,
   // span terms and range
   output logic          fill_valid,
-  output logic [2:0]    fill_slot,
+  output span_slot_t    fill_slot,
   output cov_terms_t    fill_cov,
   output logic          fill_empty,
   output logic [9:0]    fill_lo,
   output logic [9:0]    fill_hi,
   output logic          fill_ready,
   // line results after division
-  output logic [2:0]    look_slot,
+  output span_slot_t    look_slot,
   input  logic [15:0]   look_xa,
   input  logic [12:0]   look_band,
   input  logic          look_empty,
   input  logic [9:0]    look_lo,
   input  logic [9:0]    look_hi,
   output logic          slope_valid,
-  output logic [2:0]    slope_slot,
+  output span_slot_t    slope_slot,
   output logic [17:0]   slope,
   output logic          range_valid,
-  output logic [2:0]    range_slot,
+  output span_slot_t    range_slot,
   output logic          range_empty,
   output logic [9:0]    range_lo,
   output logic [9:0]    range_hi,
@@ -97,14 +97,21 @@ module prim_setup
 
   localparam logic [383:0] ROOT_BOUND = root_table();
 
-  // A divider unit takes a job every 18 cycles, the next line's first job
-  // reaching it that many cycles after this line's.
-  localparam int         LINE_GAP   = 17;
+  // The divider takes a job every JOB_GAP + 1 cycles, so each line token
+  // waits that long after the one before it.
+  localparam int QUOTIENT_STEP = 2;
+  localparam int JOB_GAP       = 18 / QUOTIENT_STEP;
 
   localparam logic [1:0] JOB_SLOPE  = 2'd0;
   localparam logic [1:0] JOB_CENTRE = 2'd1;
   localparam logic [1:0] JOB_EDGE_A = 2'd2;
   localparam logic [1:0] JOB_EDGE_B = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    span_slot_t slot;
+    logic       negative;
+  } job_meta_t;
 
   // ==========================================================================
   // Hit test
@@ -127,7 +134,7 @@ module prim_setup
   logic               is_line;
   logic               stall;
   logic [1:0]         phase;
-  logic [2:0]         line_slot;
+  span_slot_t         line_slot;
   logic [4:0]         line_wait;
   logic               go;
 
@@ -159,11 +166,11 @@ module prim_setup
     hit = hit && setup.row_pass;
   end
 
-  // A line leaves three tokens, one for each division it needs, so it holds
-  // the decoder for two extra cycles. Only its first token takes a slot.
+  // A line leaves three tokens, one for each division it needs, and holds
+  // the decoder until the last has gone. Only its first token takes a slot.
   assign is_line   = prim.prim == PRIM_LINE;
-  assign stall     = hit && phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy)
-                                              || (is_line && line_wait != 5'd0));
+  assign stall     = hit && ((phase == 2'd0 && (queue_full || (prim.prim == PRIM_POINT && setup.point_busy)))
+                             || (is_line && line_wait != 5'd0));
   assign go        = prim_valid && hit && !stall;
   assign prim_take = prim_valid && !stall && (!(is_line && hit) || phase == 2'd2);
   assign alloc     = go && phase == 2'd0;
@@ -189,8 +196,8 @@ module prim_setup
       line_wait <= '0;
     end else if (clear) begin
       line_wait <= '0;
-    end else if (alloc && is_line) begin
-      line_wait <= 5'(LINE_GAP);
+    end else if (go && is_line) begin
+      line_wait <= 5'(JOB_GAP);
     end else if (line_wait != 5'd0) begin
       line_wait <= line_wait - 5'd1;
     end
@@ -203,7 +210,7 @@ module prim_setup
   logic               s1_valid;
   prim_t              s1_kind;
   logic [1:0]         s1_phase;
-  logic [2:0]         s1_slot;
+  span_slot_t         s1_slot;
   logic signed [16:0] s1_xa;
   logic signed [16:0] s1_ya;
   logic signed [16:0] s1_xb;
@@ -215,7 +222,6 @@ module prim_setup
   logic [9:0]         s1_win_hi;
   logic               s1_win_empty;
   logic [12:0]        s1_band;
-  logic [12:0]        s1_row_top;
   logic [10:0]        s1_bitmap_row;
   logic [13:0]        s1_source;
   logic [11:0]        s1_stride;
@@ -239,13 +245,12 @@ module prim_setup
     s1_xb         <= xb;
     s1_yb         <= yb;
     s1_v          <= row_centre - ya;
-    s1_edge_a     <= setup.edge_lo - ya;
-    s1_edge_b     <= setup.edge_hi - ya;
+    s1_edge_a     <= setup.line_lo + 17'sd8 - ya;
+    s1_edge_b     <= setup.line_hi - 17'sd8 - ya;
     s1_win_lo     <= setup.win_lo;
     s1_win_hi     <= setup.win_hi;
     s1_win_empty  <= setup.win_empty;
     s1_band       <= setup.line_band;
-    s1_row_top    <= setup.row_top;
     s1_bitmap_row <= bitmap_row[10:0];
     s1_source     <= setup.bitmap_source;
     s1_stride     <= setup.bitmap_stride;
@@ -260,7 +265,7 @@ module prim_setup
   logic               s2_valid;
   prim_t              s2_kind;
   logic [1:0]         s2_phase;
-  logic [2:0]         s2_slot;
+  span_slot_t         s2_slot;
   logic signed [16:0] s2_x0;
   logic signed [16:0] s2_x1;
   logic [4:0]         s2_cover_a;
@@ -279,7 +284,6 @@ module prim_setup
   logic [12:0]        s2_band;
   logic [26:0]        s2_dy_square;
   logic [13:0]        s2_texel_row;
-  logic signed [11:0] s2_bitmap_x;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
@@ -305,8 +309,8 @@ module prim_setup
     s2_slot        <= s1_slot;
     s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
-    s2_cover_a     <= clamp16(s1_ya - signed'({4'd0, s1_row_top}));
-    s2_cover_b     <= clamp16(s1_yb - signed'({4'd0, s1_row_top}));
+    s2_cover_a     <= clamp16(s1_ya - row_top);
+    s2_cover_b     <= clamp16(s1_yb - row_top);
     s2_ex          <= s1_xb - s1_xa;
     s2_ey          <= s1_yb - s1_ya;
     s2_xa          <= 16'(s1_xa);
@@ -321,7 +325,6 @@ module prim_setup
     s2_band        <= s1_band;
     s2_dy_square   <= 27'(s1_dy * s1_dy);
     s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
-    s2_bitmap_x    <= 12'(s1_xa >>> 4);
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
     s2_format      <= s1_format;
@@ -334,7 +337,7 @@ module prim_setup
   logic               s3_valid;
   prim_t              s3_kind;
   logic [1:0]         s3_phase;
-  logic [2:0]         s3_slot;
+  span_slot_t         s3_slot;
   logic signed [15:0] s3_x0;
   logic signed [15:0] s3_x1;
   logic signed [15:0] s3_xa;
@@ -357,15 +360,18 @@ module prim_setup
   logic [12:0]        s3_band;
   logic [26:0]        s3_reach;
   logic [16:0]        s3_row_bit;
-  logic signed [11:0] s3_bitmap_x;
   logic [3:0]         s3_format;
 
   // Each vertex row is clamped to the pixel row first, so cy is the distance
   // between the two clamped values.
+  logic signed [11:0] s2_bitmap_x;
+  logic signed [11:0] s3_bitmap_x;
   logic [4:0]         s2_cover_lo;
   logic [4:0]         s2_cover_hi;
   range_t             s2_bitmap_range;
 
+  assign s2_bitmap_x     = s2_xa[15:4];
+  assign s3_bitmap_x     = s3_xa[15:4];
   assign s2_cover_lo     = s2_cover_a < s2_cover_b ? s2_cover_a : s2_cover_b;
   assign s2_cover_hi     = s2_cover_a < s2_cover_b ? s2_cover_b : s2_cover_a;
   assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
@@ -402,7 +408,6 @@ module prim_setup
     s3_band          <= s2_band;
     s3_reach         <= setup.point_outer - s2_dy_square;
     s3_row_bit       <= {14'(s2_source + s2_texel_row), 3'd0};
-    s3_bitmap_x      <= s2_bitmap_x;
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
@@ -456,7 +461,7 @@ module prim_setup
 
   logic               s4_valid;
   prim_t              s4_kind;
-  logic [2:0]         s4_slot;
+  span_slot_t         s4_slot;
   range_t             s4_range;
   logic [26:0]        s4_reach;
   logic [3:0]         s4_root_exponent;
@@ -521,7 +526,7 @@ module prim_setup
 
   logic               s5_valid;
   prim_t              s5_kind;
-  logic [2:0]         s5_slot;
+  span_slot_t         s5_slot;
   range_t             s5_range;
   logic [26:0]        s5_reach;
   logic signed [15:0] s5_xa;
@@ -627,7 +632,7 @@ module prim_setup
   // both edges of the band py -/+ (W+10) for x-major lines.
   logic        j1_valid;
   logic [1:0]  j1_kind;
-  logic [2:0]  j1_slot;
+  span_slot_t  j1_slot;
   logic        j1_negative;
   logic [16:0] j1_factor;
   logic [14:0] j1_ex;
@@ -683,7 +688,7 @@ module prim_setup
   // over two stages, so no stage holds a long carry chain.
   logic        j2_valid;
   logic [1:0]  j2_kind;
-  logic [2:0]  j2_slot;
+  span_slot_t  j2_slot;
   logic        j2_negative;
   logic [14:0] j2_factor;
   logic [14:0] j2_den;
@@ -718,7 +723,7 @@ module prim_setup
   logic [24:0] j3_low;
   logic [23:0] j3_high;
   logic [14:0] j3_den;
-  logic [5:0]  j3_meta;
+  job_meta_t   j3_meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -738,10 +743,9 @@ module prim_setup
   end
 
   logic        j4_valid;
-  logic [1:0]  j4_unit;
   logic [31:0] j4_num;
   logic [14:0] j4_den;
-  logic [5:0]  j4_meta;
+  job_meta_t   j4_meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -754,11 +758,6 @@ module prim_setup
   always_ff @(posedge clk) begin
     j4_den  <= j3_den;
     j4_meta <= j3_meta;
-    case (j3_kind)
-      JOB_SLOPE:  j4_unit <= 2'd0;
-      JOB_EDGE_B: j4_unit <= 2'd2;
-      default:    j4_unit <= 2'd1;
-    endcase
     if (j3_kind == JOB_SLOPE) begin
       j4_num <= {1'b0, j3_factor, 16'd0};
     end else begin
@@ -767,23 +766,20 @@ module prim_setup
   end
 
   // ---------------------------------------------------------------- divider
-  // Each job of a line has its own unit, so a line holds the divider for
-  // LINE_GAP cycles and the next line waits at the hit test.
   logic        quot_valid;
   logic [16:0] quot;
   logic        quot_sat;
-  logic [5:0]  quot_meta;
+  job_meta_t   quot_meta;
   logic        divider_active;
 
   setup_divider #(
-    .META  (6),
-    .UNITS (3)
+    .META      ($bits(job_meta_t)),
+    .STEP_BITS (QUOTIENT_STEP)
   ) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (clear),
     .in_valid  (j4_valid),
-    .in_unit   (j4_unit),
     .in_num    (j4_num),
     .in_den    (j4_den),
     .in_meta   (j4_meta),
@@ -802,9 +798,9 @@ module prim_setup
   logic               quot_negative;
   logic signed [18:0] quot_offset;
 
-  assign quot_kind     = quot_meta[5:4];
-  assign look_slot     = quot_meta[3:1];
-  assign quot_negative = quot_meta[0];
+  assign quot_kind     = quot_meta.kind;
+  assign look_slot     = quot_meta.slot;
+  assign quot_negative = quot_meta.negative;
 
   always_comb begin
     if (quot_sat) begin
@@ -816,7 +812,7 @@ module prim_setup
 
   logic               r1_valid;
   logic [1:0]         r1_kind;
-  logic [2:0]         r1_slot;
+  span_slot_t         r1_slot;
   logic signed [18:0] r1_offset;
   logic signed [18:0] r1_xa;
   logic signed [14:0] r1_low_margin;
@@ -848,7 +844,7 @@ module prim_setup
   // The margins make the pixel range a superset of the lit pixels.
   logic               r2_valid;
   logic [1:0]         r2_kind;
-  logic [2:0]         r2_slot;
+  span_slot_t         r2_slot;
   logic signed [18:0] r2_low;
   logic signed [18:0] r2_high;
   range_t             r2_static;
@@ -898,7 +894,7 @@ module prim_setup
 
   // The pixel range is clipped one stage later, after the two edges meet.
   logic               r3_valid;
-  logic [2:0]         r3_slot;
+  span_slot_t         r3_slot;
   logic signed [15:0] r3_low;
   logic signed [15:0] r3_high;
   range_t             r3_static;
