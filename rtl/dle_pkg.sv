@@ -10,8 +10,8 @@ package dle_pkg;
   localparam int LINE_WORDS = 200;    // words per lane bank for 800 pixels
   localparam int ACTIVE_W   = 800;
   localparam int ACTIVE_H   = 480;
-  localparam int PAINTS     = 2;      // paint table entries
-  localparam int SPANS      = 2;      // span queue entries
+  localparam int PAINTS     = 4;      // paint table entries
+  localparam int SPANS      = 4;      // span queue entries
 
   typedef logic [$clog2(PAINTS)-1:0] paint_index_t;
   typedef logic [$clog2(SPANS)-1:0]  span_slot_t;
