@@ -505,17 +505,45 @@ proc clock_source { inst pin } {
   return [$cell getName]
 }
 
+# Spare flops stay off the chains, with every input tied low and Q open.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
+set spare_gates 0
+set spare_faults {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if { [string match spare_* [$inst getName]] } {
+    if { [string match sg13g2_tie* $master] } {
+      continue
+    }
+    if { [string match sg13g2_*df* $master] } {
+      incr spare_flops
+    } else {
+      incr spare_gates
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a net"
+      } elseif { [$iterm isInputSignal] && ($driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo") } {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] not tied low"
+      }
+    }
+    continue
+  }
   if { [string match sg13g2_sdf* $master] } {
     incr scan_flops
   } elseif { [string match sg13g2_df* $master] } {
     incr plain_flops
   }
 }
-check [expr { $plain_flops == 0 }] "every flip-flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+check [expr { $plain_flops == 0 }] "every flip-flop is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare)"
+check [expr { $spare_gates + $spare_flops > 0 && [llength $spare_faults] == 0 }] \
+  "$spare_gates spare gates and $spare_flops spare flops, inputs tied low and outputs open ([llength $spare_faults] not[expr { [llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : "" }])"
 
 set lengths {}
 set chained 0
@@ -601,7 +629,7 @@ check [expr { $chained == $scan_flops }] "every scan flop is on a chain ($chaine
 # Scan enable reaches every scan flop from the scan_en pad through buffers.
 set unreached 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     if { ![regexp {^u_pad_scan_en[./]} [clock_source $inst SCE]] } {
       incr unreached
     }
