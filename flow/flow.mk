@@ -289,8 +289,8 @@ cs-race: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef
 # large and then shrunk.
 CONVERT_EXE     ?= $(shell command -v convert)
 
-.PHONY: layout_images
-layout_images: $(FINAL_DEF) $(PLACED_DEF)
+.PHONY: layout_images routed_image
+layout_images: $(FINAL_DEF) $(PLACED_DEF) routed_image
 	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen $(flow_make) run OPENROAD_EXE=$(IMAGE_EXE) \
 	  RUN_SCRIPT=$(FLOW_MK_DIR)/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
@@ -300,6 +300,18 @@ layout_images: $(FINAL_DEF) $(PLACED_DEF)
 	  IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(IMAGE_DIR)/adak_dle_placement.png
 	$(CONVERT_EXE) $(IMAGE_DIR)/adak_dle_layout.png -resize 800x800 -colors 64 $(IMAGE_DIR)/adak_dle_layout.png
 	$(CONVERT_EXE) $(IMAGE_DIR)/adak_dle_placement.png -resize 800x800 -colors 64 $(IMAGE_DIR)/adak_dle_placement.png
+
+# The routed layout with its wires and the supply grid: TopMetal1 and
+# TopMetal2 straps and ring, and the Metal5 straps over the SRAMs.
+ROUTED_IMAGE    := $(IMAGE_DIR)/adak_dle_routed.png
+
+routed_image: $(FINAL_DEF)
+	mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen $(flow_make) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(FLOW_MK_DIR)/layout_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
+	  IMAGE_DEF=$(FINAL_DEF) IMAGE_VIEW=layout_picture_grid.tcl IMAGE_WIDTH=3200 \
+	  IMAGE_FILE=$(ROUTED_IMAGE)
+	$(CONVERT_EXE) $(ROUTED_IMAGE) -resize 1600x1600 -colors 128 $(ROUTED_IMAGE)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -7,5 +7,6 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::show "source [file join [file dirname [info script]] layout_picture_view.tcl]" false
+set view [expr { [info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "layout_picture_view.tcl" }]
+gui::show "source [file join [file dirname [info script]] $view]" false
 exit
