@@ -33,10 +33,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # turned list macro), so that every strap keeps the clearance below from
 # every such edge, whatever the outline. Of the offsets that keep it, the
 # one with the widest clearance is taken.
+#
+# The VDD and VSS straps stand half a pitch apart, so every edge counts
+# modulo 50 um, and a core about 90 um smaller than the frozen one left no
+# offset with the clearance. The pitch is then shortened in steps of 0.5 um,
+# with the spacing inside a pair, until an offset fits. It is never
+# lengthened, so that the drop never grows.
 set ::strap_width     6.0
-set ::strap_spacing   44.0
 set ::strap_pitch     100.0
 set ::strap_clearance 2.0
+set ::pitch_step      0.5
+set ::pitch_floor     90.0
 
 set pdn_block [ord::get_db_block]
 set pdn_dbu   [$pdn_block getDbUnitsPerMicron]
@@ -57,49 +64,54 @@ if { [llength $macro_x_edges] == 0 } {
   utl::error FLW 921 "No macro found for the strap offsets."
 }
 
-# Straps of a pair stand at offset and offset + width + spacing from the
-# origin, repeated at the pitch, and pdngen measures the offset to a strap's
-# centre line. The clearance from an edge is its distance to the nearer side
+# Straps of a pair stand at offset and offset + pitch / 2 from the origin,
+# repeated at the pitch, and pdngen measures the offset to a strap's centre
+# line. The clearance from an edge is its distance to the nearer side
 # of the nearest strap, negative where a strap covers the edge.
-proc strap_clearance { edges origin offset } {
+proc strap_clearance { edges origin offset pitch } {
   set worst 1e9
-  foreach centre [list $offset [expr { $offset + $::strap_width + $::strap_spacing }]] {
+  foreach centre [list $offset [expr { $offset + $pitch / 2.0 }]] {
     foreach edge $edges {
-      set t [expr { fmod($edge - $origin - $centre, $::strap_pitch) }]
+      set t [expr { fmod($edge - $origin - $centre, $pitch) }]
       if { $t < 0 } {
-        set t [expr { $t + $::strap_pitch }]
+        set t [expr { $t + $pitch }]
       }
-      set distance [expr { min($t, $::strap_pitch - $t) - $::strap_width / 2.0 }]
+      set distance [expr { min($t, $pitch - $t) - $::strap_width / 2.0 }]
       set worst [expr { min($worst, $distance) }]
     }
   }
   return $worst
 }
 
-proc strap_offset { layer edges origin } {
-  set best_offset ""
-  set best_clearance -1e9
-  for { set step 0 } { $step < round($::strap_pitch * 10) } { incr step } {
-    set offset [expr { $step / 10.0 }]
-    set clearance [strap_clearance $edges $origin $offset]
-    if { $clearance > $best_clearance + 1e-9 } {
-      set best_offset $offset
-      set best_clearance $clearance
+# Pitch and offset of a layer's straps
+proc strap_place { layer edges origin } {
+  for { set pitch $::strap_pitch } { $pitch >= $::pitch_floor - 1e-9 } \
+      { set pitch [expr { $pitch - $::pitch_step }] } {
+    set best_offset ""
+    set best_clearance -1e9
+    for { set step 0 } { $step < round($pitch * 10) } { incr step } {
+      set offset [expr { $step / 10.0 }]
+      set clearance [strap_clearance $edges $origin $offset $pitch]
+      if { $clearance > $best_clearance + 1e-9 } {
+        set best_offset $offset
+        set best_clearance $clearance
+      }
+    }
+    if { $best_clearance >= $::strap_clearance } {
+      utl::info FLW 923 [format "%s strap pitch %.1f um, offset %.1f um, %.2f um clear of %d macro edges" \
+                           $layer $pitch $best_offset $best_clearance [llength $edges]]
+      return [list $pitch $best_offset]
     }
   }
-  if { $best_clearance < $::strap_clearance } {
-    utl::error FLW 922 [format "%s straps: no offset keeps %.2f um from the macro edges (best %.2f um)." \
-                          $layer $::strap_clearance $best_clearance]
-  }
-  utl::info FLW 923 [format "%s strap offset %.1f um, %.2f um clear of %d macro edges" \
-                       $layer $best_offset $best_clearance [llength $edges]]
-  return $best_offset
+  utl::error FLW 922 [format "%s straps: no pitch from %.1f to %.1f um keeps %.2f um from the macro edges." \
+                        $layer $::strap_pitch $::pitch_floor $::strap_clearance]
 }
 
-set tm1_offset [strap_offset TopMetal1 $macro_x_edges [expr { [$pdn_core xMin] / double($pdn_dbu) }]]
+lassign [strap_place TopMetal1 $macro_x_edges [expr { [$pdn_core xMin] / double($pdn_dbu) }]] tm1_pitch tm1_offset
 if { [llength $macro_y_edges] > 0 } {
-  set tm2_offset [strap_offset TopMetal2 $macro_y_edges [expr { [$pdn_core yMin] / double($pdn_dbu) }]]
+  lassign [strap_place TopMetal2 $macro_y_edges [expr { [$pdn_core yMin] / double($pdn_dbu) }]] tm2_pitch tm2_offset
 } else {
+  set tm2_pitch  $::strap_pitch
   set tm2_offset 20.0
 }
 
@@ -115,10 +127,12 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
              -widths 8.0 -spacings 5.0 -core_offsets 4.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::strap_width -spacing $::strap_spacing \
-               -pitch $::strap_pitch -offset $tm1_offset -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::strap_width -spacing $::strap_spacing \
-               -pitch $::strap_pitch -offset $tm2_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::strap_width \
+               -spacing [expr { $tm1_pitch / 2.0 - $::strap_width }] \
+               -pitch $tm1_pitch -offset $tm1_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::strap_width \
+               -spacing [expr { $tm2_pitch / 2.0 - $::strap_width }] \
+               -pitch $tm2_pitch -offset $tm2_offset -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
