@@ -12,7 +12,17 @@ set core_y [expr { [$core yMin] / double($dbu) }]
 set core_w [expr { [$core dx] / double($dbu) }]
 set core_h [expr { [$core dy] / double($dbu) }]
 
-set row_height  3.78
+foreach row [$block getRows] {
+  set site [$row getSite]
+  if { [$site getClass] eq "CORE" } {
+    set ::site_width [expr { [$site getWidth] / double($dbu) }]
+    set row_height   [expr { [$site getHeight] / double($dbu) }]
+    break
+  }
+}
+if { ![info exists row_height] } {
+  utl::error FLW 912 "No core row to take the site from."
+}
 
 # ------------------------------------------------------------------------------
 # Keep-out at the southwest core corner
@@ -62,7 +72,7 @@ set plain_halo 40
 
 # Site grid rounded up, so that a gap measured from a snapped edge stays whole.
 proc site_ceil { x } {
-  return [expr { ceil($x / 0.48 - 1e-6) * 0.48 }]
+  return [expr { ceil($x / $::site_width - 1e-6) * $::site_width }]
 }
 
 # Place a macro with its lower-left corner at x, y in the core, snapped to the
@@ -113,6 +123,13 @@ set list_channel     84.0
 set scanout_margin  200.0
 set pair_height [expr { 2 * $linebuf_height + $lane_channel }]
 set array_width [expr { 2 * $linebuf_width + $column_gap }]
+
+# The scanout margin takes at most 45% of the width that the list and the
+# array leave free. On a smaller core both sides then narrow: with the
+# margin fixed, a core 91 um smaller took it all from the list's channel,
+# and global routing overflowed there on 700 gcell edges.
+set free_width  [expr { $core_w - $list_depth - $array_width }]
+set scanout_margin [expr { min($scanout_margin, 0.45 * $free_width) }]
 set array_x     [site_ceil [expr { max($list_depth + $list_channel, $core_w - $scanout_margin - $array_width) }]]
 
 foreach lane {0 1 2 3} {
