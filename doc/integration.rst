@@ -147,3 +147,59 @@ neither the DEF (``build/flow/final/adak_dle.def``) nor the SPEF.
 
 The open items of the layout and sign-off are listed in the README, with the
 figures that each rests on.
+
+8 Spare Cells
+=============
+
+The core contains 328 spare cells for changes in the metal layers alone,
+296 gates and 32 flip-flops, named ``spare_<cell>_<n>`` (for example
+``spare_nand2_1_17``). They are added by ``flow/spare_cells.tcl`` after
+global placement and scan stitching, and the detailed placement legalizes
+them with the logic. Their kinds are given in the following table.
+
+====================  =====  ===========================================
+Cell                  Count  Use
+====================  =====  ===========================================
+``sg13g2_inv_2``      40     inversion
+``sg13g2_inv_4``      16     inversion, stronger drive
+``sg13g2_buf_2``      24     buffering, delay
+``sg13g2_buf_4``      16     buffering of longer nets
+``sg13g2_nand2_1``    40     two-input logic
+``sg13g2_nor2_1``     40     two-input logic
+``sg13g2_and2_1``     24     two-input logic
+``sg13g2_or2_1``      24     two-input logic
+``sg13g2_xor2_1``     16     comparison, parity
+``sg13g2_mux2_1``     24     selection
+``sg13g2_a21oi_1``    16     AND-OR with inversion
+``sg13g2_o21ai_1``    16     OR-AND with inversion
+``sg13g2_dfrbpq_1``   24     register with asynchronous reset
+``sg13g2_sdfrbpq_1``  8      scan register with asynchronous reset
+====================  =====  ===========================================
+
+The spares are shared out in proportion to the logic. The core is divided
+into 8 by 8 bins (283.5 um square on the frozen core), the placed standard
+cells of each bin are counted by their centres, and each bin gets its share
+of the 328 spares, rounded by largest remainder. Bins without logic, under
+the macros or the keep-out, get none, and in the release layout 57 of the
+64 bins hold between 1 and 11 spares.
+The kinds are spread evenly along one sequence before it is cut into the
+bins' shares, so every bin holds a mix. Within a bin the spares stand on
+every fourth of the cells nearest the bin's centre of logic, which is the
+mean of its cell centres. The figures of each run are written to
+``spare_cells.rpt`` among the flow's reports.
+
+Every spare input is tied low by an ``sg13g2_tielo`` cell named
+``spare_tie_<n>``, which serves at most 8 pins of one bin, and every output
+is left open. Gates and flip-flops never share a tie cell. The flip-flops therefore sit in reset with their clock,
+data and scan pins low, so none joins a scan chain or the clock tree and
+none drives a functional net. The gates, their tie cells and tie nets carry
+dont_touch, so that repair leaves them alone. The flip-flops and their tie
+cells carry none, because the clock tree builder stops on a flip-flop
+under dont_touch. To use a gate in a change, its dont_touch is cleared,
+its inputs are moved from the tie net to the new logic and its output is
+connected.
+
+The spares and their 119 tie cells take 5,436 um2, which counts in the
+utilization and raises it by 0.1 points. The floorplan check counts them
+apart from the scan flops and fails if any spare input is not tied low or
+any spare output drives a net.
