@@ -173,9 +173,11 @@ mid-span. The findings are listed in the following table.
        the hit test about 100 cycles. The bound then gives 3,029 to 3,045
        cycles against the 2,934 bar.
      - serious
-     - A7 and A8 are dropped. A9, one multiplier in setup stage 2 for the
-       point, bitmap and line products, takes their place and costs no
-       cycle.
+     - A8 is dropped, and A9, one multiplier in setup stage 2 for the
+       point, bitmap and line products, is added at no cycle cost. A7 was
+       built and measured before it was dropped: the busiest line rose by
+       9 cycles, not 510 to 735, because the span queue keeps the issue
+       stage supplied. A7 is taken with that figure.
      - bench run test=workload, ``bench_line_cycles`` held to 2,934 by a
        goal
    * - AR-2
@@ -201,8 +203,10 @@ mid-span. The findings are listed in the following table.
        waits on a paint entry, also at 1.0 (510 one-group points each after
        its own COLOR_RGB take about 1,400 cycles, the bound gave 660).
      - serious
-     - A6 is dropped and the table keeps four entries. The bound gets
-       term K for spans that take a new paint entry.
+     - A6 is dropped and the table keeps four entries. Built and
+       measured, two entries put a new entry every 7.0 cycles, against 3.5
+       with four. The bound gets term K for spans that take a new paint
+       entry.
      - unit bench engine_front, case paint_waits
    * - AR-5
      - An underrun, scanout reset, display enable or BIST entry ends a line
@@ -239,10 +243,11 @@ mid-span. The findings are listed in the following table.
        registers assumes the equality it should prove.
      - moderate
      - Synthesis joins only registers that it proves equal over every input
-       sequence, resets included. The join is taken only if the
-       equivalence check of the flow proves the joined netlist against the
-       RTL.
-     - equivalence check of the placed netlist
+       sequence, resets included. The join was to be taken only if the
+       equivalence check of the flow proved the joined netlist against the
+       RTL. That check ended undecided after 1,444 s, with 405 registers
+       left without a partner, so A5 is not taken.
+     - equivalence check of the joined netlist (area recovery record)
    * - AR-9
      - The queue was stated as six entries in section 2.1 and eight in
        section 2, the fetch unit's waits omitted the line holds, and the
