@@ -53,13 +53,12 @@ module bitmap_unit
   endfunction
 
   // ==========================================================================
-  // Cycle t: bank read and lane positions
+  // Cycle t: bank read
   // ==========================================================================
 
-  logic                  bitmap_group;
-  logic                  drawable;
-  logic [LANES-1:0]      lane_valid;
-  logic [LANES-1:0][6:0] lane_position;
+  logic             bitmap_group;
+  logic             drawable;
+  logic [LANES-1:0] lane_valid;
 
   assign bitmap_group = group_valid & (group_prim == PRIM_BITMAP);
   assign drawable     = group_bmp.format <= FORMAT_ARGB4;
@@ -68,22 +67,20 @@ module bitmap_unit
   assign bmp_addr0 = 10'((group_bmp.word + 11'd1) >> 1);
   assign bmp_addr1 = group_bmp.word[10:1];
 
-  // Only the low seven bits of a texel address are kept. The read holds the
-  // even word in its low half, so byte (address / 8) mod 16 of it starts the
-  // texel whether the window begins on an even or an odd word.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_position
-    assign lane_valid[lane]    = bitmap_group & drawable & group_lane_mask[lane];
-    assign lane_position[lane] = group_bmp.lane0_bit[6:0] + 7'(lane << group_bmp.bpp_log2);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_valid
+    assign lane_valid[lane] = bitmap_group & drawable & group_lane_mask[lane];
   end
 
   // ==========================================================================
   // Cycles t+1 to t+3: wait for the banks
   // ==========================================================================
 
-  logic [2:0][LANES-1:0]      job_valid;
-  logic [2:0][LANES-1:0][6:0] job_position;
-  logic [2:0][2:0]            job_format;
-  logic [2:0][23:0]           job_color;
+  // Only lane 0's bit address travels. The other lanes follow it at one
+  // texel each, and the texel size is a function of the format.
+  logic [2:0][LANES-1:0] job_valid;
+  logic [2:0][6:0]       job_position;
+  logic [2:0][2:0]       job_format;
+  logic [2:0][23:0]      job_color;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +93,7 @@ module bitmap_unit
   end
 
   always_ff @(posedge clk) begin
-    job_position <= {job_position[1:0], lane_position};
+    job_position <= {job_position[1:0], group_bmp.lane0_bit[6:0]};
     job_format   <= {job_format[1:0], group_bmp.format[2:0]};
     job_color    <= {job_color[1:0], group_color};
   end
@@ -112,40 +109,62 @@ module bitmap_unit
   end
 
   // ==========================================================================
-  // Cycle t+3: texel select and unpack
+  // Cycle t+3: texel select
   // ==========================================================================
 
+  logic [2:0] texel_size_log2;
+
+  assign texel_size_log2 = job_format[2][2] ? 3'd4 : {1'b0, job_format[2][1:0]};
+
+  // Only the low seven bits of a texel address are kept. The read holds the
+  // even word in its low half, so byte (address / 8) mod 16 of it starts the
+  // texel whether the window begins on an even or an odd word. A 16-bit
+  // texel starts on a byte, so its low byte passes the shift unchanged.
+  logic [LANES-1:0]       texel_valid;
+  logic [LANES-1:0][15:0] texel_bits;
+  logic [2:0]             texel_format;
+  logic [23:0]            texel_color;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_texel
-    logic [3:0]  byte_index;
-    logic [3:0]  byte_next;
-    logic [7:0]  low_byte;
-    logic [7:0]  high_byte;
-    logic [7:0]  packed_bits;
-    logic [31:0] argb;
+    logic [6:0] position;
+    logic [3:0] byte_index;
+    logic [3:0] byte_next;
+    logic [7:0] low_byte;
+    logic [7:0] high_byte;
 
-    assign byte_index  = job_position[2][lane][6:3];
-    assign byte_next   = byte_index + 4'd1;
-    assign low_byte    = window[byte_index];
-    assign high_byte   = window[byte_next];
-    assign packed_bits = low_byte << job_position[2][lane][2:0];
-    assign argb        = unpack(job_format[2], packed_bits, {high_byte, low_byte}, job_color[2]);
-
-    logic        texel_valid;
-    logic [31:0] texel_argb;
+    assign position   = job_position[2] + 7'(lane << texel_size_log2);
+    assign byte_index = position[6:3];
+    assign byte_next  = byte_index + 4'd1;
+    assign low_byte   = window[byte_index];
+    assign high_byte  = window[byte_next];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        texel_valid <= 1'b0;
+        texel_valid[lane] <= 1'b0;
       end else begin
-        texel_valid <= job_valid[2][lane] & ~cancel;
+        texel_valid[lane] <= job_valid[2][lane] & ~cancel;
       end
     end
 
     always_ff @(posedge clk) begin
-      texel_argb <= argb;
+      texel_bits[lane] <= {high_byte, low_byte << position[2:0]};
     end
+  end
 
-    assign texel[lane] = {texel_valid, texel_argb};
+  always_ff @(posedge clk) begin
+    texel_format <= job_format[2];
+    texel_color  <= job_color[2];
+  end
+
+  // ==========================================================================
+  // Cycle t+4: unpack
+  // ==========================================================================
+
+  // The colour is held once for the four lanes, and each lane keeps only its
+  // texel bits, so the unpack follows the register.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_unpack
+    assign texel[lane] = {texel_valid[lane],
+                          unpack(texel_format, texel_bits[lane][7:0], texel_bits[lane], texel_color)};
   end
 
 endmodule
