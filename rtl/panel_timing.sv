@@ -107,22 +107,16 @@ module panel_timing
   // Pixel FIFO
   // ==========================================================================
 
-  logic [LANE_BITS-1:0]  lane;
-  logic                  active;
-  logic [ENTRY_BITS-1:0] pixel_word;
-  logic [17:0]           pixel;
+  logic [LANE_BITS-1:0] lane;
+  logic                 active;
+  logic [17:0]          pixel;
 
+  // The head word stays in the FIFO's read register while its four pixels
+  // are sent, and is popped with the last of them.
   assign lane     = h[LANE_BITS-1:0];
   assign active   = running & (h < 11'(ACTIVE_W)) & (v < 10'(ACTIVE_H));
-  assign fifo_pop = active & (lane == '0) & ~fifo_empty;
-
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      pixel_word <= fifo_data;
-    end
-  end
-
-  assign pixel = (lane == '0) ? fifo_data[17:0] : pixel_word[18*lane +: 18];
+  assign fifo_pop = active & (lane == '1) & ~fifo_empty;
+  assign pixel    = fifo_data[18*lane +: 18];
 
   // ==========================================================================
   // Panel outputs

@@ -238,100 +238,87 @@ module scanout_read
   // Display buffer read
   // ==========================================================================
 
-  logic [7:0] send_left;
-  logic       send_read;
-  logic [7:0] read_addr;
-  logic       issue;
-  logic       s1_valid;
-  logic       s2_valid;
-  logic       s2_read;
-  logic       s2_buf;
-  logic [7:0] s2_addr;
-  logic       s3_valid;
-  logic       s3_read;
-  logic       s3_buf;
+  logic sending;
+  logic send_read;
+  logic issue;
+  logic s1_valid;
+  logic s2_valid;
+  logic s2_read;
+  logic s3_valid;
+  logic s3_read;
 
-  // One word in flight at a time keeps wr_full exact, and at five cycles a
-  // word the read still runs about two and a half times the pixel rate.
-  assign issue = run & ~token_event & (send_left != 8'd0) & ~fifo_full
-               & ~(s1_valid | s2_valid | s3_valid | fifo_wr_en);
+  // One word in flight at a time keeps wr_full exact, and at four cycles a
+  // word the read still runs three times the pixel rate.
+  assign issue = run & ~token_event & sending & ~fifo_full & ~(s1_valid | s2_valid | s3_valid);
+
+  // The read address is the word counter itself. It moves on after stage 2
+  // has taken it for the clear, and the buffer is the display buffer, since
+  // the token comes long after the last word of a line has been read.
+  assign scan_rd_buf = display_buf;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      send_left    <= '0;
+      sending      <= 1'b0;
       send_read    <= 1'b0;
-      read_addr    <= '0;
       s1_valid     <= 1'b0;
       scan_rd_en   <= 1'b0;
       scan_rd_addr <= '0;
-      scan_rd_buf  <= 1'b0;
       s2_valid     <= 1'b0;
       s2_read      <= 1'b0;
-      s2_buf       <= 1'b0;
-      s2_addr      <= '0;
       s3_valid     <= 1'b0;
       s3_read      <= 1'b0;
-      s3_buf       <= 1'b0;
-      fifo_wr_en   <= 1'b0;
     end else if (!run) begin
-      send_left    <= '0;
+      sending      <= 1'b0;
       s1_valid     <= 1'b0;
       scan_rd_en   <= 1'b0;
       s2_valid     <= 1'b0;
       s2_read      <= 1'b0;
       s3_valid     <= 1'b0;
       s3_read      <= 1'b0;
-      fifo_wr_en   <= 1'b0;
     end else begin
       if (token_event) begin
-        send_left <= line_shown ? 8'(LINE_WORDS) : 8'd0;
-        send_read <= render_valid & ~engine_owes & ~render_lost;
-        read_addr <= '0;
-      end else if (issue) begin
-        send_left <= send_left - 8'd1;
-        read_addr <= read_addr + 8'd1;
+        sending      <= line_shown;
+        send_read    <= render_valid & ~engine_owes & ~render_lost;
+        scan_rd_addr <= '0;
+      end else begin
+        if (issue && scan_rd_addr == LAST_WORD) begin
+          sending <= 1'b0;
+        end
+        if (s2_valid) begin
+          scan_rd_addr <= scan_rd_addr + 8'd1;
+        end
       end
 
-      s1_valid     <= issue;
-      scan_rd_en   <= issue & send_read;
-      scan_rd_addr <= read_addr;
-      scan_rd_buf  <= display_buf;
+      s1_valid   <= issue;
+      scan_rd_en <= issue & send_read;
 
-      s2_valid     <= s1_valid;
-      s2_read      <= scan_rd_en;
-      s2_buf       <= scan_rd_buf;
-      s2_addr      <= scan_rd_addr;
+      s2_valid   <= s1_valid;
+      s2_read    <= scan_rd_en;
 
-      s3_valid     <= s2_valid;
-      s3_read      <= s2_read;
-      s3_buf       <= s2_buf;
-
-      fifo_wr_en   <= s3_valid;
+      s3_valid   <= s2_valid;
+      s3_read    <= s2_read;
     end
   end
 
-  // pixel FIFO word, RGB666 of each lane
+  // The FIFO takes the word straight from the capture registers in stage 3.
   logic [ENTRY_BITS-1:0] read_word;
   logic [ENTRY_BITS-1:0] clear_word;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_word[18*lane +: 18]  = {lb_q[s3_buf][lane][23:18], lb_q[s3_buf][lane][15:10], lb_q[s3_buf][lane][7:2]};
+      read_word[18*lane +: 18]  = {lb_q[display_buf][lane][23:18], lb_q[display_buf][lane][15:10], lb_q[display_buf][lane][7:2]};
       clear_word[18*lane +: 18] = {clear_color[23:18], clear_color[15:10], clear_color[7:2]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      fifo_wr_data <= s3_read ? read_word : clear_word;
-    end
-  end
+  assign fifo_wr_en   = s3_valid;
+  assign fifo_wr_data = s3_read ? read_word : clear_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_capture_en <= 1'b0;
     end else begin
-      lb_capture_en <= run & (((send_left != 8'd0) & send_read) | scan_rd_en | s2_read);
+      lb_capture_en <= run & ((sending & send_read) | scan_rd_en | s2_read);
     end
   end
 
@@ -392,9 +379,9 @@ module scanout_read
     end else if (!run) begin
       scan_wr_en   <= '0;
     end else if (read_clear) begin
-      scan_wr_en[s2_buf]  <= '1;
-      scan_wr_en[~s2_buf] <= '0;
-      scan_wr_addr        <= s2_addr;
+      scan_wr_en[display_buf]  <= '1;
+      scan_wr_en[~display_buf] <= '0;
+      scan_wr_addr             <= scan_rd_addr;
     end else if (clear_mask != 2'b00) begin
       scan_wr_en[0] <= {LANES{clear_mask[0]}};
       scan_wr_en[1] <= {LANES{clear_mask[1]}};
@@ -413,5 +400,12 @@ module scanout_read
       clear_busy <= run & ((clear_pending != 2'b00) | (clear_mask != 2'b00));
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  token_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    token_event |-> !(s1_valid || s2_valid || s3_valid));
 
 endmodule
