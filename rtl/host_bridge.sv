@@ -37,24 +37,50 @@ module host_bridge (
 );
 
   // ------------------------------------------------------------------------
+  // Address regions
+  // ------------------------------------------------------------------------
+
+  localparam logic [1:0] REGION_NONE   = 2'd0;
+  localparam logic [1:0] REGION_LIST   = 2'd1;
+  localparam logic [1:0] REGION_BITMAP = 2'd2;
+  localparam logic [1:0] REGION_REGS   = 2'd3;
+
+  // byte ranges 0x000000, 0x010000 and 0x020000, by word address bits [21:6]
+  function automatic logic [1:0] region_of(input logic [15:0] block);
+    if (block[15:4] == 12'h000) begin
+      return REGION_LIST;
+    end else if (block[15:6] == 10'h004) begin
+      return REGION_BITMAP;
+    end else if (block == 16'h0200) begin
+      return REGION_REGS;
+    end
+    return REGION_NONE;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Write FIFO
   // ------------------------------------------------------------------------
 
-  logic [53:0] fifo_head;
+  // An address is carried as its region and the low twelve bits, which hold
+  // the word offset in every region.
+  logic [1:0]  write_region;
+  logic [45:0] fifo_head;
   logic        fifo_empty;
   logic        fifo_pop;
 
-  // A full FIFO drops the word. The core takes a word every cycle and the
-  // host sends one every eight SCLK periods, so it cannot fill at the rated
-  // clocks.
+  assign write_region = region_of(spi_write_addr[21:6]);
+
+  // A write outside the three regions is dropped here. A full FIFO drops the
+  // word too. The core takes a word every third cycle and the host sends one
+  // every eight SCLK periods, so it cannot fill at the rated clocks.
   dle_fifo_async #(
-    .WIDTH      (54),
+    .WIDTH      (46),
     .DEPTH_LOG2 (2)
   ) u_write_fifo (
     .wr_clk   (clk_spi),
     .wr_rst_n (rst_spi_n),
-    .wr_en    (spi_write_en),
-    .wr_data  ({spi_write_addr, spi_write_data}),
+    .wr_en    (spi_write_en & (write_region != REGION_NONE)),
+    .wr_data  ({write_region, spi_write_addr[11:0], spi_write_data}),
     .wr_full  (),
     .rd_clk   (clk_core),
     .rd_rst_n (rst_core_n),
@@ -68,7 +94,8 @@ module host_bridge (
   // ------------------------------------------------------------------------
 
   logic        request_toggle;
-  logic [21:0] request_addr;
+  logic [1:0]  request_region;
+  logic [11:0] request_offset;
   logic        answer_toggle;
   logic        answer_toggle_spi;
 
@@ -77,10 +104,12 @@ module host_bridge (
   always_ff @(posedge clk_spi or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
       request_toggle <= 1'b0;
-      request_addr   <= 22'd0;
+      request_region <= REGION_NONE;
+      request_offset <= 12'd0;
     end else if (spi_read_req) begin
       request_toggle <= ~request_toggle;
-      request_addr   <= spi_read_addr;
+      request_region <= region_of(spi_read_addr[21:6]);
+      request_offset <= spi_read_addr[11:0];
     end
   end
 
@@ -126,32 +155,41 @@ module host_bridge (
   // ------------------------------------------------------------------------
 
   logic        stage_valid;
+  logic        stage_settle;
   logic        stage_write;
-  logic [21:0] stage_addr;
+  logic [1:0]  stage_region;
+  logic [11:0] stage_offset;
   logic [31:0] stage_data;
   logic        read_busy;
   logic        read_start;
 
-  // writes drain ahead of a read
-  assign fifo_pop   = ~fifo_empty & ~read_busy;
-  assign read_start = read_pending & fifo_empty & ~read_busy;
+  // The arbiter reads the address and data of a list or bitmap access from
+  // this stage until its macro cycle, two cycles later, so the stage is not
+  // loaded again before then. Writes drain ahead of a read.
+  assign fifo_pop   = ~fifo_empty & ~read_busy & ~stage_valid & ~stage_settle;
+  assign read_start = read_pending & fifo_empty & ~read_busy & ~stage_valid & ~stage_settle;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stage_valid  <= 1'b0;
+      stage_settle <= 1'b0;
       stage_write  <= 1'b0;
-      stage_addr   <= 22'd0;
+      stage_region <= REGION_NONE;
+      stage_offset <= 12'd0;
       stage_data   <= 32'd0;
       request_seen <= 1'b0;
     end else begin
-      stage_valid <= fifo_pop | read_start;
+      stage_valid  <= fifo_pop | read_start;
+      stage_settle <= stage_valid;
       if (fifo_pop) begin
-        stage_write <= 1'b1;
-        stage_addr  <= fifo_head[53:32];
-        stage_data  <= fifo_head[31:0];
+        stage_write  <= 1'b1;
+        stage_region <= fifo_head[45:44];
+        stage_offset <= fifo_head[43:32];
+        stage_data   <= fifo_head[31:0];
       end else if (read_start) begin
         stage_write  <= 1'b0;
-        stage_addr   <= request_addr;
+        stage_region <= request_region;
+        stage_offset <= request_offset;
         request_seen <= request_toggle_late;
       end
     end
@@ -161,24 +199,23 @@ module host_bridge (
   // Address decode
   // ------------------------------------------------------------------------
 
-  // byte ranges 0x000000, 0x010000 and 0x020000 in word addresses
   logic in_list;
   logic in_bmp;
   logic in_regs;
 
-  assign in_list = (stage_addr[21:10] == 12'h000);
-  assign in_bmp  = (stage_addr[21:12] == 10'h004);
-  assign in_regs = (stage_addr[21:6]  == 16'h0200);
+  assign in_list = (stage_region == REGION_LIST);
+  assign in_bmp  = (stage_region == REGION_BITMAP);
+  assign in_regs = (stage_region == REGION_REGS);
 
   assign reg_write = stage_valid & stage_write & in_regs;
   assign reg_read  = stage_valid & ~stage_write & in_regs;
-  assign reg_addr  = stage_addr[5:0];
+  assign reg_addr  = stage_offset[5:0];
   assign reg_wdata = stage_data;
 
   assign host_list_req = stage_valid & in_list;
   assign host_bmp_req  = stage_valid & in_bmp;
   assign host_write    = stage_write;
-  assign host_addr     = stage_addr[11:0];
+  assign host_addr     = stage_offset;
   assign host_wdata    = stage_data;
 
   // ------------------------------------------------------------------------
@@ -197,7 +234,7 @@ module host_bridge (
       empty_answer <= 1'b0;
     end else begin
       reg_answer   <= reg_read;
-      empty_answer <= stage_valid & ~stage_write & ~in_list & ~in_bmp & ~in_regs;
+      empty_answer <= stage_valid & ~stage_write & (stage_region == REGION_NONE);
     end
   end
 

@@ -65,13 +65,10 @@ module mem_arbiter (
   // Announce stage
   // ------------------------------------------------------------------------
 
-  logic        host_req;
-  logic        announce_list;
-  logic        announce_bmp;
-  logic        announce_write;
-  logic [11:0] announce_addr;
-  logic [31:0] announce_data;
-  logic        refused_read;
+  logic host_req;
+  logic announce_list;
+  logic announce_bmp;
+  logic refused_read;
 
   assign host_req = host_list_req | host_bmp_req;
 
@@ -79,23 +76,15 @@ module mem_arbiter (
   // before it reaches any macro pin. A refused read still answers, with zero.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      announce_list  <= 1'b0;
-      announce_bmp   <= 1'b0;
-      announce_write <= 1'b0;
-      announce_addr  <= 12'd0;
-      announce_data  <= 32'd0;
-      host_err_set   <= 1'b0;
-      refused_read   <= 1'b0;
+      announce_list <= 1'b0;
+      announce_bmp  <= 1'b0;
+      host_err_set  <= 1'b0;
+      refused_read  <= 1'b0;
     end else begin
       announce_list <= host_list_req & ~bist_hold;
       announce_bmp  <= host_bmp_req & ~bist_hold;
       host_err_set  <= host_req & bist_hold;
       refused_read  <= host_req & bist_hold & ~host_write;
-      if (host_req) begin
-        announce_write <= host_write;
-        announce_addr  <= host_addr;
-        announce_data  <= host_wdata;
-      end
     end
   end
 
@@ -107,6 +96,8 @@ module mem_arbiter (
   // Access stage
   // ------------------------------------------------------------------------
 
+  // The bridge holds the write flag, address and data of a request for two
+  // cycles after it, so the macro cycle takes them from there.
   logic        access_list;
   logic        access_bmp;
   logic        access_write;
@@ -115,21 +106,17 @@ module mem_arbiter (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      access_list  <= 1'b0;
-      access_bmp   <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= 12'd0;
-      access_data  <= 32'd0;
+      access_list <= 1'b0;
+      access_bmp  <= 1'b0;
     end else begin
       access_list <= announce_list;
       access_bmp  <= announce_bmp;
-      if (announce_list | announce_bmp) begin
-        access_write <= announce_write;
-        access_addr  <= announce_addr;
-        access_data  <= announce_data;
-      end
     end
   end
+
+  assign access_write = host_write;
+  assign access_addr  = host_addr;
+  assign access_data  = host_wdata;
 
   // ------------------------------------------------------------------------
   // List macro
