@@ -226,61 +226,53 @@ module regs (
   // Read mux
   // ------------------------------------------------------------------------
 
-  logic [31:0] read_value;
-
+  // The bridge holds the address until it takes the word a cycle after
+  // reg_read, so the mux needs no register of its own.
   always_comb begin
-    read_value = 32'd0;
+    reg_rdata = 32'd0;
     case (reg_addr)
       REG_ID: begin
-        read_value = CHIP_ID;
+        reg_rdata = CHIP_ID;
       end
       REG_CTRL: begin
-        read_value[4:0] = {vsync_pol, hsync_pol, scanout_reset, engine_reset, display_en};
+        reg_rdata[4:0] = {vsync_pol, hsync_pol, scanout_reset, engine_reset, display_en};
       end
       REG_STATUS: begin
-        read_value[6:0]   = {display_active, clear_busy, |bist_fail, bist_done, bist_busy, host_err, underrun};
-        read_value[24:16] = line_started;
+        reg_rdata[6:0]   = {display_active, clear_busy, |bist_fail, bist_done, bist_busy, host_err, underrun};
+        reg_rdata[24:16] = line_started;
       end
       REG_IRQ_ENABLE: begin
-        read_value[2:0] = irq_enable;
+        reg_rdata[2:0] = irq_enable;
       end
       REG_CLEAR_COLOR: begin
-        read_value[23:0] = clear_color;
+        reg_rdata[23:0] = clear_color;
       end
       REG_BIST_RESULT: begin
-        read_value[10:0] = bist_fail;
-        read_value[16]   = bist_done;
+        reg_rdata[10:0] = bist_fail;
+        reg_rdata[16]   = bist_done;
       end
       REG_LINE_CYCLES: begin
-        read_value[11:0]  = line_cycles_last;
-        read_value[27:16] = line_cycles_max;
+        reg_rdata[11:0]  = line_cycles_last;
+        reg_rdata[27:16] = line_cycles_max;
       end
       REG_H_TOTAL: begin
-        read_value[10:0] = h_total;
+        reg_rdata[10:0] = h_total;
       end
       REG_H_SYNC: begin
-        read_value[10:0]  = hsync_start;
-        read_value[26:16] = hsync_end;
+        reg_rdata[10:0]  = hsync_start;
+        reg_rdata[26:16] = hsync_end;
       end
       REG_V_TOTAL: begin
-        read_value[9:0] = v_total;
+        reg_rdata[9:0] = v_total;
       end
       REG_V_SYNC: begin
-        read_value[9:0]   = vsync_start;
-        read_value[25:16] = vsync_end;
+        reg_rdata[9:0]   = vsync_start;
+        reg_rdata[25:16] = vsync_end;
       end
       default: begin
-        read_value = 32'd0;
+        reg_rdata = 32'd0;
       end
     endcase
-  end
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      reg_rdata <= 32'd0;
-    end else if (reg_read) begin
-      reg_rdata <= read_value;
-    end
   end
 
 endmodule
