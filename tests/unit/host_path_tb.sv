@@ -470,6 +470,33 @@ module host_path_tb;
     end
   end
 
+  // The held read word moves at most once for each request, so the SPI side
+  // never loads a word that is still on its way from the core.
+  int          read_requests;
+  int          answered_request;
+  logic [31:0] held_word;
+
+  initial begin
+    read_requests    = 0;
+    answered_request = -1;
+  end
+
+  always @(posedge clk_spi) begin
+    if (read_req) begin
+      read_requests++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      answered_request = -1;
+    end else if (read_data !== held_word) begin
+      check(answered_request != read_requests, "read word moved twice for one request");
+      answered_request = read_requests;
+    end
+    held_word = read_data;
+  end
+
   // the host and the chip never drive spi_io together
   always @(posedge sclk or negedge sclk) begin
     if (host_drive && (spi_io_oe != 4'd0)) begin
