@@ -203,8 +203,22 @@ global_route -end_incremental
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-detailed_route {*}$::env(DETAILED_ROUTE_ARGS) \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+# A call of the router that ends with markers left goes on from its own
+# wires when called again, so the route is repeated until it is clean.
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for { set round 1 } { 1 } { incr round } {
+  detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $drc_report
+  set channel [open $drc_report]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  utl::info FLW 966 "ECO route round $round: $markers markers"
+  if { $markers == 0 } {
+    break
+  }
+  if { $round == 4 } {
+    utl::error FLW 967 "ECO route left $markers markers after $round rounds"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
