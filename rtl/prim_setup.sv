@@ -215,18 +215,102 @@ module prim_setup
   logic signed [16:0] s1_ya;
   logic signed [16:0] s1_xb;
   logic signed [16:0] s1_yb;
-  logic signed [16:0] s1_v;
-  logic signed [16:0] s1_edge_a;
-  logic signed [16:0] s1_edge_b;
+  logic signed [15:0] s1_v;
   logic [9:0]         s1_win_lo;
   logic [9:0]         s1_win_hi;
   logic               s1_win_empty;
   logic [12:0]        s1_band;
-  logic [10:0]        s1_bitmap_row;
   logic [13:0]        s1_source;
-  logic [11:0]        s1_stride;
   logic [3:0]         s1_format;
   logic [10:0]        s1_width;
+  logic [16:0]        s1_operand_a;
+  logic [14:0]        s1_operand_b;
+  logic [14:0]        s1_ey_abs;
+  logic               s1_negative;
+  logic               s1_line_major;
+  logic               line_y_major;
+
+  // ---------------------------------------------------------------- product operands
+  // Each difference is formed both ways, so that its magnitude costs a mux
+  // and not a second carry chain in the hit-test cycle.
+  logic signed [16:0] ex;
+  logic [14:0]        ex_reverse;
+  logic signed [16:0] ey;
+  logic [14:0]        ey_reverse;
+  logic signed [16:0] v;
+  logic signed [16:0] v_reverse;
+  logic signed [16:0] edge_row;
+  logic signed [16:0] edge_offset;
+  logic signed [16:0] edge_reverse;
+  logic [14:0]        ex_abs;
+  logic [14:0]        ey_abs;
+  logic [14:0]        dy_abs;
+  logic [16:0]        v_abs;
+  logic [16:0]        edge_abs;
+  logic [16:0]        operand_a;
+  logic [14:0]        operand_b;
+  logic               factor_negative;
+
+  assign ex           = xb - xa;
+  assign ex_reverse   = 15'(xa - xb);
+  assign ey           = yb - ya;
+  assign ey_reverse   = 15'(ya - yb);
+  assign v            = row_centre - ya;
+  assign v_reverse    = ya - row_centre;
+  assign edge_row     = phase == 2'd2 ? setup.line_hi - 17'sd8 : setup.line_lo + 17'sd8;
+  assign edge_offset  = edge_row - ya;
+  assign edge_reverse = ya - edge_row;
+  assign ex_abs       = ex < 0 ? ex_reverse : ex[14:0];
+  assign ey_abs       = ey < 0 ? ey_reverse : ey[14:0];
+  assign v_abs        = v < 0 ? v_reverse : v;
+  assign edge_abs     = edge_offset < 0 ? edge_reverse : edge_offset;
+
+  // A point's dy is the low 15 bits of v, as |dy| < R+8 < 2^14.
+  assign dy_abs       = v[14] ? v_reverse[14:0] : v[14:0];
+
+  always_comb begin
+    operand_a       = edge_abs;
+    operand_b       = ex_abs;
+    factor_negative = edge_offset < 0;
+    case (prim.prim)
+      PRIM_POINT: begin
+        operand_a = 17'(dy_abs);
+        operand_b = dy_abs;
+      end
+      PRIM_BITMAP: begin
+        operand_a = 17'(bitmap_row[10:0]);
+        operand_b = 15'(setup.bitmap_stride);
+      end
+      default: begin
+        if (phase == 2'd1 && line_y_major) begin
+          operand_a       = v_abs;
+          factor_negative = v < 0;
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------- major axis of the line
+  // The first token finds the major axis in stage 1 and keeps it here. The
+  // later tokens come at least JOB_GAP + 1 cycles after it and choose their
+  // operands from it at the hit test.
+  assign s1_line_major = s1_phase == 2'd0 ? s1_ey_abs > s1_operand_b : line_y_major;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_y_major <= 1'b0;
+    end else if (clear) begin
+      line_y_major <= 1'b0;
+    end else if (s1_valid && s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
+      line_y_major <= s1_line_major;
+    end
+  end
+
+  line_major_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    go && is_line && phase != 2'd0 && !clear |-> line_y_major == (ey_abs > ex_abs));
+
+  line_major_written : assert property (@(posedge clk) disable iff (!rst_n)
+    go && is_line && phase != 2'd0 && !clear |-> !(s1_valid && s1_kind == PRIM_LINE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,18 +328,18 @@ module prim_setup
     s1_ya         <= ya;
     s1_xb         <= xb;
     s1_yb         <= yb;
-    s1_v          <= row_centre - ya;
-    s1_edge_a     <= setup.line_lo + 17'sd8 - ya;
-    s1_edge_b     <= setup.line_hi - 17'sd8 - ya;
+    s1_v          <= 16'(v);
     s1_win_lo     <= setup.win_lo;
     s1_win_hi     <= setup.win_hi;
     s1_win_empty  <= setup.win_empty;
     s1_band       <= setup.line_band;
-    s1_bitmap_row <= bitmap_row[10:0];
     s1_source     <= setup.bitmap_source;
-    s1_stride     <= setup.bitmap_stride;
     s1_format     <= setup.bitmap_format;
     s1_width      <= setup.bitmap_width;
+    s1_operand_a  <= operand_a;
+    s1_operand_b  <= operand_b;
+    s1_ey_abs     <= ey_abs;
+    s1_negative   <= (phase != 2'd0 && factor_negative) ^ (ex < 0) ^ (ey < 0);
   end
 
   // ==========================================================================
@@ -270,30 +354,27 @@ module prim_setup
   logic signed [16:0] s2_x1;
   logic [4:0]         s2_cover_a;
   logic [4:0]         s2_cover_b;
-  logic signed [16:0] s2_ex;
-  logic signed [16:0] s2_ey;
+  logic               s2_y_major;
   logic signed [15:0] s2_xa;
   logic signed [15:0] s2_v;
-  logic [16:0]        s2_v_abs;
-  logic               s2_v_neg;
-  logic [16:0]        s2_edge_abs;
-  logic               s2_edge_neg;
   logic [9:0]         s2_win_lo;
   logic [9:0]         s2_win_hi;
   logic               s2_win_empty;
   logic [12:0]        s2_band;
-  logic [26:0]        s2_dy_square;
-  logic [13:0]        s2_texel_row;
+  logic [31:0]        s2_product;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
 
-  logic signed [16:0] s1_edge;
-  logic signed [14:0] s1_dy;
+  // ---------------------------------------------------------------- shared product
+  // One multiplier serves dy*dy of a point, the row offset of a bitmap and
+  // |y - ya| * |ex| of a line job, as stage 1 holds one token. The slope job
+  // needs no product, so its numerator takes the product's place.
+  logic [14:0] s1_slope_factor;
+  logic [31:0] s1_product;
 
-  // A point only reaches setup when |dy| < R+8 < 2^14.
-  assign s1_edge = s1_phase == 2'd2 ? s1_edge_b : s1_edge_a;
-  assign s1_dy   = s1_v[14:0];
+  assign s1_slope_factor = s1_line_major ? s1_operand_b : s1_ey_abs;
+  assign s1_product      = 32'(s1_operand_a * s1_operand_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,20 +392,18 @@ module prim_setup
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
     s2_cover_a     <= clamp16(s1_ya - row_top);
     s2_cover_b     <= clamp16(s1_yb - row_top);
-    s2_ex          <= s1_xb - s1_xa;
-    s2_ey          <= s1_yb - s1_ya;
+    s2_y_major     <= s1_line_major;
     s2_xa          <= 16'(s1_xa);
-    s2_v           <= 16'(s1_v);
-    s2_v_abs       <= s1_v < 0 ? 17'(-s1_v) : 17'(s1_v);
-    s2_v_neg       <= s1_v < 0;
-    s2_edge_abs    <= s1_edge < 0 ? 17'(-s1_edge) : 17'(s1_edge);
-    s2_edge_neg    <= s1_edge < 0;
+    s2_v           <= s1_v;
     s2_win_lo      <= s1_win_lo;
     s2_win_hi      <= s1_win_hi;
     s2_win_empty   <= s1_win_empty;
     s2_band        <= s1_band;
-    s2_dy_square   <= 27'(s1_dy * s1_dy);
-    s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
+    if (s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
+      s2_product   <= {1'b0, s1_slope_factor, 16'd0};
+    end else begin
+      s2_product   <= s1_product;
+    end
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
     s2_format      <= s1_format;
@@ -342,14 +421,7 @@ module prim_setup
   logic signed [15:0] s3_x1;
   logic signed [15:0] s3_xa;
   logic signed [15:0] s3_v;
-  logic [16:0]        s3_v_abs;
-  logic               s3_v_neg;
-  logic [16:0]        s3_edge_abs;
-  logic               s3_edge_neg;
-  logic [14:0]        s3_ex_abs;
-  logic               s3_ex_neg;
-  logic [14:0]        s3_ey_abs;
-  logic               s3_ey_neg;
+  logic               s3_y_major;
   logic [4:0]         s3_row_cov;
   logic signed [11:0] s3_lo;
   logic signed [11:0] s3_hi;
@@ -392,22 +464,15 @@ module prim_setup
     s3_x1            <= 16'(s2_x1);
     s3_xa            <= s2_xa;
     s3_v             <= s2_v;
-    s3_v_abs         <= s2_v_abs;
-    s3_v_neg         <= s2_v_neg;
-    s3_edge_abs      <= s2_edge_abs;
-    s3_edge_neg      <= s2_edge_neg;
-    s3_ex_abs        <= s2_ex < 0 ? 15'(-s2_ex) : 15'(s2_ex);
-    s3_ex_neg        <= s2_ex < 0;
-    s3_ey_abs        <= s2_ey < 0 ? 15'(-s2_ey) : 15'(s2_ey);
-    s3_ey_neg        <= s2_ey < 0;
+    s3_y_major       <= s2_y_major;
     s3_row_cov       <= s2_cover_hi - s2_cover_lo;
     s3_clipped_empty <= s2_bitmap_range.empty;
     s3_win_lo        <= s2_win_lo;
     s3_win_hi        <= s2_win_hi;
     s3_win_empty     <= s2_win_empty;
     s3_band          <= s2_band;
-    s3_reach         <= setup.point_outer - s2_dy_square;
-    s3_row_bit       <= {14'(s2_source + s2_texel_row), 3'd0};
+    s3_reach         <= setup.point_outer - s2_product[26:0];
+    s3_row_bit       <= {14'(s2_source + s2_product[13:0]), 3'd0};
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
@@ -418,7 +483,6 @@ module prim_setup
     end
   end
 
-  logic               s3_y_major;
   logic               s3_first;
   logic               s3_early_fill;
   logic signed [15:0] s3_range_lo;
@@ -426,7 +490,6 @@ module prim_setup
   range_t             s3_range;
   span_terms_t        s3_terms;
 
-  assign s3_y_major    = s3_ey_abs > s3_ex_abs;
   assign s3_first      = s3_phase == 2'd0;
   assign s3_early_fill = s3_valid && s3_first && (s3_kind == PRIM_RECT || s3_kind == PRIM_LINE);
 
@@ -629,117 +692,23 @@ module prim_setup
 
   // Token 0 divides for the slope S. The others divide |y - ya| * |ex| by |ey|,
   // giving where the line crosses a row: its centre row for y-major lines, and
-  // both edges of the band py -/+ (W+10) for x-major lines.
-  logic        j1_valid;
-  logic [1:0]  j1_kind;
-  span_slot_t  j1_slot;
-  logic        j1_negative;
-  logic [16:0] j1_factor;
-  logic [14:0] j1_ex;
-  logic [14:0] j1_den;
-
-  logic        s3_job;
-  logic [1:0]  s3_job_kind;
+  // both edges of the band py -/+ (W+10) for x-major lines. A job is set up in
+  // stage 1 and takes the stage 2 product as its numerator, so it enters the
+  // divider as its token reaches stage 2.
+  logic        s1_job;
+  logic [1:0]  s1_job_kind;
 
   always_comb begin
-    s3_job      = s3_valid && s3_kind == PRIM_LINE;
-    s3_job_kind = JOB_SLOPE;
-    case (s3_phase)
-      2'd1:    s3_job_kind = s3_y_major ? JOB_CENTRE : JOB_EDGE_A;
-      2'd2:    s3_job_kind = JOB_EDGE_B;
-      default: s3_job_kind = JOB_SLOPE;
+    s1_job      = s1_valid && s1_kind == PRIM_LINE;
+    s1_job_kind = JOB_SLOPE;
+    case (s1_phase)
+      2'd1:    s1_job_kind = s1_line_major ? JOB_CENTRE : JOB_EDGE_A;
+      2'd2:    s1_job_kind = JOB_EDGE_B;
+      default: s1_job_kind = JOB_SLOPE;
     endcase
-    if (s3_phase == 2'd2 && s3_y_major) begin
-      s3_job = 1'b0;
+    if (s1_phase == 2'd2 && s1_line_major) begin
+      s1_job = 1'b0;
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      j1_valid <= 1'b0;
-    end else begin
-      j1_valid <= s3_job && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    j1_kind <= s3_job_kind;
-    j1_slot <= s3_slot;
-    j1_ex   <= s3_ex_abs;
-    j1_den  <= s3_job_kind == JOB_SLOPE && !s3_y_major ? s3_ex_abs : s3_ey_abs;
-    case (s3_job_kind)
-      JOB_SLOPE: begin
-        j1_factor   <= {2'd0, s3_y_major ? s3_ex_abs : s3_ey_abs};
-        j1_negative <= s3_ex_neg ^ s3_ey_neg;
-      end
-      JOB_CENTRE: begin
-        j1_factor   <= s3_v_abs;
-        j1_negative <= s3_v_neg ^ s3_ex_neg ^ s3_ey_neg;
-      end
-      default: begin
-        j1_factor   <= s3_edge_abs;
-        j1_negative <= s3_edge_neg ^ s3_ex_neg ^ s3_ey_neg;
-      end
-    endcase
-  end
-
-  // ---------------------------------------------------------------- product in four parts
-  // The product |y - ya| * |ex| is formed from 9 by 8 bit parts and summed
-  // over two stages, so no stage holds a long carry chain.
-  logic        j2_valid;
-  logic [1:0]  j2_kind;
-  span_slot_t  j2_slot;
-  logic        j2_negative;
-  logic [14:0] j2_factor;
-  logic [14:0] j2_den;
-  logic [16:0] j2_part_ll;
-  logic [15:0] j2_part_lh;
-  logic [15:0] j2_part_hl;
-  logic [14:0] j2_part_hh;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      j2_valid <= 1'b0;
-    end else begin
-      j2_valid <= j1_valid && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    j2_kind     <= j1_kind;
-    j2_slot     <= j1_slot;
-    j2_negative <= j1_negative;
-    j2_factor   <= j1_factor[14:0];
-    j2_den      <= j1_den;
-    j2_part_ll  <= j1_factor[8:0] * j1_ex[7:0];
-    j2_part_lh  <= j1_factor[8:0] * j1_ex[14:8];
-    j2_part_hl  <= j1_factor[16:9] * j1_ex[7:0];
-    j2_part_hh  <= j1_factor[16:9] * j1_ex[14:8];
-  end
-
-  logic        j3_valid;
-  logic [1:0]  j3_kind;
-  logic [14:0] j3_factor;
-  logic [24:0] j3_low;
-  logic [23:0] j3_high;
-  logic [14:0] j3_den;
-  job_meta_t   j3_meta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      j3_valid <= 1'b0;
-    end else begin
-      j3_valid <= j2_valid && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    j3_kind   <= j2_kind;
-    j3_factor <= j2_factor;
-    j3_low    <= 25'(j2_part_ll) + {j2_part_lh, 8'd0};
-    j3_high   <= 24'(j2_part_hl) + {j2_part_hh, 8'd0};
-    j3_den    <= j2_den;
-    j3_meta   <= {j2_kind, j2_slot, j2_negative};
   end
 
   logic        j4_valid;
@@ -751,19 +720,23 @@ module prim_setup
     if (!rst_n) begin
       j4_valid <= 1'b0;
     end else begin
-      j4_valid <= j3_valid && !clear;
+      j4_valid <= s1_job && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    j4_den  <= j3_den;
-    j4_meta <= j3_meta;
-    if (j3_kind == JOB_SLOPE) begin
-      j4_num <= {1'b0, j3_factor, 16'd0};
-    end else begin
-      j4_num <= 32'(j3_low) + {j3_high[22:0], 9'd0};
-    end
+    j4_den  <= s1_job_kind == JOB_SLOPE && !s1_line_major ? s1_operand_b : s1_ey_abs;
+    j4_meta <= {s1_job_kind, s1_slot, s1_negative};
   end
+
+  assign j4_num = s2_product;
+
+  // The product in stage 2 has one reader, the token that stands there.
+  product_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({j4_valid, s2_valid && s2_kind == PRIM_POINT, s2_valid && s2_kind == PRIM_BITMAP}));
+
+  product_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    j4_valid |-> s2_valid && s2_kind == PRIM_LINE);
 
   // ---------------------------------------------------------------- divider
   logic        quot_valid;
@@ -931,6 +904,6 @@ module prim_setup
   // ==========================================================================
 
   assign busy = prim_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid
-             || j1_valid || j2_valid || j3_valid || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
+             || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
 
 endmodule
