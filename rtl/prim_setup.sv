@@ -211,10 +211,10 @@ module prim_setup
   prim_t              s1_kind;
   logic [1:0]         s1_phase;
   span_slot_t         s1_slot;
-  logic signed [16:0] s1_xa;
-  logic signed [16:0] s1_ya;
-  logic signed [16:0] s1_xb;
-  logic signed [16:0] s1_yb;
+  logic signed [14:0] s1_xa;
+  logic signed [14:0] s1_ya;
+  logic signed [14:0] s1_xb;
+  logic signed [14:0] s1_yb;
   logic signed [15:0] s1_v;
   logic [9:0]         s1_win_lo;
   logic [9:0]         s1_win_hi;
@@ -324,10 +324,10 @@ module prim_setup
     s1_kind       <= prim.prim;
     s1_phase      <= phase;
     s1_slot       <= phase == 2'd0 ? queue_tail : line_slot;
-    s1_xa         <= xa;
-    s1_ya         <= ya;
-    s1_xb         <= xb;
-    s1_yb         <= yb;
+    s1_xa         <= prim.xa;
+    s1_ya         <= prim.ya;
+    s1_xb         <= prim.xb;
+    s1_yb         <= prim.yb;
     s1_v          <= 16'(v);
     s1_win_lo     <= setup.win_lo;
     s1_win_hi     <= setup.win_hi;
@@ -350,12 +350,12 @@ module prim_setup
   prim_t              s2_kind;
   logic [1:0]         s2_phase;
   span_slot_t         s2_slot;
-  logic signed [16:0] s2_x0;
-  logic signed [16:0] s2_x1;
+  logic signed [14:0] s2_x0;
+  logic signed [14:0] s2_x1;
   logic [4:0]         s2_cover_a;
   logic [4:0]         s2_cover_b;
   logic               s2_y_major;
-  logic signed [15:0] s2_xa;
+  logic signed [14:0] s2_xa;
   logic signed [15:0] s2_v;
   logic [9:0]         s2_win_lo;
   logic [9:0]         s2_win_hi;
@@ -390,10 +390,10 @@ module prim_setup
     s2_slot        <= s1_slot;
     s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
-    s2_cover_a     <= clamp16(s1_ya - row_top);
-    s2_cover_b     <= clamp16(s1_yb - row_top);
+    s2_cover_a     <= clamp16(17'(s1_ya) - row_top);
+    s2_cover_b     <= clamp16(17'(s1_yb) - row_top);
     s2_y_major     <= s1_line_major;
-    s2_xa          <= 16'(s1_xa);
+    s2_xa          <= s1_xa;
     s2_v           <= s1_v;
     s2_win_lo      <= s1_win_lo;
     s2_win_hi      <= s1_win_hi;
@@ -417,9 +417,9 @@ module prim_setup
   prim_t              s3_kind;
   logic [1:0]         s3_phase;
   span_slot_t         s3_slot;
-  logic signed [15:0] s3_x0;
-  logic signed [15:0] s3_x1;
-  logic signed [15:0] s3_xa;
+  logic signed [14:0] s3_x0;
+  logic signed [14:0] s3_x1;
+  logic signed [14:0] s3_xa;
   logic signed [15:0] s3_v;
   logic               s3_y_major;
   logic [4:0]         s3_row_cov;
@@ -431,19 +431,19 @@ module prim_setup
   logic               s3_win_empty;
   logic [12:0]        s3_band;
   logic [26:0]        s3_reach;
-  logic [16:0]        s3_row_bit;
+  logic [13:0]        s3_row_byte;
   logic [3:0]         s3_format;
 
   // Each vertex row is clamped to the pixel row first, so cy is the distance
   // between the two clamped values.
-  logic signed [11:0] s2_bitmap_x;
-  logic signed [11:0] s3_bitmap_x;
+  logic signed [10:0] s2_bitmap_x;
+  logic signed [10:0] s3_bitmap_x;
   logic [4:0]         s2_cover_lo;
   logic [4:0]         s2_cover_hi;
   range_t             s2_bitmap_range;
 
-  assign s2_bitmap_x     = s2_xa[15:4];
-  assign s3_bitmap_x     = s3_xa[15:4];
+  assign s2_bitmap_x     = s2_xa[14:4];
+  assign s3_bitmap_x     = s3_xa[14:4];
   assign s2_cover_lo     = s2_cover_a < s2_cover_b ? s2_cover_a : s2_cover_b;
   assign s2_cover_hi     = s2_cover_a < s2_cover_b ? s2_cover_b : s2_cover_a;
   assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
@@ -460,8 +460,8 @@ module prim_setup
     s3_kind          <= s2_kind;
     s3_phase         <= s2_phase;
     s3_slot          <= s2_slot;
-    s3_x0            <= 16'(s2_x0);
-    s3_x1            <= 16'(s2_x1);
+    s3_x0            <= s2_x0;
+    s3_x1            <= s2_x1;
     s3_xa            <= s2_xa;
     s3_v             <= s2_v;
     s3_y_major       <= s2_y_major;
@@ -472,14 +472,14 @@ module prim_setup
     s3_win_empty     <= s2_win_empty;
     s3_band          <= s2_band;
     s3_reach         <= setup.point_outer - s2_product[26:0];
-    s3_row_bit       <= {14'(s2_source + s2_product[13:0]), 3'd0};
+    s3_row_byte      <= s2_source + s2_product[13:0];
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
       s3_hi <= 12'(s2_bitmap_range.hi);
     end else begin
       s3_lo <= 12'(s2_x0 >>> 4);
-      s3_hi <= 12'((s2_x1 - 17'sd1) >>> 4);
+      s3_hi <= 12'((17'(s2_x1) - 17'sd1) >>> 4);
     end
   end
 
@@ -510,10 +510,10 @@ module prim_setup
 
   always_comb begin
     s3_terms              = '0;
-    s3_terms.line.x0      = s3_x0;
-    s3_terms.line.x1      = s3_x1;
+    s3_terms.line.x0      = 16'(s3_x0);
+    s3_terms.line.x1      = 16'(s3_x1);
     s3_terms.line.row_cov = s3_row_cov;
-    s3_terms.line.xa      = s3_xa;
+    s3_terms.line.xa      = 16'(s3_xa);
     s3_terms.line.v       = s3_v;
     s3_terms.line.band    = s3_band;
   end
@@ -529,8 +529,8 @@ module prim_setup
   logic [26:0]        s4_reach;
   logic [3:0]         s4_root_exponent;
   logic [5:0]         s4_root_bound;
-  logic signed [15:0] s4_xa;
-  logic [16:0]        s4_row_bit;
+  logic signed [14:0] s4_xa;
+  logic [13:0]        s4_row_byte;
   logic signed [11:0] s4_lo_offset;
   logic signed [11:0] s4_hi_offset;
   logic [1:0]         s4_first_lane;
@@ -567,7 +567,7 @@ module prim_setup
     s4_root_exponent <= s3_exponent;
     s4_root_bound    <= ROOT_BOUND[s3_mantissa*6 +: 6];
     s4_xa            <= s3_xa;
-    s4_row_bit       <= s3_row_bit;
+    s4_row_byte      <= s3_row_byte;
     s4_lo_offset     <= signed'({s3_lo[11:2], 2'd0}) - s3_bitmap_x;
     s4_hi_offset     <= signed'({s3_hi[11:2], 2'd0}) - s3_bitmap_x;
     s4_first_lane    <= s3_lo[1:0];
@@ -592,7 +592,7 @@ module prim_setup
   span_slot_t         s5_slot;
   range_t             s5_range;
   logic [26:0]        s5_reach;
-  logic signed [15:0] s5_xa;
+  logic signed [14:0] s5_xa;
   logic signed [12:0] s5_point_lo;
   logic signed [12:0] s5_point_hi;
   logic [16:0]        s5_lo_bit;
@@ -626,8 +626,8 @@ module prim_setup
     s5_xa         <= s4_xa;
     s5_point_lo   <= 13'((s4_centre - signed'({1'b0, s4_root_scaled})) >>> 8);
     s5_point_hi   <= 13'((s4_centre + signed'({1'b0, s4_root_scaled})) >>> 8);
-    s5_lo_bit     <= s4_row_bit + (17'(s4_lo_offset) <<< s4_bpp_log2);
-    s5_hi_bit     <= s4_row_bit + (17'(s4_hi_offset) <<< s4_bpp_log2);
+    s5_lo_bit     <= {s4_row_byte, 3'd0} + (17'(s4_lo_offset) <<< s4_bpp_log2);
+    s5_hi_bit     <= {s4_row_byte, 3'd0} + (17'(s4_hi_offset) <<< s4_bpp_log2);
     s5_first_lane <= s4_first_lane;
     s5_format     <= s4_format;
   end
@@ -642,7 +642,7 @@ module prim_setup
   always_comb begin
     s5_terms = '0;
     if (s5_kind == PRIM_POINT) begin
-      s5_terms.point.xc    = s5_xa;
+      s5_terms.point.xc    = 16'(s5_xa);
       s5_terms.point.scale = setup.point_scale;
       s5_terms.point.reach = s5_reach;
       s5_terms.point.ramp  = setup.point_ramp;
@@ -787,9 +787,8 @@ module prim_setup
   logic [1:0]         r1_kind;
   span_slot_t         r1_slot;
   logic signed [18:0] r1_offset;
-  logic signed [18:0] r1_xa;
-  logic signed [14:0] r1_low_margin;
-  logic signed [14:0] r1_high_margin;
+  logic signed [15:0] r1_xa;
+  logic signed [13:0] r1_low_margin;
   range_t             r1_static;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -804,9 +803,8 @@ module prim_setup
     r1_kind          <= quot_kind;
     r1_slot          <= look_slot;
     r1_offset        <= quot_offset;
-    r1_xa            <= 19'(signed'(look_xa));
-    r1_low_margin    <= quot_kind == JOB_CENTRE ? 15'sd3 - signed'({2'd0, look_band}) : 15'sd6;
-    r1_high_margin   <= quot_kind == JOB_CENTRE ? signed'({2'd0, look_band}) - 15'sd4 : -15'sd7;
+    r1_xa            <= signed'(look_xa);
+    r1_low_margin    <= quot_kind == JOB_CENTRE ? 14'sd3 - signed'({1'b0, look_band}) : 14'sd6;
     r1_static.empty  <= look_empty;
     r1_static.lo     <= look_lo;
     r1_static.hi     <= look_hi;
@@ -814,7 +812,8 @@ module prim_setup
 
   // ---------------------------------------------------------------- band edges in 1/16 pixel
   // The centre job is within 3 of xl, and an edge job within 1 of the band.
-  // The margins make the pixel range a superset of the lit pixels.
+  // The margins make the pixel range a superset of the lit pixels. The high
+  // margin (band - 4, or -7) is the complement of the low one.
   logic               r2_valid;
   logic [1:0]         r2_kind;
   span_slot_t         r2_slot;
@@ -838,8 +837,8 @@ module prim_setup
       r2_low  <= r1_offset;
       r2_high <= r1_offset;
     end else begin
-      r2_low  <= r1_xa + r1_offset + 19'(r1_low_margin);
-      r2_high <= r1_xa + r1_offset + 19'(r1_high_margin);
+      r2_low  <= 19'(r1_xa) + r1_offset + 19'(r1_low_margin);
+      r2_high <= 19'(r1_xa) + r1_offset + 19'(~r1_low_margin);
     end
   end
 
@@ -868,8 +867,8 @@ module prim_setup
   // The pixel range is clipped one stage later, after the two edges meet.
   logic               r3_valid;
   span_slot_t         r3_slot;
-  logic signed [15:0] r3_low;
-  logic signed [15:0] r3_high;
+  logic signed [14:0] r3_low;
+  logic signed [14:0] r3_high;
   range_t             r3_static;
   range_t             r3_range;
 
@@ -883,12 +882,12 @@ module prim_setup
 
   always_ff @(posedge clk) begin
     r3_slot   <= r2_slot;
-    r3_low    <= 16'(r2_span_low >>> 4);
-    r3_high   <= 16'(r2_span_high >>> 4);
+    r3_low    <= 15'(r2_span_low >>> 4);
+    r3_high   <= 15'(r2_span_high >>> 4);
     r3_static <= r2_static;
   end
 
-  assign r3_range = clip(r3_low, r3_high, r3_static.lo, r3_static.hi, r3_static.empty);
+  assign r3_range = clip(16'(r3_low), 16'(r3_high), r3_static.lo, r3_static.hi, r3_static.empty);
 
   assign slope_valid = r2_valid && r2_kind == JOB_SLOPE;
   assign slope_slot  = r2_slot;
