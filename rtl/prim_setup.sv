@@ -211,22 +211,105 @@ module prim_setup
   prim_t              s1_kind;
   logic [1:0]         s1_phase;
   span_slot_t         s1_slot;
-  logic signed [16:0] s1_xa;
-  logic signed [16:0] s1_ya;
-  logic signed [16:0] s1_xb;
-  logic signed [16:0] s1_yb;
-  logic signed [16:0] s1_v;
-  logic signed [16:0] s1_edge_a;
-  logic signed [16:0] s1_edge_b;
+  logic signed [14:0] s1_xa;
+  logic signed [14:0] s1_ya;
+  logic signed [14:0] s1_xb;
+  logic signed [14:0] s1_yb;
+  logic signed [15:0] s1_v;
   logic [9:0]         s1_win_lo;
   logic [9:0]         s1_win_hi;
   logic               s1_win_empty;
   logic [12:0]        s1_band;
-  logic [10:0]        s1_bitmap_row;
   logic [13:0]        s1_source;
-  logic [11:0]        s1_stride;
   logic [3:0]         s1_format;
   logic [10:0]        s1_width;
+  logic [16:0]        s1_operand_a;
+  logic [14:0]        s1_operand_b;
+  logic [14:0]        s1_ey_abs;
+  logic               s1_negative;
+  logic               s1_line_major;
+  logic               line_y_major;
+
+  // ---------------------------------------------------------------- product operands
+  // Each difference is formed both ways, so that its magnitude costs a mux
+  // and not a second carry chain in the hit-test cycle.
+  logic signed [16:0] ex;
+  logic [14:0]        ex_reverse;
+  logic signed [16:0] ey;
+  logic [14:0]        ey_reverse;
+  logic signed [16:0] v;
+  logic signed [16:0] v_reverse;
+  logic signed [16:0] edge_row;
+  logic signed [16:0] edge_offset;
+  logic signed [16:0] edge_reverse;
+  logic [14:0]        ex_abs;
+  logic [14:0]        ey_abs;
+  logic [14:0]        dy_abs;
+  logic [16:0]        v_abs;
+  logic [16:0]        edge_abs;
+  logic [16:0]        operand_a;
+  logic [14:0]        operand_b;
+  logic               factor_negative;
+
+  assign ex           = xb - xa;
+  assign ex_reverse   = 15'(xa - xb);
+  assign ey           = yb - ya;
+  assign ey_reverse   = 15'(ya - yb);
+  assign v            = row_centre - ya;
+  assign v_reverse    = ya - row_centre;
+  assign edge_row     = phase == 2'd2 ? setup.line_hi - 17'sd8 : setup.line_lo + 17'sd8;
+  assign edge_offset  = edge_row - ya;
+  assign edge_reverse = ya - edge_row;
+  assign ex_abs       = ex < 0 ? ex_reverse : ex[14:0];
+  assign ey_abs       = ey < 0 ? ey_reverse : ey[14:0];
+  assign v_abs        = v < 0 ? v_reverse : v;
+  assign edge_abs     = edge_offset < 0 ? edge_reverse : edge_offset;
+
+  // A point's dy is the low 15 bits of v, as |dy| < R+8 < 2^14.
+  assign dy_abs       = v[14] ? v_reverse[14:0] : v[14:0];
+
+  always_comb begin
+    operand_a       = edge_abs;
+    operand_b       = ex_abs;
+    factor_negative = edge_offset < 0;
+    case (prim.prim)
+      PRIM_POINT: begin
+        operand_a = 17'(dy_abs);
+        operand_b = dy_abs;
+      end
+      PRIM_BITMAP: begin
+        operand_a = 17'(bitmap_row[10:0]);
+        operand_b = 15'(setup.bitmap_stride);
+      end
+      default: begin
+        if (phase == 2'd1 && line_y_major) begin
+          operand_a       = v_abs;
+          factor_negative = v < 0;
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------- major axis of the line
+  // The first token finds the major axis in stage 1 and keeps it here. The
+  // later tokens come at least JOB_GAP + 1 cycles after it and choose their
+  // operands from it at the hit test.
+  assign s1_line_major = s1_phase == 2'd0 ? s1_ey_abs > s1_operand_b : line_y_major;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_y_major <= 1'b0;
+    end else if (clear) begin
+      line_y_major <= 1'b0;
+    end else if (s1_valid && s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
+      line_y_major <= s1_line_major;
+    end
+  end
+
+  // Checked a cycle late, so that the random state before the first reset
+  // cannot trip it.
+  line_major_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    go && is_line && phase != 2'd0 && !clear |=> line_y_major == (s1_ey_abs > s1_operand_b));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,22 +323,22 @@ module prim_setup
     s1_kind       <= prim.prim;
     s1_phase      <= phase;
     s1_slot       <= phase == 2'd0 ? queue_tail : line_slot;
-    s1_xa         <= xa;
-    s1_ya         <= ya;
-    s1_xb         <= xb;
-    s1_yb         <= yb;
-    s1_v          <= row_centre - ya;
-    s1_edge_a     <= setup.line_lo + 17'sd8 - ya;
-    s1_edge_b     <= setup.line_hi - 17'sd8 - ya;
+    s1_xa         <= prim.xa;
+    s1_ya         <= prim.ya;
+    s1_xb         <= prim.xb;
+    s1_yb         <= prim.yb;
+    s1_v          <= 16'(v);
     s1_win_lo     <= setup.win_lo;
     s1_win_hi     <= setup.win_hi;
     s1_win_empty  <= setup.win_empty;
     s1_band       <= setup.line_band;
-    s1_bitmap_row <= bitmap_row[10:0];
     s1_source     <= setup.bitmap_source;
-    s1_stride     <= setup.bitmap_stride;
     s1_format     <= setup.bitmap_format;
     s1_width      <= setup.bitmap_width;
+    s1_operand_a  <= operand_a;
+    s1_operand_b  <= operand_b;
+    s1_ey_abs     <= ey_abs;
+    s1_negative   <= (phase != 2'd0 && factor_negative) ^ (ex < 0) ^ (ey < 0);
   end
 
   // ==========================================================================
@@ -266,34 +349,32 @@ module prim_setup
   prim_t              s2_kind;
   logic [1:0]         s2_phase;
   span_slot_t         s2_slot;
-  logic signed [16:0] s2_x0;
-  logic signed [16:0] s2_x1;
+  logic signed [14:0] s2_x0;
+  logic signed [14:0] s2_x1;
   logic [4:0]         s2_cover_a;
   logic [4:0]         s2_cover_b;
-  logic signed [16:0] s2_ex;
-  logic signed [16:0] s2_ey;
-  logic signed [15:0] s2_xa;
+  logic               s2_y_major;
+  logic signed [14:0] s2_xa;
   logic signed [15:0] s2_v;
-  logic [16:0]        s2_v_abs;
-  logic               s2_v_neg;
-  logic [16:0]        s2_edge_abs;
-  logic               s2_edge_neg;
   logic [9:0]         s2_win_lo;
   logic [9:0]         s2_win_hi;
   logic               s2_win_empty;
   logic [12:0]        s2_band;
-  logic [26:0]        s2_dy_square;
-  logic [13:0]        s2_texel_row;
+  logic [23:0]        s2_part_low;
+  logic [22:0]        s2_part_high;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
 
-  logic signed [16:0] s1_edge;
-  logic signed [14:0] s1_dy;
+  // ---------------------------------------------------------------- shared product
+  // One multiplier serves dy*dy of a point, the row offset of a bitmap and
+  // |y - ya| * |ex| of a line job, as stage 1 holds one token. The whole
+  // product does not fit one cycle, so it is registered as two parts, split
+  // at bit 9 of the first operand, and each reader adds them in stage 3.
+  // The slope job needs no product, so its numerator takes the parts' place.
+  logic [14:0] s1_slope_factor;
 
-  // A point only reaches setup when |dy| < R+8 < 2^14.
-  assign s1_edge = s1_phase == 2'd2 ? s1_edge_b : s1_edge_a;
-  assign s1_dy   = s1_v[14:0];
+  assign s1_slope_factor = s1_line_major ? s1_operand_b : s1_ey_abs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,22 +390,22 @@ module prim_setup
     s2_slot        <= s1_slot;
     s2_x0          <= s1_xa < s1_xb ? s1_xa : s1_xb;
     s2_x1          <= s1_xa < s1_xb ? s1_xb : s1_xa;
-    s2_cover_a     <= clamp16(s1_ya - row_top);
-    s2_cover_b     <= clamp16(s1_yb - row_top);
-    s2_ex          <= s1_xb - s1_xa;
-    s2_ey          <= s1_yb - s1_ya;
-    s2_xa          <= 16'(s1_xa);
-    s2_v           <= 16'(s1_v);
-    s2_v_abs       <= s1_v < 0 ? 17'(-s1_v) : 17'(s1_v);
-    s2_v_neg       <= s1_v < 0;
-    s2_edge_abs    <= s1_edge < 0 ? 17'(-s1_edge) : 17'(s1_edge);
-    s2_edge_neg    <= s1_edge < 0;
+    s2_cover_a     <= clamp16(17'(s1_ya) - row_top);
+    s2_cover_b     <= clamp16(17'(s1_yb) - row_top);
+    s2_y_major     <= s1_line_major;
+    s2_xa          <= s1_xa;
+    s2_v           <= s1_v;
     s2_win_lo      <= s1_win_lo;
     s2_win_hi      <= s1_win_hi;
     s2_win_empty   <= s1_win_empty;
     s2_band        <= s1_band;
-    s2_dy_square   <= 27'(s1_dy * s1_dy);
-    s2_texel_row   <= 14'(s1_bitmap_row * s1_stride);
+    if (s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
+      s2_part_low  <= '0;
+      s2_part_high <= {1'b0, s1_slope_factor, 7'd0};
+    end else begin
+      s2_part_low  <= s1_operand_a[8:0] * s1_operand_b;
+      s2_part_high <= s1_operand_a[16:9] * s1_operand_b;
+    end
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
     s2_format      <= s1_format;
@@ -338,18 +419,11 @@ module prim_setup
   prim_t              s3_kind;
   logic [1:0]         s3_phase;
   span_slot_t         s3_slot;
-  logic signed [15:0] s3_x0;
-  logic signed [15:0] s3_x1;
-  logic signed [15:0] s3_xa;
+  logic signed [14:0] s3_x0;
+  logic signed [14:0] s3_x1;
+  logic signed [14:0] s3_xa;
   logic signed [15:0] s3_v;
-  logic [16:0]        s3_v_abs;
-  logic               s3_v_neg;
-  logic [16:0]        s3_edge_abs;
-  logic               s3_edge_neg;
-  logic [14:0]        s3_ex_abs;
-  logic               s3_ex_neg;
-  logic [14:0]        s3_ey_abs;
-  logic               s3_ey_neg;
+  logic               s3_y_major;
   logic [4:0]         s3_row_cov;
   logic signed [11:0] s3_lo;
   logic signed [11:0] s3_hi;
@@ -359,19 +433,19 @@ module prim_setup
   logic               s3_win_empty;
   logic [12:0]        s3_band;
   logic [26:0]        s3_reach;
-  logic [16:0]        s3_row_bit;
+  logic [13:0]        s3_row_byte;
   logic [3:0]         s3_format;
 
   // Each vertex row is clamped to the pixel row first, so cy is the distance
   // between the two clamped values.
-  logic signed [11:0] s2_bitmap_x;
-  logic signed [11:0] s3_bitmap_x;
+  logic signed [10:0] s2_bitmap_x;
+  logic signed [10:0] s3_bitmap_x;
   logic [4:0]         s2_cover_lo;
   logic [4:0]         s2_cover_hi;
   range_t             s2_bitmap_range;
 
-  assign s2_bitmap_x     = s2_xa[15:4];
-  assign s3_bitmap_x     = s3_xa[15:4];
+  assign s2_bitmap_x     = s2_xa[14:4];
+  assign s3_bitmap_x     = s3_xa[14:4];
   assign s2_cover_lo     = s2_cover_a < s2_cover_b ? s2_cover_a : s2_cover_b;
   assign s2_cover_hi     = s2_cover_a < s2_cover_b ? s2_cover_b : s2_cover_a;
   assign s2_bitmap_range = clip(16'(s2_bitmap_x), 16'(s2_bitmap_last), s2_win_lo, s2_win_hi, s2_win_empty);
@@ -388,37 +462,29 @@ module prim_setup
     s3_kind          <= s2_kind;
     s3_phase         <= s2_phase;
     s3_slot          <= s2_slot;
-    s3_x0            <= 16'(s2_x0);
-    s3_x1            <= 16'(s2_x1);
+    s3_x0            <= s2_x0;
+    s3_x1            <= s2_x1;
     s3_xa            <= s2_xa;
     s3_v             <= s2_v;
-    s3_v_abs         <= s2_v_abs;
-    s3_v_neg         <= s2_v_neg;
-    s3_edge_abs      <= s2_edge_abs;
-    s3_edge_neg      <= s2_edge_neg;
-    s3_ex_abs        <= s2_ex < 0 ? 15'(-s2_ex) : 15'(s2_ex);
-    s3_ex_neg        <= s2_ex < 0;
-    s3_ey_abs        <= s2_ey < 0 ? 15'(-s2_ey) : 15'(s2_ey);
-    s3_ey_neg        <= s2_ey < 0;
+    s3_y_major       <= s2_y_major;
     s3_row_cov       <= s2_cover_hi - s2_cover_lo;
     s3_clipped_empty <= s2_bitmap_range.empty;
     s3_win_lo        <= s2_win_lo;
     s3_win_hi        <= s2_win_hi;
     s3_win_empty     <= s2_win_empty;
     s3_band          <= s2_band;
-    s3_reach         <= setup.point_outer - s2_dy_square;
-    s3_row_bit       <= {14'(s2_source + s2_texel_row), 3'd0};
+    s3_reach         <= setup.point_outer - 27'(s2_part_low) - {s2_part_high[17:0], 9'd0};
+    s3_row_byte      <= s2_source + s2_part_low[13:0] + {s2_part_high[4:0], 9'd0};
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
       s3_hi <= 12'(s2_bitmap_range.hi);
     end else begin
       s3_lo <= 12'(s2_x0 >>> 4);
-      s3_hi <= 12'((s2_x1 - 17'sd1) >>> 4);
+      s3_hi <= 12'((17'(s2_x1) - 17'sd1) >>> 4);
     end
   end
 
-  logic               s3_y_major;
   logic               s3_first;
   logic               s3_early_fill;
   logic signed [15:0] s3_range_lo;
@@ -426,7 +492,6 @@ module prim_setup
   range_t             s3_range;
   span_terms_t        s3_terms;
 
-  assign s3_y_major    = s3_ey_abs > s3_ex_abs;
   assign s3_first      = s3_phase == 2'd0;
   assign s3_early_fill = s3_valid && s3_first && (s3_kind == PRIM_RECT || s3_kind == PRIM_LINE);
 
@@ -447,10 +512,10 @@ module prim_setup
 
   always_comb begin
     s3_terms              = '0;
-    s3_terms.line.x0      = s3_x0;
-    s3_terms.line.x1      = s3_x1;
+    s3_terms.line.x0      = 16'(s3_x0);
+    s3_terms.line.x1      = 16'(s3_x1);
     s3_terms.line.row_cov = s3_row_cov;
-    s3_terms.line.xa      = s3_xa;
+    s3_terms.line.xa      = 16'(s3_xa);
     s3_terms.line.v       = s3_v;
     s3_terms.line.band    = s3_band;
   end
@@ -466,8 +531,8 @@ module prim_setup
   logic [26:0]        s4_reach;
   logic [3:0]         s4_root_exponent;
   logic [5:0]         s4_root_bound;
-  logic signed [15:0] s4_xa;
-  logic [16:0]        s4_row_bit;
+  logic signed [14:0] s4_xa;
+  logic [13:0]        s4_row_byte;
   logic signed [11:0] s4_lo_offset;
   logic signed [11:0] s4_hi_offset;
   logic [1:0]         s4_first_lane;
@@ -504,7 +569,7 @@ module prim_setup
     s4_root_exponent <= s3_exponent;
     s4_root_bound    <= ROOT_BOUND[s3_mantissa*6 +: 6];
     s4_xa            <= s3_xa;
-    s4_row_bit       <= s3_row_bit;
+    s4_row_byte      <= s3_row_byte;
     s4_lo_offset     <= signed'({s3_lo[11:2], 2'd0}) - s3_bitmap_x;
     s4_hi_offset     <= signed'({s3_hi[11:2], 2'd0}) - s3_bitmap_x;
     s4_first_lane    <= s3_lo[1:0];
@@ -529,7 +594,7 @@ module prim_setup
   span_slot_t         s5_slot;
   range_t             s5_range;
   logic [26:0]        s5_reach;
-  logic signed [15:0] s5_xa;
+  logic signed [14:0] s5_xa;
   logic signed [12:0] s5_point_lo;
   logic signed [12:0] s5_point_hi;
   logic [16:0]        s5_lo_bit;
@@ -563,8 +628,8 @@ module prim_setup
     s5_xa         <= s4_xa;
     s5_point_lo   <= 13'((s4_centre - signed'({1'b0, s4_root_scaled})) >>> 8);
     s5_point_hi   <= 13'((s4_centre + signed'({1'b0, s4_root_scaled})) >>> 8);
-    s5_lo_bit     <= s4_row_bit + (17'(s4_lo_offset) <<< s4_bpp_log2);
-    s5_hi_bit     <= s4_row_bit + (17'(s4_hi_offset) <<< s4_bpp_log2);
+    s5_lo_bit     <= {s4_row_byte, 3'd0} + (17'(s4_lo_offset) <<< s4_bpp_log2);
+    s5_hi_bit     <= {s4_row_byte, 3'd0} + (17'(s4_hi_offset) <<< s4_bpp_log2);
     s5_first_lane <= s4_first_lane;
     s5_format     <= s4_format;
   end
@@ -579,7 +644,7 @@ module prim_setup
   always_comb begin
     s5_terms = '0;
     if (s5_kind == PRIM_POINT) begin
-      s5_terms.point.xc    = s5_xa;
+      s5_terms.point.xc    = 16'(s5_xa);
       s5_terms.point.scale = setup.point_scale;
       s5_terms.point.reach = s5_reach;
       s5_terms.point.ramp  = setup.point_ramp;
@@ -629,118 +694,48 @@ module prim_setup
 
   // Token 0 divides for the slope S. The others divide |y - ya| * |ex| by |ey|,
   // giving where the line crosses a row: its centre row for y-major lines, and
-  // both edges of the band py -/+ (W+10) for x-major lines.
-  logic        j1_valid;
-  logic [1:0]  j1_kind;
-  span_slot_t  j1_slot;
-  logic        j1_negative;
-  logic [16:0] j1_factor;
-  logic [14:0] j1_ex;
-  logic [14:0] j1_den;
-
-  logic        s3_job;
-  logic [1:0]  s3_job_kind;
+  // both edges of the band py -/+ (W+10) for x-major lines. A job is set up in
+  // stage 1 and waits in stage 2 for its product, so it enters the divider as
+  // its token leaves stage 2.
+  logic        s1_job;
+  logic [1:0]  s1_job_kind;
 
   always_comb begin
-    s3_job      = s3_valid && s3_kind == PRIM_LINE;
-    s3_job_kind = JOB_SLOPE;
-    case (s3_phase)
-      2'd1:    s3_job_kind = s3_y_major ? JOB_CENTRE : JOB_EDGE_A;
-      2'd2:    s3_job_kind = JOB_EDGE_B;
-      default: s3_job_kind = JOB_SLOPE;
+    s1_job      = s1_valid && s1_kind == PRIM_LINE;
+    s1_job_kind = JOB_SLOPE;
+    case (s1_phase)
+      2'd1:    s1_job_kind = s1_line_major ? JOB_CENTRE : JOB_EDGE_A;
+      2'd2:    s1_job_kind = JOB_EDGE_B;
+      default: s1_job_kind = JOB_SLOPE;
     endcase
-    if (s3_phase == 2'd2 && s3_y_major) begin
-      s3_job = 1'b0;
+    if (s1_phase == 2'd2 && s1_line_major) begin
+      s1_job = 1'b0;
     end
   end
 
+  logic        s2_job;
+  logic [14:0] s2_den;
+  job_meta_t   s2_meta;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      j1_valid <= 1'b0;
+      s2_job <= 1'b0;
     end else begin
-      j1_valid <= s3_job && !clear;
+      s2_job <= s1_job && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    j1_kind <= s3_job_kind;
-    j1_slot <= s3_slot;
-    j1_ex   <= s3_ex_abs;
-    j1_den  <= s3_job_kind == JOB_SLOPE && !s3_y_major ? s3_ex_abs : s3_ey_abs;
-    case (s3_job_kind)
-      JOB_SLOPE: begin
-        j1_factor   <= {2'd0, s3_y_major ? s3_ex_abs : s3_ey_abs};
-        j1_negative <= s3_ex_neg ^ s3_ey_neg;
-      end
-      JOB_CENTRE: begin
-        j1_factor   <= s3_v_abs;
-        j1_negative <= s3_v_neg ^ s3_ex_neg ^ s3_ey_neg;
-      end
-      default: begin
-        j1_factor   <= s3_edge_abs;
-        j1_negative <= s3_edge_neg ^ s3_ex_neg ^ s3_ey_neg;
-      end
-    endcase
+    s2_den  <= s1_job_kind == JOB_SLOPE && !s1_line_major ? s1_operand_b : s1_ey_abs;
+    s2_meta <= {s1_job_kind, s1_slot, s1_negative};
   end
 
-  // ---------------------------------------------------------------- product in four parts
-  // The product |y - ya| * |ex| is formed from 9 by 8 bit parts and summed
-  // over two stages, so no stage holds a long carry chain.
-  logic        j2_valid;
-  logic [1:0]  j2_kind;
-  span_slot_t  j2_slot;
-  logic        j2_negative;
-  logic [14:0] j2_factor;
-  logic [14:0] j2_den;
-  logic [16:0] j2_part_ll;
-  logic [15:0] j2_part_lh;
-  logic [15:0] j2_part_hl;
-  logic [14:0] j2_part_hh;
+  // The parts in stage 2 have one reader, the token that stands there.
+  product_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    s1_valid |=> $onehot0({s2_job, s2_valid && s2_kind == PRIM_POINT, s2_valid && s2_kind == PRIM_BITMAP}));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      j2_valid <= 1'b0;
-    end else begin
-      j2_valid <= j1_valid && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    j2_kind     <= j1_kind;
-    j2_slot     <= j1_slot;
-    j2_negative <= j1_negative;
-    j2_factor   <= j1_factor[14:0];
-    j2_den      <= j1_den;
-    j2_part_ll  <= j1_factor[8:0] * j1_ex[7:0];
-    j2_part_lh  <= j1_factor[8:0] * j1_ex[14:8];
-    j2_part_hl  <= j1_factor[16:9] * j1_ex[7:0];
-    j2_part_hh  <= j1_factor[16:9] * j1_ex[14:8];
-  end
-
-  logic        j3_valid;
-  logic [1:0]  j3_kind;
-  logic [14:0] j3_factor;
-  logic [24:0] j3_low;
-  logic [23:0] j3_high;
-  logic [14:0] j3_den;
-  job_meta_t   j3_meta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      j3_valid <= 1'b0;
-    end else begin
-      j3_valid <= j2_valid && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    j3_kind   <= j2_kind;
-    j3_factor <= j2_factor;
-    j3_low    <= 25'(j2_part_ll) + {j2_part_lh, 8'd0};
-    j3_high   <= 24'(j2_part_hl) + {j2_part_hh, 8'd0};
-    j3_den    <= j2_den;
-    j3_meta   <= {j2_kind, j2_slot, j2_negative};
-  end
+  product_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    !clear |=> !s2_job || (s2_valid && s2_kind == PRIM_LINE));
 
   logic        j4_valid;
   logic [31:0] j4_num;
@@ -751,18 +746,14 @@ module prim_setup
     if (!rst_n) begin
       j4_valid <= 1'b0;
     end else begin
-      j4_valid <= j3_valid && !clear;
+      j4_valid <= s2_job && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    j4_den  <= j3_den;
-    j4_meta <= j3_meta;
-    if (j3_kind == JOB_SLOPE) begin
-      j4_num <= {1'b0, j3_factor, 16'd0};
-    end else begin
-      j4_num <= 32'(j3_low) + {j3_high[22:0], 9'd0};
-    end
+    j4_num  <= 32'(s2_part_low) + {s2_part_high, 9'd0};
+    j4_den  <= s2_den;
+    j4_meta <= s2_meta;
   end
 
   // ---------------------------------------------------------------- divider
@@ -814,9 +805,8 @@ module prim_setup
   logic [1:0]         r1_kind;
   span_slot_t         r1_slot;
   logic signed [18:0] r1_offset;
-  logic signed [18:0] r1_xa;
-  logic signed [14:0] r1_low_margin;
-  logic signed [14:0] r1_high_margin;
+  logic signed [15:0] r1_xa;
+  logic signed [13:0] r1_low_margin;
   range_t             r1_static;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -831,9 +821,8 @@ module prim_setup
     r1_kind          <= quot_kind;
     r1_slot          <= look_slot;
     r1_offset        <= quot_offset;
-    r1_xa            <= 19'(signed'(look_xa));
-    r1_low_margin    <= quot_kind == JOB_CENTRE ? 15'sd3 - signed'({2'd0, look_band}) : 15'sd6;
-    r1_high_margin   <= quot_kind == JOB_CENTRE ? signed'({2'd0, look_band}) - 15'sd4 : -15'sd7;
+    r1_xa            <= signed'(look_xa);
+    r1_low_margin    <= quot_kind == JOB_CENTRE ? 14'sd3 - signed'({1'b0, look_band}) : 14'sd6;
     r1_static.empty  <= look_empty;
     r1_static.lo     <= look_lo;
     r1_static.hi     <= look_hi;
@@ -841,7 +830,8 @@ module prim_setup
 
   // ---------------------------------------------------------------- band edges in 1/16 pixel
   // The centre job is within 3 of xl, and an edge job within 1 of the band.
-  // The margins make the pixel range a superset of the lit pixels.
+  // The margins make the pixel range a superset of the lit pixels. The high
+  // margin (band - 4, or -7) is the complement of the low one.
   logic               r2_valid;
   logic [1:0]         r2_kind;
   span_slot_t         r2_slot;
@@ -865,8 +855,8 @@ module prim_setup
       r2_low  <= r1_offset;
       r2_high <= r1_offset;
     end else begin
-      r2_low  <= r1_xa + r1_offset + 19'(r1_low_margin);
-      r2_high <= r1_xa + r1_offset + 19'(r1_high_margin);
+      r2_low  <= 19'(r1_xa) + r1_offset + 19'(r1_low_margin);
+      r2_high <= 19'(r1_xa) + r1_offset + 19'(~r1_low_margin);
     end
   end
 
@@ -895,8 +885,8 @@ module prim_setup
   // The pixel range is clipped one stage later, after the two edges meet.
   logic               r3_valid;
   span_slot_t         r3_slot;
-  logic signed [15:0] r3_low;
-  logic signed [15:0] r3_high;
+  logic signed [14:0] r3_low;
+  logic signed [14:0] r3_high;
   range_t             r3_static;
   range_t             r3_range;
 
@@ -910,12 +900,12 @@ module prim_setup
 
   always_ff @(posedge clk) begin
     r3_slot   <= r2_slot;
-    r3_low    <= 16'(r2_span_low >>> 4);
-    r3_high   <= 16'(r2_span_high >>> 4);
+    r3_low    <= 15'(r2_span_low >>> 4);
+    r3_high   <= 15'(r2_span_high >>> 4);
     r3_static <= r2_static;
   end
 
-  assign r3_range = clip(r3_low, r3_high, r3_static.lo, r3_static.hi, r3_static.empty);
+  assign r3_range = clip(16'(r3_low), 16'(r3_high), r3_static.lo, r3_static.hi, r3_static.empty);
 
   assign slope_valid = r2_valid && r2_kind == JOB_SLOPE;
   assign slope_slot  = r2_slot;
@@ -931,6 +921,6 @@ module prim_setup
   // ==========================================================================
 
   assign busy = prim_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid
-             || j1_valid || j2_valid || j3_valid || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
+             || s2_job || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
 
 endmodule
