@@ -360,21 +360,20 @@ module prim_setup
   logic [9:0]         s2_win_hi;
   logic               s2_win_empty;
   logic [12:0]        s2_band;
-  logic [23:0]        s2_part_low;
-  logic [22:0]        s2_part_high;
+  logic [31:0]        s2_product;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
 
   // ---------------------------------------------------------------- shared product
   // One multiplier serves dy*dy of a point, the row offset of a bitmap and
-  // |y - ya| * |ex| of a line job, as stage 1 holds one token. The whole
-  // product does not fit one cycle, so it is registered as two parts, split
-  // at bit 9 of the first operand, and each reader adds them in stage 3.
-  // The slope job needs no product, so its numerator takes the parts' place.
+  // |y - ya| * |ex| of a line job, as stage 1 holds one token. The slope job
+  // needs no product, so its numerator takes the product's place.
   logic [14:0] s1_slope_factor;
+  logic [31:0] s1_product;
 
   assign s1_slope_factor = s1_line_major ? s1_operand_b : s1_ey_abs;
+  assign s1_product      = 32'(s1_operand_a * s1_operand_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,11 +399,9 @@ module prim_setup
     s2_win_empty   <= s1_win_empty;
     s2_band        <= s1_band;
     if (s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
-      s2_part_low  <= '0;
-      s2_part_high <= {1'b0, s1_slope_factor, 7'd0};
+      s2_product   <= {1'b0, s1_slope_factor, 16'd0};
     end else begin
-      s2_part_low  <= s1_operand_a[8:0] * s1_operand_b;
-      s2_part_high <= s1_operand_a[16:9] * s1_operand_b;
+      s2_product   <= s1_product;
     end
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
@@ -473,8 +470,8 @@ module prim_setup
     s3_win_hi        <= s2_win_hi;
     s3_win_empty     <= s2_win_empty;
     s3_band          <= s2_band;
-    s3_reach         <= setup.point_outer - 27'(s2_part_low) - {s2_part_high[17:0], 9'd0};
-    s3_row_byte      <= s2_source + s2_part_low[13:0] + {s2_part_high[4:0], 9'd0};
+    s3_reach         <= setup.point_outer - s2_product[26:0];
+    s3_row_byte      <= s2_source + s2_product[13:0];
     s3_format        <= s2_format;
     if (s2_kind == PRIM_BITMAP) begin
       s3_lo <= 12'(s2_bitmap_range.lo);
@@ -695,8 +692,8 @@ module prim_setup
   // Token 0 divides for the slope S. The others divide |y - ya| * |ex| by |ey|,
   // giving where the line crosses a row: its centre row for y-major lines, and
   // both edges of the band py -/+ (W+10) for x-major lines. A job is set up in
-  // stage 1 and waits in stage 2 for its product, so it enters the divider as
-  // its token leaves stage 2.
+  // stage 1 and takes the stage 2 product as its numerator, so it enters the
+  // divider as its token reaches stage 2.
   logic        s1_job;
   logic [1:0]  s1_job_kind;
 
@@ -713,30 +710,6 @@ module prim_setup
     end
   end
 
-  logic        s2_job;
-  logic [14:0] s2_den;
-  job_meta_t   s2_meta;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_job <= 1'b0;
-    end else begin
-      s2_job <= s1_job && !clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s2_den  <= s1_job_kind == JOB_SLOPE && !s1_line_major ? s1_operand_b : s1_ey_abs;
-    s2_meta <= {s1_job_kind, s1_slot, s1_negative};
-  end
-
-  // The parts in stage 2 have one reader, the token that stands there.
-  product_shared : assert property (@(posedge clk) disable iff (!rst_n)
-    s1_valid |=> $onehot0({s2_job, s2_valid && s2_kind == PRIM_POINT, s2_valid && s2_kind == PRIM_BITMAP}));
-
-  product_owned : assert property (@(posedge clk) disable iff (!rst_n)
-    !clear |=> !s2_job || (s2_valid && s2_kind == PRIM_LINE));
-
   logic        j4_valid;
   logic [31:0] j4_num;
   logic [14:0] j4_den;
@@ -746,15 +719,23 @@ module prim_setup
     if (!rst_n) begin
       j4_valid <= 1'b0;
     end else begin
-      j4_valid <= s2_job && !clear;
+      j4_valid <= s1_job && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    j4_num  <= 32'(s2_part_low) + {s2_part_high, 9'd0};
-    j4_den  <= s2_den;
-    j4_meta <= s2_meta;
+    j4_den  <= s1_job_kind == JOB_SLOPE && !s1_line_major ? s1_operand_b : s1_ey_abs;
+    j4_meta <= {s1_job_kind, s1_slot, s1_negative};
   end
+
+  assign j4_num = s2_product;
+
+  // The product in stage 2 has one reader, the token that stands there.
+  product_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    s1_valid |=> $onehot0({j4_valid, s2_valid && s2_kind == PRIM_POINT, s2_valid && s2_kind == PRIM_BITMAP}));
+
+  product_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    !clear |=> !j4_valid || (s2_valid && s2_kind == PRIM_LINE));
 
   // ---------------------------------------------------------------- divider
   logic        quot_valid;
@@ -921,6 +902,6 @@ module prim_setup
   // ==========================================================================
 
   assign busy = prim_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid
-             || s2_job || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
+             || j4_valid || line_wait != 5'd0 || divider_active || quot_valid || r1_valid || r2_valid || r3_valid;
 
 endmodule
