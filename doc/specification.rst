@@ -134,61 +134,62 @@ estimates for the same reason, registers that the pipeline needs at this
 clock. The regs, spi_target and bitmap units came out smaller. No change
 for size was made after the freeze.
 
-2.1 Area Recovery Plan
-----------------------
+2.1 Area Recovery of Release 1.1
+--------------------------------
 
 Release 1.1 recovers area and power without removing any command, texel
 format, blend or stencil mode, register or test feature. It aims at the
-planned 31,000 cells and needs at least 15% fewer than 52,507 (44,600 or
-fewer). The figures come from the synthesis of the frozen RTL by unit (run
-U1): the fetch unit holds 38% of the cells and 43% of the registers, and the
-span queue (6 x 127 bits), the two open spans of the issue stage (2 x 162)
-and the paint table (4 x 63) have the largest cones.
+planned 31,000 cells and needs at least 15% fewer than the 52,507 of release
+1.0 (44,600 or fewer). The synthesis of the frozen 1.0 RTL by unit (run U1)
+put 38% of the cells and 43% of the registers in the fetch unit, and the
+largest cones behind the span queue (6 x 127 bits), the two open spans of
+the issue stage (2 x 162) and the paint table (4 x 63).
 
-The changes are listed in the following table. A saving marked as measured
-comes from a synthesis of the change alone on the frozen RTL, the others are
-estimates. Cycles are those of the busiest line of the reference workload
-(2,032 at 1.0), which must stay at 2,934 or fewer, 10% under the deadline.
+The plan and its outcome are given in the following table. The plan was
+reviewed before the RTL changed (Adak-DLE Design Review, section 2), and
+each step was built and measured on the locked testbench and by flat
+synthesis. Cycles are those of the busiest line of the reference workload
+(2,032 at 1.0), which must stay at 2,934 or fewer.
 
-====  ===========================================================  ===========  ===========================
-Step  Change                                                       Saving       Cycles and timing
-====  ===========================================================  ===========  ===========================
-A1    Span queue of two entries in place of six, so four spans     2,530        2,201 (measured), late
-      are in flight with the two open in the issue stage           measured     rectangles unchanged
-A2    One serial divider unit for the three jobs of a line in      600          a line holds the hit test
-      place of three, which holds the next line for 53 cycles                   53 cycles in place of 17
-      in place of 17
-A3    Open spans of the issue stage in two fixed places with an    400          none
-      age flag, in place of moving the younger span into the
-      older place
-A4    Pipeline state that is equal in the four blend lanes         500          none; a shared register
-      (stencil function, reference, mask and operations, blend                  reaches a lane a cycle
-      codes, buffer and word, and the forwarding compares) held                 before the lane uses it
-      once for the four lanes
-A5    Registers that are constant, or equal to another, from       1,580        none
-      reset joined by synthesis, taken only if the flow's
-      equivalence check proves the joined netlist
-A9    One multiplier in setup stage 2 for the point's dy x dy,     1,000        none; the line product is
-      the bitmap's row offset and the line's product, since one                 formed a stage earlier
-      primitive token stands in that stage at a time
-====  ===========================================================  ===========  ===========================
+====  ==========================================================  ===========  ==========================
+Step  Change                                                      Planned      Outcome
+====  ==========================================================  ===========  ==========================
+A1    Span queue of fewer entries                                 2,530        four entries (section 2.2)
+A2    One divider for the three jobs of a line, in place of       600          taken, 2 quotient bits a
+      three                                                                    cycle
+A3    Open spans in fixed places with an age flag                 400          replaced by A7
+A4    Pipeline state common to the four blend lanes held once     500          taken
+A5    Registers equal from reset joined by synthesis              1,580        not taken, no proof
+A6    Paint table of two entries                                  400          not taken, review AR-4
+A7    One open span in the issue stage                            1,500        taken, review AR-1
+A8    Line product formed serially in the divider                 900          not taken, review AR-1
+A9    One multiplier in setup stage 2 for the point, bitmap and   1,000        taken
+      line products
+====  ==========================================================  ===========  ==========================
 
-Three further steps were planned and dropped in the design review (Adak-DLE
-Design Review, section 2): a paint table of two entries, one open span in the
-issue stage, and the line product formed serially in the divider. Each would
-have saved 400 to 1,500 cells, but together they would have taken the
-busiest line over 2,934 cycles, and the two-entry table alone over the
-deadline. The seven 8 x 8 rounding products of each blend lane stay, because
-the blend needs all of them for one pixel per lane per cycle, and exact
-rounding leaves no product that another one gives.
+Each group of changes was merged in turn, and the design's flat synthesis
+after each merge is given in the following table. The coverage lanes'
+common group fields, the bitmap unit, the scanout, the host path and the
+register read were reduced as well, in the same way as A4.
 
-No step lengthens a path at 103 MHz by design. A2 and A9 use one unit in
-turn where three stood side by side, and A4 adds wire from the shared
-registers to the lanes, so no lane uses a shared register in arithmetic in
-the cycle it arrives.
+=========================================================  ======  =========  ============
+Merged                                                     Cells   Registers  Busiest line
+=========================================================  ======  =========  ============
+Release 1.0, frozen RTL                                    52,540  9,769      2,032
+A4 and the coverage lanes' common fields                   50,587  9,230      2,032
+A1 (four entries), A2, A7 and repeated fetch registers     47,166  8,574      2,043
+Bitmap unit, scanout, host path and register read          46,531  8,144      2,043
+A9 and setup fields narrowed to their range                44,469  7,678      2,038
+=========================================================  ======  =========  ============
 
-Each line primitive that hits a line holds the hit test for its divider jobs,
-which the bound of section 5.2 counts as term L.
+The seven 8 x 8 rounding products of each blend lane stay, because the blend
+needs all of them for one pixel per lane per cycle, and exact rounding leaves
+no product that another one gives. A synthesis of equal function moves by a
+few hundred cells with small edits of the source, so each step was also
+judged by its registers and area.
+
+2.2 Fetch Unit
+--------------
 
 The fetch unit reads one list word per cycle and waits only for a full span
 queue or a host access to the list. A list read presented in cycle t returns
@@ -196,13 +197,21 @@ its word in cycle t+2. State commands update the state at once. A primitive
 whose vertical extent misses the line is skipped in the same cycle. A
 primitive that hits it is set up for the line, which reduces it to a span
 (its first and last column and the incremental coverage or texel terms), and
-the span enters an eight-entry queue.
+the span enters a four-entry queue. A line primitive holds the hit test
+while its three divider jobs run in turn, 10 cycles each, so the next line
+primitive waits 30 cycles (term L of section 5.2). A span holds its queue
+entry from the hit test, about six cycles before it is ready, so the queue
+depth sets the rate of short spans. A dense line of 3-pixel points in the
+fetch unit's testbench takes 2,822 cycles with four entries, 3,168 with
+three and 3,994 with two, against 2,806 at 1.0.
 
 The issue stage splits each span into groups of four pixels. Group word k
 covers pixels X = 4k + lane for lanes 0 to 3, with a mask for the pixels of
 the span. A group issued in cycle t goes to the four coverage lanes and to
 the bitmap unit at once, and both deliver to the blend lanes in cycle t+4
-(``LAT_PIX = 4``). The issue stage loses no cycle between spans. The columns
+(``LAT_PIX = 4``). One span is open in the issue stage at a time, and the
+next one is loaded from the queue head in the cycle that the open span issues
+its last group, so no cycle is lost between spans. The columns
 of a span are given in the following table. Every span is clipped to columns
 0 to 799.
 
@@ -332,7 +341,7 @@ P     pipeline fill and drain (list read, setup, issue, lanes, blend)  at most 2
 G     groups of four pixels over all spans of the line                 one each
 H     hazard stalls (section 3)                                        at most two per group
 W     host reads and writes of the list or bitmap memory               one each, at most 121
-L     hit-test hold of each line primitive that hits the line          53 each (17 at 1.0)
+L     hit-test hold of each line primitive that hits the line          30 each (18 at 1.0)
 K     spans that take a new paint entry                                4 each
 ====  ===============================================================  =======================
 

@@ -38,7 +38,7 @@ module line_bound_tb;
 
   // Cycles per line primitive (L) and per new paint entry (K). Either can be
   // lowered to 0 (+line_hold=0, +paint_wait=0) to see the bound check fail.
-  int line_hold  = 53;
+  int line_hold  = 30;
   int paint_wait = 4;
 
   logic clk    = 1'b0;
