@@ -40,6 +40,9 @@ W3     a7a0fd6     sign-off        +0.145 SO        0        +0.034 SO   4      
 W4     0c49ff2     release         +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
 E3     0c49ff2     ECO timing      -                -        +0.034 SO   -         -      1.144        eco_correlation
                    correlation
+S3     7bddb0e     synthesis       -2.45 (ideal)    -298     -           -         -      -            area_recovery
+T2     f2449ac-    GDS, ECO        +0.312 SO        0        +0.078 SO   -         0      0.982        area_recovery
+T3     7bddb0e     GDS, ECO        +0.199 SO        0        +0.090 SO   2         0      0.935        area_recovery
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W4 are whole sign-off runs. W3 and W4 were made by ``make signoff``
