@@ -568,35 +568,45 @@ given in the Adak-DLE Pad List, which is written from the final layout.
 --------
 
 The core is sized from the utilization target, which is counted over the
-core less the keep-out. The outline was fixed at RTL freeze from the
-standard-cell area of the first routed layout, after scan, clock tree and
-repair. The derivation is given in the following table, beside the plan's
-first estimate.
+core less the keep-out. The outline is fixed at RTL freeze from the
+standard-cell area of the first routed layout of the frozen RTL, after
+scan, spare cells, clock tree, repair and the ECO. Release 1.1 derived it
+again from its own frozen RTL by the same rule. The derivation is given in
+the following table, beside the plan's first estimate and the outline of
+release 1.0, which is the previous revision.
 
-===============================================================  ==============  ============
-Item                                                             First estimate  Frozen
-===============================================================  ==============  ============
-Standard cells                                                   0.70 mm2        1.144 mm2
-Macros, from the LEF sizes                                       1.438 mm2       1.438 mm2
-Placed area at 52% utilization, (cells + macros) / 0.52          4.112 mm2       4.966 mm2
-Keep-out at the southwest core corner, 300 x 300 um              0.09 mm2        0.09 mm2
-Core area needed                                                 4.202 mm2       5.056 mm2
-Core side, square, rounded up to 30.24 um (80 rows of 3.78 um)   2,050 um        2,268.00 um
-Core origin, on the site and row grid                            350 um          350.40 um x,
-                                                                                 351.54 um y
-Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30 ring  350 um          350 um
-Die side                                                         2,750 um        2,969.54 um
-Die area                                                         7.56 mm2        8.818 mm2
-===============================================================  ==============  ============
+==============================================================  ==========  ==========  ==========
+Item                                                            First       1.0         1.1
+                                                                estimate    (previous)  (frozen)
+==============================================================  ==========  ==========  ==========
+Standard cells                                                  0.70 mm2    1.144 mm2   0.935 mm2
+Macros, from the LEF sizes                                      1.438 mm2   1.438 mm2   1.438 mm2
+Placed area at 52% utilization, (cells + macros) / 0.52         4.112 mm2   4.966 mm2   4.564 mm2
+Keep-out at the southwest core corner, 300 x 300 um             0.09 mm2    0.09 mm2    0.09 mm2
+Core area needed                                                4.202 mm2   5.056 mm2   4.654 mm2
+Core side, square, rounded up to 30.24 um                       2,050 um    2,268.00    2,177.28
+                                                                            um (75)     um (72)
+Core origin, on the site and row grid                           350 um      350.40 um   350.40 um
+                                                                            x, 351.54   x, 351.54
+                                                                            um y        um y
+Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30      350 um      350 um      350 um
+ring
+Die side                                                        2,750 um    2,969.54    2,878.82
+                                                                            um          um
+Die area                                                        7.56 mm2    8.818 mm2   8.288 mm2
+==============================================================  ==========  ==========  ==========
 
-The frozen cell area (1,144,144 um2) is that of the first routed layout
-of the frozen RTL. The side of 30.24 um is a whole number of sites
-(0.48 um) and rows (3.78 um). The core corner is rounded up to the site
-grid in x and the row grid in y, and the die adds the larger of the two
-to the core side and the 350 um margin. The die area is a locked goal of
-the sign-off limits. The first estimate counted about 31,000 cells at
-22.6 um2 each; the design came out at 1.7 times that count (section 2), so
-the outline grew with it while the 52% rule held.
+The 1.1 cell area (935,138 um2) is that of run T3, the first routed layout
+of the RTL frozen for 1.1, and includes 328 spare cells. The side of 30.24
+um is a whole number of sites (0.48 um) and rows (3.78 um), and the figure
+in brackets counts those steps. The core corner is rounded up to the site
+grid in x and the row grid in y, and the die adds the larger of the two to
+the core side and the 350 um margin. Cells and macros then take 51.0% of the
+core less the keep-out. The locked die-area goal of the sign-off limits
+still holds the 1.0 bound of 8,818,168 um2, which the 1.1 die meets. The
+first estimate counted about 31,000 cells at 22.6 um2 each. Release 1.1
+synthesizes to 44,469 cells (section 2.1), so the outline stays above that
+estimate while the 52% rule holds.
 
 8.2 Macro Placement
 -------------------

@@ -55,13 +55,14 @@ export DONT_USE_CELLS       = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline, frozen at RTL freeze. The cell area is that of the first routed
-# layout, after scan, tree and repair (1,144,144 um2). Cells and macros take
+# Outline, frozen at the RTL freeze of release 1.1. The cell area is that of
+# the first routed layout of the frozen RTL, after scan, spares, tree, repair
+# and the ECO (run T3, 935,138 um2; 1,144,144 at 1.0). Cells and macros take
 # 52% of the core less the keep-out. The side is rounded up to 30.24 um, a
 # whole number of sites and rows, and the die adds at least 350 um a side for
 # seal ring, bond pad, pad and core ring, with the core corner on the site and
 # row grid.
-export CELL_AREA_UM2        = 1144144
+export CELL_AREA_UM2        = 935138
 MACRO_AREA_UM2              = 1438210
 export KEEPOUT_SIDE         = 300
 export PAD_DEPTH            = 350
