@@ -51,10 +51,22 @@ flow_make = flock $(FLOW_BUILD_DIR)/flow.lock \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
 
 .PHONY: floorplan place place_report place_images check_floorplan
-floorplan: $(FLOW_NETLIST)
+# The flow's own floorplan and placement stages follow the netlist's date
+# alone, so a changed setting or script of those stages removes their results
+# and the flow builds them again.
+STAGE_INPUTS_place = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) \
+                     $(addprefix $(FLOW_MK_DIR)/,pad_ring.tcl floorplan.tcl pdn.tcl \
+                       scan_swap.tcl scan_stitch.tcl spare_cells.tcl)
+place_clean = if [ -e $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
+                 [ $(STAGE_DIR)/place.key -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
+                rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*; fi
+
+floorplan: $(FLOW_NETLIST) $(FLOW_BUILD_DIR)/stages/place.key
+	@$(place_clean)
 	$(flow_make) floorplan
 
-place: $(FLOW_NETLIST)
+place: $(FLOW_NETLIST) $(FLOW_BUILD_DIR)/stages/place.key
+	@$(place_clean)
 	$(flow_make) place
 
 place_report: place

@@ -28,6 +28,11 @@ max    = 44600
 figure = "bench_line_cycles"
 max    = 2934
 
+# The 1.1 outline, 2,878.82 um square, inside the locked bound of 1.0
+[[goal]]
+figure = "die_area_um2"
+max    = 8287606
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
