@@ -262,3 +262,56 @@ The cases that held were the late-rectangles list (3,049 cycles by the
 bound for ten rectangles, unchanged by every step), back-to-back operations
 on one word, the buffer select in the compare, the write of stage 6 at an
 abandon, and host writes to the list and the bitmap memory mid-line.
+
+3 Review of the 1.1 Outline
+===========================
+
+The outline of release 1.1 (Adak-DLE Specification, section 8.1) was
+reviewed before the layout was closed, by a reviewer who had only the
+requirements and the specification. Every figure of the derivation was
+recomputed and held, as did the fit of the macros, the keep-out, the
+channels and 14 pads a side. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - OR-1
+     - Section 7 gave the 1.0 pad row, 2,329 um between corner cells.
+     - minor
+     - Section 7 gives 2,238.82 um and the 154 um pitch of the 1.1 ring.
+     - pad order in the floorplan check of the final layout
+   * - OR-2
+     - Section 8.2 gave 565 um of free core height, from the first
+       estimate.
+     - minor
+     - 693 um on the 1.1 core.
+     - specification section 8.2
+   * - OR-3
+     - The lane channels' 40% density rests on the planned cell counts. At
+       the 1.0 lane size the channel would be 54% to 62% dense.
+     - moderate
+     - Measured on the routed layout: 37% to 41%, because the placer
+       spreads the lanes' logic beyond the channels. The channels are kept.
+     - routed layout R11, global-route overflow of 10 tracks
+   * - OR-4
+     - The locked die-area goal still holds the 1.0 bound, which a die of
+       up to 2,969.54 um would meet.
+     - moderate
+     - A goal of the configuration holds the 1.1 die area (8,287,606 um2)
+       under the locked bound, which the project cannot change.
+     - sign-off goals
+   * - OR-5
+     - 2,238.82 um between corners is no whole number of microns, and the
+       smallest pad filler may be 1 um wide.
+     - minor
+     - The pad ring script fills the row as at 1.0, whose ring with the same
+       kind of remainder passed DRC and LVS. The 1.1 ring is judged by the
+       release run's DRC and LVS.
+     - sign-off drc and lvs
+

@@ -555,8 +555,9 @@ mux that feeds its tree, while the rest of the host port is on the west.
 Outputs use ``sg13g2_IOPadOut16mA``, ``spi_io`` uses ``sg13g2_IOPadInOut16mA``
 and inputs use ``sg13g2_IOPadIn``. The ring has 180 um corner cells, I/O
 fillers between the 80 um pads, bond pads and the seal ring. Each side has
-2,329 um between its corner cells for 1,120 um of pads, and the pads sit at a
-160 um pitch. Each 70 um bond pad lies outside its pad, centred on it.
+2,238.82 um between its corner cells for 1,120 um of pads, and the pads sit
+at a 154 um pitch (2,329.54 um and 160 um on the 1.0 die). Each 70 um bond
+pad lies outside its pad, centred on it.
 
 The package pin, pad cell, supply domain and bond-pad centre of every pad are
 given in the Adak-DLE Pad List, which is written from the final layout.
@@ -632,9 +633,10 @@ Item                                                 Value
 Channel between the two pin rows                     220 um
 Halo on each pin edge                                20 um
 Placeable channel, 180 um x 702.8 um                 126,000 um2
-Cells of a blend lane and two collars                about 2,200
+Cells of a blend lane and two collars, planned       about 2,200
 Their area at 22.6 um2 per cell (0.70 mm2 / 31,000)  49,700 um2
-Channel density                                      about 40%
+Channel density, planned                             about 40%
+Channel density, routed layout of 1.1 (run R11)      37% to 41%
 Pair height, 137.0 + 220 + 137.0                     494 um
 Array height, two pairs and an 80 um gap             1,068 um
 Array width, two banks and an 80 um gap              1,486 um
@@ -644,8 +646,10 @@ Any other channel in front of a pin edge is at least 80 um wide, a pinless
 gap at least 40 um, and other halos are 40 um. The keep-out is a hard
 placement blockage with a routing blockage on Metal1 to Metal5. Between the
 bitmap banks with their channel (417 um from the north edge) and the lane
-array, 565 um of core height remain for the fetch unit, the coverage lanes
-and the bitmap unit.
+array, 693 um of the 1.1 core height remain for the fetch unit, the coverage
+lanes and the bitmap unit (565 um on the first estimate's core). The placer
+spreads the lanes' logic beyond their channels, so the routed channels of
+1.1 hold 47,600 to 51,100 um2 of cells each.
 
 The host logic lies on the west, the fetch unit beside the list, the bitmap
 unit below the bitmap banks, the coverage lanes above the lane pairs and the
