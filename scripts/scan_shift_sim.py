@@ -80,8 +80,9 @@ if sorted(lengths) != list(range(CHAINS)):
 if total != sum(lengths.values()):
     fail(f"{report}: chain lengths add up to {sum(lengths.values())}, the report's total is {total}")
 
-# The report must belong to this netlist, so its scan flops are counted
-scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read_text(), re.MULTILINE))
+# The report must belong to this netlist, so its scan flops are counted.
+# Spare scan flops stand apart from the chains, inputs tied.
+scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", netlist.read_text(), re.MULTILINE))
 if scan_flops != total:
     fail(f"{netlist.name} has {scan_flops} scan flops, the report {total}; they are from different runs")
 print(f"scan_shift: chain lengths {[lengths[chain] for chain in range(CHAINS)]} from {report.name}")
