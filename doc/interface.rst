@@ -327,7 +327,8 @@ status event and a clearing write fall in the same core cycle, the bit stays
 set, and a line that finishes in the cycle of a write to LINE_CYCLES
 becomes the first value of the new maximum. LINE_CYCLES counts the
 ``clk_core`` cycles from the cycle in which the engine starts a line to the
-cycle of its last line-buffer write, both included. A line that is abandoned
+cycle in which it finishes the line, both included. A line is finished when
+its list has been read to the end and its last line-buffer write is done. A line that is abandoned
 does not update it.
 
 The timing registers (H_TOTAL, H_SYNC, V_TOTAL, V_SYNC) accept a write only
