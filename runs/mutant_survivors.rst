@@ -68,3 +68,35 @@ The check itself does not prove any of the four equivalent, since the design
 is too large for its proof. A model-checking run (abc pdr) of mutant 94 against
 the original point_scale module reached no result before it was stopped at a
 ten-minute limit, so the arguments above rest on reading the RTL.
+
+Release 1.1
+===========
+
+The area recovery of 1.1 removed and moved mutation points, so the fixed
+seed draws other mutants. On the frozen 1.1 RTL the check kills 29 of the 30
+general mutants and 15 of the 20 control mutants, one fewer of each than at
+1.0, although both stay above the check's bars (85% and 70%). The locked
+testbench did not change. The survivors are given in the following table.
+
+======  ==========================  =================================================  ======================
+Mutant  Place                       Change                                             Unit bench
+======  ==========================  =================================================  ======================
+7       host_bridge.sv line 237     a list read answered as an access outside the      host_path_tb fails
+                                    memories
+93      point_scale.sv line 96      1.0's mutant 94                                    none, judged equal
+95      blend_lane.sv line 337      1.0's mutant 98                                    none, judged equal
+100     mem_arbiter.sv line 184     a host list write also captures a read answer      none
+105     line_buffer.sv line 73      1.0's mutant 109                                   none, judged equal
+106     fetch.sv line 68            bit 3 of the line-cycle count inverted on its      engine_front_tb and
+                                    increment                                          line_bound_tb fail
+======  ==========================  =================================================  ======================
+
+Mutants 7 and 106 are real faults that the locked testbench does not see: it
+never reads the list memory back over SPI, and it reads LINE_CYCLES only as
+a figure. The unit benches catch both (each was applied by hand to a copy of
+the RTL and the bench failed), but the sign-off check runs only the locked
+testbench, so they stay survivors. Mutants 93, 95 and 105 are the survivors
+of 1.0 in the same logic, and the reading above still holds for them. Mutant
+100 is 1.0's mutant 105 in the arbiter as 1.1 changed it (the read answer
+now comes from the bridge stage). Its argument of 1.0 was not worked through
+again for the new timing, so it stands as an open survivor.
