@@ -195,7 +195,7 @@ mid-span. The findings are listed in the following table.
      - serious
      - L counts the hold of every line primitive that hits the line, in
        full.
-     - unit bench engine_front, case line_holds
+     - unit bench line_bound_tb, case line_holds
    * - AR-4
      - A paint table of two entries (A6) halves the rate of short spans that
        each take a new entry. The 420 short spans of line 6 then need at
@@ -207,7 +207,7 @@ mid-span. The findings are listed in the following table.
        measured, two entries put a new entry every 7.0 cycles, against 3.5
        with four. The bound gets term K for spans that take a new paint
        entry.
-     - unit bench engine_front, case paint_waits
+     - unit bench line_bound_tb, case paint_waits
    * - AR-5
      - An underrun, scanout reset, display enable or BIST entry ends a line
        without an engine reset. Groups in the coverage lanes, a running
