@@ -193,7 +193,8 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_bridge.request_addr", "u_core.u_bridge.spi_read_data", "u_core.u_scanout.u_timing.line_next"]
+from   = ["u_core.u_bridge.request_region", "u_core.u_bridge.request_offset", "u_core.u_bridge.spi_read_data",
+          "u_core.u_scanout.u_timing.line_next"]
 reason = "read address, read data and line number, each held until its toggle has crossed"
 
 [[crossing]]
