@@ -745,9 +745,13 @@ the sum. A register that needs a reset must be reset asynchronously, through
 ``rst_n`` directly or through its domain's synchronized reset.
 
 After ``rst_n`` rises, the core domain leaves reset within 3 ``clk_core``
-cycles and the pixel domain within 3 ``clk_pix`` cycles. A transfer whose
-edge 1 comes at least 3 ``clk_core`` cycles after the rise is accepted, if
-``spi_cs_n`` was high after the rise (section 3.3). After ``rst_n`` the
+cycles and the pixel domain within 3 ``clk_pix`` cycles. The first transfer
+is accepted as section 3.3 gives: the core is ready three ``clk_core`` cycles
+after the rise if ``spi_cs_n`` is high then, and a transfer whose edge 1
+comes at least four ``clk_core`` cycles after that point is accepted. A host
+that keeps ``spi_cs_n`` high for 3 ``clk_core`` cycles after the rise and
+starts edge 1 at least 7 ``clk_core`` cycles (68 ns) after it is always
+accepted. After ``rst_n`` the
 display is disabled, and the first enable clears both line buffers.
 
 10.3 Chip-Select Reset
