@@ -668,6 +668,12 @@ TopMetal1. Where a TopMetal2 line is wider than 5 um, a parallel neighbour
 runs at least 5 um away over any length above 50 um, in straps and rings
 too. Fill cells contain no decap.
 
+The routed layout of release 1.1 with its supply grid is drawn in
+``doc/images/adak_dle_routed.png``, written from the final DEF by
+``make layout_images``: the TopMetal1 and TopMetal2 straps and the core ring
+over the signal wiring, the Metal5 straps across the SRAMs, and the pad
+ring.
+
 9 Timing Budgets
 ================
 
