@@ -159,7 +159,10 @@ early: $(PLACED_DEF)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+# The chip-select fault of the configuration reads the hand-off parasitics,
+# so they are written before the command runs.
+signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) \
+         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
