@@ -193,3 +193,15 @@ between its edits and the routing, so a sibling shift larger than 40 ps
 would still escape it. The flops' scan inputs, where the ECO reads up to
 38 ps over sign-off, are repaired by the flow's own margin of 0.1 ns and
 were not studied further.
+
+7 Outcome on the 1.1 Layout
+===========================
+
+The 1.1 layout (R11, rebuilt by the release runs W6 and W7) ran the ECO with
+the 0.11 ns margin. The ECO delayed the 98 SRAM inputs that it read under
+that margin, and its route left no marker after one round. Sign-off then
+read the worst SRAM input at +0.091 ns at the fast corner (``B_MEN`` of
+``u_lb_1_2``), 19 ps under the ECO's margin and within the 61 ps of
+optimism that this record measured, and no SRAM input under 0.05 ns. The
+design's worst hold, +0.070 ns, is on a synchronizer flop, which the flow's
+own repair handles.

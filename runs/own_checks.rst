@@ -33,6 +33,36 @@ cs-race               chip-select reset later than the last SCLK edge into the  
                       slow, typical and fast
 ====================  ===========================================================  ======
 
+The own checks on the 1.1 layout, in the release runs W6 (commit 1a44fe5)
+and W7 (commit 64dd032), which built the same layout, are listed in the
+following table.
+
+====================  ===========================================================  ======
+Check                 Result in W6 and W7                                          Pass
+====================  ===========================================================  ======
+xprop-netlist         no unknown control output in 12,000 core cycles after a      yes
+                      20 ns reset, final netlist
+march-netlist         all 11 macros pass over SPI, each stuck bit fails its own    yes
+                      macro alone on each port (20 runs), BIST_DONE after 10,256
+                      core cycles
+scan-shift            four chains of 1,918, 1,920, 1,919 and 1,921 flops flushed   yes
+                      with spi_cs_n high, then low; 0 wrong bits; the 8 spare
+                      scan flops left out of the count
+check-floorplan-      square core 2,177.28 um and die 2,878.82 um, 51.2% over      yes
+final                 the core less the keep-out, 328 spare cells tied, pads in
+                      the order of section 7, chains with 20, 12, 8 and 16
+                      inverters
+tm2-spacing           243 wide TopMetal2 parts, 0 TM2.bR violations                yes
+em                    VDD worst piece at 29.9% of its DC limit, VSS at 19.0%;      yes
+                      pads 16.4 mA at most against 1,120 mA
+cs-race               margin 1.073, 0.617 and 0.372 ns at slow, typical and fast   yes
+====================  ===========================================================  ======
+
+The chip-select margin at the fast corner fell from 0.582 ns at 1.0 to
+0.372 ns, as the 1.1 host bridge and the smaller die moved the bridge's data
+pins and the chip-select reset tree. It is still positive at every corner,
+which is the check's bar.
+
 The floorplan check now walks scan chains through the inverter pairs that
 repair put on scan nets, and holds each chain to an even number of
 inverters (14, 10, 16 and 20 in W3). The pad-order part of the check

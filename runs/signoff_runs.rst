@@ -161,3 +161,53 @@ core cycles) and the pad-order check (56 pads in the order of the
 specification, section 7). The kit's extra DRC rules were not run, as the
 command leaves them out at this size. ``make handoff`` then wrote the
 hand-off views from W4's final database.
+
+Runs W5 to W7: Release 1.1
+==========================
+
+The 1.1 layout was first built in the working tree as R11, on the outline
+derived again at the 1.1 freeze (Adak-DLE Specification, section 8.1), and
+its figures were written to ``runs/signoff.csv`` with ``--record`` (checks
+bench, placement, exceptions, slack, power, size, routing, constrained and
+sdc). Each release run then cloned the named commit into an empty folder
+and ran ``make signoff`` with the release bars, as W4 did.
+
+W5 (commit a5986b9) rebuilt the same layout, with a final DEF equal to
+R11's and a GDS that differs only in its time stamps, and was stopped after
+its crossings check failed::
+
+   FAIL  crossings    14 of 17 items passed
+         fail unlisted/func: 14 crossings with no [[crossing]] entry:
+              u_core.u_bridge.request_offset[9] (clk_spi) to
+              u_core.u_bridge.stage_offset[9] (clk_core), ...
+         fail qualified/u_core.u_bridge.request_addr: matches no crossing
+
+The host bridge of 1.1 holds the read address as a region and an offset in
+place of ``request_addr``, with the same toggle qualification, and the
+crossing list still named the old register. The entry now names the new
+ones, and ``--only crossings`` passed 17 of 17 on R11.
+
+W6 (commit 1a44fe5) passed every check of the command but one, and every
+own check. The faults check ran the chip-select fault's command on a clean
+copy first, and it failed there, because the fast hand-off SPEF that the
+command reads was written only later, by the own checks::
+
+   ERROR faults       6 of 7 items passed
+         error cs_race_margin: the command fails without the fault
+   SIGNOFF FAIL adak_dle (not signed off): 29 passed; failed: faults
+
+The signoff target of the Makefile now writes the hand-off SPEFs before the
+command runs. With them in place, ``--only faults`` passed 7 of 7 in W6's
+folder. W6 took 66 minutes. Its figures were those of R11 to the last digit:
+
+   figures: synth_cells=44436 die_area_um2=8.2876e+06 cell_area_um2=9.4276e+05
+            power_mw=63.633 setup_slack_ns=0.51936 hold_slack_ns=0.069971
+            bench_line_cycles=2038 wire_length_um=3.9271e+06
+
+The worst setup path runs from ``u_issue.group_offset`` into the coverage
+share's product at the slow corner (+0.519 ns in func and bist), ahead of the
+``irq`` output (+0.570 ns). The worst hold is the first stage of a host-FIFO
+pointer synchronizer at the fast corner in shift (+0.070 ns), and the worst
+SRAM input is ``B_MEN`` of ``u_lb_1_2`` (+0.091 ns). IR drop is 0.47% on VDD
+and 0.30% on VSS. The mutant check kills 29 of 30 and 15 of 20 (runs
+record of the mutant survivors).
