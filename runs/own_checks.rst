@@ -59,9 +59,8 @@ cs-race               margin 1.073, 0.617 and 0.372 ns at slow, typical and fast
 ====================  ===========================================================  ======
 
 The chip-select margin at the fast corner fell from 0.582 ns at 1.0 to
-0.372 ns, as the 1.1 host bridge and the smaller die moved the bridge's data
-pins and the chip-select reset tree. It is still positive at every corner,
-which is the check's bar.
+0.372 ns with the changed host bridge and layout. The cause was not traced
+further. It is still positive at every corner, which is the check's bar.
 
 The floorplan check now walks scan chains through the inverter pairs that
 repair put on scan nets, and holds each chain to an even number of
