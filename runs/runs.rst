@@ -43,9 +43,13 @@ E3     0c49ff2     ECO timing      -                -        +0.034 SO   -      
 S3     7bddb0e     synthesis       -2.45 (ideal)    -298     -           -         -      -            area_recovery
 T2     f2449ac-    GDS, ECO        +0.312 SO        0        +0.078 SO   -         0      0.982        area_recovery
 T3     7bddb0e     GDS, ECO        +0.199 SO        0        +0.090 SO   2         0      0.935        area_recovery
+R11    e1deb0b-    GDS, ECO        +0.519 SO        0        +0.070 SO   10        0      0.943        signoff_runs
+W5     a5986b9     sign-off        -                -        -           -         -      0.943        signoff_runs
+W6     1a44fe5     release         +0.519 SO        0        +0.070 SO   10        0 SO   0.943        signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
-W1 to W4 are whole sign-off runs. W3 and W4 were made by ``make signoff``
+W1 to W7 are whole sign-off runs; W5 was stopped after its crossings check
+failed. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
 E2 with ``--only slack,electrical`` (E2 also clocks). The DRC column counts the router's own markers
