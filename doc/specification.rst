@@ -13,7 +13,8 @@ Adak-DLE is a display-list graphics controller for MCU panels that have no
 frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
 renders every scanline afresh from a list of up to 1,024 commands held on
 chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
-52,507 standard cells at synthesis (planned at about 31,000, section 2), and
+44,436 standard cells at synthesis in release 1.1 (52,507 in 1.0, planned at
+about 31,000, section 2), and
 it contains memory BIST and four scan chains.
 
 In normal operation the host writes the display list and the bitmaps over
@@ -43,96 +44,110 @@ only.
 
 The core is divided into the units in the following table. The planned
 cell counts were the first estimate. Beside them stand the counts of the
-synthesis of the frozen RTL (commit 1bf2248) with the unit boundaries kept,
-as standard cells without pads and macros.
+synthesis of the frozen RTL of release 1.0 (commit 1bf2248) and of release
+1.1 (commit 7bddb0e) with the unit boundaries kept, as standard cells
+without pads and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 42 10 10
+   :widths: 20 11 39 10 10 10
 
    * - Unit
      - Clock
      - Function
      - Planned
-     - Synthesis
+     - 1.0
+     - 1.1
    * - ``spi_target``
      - clk_spi
      - Quad-SPI command, address and data shifting, read dummy cycles
      - 1,200
      - 342
+     - 338
    * - ``host_bridge``, ``mem_arbiter``
      - clk_spi, clk_core
      - Write FIFO and read handshake into the core, host priority on the list
        and bitmap macros
      - 1,300
      - 2,109
+     - 1,594
    * - ``regs``
      - clk_core
      - Control, status, panel timing, interrupt and BIST registers
      - 1,500
      - 726
+     - 661
    * - ``fetch``
      - clk_core
      - List read, state commands, line test, per-line setup, span queue,
        issue
      - 4,500
      - 20,585
+     - 15,294
    * - ``coverage_lane`` x4
      - clk_core
      - Coverage of points, lines and rectangles, one pixel per lane per cycle
      - 6,400
      - 8,441
+     - 8,188
    * - ``bitmap_unit``
      - clk_core
      - Texel address, 128-bit read of both banks, unpack for four lanes
      - 3,500
      - 2,666
+     - 2,583
    * - ``blend_lane`` x4
      - clk_core
      - Scissor, stencil, blend, read-modify-write of its line-buffer bank
      - 7,600
      - 12,360
+     - 11,673
    * - ``scanout``
      - clk_core, clk_pix
      - Buffer swap, read and clear, pixel FIFO, RGB666, sync timing
      - 2,200
      - 2,933
+     - 2,441
    * - ``mbist``
      - clk_core
      - March C- sequencer and one collar per macro
      - 2,000
      - 2,238
+     - 2,095
    * - ``dle_clock_reset``, wrappers
      - all
      - Pad wrappers, test clock muxes, reset synchronizers, clock gates,
        memory wrappers
      - 800
      - 1,857
+     - 1,944
    * - Total
      - 
      - 
      - 31,000
      - 54,257
+     - 46,811
 
-The design is 1.75 times its planned size. Flat synthesis of the same RTL
-gives 52,507 cells (run W3), since it merges equal registers across units,
-and the final netlist holds 64,439 standard cells with scan, clock tree,
-repair buffers and hold cells. The locked ceiling of 62,000 synthesized cells holds. Two units
-hold nearly all of the excess:
+Release 1.0 was 1.75 times its planned size by unit, and its flat synthesis
+gave 52,507 cells (run W3), since it merges logic across units. Two units
+held nearly all of the excess:
 
-* The fetch unit (20,585 against 4,500) holds the eight-entry span queue,
-  two open spans, the per-line setup stages with their pipelined and serial
-  dividers, and the issue stage's hazard history. Its 4,200 or so registers
-  are most of its area. The plan counted the setup arithmetic but not the
-  queue and the pipeline registers that the 103 MHz clock needs around it.
+* The fetch unit (20,585 against 4,500) held a six-entry span queue, two
+  open spans, the per-line setup stages with three dividers and separate
+  multipliers for points, bitmaps and lines, and the issue stage's hazard
+  history. Its 4,200 or so registers were most of its area. The plan
+  counted the setup arithmetic but not the queue and the pipeline registers
+  that the 103 MHz clock needs around it.
 * Each blend lane (3,090 against 1,900) needs seven exact 8 x 8 rounding
-  products (alpha and six colour terms) of about 250 cells each, and about
-  470 registers for the six-stage loop with its forwarding compare.
+  products (alpha and six colour terms) of about 250 cells each, and held
+  about 470 registers for the six-stage loop with its forwarding compare.
 
-The coverage lanes, the scanout and the host path are up to 60% over their
-estimates for the same reason, registers that the pipeline needs at this
-clock. The regs, spi_target and bitmap units came out smaller. No change
-for size was made after the freeze.
+Release 1.1 synthesizes flat to 44,436 cells (run W7), 1.43 times the plan,
+and its final layout places 56,088 cells (run W6) with scan, spare cells,
+clock tree, repair buffers and hold cells. The locked ceiling of 62,000
+synthesized cells holds. The fetch unit (15,294) and the blend lanes (2,870
+to 2,896 each) still hold most of the excess. How 1.1 was reduced is given
+in section 2.1.
 
 2.1 Area Recovery of Release 1.1
 --------------------------------
