@@ -40,6 +40,8 @@ W3     a7a0fd6     sign-off        +0.145 SO        0        +0.034 SO   4      
 W4     0c49ff2     release         +0.145 SO        0        +0.034 SO   4         0 SO   1.144        signoff_runs
 E3     0c49ff2     ECO timing      -                -        +0.034 SO   -         -      1.144        eco_correlation
                    correlation
+U2     7bddb0e     synthesis by    -                -        -           -         -      0.74         unit_synthesis
+                   unit
 S3     7bddb0e     synthesis       -2.45 (ideal)    -298     -           -         -      -            area_recovery
 T2     f2449ac-    GDS, ECO        +0.312 SO        0        +0.078 SO   -         0      0.982        area_recovery
 T3     7bddb0e     GDS, ECO        +0.199 SO        0        +0.090 SO   2         0      0.935        area_recovery

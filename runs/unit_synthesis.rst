@@ -208,3 +208,23 @@ The cone counts come from the kept-hierarchy netlist, whose logic differs
 from the flat netlist at each port. The cause of the 75-cell gap to the
 earlier fetch figure was not found. No timing of the unit netlist was
 examined, and no layout was made from it.
+
+7 The 1.1 RTL by Unit (U2)
+--------------------------
+
+The same target on the RTL frozen for 1.1 (commit 7bddb0e) gives 46,811
+cells and 7,678 registers with the hierarchy kept (44,469 flat). The units
+that changed most are compared with U1 in the following table.
+
+======================  ======  ======  =========  =========
+Unit                    U1      U2      Registers  Registers
+                        cells   cells   U1         U2
+======================  ======  ======  =========  =========
+u_fetch                 20,510  15,294  4,166      3,044
+blend lane, each        3,080   2,880   473        360
+coverage lanes and      8,449   8,188   915        721
+share
+u_scanout               2,918   2,441   697        544
+u_bitmap                2,652   2,583   437        337
+u_bridge and u_memarb   2,095   1,594   521        376
+======================  ======  ======  =========  =========
