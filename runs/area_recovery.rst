@@ -106,6 +106,29 @@ The new survivors of the mutant run and the weaknesses found on the way
 are listed in the README. The equivalence of the 1.1 netlist is shown by the
 flow's check of the placed netlist and by sign-off, not by this record.
 
+4a Power
+--------
+
+Sign-off's power check on the reference workload, at the typical corner with
+the activity of the testbench's workload run, splits the power as in the
+following table (W4 for 1.0, the release runs W6 and W7 for 1.1).
+
+=============  ========  ========  ======
+Part           1.0 (mW)  1.1 (mW)  Change
+=============  ========  ========  ======
+Clock tree     21.2      14.1      -33%
+Registers      36.2      27.8      -23%
+Combinational  2.7       2.6       -4%
+Macros         3.6       3.6       0%
+Pads           15.4      15.4      0%
+Total          79.1      63.6      -20%
+=============  ========  ========  ======
+
+Nearly all of the saving is in the registers and the clock tree that drives
+them, since 2,091 fewer flops (9,769 to 7,678) switch their clock pins every
+cycle. The figures rest on a zero-delay activity, so glitch power is left
+out, as the check notes.
+
 5 Trial Layouts
 ---------------
 
