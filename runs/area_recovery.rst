@@ -106,8 +106,8 @@ The new survivors of the mutant run and the weaknesses found on the way
 are listed in the README. The equivalence of the 1.1 netlist is shown by the
 flow's check of the placed netlist and by sign-off, not by this record.
 
-4a Power
---------
+5 Power
+-------
 
 Sign-off's power check on the reference workload, at the typical corner with
 the activity of the testbench's workload run, splits the power as in the
@@ -129,7 +129,7 @@ them, since 2,091 fewer flops (9,769 to 7,678) switch their clock pins every
 cycle. The figures rest on a zero-delay activity, so glitch power is left
 out, as the check notes.
 
-5 Trial Layouts
+6 Trial Layouts
 ---------------
 
 Two layouts were routed on the 1.0 outline to judge the RTL before the
