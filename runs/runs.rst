@@ -48,6 +48,7 @@ T3     7bddb0e     GDS, ECO        +0.199 SO        0        +0.090 SO   2      
 R11    e1deb0b-    GDS, ECO        +0.519 SO        0        +0.070 SO   10        0      0.943        signoff_runs
 W5     a5986b9     sign-off        -                -        -           -         -      0.943        signoff_runs
 W6     1a44fe5     release         +0.519 SO        0        +0.070 SO   10        0 SO   0.943        signoff_runs
+W7     64dd032     release         +0.519 SO        0        +0.070 SO   10        0 SO   0.943        signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W7 are whole sign-off runs; W5 was stopped after its crossings check

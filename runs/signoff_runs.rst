@@ -211,3 +211,26 @@ pointer synchronizer at the fast corner in shift (+0.070 ns), and the worst
 SRAM input is ``B_MEN`` of ``u_lb_1_2`` (+0.091 ns). IR drop is 0.47% on VDD
 and 0.30% on VSS. The mutant check kills 29 of 30 and 15 of 20 (runs
 record of the mutant survivors).
+
+W7 (commit 64dd032) is the release run of 1.1. It rebuilt the same layout
+(final DEF equal to R11's and W6's), took 65 minutes, and its report ends as
+follows::
+
+   PASS  lvs          25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: synth_cells=44436 die_area_um2=8.2876e+06 cell_area_um2=9.4276e+05
+            power_mw=63.633 period_ns=9.708 setup_slack_ns=0.51936
+            hold_slack_ns=0.069971 bench_line_cycles=2038
+   SIGNOFF PASS adak_dle: 30 passed; not applicable: lock, frozen, rebuilt,
+            levels
+
+The goals held synthesized cells at 44,600 or fewer, the busiest line at
+2,934 cycles or fewer and the die at the 1.1 outline, beside the locked
+goals. The faults check planted the seven bad inputs of the own checks and
+saw each caught. Every own check passed on the same layout and netlist, with
+the figures of W6 (record of the own checks). The kit's extra DRC rules were
+left out of W7, as the release bars do at this size, and were run alone on
+the same GDS (next section).
