@@ -234,3 +234,16 @@ saw each caught. Every own check passed on the same layout and netlist, with
 the figures of W6 (record of the own checks). The kit's extra DRC rules were
 left out of W7, as the release bars do at this size, and were run alone on
 the same GDS (next section).
+
+Run X1: The Kit's Extra DRC Rules
+=================================
+
+The extra rules of the kit's deck, which the release bars leave out at this
+size, were run alone on the 1.1 GDS by ``make drc-extra`` (the variant
+``-D drc_rules=extra`` of the configuration, ``--only drc``, output folder
+``build/signoff_drc_extra``). The GDS was R11's, whose DEF equals W7's and
+whose stream differs from W7's only in its time stamps. The command splits
+the extra rules into six parts, each on one core. Parts 1, 2, 3 and 5 ended
+with 0 markers (part 1 after 16 minutes). Parts 0 and 4 were still running
+after 2.5 hours, and no verdict of the extra rules is recorded yet. The main
+deck's DRC of the same layout passed with 0 markers in W7.

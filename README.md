@@ -11,78 +11,119 @@ at a 103 MHz core clock.
 
 <img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle">
 
-**Release 1.0. The design is signed off.** The release run, W4, was made by
-`make signoff` from a clean checkout of commit 0c49ff2 with the sign-off
+**Release 1.1. The design is signed off.** Release 1.1 recovers area and
+power from release 1.0 without removing any function: 44,436 synthesized
+cells against 52,507 (-15.4%), a die of 8.288 mm2 against 8.818, and 63.6 mW
+against 79.1 on the reference workload. The release run, W7, was made by
+`make signoff` from a clean checkout of commit 64dd032 with the sign-off
 command's release bars (`signoff run --release`): it rebuilt the layout from
-synthesis through the ECO stage to the final GDS with seal ring and fill, and
-ended **SIGNOFF PASS** with 29 checks passed, DRC and LVS included, and
-nothing pending (`signoff/pending` is empty). The project's own checks all
-passed on the same layout and its netlist. The hand-off views were written
-from that layout by `make handoff`.
+synthesis through the ECO stage to the final GDS with seal ring and fill,
+and ended **SIGNOFF PASS** with 30 checks passed, DRC and LVS included, with nothing
+pending. The
+project's own checks all passed on the same layout and its netlist. The
+hand-off views were written by `make handoff` from the same layout, built
+as R11 in the working tree.
 
-The figures below come from run W4 at commit 0c49ff2 unless a row names
-another run; `runs/runs.rst` lists every run. The layout of W4 is byte for
-byte that of W3 and R10.
+The figures below come from run W7 at commit 64dd032 unless a row names
+another run; `runs/runs.rst` lists every run. The layout of W7 is that of
+R11 in the working tree (identical DEF, GDS equal but for its time stamps).
+
+## Releases
+
+The releases are compared in the following table. Each is rebuilt by
+`make signoff` from a clean checkout of its commit (`git checkout 0c49ff2`
+for 1.0); `build/` must start empty.
+
+| Release | Commit | Run | Synthesized cells | Die | Power | Setup slack | Hold slack |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 0c49ff2 | W4 | 52,507 | 2,969.54 um, 8.818 mm2 | 79.1 mW | +0.145 ns | +0.034 ns |
+| 1.1 | 64dd032 | W7 | 44,436 | 2,878.82 um, 8.288 mm2 | 63.6 mW | +0.519 ns | +0.070 ns |
+
+Power on the reference workload at the typical corner splits as follows
+(sign-off's power check; pads draw the same in both):
+
+| Part | 1.0 (W4) | 1.1 (W7) |
+|---|---|---|
+| Clock tree | 21.2 mW | 14.1 mW |
+| Registers | 36.2 mW | 27.8 mW |
+| Combinational | 2.7 mW | 2.6 mW |
+| Macros | 3.6 mW | 3.6 mW |
+| Pads | 15.4 mW | 15.4 mW |
 
 ## Targets and results
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.145 ns (func, bist; the `irq` output); worst register path +0.906 ns | W4 |
-| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.034 ns at fast (an SRAM BIST address pin) | W4 |
-| Line deadline, reference workload | at most 3,260 core cycles | 2,032 cycles on the busiest line | W4 (bench test=workload) |
-| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W4 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner; output hold +0.358 ns at fast | W4 |
-| Standard cells | about 31,000 | 52,507 at synthesis; 64,439 in the final netlist with scan, tree and repair | W4, M1 |
-| Utilization over core less keep-out | 52% | 51.1% in the final layout (core rounded up to whole rows and sites) | W4 own check |
-| Core and die | square, fixed at RTL freeze | core 2,268.00 um, die 2,969.54 um (8.818 mm2, the locked goal) | W4 |
-| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W4 own check |
-| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W4 own check, routing |
-| Static IR drop | 3% per rail | VDD 0.563%, VSS 0.411% | W4 |
-| DC electromigration, grid and supply pads | within limits | worst grid piece at 31.9% of its limit; pads at most 21.2 mA | W4 own check |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 245 wide parts | W4 own check |
-| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W4, M1 |
-| Scan chains balanced | within 2% | 2,441 to 2,444 flops (0.12%), flushed with 0 wrong bits | W4 own checks |
-| Power, reference workload | (no limit) | 79.1 mW at the typical corner | W4 |
-| Seal ring and fill | included | included | W4 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers (the kit's extra rules not run, see below); LVS 26 of 26 | W4 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W4 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 16 of 20 | W4 |
+| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.519 ns (func and bist; `u_issue.group_offset` into the coverage share's product); `irq` output +0.570 ns | W7 |
+| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.070 ns at fast in shift (a host-FIFO pointer synchronizer); SRAM inputs at least +0.091 ns | W7 |
+| Line deadline, reference workload | at most 3,260 core cycles; 1.1 goal 2,934 | 2,038 cycles on the busiest line (2,032 at 1.0) | W7 (bench test=workload) |
+| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W7 |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W7 |
+| Standard cells | about 31,000; 1.1 goal 44,600 | 44,436 at synthesis | W7 |
+| Utilization over core less keep-out | 52% | 51.0% from the frozen cell area (core rounded up to whole rows and sites) | W7 own check |
+| Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.818) | W7 |
+| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W7 own check |
+| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W7 own check, routing |
+| Static IR drop | 3% per rail | VDD 0.47%, VSS 0.30% | W7 |
+| DC electromigration, grid and supply pads | within limits | worst grid piece at 29.9% of its limit; pads at most 16.4 mA | W7 own check |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 243 wide parts | W7 own check |
+| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W7 |
+| Scan chains balanced | within 2% | 1,918 to 1,921 flops (0.16%), flushed with 0 wrong bits | W7 own checks |
+| Seal ring and fill | included | included | W7 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers; the kit's extra rules run alone on the same GDS (X1, below); LVS 25 of 25 | W7 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W7 |
+| Mutants | 85% of 30, 70% of 20 control; 1.0's 30 and 16 | 29 of 30, 15 of 20 (below 1.0's 30 and 16, see open items) | W7 |
 
 ## Closed and open
 
-Closed: the specification with its floorplan, clocking and budgets
-(`doc/`), the pad list written from the final layout, the test-mode note,
-the integration notes, the reference model and the self-checking testbench
-(twelve runs, all passing), the full RTL at four lanes, frozen at 1bf2248
-with one later fix that the sign-off crossing check called for (1780d85),
-constraints for the modes func, bist and shift, the layout flow from
-synthesis to a filled GDS with seal ring and a scripted ECO stage, all run
-by `make signoff` from a clean checkout, the sign-off itself (W4, SIGNOFF
-PASS under the release bars), the project's own checks, each seen to fail
-once on a bad input (`runs/own_checks.rst`), the march test over SPI on the
-final netlist for every macro and port, the hand-off views, and CI.
-
-The closure of W2's failures is recorded in `runs/closure.rst`: the power
-grid's top strap offsets are now derived from the macro edges (DRC clean),
-long SRAM clock branches get repeaters (clock slew met before the ECO), and
-hold into the SRAMs is met by the flow's own repair (+0.043 ns before the
-ECO).
+Closed in 1.1: the synthesis of the frozen 1.0 RTL by unit
+(`runs/unit_synthesis.rst`); the recovery plan in specification section 2.1,
+reviewed before the RTL changed (`doc/design_review.rst`, section 2), with
+each step measured (`runs/area_recovery.rst`); the RTL frozen at 7bddb0e and
+the outline derived again by the 52% rule and reviewed (section 3 of the
+review); 328 spare cells for metal-only ECOs (`doc/integration.rst`); the
+ECO's hold margin set from its measured correlation with sign-off
+(`runs/eco_correlation.rst`); the own checks' bad inputs planted as faults
+of every whole run (`signoff/adak_dle.toml`, `runs/own_checks.rst`); the
+routed picture with the supply grid
+(`doc/images/adak_dle_routed.png`); the release run W7 and the hand-off
+again from its layout.
 
 Open, and listed with their reasons:
 
-- **Size**: 52,507 cells at synthesis against about 31,000 planned. The
-  fetch unit (20,585 cells against 4,500) and the blend lanes (about 3,100
-  each against 1,900) hold the excess (specification, section 2). No RTL
-  change for size was made after the freeze.
-- **Mutants**: four control mutants survive the bench (16 of 20 caught,
-  above the 70% bar). Each was traced to the pins and judged equivalent, by
-  reading the RTL, not by proof (`runs/mutant_survivors.rst`).
+- **Size**: 44,436 cells at synthesis against about 31,000 planned, 1.43
+  times the plan. The 1.1 goal of 44,600 (15% under 1.0) is met. The fetch
+  unit and the blend lanes still hold most of the excess; the seven exact
+  rounding products of each blend lane stay (specification, section 2.1).
+- **Mutants**: 29 of 30 general and 15 of 20 control mutants caught, above
+  the check's bars but one below 1.0's each. Two survivors (a list read
+  answered as an unused address, a bit of the line-cycle count) are real
+  faults that the locked testbench does not see; the unit benches catch
+  both, but sign-off runs only the locked testbench. One arbiter survivor
+  was not examined again after the arbiter changed, and three are 1.0's,
+  judged equivalent by reading (`runs/mutant_survivors.rst`).
+- **Host path bench**: its first-access case fails on 7 of 40 seeds (not
+  on seed 1, which `make unit` runs), on 1.0 and 1.1 alike. It was written
+  to a sentence of the interface (section 10.2) that contradicted the
+  core-ready rule of its section 3.3, which the RTL follows. The sentence is
+  corrected; the bench case is not yet.
+- **CLEAR_COLOR**: the interface (section 8.4) says it is sampled at each
+  line token, and the scanout uses the register's present value. This was
+  found by reading the RTL during 1.1 and is also in 1.0; it is not covered
+  by a test.
+- **Line-heavy lists**: one divider serves the three jobs of a line, so a
+  line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
+  300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
+  bound of section 5.2 covers it.
+- **Extra DRC rules** (run X1, `make drc-extra`, on the GDS of R11, which
+  equals W7's but for its time stamps): the kit's extra rules run in six
+  parts on one core each. Four parts ended with 0 markers; the other two
+  were still running after 2.5 hours when this README was written, so the
+  extra rules are not yet judged (`runs/signoff_runs.rst`).
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
-- **Not run**: the kit's extra DRC rules, which the sign-off command leaves
-  out at this size (`decks.extra_rules` is false), and any simulation with
-  cell and wire delays; the netlist simulations are zero-delay.
+- **Not run**: any simulation with cell and wire delays; the netlist
+  simulations are zero-delay.
 
 ## Repository
 
