@@ -159,5 +159,7 @@ and fill, then every check of the sign-off command on that layout, then the
 project's own checks on the same layout and its netlist. It fails if either
 fails. Other targets: `make eco` (the layout up to the final GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, one SDC a
-mode), `make own-checks`, `make pad-list`. `build/` holds every result and
+mode), `make own-checks`, `make pad-list`, `make drc-extra` (the kit's extra
+DRC rules alone, over two hours on one core a part), `make synth-units`
+(the synthesis by unit). `build/` holds every result and
 is never committed.
