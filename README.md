@@ -60,7 +60,7 @@ Power on the reference workload at the typical corner splits as follows
 | SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W7 |
 | RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W7 |
 | Standard cells | about 31,000; 1.1 goal 44,600 | 44,436 at synthesis | W7 |
-| Utilization over core less keep-out | 52% | 51.0% from the frozen cell area (core rounded up to whole rows and sites) | W7 own check |
+| Utilization over core less keep-out | 52% | 51.2% in the final layout (core rounded up to whole rows and sites) | W7 own check |
 | Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.818) | W7 |
 | Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W7 own check |
 | Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W7 own check, routing |
