@@ -245,5 +245,7 @@ size, were run alone on the 1.1 GDS by ``make drc-extra`` (the variant
 whose stream differs from W7's only in its time stamps. The command splits
 the extra rules into six parts, each on one core. Parts 1, 2, 3 and 5 ended
 with 0 markers (part 1 after 16 minutes). Parts 0 and 4 were still running
-after 2.5 hours, and no verdict of the extra rules is recorded yet. The main
+after 3 hours (181 minutes of one core each), and no verdict of the extra
+rules is recorded yet. The run is to be repeated to its end on the release
+GDS. The main
 deck's DRC of the same layout passed with 0 markers in W7.

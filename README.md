@@ -118,7 +118,7 @@ Open, and listed with their reasons:
 - **Extra DRC rules** (run X1, `make drc-extra`, on the GDS of R11, which
   equals W7's but for its time stamps): the kit's extra rules run in six
   parts on one core each. Four parts ended with 0 markers; the other two
-  were still running after 2.5 hours when this README was written, so the
+  were still running after 3 hours when this README was last written, so the
   extra rules are not yet judged (`runs/signoff_runs.rst`).
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
