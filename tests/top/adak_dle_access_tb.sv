@@ -1,0 +1,973 @@
+// ============================================================================
+// adak_dle_access_tb.sv  Host read-back and line cycle counts
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module adak_dle_access_tb;
+
+  import dle_model_pkg::*;
+  import dle_check_pkg::*;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic       clk_core  = 0;
+  logic       clk_pix   = 0;
+  wire        spi_sclk;
+  wire        spi_cs_n;
+  wire  [3:0] spi_io;
+  logic       rst_n     = 1;
+  logic       test_mode = 0;
+  logic       scan_en   = 0;
+  wire        irq;
+  wire  [5:0] lcd_r;
+  wire  [5:0] lcd_g;
+  wire  [5:0] lcd_b;
+  wire        lcd_hsync;
+  wire        lcd_vsync;
+  wire        lcd_de;
+  wire        lcd_pclk;
+
+  pullup (spi_io[0]);
+  pullup (spi_io[1]);
+  pullup (spi_io[2]);
+  pullup (spi_io[3]);
+
+  adak_dle dut (
+    .clk_core  (clk_core),
+    .clk_pix   (clk_pix),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_io    (spi_io),
+    .irq       (irq),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .lcd_r     (lcd_r),
+    .lcd_g     (lcd_g),
+    .lcd_b     (lcd_b),
+    .lcd_hsync (lcd_hsync),
+    .lcd_vsync (lcd_vsync),
+    .lcd_de    (lcd_de),
+    .lcd_pclk  (lcd_pclk)
+  );
+
+  dle_spi_host host (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_io   (spi_io)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam realtime CORE_PERIOD  = 9.708;
+  localparam realtime PIX_PERIOD   = 30.03;
+  localparam realtime RESET_MIN_NS = 20.0;
+
+  localparam int BITMAP_WORDS  = BITMAP_BYTES / 4;
+  localparam int LINE_DEADLINE = 3260;
+  localparam int FILL_CYCLES   = 25;
+
+  // shortest legal panel timing
+  localparam int SHORT_H_TOTAL = 803;
+  localparam int SHORT_V_TOTAL = 483;
+
+  localparam bit [31:0] NOP = 32'h8000_0000;
+
+  string   test_name;
+  int      seed;
+  realtime core_period = CORE_PERIOD;
+  realtime spec_period = CORE_PERIOD;
+  realtime watchdog_us = 8000.0;
+  bit      clocks_ready = 0;
+  realtime core_phase;
+  realtime pix_phase;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    wait (clocks_ready);
+    #(core_phase);
+    forever begin
+      clk_core = 1;
+      #(core_period / 2.0);
+      clk_core = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(pix_phase);
+    forever begin
+      clk_pix = 1;
+      #(PIX_PERIOD / 2.0);
+      clk_pix = 0;
+      #(PIX_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    $error("watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Panel rows
+  // ==========================================================================
+
+  // The token of row v comes 8 pixel clocks before lcd_de falls in that
+  // row, and the engine starts line v + 2 on it. The syncs keep their reset
+  // polarity (active low) in both runs.
+  int      row = -1;
+  bit      de_before = 0;
+  event    row_end;
+  realtime row_end_time = 0;
+
+  always @(negedge lcd_pclk) begin
+    if (!lcd_vsync)
+      row = -1;
+    if (lcd_de && !de_before)
+      row++;
+    if (!lcd_de && de_before) begin
+      row_end_time = $realtime;
+      -> row_end;
+    end
+    de_before = lcd_de;
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(int address, bit [31:0] value);
+    host.write_word(address, value);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value);
+    host.read_word(address, value);
+  endtask
+
+  task automatic expect_reg(string what, int address, bit [31:0] expected);
+    bit [31:0] value;
+    reg_read(address, value);
+    expect_equal($sformatf("%s (0x%06h)", what, address), value, expected);
+  endtask
+
+  // ==========================================================================
+  // Reset and bring-up
+  // ==========================================================================
+
+  // ignored transfers read the pull-ups
+  task automatic wake();
+    bit [31:0] data[$];
+    for (int i = 0; i < 4; i++) begin
+      host.read_quiet(REG_ID, 1, data);
+      if (data[0] == ID_VALUE)
+        return;
+    end
+    fail("ID not read in 4 transfers after reset");
+  endtask
+
+  // A first pulse lets every reset synchronizer release, so that the second
+  // one reaches the flops behind closed clock gates from any start state.
+  task automatic bring_up();
+    rst_n = 0;
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    #(10 * CORE_PERIOD + 4 * PIX_PERIOD);
+    rst_n = 0;
+    #(50.0 + real'($urandom_range(0, 33000)) / 1000.0);
+    rst_n = 1;
+    #(8 * CORE_PERIOD);
+    wake();
+  endtask
+
+  // ==========================================================================
+  // Memory images
+  // ==========================================================================
+
+  bit [31:0] list_image   [LIST_WORDS];
+  bit [31:0] bitmap_image [BITMAP_WORDS];
+  bit        bitmap_known [BITMAP_WORDS];
+
+  function automatic bit [31:0] random_word();
+    bit [31:0] value;
+    value = $urandom;
+    return (value == 0) ? 32'h0000_0001 : value;
+  endfunction
+
+  // host byte addresses
+  function automatic int list_address(int index);
+    return ADDR_LIST + 4 * index;
+  endfunction
+
+  function automatic int bitmap_address(int index);
+    return ADDR_BITMAP + 4 * index;
+  endfunction
+
+  task automatic write_list(int first, int count);
+    bit [31:0] burst[$];
+    for (int i = 0; i < count; i++)
+      burst.push_back(list_image[first + i]);
+    host.write(list_address(first), burst);
+  endtask
+
+  task automatic write_bitmap(int first, int count);
+    bit [31:0] burst[$];
+    for (int i = 0; i < count; i++) begin
+      burst.push_back(bitmap_image[first + i]);
+      bitmap_known[first + i] = 1;
+    end
+    host.write(bitmap_address(first), burst);
+  endtask
+
+  task automatic check_list(string what, int first, int count);
+    bit [31:0] data[$];
+    host.read(list_address(first), count, data);
+    foreach (data[i])
+      expect_equal($sformatf("%s: list word %0d", what, first + i), data[i], list_image[first + i]);
+  endtask
+
+  task automatic check_bitmap(string what, int first, int count);
+    bit [31:0] data[$];
+    host.read(bitmap_address(first), count, data);
+    foreach (data[i])
+      expect_equal($sformatf("%s: bitmap word %0d", what, first + i), data[i], bitmap_image[first + i]);
+  endtask
+
+  // reads across region ends
+  task automatic check_burst(string what, int address, bit [31:0] expected[$]);
+    bit [31:0] data[$];
+    host.read(address, expected.size(), data);
+    foreach (expected[i])
+      expect_equal($sformatf("%s: word %0d of a read at 0x%06h", what, i, address), data[i], expected[i]);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam bit [31:0] H_TOTAL_RESET = 32'h0000_0420;
+  localparam bit [31:0] H_SYNC_RESET  = 32'h03C8_0348;
+  localparam bit [31:0] V_TOTAL_RESET = 32'h0000_020D;
+  localparam bit [31:0] V_SYNC_RESET  = 32'h01F0_01ED;
+
+  // writable bits by offset
+  function automatic bit [31:0] writable_bits(int offset);
+    case (offset)
+      32'h04:  return 32'h0000_001F;
+      32'h0C:  return 32'h0000_0007;
+      32'h10:  return 32'h00FF_FFFF;
+      32'h20:  return 32'h0000_07FF;
+      32'h24:  return 32'h07FF_07FF;
+      32'h28:  return 32'h0000_03FF;
+      32'h2C:  return 32'h03FF_03FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic run_register_readback();
+    bit [31:0] data[$];
+    bit [31:0] value;
+    bit [31:0] expected[$];
+    int offsets[$] = '{32'h04, 32'h0C, 32'h10, 32'h20, 32'h24, 32'h28, 32'h2C};
+
+    // reset values, whole page
+    host.read(REG_ID, 64, data);
+    expected = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, H_TOTAL_RESET, H_SYNC_RESET, V_TOTAL_RESET, V_SYNC_RESET};
+    foreach (data[i])
+      expect_equal($sformatf("register offset 0x%02h after reset", 4 * i), data[i],
+                   (i < expected.size()) ? expected[i] : 32'h0);
+
+    // random values, one by one
+    for (int pass = 0; pass < 4; pass++) begin
+      offsets.shuffle();
+      foreach (offsets[i]) begin
+        value = (offsets[i] == 32'h04) ? ($urandom & 32'hFFFF_FFFE) : $urandom;
+        if (pass == 3)
+          value = (offsets[i] == 32'h04) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
+        reg_write(REG_ID + offsets[i], value);
+        expect_reg($sformatf("register offset 0x%02h after writing 0x%08h", offsets[i], value),
+                   REG_ID + offsets[i], value & writable_bits(offsets[i]));
+      end
+    end
+
+    // burst write and read
+    value = $urandom;
+    host.write(REG_IRQ_ENABLE, {32'h0, value});
+    host.read(REG_IRQ_ENABLE, 2, data);
+    expect_equal("IRQ_ENABLE written in a burst", data[0], 0);
+    expect_equal("CLEAR_COLOR written in a burst", data[1], value & 32'h00FF_FFFF);
+
+    // read-only and cleared fields
+    reg_write(REG_ID, 32'h0);
+    expect_reg("ID after a write", REG_ID, ID_VALUE);
+    reg_write(REG_BIST_RESULT, 32'hFFFF_FFFF);
+    expect_reg("BIST_RESULT after a write", REG_BIST_RESULT, 0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg("STATUS after writing ones", REG_STATUS, 0);
+    reg_write(REG_LINE_CYCLES, 32'hFFFF_FFFF);
+    expect_reg("LINE_CYCLES after a write with no line drawn", REG_LINE_CYCLES, 0);
+
+    // unused offsets and aliases
+    data = {};
+    for (int i = 12; i < 64; i++)
+      data.push_back($urandom);
+    host.write(REG_ID + 32'h30, data);
+    host.read(REG_ID + 32'h30, 52, data);
+    foreach (data[i])
+      expect_equal($sformatf("unused register offset 0x%02h after a write", 32'h30 + 4 * i), data[i], 0);
+    host.read(REG_ID, 12, data);
+    expected = '{ID_VALUE, 32'h1E, 0, 0, value & 32'h00FF_FFFF, 0, 0, 0, 32'h7FF, 32'h07FF_07FF, 32'h3FF,
+                 32'h03FF_03FF};
+    foreach (data[i])
+      expect_equal($sformatf("register offset 0x%02h after writes to unused offsets", 4 * i), data[i],
+                   expected[i]);
+
+    // back to the reset state
+    host.write(REG_CTRL, {32'h0});
+    host.write(REG_CLEAR_COLOR, {32'h0});
+    host.write(REG_H_TOTAL, {H_TOTAL_RESET, H_SYNC_RESET, V_TOTAL_RESET, V_SYNC_RESET});
+    host.read(REG_H_TOTAL, 4, data);
+    expected = '{H_TOTAL_RESET, H_SYNC_RESET, V_TOTAL_RESET, V_SYNC_RESET};
+    foreach (data[i])
+      expect_equal($sformatf("timing register %0d restored", i), data[i], expected[i]);
+  endtask
+
+  // ==========================================================================
+  // Memories
+  // ==========================================================================
+
+  // region edges and images under missing address bits
+  int unused_addresses[$] = '{32'h001000, 32'h001004, 32'h00FFFC, 32'h004000, 32'h008000, 32'h014000,
+                              32'h014004, 32'h017FFC, 32'h018000, 32'h01FFFC, 32'h020100, 32'h020104,
+                              32'h021004, 32'h030004, 32'h040000, 32'h050000, 32'h100000, 32'h800000,
+                              32'hFFFFFC};
+
+  function automatic bit mapped(int address);
+    return (address >= 32'h000000 && address <= 32'h000FFF) || (address >= 32'h010000 && address <= 32'h013FFF)
+        || (address >= 32'h020000 && address <= 32'h0200FF);
+  endfunction
+
+  task automatic run_list_readback();
+    int order[$] = '{0, 1, 2, 3};
+    int index;
+    bit [31:0] value;
+    bit [31:0] data[$];
+
+    // whole list
+    foreach (list_image[i])
+      list_image[i] = random_word();
+    order.shuffle();
+    foreach (order[i])
+      write_list(256 * order[i], 256);
+    check_list("whole list in one read", 0, LIST_WORDS);
+
+    // single words
+    check_list("first list word", 0, 1);
+    check_list("last list word", LIST_WORDS - 1, 1);
+    for (int i = 0; i < 24; i++) begin
+      index = $urandom_range(0, LIST_WORDS - 1);
+      check_list("sampled list word", index, 1);
+    end
+
+    // read straight after write
+    for (int i = 0; i < 12; i++) begin
+      index = (i < 2) ? i * (LIST_WORDS - 1) : $urandom_range(0, LIST_WORDS - 1);
+      list_image[index] = random_word();
+      write_list(index, 1);
+      check_list("list word read straight after its write", index, 1);
+    end
+
+    // byte offsets ignored
+    index = $urandom_range(1, LIST_WORDS - 2);
+    list_image[index] = random_word();
+    host.write_word(list_address(index) + 3, list_image[index]);
+    for (int offset = 0; offset < 4; offset++) begin
+      host.read_word(list_address(index) + offset, value);
+      expect_equal($sformatf("list word %0d read at byte offset %0d", index, offset), value, list_image[index]);
+    end
+
+    // list end and address wrap
+    check_burst("list end", list_address(LIST_WORDS - 2), '{list_image[LIST_WORDS - 2], list_image[LIST_WORDS - 1],
+                                                            32'h0, 32'h0});
+    check_burst("address wrap into the list", 32'hFFFFF8, '{32'h0, 32'h0, list_image[0], list_image[1]});
+  endtask
+
+  task automatic run_bitmap_readback();
+    int first;
+    int index;
+    int written[$];
+
+    foreach (bitmap_image[i]) begin
+      bitmap_image[i] = random_word();
+      bitmap_known[i] = 0;
+    end
+
+    // first, last and middle bursts
+    write_bitmap(0, 256);
+    write_bitmap(BITMAP_WORDS - 256, 256);
+    for (int i = 0; i < 6; i++) begin
+      first = 256 + 32 * $urandom_range(0, (BITMAP_WORDS - 512) / 32 - 1);
+      write_bitmap(first, 32);
+    end
+    check_bitmap("first bitmap words", 0, 256);
+    check_bitmap("last bitmap words", BITMAP_WORDS - 256, 256);
+
+    // single words
+    foreach (bitmap_known[i])
+      if (bitmap_known[i])
+        written.push_back(i);
+    check_bitmap("first bitmap word", 0, 1);
+    check_bitmap("last bitmap word", BITMAP_WORDS - 1, 1);
+    for (int i = 0; i < 32; i++) begin
+      index = written[$urandom_range(0, written.size() - 1)];
+      check_bitmap("sampled bitmap word", index, 1);
+    end
+
+    // read straight after write, both banks and halves
+    for (int i = 0; i < 8; i++) begin
+      index = 4 * $urandom_range(64, 1000) + i % 4;
+      bitmap_image[index] = random_word();
+      write_bitmap(index, 1);
+      check_bitmap("bitmap word read straight after its write", index, 1);
+    end
+
+    check_burst("bitmap end", bitmap_address(BITMAP_WORDS - 2),
+                '{bitmap_image[BITMAP_WORDS - 2], bitmap_image[BITMAP_WORDS - 1], 32'h0, 32'h0});
+    check_burst("bitmap start", bitmap_address(-2), '{32'h0, 32'h0, bitmap_image[0], bitmap_image[1]});
+    check_burst("register page start", REG_ID - 8, '{32'h0, 32'h0, ID_VALUE, 32'h0});
+    check_burst("register page end", REG_ID + 32'hF8, '{32'h0, 32'h0, 32'h0, 32'h0});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Unused addresses
+  // --------------------------------------------------------------------------
+
+  task automatic run_unused_addresses();
+    bit [31:0] value;
+    bit [31:0] data[$];
+    int address;
+
+    for (int i = 0; i < 8; i++) begin
+      do
+        address = $urandom_range(0, 32'hFFFFFF) & ~3;
+      while (mapped(address));
+      unused_addresses.push_back(address);
+    end
+    foreach (unused_addresses[i]) begin
+      host.write_word(unused_addresses[i], 32'hFFFF_FFFF);
+      host.read_word(unused_addresses[i], value);
+      expect_equal($sformatf("unused address 0x%06h after a write", unused_addresses[i]), value, 0);
+    end
+    host.read(32'h001000, 16, data);
+    foreach (data[i])
+      expect_equal($sformatf("unused word 0x%06h in a burst", 32'h001000 + 4 * i), data[i], 0);
+
+    // no write landed
+    check_list("list after writes to unused addresses", 0, 4);
+    check_list("list words 1020 to 1023 after writes to unused addresses", LIST_WORDS - 4, 4);
+    check_bitmap("bitmap after writes to unused addresses", 0, 4);
+    check_bitmap("last bitmap words after writes to unused addresses", BITMAP_WORDS - 4, 4);
+    expect_reg("CTRL after writes to unused addresses", REG_CTRL, 0);
+    expect_reg("STATUS after access to unused addresses", REG_STATUS, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reads with a slow core clock
+  // --------------------------------------------------------------------------
+
+  // Below its rated frequency the core may return a word too late for its
+  // launch. That word and every later word of the transfer must then read 0,
+  // and each word before it must be right.
+  task automatic check_prefix(string what, int first, int count, realtime period);
+    bit [31:0] data[$];
+    int good;
+    host.read(list_address(first), count, data);
+    good = 0;
+    while (good < count && data[good] == list_image[first + good])
+      good++;
+    for (int i = good; i < count; i++)
+      expect_equal($sformatf("%s: list word %0d (word %0d of the read, the first %0d right) at a %0.2f ns core clock",
+                             what, first + i, i, good, period), data[i], 0);
+    if (period <= spec_period)
+      expect_equal($sformatf("%s: words right at the rated core clock", what), good, count);
+  endtask
+
+  task automatic run_slow_core_reads();
+    int steps;
+    int first;
+    realtime period;
+
+    steps = 96;
+    for (int step = 0; step <= steps; step++) begin
+      period = spec_period * (1.0 + 5.0 * real'(step) / real'(steps));
+      core_period = period;
+      #(4 * period);
+      first = $urandom_range(0, LIST_WORDS - 12);
+      check_prefix("slow core read", first, 12, period);
+    end
+
+    // rated clock again
+    core_period = spec_period;
+    #(20 * spec_period);
+    for (int i = 0; i < 4; i++) begin
+      first = $urandom_range(0, LIST_WORDS - 12);
+      check_prefix("read after the slow core clock", first, 12, core_period);
+    end
+  endtask
+
+  task automatic run_memories();
+    bit [31:0] status;
+
+    // registers and memories
+    bring_up();
+    run_register_readback();
+    run_list_readback();
+    run_bitmap_readback();
+
+    // irq through HOST_ERR
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    run_unused_addresses();
+    expect_equal("irq after access to unused addresses", irq, 0);
+    run_slow_core_reads();
+
+    // contents kept
+    check_list("whole list at the end", 0, LIST_WORDS);
+    check_bitmap("first bitmap words at the end", 0, 256);
+    check_bitmap("last bitmap words at the end", BITMAP_WORDS - 256, 256);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS at the end of the memory run", status, 0);
+    expect_equal("irq at the end of the memory run", irq, 0);
+  endtask
+
+  // ==========================================================================
+  // Line cycles
+  // ==========================================================================
+
+  dle_model model = new();
+
+  // No list of this run takes more than 1,024 words and 25 fill cycles, so a
+  // write that starts 1,100 core cycles after a token and ends before the
+  // next meets no engine activity and no line in passing. The window is
+  // taken in the current line only where 3 us of it are left.
+  localparam int QUIET_CYCLES = 1100;
+
+  task automatic wait_quiet();
+    realtime elapsed;
+    realtime opens;
+    elapsed = $realtime - row_end_time;
+    opens = QUIET_CYCLES * core_period;
+    if (elapsed > SHORT_H_TOTAL * PIX_PERIOD - 3000.0) begin
+      @(row_end);
+      elapsed = 0;
+    end
+    if (elapsed < opens)
+      #(opens - elapsed);
+  endtask
+
+  task automatic write_list_quiet(int first, int count);
+    wait_quiet();
+    write_list(first, count);
+  endtask
+
+  // Waits for a line that the engine started after this call and then for
+  // the next token, by which that line has finished. A token within 1 us
+  // of the call may still meet the last word of a write.
+  task automatic wait_fresh_line();
+    realtime called;
+    called = $realtime;
+    do
+      @(row_end);
+    while (row > ACTIVE_HEIGHT - 3 || $realtime - called < 1000.0);
+    @(row_end);
+  endtask
+
+  task automatic read_line_cycles(output int last, output int largest);
+    bit [31:0] value;
+    reg_read(REG_LINE_CYCLES, value);
+    expect_equal("LINE_CYCLES bits 31:28 and 15:12", value & 32'hF000_F000, 0);
+    last = int'(value[11:0]);
+    largest = int'(value[27:16]);
+  endtask
+
+  task automatic measure(output int last, output int largest);
+    wait_fresh_line();
+    read_line_cycles(last, largest);
+  endtask
+
+  task automatic set_short_timing();
+    host.write(REG_H_TOTAL, {SHORT_H_TOTAL, (SHORT_H_TOTAL << 16) | 801, SHORT_V_TOTAL, (SHORT_V_TOTAL << 16) | 481});
+  endtask
+
+  task automatic display_on();
+    row = -1;
+    reg_write(REG_CTRL, 1 << CTRL_DISPLAY_EN);
+  endtask
+
+  task automatic display_off();
+    bit [31:0] status;
+    reg_write(REG_CTRL, 0);
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_DISPLAY_ACTIVE])
+        return;
+      #(4000.0);
+    end
+    fail("DISPLAY_ACTIVE still set 80 us after the display was disabled");
+  endtask
+
+  // Bounds of specification section 5.2 and of the pipeline timing in its
+  // sections 2 and 3. A list word read in cycle t returns in t+2, so the
+  // line ends no earlier than words + 2 cycles after its start, counted
+  // from 1. A group issued in cycle t is written in t+9 and groups issue at
+  // most one a cycle, so the last write comes no earlier than groups + 9
+  // cycles after the issue of the first group, which waits for its vertex.
+  task automatic check_bounds(string what, int last, int words, int groups, int last_vertex, int paint_spans);
+    int upper;
+    int lower;
+    upper = words + FILL_CYCLES + groups + 4 * paint_spans;
+    lower = (groups > 0) ? last_vertex + 2 + groups + 9 : words + 2;
+    expect_true($sformatf("%s: LINE_CYCLES.LAST %0d at least %0d", what, last, lower), last >= lower);
+    expect_true($sformatf("%s: LINE_CYCLES.LAST %0d at most %0d (F %0d, P %0d, G %0d, K %0d)", what, last, upper,
+                          words, FILL_CYCLES, groups, 4 * paint_spans), last <= upper);
+    expect_true($sformatf("%s: LINE_CYCLES.LAST %0d within the deadline", what, last), last <= LINE_DEADLINE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lists of NOP words
+  // --------------------------------------------------------------------------
+
+  // A line of NOP words is only the fetch, one word a cycle, so each word
+  // adds exactly one cycle. A list without DISPLAY ends after word 1023.
+  int ends_up[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 100, 511, 1022, 1023, 1024};
+  int ends_down[$] = '{700, 31, 0};
+
+  int full_list_cycles;
+
+  // new DISPLAY first
+  task automatic move_display(int from_word, int to_word);
+    wait_quiet();
+    if (to_word < LIST_WORDS) begin
+      list_image[to_word] = cmd_display();
+      write_list(to_word, 1);
+    end
+    if (from_word < LIST_WORDS && from_word != to_word) begin
+      list_image[from_word] = NOP;
+      write_list(from_word, 1);
+    end
+  endtask
+
+  task automatic run_nop_lists();
+    int last;
+    int largest;
+    int base;
+    int highest;
+    int ending;
+
+    foreach (list_image[i])
+      list_image[i] = NOP;
+    list_image[0] = cmd_display();
+    write_list(0, LIST_WORDS);
+    display_on();
+    measure(last, largest);
+
+    // first line after a write
+    wait_quiet();
+    reg_write(REG_LINE_CYCLES, 32'h0);
+    measure(last, largest);
+    expect_equal("LINE_CYCLES.MAX of the first line after a write", largest, last);
+    base = last;
+
+    // longer lists
+    ending = 0;
+    foreach (ends_up[i]) begin
+      move_display(ending, ends_up[i]);
+      ending = ends_up[i];
+      measure(last, largest);
+      note($sformatf("DISPLAY at word %0d: LINE_CYCLES.LAST %0d", ending, last));
+      check_bounds($sformatf("DISPLAY at word %0d", ending), last, (ending < LIST_WORDS) ? ending + 1 : LIST_WORDS,
+                   0, 0, 0);
+      expect_equal($sformatf("LINE_CYCLES.LAST with DISPLAY at word %0d, against word 0 plus one a word", ending),
+                   last, base + ((ending < LIST_WORDS) ? ending : LIST_WORDS - 1));
+      expect_equal($sformatf("LINE_CYCLES.MAX with DISPLAY at word %0d, the longest list so far", ending),
+                   largest, last);
+    end
+    highest = last;
+    full_list_cycles = last;
+
+    // shorter lists
+    foreach (ends_down[i]) begin
+      move_display(ending, ends_down[i]);
+      ending = ends_down[i];
+      measure(last, largest);
+      expect_equal($sformatf("LINE_CYCLES.LAST with DISPLAY moved back to word %0d", ending), last, base + ending);
+      expect_equal($sformatf("LINE_CYCLES.MAX after DISPLAY moved back to word %0d", ending), largest, highest);
+    end
+
+    // clears at random points of the line
+    for (int i = 0; i < 8; i++) begin
+      @(row_end);
+      #(real'($urandom_range(0, SHORT_H_TOTAL - 20)) * PIX_PERIOD);
+      reg_write(REG_LINE_CYCLES, $urandom);
+      read_line_cycles(last, largest);
+      expect_equal("LINE_CYCLES.LAST after a write", last, base);
+      expect_true($sformatf("LINE_CYCLES.MAX %0d read straight after a write, 0 or %0d", largest, base),
+                  largest == 0 || largest == base);
+    end
+    measure(last, largest);
+    expect_equal("LINE_CYCLES.MAX a line after the last write", largest, base);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rectangles
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int x0;
+    int x1;
+  } columns_t;
+
+  int rect_words;
+  int rect_words_most = 0;
+  int rect_last_vertex;
+
+  // full-height rectangles over columns [x0, x1)
+  function automatic void build_rects(int prefix, columns_t rects[$], bit painted);
+    int index;
+    index = 0;
+    for (int i = 0; i < prefix; i++) begin
+      list_image[index] = NOP;
+      index++;
+    end
+    list_image[index] = cmd_begin(PRIM_RECTS);
+    index++;
+    foreach (rects[i]) begin
+      if (painted) begin
+        list_image[index] = cmd_color_rgb(24'($urandom));
+        index++;
+      end
+      list_image[index] = vertex(16 * rects[i].x0, 0);
+      list_image[index + 1] = vertex(16 * rects[i].x1, 16 * ACTIVE_HEIGHT);
+      rect_last_vertex = index + 1;
+      index += 2;
+    end
+    list_image[index] = cmd_end();
+    list_image[index + 1] = cmd_display();
+    rect_words = index + 2;
+    if (rect_words > rect_words_most)
+      rect_words_most = rect_words;
+  endfunction
+
+  // groups of the busiest line
+  function automatic int model_groups();
+    int most;
+    most = 0;
+    foreach (list_image[i])
+      model.list[i] = (i < rect_words) ? list_image[i] : NOP;
+    for (int y = 0; y < ACTIVE_HEIGHT; y += 97) begin
+      model.render_line(y);
+      if (model.groups > most)
+        most = model.groups;
+    end
+    return most;
+  endfunction
+
+  task automatic measure_rects(string what, int prefix, columns_t rects[$], bit painted, output int last,
+                               output int groups);
+    int largest;
+    build_rects(prefix, rects, painted);
+    groups = model_groups();
+    write_list_quiet(0, rect_words);
+    measure(last, largest);
+    note($sformatf("%s: %0d words, %0d groups, LINE_CYCLES.LAST %0d", what, rect_words, groups, last));
+    check_bounds(what, last, rect_words, groups, rect_last_vertex, painted ? rects.size() : 0);
+  endtask
+
+  task automatic run_rect_lists();
+    int last;
+    int groups;
+    int base;
+    int base_groups;
+    int wide;
+    int wide_groups;
+    int prefixes[$] = '{1, 2, 3, 9, 40, 300};
+    int widths[$] = '{4, 8, 13, 200, 401};
+
+    // NOP words ahead of the span
+    measure_rects("full-width rectangle", 0, '{'{0, ACTIVE_WIDTH}}, 0, base, base_groups);
+    foreach (prefixes[i]) begin
+      measure_rects($sformatf("full-width rectangle after %0d NOP words", prefixes[i]), prefixes[i],
+                    '{'{0, ACTIVE_WIDTH}}, 0, last, groups);
+      expect_equal($sformatf("LINE_CYCLES.LAST of a rectangle after %0d NOP words, against none", prefixes[i]),
+                   last, base + prefixes[i]);
+    end
+
+    // one cycle a group
+    foreach (widths[i]) begin
+      measure_rects($sformatf("rectangle of %0d columns", widths[i]), 0, '{'{ACTIVE_WIDTH - widths[i], ACTIVE_WIDTH}},
+                    0, last, groups);
+      expect_equal($sformatf("LINE_CYCLES.LAST of a rectangle of %0d groups, against %0d", groups, base_groups),
+                   last - groups, base - base_groups);
+    end
+
+    // two spans, no cycle between
+    measure_rects("two rectangles side by side", 0, '{'{0, 400}, '{400, ACTIVE_WIDTH}}, 0, wide, wide_groups);
+    expect_equal("groups of two rectangles side by side", wide_groups, base_groups);
+    expect_equal("LINE_CYCLES.LAST of two rectangles side by side, against one of the same groups", wide, base);
+
+    // Paint entries and overlaps are held to the bounds alone. A word comes
+    // back in an overlapping span only after many other groups, so no hazard
+    // stall is counted.
+    measure_rects("four painted rectangles", 0, '{'{0, 200}, '{200, 400}, '{400, 600}, '{600, ACTIVE_WIDTH}}, 1,
+                  last, groups);
+    measure_rects("three overlapping rectangles", 0, '{'{0, 600}, '{100, 700}, '{200, ACTIVE_WIDTH}}, 1, last,
+                  groups);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // An abandoned line
+  // --------------------------------------------------------------------------
+
+  // The full NOP list runs at least 1,026 cycles (10 us) from the token, so
+  // an engine reset that lands 3 us after lcd_de falls abandons that line
+  // in its middle.
+  task automatic run_abandoned_line();
+    int full;
+    int last;
+    int largest;
+    bit [31:0] status;
+
+    // full NOP list
+    foreach (list_image[i])
+      list_image[i] = NOP;
+    write_list(0, rect_words_most);
+    wait_quiet();
+    reg_write(REG_LINE_CYCLES, 32'h0);
+    measure(full, largest);
+    expect_equal("LINE_CYCLES.LAST of the full NOP list", full, full_list_cycles);
+    expect_equal("LINE_CYCLES.MAX of the full NOP list", largest, full);
+    reg_write(REG_STATUS, 32'h3);
+
+    // engine reset in mid-line
+    do
+      @(row_end);
+    while (row > ACTIVE_HEIGHT - 5);
+    #(2400.0);
+    reg_write(REG_CTRL, (1 << CTRL_DISPLAY_EN) | (1 << CTRL_ENGINE_RESET));
+    read_line_cycles(last, largest);
+    expect_equal("LINE_CYCLES.LAST after a line abandoned by ENGINE_RESET", last, full);
+    expect_equal("LINE_CYCLES.MAX after a line abandoned by ENGINE_RESET", largest, full);
+
+    // engine held, then released
+    @(row_end);
+    @(row_end);
+    read_line_cycles(last, largest);
+    expect_equal("LINE_CYCLES.LAST while ENGINE_RESET holds the engine", last, full);
+    reg_write(REG_CTRL, 1 << CTRL_DISPLAY_EN);
+    measure(last, largest);
+    expect_equal("LINE_CYCLES.LAST after ENGINE_RESET is released", last, full);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.UNDERRUN after a line abandoned by ENGINE_RESET", status[STATUS_UNDERRUN], 0);
+  endtask
+
+  task automatic run_line_cycles();
+    int last;
+    int largest;
+    bit [31:0] status;
+
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_UNDERRUN);
+    set_short_timing();
+    run_nop_lists();
+    run_rect_lists();
+    run_abandoned_line();
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.UNDERRUN after the line runs", status[STATUS_UNDERRUN], 0);
+    expect_equal("irq with UNDERRUN enabled", irq, 0);
+
+    // write with the display off
+    display_off();
+    read_line_cycles(last, largest);
+    reg_write(REG_LINE_CYCLES, 32'hFFFF_FFFF);
+    expect_reg("LINE_CYCLES after a write with the display off", REG_LINE_CYCLES, 32'(last));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  bit run_started  = 0;
+  bit run_finished = 0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "memories") begin
+      run_memories();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "line_cycles") begin
+      run_line_cycles();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    realtime period_ns;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "memories";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = period_ns;
+      spec_period = period_ns;
+    end
+    // rst_n falls before the first clock edge, so that the reset
+    // synchronizers take it from a random start state too
+    rst_n = 0;
+    #1;
+    void'($urandom(seed));
+    core_phase = real'($urandom_range(0, 9708)) / 1000.0;
+    pix_phase = real'($urandom_range(0, 30030)) / 1000.0;
+    clocks_ready = 1;
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+
+    if (!(test_name inside {"memories", "line_cycles"}))
+      fail($sformatf("unknown run %s", test_name));
+    else begin
+      run_started = 1;
+      wait (run_finished);
+    end
+
+    note($sformatf("%0d checks, %0d SPI transfers", checks, host.transfers));
+    if (checks == 0)
+      fail("run checked nothing");
+    if (failures > 0) begin
+      $display("BENCH FAIL %0d failures in run %s", failures, test_name);
+      $error("run %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
