@@ -497,6 +497,15 @@ module host_path_tb;
     held_word = read_data;
   end
 
+  // any output enable, header and dummy cycles included
+  bit oe_seen = 1'b0;
+
+  always @(spi_io_oe) begin
+    if (spi_io_oe != 4'd0) begin
+      oe_seen = 1'b1;
+    end
+  end
+
   // the host and the chip never drive spi_io together
   always @(posedge sclk or negedge sclk) begin
     if (host_drive && (spi_io_oe != 4'd0)) begin
@@ -511,11 +520,21 @@ module host_path_tb;
   localparam logic [7:0] CMD_WRITE = 8'h02;
   localparam logic [7:0] CMD_READ  = 8'h0B;
 
+  localparam real CS_HIGH_MIN = 33.3;
+  localparam real CS_LEAD_MIN = 20.3;
+
   logic [31:0] tx_words [64];
   logic [31:0] rx_words [64];
   bit          oe_early;
   bit          oe_late;
   bit          oe_any;
+
+  // A test that times its transfers itself sets own_timing, so a transfer
+  // returns as soon as chip select rises, and start_at sets the time from
+  // the fall of chip select to edge 1 of the next one.
+  bit          own_timing   = 1'b0;
+  real         start_lead   = 0.0;
+  realtime     cs_rise_time = 0.0;
 
   // One SCLK period: data changes while the clock is low, the chip samples
   // on the rising edge, and the host samples just before that edge. After
@@ -530,8 +549,9 @@ module host_path_tb;
     sclk = 1'b1;
     if (cs_late) begin
       #(0.5);
-      cs_n       = 1'b1;
-      host_drive = 1'b0;
+      cs_n         = 1'b1;
+      cs_rise_time = $realtime;
+      host_drive   = 1'b0;
       #(SPI_HALF - 0.5);
     end else if (reset_release) begin
       #(1.0);
@@ -551,8 +571,28 @@ module host_path_tb;
   // quick_start skips the idle gap and gives chip select its minimum setup
   bit quick_start = 1'b0;
 
+  task automatic spi_idle();
+    if (!own_timing) begin
+      spi_gap();
+    end
+  endtask
+
+  task automatic start_at(input realtime edge_one, input real lead);
+    realtime fall;
+    fall = edge_one - lead;
+    check(fall >= $realtime, $sformatf("transfer start %0.3f ns already passed", fall));
+    if (fall > $realtime) begin
+      #(fall - $realtime);
+    end
+    start_lead = lead;
+  endtask
+
   task automatic spi_start();
-    if (quick_start) begin
+    if (start_lead > 0.0) begin
+      cs_n = 1'b0;
+      #(start_lead - SPI_HALF);
+      start_lead = 0.0;
+    end else if (quick_start) begin
       cs_n = 1'b0;
       #(4.0);
     end else begin
@@ -564,9 +604,10 @@ module host_path_tb;
 
   task automatic spi_stop();
     #(3.0);
-    host_drive = 1'b0;
-    cs_n       = 1'b1;
-    spi_gap();
+    host_drive   = 1'b0;
+    cs_n         = 1'b1;
+    cs_rise_time = $realtime;
+    spi_idle();
   endtask
 
   task automatic spi_header(input logic [7:0] command, input logic [23:0] addr, input bit cs_late_at_end);
@@ -594,7 +635,7 @@ module host_path_tb;
       end
     end
     if (cs_late) begin
-      spi_gap();
+      spi_idle();
     end else begin
       spi_stop();
     end
@@ -627,7 +668,7 @@ module host_path_tb;
       end
     end
     if (cs_late) begin
-      spi_gap();
+      spi_idle();
     end else begin
       spi_stop();
     end
@@ -1002,6 +1043,248 @@ module host_path_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- core ready after rst_n
+  localparam real CORE_PERIOD    = 2.0 * CORE_HALF;
+  localparam real READY_DELAY    = 3.0 * CORE_PERIOD;
+  localparam real EARLIEST_START = 7.0 * CORE_PERIOD;
+
+  typedef enum int {
+    WRITE_REGISTERS,
+    READ_REGISTERS,
+    WRITE_LIST,
+    READ_LIST
+  } transfer_kind_t;
+
+  int          list_base;
+  logic [31:0] list_before [4];
+  logic [31:0] list_sent   [4];
+  logic [31:0] timing_sent [4];
+
+  function automatic bit is_register_kind(input transfer_kind_t kind);
+    return (kind == WRITE_REGISTERS) || (kind == READ_REGISTERS);
+  endfunction
+
+  function automatic bit is_write_kind(input transfer_kind_t kind);
+    return (kind == WRITE_REGISTERS) || (kind == WRITE_LIST);
+  endfunction
+
+  function automatic logic [23:0] region_address(input bit registers);
+    return registers ? REG_H_TOTAL : LIST_BASE + 24'(4 * list_base);
+  endfunction
+
+  // Four list words that have landed before the reset, because a write in
+  // the cycle in which rst_n asserts may corrupt its word.
+  task automatic fill_list();
+    list_base = $urandom_range(0, 1020);
+    for (int i = 0; i < 4; i++) begin
+      list_before[i] = $urandom;
+      tx_words[i]    = list_before[i];
+    end
+    spi_write(LIST_BASE + 24'(4 * list_base), 4, 1'b0);
+    core_wait(30);
+  endtask
+
+  // minimum length and up, chip select high, random core clock phase
+  task automatic reset_pulse(output realtime rise);
+    rst_n = 1'b0;
+    #(20.0 + $urandom_range(0, 40000) * 0.001);
+    rst_n = 1'b1;
+    rise = $realtime;
+  endtask
+
+  // Four words to the timing registers or the list. Decoy data looks like a
+  // CLEAR_COLOR write when parsed from a word boundary.
+  task automatic send_transfer(input transfer_kind_t kind, input bit decoy);
+    oe_seen = 1'b0;
+    case (kind)
+      WRITE_REGISTERS: begin
+        timing_sent[0] = 32'(1057 + $urandom_range(0, 200));
+        timing_sent[1] = {5'd0, 11'd1000, 5'd0, 11'(850 + $urandom_range(0, 100))};
+        timing_sent[2] = 32'(530 + $urandom_range(0, 40));
+        timing_sent[3] = {6'd0, 10'd500, 6'd0, 10'(485 + $urandom_range(0, 10))};
+        for (int i = 0; i < 4; i++) begin
+          tx_words[i] = decoy ? (i[0] ? FAKE_DATA : FAKE_COMMAND) : timing_sent[i];
+        end
+        spi_write(REG_H_TOTAL, 4, 1'b0);
+      end
+      WRITE_LIST: begin
+        for (int i = 0; i < 4; i++) begin
+          list_sent[i] = list_before[i] ^ ($urandom | 32'h1);
+          tx_words[i]  = decoy ? (i[0] ? FAKE_DATA : FAKE_COMMAND) : list_sent[i];
+        end
+        spi_write(LIST_BASE + 24'(4 * list_base), 4, 1'b0);
+      end
+      default: begin
+        spi_read(region_address(kind == READ_REGISTERS), 4, 1'b0);
+      end
+    endcase
+  endtask
+
+  // words of the last read that hold the old and the newly written values
+  task automatic count_words(input bit registers, output int kept, output int landed);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    kept   = 0;
+    landed = 0;
+    for (int i = 0; i < 4; i++) begin
+      old_word = registers ? RESET_VALUES[8 + i] : list_before[i];
+      new_word = registers ? timing_sent[i] : list_sent[i];
+      if (rx_words[i] === old_word) begin
+        kept++;
+      end else if (rx_words[i] === new_word) begin
+        landed++;
+      end
+    end
+  endtask
+
+  // A read that drove spi_io at all was accepted and must then be whole.
+  task automatic judge_read(input bit registers, input string what, output bit accepted);
+    int kept;
+    int landed;
+    accepted = oe_seen;
+    if (accepted) begin
+      count_words(registers, kept, landed);
+      check(!oe_early && oe_late, {what, ": accepted read not driven from edge 16 on"});
+      check(kept == 4, $sformatf("%s: accepted read returned %0d of 4 words", what, kept));
+    end
+  endtask
+
+  // The read-back must be accepted, and the write landed whole or not at all.
+  task automatic judge_write(input bit registers, input string what, output bit accepted);
+    int kept;
+    int landed;
+    spi_read(region_address(registers), 4, 1'b0);
+    check(!oe_early && oe_late, {what, ": read-back refused"});
+    count_words(registers, kept, landed);
+    check(kept == 4 || landed == 4, $sformatf("%s: %0d words landed and %0d kept", what, landed, kept));
+    accepted = (landed == 4);
+  endtask
+
+  task automatic test_core_ready();
+    transfer_kind_t kind;
+    realtime        rise;
+    real            lead;
+    bit             registers;
+    bit             accepted;
+    bit             in_reset;
+    int             edges;
+    int             prior;
+    int             outcomes [2];
+    logic [31:0]    color;
+    string          what;
+
+    core_wait(20);
+
+    // Chip select high for three cycles after the rise and edge 1 seven
+    // cycles after it, the earliest in the first four rounds.
+    for (int round = 0; round < 8; round++) begin
+      kind      = transfer_kind_t'(round % 4);
+      registers = is_register_kind(kind);
+      what      = $sformatf("%s after rst_n, round %0d", kind.name(), round);
+      fill_list();
+      reset_pulse(rise);
+      own_timing = 1'b1;
+      lead       = CS_LEAD_MIN + $urandom_range(0, 18000) * 0.001;
+      start_at(rise + EARLIEST_START + ((round < 4) ? 0.0 : $urandom_range(0, 40000) * 0.001), lead);
+      send_transfer(kind, 1'b0);
+      if (is_write_kind(kind)) begin
+        start_at(cs_rise_time + EARLIEST_START, CS_LEAD_MIN);
+        judge_write(registers, what, accepted);
+      end else begin
+        judge_read(registers, what, accepted);
+      end
+      own_timing = 1'b0;
+      check(accepted, {what, ": refused"});
+    end
+
+    // Running when rst_n rose, from a start in reset or a pulse in the
+    // header. It is ignored to its end, and the next transfer comes at the
+    // earliest time after chip select rises.
+    for (int round = 0; round < 8; round++) begin
+      kind      = transfer_kind_t'(round % 4);
+      registers = is_register_kind(kind);
+      in_reset  = (round < 4);
+      what      = $sformatf("%s across the rise of rst_n, round %0d", kind.name(), round);
+      edges     = is_write_kind(kind) ? 40 : 48;
+      fill_list();
+      prior = commits;
+      if (in_reset) begin
+        rst_n = 1'b0;
+        #(20.0 + $urandom_range(0, 20000) * 0.001);
+      end
+      own_timing = 1'b1;
+      fork
+        send_transfer(kind, 1'b1);
+        begin
+          @(negedge cs_n);
+          if (in_reset) begin
+            #($urandom_range(1, 33333 * (edges - 1)) * 0.001);
+            rst_n = 1'b1;
+          end else begin
+            #($urandom_range(1, 33333 * 7) * 0.001);
+            rst_n = 1'b0;
+            #(20.0 + $urandom_range(0, 40000) * 0.001);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      check(!oe_seen, {what, ": spi_io driven"});
+
+      lead = CS_LEAD_MIN + $urandom_range(0, 14000) * 0.001;
+      start_at(cs_rise_time + EARLIEST_START, lead);
+      if (round % 2 == 0) begin
+        judge_write(registers, what, accepted);
+        check(!accepted, {what, ": words landed"});
+        own_timing = 1'b0;
+        check(commits == prior, $sformatf("%s: %0d writes reached the core", what, commits - prior));
+        expect_word(REG_CLEAR_COLOR, 32'h0, {what, ": CLEAR_COLOR"});
+      end else begin
+        color = $urandom & 32'h00FF_FFFF;
+        tx_words[0] = color;
+        spi_write(REG_CLEAR_COLOR, 1, 1'b0);
+        own_timing = 1'b0;
+        core_wait(10);
+        check(commits == prior + 1, $sformatf("%s: %0d writes reached the core", what, commits - prior));
+        expect_word(REG_CLEAR_COLOR, color, {what, ": earliest write after chip select"});
+        judge_write(registers, what, accepted);
+        check(!accepted, {what, ": words landed"});
+      end
+      expect_word(REG_STATUS, 32'h0, {what, ": STATUS"});
+    end
+
+    // Chip select falls within three cycles of the rise and edge 1 comes
+    // within one SCLK period of the core-ready point, so either outcome is
+    // allowed, but only for the transfer as a whole.
+    outcomes = '{0, 0};
+    for (int round = 0; round < 16; round++) begin
+      kind      = transfer_kind_t'(round % 4);
+      registers = is_register_kind(kind);
+      what      = $sformatf("%s near the core-ready point, round %0d", kind.name(), round);
+      fill_list();
+      reset_pulse(rise);
+      own_timing = 1'b1;
+      lead       = CS_LEAD_MIN + $urandom_range(0, 10000) * 0.001;
+      start_at(rise + $urandom_range(1, int'(READY_DELAY * 1000.0)) * 0.001 + lead, lead);
+      send_transfer(kind, 1'b0);
+      if (is_write_kind(kind)) begin
+        start_at(cs_rise_time + EARLIEST_START, CS_LEAD_MIN + $urandom_range(0, 14000) * 0.001);
+        judge_write(registers, what, accepted);
+      end else begin
+        judge_read(registers, what, accepted);
+        start_at(cs_rise_time + EARLIEST_START, CS_LEAD_MIN + $urandom_range(0, 14000) * 0.001);
+        spi_read(region_address(registers), 4, 1'b0);
+        check(!oe_early && oe_late, {what, ": read at the earliest time after chip select refused"});
+      end
+      own_timing = 1'b0;
+      outcomes[accepted]++;
+      expect_word(REG_STATUS, 32'h0, {what, ": STATUS"});
+    end
+    $display("core ready window: %0d transfers accepted, %0d refused", outcomes[1], outcomes[0]);
+
+    pin_reset();
+    core_wait(20);
+  endtask
+
   // ---------------------------------------------------------------- write then read with the core clock stopped
   // Both crossings then arrive together, and the write must still go first.
   task automatic test_write_read_order();
@@ -1164,6 +1447,7 @@ module host_path_tb;
     test_reset_mid_burst();
     test_core_held();
     test_first_access();
+    test_core_ready();
     test_write_read_order();
     test_timing_lock();
     test_bist_hold();
