@@ -471,7 +471,9 @@ module host_path_tb;
   end
 
   // The held read word moves at most once for each request, so the SPI side
-  // never loads a word that is still on its way from the core.
+  // never loads a word that is still on its way from the core. The word is
+  // watched for changes, not at clock edges, because the core clock can stop
+  // just after an answer while the SPI side makes its next request.
   int          read_requests;
   int          answered_request;
   logic [31:0] held_word;
@@ -487,7 +489,7 @@ module host_path_tb;
     end
   end
 
-  always @(posedge clk_core) begin
+  always @(read_data or rst_core_n) begin
     if (!rst_core_n) begin
       answered_request = -1;
     end else if (read_data !== held_word) begin
@@ -1286,23 +1288,152 @@ module host_path_tb;
   endtask
 
   // ---------------------------------------------------------------- write then read with the core clock stopped
-  // Both crossings then arrive together, and the write must still go first.
+  // Both crossings wait at the stopped clock, and the write must still go
+  // first. In round k from 1 to 15 the clock restarts after edge 8 of the
+  // read and stops again after k cycles, until the read has ended. A word
+  // that is not back by its launch reads as zero, and any other value must
+  // be the written one.
+  localparam int STOP_ROUNDS = 18;
+
+  // target 0 the list, 1 the bitmap memory, 2 CLEAR_COLOR
+  task automatic pick_target(input int target, input int count, output logic [23:0] addr, output logic [31:0] mask);
+    case (target)
+      0: begin
+        addr = LIST_BASE + 24'(4 * $urandom_range(0, 1024 - count));
+        mask = 32'hFFFF_FFFF;
+      end
+      1: begin
+        addr = BMP_BASE + 24'(4 * $urandom_range(0, 4096 - count));
+        mask = 32'hFFFF_FFFF;
+      end
+      default: begin
+        addr = REG_CLEAR_COLOR;
+        mask = 32'h00FF_FFFF;
+      end
+    endcase
+  endtask
+
   task automatic test_write_read_order();
-    for (int round = 0; round < 4; round++) begin
-      watch_addr  = 10'($urandom_range(0, 1023));
-      watch_write = 0;
-      watch_read  = 0;
-      core_wait(50);
-      #(1.0);
-      core_run = 1'b0;
-      tx_words[0] = $urandom;
-      spi_write(LIST_BASE + 24'(4 * watch_addr), 1, 1'b0);
-      spi_read(LIST_BASE + 24'(4 * watch_addr), 1, 1'b0);
-      #($urandom_range(0, 10000) * 0.001);
-      core_run = 1'b1;
-      core_wait(100);
-      check(watch_write > 0 && watch_read > watch_write, $sformatf("write to list word %0d not ahead of the read", watch_addr));
-      expect_word(LIST_BASE + 24'(4 * watch_addr), tx_words[0], "list word written while the core clock stopped");
+    logic [23:0] addr;
+    logic [31:0] mask;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int          served;
+    string       what;
+
+    // A stale list word must not pass for the zero of a late answer, so no
+    // word of the list is left at zero.
+    for (int block = 0; block < 16; block++) begin
+      for (int i = 0; i < 64; i++) begin
+        tx_words[i] = $urandom | 32'h0000_0100;
+      end
+      spi_write(LIST_BASE + 24'(256 * block), 64, 1'b0);
+    end
+
+    served = 0;
+    for (int target = 0; target < 3; target++) begin
+      for (int round = 0; round < STOP_ROUNDS; round++) begin
+        pick_target(target, 1, addr, mask);
+        what     = $sformatf("read after write at %06h, stop round %0d", addr, round);
+        old_word = $urandom & mask;
+        new_word = ((old_word ^ $urandom) & mask) | 32'h1;
+        if (new_word == old_word) begin
+          new_word = new_word ^ 32'h2;
+        end
+        write_word(addr, old_word);
+        core_wait(30);
+
+        if (target == 0) begin
+          watch_addr  = addr[11:2];
+          watch_write = 0;
+          watch_read  = 0;
+        end
+        core_wait(1);
+        #(1.0);
+        core_run = 1'b0;
+        write_word(addr, new_word);
+
+        // round 0 keeps the clock stopped, round 16 lets it run on and the
+        // last round restarts it in the header
+        fork
+          spi_read(addr, 1, 1'b0);
+          begin
+            @(negedge cs_n);
+            if (round == STOP_ROUNDS - 1) begin
+              repeat ($urandom_range(1, 7)) @(posedge sclk);
+              #(1.0);
+              core_run = 1'b1;
+            end else if (round > 0) begin
+              repeat (8) @(posedge sclk);
+              #($urandom_range(1000, 60000) * 0.001);
+              core_run = 1'b1;
+              if (round < STOP_ROUNDS - 2) begin
+                repeat (round) @(posedge clk_core_pad);
+                #(1.0);
+                core_run = 1'b0;
+              end
+            end
+          end
+        join
+        #($urandom_range(0, 10000) * 0.001);
+        core_run = 1'b1;
+        core_wait(100);
+
+        check(!oe_early && oe_late, {what, ": output enable timing"});
+        if (round == 0) begin
+          check_word(rx_words[0], 32'd0, {what, ", clock stopped for the whole read"});
+        end else if (round == STOP_ROUNDS - 1) begin
+          check_word(rx_words[0], new_word, {what, ", clock restarted in the header"});
+        end else begin
+          check(rx_words[0] === new_word || rx_words[0] === 32'd0, $sformatf("%s: read %08h, expected %08h or zero", what, rx_words[0], new_word));
+        end
+        if (rx_words[0] === new_word) begin
+          served++;
+        end
+        if (target == 0) begin
+          check(watch_write > 0 && watch_read > watch_write, $sformatf("write to list word %0d not ahead of the read", watch_addr));
+        end
+        expect_word(addr, new_word, {what, ", read again"});
+      end
+    end
+    $display("read after write, clock stopped: %0d of %0d reads returned the word", served, 3 * STOP_ROUNDS);
+  endtask
+
+  // ---------------------------------------------------------------- read right after a write, core clock running
+  // Chip select rises just after the last write edge, stays high for its
+  // minimum time, and edge 1 of the read follows at the minimum lead.
+  task automatic test_read_after_write();
+    logic [23:0] addr;
+    logic [31:0] mask;
+    logic [31:0] written [4];
+    int          count;
+    string       what;
+
+    for (int target = 0; target < 3; target++) begin
+      for (int round = 0; round < 6; round++) begin
+        count = (target == 2) ? 1 : $urandom_range(1, 4);
+        pick_target(target, count, addr, mask);
+        what = $sformatf("read right after a write at %06h, %0d words", addr, count);
+        for (int i = 0; i < count; i++) begin
+          tx_words[i] = $urandom & mask;
+        end
+        spi_write(addr, count, 1'b0);
+        core_wait(30);
+
+        for (int i = 0; i < count; i++) begin
+          written[i]  = (tx_words[i] ^ ($urandom | 32'h1)) & mask;
+          tx_words[i] = written[i];
+        end
+        own_timing = 1'b1;
+        spi_write(addr, count, 1'b1);
+        own_timing = 1'b0;
+        start_at(cs_rise_time + CS_HIGH_MIN + CS_LEAD_MIN, CS_LEAD_MIN);
+        spi_read(addr, count, 1'b0);
+        check(!oe_early && oe_late, {what, ": output enable timing"});
+        for (int i = 0; i < count; i++) begin
+          check_word(rx_words[i], written[i], $sformatf("%s, word %0d", what, i));
+        end
+      end
     end
   endtask
 
@@ -1449,6 +1580,7 @@ module host_path_tb;
     test_first_access();
     test_core_ready();
     test_write_read_order();
+    test_read_after_write();
     test_timing_lock();
     test_bist_hold();
     test_test_mode();
