@@ -217,8 +217,8 @@ After ``rst_n`` rises, the SPI target ignores every transfer until
 ended is ignored to its end. The chip watches ``spi_cs_n`` through a
 synchronizer on ``clk_core`` and includes it in the core-ready level, so
 the core is ready three ``clk_core`` cycles after ``rst_n`` rises when
-``spi_cs_n`` is high, and otherwise three cycles after ``spi_cs_n`` next
-rises. A transfer whose edge 1 comes at least four ``clk_core`` cycles
+``spi_cs_n`` stays high for those three cycles, and otherwise three cycles
+after ``spi_cs_n`` next rises. A transfer whose edge 1 comes at least four ``clk_core`` cycles
 after that point is accepted.
 
 3.4 Address Map
@@ -248,7 +248,9 @@ first nibble (for later words) and the launch of its own first nibble. The
 target reads one word ahead, so a READ may read one word beyond the last word
 it sends. If a word is not back from the core by its launch, which happens
 only with ``clk_core`` below its specified frequency, that word and the rest
-of the transfer read as zero. Reads have no side effect except the HOST_ERR status of section 5.
+of the transfer read as zero. Writes pass a queue of four words, and with
+``clk_core`` that slow or stopped, words of a longer write that find the
+queue full are lost without HOST_ERR. Reads have no side effect except the HOST_ERR status of section 5.
 
 4 Registers
 ===========
