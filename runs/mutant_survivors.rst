@@ -85,18 +85,64 @@ Mutant  Place                       Change                                      
                                     memories
 93      point_scale.sv line 96      1.0's mutant 94                                    none, judged equal
 95      blend_lane.sv line 337      1.0's mutant 98                                    none, judged equal
-100     mem_arbiter.sv line 184     a host list write also captures a read answer      none
+100     mem_arbiter.sv line 184     a host list write also captures a read answer      host_path_tb fails
 105     line_buffer.sv line 73      1.0's mutant 109                                   none, judged equal
 106     fetch.sv line 68            bit 3 of the line-cycle count inverted on its      engine_front_tb and
                                     increment                                          line_bound_tb fail
 ======  ==========================  =================================================  ======================
 
-Mutants 7 and 106 are real faults that the locked testbench does not see: it
-never reads the list memory back over SPI, and it reads LINE_CYCLES only as
-a figure. The unit benches catch both (each was applied by hand to a copy of
-the RTL and the bench failed), but the sign-off check runs only the locked
-testbench, so they stay survivors. Mutants 93, 95 and 105 are the survivors
+Mutants 7 and 106 are real faults that the locked testbench does not see.
+It reads LINE_CYCLES only as a figure, and it reads the list back only at
+the rated core clock, where mutant 7 does not show (section Access Bench).
+The unit benches catch both (each was applied by hand to a copy of the RTL
+and the bench failed), but the sign-off check at a release runs only the
+locked testbench, so they stay survivors there. Mutants 93, 95 and 105 are the survivors
 of 1.0 in the same logic, and the reading above still holds for them. Mutant
 100 is 1.0's mutant 105 in the arbiter as 1.1 changed it (the read answer
 now comes from the bridge stage). Its argument of 1.0 was not worked through
 again for the new timing, so it stands as an open survivor.
+
+Access Bench
+============
+
+A second top-level testbench of ``adak_dle`` (``tests/top/adak_dle_access_tb.sv``)
+was written from the interface specification and named in the sign-off
+configuration as an extra bench. Such a bench counts for coverage and
+mutants in every run but a release, so the release figures above stay those
+of the locked testbench alone. It has two runs: ``memories`` reads the list,
+the bitmap memory, the registers and unused addresses back over SPI, also
+with the core clock swept from its rated period to six times it, and
+``line_cycles`` holds LINE_CYCLES to relations that follow from the text (one
+cycle for each list word ahead of a DISPLAY, one for each group of a span,
+the MAX rules and the bound of the specification, section 5.2). No value
+from a simulation is written into it.
+
+Mutant 7 is not hidden by a missing read-back, as the table above says. The
+locked testbench reads the list back, but the false empty answer comes three
+core cycles ahead of the real word, which replaces it long before the SPI
+side loads it. The fault shows at the pins only when ``clk_core`` runs about
+three times slower than specified, where the interface specification
+(section 3.5) defines the answer as the right words followed by zeros. The
+``memories`` run catches it there, first at a 29.93 ns core period. Mutant
+106 fails the ``line_cycles`` run at its first step (LAST 0xE for a DISPLAY at
+word 1, where word 0 gave 5).
+
+Mutant 100 is also a real fault. The argument of 1.0 for its predecessor
+holds only at the rated core clock. With the core clock stopped and started
+again during a READ, the host path bench now reads a stale word back, which is
+neither the written data nor zero, on all 40 seeds. Before that change it
+failed on an internal monitor only. The top-level benches do not stop the
+core clock, so it stays a survivor of the sign-off check.
+
+The check was run with both benches on the 1.1 RTL (``--only
+lock,design,bench,coverage,mutants``, 4 jobs, 6.5 minutes), with the results
+in the following table.
+
+=============================  ===========  ===========  ===================
+Benches                        General      Control      Lines, branches
+=============================  ===========  ===========  ===================
+Locked testbench (W7)          29 of 30     15 of 20     99.71 %, 98.80 %
+Locked and access benches      30 of 30     16 of 20     99.83 %, 99.10 %
+=============================  ===========  ===========  ===================
+
+The survivors with both benches are 93, 95, 100 and 105.
