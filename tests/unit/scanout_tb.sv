@@ -83,6 +83,7 @@ module scanout_tb;
   // ==========================================================================
 
   logic        display_en    = 1'b0;
+  logic        engine_reset  = 1'b0;
   logic        scanout_reset = 1'b0;
   logic        hsync_pol     = 1'b0;
   logic        vsync_pol     = 1'b0;
@@ -132,6 +133,7 @@ module scanout_tb;
     .rst_pix_n      (rst_pix_n),
     .test_mode      (test_mode),
     .display_en     (display_en),
+    .engine_reset   (engine_reset),
     .scanout_reset  (scanout_reset),
     .hsync_pol      (hsync_pol),
     .vsync_pol      (vsync_pol),
@@ -169,6 +171,130 @@ module scanout_tb;
   );
 
   // ==========================================================================
+  // Background colour model
+  // ==========================================================================
+
+  localparam int TOKEN_H = ACTIVE_W - 8;
+
+  // The token is sent at h = 792, but the core cycle that takes it depends on
+  // its synchronizer and cannot be seen. CLEAR_COLOR writes are therefore
+  // kept out of panel pixels 791 to 794, which covers a token taken from 3
+  // core cycles before the pixel is seen to 9 after it, and every engine
+  // start, which follows its token, must fall inside that window. Until a
+  // sync or enable edge has fixed the position after a start, the window is
+  // 789 to 797.
+  localparam int GUARD_EARLY        = 1;
+  localparam int GUARD_LATE         = 2;
+  localparam int GUARD_EARLY_COARSE = 3;
+  localparam int GUARD_LATE_COARSE  = 5;
+
+  // The start sample is only known once CLEAR_BUSY has risen, so writes stop
+  // a few cycles before the bench releases a start and resume a few cycles
+  // after that rise.
+  localparam int START_GUARD = 3;
+
+  logic [23:0] period_color;
+  bit          period_known    = 1'b0;
+  logic [23:0] buffer_color [2];
+  logic [23:0] token_color [ACTIVE_H];
+  int          token_run [ACTIVE_H];
+  logic [23:0] line_background [ACTIVE_H];
+  int          run_count       = 0;
+  int          last_token_next = -1;
+  bit          start_due       = 1'b1;
+  int          start_settle    = 0;
+  int          start_samples   = 0;
+  bit          stop_seen       = 1'b0;
+  bit          write_hold      = 1'b0;
+  bit          last_clear_busy = 1'b0;
+  bit          last_guard      = 1'b0;
+  int          core_cycle      = 0;
+  int          pass_end_cycle  = -100;
+  int          guard_end_cycle = -100;
+
+  bit          track_on    = 1'b0;
+  bit          track_armed = 1'b0;
+  bit          track_exact = 1'b0;
+  bit          track_hsync = 1'b0;
+  bit          track_de    = 1'b0;
+  int          track_h     = 0;
+  int          track_v     = 0;
+  bit          token_guard = 1'b0;
+
+  // Panel position from the outputs, and the sample of each token
+  always @(negedge clk_pix) begin
+    bit hsync_on;
+
+    hsync_on = hsync_pol ? lcd_hsync : !lcd_hsync;
+
+    if (stop_seen) begin
+      track_on    = 1'b0;
+      track_armed = 1'b0;
+      stop_seen   = 1'b0;
+    end
+
+    if (!track_on) begin
+      if (!display_active) begin
+        track_armed = 1'b1;
+      end else if (track_armed) begin
+        // DISPLAY_ACTIVE reaches the core a synchronizer after the counters
+        // start, so the first pixel is taken as already shown. An early
+        // estimate moves the bench's token ahead of the core's.
+        track_on    = 1'b1;
+        track_exact = 1'b0;
+        track_h     = 1;
+        track_v     = int'(v_total) - 2;
+        run_count++;
+      end
+    end else begin
+      track_h++;
+      if (track_h == int'(h_total)) begin
+        track_h = 0;
+        track_v = (track_v == int'(v_total) - 1) ? 0 : track_v + 1;
+      end
+
+      if (hsync_on && !track_hsync) begin
+        if (track_exact && track_h != int'(hsync_start)) begin
+          fail($sformatf("hsync at followed h %0d, expected %0d", track_h, hsync_start));
+        end
+        track_h     = int'(hsync_start);
+        track_exact = 1'b1;
+      end
+      if (lcd_de && !track_de) begin
+        if (track_exact && (track_h != 0 || track_v >= ACTIVE_H)) begin
+          fail($sformatf("de rises at followed h %0d v %0d", track_h, track_v));
+        end
+        track_h     = 0;
+        track_exact = 1'b1;
+      end
+
+      if (track_h == TOKEN_H) begin
+        int next;
+        next = (track_v == int'(v_total) - 1) ? 0 : track_v + 1;
+        if (start_due) begin
+          fail($sformatf("token for line %0d before the clear pass of the display start", next));
+        end
+        period_color    = clear_color;
+        last_token_next = next;
+        if (next < ACTIVE_H) begin
+          token_color[next] = clear_color;
+          token_run[next]   = run_count;
+        end
+      end
+    end
+
+    track_hsync = hsync_on;
+    track_de    = lcd_de;
+    if (!track_on) begin
+      token_guard = 1'b0;
+    end else if (track_exact) begin
+      token_guard = track_h >= TOKEN_H - GUARD_EARLY && track_h <= TOKEN_H + GUARD_LATE;
+    end else begin
+      token_guard = track_h >= TOKEN_H - GUARD_EARLY_COARSE && track_h <= TOKEN_H + GUARD_LATE_COARSE;
+    end
+  end
+
+  // ==========================================================================
   // Line-buffer and engine stand-ins
   // ==========================================================================
 
@@ -200,10 +326,37 @@ module scanout_tb;
   int          reset_abandons    = 0;
   int          underrun_pulses   = 0;
   int          stop_recent       = 0;
+  int          lost_lines        = 0;
 
   assign eng_busy = engine_busy;
 
   always @(posedge clk_core) begin
+    core_cycle++;
+
+    // start sample
+    // A start follows every stop, and its clear pass over both buffers takes
+    // CLEAR_COLOR one cycle before CLEAR_BUSY rises.
+    if (scanout_reset || !display_en || bist_stop_req) begin
+      start_due = 1'b1;
+      stop_seen = 1'b1;
+    end else if (start_due && clear_busy && !last_clear_busy) begin
+      period_color = clear_color;
+      period_known = 1'b1;
+      start_due    = 1'b0;
+      start_settle = START_GUARD;
+      start_samples++;
+    end else if (start_settle > 0) begin
+      start_settle--;
+    end
+    if (last_clear_busy && !clear_busy) begin
+      pass_end_cycle = core_cycle;
+    end
+    if (last_guard && !token_guard) begin
+      guard_end_cycle = core_cycle;
+    end
+    last_clear_busy = clear_busy;
+    last_guard      = token_guard;
+
     // port A read, capture register one cycle later on the gated clock
     for (int b = 0; b < 2; b++) begin
       for (int l = 0; l < LANES; l++) begin
@@ -244,8 +397,17 @@ module scanout_tb;
     if (scan_wr_en[1] != '0 && scan_wr_en[1] != '1) begin
       fail("clear write to part of buffer 1");
     end
-    if (scan_wr_en != '0 && scan_wr_data != {8'h00, clear_color}) begin
-      fail("clear write with the wrong word");
+    if (scan_wr_en != '0) begin
+      if (!period_known) begin
+        fail("clear write before the first clear pass");
+      end else if (scan_wr_data != {8'h00, period_color}) begin
+        fail($sformatf("clear write with the wrong word (%h, expected %h)", scan_wr_data, {8'h00, period_color}));
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (scan_wr_en[b] != '0) begin
+          buffer_color[b] = period_color;
+        end
+      end
     end
     if (bist_stop_req && scanout_idle && (scan_rd_en || scan_wr_en != '0)) begin
       fail("line-buffer access while scanout reports idle for BIST");
@@ -272,7 +434,15 @@ module scanout_tb;
     end
 
     // engine
-    if (eng_abandon) begin
+    // An engine reset drops the line in progress and ignores starts, so
+    // the line is lost and its token shows it as CLEAR_COLOR.
+    if (engine_reset) begin
+      if (engine_busy) begin
+        line_state[engine_line] = LINE_ABANDONED;
+        lost_lines++;
+      end
+      engine_busy <= 1'b0;
+    end else if (eng_abandon) begin
       if (engine_busy) begin
         line_state[engine_line] = LINE_ABANDONED;
         if (stop_recent > 0) begin
@@ -300,36 +470,59 @@ module scanout_tb;
     end
 
     if (eng_start) begin
-      int expected_line;
+      int          expected_line;
+      logic [23:0] background;
       expected_line = (last_start < 0 || last_start == ACTIVE_H - 1) ? 0 : last_start + 1;
-      if (engine_busy && !eng_abandon) begin
+      if (engine_busy && !eng_abandon && !engine_reset) begin
         fail($sformatf("engine started on line %0d while busy", eng_line));
       end
       if (int'(eng_line) != expected_line) begin
         fail($sformatf("engine started line %0d, expected %0d", eng_line, expected_line));
       end
+
+      // token window
+      if (track_on && !token_guard) begin
+        fail($sformatf("engine started line %0d at panel h %0d, outside the token window", eng_line, track_h));
+      end
+      if (track_on && int'(eng_line) != (last_token_next + 1) % int'(v_total)) begin
+        fail($sformatf("engine started line %0d after the token for line %0d", eng_line, last_token_next));
+      end
+
+      // Lines 0 and 1 follow lines that are not read, so their buffers keep
+      // the colour of their last clear, the start sample after a start.
+      background = buffer_color[eng_buf];
+      if (eng_line >= 2 && token_run[eng_line - 2] == run_count) begin
+        background = token_color[eng_line - 2];
+      end
+      line_background[eng_line] = background;
+
       for (int l = 0; l < LANES; l++) begin
         for (int w = 0; w < LINE_WORDS; w++) begin
-          if (lb_mem[eng_buf][l][w] !== {8'h00, clear_color}) begin
-            fail($sformatf("line %0d starts in buffer %0d with word %0d lane %0d uncleared (%h)",
-                           eng_line, eng_buf, w, l, lb_mem[eng_buf][l][w]));
+          if (lb_mem[eng_buf][l][w] !== {8'h00, background}) begin
+            fail($sformatf("line %0d starts in buffer %0d with word %0d lane %0d uncleared (%h, expected %h)",
+                           eng_line, eng_buf, w, l, lb_mem[eng_buf][l][w], {8'h00, background}));
             l = LANES;
             break;
           end
         end
       end
       starts++;
-      last_start         = int'(eng_line);
-      generation_count++;
-      engine_line        = int'(eng_line);
-      engine_buffer      = int'(eng_buf);
-      engine_generation  = generation_count;
-      engine_length      = slow_line[eng_line] ? 2 * line_cycles : random_range(250, line_cycles - 300);
-      engine_first_write = random_range(0, engine_length - LINE_WORDS - 1);
-      engine_cycle       = 0;
-      engine_word        = 0;
-      line_state[eng_line] = LINE_RENDERING;
-      engine_busy <= 1'b1;
+      last_start = int'(eng_line);
+      if (engine_reset) begin
+        line_state[eng_line] = LINE_ABANDONED;
+        lost_lines++;
+      end else begin
+        generation_count++;
+        engine_line        = int'(eng_line);
+        engine_buffer      = int'(eng_buf);
+        engine_generation  = generation_count;
+        engine_length      = slow_line[eng_line] ? 2 * line_cycles : random_range(250, line_cycles - 300);
+        engine_first_write = random_range(0, engine_length - LINE_WORDS - 1);
+        engine_cycle       = 0;
+        engine_word        = 0;
+        line_state[eng_line] = LINE_RENDERING;
+        engine_busy <= 1'b1;
+      end
     end
   end
 
@@ -352,10 +545,17 @@ module scanout_tb;
   int lines_cleared  = 0;
   bit expect_blank   = 1'b0;
   bit last_hsync_on  = 1'b0;
+  int background_moves = 0;
+
+  // A finished line shows its buffer's clear colour where it was not drawn,
+  // and any other line the colour sampled at the token that shows it.
+  function automatic logic [23:0] background_of(int line);
+    return (line_state[line] == LINE_DONE) ? line_background[line] : token_color[line];
+  endfunction
 
   function automatic logic [17:0] expected_pixel(int line, int x);
     logic [23:0] color;
-    color = clear_color;
+    color = background_of(line);
     if (line_state[line] == LINE_DONE && written(line, x, line_generation[line])) begin
       color = pattern(line, x, line_generation[line]);
     end
@@ -435,6 +635,12 @@ module scanout_tb;
         if (line_state[ref_v] == LINE_ABANDONED) begin
           lines_cleared++;
         end
+        if (token_run[ref_v] != run_count) begin
+          fail($sformatf("line %0d shown without a token in this run", ref_v));
+        end
+        if (background_of(ref_v) != clear_color) begin
+          background_moves++;
+        end
       end
       if (expect_de) begin
         expect_rgb = expected_pixel(ref_v, ref_h);
@@ -449,7 +655,7 @@ module scanout_tb;
       if (vsync_on != expect_vsync_on) begin
         fail($sformatf("vsync %0b at h %0d v %0d", lcd_vsync, ref_h, ref_v));
       end
-      if ({lcd_r, lcd_g, lcd_b} != expect_rgb) begin
+      if ({lcd_r, lcd_g, lcd_b} !== expect_rgb) begin
         fail($sformatf("pixel %h at h %0d v %0d, expected %h", {lcd_r, lcd_g, lcd_b}, ref_h, ref_v, expect_rgb));
       end
 
@@ -558,6 +764,194 @@ module scanout_tb;
     end
     last_start = -1;
     monitor_restart();
+  endtask
+
+  // ==========================================================================
+  // Background colour writes
+  // ==========================================================================
+
+  localparam int WRITE_ANY          = 0;
+  localparam int WRITE_BEFORE_TOKEN = 1;
+  localparam int WRITE_AFTER_TOKEN  = 2;
+  localparam int WRITE_BEFORE_START = 3;
+  localparam int WRITE_START_PASS   = 4;
+
+  int color_writes        = 0;
+  int writes_before_token = 0;
+  int writes_after_token  = 0;
+  int writes_in_pass      = 0;
+  int writes_after_pass   = 0;
+  int writes_in_reset     = 0;
+  int writes_before_start = 0;
+  int writes_start_pass   = 0;
+  bit writer_stop         = 1'b0;
+  bit writer_done         = 1'b0;
+
+  function automatic bit color_write_allowed();
+    bit starting;
+    starting = start_due && display_en && !scanout_reset && !bist_stop_req;
+    return !write_hold && !token_guard && !starting && start_settle == 0;
+  endfunction
+
+  // Called just after a core clock edge. A write that would fall in a
+  // guard window is dropped.
+  task automatic write_color(int kind);
+    logic [23:0] value;
+    if (!color_write_allowed()) begin
+      return;
+    end
+    value = 24'(next_random());
+    while (value == clear_color) begin
+      value = 24'(next_random());
+    end
+    clear_color <= value;
+    color_writes++;
+
+    if (kind == WRITE_BEFORE_TOKEN && track_exact && track_h == TOKEN_H - GUARD_EARLY - 1) begin
+      writes_before_token++;
+    end
+    if (kind == WRITE_AFTER_TOKEN && core_cycle - guard_end_cycle <= 4) begin
+      writes_after_token++;
+    end
+    if (kind == WRITE_BEFORE_START) begin
+      writes_before_start++;
+    end
+    if (kind == WRITE_START_PASS && clear_busy) begin
+      writes_start_pass++;
+    end
+    if (clear_busy) begin
+      writes_in_pass++;
+    end else if (core_cycle - pass_end_cycle <= 4) begin
+      writes_after_pass++;
+    end
+    if (scanout_reset || engine_reset) begin
+      writes_in_reset++;
+    end
+  endtask
+
+  task automatic wait_outside_token();
+    @(posedge clk_core);
+    while (token_guard) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Both edges of the reset are kept out of the token window, so that the
+  // bench knows whether the engine was held when its line came due.
+  task automatic pulse_engine_reset(int length);
+    wait_outside_token();
+    engine_reset <= 1'b1;
+    core_cycles(length);
+    wait_outside_token();
+    engine_reset <= 1'b0;
+  endtask
+
+  task automatic wait_start_sample();
+    int waited;
+    waited = 0;
+    while ((start_due || start_settle > 0) && waited < 500) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 500) begin
+      fail("no clear pass after a display start");
+    end
+  endtask
+
+  task automatic color_enable();
+    @(posedge clk_core);
+    write_color(WRITE_BEFORE_START);
+    write_hold = 1'b1;
+    core_cycles(START_GUARD);
+    enable_display();
+    write_hold = 1'b0;
+    wait_start_sample();
+    write_color(WRITE_START_PASS);
+  endtask
+
+  task automatic color_scanout_reset();
+    int length;
+    length = (random_range(0, 2) == 0) ? random_range(200, 3000) : random_range(1, 40);
+    @(posedge clk_core);
+    write_color((length <= START_GUARD) ? WRITE_BEFORE_START : WRITE_ANY);
+    if (length <= START_GUARD) begin
+      write_hold = 1'b1;
+      core_cycles(START_GUARD);
+    end
+    scanout_reset <= 1'b1;
+    monitor_stop();
+    if (length > START_GUARD) begin
+      core_cycles(length - START_GUARD);
+      write_color(WRITE_BEFORE_START);
+      write_hold = 1'b1;
+      core_cycles(START_GUARD);
+    end else begin
+      core_cycles(length);
+    end
+    scanout_reset <= 1'b0;
+    if (length >= 4) begin
+      check_engine_stopped("scanout reset");
+    end
+    last_start = -1;
+    monitor_restart();
+    core_cycles(2);
+    write_hold = 1'b0;
+    wait_start_sample();
+    write_color(WRITE_START_PASS);
+  endtask
+
+  // Writes at random points, next to the token window, in and just after
+  // clear passes. Every wait gives up after a few lines, since the display
+  // may be stopped.
+  task automatic color_writer();
+    while (!writer_stop) begin
+      int choice;
+      int waited;
+      choice = random_range(0, 9);
+      waited = 0;
+      if (choice < 3) begin
+        while (!writer_stop && waited < 2 * line_cycles &&
+               !(track_on && track_exact && track_h == TOKEN_H - GUARD_EARLY - 1)) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(random_range(0, 2));
+        write_color(WRITE_BEFORE_TOKEN);
+      end else if (choice < 5) begin
+        while (!writer_stop && waited < 2 * line_cycles && !token_guard) begin
+          core_cycles(1);
+          waited++;
+        end
+        while (!writer_stop && waited < 2 * line_cycles && token_guard) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(random_range(0, 2));
+        write_color(WRITE_AFTER_TOKEN);
+      end else if (choice == 5) begin
+        while (!writer_stop && waited < 4 * line_cycles && !clear_busy) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(random_range(0, 150));
+        write_color(WRITE_ANY);
+      end else if (choice == 6) begin
+        while (!writer_stop && waited < 4 * line_cycles && !clear_busy) begin
+          core_cycles(1);
+          waited++;
+        end
+        while (!writer_stop && waited < 4 * line_cycles && clear_busy) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(random_range(0, 2));
+        write_color(WRITE_ANY);
+      end else begin
+        core_cycles(random_range(1, line_cycles));
+        write_color(WRITE_ANY);
+      end
+    end
+    writer_done = 1'b1;
   endtask
 
   // ==========================================================================
@@ -690,6 +1084,78 @@ module scanout_tb;
     end
   endtask
 
+  task automatic test_color();
+    int chosen [6] = '{0, 1, 2, 150, 151, 479};
+
+    foreach (chosen[i]) begin
+      slow_line[chosen[i]] = 1'b1;
+    end
+    for (int i = 0; i < 10; i++) begin
+      slow_line[random_range(3, ACTIVE_H - 2)] = 1'b1;
+    end
+
+    set_timing(900, 820, 860, 490, 482, 485);
+    fork
+      color_writer();
+    join_none
+    color_enable();
+    wait_frames(2);
+
+    // engine resets, the first over several tokens
+    for (int i = 0; i < 3; i++) begin
+      core_cycles(random_range(line_cycles, 40 * line_cycles));
+      pulse_engine_reset((i == 0) ? random_range(3 * line_cycles, 5 * line_cycles) : random_range(2, 2 * line_cycles));
+    end
+    wait_frames(1);
+
+    // scanout resets in mid-frame
+    for (int i = 0; i < 3; i++) begin
+      core_cycles(random_range(1, 100 * line_cycles));
+      color_scanout_reset();
+      wait_frames(1);
+    end
+
+    // disable and enable
+    core_cycles(random_range(1, 100 * line_cycles));
+    disable_display();
+    core_cycles(random_range(100, 3000));
+    color_enable();
+    wait_frames(1);
+
+    writer_stop = 1'b1;
+    while (!writer_done) begin
+      core_cycles(1);
+    end
+
+    $display("colour writes %0d  ahead of a token %0d  after a token %0d  in a pass %0d  after a pass %0d",
+             color_writes, writes_before_token, writes_after_token, writes_in_pass, writes_after_pass);
+    $display("colour writes in a reset %0d  ahead of a start %0d  in a start pass %0d  start samples %0d",
+             writes_in_reset, writes_before_start, writes_start_pass, start_samples);
+    $display("lines with a moved background %0d  lost lines %0d", background_moves, lost_lines);
+
+    if (color_writes < 200 || writes_before_token < 20 || writes_after_token < 20) begin
+      fail("too few colour writes next to tokens");
+    end
+    if (writes_in_pass < 10 || writes_after_pass < 5) begin
+      fail("too few colour writes in or after clear passes");
+    end
+    if (writes_in_reset < 3 || writes_before_start < 3 || writes_start_pass < 4) begin
+      fail("too few colour writes around resets and starts");
+    end
+    if (start_samples != 5) begin
+      fail($sformatf("%0d start samples for 5 display starts", start_samples));
+    end
+    if (underrun_pulses < 5 || lost_lines == 0) begin
+      fail($sformatf("%0d underruns and %0d lost lines, expected some of each", underrun_pulses, lost_lines));
+    end
+    if (underrun_pulses != underrun_abandons) begin
+      fail($sformatf("%0d underrun pulses for %0d abandoned lines", underrun_pulses, underrun_abandons));
+    end
+    if (background_moves < 100) begin
+      fail($sformatf("only %0d lines showed a background other than the register", background_moves));
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -731,6 +1197,7 @@ module scanout_tb;
       line_state[y]      = LINE_IDLE;
       line_generation[y] = 0;
       slow_line[y]       = 1'b0;
+      token_run[y]       = -1;
     end
     clear_color = 24'(next_random());
     if (test_name != "frames") begin
@@ -772,6 +1239,7 @@ module scanout_tb;
       "underrun": test_underrun();
       "reset":    test_reset();
       "bist":     test_bist();
+      "color":    test_color();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
