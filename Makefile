@@ -64,6 +64,9 @@ synth-units: $(FLOW_NETLIST)
 UNIT_BENCHES := blend_path:blend_path_tb engine_front:engine_front_tb \
                 host_path:host_path_tb mbist:mbist_tb scanout_tb:scanout_tb line_bound:line_bound_tb
 
+# The scanout bench runs each of its tests, the others their default test.
+SCANOUT_TESTS := frames underrun reset bist color
+
 unit:
 	@mkdir -p $(BUILD)/unit
 	@set -e; for entry in $(UNIT_BENCHES); do \
@@ -71,9 +74,14 @@ unit:
 	  echo "unit bench $$top"; \
 	  $(VERILATOR) --binary --timing --assert -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $$top -Mdir $(BUILD)/unit/$$top -f tests/unit/$$list.f > $(BUILD)/unit/$$top.build.log 2>&1; \
-	  ./$(BUILD)/unit/$$top/V$$top +seed=1 > $(BUILD)/unit/$$top.log 2>&1; \
-	  if grep -q 'BENCH FAIL' $(BUILD)/unit/$$top.log || ! grep -q '^BENCH PASS' $(BUILD)/unit/$$top.log; then \
-	    tail -n 20 $(BUILD)/unit/$$top.log; exit 1; fi; \
+	  if [ $$top = scanout_tb ]; then tests="$(SCANOUT_TESTS)"; else tests=default; fi; \
+	  for test in $$tests; do \
+	    if [ $$test = default ]; then option=; log=$(BUILD)/unit/$$top.log; \
+	    else echo "  test $$test"; option=+test=$$test; log=$(BUILD)/unit/$$top.$$test.log; fi; \
+	    ./$(BUILD)/unit/$$top/V$$top +seed=1 $$option > $$log 2>&1; \
+	    if grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	      tail -n 20 $$log; exit 1; fi; \
+	  done; \
 	done
 
 # ----------------------------------------------------------------------------
