@@ -300,6 +300,20 @@ module scanout_read
     end
   end
 
+  // Background of the line period
+  // CLEAR_COLOR is taken at each token, and follows the register while the
+  // scanout is stopped, so that one value serves every clear and every
+  // underrun word of a period.
+  logic [23:0] line_color;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_color <= '0;
+    end else if (!run || token_event) begin
+      line_color <= clear_color;
+    end
+  end
+
   // The FIFO takes the word straight from the capture registers in stage 3.
   logic [ENTRY_BITS-1:0] read_word;
   logic [ENTRY_BITS-1:0] clear_word;
@@ -307,7 +321,7 @@ module scanout_read
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       read_word[18*lane +: 18]  = {lb_q[display_buf][lane][23:18], lb_q[display_buf][lane][15:10], lb_q[display_buf][lane][7:2]};
-      clear_word[18*lane +: 18] = {clear_color[23:18], clear_color[15:10], clear_color[7:2]};
+      clear_word[18*lane +: 18] = {line_color[23:18], line_color[15:10], line_color[7:2]};
     end
   end
 
@@ -391,7 +405,7 @@ module scanout_read
     end
   end
 
-  assign scan_wr_data = {8'h00, clear_color};
+  assign scan_wr_data = {8'h00, line_color};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
