@@ -331,7 +331,7 @@ becomes the first value of the new maximum. LINE_CYCLES counts the
 ``clk_core`` cycles from the cycle in which the engine starts a line to the
 cycle in which it finishes the line, both included. A line is finished when
 its list has been read to the end and its last line-buffer write is done. A line that is abandoned
-does not update it.
+does not update it. A line of more than 4,095 cycles reads as 4,095.
 
 The timing registers (H_TOTAL, H_SYNC, V_TOTAL, V_SYNC) accept a write only
 while CTRL.DISPLAY_EN and STATUS.DISPLAY_ACTIVE are both 0. Otherwise the
@@ -643,10 +643,21 @@ and UNDERRUN is never set.
 The scanout clears each display-buffer word after reading it, so the buffer
 is clean when it becomes the render buffer at the next token. CLEAR_COLOR is
 sampled at every line token, and the sampled value is written by every clear
-of that line period and sent for an underrun line. A clear-only pass samples
-it when the pass starts. The background of line m is therefore the value
-sampled at the token at which the scanout reads line m - 2. For a write that
-lands in the cycle of a token, either value may be used.
+of that line period and sent for an underrun line. A clear-only pass after an
+underrun uses the value sampled at that token. The background of line m is
+therefore the value sampled at the token at which the scanout reads line
+m - 2. Lines 0 and 1 follow lines that are not read, so each keeps the value
+of its buffer's last clear.
+
+While the scanout is stopped, the sample follows CLEAR_COLOR. The last value
+before the core side starts, one core cycle after DISPLAY_ACTIVE rises, is
+used by the clear-only pass over both buffers at a display start (section
+8.2) and until the first token.
+
+The token reaches the core through a two-flop synchronizer, so the sample
+is taken within 5 core cycles after the ``clk_pix`` edge that starts
+h = 792. A write that lands in that window, or between the write of
+DISPLAY_EN and the start of the core side, may take either value.
 
 9 BIST over SPI
 ===============
@@ -821,8 +832,9 @@ testbench must accept both.
        active
      - The write is dropped and HOST_ERR is set.
    * - Host write to CLEAR_COLOR
-     - Takes effect at the next line token (section 8.4). At the token's own
-       cycle the order is free.
+     - Takes effect at the next line token, or at the start while the
+       scanout is stopped (section 8.4). Within the sampling window given
+       there the order is free.
    * - Host write to HSYNC_POL or VSYNC_POL
      - Takes effect within 3 pixel clocks.
    * - Host access to the list or bitmap memory during BIST
