@@ -112,6 +112,21 @@ module mbist (
   logic [9:0] ctl_addr;
   logic       ctl_clear;
 
+  logic       pin_enable;
+  logic       pin_data;
+  logic [9:0] pin_addr;
+  logic       pin_read_1p;
+  logic       pin_write_1p;
+  logic       pin_read_2p;
+  logic       pin_write_2p;
+  logic       in_range_2p;
+  logic       check_1p_d1;
+  logic       check_1p_d2;
+  logic       check_2p_d1;
+  logic       check_2p_d2;
+  logic       expect_d1;
+  logic       expect_d2;
+
   // ------------------------------------------------------------------------
   // Entry and exit
   // ------------------------------------------------------------------------
@@ -262,6 +277,53 @@ module mbist (
   end
 
   // ------------------------------------------------------------------------
+  // Collar pin and check registers
+  // ------------------------------------------------------------------------
+
+  // One set on the gated BIST clock drives every collar. Addresses above the
+  // line-buffer depth are skipped by the two-port collars only.
+  assign in_range_2p = ctl_addr[9:8] == 2'd0;
+
+  always_ff @(posedge clk_bist or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_enable   <= 1'b0;
+      pin_data     <= 1'b0;
+      pin_addr     <= 10'd0;
+      pin_read_1p  <= 1'b0;
+      pin_write_1p <= 1'b0;
+      pin_read_2p  <= 1'b0;
+      pin_write_2p <= 1'b0;
+    end else begin
+      pin_enable   <= ctl_enable;
+      pin_data     <= ctl_data;
+      pin_addr     <= ctl_addr;
+      pin_read_1p  <= ctl_read;
+      pin_write_1p <= ctl_write;
+      pin_read_2p  <= ctl_read && in_range_2p;
+      pin_write_2p <= ctl_write && in_range_2p;
+    end
+  end
+
+  // A read on the pins in cycle t reaches the capture register in t+2.
+  always_ff @(posedge clk_bist or negedge rst_n) begin
+    if (!rst_n) begin
+      check_1p_d1 <= 1'b0;
+      check_1p_d2 <= 1'b0;
+      check_2p_d1 <= 1'b0;
+      check_2p_d2 <= 1'b0;
+      expect_d1   <= 1'b0;
+      expect_d2   <= 1'b0;
+    end else begin
+      check_1p_d1 <= pin_read_1p;
+      check_1p_d2 <= check_1p_d1;
+      check_2p_d1 <= pin_read_2p;
+      check_2p_d2 <= check_2p_d1;
+      expect_d1   <= pin_data;
+      expect_d2   <= expect_d1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Collars
   // ------------------------------------------------------------------------
 
@@ -271,11 +333,13 @@ module mbist (
   ) u_collar_list (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_1p),
+    .pin_write   (pin_write_1p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr),
+    .check_d2    (check_1p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .bist_clk    (list_bist_clk),
     .bist_en     (list_bist_en),
@@ -295,11 +359,13 @@ module mbist (
   ) u_collar_bmp_0 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_1p),
+    .pin_write   (pin_write_1p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr),
+    .check_d2    (check_1p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .bist_clk    (bmp_bist_clk[0]),
     .bist_en     (bmp_bist_en[0]),
@@ -319,11 +385,13 @@ module mbist (
   ) u_collar_bmp_1 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_1p),
+    .pin_write   (pin_write_1p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr),
+    .check_d2    (check_1p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .bist_clk    (bmp_bist_clk[1]),
     .bist_en     (bmp_bist_en[1]),
@@ -343,11 +411,14 @@ module mbist (
   ) u_collar_lb_0_0 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[0]),
     .a_bist_en   (lb_a_bist_en[0]),
@@ -376,11 +447,14 @@ module mbist (
   ) u_collar_lb_0_1 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[1]),
     .a_bist_en   (lb_a_bist_en[1]),
@@ -409,11 +483,14 @@ module mbist (
   ) u_collar_lb_0_2 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[2]),
     .a_bist_en   (lb_a_bist_en[2]),
@@ -442,11 +519,14 @@ module mbist (
   ) u_collar_lb_0_3 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[3]),
     .a_bist_en   (lb_a_bist_en[3]),
@@ -475,11 +555,14 @@ module mbist (
   ) u_collar_lb_1_0 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[4]),
     .a_bist_en   (lb_a_bist_en[4]),
@@ -508,11 +591,14 @@ module mbist (
   ) u_collar_lb_1_1 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[5]),
     .a_bist_en   (lb_a_bist_en[5]),
@@ -541,11 +627,14 @@ module mbist (
   ) u_collar_lb_1_2 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[6]),
     .a_bist_en   (lb_a_bist_en[6]),
@@ -574,11 +663,14 @@ module mbist (
   ) u_collar_lb_1_3 (
     .clk         (clk_bist),
     .rst_n       (rst_n),
-    .ctl_enable  (ctl_enable),
-    .ctl_read    (ctl_read),
-    .ctl_write   (ctl_write),
-    .ctl_data    (ctl_data),
-    .ctl_addr    (ctl_addr),
+    .pin_enable  (pin_enable),
+    .pin_read    (pin_read_2p),
+    .pin_write   (pin_write_2p),
+    .pin_data    (pin_data),
+    .pin_addr    (pin_addr[7:0]),
+    .check_d1    (check_2p_d1),
+    .check_d2    (check_2p_d2),
+    .expect_d2   (expect_d2),
     .ctl_clear   (ctl_clear),
     .a_bist_clk  (lb_a_bist_clk[7]),
     .a_bist_en   (lb_a_bist_en[7]),

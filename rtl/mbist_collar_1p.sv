@@ -9,12 +9,14 @@ module mbist_collar_1p #(
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // sequencer bus
-  input  logic                 ctl_enable,
-  input  logic                 ctl_read,
-  input  logic                 ctl_write,
-  input  logic                 ctl_data,
-  input  logic [9:0]           ctl_addr,
+  // shared pin and check registers
+  input  logic                 pin_enable,
+  input  logic                 pin_read,
+  input  logic                 pin_write,
+  input  logic                 pin_data,
+  input  logic [ADDR_BITS-1:0] pin_addr,
+  input  logic                 check_d2,
+  input  logic                 expect_d2,
   input  logic                 ctl_clear,
 
   // macro test pins
@@ -33,68 +35,24 @@ module mbist_collar_1p #(
   output logic                 fail
 );
 
-  logic                 in_range;
-  logic                 enable_q;
-  logic                 read_q;
-  logic                 write_q;
-  logic                 data_q;
-  logic [ADDR_BITS-1:0] addr_q;
-  logic                 check_d1;
-  logic                 check_d2;
-  logic                 expect_d1;
-  logic                 expect_d2;
-  logic                 mismatch;
-
-  // sequencer addresses above the macro's depth are skipped
-  assign in_range = (ctl_addr >> ADDR_BITS) == '0;
+  logic mismatch;
 
   // ------------------------------------------------------------------------
-  // Pin registers
+  // Macro pins
   // ------------------------------------------------------------------------
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      read_q   <= 1'b0;
-      write_q  <= 1'b0;
-      data_q   <= 1'b0;
-      addr_q   <= '0;
-    end else begin
-      enable_q <= ctl_enable;
-      read_q   <= ctl_read && in_range;
-      write_q  <= ctl_write && in_range;
-      data_q   <= ctl_data;
-      addr_q   <= ctl_addr[ADDR_BITS-1:0];
-    end
-  end
 
   assign bist_clk  = clk;
-  assign bist_en   = enable_q;
-  assign bist_men  = read_q || write_q;
-  assign bist_wen  = write_q;
-  assign bist_ren  = read_q;
-  assign bist_addr = addr_q;
-  assign bist_din  = {WIDTH{data_q}};
+  assign bist_en   = pin_enable;
+  assign bist_men  = pin_read || pin_write;
+  assign bist_wen  = pin_write;
+  assign bist_ren  = pin_read;
+  assign bist_addr = pin_addr;
+  assign bist_din  = {WIDTH{pin_data}};
   assign bist_bm   = {WIDTH{1'b1}};
 
   // ------------------------------------------------------------------------
   // Read check
   // ------------------------------------------------------------------------
-
-  // A read on the pins in cycle t reaches the capture register in t+2.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_d1  <= 1'b0;
-      check_d2  <= 1'b0;
-      expect_d1 <= 1'b0;
-      expect_d2 <= 1'b0;
-    end else begin
-      check_d1  <= read_q;
-      check_d2  <= check_d1;
-      expect_d1 <= data_q;
-      expect_d2 <= expect_d1;
-    end
-  end
 
   assign mismatch = |(dout_q ^ {WIDTH{expect_d2}});
 

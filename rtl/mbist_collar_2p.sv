@@ -9,12 +9,15 @@ module mbist_collar_2p #(
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // sequencer bus
-  input  logic                 ctl_enable,
-  input  logic                 ctl_read,
-  input  logic                 ctl_write,
-  input  logic                 ctl_data,
-  input  logic [9:0]           ctl_addr,
+  // shared pin and check registers
+  input  logic                 pin_enable,
+  input  logic                 pin_read,
+  input  logic                 pin_write,
+  input  logic                 pin_data,
+  input  logic [ADDR_BITS-1:0] pin_addr,
+  input  logic                 check_d1,
+  input  logic                 check_d2,
+  input  logic                 expect_d2,
   input  logic                 ctl_clear,
 
   // port A test pins
@@ -44,61 +47,32 @@ module mbist_collar_2p #(
   output logic                 fail
 );
 
-  logic                 in_range;
-  logic                 enable_q;
-  logic                 read_q;
-  logic                 write_q;
-  logic                 data_q;
-  logic [ADDR_BITS-1:0] addr_q;
-  logic                 check_d1;
-  logic                 check_d2;
-  logic                 expect_d1;
-  logic                 expect_d2;
-  logic [WIDTH-1:0]     b_dout_q;
-  logic                 mismatch_a;
-  logic                 mismatch_b;
-
-  // sequencer addresses above the macro's depth are skipped
-  assign in_range = (ctl_addr >> ADDR_BITS) == '0;
+  logic [WIDTH-1:0] b_dout_q;
+  logic             mismatch_a;
+  logic             mismatch_b;
 
   // ------------------------------------------------------------------------
-  // Pin registers
+  // Macro pins
   // ------------------------------------------------------------------------
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      read_q   <= 1'b0;
-      write_q  <= 1'b0;
-      data_q   <= 1'b0;
-      addr_q   <= '0;
-    end else begin
-      enable_q <= ctl_enable;
-      read_q   <= ctl_read && in_range;
-      write_q  <= ctl_write && in_range;
-      data_q   <= ctl_data;
-      addr_q   <= ctl_addr[ADDR_BITS-1:0];
-    end
-  end
 
   // Writes go through port B. Every read goes to both ports at the same
   // address, so each port's decoder and read path is checked.
   assign a_bist_clk  = clk;
-  assign a_bist_en   = enable_q;
-  assign a_bist_men  = read_q;
+  assign a_bist_en   = pin_enable;
+  assign a_bist_men  = pin_read;
   assign a_bist_wen  = 1'b0;
-  assign a_bist_ren  = read_q;
-  assign a_bist_addr = addr_q;
+  assign a_bist_ren  = pin_read;
+  assign a_bist_addr = pin_addr;
   assign a_bist_din  = '0;
   assign a_bist_bm   = '0;
 
   assign b_bist_clk  = clk;
-  assign b_bist_en   = enable_q;
-  assign b_bist_men  = read_q || write_q;
-  assign b_bist_wen  = write_q;
-  assign b_bist_ren  = read_q;
-  assign b_bist_addr = addr_q;
-  assign b_bist_din  = {WIDTH{data_q}};
+  assign b_bist_en   = pin_enable;
+  assign b_bist_men  = pin_read || pin_write;
+  assign b_bist_wen  = pin_write;
+  assign b_bist_ren  = pin_read;
+  assign b_bist_addr = pin_addr;
+  assign b_bist_din  = {WIDTH{pin_data}};
   assign b_bist_bm   = {WIDTH{1'b1}};
 
   // ------------------------------------------------------------------------
@@ -107,20 +81,6 @@ module mbist_collar_2p #(
 
   // Port B has no functional reader, so its data is registered here, in
   // step with the port A capture register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_d1  <= 1'b0;
-      check_d2  <= 1'b0;
-      expect_d1 <= 1'b0;
-      expect_d2 <= 1'b0;
-    end else begin
-      check_d1  <= read_q;
-      check_d2  <= check_d1;
-      expect_d1 <= data_q;
-      expect_d2 <= expect_d1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (check_d1) begin
       b_dout_q <= b_dout;
