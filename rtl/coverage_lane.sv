@@ -120,7 +120,22 @@ module coverage_lane
     s2_near       <= clamp16(s1_near);
     s2_far        <= clamp16(s1_far);
     s2_column_cov <= s1_edge_out > s1_edge_in ? s1_edge_out - s1_edge_in : 5'd0;
-    s2_ramp_pos   <= s1_ramp_pos;
+  end
+
+  // Lane 0 has no offset terms, so the low bits of its ramp position are the
+  // shared ramp start and only the high bits are registered here.
+  if (LANE == 0) begin : g_ramp_shared
+    logic signed [30:24] s2_ramp_high;
+
+    always_ff @(posedge clk) begin
+      s2_ramp_high <= s1_ramp_pos[30:24];
+    end
+
+    assign s2_ramp_pos = {s2_ramp_high, share.ramp_start};
+  end else begin : g_ramp_own
+    always_ff @(posedge clk) begin
+      s2_ramp_pos <= s1_ramp_pos;
+    end
   end
 
   // ==========================================================================

@@ -33,17 +33,21 @@ module coverage_share
   // low bits that either reads are registered once and read through both.
   localparam int TERM_BITS = 68;
 
+  logic signed [23:0]       slope_48;
+
   logic signed [33:0]       s1_product;
   logic        [23:0]       s1_offset_product;
-  logic signed [23:0]       s1_slope_48;
+  logic        [23:5]       s1_slope_48;
   logic [TERM_BITS-1:0]     s1_terms;
   line_terms_t              s1_line;
   point_terms_t             s1_point;
 
+  assign slope_48 = 24'(line_in.slope) * 24'sd48;
+
   always_ff @(posedge clk) begin
     s1_product        <= factor_a * factor_b;
     s1_offset_product <= 24'(group.offset) * {6'd0, point_in.scale};
-    s1_slope_48       <= 24'(line_in.slope) * 24'sd48;
+    s1_slope_48       <= slope_48[23:5];
     s1_terms          <= group.cov.terms[TERM_BITS-1:0];
   end
 
@@ -132,10 +136,11 @@ module coverage_share
 
   assign share.product        = s1_product;
   assign share.slope          = s1_line.slope;
-  assign share.slope_48       = s1_slope_48;
+  assign share.slope_48       = {s1_slope_48, s1_line.slope[0], 4'd0};
   assign share.v              = s1_line.v;
   assign share.band           = s1_line.band;
   assign share.reach          = s1_point.reach;
+  assign share.ramp_start     = s2_ramp_start;
   assign share.ramp           = s2_ramp;
   assign share.ramp_product   = s3_ramp_product;
   assign share.offset_product = s3_offset_product;

@@ -217,6 +217,7 @@ package dle_pkg;
     logic signed [15:0] v;               // 1: py - ya
     logic        [12:0] band;            // 1: W+8
     logic        [26:0] reach;           // 1: outer - dy*dy
+    logic        [23:0] ramp_start;      // 2: reach - u0*u0 mod 2^24
     logic        [17:0] ramp;            // 2: outer - inner
     logic        [23:0] ramp_product;    // 3: (reach - u0*u0)*K mod 2^24
     logic        [23:0] offset_product;  // 3: u0*K mod 2^24
