@@ -293,6 +293,12 @@ module list_decode
   logic [12:0] row_centre;
   logic [13:0] point_reach;
   logic [12:0] line_band;
+  logic [16:0] point_lo;
+  logic [16:0] line_lo;
+  logic [13:0] point_hi_sum;
+  logic [13:1] point_lo_sum;
+  logic [13:0] line_hi_sum;
+  logic [13:1] line_lo_sum;
   setup_state_t setup_sums;
 
   assign scissor_x_end = 12'({1'b0, scissor_x} + scissor_w);
@@ -302,22 +308,33 @@ module list_decode
   assign row_centre    = {line, 4'd8};
   assign point_reach   = {1'b0, radius} + 14'd8;
   assign line_band     = {1'b0, half_width} + 13'd8;
+  assign point_lo      = 17'(signed'({4'd0, row_centre}) - signed'({3'd0, point_reach}));
+  assign line_lo       = 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd10);
 
   always_ff @(posedge clk) begin
     setup_sums.row_pass      <= ({1'b0, scissor_y} <= {3'd0, line}) && ({3'd0, line} < scissor_y_end);
     setup_sums.win_empty     <= scissor_x_end == 12'd0 || {1'b0, scissor_x} >= scissor_x_end || scissor_x > 11'd799;
     setup_sums.win_lo        <= scissor_x[9:0];
     setup_sums.win_hi        <= window_last > 12'd799 ? 10'd799 : window_last[9:0];
-    setup_sums.point_lo      <= 17'(signed'({4'd0, row_centre}) - signed'({3'd0, point_reach}));
-    setup_sums.point_hi      <= 17'(signed'({4'd0, row_centre}) + signed'({3'd0, point_reach}));
     setup_sums.point_busy    <= point_busy || radius_load || radius_loaded;
     setup_sums.line_band     <= line_band;
-    setup_sums.line_lo       <= 17'(signed'({4'd0, row_centre}) - signed'({4'd0, line_band}) - 17'sd10);
-    setup_sums.line_hi       <= 17'(signed'({4'd0, row_centre}) + signed'({4'd0, line_band}) + 17'sd10);
+  end
+
+  // Every bound lies within 14 bits, signed for the low ones, and each low
+  // bound has the bit 0 of its high bound, so only those bits are registered.
+  always_ff @(posedge clk) begin
+    point_hi_sum <= 14'({4'd0, row_centre} + {3'd0, point_reach});
+    point_lo_sum <= point_lo[13:1];
+    line_hi_sum  <= 14'({4'd0, row_centre} + {4'd0, line_band} + 17'd10);
+    line_lo_sum  <= line_lo[13:1];
   end
 
   always_comb begin
     setup               = setup_sums;
+    setup.point_lo      = 17'(signed'({point_lo_sum, point_hi_sum[0]}));
+    setup.point_hi      = {3'd0, point_hi_sum};
+    setup.line_lo       = 17'(signed'({line_lo_sum, line_hi_sum[0]}));
+    setup.line_hi       = {3'd0, line_hi_sum};
     setup.row_top       = row_top;
     setup.row_centre    = row_centre;
     setup.point_outer   = point_outer;
