@@ -174,6 +174,7 @@ module scanout_read
   logic       underrun;
   logic [1:0] clear_pending;
   logic [1:0] clear_mask;
+  logic [1:0] buffer_write;
 
   assign line_shown  = next_line < 10'(ACTIVE_H);
   assign line_after  = (next_line == v_total - 10'd1) ? 10'd0 : next_line + 10'd1;
@@ -386,24 +387,28 @@ module scanout_read
     end
   end
 
+  // Every bank of a buffer is written together, so one enable per buffer is
+  // registered and fanned out to its lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_wr_en   <= '0;
+      buffer_write <= '0;
       scan_wr_addr <= '0;
     end else if (!run) begin
-      scan_wr_en   <= '0;
+      buffer_write <= '0;
     end else if (read_clear) begin
-      scan_wr_en[display_buf]  <= '1;
-      scan_wr_en[~display_buf] <= '0;
-      scan_wr_addr             <= scan_rd_addr;
+      buffer_write[display_buf]  <= 1'b1;
+      buffer_write[~display_buf] <= 1'b0;
+      scan_wr_addr               <= scan_rd_addr;
     end else if (clear_mask != 2'b00) begin
-      scan_wr_en[0] <= {LANES{clear_mask[0]}};
-      scan_wr_en[1] <= {LANES{clear_mask[1]}};
-      scan_wr_addr  <= clear_addr;
+      buffer_write <= clear_mask;
+      scan_wr_addr <= clear_addr;
     end else begin
-      scan_wr_en    <= '0;
+      buffer_write <= '0;
     end
   end
+
+  assign scan_wr_en[0] = {LANES{buffer_write[0]}};
+  assign scan_wr_en[1] = {LANES{buffer_write[1]}};
 
   assign scan_wr_data = {8'h00, line_color};
 
