@@ -42,10 +42,11 @@ module blend_lane
   } term_t;
 
   // Partial products are picked from 0, f, 2f and 3f, so each blend factor
-  // is registered with its triple.
+  // is registered with its triple. Bit 0 of 3f is bit 0 of f and is not
+  // held twice.
   typedef struct packed {
     logic [7:0] value;
-    logic [9:0] triple;
+    logic [9:1] triple;
   } factor_t;
 
   function automatic logic carry_out(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
@@ -60,7 +61,9 @@ module blend_lane
   endfunction
 
   function automatic factor_t with_triple(input logic [7:0] value);
-    return '{value: value, triple: {2'b0, value} + {1'b0, value, 1'b0}};
+    logic [9:0] triple;
+    triple = {2'b0, value} + {1'b0, value, 1'b0};
+    return '{value: value, triple: triple[9:1]};
   endfunction
 
   function automatic logic [9:0] factor_multiple(input logic [1:0] digit, input factor_t factor);
@@ -68,7 +71,7 @@ module blend_lane
       2'd0:    return 10'd0;
       2'd1:    return {2'b0, factor.value};
       2'd2:    return {1'b0, factor.value, 1'b0};
-      default: return factor.triple;
+      default: return {factor.triple, factor.value[0]};
     endcase
   endfunction
 
