@@ -39,6 +39,7 @@ module point_scale (
   // ---------------------------------------------------------------- iteration state
   // The square is a right-shifting multiply, so each step adds only 14 bits.
   logic [12:0] divisor;
+  logic [13:4] factor_high;
   logic [13:0] factor;
   logic [12:0] remainder;
   logic [15:0] quotient;
@@ -50,7 +51,12 @@ module point_scale (
   logic [3:0]  bit_index;
   logic        small_radius;
   logic [14:0] product_sum;
+  logic [13:0] radius_sum;
 
+  // R+8 has the low three bits of R and bit 3 inverted, so only its high
+  // bits are registered beside R.
+  assign radius_sum   = {1'b0, radius} + 14'd8;
+  assign factor       = {factor_high, ~divisor[3], divisor[2:0]};
   assign bit_index    = 4'(STEPS - 1 - int'(step));
   assign trial        = {remainder, SCALE_LOW[bit_index]};
   assign fits         = trial >= {1'b0, divisor};
@@ -88,14 +94,14 @@ module point_scale (
   // cycle, and the results are taken one cycle after the last step.
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor   <= radius;
-      factor    <= {1'b0, radius} + 14'd8;
-      remainder <= {10'd0, SCALE_NUM[18:16]};
-      quotient  <= '0;
-      product   <= {14'd0, {1'b0, radius} + 14'd8};
+      divisor     <= radius;
+      factor_high <= radius_sum[13:4];
+      remainder   <= {10'd0, SCALE_NUM[18:16]};
+      quotient    <= '0;
+      product     <= {14'd0, radius_sum};
     end else if (busy && int'(step) < STEPS) begin
-      remainder <= fits ? 13'(trial - {1'b0, divisor}) : trial[12:0];
-      quotient  <= {quotient[14:0], fits};
+      remainder   <= fits ? 13'(trial - {1'b0, divisor}) : trial[12:0];
+      quotient    <= {quotient[14:0], fits};
       if (step < 5'd14) begin
         product <= {product_sum, product[13:1]};
       end
