@@ -223,7 +223,7 @@ module prim_setup
   logic [13:0]        s1_source;
   logic [3:0]         s1_format;
   logic [10:0]        s1_width;
-  logic [16:0]        s1_operand_a;
+  logic [14:0]        s1_operand_a;
   logic [14:0]        s1_operand_b;
   logic [14:0]        s1_ey_abs;
   logic               s1_negative;
@@ -247,7 +247,7 @@ module prim_setup
   logic [14:0]        dy_abs;
   logic [16:0]        v_abs;
   logic [16:0]        edge_abs;
-  logic [16:0]        operand_a;
+  logic [14:0]        operand_a;
   logic [14:0]        operand_b;
   logic               factor_negative;
 
@@ -268,22 +268,24 @@ module prim_setup
   // A point's dy is the low 15 bits of v, as |dy| < R+8 < 2^14.
   assign dy_abs       = v[14] ? v_reverse[14:0] : v[14:0];
 
+  // Rows and hit bounds lie within 14 bits and vertices within 15, so every
+  // magnitude here is below 2^15.
   always_comb begin
-    operand_a       = edge_abs;
+    operand_a       = edge_abs[14:0];
     operand_b       = ex_abs;
     factor_negative = edge_offset < 0;
     case (prim.prim)
       PRIM_POINT: begin
-        operand_a = 17'(dy_abs);
+        operand_a = dy_abs;
         operand_b = dy_abs;
       end
       PRIM_BITMAP: begin
-        operand_a = 17'(bitmap_row[10:0]);
+        operand_a = 15'(bitmap_row[10:0]);
         operand_b = 15'(setup.bitmap_stride);
       end
       default: begin
         if (phase == 2'd1 && line_y_major) begin
-          operand_a       = v_abs;
+          operand_a       = v_abs[14:0];
           factor_negative = v < 0;
         end
       end
@@ -360,7 +362,7 @@ module prim_setup
   logic [9:0]         s2_win_hi;
   logic               s2_win_empty;
   logic [12:0]        s2_band;
-  logic [31:0]        s2_product;
+  logic [30:0]        s2_product;
   logic signed [12:0] s2_bitmap_last;
   logic [13:0]        s2_source;
   logic [3:0]         s2_format;
@@ -399,9 +401,9 @@ module prim_setup
     s2_win_empty   <= s1_win_empty;
     s2_band        <= s1_band;
     if (s1_kind == PRIM_LINE && s1_phase == 2'd0) begin
-      s2_product   <= {1'b0, s1_slope_factor, 16'd0};
+      s2_product   <= {s1_slope_factor, 16'd0};
     end else begin
-      s2_product   <= s1_product;
+      s2_product   <= s1_product[30:0];
     end
     s2_bitmap_last <= 13'(s1_xa >>> 4) + signed'({2'b0, s1_width}) - 13'sd1;
     s2_source      <= s1_source;
@@ -728,7 +730,7 @@ module prim_setup
     j4_meta <= {s1_job_kind, s1_slot, s1_negative};
   end
 
-  assign j4_num = s2_product;
+  assign j4_num = {1'b0, s2_product};
 
   // The product in stage 2 has one reader, the token that stands there.
   product_shared : assert property (@(posedge clk) disable iff (!rst_n)
