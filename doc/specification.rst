@@ -242,6 +242,40 @@ LINES      columns with non-zero coverage, at most 4 pixels wider at each end
 Each lane owns one bank of each line buffer, and pixel X is in lane X mod 4
 at word X div 4 (0 to 199).
 
+2.3 Changes of Release 1.2
+--------------------------
+
+Release 1.2 samples CLEAR_COLOR at each line token (Adak-DLE Interface
+Specification, section 8.4), which adds one 24-bit register to the scanout
+read side. That RTL alone synthesized to 44,676 cells, 76 over the goal of
+44,600, although the register and its enable add about 50. The rest is the
+spread of the synthesis, which moves by a few hundred cells with any edit.
+The registers that held the same value as another register, or a constant,
+were then removed in the RTL (step A10). The synthesis keeps every register
+of the source, so such a register was built, although nothing needs it. The
+groups are given in the following table, with the flat synthesis after each
+(goal count, which leaves out supply pads and macros).
+
+===================================================  ====  ======
+Group                                                Bits  Cells
+===================================================  ====  ======
+Start, CLEAR_COLOR sampled                           -     44,676
+BIST pin and check registers, once for all collars   160   44,607
+Coverage lane 0's ramp position and low bits of 48S  29    45,086
+Hit bounds of the decode at 14 bits                  14    44,216
+One port B write enable per line buffer              6     44,295
+Bit 0 of each blend factor's triple, held once       8     44,048
+High bits of R + 8 in the point scale                4     44,248
+First operand of the setup multiplier at 15 bits     3     44,089
+===================================================  ====  ======
+
+The 224 bits removed take the registers from 7,702 to 7,478 and the area by
+15,007 um2. Over four seeds of the synthesis the step saves 510 cells on
+average, and each seed stays under the goal. No function, port or cycle
+changed. The BIST collars still sit at their macros' pin edges and compare
+there, and only the narrow control bus crosses the core, now unregistered at
+the collar.
+
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
 
@@ -623,6 +657,13 @@ still holds the 1.0 bound of 8,818,168 um2, which the 1.1 die meets. The
 first estimate counted about 31,000 cells at 22.6 um2 each. Release 1.1
 synthesizes to 44,469 cells (section 2.1), so the outline stays above that
 estimate while the 52% rule holds.
+
+Release 1.2 keeps the 1.1 outline. Its RTL, frozen at commit 5bff555, adds
+the sampled background colour and removes 224 redundant register bits
+(section 2.3), and its routed cell area of 918,350 um2 (run R13) takes 50.7%
+of the core less the keep-out. Derived again by the same rule, it needs a
+core of 4.622 mm2, whose side of 2,149.8 um rounds up to the same 2,177.28
+um (72 steps).
 
 8.2 Macro Placement
 -------------------

@@ -1,0 +1,122 @@
+.. ============================================================================
+.. release_1_2.rst  Runs of release 1.2
+.. ============================================================================
+
+Release 1.2: Background Colour and Shared Registers
+===================================================
+
+Release 1.1 sent the live CLEAR_COLOR to the line buffers and the pixel
+FIFO, so a write while the display ran gave one line two backgrounds,
+against the Adak-DLE Interface Specification, section 8.4. Release 1.2
+samples the colour at each line token, which adds one 24-bit register to
+the scanout read side (commit 92e82d5). The scanout bench's color test fails
+on the 1.1 RTL (244,248 wrong clear words on seed 1) and passes on 1.2.
+
+Run R12: The Sampled Colour Alone
+---------------------------------
+
+R12 built the layout of commit c7a5a31 in a working tree with the 1.1 flow
+and outline, and ran ``make signoff`` without the release bars. A first
+attempt was stopped by the kernel's memory limit during the power check,
+while two runs of the extra DRC rules ran beside it, so the command was run
+again alone with them. It passed every check but two::
+
+   FAIL  goals        4 of 5 items passed
+         fail synth_cells: 44676 (at most 44600)
+   FAIL  record       18 of 19 items passed
+         fail excepted_endpoints: 3830, recorded as 3782 (within 0.02)
+   SIGNOFF FAIL adak_dle (not signed off): 28 passed; failed: goals, record
+
+The register and its enable add about 50 cells, but the synthesis mapped
+the whole design again and gave 240 more than 1.1 (44,436). The record
+check failed on the endpoints under timing exceptions, 48 more than the
+3,782 recorded for 1.1, which is twice the new registers. The 15 exceptions
+are the same, and the cause was not traced further. Every own check passed
+on R12's layout. Its figures beside W7's are given in the following table.
+
+===============================  ============  ============
+Figure                           W7 (1.1)      R12
+===============================  ============  ============
+Synthesized cells                44,436        44,676
+Cell area after layout (um2)     942,760       935,810
+Worst setup slack                +0.519 ns     +0.343 ns (``irq``)
+Worst hold slack                 +0.070 ns     +0.077 ns
+Power, reference workload        63.6 mW       64.5 mW
+Scan flops                       7,678         7,702
+===============================  ============  ============
+
+Step A10: Registers Held Once
+-----------------------------
+
+The synthesis keeps every register of the source under its name, so that
+the equivalence check can pair them, and builds registers that always equal
+another one or a constant. Step A10 removed 224 such bits in the RTL
+(Adak-DLE Specification, section 2.3). Because a single edit moves the
+flat synthesis by up to several hundred cells, the step was also measured
+over four seeds of the synthesis (run U3, a copy of the synthesis script
+with only the seed changed, which is not part of the flow), with the
+results in the following table (synthesis report, which counts the 22
+supply pads and 11 macros that the goal leaves out).
+
+====  ==========  ==========  ======
+Seed  Before A10  After A10   Change
+====  ==========  ==========  ======
+0     44,709      44,122      -587
+1     44,713      44,100      -613
+2     44,533      44,281      -252
+3     44,587      44,002      -585
+====  ==========  ==========  ======
+
+Seed 0 is the flow's. The mean saving is 510 cells and 13,550 um2, and
+every seed ends under the goal.
+
+The locked testbench and the access bench passed on the step's RTL with
+99.5% of lines and 98.5% of branches, every unit bench passed, and the
+march test on the RTL found each stuck bit in its own macro alone. The
+mutant check, with both benches, killed 29 of 30 and 16 of 20. The draw
+moved with the RTL, and its new survivor 28 holds the list collar's fail
+flag at 0. No bench of the sign-off check injects a fault into a macro, but
+the unit bench mbist_tb does, and it fails with that mutant applied by hand
+(``list bit 31 stuck at 1: fail 00000000000, expected 00000000001``).
+
+Run R13: The 1.2 RTL
+--------------------
+
+R13 built the layout of commit 5bff555, the RTL frozen for 1.2, in a working
+tree with the 1.1 flow and outline, and ran ``make signoff`` with
+``--record``, which wrote its figures to ``runs/signoff.csv``. Every check
+of the command passed, and so did every own check::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       7 of 7 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adak_dle: 29 passed; not applicable: lock, frozen, rebuilt,
+         levels, record
+
+Its figures beside W7's and R12's are given in the following table.
+
+===============================  ============  ============  ============
+Figure                           W7 (1.1)      R12           R13
+===============================  ============  ============  ============
+Synthesized cells                44,436        44,676        44,089
+Registers                        7,678         7,702         7,478
+Cell area after layout (um2)     942,760       935,810       918,350
+Utilization, core less keep-out  51.2%         51.0%         50.7%
+Worst setup slack, internal      +0.519 ns     +0.751 ns     +0.558 ns
+Worst setup slack, ``irq``       +0.570 ns     +0.343 ns     +0.313 ns
+Worst hold slack                 +0.070 ns     +0.077 ns     +0.054 ns
+Power, reference workload        63.6 mW       64.5 mW       63.2 mW
+Wire length                      3.927 m       3.908 m       3.805 m
+===============================  ============  ============  ============
+
+The worst internal setup path still runs from the issue stage into the
+coverage share's product at the slow corner. The worst hold is now inside
+the BIST sequencer at the fast corner, from ``ctl_read`` into the shared
+two-port read register (+0.054 ns), where the collars' own registers
+used to stand. The ``irq`` output leads setup, as at R12. The scan chains
+hold 1,868 to 1,871 flops, and the chip-select race margins are 1.352,
+0.791 and 0.477 ns at slow, typical and fast. Power splits into 14.0 mW of
+clock tree, 27.7 mW of registers, 2.5 mW of combinational logic, 3.6 mW of
+macros and 15.4 mW of pads.
