@@ -32,11 +32,11 @@ west and south sides, VSS on the north, west and east sides. Each supply pad
 should get its own decoupling capacitor beside its package pin, and the VDD
 and VSS pins of one side should share a low-inductance return.
 
-On the reference workload the design draws 63.6 mW at the typical corner,
-15.4 mW of it in the pads (run W7 of release 1.1; 79.1 mW at 1.0). The
-static IR analysis of the same run puts 40.2 mA through the six VDD pads and
-as much through the six VSS pads, 6.70 mA a pad on average and at most
-12.8 mA (VDD) and 16.4 mA (VSS). The pads' own current is not in these
+On the reference workload the design draws 63.2 mW at the typical corner,
+15.4 mW of it in the pads (run W8 of release 1.2; 63.6 mW at 1.1, 79.1 mW
+at 1.0). The static IR analysis of the same run puts 39.8 mA through the
+six VDD pads and as much through the six VSS pads, 6.64 mA a pad on average
+and at most 12.6 mA (VDD) and 16.3 mA (VSS). The pads' own current is not in these
 figures.
 
 2 Clocks

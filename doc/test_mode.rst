@@ -58,25 +58,25 @@ gate is opened by its test enable.
 =============
 
 The chains are listed in the following table, with their lengths in the
-final layout of release 1.1 (run W5; 1.0 had 2,441 to 2,444 flops a
-chain). Scan flops are swapped in after the floorplan and the
+final layout of release 1.2 (run W8; 1.1 had 1,918 to 1,921 flops a chain,
+1.0 2,441 to 2,444). Scan flops are swapped in after the floorplan and the
 chains are stitched in placement order.
 
 =====  =============  ============  =====================  =====  =======
 Chain  Scan input     Scan output   Output mux             Flops  Lockups
 =====  =============  ============  =====================  =====  =======
-0      ``spi_io[0]``  ``lcd_r[0]``  ``g_scan_out[0]``      1,918  2
-1      ``spi_io[1]``  ``lcd_r[1]``  ``g_scan_out[1]``      1,920  2
-2      ``spi_io[2]``  ``lcd_r[2]``  ``g_scan_out[2]``      1,919  2
-3      ``spi_io[3]``  ``lcd_r[3]``  ``g_scan_out[3]``      1,921  2
-Total                                                      7,678  8
+0      ``spi_io[0]``  ``lcd_r[0]``  ``g_scan_out[0]``      1,868  2
+1      ``spi_io[1]``  ``lcd_r[1]``  ``g_scan_out[1]``      1,870  2
+2      ``spi_io[2]``  ``lcd_r[2]``  ``g_scan_out[2]``      1,869  2
+3      ``spi_io[3]``  ``lcd_r[3]``  ``g_scan_out[3]``      1,871  2
+Total                                                      7,478  8
 =====  =============  ============  =====================  =====  =======
 
 Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1``), and the
 lockup latches are ``sg13g2_dllrq_1`` cells with their reset tied inactive.
 The 32 spare flops of the integration notes, 8 of them scan flops, stand
 outside the chains with their inputs tied low. The longest chain sets the
-shift length of a pattern, 1,921 clocks or 76.8 us at 25 MHz. Repair put buffers, delay cells and inverter pairs on
+shift length of a pattern, 1,871 clocks or 74.8 us at 25 MHz. Repair put buffers, delay cells and inverter pairs on
 some scan nets; each chain passes an even number of inverters, so no chain
 inverts its data.
 
@@ -154,7 +154,7 @@ display list and the bitmaps afterwards.
 ----------------------
 
 The BIST is run on the post-ECO netlist of the final layout by the march
-check of every whole sign-off run (run M1 at 1.0, run W5 at 1.1), with
+check of every whole sign-off run (run M1 at 1.0, W5 at 1.1, W8 at 1.2), with
 the transfers of section 4.1, the display disabled. The simulation is
 zero-delay. The kit's cell models run without their specify blocks, the
 SRAMs use the kit's functional models, and no SDF is read, so no cell, wire
@@ -166,7 +166,7 @@ Beside a run without a fault, each further run forces one data output bit
 of one macro model to a constant, on port A of every macro and on port B of
 every line-buffer macro. March C- reads every word as all zeros and as all
 ones, so an output bit stuck at either value must fail its macro. The stuck
-bits and the results, the same in M1 and W5, are given in the following table, where "fail
+bits and the results, the same in M1, W5 and W8, are given in the following table, where "fail
 alone" means that the fail flag of that macro was the only one set.
 
 ====  ====================  =====  ==============  ==========  ==============  ==========
@@ -185,7 +185,8 @@ Flag  Macro                 Clean  Port A stuck    Result      Port B stuck    R
 10    line buffer 1 lane 3  pass   A_DOUT[2] = 0   fail alone  B_DOUT[25] = 1  fail alone
 ====  ====================  =====  ==============  ==========  ==============  ==========
 
-In every run of M1 (1.0) and of the march check of W5 (1.1), BIST_DONE rose
+In every run of M1 (1.0) and of the march check of W5 (1.1) and W8 (1.2),
+BIST_DONE rose
 10,256 core cycles (99.6 us) after the
 last SCLK edge of the START write. The march takes 10,240 of them, as an
 RTL run showed, and the rest carry the write into the core and the entry

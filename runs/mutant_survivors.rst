@@ -146,3 +146,32 @@ Locked and access benches      30 of 30     16 of 20     99.83 %, 99.10 %
 =============================  ===========  ===========  ===================
 
 The survivors with both benches are 93, 95, 100 and 105.
+
+Release 1.2
+===========
+
+On the frozen 1.2 RTL the check kills 28 of the 30 general mutants and 15 of
+the 20 control mutants with the locked testbench alone (W8), and 29 of 30
+and 16 of 20 with the access bench as well (R13). The survivors of the
+release run are given in the following table.
+
+======  ==========================  =================================================  ======================
+Mutant  Place                       Change                                             Caught by
+======  ==========================  =================================================  ======================
+7       host_bridge.sv line 237     1.1's mutant 7                                     access bench
+28      mbist_collar_1p.sv line 64  the list collar never sets its fail flag           mbist_tb
+93      point_scale.sv line 102     1.1's mutant 93                                    none, judged equal
+95      blend_lane.sv line 340      1.1's mutant 95                                    none, judged equal
+101     mem_arbiter.sv line 184     1.1's mutant 100                                   host_path_tb
+106     line_buffer.sv line 73      1.1's mutant 105                                   none, judged equal
+107     fetch.sv line 68            1.1's mutant 106                                   access bench
+======  ==========================  =================================================  ======================
+
+Mutant 28 is new. One set of check registers now serves all eleven BIST
+collars, and the mutant holds the list collar's check term at 0, so a
+faulty list macro would pass. No bench of the sign-off check injects a
+fault into a macro. The unit bench mbist_tb does, and with the list
+collar's fail flag held at 0 by hand it fails
+(``list bit 31 stuck at 1: fail 00000000000, expected 00000000001``). The
+march check of the own checks also injects a stuck bit into each macro of
+the final netlist.

@@ -120,3 +120,31 @@ hold 1,868 to 1,871 flops, and the chip-select race margins are 1.352,
 0.791 and 0.477 ns at slow, typical and fast. Power splits into 14.0 mW of
 clock tree, 27.7 mW of registers, 2.5 mW of combinational logic, 3.6 mW of
 macros and 15.4 mW of pads.
+
+Run W8: Release 1.2
+-------------------
+
+W8 cloned commit 64715c3 into an empty folder and ran ``make signoff`` with
+the release bars, as W7 did for 1.1. It rebuilt the layout of R13 (final
+DEF equal, GDS equal but for its time stamps), took 54 minutes, and its
+report ends as follows::
+
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: synth_cells=44089 die_area_um2=8.2876e+06 cell_area_um2=9.1835e+05
+            power_mw=63.235 period_ns=9.708 setup_slack_ns=0.31306
+            hold_slack_ns=0.053794 bench_line_cycles=2038
+   SIGNOFF PASS adak_dle: 30 passed; not applicable: lock, frozen, rebuilt,
+            levels
+
+Every own check passed on the same layout and netlist, with R13's figures.
+A release counts the locked testbench alone, so coverage is 99.47% of lines
+and 98.49% of branches, and the mutant check kills 28 of 30 and 15 of 20
+(record of the mutant survivors). The hand-off views and the pictures were
+written from R13's layout, which is W8's. The kit's extra DRC rules were
+not run on the 1.2 GDS.

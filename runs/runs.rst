@@ -49,10 +49,21 @@ R11    e1deb0b-    GDS, ECO        +0.519 SO        0        +0.070 SO   10     
 W5     a5986b9     sign-off        -                -        -           -         -      0.943        signoff_runs
 W6     1a44fe5     release         +0.519 SO        0        +0.070 SO   10        0 SO   0.943        signoff_runs
 W7     64dd032     release         +0.519 SO        0        +0.070 SO   10        0 SO   0.943        signoff_runs
+M2     39ba09c     mutants, two    -                -        -           -         -      -            mutant_survivors
+                   benches
+R12    c7a5a31     sign-off        +0.343 SO        0        +0.077 SO   -         0 SO   0.936        release_1_2
+U3     5bff555     synthesis,      -                -        -           -         -      -            release_1_2
+                   four seeds
+R13    5bff555     sign-off        +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
+W8     64715c3     release         +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
+X1     64dd032     extra DRC       -                -        -           -         -      -            signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
-W1 to W7 are whole sign-off runs; W5 was stopped after its crossings check
-failed. W3 and W4 were made by ``make signoff``
+W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
+failed. R12 and R13 are whole sign-off runs in a working tree at the named
+commit. M2 ran the mutant check with the locked testbench and the access
+bench. Overflow is not given for R12 and later, whose router reports it
+in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
 E2 with ``--only slack,electrical`` (E2 also clocks). The DRC column counts the router's own markers

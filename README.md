@@ -11,119 +11,135 @@ at a 103 MHz core clock.
 
 <img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle">
 
-**Release 1.1. The design is signed off.** Release 1.1 recovers area and
-power from release 1.0 without removing any function: 44,436 synthesized
-cells against 52,507 (-15.4%), a die of 8.288 mm2 against 8.818, and 63.6 mW
-against 79.1 on the reference workload. The release run, W7, was made by
-`make signoff` from a clean checkout of commit 64dd032 with the sign-off
+**Release 1.2. The design is signed off.** Release 1.2 samples CLEAR_COLOR
+at each line token, as the interface specification (section 8.4) gives and
+releases 1.0 and 1.1 did not, and holds once 224 register bits that the
+synthesis built twice or as constants. The release run, W8, was made by
+`make signoff` from a clean checkout of commit 64715c3 with the sign-off
 command's release bars (`signoff run --release`): it rebuilt the layout from
 synthesis through the ECO stage to the final GDS with seal ring and fill,
-and ended **SIGNOFF PASS** with 30 checks passed, DRC and LVS included, with nothing
-pending. The
-project's own checks all passed on the same layout and its netlist. The
-hand-off views were written by `make handoff` from the same layout, built
-as R11 in the working tree.
+and ended **SIGNOFF PASS** with 30 checks passed, DRC and LVS included, with
+nothing pending. The project's own checks all passed on the same layout and
+its netlist. The hand-off views were written by `make handoff` from the same
+layout, built as R13 in a working tree.
 
-The figures below come from run W7 at commit 64dd032 unless a row names
-another run; `runs/runs.rst` lists every run. The layout of W7 is that of
-R11 in the working tree (identical DEF, GDS equal but for its time stamps).
+The figures below come from run W8 at commit 64715c3 unless a row names
+another run. `runs/runs.rst` lists every run, and `runs/release_1_2.rst`
+gives the runs of 1.2.
 
 ## Releases
 
 The releases are compared in the following table. Each is rebuilt by
-`make signoff` from a clean checkout of its commit (`git checkout 0c49ff2`
-for 1.0); `build/` must start empty.
+`make signoff` from a clean checkout of its commit (for example
+`git checkout 64dd032` for 1.1), and `build/` must start empty.
 
 | Release | Commit | Run | Synthesized cells | Die | Power | Setup slack | Hold slack |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 0c49ff2 | W4 | 52,507 | 2,969.54 um, 8.818 mm2 | 79.1 mW | +0.145 ns | +0.034 ns |
 | 1.1 | 64dd032 | W7 | 44,436 | 2,878.82 um, 8.288 mm2 | 63.6 mW | +0.519 ns | +0.070 ns |
+| 1.2 | 64715c3 | W8 | 44,089 | 2,878.82 um, 8.288 mm2 | 63.2 mW | +0.313 ns | +0.054 ns |
+
+Release 1.1 recovered area and power from 1.0 without removing any
+function (specification, section 2.1). Release 1.2 corrects the background
+colour, which 1.0 and 1.1 took live from the register, so that a write while
+the display ran gave one line two backgrounds. It keeps the 1.1 outline
+(specification, sections 2.3 and 8.1).
 
 Power on the reference workload at the typical corner splits as follows
-(sign-off's power check; pads draw the same in both):
+(sign-off's power check; pads draw the same in all three):
 
-| Part | 1.0 (W4) | 1.1 (W7) |
-|---|---|---|
-| Clock tree | 21.2 mW | 14.1 mW |
-| Registers | 36.2 mW | 27.8 mW |
-| Combinational | 2.7 mW | 2.6 mW |
-| Macros | 3.6 mW | 3.6 mW |
-| Pads | 15.4 mW | 15.4 mW |
+| Part | 1.0 (W4) | 1.1 (W7) | 1.2 (W8) |
+|---|---|---|---|
+| Clock tree | 21.2 mW | 14.1 mW | 14.0 mW |
+| Registers | 36.2 mW | 27.8 mW | 27.7 mW |
+| Combinational | 2.7 mW | 2.6 mW | 2.5 mW |
+| Macros | 3.6 mW | 3.6 mW | 3.6 mW |
+| Pads | 15.4 mW | 15.4 mW | 15.4 mW |
 
 ## Targets and results
 
 | Target (requirements) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.519 ns (func and bist; `u_issue.group_offset` into the coverage share's product); `irq` output +0.570 ns | W7 |
-| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.070 ns at fast in shift (a host-FIFO pointer synchronizer); SRAM inputs at least +0.091 ns | W7 |
-| Line deadline, reference workload | at most 3,260 core cycles; 1.1 goal 2,934 | 2,038 cycles on the busiest line (2,032 at 1.0) | W7 (bench test=workload) |
-| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W7 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W7 |
-| Standard cells | about 31,000; 1.1 goal 44,600 | 44,436 at synthesis | W7 |
-| Utilization over core less keep-out | 52% | 51.2% in the final layout (core rounded up to whole rows and sites) | W7 own check |
-| Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.818) | W7 |
-| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W7 own check |
-| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W7 own check, routing |
-| Static IR drop | 3% per rail | VDD 0.47%, VSS 0.30% | W7 |
-| DC electromigration, grid and supply pads | within limits | worst grid piece at 29.9% of its limit; pads at most 16.4 mA | W7 own check |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 243 wide parts | W7 own check |
-| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W7 |
-| Scan chains balanced | within 2% | 1,918 to 1,921 flops (0.16%), flushed with 0 wrong bits | W7 own checks |
-| Seal ring and fill | included | included | W7 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers; the kit's extra rules run alone on the same GDS (X1, below); LVS 25 of 25 | W7 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | W7 |
-| Mutants | 85% of 30, 70% of 20 control; 1.0's 30 and 16 | 29 of 30, 15 of 20 (below 1.0's 30 and 16, see open items) | W7 |
+| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.313 ns at the `irq` output; inside the core +0.558 ns (func and bist; `u_issue.group_cov` into the coverage share's product) | W8 |
+| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.054 ns at fast (BIST sequencer, `ctl_read` into the shared two-port read register); SRAM inputs at least +0.097 ns | W8 |
+| Line deadline, reference workload | at most 3,260 core cycles; goal 2,934 | 2,038 cycles on the busiest line (2,032 at 1.0) | W8 (bench test=workload) |
+| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W8 |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W8 |
+| Standard cells | about 31,000; goal 44,600 | 44,089 at synthesis | W8 |
+| Utilization over core less keep-out | 52% | 50.7% in the final layout (1.1 outline, core rounded up to whole rows and sites) | W8 own check |
+| Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.818) | W8 |
+| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W8 own check |
+| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W8 own check, routing |
+| Static IR drop | 3% per rail | VDD 0.46%, VSS 0.35% | W8 |
+| DC electromigration, grid and supply pads | within limits | worst grid piece at 24.5% of its limit; pads at most 16.3 mA | W8 own check |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 243 wide parts | W8 own check |
+| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W8 |
+| Scan chains balanced | within 2% | 1,868 to 1,871 flops (0.16%), flushed with 0 wrong bits | W8 own checks |
+| Seal ring and fill | included | included | W8 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers; the kit's extra rules run alone on the 1.1 GDS (X1, below); LVS 25 of 25 | W8 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (locked testbench, as a release counts) | W8 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the locked testbench, and 29 of 30, 16 of 20 with the access bench as well | W8, R13 |
 
 ## Closed and open
+
+Closed in 1.2: the background colour sampled at each line token, with a
+scanout bench test that fails on the 1.1 RTL; 224 redundant register bits
+held once (step A10, `runs/release_1_2.rst`); a second top-level testbench,
+`tests/top/adak_dle_access_tb.sv`, which reads the memories back over SPI
+also below the rated core clock and holds LINE_CYCLES to relations of the
+specification, and counts for coverage and mutants in every run but a
+release; the host path bench's read-after-write data and core-ready cases;
+the interface text on chip select after `rst_n`, the write queue below the
+rated clock, the sampling window of CLEAR_COLOR and the saturation of
+LINE_CYCLES.
 
 Closed in 1.1: the synthesis of the frozen 1.0 RTL by unit
 (`runs/unit_synthesis.rst`); the recovery plan in specification section 2.1,
 reviewed before the RTL changed (`doc/design_review.rst`, section 2), with
-each step measured (`runs/area_recovery.rst`); the RTL frozen at 7bddb0e and
-the outline derived again by the 52% rule and reviewed (section 3 of the
-review); 328 spare cells for metal-only ECOs (`doc/integration.rst`); the
-ECO's hold margin set from its measured correlation with sign-off
-(`runs/eco_correlation.rst`); the own checks' bad inputs planted as faults
-of every whole run (`signoff/adak_dle.toml`, `runs/own_checks.rst`); the
-routed picture with the supply grid
-(`doc/images/adak_dle_routed.png`); the release run W7 and the hand-off
-again from its layout.
+each step measured (`runs/area_recovery.rst`); the outline derived again by
+the 52% rule and reviewed (section 3 of the review); 328 spare cells for
+metal-only ECOs (`doc/integration.rst`); the ECO's hold margin set from its
+measured correlation with sign-off (`runs/eco_correlation.rst`); the own
+checks' bad inputs planted as faults of every whole run
+(`signoff/adak_dle.toml`, `runs/own_checks.rst`); the routed picture with
+the supply grid (`doc/images/adak_dle_routed.png`).
 
 Open, and listed with their reasons:
 
-- **Size**: 44,436 cells at synthesis against about 31,000 planned, 1.43
-  times the plan. The 1.1 goal of 44,600 (15% under 1.0) is met. The fetch
-  unit and the blend lanes still hold most of the excess; the seven exact
-  rounding products of each blend lane stay (specification, section 2.1).
-- **Mutants**: 29 of 30 general and 15 of 20 control mutants caught, above
-  the check's bars but one below 1.0's each. Two survivors (a list read
-  answered as an unused address, a bit of the line-cycle count) are real
-  faults that the locked testbench does not see; the unit benches catch
-  both, but sign-off runs only the locked testbench. One arbiter survivor
-  was not examined again after the arbiter changed, and three are 1.0's,
-  judged equivalent by reading (`runs/mutant_survivors.rst`).
+- **Size**: 44,089 cells at synthesis against about 31,000 planned, 1.42
+  times the plan. The goal of 44,600 (15% under 1.0) is met, by 511 cells,
+  and the synthesis moves by a few hundred cells with any edit of the
+  source. The fetch unit and the blend lanes still hold most of the excess.
+- **Mutants**: the release run kills 28 of 30 general and 15 of 20 control
+  mutants, above the check's bars but below 1.0's 30 and 16 and 1.1's 29
+  and 15. Four survivors are real faults that the unit benches or the
+  access bench catch: a list read answered as an unused address, which
+  shows only below the rated core clock; a bit of the line-cycle count; a
+  host list write that captures a read answer, which shows only with the
+  core clock stopped; and the list collar's fail flag held at 0. Three are
+  1.0's, judged equivalent by reading (`runs/mutant_survivors.rst`).
 - **Host path bench**: its first-access case fails on 7 of 40 seeds (not
-  on seed 1, which `make unit` runs), on 1.0 and 1.1 alike. It was written
-  to a sentence of the interface (section 10.2) that contradicted the
-  core-ready rule of its section 3.3, which the RTL follows. The sentence is
-  corrected; the bench case is not yet.
-- **CLEAR_COLOR**: the interface (section 8.4) says it is sampled at each
-  line token, and the scanout uses the register's present value. This was
-  found by reading the RTL during 1.1 and is also in 1.0; it is not covered
-  by a test.
+  on seed 1, which `make unit` runs), on 1.0, 1.1 and 1.2 alike. It was
+  written to a sentence of the interface (section 10.2) that contradicted
+  the core-ready rule of its section 3.3, which the RTL follows. The
+  sentence is corrected and a case for the corrected text passes on all 40
+  seeds; the old case stays as written.
+- **Extra DRC rules** (run X1, `make drc-extra`, on the 1.1 release GDS of
+  W7): the kit's extra rules run in six parts on one core each. Four parts
+  and the main deck's parts ended with 0 markers (the bond pads' Pad.fR
+  markers aside, which the command notes and does not count). Parts 0 and
+  4 were still running after 3.5 hours, so the extra rules are not yet
+  judged. They were not run on the 1.2 GDS (`runs/signoff_runs.rst`).
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
   line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
   300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
   bound of section 5.2 covers it.
-- **Extra DRC rules** (run X1, `make drc-extra`, on the GDS of R11, which
-  equals W7's but for its time stamps): the kit's extra rules run in six
-  parts on one core each. Four parts ended with 0 markers; the other two
-  were still running after 3 hours when this README was last written, so the
-  extra rules are not yet judged (`runs/signoff_runs.rst`).
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
 - **Not run**: any simulation with cell and wire delays; the netlist
-  simulations are zero-delay.
+  simulations are zero-delay. The BIST control now crosses the core from
+  one set of registers, and its timing rests on the sign-off's static
+  analysis alone.
 
 ## Repository
 
@@ -133,7 +149,7 @@ Open, and listed with their reasons:
 | `rtl/` | SystemVerilog RTL, one module per file; `adak_dle` is the top, `dle_core` the core |
 | `model/` | Bit-accurate reference model used by the testbench |
 | `tb/` | Self-checking top-level testbench (twelve runs) |
-| `tests/` | Unit benches and the benches of the project's own checks |
+| `tests/` | Unit benches, a second top-level bench (`tests/top`) and the benches of the project's own checks |
 | `flow/` | Constraints, layout flow settings and hook scripts |
 | `scripts/` | The project's own checks and the pad-list writer |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
