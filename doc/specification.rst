@@ -403,7 +403,10 @@ commands, which term K covers.
 
 F counts in full every word fetched while the queue holds no span, because
 the issue stage then has nothing to draw. Words fetched while the queue is
-not empty overlap drawing and cost nothing. A stall counts only where the
+not empty overlap drawing and cost nothing. A span leaves the queue when the
+issue stage opens it, so words fetched while the only span is drawn count in
+F as well. That overstates their cost and keeps the bound safe. A stall
+counts only where the
 issue stage does not fill it with a group of another span. One host word
 takes 8 SPI clocks, or 27.5 core cycles at 30 MHz, so host accesses are at
 least 27 cycles apart and at most 121 fall into 3,260 cycles. The RTL must
