@@ -239,13 +239,28 @@ Run X1: The Kit's Extra DRC Rules
 =================================
 
 The extra rules of the kit's deck, which the release bars leave out at this
-size, were run alone on the 1.1 GDS by ``make drc-extra`` (the variant
-``-D drc_rules=extra`` of the configuration, ``--only drc``, output folder
-``build/signoff_drc_extra``). The GDS was R11's, whose DEF equals W7's and
-whose stream differs from W7's only in its time stamps. The command splits
-the extra rules into six parts, each on one core. Parts 1, 2, 3 and 5 ended
-with 0 markers (part 1 after 16 minutes). Parts 0 and 4 were still running
-after 3 hours (181 minutes of one core each), and no verdict of the extra
-rules is recorded yet. The run is to be repeated to its end on the release
-GDS. The main
-deck's DRC of the same layout passed with 0 markers in W7.
+size, were run alone on the 1.1 release GDS, that of W7, with the variant
+``-D drc_rules=extra`` of the configuration (``--only drc``, an output folder
+of its own; ``make drc-extra`` runs the same on the working tree's GDS).
+The command splits the extra rules into six parts on one core each and
+runs the main deck's front-end, back-end, well and density parts beside
+them. A first run on R11's GDS, which equals W7's but for its time stamps,
+was stopped by the end of its working session after 3 hours, with parts 0
+and 4 unfinished. The run was then repeated on W7's own GDS, with the
+results in the following table.
+
+=============================  ==================  =========  ==========
+Part                           Rules               Time       Markers
+=============================  ==================  =========  ==========
+extra 1, 2, 3                  back-end layers     25-42 min  0
+extra 5                        remaining layers    37 min     0
+extra 4                        LU.c, LU.c1         3 h 41     0
+extra 0                        front-end layers    X0TIME     X0MARK
+main deck, front and wells     as at a release     under 1 h  0
+main deck, back end            as at a release     under 1 h  804 Pad.fR
+density                        as at a release     under 1 h  0
+=============================  ==================  =========  ==========
+
+The 804 Pad.fR markers lie where each bond pad meets its I/O cell. The
+command notes them and does not count them, as it does at every release
+(W7 reported the same count). X0TEXT

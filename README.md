@@ -134,6 +134,11 @@ Open, and listed with their reasons:
   line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
   300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
   bound of section 5.2 covers it.
+- **Engine reset near a token**: the scanout still issues a start while
+  ENGINE_RESET is 1, and an engine reset in the few cycles between a token
+  and its start marks that line lost even where the engine then draws it.
+  The line is shown as CLEAR_COLOR, as interface section 10.4 allows, but
+  the drawing is wasted. This was found by reading and is not tested.
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
 - **Not run**: any simulation with cell and wire delays; the netlist
