@@ -255,7 +255,7 @@ Part                           Rules               Time       Markers
 extra 1, 2, 3                  back-end layers     25-42 min  0
 extra 5                        remaining layers    37 min     0
 extra 4                        LU.c, LU.c1         3 h 41     0
-extra 0                        front-end layers    X0TIME     X0MARK
+extra 0                        front-end layers    over 5 h   no verdict
 main deck, front and wells     as at a release     under 1 h  0
 main deck, back end            as at a release     under 1 h  804 Pad.fR
 density                        as at a release     under 1 h  0
@@ -263,4 +263,20 @@ density                        as at a release     under 1 h  0
 
 The 804 Pad.fR markers lie where each bond pad meets its I/O cell. The
 command notes them and does not count them, as it does at every release
-(W7 reported the same count). X0TEXT
+(W7 reported the same count).
+
+Part 0 holds the front-end rules (NWell, PWell block, nBuLay, Activ, thick
+gate oxide, GatPoly, their fillers, pSD and the like), and the command runs
+it flat on one core. It was still running after 5 hours, when this record
+was last written, so the command has given no verdict on the extra rules
+of the 1.1 GDS. The 1.2 GDS was not run with them.
+
+For information, and not as a project check, the kit's own DRC runner
+(``run_drc.py``) was started by hand on the same GDS in its default deep
+mode, in six parts and without the density rules. Its tables for the
+front-end layers (Activ, GatPoly, their fillers, NWell, nBuLay, PWell block,
+pSD, thick gate oxide) and for latch-up ended within 16 minutes each, with 0
+markers. It also reported the 804 Pad.fR markers above and 1,536 off-grid
+Metal1 pin shapes, all inside the kit's single-port SRAM layouts, which the
+command reads as black boxes. Its run of the whole rule set in one part had
+not ended after 80 minutes. Neither run decides the extra rules.

@@ -125,11 +125,14 @@ Open, and listed with their reasons:
   sentence is corrected and a case for the corrected text passes on all 40
   seeds; the old case stays as written.
 - **Extra DRC rules** (run X1, `make drc-extra`, on the 1.1 release GDS of
-  W7): the kit's extra rules run in six parts on one core each. Four parts
-  and the main deck's parts ended with 0 markers (the bond pads' Pad.fR
-  markers aside, which the command notes and does not count). Parts 0 and
-  4 were still running after 3.5 hours, so the extra rules are not yet
-  judged. They were not run on the 1.2 GDS (`runs/signoff_runs.rst`).
+  W7): the command runs the kit's extra rules in six parts on one core each.
+  Five parts ended with 0 markers, the latch-up rules after 3 h 41 min, and
+  the main deck's parts beside them found only the bond pads' Pad.fR
+  markers, which the command notes and does not count. Part 0, the
+  front-end rules, was still running after 5 hours, so the extra rules are
+  not judged. The kit's own runner in deep mode, run by hand for
+  information, found 0 markers in those front-end tables. The extra rules
+  were not run on the 1.2 GDS (`runs/signoff_runs.rst`).
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
   line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
   300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
@@ -181,6 +184,6 @@ project's own checks on the same layout and its netlist. It fails if either
 fails. Other targets: `make eco` (the layout up to the final GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, one SDC a
 mode), `make own-checks`, `make pad-list`, `make drc-extra` (the kit's extra
-DRC rules alone, over two hours on one core a part), `make synth-units`
+DRC rules alone, over five hours on one core for the longest part), `make synth-units`
 (the synthesis by unit). `build/` holds every result and
 is never committed.
