@@ -56,7 +56,7 @@ U3     5bff555     synthesis,      -                -        -           -      
                    four seeds
 R13    5bff555     sign-off        +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
 W8     64715c3     release         +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
-X1     64dd032     extra DRC       -                -        -           -         -      -            signoff_runs
+X1     64dd032     extra DRC       -                -        -           -         0 SO   -            signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check

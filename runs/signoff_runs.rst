@@ -255,7 +255,7 @@ Part                           Rules               Time       Markers
 extra 1, 2, 3                  back-end layers     25-42 min  0
 extra 5                        remaining layers    37 min     0
 extra 4                        LU.c, LU.c1         3 h 41     0
-extra 0                        front-end layers    over 5 h   no verdict
+extra 0                        front-end layers    5 h 03     0
 main deck, front and wells     as at a release     under 1 h  0
 main deck, back end            as at a release     under 1 h  804 Pad.fR
 density                        as at a release     under 1 h  0
@@ -266,17 +266,18 @@ command notes them and does not count them, as it does at every release
 (W7 reported the same count).
 
 Part 0 holds the front-end rules (NWell, PWell block, nBuLay, Activ, thick
-gate oxide, GatPoly, their fillers, pSD and the like), and the command runs
-it flat on one core. It was still running after 5 hours, when this record
-was last written, so the command has given no verdict on the extra rules
-of the 1.1 GDS. The 1.2 GDS was not run with them.
+gate oxide, GatPoly, their fillers, pSD and the like), which the command
+runs flat on one core. It ended after 5 hours, and the run's report reads
+as follows::
 
-For information, and not as a project check, the kit's own DRC runner
-(``run_drc.py``) was started by hand on the same GDS in its default deep
-mode, in six parts and without the density rules. Its tables for the
-front-end layers (Activ, GatPoly, their fillers, NWell, nBuLay, PWell block,
-pSD, thick gate oxide) and for latch-up ended within 16 minutes each, with 0
-markers. It also reported the 804 Pad.fR markers above and 1,536 off-grid
-Metal1 pin shapes, all inside the kit's single-port SRAM layouts, which the
-command reads as black boxes. Its run of the whole rule set in one part had
-not ended after 80 minutes. Neither run decides the extra rules.
+   PASS  drc          3 of 3 items passed, 18771 s
+         note: not counted: 804 markers inside black boxes, where a bond pad
+               meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+               Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules and density, and found 0 violations, so the 1.1
+release GDS meets the kit's extra rules. The 1.2 GDS was not run with them.
+While part 0 ran, the kit's own DRC runner was also started by hand on the
+same GDS in its deep mode, for information only. Its front-end and latch-up
+tables ended within 16 minutes each with 0 markers, and it was stopped once
+the command had given its verdict.

@@ -76,7 +76,7 @@ Power on the reference workload at the typical corner splits as follows
 | BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W8 |
 | Scan chains balanced | within 2% | 1,868 to 1,871 flops (0.16%), flushed with 0 wrong bits | W8 own checks |
 | Seal ring and fill | included | included | W8 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers; the kit's extra rules run alone on the 1.1 GDS (X1, below); LVS 25 of 25 | W8 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1 GDS, not run on 1.2 | W8, X1 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (locked testbench, as a release counts) | W8 |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the locked testbench, and 29 of 30, 16 of 20 with the access bench as well | W8, R13 |
 
@@ -92,6 +92,13 @@ release; the host path bench's read-after-write data and core-ready cases;
 the interface text on chip select after `rst_n`, the write queue below the
 rated clock, the sampling window of CLEAR_COLOR and the saturation of
 LINE_CYCLES.
+
+Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
+release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
+and density in six parts and found 0 violations. The only markers were the
+804 Pad.fR markers where each bond pad meets its I/O cell, which the
+command notes and does not count, as at every release
+(`runs/signoff_runs.rst`).
 
 Closed in 1.1: the synthesis of the frozen 1.0 RTL by unit
 (`runs/unit_synthesis.rst`); the recovery plan in specification section 2.1,
@@ -124,15 +131,9 @@ Open, and listed with their reasons:
   the core-ready rule of its section 3.3, which the RTL follows. The
   sentence is corrected and a case for the corrected text passes on all 40
   seeds; the old case stays as written.
-- **Extra DRC rules** (run X1, `make drc-extra`, on the 1.1 release GDS of
-  W7): the command runs the kit's extra rules in six parts on one core each.
-  Five parts ended with 0 markers, the latch-up rules after 3 h 41 min, and
-  the main deck's parts beside them found only the bond pads' Pad.fR
-  markers, which the command notes and does not count. Part 0, the
-  front-end rules, was still running after 5 hours, so the extra rules are
-  not judged. The kit's own runner in deep mode, run by hand for
-  information, found 0 markers in those front-end tables. The extra rules
-  were not run on the 1.2 GDS (`runs/signoff_runs.rst`).
+- **Extra DRC rules on 1.2**: the kit's extra rules were run on the 1.1
+  release GDS (run X1, 0 violations) but not on the 1.2 GDS, since one of
+  their parts takes over 5 hours on one core (`make drc-extra`).
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
   line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
   300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
