@@ -232,8 +232,8 @@ density: $(FINAL_GDS)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each corner's timing model and SPEF come from a session of their own, so
-# that no other corner's Liberty is loaded. The platform's RC rules hold one
+# Each corner's timing model, SPEF and SDF come from a session of their own,
+# so that no other corner's Liberty is loaded. The platform's RC rules hold one
 # corner, so the kit's minimum, nominal and maximum rules are taken instead.
 HANDOFF_DIR     := $(PROJECT_DIR)/build/handoff
 VIEW_CORNERS    := slow typ fast
@@ -246,7 +246,7 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adak_dle_$(mode).sdc) \
                    $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v $(HANDOFF_DIR)/adak_dle_physical.v \
                    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).lib \
-                     $(HANDOFF_DIR)/adak_dle_$(corner).spef)
+                     $(HANDOFF_DIR)/adak_dle_$(corner).spef $(HANDOFF_DIR)/adak_dle_$(corner).sdf)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -263,7 +263,8 @@ $(HANDOFF_DIR)/adak_dle_%.sdc: $(FLOW_SDC)
 	cat $< >> $@.new
 	mv -f $@.new $@
 
-$(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef: $(FINAL_DEF) $(FLOW_SDC) $(FLOW_MK_DIR)/write_views.tcl
+$(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef $(HANDOFF_DIR)/adak_dle_%.sdf: \
+    $(FINAL_DEF) $(FLOW_SDC) $(FLOW_MK_DIR)/write_views.tcl
 	mkdir -p $(@D)
 	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=write_views_$* \
 	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(FLOW_SDC) \

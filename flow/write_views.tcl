@@ -42,6 +42,16 @@ uplevel #0 $sdc_text
 write_timing_model -library_name adak_dle_$corner ${view}_$corner.lib
 
 # ------------------------------------------------------------------------------
+# Delays for simulation
+# ------------------------------------------------------------------------------
+
+# The reset arcs are timed from here on, after the timing model, so that a
+# simulation does not run them at zero delay. Arcs from tied or cased pins
+# keep zero, since those pins never change in a simulation.
+set sta_preset_clear_arcs_enabled 1
+write_sdf ${view}_$corner.sdf
+
+# ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
