@@ -59,6 +59,19 @@ SIM_NETLIST_OPTIONS     = -nospecify
 # side stay within six cores
 SIM_OPTIONS            ?= --threads 1 --build-threads 2
 
+# Runs with the layout's delays keep the cell models' specify blocks and
+# timing checks. Each SDF is given as a template, filled in by the script
+# with the delay set (min or max), the bench's instance and the file.
+# Violations go to a report, one row each after a header line, and do not
+# drive notifiers, so that unknowns from one do not hide those after it.
+export SIM_SDF_ARGS         = -sdf {delays}:{scope}={sdf}
+export SIM_CHECK_ARGS       = -tchk_report {report}
+export SIM_CHECK_FIELDS     = time instance cell check reference event limit short
+
+# The summary printed for each SDF, and its count of cells found
+export SIM_SDF_SUMMARY      = ^\[sdf\]
+export SIM_SDF_MATCHED      = cells ([0-9]+)/([0-9]+) matched
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
