@@ -145,6 +145,23 @@ own-checks:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Simulation with layout delays
+# ----------------------------------------------------------------------------
+
+# The final netlist with the delays of each corner's SDF, checked at the pins.
+# It is not part of sign-off or CI. As for the own checks, a path named
+# relative to the checkout is read as it stands.
+DELAY_CORNERS ?= slow fast
+DELAY_CASES   ?=
+DELAY_NETLIST ?= $(HANDOFF_DIR)/adak_dle.v
+DELAY_SDF_DIR ?= $(HANDOFF_DIR)
+
+.PHONY: delay-sim
+delay-sim: $(DELAY_NETLIST) $(foreach corner,$(DELAY_CORNERS),$(DELAY_SDF_DIR)/adak_dle_$(corner).sdf)
+	python3 scripts/delay_sim.py --jobs 3 --netlist $(DELAY_NETLIST) --sdf-dir $(DELAY_SDF_DIR) \
+	  $(addprefix --corner ,$(DELAY_CORNERS)) $(addprefix --case ,$(DELAY_CASES))
+
+# ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
 

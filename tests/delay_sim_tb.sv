@@ -1,0 +1,565 @@
+// ============================================================================
+// delay_sim_tb.sv  Final netlist with layout delays, checked at the pins
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module delay_sim_tb;
+
+  localparam realtime CORE_PERIOD   = 9.708;
+  localparam realtime PIX_PERIOD    = 30.03;
+  localparam realtime PIX_PHASE     = 7.31;
+  localparam realtime SPI_PERIOD    = 33.33;
+  localparam realtime SETTLE        = 200.0;
+  localparam realtime RESET_AFTER   = 103.7;
+  localparam realtime CS_SETUP      = 21.0;
+  localparam realtime CS_HIGH       = 40.0;
+  localparam realtime RELEASE_LIMIT = 33.3;
+  localparam realtime SPI_VALID     = 18.3;
+  localparam realtime PANEL_VALID   = 16.5;
+  localparam realtime POLL_GAP      = 20000.0;
+  localparam realtime DISPLAY_LIMIT = 200000.0;
+
+  localparam int MARCH_CYCLES = 10240;
+  localparam int BIST_CYCLES  = 80000;
+  localparam int MACROS       = 11;
+
+  localparam bit [7:0]  COMMAND_WRITE   = 8'h02;
+  localparam bit [7:0]  COMMAND_READ    = 8'h0B;
+  localparam bit [23:0] LIST_BASE       = 24'h000000;
+  localparam bit [23:0] BITMAP_BASE     = 24'h010000;
+  localparam bit [23:0] REG_CTRL        = 24'h020004;
+  localparam bit [23:0] REG_STATUS      = 24'h020008;
+  localparam bit [23:0] REG_IRQ_ENABLE  = 24'h02000C;
+  localparam bit [23:0] REG_CLEAR_COLOR = 24'h020010;
+  localparam bit [23:0] REG_BIST_CTRL   = 24'h020014;
+  localparam bit [23:0] REG_BIST_RESULT = 24'h020018;
+  localparam bit [23:0] REG_LINE_CYCLES = 24'h02001C;
+
+  localparam int STATUS_UNDERRUN       = 0;
+  localparam int STATUS_HOST_ERR       = 1;
+  localparam int STATUS_BIST_BUSY      = 2;
+  localparam int STATUS_BIST_DONE      = 3;
+  localparam int STATUS_BIST_FAIL      = 4;
+  localparam int STATUS_DISPLAY_ACTIVE = 6;
+  localparam int RESULT_DONE           = 16;
+
+  // Panel timing at the reset values of the registers
+  localparam int H_ACTIVE     = 800;
+  localparam int H_TOTAL      = 1056;
+  localparam int H_SYNC_START = 840;
+  localparam int H_SYNC_END   = 968;
+
+  // ==========================================================================
+  // Chip
+  // ==========================================================================
+
+  logic       clk_core  = 0;
+  logic       clk_pix   = 0;
+  logic       spi_sclk  = 0;
+  logic       spi_cs_n  = 1;
+  logic       rst_n     = 0;
+  logic       test_mode = 0;
+  logic       scan_en   = 0;
+  wire  [3:0] spi_io;
+  wire        irq;
+  wire  [5:0] lcd_r;
+  wire  [5:0] lcd_g;
+  wire  [5:0] lcd_b;
+  wire        lcd_hsync;
+  wire        lcd_vsync;
+  wire        lcd_de;
+  wire        lcd_pclk;
+
+  adak_dle dut (
+    .clk_core  (clk_core),
+    .clk_pix   (clk_pix),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_io    (spi_io),
+    .irq       (irq),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .lcd_r     (lcd_r),
+    .lcd_g     (lcd_g),
+    .lcd_b     (lcd_b),
+    .lcd_hsync (lcd_hsync),
+    .lcd_vsync (lcd_vsync),
+    .lcd_de    (lcd_de),
+    .lcd_pclk  (lcd_pclk)
+  );
+
+  // ==========================================================================
+  // Clocks, reset and faults
+  // ==========================================================================
+
+  // The clocks start only after every net has settled from its unknown start,
+  // so that the first edges meet known data and no timing check fires on the
+  // start of the simulation itself.
+  initial begin
+    #(SETTLE);
+    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+  end
+
+  initial begin
+    #(SETTLE + PIX_PHASE);
+    forever #(PIX_PERIOD / 2.0) clk_pix = !clk_pix;
+  end
+
+  int faults = 0;
+
+  function automatic void fault(string text);
+    faults++;
+    $display("delay: FAULT at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Unknown outputs
+  // ==========================================================================
+
+  bit watching = 0;
+
+  // spi_io floats whenever neither side drives it, so only x is a fault
+  // there. While the chip sends read data, the host's samples are checked
+  // instead, because the chip reads one word ahead and may drive the unknown
+  // content of a word that was never written.
+  bit chip_driving = 0;
+
+  function automatic bit has_x(logic [3:0] value);
+    foreach (value[bit_index])
+      if (value[bit_index] === 1'bx)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(irq or lcd_r or lcd_g or lcd_b or lcd_hsync or lcd_vsync or lcd_de or lcd_pclk or spi_io)
+    if (watching && $isunknown({irq, lcd_r, lcd_g, lcd_b, lcd_hsync, lcd_vsync, lcd_de, lcd_pclk}))
+      fault($sformatf("unknown output: irq %b r %b g %b b %b hsync %b vsync %b de %b pclk %b",
+                      irq, lcd_r, lcd_g, lcd_b, lcd_hsync, lcd_vsync, lcd_de, lcd_pclk));
+    else if (watching && !chip_driving && has_x(spi_io))
+      fault($sformatf("spi_io is %b", spi_io));
+
+  // ==========================================================================
+  // Host port
+  // ==========================================================================
+
+  // The host changes its data a fixed time after each rising SCLK edge,
+  // within the input delay of 0 to 13 ns, and samples read data just before
+  // the next rising edge, as a host at 30 MHz does.
+  realtime    spi_input_delay;
+  logic [3:0] host_drive    = 4'h0;
+  logic       host_enable   = 0;
+  realtime    sclk_rise     = 0.0;
+  bit         chip_window   = 0;
+  realtime    spi_delay_max = 0.0;
+  realtime    spi_delay_min = 1.0e9;
+
+  assign spi_io = host_enable ? host_drive : 4'bzzzz;
+
+  always @(posedge spi_sclk)
+    sclk_rise = $realtime;
+
+  always @(spi_io)
+    if (chip_window) begin
+      realtime delay;
+      delay = $realtime - sclk_rise;
+      if (delay > spi_delay_max)
+        spi_delay_max = delay;
+      if (delay < spi_delay_min)
+        spi_delay_min = delay;
+      if (delay > SPI_VALID)
+        fault($sformatf("spi_io changed %0.3f ns after the launching SCLK edge", delay));
+    end
+
+  task automatic transfer(input bit [7:0] command, input bit [23:0] address,
+                          input logic [31:0] write_data[$], input int read_count,
+                          output logic [31:0] read_data[$]);
+    bit   [3:0]  nibbles[$];
+    int          edges;
+    logic [31:0] word;
+    logic [3:0]  sample;
+
+    nibbles.push_back(command[7:4]);
+    nibbles.push_back(command[3:0]);
+    for (int i = 5; i >= 0; i--)
+      nibbles.push_back(address[4 * i +: 4]);
+    foreach (write_data[n])
+      for (int i = 7; i >= 0; i--)
+        nibbles.push_back(write_data[n][4 * i +: 4]);
+    edges = (command == COMMAND_READ) ? 16 + 8 * read_count : nibbles.size();
+    read_data.delete();
+
+    spi_cs_n    = 0;
+    host_drive  = nibbles[0];
+    host_enable = 1;
+    #(CS_SETUP);
+
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      if (command == COMMAND_READ && edge_index > 8 && edge_index <= 16 && spi_io !== 4'bzzzz)
+        fault($sformatf("spi_io %b before edge %0d of a read, expected it released", spi_io, edge_index));
+      if (command == COMMAND_READ && edge_index > 16) begin
+        sample = spi_io;
+        if ($isunknown(sample))
+          fault($sformatf("read nibble %b before edge %0d", sample, edge_index));
+        word = {word[27:0], sample};
+        if ((edge_index - 16) % 8 == 0)
+          read_data.push_back(word);
+      end
+
+      spi_sclk = 1;
+      if (command == COMMAND_READ && edge_index == 16) begin
+        chip_window  = 1;
+        chip_driving = 1;
+      end
+      #(spi_input_delay);
+      if (edge_index < nibbles.size())
+        host_drive = nibbles[edge_index];
+      else
+        host_enable = 0;
+      #(SPI_PERIOD / 2.0 - spi_input_delay);
+      spi_sclk = 0;
+      #(SPI_PERIOD / 2.0);
+    end
+
+    spi_cs_n    = 1;
+    chip_window = 0;
+    #(RELEASE_LIMIT);
+    if (spi_io !== 4'bzzzz)
+      fault($sformatf("spi_io %b %0.1f ns after chip select rose", spi_io, RELEASE_LIMIT));
+    chip_driving = 0;
+    #(CS_HIGH - RELEASE_LIMIT);
+  endtask
+
+  task automatic write_words(input bit [23:0] address, input logic [31:0] words[$]);
+    logic [31:0] unused[$];
+    transfer(COMMAND_WRITE, address, words, 0, unused);
+  endtask
+
+  task automatic write_word(input bit [23:0] address, input logic [31:0] value);
+    write_words(address, '{value});
+  endtask
+
+  task automatic read_words(input bit [23:0] address, input int count, output logic [31:0] words[$]);
+    logic [31:0] none[$];
+    transfer(COMMAND_READ, address, none, count, words);
+  endtask
+
+  task automatic read_word(input bit [23:0] address, output logic [31:0] value);
+    logic [31:0] words[$];
+    read_words(address, 1, words);
+    value = words[0];
+  endtask
+
+  // ==========================================================================
+  // Panel port
+  // ==========================================================================
+
+  // Every panel output must change within PANEL_VALID after the rising edge
+  // of lcd_pclk at its pin. A change before that edge shows up here as one
+  // almost a whole pixel period late.
+  realtime pclk_rise       = 0.0;
+  realtime panel_delay_max = 0.0;
+  realtime panel_delay_min = 1.0e9;
+  int      panel_changes   = 0;
+  bit      clk_pix_running = 0;
+
+  initial begin
+    #(SETTLE + PIX_PHASE + PIX_PERIOD);
+    clk_pix_running = 1;
+  end
+
+  always @(posedge lcd_pclk)
+    pclk_rise = $realtime;
+
+  always @(lcd_r or lcd_g or lcd_b or lcd_hsync or lcd_vsync or lcd_de)
+    if (watching && clk_pix_running) begin
+      realtime delay;
+      delay = $realtime - pclk_rise;
+      panel_changes++;
+      if (delay > panel_delay_max)
+        panel_delay_max = delay;
+      if (delay < panel_delay_min)
+        panel_delay_min = delay;
+      if (delay > PANEL_VALID)
+        fault($sformatf("panel output changed %0.3f ns after the rising edge of lcd_pclk", delay));
+    end
+
+  // The panel's view: the outputs sampled at each rising edge of lcd_pclk
+  int          sample_count     = 0;
+  int          last_de_rise     = -1;
+  int          last_de_fall     = -1;
+  int          last_hsync_fall  = -1;
+  int          hsync_pulses     = 0;
+  int          active_lines     = 0;
+  int          pixel            = 0;
+  logic        previous_de      = 0;
+  logic        previous_hsync   = 1;
+  logic [17:0] line_pixels[2][H_ACTIVE];
+
+  always @(posedge lcd_pclk)
+    if (watching && clk_pix_running) begin
+      sample_count++;
+      if (lcd_vsync !== 1'b1)
+        fault("lcd_vsync active outside lines 493 to 495");
+
+      if (lcd_de && !previous_de) begin
+        if (last_de_rise >= 0 && sample_count - last_de_rise != H_TOTAL)
+          fault($sformatf("lcd_de rose %0d pixel clocks after the last rise", sample_count - last_de_rise));
+        if (last_hsync_fall >= 0 && sample_count - last_hsync_fall != H_TOTAL - H_SYNC_START)
+          fault($sformatf("lcd_de rose %0d pixel clocks after hsync", sample_count - last_hsync_fall));
+        last_de_rise = sample_count;
+        pixel = 0;
+      end
+      if (lcd_de) begin
+        if (active_lines < 2 && pixel < H_ACTIVE)
+          line_pixels[active_lines][pixel] = {lcd_r, lcd_g, lcd_b};
+        pixel++;
+      end
+      if (!lcd_de && previous_de) begin
+        if (pixel != H_ACTIVE)
+          fault($sformatf("lcd_de high for %0d pixel clocks", pixel));
+        last_de_fall = sample_count;
+        active_lines++;
+      end
+
+      if (!lcd_hsync && previous_hsync) begin
+        if (last_hsync_fall >= 0 && sample_count - last_hsync_fall != H_TOTAL)
+          fault($sformatf("hsync fell %0d pixel clocks after the last fall", sample_count - last_hsync_fall));
+        if (last_de_fall >= 0 && sample_count - last_de_fall != H_SYNC_START - H_ACTIVE)
+          fault($sformatf("hsync fell %0d pixel clocks after lcd_de", sample_count - last_de_fall));
+        last_hsync_fall = sample_count;
+        hsync_pulses++;
+      end
+      if (lcd_hsync && !previous_hsync && sample_count - last_hsync_fall != H_SYNC_END - H_SYNC_START)
+        fault($sformatf("hsync low for %0d pixel clocks", sample_count - last_hsync_fall));
+
+      previous_de    = lcd_de;
+      previous_hsync = lcd_hsync;
+    end
+
+  // ==========================================================================
+  // Stuck bit
+  // ==========================================================================
+
+  // As in the zero-delay march test, the force acts on the output of the
+  // kit's macro model, behind every register of the design.
+  int    stuck_macro;
+  string stuck_port;
+  string stuck_case;
+
+  initial begin
+    if (!$value$plusargs("stuck_macro=%d", stuck_macro))
+      stuck_macro = -1;
+    if (!$value$plusargs("stuck_port=%s", stuck_port))
+      stuck_port = "a";
+    stuck_case = stuck_macro < 0 ? "none" : $sformatf("%0d%s", stuck_macro, stuck_port);
+
+    case (stuck_case)
+      "none": ;
+      "0a":  force dut.\u_core.u_list_ram.u_macro .A_DOUT[5]           = 1'b1;
+      "1a":  force dut.\u_core.u_bmp_ram_0.u_macro .A_DOUT[40]         = 1'b0;
+      "2a":  force dut.\u_core.u_bmp_ram_1.u_macro .A_DOUT[63]         = 1'b1;
+      "3a":  force dut.\u_core.u_linebuf.u_lb_0_0.u_macro .A_DOUT[0]   = 1'b0;
+      "4a":  force dut.\u_core.u_linebuf.u_lb_0_1.u_macro .A_DOUT[9]   = 1'b1;
+      "5a":  force dut.\u_core.u_linebuf.u_lb_0_2.u_macro .A_DOUT[18]  = 1'b0;
+      "6a":  force dut.\u_core.u_linebuf.u_lb_0_3.u_macro .A_DOUT[27]  = 1'b1;
+      "7a":  force dut.\u_core.u_linebuf.u_lb_1_0.u_macro .A_DOUT[31]  = 1'b0;
+      "8a":  force dut.\u_core.u_linebuf.u_lb_1_1.u_macro .A_DOUT[24]  = 1'b1;
+      "9a":  force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .A_DOUT[13]  = 1'b1;
+      "10a": force dut.\u_core.u_linebuf.u_lb_1_3.u_macro .A_DOUT[2]   = 1'b0;
+      "3b":  force dut.\u_core.u_linebuf.u_lb_0_0.u_macro .B_DOUT[31]  = 1'b1;
+      "4b":  force dut.\u_core.u_linebuf.u_lb_0_1.u_macro .B_DOUT[22]  = 1'b0;
+      "5b":  force dut.\u_core.u_linebuf.u_lb_0_2.u_macro .B_DOUT[16]  = 1'b1;
+      "6b":  force dut.\u_core.u_linebuf.u_lb_0_3.u_macro .B_DOUT[3]   = 1'b0;
+      "7b":  force dut.\u_core.u_linebuf.u_lb_1_0.u_macro .B_DOUT[12]  = 1'b1;
+      "8b":  force dut.\u_core.u_linebuf.u_lb_1_1.u_macro .B_DOUT[0]   = 1'b0;
+      "9b":  force dut.\u_core.u_linebuf.u_lb_1_2.u_macro .B_DOUT[7]   = 1'b0;
+      "10b": force dut.\u_core.u_linebuf.u_lb_1_3.u_macro .B_DOUT[25]  = 1'b1;
+      default: $fatal(1, "delay: no stuck bit for macro %0d port %s", stuck_macro, stuck_port);
+    endcase
+  end
+
+  // ==========================================================================
+  // BIST over SPI
+  // ==========================================================================
+
+  // Core clock edges from the last SCLK edge of the START write to the rise
+  // of irq, which follows BIST_DONE by one core cycle
+  int core_edges     = 0;
+  int sclk_core_edge = 0;
+  int irq_core_edge  = -1;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(posedge spi_sclk)
+    sclk_core_edge = core_edges;
+
+  always @(posedge irq)
+    if (irq_core_edge < 0)
+      irq_core_edge = core_edges;
+
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [10:0] expected;
+    realtime     started;
+    int          start_edge;
+    int          done_cycles;
+
+    expected = stuck_macro < 0 ? '0 : 11'(1) << stuck_macro;
+    write_word(REG_IRQ_ENABLE, 32'h00000004);
+    write_word(REG_BIST_CTRL, 32'h00000001);
+    started    = $realtime;
+    start_edge = sclk_core_edge;
+
+    read_word(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[STATUS_BIST_DONE] !== 1'b0)
+      fault($sformatf("STATUS 0x%08h right after the start, expected BIST_BUSY 1 and BIST_DONE 0", status));
+
+    do begin
+      #(POLL_GAP);
+      read_word(REG_STATUS, status);
+      if ($isunknown(status))
+        $fatal(1, "delay: STATUS read 0x%08h at %0.1f us", status, $realtime / 1000.0);
+    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_CYCLES * CORE_PERIOD + POLL_GAP);
+    if (!status[STATUS_BIST_DONE])
+      $fatal(1, "delay: BIST_DONE still 0 after %0.1f us", ($realtime - started) / 1000.0);
+
+    done_cycles = irq_core_edge - start_edge - 1;
+    $display("delay: BIST_DONE rose %0d core cycles after the last SCLK edge of the START write", done_cycles);
+    if (irq_core_edge < 0 || done_cycles < MARCH_CYCLES || done_cycles > BIST_CYCLES)
+      fault($sformatf("BIST took %0d core cycles, outside %0d to %0d", done_cycles, MARCH_CYCLES, BIST_CYCLES));
+
+    read_word(REG_BIST_RESULT, result);
+    if ($isunknown(result) || !result[RESULT_DONE])
+      fault($sformatf("BIST_RESULT read 0x%08h, DONE not set", result));
+    for (int index = 0; index < MACROS; index++)
+      $display("delay: macro %2d %s", index, result[index] ? "fail" : "pass");
+    if (result[10:0] !== expected)
+      fault($sformatf("fail flags 0x%03h, expected 0x%03h", result[10:0], expected));
+    if (status[STATUS_BIST_FAIL] !== |expected)
+      fault($sformatf("STATUS.BIST_FAIL is %b, expected %b", status[STATUS_BIST_FAIL], |expected));
+    if (irq !== 1'b1)
+      fault($sformatf("irq is %b with BIST_DONE enabled", irq));
+  endtask
+
+  // ==========================================================================
+  // Memories, registers and a display start
+  // ==========================================================================
+
+  function automatic logic [31:0] vertex(int x, int y);
+    return {2'b01, 15'(x * 16), 15'(y * 16)};
+  endfunction
+
+  localparam bit [23:0] RECT_COLOR  = 24'hFC8004;
+  localparam bit [23:0] CLEAR_COLOR = 24'h102030;
+  localparam int        RECT_X0     = 16;
+  localparam int        RECT_X1     = 48;
+  localparam int        RECT_Y1     = 4;
+
+  function automatic logic [17:0] pin_color(bit [23:0] color);
+    return {color[23:18], color[15:10], color[7:2]};
+  endfunction
+
+  task automatic run_display();
+    logic [31:0] list[$];
+    logic [31:0] bitmap[$];
+    logic [31:0] words[$];
+    logic [31:0] status;
+    logic [31:0] cycles;
+    realtime     started;
+
+    list = '{{8'h01, RECT_COLOR}, 32'h0D000004, vertex(RECT_X0, 0), vertex(RECT_X1, RECT_Y1),
+             32'h0E000000, 32'h00000000};
+    bitmap = '{32'h03020100, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'hFFFF0000, 32'h0000FFFF, 32'h89ABCDEF};
+
+    write_words(LIST_BASE, list);
+    write_words(BITMAP_BASE, bitmap);
+    read_words(LIST_BASE, list.size(), words);
+    foreach (list[index])
+      if (words[index] !== list[index])
+        fault($sformatf("list word %0d read 0x%08h, written 0x%08h", index, words[index], list[index]));
+    read_words(BITMAP_BASE, bitmap.size(), words);
+    foreach (bitmap[index])
+      if (words[index] !== bitmap[index])
+        fault($sformatf("bitmap word %0d read 0x%08h, written 0x%08h", index, words[index], bitmap[index]));
+    $display("delay: %0d list and %0d bitmap words written and read back", list.size(), bitmap.size());
+
+    write_word(REG_CLEAR_COLOR, {8'h00, CLEAR_COLOR});
+    write_word(REG_CTRL, 32'h00000001);
+    started = $realtime;
+
+    // Lines 523 and 524 come first, then lines 0 and 1 are shown
+    fork
+      wait (active_lines >= 2 && hsync_pulses >= 4);
+      #(DISPLAY_LIMIT);
+    join_any
+    disable fork;
+    if (active_lines < 2 || hsync_pulses < 4)
+      $fatal(1, "delay: %0d hsync pulses and %0d active lines %0.1f us after the enable",
+             hsync_pulses, active_lines, ($realtime - started) / 1000.0);
+    $display("delay: %0d hsync pulses and %0d active lines %0.1f us after the enable",
+             hsync_pulses, active_lines, ($realtime - started) / 1000.0);
+
+    for (int line = 0; line < 2; line++)
+      for (int x = 0; x < H_ACTIVE; x++) begin
+        logic [17:0] expected;
+        expected = (x >= RECT_X0 && x < RECT_X1 && line < RECT_Y1) ? pin_color(RECT_COLOR) : pin_color(CLEAR_COLOR);
+        if (line_pixels[line][x] !== expected) begin
+          fault($sformatf("line %0d pixel %0d is 0x%05h, expected 0x%05h", line, x, line_pixels[line][x], expected));
+          break;
+        end
+      end
+
+    read_word(REG_STATUS, status);
+    if (status[STATUS_DISPLAY_ACTIVE] !== 1'b1 || status[STATUS_UNDERRUN] !== 1'b0 || status[STATUS_HOST_ERR] !== 1'b0)
+      fault($sformatf("STATUS 0x%08h with the display running", status));
+    read_word(REG_LINE_CYCLES, cycles);
+    $display("delay: LINE_CYCLES 0x%08h, last line %0d core cycles", cycles, cycles[11:0]);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "bist";
+    if (!$value$plusargs("spi_input_delay=%f", spi_input_delay))
+      spi_input_delay = 13.0;
+    if (spi_input_delay < 0.0 || spi_input_delay > 13.0)
+      $fatal(1, "delay: SPI input delay %0.1f ns outside 0 to 13 ns", spi_input_delay);
+
+    // Reset values at the pins, with the clocks still stopped
+    #(SETTLE - 10.0);
+    if (spi_io !== 4'bzzzz || irq !== 1'b0 || lcd_de !== 1'b0 || {lcd_r, lcd_g, lcd_b} !== '0 ||
+        lcd_hsync !== 1'b1 || lcd_vsync !== 1'b1 || lcd_pclk !== 1'b0)
+      fault($sformatf("in reset: spi_io %b irq %b de %b rgb 0x%05h hsync %b vsync %b pclk %b",
+                      spi_io, irq, lcd_de, {lcd_r, lcd_g, lcd_b}, lcd_hsync, lcd_vsync, lcd_pclk));
+    watching = 1;
+
+    #(10.0 + RESET_AFTER);
+    rst_n = 1;
+    #(200.0);
+
+    case (test)
+      "bist":    run_bist();
+      "display": run_display();
+      default:   $fatal(1, "delay: no test %s", test);
+    endcase
+
+    $display("delay: read data %0.3f to %0.3f ns after the launching SCLK edge", spi_delay_min, spi_delay_max);
+    if (panel_changes > 0)
+      $display("delay: %0d panel output changes %0.3f to %0.3f ns after the rising edge of lcd_pclk",
+               panel_changes, panel_delay_min, panel_delay_max);
+    if (faults != 0)
+      $fatal(1, "delay: FAIL test=%s stuck=%s, %0d faults", test, stuck_case, faults);
+    $display("delay: PASS test=%s stuck=%s", test, stuck_case);
+    $finish;
+  end
+
+endmodule
