@@ -1,0 +1,225 @@
+.. ============================================================================
+.. delay_sim.rst  Final netlist simulated with layout delays
+.. ============================================================================
+
+Delay Simulation of the Final Netlist (D1)
+==========================================
+
+Every earlier netlist simulation of Adak-DLE was zero-delay. Run D1 wrote an
+SDF file for each corner from the final layout of release 1.2 and ran the
+post-ECO netlist with it, driven at the pins at full speed. The fast and
+typical corners pass. The slow corner fails, because the hand-off SPEF of
+that corner holds 2.5 times the wire capacitance that sign-off extracts, and
+with it the layout misses 103 MHz by 6.5 ns.
+
+1 Method
+========
+
+The final database, DEF, GDS and netlist of release 1.2 (the layout of R13
+and W8) were copied into the build folder at the flow's own paths rather
+than rebuilt. ``make handoff`` then ran with ``-o`` on the final DEF and
+GDS, so that the layout was not remade, and with 4 threads. Each corner's
+session of ``flow/write_views.tcl`` now also writes
+``build/handoff/adak_dle_<corner>.sdf`` after the timing model, from that
+corner's Liberty and its own extracted SPEF. The netlist, Liberty, SPEF and
+LEF files that it wrote again are byte for byte those of the release.
+
+``make delay-sim`` runs ``scripts/delay_sim.py`` on the logic netlist
+``build/handoff/adak_dle.v`` with the kit's cell, pad and SRAM models, their
+specify blocks in force. The simulator reads the SDF itself and evaluates the
+models' timing checks, and ``tools/README.rst`` describes what it does and
+what it leaves out. Slow and typical runs take the maximum delays of their
+file, and fast runs the minimum. The bench ``tests/delay_sim_tb.sv`` drives
+``clk_core`` at 9.708 ns, ``clk_pix`` at 30.03 ns and a quad-SPI host at
+33.33 ns, starts the clocks after 200 ns so that no check fires on the
+unknown start, and fails on an unknown output, a wrong result, SPI read data
+later than 18.3 ns after its SCLK edge, or a panel output that changes more
+than 16.5 ns after the rising edge of ``lcd_pclk`` at its pin. The host sends
+data 13 ns after each SCLK edge at the slow corner, 6.5 ns at typical and on
+the edge itself at the fast corner.
+
+The bench runs four cases:
+
+* ``clean`` runs the BIST over SPI as in the Adak-DLE Test Modes, section
+  4.1. Every fail flag must be 0, and BIST_DONE must rise 10,240 to 80,000
+  core cycles after the START write.
+* ``stuck_2a`` and ``stuck_9b`` do the same with ``A_DOUT[63]`` of bitmap
+  bank 1 held at 1, or ``B_DOUT[7]`` of line buffer 1 lane 2 held at 0. That
+  macro's flag alone must be set.
+* ``display`` writes six list words (an opaque rectangle from x = 16 to 47 on
+  lines 0 to 3) and six bitmap words and reads them back, writes
+  CLEAR_COLOR, enables the display and samples lines 523, 524, 0 and 1 at
+  each rising edge of ``lcd_pclk``. Sync and ``lcd_de`` widths and spacing,
+  and every pixel of lines 0 and 1, must match, and UNDERRUN and HOST_ERR
+  must stay 0.
+
+Any timing check violation fails the run, except three kinds that occur by
+design: every check of a synchronizer's first stage, setup and hold of the
+head register of each dual-clock FIFO, which loads the next slot every cycle
+and is used only after the synchronized pointer has passed it, and recovery
+and removal of the reset synchronizers. The script also makes two changes to
+what it simulates. It leaves out the checks on the scan data and enable pins
+and those of the lockup latches, because the kit's flop models check them at
+any level of ``SCE`` while functional timing has none there (a first typical
+run failed on the scan input of ``u_fetch.paint_table[0][4]``, fed by a lockup
+latch). It also gives the macros' BIST clock pins the access time of their
+functional clock, since the kit's Liberty has no arc from them to the read
+data and the model would otherwise read 1 ns after the clock.
+
+2 SDF Files
+===========
+
+The script compares a few arcs of the three files before it runs, and fails
+if a faster corner is not faster on every one. The figures, rise values in
+ns, are given in the following table.
+
+==========================================  =====  =====  =====
+Arc                                         slow   typ    fast
+==========================================  =====  =====  =====
+``u_pad_clk_core`` pad to core              0.186  0.126  0.083
+``clock_lead_5``, a core clock buffer       0.279  0.160  0.094
+``u_list_ram`` ``A_CLK`` to ``A_DOUT[0]``   7.325  4.369  2.684
+``u_lb_0_0`` ``B_CLK`` to ``B_DOUT[0]``     5.435  3.137  1.963
+``u_mbist.check_2p_d1`` clock to output     0.375  0.228  0.149
+==========================================  =====  =====  =====
+
+All 51,879 cells of each file were found in the netlist. Of 141,103 wire
+delays, 44 found no net, 38 of them those to the bond pads, which the logic
+netlist leaves out.
+
+3 Results
+=========
+
+``make delay-sim DELAY_CORNERS="slow typ fast"`` with the hand-off SDF gave
+the results in the following table. Violations are those that fail the run,
+and the next column counts those that occur by design. The delay ranges are
+measured at the pins from the launching edge.
+
+======  ========  ======  ===========  ==========  =========  ============  ============  ========
+Corner  Case      Result  BIST cycles  Violations  By design  SPI out (ns)  Panel (ns)    Time (s)
+======  ========  ======  ===========  ==========  =========  ============  ============  ========
+slow    clean     FAIL    10,256       7,679       2          4.10-7.80     -             16
+slow    stuck_2a  FAIL    10,256       7,679       2          4.10-7.80     -             20
+slow    stuck_9b  FAIL    10,256       7,679       2          4.10-7.80     -             15
+slow    display   FAIL    -            115         15         4.10-7.80     2.49-4.01     9
+typ     clean     pass    10,256       0           0          2.48-4.65     -             16
+typ     stuck_2a  pass    10,256       0           0          2.48-4.65     -             15
+typ     stuck_9b  pass    10,256       0           0          2.48-4.65     -             19
+typ     display   pass    -            0           2          2.48-4.65     1.37-2.34     10
+fast    clean     pass    10,256       0           0          1.49-2.99     -             15
+fast    stuck_2a  pass    10,256       0           0          1.49-2.99     -             13
+fast    stuck_9b  pass    10,256       0           0          1.49-2.99     -             14
+fast    display   pass    -            0           3          1.49-2.99     0.80-1.43     10
+======  ========  ======  ===========  ==========  =========  ============  ============  ========
+
+The 12 runs took 65 s, three at a time on one simulation thread each. At
+typical and fast every macro passed clean and each stuck bit set its own flag
+alone. BIST_DONE rose 10,256 core cycles after the START write in every run,
+as in the zero-delay march test. The displayed lines matched pixel for pixel.
+
+4 Slow Corner
+=============
+
+At the slow corner the BIST reported flags ``0x7f5`` in all three cases,
+clean included, and the bench ended as follows::
+
+   delay: FAULT at 107718.700 ns: fail flags 0x7f5, expected 0x000
+   delay: FAULT at 107718.700 ns: STATUS.BIST_FAIL is 1, expected 0
+
+The 7,679 violations are all setup violations in the BIST collars, 4,608 at
+``u_collar_lb_1_0.b_dout_q``, 2,046 at the fail flag of ``u_collar_bmp_0``,
+1,023 at that of ``u_collar_list`` and 2 at ``u_collar_lb_0_0.b_dout_q``. In
+the display case, 99 setup violations at the inputs of ``u_lb_1_3``, 2 at
+those of ``u_lb_1_1``, 13 in the blend stages of the lanes and one in the
+pixel FIFO's storage led to unknown green bits on the panel from 73.8 us on.
+
+A timing session of the layout tool on the final database, with the slow
+Liberty, the same SPEF and the constraints of each mode, confirms the
+failures. Its worst endpoint is the fail flag of ``u_collar_lb_1_2``. The two
+parasitic files are compared in the following table.
+
+=========================================  =============  =================
+Figure                                     Hand-off SPEF  Sign-off SPEF
+=========================================  =============  =================
+Extraction rules                           kit's maximum  platform's, x1.12
+Total wire capacitance                     1,419 pF       573 pF
+``net15749`` (1,028 um)                    0.403 pF       0.161 pF
+Worst setup slack, func and bist           -6.495 ns      +0.313 ns
+Total negative setup slack                 -751 ns        0
+Slack at ``u_collar_lb_1_0.b_dout_q[3]``   -1.059 ns      +3.441 ns
+=========================================  =============  =================
+
+The sign-off figure matches W8 (+0.313 ns), so the session times like
+sign-off, and the difference lies in the parasitics alone. An SDF written in
+the same way from the sign-off SPEF passed all four slow cases, with no
+violation beyond the 30 by design in the display case. The results before and
+after the change of parasitics are given in the following table.
+
+========  =================================  =================================
+Case      Hand-off SPEF                      Sign-off SPEF
+========  =================================  =================================
+clean     FAIL, flags 0x7f5, 7,679 checks    pass, 0 checks
+stuck_2a  FAIL, flags 0x7f5, 7,679 checks    pass, flag 2 alone
+stuck_9b  FAIL, flags 0x7f5, 7,679 checks    pass, flag 9 alone
+display   FAIL, unknown pixels, 115 checks   pass, SPI out 2.89-6.40 ns
+========  =================================  =================================
+
+No fix was made. Either the hand-off views overstate the wire capacitance,
+or sign-off understates it and the layout does not meet 103 MHz at the slow
+corner. The figures above cannot tell which. The kit's rules give
+0.39 fF/um on ``net15749`` against 0.16 fF/um from the platform's, and
+neither was compared with a reference extraction. Until that is settled the
+slow Liberty, SPEF and SDF of the hand-off disagree with the signed-off
+timing, and ``make delay-sim`` fails at the slow corner.
+
+5 Bad Inputs
+============
+
+``tests/faults/late_driver.py`` writes a copy of an SDF in which the cell
+that drives one pin takes a fixed delay on every arc. The fast corner, which
+passes, was run with the copies in the following table.
+
+===================================  ========  ======  ==========================================
+Cell made late                       Case      Result  Seen
+===================================  ========  ======  ==========================================
+``clock_lead_26``, BIST clock of     clean     FAIL    256 setup violations at the inputs of
+``u_lb_1_2``, 1.0 ns for 0.055 ns                      ``u_lb_1_2``, STATUS.BIST_FAIL unknown at
+                                                       the first poll
+``clock_lead_26``, 4.0 ns            clean     pass    no violation, every flag 0
+``_72614_``, ahead of                clean     FAIL    no violation, STATUS.BIST_FAIL unknown at
+``u_collar_lb_1_2.b_dout_q[7]``,                       the first poll
+8.0 ns
+``clock_lead_27_r6``, functional     display   pass    no violation, every pixel right
+clock of ``u_lb_1_2``, 4.0 ns
+===================================  ========  ======  ==========================================
+
+At 1.0 ns the BIST clock of the macro arrives while its inputs change, and
+the checks fire. At 4.0 ns it rises 5.2 ns after the core clock edge, after
+the collar's address has settled (2.3 ns), so the macro serves each march
+operation one cycle early and with consistent inputs. The collar then
+compares read data that the model holds through each following write, and
+March C- passes. A late SRAM clock of this size is therefore found by neither
+the BIST nor the timing checks. The late functional clock passed for a like
+reason, and because the opaque rectangle of the display case never reads a
+destination colour.
+
+6 Not Checked
+=============
+
+The following were not run or not checked:
+
+* The slow corner with the hand-off views, which fails (section 4), and the
+  choice between the two sets of extraction rules.
+* The shift and capture modes, and scan through the chains, with delays.
+* Blending, bitmaps and the reference workload on the panel, more than two
+  active lines, and the vertical sync pulse.
+* Other stuck bits than the two cases, other phases between the three
+  clocks, and SPI clock duty cycles other than 50%.
+* The enable delay of the ``spi_io`` pads, which the kit's pad model does not
+  time, so the bidirectional pads turn on and off at no delay.
+* On-chip variation and crosstalk, which sign-off applies and the SDF does
+  not hold.
+
+The BIST clock arcs of the macros rest on the assumption that their access
+time equals that of the functional clock. The SRAM models are the kit's
+behavioural ones, so the macro figures are estimates.
