@@ -233,14 +233,14 @@ density: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 
 # Each corner's timing model, SPEF and SDF come from a session of their own,
-# so that no other corner's Liberty is loaded. The platform's RC rules hold one
-# corner, so the kit's minimum, nominal and maximum rules are taken instead.
+# so that no other corner's Liberty is loaded. The extraction takes the
+# platform's rules, those of sign-off, which were made with a reference
+# extractor. The kit's other rule sets read 2.4 times the wire capacitance.
 HANDOFF_DIR     := $(PROJECT_DIR)/build/handoff
 VIEW_CORNERS    := slow typ fast
-KIT_RCX         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RC_RULES_slow   := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
-RC_RULES_typ    := $(KIT_RCX)/ihp-sg13g2.nom.magic.rules
-RC_RULES_fast   := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+CAP_SCALE_slow  := 1.12
+CAP_SCALE_typ   := 1
+CAP_SCALE_fast  := 0.88
 HANDOFF_MODES   := func bist shift
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adak_dle_$(mode).sdc) \
@@ -267,7 +267,7 @@ $(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef $(HANDOFF_DIR)/adak
     $(FINAL_DEF) $(FLOW_SDC) $(FLOW_MK_DIR)/write_views.tcl
 	mkdir -p $(@D)
 	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_views.tcl RUN_LOG_NAME_STEM=write_views_$* \
-	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_RC_RULES=$(RC_RULES_$*) VIEW_SDC=$(FLOW_SDC) \
+	  CORNERS=$* HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CAP_SCALE=$(CAP_SCALE_$*) VIEW_SDC=$(FLOW_SDC) \
 	  VIEW_DB=$(FINAL_ODB) > /dev/null
 
 # The slow session also writes the abstract and the netlists.

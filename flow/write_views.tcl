@@ -16,9 +16,34 @@ set view $::env(HANDOFF_DIR)/adak_dle
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# The platform's rules hold the nominal corner only. The slow and fast views
+# scale every capacitance by the corner's factor through the SPEF's unit, as
+# sign-off does with the same rules, so that the views time what it timed.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef ${view}_$corner.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The port nets, from each I/O cell's pad pin to its bond pad, are left out
+# as sign-off leaves them out. With the Liberty loaded the extraction puts
+# 1.6 pF of pad metal on each, which would move every port arc.
+set inner_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [llength [$net getBTerms]] == 0 } {
+    lappend inner_nets [$net getName]
+  }
+}
+write_spef -nets $inner_nets ${view}_$corner.nominal.spef
+
+set spef_file [open ${view}_$corner.nominal.spef]
+set spef_text [read $spef_file]
+close $spef_file
+if { ![regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $::env(VIEW_CAP_SCALE) PF" spef_text] } {
+  error "write_views: no capacitance unit of 1 PF in the SPEF"
+}
+set spef_file [open ${view}_$corner.spef w]
+puts -nonewline $spef_file $spef_text
+close $spef_file
+file delete ${view}_$corner.nominal.spef
+unset spef_text
 read_spef ${view}_$corner.spef
 
 # ------------------------------------------------------------------------------
