@@ -136,7 +136,7 @@ em: $(CHECK_DEF)
 
 # Each check runs even where one before it failed, and the target fails if
 # any did.
-OWN_CHECKS := xprop-netlist march-netlist scan-shift check-floorplan-final tm2-spacing em cs-race
+OWN_CHECKS := xprop-netlist march-netlist scan-shift check-floorplan-final tm2-spacing em cs-race bist-clock
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -294,6 +294,26 @@ cs-race: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# BIST reads against the BIST clocks
+# ------------------------------------------------------------------------------
+
+# The macros' Liberty times reads from the functional clock pin only, so the
+# bist mode's read paths are taken again from each BIST clock's arrival.
+BIST_CLOCK_MARGIN ?= 0
+BIST_CLOCK_CORNERS := slow fast
+
+.PHONY: bist-clock
+bist-clock: $(foreach corner,$(BIST_CLOCK_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef)
+	mkdir -p $(PROJECT_DIR)/build/checks
+	for corner in $(BIST_CLOCK_CORNERS); do \
+	  $(flow_make) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_bist_clock.tcl RUN_LOG_NAME_STEM=bist_clock_$$corner \
+	    CORNERS=$$corner VIEW_SPEF=$(HANDOFF_DIR)/adak_dle_$$corner.spef VIEW_SDC=$(FLOW_SDC) VIEW_DB=$(FINAL_ODB) \
+	    REPORT_FILE=$(PROJECT_DIR)/build/checks/bist_clock_$$corner.rpt > /dev/null 2>&1 || exit 1; \
+	done
+	python3 $(PROJECT_DIR)/scripts/report_bist_clock.py --margin $(BIST_CLOCK_MARGIN) \
+	  $(foreach corner,$(BIST_CLOCK_CORNERS),$(PROJECT_DIR)/build/checks/bist_clock_$(corner).rpt)
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
