@@ -202,3 +202,29 @@ the IR check of the sign-off run writes into its own run folder, and a
 fault's copy holds only the report of a run folder. The project cannot
 write those files itself without repeating the IR check, so an undamaged
 copy has nothing to pass on, and the case stays a hand run.
+
+BIST Clock Check
+================
+
+``make bist-clock`` joined the own checks after release 1.2. It takes each
+BIST read path of the macros again from the arrival of the macro's BIST
+clock pin, which the kit's Liberty does not time (record delay_sim, section
+8). On the 1.2 layout its worst figures are +0.703 ns setup at slow (the
+display-list macro) and +1.428 ns hold at fast. Its fault, in the following
+table, asks 1.0 ns.
+
+==================  =========================================  ==============================  ==============================================
+Fault               Damaged input                              Command                         Message
+==================  =========================================  ==============================  ==============================================
+bist_clock_margin   1.0 ns of margin asked                     ``make bist-clock``             ``FAIL  slow: a BIST read misses the margin``
+==================  =========================================  ==============================  ==============================================
+
+Run F2 (``signoff run signoff/adak_dle.toml --only faults --out
+build/so_faults``, on the 1.2 layout rebuilt from the routed database)
+caught all eight faults in 35 s::
+
+    PASS  faults       8 of 8 items passed, 35 s
+    bist_clock_margin  pass  the command exited with 2 and printed 'FAIL  slow: a BIST read misses the margin'
+
+By hand, the script also failed on a report cut after two of the 19 macro
+ports (``FAIL  fast: 2 macro ports in ..., 19 expected``).

@@ -269,3 +269,12 @@ build   = "python3 tests/faults/ask_cs_margin.py flow/flow.mk 2.0"
 command = "make cs-race VIEW_CORNERS=fast -o \"$PWD/build/handoff/adak_dle_fast.spef\""
 says    = "FAIL  fast: chip select resets the transfer before the last SPI edge is taken"
 needs   = ["build/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb"]
+
+# The worst BIST read, taken from the BIST clock, has 0.703 ns at the slow
+# corner, so 1.0 ns asked must fail there. The parasitics are held as built.
+[[fault]]
+name    = "bist_clock_margin"
+build   = "python3 tests/faults/ask_bist_clock_margin.py flow/flow.mk 1.0"
+command = "make bist-clock -o \"$PWD/build/handoff/adak_dle_slow.spef\" -o \"$PWD/build/handoff/adak_dle_fast.spef\""
+says    = "FAIL  slow: a BIST read misses the margin"
+needs   = ["build/handoff/adak_dle_slow.spef", "build/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb"]
