@@ -125,6 +125,9 @@ Netlist, physical      ``adak_dle_physical.v``      all          all
 SPEF                   ``adak_dle_slow.spef``       slow         all
 SPEF                   ``adak_dle_typ.spef``        typical      all
 SPEF                   ``adak_dle_fast.spef``       fast         all
+SDF                    ``adak_dle_slow.sdf``        slow         func
+SDF                    ``adak_dle_typ.sdf``         typical      func
+SDF                    ``adak_dle_fast.sdf``        fast         func
 SDC                    ``adak_dle_func.sdc``        all          func
 SDC                    ``adak_dle_bist.sdc``        all          bist
 SDC                    ``adak_dle_shift.sdc``       all          shift
@@ -141,10 +144,24 @@ pads and pad fillers, which the physical netlist keeps. Each SDC is the
 constraint set with its mode chosen and its clocks propagated in its first
 lines.
 
-The platform's RC rules hold a single corner, so the SPEF files are
-extracted with the kit's maximum, nominal and minimum rules for the slow,
-typical and fast corners. The fill is added to the GDS alone and is in
-neither the DEF (``build/flow/final/adak_dle.def``) nor the SPEF.
+The SPEF files are extracted with the platform's rules, which the kit made
+with a reference extractor and which sign-off uses. Those rules hold the
+nominal corner, so the slow and fast files scale every capacitance by 1.12
+and 0.88 through their capacitance unit, as sign-off does. The nets from the
+I/O cells' pad pins to the bond pads are left out of the SPEF, as sign-off
+leaves them out, so a port's load is that of the pad cell's Liberty and the
+board. The kit's other rule sets, generated with open-source tools, read
+about 2.4 times the wire capacitance, and the layout does not meet 103 MHz
+with them. The fill is added to the GDS alone and is in neither the DEF
+(``build/flow/final/adak_dle.def``) nor the SPEF.
+
+Each SDF is written in the same session as its corner's timing model, from
+that corner's Liberty and SPEF, and ``make delay-sim`` runs the BIST and a
+short display case on the logic netlist with it. The models' timing checks
+are in force there. On the 1.2 layout it passed at all three corners (run
+D2), and the clock-to-output of ``irq`` reads 4.56, 2.73 and 1.85 ns at
+slow, typical and fast in the timing models at their smallest load and
+slew.
 
 The open items of the layout and sign-off are listed in the README, with the
 figures that each rests on.

@@ -8,9 +8,11 @@ Delay Simulation of the Final Netlist (D1)
 Every earlier netlist simulation of Adak-DLE was zero-delay. Run D1 wrote an
 SDF file for each corner from the final layout of release 1.2 and ran the
 post-ECO netlist with it, driven at the pins at full speed. The fast and
-typical corners pass. The slow corner fails, because the hand-off SPEF of
-that corner holds 2.5 times the wire capacitance that sign-off extracts, and
-with it the layout misses 103 MHz by 6.5 ns.
+typical corners passed. The slow corner failed, because the hand-off SPEF of
+that corner held 2.5 times the wire capacitance that sign-off extracts, and
+with it the layout missed 103 MHz by 6.5 ns. The hand-off extraction was
+then changed to sign-off's rules, and run D2 passed at all three corners
+(section 7).
 
 1 Method
 ========
@@ -164,13 +166,10 @@ stuck_9b  FAIL, flags 0x7f5, 7,679 checks    pass, flag 9 alone
 display   FAIL, unknown pixels, 115 checks   pass, SPI out 2.89-6.40 ns
 ========  =================================  =================================
 
-No fix was made. Either the hand-off views overstate the wire capacitance,
-or sign-off understates it and the layout does not meet 103 MHz at the slow
-corner. The figures above cannot tell which. The kit's rules give
-0.39 fF/um on ``net15749`` against 0.16 fF/um from the platform's, and
-neither was compared with a reference extraction. Until that is settled the
-slow Liberty, SPEF and SDF of the hand-off disagree with the signed-off
-timing, and ``make delay-sim`` fails at the slow corner.
+The hand-off views had taken the kit's open-source rule sets, which the kit
+itself offers only as an untried choice, while its own flow configuration
+and the platform take the rules made with a reference extractor, as sign-off
+does. The views were changed to those rules (section 7).
 
 5 Bad Inputs
 ============
@@ -208,8 +207,8 @@ destination colour.
 
 The following were not run or not checked:
 
-* The slow corner with the hand-off views, which fails (section 4), and the
-  choice between the two sets of extraction rules.
+* Any comparison of either set of extraction rules with a field solver or
+  silicon. The rules of the views and of sign-off are the kit's choice.
 * The shift and capture modes, and scan through the chains, with delays.
 * Blending, bitmaps and the reference workload on the panel, more than two
   active lines, and the vertical sync pulse.
@@ -223,3 +222,76 @@ The following were not run or not checked:
 The BIST clock arcs of the macros rest on the assumption that their access
 time equals that of the functional clock. The SRAM models are the kit's
 behavioural ones, so the macro figures are estimates.
+
+7 Views with Sign-Off's Rules (D2)
+==================================
+
+``flow/write_views.tcl`` now extracts with the platform's rules, those of
+sign-off, and scales every capacitance by 1.12 at the slow corner and 0.88 at
+the fast one through the SPEF's unit, as sign-off does. It also leaves the
+34 port nets out of the SPEF. With the Liberty loaded, the extraction put
+1.62 pF on each of them (1.23 pF at the I/O cell's pad pin and 0.40 pF at
+the bond pad), which sign-off does not annotate and which alone made the
+``irq`` output miss its budget by 2.1 ns in the slow view. The layout was
+not changed. ``make handoff`` wrote the views again from it, and a timing
+session of the layout tool read them against the constraints of the
+functional mode. The figures are given in the following table.
+
+=========================================  ===========  ==========  ==========
+Figure                                     D1 views     D2 views    Sign-off
+=========================================  ===========  ==========  ==========
+Wire capacitance, nominal                  1,272 pF     524 pF      512 pF
+Wire capacitance, slow                     1,419 pF     587 pF      573 pF
+Worst setup slack, slow, func              -6.495 ns    +0.379 ns   +0.313 ns
+Worst hold slack, fast, func               not taken    +0.031 ns   +0.054 ns
+=========================================  ===========  ==========  ==========
+
+The remaining difference of 2.3% in capacitance is that of the layout tool's
+extractor against the one of sign-off with the same rules. The chip-select
+race check, which reads the hand-off SPEF, gave margins of 1.353, 0.793 and
+0.491 ns at slow, typical and fast (0.477 ns at fast with the old views).
+
+``make delay-sim DELAY_CORNERS="slow typ fast"`` on the new SDF files passed
+all twelve runs in 55 s, with the results in the following table.
+
+======  ==========================  ==========  ============  ============
+Corner  Cases                       Violations  SPI out (ns)  Panel (ns)
+======  ==========================  ==========  ============  ============
+slow    clean, stuck_2a, stuck_9b,  0           2.865-6.360   2.407-3.121
+        display
+typ     the same                    0           1.774-3.834   1.265-1.913
+fast    the same                    0           1.106-2.543   0.701-1.198
+======  ==========================  ==========  ============  ============
+
+Each stuck bit set its own macro's flag alone, BIST_DONE rose 10,256 core
+cycles after the START write in every BIST case, and the displayed lines
+matched pixel for pixel.
+
+8 BIST Clock of the Macros
+==========================
+
+Because the kit's SRAM Liberty has no arc from a BIST clock pin to the read
+data, sign-off times each BIST read from the macro's functional clock pin.
+The BIST clock reaches the macro from the BIST domain's clock gate, up to
+1.57 ns later than the functional clock at the slow corner (line buffer 1
+lane 1).
+``make bist-clock`` (``scripts/report_bist_clock.tcl`` and
+``scripts/report_bist_clock.py``) therefore reads each read path's slack in
+the bist mode and both clock pins' arrivals, and takes the slack again from
+the BIST clock: setup loses the difference of the late arrivals and hold
+gains or loses that of the early ones. The worst figures on the 1.2 layout
+with the D2 views are given in the following table.
+
+======  =================================  ===================  ==============
+Corner  Worst read, as timed by sign-off   From the BIST clock  Worst hold
+======  =================================  ===================  ==============
+slow    +1.454 ns (bitmap bank 1)          +0.703 ns (list)     +4.154 ns
+fast    +6.506 ns (bitmap bank 1)          +6.157 ns (list)     +1.428 ns
+======  =================================  ===================  ==============
+
+Clock reconvergence pessimism is not removed from the difference, so the
+figures are slightly pessimistic. The check is one of the own checks of
+``make signoff``. It fails with 1.0 ns asked (slow, 0.703 ns) and on a
+report cut short (two macro ports of 19 read), and the first case is a
+fault of every whole sign-off run.
+
