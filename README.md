@@ -20,8 +20,8 @@ command's release bars (`signoff run --release`): it rebuilt the layout from
 synthesis through the ECO stage to the final GDS with seal ring and fill,
 and ended **SIGNOFF PASS** with 30 checks passed, DRC and LVS included, with
 nothing pending. The project's own checks all passed on the same layout and
-its netlist. The hand-off views were written by `make handoff` from the same
-layout, built as R13 in a working tree.
+its netlist. The hand-off views were written again by `make handoff` at
+commit b84f16a from the same layout, with the extraction rules of sign-off.
 
 The figures below come from run W8 at commit 64715c3 unless a row names
 another run. `runs/runs.rst` lists every run, and `runs/release_1_2.rst`
@@ -93,6 +93,14 @@ the interface text on chip select after `rst_n`, the write queue below the
 rated clock, the sampling window of CLEAR_COLOR and the saturation of
 LINE_CYCLES.
 
+Closed after the release of 1.2, on the same layout: the hand-off SPEF,
+Liberty and SDF are extracted with sign-off's rules and scaling (they had
+taken the kit's open-source rules, which read 2.4 times the wire
+capacitance and gave a slow view 6.5 ns short of 103 MHz); a delay
+simulation of the final netlist at every corner (run D2); and an own check,
+`make bist-clock`, that takes the BIST reads again from the macros' BIST
+clock pins, which the kit's SRAM Liberty does not time (worst +0.703 ns).
+
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
 and density in six parts and found 0 violations. The only markers were the
@@ -145,10 +153,12 @@ Open, and listed with their reasons:
   the drawing is wasted. This was found by reading and is not tested.
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
-- **Not run**: any simulation with cell and wire delays; the netlist
-  simulations are zero-delay. The BIST control now crosses the core from
-  one set of registers, and its timing rests on the sign-off's static
-  analysis alone.
+- **Delay simulation**: the BIST and a short display case now run on the
+  final netlist with each corner's SDF and the cell models' timing checks
+  (`make delay-sim`, run D2, all corners pass), but the scan modes, the
+  reference workload and blending were not simulated with delays, and a
+  macro clock several nanoseconds late is seen by neither the BIST nor the
+  timing checks (`runs/delay_sim.rst`).
 
 ## Repository
 
@@ -184,7 +194,8 @@ and fill, then every check of the sign-off command on that layout, then the
 project's own checks on the same layout and its netlist. It fails if either
 fails. Other targets: `make eco` (the layout up to the final GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, one SDC a
-mode), `make own-checks`, `make pad-list`, `make drc-extra` (the kit's extra
+mode), `make own-checks`, `make delay-sim` (the final netlist with each corner's
+SDF), `make pad-list`, `make drc-extra` (the kit's extra
 DRC rules alone, over five hours on one core for the longest part), `make synth-units`
 (the synthesis by unit). `build/` holds every result and
 is never committed.
