@@ -160,7 +160,11 @@ zero-delay. The kit's cell models run without their specify blocks, the
 SRAMs use the kit's functional models, and no SDF is read, so no cell, wire
 or clock tree carries a delay. The run checks the BIST logic, its wiring to
 each macro and the result path over SPI, and leaves the timing at 103 MHz
-to static timing in the bist mode.
+to static timing in the bist mode. The BIST was also run once on the 1.2
+netlist with the SDF of each corner and the cell models' timing checks, a
+clean run and two stuck bits at 103 MHz (run D2), and all passed. The
+macros' Liberty times BIST reads from the functional clock pin, so an own
+check takes them again from the BIST clock pins (worst slack +0.703 ns).
 
 Beside a run without a fault, each further run forces one data output bit
 of one macro model to a constant, on port A of every macro and on port B of
