@@ -116,13 +116,15 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # ---------------------------------------------------------------- benches
-# Memory read-back over SPI, also below the rated core clock, and LINE_CYCLES
-# against exact relations between lists and the line bound
+# Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
+# against exact relations between lists and the line bound, and BIST with
+# stuck macro bits
 [[extra_bench]]
 top       = "adak_dle_access_tb"
 files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_spi_host.sv", "tests/top/adak_dle_access_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22"]
+plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
+             "+test=bist_fault +seed=23"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

@@ -150,6 +150,15 @@ module adak_dle_access_tb;
   end
 
   // ==========================================================================
+  // Host edges
+  // ==========================================================================
+
+  realtime last_sclk_rise = 0;
+
+  always @(posedge spi_sclk)
+    last_sclk_rise = $realtime;
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
 
@@ -908,6 +917,144 @@ module adak_dle_access_tb;
   endtask
 
   // ==========================================================================
+  // BIST with stuck bits
+  // ==========================================================================
+
+  localparam int MARCH_CYCLES = 10240;
+  localparam int BIST_CYCLES  = 80000;
+
+  typedef struct {
+    int    flag;
+    string port;
+    int    position;
+    bit    value;
+  } stuck_bit_t;
+
+  // Port A of every macro group and port B of the line buffers, with bits
+  // and levels other than those of the netlist march check
+  stuck_bit_t stuck_bits[$] = '{
+    '{0,  "A", 17, 1'b0},
+    '{0,  "A", 30, 1'b1},
+    '{1,  "A", 3,  1'b1},
+    '{2,  "A", 58, 1'b0},
+    '{4,  "A", 12, 1'b1},
+    '{7,  "A", 21, 1'b0},
+    '{6,  "B", 0,  1'b1},
+    '{9,  "B", 29, 1'b0}
+  };
+
+  realtime irq_rise = 0;
+
+  always @(posedge irq)
+    irq_rise = $realtime;
+
+  // The force sits on the read data of the kit's macro model, so the fault
+  // is behind every register of the design, as a defective bit cell would be.
+  task automatic stick(int index, bit on);
+    case (index)
+      0: if (on) force dut.u_core.u_list_ram.u_macro.A_DOUT[17] = 1'b0;
+         else release dut.u_core.u_list_ram.u_macro.A_DOUT[17];
+      1: if (on) force dut.u_core.u_list_ram.u_macro.A_DOUT[30] = 1'b1;
+         else release dut.u_core.u_list_ram.u_macro.A_DOUT[30];
+      2: if (on) force dut.u_core.u_bmp_ram_0.u_macro.A_DOUT[3] = 1'b1;
+         else release dut.u_core.u_bmp_ram_0.u_macro.A_DOUT[3];
+      3: if (on) force dut.u_core.u_bmp_ram_1.u_macro.A_DOUT[58] = 1'b0;
+         else release dut.u_core.u_bmp_ram_1.u_macro.A_DOUT[58];
+      4: if (on) force dut.u_core.u_linebuf.u_lb_0_1.u_macro.A_DOUT[12] = 1'b1;
+         else release dut.u_core.u_linebuf.u_lb_0_1.u_macro.A_DOUT[12];
+      5: if (on) force dut.u_core.u_linebuf.u_lb_1_0.u_macro.A_DOUT[21] = 1'b0;
+         else release dut.u_core.u_linebuf.u_lb_1_0.u_macro.A_DOUT[21];
+      6: if (on) force dut.u_core.u_linebuf.u_lb_0_3.u_macro.B_DOUT[0] = 1'b1;
+         else release dut.u_core.u_linebuf.u_lb_0_3.u_macro.B_DOUT[0];
+      7: if (on) force dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[29] = 1'b0;
+         else release dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[29];
+      default: fail($sformatf("no stuck bit %0d", index));
+    endcase
+  endtask
+
+  function automatic string macro_name(int flag);
+    if (flag == 0)
+      return "display list";
+    if (flag <= 2)
+      return $sformatf("bitmap bank %0d", flag - 1);
+    return $sformatf("line buffer %0d lane %0d", (flag - 3) / 4, (flag - 3) % 4);
+  endfunction
+
+  // BIST_DONE is read from irq, whose register follows it one core cycle
+  // later, so the run time is bounded from the last edge of the START write.
+  task automatic run_bist(string what, bit [10:0] failing);
+    bit [31:0] status;
+    bit [31:0] result;
+    realtime   started;
+    realtime   limit;
+    int        cycles;
+
+    reg_write(REG_BIST_CTRL, 32'h1);
+    started = last_sclk_rise;
+    reg_read(REG_STATUS, status);
+    expect_equal($sformatf("%s: STATUS.BIST_BUSY after START", what), status[STATUS_BIST_BUSY], 1);
+    expect_equal($sformatf("%s: STATUS.BIST_DONE after START", what), status[STATUS_BIST_DONE], 0);
+    expect_equal($sformatf("%s: irq after START", what), irq, 0);
+
+    limit = started + BIST_CYCLES * core_period;
+    while (!irq && $realtime < limit)
+      #(1000.0);
+    if (!irq) begin
+      fail($sformatf("%s: BIST_DONE not set %0d core cycles after START", what, BIST_CYCLES));
+      return;
+    end
+    cycles = int'((irq_rise - started) / core_period);
+    expect_true($sformatf("%s: BIST_DONE after %0d core cycles, at least %0d", what, cycles, MARCH_CYCLES),
+                cycles >= MARCH_CYCLES);
+
+    reg_read(REG_STATUS, status);
+    expect_equal($sformatf("%s: STATUS.BIST_BUSY at the end", what), status[STATUS_BIST_BUSY], 0);
+    expect_equal($sformatf("%s: STATUS.BIST_DONE at the end", what), status[STATUS_BIST_DONE], 1);
+    expect_equal($sformatf("%s: STATUS.BIST_FAIL", what), status[STATUS_BIST_FAIL], |failing);
+    reg_read(REG_BIST_RESULT, result);
+    expect_equal($sformatf("%s: BIST_RESULT", what), result, (32'h1 << 16) | 32'(failing));
+    note($sformatf("%s: BIST_DONE after %0d core cycles, BIST_RESULT 0x%08h", what, cycles, result));
+  endtask
+
+  task automatic run_bist_fault();
+    bit [31:0] data[$];
+    bit [31:0] status;
+    string     what;
+
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_BIST_DONE);
+    run_bist("BIST without a fault", 11'h0);
+
+    foreach (stuck_bits[i]) begin
+      what = $sformatf("BIST with %s_DOUT[%0d] of the %s stuck at %0d", stuck_bits[i].port, stuck_bits[i].position,
+                       macro_name(stuck_bits[i].flag), stuck_bits[i].value);
+      stick(i, 1);
+      run_bist(what, 11'h1 << stuck_bits[i].flag);
+      stick(i, 0);
+    end
+
+    // released
+    run_bist("BIST after the stuck bits are released", 11'h0);
+
+    // a passing run leaves zeros
+    host.read(list_address(0), 8, data);
+    foreach (data[i])
+      expect_equal($sformatf("list word %0d after a passing BIST", i), data[i], 0);
+    host.read(list_address(LIST_WORDS - 8), 8, data);
+    foreach (data[i])
+      expect_equal($sformatf("list word %0d after a passing BIST", LIST_WORDS - 8 + i), data[i], 0);
+    host.read(bitmap_address(0), 8, data);
+    foreach (data[i])
+      expect_equal($sformatf("bitmap word %0d after a passing BIST", i), data[i], 0);
+    host.read(bitmap_address(BITMAP_WORDS - 8), 8, data);
+    foreach (data[i])
+      expect_equal($sformatf("bitmap word %0d after a passing BIST", BITMAP_WORDS - 8 + i), data[i], 0);
+
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.UNDERRUN and HOST_ERR after the BIST runs", status[1:0], 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -926,6 +1073,14 @@ module adak_dle_access_tb;
     wait (run_started);
     if (test_name == "line_cycles") begin
       run_line_cycles();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
       run_finished = 1;
     end
   end
@@ -951,7 +1106,7 @@ module adak_dle_access_tb;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
 
-    if (!(test_name inside {"memories", "line_cycles"}))
+    if (!(test_name inside {"memories", "line_cycles", "bist_fault"}))
       fail($sformatf("unknown run %s", test_name));
     else begin
       run_started = 1;
