@@ -91,10 +91,15 @@ module adak_dle_access_tb;
   // Clocks
   // ==========================================================================
 
+  // core_held stops clk_core low at the end of its current period
+  bit core_held = 0;
+
   initial begin
     wait (clocks_ready);
     #(core_phase);
     forever begin
+      if (core_held)
+        wait (!core_held);
       clk_core = 1;
       #(core_period / 2.0);
       clk_core = 0;
@@ -1055,6 +1060,289 @@ module adak_dle_access_tb;
   endtask
 
   // ==========================================================================
+  // Core clock stopped
+  // ==========================================================================
+
+  localparam int STOP_PHASES       = 90;
+  localparam int STOP_BITMAP_WORDS = 512;
+
+  // register page by word, with the writable bits of the words the run writes
+  bit [31:0] register_image [16];
+  int        stop_registers[$] = '{3, 4, 8, 9, 10, 11};
+
+  int stop_reads        = 0;
+  int stop_words_served = 0;
+  int stop_words_zero   = 0;
+
+  function automatic int region_address(int region, int index);
+    case (region)
+      0:       return list_address(index);
+      1:       return bitmap_address(index);
+      default: return REG_ID + 4 * index;
+    endcase
+  endfunction
+
+  function automatic string region_name(int region);
+    case (region)
+      0:       return "list";
+      1:       return "bitmap";
+      default: return "register";
+    endcase
+  endfunction
+
+  function automatic bit [31:0] image_word(int region, int index);
+    case (region)
+      0:       return list_image[index];
+      1:       return bitmap_image[index];
+      default: return register_image[index];
+    endcase
+  endfunction
+
+  function automatic void store_word(int region, int index, bit [31:0] value);
+    case (region)
+      0:       list_image[index] = value;
+      1:       bitmap_image[index] = value;
+      default: register_image[index] = value & writable_bits(4 * index);
+    endcase
+  endfunction
+
+  // nonzero, so that no late word passes for data
+  function automatic bit [31:0] stop_value(int region, int index);
+    bit [31:0] value;
+    value = random_word();
+    if (region == 2)
+      value = (value & writable_bits(4 * index)) | 32'h1;
+    return value;
+  endfunction
+
+  // Plans that move clk_core during one transfer
+  localparam int PLAN_NONE    = 0;
+  localparam int PLAN_RELEASE = 1;
+  localparam int PLAN_BURST   = 2;
+  localparam int PLAN_HOLD    = 3;
+
+  typedef struct {
+    int      kind;
+    int      sclk_edge;
+    realtime delay;
+    int      cycles;
+  } clock_plan_t;
+
+  // After rising edge sclk_edge of the next transfer (0 is the fall of chip
+  // select) and a further delay, the clock is held or released. A burst
+  // holds it again after the given number of rising edges.
+  task automatic apply_plan(clock_plan_t plan);
+    if (plan.kind == PLAN_NONE)
+      return;
+    @(negedge spi_cs_n);
+    repeat (plan.sclk_edge)
+      @(posedge spi_sclk);
+    #(plan.delay);
+    if (plan.kind == PLAN_HOLD) begin
+      core_held = 1;
+      return;
+    end
+    core_held = 0;
+    if (plan.kind == PLAN_BURST) begin
+      repeat (plan.cycles) @(posedge clk_core);
+      core_held = 1;
+    end
+  endtask
+
+  // A READ sends its request on edge 8 and launches word 0 on edge 16, so
+  // most plans act between the two.
+  function automatic clock_plan_t make_plan(int kind, int first_edge, int last_edge);
+    clock_plan_t plan;
+    plan.kind = kind;
+    plan.sclk_edge = $urandom_range(first_edge, last_edge);
+    plan.delay = real'($urandom_range(0, 33000)) / 1000.0;
+    plan.cycles = $urandom_range(1, 16);
+    return plan;
+  endfunction
+
+  function automatic clock_plan_t read_plan(int words);
+    case ($urandom_range(0, 5))
+      0:       return make_plan(PLAN_NONE, 0, 0);
+      1:       return make_plan(PLAN_RELEASE, 0, 15);
+      2:       return make_plan(PLAN_RELEASE, 8, 16 + 8 * words);
+      3:       return make_plan(PLAN_BURST, 8, 15);
+      4:       return make_plan(PLAN_BURST, 0, 16 + 8 * words);
+      default: return make_plan(PLAN_HOLD, 0, 16 + 8 * words);
+    endcase
+  endfunction
+
+  function automatic clock_plan_t write_plan(int words);
+    case ($urandom_range(0, 5))
+      0, 1, 2: return make_plan(PLAN_NONE, 0, 0);
+      3:       return make_plan(PLAN_RELEASE, 0, 8 + 8 * words);
+      4:       return make_plan(PLAN_BURST, 0, 8 + 8 * words);
+      default: return make_plan(PLAN_HOLD, 0, 8 + 8 * words);
+    endcase
+  endfunction
+
+  // A word is the image's or zero, and after a zero word in place of a
+  // nonzero one the rest of the transfer is zero.
+  task automatic check_stopped_read(string what, int region, int first, int count, clock_plan_t plan, bit exact);
+    bit [31:0] data[$];
+    bit [31:0] expected;
+    bit        late;
+
+    fork
+      apply_plan(plan);
+      host.read(region_address(region, first), count, data);
+    join
+    stop_reads++;
+
+    late = 0;
+    foreach (data[i]) begin
+      expected = image_word(region, first + i);
+      if (late)
+        expect_equal($sformatf("%s: %s word %0d, word %0d of a read after a zero word", what, region_name(region),
+                               first + i, i), data[i], 0);
+      else if (exact || data[i] != 0 || expected == 0)
+        expect_equal($sformatf("%s: %s word %0d, word %0d of a %0d-word read (plan %0d at edge %0d, %0d cycles)",
+                               what, region_name(region), first + i, i, count, plan.kind, plan.sclk_edge,
+                               plan.cycles), data[i], expected);
+      else
+        late = 1;
+      if (late)
+        stop_words_zero++;
+      else
+        stop_words_served++;
+    end
+  endtask
+
+  task automatic write_stopped(int region, int first, int count, clock_plan_t plan);
+    bit [31:0] burst[$];
+    for (int i = 0; i < count; i++) begin
+      burst.push_back(stop_value(region, first + i));
+      store_word(region, first + i, burst[i]);
+    end
+    fork
+      apply_plan(plan);
+      host.write(region_address(region, first), burst);
+    join
+  endtask
+
+  function automatic int stop_target(int region);
+    case (region)
+      0:       return $urandom_range(1, LIST_WORDS - 8);
+      1:       return $urandom_range(1, STOP_BITMAP_WORDS - 8);
+      default: return stop_registers[$urandom_range(0, stop_registers.size() - 2)];
+    endcase
+  endfunction
+
+  // Each phase starts with the clock running and the write queue empty, and
+  // writes at most four words, so no word finds the queue full.
+  task automatic clock_stop_phase(int phase);
+    int          region;
+    int          first;
+    int          words;
+    int          second;
+    int          low;
+    int          high;
+    int          start;
+    int          count;
+    clock_plan_t plan;
+    string       what;
+
+    region = phase % 3;
+    words = $urandom_range(1, 2);
+    first = stop_target(region);
+    if (region == 2 && first == 4)
+      words = 1;
+    what = $sformatf("clock stop phase %0d", phase);
+
+    core_held = 0;
+    #(30 * core_period);
+    core_held = ($urandom_range(0, 3) != 0);
+    #(real'($urandom_range(0, 200)));
+
+    // one or two writes, at most four words
+    write_stopped(region, first, words, write_plan(words));
+    low = first;
+    high = first + words - 1;
+    if ($urandom_range(0, 1)) begin
+      second = (region == 2) ? 8 + $urandom_range(0, 2) : first + words + $urandom_range(0, 2);
+      write_stopped(region, second, 2, write_plan(2));
+      low = (second < low) ? second : low;
+      high = (second + 1 > high) ? second + 1 : high;
+    end
+
+    // reads with the clock held, released or both
+    for (int i = $urandom_range(1, 4); i > 0; i--) begin
+      start = low - $urandom_range(0, 1);
+      count = high - start + 1 + $urandom_range(0, 1);
+      check_stopped_read(what, region, start, count, read_plan(count), 0);
+    end
+
+    // running again before the read
+    core_held = 0;
+    #(real'($urandom_range(0, 300)));
+    plan = make_plan(PLAN_NONE, 0, 0);
+    check_stopped_read({what, ", clock running"}, region, low, high - low + 1, plan, 1);
+  endtask
+
+  // The clock is held from before a write until the read that follows has
+  // sent its request, and then runs for the given number of cycles only.
+  task automatic clock_burst_phase(int region, int cycles);
+    int          first;
+    clock_plan_t plan;
+    string       what;
+
+    what = $sformatf("%s write and read, clock held after a burst of %0d cycles", region_name(region), cycles);
+    first = stop_target(region);
+    core_held = 0;
+    #(30 * core_period);
+    core_held = 1;
+    #(real'($urandom_range(0, 200)));
+    write_stopped(region, first, 1, make_plan(PLAN_NONE, 0, 0));
+    plan = make_plan(PLAN_BURST, 8, 9);
+    plan.cycles = cycles;
+    check_stopped_read(what, region, first, 1, plan, 0);
+    core_held = 0;
+    check_stopped_read({what, ", clock running"}, region, first, 1, make_plan(PLAN_NONE, 0, 0), 1);
+  endtask
+
+  task automatic run_clock_stop();
+    bit [31:0] data[$];
+    bit [31:0] status;
+
+    bring_up();
+
+    // nonzero images
+    foreach (list_image[i])
+      list_image[i] = random_word();
+    write_list(0, LIST_WORDS);
+    foreach (bitmap_image[i])
+      bitmap_image[i] = random_word();
+    write_bitmap(0, STOP_BITMAP_WORDS);
+    host.read(REG_ID, 16, data);
+    foreach (data[i])
+      register_image[i] = data[i];
+    expect_equal("ID before the clock stops", register_image[0], ID_VALUE);
+
+    for (int phase = 0; phase < STOP_PHASES; phase++)
+      clock_stop_phase(phase);
+    for (int region = 0; region < 3; region++)
+      for (int cycles = 1; cycles <= 32; cycles++)
+        clock_burst_phase(region, cycles);
+    note($sformatf("%0d reads with the core clock stopped or restarted: %0d words served, %0d read as zero",
+                   stop_reads, stop_words_served, stop_words_zero));
+
+    // everything in place
+    core_held = 0;
+    #(30 * core_period);
+    check_list("list after the clock stops", 0, LIST_WORDS);
+    check_bitmap("bitmap after the clock stops", 0, STOP_BITMAP_WORDS);
+    host.read(REG_ID, 16, data);
+    foreach (data[i])
+      expect_equal($sformatf("register offset 0x%02h after the clock stops", 4 * i), data[i], register_image[i]);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS after the clock stops", status, 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1086,6 +1374,14 @@ module adak_dle_access_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "clock_stop") begin
+      run_clock_stop();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
     realtime period_ns;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1106,7 +1402,7 @@ module adak_dle_access_tb;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
 
-    if (!(test_name inside {"memories", "line_cycles", "bist_fault"}))
+    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop"}))
       fail($sformatf("unknown run %s", test_name));
     else begin
       run_started = 1;
