@@ -118,13 +118,13 @@ to_ns    = "workload_end_ns"
 # ---------------------------------------------------------------- benches
 # Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
 # against exact relations between lists and the line bound, BIST with stuck
-# macro bits, and reads with the core clock stopped
+# macro bits, reads with the core clock stopped, and engine resets near tokens
 [[extra_bench]]
 top       = "adak_dle_access_tb"
 files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_spi_host.sv", "tests/top/adak_dle_access_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
-             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24"]
+             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

@@ -1343,6 +1343,284 @@ module adak_dle_access_tb;
   endtask
 
   // ==========================================================================
+  // Engine reset around line tokens
+  // ==========================================================================
+
+  localparam realtime   LINE_NS           = SHORT_H_TOTAL * PIX_PERIOD;
+  localparam bit [23:0] RESET_CLEAR_COLOR = 24'h3C5A96;
+  localparam realtime   OPEN_END          = 1.0e12;
+
+  // A write takes effect within 8 core cycles of its last edge and a token
+  // is taken within 5 core cycles of its pixel clock edge. One more cycle
+  // covers the phase of the core clock.
+  localparam int WRITE_CYCLES = 9;
+  localparam int TOKEN_CYCLES = 6;
+
+  typedef enum int {
+    ROW_EITHER,
+    ROW_DRAWN,
+    ROW_CLEAR,
+    ROW_NEITHER
+  } row_kind_t;
+
+  bit        check_rows = 0;
+  bit [17:0] expected_rows [ACTIVE_HEIGHT][ACTIVE_WIDTH];
+  bit [17:0] row_pixels [ACTIVE_WIDTH];
+  realtime   token_time [ACTIVE_HEIGHT];
+  row_kind_t row_kind [ACTIVE_HEIGHT];
+  row_kind_t row_needed [ACTIVE_HEIGHT];
+  int        capture_row = -1;
+  int        pixel_count = 0;
+  bit        capture_de  = 0;
+  event      row_judged;
+  int        rows_drawn = 0;
+  int        rows_clear = 0;
+  int        rows_bound = 0;
+
+  // last edges of the writes that set and clear ENGINE_RESET
+  realtime reset_set[$];
+  realtime reset_clear[$];
+
+  function automatic string kind_name(row_kind_t kind);
+    case (kind)
+      ROW_DRAWN: return "drawn";
+      ROW_CLEAR: return "CLEAR_COLOR";
+      ROW_NEITHER: return "neither";
+      default: return "either";
+    endcase
+  endfunction
+
+  // Row r starts at the token of row r - 2 and is shown from the token of
+  // row r - 1. It must be CLEAR_COLOR when the bit is surely 1 while its
+  // start token is taken, and drawn when the bit is surely 0 from its start
+  // token until its show token has been taken.
+  function automatic row_kind_t needed_kind(int r, realtime token);
+    realtime start;
+    realtime shown;
+    bit      free;
+
+    if (r < 2)
+      return ROW_EITHER;
+    start = token_time[r - 2];
+    shown = token_time[r - 1];
+    if (shown - start < LINE_NS - 1.0 || shown - start > LINE_NS + 1.0 || token - shown > LINE_NS + 1.0)
+      return ROW_EITHER;
+
+    free = 1;
+    foreach (reset_set[i]) begin
+      if (reset_set[i] + WRITE_CYCLES * core_period <= start
+          && reset_clear[i] >= start + TOKEN_CYCLES * core_period)
+        return ROW_CLEAR;
+      if (reset_set[i] <= shown + TOKEN_CYCLES * core_period
+          && reset_clear[i] + WRITE_CYCLES * core_period >= start)
+        free = 0;
+    end
+    return free ? ROW_DRAWN : ROW_EITHER;
+  endfunction
+
+  function automatic void judge_row(int r, realtime token);
+    bit        drawn;
+    bit        clear;
+    int        wrong;
+    int        first_wrong;
+    row_kind_t kind;
+
+    if (r < 0 || r >= ACTIVE_HEIGHT)
+      return;
+    drawn = 1;
+    clear = 1;
+    wrong = 0;
+    first_wrong = -1;
+    for (int x = 0; x < ACTIVE_WIDTH; x++) begin
+      if (row_pixels[x] != expected_rows[r][x]) begin
+        drawn = 0;
+        wrong++;
+        if (first_wrong < 0)
+          first_wrong = x;
+      end
+      if (row_pixels[x] != rgb666(RESET_CLEAR_COLOR))
+        clear = 0;
+    end
+    kind = drawn ? ROW_DRAWN : clear ? ROW_CLEAR : ROW_NEITHER;
+    token_time[r] = token;
+    row_kind[r] = kind;
+    row_needed[r] = needed_kind(r, token);
+    if (kind == ROW_DRAWN)
+      rows_drawn++;
+    if (kind == ROW_CLEAR)
+      rows_clear++;
+    if (row_needed[r] != ROW_EITHER)
+      rows_bound++;
+
+    expect_equal($sformatf("pixels in row %0d", r), pixel_count, ACTIVE_WIDTH);
+    if (first_wrong < 0)
+      first_wrong = 0;
+    expect_true($sformatf("row %0d is neither the model's line nor CLEAR_COLOR: %0d pixels differ from the model, %s",
+                          r, wrong, $sformatf("the first at x %0d (0x%05h, expected 0x%05h)", first_wrong,
+                                              row_pixels[first_wrong], expected_rows[r][first_wrong])),
+                kind != ROW_NEITHER);
+    if (row_needed[r] != ROW_EITHER)
+      expect_true($sformatf("row %0d is %s, expected %s", r, kind_name(kind), kind_name(row_needed[r])),
+                  kind == row_needed[r] || kind == ROW_NEITHER);
+    -> row_judged;
+  endfunction
+
+  // The colour pins change on the rising edge and are sampled on the
+  // falling one. lcd_de falls at h = 800, eight pixel clocks after the token.
+  always @(negedge lcd_pclk) begin
+    if (check_rows) begin
+      if (!lcd_vsync)
+        capture_row = -1;
+      if (lcd_de) begin
+        if (!capture_de) begin
+          capture_row++;
+          pixel_count = 0;
+        end
+        if (pixel_count < ACTIVE_WIDTH)
+          row_pixels[pixel_count] = {lcd_r, lcd_g, lcd_b};
+        pixel_count++;
+      end else if (capture_de) begin
+        judge_row(capture_row, $realtime - PIX_PERIOD / 2.0 - 8 * PIX_PERIOD);
+      end
+      capture_de = lcd_de;
+    end
+  end
+
+  // Filled background, so that no drawn row looks like CLEAR_COLOR, then
+  // rows that differ in translucent bands, crossing lines and points
+  task automatic build_reset_scene(output int words);
+    int index;
+    index = 0;
+    list_image[index++] = cmd_color_rgb(24'h204060);
+    list_image[index++] = cmd_begin(PRIM_RECTS);
+    list_image[index++] = vertex_px(0, 0);
+    list_image[index++] = vertex_px(ACTIVE_WIDTH, ACTIVE_HEIGHT);
+    list_image[index++] = cmd_color_a(8'd150);
+    for (int band = 0; band < 8; band++) begin
+      list_image[index++] = cmd_color_rgb(24'($urandom));
+      list_image[index++] = vertex(16 * (40 + 90 * band), 16 * (60 * band) + 5);
+      list_image[index++] = vertex(16 * (200 + 70 * band), 16 * (60 * band + 50) + 11);
+    end
+    list_image[index++] = cmd_end();
+    list_image[index++] = cmd_color_a(8'd255);
+    list_image[index++] = cmd_line_width(20);
+    list_image[index++] = cmd_color_rgb(24'hE0C020);
+    list_image[index++] = cmd_begin(PRIM_LINES);
+    list_image[index++] = vertex(0, 0);
+    list_image[index++] = vertex(16 * 799, 16 * 479);
+    list_image[index++] = vertex(0, 16 * 479);
+    list_image[index++] = vertex(16 * 799, 16 * 200);
+    list_image[index++] = cmd_end();
+    list_image[index++] = cmd_point_size(16 * 7);
+    list_image[index++] = cmd_color_rgb(24'hF04080);
+    list_image[index++] = cmd_begin(PRIM_POINTS);
+    for (int point = 0; point < 24; point++)
+      list_image[index++] = vertex(16 * (17 + 33 * point) + 3, 16 * (11 + 19 * point) + 7);
+    list_image[index++] = cmd_end();
+    list_image[index++] = cmd_display();
+    words = index;
+  endtask
+
+  realtime write_lead;
+
+  task automatic write_at(realtime edge_time, bit [31:0] value);
+    if (edge_time - write_lead > $realtime)
+      #(edge_time - write_lead - $realtime);
+    reg_write(REG_CTRL, value);
+  endtask
+
+  // One reset around the token of the next row. The offsets are in core
+  // cycles from the token's pixel clock edge, and the clear may fall some
+  // lines later.
+  task automatic reset_trial(string what, int set_cycles, int clear_cycles, int lines);
+    realtime token;
+    int      v;
+    string   rows;
+
+    do
+      @(row_judged);
+    while (capture_row < 2 || capture_row + lines + 5 >= ACTIVE_HEIGHT);
+    v = capture_row + 1;
+    token = token_time[capture_row] + LINE_NS;
+
+    write_at(token + set_cycles * core_period, (1 << CTRL_DISPLAY_EN) | (1 << CTRL_ENGINE_RESET));
+    reset_set.push_back(last_sclk_rise);
+    reset_clear.push_back(OPEN_END);
+    write_at(token + lines * LINE_NS + clear_cycles * core_period, 1 << CTRL_DISPLAY_EN);
+    reset_clear[$] = last_sclk_rise;
+
+    while (capture_row < v + lines + 3)
+      @(row_judged);
+    rows = "";
+    for (int r = v + 1; r <= v + lines + 3; r++) begin
+      rows = {rows, $sformatf(" %0d %s", r, kind_name(row_kind[r]))};
+      if (row_needed[r] != ROW_EITHER)
+        rows = {rows, " (bound)"};
+      if (r < v + lines + 3)
+        rows = {rows, ","};
+    end
+    note($sformatf("%s: set %0.1f, clear %0.1f core cycles from the token of row %0d, rows%s", what,
+                   (reset_set[$] - token) / core_period, (reset_clear[$] - token) / core_period, v, rows));
+  endtask
+
+  task automatic run_engine_reset();
+    int        words;
+    bit [31:0] status;
+    int        offsets[$] = '{-40, -20, -10, -6, -4, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 20, 25, 30, 40,
+                              50, 60};
+
+    bring_up();
+    set_short_timing();
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_UNDERRUN);
+    reg_write(REG_CLEAR_COLOR, RESET_CLEAR_COLOR);
+    build_reset_scene(words);
+    write_list(0, words);
+
+    // reference rows
+    foreach (model.list[i])
+      model.list[i] = (i < words) ? list_image[i] : NOP;
+    model.clear_color = RESET_CLEAR_COLOR;
+    for (int r = 0; r < ACTIVE_HEIGHT; r++) begin
+      model.render_line(r);
+      for (int x = 0; x < ACTIVE_WIDTH; x++)
+        expected_rows[r][x] = model.pixel666(x);
+    end
+
+    // Chip select falls at once, so the last edge of a write follows its
+    // call by a fixed time.
+    host.random_gaps = 0;
+    write_lead = $realtime;
+    reg_write(REG_CLEAR_COLOR, RESET_CLEAR_COLOR);
+    write_lead = last_sclk_rise - write_lead;
+
+    check_rows = 1;
+    display_on();
+
+    // The clear follows the set by one write, about 60 core cycles.
+    foreach (offsets[i])
+      reset_trial("set near a token", offsets[i], offsets[i] + 62, 0);
+    foreach (offsets[i])
+      reset_trial("clear near a token", offsets[i] - 150, offsets[i], 0);
+    reset_trial("set inside the line", 150, 212, 0);
+    reset_trial("set inside the line", 400, 462, 0);
+
+    // over several lines
+    for (int i = 0; i < 6; i++)
+      reset_trial("held over several lines", $urandom_range(0, 100) - 40, $urandom_range(0, 100) - 40,
+                  $urandom_range(1, 5));
+
+    // undisturbed rows
+    repeat (8)
+      @(row_judged);
+    check_rows = 0;
+    note($sformatf("%0d rows drawn, %0d CLEAR_COLOR, %0d of them bound to one of the two", rows_drawn, rows_clear,
+                   rows_bound));
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.UNDERRUN after the engine resets", status[STATUS_UNDERRUN], 0);
+    expect_equal("irq with UNDERRUN enabled after the engine resets", irq, 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1382,10 +1660,20 @@ module adak_dle_access_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "engine_reset") begin
+      run_engine_reset();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
     realtime period_ns;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "memories";
+    if (test_name == "engine_reset")
+      watchdog_us = 12000.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -1402,7 +1690,7 @@ module adak_dle_access_tb;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
 
-    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop"}))
+    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop", "engine_reset"}))
       fail($sformatf("unknown run %s", test_name));
     else begin
       run_started = 1;
