@@ -953,28 +953,45 @@ module adak_dle_access_tb;
   always @(posedge irq)
     irq_rise = $realtime;
 
-  // The force sits on the read data of the kit's macro model, so the fault
-  // is behind every register of the design, as a defective bit cell would be.
+  // The stuck bit is forced by the binding at the end of this file, on the
+  // read data of the kit's macro model. The fault is behind every register
+  // of the design, as a defective bit cell would be.
+  int    stuck_flag     = -1;
+  string stuck_port     = "A";
+  int    stuck_position = 0;
+  bit    stuck_value    = 0;
+  int    stuck_changes  = 0;
+
+  // flag of the macro whose binding has this path
+  function automatic int macro_flag(string path);
+    string names[$];
+    string tail;
+    names.push_back("u_list_ram");
+    names.push_back("u_bmp_ram_0");
+    names.push_back("u_bmp_ram_1");
+    for (int buffer = 0; buffer < 2; buffer++)
+      for (int lane = 0; lane < 4; lane++)
+        names.push_back($sformatf("u_lb_%0d_%0d", buffer, lane));
+    foreach (names[i]) begin
+      tail = {names[i], ".u_macro.u_stuck"};
+      if (path.len() >= tail.len() && path.substr(path.len() - tail.len(), path.len() - 1) == tail)
+        return i;
+    end
+    fail($sformatf("stuck bit bound into an unknown macro %s", path));
+    return -1;
+  endfunction
+
+  function automatic bit stuck_at(int flag, string port, int position);
+    return flag == stuck_flag && port == stuck_port && position == stuck_position;
+  endfunction
+
   task automatic stick(int index, bit on);
-    case (index)
-      0: if (on) force dut.u_core.u_list_ram.u_macro.A_DOUT[17] = 1'b0;
-         else release dut.u_core.u_list_ram.u_macro.A_DOUT[17];
-      1: if (on) force dut.u_core.u_list_ram.u_macro.A_DOUT[30] = 1'b1;
-         else release dut.u_core.u_list_ram.u_macro.A_DOUT[30];
-      2: if (on) force dut.u_core.u_bmp_ram_0.u_macro.A_DOUT[3] = 1'b1;
-         else release dut.u_core.u_bmp_ram_0.u_macro.A_DOUT[3];
-      3: if (on) force dut.u_core.u_bmp_ram_1.u_macro.A_DOUT[58] = 1'b0;
-         else release dut.u_core.u_bmp_ram_1.u_macro.A_DOUT[58];
-      4: if (on) force dut.u_core.u_linebuf.u_lb_0_1.u_macro.A_DOUT[12] = 1'b1;
-         else release dut.u_core.u_linebuf.u_lb_0_1.u_macro.A_DOUT[12];
-      5: if (on) force dut.u_core.u_linebuf.u_lb_1_0.u_macro.A_DOUT[21] = 1'b0;
-         else release dut.u_core.u_linebuf.u_lb_1_0.u_macro.A_DOUT[21];
-      6: if (on) force dut.u_core.u_linebuf.u_lb_0_3.u_macro.B_DOUT[0] = 1'b1;
-         else release dut.u_core.u_linebuf.u_lb_0_3.u_macro.B_DOUT[0];
-      7: if (on) force dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[29] = 1'b0;
-         else release dut.u_core.u_linebuf.u_lb_1_2.u_macro.B_DOUT[29];
-      default: fail($sformatf("no stuck bit %0d", index));
-    endcase
+    stuck_flag = on ? stuck_bits[index].flag : -1;
+    stuck_port = stuck_bits[index].port;
+    stuck_position = stuck_bits[index].position;
+    stuck_value = stuck_bits[index].value;
+    stuck_changes++;
+    #(1.0);
   endtask
 
   function automatic string macro_name(int flag);
@@ -1710,3 +1727,54 @@ module adak_dle_access_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Stuck read bits, bound into the macro models of the kit
+// ============================================================================
+
+// Each binding reaches its macro by the module name, so the same bench runs
+// on the RTL and on a flattened netlist, whose instance names are escaped.
+module adak_dle_stuck_list ();
+  int here;
+  initial here = adak_dle_access_tb.macro_flag($sformatf("%m"));
+  for (genvar b = 0; b < 32; b++) begin : g_bit
+    always @(adak_dle_access_tb.stuck_changes)
+      if (adak_dle_access_tb.stuck_at(here, "A", b))
+        force RM_IHPSG13_1P_1024x32_c2_bm_bist.A_DOUT[b] = adak_dle_access_tb.stuck_value;
+      else
+        release RM_IHPSG13_1P_1024x32_c2_bm_bist.A_DOUT[b];
+  end
+endmodule
+
+module adak_dle_stuck_bitmap ();
+  int here;
+  initial here = adak_dle_access_tb.macro_flag($sformatf("%m"));
+  for (genvar b = 0; b < 64; b++) begin : g_bit
+    always @(adak_dle_access_tb.stuck_changes)
+      if (adak_dle_access_tb.stuck_at(here, "A", b))
+        force RM_IHPSG13_1P_1024x64_c2_bm_bist.A_DOUT[b] = adak_dle_access_tb.stuck_value;
+      else
+        release RM_IHPSG13_1P_1024x64_c2_bm_bist.A_DOUT[b];
+  end
+endmodule
+
+module adak_dle_stuck_line_buffer ();
+  int here;
+  initial here = adak_dle_access_tb.macro_flag($sformatf("%m"));
+  for (genvar b = 0; b < 32; b++) begin : g_bit
+    always @(adak_dle_access_tb.stuck_changes)
+      if (adak_dle_access_tb.stuck_at(here, "A", b))
+        force RM_IHPSG13_2P_256x32_c2_bm_bist.A_DOUT[b] = adak_dle_access_tb.stuck_value;
+      else
+        release RM_IHPSG13_2P_256x32_c2_bm_bist.A_DOUT[b];
+    always @(adak_dle_access_tb.stuck_changes)
+      if (adak_dle_access_tb.stuck_at(here, "B", b))
+        force RM_IHPSG13_2P_256x32_c2_bm_bist.B_DOUT[b] = adak_dle_access_tb.stuck_value;
+      else
+        release RM_IHPSG13_2P_256x32_c2_bm_bist.B_DOUT[b];
+  end
+endmodule
+
+bind RM_IHPSG13_1P_1024x32_c2_bm_bist adak_dle_stuck_list        u_stuck ();
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist adak_dle_stuck_bitmap      u_stuck ();
+bind RM_IHPSG13_2P_256x32_c2_bm_bist  adak_dle_stuck_line_buffer u_stuck ();
