@@ -1,5 +1,5 @@
 // ============================================================================
-// adak_dle_access_tb.sv  Host read-back and line cycle counts
+// adak_dle_access_tb.sv  Host access, BIST faults, clock stops and engine resets
 // ============================================================================
 
 `timescale 1ns/1ps
