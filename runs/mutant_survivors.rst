@@ -175,3 +175,64 @@ collar's fail flag held at 0 by hand it fails
 (``list bit 31 stuck at 1: fail 00000000000, expected 00000000001``). The
 march check of the own checks also injects a stuck bit into each macro of
 the final netlist.
+
+Access Bench, Three More Runs (M3)
+==================================
+
+The access bench gained three runs, written from the interface
+specification (sections 3.5, 8.3, 9 and 10.4) and named in the sign-off
+configuration:
+
+* ``bist_fault`` runs the BIST over SPI without a fault, then once for
+  each of eight stuck read-data bits (the list macro twice, each bitmap
+  bank, two line-buffer macros on port A and two on port B), then again
+  after the fault is released. Each fault run must end with BIST_DONE and
+  exactly that macro's FAIL bit. The bits are forced from small modules
+  bound into the kit's three macro models, because the mutant check builds
+  the bench against a flattened netlist with escaped instance names. Each
+  module finds its macro from its own instance path, and a run fails if a
+  module is bound into a macro that it does not know.
+* ``clock_stop`` holds ``clk_core``, releases it or runs it in short bursts
+  at chosen SCLK edges around list, bitmap and register writes and READs,
+  in 90 random phases and in a sweep that restarts the clock 1 to 32 cycles
+  after a READ's request edge. Every word read must be the last written
+  data or zero, with only zeros after a zero word, and a READ with the
+  clock running again must return the written data.
+* ``engine_reset`` sets ENGINE_RESET at 25 offsets from 40 core cycles
+  before a line token to 60 after it and clears it at 25 offsets, sets it
+  twice inside a line and holds it over one to five lines, at the shortest
+  panel timing. Every row must be the reference model's line or
+  CLEAR_COLOR, a row whose line came due while the bit was set must be
+  CLEAR_COLOR, and UNDERRUN must stay 0. Within about nine core cycles of a
+  token either outcome is accepted, since the token's synchronization
+  leaves the cycle open.
+
+Mutant 28, applied by hand, fails ``bist_fault`` on both list cases
+(``BIST_RESULT 0x10000, expected 0x10001``), and mutant 101 fails
+``clock_stop`` when the clock runs 9 to 11 cycles after the request and then
+stops, where it reads a stale list word. The false answer is held for only
+about three core cycles before the real one replaces it, so the random
+phases never caught it. A wrong expected colour and a swapped row kind,
+planted in a scratch copy of the bench, each made ``engine_reset`` fail. No
+offset of the engine reset gave a row that was neither drawn nor
+CLEAR_COLOR, so the drawing that an engine reset near a token wastes does
+not show at the pins.
+
+Run M3 (commit 45c57f0, ``--only lock,design,bench,coverage,mutants``, 4
+jobs, 9.6 minutes) gave the figures in the following table.
+
+=============================  ===========  ===========  ===================
+Benches                        General      Control      Lines, branches
+=============================  ===========  ===========  ===================
+Locked testbench (W8)          28 of 30     15 of 20     99.47 %, 98.49 %
+Locked and access benches      29 of 30     16 of 20     99.59 %, 98.79 %
+(R13)
+Locked and access benches,     30 of 30     17 of 20     99.82 %, 99.10 %
+five runs (M3)
+=============================  ===========  ===========  ===================
+
+The survivors are 93, 95 and 106, the three that are judged equivalent by
+reading. Mutant 95 leaves the blend writes of an abandoned line uncancelled,
+and ``engine_reset`` does not catch it, since those writes land in a buffer
+that is cleared before reuse. At a release the locked testbench alone
+counts, and its figures stay those of W8.

@@ -78,7 +78,7 @@ Power on the reference workload at the typical corner splits as follows
 | Seal ring and fill | included | included | W8 |
 | DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1 GDS, not run on 1.2 | W8, X1 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (locked testbench, as a release counts) | W8 |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the locked testbench, and 29 of 30, 16 of 20 with the access bench as well | W8, R13 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the locked testbench, as a release counts; 30 of 30, 17 of 20 with the access bench's five runs as well | W8, M3 |
 
 ## Closed and open
 
@@ -99,7 +99,10 @@ taken the kit's open-source rules, which read 2.4 times the wire
 capacitance and gave a slow view 6.5 ns short of 103 MHz); a delay
 simulation of the final netlist at every corner (run D2); and an own check,
 `make bist-clock`, that takes the BIST reads again from the macros' BIST
-clock pins, which the kit's SRAM Liberty does not time (worst +0.703 ns).
+clock pins, which the kit's SRAM Liberty does not time (worst +0.703 ns);
+and three runs of the access bench, for the BIST with stuck macro bits,
+reads with the core clock stopped and engine resets near line tokens, which
+bring the mutant check to 30 of 30 and 17 of 20 outside a release (run M3).
 
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
@@ -127,11 +130,11 @@ Open, and listed with their reasons:
   source. The fetch unit and the blend lanes still hold most of the excess.
 - **Mutants**: the release run kills 28 of 30 general and 15 of 20 control
   mutants, above the check's bars but below 1.0's 30 and 16 and 1.1's 29
-  and 15. Four survivors are real faults that the unit benches or the
-  access bench catch: a list read answered as an unused address, which
-  shows only below the rated core clock; a bit of the line-cycle count; a
-  host list write that captures a read answer, which shows only with the
-  core clock stopped; and the list collar's fail flag held at 0. Three are
+  and 15, because a release counts the locked testbench alone. With the
+  access bench's five runs, the check kills 30 of 30 and 17 of 20 (run M3):
+  the list collar's fail flag held at 0 and a host list write that captures
+  a read answer are now caught at the pins, by a BIST run with stuck macro
+  bits and by reads with the core clock stopped. The three survivors are
   1.0's, judged equivalent by reading (`runs/mutant_survivors.rst`).
 - **Host path bench**: its first-access case fails on 7 of 40 seeds (not
   on seed 1, which `make unit` runs), on 1.0, 1.1 and 1.2 alike. It was
@@ -150,7 +153,9 @@ Open, and listed with their reasons:
   ENGINE_RESET is 1, and an engine reset in the few cycles between a token
   and its start marks that line lost even where the engine then draws it.
   The line is shown as CLEAR_COLOR, as interface section 10.4 allows, but
-  the drawing is wasted. This was found by reading and is not tested.
+  the drawing is wasted. The access bench's `engine_reset` run sweeps the
+  reset around tokens and finds every row drawn or CLEAR_COLOR as the
+  interface requires, so the waste does not show at the pins.
 - **Four-state check**: it misses an unreset register whose next value
   comes from registers that are reset (`runs/own_checks.rst`).
 - **Delay simulation**: the BIST and a short display case now run on the
