@@ -199,6 +199,21 @@ drc-extra: $(FINAL_GDS) $(FINAL_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff_drc_extra
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Equivalence of the surviving control mutants with the RTL, one proof at a
+# time on one thread, each given MUTANT_MINUTES. Any entry of
+# tests/formal/mutants.toml may be named, such as MUTANT_PROOFS=107 for a
+# mutant that the benches kill. The target fails unless every proof passes.
+MUTANT_PROOFS  ?= 93 95 106 95.core 106.core
+MUTANT_MINUTES ?= 45
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tests/formal/prove.py $(MUTANT_PROOFS) --minutes $(MUTANT_MINUTES) --out $(BUILD)/formal
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
