@@ -338,10 +338,12 @@ def prove_bit_level(mutant, work, budget):
         log(f"  COUNTEREXAMPLE  outputs differ in frame {found.group(1)} after {spent:.0f} s, "
             f"trace {work / 'trace.vcd'}")
         return 1
-    if timed_out or not re.search(r"No output asserted in \d+ frames", text):
-        reached = re.findall(r"in frame (\d+)", text)
-        frames = f"frame {reached[-1]}" if reached else "no frame"
-        log(f"  no difference up to {frames} of {depth} after {spent / 60:.1f} minutes")
+    # On its time limit bmc3 still reports the frames it finished.
+    finished = re.search(r"No output asserted in (\d+) frames", text)
+    frames = int(finished.group(1)) if finished else 0
+    if timed_out or frames < depth:
+        log(f"  no difference in the first {frames} of {depth} frames "
+            f"after {spent / 60:.1f} minutes")
         if "base_share" not in mutant:
             return 2
     else:
