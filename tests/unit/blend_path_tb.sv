@@ -621,6 +621,40 @@ module blend_path_tb;
     end
   endfunction
 
+  // A line-buffer macro's port A reads only in a cycle in which the engine
+  // or the scanout names it, so its capture register holds its word from
+  // one read to the next. Sampled at the falling edge: the names sampled two
+  // falling edges ago belong to the rising edge whose read the register now
+  // holds.
+  bit                          hold_check_on;
+  bit [1:0][LANES-1:0]         named_q1;
+  bit [1:0][LANES-1:0]         named_q2;
+  logic [1:0][LANES-1:0][31:0] lb_q_last;
+  int                          count_hold;
+  int                          count_hold_read;
+
+  always @(negedge clk) begin
+    bit [1:0][LANES-1:0] named;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        named[buffer][lane] = (rd_en[lane] === 1'b1 && rd_buf[lane] === 1'(buffer))
+                              || (scan_rd_en === 1'b1 && scan_rd_buf === 1'(buffer));
+        if (hold_check_on && !named_q2[buffer][lane]) begin
+          count_hold++;
+          if (lb_q[buffer][lane] !== lb_q_last[buffer][lane]) begin
+            report_error($sformatf("buffer %0d lane %0d port A word changed to %h from %h without a read",
+                                   buffer, lane, lb_q[buffer][lane], lb_q_last[buffer][lane]));
+          end
+        end else if (hold_check_on) begin
+          count_hold_read++;
+        end
+      end
+    end
+    named_q2  = named_q1;
+    named_q1  = named;
+    lb_q_last = lb_q;
+  end
+
   // ==========================================================================
   // Drivers
   // ==========================================================================
@@ -782,6 +816,7 @@ module blend_path_tb;
     end
     next_cycle();
     idle_inputs();
+    hold_check_on = 1'b1;
     read_back_all();
 
     // both buffers, with cancels
@@ -845,6 +880,9 @@ module blend_path_tb;
         report_error($sformatf("no write pair at distance %0d", distance));
       end
     end
+    if (count_hold == 0 || count_hold_read == 0) begin
+      report_error("port A hold between reads never checked");
+    end
     if (count_scissor_out == 0 || count_texel_drop == 0 || count_cancel == 0 || count_saturate == 0
         || count_other_buffer == 0) begin
       report_error("scissor, texel drop, cancel, saturation or buffer compare never exercised");
@@ -853,6 +891,7 @@ module blend_path_tb;
     $display("writes %0d, scanout reads %0d, cancels %0d, scissored %0d, texel drops %0d, other buffer %0d",
              count_writes, count_scan_reads, count_cancel, count_scissor_out, count_texel_drop,
              count_other_buffer);
+    $display("port A words checked for hold %0d, after a read %0d", count_hold, count_hold_read);
     $display("write pairs at distance 3..8+: %0d %0d %0d %0d %0d %0d",
              count_distance[3], count_distance[4], count_distance[5], count_distance[6],
              count_distance[7], count_distance[8]);
