@@ -202,12 +202,14 @@ drc-extra: $(FINAL_GDS) $(FINAL_DEF)
 # Mutant proofs
 # ----------------------------------------------------------------------------
 
-# Equivalence of the surviving control mutants with the RTL, one proof at a
-# time on one thread, each given MUTANT_MINUTES. Any entry of
-# tests/formal/mutants.toml may be named, such as MUTANT_PROOFS=107 for a
-# mutant that the benches kill. The target fails unless every proof passes.
-MUTANT_PROOFS  ?= 93 95 106 95.core 106.core
-MUTANT_MINUTES ?= 45
+# Miters of control mutants against their units, one proof at a time on one
+# thread, each given MUTANT_MINUTES. The target fails unless each proof gives
+# what tests/formal/mutants.toml expects (an undecided one never does). The
+# default list takes the three survivors of the sign-off mutant check and
+# four killed mutants, each under two minutes; 95.core and 106.core ask for
+# the whole core and stay undecided after hours.
+MUTANT_PROOFS  ?= 93 95 106 14 8 104 107
+MUTANT_MINUTES ?= 20
 
 .PHONY: mutant-proofs
 mutant-proofs:

@@ -416,17 +416,29 @@ def main():
     table = tomllib.loads((HERE / "mutants.toml").read_text())
     out = Path(options.out).resolve()
 
-    results = {}
+    # Each entry states what it must give: "equal" for a proof, "differ" for a
+    # counterexample. An undecided proof meets neither.
+    expected = {"equal": 0, "differ": 1}
     for number in options.mutants:
         if number not in table:
             sys.exit(f"mutant {number} is not listed in mutants.toml")
+        if table[number].get("expect") not in expected:
+            sys.exit(f"mutant {number}: expect must be \"equal\" or \"differ\"")
+
+    results = {}
+    for number in options.mutants:
         results[number] = prove(number, table[number], out, options.minutes * 60)
 
-    words = {0: "proved", 1: "counterexample", 2: "undecided"}
+    words = {0: "proved equal", 1: "counterexample", 2: "undecided"}
     log("")
+    misses = 0
     for number, status in results.items():
-        log(f"mutant {number:>4}  {words[status]}")
-    sys.exit(max(results.values()))
+        expect = table[number]["expect"]
+        met = status == expected[expect]
+        misses += not met
+        log(f"mutant {number:>8}  {words[status]:<15} expected {expect:<6} {'met' if met else 'MISSED'}")
+    log(f"{len(results) - misses} of {len(results)} as expected")
+    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":
