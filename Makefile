@@ -220,8 +220,9 @@ mutant-proofs:
 # ----------------------------------------------------------------------------
 
 # The function checks, the unit benches, the flow through placement with its
-# floorplan check, and the early sign-off of the placed design.
-ci: ci-signoff unit place check_floorplan equiv early
+# floorplan check, the early sign-off of the placed design and the mutant
+# proofs.
+ci: ci-signoff unit mutant-proofs place check_floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)/*

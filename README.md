@@ -183,7 +183,8 @@ Open, and listed with their reasons:
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, KLayout, the team's tools listed in
+`$FLOW_HOME`, Verilator, KLayout, Yosys with its solver scripts and ABC,
+Yices, the team's tools listed in
 `tools/README.rst`, and the sign-off command `signoff`, which judges the
 design and is not part of this repository.
 
@@ -191,7 +192,11 @@ The test command is `.ci/run`. It installs the plain packages it needs and
 runs `make ci` from an empty home folder: the function checks of `signoff`
 (design, bench, coverage, mutants), the unit benches, synthesis and
 placement with the floorplan and scan check, the equivalence proof of the
-placed netlist against the RTL, and the early sign-off of the placed design.
+placed netlist against the RTL, the early sign-off of the placed design, and
+`make mutant-proofs`, which builds a miter of each of seven control mutants
+against its unit and fails unless each proof ends as
+`tests/formal/mutants.toml` expects (proved equal or a counterexample; an
+undecided proof fails).
 
 `make signoff` rebuilds everything from the checkout: synthesis, the layout
 to a routed database, the ECO stage, the final DEF and GDS with seal ring
