@@ -227,6 +227,13 @@ says    = "xprop: lcd_hsync is x at"
 needs   = ["build/flow/final/adak_dle.v"]
 
 [[fault]]
+name    = "unreset_irq"
+build   = "python3 tests/faults/drop_irq_reset.py build/flow/final/adak_dle.v build/flow/final/adak_dle.v"
+command = "make xprop-netlist CHECK_NETLIST=build/flow/final/adak_dle.v"
+says    = "xprop: irq with the clocks stopped is x at"
+needs   = ["build/flow/final/adak_dle.v"]
+
+[[fault]]
 name    = "short_scan_chain"
 build   = "python3 tests/faults/bypass_scan_flop.py build/flow/final/adak_dle.v build/flow/final/adak_dle.v --chain 1"
 command = "make scan-shift CHECK_NETLIST=build/flow/final/adak_dle.v"

@@ -9,6 +9,8 @@ module xprop_tb;
   localparam realtime CORE_PERIOD    = 9.708;
   localparam realtime PIX_PERIOD     = 30.03;
   localparam realtime RESET_MIN      = 20.0;
+  localparam realtime STOPPED_ASSERT = 5.0;
+  localparam realtime STOPPED_CHECK  = 10.0;
   localparam realtime RELEASE_MAX    = 33.3;
   localparam int      SAMPLE_CYCLES  = 12000;
   localparam int      REPORT_LIMIT   = 10;
@@ -25,7 +27,7 @@ module xprop_tb;
 
   logic       clk_core  = 0;
   logic       clk_pix   = 0;
-  logic       rst_n     = 0;
+  logic       rst_n     = 1;
   logic       test_mode = 0;
   logic       scan_en   = 0;
   wire        spi_sclk;
@@ -65,8 +67,18 @@ module xprop_tb;
     .spi_io   (spi_io)
   );
 
-  always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
-  always #(PIX_PERIOD / 2.0)  clk_pix  = !clk_pix;
+  // Both clocks stay low until the reset has been checked without them
+  bit clocks_on = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(PIX_PERIOD / 2.0) clk_pix = !clk_pix;
+  end
 
   // ==========================================================================
   // Sampling
@@ -80,15 +92,6 @@ module xprop_tb;
   logic    hsync_last;
   realtime select_high_since;
 
-  // Chip select is unknown while rst_n is low, and high from the release on.
-  // A released variable keeps its forced value, so it is set again.
-  initial begin
-    force host.spi_cs_n = 'x;
-    #(RESET_MIN);
-    release host.spi_cs_n;
-    host.spi_cs_n = 1;
-  end
-
   always @(posedge spi_cs_n)
     select_high_since = $realtime;
 
@@ -96,6 +99,19 @@ module xprop_tb;
     failures++;
     if (failures <= REPORT_LIMIT)
       $display("xprop: %s is %s at %0.3f ns, core cycle %0d after reset", signal, value, $realtime, samples);
+  endtask
+
+  // Reset values at the pins while rst_n is low
+  task automatic check_reset_values(string phase);
+    if (irq !== 1'b0)         report($sformatf("irq %s", phase), $sformatf("%b", irq));
+    if (lcd_de !== 1'b0)      report($sformatf("lcd_de %s", phase), $sformatf("%b", lcd_de));
+    if (lcd_r !== 6'd0)       report($sformatf("lcd_r %s", phase), $sformatf("%b", lcd_r));
+    if (lcd_g !== 6'd0)       report($sformatf("lcd_g %s", phase), $sformatf("%b", lcd_g));
+    if (lcd_b !== 6'd0)       report($sformatf("lcd_b %s", phase), $sformatf("%b", lcd_b));
+    if (lcd_hsync !== 1'b1)   report($sformatf("lcd_hsync %s", phase), $sformatf("%b", lcd_hsync));
+    if (lcd_vsync !== 1'b1)   report($sformatf("lcd_vsync %s", phase), $sformatf("%b", lcd_vsync));
+    if (lcd_pclk !== clk_pix) report($sformatf("lcd_pclk %s", phase), $sformatf("%b", lcd_pclk));
+    if (spi_io !== 4'bzzzz)   report($sformatf("spi_io %s", phase), $sformatf("%b", spi_io));
   endtask
 
   // Sampled mid-cycle, away from the edges on which the outputs move
@@ -129,10 +145,28 @@ module xprop_tb;
   initial begin
     logic [31:0] id;
 
+    // Chip select is unknown while rst_n is low, and high from the release
+    // on. A released variable keeps its forced value, so it is set again.
+    force host.spi_cs_n = 'x;
+
+    // The interface asserts every reset without a clock edge, so the reset
+    // values must reach the pins before either clock runs. A register left
+    // without its reset stays unknown here, even where one clock edge would
+    // load it from reset registers.
+    #(STOPPED_ASSERT);
+    rst_n = 0;
+    #(STOPPED_CHECK);
+    check_reset_values("with the clocks stopped");
+    clocks_on = 1;
     #(RESET_MIN);
+    check_reset_values("with the clocks running");
+
+    release host.spi_cs_n;
+    host.spi_cs_n = 1;
     rst_n = 1;
     checking = 1;
-    $display("xprop: rst_n low for %0.1f ns, released at %0.3f ns", RESET_MIN, $realtime);
+    $display("xprop: rst_n low for %0.1f ns, the first %0.1f ns with the clocks stopped, released at %0.3f ns",
+             STOPPED_CHECK + RESET_MIN, STOPPED_CHECK, $realtime);
 
     // The list is undefined at power-up, so word 0 gets DISPLAY before the
     // display is enabled. Otherwise the engine replays unknown commands.
