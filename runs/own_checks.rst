@@ -102,6 +102,8 @@ value comes from registers that are reset is known after one clock, whether
 it is reset or not. With the reset of the ``irq`` register tied off, the
 check still passed, so it shows an unreset register only where the register
 feeds back on itself or stays unknown for a cycle at a sampled output.
+The bench was changed after release 1.2 to close this (section Reset
+Values With the Clocks Stopped).
 
 Faults of the Sign-off Run
 --------------------------
@@ -228,3 +230,43 @@ caught all eight faults in 35 s::
 
 By hand, the script also failed on a report cut after two of the 19 macro
 ports (``FAIL  fast: 2 macro ports in ..., 19 expected``).
+
+Reset Values With the Clocks Stopped
+====================================
+
+The four-state check used to watch the control outputs from the release of
+the reset on, so it missed a register without a reset whose next value
+comes from registers that are reset: one clock edge makes it known. With
+the reset of the ``irq`` register tied off, the check passed.
+
+The interface asserts every reset without a clock edge (Adak-DLE Interface
+Specification, section 10.2) and gives the pins' values while ``rst_n`` is
+low (section 2). The bench (``tests/xprop_tb.sv``) now starts with both
+clocks held low, asserts ``rst_n`` 5 ns in, and 10 ns later compares every
+output with those values: ``irq``, ``lcd_de`` and the colours at 0, the syncs
+at 1, ``lcd_pclk`` equal to ``clk_pix`` and ``spi_io`` released. It does the
+same after 20 ns more with both clocks running, then releases the reset and
+goes on as before. An unreset register in a path to a pin now stays unknown
+at the first comparison.
+
+The case is planted as a fault of its own, in the following table.
+
+==================  =========================================  ==============================  ==============================================
+Fault               Damaged input                              Command                         Message
+==================  =========================================  ==============================  ==============================================
+unreset_irq         final netlist, reset of the ``irq``        ``make xprop-netlist``          ``xprop: irq with the clocks stopped is x at``
+                    register tied high
+==================  =========================================  ==============================  ==============================================
+
+On the 1.2 layout (final DEF equal to W8's) the RTL and the final netlist
+both pass. With the damaged netlist the check fails at 15 ns; the bench of
+before passes the same netlist. The ``unreset_counter`` fault still fails
+with its message, at core cycle 328 after the release. Run F3
+(``signoff run signoff/adak_dle.toml --only faults --out build/so_faults``)
+caught all nine faults in 30 s::
+
+    PASS  faults       9 of 9 items passed, 30 s
+
+The check still cannot see an unreset register that reaches no pin within
+the 12,000 sampled core cycles, or one whose unknown value is masked by a
+reset register at every output it reaches.

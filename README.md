@@ -102,7 +102,11 @@ simulation of the final netlist at every corner (run D2); and an own check,
 clock pins, which the kit's SRAM Liberty does not time (worst +0.703 ns);
 and three runs of the access bench, for the BIST with stuck macro bits,
 reads with the core clock stopped and engine resets near line tokens, which
-bring the mutant check to 30 of 30 and 17 of 20 outside a release (run M3).
+bring the mutant check to 30 of 30 and 17 of 20 outside a release (run M3). The
+four-state check now also compares the pins with their reset values while
+`rst_n` is low and both clocks are stopped, so a register left without its
+reset shows even where one clock edge would load it from reset registers
+(fault `unreset_irq`, run F3).
 
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
@@ -156,8 +160,6 @@ Open, and listed with their reasons:
   the drawing is wasted. The access bench's `engine_reset` run sweeps the
   reset around tokens and finds every row drawn or CLEAR_COLOR as the
   interface requires, so the waste does not show at the pins.
-- **Four-state check**: it misses an unreset register whose next value
-  comes from registers that are reset (`runs/own_checks.rst`).
 - **Delay simulation**: the BIST and a short display case now run on the
   final netlist with each corner's SDF and the cell models' timing checks
   (`make delay-sim`, run D2, all corners pass), but the scan modes, the
