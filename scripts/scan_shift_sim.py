@@ -5,14 +5,12 @@
 
 import argparse
 import os
-import re
 import shlex
 import subprocess
 from pathlib import Path
 
-from simulation import CHECKS, ROOT, design_files, fail, simulate
+from simulation import CHECKS, ROOT, SCAN_CHAINS, design_files, fail, scan_chain_lengths, simulate
 
-CHAINS = 4
 STAGES = ("3_place", "4_cts", "5_route", "6_final")
 
 parser = argparse.ArgumentParser()
@@ -61,38 +59,16 @@ print(f"scan_shift: netlist {netlist}")
 # Chain lengths
 # ------------------------------------------------------------------------------
 
-report = Path(options.report)
-if not report.is_file():
-    fail(f"scan report {report} does not exist")
-
-lengths = {}
-total = None
-for line in report.read_text().splitlines():
-    if match := re.match(r"\s*(\d+)\s+(\d+)\s+(\d+)\s+\S+\s+\S+\s*$", line):
-        lengths[int(match.group(1))] = int(match.group(2))
-    elif match := re.match(r"\s*Scan flops\s+(\d+)\s*$", line):
-        total = int(match.group(1))
-    elif not re.match(r"\s*$|\s*chain\s+flops\s|\s*Lockup latches\s|\s*Enable buffers\s", line):
-        fail(f"{report}: unparsed line '{line}'")
-
-if sorted(lengths) != list(range(CHAINS)):
-    fail(f"{report}: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
-if total != sum(lengths.values()):
-    fail(f"{report}: chain lengths add up to {sum(lengths.values())}, the report's total is {total}")
-
 # The report must belong to this netlist, so its scan flops are counted.
-# Spare scan flops stand apart from the chains, inputs tied.
-scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", netlist.read_text(), re.MULTILINE))
-if scan_flops != total:
-    fail(f"{netlist.name} has {scan_flops} scan flops, the report {total}; they are from different runs")
-print(f"scan_shift: chain lengths {[lengths[chain] for chain in range(CHAINS)]} from {report.name}")
+lengths = scan_chain_lengths(options.report, netlist)
+print(f"scan_shift: chain lengths {lengths} from {Path(options.report).name}")
 
 # ------------------------------------------------------------------------------
 # Flush
 # ------------------------------------------------------------------------------
 
 files = design_files(netlist) + [ROOT / "tests/scan_shift_tb.sv"]
-plusargs = [f"chain_length_{chain}={lengths[chain]}" for chain in range(CHAINS)]
+plusargs = [f"chain_length_{chain}={lengths[chain]}" for chain in range(SCAN_CHAINS)]
 simulate(f"scan_shift_{netlist.stem}", "scan_shift_tb", files, plusargs=plusargs, netlist=True, timeout=options.timeout,
          expect=r"^scan: PASS", prefix="scan")
-print(f"PASS  scan_shift: {CHAINS} chains flushed with spi_cs_n high and low")
+print(f"PASS  scan_shift: {SCAN_CHAINS} chains flushed with spi_cs_n high and low")

@@ -59,6 +59,41 @@ def design_files(netlist):
 
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+SCAN_CHAINS = 4
+
+
+def scan_chain_lengths(report, netlist):
+    """Chain lengths from the flow's scan report, which must match the netlist."""
+    report = Path(report)
+    if not report.is_file():
+        fail(f"scan report {report} does not exist")
+
+    lengths = {}
+    total = None
+    for line in report.read_text().splitlines():
+        if match := re.match(r"\s*(\d+)\s+(\d+)\s+(\d+)\s+\S+\s+\S+\s*$", line):
+            lengths[int(match.group(1))] = int(match.group(2))
+        elif match := re.match(r"\s*Scan flops\s+(\d+)\s*$", line):
+            total = int(match.group(1))
+        elif not re.match(r"\s*$|\s*chain\s+flops\s|\s*Lockup latches\s|\s*Enable buffers\s", line):
+            fail(f"{report}: unparsed line '{line}'")
+
+    if sorted(lengths) != list(range(SCAN_CHAINS)):
+        fail(f"{report}: chains {sorted(lengths)}, expected 0 to {SCAN_CHAINS - 1}")
+    if total != sum(lengths.values()):
+        fail(f"{report}: chain lengths add up to {sum(lengths.values())}, the report's total is {total}")
+
+    # Spare scan flops stand apart from the chains, inputs tied
+    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", Path(netlist).read_text(), re.MULTILINE))
+    if scan_flops != total:
+        fail(f"{Path(netlist).name} has {scan_flops} scan flops, the report {total}; they are from different runs")
+    return [lengths[chain] for chain in range(SCAN_CHAINS)]
+
+
+# ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
 
