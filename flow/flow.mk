@@ -246,7 +246,8 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/adak_dle.gds \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adak_dle_$(mode).sdc) \
                    $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v $(HANDOFF_DIR)/adak_dle_physical.v \
                    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).lib \
-                     $(HANDOFF_DIR)/adak_dle_$(corner).spef $(HANDOFF_DIR)/adak_dle_$(corner).sdf)
+                     $(HANDOFF_DIR)/adak_dle_$(corner).spef $(HANDOFF_DIR)/adak_dle_$(corner).sdf \
+                     $(HANDOFF_DIR)/adak_dle_$(corner)_shift.sdf)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -272,6 +273,13 @@ $(HANDOFF_DIR)/adak_dle_%.lib $(HANDOFF_DIR)/adak_dle_%.spef $(HANDOFF_DIR)/adak
 
 # The slow session also writes the abstract and the netlists.
 $(HANDOFF_DIR)/adak_dle.lef $(HANDOFF_DIR)/adak_dle.v $(HANDOFF_DIR)/adak_dle_physical.v: $(HANDOFF_DIR)/adak_dle_slow.lib
+
+# The SDF above is written in the functional mode, where scan_en and
+# test_mode are constants and their trees carry no delay. The test mode's SDF
+# comes from a session of its own on the same parasitics.
+$(HANDOFF_DIR)/adak_dle_%_shift.sdf: $(HANDOFF_DIR)/adak_dle_%.spef $(FLOW_SDC) $(FLOW_MK_DIR)/write_shift_sdf.tcl
+	$(flow_make) run RUN_SCRIPT=$(FLOW_MK_DIR)/write_shift_sdf.tcl RUN_LOG_NAME_STEM=write_shift_sdf_$* \
+	  CORNERS=$* VIEW_SPEF=$< VIEW_SDC=$(FLOW_SDC) VIEW_DB=$(FINAL_ODB) VIEW_SDF=$@ > /dev/null
 
 # ------------------------------------------------------------------------------
 # Chip-select reset race
