@@ -156,8 +156,14 @@ DELAY_CASES   ?=
 DELAY_NETLIST ?= $(HANDOFF_DIR)/adak_dle.v
 DELAY_SDF_DIR ?= $(HANDOFF_DIR)
 
+# The scan cases read the test mode's SDF, the others the functional one
+delay_scan     = $(if $(DELAY_CASES),$(filter shift capture,$(DELAY_CASES)),all)
+delay_func     = $(if $(DELAY_CASES),$(filter-out shift capture,$(DELAY_CASES)),all)
+DELAY_SDF      = $(foreach corner,$(DELAY_CORNERS),$(if $(delay_func),$(DELAY_SDF_DIR)/adak_dle_$(corner).sdf) \
+                   $(if $(delay_scan),$(DELAY_SDF_DIR)/adak_dle_$(corner)_shift.sdf))
+
 .PHONY: delay-sim
-delay-sim: $(DELAY_NETLIST) $(foreach corner,$(DELAY_CORNERS),$(DELAY_SDF_DIR)/adak_dle_$(corner).sdf)
+delay-sim: $(DELAY_NETLIST) $(DELAY_SDF)
 	python3 scripts/delay_sim.py --jobs 3 --netlist $(DELAY_NETLIST) --sdf-dir $(DELAY_SDF_DIR) \
 	  $(addprefix --corner ,$(DELAY_CORNERS)) $(addprefix --case ,$(DELAY_CASES))
 

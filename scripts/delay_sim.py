@@ -14,7 +14,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from simulation import CHECKS, ROOT, fail, kit_models
+from simulation import CHECKS, ROOT, SCAN_CHAINS, fail, kit_models, scan_chain_lengths
 
 # ------------------------------------------------------------------------------
 # Corners and cases
@@ -29,9 +29,14 @@ CORNERS = {
     "fast": ("min", 0.0),
 }
 
-DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display"]
+SCAN_CASES = ["shift", "capture"]
+DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display"] + SCAN_CASES
 MACROS = 11
 TWO_PORT = range(3, 11)
+
+# External delay of the scan inputs in the test mode, latest at the slow
+# corner and on the clock edge itself at the fast one
+SCAN_INPUT_DELAY = {"slow": 8.0, "typ": 4.0, "fast": 0.0, "zero": 8.0}
 
 # Checks that fire by design. The first stage of a synchronizer samples a
 # signal of another clock. The head register of a dual-clock FIFO loads the
@@ -44,8 +49,15 @@ EXPECTED = [
     (re.compile(r"\.u_sync_(rst_core|rst_pix|reset_pix)\.sync_q2\$"), re.compile(r"rec|rem")),
 ]
 
+# None of those applies in the test mode. Every tree runs from the clk_core
+# pad there, so the synchronizers and FIFO heads are timed like any other
+# flop, and rst_n is held high past the bypassed reset synchronizers.
+SCAN_EXPECTED = []
+
 
 def parse_case(case):
+    if case in SCAN_CASES:
+        return case, None
     if case == "clean":
         return "bist", None
     if case == "display":
@@ -54,7 +66,7 @@ def parse_case(case):
         macro, port = int(match.group(1)), match.group(2)
         if macro < MACROS and (port == "a" or macro in TWO_PORT):
             return "bist", (macro, port)
-    fail(f"unknown case {case}; the cases are clean, display and stuck_<macro><port>, e.g. stuck_9b")
+    fail(f"unknown case {case}; the cases are clean, display, shift, capture and stuck_<macro><port>, e.g. stuck_9b")
 
 
 def tool_setting(name):
@@ -147,16 +159,22 @@ COMPARED_ARCS = {
 }
 
 
-def compare_corners(sdf_dir, corners):
+# The functional SDF holds scan_en at a constant, so its pad and tree carry
+# no delay there. The scan cases read the test mode's SDF, and this arc tells
+# the two apart.
+SCAN_ENABLE_ARCS = {"u_pad_scan_en.u_cell": ["pad p2c"]}
+
+
+def compare_corners(sdf_dir, corners, suffix="", compared=COMPARED_ARCS):
     # A session that loads several corners can give one corner another's
     # delays, so each file must be slower than the next faster one.
     order = [corner for corner in ("slow", "typ", "fast") if corner in corners]
     if len(order) < 2:
         return True
-    values = {corner: read_arcs(sdf_dir / f"adak_dle_{corner}.sdf", COMPARED_ARCS) for corner in order}
+    values = {corner: read_arcs(sdf_dir / f"adak_dle_{corner}{suffix}.sdf", compared) for corner in order}
     print(f"  {'Arc':<52} " + " ".join(f"{corner:>7}" for corner in order))
     good = True
-    for instance, arcs in COMPARED_ARCS.items():
+    for instance, arcs in compared.items():
         for arc in arcs:
             row = [values[corner].get((instance, arc)) for corner in order]
             print(f"  {instance + ' ' + arc:<52} " + " ".join("      -" if v is None else f"{v:7.3f}" for v in row))
@@ -180,32 +198,79 @@ def violations(report):
     return rows
 
 
-def expected(row):
-    return any(name.search(row["instance"]) and check.search(row["check"]) for name, check in EXPECTED)
+def expected(row, exceptions):
+    return any(name.search(row["instance"]) and check.search(row["check"]) for name, check in exceptions)
 
 
-def run_case(label, corner, case, netlist, sdf, bist_sdf, timeout):
+def read_response(path):
+    """Captured bits of each chain, output end first, as the bench wrote them."""
+    if not path.is_file():
+        return None
+    response = {}
+    for line in path.read_text().splitlines():
+        if match := re.fullmatch(r"chain (\d+) ([01xz]+)", line.strip()):
+            response[int(match.group(1))] = match.group(2)
+    return response if sorted(response) == list(range(SCAN_CHAINS)) else None
+
+
+def compare_response(captured, reference):
+    # A bit that is unknown without delays, mostly one behind an SRAM output,
+    # is counted and left out. Every known bit must match exactly.
+    figures = {"compared": 0, "wrong": 0, "unknown": 0}
+    wrong = []
+    for chain in range(SCAN_CHAINS):
+        if len(captured[chain]) != len(reference[chain]):
+            wrong.append(f"chain {chain} gave {len(captured[chain])} bits, the reference {len(reference[chain])}")
+            continue
+        for position, (want, got) in enumerate(zip(reference[chain], captured[chain])):
+            if want not in "01":
+                figures["unknown"] += 1
+                continue
+            figures["compared"] += 1
+            if got != want:
+                figures["wrong"] += 1
+                wrong.append(f"chain {chain} flop {position} from the output captured {got}, without delays {want}")
+    return figures, wrong
+
+
+def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, reference=None, seed=1):
+    # The corner "zero" runs without SDF, specify blocks or timing checks and
+    # gives the capture response that the corners are compared with.
     test, stuck = parse_case(case)
-    delays, input_delay = CORNERS[corner]
+    scan = case in SCAN_CASES
+    bench = "scan_delay_tb" if scan else "delay_sim_tb"
     work = CHECKS / f"{label}_{corner}_{case}"
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
 
-    files = kit_models() + [Path(netlist).resolve(), ROOT / "tests/delay_sim_tb.sv"]
-    (work / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
+    files = [str(path) for path in kit_models() + [Path(netlist).resolve(), ROOT / f"tests/{bench}.sv"]]
+    if corner == "zero":
+        files.insert(0, "+define+FUNCTIONAL")
+    (work / "files.f").write_text("\n".join(files) + "\n")
 
     report = work / "violations.tsv"
+    response = work / "response.txt"
     report.unlink(missing_ok=True)
-    scope = "delay_sim_tb.dut"
-    plusargs = [f"+test={test}", f"+spi_input_delay={input_delay}"]
+    response.unlink(missing_ok=True)
+    scope = f"{bench}.dut"
+    plusargs = [f"+test={test}"]
+    if scan:
+        plusargs += [f"+input_delay={SCAN_INPUT_DELAY[corner]}", f"+seed={seed}", f"+response={response}"]
+        plusargs += [f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)]
+    else:
+        plusargs += [f"+spi_input_delay={CORNERS[corner][1]}"]
     if stuck:
         plusargs += [f"+stuck_macro={stuck[0]}", f"+stuck_port={stuck[1]}"]
-    sdf_args = tool_setting("SIM_SDF_ARGS")
+
     arguments = shlex.split(tool_setting("SIM_CMD")) + shlex.split(os.environ.get("SIM_OPTIONS", ""))
-    arguments += shlex.split(sdf_args.format(delays=delays, scope=scope, sdf=sdf))
-    arguments += shlex.split(sdf_args.format(delays=delays, scope=scope, sdf=bist_sdf))
-    arguments += shlex.split(tool_setting("SIM_CHECK_ARGS").format(report=report))
-    arguments += ["-f", str(work / "files.f"), "--top-module", "delay_sim_tb"] + plusargs
+    if corner == "zero":
+        arguments += shlex.split(os.environ.get("SIM_NETLIST_OPTIONS", ""))
+    else:
+        sdf_args = tool_setting("SIM_SDF_ARGS")
+        for sdf in sdfs:
+            arguments += shlex.split(sdf_args.format(delays=CORNERS[corner][0], scope=scope, sdf=sdf))
+        arguments += shlex.split(tool_setting("SIM_CHECK_ARGS").format(report=report))
+    arguments += ["-f", str(work / "files.f"), "--top-module", bench] + plusargs
 
     log = work / "sim.log"
     (work / "command").write_text(" ".join(shlex.quote(argument) for argument in arguments) + "\n")
@@ -228,25 +293,49 @@ def run_case(label, corner, case, netlist, sdf, bist_sdf, timeout):
     if not any(line.startswith(f"delay: PASS test={test}") for line in text):
         faults.append("the bench printed no pass line")
 
-    summaries = [line for line in text if re.search(tool_setting("SIM_SDF_SUMMARY"), line)]
-    if len(summaries) < 2:
-        faults.append(f"{len(summaries)} of 2 SDF files were read")
-    elif match := re.search(tool_setting("SIM_SDF_MATCHED"), summaries[0]):
-        if match.group(1) != match.group(2):
-            faults.append(f"{match.group(1)} of {match.group(2)} SDF cells found in the netlist")
-    else:
-        faults.append("no cell count in the first SDF summary")
+    rows = []
+    if corner != "zero":
+        summaries = [line for line in text if re.search(tool_setting("SIM_SDF_SUMMARY"), line)]
+        if len(summaries) < len(sdfs):
+            faults.append(f"{len(summaries)} of {len(sdfs)} SDF files were read")
+        elif match := re.search(tool_setting("SIM_SDF_MATCHED"), summaries[0]):
+            if match.group(1) != match.group(2):
+                faults.append(f"{match.group(1)} of {match.group(2)} SDF cells found in the netlist")
+        else:
+            faults.append("no cell count in the first SDF summary")
 
-    rows = violations(report)
-    if rows is None:
-        faults.append("no timing check report")
-        rows = []
-    unexpected = [row for row in rows if not expected(row)]
+        rows = violations(report)
+        if rows is None:
+            faults.append("no timing check report")
+            rows = []
+    unexpected = [row for row in rows if not expected(row, SCAN_EXPECTED if scan else EXPECTED)]
     if unexpected:
         faults.append(f"{len(unexpected)} timing check violations beyond those expected by design")
 
-    return {"corner": corner, "case": case, "faults": faults, "text": text, "log": log,
-            "violations": len(rows), "unexpected": unexpected, "seconds": time.monotonic() - started}
+    figures = {}
+    wrong = []
+    if test == "shift":
+        for line in text:
+            if match := re.match(r"delay: chain \d+ .* (\d+) bits compared, (\d+) wrong", line):
+                figures["compared"] = figures.get("compared", 0) + int(match.group(1))
+                figures["wrong"] = figures.get("wrong", 0) + int(match.group(2))
+    elif test == "capture":
+        captured = read_response(response)
+        if captured is None:
+            faults.append("no capture response of four chains written")
+        elif corner == "zero":
+            figures = {"compared": 0, "wrong": 0,
+                       "unknown": sum(bit not in "01" for chain in captured.values() for bit in chain)}
+        elif reference is None:
+            faults.append("no response without delays to compare with")
+        else:
+            figures, wrong = compare_response(captured, reference)
+            if wrong:
+                faults.append(f"{len(wrong)} captured bits differ from the netlist without delays")
+
+    return {"corner": corner, "case": case, "faults": faults, "text": text, "log": log, "response": response,
+            "violations": len(rows), "unexpected": unexpected, "wrong": wrong, "figures": figures,
+            "seconds": time.monotonic() - started}
 
 # ------------------------------------------------------------------------------
 # Report
@@ -267,6 +356,8 @@ def print_outcome(outcome):
             print(f"  {line}")
     for row in outcome["unexpected"][:10]:
         print(f"  violation {row['check']} at {row['time']} in {row['instance']}")
+    for line in outcome["wrong"][:10]:
+        print(f"  {line}")
     for fault in outcome["faults"]:
         print(f"  {name}: {fault}")
 
@@ -284,6 +375,21 @@ def print_table(outcomes):
               f"{cycles:>11} {len(outcome['unexpected']):>10} {by_design:>9} {spi.replace(' to ', '-'):>14} "
               f"{panel.replace(' to ', '-'):>15} {outcome['seconds']:>8.0f}")
 
+
+def print_scan_table(outcomes):
+    print(f"  {'Corner':<7} {'Case':<8} {'Result':<7} {'Cycles':>6} {'Compared':>8} {'Wrong':>6} {'Unknown':>7} "
+          f"{'Violations':>10} {'By design':>9} {'Scan out (ns)':>15} {'Time (s)':>8}")
+    for outcome in outcomes:
+        text = outcome["text"]
+        figures = outcome["figures"]
+        cycles = figure(text, r"delay: clock stopped after (\d+) cycles")
+        scan_out = figure(text, r"scan output changes (\S+ to \S+) ns").replace(" to ", "-")
+        by_design = outcome["violations"] - len(outcome["unexpected"])
+        print(f"  {outcome['corner']:<7} {outcome['case']:<8} {'FAIL' if outcome['faults'] else 'pass':<7} "
+              f"{cycles:>6} {figures.get('compared', '-'):>8} {figures.get('wrong', '-'):>6} "
+              f"{figures.get('unknown', '-'):>7} {len(outcome['unexpected']):>10} {by_design:>9} "
+              f"{scan_out:>15} {outcome['seconds']:>8.0f}")
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -292,8 +398,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default=str(ROOT / "build/handoff/adak_dle.v"), help="final logic netlist")
     parser.add_argument("--sdf-dir", default=str(ROOT / "build/handoff"), help="folder of adak_dle_<corner>.sdf")
+    parser.add_argument("--scan-report", default=str(ROOT / "build/flow/reports/ihp-sg13g2/adak_dle/base/scan_chains.rpt"),
+                        help="the flow's scan chain report, for the shift and capture cases")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS), help="repeatable; slow and fast when left out")
     parser.add_argument("--case", action="append", help=f"repeatable; {', '.join(DEFAULT_CASES)} when left out")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the scan data")
     parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     options = parser.parse_args()
@@ -304,52 +413,93 @@ def main():
         parse_case(case)
     if not Path(options.netlist).is_file():
         fail(f"netlist {options.netlist} does not exist")
+    functional = [case for case in cases if case not in SCAN_CASES]
+    scan = [case for case in cases if case in SCAN_CASES]
     sdf_dir = Path(options.sdf_dir)
-    for corner in corners:
-        if not (sdf_dir / f"adak_dle_{corner}.sdf").is_file():
-            fail(f"no SDF {sdf_dir / f'adak_dle_{corner}.sdf'}")
+    ordered = True
+    if functional:
+        for corner in corners:
+            if not (sdf_dir / f"adak_dle_{corner}.sdf").is_file():
+                fail(f"no SDF {sdf_dir / f'adak_dle_{corner}.sdf'}")
+        print(f"SDF files in {sdf_dir}")
+        ordered = compare_corners(sdf_dir, corners)
 
-    print(f"SDF files in {sdf_dir}")
-    ordered = compare_corners(sdf_dir, corners)
+    lengths = None
+    if scan:
+        for corner in corners:
+            shift_sdf = sdf_dir / f"adak_dle_{corner}_shift.sdf"
+            if not shift_sdf.is_file():
+                fail(f"no test-mode SDF {shift_sdf}")
+            if not read_arcs(shift_sdf, SCAN_ENABLE_ARCS).get(("u_pad_scan_en.u_cell", "pad p2c")):
+                fail(f"{shift_sdf} gives the scan_en pad no delay, as an SDF written with scan_en held constant does")
+        print(f"Test-mode SDF files in {sdf_dir}")
+        ordered = compare_corners(sdf_dir, corners, "_shift", {**COMPARED_ARCS, **SCAN_ENABLE_ARCS}) and ordered
+        lengths = scan_chain_lengths(options.scan_report, options.netlist)
+        print(f"  scan chains of {', '.join(map(str, lengths))} flops from {options.scan_report}")
     if not ordered:
         print("  a faster corner is not faster on every arc above")
 
     # Runs are kept apart by the folder of their SDF files, so that a damaged
-    # copy does not overwrite the results of the hand-off views.
+    # copy does not overwrite the results of the hand-off views. The scan
+    # cases read the test mode's SDF whole, scan pin and lockup latch checks
+    # included.
     label = f"delay_{sdf_dir.resolve().name}"
     started = time.monotonic()
     inputs = {}
     for corner in corners:
         work = CHECKS / f"{label}_{corner}"
         work.mkdir(parents=True, exist_ok=True)
-        sdf = sdf_dir / f"adak_dle_{corner}.sdf"
-        inputs[corner] = (work / f"adak_dle_{corner}_func.sdf", work / "bist_clocks.sdf")
-        dropped = write_functional_sdf(sdf, inputs[corner][0])
-        macros = write_bist_clock_sdf(sdf, inputs[corner][1])
-        print(f"  {corner}: {dropped} scan pin and lockup latch checks left out, "
-              f"BIST clock access arcs of {macros} macros added")
+        inputs[corner] = {}
+        notes = []
+        if functional:
+            sdf = sdf_dir / f"adak_dle_{corner}.sdf"
+            inputs[corner]["func"] = [work / f"adak_dle_{corner}_func.sdf", work / "bist_clocks.sdf"]
+            dropped = write_functional_sdf(sdf, inputs[corner]["func"][0])
+            macros = write_bist_clock_sdf(sdf, inputs[corner]["func"][1])
+            notes.append(f"{dropped} scan pin and lockup latch checks left out of the functional copy")
+        if scan:
+            sdf = sdf_dir / f"adak_dle_{corner}_shift.sdf"
+            inputs[corner]["scan"] = [sdf.resolve(), work / "bist_clocks_shift.sdf"]
+            macros = write_bist_clock_sdf(sdf, inputs[corner]["scan"][1])
+        notes.append(f"BIST clock access arcs of {macros} macros added")
+        print(f"  {corner}: {', '.join(notes)}")
+
+    outcomes = []
+    reference = None
+    if "capture" in cases:
+        outcomes.append(run_case(label, "zero", "capture", options.netlist, [], options.timeout, lengths,
+                                 seed=options.seed))
+        if not outcomes[0]["faults"]:
+            reference = read_response(outcomes[0]["response"])
 
     runs = [(corner, case) for corner in corners for case in cases]
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_case, label, corner, case, options.netlist, *inputs[corner], options.timeout)
+        futures = [pool.submit(run_case, label, corner, case, options.netlist,
+                               inputs[corner]["scan" if case in SCAN_CASES else "func"], options.timeout,
+                               lengths, reference, options.seed)
                    for corner, case in runs]
-        outcomes = [future.result() for future in futures]
+        outcomes += [future.result() for future in futures]
     wall = time.monotonic() - started
 
     for outcome in outcomes:
         print_outcome(outcome)
     print()
-    print_table(outcomes)
-    print(f"  {len(runs)} runs, {options.jobs} at a time: wall time {wall:.0f} s")
+    functional = [outcome for outcome in outcomes if outcome["case"] not in SCAN_CASES]
+    scan = [outcome for outcome in outcomes if outcome["case"] in SCAN_CASES]
+    if functional:
+        print_table(functional)
+    if scan:
+        print_scan_table(scan)
+    print(f"  {len(outcomes)} runs, {options.jobs} at a time: wall time {wall:.0f} s")
     print()
 
     wrong = [f"{outcome['corner']} {outcome['case']}" for outcome in outcomes if outcome["faults"]]
     if wrong or not ordered:
-        reasons = ([f"{len(wrong)} of {len(runs)} runs wrong ({', '.join(wrong)})"] if wrong else []) + \
+        reasons = ([f"{len(wrong)} of {len(outcomes)} runs wrong ({', '.join(wrong)})"] if wrong else []) + \
                   ([] if ordered else ["corner delays out of order"])
         print(f"FAIL  delay_sim: {'; '.join(reasons)}")
         sys.exit(1)
-    print(f"PASS  delay_sim: {', '.join(cases)} at {', '.join(corners)} ({len(runs)} runs)")
+    print(f"PASS  delay_sim: {', '.join(cases)} at {', '.join(corners)} ({len(outcomes)} runs)")
 
 
 if __name__ == "__main__":
