@@ -484,12 +484,12 @@ def main():
     for outcome in outcomes:
         print_outcome(outcome)
     print()
-    functional = [outcome for outcome in outcomes if outcome["case"] not in SCAN_CASES]
-    scan = [outcome for outcome in outcomes if outcome["case"] in SCAN_CASES]
     if functional:
-        print_table(functional)
+        print_table([outcome for outcome in outcomes if outcome["case"] not in SCAN_CASES])
+        print()
     if scan:
-        print_scan_table(scan)
+        print_scan_table([outcome for outcome in outcomes if outcome["case"] in SCAN_CASES])
+        print()
     print(f"  {len(outcomes)} runs, {options.jobs} at a time: wall time {wall:.0f} s")
     print()
 
