@@ -128,6 +128,9 @@ SPEF                   ``adak_dle_fast.spef``       fast         all
 SDF                    ``adak_dle_slow.sdf``        slow         func
 SDF                    ``adak_dle_typ.sdf``         typical      func
 SDF                    ``adak_dle_fast.sdf``        fast         func
+SDF                    ``adak_dle_slow_shift.sdf``  slow         shift
+SDF                    ``adak_dle_typ_shift.sdf``   typical      shift
+SDF                    ``adak_dle_fast_shift.sdf``  fast         shift
 SDC                    ``adak_dle_func.sdc``        all          func
 SDC                    ``adak_dle_bist.sdc``        all          bist
 SDC                    ``adak_dle_shift.sdc``       all          shift
@@ -155,13 +158,21 @@ about 2.4 times the wire capacitance, and the layout does not meet 103 MHz
 with them. The fill is added to the GDS alone and is in neither the DEF
 (``build/flow/final/adak_dle.def``) nor the SPEF.
 
-Each SDF is written in the same session as its corner's timing model, from
-that corner's Liberty and SPEF, and ``make delay-sim`` runs the BIST and a
-short display case on the logic netlist with it. The models' timing checks
-are in force there. On the 1.2 layout it passed at all three corners (run
-D2), and the clock-to-output of ``irq`` reads 4.56, 2.73 and 1.85 ns at
-slow, typical and fast in the timing models at their smallest load and
-slew.
+Each functional SDF is written in the same session as its corner's timing
+model, from that corner's Liberty and SPEF, and ``make delay-sim`` runs the
+BIST and a short display case on the logic netlist with it. The models'
+timing checks are in force there. On the 1.2 layout it passed at all three
+corners (run D2), and the clock-to-output of ``irq`` reads 4.56, 2.73 and
+1.85 ns at slow, typical and fast in the timing models at their smallest
+load and slew.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` constant, so
+the functional SDF gives the ``scan_en`` pad and its buffer tree no delay,
+and it must not be used to simulate scan patterns. The shift SDF files are
+written from the shift constraints on the same SPEF, with ``scan_en`` free,
+and ``make delay-sim`` runs a scan shift and a capture pulse with them (run
+D3). The ``test_mode`` tree carries no delay in either file, because
+``test_mode`` is constant through a test session.
 
 The open items of the layout and sign-off are listed in the README, with the
 figures that each rests on.
