@@ -12,7 +12,8 @@ typical corners passed. The slow corner failed, because the hand-off SPEF of
 that corner held 2.5 times the wire capacitance that sign-off extracts, and
 with it the layout missed 103 MHz by 6.5 ns. The hand-off extraction was
 then changed to sign-off's rules, and run D2 passed at all three corners
-(section 7).
+(section 7). Run D3 added a scan shift and a capture pulse, which need an SDF
+of the test mode of their own (section 9).
 
 1 Method
 ========
@@ -209,7 +210,8 @@ The following were not run or not checked:
 
 * Any comparison of either set of extraction rules with a field solver or
   silicon. The rules of the views and of sign-off are the kit's choice.
-* The shift and capture modes, and scan through the chains, with delays.
+* The shift and capture modes, and scan through the chains, with delays
+  (run later, in D3, section 9).
 * Blending, bitmaps and the reference workload on the panel, more than two
   active lines, and the vertical sync pulse.
 * Other stuck bits than the two cases, other phases between the three
@@ -295,3 +297,169 @@ figures are slightly pessimistic. The check is one of the own checks of
 report cut short (two macro ports of 19 read), and the first case is a
 fault of every whole sign-off run.
 
+9 Scan Shift and Capture (D3)
+=============================
+
+9.1 Method
+----------
+
+Run D3 added two cases to ``make delay-sim``, ``shift`` and ``capture``,
+both on ``tests/scan_delay_tb.sv`` with the pin settings of the Adak-DLE
+Test Modes, section 1: ``test_mode`` at 1, ``rst_n`` high, the test clock
+on ``clk_core`` at 40 ns, and ``clk_pix`` and ``spi_sclk`` stopped. The scan
+inputs and ``scan_en`` change 8 ns after the rising edge at the pin at the
+slow corner, 4 ns at typical and on the edge itself at fast, within the
+external delay of the shift constraints. The scan outputs are strobed 32 ns
+after the edge, and a scan output that changes later than that fails the
+run. ``spi_io`` is driven weakly, so a pad that drives it shows as a
+difference. The clock starts after 200 ns, and eight idle clocks clear the
+clock gate and lockup latches before the pattern.
+
+``shift`` sends each chain a lone 1 in 1,887 zeros, a lone 0 in 1,887 ones,
+59 random 32-bit words and then random bits, 7,542 clocks with the idle
+ones, and compares every bit at ``lcd_r[3:0]`` once the chain has filled.
+The lone
+bits sit at the chain's own index, so no two chains carry the same data,
+and the clock at which the lone 1 leaves gives the length of each chain. A
+stuck, inverted, dropped or added flop, or two chains crossed, changes the
+bits at the output.
+
+``capture`` shifts 1,871 random bits into every chain, lowers ``scan_en``
+after the last shift edge, gives one clock with ``scan_en`` low, raises it
+and shifts the response out. The script first runs the same case on the
+same netlist without SDF, specify blocks or timing checks (corner ``zero``),
+and every corner's response must equal that one bit for bit. The 96 bits
+that are unknown without delays are counted and not compared. They are the
+port A capture registers of line buffer 1 lanes 0, 1 and 2, whose macros
+read words that were never written.
+
+Both cases read the test mode's SDF whole (section 9.2), so the checks on
+the scan data and enable pins and those of the lockup latches stay in. None
+of the exceptions of section 1 applies in the test mode. Every clock tree
+runs from the ``clk_core`` pad there, so the synchronizers and FIFO head
+registers are timed like any other flop, and ``rst_n`` is held high past
+the bypassed reset synchronizers. Any violation fails the run.
+
+9.2 Test-Mode SDF
+-----------------
+
+The first run of the two cases read the functional SDF. Shift passed at
+every corner, and capture passed at slow and typical. At fast, 2,813 of the
+7,382 compared bits differed from the netlist without delays, in every unit
+of the core, with no timing check violation. The same fast run with
+``scan_en`` and the scan data moved to 8 ns after the edge matched the
+netlist without delays in every bit. One flop of the scanout FIFO
+(``u_fifo.rd_data[50]``) showed the cause::
+
+   probe 75360.000 clkpin 1 sepin 0 sepad 0 CLK 0 SCE 1 D 1 SCD 0 Q 0
+   probe 75360.037 clkpin 1 sepin 0 sepad 0 CLK 0 SCE 0 D 1 SCD 0 Q 0
+   probe 75360.687 clkpin 1 sepin 0 sepad 0 CLK 1 SCE 0 D 1 SCD 0 Q 0
+   probe 75360.864 clkpin 1 sepin 0 sepad 0 CLK 1 SCE 0 D 1 SCD 0 Q 1
+
+``scan_en`` reached the flop 37 ps after the pin, 0.65 ns ahead of its
+clock, so the flop took its functional input on the last shift edge, and
+the capture edge, with ``scan_en`` back at 1, shifted. The check did not
+fire, because the change came well before the clock. The functional SDF is
+written with ``scan_en`` and ``test_mode`` held by case analysis, and the
+timing tool writes arcs from constant pins as zero, so the ``scan_en`` pad
+and its 1,069 buffers carried no delay (``(IOPATH pad p2c (0.000::0.000))``).
+
+``flow/write_shift_sdf.tcl`` now writes ``adak_dle_<corner>_shift.sdf`` for
+each corner from the shift constraints, where ``scan_en`` is free, on that
+corner's SPEF, and ``make handoff`` lists them. Every other arc compared in
+section 2 is the same in both files. The script refuses a test-mode SDF
+whose ``scan_en`` pad has no delay. The figures before and after are given
+in the following table.
+
+======================================================  ==============  =============
+Figure (fast corner)                                    Functional SDF  Test-mode SDF
+======================================================  ==============  =============
+``scan_en`` pad to core, rise and fall                  0 and 0 ns      0.056 and
+                                                                        0.251 ns
+``scan_en`` at ``rd_data[50]``, falling, after the pin  0.037 ns        1.737 ns
+Clock at ``rd_data[50]``, after the pin                 0.687 ns        0.687 ns
+Capture, inputs on the edge                             FAIL, 2,813     pass
+                                                        bits
+Capture, inputs 8 ns after the edge                     pass            not run
+======================================================  ==============  =============
+
+9.3 Results
+-----------
+
+``make delay-sim DELAY_CORNERS="slow typ fast"`` at commit 6fa7701, with
+the hand-off netlist and both sets of SDF files, ran all six cases at the
+three corners, 19 runs in 209 s, three at a time on one simulation thread
+each. Every run passed. The four functional cases gave the figures of D2
+(section 7) again, with no violation. The scan cases gave the results in
+the following table, where the scan output delay is measured at the pin
+from the rising edge of ``clk_core``.
+
+======  =======  ======  ======  ========  =====  ==========  =============  ========
+Corner  Case     Result  Clocks  Compared  Wrong  Violations  Scan out (ns)  Time (s)
+======  =======  ======  ======  ========  =====  ==========  =============  ========
+zero    capture  pass    3,751   -         -      -           -              2
+slow    shift    pass    7,542   22,658    0      0           8.495-10.318   68
+slow    capture  pass    3,751   7,382     0      0           8.495-10.318   62
+typ     shift    pass    7,542   22,658    0      0           5.027-6.269    62
+typ     capture  pass    3,751   7,382     0      0           5.027-6.269    67
+fast    shift    pass    7,542   22,658    0      0           3.307-4.129    62
+fast    capture  pass    3,751   7,382     0      0           3.307-4.129    55
+======  =======  ======  ======  ========  =====  ==========  =============  ========
+
+The lone 1 left every chain after exactly its length in the scan report
+(1,868, 1,870, 1,869 and 1,871 clocks), the same lengths as the zero-delay
+flush.
+
+9.4 Bad Inputs
+--------------
+
+The fast corner, where hold is tightest, was run with the bad inputs in the
+following table. The late clock is the leaf buffer
+``clkbuf_leaf_202_u_pad_clk_core_data_in`` (0.075 ns), written by
+``tests/faults/late_driver.py`` into a copy of the test-mode SDF. It drives
+six flops, among them ``u_fetch.u_decode.scissor_h[11]``, 900 flops from the
+output of chain 2, whose scan input comes from a flop on another leaf. The
+dropped flop is written by ``tests/faults/bypass_scan_flop.py``.
+
+==================================  ========  ======  ===================================
+Input                               Case      Result  Seen
+==================================  ========  ======  ===================================
+Leaf buffer at 0.2 or 0.3 ns        shift     pass    no violation, every bit right
+Leaf buffer at 0.4 ns               shift     FAIL    952 wrong bits at ``lcd_r[2]``, lone
+                                                      1 after 1,866 clocks, 1,425 setup
+                                                      violations at ``scissor_h[11]``
+Leaf buffer at 0.4 ns               capture   FAIL    1,080 bits differ, 1,317 violations
+Leaf buffer at 1.0 ns               shift     FAIL    944 wrong bits, lone 1 after 1,865
+                                                      clocks, 2 setup violations at
+                                                      ``u_setup.s1_valid``
+Flop left out of chain 1            shift     FAIL    981 wrong bits at ``lcd_r[1]``, lone
+                                                      1 after 1,869 clocks, no violation
+Functional SDF as the test-mode     capture   FAIL    refused before the run, the
+SDF                                                   ``scan_en`` pad has no delay
+==================================  ========  ======  ===================================
+
+At 0.4 ns the scan data of ``scissor_h[11]`` changes inside the setup
+window of its late clock, and the check fires 1,425 times. Two more flops on
+that leaf take their neighbour's new bit without a check, and the chain
+loses three bits. At 1.0 ns the data of four flops changes well before the
+late clock, so they take their neighbour's new bit with only two checks
+firing elsewhere, and the comparison at the output is what shows it. The first shift runs, before these,
+failed at bit 0 of chain 0 at every corner because the bench changed the
+first bit on the edge that was to take it. The bench now drives it one
+clock earlier, at the input delay.
+
+9.5 Not Checked
+---------------
+
+* One capture pattern, from one seed, with ``rst_n`` held high. No reset
+  pulse in capture and no transition fault pattern (two pulses at speed).
+* The 96 bits that are unknown without delays.
+* Wrong connections in capture. The capture reference is the same netlist,
+  so a logic fault shows in the shift case alone.
+* The ``test_mode`` tree, which carries no delay in either SDF, and entry
+  into and exit from the test mode.
+* The outputs other than ``lcd_r[3:0]`` in the test mode, and the enable
+  delay of the ``spi_io`` pads (section 6).
+* On-chip variation and crosstalk, which the SDF does not hold. The margin
+  of ``scan_en`` at the flops was not compared with the shift mode's static
+  timing.
