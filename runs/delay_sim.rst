@@ -390,10 +390,12 @@ The layout and its views were built by ``make handoff`` at commit 5cb748d,
 in a build folder of its own, and the test-mode SDF files were added from
 the same database and SPEF. The chain lengths and every functional figure
 below equal those of W8 and D2.
-``make delay-sim DELAY_CORNERS="slow typ fast"`` at commit 6fa7701, with
-that netlist and both sets of SDF files, ran all six cases at the three
-corners, 19 runs in 209 s, three at a time on one simulation thread
-each. Every run passed. The four functional cases gave the figures of D2
+``make delay-sim DELAY_CORNERS="slow typ fast"``, with that netlist and
+both sets of SDF files, ran all six cases at the three corners, 19 runs in
+209 s, three at a time on one simulation thread each. The same command was
+run again at commit f607557 on a layout built there (final DEF equal to
+W8's, test-mode SDF files equal byte for byte), with the same results in
+221 s. Every run passed. The four functional cases gave the figures of D2
 (section 7) again, with no violation. The scan cases gave the results in
 the following table, where the scan output delay is measured at the pin
 from the rising edge of ``clk_core``.
