@@ -62,6 +62,8 @@ D2     b84f16a     delay sim       -                -        -           -      
 F2     d0794ca-    faults          -                -        -           -         -      -            own_checks
 M3     45c57f0     mutants, five   -                -        -           -         -      -            mutant_survivors
                    runs
+F3     a6131ae     faults          -                -        -           -         -      -            own_checks
+D3     f607557     scan delay sim  -                -        -           -         -      -            delay_sim
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -69,8 +71,9 @@ failed. R12 and R13 are whole sign-off runs in a working tree at the named
 commit. M2 ran the mutant check with the locked testbench and the access
 bench. D1 and D2 simulated the 1.2 layout's netlist with the SDF of each
 corner, D2 with the views extracted by sign-off's rules, F2 ran the
-faults of the own checks alone, and M3 the mutant check with the access
-bench's five runs. Overflow is not given for R12 and later, whose router reports it
+faults of the own checks alone (F3 with the reset-value fault as well), M3
+the mutant check with the access bench's five runs, and D3 the scan shift
+and capture with the test-mode SDF of each corner. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and

@@ -21,7 +21,8 @@ synthesis through the ECO stage to the final GDS with seal ring and fill,
 and ended **SIGNOFF PASS** with 30 checks passed, DRC and LVS included, with
 nothing pending. The project's own checks all passed on the same layout and
 its netlist. The hand-off views were written again by `make handoff` at
-commit b84f16a from the same layout, with the extraction rules of sign-off.
+commit b84f16a from the same layout, with the extraction rules of sign-off,
+and an SDF of the test mode for each corner joined them at commit 89edc8e.
 
 The figures below come from run W8 at commit 64715c3 unless a row names
 another run. `runs/runs.rst` lists every run, and `runs/release_1_2.rst`
@@ -106,7 +107,12 @@ bring the mutant check to 30 of 30 and 17 of 20 outside a release (run M3). The
 four-state check now also compares the pins with their reset values while
 `rst_n` is low and both clocks are stopped, so a register left without its
 reset shows even where one clock edge would load it from reset registers
-(fault `unreset_irq`, run F3).
+(fault `unreset_irq`, run F3). A scan
+shift through every chain and one capture pulse now run with each corner's
+delays (run D3). They need an SDF of the test mode, which `make handoff`
+now writes beside the functional one, because the functional SDF gives the
+`scan_en` tree no delay: with it a fast-corner capture went wrong with no
+timing check firing.
 
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
@@ -160,12 +166,13 @@ Open, and listed with their reasons:
   the drawing is wasted. The access bench's `engine_reset` run sweeps the
   reset around tokens and finds every row drawn or CLEAR_COLOR as the
   interface requires, so the waste does not show at the pins.
-- **Delay simulation**: the BIST and a short display case now run on the
-  final netlist with each corner's SDF and the cell models' timing checks
-  (`make delay-sim`, run D2, all corners pass), but the scan modes, the
-  reference workload and blending were not simulated with delays, and a
-  macro clock several nanoseconds late is seen by neither the BIST nor the
-  timing checks (`runs/delay_sim.rst`).
+- **Delay simulation**: the BIST, a short display case, a scan shift
+  through every chain and one capture pulse run on the final netlist with
+  each corner's SDF and the cell models' timing checks (`make delay-sim`,
+  runs D2 and D3, all corners pass). The reference workload, blending,
+  reset and at-speed patterns in test mode were not simulated with delays,
+  and a macro clock several nanoseconds late is seen by neither the BIST
+  nor the timing checks (`runs/delay_sim.rst`).
 
 ## Repository
 
@@ -205,9 +212,9 @@ to a routed database, the ECO stage, the final DEF and GDS with seal ring
 and fill, then every check of the sign-off command on that layout, then the
 project's own checks on the same layout and its netlist. It fails if either
 fails. Other targets: `make eco` (the layout up to the final GDS),
-`make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, one SDC a
-mode), `make own-checks`, `make delay-sim` (the final netlist with each corner's
-SDF), `make pad-list`, `make drc-extra` (the kit's extra
+`make handoff` (GDS, LEF, Liberty, SPEF and an SDF for the functional and
+the test mode per corner, netlists, one SDC a mode), `make own-checks`, `make delay-sim` (the final netlist with each corner's
+SDF, functional and scan cases), `make pad-list`, `make drc-extra` (the kit's extra
 DRC rules alone, over five hours on one core for the longest part), `make synth-units`
 (the synthesis by unit). `build/` holds every result and
 is never committed.
