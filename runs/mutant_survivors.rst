@@ -236,3 +236,77 @@ reading. Mutant 95 leaves the blend writes of an abandoned line uncancelled,
 and ``engine_reset`` does not catch it, since those writes land in a buffer
 that is cleared before reuse. At a release the locked testbench alone
 counts, and its figures stay those of W8.
+
+Proofs of the Three Survivors (Q1, Q2)
+======================================
+
+The three survivors of run M3 had been judged equivalent by reading. That
+judgement was put to a solver with ``make mutant-proofs``
+(``tests/formal/prove.py``, entries in ``tests/formal/mutants.toml``). For
+each mutant the script applies the change to a scratch copy of the RTL,
+builds a miter of the original and the mutated unit, both started under
+reset, and runs either k-induction on the word-level model (with the
+helper invariants named in the entry, which are proved along with the
+outputs) or a bounded search and pdr on the bit-level model. Each entry
+states what it must give, a proof of equality or a counterexample; the
+script fails on any other end, an undecided one included.
+
+Run Q1 (commit cff75a0, one thread, 2 minutes 51 in all) gave the
+following results.
+
+======  ===============  ===============================================  =========
+Mutant  Unit             Result                                           Expected
+======  ===============  ===============================================  =========
+93      point_scale      proved equal by k-induction at depth 20, 1 s     equal
+95      blend_lane       lane 1's write enable differs in frame 6         differ
+106     line_buffer      buffer 1, lane 3 port A word differs at step 2   differ
+14      point_scale      differs at step 19 (killed mutant)               differ
+8       blend_lane       differs in frame 3 (killed mutant)               differ
+104     line_buffer      differs at step 2 (killed mutant)                differ
+107     fetch            differs in frame 8 (killed mutant)               differ
+======  ===============  ===============================================  =========
+
+Mutant 93 is equal to the RTL at the outputs of its unit from reset, so no
+test can catch it. The killed mutants show that each kind of miter can give
+a counterexample; with 93's expectation turned to ``differ`` in a scratch
+copy, the script reported the miss and exited 1.
+
+Mutants 95 and 106 were not equivalent at their units, so the reading was
+wrong there. Each was then applied to a scratch copy of the RTL and run in
+the blend path unit bench (``tests/unit/blend_path_tb.sv``):
+
+* Mutant 95 fails the bench as it stood, on seeds 1 to 5 (``lane 1 write
+  enable 1, expected 0`` after a cancel, and on seed 2 also a wrong word).
+  The bench had never been run against it; the release table above listed
+  it as caught by no bench.
+* Mutant 106 passed the bench, which compared a capture register only two
+  cycles after a read. The bench now also checks at every falling edge that
+  each macro's port A word holds wherever no read named that macro (about
+  160,000 holds a run). With the change, mutant 106 fails at cycle 2053 on
+  seeds 1 to 3, and the RTL passes.
+
+Neither mutant changed the pins in any run of the two top-level benches
+(run M3). By reading, mutant 95's writes land in a buffer that is cleared
+before reuse, and mutant 106's extra reads land in a capture register that
+no consumer reads before its own next read. Both cost power (a wasted macro
+write after a cancel, a wasted read in most cycles).
+
+Whether either can ever change the pins is asked by the entries ``95.core``
+and ``106.core``, the same miter around the whole core with its several
+clocks, each clock edge taking two frames. Run Q2 (commit 1a3cfea, one
+thread each, both at once) gave the results in the following table. The
+bounded search had 60 minutes, and both runs were stopped 9 minutes into
+pdr, with its frames' clause counts still growing and no result.
+
+==========  ==============================================  ==================
+Entry       Bounded search                                  pdr
+==========  ==============================================  ==================
+95.core     no difference in the first 48 of 2,000 frames   frame 11, stopped
+106.core    no difference in the first 47 of 2,000 frames   frame 38, stopped
+==========  ==============================================  ==================
+
+Both stay undecided. About 48 frames cover 24 core clocks from the reset,
+and a blend write after a cancel lies hundreds of clocks in, so the search
+says nothing about the two mutants. They remain survivors of the sign-off
+mutant check, caught by a unit bench only, and are not counted as
+equivalent.

@@ -144,8 +144,13 @@ Open, and listed with their reasons:
   access bench's five runs, the check kills 30 of 30 and 17 of 20 (run M3):
   the list collar's fail flag held at 0 and a host list write that captures
   a read answer are now caught at the pins, by a BIST run with stuck macro
-  bits and by reads with the core clock stopped. The three survivors are
-  1.0's, judged equivalent by reading (`runs/mutant_survivors.rst`).
+  bits and by reads with the core clock stopped. Of the three survivors,
+  93 is proved equal to the RTL at its unit (`make mutant-proofs`, run
+  Q1). Mutants 95 and 106 differ at their units' outputs, and the blend
+  path unit bench catches both (95 as it stood, 106 since its port A hold
+  check). Whether either can change the pins is not decided: a proof
+  around the whole core reached only 24 core clocks from reset in an hour
+  and was stopped undecided (run Q2, `runs/mutant_survivors.rst`).
 - **Host path bench**: its first-access case fails on 7 of 40 seeds (not
   on seed 1, which `make unit` runs), on 1.0, 1.1 and 1.2 alike. It was
   written to a sentence of the interface (section 10.2) that contradicted
