@@ -148,3 +148,35 @@ and 98.49% of branches, and the mutant check kills 28 of 30 and 15 of 20
 (record of the mutant survivors). The hand-off views and the pictures were
 written from R13's layout, which is W8's. The kit's extra DRC rules were
 not run on the 1.2 GDS.
+
+Run R14: Sign-off After the Release
+-----------------------------------
+
+R14 cloned commit 3ef2de5 into an empty folder and ran ``make signoff``
+without the release bars, to judge the checks that were added after the
+release on the layout of 1.2: the BIST clock own check, the four-state
+bench with its reset values, the faults ``bist_clock_margin`` and
+``unreset_irq``, and the access bench's five runs. The RTL and the layout
+scripts are those of 64715c3, and the final DEF equals W8's byte for byte.
+It took 55 minutes, beside the extra DRC run X2, and its report ends as
+follows::
+
+   PASS  coverage     3 of 3 items passed, 223 s
+   PASS  mutants      2 of 2 items passed, 1865 s
+   PASS  drc          3 of 3 items passed, 2647 s
+   PASS  lvs          25 of 25 items passed, 2668 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 30 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=44089 die_area_um2=8.2876e+06 cell_area_um2=9.1835e+05
+            power_mw=63.235 period_ns=9.708 setup_slack_ns=0.31306
+            hold_slack_ns=0.053794 ...
+   SIGNOFF PASS adak_dle: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Every figure equals W8's. With both benches, coverage is 99.82% of lines
+and 99.10% of branches, and the mutant check kills 30 of 30 and 17 of 20
+(survivors 93, 95 and 106, as in M3); the command's notes give 93.3% and
+75.0% for the locked testbench alone, which binds at a release. Every own
+check passed on the same layout and netlist, among them the BIST clock
+check (worst +0.703 ns setup at slow, +1.428 ns hold at fast) and the
+chip-select race (1.353, 0.793 and 0.491 ns at slow, typical and fast).

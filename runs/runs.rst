@@ -68,11 +68,13 @@ Q1     cff75a0     mutant proofs,  -                -        -           -      
                    units
 Q2     1a3cfea     mutant proofs,  -                -        -           -         -      -            mutant_survivors
                    whole core
+R14    3ef2de5     sign-off        +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
 failed. R12 and R13 are whole sign-off runs in a working tree at the named
-commit. M2 ran the mutant check with the locked testbench and the access
+commit, and R14 one from a clean checkout of the named commit, without the
+release bars. M2 ran the mutant check with the locked testbench and the access
 bench. D1 and D2 simulated the 1.2 layout's netlist with the SDF of each
 corner, D2 with the views extracted by sign-off's rules, F2 ran the
 faults of the own checks alone (F3 with the reset-value fault as well), M3

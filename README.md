@@ -23,6 +23,9 @@ nothing pending. The project's own checks all passed on the same layout and
 its netlist. The hand-off views were written again by `make handoff` at
 commit b84f16a from the same layout, with the extraction rules of sign-off,
 and an SDF of the test mode for each corner joined them at commit 89edc8e.
+A whole `make signoff` from a clean checkout of commit 3ef2de5 (run R14),
+which holds the checks added since, ended SIGNOFF PASS with W8's figures
+and every own check passing.
 
 The figures below come from run W8 at commit 64715c3 unless a row names
 another run. `runs/runs.rst` lists every run, and `runs/release_1_2.rst`
