@@ -267,7 +267,9 @@ Mutant  Unit             Result                                           Expect
 ======  ===============  ===============================================  =========
 
 Mutant 93 is equal to the RTL at the outputs of its unit from reset, so no
-test can catch it. The killed mutants show that each kind of miter can give
+test can catch it. The mutant check's own search for such a proof, which
+stops after about a minute, did not settle it (R14 still lists it as a
+survivor), so the command's count is unchanged. The killed mutants show that each kind of miter can give
 a counterexample; with 93's expectation turned to ``differ`` in a scratch
 copy, the script reported the miss and exited 1.
 
