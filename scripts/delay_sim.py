@@ -30,7 +30,7 @@ CORNERS = {
 }
 
 SCAN_CASES = ["shift", "capture"]
-DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display"] + SCAN_CASES
+DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display", "workload"] + SCAN_CASES
 MACROS = 11
 TWO_PORT = range(3, 11)
 
@@ -60,13 +60,14 @@ def parse_case(case):
         return case, None
     if case == "clean":
         return "bist", None
-    if case == "display":
-        return "display", None
+    if case in ("display", "workload"):
+        return case, None
     if match := re.fullmatch(r"stuck_(\d+)([ab])", case):
         macro, port = int(match.group(1)), match.group(2)
         if macro < MACROS and (port == "a" or macro in TWO_PORT):
             return "bist", (macro, port)
-    fail(f"unknown case {case}; the cases are clean, display, shift, capture and stuck_<macro><port>, e.g. stuck_9b")
+    fail(f"unknown case {case}; the cases are clean, display, workload, shift, capture and "
+         "stuck_<macro><port>, e.g. stuck_9b")
 
 
 def tool_setting(name):
@@ -243,7 +244,11 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
 
-    files = [str(path) for path in kit_models() + [Path(netlist).resolve(), ROOT / f"tests/{bench}.sv"]]
+    # The functional bench takes the workload and its expected pixels from
+    # the testbench's reference model and list builder.
+    packages = [] if scan else [ROOT / "model/dle_model_pkg.sv", ROOT / "tb/dle_check_pkg.sv",
+                                ROOT / "tb/dle_lists_pkg.sv"]
+    files = [str(path) for path in kit_models() + [Path(netlist).resolve()] + packages + [ROOT / f"tests/{bench}.sv"]]
     if corner == "zero":
         files.insert(0, "+define+FUNCTIONAL")
     (work / "files.f").write_text("\n".join(files) + "\n")
@@ -314,7 +319,17 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
 
     figures = {}
     wrong = []
-    if test == "shift":
+    if test == "workload":
+        for line in text:
+            if match := re.match(r"delay: (\d+) pixels of lines \d+ to \d+ compared with the model, (\d+) wrong", line):
+                figures["compared"], figures["wrong"] = int(match.group(1)), int(match.group(2))
+            elif match := re.match(r"delay: LINE_CYCLES \S+, longest line (\d+) core cycles", line):
+                figures["cycles"] = int(match.group(1))
+            elif match := re.match(r"delay: (\d+) bursts of", line):
+                figures["bursts"] = int(match.group(1))
+        if "compared" not in figures:
+            faults.append("the bench printed no pixel count")
+    elif test == "shift":
         for line in text:
             if match := re.match(r"delay: chain \d+ .* (\d+) bits compared, (\d+) wrong", line):
                 figures["compared"] = figures.get("compared", 0) + int(match.group(1))
@@ -374,6 +389,19 @@ def print_table(outcomes):
         print(f"  {outcome['corner']:<7} {outcome['case']:<10} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{cycles:>11} {len(outcome['unexpected']):>10} {by_design:>9} {spi.replace(' to ', '-'):>14} "
               f"{panel.replace(' to ', '-'):>15} {outcome['seconds']:>8.0f}")
+
+
+def print_workload_table(outcomes):
+    print(f"  {'Corner':<7} {'Result':<7} {'Pixels':>6} {'Wrong':>6} {'Line cycles':>11} {'Bursts':>6} "
+          f"{'Violations':>10} {'By design':>9} {'Panel out (ns)':>15} {'Time (s)':>8}")
+    for outcome in outcomes:
+        figures = outcome["figures"]
+        panel = figure(outcome["text"], r"changes (\S+ to \S+) ns").replace(" to ", "-")
+        by_design = outcome["violations"] - len(outcome["unexpected"])
+        print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
+              f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {figures.get('cycles', '-'):>11} "
+              f"{figures.get('bursts', '-'):>6} {len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} "
+              f"{outcome['seconds']:>8.0f}")
 
 
 def print_scan_table(outcomes):
@@ -486,6 +514,9 @@ def main():
     print()
     if functional:
         print_table([outcome for outcome in outcomes if outcome["case"] not in SCAN_CASES])
+        print()
+    if "workload" in cases:
+        print_workload_table([outcome for outcome in outcomes if outcome["case"] == "workload"])
         print()
     if scan:
         print_scan_table([outcome for outcome in outcomes if outcome["case"] in SCAN_CASES])

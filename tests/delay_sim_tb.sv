@@ -35,6 +35,7 @@ module delay_sim_tb;
   localparam bit [23:0] REG_BIST_CTRL   = 24'h020014;
   localparam bit [23:0] REG_BIST_RESULT = 24'h020018;
   localparam bit [23:0] REG_LINE_CYCLES = 24'h02001C;
+  localparam bit [23:0] REG_H_TOTAL     = 24'h020020;
 
   localparam int STATUS_UNDERRUN       = 0;
   localparam int STATUS_HOST_ERR       = 1;
@@ -296,9 +297,10 @@ module delay_sim_tb;
   logic        previous_de      = 0;
   logic        previous_hsync   = 1;
   logic [17:0] line_pixels[2][H_ACTIVE];
+  bit          reset_panel_timing = 1;
 
   always @(posedge lcd_pclk)
-    if (watching && clk_pix_running) begin
+    if (watching && clk_pix_running && reset_panel_timing) begin
       sample_count++;
       if (lcd_vsync !== 1'b1)
         fault("lcd_vsync active outside lines 493 to 495");
@@ -521,6 +523,268 @@ module delay_sim_tb;
   endtask
 
   // ==========================================================================
+  // Reference workload
+  // ==========================================================================
+
+  // The shortest legal line and frame keep the run short. A line of 803
+  // pixel clocks lasts 2,484 core cycles, below the 3,260 of the line
+  // deadline, and the one-line vsync pulse falls just ahead of line 0.
+  localparam int WORKLOAD_H_TOTAL      = 803;
+  localparam int WORKLOAD_H_SYNC_START = 801;
+  localparam int WORKLOAD_H_SYNC_END   = 803;
+  localparam int WORKLOAD_V_TOTAL      = 483;
+  localparam int WORKLOAD_V_SYNC_START = 482;
+  localparam int WORKLOAD_V_SYNC_END   = 483;
+  localparam int WORKLOAD_LINES        = 8;
+  localparam int LINE_DEADLINE         = 3260;
+  localparam int LOAD_BURST            = 256;
+  localparam int STREAM_BURST          = 128;
+  localparam int TRAILING_CLOCKS       = 16;
+  localparam int PRINT_LIMIT           = 10;
+  localparam realtime WORKLOAD_LIMIT   = 400000.0;
+
+  // Panel pins at every rising edge of lcd_pclk from the enable on, as
+  // {de, hsync, vsync, r, g, b}
+  bit          recording      = 0;
+  logic [20:0] panel_samples[$];
+  int          recorded_lines = 0;
+  logic        recorded_de    = 0;
+  int          irq_samples    = 0;
+
+  always @(posedge lcd_pclk)
+    if (recording) begin
+      panel_samples.push_back({lcd_de, lcd_hsync, lcd_vsync, lcd_r, lcd_g, lcd_b});
+      if (irq !== 1'b0)
+        irq_samples++;
+      if (lcd_de !== 1'b1 && recorded_de === 1'b1)
+        recorded_lines++;
+      recorded_de = lcd_de;
+    end
+
+  // Host bitmap writes at the full SPI rate into the half of bitmap memory
+  // that the workload does not draw from
+  bit stream_run    = 0;
+  bit stream_done   = 1;
+  int stream_next   = 0;
+  int stream_pass   = 0;
+  int stream_last   = 0;
+  int stream_bursts = 0;
+  int stream_last_pass;
+
+  task automatic stream_bitmaps();
+    logic [31:0] burst[$];
+    stream_done = 0;
+    while (stream_run) begin
+      burst.delete();
+      for (int i = 0; i < STREAM_BURST; i++)
+        burst.push_back(dle_lists_pkg::dle_lists::stream_word(stream_next + i, stream_pass));
+      write_words(BITMAP_BASE + 24'(4 * (dle_lists_pkg::STREAM_FIRST_WORD + stream_next)), burst);
+      stream_last      = stream_next;
+      stream_last_pass = stream_pass;
+      stream_bursts++;
+      stream_next += STREAM_BURST;
+      if (stream_next >= dle_lists_pkg::STREAM_WORDS) begin
+        stream_next = 0;
+        stream_pass++;
+      end
+    end
+    stream_done = 1;
+  endtask
+
+  task automatic write_long(input bit [23:0] address, input logic [31:0] words[$]);
+    logic [31:0] burst[$];
+    for (int first = 0; first < words.size(); first += LOAD_BURST) begin
+      burst = words[first : (first + LOAD_BURST < words.size() ? first + LOAD_BURST : words.size()) - 1];
+      write_words(address + 24'(4 * first), burst);
+    end
+  endtask
+
+  logic [17:0] workload_pixels[WORKLOAD_LINES][H_ACTIVE];
+
+  task automatic run_workload();
+    dle_model_pkg::dle_model model;
+    logic [31:0] list[$];
+    logic [31:0] glyphs[$];
+    logic [31:0] timing[$];
+    logic [31:0] words[$];
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int          busiest;
+    int          busiest_writes;
+    int          busiest_groups;
+    int          glyph_words;
+    int          first;
+    int          start;
+    int          position;
+    int          h;
+    int          v;
+    int          compared;
+    int          wrong_pixels;
+    int          wrong_timing;
+    int          blank_samples;
+    logic [2:0]  expected_pins;
+    logic [20:0] sample;
+    realtime     started;
+
+    // Workload and expected lines from the reference model
+    model = new();
+    dle_lists_pkg::dle_lists::build_workload(model);
+    if (dle_check_pkg::failures != 0)
+      $fatal(1, "delay: the workload list was not built");
+    busiest = -1;
+    busiest_writes = -1;
+    for (int line = 0; line < WORKLOAD_LINES; line++) begin
+      model.render_line(line);
+      for (int x = 0; x < H_ACTIVE; x++)
+        workload_pixels[line][x] = model.pixel666(x);
+      if (model.writes > busiest_writes) begin
+        busiest = line;
+        busiest_writes = model.writes;
+        busiest_groups = model.groups;
+      end
+    end
+    $display("delay: busiest line %0d of lines 0 to %0d, %0d pixel writes in %0d groups",
+             busiest, WORKLOAD_LINES - 1, busiest_writes, busiest_groups);
+    if (busiest != dle_lists_pkg::WORKLOAD_LINE)
+      fault($sformatf("line %0d is the busiest compared line, expected line %0d", busiest,
+                      dle_lists_pkg::WORKLOAD_LINE));
+
+    // Memories
+    foreach (model.list[index])
+      list.push_back(model.list[index]);
+    glyph_words = dle_lists_pkg::GLYPH_COUNT * dle_lists_pkg::GLYPH_BYTES / 4;
+    for (int index = 0; index < glyph_words; index++)
+      glyphs.push_back(model.read_bitmap_word(index));
+    write_long(BITMAP_BASE, glyphs);
+    write_long(LIST_BASE, list);
+    read_words(LIST_BASE + 24'(4 * (list.size() - 8)), 8, words);
+    foreach (words[index])
+      if (words[index] !== list[list.size() - 8 + index])
+        fault($sformatf("list word %0d read 0x%08h, written 0x%08h", list.size() - 8 + index, words[index],
+                        list[list.size() - 8 + index]));
+    read_words(BITMAP_BASE, 8, words);
+    foreach (words[index])
+      if (words[index] !== glyphs[index])
+        fault($sformatf("bitmap word %0d read 0x%08h, written 0x%08h", index, words[index], glyphs[index]));
+    $display("delay: %0d list and %0d bitmap words written, 16 read back", list.size(), glyphs.size());
+
+    // Registers
+    timing = '{WORKLOAD_H_TOTAL, (WORKLOAD_H_SYNC_END << 16) | WORKLOAD_H_SYNC_START,
+               WORKLOAD_V_TOTAL, (WORKLOAD_V_SYNC_END << 16) | WORKLOAD_V_SYNC_START};
+    write_word(REG_IRQ_ENABLE, 32'h00000001);
+    write_word(REG_CLEAR_COLOR, {8'h00, model.clear_color});
+    write_words(REG_H_TOTAL, timing);
+    read_words(REG_H_TOTAL, timing.size(), words);
+    foreach (timing[index])
+      if (words[index] !== timing[index])
+        fault($sformatf("timing register %0d read 0x%08h, written 0x%08h", index, words[index], timing[index]));
+    $display("delay: H_TOTAL %0d, H_SYNC %0d to %0d, V_TOTAL %0d, V_SYNC %0d to %0d", WORKLOAD_H_TOTAL,
+             WORKLOAD_H_SYNC_START, WORKLOAD_H_SYNC_END, WORKLOAD_V_TOTAL, WORKLOAD_V_SYNC_START,
+             WORKLOAD_V_SYNC_END);
+    write_word(REG_LINE_CYCLES, 32'h00000000);
+    write_word(REG_STATUS, 32'h00000003);
+
+    // Display with the host stream running
+    reset_panel_timing = 0;
+    recording = 1;
+    write_word(REG_CTRL, 32'h00000001);
+    started = $realtime;
+    stream_run = 1;
+    fork
+      stream_bitmaps();
+    join_none
+
+    fork
+      begin
+        fork
+          wait (recorded_lines >= WORKLOAD_LINES);
+          #(WORKLOAD_LIMIT);
+        join_any
+        disable fork;
+      end
+    join
+    if (recorded_lines < WORKLOAD_LINES)
+      $fatal(1, "delay: %0d active lines %0.1f us after the enable", recorded_lines,
+             ($realtime - started) / 1000.0);
+    repeat (TRAILING_CLOCKS)
+      @(posedge lcd_pclk);
+    recording = 0;
+    $display("delay: %0d active lines %0.1f us after the enable", recorded_lines, ($realtime - started) / 1000.0);
+    stream_run = 0;
+    wait (stream_done);
+    $display("delay: %0d bursts of %0d bitmap words written while the display ran", stream_bursts, STREAM_BURST);
+
+    // Status, line cycles and the last burst
+    read_word(REG_LINE_CYCLES, cycles);
+    $display("delay: LINE_CYCLES 0x%08h, longest line %0d core cycles", cycles, cycles[27:16]);
+    if ($isunknown(cycles) || cycles[27:16] > LINE_DEADLINE || cycles[27:16] < busiest_groups)
+      fault($sformatf("LINE_CYCLES.MAX %0d outside %0d to %0d", cycles[27:16], busiest_groups, LINE_DEADLINE));
+    read_word(REG_STATUS, status);
+    if (status[STATUS_DISPLAY_ACTIVE] !== 1'b1 || status[STATUS_UNDERRUN] !== 1'b0 || status[STATUS_HOST_ERR] !== 1'b0)
+      fault($sformatf("STATUS 0x%08h after the workload lines", status));
+    if (irq_samples != 0)
+      fault($sformatf("irq not low at %0d pixel clocks with the underrun interrupt enabled", irq_samples));
+    read_words(BITMAP_BASE + 24'(4 * (dle_lists_pkg::STREAM_FIRST_WORD + stream_last)), STREAM_BURST, words);
+    foreach (words[index])
+      if (words[index] !== dle_lists_pkg::dle_lists::stream_word(stream_last + index, stream_last_pass)) begin
+        fault($sformatf("streamed bitmap word %0d read 0x%08h", stream_last + index, words[index]));
+        break;
+      end
+
+    // Sync, data enable and pixels at every recorded clock. The pixel side
+    // starts at h = 0 of line V_TOTAL - 2, two lines ahead of the first
+    // rise of lcd_de, and the pins rest before that.
+    first = -1;
+    foreach (panel_samples[index])
+      if (panel_samples[index][20] === 1'b1) begin
+        first = index;
+        break;
+      end
+    start = first - 2 * WORKLOAD_H_TOTAL;
+    if (start < 0)
+      fault($sformatf("lcd_de rose %0d pixel clocks after the enable was written", first));
+    compared = 0;
+    wrong_pixels = 0;
+    wrong_timing = 0;
+    blank_samples = 0;
+    foreach (panel_samples[index]) begin
+      sample = panel_samples[index];
+      position = index - start;
+      if (position < 0) begin
+        blank_samples++;
+        h = 0;
+        v = WORKLOAD_V_TOTAL - 2;
+        expected_pins = 3'b011;
+      end else begin
+        h = position % WORKLOAD_H_TOTAL;
+        v = (WORKLOAD_V_TOTAL - 2 + position / WORKLOAD_H_TOTAL) % WORKLOAD_V_TOTAL;
+        expected_pins = {h < H_ACTIVE && v < 480,
+                         !(h >= WORKLOAD_H_SYNC_START && h < WORKLOAD_H_SYNC_END),
+                         !(v >= WORKLOAD_V_SYNC_START && v < WORKLOAD_V_SYNC_END)};
+      end
+      if (sample[20:18] !== expected_pins) begin
+        if (wrong_timing++ < PRINT_LIMIT)
+          fault($sformatf("pixel clock %0d (h %0d, v %0d): de, hsync, vsync %b, expected %b", index, h, v,
+                          sample[20:18], expected_pins));
+      end else if (expected_pins[2] && v < WORKLOAD_LINES) begin
+        compared++;
+        if (sample[17:0] !== workload_pixels[v][h] && wrong_pixels++ < PRINT_LIMIT)
+          fault($sformatf("line %0d pixel %0d is 0x%05h, the model gives 0x%05h", v, h, sample[17:0],
+                          workload_pixels[v][h]));
+      end else if (!expected_pins[2] && sample[17:0] !== 18'h00000) begin
+        if (wrong_pixels++ < PRINT_LIMIT)
+          fault($sformatf("pixel clock %0d: rgb 0x%05h outside the active area", index, sample[17:0]));
+      end
+    end
+    if (compared != WORKLOAD_LINES * H_ACTIVE)
+      fault($sformatf("%0d pixels compared, expected %0d", compared, WORKLOAD_LINES * H_ACTIVE));
+    $display("delay: %0d pixel clocks recorded, %0d before the display started, %0d with wrong syncs or lcd_de",
+             panel_samples.size(), blank_samples, wrong_timing);
+    $display("delay: %0d pixels of lines 0 to %0d compared with the model, %0d wrong", compared,
+             WORKLOAD_LINES - 1, wrong_pixels);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -549,6 +813,7 @@ module delay_sim_tb;
     case (test)
       "bist":    run_bist();
       "display": run_display();
+      "workload": run_workload();
       default:   $fatal(1, "delay: no test %s", test);
     endcase
 
