@@ -13,7 +13,9 @@ that corner held 2.5 times the wire capacitance that sign-off extracts, and
 with it the layout missed 103 MHz by 6.5 ns. The hand-off extraction was
 then changed to sign-off's rules, and run D2 passed at all three corners
 (section 7). Run D3 added a scan shift and a capture pulse, which need an SDF
-of the test mode of their own (section 9).
+of the test mode of their own (section 9). Run D4 added the reference
+workload, with blending, bitmap texels and antialiased coverage, compared
+pixel for pixel with the reference model (section 10).
 
 1 Method
 ========
@@ -213,7 +215,7 @@ The following were not run or not checked:
 * The shift and capture modes, and scan through the chains, with delays
   (run later, in D3, section 9).
 * Blending, bitmaps and the reference workload on the panel, more than two
-  active lines, and the vertical sync pulse.
+  active lines, and the vertical sync pulse (run later, in D4, section 10).
 * Other stuck bits than the two cases, other phases between the three
   clocks, and SPI clock duty cycles other than 50%.
 * The enable delay of the ``spi_io`` pads, which the kit's pad model does not
@@ -469,3 +471,171 @@ clock earlier, at the input delay.
 * On-chip variation and crosstalk, which the SDF does not hold. The margin
   of ``scan_en`` at the flops was not compared with the shift mode's static
   timing.
+
+10 Reference Workload (D4)
+==========================
+
+10.1 Method
+-----------
+
+Run D4 added the case ``workload`` to ``make delay-sim``. It runs on
+``tests/delay_sim_tb.sv`` with the functional SDF copy and the exceptions of
+section 1, which are unchanged. The bench builds the list and glyph set of
+the Adak-DLE Reference Workload with the testbench's own list builder and
+takes the expected pixels from the reference model, both compiled with it.
+It writes the 320 glyph words and the 1,024 list words over SPI in bursts of
+256 words and reads back the last 8 list words and the first 8 glyph words.
+It then sets IRQ_ENABLE to UNDERRUN alone, CLEAR_COLOR to 0 and the panel
+timing below, reads the timing registers back, clears LINE_CYCLES and
+STATUS and enables the display. From the enable until line 7 has been shown,
+the host writes bitmap memory from byte 8,192 in bursts of 128 words, with
+chip select high for 40 ns between bursts, as the workload's measurement
+does.
+
+The panel pins are recorded at every rising edge of ``lcd_pclk`` from the
+enable on. The pixel side starts at h = 0 of line V_TOTAL - 2, two lines
+before the first rise of ``lcd_de``, so every recorded clock has a known
+position. At every clock ``lcd_de``, ``lcd_hsync`` and ``lcd_vsync`` must
+match the programmed timing, the colour pins must be 0 outside the active
+area, and every pixel of lines 0 to 7 must equal the model's line. Before the
+start the pins must rest. The run fails on any difference, on ``irq`` other
+than 0 at any clock, on STATUS with UNDERRUN or HOST_ERR set or
+DISPLAY_ACTIVE clear, on a LINE_CYCLES maximum above 3,260 or below the
+1,959 groups of line 6, and on a wrong word in the last streamed burst. The
+SPI and panel delay checks of section 1 apply as in every functional case.
+
+The compared lines hold L4 glyph texels on every line (two glyph rows on
+lines 0 and 1, three on lines 2 to 5 and all four on lines 6 and 7), the
+five rectangles blended at COLOR_A 128 from line 3 on, the antialiased lines
+and points from line 4 on, and the full-screen background. The model counts
+2,400 pixel writes on line 0 and 6,584 in 1,959 groups on line 6, the
+busiest line of the workload, and the bench confirms from the model that it
+is the busiest of the lines compared. Lines 5 and 7 carry 5,555 and 6,384
+writes.
+
+The panel timing is set to the shortest that the interface allows, to keep
+the run short. The values are given in the following table.
+
+==========  ==============  ========================
+Register    Reset value     Workload case
+==========  ==============  ========================
+H_TOTAL     1,056           803
+H_SYNC      840 to 968      801 to 803
+V_TOTAL     525             483
+V_SYNC      493 to 496      482 to 483
+==========  ==============  ========================
+
+A line then lasts 24.11 us, or 2,484 core cycles, against 31.71 us and
+3,266 cycles at the reset values. The engine's time for a line is therefore
+below the 3,260 cycles of the line deadline, which the interface guarantees
+only for an H_TOTAL of 1,056 or more. The workload still fits, because its
+longest line takes 2,037 cycles. The horizontal blanking is 3 pixel clocks
+instead of 256, so the first word of each line must reach the pixel FIFO
+within the 8-clock lead of the line token, the case for which that lead was
+sized. The vertical sync is one line long and falls between the start of the
+display and line 0, so both of its edges are checked, which the display case
+does not do. The order of tokens, engine starts and scanout reads of lines 0
+to 7 does not depend on V_TOTAL. The reset timing itself stays covered by the
+display case.
+
+10.2 Results
+------------
+
+``make delay-sim DELAY_CORNERS="slow typ fast"`` at commit a57d9c9, with the
+hand-off netlist and both sets of SDF files of section 9.3, ran all seven
+cases at the three corners, 22 runs in 314 s, three at a time on one
+simulation thread each. Every run passed, and the six cases of D3 gave the
+same figures as D2 and D3. The workload case gave the results in the
+following table.
+
+======  ======  ========  =====  ===========  ======  ==========  =========  ===========  ========
+Corner  Result  Compared  Wrong  Line cycles  Bursts  Violations  By design  Panel (ns)   Time (s)
+======  ======  ========  =====  ===========  ======  ==========  =========  ===========  ========
+slow    pass    6,400     0      2,037        8       0           454        2.328-3.268  82
+typ     pass    6,400     0      2,037        8       0           192        1.251-2.005  79
+fast    pass    6,400     0      2,037        8       0           165        0.698-1.263  95
+======  ======  ========  =====  ===========  ======  ==========  =========  ===========  ========
+
+Each run simulates about 684 us, of which 242 us run from the enable to the
+end of line 7. The SPI read data came 2.865 to 6.360 ns after the launching
+edge at slow and 1.106 to 2.543 ns at fast, as in the other cases. Each run
+recorded 8,066 or 8,067 pixel clocks with no wrong sync, data enable or
+pixel. LINE_CYCLES read ``0x07f5061f`` at every corner, a maximum of 2,037
+cycles. That equals a run of the same bench on the same netlist without
+delays, made by hand (6 s), and is one cycle below the 2,038 of the
+testbench's workload run in W8 at the reset timing. The violations by design
+are all of the kinds of section 1. At the slow corner 368 are setup checks
+of the head register of the host write FIFO, which the stream keeps busy,
+and 86 are first stages of synchronizers. Lines from the slow run are as
+follows::
+
+   delay: busiest line 6 of lines 0 to 7, 6584 pixel writes in 1959 groups
+   delay: LINE_CYCLES 0x07f5061f, longest line 2037 core cycles
+   delay: 8067 pixel clocks recorded, 24 before the display started, 0 with wrong syncs or lcd_de
+   delay: 6400 pixels of lines 0 to 7 compared with the model, 0 wrong
+
+With the workload, a whole ``make delay-sim`` at three corners takes about
+5.3 minutes of wall time with one build thread a run, against 3.5 to 3.7
+minutes in D3.
+
+10.3 Bad Inputs
+---------------
+
+The fast corner was run with the bad inputs in the following table. The
+late clock is the leaf inverter ``clkbuf_leaf_13__00779_`` (0.030 ns), written
+by ``tests/faults/late_driver.py`` into a copy of the functional SDF. It
+clocks eight bits of ``u_core.g_lane[1].u_blend.stage4_destination``, the
+line-buffer word that blend lane 1 reads back as the destination colour of
+the blend. The wrong pixel was planted in a scratch copy of the bench, which
+flipped bit 6 of the expected pixel 400 of line 6.
+
+==================================  ======  ==============================================
+Input                               Result  Seen
+==================================  ======  ==============================================
+Expected pixel 400 of line 6 wrong  FAIL    one wrong pixel, no violation
+Leaf inverter at 0.3 ns             pass    no violation, every pixel right
+Leaf inverter at 1.0 ns             FAIL    660 setup violations at
+                                            ``stage4_destination[12]``, 1,020 wrong
+                                            pixels, unknown green bits at the pins
+                                            from 420.8 us
+Leaf inverter at 4.0 ns             FAIL    no violation, 1,078 wrong pixels
+Leaf inverter at 4.0 ns, case       pass    no violation, every pixel right
+``display``
+==================================  ======  ==============================================
+
+The runs ended as follows::
+
+   delay: FAULT at 684421.460 ns: line 6 pixel 400 is 0x178ad, the model gives 0x178ed
+   delay: 6400 pixels of lines 0 to 7 compared with the model, 1 wrong
+
+   violation $setup at 400156711 in delay_sim_tb.dut.u_core.g_lane[1].u_blend.stage4_destination[12]$_DFF_P_
+   delay: 6400 pixels of lines 0 to 7 compared with the model, 1020 wrong
+   fast workload: 660 timing check violations beyond those expected by design
+
+   delay: FAULT at 684421.460 ns: line 0 pixel 1 is 0x1eb22, the model gives 0x1e822
+   delay: 6400 pixels of lines 0 to 7 compared with the model, 1078 wrong
+
+At 4.0 ns the late edge comes 2 ns after the line buffer's read access time
+at the fast corner (1.96 ns), so the flops must take the word of the next
+read in place of their own. No check fires, and only the comparison with
+the model shows the fault, in pixels of lane 1 alone (x = 1, 5, 9 and on).
+This cause follows from the delays and the lane of the wrong pixels, and no
+waveform was inspected. The display case passes with the same SDF, as in
+section 5, because its opaque rectangle never reads a destination colour.
+The bad inputs were run before commit a57d9c9, on a bench that differed from
+it only in the position that a fault before the display start prints.
+
+10.4 Not Checked
+----------------
+
+* Lines 8 and 9 of the busy band, later lines, and a whole frame. Line 8
+  (4,885 writes) is drawn during the run but not compared.
+* The workload at the reset panel timing, and the margin of the line
+  deadline there. At 803 pixel clocks a line leaves the engine 2,484 cycles.
+* One phase between the three clocks, one host stream, and CLEAR_COLOR at
+  its reset value of 0, which the opaque background hides.
+* The glyph set read back after the display, which the compared pixels of
+  the glyph rows cover only in part.
+* The items of section 6 that still apply, among them on-chip variation and
+  crosstalk, which the SDF does not hold, and the enable delay of the
+  ``spi_io`` pads.
