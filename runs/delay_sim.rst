@@ -541,12 +541,13 @@ display case.
 10.2 Results
 ------------
 
-``make delay-sim DELAY_CORNERS="slow typ fast"`` at commit a57d9c9, with the
-hand-off netlist and both sets of SDF files of section 9.3, ran all seven
-cases at the three corners, 22 runs in 314 s, three at a time on one
-simulation thread each. Every run passed, and the six cases of D3 gave the
-same figures as D2 and D3. The workload case gave the results in the
-following table.
+``make delay-sim DELAY_CORNERS="slow typ fast"`` at commit a57d9c9 ran all
+seven cases at the three corners, 22 runs in 314 s, three at a time on one
+simulation thread each. The netlist and both sets of SDF files were those of
+a copy of a build folder that holds the release layout and its hand-off
+views. They were not compared byte for byte with those of D3, but the six
+cases of D3 gave every figure of D2 and D3 again. Every run passed. The
+workload case gave the results in the following table.
 
 ======  ======  ========  =====  ===========  ======  ==========  =========  ===========  ========
 Corner  Result  Compared  Wrong  Line cycles  Bursts  Violations  By design  Panel (ns)   Time (s)
