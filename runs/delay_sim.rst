@@ -579,6 +579,10 @@ With the workload, a whole ``make delay-sim`` at three corners takes about
 5.3 minutes of wall time with one build thread a run, against 3.5 to 3.7
 minutes in D3.
 
+The same command was run again at commit 44758ef on the layout built at
+f607557 (final DEF equal to W8's, the views of D3), with one build thread
+a run. All 22 runs passed with the figures above, in 343 s.
+
 10.3 Bad Inputs
 ---------------
 

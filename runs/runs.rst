@@ -64,6 +64,8 @@ M3     45c57f0     mutants, five   -                -        -           -      
                    runs
 F3     a6131ae     faults          -                -        -           -         -      -            own_checks
 D3     f607557     scan delay sim  -                -        -           -         -      -            delay_sim
+D4     44758ef     workload delay  -                -        -           -         -      -            delay_sim
+                   sim
 Q1     cff75a0     mutant proofs,  -                -        -           -         -      -            mutant_survivors
                    units
 Q2     1a3cfea     mutant proofs,  -                -        -           -         -      -            mutant_survivors
@@ -79,7 +81,9 @@ bench. D1 and D2 simulated the 1.2 layout's netlist with the SDF of each
 corner, D2 with the views extracted by sign-off's rules, F2 ran the
 faults of the own checks alone (F3 with the reset-value fault as well), M3
 the mutant check with the access bench's five runs, and D3 the scan shift
-and capture with the test-mode SDF of each corner. Q1 and Q2 are the
+and capture with the test-mode SDF of each corner, and D4 the reference
+workload at the shortest panel timing with each corner's functional SDF,
+compared with the reference model. Q1 and Q2 are the
 proofs of control mutants against their units and against the whole core. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its

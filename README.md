@@ -115,7 +115,9 @@ shift through every chain and one capture pulse now run with each corner's
 delays (run D3). They need an SDF of the test mode, which `make handoff`
 now writes beside the functional one, because the functional SDF gives the
 `scan_en` tree no delay: with it a fast-corner capture went wrong with no
-timing check firing.
+timing check firing. The reference workload's first eight lines, the
+busiest among them, now run with each corner's delays and match the
+reference model at every pixel (run D4).
 
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
@@ -177,10 +179,13 @@ Open, and listed with their reasons:
 - **Delay simulation**: the BIST, a short display case, a scan shift
   through every chain and one capture pulse run on the final netlist with
   each corner's SDF and the cell models' timing checks (`make delay-sim`,
-  runs D2 and D3, all corners pass). The reference workload, blending,
-  reset and at-speed patterns in test mode were not simulated with delays,
-  and a macro clock several nanoseconds late is seen by neither the BIST
-  nor the timing checks (`runs/delay_sim.rst`).
+  runs D2 and D3, all corners pass). The reference workload, with
+  blending, bitmap texels and antialiased coverage, runs on lines 0 to 7
+  at the shortest panel timing (H_TOTAL 803) and matches the reference
+  model at every pixel and corner (run D4). The workload at the reset
+  panel timing, reset and at-speed patterns in test mode were not
+  simulated with delays, and a macro clock several nanoseconds late is
+  seen by neither the BIST nor the timing checks (`runs/delay_sim.rst`).
 
 ## Repository
 
@@ -222,7 +227,7 @@ project's own checks on the same layout and its netlist. It fails if either
 fails. Other targets: `make eco` (the layout up to the final GDS),
 `make handoff` (GDS, LEF, Liberty, SPEF and an SDF for the functional and
 the test mode per corner, netlists, one SDC a mode), `make own-checks`, `make delay-sim` (the final netlist with each corner's
-SDF, functional and scan cases), `make pad-list`, `make drc-extra` (the kit's extra
+SDF, functional, workload and scan cases), `make pad-list`, `make drc-extra` (the kit's extra
 DRC rules alone, over five hours on one core for the longest part), `make synth-units`
 (the synthesis by unit). `build/` holds every result and
 is never committed.
