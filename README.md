@@ -97,27 +97,36 @@ the interface text on chip select after `rst_n`, the write queue below the
 rated clock, the sampling window of CLEAR_COLOR and the saturation of
 LINE_CYCLES.
 
-Closed after the release of 1.2, on the same layout: the hand-off SPEF,
-Liberty and SDF are extracted with sign-off's rules and scaling (they had
-taken the kit's open-source rules, which read 2.4 times the wire
-capacitance and gave a slow view 6.5 ns short of 103 MHz); a delay
-simulation of the final netlist at every corner (run D2); and an own check,
-`make bist-clock`, that takes the BIST reads again from the macros' BIST
-clock pins, which the kit's SRAM Liberty does not time (worst +0.703 ns);
-and three runs of the access bench, for the BIST with stuck macro bits,
-reads with the core clock stopped and engine resets near line tokens, which
-bring the mutant check to 30 of 30 and 17 of 20 outside a release (run M3). The
-four-state check now also compares the pins with their reset values while
-`rst_n` is low and both clocks are stopped, so a register left without its
-reset shows even where one clock edge would load it from reset registers
-(fault `unreset_irq`, run F3). A scan
-shift through every chain and one capture pulse now run with each corner's
-delays (run D3). They need an SDF of the test mode, which `make handoff`
-now writes beside the functional one, because the functional SDF gives the
-`scan_en` tree no delay: with it a fast-corner capture went wrong with no
-timing check firing. The reference workload's first eight lines, the
-busiest among them, now run with each corner's delays and match the
-reference model at every pixel (run D4).
+Closed after the release of 1.2, on the same layout (the RTL is unchanged):
+
+- The hand-off SPEF, Liberty and SDF are extracted with sign-off's rules
+  and scaling. They had taken the kit's open-source rules, which read 2.4
+  times the wire capacitance and gave a slow view 6.5 ns short of 103 MHz.
+- A delay simulation of the final netlist at every corner (`make
+  delay-sim`): the BIST and a display case (run D2), a scan shift through
+  every chain and a capture pulse (run D3), and the reference workload's
+  first eight lines, the busiest among them, which match the reference
+  model at every pixel (run D4). The scan cases need an SDF of the test
+  mode, which `make handoff` now writes beside the functional one, because
+  the functional SDF gives the `scan_en` tree no delay: with it a
+  fast-corner capture went wrong with no timing check firing.
+- An own check, `make bist-clock`, that takes the BIST reads again from
+  the macros' BIST clock pins, which the kit's SRAM Liberty does not time
+  (worst +0.703 ns).
+- Three runs of the access bench, for the BIST with stuck macro bits,
+  reads with the core clock stopped and engine resets near line tokens,
+  which bring the mutant check to 30 of 30 and 17 of 20 outside a release
+  (run M3).
+- Proofs of the three surviving control mutants against their units
+  (`make mutant-proofs`, run Q1): 93 is equal to the RTL, and 95 and 106,
+  which differ at their units, are caught by the blend path unit bench.
+- The four-state check also compares the pins with their reset values
+  while `rst_n` is low and both clocks are stopped, so a register left
+  without its reset shows even where one clock edge would load it from
+  reset registers (fault `unreset_irq`, run F3).
+- A whole `make signoff` from a clean checkout of commit 3ef2de5, with
+  the own checks and faults above, passed with W8's figures (run R14).
+  The delay simulation is not part of it.
 
 Closed for 1.1 after its release: the kit's extra DRC rules on the 1.1
 release GDS (run X1, `make drc-extra` on W7's GDS), which ran 863 rules
