@@ -195,6 +195,11 @@ Open, and listed with their reasons:
   panel timing, reset and at-speed patterns in test mode were not
   simulated with delays, and a macro clock several nanoseconds late is
   seen by neither the BIST nor the timing checks (`runs/delay_sim.rst`).
+- **Hand-off views of the release commit**: `make handoff` at 64715c3
+  still extracts with the kit's open-source rules, so its SPEF, Liberty
+  and SDF are wrong for timing. The layout is the same at later commits,
+  whose `make handoff` writes the views with sign-off's rules and the
+  test-mode SDF. Neither set of rules was compared with a field solver.
 
 ## Repository
 
