@@ -71,6 +71,7 @@ Q1     cff75a0     mutant proofs,  -                -        -           -      
 Q2     1a3cfea     mutant proofs,  -                -        -           -         -      -            mutant_survivors
                    whole core
 R14    3ef2de5     sign-off        +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
+X2     64715c3     extra DRC       -                -        -           -         -      0 SO   -            signoff_runs
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check

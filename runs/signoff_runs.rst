@@ -276,8 +276,45 @@ as follows::
                Pad.fR_TM1, Pad.fR_TM2)
 
 The deck ran 863 rules and density, and found 0 violations, so the 1.1
-release GDS meets the kit's extra rules. The 1.2 GDS was not run with them.
+release GDS meets the kit's extra rules. The 1.2 GDS was run with them
+later (run X2).
 While part 0 ran, the kit's own DRC runner was also started by hand on the
 same GDS in its deep mode, for information only. Its front-end and latch-up
 tables ended within 16 minutes each with 0 markers, and it was stopped once
 the command had given its verdict.
+
+Run X2: The Kit's Extra DRC Rules on 1.2
+========================================
+
+The extra rules were run in the same way on the 1.2 release GDS. A clean
+checkout of commit 64715c3 ran ``make drc-extra`` into an empty build
+folder, which rebuilt the layout of W8 (final DEF equal byte for byte) and
+then ran ``signoff run signoff/adak_dle.toml -D drc_rules=extra --only drc``
+with an output folder of its own. The run started at 13:02 and shared the
+machine with run R14, the mutant proofs and the delay simulations. Its parts gave the
+results in the following table.
+
+=============================  ==================  =========  ==========
+Part                           Rules               Time       Markers
+=============================  ==================  =========  ==========
+extra 1, 2, 3                  back-end layers     16-30 min  0
+extra 5                        remaining layers    26 min     0
+extra 4                        LU.c, LU.c1         3 h 19     0
+extra 0                        front-end layers    4 h 39     0
+main deck, front and wells     as at a release     under 1 h  0
+main deck, back end            as at a release     under 1 h  804 Pad.fR
+density                        as at a release     under 1 h  0
+=============================  ==================  =========  ==========
+
+The 804 Pad.fR markers are those of X1 and of every release, where each
+bond pad meets its I/O cell, and the command notes them and does not count
+them. The run's report reads as follows::
+
+   PASS  drc          3 of 3 items passed, 17288 s
+         note: not counted: 804 markers inside black boxes, where a bond pad
+               meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+               Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules and density and found 0 violations, so the 1.2
+release GDS meets the kit's extra rules as well. The whole run took 4 hours
+48 minutes.

@@ -80,7 +80,7 @@ Power on the reference workload at the typical corner splits as follows
 | BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W8 |
 | Scan chains balanced | within 2% | 1,868 to 1,871 flops (0.16%), flushed with 0 wrong bits | W8 own checks |
 | Seal ring and fill | included | included | W8 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1 GDS, not run on 1.2 | W8, X1 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1 and 1.2 GDS | W8, X1, X2 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (locked testbench, as a release counts) | W8 |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the locked testbench, as a release counts; 30 of 30, 17 of 20 with the access bench's five runs as well | W8, M3 |
 
@@ -124,6 +124,10 @@ Closed after the release of 1.2, on the same layout (the RTL is unchanged):
   while `rst_n` is low and both clocks are stopped, so a register left
   without its reset shows even where one clock edge would load it from
   reset registers (fault `unreset_irq`, run F3).
+- The kit's extra DRC rules on the 1.2 release GDS (run X2, `make
+  drc-extra` on a clean checkout of 64715c3): 863 rules and density, 0
+  violations, with the 804 Pad.fR markers of every release noted and not
+  counted (`runs/signoff_runs.rst`).
 - A whole `make signoff` from a clean checkout of commit 3ef2de5, with
   the own checks and faults above, passed with W8's figures (run R14).
   The delay simulation is not part of it.
@@ -171,9 +175,6 @@ Open, and listed with their reasons:
   the core-ready rule of its section 3.3, which the RTL follows. The
   sentence is corrected and a case for the corrected text passes on all 40
   seeds; the old case stays as written.
-- **Extra DRC rules on 1.2**: the kit's extra rules were run on the 1.1
-  release GDS (run X1, 0 violations) but not on the 1.2 GDS, since one of
-  their parts takes over 5 hours on one core (`make drc-extra`).
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
   line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
   300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
