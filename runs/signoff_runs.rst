@@ -290,9 +290,9 @@ The extra rules were run in the same way on the 1.2 release GDS. A clean
 checkout of commit 64715c3 ran ``make drc-extra`` into an empty build
 folder, which rebuilt the layout of W8 (final DEF equal byte for byte) and
 then ran ``signoff run signoff/adak_dle.toml -D drc_rules=extra --only drc``
-with an output folder of its own. The run started at 13:02 and shared the
-machine with run R14, the mutant proofs and the delay simulations. Its parts gave the
-results in the following table.
+with an output folder of its own. Its DRC started at 13:02 and shared the
+machine with run R14, the mutant proofs and the delay simulations. Its
+parts gave the results in the following table.
 
 =============================  ==================  =========  ==========
 Part                           Rules               Time       Markers
