@@ -92,5 +92,5 @@ figure = "bench_line_cycles"   # busiest line of the reference workload
 max    = 3260
 
 [[goal]]
-figure = "die_area_um2"        # outline fixed at RTL freeze: 2,969.54 um square die
-max    = 8818168
+figure = "die_area_um2"        # outline of the 1.1 RTL freeze: 2,878.82 um square die
+max    = 8287606
