@@ -629,8 +629,9 @@ core does the following, in this order:
 3. If next < 480, the scanout reads line next from the display buffer, or
    sends CLEAR_COLOR for a line that was not finished.
 4. If m = (next + 1) mod V_TOTAL is below 480, the engine starts line m in
-   the render buffer, unless it is held in reset or a clear pass over both
-   buffers is running.
+   the render buffer. The start waits while the engine is held in reset or
+   a clear pass over the render buffer is pending or running (section
+   10.4).
 
 A line that a reset abandoned is handled as an underrun but does not set
 UNDERRUN. A line that the engine did not start is shown as CLEAR_COLOR. The
@@ -784,10 +785,56 @@ In test mode the chip-select term is removed.
 ENGINE_RESET is synchronous to ``clk_core``. It opens the lane clock gates
 while it is 1, so the gated stages take the reset within 2 cycles. Writes
 still in the blend pipeline are cancelled, except for the one in stage 6 in
-the first reset cycle, which lands in a buffer that will be cleared. While
-the bit is 1 the engine starts no line, and each line that comes due is
-shown as CLEAR_COLOR (section 8.3). After the bit clears, the engine starts
-the line of the next token.
+the first reset cycle, which lands in a buffer that will be cleared.
+
+The line start of section 8.3, step 4, is counted in core cycles from the
+cycle T in which the core takes the synchronized token. The start is pending
+from cycle T + 1. It is issued in the first cycle from T + 1 on in which
+ENGINE_RESET is 0 and no clear pass over the render buffer is pending or
+running, and the engine takes it in the next cycle. Without a reset or a
+clear, the start is issued in cycle T + 1 and taken in cycle T + 2. The
+outcome of an engine reset for the line m of that start is given in the
+following table, by the cycles in which the bit is 1. Release 1.3 behaves
+as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - ENGINE_RESET is 1
+     - Line m
+   * - Only while the start is pending, and 0 again before the token of
+       line m
+     - The start waits and is issued in the first cycle after the bit
+       clears (with no clear pass pending). The line is shown drawn if the
+       engine finishes it by its token, and as CLEAR_COLOR otherwise.
+   * - In the cycle in which the engine takes the start, or in any later
+       cycle before the token of line m
+     - The engine abandons the line or drops the start. The line is shown
+       as CLEAR_COLOR.
+   * - At the token of line m, the start still pending
+     - The line is not started and is shown as CLEAR_COLOR. The start of
+       the next line waits as in the first row.
+   * - During a clear pass over the render buffer
+     - The start waits for the end of the pass and for the bit, whichever
+       comes later.
+   * - With SCANOUT_RESET, or while DISPLAY_EN goes to 0 or 1
+     - The stop of the scanout drops any pending start (sections 8.2 and
+       10.5), and the engine reset has no further effect on the lines that
+       follow.
+
+An engine reset never sets UNDERRUN: not for a line that it abandons, not
+for a line whose start it delayed and that the engine does not finish by
+its token, and not at a token that comes while the bit is 1. A line that
+the engine has not finished at its token is abandoned and its buffer is
+cleared as for an underrun (section 8.3, step 1). After the bit clears,
+the engine starts the pending line, or else the line of the next token.
+
+The previous revision (releases 1.0 to 1.2) issued the start while the bit
+was 1, and the engine dropped it. A reset in any cycle from T + 1 to the
+token of line m, the cycles of a pending start included, showed line m as
+CLEAR_COLOR, even where the bit cleared before the start was due. The
+rest of this section holds for every release.
 
 10.5 Scanout Reset
 ------------------
