@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/flow.mk
+include eco/eco.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/adak_dle.toml

@@ -315,3 +315,90 @@ channels and 14 pads a side. The findings are listed in the following table.
        release run's DRC and LVS.
      - sign-off drc and lvs
 
+
+4 Review of the Release 1.3 Line-Start Change
+=============================================
+
+The line-start change of release 1.3 (Adak-DLE Interface Specification,
+section 10.4) was reviewed before its patch was final, by a reviewer who had
+only the requirements, the interface and specification sections on the line
+handshake and resets, the scanout RTL and the proposed change. The cases were
+worked cycle by cycle and in a small simulation of the scanout with a stand-in
+engine: an engine reset rising and falling in each cycle from the token to
+the start, across the token, across the start, across the clear of the
+render buffer, together with SCANOUT_RESET, with DISPLAY_EN going to 0 and to
+1 and with a BIST start, and a delayed start whose line misses its token. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - LS-1
+     - ENGINE_RESET held across a token, then cleared by the same CTRL
+       write that sets SCANOUT_RESET or clears DISPLAY_EN. The held start
+       goes out in the cycle in which the scanout stops, the engine takes
+       it ahead of the abandon and draws while the clear pass over both
+       buffers runs (about 1,530 wrong words in the reviewer's model).
+       Releases 1.0 to 1.2 had the same fault in a window of one cycle.
+     - serious
+     - No start is issued while the scanout is told to stop.
+     - scanout unit bench, test ``held_stop``
+   * - LS-2
+     - The held start is released in cycle T' - 1, so the engine takes it
+       in the token's own cycle. The line is not counted as owed, its clean
+       buffer is read as drawn, and for line 479 the engine then draws into
+       the buffer being read (about 1,260 wrong words).
+     - moderate
+     - No start is issued in the cycle before a token is taken. The line is
+       shown as CLEAR_COLOR without UNDERRUN.
+     - scanout unit bench, test ``held_token``
+   * - LS-3
+     - The draft of section 10.4 gave CLEAR_COLOR for a reset in any cycle
+       before the token, but a line that the engine has already finished is
+       shown drawn, in every release.
+     - minor
+     - Section 10.4 gives the cycle up to which a reset loses the line, and
+       a row for a reset after the line is finished.
+     - interface section 10.4
+   * - LS-4
+     - The scanout unit bench's background-colour test expected the
+       1.0 to 1.2 outcome of an engine reset while a start was pending, and
+       failed on the change with 20 pixel errors on line 9.
+     - moderate
+     - The bench's copy in the patch expects the 1.3 outcome.
+     - scanout unit bench, test ``color``
+   * - LS-5
+     - STATUS.LINE is loaded when the start is issued. If ENGINE_RESET
+       rises in the cycle in which the engine would take it, the engine
+       drops the start and STATUS.LINE names a line that was never drawn.
+     - minor
+     - None in 1.3. It predates the change, which narrows it to one cycle,
+       and the line is shown as CLEAR_COLOR as section 10.4 gives. The
+       behaviour is stated in section 10.4.
+     - interface section 10.4
+   * - LS-6
+     - The draft said that a reset abandons the engine's line in section
+       10.1, that the rest of section 10.4 held for every release where
+       nothing followed, and left out that a token in the same cycle wins
+       over a release of the bit.
+     - minor
+     - Sections 10.1 and 10.4 corrected.
+     - interface sections 10.1 and 10.4
+
+The cases that held were the start without a reset (issued in T + 1, taken
+in T + 2), resets of one and two cycles from T - 1 to T + 4 (the start waits
+and the line is drawn, which is the fault that the change removes), a reset
+in the cycle in which the engine takes the start, a reset while the engine
+draws, a delayed start that finishes by its token and one that misses it
+(abandoned and cleared without UNDERRUN), a reset across the line's own
+token, ENGINE_RESET held while SCANOUT_RESET pulses, BIST with ENGINE_RESET
+held and BIST starting in T + 1. No engine reset raised UNDERRUN. A start
+waiting on a clear of the render buffer cannot occur with legal panel
+timing. The shortest engine reset that the host can write is two SPI writes,
+about 554 ns or 49 core cycles.

@@ -729,7 +729,8 @@ reset.
      - 33.3 ns
    * - CTRL.ENGINE_RESET
      - Fetch, setup, span queue, issue, coverage lanes, bitmap unit and blend
-       lanes, for as long as the bit is 1. The engine's line is abandoned.
+       lanes, for as long as the bit is 1. A line that the engine has
+       started and not finished is abandoned (section 10.4).
      - Registers, host path, scanout.
      - 2 ``clk_core`` cycles
    * - CTRL.SCANOUT_RESET
@@ -789,13 +790,21 @@ the first reset cycle, which lands in a buffer that will be cleared.
 
 The line start of section 8.3, step 4, is counted in core cycles from the
 cycle T in which the core takes the synchronized token. The start is pending
-from cycle T + 1. It is issued in the first cycle from T + 1 on in which
-ENGINE_RESET is 0 and no clear pass over the render buffer is pending or
-running, and the engine takes it in the next cycle. Without a reset or a
-clear, the start is issued in cycle T + 1 and taken in cycle T + 2. The
-outcome of an engine reset for the line m of that start is given in the
-following table, by the cycles in which the bit is 1. Release 1.3 behaves
-as the table gives.
+from cycle T + 1. It is issued in the first cycle from T + 1 on in which all
+of the following hold, and the engine takes it in the next cycle:
+
+* ENGINE_RESET is 0.
+* No clear pass over the render buffer is pending or running.
+* The scanout is not stopping: SCANOUT_RESET is 0, DISPLAY_EN is 1 and no
+  BIST is starting (sections 8.2, 9 and 10.5).
+* The next token is not taken in the next cycle, so that a start is never
+  taken in a token's own cycle.
+
+Without a reset or a clear, the start is issued in cycle T + 1 and taken in
+cycle T + 2. The outcome of an engine reset for the line m of that start is
+given in the following table, by the cycles in which the bit is 1. T' is the
+cycle in which the core takes the token of line m itself. Release 1.3
+behaves as the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -803,22 +812,25 @@ as the table gives.
 
    * - ENGINE_RESET is 1
      - Line m
-   * - Only while the start is pending, and 0 again before the token of
-       line m
+   * - Only while the start is pending, and for the last time in cycle
+       T' - 3 or earlier
      - The start waits and is issued in the first cycle after the bit
        clears (with no clear pass pending). The line is shown drawn if the
        engine finishes it by its token, and as CLEAR_COLOR otherwise.
    * - In the cycle in which the engine takes the start, or in any later
-       cycle before the token of line m
-     - The engine abandons the line or drops the start. The line is shown
+       cycle up to the one in which the engine finishes line m
+     - The engine drops the start or abandons the line. The line is shown
        as CLEAR_COLOR.
-   * - At the token of line m, the start still pending
+   * - Only after the engine has finished line m
+     - The line is shown drawn.
+   * - While the start is pending, in cycle T' - 2 or later
      - The line is not started and is shown as CLEAR_COLOR. The start of
        the next line waits as in the first row.
    * - During a clear pass over the render buffer
      - The start waits for the end of the pass and for the bit, whichever
        comes later.
-   * - With SCANOUT_RESET, or while DISPLAY_EN goes to 0 or 1
+   * - With SCANOUT_RESET, or while DISPLAY_EN goes to 0 or 1, including a
+       single CTRL write that clears ENGINE_RESET and stops the scanout
      - The stop of the scanout drops any pending start (sections 8.2 and
        10.5), and the engine reset has no further effect on the lines that
        follow.
@@ -830,11 +842,19 @@ the engine has not finished at its token is abandoned and its buffer is
 cleared as for an underrun (section 8.3, step 1). After the bit clears,
 the engine starts the pending line, or else the line of the next token.
 
-The previous revision (releases 1.0 to 1.2) issued the start while the bit
-was 1, and the engine dropped it. A reset in any cycle from T + 1 to the
-token of line m, the cycles of a pending start included, showed line m as
-CLEAR_COLOR, even where the bit cleared before the start was due. The
-rest of this section holds for every release.
+STATUS.LINE is loaded when the start is issued. If the bit rises in the
+cycle in which the engine would take the start, the engine drops it and
+STATUS.LINE still names line m.
+
+The previous revision (releases 1.0 to 1.2) issued the start whatever the
+value of the bit, and the engine dropped a start that it took while the
+bit was 1. A reset in any cycle from T + 1 up to the cycle in which the
+engine finished line m, the cycles of a pending start included, showed
+line m as CLEAR_COLOR, even where the bit cleared before the start was
+due. A start that was issued in the cycle in which SCANOUT_RESET rose or
+DISPLAY_EN fell was taken by the engine ahead of the abandon. The first
+paragraph of this section, the rule on UNDERRUN and the rule on
+STATUS.LINE hold for every release.
 
 10.5 Scanout Reset
 ------------------

@@ -1,0 +1,248 @@
+# ============================================================================
+# adak_dle_rev13.toml  Sign-off configuration of release 1.3
+# ============================================================================
+
+# Release 1.3 is a change of release 1.2 in the metal layers alone. Its RTL,
+# benches and model are the patched copy under build/eco/src, and its layout
+# is the 1.2 final database with the change made on spare cells.
+include  = ["signoff/adak_dle.limits.toml", "signoff/adak_dle.drc_$drc_rules.toml"]
+name     = "adak_dle_rev13"
+design   = "eco/design.json"
+patience = 3
+
+[vars]
+src       = "build/eco/src"
+layout    = "build/eco/final"
+drc_rules = "release"
+
+[files]
+synth = "build/eco/synth/adak_dle.v"
+def   = "$layout/adak_dle.def"
+gds   = "$layout/adak_dle.gds"
+
+# ---------------------------------------------------------------- frozen
+# Only the masks that the change redraws may differ from release 1.2.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+except = ["spare_dfrbpq_1_*"]
+reason = "the change needs one register, a spare flip-flop placed in release 1.1, which joins a leaf of the core clock tree as a new sink"
+
+# ---------------------------------------------------------------- goals
+# The release 1.1 and 1.2 goals hold, and the revision adds, removes, moves
+# and resizes no cell.
+[[goal]]
+figure = "synth_cells"
+max    = 44600
+
+[[goal]]
+figure = "bench_line_cycles"
+max    = 2934
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8287606
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 24
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/adak_dle.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/adak_dle.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/adak_dle.sdc"]
+
+# ---------------------------------------------------------------- pad views
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------- pad ring
+# The bond pad is a metal cover cell; its timing view and model are the
+# project's own, with one pin and nothing else.
+[[macro]]
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------- benches
+# Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
+# against exact relations between lists and the line bound, BIST with stuck
+# macro bits, reads with the core clock stopped, and engine resets near tokens
+[[extra_bench]]
+top       = "adak_dle_access_tb"
+files     = ["$src/model/dle_model_pkg.sv", "$src/tb/dle_check_pkg.sv", "$src/tb/dle_spi_host.sv",
+             "$src/tests/top/adak_dle_access_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
+             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops, chains, lockup latches and the scan enable tree are added in layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# ---------------------------------------------------------------- pads
+[[timing.macro_pin]]
+name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
+reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
+
+# ---------------------------------------------------------------- crossings
+# In test mode the reset synchronizers pass rst_n straight through and every
+# flop runs on the core clock pad, so the tester owns the reset there.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds rst_n steady around shift and capture clocks"
+
+# The SPI side is released at once, since SCLK runs only inside a transfer.
+# It accepts a transfer only after spi_cs_n has been high and the core is ready.
+[[crossing]]
+scheme = "other"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*", "u_core.u_bridge.request_*", "u_core.u_bridge.u_write_fifo.wr_*"]
+reason = "the SPI-side reset is the pin itself, released while SCLK is stopped"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+reason = "chip reset, asserted at once and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["u_core.u_scanout.u_read.pix_hold_n"]
+reason = "scanout reset from clk_core, released into clk_pix through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_clkrst.u_sync_cs.sync_q1"]
+reason = "chip select pin, watched from the core clock because SCLK stops while it is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_bridge.u_write_fifo.wr_gray", "u_core.u_bridge.u_write_fifo.rd_gray",
+          "u_core.u_scanout.u_fifo.wr_gray", "u_core.u_scanout.u_fifo.rd_gray"]
+reason = "Gray pointers of the host write FIFO and the pixel FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_bridge.request_toggle", "u_core.u_bridge.answer_toggle",
+          "u_core.u_scanout.u_timing.line_toggle"]
+reason = "read request, read answer and line token toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_scanout.u_timing.running", "u_core.u_regs.hsync_pol", "u_core.u_regs.vsync_pol",
+          "u_core.u_clkrst.u_sync_rst_core.sync_q2", "u_core.u_clkrst.cs_seen"]
+reason = "display active, sync polarity bits and core ready, each a level with its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bridge.u_write_fifo.storage", "u_core.u_scanout.u_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bridge.request_region", "u_core.u_bridge.request_offset", "u_core.u_bridge.spi_read_data",
+          "u_core.u_scanout.u_timing.line_next"]
+reason = "read address, read data and line number, each held until its toggle has crossed"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_regs.h_total", "u_core.u_regs.hsync_start", "u_core.u_regs.hsync_end",
+          "u_core.u_regs.v_total", "u_core.u_regs.vsync_start", "u_core.u_regs.vsync_end"]
+reason = "panel timing registers refuse writes while DISPLAY_EN or the synchronized display-active flag is set, so they only change while clk_pix counters are held in reset"
+
