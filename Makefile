@@ -186,8 +186,10 @@ early: $(PLACED_DEF)
 # The whole sign-off from the checkout: synthesis, the layout to a routed GDS
 # with seal ring and fill, the ECO stage, then every check of the command on
 # the final layout, then the project's own checks on the same layout and its
-# netlist. The own checks run even where the command fails, and the target
-# fails if either did.
+# netlist. That is release 1.2. Release 1.3, the metal-only revision made
+# from its final database (eco/eco.mk), follows with its own configuration
+# under the release bars and the same own checks on its layout. Each part
+# runs even where one before it failed, and the target fails if any did.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -198,6 +200,7 @@ signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) \
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS, alone, since they run on one

@@ -25,7 +25,7 @@ ECO_RECORD      := $(ECO_DIR)/spare_eco.rpt
 # Masks of the revision: the metal and via layers that the change may redraw
 ECO_MASKS       ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-.PHONY: eco-src eco-synth eco-layout eco-netlist
+.PHONY: eco-src eco-synth eco-layout eco-netlist eco-handoff mask-xor eco-own-checks eco-signoff
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -68,6 +68,9 @@ STAGE_INPUTS_eco_layout = $(FINAL_ODB) $(FINAL_GDS) $(PROJECT_DIR)/eco/spare_eco
                           $(PROJECT_DIR)/eco/revise_gds.py $(FLOW_MK_DIR)/write_final.tcl \
                           $(FLOW_MK_DIR)/fill.py $(SEAL_RING_GDS) $(FLOW_SETTINGS)
 
+# The sub-makes below name the revision's files as FINAL_*, and must not
+# see this rule.
+ifneq ($(origin FINAL_DEF),command line)
 $(STAGE_DIR)/eco_layout.key: $(FINAL_ODB) $(FINAL_GDS)
 $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(STAGE_DIR)/eco_layout.key
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL_DIR)
@@ -87,6 +90,7 @@ $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(STAGE_DIR)/eco_layout.ke
 	mv -f $(ECO_FINAL_DEF).new $(ECO_FINAL_DEF)
 	mv -f $(ECO_FINAL_GDS).new $(ECO_FINAL_GDS)
 	cat $(ECO_RECORD)
+endif
 
 eco-layout: $(ECO_FINAL_GDS)
 
@@ -97,3 +101,45 @@ $(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
 	LOGIC_NETLIST_DB=$(ECO_FINAL_ODB) LOGIC_NETLIST=$@.new \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/write_logic_netlist.tcl > $(ECO_FINAL_DIR)/netlist.log 2>&1
 	mv -f $@.new $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views and own checks of the revision
+# ------------------------------------------------------------------------------
+
+# The rules of the 1.2 views and checks, with the revision's layout in place
+# of the 1.2 one. The layout files are held as built (-o), so that no rule of
+# the 1.2 flow is taken for them.
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_SPARES       = $(shell sed -n 's/^  \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_RECORD))
+eco_make         = $(MAKE) --no-print-directory FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
+                   FINAL_ODB=$(ECO_FINAL_ODB) FINAL_NETLIST=$(ECO_FINAL_NETLIST) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+                   -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS) -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_NETLIST)
+
+eco-handoff: $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
+	$(eco_make) handoff
+
+# Every layer outside the revision's masks equals release 1.2, fill included
+mask-xor: $(ECO_FINAL_GDS) $(FINAL_GDS)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_mask_xor.py $(FINAL_GDS) $(ECO_FINAL_GDS) --masks $(ECO_MASKS)
+
+export SPARES_USED
+
+eco-own-checks: eco-handoff
+	@status=0; \
+	$(eco_make) own-checks SPARES_USED="$(ECO_SPARES)" IR_DIR=$(BUILD)/signoff/adak_dle_rev13/ir || status=1; \
+	echo "own check mask-xor"; \
+	$(MAKE) --no-print-directory mask-xor || { echo "FAIL  own check mask-xor"; status=1; }; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off of the revision
+# ------------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/adak_dle_rev13.toml
+ECO_SIGNOFF_FLAGS  ?= --release
+
+eco-signoff: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) eco-handoff
+	@status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status

@@ -331,6 +331,9 @@ puts $record "\nSpares used"
 # Edits
 # ------------------------------------------------------------------------------
 
+# The new wiring stays on the revision's masks, below ECO_TOP_LAYER
+set top_layer $::env(ECO_TOP_LAYER)
+set_routing_layers -signal Metal2-$top_layer
 global_route -start_incremental
 
 # The start also waits while the engine is in reset, as the scanout stops
@@ -434,7 +437,8 @@ global_route -end_incremental
 
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 for { set round 1 } { 1 } { incr round } {
-  detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $drc_report
+  detailed_route {*}[string map [list "-top_routing_layer Metal5" "-top_routing_layer $top_layer"] \
+                      $::env(DETAILED_ROUTE_ARGS)] -output_drc $drc_report
   set channel [open $drc_report]
   set markers [regexp -all {violation type:} [read $channel]]
   close $channel

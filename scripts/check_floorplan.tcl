@@ -505,7 +505,11 @@ proc clock_source { inst pin } {
   return [$cell getName]
 }
 
-# Spare flops stay off the chains, with every input tied low and Q open.
+# Spare flops stay off the chains, with every input tied low and Q open. A
+# spare that a metal-only change has put to use (SPARES_USED) has every input
+# driven by logic and its output on a net instead.
+set spares_used [expr { [info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {} }]
+set spares_found {}
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
@@ -521,6 +525,21 @@ foreach inst [$block getInsts] {
       incr spare_flops
     } else {
       incr spare_gates
+    }
+    if { [$inst getName] in $spares_used } {
+      lappend spares_found [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+          continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        if { [$iterm getNet] eq "NULL" } {
+          lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] in use but open"
+        } elseif { [$iterm isInputSignal] && ($driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]) } {
+          lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] in use but tied"
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
@@ -542,8 +561,13 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr { $plain_flops == 0 }] "every flip-flop is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare)"
+foreach name $spares_used {
+  if { $name ni $spares_found } {
+    lappend spare_faults "$name listed in use but not found"
+  }
+}
 check [expr { $spare_gates + $spare_flops > 0 && [llength $spare_faults] == 0 }] \
-  "$spare_gates spare gates and $spare_flops spare flops, inputs tied low and outputs open ([llength $spare_faults] not[expr { [llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : "" }])"
+  "$spare_gates spare gates and $spare_flops spare flops, [llength $spares_used] in use and the rest with inputs tied low and outputs open ([llength $spare_faults] not[expr { [llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : "" }])"
 
 set lengths {}
 set chained 0

@@ -23,7 +23,7 @@ gds   = "$layout/adak_dle.gds"
 # ---------------------------------------------------------------- frozen
 # Only the masks that the change redraws may differ from release 1.2.
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/adak_dle/eco/6_final.odb"
+start  = "build/flow/final/adak_dle.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 except = ["spare_dfrbpq_1_*"]
