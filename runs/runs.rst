@@ -72,6 +72,8 @@ Q2     1a3cfea     mutant proofs,  -                -        -           -      
                    whole core
 R14    3ef2de5     sign-off        +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_2
 X2     64715c3     extra DRC       -                -        -           -         -      0 SO   -            signoff_runs
+U4     09b2963     synthesis by    -                -        -           -         -      0.73         unit_synthesis
+                   unit
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -85,7 +87,8 @@ the mutant check with the access bench's five runs, and D3 the scan shift
 and capture with the test-mode SDF of each corner, and D4 the reference
 workload at the shortest panel timing with each corner's functional SDF,
 compared with the reference model. Q1 and Q2 are the
-proofs of control mutants against their units and against the whole core. Overflow is not given for R12 and later, whose router reports it
+proofs of control mutants against their units and against the whole core.
+U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and

@@ -228,3 +228,80 @@ u_scanout               2,918   2,441   697        544
 u_bitmap                2,652   2,583   437        337
 u_bridge and u_memarb   2,095   1,594   521        376
 ======================  ======  ======  =========  =========
+
+8 The 1.2 RTL by Unit (U4)
+--------------------------
+
+Run U4 repeated ``make synth-units TOOL_THREADS=4`` at commit 09b2963, whose
+RTL and synthesis script and settings are those of the release commit
+64715c3. The target first built the flow's flat netlist, which equals W8's
+byte for byte (44,122 cells in the synthesis report, 44,089 without the 22
+supply pads and 11 macros), then the build with every module kept and the
+flat build without the keep policy, in 2 minutes in all. With the hierarchy
+kept the design has 46,454 standard cells, 7,478 registers and 0.73 mm2,
+against 46,811 cells, 7,678 registers and 0.74 mm2 in U2. The units are
+given in the following table.
+
+==========================  ======  =========  =========
+Unit                        Cells   Registers  Area
+==========================  ======  =========  =========
+u_fetch                     15,060  3,023      258,632
+  u_setup                   6,468   1,127      105,358
+  u_queue                   2,703   525        45,726
+  u_decode                  2,444   525        42,568
+  u_issue                   1,630   389        30,761
+  own logic                 1,815   457        34,220
+g_lane[0..3].u_blend        2,848   358        41,324
+                            to      each       to
+                            2,872              41,609
+g_lane[0..3].u_cov          724     72 to 96   9,675
+                            to                 to
+                            1,521              18,435
+u_share                     3,571   332        47,765
+u_blend_share               143     107        5,730
+u_bitmap                    2,534   337        35,998
+u_scanout                   2,529   562        45,870
+  u_fifo                    1,386   386        28,271
+u_mbist (11 collars)        1,914   326        30,790
+u_linebuf (8 wrappers)      1,418   256        22,185
+u_bridge                    1,313   362        26,214
+  u_write_fifo              894     256        18,226
+u_regs                      649     132        11,030
+u_memarb                    279     14         3,169
+u_spi                       335     66         5,655
+dle_core own logic          277     0          2,297
+SRAM wrappers (3)           190     160        8,060
+clocks, resets, gates, scan 29      9          793
+**total**                   46,454  7,478      729,917
+==========================  ======  =========  =========
+
+The four blend lanes hold 11,430 cells and the four coverage lanes 4,783.
+Coverage lane 0 has 24 registers fewer than the others, because since step
+A10 it takes its ramp position and the low bits of 48S from the coverage
+share. The lanes also differ in cells because each is built with its index
+as a constant, as in U1. The flat netlist shares logic across unit ports
+and counts 2,365 cells (5.1%) fewer than the sum of the units.
+
+The seven rounding products of a blend lane were sized from the fan-in cones
+of its pipeline registers, which the report script gave with ``--cones 400``
+on the same build. In lane 0 the alpha product feeds ``stage2_alpha_product``
+(345 cells), the three source terms ``stage4_source`` (742) and the three
+destination terms with the forwarding select ``stage5_kept`` (860). These
+cones, 1,947 cells at most since they may share cells, and the lane's 358
+registers are up to 80% of its 2,862 cells.
+
+The registers that the keep policy alone holds are now few. The flat builds
+with and without it compare as in the following table.
+
+==========  =========  =========  ======
+Figure      Keep       Free       Change
+==========  =========  =========  ======
+Cells       44,122     43,496     -626
+Registers   7,478      7,462      -16
+Area (um2)  2,951,648  2,948,793  -2,855
+==========  =========  =========  ======
+
+The free build names 17 bits that are equal, complementary or constant (355
+in U1) and 22 that nothing reads. The cell counts include the 33 supply pads and macros here, and the area is the
+synthesis estimate with its wire load. No timing of the unit netlist was
+examined, and the cones overlap where a register feeds two groups.
