@@ -79,6 +79,36 @@ flag at 0. No bench of the sign-off check injects a fault into a macro, but
 the unit bench mbist_tb does, and it fails with that mutant applied by hand
 (``list bit 31 stuck at 1: fail 00000000000, expected 00000000001``).
 
+Run S4: Step A10 Merge by Merge
+-------------------------------
+
+S4 built the flow's flat synthesis again at each commit of step A10, from
+c7a5a31 (the RTL of R12) to 5bff555, one after the other in a clone of its
+own with ``make synth`` on four threads. Every count equals the one that
+the specification gives in section 2.3, and the netlist of 5bff555 equals
+W8's byte for byte. The figures are given in the following table, as the
+synthesis report counts them and as the goal counts them without the 22
+supply pads and 11 macros. The area is the synthesis estimate with its wire
+load.
+
+=======  ===================================  =========  ======  ======  =========
+Commit   Group                                Registers  Report  Goal    Area (um2)
+=======  ===================================  =========  ======  ======  =========
+c7a5a31  start, CLEAR_COLOR sampled           7,702      44,709  44,676  2,966,655
+985a977  BIST pin and check registers         7,542      44,640  44,607  2,960,723
+925a3db  coverage lane 0's ramp position      7,513      45,119  45,086  2,960,765
+01d7c01  hit bounds of the decode             7,499      44,249  44,216  2,956,289
+4fd3cc7  port B write enables                 7,493      44,328  44,295  2,955,328
+8f5b00a  bit 0 of each blend factor's triple  7,485      44,081  44,048  2,953,489
+d16b9f6  high bits of R + 8                   7,481      44,281  44,248  2,955,577
+5bff555  setup multiplier's first operand     7,478      44,122  44,089  2,951,648
+=======  ===================================  =========  ======  ======  =========
+
+The registers fall by the bits of each group, 224 in all, and the area by
+15,007 um2. The cell count rises at two merges that remove registers, by
+479 and by 200, which is the spread of the synthesis that U3 measured over
+four seeds.
+
 Run R13: The 1.2 RTL
 --------------------
 

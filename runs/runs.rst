@@ -74,6 +74,8 @@ R14    3ef2de5     sign-off        +0.313 SO        0        +0.054 SO   -      
 X2     64715c3     extra DRC       -                -        -           -         -      0 SO   -            signoff_runs
 U4     09b2963     synthesis by    -                -        -           -         -      0.73         unit_synthesis
                    unit
+S4     5bff555     synthesis, A10  -                -        -           -         -      -            release_1_2
+                   merges
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -88,7 +90,8 @@ and capture with the test-mode SDF of each corner, and D4 the reference
 workload at the shortest panel timing with each corner's functional SDF,
 compared with the reference model. Q1 and Q2 are the
 proofs of control mutants against their units and against the whole core.
-U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3. Overflow is not given for R12 and later, whose router reports it
+U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3.
+S4 synthesized each commit of step A10 from c7a5a31 to the named one. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
