@@ -109,6 +109,24 @@ The registers fall by the bits of each group, 224 in all, and the area by
 479 and by 200, which is the spread of the synthesis that U3 measured over
 four seeds.
 
+Run B2: Line Bound on the 1.2 RTL
+---------------------------------
+
+B2 built the line-bound unit bench at 09b2963, whose RTL is that of 64715c3,
+with the simulator's options of ``make unit`` on two threads, and ran it
+with seed 1. It passed its seven cases, and its closing lines give the
+terms L and K of the bound (Adak-DLE Specification, section 5.2)::
+
+   line primitive hold: 30.00 cycles a line, L 30
+   paint entry spacing: 3.49 cycles a point with a new entry, 2.00 without, K 4
+   7 cases
+   BENCH PASS
+
+The figures equal those that the record of the area recovery gives for the 1.1
+RTL (a line every 30 cycles, a paint entry every 3.5), so the changes of 1.2
+left them as they were. The case of 300 lines on one row (``line_run``) took
+9,026 cycles against a bound of 9,932.
+
 Run R13: The 1.2 RTL
 --------------------
 

@@ -76,6 +76,8 @@ U4     09b2963     synthesis by    -                -        -           -      
                    unit
 S4     5bff555     synthesis, A10  -                -        -           -         -      -            release_1_2
                    merges
+B2     09b2963     line-bound      -                -        -           -         -      -            release_1_2
+                   bench
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -91,7 +93,8 @@ workload at the shortest panel timing with each corner's functional SDF,
 compared with the reference model. Q1 and Q2 are the
 proofs of control mutants against their units and against the whole core.
 U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3.
-S4 synthesized each commit of step A10 from c7a5a31 to the named one. Overflow is not given for R12 and later, whose router reports it
+S4 synthesized each commit of step A10 from c7a5a31 to the named one.
+B2 ran the line-bound unit bench on the RTL of 64715c3. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and

@@ -271,7 +271,7 @@ u_memarb                    279     14         3,169
 u_spi                       335     66         5,655
 dle_core own logic          277     0          2,297
 SRAM wrappers (3)           190     160        8,060
-clocks, resets, gates, scan 29      9          793
+clocks, resets, gates       29      9          793
 **total**                   46,454  7,478      729,917
 ==========================  ======  =========  =========
 
