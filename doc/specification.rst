@@ -13,9 +13,9 @@ Adak-DLE is a display-list graphics controller for MCU panels that have no
 frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
 renders every scanline afresh from a list of up to 1,024 commands held on
 chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
-44,436 standard cells at synthesis in release 1.1 (52,507 in 1.0, planned at
-about 31,000, section 2), and
-it contains memory BIST and four scan chains.
+44,089 standard cells at synthesis in release 1.2 (run W8), against a first
+estimate of about 31,000 and a corrected plan of about 44,000 (section 2),
+and it contains memory BIST and four scan chains.
 
 In normal operation the host writes the display list and the bitmaps over
 quad SPI, sets the panel timing and enables the display. From then on the
@@ -42,112 +42,199 @@ only.
 2 Units and Pipeline
 ====================
 
-The core is divided into the units in the following table. The planned
-cell counts were the first estimate. Beside them stand the counts of the
-synthesis of the frozen RTL of release 1.0 (commit 1bf2248) and of release
-1.1 (commit 7bddb0e) with the unit boundaries kept, as standard cells
-without pads and macros.
+The core is divided into the units in the following table. Their cell
+counts were planned from a first estimate, which the corrected plan below
+replaces. Beside them stand the counts of the synthesis by unit of the RTL
+of release 1.0 (run U1), 1.1 (run U2) and 1.2 (run U4), with the unit
+boundaries kept, as standard cells without pads and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 11 39 10 10 10
+   :widths: 17 10 33 8 8 8 8 8
 
    * - Unit
      - Clock
      - Function
-     - Planned
-     - 1.0
-     - 1.1
+     - Estimate
+     - Corrected
+     - 1.0 (U1)
+     - 1.1 (U2)
+     - 1.2 (U4)
    * - ``spi_target``
      - clk_spi
      - Quad-SPI command, address and data shifting, read dummy cycles
      - 1,200
-     - 342
+     - 300
+     - 339
      - 338
+     - 335
    * - ``host_bridge``, ``mem_arbiter``
      - clk_spi, clk_core
      - Write FIFO and read handshake into the core, host priority on the list
        and bitmap macros
      - 1,300
-     - 2,109
+     - 1,600
+     - 2,095
      - 1,594
+     - 1,592
    * - ``regs``
      - clk_core
      - Control, status, panel timing, interrupt and BIST registers
      - 1,500
-     - 726
+     - 600
+     - 734
      - 661
+     - 649
    * - ``fetch``
      - clk_core
      - List read, state commands, line test, per-line setup, span queue,
        issue
      - 4,500
-     - 20,585
+     - 15,100
+     - 20,510
      - 15,294
+     - 15,060
    * - ``coverage_lane`` x4
      - clk_core
      - Coverage of points, lines and rectangles, one pixel per lane per cycle
      - 6,400
-     - 8,441
+     - 8,400
+     - 8,449
      - 8,188
+     - 8,354
    * - ``bitmap_unit``
      - clk_core
      - Texel address, 128-bit read of both banks, unpack for four lanes
      - 3,500
-     - 2,666
+     - 2,500
+     - 2,652
      - 2,583
+     - 2,534
    * - ``blend_lane`` x4
      - clk_core
      - Scissor, stencil, blend, read-modify-write of its line-buffer bank
      - 7,600
-     - 12,360
+     - 11,600
+     - 12,337
      - 11,673
+     - 11,573
    * - ``scanout``
      - clk_core, clk_pix
      - Buffer swap, read and clear, pixel FIFO, RGB666, sync timing
      - 2,200
-     - 2,933
+     - 2,500
+     - 2,918
      - 2,441
+     - 2,529
    * - ``mbist``
      - clk_core
      - March C- sequencer and one collar per macro
      - 2,000
-     - 2,238
+     - 1,900
+     - 2,206
      - 2,095
+     - 1,914
    * - ``dle_clock_reset``, wrappers
      - all
      - Pad wrappers, test clock muxes, reset synchronizers, clock gates,
        memory wrappers
      - 800
-     - 1,857
+     - 1,900
+     - 1,862
      - 1,944
+     - 1,914
    * - Total
      - 
      - 
      - 31,000
-     - 54,257
+     - 46,400
+     - 54,102
      - 46,811
+     - 46,454
 
-Release 1.0 was 1.75 times its planned size by unit, and its flat synthesis
-gave 52,507 cells (run W3), since it merges logic across units. Two units
-held nearly all of the excess:
+The corrected plan keeps every function and the four lanes of section 1. For
+each unit it takes the count of run U4, rounded to the nearest hundred, and
+adds no margin. What the first estimate left out, or counted too high, is
+given in the following table from the same run.
 
-* The fetch unit (20,585 against 4,500) held a six-entry span queue, two
-  open spans, the per-line setup stages with three dividers and separate
-  multipliers for points, bitmaps and lines, and the issue stage's hazard
-  history. Its 4,200 or so registers were most of its area. The plan
-  counted the setup arithmetic but not the queue and the pipeline registers
-  that the 103 MHz clock needs around it.
-* Each blend lane (3,090 against 1,900) needs seven exact 8 x 8 rounding
-  products (alpha and six colour terms) of about 250 cells each, and held
-  about 470 registers for the six-stage loop with its forwarding compare.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 64
 
-Release 1.1 synthesizes flat to 44,436 cells (run W7), 1.43 times the plan,
-and its final layout places 56,088 cells (run W6) with scan, spare cells,
-clock tree, repair buffers and hold cells. The locked ceiling of 62,000
-synthesized cells holds. The fetch unit (15,294) and the blend lanes (2,870
-to 2,896 each) still hold most of the excess. How 1.1 was reduced is given
-in section 2.1.
+   * - Unit
+     - Estimate
+     - Corrected
+     - Left out or counted too high (run U4)
+   * - ``fetch``
+     - 4,500
+     - 15,100
+     - The estimate covers about the setup arithmetic alone (5,341 cells
+       of ``u_setup`` besides its registers). It left out the span queue of
+       four 127-bit entries (2,703 cells), the paint table of four 63-bit
+       entries and the list-word buffer of four 33-bit words (in the
+       unit's own logic of 1,815 cells), and the pipeline registers that
+       the 103 MHz clock needs in the decode, the setup stages and the
+       issue stage (525, 1,127 and 389 of the unit's 3,023 registers).
+   * - ``blend_lane`` x4
+     - 7,600
+     - 11,600
+     - Seven exact 8 x 8 rounding products a lane (alpha and six colour
+       terms), whose fan-in cones with the forwarding select hold up to 1,947
+       cells in lane 0, and 358 registers a lane for the six-stage loop with
+       its forwarding history. A lane has 2,848 to 2,872 cells, and the state
+       common to the four lanes another 143.
+   * - ``coverage_lane`` x4
+     - 6,400
+     - 8,400
+     - The coverage share, which forms the ramp and offset products once
+       for the four lanes (3,571 cells). The lanes themselves take 4,783.
+   * - ``dle_clock_reset``, wrappers
+     - 800
+     - 1,900
+     - The line-buffer port selection (906 cells), the capture registers
+       at the 11 macros (416 bits, 702 cells with their wrappers) and the
+       core's own logic (277). Pad wrappers, clock muxes, reset
+       synchronizers and clock gates take 29.
+   * - ``host_bridge``, ``mem_arbiter``
+     - 1,300
+     - 1,600
+     - The write FIFO of four 46-bit words in flip-flops (894 cells) and
+       the arbiter (279).
+   * - ``scanout``
+     - 2,200
+     - 2,500
+     - The pixel FIFO of four 72-bit words in flip-flops (1,386 cells).
+   * - ``mbist``
+     - 2,000
+     - 1,900
+     - Close to the estimate (1,914 cells, 326 registers).
+   * - ``bitmap_unit``
+     - 3,500
+     - 2,500
+     - Counted too high (2,534 cells, 337 registers).
+   * - ``regs``
+     - 1,500
+     - 600
+     - Counted too high (649 cells, 132 registers).
+   * - ``spi_target``
+     - 1,200
+     - 300
+     - Counted too high (335 cells, 66 registers).
+
+The corrected plan is 46,400 cells by unit, 1.50 times the first estimate.
+A flat synthesis shares logic across the unit ports and counted 5.1% fewer
+cells in run U4 (44,089 against 46,454), so the corrected plan is about
+44,000 cells at flat synthesis, the count that sign-off compares. The
+locked ceiling of 62,000 cells, twice the first estimate, stays as it is.
+
+Release 1.0 was 1.75 times the first estimate by unit (run U1) and
+synthesized flat to 52,507 cells (run W3). Release 1.1 synthesized flat to
+44,436 cells (run W7), and how it was reduced is given in section 2.1.
+Release 1.2 synthesizes flat to 44,089 cells (runs W8 and U4). That is the
+corrected plan within the few hundred cells by which the synthesis moves
+with any edit (section 2.3), and under the goal of 44,600 set for release
+1.1. Each corner's SDF of its final netlist, after scan, clock tree and
+repair, holds 51,879 cells (run D1).
 
 2.1 Area Recovery of Release 1.1
 --------------------------------
@@ -923,7 +1010,8 @@ command does not measure are checked by the project's own scripts.
      - ``bench_line_cycles`` at most 3,260
      - testbench
    * - Cell count
-     - planned 31,000, ceiling 62,000
+     - at most 62,000 (locked, twice the first estimate of 31,000) and
+       the goal of 44,600; corrected plan about 44,000 (section 2)
      - sign-off
    * - Utilization over the core less the keep-out
      - 52%

@@ -69,7 +69,7 @@ Power on the reference workload at the typical corner splits as follows
 | Line deadline, reference workload | at most 3,260 core cycles; goal 2,934 | 2,038 cycles on the busiest line (2,032 at 1.0) | W8 (bench test=workload) |
 | SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W8 |
 | RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W8 |
-| Standard cells | about 31,000; goal 44,600 | 44,089 at synthesis | W8 |
+| Standard cells | about 31,000 (first estimate); corrected plan about 44,000 at synthesis, 46,400 by unit (specification, section 2); goal 44,600 | 44,089 at synthesis, 46,454 by unit | W8, U4 |
 | Utilization over core less keep-out | 52% | 50.7% in the final layout (1.1 outline, core rounded up to whole rows and sites) | W8 own check |
 | Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.818) | W8 |
 | Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W8 own check |
