@@ -240,11 +240,11 @@ repair, holds 51,879 cells (run D1).
 --------------------------------
 
 Release 1.1 recovers area and power without removing any command, texel
-format, blend or stencil mode, register or test feature. It aims at the
-planned 31,000 cells and needs at least 15% fewer than the 52,507 of release
-1.0 (44,600 or fewer). The synthesis of the frozen 1.0 RTL by unit (run U1)
-put 38% of the cells and 43% of the registers in the fetch unit, and the
-largest cones behind the span queue (6 x 127 bits), the two open spans of
+format, blend or stencil mode, register or test feature. It aims at the first
+estimate of 31,000 cells and needs at least 15% fewer than the 52,507 of
+release 1.0 (44,600 or fewer). The synthesis of the frozen 1.0 RTL by unit
+(run U1) put 38% of the cells and 43% of the registers in the fetch unit, and
+the largest cones behind the span queue (6 x 127 bits), the two open spans of
 the issue stage (2 x 162) and the paint table (4 x 63).
 
 The plan and its outcome are given in the following table. The plan was
@@ -270,9 +270,11 @@ A9    One multiplier in setup stage 2 for the point, bitmap and   1,000        t
 ====  ==========================================================  ===========  ==========================
 
 Each group of changes was merged in turn, and the design's flat synthesis
-after each merge is given in the following table. The coverage lanes'
-common group fields, the bitmap unit, the scanout, the host path and the
-register read were reduced as well, in the same way as A4.
+after each merge is given in the following table, as the synthesis report
+counts it with the 22 supply pads and 11 macros (record of the area recovery,
+the last row run S3). The coverage lanes' common group fields, the bitmap
+unit, the scanout, the host path and the register read were reduced as well,
+in the same way as A4.
 
 =========================================================  ======  =========  ============
 Merged                                                     Cells   Registers  Busiest line
@@ -297,15 +299,16 @@ The fetch unit reads one list word per cycle and waits only for a full span
 queue or a host access to the list. A list read presented in cycle t returns
 its word in cycle t+2. State commands update the state at once. A primitive
 whose vertical extent misses the line is skipped in the same cycle. A
-primitive that hits it is set up for the line, which reduces it to a span
-(its first and last column and the incremental coverage or texel terms), and
-the span enters a four-entry queue. A line primitive holds the hit test
-while its three divider jobs run in turn, 10 cycles each, so the next line
-primitive waits 30 cycles (term L of section 5.2). A span holds its queue
-entry from the hit test, about six cycles before it is ready, so the queue
-depth sets the rate of short spans. A dense line of 3-pixel points in the
-fetch unit's testbench takes 2,822 cycles with four entries, 3,168 with
-three and 3,994 with two, against 2,806 at 1.0.
+primitive that hits it is set up for the line, which reduces it to a span (its
+first and last column and the incremental coverage or texel terms), and the
+span enters a four-entry queue. A line primitive holds the hit test while its
+three divider jobs run in turn, 10 cycles each, so the next line primitive
+waits 30 cycles (term L of section 5.2, run B2). A span holds its queue entry
+from the hit test, about six cycles before it is ready, so the queue depth
+sets the rate of short spans. A dense line of 3-pixel points in the fetch
+unit's testbench takes 2,822 cycles with four entries, 3,168 with three and
+3,994 with two, against 2,806 at 1.0 (record of the area recovery, measured on
+the 1.1 RTL).
 
 The issue stage splits each span into groups of four pixels. Group word k
 covers pixels X = 4k + lane for lanes 0 to 3, with a mask for the pixels of
@@ -334,14 +337,14 @@ at word X div 4 (0 to 199).
 
 Release 1.2 samples CLEAR_COLOR at each line token (Adak-DLE Interface
 Specification, section 8.4), which adds one 24-bit register to the scanout
-read side. That RTL alone synthesized to 44,676 cells, 76 over the goal of
-44,600, although the register and its enable add about 50. The rest is the
-spread of the synthesis, which moves by a few hundred cells with any edit.
+read side. That RTL alone synthesized to 44,676 cells (run R12), 76 over the
+goal of 44,600, although the register and its enable add about 50. The rest is
+the spread of the synthesis, which moves by a few hundred cells with any edit.
 The registers that held the same value as another register, or a constant,
-were then removed in the RTL (step A10). The synthesis keeps every register
-of the source, so such a register was built, although nothing needs it. The
+were then removed in the RTL (step A10). The synthesis keeps every register of
+the source, so such a register was built, although nothing needs it. The
 groups are given in the following table, with the flat synthesis after each
-(goal count, which leaves out supply pads and macros).
+(run S4, goal count, which leaves out supply pads and macros).
 
 ===================================================  ====  ======
 Group                                                Bits  Cells
@@ -356,12 +359,12 @@ High bits of R + 8 in the point scale                4     44,248
 First operand of the setup multiplier at 15 bits     3     44,089
 ===================================================  ====  ======
 
-The 224 bits removed take the registers from 7,702 to 7,478 and the area by
-15,007 um2. Over four seeds of the synthesis the step saves 510 cells on
-average, and each seed stays under the goal. No function, port or cycle
-changed. The BIST collars still sit at their macros' pin edges and compare
-there, and only the narrow control bus crosses the core, now unregistered at
-the collar.
+The 224 bits removed take the registers from 7,702 to 7,478 and the synthesis
+area by 15,007 um2 (run S4). Over four seeds of the synthesis the step saves
+510 cells on average, and each seed stays under the goal (run U3). No
+function, port or cycle changed. The BIST collars still sit at their macros'
+pin edges and compare there, and only the narrow control bus crosses the core,
+now unregistered at the collar.
 
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
@@ -481,12 +484,12 @@ L     hit-test hold of each line primitive that hits the line          30 each (
 K     spans that take a new paint entry                                4 each
 ====  ===============================================================  =======================
 
-The first span after a command that sets paint state (colour, alpha,
-stencil or blend) takes the next of the four paint-table entries, even where
-the value is unchanged. An entry is free again once its last group has left
-the coverage lanes. The testbench of the line bound measured a new entry
-every 3.5 cycles on one-group points, against 2 cycles without paint
-commands, which term K covers.
+The first span after a command that sets paint state (colour, alpha, stencil
+or blend) takes the next of the four paint-table entries, even where the value
+is unchanged. An entry is free again once its last group has left the coverage
+lanes. The testbench of the line bound measured a new entry every 3.49 cycles
+on one-group points, against 2.00 cycles without paint commands, which term K
+covers (run B2).
 
 F counts in full every word fetched while the queue holds no span, because
 the issue stage then has nothing to draw. Words fetched while the queue is
@@ -510,10 +513,11 @@ underruns, although its drawing alone would fit.
 --------------------------------------
 
 The reference workload is defined in the Adak-DLE Reference Workload,
-section 1. The testbench runs it, reads LINE_CYCLES over SPI
-and prints ``FIGURE line_cycles N`` for the busiest line. Sign-off holds
-``bench_line_cycles`` to 3,260. The same run gives the switching activity for
-power analysis.
+section 1. The testbench runs it, reads LINE_CYCLES over SPI and prints
+``FIGURE line_cycles N`` for the busiest line. Sign-off holds
+``bench_line_cycles`` to 3,260. The same run gives the switching activity
+for power analysis. In release 1.2 the busiest line takes 2,038 cycles (run
+W8).
 
 A line that is not finished at its token is handled as an underrun, as
 defined in the Adak-DLE Interface Specification, section 8.3.
@@ -707,53 +711,57 @@ given in the Adak-DLE Pad List, which is written from the final layout.
 8.1 Size
 --------
 
-The core is sized from the utilization target, which is counted over the
-core less the keep-out. The outline is fixed at RTL freeze from the
-standard-cell area of the first routed layout of the frozen RTL, after
-scan, spare cells, clock tree, repair and the ECO. Release 1.1 derived it
-again from its own frozen RTL by the same rule. The derivation is given in
-the following table, beside the plan's first estimate and the outline of
-release 1.0, which is the previous revision.
+The core is sized from the utilization target, which is counted over the core
+less the keep-out. The outline is fixed at RTL freeze from the standard-cell
+area of the first routed layout of the frozen RTL, after scan, spare cells,
+clock tree, repair and the ECO. Release 1.1 derived it again from its own
+frozen RTL by the same rule, and release 1.2 keeps that outline. The
+derivation is given in the following table, beside the plan's first estimate
+and the outline of release 1.0, with the run that gave each cell area.
 
-==============================================================  ==========  ==========  ==========
-Item                                                            First       1.0         1.1
-                                                                estimate    (previous)  (frozen)
-==============================================================  ==========  ==========  ==========
-Standard cells                                                  0.70 mm2    1.144 mm2   0.935 mm2
-Macros, from the LEF sizes                                      1.438 mm2   1.438 mm2   1.438 mm2
-Placed area at 52% utilization, (cells + macros) / 0.52         4.112 mm2   4.966 mm2   4.564 mm2
-Keep-out at the southwest core corner, 300 x 300 um             0.09 mm2    0.09 mm2    0.09 mm2
-Core area needed                                                4.202 mm2   5.056 mm2   4.654 mm2
-Core side, square, rounded up to 30.24 um                       2,050 um    2,268.00    2,177.28
-                                                                            um (75)     um (72)
-Core origin, on the site and row grid                           350 um      350.40 um   350.40 um
-                                                                            x, 351.54   x, 351.54
-                                                                            um y        um y
-Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30      350 um      350 um      350 um
+==============================================================  ==========  ==========  ==========  ==========
+Item                                                            First       1.0         1.1         1.2
+                                                                estimate    (R9)        (T3,        (R13, W8)
+                                                                                        frozen)
+==============================================================  ==========  ==========  ==========  ==========
+Standard cells                                                  0.70 mm2    1.144 mm2   0.935 mm2   0.918 mm2
+Macros, from the LEF sizes                                      1.438 mm2   1.438 mm2   1.438 mm2   1.438 mm2
+Placed area at 52% utilization, (cells + macros) / 0.52         4.112 mm2   4.966 mm2   4.564 mm2   4.532 mm2
+Keep-out at the southwest core corner, 300 x 300 um             0.09 mm2    0.09 mm2    0.09 mm2    0.09 mm2
+Core area needed                                                4.202 mm2   5.056 mm2   4.654 mm2   4.622 mm2
+Core side, square, rounded up to 30.24 um                       2,050 um    2,268.00    2,177.28    2,177.28
+                                                                            um (75)     um (72)     um (72),
+                                                                                                    kept
+Core origin, on the site and row grid                           350 um      350.40 um   350.40 um   350.40 um
+                                                                            x, 351.54   x, 351.54   x, 351.54
+                                                                            um y        um y        um y
+Margin per side, 70 seal ring + 70 bond pad + 180 pad + 30      350 um      350 um      350 um      350 um
 ring
-Die side                                                        2,750 um    2,969.54    2,878.82
-                                                                            um          um
-Die area                                                        7.56 mm2    8.818 mm2   8.288 mm2
-==============================================================  ==========  ==========  ==========
+Die side                                                        2,750 um    2,969.54    2,878.82    2,878.82
+                                                                            um          um          um
+Die area                                                        7.56 mm2    8.818 mm2   8.288 mm2   8.288 mm2
+==============================================================  ==========  ==========  ==========  ==========
 
-The 1.1 cell area (935,138 um2) is that of run T3, the first routed layout
-of the RTL frozen for 1.1, and includes 328 spare cells. The side of 30.24
-um is a whole number of sites (0.48 um) and rows (3.78 um), and the figure
-in brackets counts those steps. The core corner is rounded up to the site
-grid in x and the row grid in y, and the die adds the larger of the two to
-the core side and the 350 um margin. Cells and macros then take 51.0% of the
-core less the keep-out. The locked die-area goal of the sign-off limits
-still holds the 1.0 bound of 8,818,168 um2, which the 1.1 die meets. The
-first estimate counted about 31,000 cells at 22.6 um2 each. Release 1.1
-synthesizes to 44,469 cells (section 2.1), so the outline stays above that
+The 1.0 cell area (1,144,144 um2) is that of the first routed layout of the
+frozen 1.0 RTL (run R9), and the 1.1 cell area (935,138 um2) that of run T3,
+the first routed layout of the RTL frozen for 1.1, which includes 328 spare
+cells. The side of 30.24 um is a whole number of sites (0.48 um) and rows
+(3.78 um), and the figure in brackets counts those steps. The core corner is
+rounded up to the site grid in x and the row grid in y, and the die adds the
+larger of the two to the core side and the 350 um margin. With T3's cells the
+macros and cells take 51.0% of the core less the keep-out. The first
+estimate counted about 31,000 cells at 22.6 um2 each. Release 1.2
+synthesizes to 44,089 cells (run W8), so the outline stays above that
 estimate while the 52% rule holds.
 
 Release 1.2 keeps the 1.1 outline. Its RTL, frozen at commit 5bff555, adds
 the sampled background colour and removes 224 redundant register bits
-(section 2.3), and its routed cell area of 918,350 um2 (run R13) takes 50.7%
-of the core less the keep-out. Derived again by the same rule, it needs a
-core of 4.622 mm2, whose side of 2,149.8 um rounds up to the same 2,177.28
-um (72 steps).
+(section 2.3), and its routed cell area of 918,349 um2 (runs R13 and W8,
+the same layout) takes 50.7% of the core less the keep-out (W8's own
+check). Derived again by the same rule, it needs a core of 4.622 mm2, whose
+side of 2,149.8 um rounds up to the same 2,177.28 um (72 steps). The
+die-area goal of the locked sign-off limits now holds the 1.1 outline
+(8,287,606 um2), which the 1.2 die meets (8.2876e+06 um2 in run W8).
 
 8.2 Macro Placement
 -------------------
@@ -773,29 +781,33 @@ In a lane pair, the bank of buffer 0 is mirrored above the bank of buffer 1,
 so both pin rows face one channel that holds the lane's blend logic and its
 two BIST collars. The pair sizes are derived in the following table.
 
-===================================================  ===========
-Item                                                 Value
-===================================================  ===========
-Channel between the two pin rows                     220 um
-Halo on each pin edge                                20 um
-Placeable channel, 180 um x 702.8 um                 126,000 um2
-Cells of a blend lane and two collars, planned       about 2,200
-Their area at 22.6 um2 per cell (0.70 mm2 / 31,000)  49,700 um2
-Channel density, planned                             about 40%
-Channel density, routed layout of 1.1 (run R11)      37% to 41%
-Pair height, 137.0 + 220 + 137.0                     494 um
-Array height, two pairs and an 80 um gap             1,068 um
-Array width, two banks and an 80 um gap              1,486 um
-===================================================  ===========
+======================================================  ==============
+Item                                                    Value
+======================================================  ==============
+Channel between the two pin rows                        220 um
+Halo on each pin edge                                   20 um
+Placeable channel, 180 um x 702.8 um                    126,000 um2
+Cells of a blend lane and two collars, first estimate   about 2,200
+Their area at 22.6 um2 per cell (0.70 mm2 / 31,000)     49,700 um2
+Channel density, first estimate                         about 40%
+Cells of a blend lane and two collars, 1.2 (run U4)     3,205 to 3,220
+Their cell area at synthesis, 1.2 (run U4)              47,200 to
+                                                        47,500 um2
+Channel density, routed layout of 1.1 (run R11)         37% to 41%
+Pair height, 137.0 + 220 + 137.0                        494 um
+Array height, two pairs and an 80 um gap                1,068 um
+Array width, two banks and an 80 um gap                 1,486 um
+======================================================  ==============
 
 Any other channel in front of a pin edge is at least 80 um wide, a pinless
 gap at least 40 um, and other halos are 40 um. The keep-out is a hard
 placement blockage with a routing blockage on Metal1 to Metal5. Between the
 bitmap banks with their channel (417 um from the north edge) and the lane
-array, 693 um of the 1.1 core height remain for the fetch unit, the coverage
-lanes and the bitmap unit (565 um on the first estimate's core). The placer
-spreads the lanes' logic beyond their channels, so the routed channels of
-1.1 hold 47,600 to 51,100 um2 of cells each.
+array, 693 um of the core height of 1.1 and 1.2 remain for the fetch unit,
+the coverage lanes and the bitmap unit (565 um on the first estimate's
+core). The placer spreads the lanes' logic beyond their channels, so the
+routed channels of 1.1 hold 47,600 to 51,100 um2 of cells each (run R11).
+The channels of the 1.2 layout were not measured.
 
 The host logic lies on the west, the fetch unit beside the list, the bitmap
 unit below the bitmap banks, the coverage lanes above the lane pairs and the
@@ -814,11 +826,10 @@ TopMetal1. Where a TopMetal2 line is wider than 5 um, a parallel neighbour
 runs at least 5 um away over any length above 50 um, in straps and rings
 too. Fill cells contain no decap.
 
-The routed layout of release 1.1 with its supply grid is drawn in
-``doc/images/adak_dle_routed.png``, written from the final DEF by
+The routed layout of release 1.2 (runs R13 and W8) with its supply grid is
+drawn in ``doc/images/adak_dle_routed.png``, written from the final DEF by
 ``make layout_images``: the TopMetal1 and TopMetal2 straps and the core ring
-over the signal wiring, the Metal5 straps across the SRAMs, and the pad
-ring.
+over the signal wiring, the Metal5 straps across the SRAMs, and the pad ring.
 
 9 Timing Budgets
 ================
@@ -843,8 +854,8 @@ Liberty, for outputs at their line's load and a core-side transition of
 
 The capture register at each macro has the budget in the following table, at
 the slow corner. The access time is the Liberty value at a clock transition
-of 0.107 ns and a 10 fF load. The early SRAM clock is a planned value, so the
-last line is an estimate until the clock tree is built.
+of 0.107 ns and a 10 fF load. The early SRAM clock is the aim of the clock
+tree, not a measured lead, so the last line is an estimate.
 
 =========================================  =====  ======  ===========
 Item (ns)                                  List   Bitmap  Line buffer
@@ -860,7 +871,10 @@ Left for the output wire and clock derate  1.86   1.83    3.96
 
 At the largest transition and load in the Liberty tables the access grows by
 0.23 ns, which still leaves 1.6 ns. No logic may sit between ``A_DOUT`` and
-the capture register.
+the capture register. The lead as built was 0.21 to 1.26 ns on layout R9,
+before the freeze of 1.0, and no later record gives it. Sign-off times the
+read paths with the clocks as built. In release 1.2 the worst setup slack
+inside the core, which bounds every read path, is +0.558 ns (runs R13 and W8).
 
 9.3 SRAM Inputs
 ---------------
@@ -880,10 +894,11 @@ MEN, WEN, REN  0.41, 0.49  0.41, 0.49  0.41, 0.49
 Because the SRAM clock arrives 0.5 ns early, the path from a launching
 register to an SRAM input needs at least 1.01 - 0.50 + 0.05 = 0.56 ns at the
 slow corner. The register's clock-to-output covers most of it, and hold repair
-adds the rest. At the fast corner the requirement falls to 0.38 ns for ADDR,
-and the timer checks it there with the early branch as built. The early clock
-costs setup at the SRAM inputs, which leaves 9.708 - 0.50 - 0.30 - 0.45 =
-8.46 ns from a launching register to ``MEN``.
+adds the rest. At the fast corner the requirement falls to 0.38 ns for ADDR
+(the kit's fast SRAM Liberty, characterized at -55 C), and the timer checks it
+there with the early branch as built. The early clock costs setup at the SRAM
+inputs, which leaves 9.708 - 0.50 - 0.30 - 0.45 = 8.46 ns from a launching
+register to ``MEN``.
 
 9.4 Host Port
 -------------
@@ -932,10 +947,12 @@ FIFO write side, read-request toggle and held read address), at each corner::
    + that register's hold requirement + 0.05 ns
 
 The layout meets it with a delay in the chip-select reset path, and a script
-measures both sides on the routed design at every corner. The delay must
-still release ``spi_io`` within the limit of the Adak-DLE Interface
-Specification, section 3.2, and release the reset before edge 1, which the
-chip-select setup time in that table bounds through the recovery check.
+measures both sides on the routed design at every corner. The margins of the
+1.2 layout are 1.352, 0.791 and 0.477 ns at the slow, typical and fast corners
+(runs R13 and W8). The delay must still release ``spi_io`` within the limit of
+the Adak-DLE Interface Specification, section 3.2, and release the reset
+before edge 1, which the chip-select setup time in that table bounds through
+the recovery check.
 
 9.6 Panel
 ---------
@@ -966,8 +983,9 @@ and hold repair adds the rest.
 
 The remaining ports use 20% of the period of the clock they are timed
 against. ``irq`` leaves 9.708 - 0.30 - 1.94 - 4.51 = 2.96 ns for the
-clk_core insertion and the register's clock-to-output. ``rst_n`` is bounded
-to one core period with no hold check.
+clk_core insertion and the register's clock-to-output. It holds the worst
+setup slack of release 1.2, +0.313 ns at the slow corner (run W8).
+``rst_n`` is bounded to one core period with no hold check.
 
 10 Sign-off Targets
 ===================
