@@ -22,8 +22,12 @@ ECO_FINAL_GDS   := $(ECO_FINAL_DIR)/adak_dle.gds
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/adak_dle.v
 ECO_RECORD      := $(ECO_DIR)/spare_eco.rpt
 
-# Masks of the revision: the metal and via layers that the change may redraw
-ECO_MASKS       ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+# Masks of the revision: the metal and via layers that the change may redraw.
+# Its own wiring stays on Metal1 to Metal3, and the router moves a few wires
+# of neighbouring nets on Metal4 and Via3 to make way for it. Via4 and above
+# stay as in release 1.2.
+ECO_TOP_LAYER   := Metal3
+ECO_MASKS       := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 
 .PHONY: eco-src eco-synth eco-layout eco-netlist eco-handoff mask-xor eco-own-checks eco-signoff
 
@@ -66,7 +70,7 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched $(FLOW_SDC) $(SYNTH_SCRIPT)
 # 1.2 GDS.
 STAGE_INPUTS_eco_layout = $(FINAL_ODB) $(FINAL_GDS) $(PROJECT_DIR)/eco/spare_eco.tcl \
                           $(PROJECT_DIR)/eco/revise_gds.py $(FLOW_MK_DIR)/write_final.tcl \
-                          $(FLOW_MK_DIR)/fill.py $(SEAL_RING_GDS) $(FLOW_SETTINGS)
+                          $(FLOW_MK_DIR)/fill.py $(SEAL_RING_GDS) $(FLOW_SETTINGS) $(ECO_LAYER_HOOK)
 
 # The sub-makes below name the revision's files as FINAL_*, and must not
 # see this rule.
@@ -75,7 +79,8 @@ $(STAGE_DIR)/eco_layout.key: $(FINAL_ODB) $(FINAL_GDS)
 $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(STAGE_DIR)/eco_layout.key
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL_DIR)
 	$(flow_make) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(PROJECT_DIR)/eco/spare_eco.tcl \
-	  RUN_LOG_NAME_STEM=spare_eco ECO_ODB=$(FINAL_ODB) ECO_RECORD=$(ECO_RECORD) \
+	  RUN_LOG_NAME_STEM=spare_eco ECO_ODB=$(FINAL_ODB) ECO_RECORD=$(ECO_RECORD) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_LAYER_HOOK=$(ECO_LAYER_HOOK) \
 	  > $(ECO_DIR)/spare_eco.log 2>&1
 	cp $(ECO_RESULTS)/../eco/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/../eco/6_final.sdc $(ECO_RESULTS)/6_final.sdc

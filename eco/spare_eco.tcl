@@ -225,22 +225,69 @@ if { [[$stop_gate getMaster] getName] ne "sg13g2_nand3b_1" ||
   fail "the stop gate [$stop_gate getName] is not the expected nand3b, so its sense is unknown"
 }
 
-# UNDERRUN: the pin of the gate in front of underrun_set that takes render_lost
+# UNDERRUN: the pin of the gate in front of underrun_set that takes
+# ENGINE_RESET or BIST, which already holds the flag back
 set underrun_pin ""
 foreach iterm [inputs [[driver [pin_net $underrun_reg D]] getInst]] {
-  if { [$iterm getNet] eq $render_lost } {
+  if { [lsort [support [$iterm getNet]]] eq [list u_core.u_mbist.bist_busy u_core.u_regs.engine_reset] } {
     set underrun_pin $iterm
   }
 }
 if { $underrun_pin eq "" } {
-  fail "render_lost does not reach the gate in front of underrun_set"
+  fail "no input of the gate in front of underrun_set carries engine_reset or BIST alone"
 }
+set reset_or_bist [$underrun_pin getNet]
+
+# Start issue: the pin of the gate in front of eng_start that takes
+# start_pending
+set issue_pin ""
+foreach net [cone [pin_net $start_reg D]] {
+  foreach iterm [inputs [[driver $net] getInst]] {
+    if { [$iterm getNet] eq $start_pending } {
+      set issue_pin $iterm
+    }
+  }
+}
+if { $issue_pin eq "" } {
+  fail "start_pending does not reach the gate in front of eng_start"
+}
+
+# Start hold: in front of start_pending, the gate that takes start_pending
+# and the clear flags; its third input is run without a token. Its output
+# drives one pin.
+set hold_gate ""
+foreach net [cone [pin_net [register $scope.start_pending] D]] {
+  set inst [[driver $net] getInst]
+  set nets [lmap pin [inputs $inst] { $pin getNet }]
+  if { [llength $nets] == 3 && $start_pending in $nets && $blocked in $nets } {
+    set hold_gate $inst
+  }
+}
+if { $hold_gate eq "" } {
+  fail "no gate in front of start_pending takes it with the clear flags"
+}
+foreach iterm [inputs $hold_gate] {
+  if { [$iterm getNet] ne $start_pending && [$iterm getNet] ne $blocked } {
+    set running [$iterm getNet]
+  }
+}
+foreach iterm [$hold_gate getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set hold_net [$iterm getNet]
+  }
+}
+set hold_pins [loads $hold_net]
+if { [llength $hold_pins] != 1 } {
+  fail "the start hold net [$hold_net getName] has [llength $hold_pins] loads"
+}
+set hold_pin [lindex $hold_pins 0]
 
 puts $record "Nets joined"
 foreach { label net } [list "engine reset" $engine_reset "start pending" $start_pending \
                          "render lost" $render_lost "start blocked" $blocked \
                          "engine owes" $engine_owes "lost clear" $lost_clear \
-                         "token next" $token_next "stop" $stop] {
+                         "token next" $token_next "stop" $stop "start hold" $hold_net \
+                         "run, no token" $running "reset or BIST" $reset_or_bist] {
   puts $record [format "  %-16s %s" $label [$net getName]]
 }
 
@@ -259,7 +306,35 @@ proc bin_of { point } {
 
 set used {}
 
-# The free spare of a kind nearest the mean of the pins that it will join
+# The highest routing level of a net's wire, vias counted by their top layer
+proc wire_level { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while { [set opcode [$decoder next]] != 12 } {
+    set layer ""
+    if { $opcode in {0 1 2 3} } {
+      set layer [$decoder getLayer]
+    } elseif { $opcode == 6 } {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif { $opcode == 7 } {
+      set layer [[$decoder getTechVia] getTopLayer]
+    }
+    if { $layer ne "" && [$layer getRoutingLevel] > $level } {
+      set level [$layer getRoutingLevel]
+    }
+  }
+  return $level
+}
+set top_level [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+
+# The free spare of a kind nearest the mean of the pins that it will join.
+# Spares whose tie nets run above the revision's masks are passed over, since
+# those wires would have to go.
 proc take_spare { kind pins } {
   set x 0.0
   set y 0.0
@@ -272,6 +347,15 @@ proc take_spare { kind pins } {
   set best ""
   foreach inst [$::block getInsts] {
     if { ![string match "spare_${kind}_*" [$inst getName]] || $inst in $::used } {
+      continue
+    }
+    set high 0
+    foreach iterm [inputs $inst] {
+      if { [wire_level [$iterm getNet]] > $::top_level } {
+        set high 1
+      }
+    }
+    if { $high } {
       continue
     }
     set gap [distance [inst_centre $inst] $target]
@@ -297,12 +381,12 @@ proc join_pin { inst pin net } {
   if { $old eq "NULL" || ![string match "spare_tie_*" [$old getName]] } {
     fail "[$inst getName]/$pin is not on a spare tie net"
   }
-  lappend ::touched $old
+  lappend ::losing $old
   $old setDoNotTouch 0
   $iterm disconnect
   $old setDoNotTouch 1
   $iterm connect $net
-  lappend ::touched $net
+  lappend ::gaining $net
 }
 
 proc output_net { inst pin name } {
@@ -312,49 +396,67 @@ proc output_net { inst pin name } {
   }
   set net [odb::dbNet_create $::block $name]
   $iterm connect $net
-  lappend ::touched $net
+  lappend ::losing $net
   return $net
 }
 
 # A load pin of the 1.2 logic moves to a new net
 proc move_pin { iterm net } {
-  lappend ::touched [$iterm getNet]
+  set old [$iterm getNet]
+  if { [wire_level $old] > $::top_level } {
+    fail "[$old getName] runs above the revision's masks and cannot lose a pin"
+  }
+  lappend ::losing $old
   $iterm disconnect
   $iterm connect $net
-  lappend ::touched $net
+  lappend ::gaining $net
 }
 
-set touched {}
+set losing  {}
+set gaining {}
 puts $record "\nSpares used"
 
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
 
-# The new wiring stays on the revision's masks, below ECO_TOP_LAYER
-set top_layer $::env(ECO_TOP_LAYER)
-set_routing_layers -signal Metal2-$top_layer
 global_route -start_incremental
 
 # The start also waits while the engine is in reset, as the scanout stops
-# and in the cycle before a token: wait = NAND(NOR(blocked, stop), NOR(reset, token next))
-set gate [take_spare nor2_1 $blocked_loads]
-join_pin $gate A $blocked
-join_pin $gate B $stop
-set free_scanout [output_net $gate Y eco_start_free_scanout]
-
-set gate [take_spare nor2_1 $blocked_loads]
+# and in the cycle before a token. The issue gate takes start_pending & ~wait,
+# and the hold gate's output is ANDed with ~(start_pending & running & wait),
+# where wait = stop | reset | token next.
+set gate [take_spare or2_1 [list $issue_pin $hold_pin]]
 join_pin $gate A $engine_reset
 join_pin $gate B $token_next
-set free_engine [output_net $gate Y eco_start_free_engine]
+set reset_or_token [output_net $gate X eco_reset_or_token]
 
-set gate [take_spare nand2_1 $blocked_loads]
-join_pin $gate A $free_scanout
-join_pin $gate B $free_engine
-set start_wait [output_net $gate Y eco_start_wait]
-foreach iterm $blocked_loads {
-  move_pin $iterm $start_wait
-}
+set gate [take_spare nor2_1 [list $issue_pin $hold_pin]]
+join_pin $gate A $stop
+join_pin $gate B $reset_or_token
+set start_free [output_net $gate Y eco_start_free]
+
+set gate [take_spare and2_1 [list $issue_pin]]
+join_pin $gate A $start_pending
+join_pin $gate B $start_free
+set start_issue [output_net $gate X eco_start_issue]
+move_pin $issue_pin $start_issue
+
+set gate [take_spare nand2_1 [list $hold_pin]]
+join_pin $gate A $start_pending
+join_pin $gate B $running
+set pending_idle_n [output_net $gate Y eco_pending_running_n]
+
+set gate [take_spare or2_1 [list $hold_pin]]
+join_pin $gate A $pending_idle_n
+join_pin $gate B $start_free
+set no_wait_hold [output_net $gate X eco_no_wait_hold]
+
+set gate [take_spare and2_1 [list $hold_pin]]
+join_pin $gate A $hold_net
+join_pin $gate B $no_wait_hold
+set start_hold [output_net $gate X eco_start_hold]
+move_pin $hold_pin $start_hold
 
 # Lost only once the start has gone out: the claim is masked while the start
 # is pending (A1 stays tied low)
@@ -413,32 +515,53 @@ puts $record [format "  clock %s, reset %s" [$clock_net getName] [$reset_net get
 
 # No UNDERRUN for a line whose start was held
 set gate [take_spare or2_1 [list $underrun_pin]]
-join_pin $gate A $render_lost
+join_pin $gate A $reset_or_bist
 join_pin $gate B $start_held
-set lost_or_held [output_net $gate X eco_lost_or_held]
-move_pin $underrun_pin $lost_or_held
+set reset_bist_held [output_net $gate X eco_reset_bist_held]
+move_pin $underrun_pin $reset_bist_held
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-# Only the nets whose pins changed lose their wires. Tie nets left without a
-# load keep their tie cell and lose their wire.
-set touched [lsort -unique $touched]
-puts $record "\nNets rerouted ([llength $touched])"
-foreach net $touched {
+# Nets that lost a pin lose their wires and are routed anew; each runs below
+# Metal4, as checked above. Nets that only gained a pin keep their wires and
+# get a branch. Tie nets left without a load keep their tie cell.
+set losing  [lsort -unique $losing]
+set gaining [lsort -unique $gaining]
+foreach net $losing {
+  set gaining [lsearch -all -inline -not -exact $gaining $net]
+}
+puts $record "\nNets routed anew ([llength $losing])"
+foreach net $losing {
   puts $record "  [$net getName]"
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
+puts $record "\nNets with a new branch ([llength $gaining])"
+foreach net $gaining {
+  puts $record "  [$net getName]"
+}
+
+# The new wiring keeps to Metal2 to ECO_TOP_LAYER, and Metal1 only to reach
+# pins. The router takes a net's layers by a command of its own, so the
+# layout script leaves that to the hook that ECO_LAYER_HOOK names. The router
+# still moves some wires of neighbouring nets to make way, up to one layer
+# higher, which the revision's masks allow for.
+set ::eco_nets   [lmap net [concat $losing $gaining] { $net getName }]
+set ::eco_layers Metal2-$::env(ECO_TOP_LAYER)
+if { ![info exists ::env(ECO_LAYER_HOOK)] || ![file exists $::env(ECO_LAYER_HOOK)] } {
+  fail "ECO_LAYER_HOOK names no file, so the rerouted nets' layers cannot be set"
+}
+source $::env(ECO_LAYER_HOOK)
+
 global_route -end_incremental
 
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 for { set round 1 } { 1 } { incr round } {
-  detailed_route {*}[string map [list "-top_routing_layer Metal5" "-top_routing_layer $top_layer"] \
-                      $::env(DETAILED_ROUTE_ARGS)] -output_drc $drc_report
+  detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $drc_report
   set channel [open $drc_report]
   set markers [regexp -all {violation type:} [read $channel]]
   close $channel

@@ -21,11 +21,14 @@ def   = "$layout/adak_dle.def"
 gds   = "$layout/adak_dle.gds"
 
 # ---------------------------------------------------------------- frozen
-# Only the masks that the change redraws may differ from release 1.2.
+# The revision's masks are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+# Metal4. The check compares the layers that it is given, so these are the
+# layers outside the masks, which must equal release 1.2. It reads the DEF,
+# without the fill, so an own check compares the GDS outside the masks.
 [frozen]
 start  = "build/flow/final/adak_dle.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_dfrbpq_1_*"]
 reason = "the change needs one register, a spare flip-flop placed in release 1.1, which joins a leaf of the core clock tree as a new sink"
 
@@ -60,9 +63,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# 30 nets whose pins the change moves or adds, and 13 neighbours whose wires
+# the router moves aside on Metal1 to Metal4 (spare_eco.rpt, run E4)
 [[goal]]
 figure = "nets_rerouted"
-max    = 24
+max    = 43
 
 # ---------------------------------------------------------------- modes
 [[mode]]
