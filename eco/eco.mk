@@ -95,17 +95,16 @@ $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(STAGE_DIR)/eco_layout.ke
 	mv -f $(ECO_FINAL_DEF).new $(ECO_FINAL_DEF)
 	mv -f $(ECO_FINAL_GDS).new $(ECO_FINAL_GDS)
 	cat $(ECO_RECORD)
-endif
-
-eco-layout: $(ECO_FINAL_GDS)
 
 # The netlist of the revised layout without physical-only cells
-eco-netlist: $(ECO_FINAL_NETLIST)
-
 $(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
 	LOGIC_NETLIST_DB=$(ECO_FINAL_ODB) LOGIC_NETLIST=$@.new \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/write_logic_netlist.tcl > $(ECO_FINAL_DIR)/netlist.log 2>&1
 	mv -f $@.new $@
+endif
+
+eco-layout: $(ECO_FINAL_GDS)
+eco-netlist: $(ECO_FINAL_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Hand-off views and own checks of the revision
