@@ -348,7 +348,8 @@ findings are listed in the following table.
        Releases 1.0 to 1.2 had the same fault in a window of one cycle.
      - serious
      - No start is issued while the scanout is told to stop.
-     - scanout unit bench, test ``held_stop``
+     - scanout unit bench, tests ``engine_stop``, ``engine_scanout`` and
+       ``engine_enable``
    * - LS-2
      - The held start is released in cycle T' - 1, so the engine takes it
        in the token's own cycle. The line is not counted as owed, its clean
@@ -357,7 +358,7 @@ findings are listed in the following table.
      - moderate
      - No start is issued in the cycle before a token is taken. The line is
        shown as CLEAR_COLOR without UNDERRUN.
-     - scanout unit bench, test ``held_token``
+     - scanout unit bench, test ``engine_edge``
    * - LS-3
      - The draft of section 10.4 gave CLEAR_COLOR for a reset in any cycle
        before the token, but a line that the engine has already finished is

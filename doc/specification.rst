@@ -366,6 +366,48 @@ function, port or cycle changed. The BIST collars still sit at their macros'
 pin edges and compare there, and only the narrow control bus crosses the core,
 now unregistered at the collar.
 
+2.4 Changes of Release 1.3
+--------------------------
+
+Release 1.3 is a change of release 1.2 in the metal and via layers alone. The
+scanout read side no longer issues a line start while ENGINE_RESET is 1, as
+the scanout stops or in the cycle before a token, and a start that a reset
+delayed raises no UNDERRUN (Adak-DLE Interface Specification, section 10.4).
+In release 1.2 a short engine reset between a token and its start showed the
+line as CLEAR_COLOR even where the engine could have drawn it. The RTL of the
+change is a patch of ``scanout_read`` that adds the start condition and one
+register, ``start_held``, which marks a line whose start waited for a reset.
+
+The change is made on the 1.2 final database with the spare cells of section
+8 of the integration notes, which were placed in release 1.1 with their inputs
+tied low. The mapping of the patched RTL onto them is given in the following
+table. The nets are found by query from the registers of the scanout (for
+example, the start hold term is the output of the gate in front of
+``start_pending`` that takes ``start_pending`` and the clear flags).
+
+=========================  ==============================================  ===========
+Function                   Logic                                           Spares
+=========================  ==============================================  ===========
+Start waits                free = NOR(stop, ENGINE_RESET OR token next)    or2, nor2
+Start issue                issue gate takes start_pending AND free         and2
+Start hold                 hold term AND (NAND(pending, running) OR free)  nand2, or2,
+                                                                           and2
+Line lost after the start  engine claim masked while the start is pending  mux2
+start_held                 set by ENGINE_RESET while the start is pending  a21oi, nor2,
+                           (a21oi, nor2), cleared as render_lost             dfrbpq
+UNDERRUN held back         ENGINE_RESET or BIST, OR start_held              or2
+=========================  ==============================================  ===========
+
+Eleven gates and one flip-flop of the 328 spares are used. No cell is added,
+removed, moved or resized. The flip-flop is a plain register on a leaf of the
+core clock tree and is not on a scan chain, so scan cannot load or observe
+``start_held`` (Test-Mode Note). The new wiring is held to Metal2 and Metal3,
+and Metal1 for pin access, and the router moves a few wires of neighbouring
+nets on Metal1 to Metal4 to make way. The revision's masks are therefore
+Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, the top
+metals and every layer below Metal1, with their fill, equal those of release
+1.2. The figures of the change are given in ``runs/release_1_3.rst``.
+
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
 

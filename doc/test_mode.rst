@@ -75,7 +75,13 @@ Total                                                      7,478  8
 Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1``), and the
 lockup latches are ``sg13g2_dllrq_1`` cells with their reset tied inactive.
 The 32 spare flops of the integration notes, 8 of them scan flops, stand
-outside the chains with their inputs tied low. The longest chain sets the
+outside the chains with their inputs tied low. Release 1.3 puts one plain
+spare flop (``spare_dfrbpq_1_10``) to use as the scanout register
+``start_held``. It is clocked by the core clock tree and reset with the core,
+but it is on no chain, so a scan pattern can neither load nor observe it, and
+the faults of its own input and output logic are covered only by the
+functional tests. Its output reaches a scan flop (``underrun_set``) through an
+OR gate, and its inputs come from scan flops. The longest chain sets the
 shift length of a pattern, 1,871 clocks or 74.8 us at 25 MHz. Repair put buffers, delay cells and inverter pairs on
 some scan nets; each chain passes an even number of inverters, so no chain
 inverts its data.

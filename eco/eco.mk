@@ -147,3 +147,80 @@ eco-signoff: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIS
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Slack of the touched nets, before and after
+# ------------------------------------------------------------------------------
+
+# Sign-off's layout and parasitics of each release, timed again one corner and
+# mode a session, for the nets that the change reroutes or branches.
+PATH_CORNERS      := slow fast
+PATH_MODES        := func bist shift
+PATH_SPEF_slow    := slow_1p08V_125C.spef
+PATH_SPEF_fast    := fast_1p32V_m40C.spef
+PATH_LIBS_slow     = $(SYNTH_KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                     $(SYNTH_MACRO_LIBERTY) $(PROJECT_DIR)/flow/views/bondpad_70x70.lib
+PATH_LIBS_fast     = $(SYNTH_KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                     $(subst slow_1p08V_125C,fast_1p32V_m55C,$(SYNTH_MACRO_LIBERTY)) \
+                     $(PROJECT_DIR)/flow/views/bondpad_70x70.lib
+PATH_SIGNOFF_1_2  ?= $(BUILD)/signoff/adak_dle
+PATH_SIGNOFF_1_3  ?= $(BUILD)/signoff/adak_dle_rev13
+PATH_DIR          := $(ECO_DIR)/paths
+ECO_NETS           = $(shell sed -n '/^Nets /,$$p' $(ECO_RECORD) | sed -n 's/^  \([^ ]*\)$$/\1/p')
+
+.PHONY: eco-paths
+eco-paths: $(ECO_RECORD)
+	mkdir -p $(PATH_DIR)
+	set -e; for release in 1_2 1_3; do \
+	  for corner in $(PATH_CORNERS); do for mode in $(PATH_MODES); do \
+	    signoff_dir=$$( [ $$release = 1_2 ] && echo $(PATH_SIGNOFF_1_2) || echo $(PATH_SIGNOFF_1_3) ); \
+	    libs="$$( [ $$corner = slow ] && echo '$(PATH_LIBS_slow)' || echo '$(PATH_LIBS_fast)' )"; \
+	    spef=$$( [ $$corner = slow ] && echo $(PATH_SPEF_slow) || echo $(PATH_SPEF_fast) ); \
+	    PATH_LIBS="$$libs" PATH_DB=$$signoff_dir/layout/final.odb PATH_SPEF=$$signoff_dir/parasitics/$$spef \
+	    PATH_MODE=$$mode PATH_SDC=$(FLOW_SDC) PATH_NETS="$(ECO_NETS)" \
+	    PATH_REPORT=$(PATH_DIR)/$${release}_$${corner}_$${mode}.rpt \
+	    $(IMAGE_EXE) -no_init -threads 2 -exit $(PROJECT_DIR)/eco/report_paths.tcl \
+	      > $(PATH_DIR)/$${release}_$${corner}_$${mode}.log 2>&1; \
+	  done; done; done
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/path_table.py $(PATH_DIR) --corners $(PATH_CORNERS) --modes $(PATH_MODES)
+
+# ------------------------------------------------------------------------------
+# Unit bench of the scanout
+# ------------------------------------------------------------------------------
+
+# The patched scanout bench on the patched RTL, every test, and the same
+# bench on the 1.2 RTL, where each test of the change must fail.
+ECO_SCANOUT_TESTS  := $(SCANOUT_TESTS) engine_sweep engine_token engine_take engine_clear \
+                      engine_scanout engine_enable engine_late engine_edge engine_stop
+ECO_CHANGE_TESTS   := $(filter engine_%,$(ECO_SCANOUT_TESTS))
+ECO_BASE_SRC       := $(ECO_DIR)/base_src
+
+.PHONY: eco-unit eco-unit-base
+
+eco_unit_build = mkdir -p $(dir $(2)) && cd $(1) && $(VERILATOR) --binary --timing --assert -j $(SIM_THREADS) -Wno-fatal -Wno-lint \
+                 -Wno-style --top-module scanout_tb -Mdir $(2) -f tests/unit/scanout_tb.f > $(2).build.log 2>&1
+
+eco-unit: $(ECO_SRC)/.patched
+	$(call eco_unit_build,$(ECO_SRC),$(ECO_DIR)/unit/scanout_tb)
+	@status=0; for test in $(ECO_SCANOUT_TESTS); do \
+	  log=$(ECO_DIR)/unit/scanout_tb.$$test.log; \
+	  $(ECO_DIR)/unit/scanout_tb/Vscanout_tb +seed=1 +test=$$test > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$test"; \
+	  else echo "FAIL  $$test"; grep -m 3 ERROR $$log; status=1; fi; \
+	done; exit $$status
+
+# The 1.2 RTL with the patched bench: the tests of the change are expected to
+# fail there, and the target fails if one passes.
+eco-unit-base: $(ECO_SRC)/.patched
+	rm -rf $(ECO_BASE_SRC)
+	mkdir -p $(ECO_BASE_SRC)
+	cp -r $(PROJECT_DIR)/rtl $(ECO_SRC)/tests $(ECO_BASE_SRC)/
+	$(call eco_unit_build,$(ECO_BASE_SRC),$(ECO_DIR)/unit/scanout_tb_base)
+	@status=0; for test in $(ECO_CHANGE_TESTS); do \
+	  log=$(ECO_DIR)/unit/scanout_tb_base.$$test.log; \
+	  $(ECO_DIR)/unit/scanout_tb_base/Vscanout_tb +seed=1 +test=$$test > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASSES ON 1.2  $$test"; status=1; \
+	  else echo "fails on 1.2  $$test: $$(grep -m 1 ERROR $$log | cut -c 1-120)"; fi; \
+	done; exit $$status
