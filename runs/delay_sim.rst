@@ -15,7 +15,9 @@ then changed to sign-off's rules, and run D2 passed at all three corners
 (section 7). Run D3 added a scan shift and a capture pulse, which need an SDF
 of the test mode of their own (section 9). Run D4 added the reference
 workload, with blending, bitmap texels and antialiased coverage, compared
-pixel for pixel with the reference model (section 10).
+pixel for pixel with the reference model (section 10). Run D5 added a case
+of release 1.3, a short engine reset across a line token, which fails on the
+1.2 views and passes on the 1.3 views at every corner (section 11).
 
 1 Method
 ========
@@ -644,3 +646,144 @@ it only in the position that a fault before the display start prints.
 * The items of section 6 that still apply, among them on-chip variation and
   crosstalk, which the SDF does not hold, and the enable delay of the
   ``spi_io`` pads.
+
+11 Engine Reset across a Line Token (D5)
+========================================
+
+11.1 Method
+-----------
+
+Release 1.3 holds a line start while CTRL.ENGINE_RESET is 1, so a short
+engine reset between a line token and the start no longer loses the line
+(Adak-DLE Interface Specification, section 10.4). Run D5 checks that change
+on the final netlist of each release with the delays of each corner. Release
+1.2 keeps its bench and script, so the case is added by two patches of the
+revision, one to ``tests/delay_sim_tb.sv`` and one to
+``scripts/delay_sim.py``, which make applies to the copied sources in
+``build/eco/src``.
+
+The case ``engine_reset`` writes a banded list of 56 words (one opaque band
+per line over a translucent rectangle) and reads it back, sets IRQ_ENABLE to
+UNDERRUN alone, CLEAR_COLOR to 0x102030 and the shortest panel timing of the
+workload case (section 10.1), and enables the display. The panel pins are
+recorded from the enable on, and the bench counts pixel clocks at the pins
+from the first pixel of line 0. The token of line v is taken to leave on the
+rising edge of ``lcd_pclk`` at which the panel takes pixel 791, because the
+same ``clk_pix`` edge loads pixel 792 into the output registers and toggles
+the token. Three engine resets are made over SPI, as in the following table.
+Each is set by a CTRL write (0x3) that starts at pixel 700 of line v, and
+cleared by a CTRL write (0x1) whose last SCLK edge comes the given time
+after the token. The start of line v + 2, which that token orders, then
+falls inside the reset.
+
+=====  ======  ===============  =========================  ============
+Reset  Line v  Line held (v+2)  Set ahead of token (ns)    Cleared after
+                                                           token (ns)
+=====  ======  ===============  =========================  ============
+0      2       4                2,211.8                    400.0
+1      5       7                2,211.8                    800.0
+2      8       10               2,211.8                    1,200.0
+=====  ======  ===============  =========================  ============
+
+The bench fails where a reset is set less than 30 core cycles ahead of its
+token or cleared more than 1 ns from its intended time. After line 11 it
+reads STATUS, which must show DISPLAY_ACTIVE with UNDERRUN and HOST_ERR
+clear, and ``irq`` must have been low at every recorded clock. The syncs and
+``lcd_de`` are checked at every recorded clock and every pixel of lines 0
+to 11 against the reference model, as in the workload case. For each held
+line the bench prints its wrong pixels and how many of them show
+CLEAR_COLOR. The reference model draws 761 of the 800 pixels of each held
+line in colours other than CLEAR_COLOR, as a scratch copy of the bench
+printed, and the bench fails if that count is 0 for any held line. The SPI and panel delay checks and the exceptions of
+section 1 apply as in every functional case.
+
+11.2 Results
+------------
+
+The runs were made at commit 338a3f6 with 3 runs at a time on one
+simulation thread each. The views were copies of the hand-off netlist and
+functional SDF files of the release 1.2 layout and of the revised 1.3
+layout, taken from a build folder that holds both. The sources were copied
+and patched by ``make eco-src`` with ``scripts`` added to the copied trees,
+and the script was the patched copy, run through make for the tool
+settings::
+
+   python3 build/eco/src/scripts/delay_sim.py --jobs 3 --netlist build/eco/handoff/adak_dle.v \
+     --sdf-dir build/eco/handoff --checks build/eco/checks \
+     --corner slow --corner typ --corner fast --case engine_reset
+
+and the same with ``build/handoff`` and ``--checks build/checks`` for the
+1.2 views. The results are given in the following table. Every run
+simulated 375.7 us, 338.1 us of it from the enable to the end of line 11.
+
+=======  ======  ======  ========  =====  ================  ==========  =========  ===========  ========
+Release  Corner  Result  Compared  Wrong  Held lines wrong  Violations  By design  Panel (ns)   Time (s)
+=======  ======  ======  ========  =====  ================  ==========  =========  ===========  ========
+1.2      slow    FAIL    9,600     2,283  761, 761, 761     0           71         2.328-3.268  29
+1.2      typ     FAIL    9,600     2,283  761, 761, 761     0           48         1.251-2.005  27
+1.2      fast    FAIL    9,600     2,283  761, 761, 761     0           22         0.701-1.263  29
+1.3      slow    pass    9,600     0      0, 0, 0           0           71         2.328-3.268  37
+1.3      typ     pass    9,600     0      0, 0, 0           0           47         1.251-2.005  29
+1.3      fast    pass    9,600     0      0, 0, 0           0           22         0.701-1.263  29
+=======  ======  ======  ========  =====  ================  ==========  =========  ===========  ========
+
+The three runs of each release took 48 s (1.3) and 39 s (1.2) of wall time.
+Every run read both SDF files with all 51,879 cells matched, and found no
+wrong sync or data enable. STATUS read ``0x000d0040`` in all six runs, so
+UNDERRUN stayed 0 on both releases. On 1.2 every wrong pixel lies on a held
+line and shows CLEAR_COLOR, and the other 39 pixels of each held line are
+CLEAR_COLOR in the model as well. The violations by design are first stages
+of synchronizers and head registers of the host write FIFO. Lines from the
+slow runs are as follows::
+
+   1.2  delay: line 4 after engine reset 0: 800 pixels compared with the model, 761 wrong, 761 of them CLEAR_COLOR
+   1.2  delay: 9600 pixels of lines 0 to 11 compared with the model, 2283 wrong
+   1.3  delay: line 4 after engine reset 0: 800 pixels compared with the model, 0 wrong, 0 of them CLEAR_COLOR
+   1.3  delay: 9600 pixels of lines 0 to 11 compared with the model, 0 wrong
+
+A copy of the bench with probes on the line start of the scanout's read
+side was run without delays on both netlists. On 1.2 the start of each held
+line went out at its token, while the reset was 1, and the engine dropped
+it. On 1.3 ``start_held`` rose at the token and the start went out at pixel
+3, 16 and 29 of the next line, within one pixel clock of the clearing
+write's last SCLK edge.
+
+11.3 Bad Inputs
+---------------
+
+The 1.2 views above are the input that the case exists to reject. The
+bench's own bounds were run without delays on the 1.3 netlist, in scratch
+copies of the bench, and the script's checks were run on a replayed slow
+log with one line taken out. The results are given in the following table.
+
+========================================  ======  ==========================================
+Input                                     Result  Seen
+========================================  ======  ==========================================
+Set written from pixel 770, not 700       FAIL    set 109.7 ns ahead of each token, and the
+                                                  clearing writes 203.9 ns late
+Clearing write 50 ns late                 FAIL    cleared 450, 850 and 1,250 ns after the
+                                                  tokens
+List cut to its DISPLAY word              FAIL    the model draws lines 4, 7 and 10 as
+                                                  CLEAR_COLOR
+Log without the line of held line 10      FAIL    3 engine resets and 2 held lines reported
+Log without the pixel count               FAIL    no pixel count
+Log without the line of engine reset 1    FAIL    2 engine resets and 3 held lines reported
+Replayed log whole                        pass    as the slow 1.3 run
+========================================  ======  ==========================================
+
+11.4 Not Checked
+----------------
+
+* One banded list, one phase between the three clocks, and release times of
+  400, 800 and 1,200 ns only. Releases near T' - 3 of section 10.4, and a
+  reset that rises in the cycle in which the engine takes a start, were not
+  made at the pins.
+* The reset panel timing, and a held line that the engine does not finish
+  by its own token.
+* ENGINE_RESET together with SCANOUT_RESET or a change of DISPLAY_EN.
+* The 1.3 views were not rebuilt from this tree. The runs used make lines
+  for a target ``eco-delay-sim`` that the revision's make file does not yet
+  hold, and ``make eco-src`` fails on the script patch until ``scripts``
+  joins the copied trees there.
+* The items of section 6 that still apply, among them on-chip variation and
+  crosstalk, which the SDF does not hold.

@@ -78,6 +78,8 @@ S4     5bff555     synthesis, A10  -                -        -           -      
                    merges
 B2     09b2963     line-bound      -                -        -           -         -      -            release_1_2
                    bench
+D5     338a3f6     engine reset    -                -        -           -         -      -            delay_sim
+                   delay sim
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -90,7 +92,9 @@ faults of the own checks alone (F3 with the reset-value fault as well), M3
 the mutant check with the access bench's five runs, and D3 the scan shift
 and capture with the test-mode SDF of each corner, and D4 the reference
 workload at the shortest panel timing with each corner's functional SDF,
-compared with the reference model. Q1 and Q2 are the
+compared with the reference model. D5 ran the release 1.3 case of an engine
+reset across a line token with each corner's functional SDF, on the 1.2 and
+the 1.3 views. Q1 and Q2 are the
 proofs of control mutants against their units and against the whole core.
 U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3.
 S4 synthesized each commit of step A10 from c7a5a31 to the named one.
