@@ -4,11 +4,11 @@
 
 # Release 1.2 is built by the rest of the Makefile, as it was signed off. The
 # revision starts from its final database, and its sources are a copy of
-# rtl/, tb/, model/ and tests/ with the patches below applied.
+# rtl/, tb/, model/, tests/ and scripts/ with the patches below applied.
 ECO_DIR         := $(PROJECT_DIR)/build/eco
 ECO_SRC         := $(ECO_DIR)/src
 ECO_PATCHES     := $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
-ECO_TREES       := rtl tb model tests
+ECO_TREES       := rtl tb model tests scripts
 ECO_RTL          = $(ECO_SRC)/rtl/dle_pkg.sv \
                    $(filter-out %/dle_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_NETLIST     := $(ECO_DIR)/synth/adak_dle.v
@@ -224,3 +224,20 @@ eco-unit-base: $(ECO_SRC)/.patched
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASSES ON 1.2  $$test"; status=1; \
 	  else echo "fails on 1.2  $$test: $$(grep -m 1 ERROR $$log | cut -c 1-120)"; fi; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Simulation with layout delays
+# ------------------------------------------------------------------------------
+
+# The engine reset case at each corner, on the revised layout's final netlist
+# and functional SDF, with the patched script and bench in ECO_SRC
+ECO_DELAY_CORNERS ?= slow typ fast
+ECO_DELAY_CASES   ?= engine_reset
+ECO_DELAY_SDF      = $(foreach corner,$(ECO_DELAY_CORNERS),$(ECO_HANDOFF_DIR)/adak_dle_$(corner).sdf)
+
+.PHONY: eco-delay-sim
+eco-delay-sim: $(ECO_SRC)/.patched $(ECO_FINAL_DEF)
+	$(eco_make) $(ECO_HANDOFF_DIR)/adak_dle.v $(ECO_DELAY_SDF)
+	python3 $(ECO_SRC)/scripts/delay_sim.py --jobs 3 --netlist $(ECO_HANDOFF_DIR)/adak_dle.v \
+	  --sdf-dir $(ECO_HANDOFF_DIR) --checks $(ECO_DIR)/checks \
+	  $(addprefix --corner ,$(ECO_DELAY_CORNERS)) $(addprefix --case ,$(ECO_DELAY_CASES))
