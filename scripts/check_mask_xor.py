@@ -57,10 +57,13 @@ for number, name in kit_layers.items():
     layer_numbers.setdefault(name, set()).add(number)
 
 masks = set()
+names = []
 for name in [word for mask in options.masks for word in mask.replace(",", " ").split()]:
     if name not in layer_numbers:
         fail(f"{name}: not a layer of the kit")
     masks |= layer_numbers[name]
+    if name not in names:
+        names.append(name)
 
 # ------------------------------------------------------------------------------
 # Layouts
@@ -70,10 +73,18 @@ for path in (options.release, options.revised):
     if not Path(path).is_file():
         fail(f"{path}: no such file")
 
-release = db.Layout()
-release.read(options.release)
-revised = db.Layout()
-revised.read(options.revised)
+
+def read(path):
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"{path}: not read ({str(error).splitlines()[0]})")
+    return layout
+
+
+release = read(options.release)
+revised = read(options.revised)
 
 if release.dbu != revised.dbu:
     fail(f"database units differ: {release.dbu} um and {revised.dbu} um")
@@ -118,7 +129,7 @@ def placements(layout):
         for instance in cell.each_inst():
             if cell is top and is_via(instance.cell):
                 continue
-            key = (instance.cell.name, str(instance.cplx_trans))
+            key = (instance.cell.name, str(instance.dcplx_trans))
             if instance.is_regular_array():
                 key += (str(instance.a), str(instance.b), instance.na, instance.nb)
             count[key] += 1
@@ -135,7 +146,7 @@ for name in sorted(release_placements.keys() & revised_placements.keys()):
     if lost or new:
         first = min(list(lost) + list(new))
         failures.append(f"placements in {name}: {sum(lost.values())} in the release only, "
-                        f"{sum(new.values())} in the revision only, first {first[0]} {first[1]}")
+                        f"{sum(new.values())} in the revision only, first {first[0]} at {first[1]} um")
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -170,7 +181,7 @@ def compare(where, polygons, texts, layer, datatype):
     if not region.is_empty():
         region.merge()
         first = min((polygon.bbox() for polygon in region.each()), key=lambda box: (box.bottom, box.left))
-        failures.append(f"{kit_name(layer, datatype)}{where}: {region.count()} polygons differ, "
+        failures.append(f"{kit_name(layer, datatype)}{where}: {region.count()} differing polygons, "
                         f"first at {um(first.p1)} to {um(first.p2)}")
     lost = texts[0] - texts[1]
     new = texts[1] - texts[0]
@@ -235,11 +246,11 @@ for layer, datatype in top_layers:
 # Verdict
 # ------------------------------------------------------------------------------
 
-masked = " ".join(sorted({kit_layers[number] for number in masks})) or "none"
+masked = " ".join(names) or "none"
 for text in failures:
     print(f"FAIL  {text}")
 if failures:
-    print(f"FAIL  {len(failures)} differences outside the masks ({masked}) in {time.time() - started:.0f} s")
+    print(f"FAIL  layers outside the masks ({masked}) differ in {len(failures)} places, {time.time() - started:.0f} s")
     sys.exit(1)
 print(f"PASS  {len(layers)} layers outside the masks ({masked}) and {placement_count} placements equal "
       f"in {time.time() - started:.0f} s")
