@@ -14,7 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("output")
 parser.add_argument("--top", default="adak_dle")
-parser.add_argument("--shift", type=float, default=1.0, help="um to the east")
+parser.add_argument("--shift", type=float, default=0.5, help="um to the east, less than the 0.9 um fill spacing")
 options = parser.parse_args()
 
 
