@@ -250,7 +250,8 @@ masked = " ".join(names) or "none"
 for text in failures:
     print(f"FAIL  {text}")
 if failures:
-    print(f"FAIL  layers outside the masks ({masked}) differ in {len(failures)} places, {time.time() - started:.0f} s")
+    places = "place" if len(failures) == 1 else "places"
+    print(f"FAIL  layers outside the masks ({masked}) differ in {len(failures)} {places}, {time.time() - started:.0f} s")
     sys.exit(1)
 print(f"PASS  {len(layers)} layers outside the masks ({masked}) and {placement_count} placements equal "
       f"in {time.time() - started:.0f} s")
