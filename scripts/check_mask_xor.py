@@ -13,8 +13,6 @@ from pathlib import Path
 
 import klayout.db as db
 
-SHOW_LIMIT  = 5
-
 parser = argparse.ArgumentParser()
 parser.add_argument("release", help="final GDS of the release")
 parser.add_argument("revised", help="final GDS of the revision")
