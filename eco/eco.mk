@@ -128,6 +128,14 @@ mask-xor: $(ECO_FINAL_GDS) $(FINAL_GDS)
 
 export SPARES_USED
 
+# The floorplan check of a revised DEF, with the spares that the record lists
+# as used. A path relative to the checkout is read as it stands.
+ECO_CHECK_DEF   ?= $(ECO_FINAL_DEF)
+
+.PHONY: eco-check-floorplan
+eco-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan-final CHECK_DEF=$(ECO_CHECK_DEF) SPARES_USED="$(ECO_SPARES)"
+
 eco-own-checks: eco-handoff
 	@status=0; \
 	$(eco_make) own-checks SPARES_USED="$(ECO_SPARES)" IR_DIR=$(BUILD)/signoff/adak_dle_rev13/ir || status=1; \

@@ -506,8 +506,9 @@ proc clock_source { inst pin } {
 }
 
 # Spare flops stay off the chains, with every input tied low and Q open. A
-# spare that a metal-only change has put to use (SPARES_USED) has every input
-# driven by logic and its output on a net instead.
+# spare that a metal-only change has put to use (SPARES_USED) has its output
+# on a net and at least one input driven by logic instead (an input may stay
+# tied low as a constant).
 set spares_used [expr { [info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {} }]
 set spares_found {}
 set scan_flops 0
@@ -528,6 +529,7 @@ foreach inst [$block getInsts] {
     }
     if { [$inst getName] in $spares_used } {
       lappend spares_found [$inst getName]
+      set driven 0
       foreach iterm [$inst getITerms] {
         if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
           continue
@@ -535,9 +537,13 @@ foreach inst [$block getInsts] {
         set driver [driver_of [$iterm getNet]]
         if { [$iterm getNet] eq "NULL" } {
           lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] in use but open"
-        } elseif { [$iterm isInputSignal] && ($driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]) } {
-          lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] in use but tied"
+        } elseif { [$iterm isInputSignal] && $driver ne "NULL" &&
+                   ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+          incr driven
         }
+      }
+      if { $driven == 0 } {
+        lappend spare_faults "[$inst getName] in use but no input is driven by logic"
       }
       continue
     }

@@ -251,3 +251,88 @@ from   = ["u_core.u_regs.h_total", "u_core.u_regs.hsync_start", "u_core.u_regs.h
           "u_core.u_regs.v_total", "u_core.u_regs.vsync_start", "u_core.u_regs.vsync_end"]
 reason = "panel timing registers refuse writes while DISPLAY_EN or the synchronized display-active flag is set, so they only change while clk_pix counters are held in reset"
 
+
+# ---------------------------------------------------------------- faults
+# The own checks' faults of release 1.2, planted in the revision's layout and
+# netlist, and one for the comparison of the GDS outside the masks. The
+# inputs are named relative to the checkout, so make remakes nothing of the
+# layout.
+[[fault]]
+name    = "unreset_counter"
+build   = "python3 tests/faults/drop_counter_reset.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v"
+command = "make xprop-netlist CHECK_NETLIST=build/eco/final/adak_dle.v"
+says    = "xprop: lcd_hsync is x at"
+needs   = ["build/eco/final/adak_dle.v"]
+
+[[fault]]
+name    = "unreset_irq"
+build   = "python3 tests/faults/drop_irq_reset.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v"
+command = "make xprop-netlist CHECK_NETLIST=build/eco/final/adak_dle.v"
+says    = "xprop: irq with the clocks stopped is x at"
+needs   = ["build/eco/final/adak_dle.v"]
+
+[[fault]]
+name    = "short_scan_chain"
+build   = "python3 tests/faults/bypass_scan_flop.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v --chain 1"
+command = "make scan-shift CHECK_NETLIST=build/eco/final/adak_dle.v"
+says    = "scan: chain 1 behaves as"
+needs   = ["build/eco/final/adak_dle.v"]
+
+[[fault]]
+name    = "swapped_fail_flags"
+build   = "python3 tests/faults/swap_fail_flags.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v --flags 9 10"
+command = "make march-netlist CHECK_NETLIST=build/eco/final/adak_dle.v MARCH_CASES=stuck_9a"
+says    = "march: fail flags 0x400, expected 0x200"
+needs   = ["build/eco/final/adak_dle.v"]
+
+[[fault]]
+name    = "tm2_gap"
+build   = "python3 tests/faults/tm2_gap.py build/eco/final/adak_dle.gds build/eco/final/adak_dle.gds --gap 4"
+command = "make tm2-spacing CHECK_GDS=build/eco/final/adak_dle.gds"
+says    = "4.000 um apart"
+needs   = ["build/eco/final/adak_dle.gds"]
+
+[[fault]]
+name    = "swapped_pads"
+build   = "python3 tests/faults/swap_pads.py build/eco/final/adak_dle.def build/eco/final/adak_dle.def --pads lcd_r_2 lcd_r_3"
+command = "python3 scripts/check_pad_order.py build/eco/final/adak_dle.def"
+says    = "south side, pad 5 from the west: the specification has lcd_r[2], the layout lcd_r[3]"
+needs   = ["build/eco/final/adak_dle.def"]
+
+[[fault]]
+name    = "open_array_supply"
+build   = "python3 tests/faults/drop_array_supply.py build/eco/final/adak_dle.def build/eco/final/adak_dle.def"
+command = "make eco-check-floorplan ECO_CHECK_DEF=build/eco/final/adak_dle.def"
+says    = "FAIL  every supply pin is on a supply net"
+needs   = ["build/eco/final/adak_dle.def", "build/eco/spare_eco.rpt"]
+
+# The spare check of the floorplan check, with one used spare left off the
+# list that the revision's record gives
+[[fault]]
+name    = "unlisted_spare"
+build   = "sed -i '/^  spare_or2_1_10 /d' build/eco/spare_eco.rpt"
+command = "make eco-check-floorplan ECO_CHECK_DEF=build/eco/final/adak_dle.def"
+says    = "spare_or2_1_10/X drives a net"
+needs   = ["build/eco/final/adak_dle.def", "build/eco/spare_eco.rpt"]
+
+[[fault]]
+name    = "cs_race_margin"
+build   = "python3 tests/faults/ask_cs_margin.py flow/flow.mk 2.0"
+command = "make cs-race VIEW_CORNERS=fast HANDOFF_DIR=\"$PWD/build/eco/handoff\" FINAL_ODB=\"$PWD/build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb\" -o \"$PWD/build/eco/handoff/adak_dle_fast.spef\""
+says    = "FAIL  fast: chip select resets the transfer before the last SPI edge is taken"
+needs   = ["build/eco/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb"]
+
+[[fault]]
+name    = "bist_clock_margin"
+build   = "python3 tests/faults/ask_bist_clock_margin.py flow/flow.mk 1.0"
+command = "make bist-clock HANDOFF_DIR=\"$PWD/build/eco/handoff\" FINAL_ODB=\"$PWD/build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb\" -o \"$PWD/build/eco/handoff/adak_dle_slow.spef\" -o \"$PWD/build/eco/handoff/adak_dle_fast.spef\""
+says    = "FAIL  slow: a BIST read misses the margin"
+needs   = ["build/eco/handoff/adak_dle_slow.spef", "build/eco/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb"]
+
+# One Activ fill square of release 1.2 moved in the revision's GDS
+[[fault]]
+name    = "moved_activ_fill"
+build   = "python3 tests/faults/move_activ_fill.py build/eco/final/adak_dle.gds build/eco/final/adak_dle.gds"
+command = "python3 scripts/check_mask_xor.py build/flow/final/adak_dle.gds build/eco/final/adak_dle.gds --masks Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4"
+says    = "FAIL  Activ 1/22: 2 differing polygons"
+needs   = ["build/eco/final/adak_dle.gds", "build/flow/final/adak_dle.gds"]
