@@ -53,13 +53,19 @@
  
    logic        engine_busy = 1'b0;
    int          engine_line;
-@@ -327,6 +343,14 @@
+@@ -327,6 +343,20 @@
    int          underrun_pulses   = 0;
    int          stop_recent       = 0;
    int          lost_lines        = 0;
 +  int          held_abandons     = 0;
 +  int          reset_last        = -100;
 +  int          due_line          = -1;
++
++  // Token timing of the locked clocks, known until the next stop
++  int          line_period       = 0;
++  int          token_base        = -1;
++  int          token_base_next   = 0;
++  bit          token_known       = 1'b0;
 +
 +  // Planned engine reset windows, in core cycles, inclusive
 +  int          plan_rise [2]     = '{-1, -1};
@@ -68,7 +74,7 @@
  
    assign eng_busy = engine_busy;
  
-@@ -348,6 +372,9 @@
+@@ -348,6 +378,9 @@
      end else if (start_settle > 0) begin
        start_settle--;
      end
@@ -78,7 +84,7 @@
      if (last_clear_busy && !clear_busy) begin
        pass_end_cycle = core_cycle;
      end
-@@ -435,7 +462,11 @@
+@@ -435,7 +468,11 @@
  
      // engine
      // An engine reset drops the line in progress and ignores starts, so
@@ -91,7 +97,7 @@
      if (engine_reset) begin
        if (engine_busy) begin
          line_state[engine_line] = LINE_ABANDONED;
-@@ -447,6 +478,8 @@
+@@ -447,6 +484,8 @@
          line_state[engine_line] = LINE_ABANDONED;
          if (stop_recent > 0) begin
            reset_abandons++;
@@ -100,7 +106,7 @@
          end else begin
            underrun_abandons++;
          end
-@@ -473,6 +506,10 @@
+@@ -473,18 +512,27 @@
        int          expected_line;
        logic [23:0] background;
        expected_line = (last_start < 0 || last_start == ACTIVE_H - 1) ? 0 : last_start + 1;
@@ -111,9 +117,12 @@
        if (engine_busy && !eng_abandon && !engine_reset) begin
          fail($sformatf("engine started on line %0d while busy", eng_line));
        end
-@@ -480,11 +517,13 @@
+       if (int'(eng_line) != expected_line) begin
          fail($sformatf("engine started line %0d, expected %0d", eng_line, expected_line));
        end
++      if (token_known && (core_cycle - token_base) % line_period == 0) begin
++        fail($sformatf("engine took line %0d in the cycle of a token", eng_line));
++      end
  
 -      // token window
 -      if (track_on && !token_guard) begin
@@ -128,7 +137,7 @@
          fail($sformatf("engine started line %0d after the token for line %0d", eng_line, last_token_next));
        end
  
-@@ -508,6 +547,11 @@
+@@ -508,6 +556,11 @@
        end
        starts++;
        last_start = int'(eng_line);
@@ -140,7 +149,7 @@
        if (engine_reset) begin
          line_state[eng_line] = LINE_ABANDONED;
          lost_lines++;
-@@ -517,6 +561,9 @@
+@@ -517,6 +570,9 @@
          engine_buffer      = int'(eng_buf);
          engine_generation  = generation_count;
          engine_length      = slow_line[eng_line] ? 2 * line_cycles : random_range(250, line_cycles - 300);
@@ -150,13 +159,16 @@
          engine_first_write = random_range(0, engine_length - LINE_WORDS - 1);
          engine_cycle       = 0;
          engine_word        = 0;
-@@ -524,8 +571,30 @@
+@@ -524,8 +580,33 @@
          engine_busy <= 1'b1;
        end
      end
 +
 +    if (engine_reset) begin
 +      reset_last = core_cycle;
++    end
++    if (scanout_reset || !display_en || bist_stop_req) begin
++      token_known = 1'b0;
 +    end
 +  end
 +
@@ -181,7 +193,7 @@
    // ==========================================================================
    // Panel monitor
    // ==========================================================================
-@@ -629,7 +698,11 @@
+@@ -629,7 +710,11 @@
        expect_rgb      = 18'd0;
  
        if (expect_de && ref_h == 0) begin
@@ -194,7 +206,7 @@
            fail($sformatf("line %0d shown without being rendered (state %0d)", ref_v, line_state[ref_v]));
          end
          if (line_state[ref_v] == LINE_ABANDONED) begin
-@@ -840,10 +913,10 @@
+@@ -840,10 +925,10 @@
    // bench knows whether the engine was held when its line came due.
    task automatic pulse_engine_reset(int length);
      wait_outside_token();
@@ -207,7 +219,7 @@
    endtask
  
    task automatic wait_start_sample();
-@@ -1156,6 +1229,553 @@
+@@ -1156,6 +1241,613 @@
      end
    endtask
  
@@ -222,13 +234,13 @@
 +  // delays is taken in cycle T + 2 of its token, which gives the first T.
 +  // Cycles are counted by the engine stand-in, which sees ENGINE_RESET at
 +  // the same edges as the scanout when the reset comes from a plan.
-+  int line_period     = 0;
 +  int pass_length     = 0;
-+  int token_base      = -1;
-+  int token_base_next = 0;
 +  int case_rise [2];
 +  int case_length [2];
 +  int cases_run       = 0;
++  int case_only       = -1;
++  int cases_skipped   = 0;
++  int case_token      = -1;
 +
 +  // Cycle relative to a token, as T+3 or T-2
 +  function automatic string at(string token, int offset);
@@ -271,6 +283,7 @@
 +          start_cycle[last_start] - reset_last > line_period && start_cycle[last_start] - pass_end_cycle > 100) begin
 +        token_base      = start_cycle[last_start] - 2;
 +        token_base_next = (last_start == 0) ? int'(v_total) - 1 : last_start - 1;
++        token_known     = 1'b1;
 +      end
 +    end
 +    if (token_base < 0) begin
@@ -296,14 +309,15 @@
 +    end
 +  endtask
 +
-+  // Start rule of the handshake for the line whose token is in cycle token
++  // Start rule of the handshake for the line whose token is in cycle token.
++  // No start is issued in the cycle before the next token, T' - 1.
 +  function automatic int expected_take(int token);
 +    int issue;
 +    issue = token + 1;
-+    while (issue < token + line_period && planned_reset(issue)) begin
++    while (issue < token + line_period - 1 && planned_reset(issue)) begin
 +      issue++;
 +    end
-+    return (issue < token + line_period) ? issue + 1 : -1;
++    return (issue < token + line_period - 1) ? issue + 1 : -1;
 +  endfunction
 +
 +  function automatic bit expected_drawn(int take, int length, int token);
@@ -348,10 +362,15 @@
 +    end
 +  endtask
 +
-+  // One case at the token of line next = n in cycle T. The engine draws
-+  // line n in length_n cycles and lines m = n + 1 to n + 3 in length_m,
-+  // and the reset windows of case_rise and case_length are relative to T.
 +  task automatic run_case(string label, int length_n, int length_m, int underruns);
++    run_case_at(label, length_n, length_m, underruns, 4, ACTIVE_H - 10, 3);
++  endtask
++
++  // One case at the token of line next = n in cycle T, with n in [low,
++  // high]. The engine draws line n in length_n cycles and the lines m =
++  // n + 1 to n + count in length_m, and the reset windows of case_rise and
++  // case_length are relative to T.
++  task automatic run_case_at(string label, int length_n, int length_m, int underruns, int low, int high, int count);
 +    int token;
 +    int line;
 +    int pulses;
@@ -359,10 +378,11 @@
 +    int length;
 +    bit drawn;
 +
-+    token = token_after(core_cycle + line_period + 100, 4, ACTIVE_H - 10);
++    token = token_after(core_cycle + line_period + 100, low, high);
 +    line  = token_next(token);
++    case_token = token;
 +    forced_length[line] = length_n;
-+    for (int i = 1; i <= 3; i++) begin
++    for (int i = 1; i <= count; i++) begin
 +      forced_length[line + i] = length_m;
 +    end
 +    for (int i = 0; i < 2; i++) begin
@@ -384,7 +404,7 @@
 +    end
 +    check_shown(label, line, expected_drawn(token - line_period + 2, length_n, token - line_period), token);
 +
-+    for (int i = 1; i <= 3; i++) begin
++    for (int i = 1; i <= count; i++) begin
 +      take  = expected_take(token + (i - 1) * line_period);
 +      length = length_m;
 +      drawn = expected_drawn(take, length, token + (i - 1) * line_period);
@@ -398,7 +418,7 @@
 +    if (underrun_pulses - pulses != underruns) begin
 +      fail($sformatf("%s: %0d UNDERRUN pulses, expected %0d", label, underrun_pulses - pulses, underruns));
 +    end
-+    for (int i = 0; i <= 3; i++) begin
++    for (int i = 0; i <= count; i++) begin
 +      forced_length[line + i] = 0;
 +    end
 +    clear_plan();
@@ -410,9 +430,19 @@
 +    case_length[window] = length;
 +  endtask
 +
++  // +case=N runs case N alone in the tests that number their cases
++  function automatic bit case_wanted(int index, string label);
++    if (case_only >= 0 && case_only != index) begin
++      cases_skipped++;
++      return 1'b0;
++    end
++    $display("case %0d: %s", index, label);
++    return 1'b1;
++  endfunction
++
 +  task automatic finish_cases(int expected);
 +    $display("engine reset cases %0d", cases_run);
-+    if (cases_run != expected) begin
++    if (cases_run != expected - cases_skipped) begin
 +      fail($sformatf("%0d cases run, expected %0d", cases_run, expected));
 +    end
 +  endtask
@@ -746,22 +776,74 @@
 +    finish_cases(11);
 +  endtask
 +
-+  // Held start issued in the cycle before the token of its own line, so
-+  // the engine takes it in T'. The line is then unfinished at its token.
++  // Held start whose line m has its token T' within three cycles of the
++  // last reset cycle. The start is issued no later than T' - 2, so the
++  // engine never takes it in T', and the line is shown as CLEAR_COLOR
++  // without UNDERRUN. The start of line m + 1 is taken in T' + 2.
++  task automatic edge_case(int index, int lead, int low, int high);
++    string label;
++    int    token;
++    int    line;
++    int    take;
++
++    label = $sformatf("reset T+1 to %s, line %0d", at("T'", -lead), high + 1);
++    if (low != high) begin
++      label = $sformatf("reset T+1 to %s", at("T'", -lead));
++    end
++    if (!case_wanted(index, label)) begin
++      return;
++    end
++    clear_plan();
++    set_case(0, 1, line_period - lead);
++    run_case_at(label, 300, 300, 0, low, high, (high + 3 < ACTIVE_H) ? 3 : 1);
++
++    token = case_token + line_period;
++    line  = token_next(token);
++    take  = (lead >= 3) ? token - lead + 2 : -1;
++    if (take < 0 && start_cycle[line] > token - line_period) begin
++      fail($sformatf("%s: line %0d taken in cycle %s, expected no start", label, line,
++                     at("T'", start_cycle[line] - token)));
++    end else if (take >= 0 && start_cycle[line] != take) begin
++      fail($sformatf("%s: line %0d taken in cycle %s, expected %s", label, line, at("T'", start_cycle[line] - token),
++                     at("T'", take - token)));
++    end
++    check_shown(label, line, 1'b0, token);
++    if (line + 1 < ACTIVE_H) begin
++      if (start_cycle[line + 1] != token + 2 || start_dropped[line + 1]) begin
++        fail($sformatf("%s: line %0d taken in cycle %s, expected T'+2", label, line + 1,
++                       at("T'", start_cycle[line + 1] - token)));
++      end
++      check_shown(label, line + 1, 1'b1, token + line_period);
++    end
++  endtask
++
 +  task automatic test_engine_edge();
 +    engine_setup();
-+    for (int i = 0; i < 3; i++) begin
-+      clear_plan();
-+      set_case(0, 1, line_period - 2);
-+      run_case("reset T+1 to T'-2", 300, 300, 0);
++    for (int lead = 3; lead >= 0; lead--) begin
++      edge_case(3 - lead, lead, 4, ACTIVE_H - 10);
 +    end
-+    finish_cases(3);
++
++    // Line 479 has no next start, so an engine that took it in T' would
++    // draw into the buffer that the scanout reads.
++    edge_case(4, 3, ACTIVE_H - 2, ACTIVE_H - 2);
++    edge_case(5, 2, ACTIVE_H - 2, ACTIVE_H - 2);
++    finish_cases(6);
 +  endtask
 +
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1182,6 +1802,12 @@
+@@ -1170,6 +1862,9 @@
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+     end
++    if (!$value$plusargs("case=%d", case_only)) begin
++      case_only = -1;
++    end
+     rng_state = mix(seed + 32'h9e3779b9);
+     if (rng_state == 0) begin
+       rng_state = 1;
+@@ -1182,6 +1877,12 @@
      pix_period  = 30.03 * (1.0 + real'(random_range(-300, 300)) / 100000.0);
      core_phase  = real'(random_range(0, 9708)) / 1000.0;
      pix_phase   = real'(random_range(0, 30030)) / 1000.0;
@@ -774,7 +856,7 @@
      $display("test %s seed %0d pixel period %.4f ns", test_name, seed, pix_period);
  
      for (int b = 0; b < 2; b++) begin
-@@ -1198,6 +1824,12 @@
+@@ -1198,6 +1899,12 @@
        line_generation[y] = 0;
        slow_line[y]       = 1'b0;
        token_run[y]       = -1;
@@ -787,7 +869,7 @@
      end
      clear_color = 24'(next_random());
      if (test_name != "frames") begin
-@@ -1240,6 +1872,14 @@
+@@ -1240,6 +1947,14 @@
        "reset":    test_reset();
        "bist":     test_bist();
        "color":    test_color();
