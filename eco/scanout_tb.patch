@@ -10,7 +10,40 @@
    logic        scanout_reset = 1'b0;
    logic        hsync_pol     = 1'b0;
    logic        vsync_pol     = 1'b0;
-@@ -209,6 +210,7 @@
+@@ -96,6 +97,20 @@
+   logic [9:0]  vsync_end     = 10'd496;
+   logic        bist_stop_req = 1'b0;
+ 
++  // A planned stop replaces the task's value of its bit, so that a stop can
++  // share a cycle with a planned edge of ENGINE_RESET, as one CTRL write.
++  logic        stop_planned  = 1'b0;
++  bit          stop_disables = 1'b0;
++  int          stop_rise     = -1;
++  int          stop_fall     = -1;
++  logic        display_en_in;
++  logic        scanout_reset_in;
++  logic        scanout_stop;
++
++  assign display_en_in    = display_en & ~(stop_planned & stop_disables);
++  assign scanout_reset_in = scanout_reset | (stop_planned & ~stop_disables);
++  assign scanout_stop     = scanout_reset_in | ~display_en_in | bist_stop_req;
++
+   logic        display_active;
+   logic        clear_busy;
+   logic        underrun_set;
+@@ -132,9 +147,9 @@
+     .clk_pix        (clk_pix),
+     .rst_pix_n      (rst_pix_n),
+     .test_mode      (test_mode),
+-    .display_en     (display_en),
++    .display_en     (display_en_in),
+     .engine_reset   (engine_reset),
+-    .scanout_reset  (scanout_reset),
++    .scanout_reset  (scanout_reset_in),
+     .hsync_pol      (hsync_pol),
+     .vsync_pol      (vsync_pol),
+     .clear_color    (clear_color),
+@@ -209,6 +224,7 @@
    bit          last_clear_busy = 1'b0;
    bit          last_guard      = 1'b0;
    int          core_cycle      = 0;
@@ -18,7 +51,7 @@
    int          pass_end_cycle  = -100;
    int          guard_end_cycle = -100;
  
-@@ -280,6 +282,13 @@
+@@ -280,6 +296,13 @@
            token_color[next] = clear_color;
            token_run[next]   = run_count;
          end
@@ -32,7 +65,7 @@
        end
      end
  
-@@ -302,6 +311,7 @@
+@@ -302,6 +325,7 @@
    localparam int LINE_RENDERING = 1;
    localparam int LINE_DONE      = 2;
    localparam int LINE_ABANDONED = 3;
@@ -40,7 +73,7 @@
  
    logic [31:0] lb_mem [2][LANES][256];
    logic [31:0] lb_raw [2][LANES];
-@@ -309,6 +319,12 @@
+@@ -309,6 +333,12 @@
    int  line_state [ACTIVE_H];
    int  line_generation [ACTIVE_H];
    bit  slow_line [ACTIVE_H];
@@ -53,19 +86,32 @@
  
    logic        engine_busy = 1'b0;
    int          engine_line;
-@@ -327,6 +343,20 @@
+@@ -327,6 +357,33 @@
    int          underrun_pulses   = 0;
    int          stop_recent       = 0;
    int          lost_lines        = 0;
 +  int          held_abandons     = 0;
 +  int          reset_last        = -100;
 +  int          due_line          = -1;
++  int          drawn_through     = -1;
 +
 +  // Token timing of the locked clocks, known until the next stop
 +  int          line_period       = 0;
 +  int          token_base        = -1;
 +  int          token_base_next   = 0;
 +  bit          token_known       = 1'b0;
++
++  // From a stop to the end of the clear pass of the restart
++  localparam int RESTART_NONE = 0;
++  localparam int RESTART_WAIT = 1;
++  localparam int RESTART_PASS = 2;
++
++  int          restart_state     = RESTART_NONE;
++  int          stop_cycle        = -100;
++  int          restart_pass_end  = -100;
++  int          stop_starts       = 0;
++  int          stop_draws        = 0;
++  int          pass_draws        = 0;
 +
 +  // Planned engine reset windows, in core cycles, inclusive
 +  int          plan_rise [2]     = '{-1, -1};
@@ -74,7 +120,16 @@
  
    assign eng_busy = engine_busy;
  
-@@ -348,6 +378,9 @@
+@@ -336,7 +393,7 @@
+     // start sample
+     // A start follows every stop, and its clear pass over both buffers takes
+     // CLEAR_COLOR one cycle before CLEAR_BUSY rises.
+-    if (scanout_reset || !display_en || bist_stop_req) begin
++    if (scanout_stop) begin
+       start_due = 1'b1;
+       stop_seen = 1'b1;
+     end else if (start_due && clear_busy && !last_clear_busy) begin
+@@ -348,12 +405,27 @@
      end else if (start_settle > 0) begin
        start_settle--;
      end
@@ -84,7 +139,34 @@
      if (last_clear_busy && !clear_busy) begin
        pass_end_cycle = core_cycle;
      end
-@@ -435,7 +468,11 @@
+     if (last_guard && !token_guard) begin
+       guard_end_cycle = core_cycle;
+     end
++
++    // restart after a stop
++    if (restart_state == RESTART_PASS && last_clear_busy && !clear_busy) begin
++      check_clean_buffers();
++      restart_state    = RESTART_NONE;
++      restart_pass_end = core_cycle;
++    end else if (restart_state == RESTART_WAIT && !scanout_stop && clear_busy && !last_clear_busy) begin
++      restart_state = RESTART_PASS;
++      if (engine_busy) begin
++        fail($sformatf("engine busy on line %0d as the clear pass of the restart starts", engine_line));
++      end
++    end
+     last_clear_busy = clear_busy;
+     last_guard      = token_guard;
+ 
+@@ -427,7 +499,7 @@
+       end
+     end
+ 
+-    if (scanout_reset || !display_en || bist_stop_req) begin
++    if (scanout_stop) begin
+       stop_recent = 8;
+     end else if (stop_recent > 0) begin
+       stop_recent--;
+@@ -435,7 +507,11 @@
  
      // engine
      // An engine reset drops the line in progress and ignores starts, so
@@ -97,7 +179,7 @@
      if (engine_reset) begin
        if (engine_busy) begin
          line_state[engine_line] = LINE_ABANDONED;
-@@ -447,6 +484,8 @@
+@@ -447,20 +523,39 @@
          line_state[engine_line] = LINE_ABANDONED;
          if (stop_recent > 0) begin
            reset_abandons++;
@@ -106,7 +188,41 @@
          end else begin
            underrun_abandons++;
          end
-@@ -473,18 +512,27 @@
+       end
+       engine_busy <= 1'b0;
+     end else if (engine_busy) begin
++      int word;
+       engine_cycle++;
+-      if (engine_cycle >= engine_first_write && engine_word < LINE_WORDS) begin
++      if (engine_cycle >= engine_first_write && (engine_word < LINE_WORDS || engine_line == drawn_through)) begin
++        word = engine_word % LINE_WORDS;
+         for (int l = 0; l < LANES; l++) begin
+-          if (written(engine_line, engine_word * LANES + l, engine_generation)) begin
+-            lb_mem[engine_buffer][l][engine_word] <= {8'hA5, pattern(engine_line, engine_word * LANES + l, engine_generation)};
++          if (written(engine_line, word * LANES + l, engine_generation)) begin
++            lb_mem[engine_buffer][l][word] <= {8'hA5, pattern(engine_line, word * LANES + l, engine_generation)};
+           end
+         end
+         engine_word++;
++
++        // The stop abandons the line, and the restart clears both buffers.
++        if (restart_state == RESTART_PASS) begin
++          if (pass_draws == 0) begin
++            fail($sformatf("line %0d drawn into buffer %0d during the clear pass of the restart", engine_line,
++                           engine_buffer));
++          end
++          pass_draws++;
++        end else if (restart_state == RESTART_WAIT) begin
++          if (stop_draws == 0) begin
++            fail($sformatf("line %0d drawn into buffer %0d after the stop in cycle %0d", engine_line, engine_buffer,
++                           stop_cycle));
++          end
++          stop_draws++;
++        end
+       end
+       if (engine_cycle >= engine_length) begin
+         engine_busy <= 1'b0;
+@@ -473,18 +568,32 @@
        int          expected_line;
        logic [23:0] background;
        expected_line = (last_start < 0 || last_start == ACTIVE_H - 1) ? 0 : last_start + 1;
@@ -120,6 +236,11 @@
        if (int'(eng_line) != expected_line) begin
          fail($sformatf("engine started line %0d, expected %0d", eng_line, expected_line));
        end
++      if (restart_state != RESTART_NONE) begin
++        fail($sformatf("engine took line %0d in cycle %0d, after the stop in cycle %0d and before the clear pass of the restart ended",
++                       eng_line, core_cycle, stop_cycle));
++        stop_starts++;
++      end
 +      if (token_known && (core_cycle - token_base) % line_period == 0) begin
 +        fail($sformatf("engine took line %0d in the cycle of a token", eng_line));
 +      end
@@ -137,7 +258,7 @@
          fail($sformatf("engine started line %0d after the token for line %0d", eng_line, last_token_next));
        end
  
-@@ -508,6 +556,11 @@
+@@ -508,6 +617,11 @@
        end
        starts++;
        last_start = int'(eng_line);
@@ -149,7 +270,7 @@
        if (engine_reset) begin
          line_state[eng_line] = LINE_ABANDONED;
          lost_lines++;
-@@ -517,6 +570,9 @@
+@@ -517,15 +631,66 @@
          engine_buffer      = int'(eng_buf);
          engine_generation  = generation_count;
          engine_length      = slow_line[eng_line] ? 2 * line_cycles : random_range(250, line_cycles - 300);
@@ -157,9 +278,12 @@
 +          engine_length = forced_length[eng_line];
 +        end
          engine_first_write = random_range(0, engine_length - LINE_WORDS - 1);
++        if (int'(eng_line) == drawn_through) begin
++          engine_first_write = 0;
++        end
          engine_cycle       = 0;
          engine_word        = 0;
-@@ -524,8 +580,33 @@
+         line_state[eng_line] = LINE_RENDERING;
          engine_busy <= 1'b1;
        end
      end
@@ -167,18 +291,38 @@
 +    if (engine_reset) begin
 +      reset_last = core_cycle;
 +    end
-+    if (scanout_reset || !display_en || bist_stop_req) begin
-+      token_known = 1'b0;
++    if (scanout_stop) begin
++      if (restart_state != RESTART_WAIT) begin
++        stop_cycle = core_cycle;
++      end
++      restart_state = RESTART_WAIT;
++      token_known   = 1'b0;
 +    end
 +  end
 +
-+  // CTRL register bit, written by the tasks or by a plan. The cycle counts
++  // Both buffers hold the start sample in every word after the pass
++  task automatic check_clean_buffers();
++    for (int b = 0; b < 2; b++) begin
++      for (int l = 0; l < LANES; l++) begin
++        for (int w = 0; w < LINE_WORDS; w++) begin
++          if (lb_mem[b][l][w] !== {8'h00, period_color}) begin
++            fail($sformatf("buffer %0d word %0d lane %0d not clear after the pass of the restart (%h, expected %h)",
++                           b, w, l, lb_mem[b][l][w], {8'h00, period_color}));
++            return;
++          end
++        end
++      end
++    end
++  endtask
++
++  // CTRL register bits, written by the tasks or by a plan. The cycle counts
 +  // of plans match core_cycle, which is c - 1 here at edge c.
 +  int reset_cycle = 0;
 +
 +  always_ff @(posedge clk_core) begin
 +    reset_cycle  <= reset_cycle + 1;
 +    engine_reset <= plan_on ? planned_reset(reset_cycle + 2) : engine_reset_write;
++    stop_planned <= reset_cycle + 2 >= stop_rise && reset_cycle + 2 <= stop_fall;
    end
  
 +  function automatic bit planned_reset(int cycle);
@@ -193,7 +337,7 @@
    // ==========================================================================
    // Panel monitor
    // ==========================================================================
-@@ -629,7 +710,11 @@
+@@ -629,7 +794,11 @@
        expect_rgb      = 18'd0;
  
        if (expect_de && ref_h == 0) begin
@@ -206,7 +350,7 @@
            fail($sformatf("line %0d shown without being rendered (state %0d)", ref_v, line_state[ref_v]));
          end
          if (line_state[ref_v] == LINE_ABANDONED) begin
-@@ -840,10 +925,10 @@
+@@ -840,10 +1009,10 @@
    // bench knows whether the engine was held when its line came due.
    task automatic pulse_engine_reset(int length);
      wait_outside_token();
@@ -219,7 +363,7 @@
    endtask
  
    task automatic wait_start_sample();
-@@ -1156,6 +1241,613 @@
+@@ -1156,6 +1325,728 @@
      end
    endtask
  
@@ -830,10 +974,125 @@
 +    finish_cases(6);
 +  endtask
 +
++  // Scanout stop in cycle S = T + offset with the start of line m pending
++  // since T + 1. With held set, ENGINE_RESET is 1 from T - 40 and falls in
++  // S, written together with the stop. SCANOUT_RESET lasts length cycles,
++  // and DISPLAY_EN is written back to 1 once DISPLAY_ACTIVE has fallen.
++  // Line m is drawn in every cycle of two lines if the engine takes it, so
++  // that any such start meets the clear pass of the restart.
++  task automatic stop_case(int index, bit disabling, bit held, int offset, int length);
++    string label;
++    int    token;
++    int    line;
++    int    stop;
++    int    fall;
++    int    pulses;
++    int    starts_before;
++    int    draws_before;
++
++    label = disabling ? "DISPLAY_EN to 0" : $sformatf("a %0d-cycle SCANOUT_RESET", length);
++    label = held ? $sformatf("reset from T-40, cleared by %s in T+%0d", label, offset)
++                 : $sformatf("%s in T+%0d", label, offset);
++    if (!case_wanted(index, label)) begin
++      return;
++    end
++
++    token = token_after(core_cycle + line_period + 100, 4, ACTIVE_H - 10);
++    line  = token_next(token) + 1;
++    stop  = token + offset;
++    fall  = held ? stop - 1 : -1;
++    clear_plan();
++    start_cycle[line]   = -1;
++    start_cycle[0]      = -1;
++    start_cycle[1]      = -1;
++    forced_length[0]    = 600;
++    forced_length[1]    = 600;
++    forced_length[line] = 2 * line_period;
++    drawn_through       = line;
++    if (held) begin
++      plan_rise[0] = token - 40;
++      plan_fall[0] = fall;
++    end
++    plan_on       = 1'b1;
++    stop_disables = disabling;
++    stop_rise     = stop;
++    stop_fall     = disabling ? stop + 100000 : stop + length - 1;
++    pulses        = underrun_pulses;
++    starts_before = stop_starts;
++    draws_before  = stop_draws + pass_draws;
++
++    wait_cycle(stop - 3);
++    monitor_stop();
++    wait_cycle(stop + length + 3);
++    if (stop_cycle != stop) begin
++      fail($sformatf("%s: stop seen in cycle %s, planned for %s", label, at("T", stop_cycle - token),
++                     at("T", stop - token)));
++    end
++    if (held && reset_last != fall) begin
++      fail($sformatf("%s: ENGINE_RESET last 1 in cycle %s, planned for %s", label, at("T", reset_last - token),
++                     at("T", fall - token)));
++    end
++
++    if (disabling) begin
++      display_en <= 1'b0;
++      core_cycles(2);
++      stop_rise = -1;
++      stop_fall = -1;
++      wait_active(1'b0);
++      core_cycles(20);
++      expect_blank = 1'b1;
++      core_cycles(100);
++      enable_display();
++    end else begin
++      stop_rise  = -1;
++      stop_fall  = -1;
++      last_start = -1;
++      monitor_restart();
++    end
++    wait_first_lines();
++    plan_on = 1'b0;
++
++    if (start_cycle[line] >= 0) begin
++      fail($sformatf("%s: line %0d taken in cycle %s with the stop in %s, expected no start", label, line,
++                     at("T", start_cycle[line] - token), at("T", stop - token)));
++    end
++    if (restart_pass_end <= stop) begin
++      fail($sformatf("%s: no clear pass ended after the stop", label));
++    end
++    check_start_pass(label, fall);
++    if (underrun_pulses != pulses) begin
++      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
++    end
++    $display("%s: starts after the stop %0d, words drawn after it %0d", label, stop_starts - starts_before,
++             stop_draws + pass_draws - draws_before);
++
++    forced_length[0]    = 0;
++    forced_length[1]    = 0;
++    forced_length[line] = 0;
++    drawn_through       = -1;
++    stop_draws          = 0;
++    pass_draws          = 0;
++    clear_plan();
++    cases_run++;
++    find_token_base();
++  endtask
++
++  task automatic test_engine_stop();
++    engine_setup();
++    stop_case(0, 1'b0, 1'b1, 1, 1);
++    stop_case(1, 1'b0, 1'b1, 400, 3);
++    stop_case(2, 1'b1, 1'b1, 1, 0);
++    stop_case(3, 1'b1, 1'b1, 400, 0);
++    stop_case(4, 1'b0, 1'b0, 1, 1);
++    stop_case(5, 1'b0, 1'b0, 1, 30);
++    stop_case(6, 1'b1, 1'b0, 1, 0);
++    finish_cases(7);
++  endtask
++
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1170,6 +1862,9 @@
+@@ -1170,6 +2061,9 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -843,7 +1102,7 @@
      rng_state = mix(seed + 32'h9e3779b9);
      if (rng_state == 0) begin
        rng_state = 1;
-@@ -1182,6 +1877,12 @@
+@@ -1182,6 +2076,12 @@
      pix_period  = 30.03 * (1.0 + real'(random_range(-300, 300)) / 100000.0);
      core_phase  = real'(random_range(0, 9708)) / 1000.0;
      pix_phase   = real'(random_range(0, 30030)) / 1000.0;
@@ -856,7 +1115,7 @@
      $display("test %s seed %0d pixel period %.4f ns", test_name, seed, pix_period);
  
      for (int b = 0; b < 2; b++) begin
-@@ -1198,6 +1899,12 @@
+@@ -1198,6 +2098,12 @@
        line_generation[y] = 0;
        slow_line[y]       = 1'b0;
        token_run[y]       = -1;
@@ -869,7 +1128,7 @@
      end
      clear_color = 24'(next_random());
      if (test_name != "frames") begin
-@@ -1240,6 +1947,14 @@
+@@ -1240,6 +2146,15 @@
        "reset":    test_reset();
        "bist":     test_bist();
        "color":    test_color();
@@ -881,6 +1140,7 @@
 +      "engine_enable":  test_engine_enable();
 +      "engine_late":    test_engine_late();
 +      "engine_edge":    test_engine_edge();
++      "engine_stop":    test_engine_stop();
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
  
