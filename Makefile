@@ -231,8 +231,9 @@ mutant-proofs:
 
 # The function checks, the unit benches, the flow through placement with its
 # floorplan check, the early sign-off of the placed design and the mutant
-# proofs.
-ci: ci-signoff unit mutant-proofs place check_floorplan equiv early
+# proofs, then the function checks of release 1.3 on its patched sources and
+# its scanout bench on the patched and the 1.2 RTL.
+ci: ci-signoff unit mutant-proofs place check_floorplan equiv early eco-ci
 
 clean:
 	rm -rf $(BUILD)/*

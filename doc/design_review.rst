@@ -348,8 +348,7 @@ findings are listed in the following table.
        Releases 1.0 to 1.2 had the same fault in a window of one cycle.
      - serious
      - No start is issued while the scanout is told to stop.
-     - scanout unit bench, tests ``engine_stop``, ``engine_scanout`` and
-       ``engine_enable``
+     - scanout unit bench, test ``engine_stop``
    * - LS-2
      - The held start is released in cycle T' - 1, so the engine takes it
        in the token's own cycle. The line is not counted as owed, its clean

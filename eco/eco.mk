@@ -249,3 +249,18 @@ eco-delay-sim: $(ECO_SRC)/.patched $(ECO_FINAL_DEF)
 	python3 $(ECO_SRC)/scripts/delay_sim.py --jobs 3 --netlist $(ECO_HANDOFF_DIR)/adak_dle.v \
 	  --sdf-dir $(ECO_HANDOFF_DIR) --checks $(ECO_DIR)/checks \
 	  $(addprefix --corner ,$(ECO_DELAY_CORNERS)) $(addprefix --case ,$(ECO_DELAY_CASES))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-bench eco-ci
+eco-bench: $(ECO_SRC)/.patched
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff_eco_bench
+
+eco-ci: eco-bench eco-unit eco-unit-base
+
+# The kit's extra DRC rules on the revision's GDS, alone, as for release 1.2
+.PHONY: eco-drc-extra
+eco-drc-extra: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D drc_rules=extra --only drc --out $(BUILD)/signoff_eco_drc_extra

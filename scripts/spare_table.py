@@ -45,8 +45,11 @@ if missing:
 
 x_min = min(row[0] for row in rows)
 x_max = max(row[2] for row in rows)
-y_min = min(row[1] for row in rows)
-y_max = max(row[1] for row in rows)
+heights = sorted({row[1] for row in rows})
+if len(heights) < 2:
+    sys.exit("spare_table: fewer than two rows in " + options.def_file)
+y_min = heights[0]
+y_max = heights[-1] + heights[1] - heights[0]
 bins = 8
 
 
