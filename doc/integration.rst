@@ -232,3 +232,84 @@ The spares and their 119 tie cells take 5,436 um2, which counts in the
 utilization and raises it by 0.1 points. The floorplan check counts them
 apart from the scan flops and fails if any spare input is not tied low or
 any spare output drives a net.
+
+9 Release 1.3 Revision
+======================
+
+Release 1.3 changes release 1.2 in the metal and via layers alone (Adak-DLE
+Specification, section 2.4). Its masks are Metal1, Via1, Metal2, Via2,
+Metal3, Via3 and Metal4. Every other layer, the front-end layers, Via4,
+Metal5, the top metals and the fill on each of them, equals release 1.2,
+which the comparison of the two GDS files outside the masks (``make
+mask-xor``) and the sign-off's frozen check of the DEF show. The pads, pins,
+die and every cell's place and size are unchanged, so a package, board or
+probe card made for 1.2 serves 1.3.
+
+The revision is built from the 1.2 final database by ``make eco-layout``,
+and its hand-off views, written as for 1.2 from the revised layout, by
+``make eco-handoff`` under ``build/eco/handoff/``. They are the same files
+as in section 7. The spares used are given in the following table, with the
+distance of each to the mean of the pins that it joins.
+
+====================  ===================  =====  ========  =========================
+Spare                 Cell                 Bin    Distance  Function
+====================  ===================  =====  ========  =========================
+spare_or2_1_10        sg13g2_or2_1         4,4    139 um    reset or token next
+spare_nor2_1_18       sg13g2_nor2_1        4,4    127 um    start free
+spare_and2_1_10       sg13g2_and2_1        4,4    134 um    start issue
+spare_nand2_1_18      sg13g2_nand2_1       4,4    135 um    pending and running
+spare_or2_1_16        sg13g2_or2_1         3,5    361 um    hold unless waiting
+spare_and2_1_16       sg13g2_and2_1        3,5    363 um    start hold
+spare_mux2_1_10       sg13g2_mux2_1        4,4    125 um    engine claim after start
+spare_dfrbpq_1_10     sg13g2_dfrbpq_1      4,4    136 um    ``start_held``
+spare_a21oi_1_7       sg13g2_a21oi_1       5,4    239 um    ``start_held`` next, low
+spare_nor2_1_16       sg13g2_nor2_1        3,4    292 um    ``start_held`` next
+spare_or2_1_11        sg13g2_or2_1         5,4    381 um    UNDERRUN held back
+====================  ===================  =====  ========  =========================
+
+The flip-flop is clocked by ``clknet_leaf_653_u_pad_clk_core_data_in``, a
+leaf of the core clock tree that had 6 sinks, and reset through ``net13319``.
+Bins are counted from the southwest corner of the core, column first, as in
+section 8. The spares left after the revision are given by kind in the
+following table, written by ``scripts/spare_table.py`` from the revised DEF.
+
+====================  ======  ====  ====
+Cell                  Placed  Used  Left
+====================  ======  ====  ====
+``sg13g2_inv_2``      40      0     40
+``sg13g2_inv_4``      16      0     16
+``sg13g2_buf_2``      24      0     24
+``sg13g2_buf_4``      16      0     16
+``sg13g2_nand2_1``    40      1     39
+``sg13g2_nor2_1``     40      2     38
+``sg13g2_and2_1``     24      2     22
+``sg13g2_or2_1``      24      3     21
+``sg13g2_xor2_1``     16      0     16
+``sg13g2_mux2_1``     24      1     23
+``sg13g2_a21oi_1``    16      1     15
+``sg13g2_o21ai_1``    16      0     16
+``sg13g2_dfrbpq_1``   24      1     23
+``sg13g2_sdfrbpq_1``  8       0     8
+Total                 328     11    317
+====================  ======  ====  ====
+
+The spares left in each bin are given in the following table, written by the
+same script, with the north row of bins first and the west column on the
+left. Bin 0,0 lies under the keep-out.
+
+========  ===  ===  ===  ===  ===  ===  ===  ===
+Row       0    1    2    3    4    5    6    7
+========  ===  ===  ===  ===  ===  ===  ===  ===
+7         3    0    0    0    0    0    0    2
+6         11   6    7    6    6    4    8    13
+5         12   8    10   8    9    12   12   11
+4         1    7    8    6    3    7    10   7
+3         0    6    3    3    4    3    2    7
+2         8    7    3    3    4    3    3    6
+1         2    9    2    2    2    3    2    4
+0         0    4    4    4    4    4    4    5
+========  ===  ===  ===  ===  ===  ===  ===  ===
+
+The bins around the scanout (columns 3 to 5, rows 3 to 5) keep 3 to 12
+spares each for a further change there.
+
