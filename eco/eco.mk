@@ -13,10 +13,9 @@ ECO_RTL          = $(ECO_SRC)/rtl/dle_pkg.sv \
                    $(filter-out %/dle_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_NETLIST     := $(ECO_DIR)/synth/adak_dle.v
 ECO_VARIANT     := rev13
-ECO_RESULTS     := $(FLOW_BUILD_DIR)/results/ihp-sg13g2/adak_dle/$(ECO_VARIANT)
-ECO_REPORTS     := $(FLOW_BUILD_DIR)/reports/ihp-sg13g2/adak_dle/$(ECO_VARIANT)
+REV_RESULTS     := $(FLOW_BUILD_DIR)/results/ihp-sg13g2/adak_dle/$(ECO_VARIANT)
 ECO_FINAL_DIR   := $(ECO_DIR)/final
-ECO_FINAL_ODB   := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_ODB   := $(REV_RESULTS)/6_final.odb
 ECO_FINAL_DEF   := $(ECO_FINAL_DIR)/adak_dle.def
 ECO_FINAL_GDS   := $(ECO_FINAL_DIR)/adak_dle.gds
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/adak_dle.v
@@ -77,19 +76,19 @@ STAGE_INPUTS_eco_layout = $(FINAL_ODB) $(FINAL_GDS) $(PROJECT_DIR)/eco/spare_eco
 ifneq ($(origin FINAL_DEF),command line)
 $(STAGE_DIR)/eco_layout.key: $(FINAL_ODB) $(FINAL_GDS)
 $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(STAGE_DIR)/eco_layout.key
-	mkdir -p $(ECO_RESULTS) $(ECO_FINAL_DIR)
+	mkdir -p $(REV_RESULTS) $(ECO_FINAL_DIR)
 	$(flow_make) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(PROJECT_DIR)/eco/spare_eco.tcl \
 	  RUN_LOG_NAME_STEM=spare_eco ECO_ODB=$(FINAL_ODB) ECO_RECORD=$(ECO_RECORD) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	  ECO_LAYER_HOOK=$(ECO_LAYER_HOOK) \
 	  > $(ECO_DIR)/spare_eco.log 2>&1
-	cp $(ECO_RESULTS)/../eco/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/../eco/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(REV_RESULTS)/../eco/6_final.sdc $(REV_RESULTS)/6_1_fill.sdc
+	cp $(REV_RESULTS)/../eco/6_final.sdc $(REV_RESULTS)/6_final.sdc
 	$(flow_make) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(flow_make) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_MK_DIR)/write_final.tcl \
 	  RUN_LOG_NAME_STEM=write_final FINAL_DEF=$(ECO_FINAL_DEF).new
 	$(flow_make) FLOW_VARIANT=$(ECO_VARIANT) do-gds SEAL_GDS=$(SEAL_RING_GDS)
 	$(PYTHON_EXE) $(FLOW_MK_DIR)/fill.py --threads $(TOOL_THREADS) \
-	  $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/filled.gds > $(ECO_DIR)/fill.log 2>&1
+	  $(REV_RESULTS)/6_final.gds $(ECO_DIR)/filled.gds > $(ECO_DIR)/fill.log 2>&1
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/revise_gds.py $(FINAL_GDS) $(ECO_DIR)/filled.gds \
 	  $(ECO_FINAL_GDS).new --masks $(ECO_MASKS)
 	mv -f $(ECO_FINAL_DEF).new $(ECO_FINAL_DEF)
