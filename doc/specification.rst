@@ -15,7 +15,9 @@ renders every scanline afresh from a list of up to 1,024 commands held on
 chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
 44,089 standard cells at synthesis in release 1.2 (run W8), against a first
 estimate of about 31,000 and a corrected plan of about 44,000 (section 2),
-and it contains memory BIST and four scan chains.
+and it contains memory BIST and four scan chains. Release 1.3 is the 1.2
+layout with 11 spare cells put to use in its metal layers (section 2.4), and
+its RTL synthesizes to 44,069 cells (run W9).
 
 In normal operation the host writes the display list and the bitmaps over
 quad SPI, sets the panel timing and enables the display. From then on the
@@ -398,15 +400,15 @@ start_held                 set by ENGINE_RESET while the start is pending  a21oi
 UNDERRUN held back         ENGINE_RESET or BIST, OR start_held              or2
 =========================  ==============================================  ===========
 
-Eleven gates and one flip-flop of the 328 spares are used. No cell is added,
+Ten gates and one flip-flop of the 328 spares are used. No cell is added,
 removed, moved or resized. The flip-flop is a plain register on a leaf of the
 core clock tree and is not on a scan chain, so scan cannot load or observe
-``start_held`` (Test-Mode Note). The new wiring is held to Metal2 and Metal3,
-and Metal1 for pin access, and the router moves a few wires of neighbouring
-nets on Metal1 to Metal4 to make way. The revision's masks are therefore
-Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, the top
-metals and every layer below Metal1, with their fill, equal those of release
-1.2. The figures of the change are given in ``runs/release_1_3.rst``.
+``start_held`` (Adak-DLE Test Modes, section 2). The new wiring is held to
+Metal2 and Metal3, and Metal1 for pin access, and the router moves a few wires
+of neighbouring nets on Metal1 to Metal4 to make way. The revision's masks are
+therefore Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5,
+the top metals and every layer below Metal1, with their fill, equal those of
+release 1.2. The figures of the change are given in ``runs/release_1_3.rst``.
 
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
@@ -558,8 +560,8 @@ The reference workload is defined in the Adak-DLE Reference Workload,
 section 1. The testbench runs it, reads LINE_CYCLES over SPI and prints
 ``FIGURE line_cycles N`` for the busiest line. Sign-off holds
 ``bench_line_cycles`` to 3,260. The same run gives the switching activity
-for power analysis. In release 1.2 the busiest line takes 2,038 cycles (run
-W8).
+for power analysis. In releases 1.2 and 1.3 the busiest line takes 2,038
+cycles (runs W8 and W9).
 
 A line that is not finished at its token is handled as an underrun, as
 defined in the Adak-DLE Interface Specification, section 8.3.
@@ -804,6 +806,7 @@ check). Derived again by the same rule, it needs a core of 4.622 mm2, whose
 side of 2,149.8 um rounds up to the same 2,177.28 um (72 steps). The
 die-area goal of the locked sign-off limits now holds the 1.1 outline
 (8,287,606 um2), which the 1.2 die meets (8.2876e+06 um2 in run W8).
+Release 1.3 keeps the 1.2 layout, cells and outline (run W9).
 
 8.2 Macro Placement
 -------------------
@@ -1026,7 +1029,8 @@ and hold repair adds the rest.
 The remaining ports use 20% of the period of the clock they are timed
 against. ``irq`` leaves 9.708 - 0.30 - 1.94 - 4.51 = 2.96 ns for the
 clk_core insertion and the register's clock-to-output. It holds the worst
-setup slack of release 1.2, +0.313 ns at the slow corner (run W8).
+setup slack of releases 1.2 and 1.3, +0.313 ns at the slow corner (runs W8
+and W9).
 ``rst_n`` is bounded to one core period with no hold check.
 
 10 Sign-off Targets
