@@ -320,13 +320,20 @@ of hold at fast).
 7 Run X3: The Kit's Extra DRC Rules
 -----------------------------------
 
-X3 runs ``make eco-drc-extra`` on a copy of E5's revised GDS and DEF, with an
+X3 ran ``make eco-drc-extra`` on a copy of E5's revised GDS and DEF, with an
 output folder of its own, started beside the other runs as X2 was for 1.2.
 That GDS equals W9's on all 57 layers and every placement (the mask
-comparison with no masks). Five of its six rule parts, the density rules and
-the front, back and well decks had ended when this record was written; the
-longest part was still running after 4 h 48, so X3 has no result here, and
-the kit's extra rules are not judged on release 1.3.
+comparison with no masks). It ran 863 rules and density in six parts and
+found 0 violations in 19,844 s (5 h 31, the longest part alone about
+5 h 20, beside W9 and CI)::
+
+   PASS  drc          3 of 3 items passed, 19844 s
+         note: not counted: 804 markers inside black boxes, where a bond
+         pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+         Pad.fR_TM1, Pad.fR_TM2)
+
+The 804 Pad.fR markers are those of every release, where each bond pad
+meets its I/O cell, which the command notes and does not count.
 
 8 Not Checked
 -------------

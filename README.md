@@ -90,7 +90,7 @@ The measured column is that of release 1.3, from run W9 unless named.
 | BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W9 |
 | Scan chains balanced | within 2% | 1,868 to 1,871 flops (0.16%), flushed with 0 wrong bits | W9 own checks |
 | Seal ring and fill | included | included | W9 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1 and 1.2 GDS | W9, X1, X2 |
+| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1, 1.2 and 1.3 GDS | W9, X1, X2, X3 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (1.3 testbench copy, as a release counts) | W9 |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the top testbench alone, as a release counts; 30 of 30, 17 of 20 with the access bench's five runs as well (1.2) | W9, M3 |
 | Metal-only revision (1.3) | no cell added, removed, moved or resized; base layers, placement, pins and clock tree of 1.2 | 0 added, removed, moved, resized; 43 nets rerouted (goal 43); layers from Via4 up and every layer outside the masks equal to 1.2, fill included | W9 (frozen, own check mask-xor) |
@@ -130,6 +130,10 @@ Closed in 1.3:
   left out unit by unit. Nothing was padded and no function cut.
 - Every figure of the specification is brought to release 1.2 or 1.3 and
   names its run.
+- The kit's extra DRC rules on the 1.3 GDS (run X3, `make eco-drc-extra`
+  on E5's GDS, which equals W9's on every layer and placement): 863 rules
+  and density, 0 violations, in 5 h 31, with the 804 Pad.fR markers of
+  every release noted and not counted.
 
 Closed in 1.2: the background colour sampled at each line token, with a
 scanout bench test that fails on the 1.1 RTL; 224 redundant register bits
@@ -258,13 +262,6 @@ Open, and listed with their reasons:
   seen on 1.2 as on 1.3 and has not been examined. The same bench measures
   CLEAR_BUSY high for 201 core cycles after an enable, where section 8.2
   gives 200, on both releases.
-- **Extra DRC rules on 1.3**: `make eco-drc-extra` (run X3) was started
-  on E5's 1.3 GDS, which equals W9's on every layer and placement, and had
-  not finished at this commit; its longest part was still running after
-  4 h 48. The kit's extra rules found 0 violations on the 1.1 and 1.2 GDS
-  (X1, X2), and the release deck finds 0 markers on 1.3 (W9), but the
-  extra rules are not judged on 1.3 here.
-
 ## Repository
 
 | Path | Content |
