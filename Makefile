@@ -3,7 +3,6 @@
 # ============================================================================
 
 include flow/flow.mk
-include eco/eco.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/adak_dle.toml
@@ -187,10 +186,8 @@ early: $(PLACED_DEF)
 # The whole sign-off from the checkout: synthesis, the layout to a routed GDS
 # with seal ring and fill, the ECO stage, then every check of the command on
 # the final layout, then the project's own checks on the same layout and its
-# netlist. That is release 1.2. Release 1.3, the metal-only revision made
-# from its final database (eco/eco.mk), follows with its own configuration
-# under the release bars and the same own checks on its layout. Each part
-# runs even where one before it failed, and the target fails if any did.
+# netlist. Each part runs even where the one before it failed, and the target
+# fails if either did.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -201,7 +198,6 @@ signoff: $(FLOW_NETLIST) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) \
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS, alone, since they run on one
@@ -232,9 +228,8 @@ mutant-proofs:
 
 # The function checks, the unit benches, the flow through placement with its
 # floorplan check, the early sign-off of the placed design and the mutant
-# proofs, then the function checks of release 1.3 on its patched sources and
-# its scanout bench on the patched and the 1.2 RTL.
-ci: ci-signoff unit mutant-proofs place check_floorplan equiv early eco-ci
+# proofs.
+ci: ci-signoff unit mutant-proofs place check_floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)/*

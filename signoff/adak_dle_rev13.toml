@@ -1,338 +1,0 @@
-# ============================================================================
-# adak_dle_rev13.toml  Sign-off configuration of release 1.3
-# ============================================================================
-
-# Release 1.3 is a change of release 1.2 in the metal layers alone. Its RTL,
-# benches and model are the patched copy under build/eco/src, and its layout
-# is the 1.2 final database with the change made on spare cells.
-include  = ["signoff/adak_dle.limits.toml", "signoff/adak_dle.drc_$drc_rules.toml"]
-name     = "adak_dle_rev13"
-design   = "eco/design.json"
-patience = 3
-
-[vars]
-src       = "build/eco/src"
-layout    = "build/eco/final"
-drc_rules = "release"
-
-[files]
-synth = "build/eco/synth/adak_dle.v"
-def   = "$layout/adak_dle.def"
-gds   = "$layout/adak_dle.gds"
-
-# ---------------------------------------------------------------- frozen
-# The revision's masks are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-# Metal4. The check compares the layers that it is given, so these are the
-# layers outside the masks, which must equal release 1.2. It reads the DEF,
-# without the fill, so an own check compares the GDS outside the masks.
-[frozen]
-start  = "build/flow/final/adak_dle.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_dfrbpq_1_*"]
-reason = "the change needs one register, a spare flip-flop placed in release 1.1, which joins a leaf of the core clock tree as a new sink"
-
-# ---------------------------------------------------------------- goals
-# The release 1.1 and 1.2 goals hold, and the revision adds, removes, moves
-# and resizes no cell.
-[[goal]]
-figure = "synth_cells"
-max    = 44600
-
-[[goal]]
-figure = "bench_line_cycles"
-max    = 2934
-
-[[goal]]
-figure = "die_area_um2"
-max    = 8287606
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# 30 nets whose pins the change moves or adds, and 13 neighbours whose wires
-# the router moves aside on Metal1 to Metal4 (spare_eco.rpt, run E4)
-[[goal]]
-figure = "nets_rerouted"
-max    = 43
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["flow/constraints/adak_dle.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["flow/constraints/adak_dle.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/constraints/adak_dle.sdc"]
-
-# ---------------------------------------------------------------- pad views
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ---------------------------------------------------------------- macros
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------- pad ring
-# The bond pad is a metal cover cell; its timing view and model are the
-# project's own, with one pin and nothing else.
-[[macro]]
-name  = "bondpad_70x70"
-lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib   = "flow/views/bondpad_70x70.lib"
-model = ["flow/views/bondpad_70x70.v"]
-
-[[macro]]
-name = "sg13g2_Corner"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-# ---------------------------------------------------------------- power
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ---------------------------------------------------------------- benches
-# Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
-# against exact relations between lists and the line bound, BIST with stuck
-# macro bits, reads with the core clock stopped, and engine resets near tokens
-[[extra_bench]]
-top       = "adak_dle_access_tb"
-files     = ["$src/model/dle_model_pkg.sv", "$src/tb/dle_check_pkg.sv", "$src/tb/dle_spi_host.sv",
-             "$src/tests/top/adak_dle_access_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
-             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25"]
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = []
-stage  = "layout"
-reason = "scan flops, chains, lockup latches and the scan enable tree are added in layout"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to the next"
-
-# ---------------------------------------------------------------- pads
-[[timing.macro_pin]]
-name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
-reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
-
-# ---------------------------------------------------------------- crossings
-# In test mode the reset synchronizers pass rst_n straight through and every
-# flop runs on the core clock pad, so the tester owns the reset there.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds rst_n steady around shift and capture clocks"
-
-# The SPI side is released at once, since SCLK runs only inside a transfer.
-# It accepts a transfer only after spi_cs_n has been high and the core is ready.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-to     = ["u_core.u_spi.*", "u_core.u_bridge.request_*", "u_core.u_bridge.u_write_fifo.wr_*"]
-reason = "the SPI-side reset is the pin itself, released while SCLK is stopped"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-reason = "chip reset, asserted at once and released through two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["u_core.u_scanout.u_read.pix_hold_n"]
-reason = "scanout reset from clk_core, released into clk_pix through its own reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["spi_cs_n"]
-to     = ["u_core.u_clkrst.u_sync_cs.sync_q1"]
-reason = "chip select pin, watched from the core clock because SCLK stops while it is high"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_bridge.u_write_fifo.wr_gray", "u_core.u_bridge.u_write_fifo.rd_gray",
-          "u_core.u_scanout.u_fifo.wr_gray", "u_core.u_scanout.u_fifo.rd_gray"]
-reason = "Gray pointers of the host write FIFO and the pixel FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_bridge.request_toggle", "u_core.u_bridge.answer_toggle",
-          "u_core.u_scanout.u_timing.line_toggle"]
-reason = "read request, read answer and line token toggles"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_scanout.u_timing.running", "u_core.u_regs.hsync_pol", "u_core.u_regs.vsync_pol",
-          "u_core.u_clkrst.u_sync_rst_core.sync_q2", "u_core.u_clkrst.cs_seen"]
-reason = "display active, sync polarity bits and core ready, each a level with its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_bridge.u_write_fifo.storage", "u_core.u_scanout.u_fifo.storage"]
-reason = "FIFO words, read only once the synchronized write pointer has passed them"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_bridge.request_region", "u_core.u_bridge.request_offset", "u_core.u_bridge.spi_read_data",
-          "u_core.u_scanout.u_timing.line_next"]
-reason = "read address, read data and line number, each held until its toggle has crossed"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_core.u_regs.h_total", "u_core.u_regs.hsync_start", "u_core.u_regs.hsync_end",
-          "u_core.u_regs.v_total", "u_core.u_regs.vsync_start", "u_core.u_regs.vsync_end"]
-reason = "panel timing registers refuse writes while DISPLAY_EN or the synchronized display-active flag is set, so they only change while clk_pix counters are held in reset"
-
-
-# ---------------------------------------------------------------- faults
-# The own checks' faults of release 1.2, planted in the revision's layout and
-# netlist, and one for the comparison of the GDS outside the masks. The
-# inputs are named relative to the checkout, so make remakes nothing of the
-# layout.
-[[fault]]
-name    = "unreset_counter"
-build   = "python3 tests/faults/drop_counter_reset.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v"
-command = "make xprop-netlist CHECK_NETLIST=build/eco/final/adak_dle.v"
-says    = "xprop: lcd_hsync is x at"
-needs   = ["build/eco/final/adak_dle.v"]
-
-[[fault]]
-name    = "unreset_irq"
-build   = "python3 tests/faults/drop_irq_reset.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v"
-command = "make xprop-netlist CHECK_NETLIST=build/eco/final/adak_dle.v"
-says    = "xprop: irq with the clocks stopped is x at"
-needs   = ["build/eco/final/adak_dle.v"]
-
-[[fault]]
-name    = "short_scan_chain"
-build   = "python3 tests/faults/bypass_scan_flop.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v --chain 1"
-command = "make scan-shift CHECK_NETLIST=build/eco/final/adak_dle.v"
-says    = "scan: chain 1 behaves as"
-needs   = ["build/eco/final/adak_dle.v"]
-
-[[fault]]
-name    = "swapped_fail_flags"
-build   = "python3 tests/faults/swap_fail_flags.py build/eco/final/adak_dle.v build/eco/final/adak_dle.v --flags 9 10"
-command = "make march-netlist CHECK_NETLIST=build/eco/final/adak_dle.v MARCH_CASES=stuck_9a"
-says    = "march: fail flags 0x400, expected 0x200"
-needs   = ["build/eco/final/adak_dle.v"]
-
-[[fault]]
-name    = "tm2_gap"
-build   = "python3 tests/faults/tm2_gap.py build/eco/final/adak_dle.gds build/eco/final/adak_dle.gds --gap 4"
-command = "make tm2-spacing CHECK_GDS=build/eco/final/adak_dle.gds"
-says    = "4.000 um apart"
-needs   = ["build/eco/final/adak_dle.gds"]
-
-[[fault]]
-name    = "swapped_pads"
-build   = "python3 tests/faults/swap_pads.py build/eco/final/adak_dle.def build/eco/final/adak_dle.def --pads lcd_r_2 lcd_r_3"
-command = "python3 scripts/check_pad_order.py build/eco/final/adak_dle.def"
-says    = "south side, pad 5 from the west: the specification has lcd_r[2], the layout lcd_r[3]"
-needs   = ["build/eco/final/adak_dle.def"]
-
-[[fault]]
-name    = "open_array_supply"
-build   = "python3 tests/faults/drop_array_supply.py build/eco/final/adak_dle.def build/eco/final/adak_dle.def"
-command = "make eco-check-floorplan ECO_CHECK_DEF=build/eco/final/adak_dle.def"
-says    = "FAIL  every supply pin is on a supply net"
-needs   = ["build/eco/final/adak_dle.def", "build/eco/spare_eco.rpt"]
-
-# The spare check of the floorplan check, with one used spare left off the
-# list that the revision's record gives
-[[fault]]
-name    = "unlisted_spare"
-build   = "sed -i '/^  spare_or2_1_10 /d' build/eco/spare_eco.rpt"
-command = "make eco-check-floorplan ECO_CHECK_DEF=build/eco/final/adak_dle.def"
-says    = "spare_or2_1_10/X drives a net"
-needs   = ["build/eco/final/adak_dle.def", "build/eco/spare_eco.rpt"]
-
-[[fault]]
-name    = "cs_race_margin"
-build   = "python3 tests/faults/ask_cs_margin.py flow/flow.mk 2.0"
-command = "make cs-race VIEW_CORNERS=fast HANDOFF_DIR=\"$PWD/build/eco/handoff\" FINAL_ODB=\"$PWD/build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb\" -o \"$PWD/build/eco/handoff/adak_dle_fast.spef\""
-says    = "FAIL  fast: chip select resets the transfer before the last SPI edge is taken"
-needs   = ["build/eco/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb"]
-
-[[fault]]
-name    = "bist_clock_margin"
-build   = "python3 tests/faults/ask_bist_clock_margin.py flow/flow.mk 1.0"
-command = "make bist-clock HANDOFF_DIR=\"$PWD/build/eco/handoff\" FINAL_ODB=\"$PWD/build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb\" -o \"$PWD/build/eco/handoff/adak_dle_slow.spef\" -o \"$PWD/build/eco/handoff/adak_dle_fast.spef\""
-says    = "FAIL  slow: a BIST read misses the margin"
-needs   = ["build/eco/handoff/adak_dle_slow.spef", "build/eco/handoff/adak_dle_fast.spef", "build/flow/results/ihp-sg13g2/adak_dle/rev13/6_final.odb"]
-
-# One Activ fill square of release 1.2 moved in the revision's GDS
-[[fault]]
-name    = "moved_activ_fill"
-build   = "python3 tests/faults/move_activ_fill.py build/eco/final/adak_dle.gds build/eco/final/adak_dle.gds"
-command = "python3 scripts/check_mask_xor.py build/flow/final/adak_dle.gds build/eco/final/adak_dle.gds --masks Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4"
-says    = "FAIL  Activ 1/22: 2 differing polygons"
-needs   = ["build/eco/final/adak_dle.gds", "build/flow/final/adak_dle.gds"]
