@@ -93,10 +93,3 @@ export EQUIV_PAD_LIBERTY  = $(SYNTH_PAD_LIBERTY)
 # hang, and such a run fails.
 export EQUIV_WALL_S       = 900
 export EQUIV_MEMORY_GB    = 16
-
-# ------------------------------------------------------------------------------
-# Metal-only ECO
-# ------------------------------------------------------------------------------
-
-# Sets the layers of the nets that an ECO reroutes, by the router's own command
-ECO_LAYER_HOOK          := $(TOOLS_DIR)/eco_layers.tcl
