@@ -46,8 +46,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 9.708,
-      "target_ns": 9.708
+      "period_ns": 8.696,
+      "target_ns": 8.696
     },
     {
       "port": "clk_pix",

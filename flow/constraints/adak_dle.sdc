@@ -14,7 +14,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 set is_test [expr {$mode eq "shift"}]
 
 # ---------------------------------------------------------------- clocks
-set core_period 9.708
+set core_period 8.696
 set pix_period  30.03
 set spi_period  33.33
 set test_period 40.0
