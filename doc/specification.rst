@@ -410,6 +410,61 @@ therefore Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5,
 the top metals and every layer below Metal1, with their fill, equal those of
 release 1.2. The figures of the change are given in ``runs/release_1_3.rst``.
 
+2.5 Plan of Release 2.0
+-----------------------
+
+Release 2.0 is a faster grade of the 1.3 design on new masks. clk_core runs
+at 115 MHz (8.696 ns) in the functional and BIST modes, and every other clock,
+the function, the pads, the macros and the 1.1 outline stay as in release
+1.3. The scan shift clock stays at 25 MHz. At the reset panel timing a line
+then lasts 3,646 core cycles, against 3,266 at 103 MHz, while the engine is
+still held to the line bound of 3,260 cycles of section 5.2.
+
+A trial layout of the 1.3 RTL at 8.696 ns (run T1: synthesis at 8.696 ns,
+scan, spares, placement, clock tree, repair and global route with estimated
+parasitics, 5% derate and 0.3 ns uncertainty) met every path inside the core.
+Only the ``irq`` output missed, by 0.819 ns. The worst paths by unit and path
+group are given in the following table, in ns at the slow corner, with the
+1.3 layout at 9.708 ns (extracted) beside the trial at 8.696 ns. The table
+of every unit and group is in ``runs/trial_2_0.rst``.
+
+===================  ========  ============  ===========  ==========
+Unit                 Group     1.3 at 9.708  T1 at 8.696  T1 failing
+===================  ========  ============  ===========  ==========
+u_regs               reg2port  +0.313        -0.819       1 of 1
+u_share              reg2reg   +0.557        +0.059       0 of 664
+u_fetch.u_setup      reg2reg   +1.095        +0.170       0 of 2276
+u_cov                reg2reg   +0.637        +0.405       0 of 736
+u_bmp_ram            mem2reg   +1.474        +0.797       0 of 128
+u_blend              reg2reg   +1.304        +0.845       0 of 2892
+u_fetch.u_decode     reg2reg   +1.600        +0.994       0 of 1312
+u_list_ram           mem2reg   +1.846        +1.087       0 of 32
+u_fetch.u_issue      reg2reg   +1.418        +1.292       0 of 786
+u_fetch              reg2reg   +1.510        +1.303       0 of 977
+===================  ========  ============  ===========  ==========
+
+No stage is added to the pipeline, so the line-buffer loop of section 3, the
+forwarding, the memory read paths and the line bound keep their cycles. The
+plan changes the layout alone, in three places.
+
+1. The ``irq`` register takes its clock from an early branch of the
+   clk_core tree, leading the core registers by about 1.2 ns. Its output
+   budget of 20% of the period leaves 8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns
+   for the tree and the register, where the 1.3 layout used 2.65 ns. The
+   paths into the register lose the lead, and they have about 3 ns to spare.
+2. The SRAM clock pins keep their lead of 0.5 ns (section 9.2). At 8.696 ns
+   the read budget of the list and bitmap macros falls to about 0.85 ns, and
+   the trial left +0.797 ns on the worst read.
+3. The macros' BIST clock pins aim at the arrival of their functional clock
+   pin, not 0.5 ns ahead of the registers behind the BIST clock gate. The
+   BIST reads are timed from the functional pin (section 9.2), and the BIST
+   pin of the list macro arrived 1.13 ns after it in release 1.3, which gives
+   about -0.3 ns at 8.696 ns.
+
+The spare cells of section 8 of the integration notes are placed again, and
+the spare flip-flops go onto the scan chains, which stay within 2% of each
+other.
+
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
 
