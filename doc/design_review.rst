@@ -402,3 +402,230 @@ held and BIST starting in T + 1. No engine reset raised UNDERRUN. A start
 waiting on a clear of the render buffer cannot occur with legal panel
 timing. The shortest engine reset that the host can write is two SPI writes,
 about 554 ns or 49 core cycles.
+
+5 Review of the Release 2.0 Plan
+================================
+
+The plan of release 2.0 (Adak-DLE Specification, section 2.5) was reviewed
+before its layout work, by a reviewer who had no part in it and had the
+requirements, the specification, the interface specification, the test-mode
+note, the constraints and the RTL, with the trial layout T1 at global route
+and the 1.3 sign-off run W9 as the only layout data. The cases were worked
+with the numbers of those runs. No layout tool or sign-off was run. The
+scanout unit bench and the host path unit bench were run on a scratch copy
+with clk_core at 8.696 ns, the only simulations of the review. The scanout
+bench ran its 14 tests, frames, underrun, reset and bist with seeds 1 to 3,
+color with seeds 1 and 2 and the nine engine tests with seed 1, and the host
+path bench ran with seeds 1 to 3.
+
+The main failing case of the plan is the ``irq`` output. Its budget is
+8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns from the ``clk_core`` pin to the core
+side of the ``irq`` pad, for the clock, the register and the wire. The
+``irq`` pad is on the west side (bond pad at 105, 1204 um) and the
+``clk_core`` pad near the east end of the north side (2282, 2773 um), so the
+clock or the data must cross about 3.3 mm of core. The tree of release 1.3
+already reached the ``irq`` register at 1.961 ns, 0.077 ns ahead of the mean
+of 2.038 ns (run W9, port skew item). In run T1 the early branch to the list
+macro, which stands at mid-height on the same west edge, arrived at 1.746 ns
+after 7 stages of 0.18 ns from a tap at about 0.5 ns. A branch that
+reaches the ``irq`` register at that time leaves 2.15 - 1.75 - 0.47 =
+-0.07 ns with the clock-to-pad delay of T1 (0.47 ns), and the register lies
+about 0.6 mm beyond the list pins, which costs about 0.27 ns more. The lead of
+1.2 ns that the plan asks for would need the clock at the west edge at about
+1.4 ns, which no branch of the flow has shown.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - The ``irq`` register needs its clock at 1.68 ns or earlier (2.15 ns
+       less the 0.47 ns clock-to-pad of T1), a lead of 0.91 ns on the T1
+       mean of 2.589 ns. The nearest measured branch (list macro, T1)
+       arrived at 1.746 ns, and the register lies 0.6 mm further from the
+       clock pad, so the output stays at about -0.07 to -0.34 ns. The plan's
+       1.2 ns lead rests on no measured figure. The paths into the register
+       have +5.98 ns (``D``) and +5.31 ns (recovery) in T1, not about 3 ns,
+       so the lead costs them nothing that matters.
+     - serious
+     - Build the branch as the SRAM branches are built, with repeaters every
+       450 um (the flow gives repeaters only to macros), and try it at global
+       route before the plan relies on it. Place the register at the pad. If
+       the output still misses, the 30 mA output pad takes 4.34 ns into 10 pF
+       at the slow corner with the late derate against 4.51 ns, a gain of
+       0.17 ns within the same pad site. A miss after both stays pending with
+       its figure, since the 20% budget is a locked target.
+     - trial layout at global route with the ``irq`` branch, sign-off
+       output setup at the slow corner
+   * - RV-2
+     - Sign-off holds every register on a port path of clk_core within
+       0.5 ns of the mean clock arrival at every corner (1.3: 0.077 ns at the
+       ``irq`` register, run W9). A lead of 0.9 to 1.2 ns fails the clocks
+       check in func and bist, and in shift it meets the 1.2 ns limit of the
+       40 ns clock at best.
+     - serious
+     - List the ``irq`` register as a timing offset in the sign-off
+       configuration, with its reason (lead for the output pin timing into
+       10 pF).
+     - sign-off clocks check, port skew items of clk_core in every mode
+   * - RV-3
+     - The ``irq`` register is also on a scan chain and drives the scan
+       input of ``u_point.ramp[6]`` (+7.55 ns setup in T1). Launched early by
+       the lead (about 0.5 ns at the fast corner), that path needs the same
+       extra delay for hold in shift. The output hold of ``irq`` falls from
+       2.397 ns (shift, fast, W9) to about 1.9 ns.
+     - minor
+     - Hold repair covers it. The shift-mode hold repair of the flow must run
+       after the branch is built.
+     - sign-off hold in mode shift at the fast corner
+   * - RV-4
+     - Every run of the testbench and the power workload runs clk_core at
+       9.708 ns, because no run passes ``+period_ns``. Sign-off compares the
+       workload's clk_core with the period at which mode func is signed off
+       (W9: 9.708 against 9.708), so the power check fails at 8.696 ns, and no
+       bench run sees the 2.0 clock ratios. The SDF delay simulation, the
+       march, four-state and access benches fix 9.708 ns as well.
+     - serious
+     - Add bench runs and the power workload with ``+period_ns=8.696``
+       (workload, frames, underrun, resets, spi_resets, soft_resets,
+       reset_sweep, bist) and keep the 9.708 ns runs, since a 2.0 part may run
+       on a 1.3 board. The own benches take the period of the release. The
+       testbench keeps its 9.708 ns constants for waits and sweep steps,
+       which then wait longer but check the same outcomes.
+     - sign-off power check (period item), bench runs at 8.696 ns, delay
+       simulation at 8.696 ns
+   * - RV-5
+     - ``report_bist_clock.py`` takes the period from ``--period`` (default
+       9.708), and ``make bist-clock`` does not pass it. The setup figure does
+       not use the period, but the early BIST clock arrival is the capture
+       arrival of a setup check less the period, so at 8.696 ns every hold
+       figure reads 1.012 ns low (the 1.3 worst of 1.428 ns at the fast corner
+       would read 0.416 ns). The error is on the safe side at 8.696 ns and on
+       the unsafe side for any period above 9.708 ns.
+     - minor
+     - Read the period from the capture clock edge in the report, or pass the
+       constraints' core period from the make target, and fail where the
+       two differ. The fault case comment (0.703 ns) takes the 2.0 figure.
+     - ``make bist-clock`` on the 2.0 database, seen to fail once with a
+       wrong period
+   * - RV-6
+     - With the BIST clock pins aimed at their functional pins (plan item 3)
+       the pins lead the registers behind the BIST clock gate (2.881 ns in
+       T1) by 0.69 to 1.14 ns instead of 0.47 to 0.86 ns. The BIST inputs lose
+       up to 0.56 ns of setup (worst +3.787 ns at ``u_lb_1_2`` BIST_ADDR in T1,
+       about +3.4 ns after) and gain as much for hold (0.85 to 1.01 ns asked
+       after the BIST clock). The tree missed its aims by up to 0.34 ns in T1
+       (``u_bmp_ram_1`` BIST clock), beyond the branch tolerance of 0.15 ns,
+       and the ECO adds 0.1 to 0.2 ns on a branch that it splits.
+     - note
+     - None needed. The BIST read from the BIST clock then equals the timed
+       read less the aim error, at least +0.45 ns on T1's figures, and only
+       the own check on the final ECO database shows it.
+     - ``make bist-clock`` at both corners on the 2.0 ECO database
+   * - RV-7
+     - Section 2.5 says the spare flip-flops go onto the scan chains. The
+       flow places the spares after the chains are stitched so that none
+       joins a chain, and T1's chains hold the 7,479 synthesized registers
+       and none of the 32 spare flip-flops.
+     - minor
+     - Either the flow stitches again after the spares (four chains of
+       1,868 to 1,871 flops take 8 more each, within 2%), or section 2.5
+       drops the sentence.
+     - scan chain report and floorplan check of the 2.0 layout
+   * - RV-8
+     - The documents carry 1.3 figures: 103 MHz and 9.708 ns (specification
+       sections 5.1, 6.1, 6.3, 9.2, 9.3, 9.7 and 10, interface port table),
+       27.5 core cycles a host word and 121 host accesses a line (30.7 and
+       107 at 115 MHz), 777 us and 99.4 us for BIST (696 us and 89.0 us), a
+       reset bound of 9.7 ns (8.7 ns), 20 ns called two core periods (2.3),
+       and 68 ns for 7 core cycles (60.9 ns).
+     - minor
+     - The 2.0 figures in one edit of both documents and the README, with
+       the 1.3 figures kept where a 2.0 part run at 103 MHz needs them.
+     - specification and interface sections named
+   * - RV-9
+     - Synthesis at 8.696 ns gave 44,328 cells (T1) against the
+       configuration's goal of 44,600, 272 cells to spare, where the synthesis
+       moves by a few hundred cells with any edit (section 2.3).
+     - note
+     - None now. A seed over the goal is judged as at 1.2.
+     - sign-off goals, synthesis cell count of the 2.0 run
+   * - RV-10
+     - Scan capture stays at 40 ns, so only BIST tests at 115 MHz, and the
+       logic paths of the faster grade rest on timing analysis alone, as
+       the 103 MHz paths did.
+     - note
+     - None. The requirements ask for no at-speed scan test.
+     - none
+
+The cases that held are the following.
+
+* SRAM reads. Section 9.2 at 8.696 ns leaves 0.85 ns (list), 0.82 ns
+  (bitmap) and 2.95 ns (line buffer) for the output wire and the clock derate,
+  and 0.59 ns for the bitmap at the largest Liberty transition and load. The
+  worst bitmap read was +0.797 ns in T1 at a built lead of 0.532 ns. The 1.3
+  extracted reads of the two bitmap banks (+1.692 and +1.454 ns, run W9, at
+  leads of 0.46 and 0.25 ns as built after the ECO) give +0.68 and +0.44 ns at
+  8.696 ns, so the read closes with the lead as built and needs no larger
+  one. The lead costs the SRAM
+  inputs 0.5 ns of setup, which leaves 8.696 - 0.50 - 0.30 - 0.45 = 7.45 ns
+  to ``MEN``, and T1's worst input had +2.591 ns (line buffer ``B_DIN``).
+  Hold at the inputs does not depend on the period.
+* BIST reads. On the 1.3 layout the list macro's BIST clock pin came 1.132 ns
+  after its functional pin (2.696 against 1.564 ns), so the read from the
+  BIST clock, +0.703 ns at 9.708 ns, becomes -0.309 ns at 8.696 ns, as the
+  plan says. Aiming the BIST pins at the functional pins removes that
+  difference (RV-6 gives the cost).
+* Chip-select race. The requirement of section 9.5 compares the
+  ``spi_cs_n`` path with the ``spi_sclk`` path and holds no clk_core term,
+  so the faster core clock does not change it. The 1.3 margin at the fast
+  corner was 0.491 ns (W9), and the new tree needs the check again.
+* Reset lengths. The ``rst_n`` terms add to 8.7 + 1.0 + 0.9 = 10.6 ns
+  against the 20 ns minimum. The 33.3 ns of chip select high are 3.83 core
+  cycles, which the two-flop synchronizer on clk_core always samples.
+  ENGINE_RESET needs 17.4 ns and SCANOUT_RESET 8.7 ns, and the shortest pulse
+  that the host can write is about 554 ns (64 cycles). The scanout reset
+  completes through a handshake, which no clock ratio changes. The minimum
+  pulse width slack of 3.868 ns at 9.708 ns falls by half the period change
+  to about 3.36 ns.
+* Crossings. No pulse crosses between clocks. Every crossing is a Gray
+  pointer, a toggle, a level or data held under a toggle, so no width in
+  core cycles has to be stretched for a slower destination. Every bound in
+  the constraints follows ``core_period``, so the pointers into clk_core keep
+  their skew within one destination period (8.696 ns), and the toggles take
+  their held data at least two core edges after it has settled. Every
+  endpoint of the units that hold the crossings (``u_bridge``, ``u_scanout``,
+  ``u_clkrst``, ``u_spi``) had +2.4 ns or more in T1. The pixel FIFO is filled at
+  one word per 4 core cycles (34.8 ns) and drained at one per 120.1 ns, 3.45
+  times faster, and the host FIFO drains one word per 3 core cycles (26 ns)
+  against one per 267 ns from the host. The line token's first word reaches
+  the pixel FIFO in about 8 core cycles and 3 pixel clocks, about 160 ns of
+  the 330 ns at the shortest line. The scanout and host path unit benches
+  passed every run at 8.696 ns.
+* Line bound. At the reset timing a line lasts 3,646 core cycles at 115 MHz,
+  386 more than the bound of 3,260 cycles, which stays so that a 2.0 part
+  also meets a 103 MHz line. No pipeline cycle changes, so the busiest line
+  of the reference workload stays at 2,038 cycles (W9). Host words are 30.7
+  core cycles apart, so the bound's 121 host accesses overstate the 107 that
+  fit.
+* Flow settings. The SRAM lead (0.5 ns), the branch tolerance (0.15 ns), the
+  test-input delay of the muxes (0.3 ns), the hold margins (0.1 ns in the
+  flow, 0.11 ns in the ECO), the clock slew target of the ECO and the clock
+  skew limit (0.25 ns) do not depend on the period. The scan enable is timed
+  in the flow at 8.696 ns with 1.74 ns of input delay, which T1 met with 1,069
+  enable buffers, and in mode shift at 40 ns with 8 ns.
+* Outline. T1 at global route held 923,595 um2 of cells, so cells and macros
+  take 50.8% of the core less the keep-out on the 1.1 outline, and 52% leaves
+  room for 56,500 um2 more. The outline stays.
+* Power. Dynamic power scales by 9.708 / 8.696 = 1.116, so the static drop of
+  0.458% (W9) becomes about 0.51% against 3%, and the worst grid segment goes
+  from 24.5% to about 27% of its limit.
+* Targets. The locked period of clk_core (9.708 ns) is the longest allowed,
+  and the design's target of 8.696 ns is held by sign-off's target check.
