@@ -202,11 +202,11 @@ module adak_dle_access_tb;
     rst_n = 0;
     #(RESET_MIN_NS);
     rst_n = 1;
-    #(10 * CORE_PERIOD + 4 * PIX_PERIOD);
+    #(10 * core_period + 4 * PIX_PERIOD);
     rst_n = 0;
     #(50.0 + real'($urandom_range(0, 33000)) / 1000.0);
     rst_n = 1;
-    #(8 * CORE_PERIOD);
+    #(8 * core_period);
     wake();
   endtask
 
@@ -857,9 +857,9 @@ module adak_dle_access_tb;
   // An abandoned line
   // --------------------------------------------------------------------------
 
-  // The full NOP list runs at least 1,026 cycles (10 us) from the token, so
-  // an engine reset that lands 3 us after lcd_de falls abandons that line
-  // in its middle.
+  // The full NOP list runs at least 1,026 core cycles from the token (8.9 us
+  // at 8.696 ns), so an engine reset that lands 3 us after lcd_de falls
+  // abandons that line in its middle.
   task automatic run_abandoned_line();
     int full;
     int last;
@@ -1546,6 +1546,7 @@ module adak_dle_access_tb;
   endtask
 
   realtime write_lead;
+  int      follow_cycles;
 
   task automatic write_at(realtime edge_time, bit [31:0] value);
     if (edge_time - write_lead > $realtime)
@@ -1587,11 +1588,9 @@ module adak_dle_access_tb;
                    (reset_set[$] - token) / core_period, (reset_clear[$] - token) / core_period, v, rows));
   endtask
 
-  task automatic run_engine_reset();
-    int        words;
-    bit [31:0] status;
-    int        offsets[$] = '{-40, -20, -10, -6, -4, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 20, 25, 30, 40,
-                              50, 60};
+  task automatic show_reset_scene();
+    int      words;
+    realtime first_edge;
 
     bring_up();
     set_short_timing();
@@ -1611,22 +1610,36 @@ module adak_dle_access_tb;
     end
 
     // Chip select falls at once, so the last edge of a write follows its
-    // call by a fixed time.
+    // call by a fixed time, and that of a second write follows the first by
+    // a fixed number of core cycles.
     host.random_gaps = 0;
     write_lead = $realtime;
     reg_write(REG_CLEAR_COLOR, RESET_CLEAR_COLOR);
     write_lead = last_sclk_rise - write_lead;
+    first_edge = last_sclk_rise;
+    reg_write(REG_CLEAR_COLOR, RESET_CLEAR_COLOR);
+    follow_cycles = int'($ceil((last_sclk_rise - first_edge) / core_period));
+    note($sformatf("a CTRL write ends %0.1f ns after its call and %0d core cycles after the one before",
+                   write_lead, follow_cycles));
 
     check_rows = 1;
     display_on();
+  endtask
 
-    // The clear follows the set by one write, about 60 core cycles.
+  task automatic run_engine_reset();
+    bit [31:0] status;
+    int        offsets[$] = '{-40, -20, -10, -6, -4, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 20, 25, 30, 40,
+                              50, 60};
+
+    show_reset_scene();
+
+    // The clear follows the set by one write.
     foreach (offsets[i])
-      reset_trial("set near a token", offsets[i], offsets[i] + 62, 0);
+      reset_trial("set near a token", offsets[i], offsets[i] + follow_cycles, 0);
     foreach (offsets[i])
       reset_trial("clear near a token", offsets[i] - 150, offsets[i], 0);
-    reset_trial("set inside the line", 150, 212, 0);
-    reset_trial("set inside the line", 400, 462, 0);
+    reset_trial("set inside the line", 150, 150 + follow_cycles, 0);
+    reset_trial("set inside the line", 400, 400 + follow_cycles, 0);
 
     // over several lines
     for (int i = 0; i < 6; i++)
@@ -1709,7 +1722,7 @@ module adak_dle_access_tb;
     rst_n = 0;
     #1;
     void'($urandom(seed));
-    core_phase = real'($urandom_range(0, 9708)) / 1000.0;
+    core_phase = real'($urandom_range(0, 9708)) / 9708.0 * core_period;
     pix_phase = real'($urandom_range(0, 30030)) / 1000.0;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
