@@ -1657,6 +1657,97 @@ module adak_dle_access_tb;
     expect_equal("irq with UNDERRUN enabled after the engine resets", irq, 0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Short engine resets across a line token
+  // --------------------------------------------------------------------------
+
+  // The bit is set some core cycles ahead of the token of row v, which
+  // starts row v + 2, and cleared some cycles after that token. The start
+  // waits for the clear, so STATUS.LINE still names row v + 1 while the bit
+  // is 1, and rows v to v + 4 are drawn as the model gives. Row v + 1 must
+  // be finished before the bit is set, which the scene's LINE_CYCLES.MAX
+  // shows at the end of the run.
+  localparam int STATUS_READ_CYCLES = 10;
+  localparam int HOLD_READ_CYCLES   = 150;
+  localparam int ACROSS_CYCLES      = 30;
+
+  int token_leads[$] = '{200, 40};
+  int token_holds[$] = '{40, 200, 1000};
+
+  task automatic token_trial(int lead, int hold);
+    realtime   token;
+    realtime   ahead;
+    realtime   held;
+    int        v;
+    bit [31:0] status;
+    string     rows;
+
+    do
+      @(row_judged);
+    while (capture_row < 2 || capture_row + 8 >= ACTIVE_HEIGHT);
+    v = capture_row + 1;
+    token = token_time[capture_row] + LINE_NS;
+
+    write_at(token - lead * core_period, (1 << CTRL_DISPLAY_EN) | (1 << CTRL_ENGINE_RESET));
+    reset_set.push_back(last_sclk_rise);
+    reset_clear.push_back(OPEN_END);
+
+    // start still pending
+    if (hold >= HOLD_READ_CYCLES) begin
+      if (token + STATUS_READ_CYCLES * core_period > $realtime)
+        #(token + STATUS_READ_CYCLES * core_period - $realtime);
+      reg_read(REG_STATUS, status);
+      expect_equal($sformatf("STATUS.LINE while ENGINE_RESET holds the start of row %0d", v + 2), status[24:16],
+                   v + 1);
+    end
+
+    write_at(token + hold * core_period, 1 << CTRL_DISPLAY_EN);
+    reset_clear[$] = last_sclk_rise;
+
+    while (capture_row < v + 4)
+      @(row_judged);
+    ahead = token_time[v] - reset_set[$];
+    held = reset_clear[$] - token_time[v];
+    expect_true($sformatf("engine reset set %0.1f core cycles ahead of the token of row %0d", ahead / core_period, v),
+                ahead > ACROSS_CYCLES * core_period);
+    expect_true($sformatf("engine reset held %0.1f core cycles past the token of row %0d", held / core_period, v),
+                held > ACROSS_CYCLES * core_period);
+    rows = "";
+    for (int r = v; r <= v + 4; r++) begin
+      expect_true($sformatf("row %0d around an engine reset across the token of row %0d is %s, expected drawn", r, v,
+                            kind_name(row_kind[r])), row_kind[r] == ROW_DRAWN);
+      rows = {rows, $sformatf(" %0d %s", r, kind_name(row_kind[r]))};
+    end
+    reg_read(REG_STATUS, status);
+    expect_equal($sformatf("STATUS.UNDERRUN after an engine reset across the token of row %0d", v),
+                 status[STATUS_UNDERRUN], 0);
+    note($sformatf("reset across a token: set %0.1f, clear %0.1f core cycles from the token of row %0d, rows%s",
+                   -ahead / core_period, held / core_period, v, rows));
+  endtask
+
+  task automatic run_reset_token();
+    bit [31:0] status;
+    int        last;
+    int        largest;
+    int        line_cycles;
+
+    show_reset_scene();
+    foreach (token_leads[i])
+      foreach (token_holds[j])
+        token_trial(token_leads[i], token_holds[j]);
+    check_rows = 0;
+
+    line_cycles = int'(LINE_NS / core_period);
+    read_line_cycles(last, largest);
+    note($sformatf("LINE_CYCLES.MAX %0d of %0d core cycles a line", largest, line_cycles));
+    expect_true($sformatf("LINE_CYCLES.MAX %0d of the scene ends %0d core cycles ahead of a set %0d cycles before a token",
+                          largest, line_cycles - largest, token_leads[0]),
+                largest + token_leads[0] + WRITE_CYCLES + TOKEN_CYCLES < line_cycles);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.UNDERRUN after the resets across tokens", status[STATUS_UNDERRUN], 0);
+    expect_equal("irq with UNDERRUN enabled after the resets across tokens", irq, 0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1705,6 +1796,14 @@ module adak_dle_access_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "reset_token") begin
+      run_reset_token();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
     realtime period_ns;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1727,7 +1826,7 @@ module adak_dle_access_tb;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
 
-    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop", "engine_reset"}))
+    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop", "engine_reset", "reset_token"}))
       fail($sformatf("unknown run %s", test_name));
     else begin
       run_started = 1;
