@@ -124,7 +124,12 @@ top       = "adak_dle_access_tb"
 files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_spi_host.sv", "tests/top/adak_dle_access_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
-             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25"]
+             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25",
+             "+test=reset_token +seed=26",
+             "+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=8.696",
+             "+test=line_cycles +seed=22 +period_ns=8.696", "+test=bist_fault +seed=23 +period_ns=8.696",
+             "+test=clock_stop +seed=24 +period_ns=8.696", "+test=engine_reset +seed=25 +period_ns=8.696",
+             "+test=reset_token +seed=26 +period_ns=8.696"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
