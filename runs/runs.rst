@@ -87,6 +87,8 @@ E6     49acd85     sign-off 1.3,   +0.313 SO        0        +0.054 SO   -      
 W9     a7620ad     release 1.2,    +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_3
                    1.3
 X3     d2fc36e-    extra DRC, 1.3  -                -        -           -         -      0 SO   -            release_1_3
+B3     2212a16     bench, 9.708    -                -        -           -         -      -            bench_2_0
+                   and 8.696 ns
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -112,7 +114,9 @@ E5 ran ``make eco-signoff`` on E4's layout under the release bars, E6 the
 revision's configuration with ``--record`` on the same layout, and W9
 is the release run of 1.3, ``make signoff`` from a clean checkout of the
 named commit, which signed off 1.2 and then 1.3. X3 ran the kit's extra
-DRC rules on E5's GDS of 1.3, which equals W9's. Overflow is not given for R12 and later, whose router reports it
+DRC rules on E5's GDS of 1.3, which equals W9's. B3 ran both top-level
+benches on the RTL at the 1.3 and the 2.0 core clock, and the access
+bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
