@@ -100,8 +100,12 @@ proc pin_xy { iterm } {
   return [list $x $y]
 }
 
+set ::long_branches      {}
+set ::long_branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+
 proc branch_stages { driver iterm } {
-  if { ![[[$iterm getInst] getMaster] isBlock] } {
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isBlock] && [$inst getName] ni $::long_branches } {
     return 1
   }
   lassign [pin_xy $driver] x0 y0
@@ -135,8 +139,11 @@ proc measure_branches {} {
   }
 }
 
-proc new_branch_buffer { name location net } {
-  set buffer [odb::dbInst_create $::block $::branch_master $name]
+proc new_branch_buffer { name location net {master ""} } {
+  if { $master eq "" } {
+    set master $::branch_master
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $::block ${name}_net]
@@ -181,7 +188,8 @@ proc lead_branch { iterm target } {
     incr branch_count
     set name  clock_lead_$branch_count
     set box   [[$driver getInst] getBBox]
-    lassign [new_branch_buffer $name [list [$box xMin] [$box yMin]] $net] buffer branch
+    set master [expr { $owner in $::long_branches ? $::long_branch_master : $::branch_master }]
+    lassign [new_branch_buffer $name [list [$box xMin] [$box yMin]] $net $master] buffer branch
     set parts [list $buffer $branch]
     set stages [branch_stages $driver $iterm]
     lassign [pin_xy $driver] x0 y0
@@ -189,7 +197,7 @@ proc lead_branch { iterm target } {
     for { set stage 1 } { $stage < $stages } { incr stage } {
       set x [expr { round($x0 + ($x1 - $x0) * $stage / double($stages)) }]
       set y [expr { round($y0 + ($y1 - $y0) * $stage / double($stages)) }]
-      lassign [new_branch_buffer ${name}_r$stage [list $x $y] $branch] buffer branch
+      lassign [new_branch_buffer ${name}_r$stage [list $x $y] $branch $master] buffer branch
       lappend parts $buffer $branch
     }
     dict set ::branch_parts $key $parts
@@ -279,6 +287,59 @@ for { set round 0 } { $round < 3 } { incr round } {
   measure_branches
 }
 
+# The irq register. Its output has 20% of the period outside the chip and its
+# pad takes 4.5 ns into the 10 pF load at the slow corner, which leaves about
+# 2.15 ns at 8.696 ns for the clock insertion and the register. Its clock
+# therefore comes from a tap that leads the pad's tree by 1.2 ns. The register
+# sits near its pad, far from the early taps, so its branch gets repeaters as
+# a macro's does: one buffer on that wire took 1.1 ns. The paths into it have
+# over 5 ns to spare, and shift hold repair covers the scan path out of it.
+set irq_lead 1.2
+set irq_pins {}
+foreach inst [$::block getInsts] {
+  if { [regexp {^u_core[./]u_regs[./]irq\$} [$inst getName]] } {
+    lappend irq_pins [$inst findITerm CLK]
+    lappend ::long_branches [$inst getName]
+  }
+}
+if { [llength $irq_pins] != 1 } {
+  utl::error FLW 957 "expected one irq register, found [llength $irq_pins]"
+}
+for { set round 0 } { $round < 3 } { incr round } {
+  set arrivals  [register_arrivals $sram_names]
+  set core_mean [mean [dict get $arrivals $core_root]]
+  foreach iterm $irq_pins {
+    set target [expr { $core_mean - $irq_lead }]
+    if { abs([arrival $iterm] - $target) > $branch_tolerance } {
+      lead_branch $iterm $target
+    }
+  }
+  estimate_parasitics -placement
+  measure_branches
+}
+# The branch's repeaters are buf_16 and its wires take twice the width and
+# spacing. With buf_8 and plain wires, its seven stages took 0.15 to 0.22 ns
+# each, and the output missed by 0.065 ns after extraction. The register is a
+# flop of twice the drive, for the buffers to the pad's input.
+create_ndr -name irq_branch -width *2 -spacing *2
+dict for {key parts} $::branch_parts {
+  if { [lindex $key 1] in $::long_branches } {
+    foreach {buffer part_net} $parts {
+      assign_ndr -ndr irq_branch -net [$part_net getName]
+    }
+  }
+}
+
+foreach iterm $irq_pins {
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+}
+estimate_parasitics -placement
+
+foreach iterm $irq_pins {
+  utl::info FLW 958 [format "%-44s arrival %.3f ns, lead %.3f ns" [get_full_name [sta_pin $iterm]] \
+                       [arrival $iterm] [expr { $core_mean - [arrival $iterm] }]]
+}
+
 # SRAM clock pins. Their inputs hold for 0.85 to 1.0 ns after the clock at
 # the slow corner (hold_rising of ADDR, DIN and BM at clock slews of 0.1 to
 # 0.2 ns), while a register launches 0.35 to 0.4 ns after its clock. The
@@ -292,8 +353,20 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == input && nam
                        findITerm [get_property $pin lib_pin_name]]
 }
 
-# Each pin leads the registers of its own tree, the BIST clock pins those
-# behind the BIST clock gate.
+# Each functional clock pin leads the registers of its own tree. The BIST
+# reads are timed from the functional pin, since the kit's Liberty has no arc
+# from a BIST clock pin to the read data, so each BIST clock pin aims at the
+# same arrival as its port's functional pin. Aimed at the registers behind
+# the BIST clock gate instead, the list macro's BIST pin came 1.13 ns after
+# its functional pin in release 1.3, which 8.696 ns does not leave.
+proc reference_pin { iterm } {
+  set name [[$iterm getMTerm] getName]
+  if { [string match *_BIST_CLK $name] } {
+    return [[$iterm getInst] findITerm [string map {_BIST_CLK _CLK} $name]]
+  }
+  return $iterm
+}
+
 proc tree_mean { arrivals iterm } {
   set root [tree_root $iterm]
   if { [dict exists $arrivals $root] } {
@@ -309,7 +382,7 @@ proc tree_mean { arrivals iterm } {
 for { set round 0 } { $round < 3 } { incr round } {
   set arrivals [register_arrivals $sram_names]
   foreach iterm $sram_pins {
-    set target [expr { [tree_mean $arrivals $iterm] - $sram_lead }]
+    set target [expr { [tree_mean $arrivals [reference_pin $iterm]] - $sram_lead }]
     if { abs([arrival $iterm] - $target) > $branch_tolerance } {
       lead_branch $iterm $target
     }
@@ -328,7 +401,7 @@ dict for {root values} $arrivals {
 foreach iterm $sram_pins {
   set value [arrival $iterm]
   utl::info FLW 953 [format "%-44s arrival %.3f ns, lead %.3f ns" [get_full_name [sta_pin $iterm]] \
-                       $value [expr { [tree_mean $arrivals $iterm] - $value }]]
+                       $value [expr { [tree_mean $arrivals [reference_pin $iterm]] - $value }]]
 }
 
 # ------------------------------------------------------------------------------
