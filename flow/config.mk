@@ -93,12 +93,12 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO     = 0 0
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
-# Scan, then spare cells for metal-only changes. The spares come after the
-# chains are stitched, so that none joins a chain, and before repair and
-# detailed placement, which legalizes them.
+# Scan swap, then spare cells for metal-only changes and the chains. The
+# spares come after global placement, which shares them by the logic around,
+# and before the stitching, so that the spare flops join the chains. Repair
+# and detailed placement legalize them.
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL       = $(FLOW_DIR)/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

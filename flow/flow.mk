@@ -56,7 +56,7 @@ flow_make = flock $(FLOW_BUILD_DIR)/flow.lock \
 # and the flow builds them again.
 STAGE_INPUTS_place = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) \
                      $(addprefix $(FLOW_MK_DIR)/,pad_ring.tcl floorplan.tcl pdn.tcl \
-                       scan_swap.tcl scan_stitch.tcl spare_cells.tcl)
+                       scan_swap.tcl global_place_hook.tcl scan_stitch.tcl spare_cells.tcl)
 place_clean = if [ -e $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
                  [ $(STAGE_DIR)/place.key -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
                 rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*; fi

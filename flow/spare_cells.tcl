@@ -26,8 +26,7 @@ set spare_kinds {
   sg13g2_mux2_1     24
   sg13g2_a21oi_1    16
   sg13g2_o21ai_1    16
-  sg13g2_dfrbpq_1   24
-  sg13g2_sdfrbpq_1   8
+  sg13g2_sdfrbpq_1  32
 }
 
 # ------------------------------------------------------------------------------
@@ -100,10 +99,15 @@ for { set row 0 } { $row < $bin_count } { incr row } {
 # ------------------------------------------------------------------------------
 
 # The tree builder stops on a flop under dont_touch, so the flops and their
-# own tie cells stay free. Their inputs are constant and their outputs open,
-# so neither repair nor the tree has a reason to touch them.
-proc tie_inputs { block pins location touch } {
-  set master [[ord::get_db] findMaster $::spare_tie_master]
+# own tie cells stay free. The flops are scan flops on the core clock with
+# their reset held off, so that the stitching that follows puts them on the
+# chains and scan loads and observes them. Their data input is tied low.
+proc tie_inputs { block pins location touch {tie_master ""} {tie_pin ""} } {
+  if { $tie_master eq "" } {
+    set tie_master $::spare_tie_master
+    set tie_pin    $::spare_tie_pin
+  }
+  set master [[ord::get_db] findMaster $tie_master]
   for { set start 0 } { $start < [llength $pins] } { incr start $::spare_tie_load } {
     set name spare_tie_$::spare_tie_count
     incr ::spare_tie_count
@@ -111,7 +115,7 @@ proc tie_inputs { block pins location touch } {
     $tie setLocation {*}$location
     $tie setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
-    [$tie findITerm $::spare_tie_pin] connect $net
+    [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $pins $start [expr { $start + $::spare_tie_load - 1 }]] {
       $iterm connect $net
     }
@@ -120,6 +124,11 @@ proc tie_inputs { block pins location touch } {
       $net setDoNotTouch 1
     }
   }
+}
+
+set core_clock [$block findNet u_pad_clk_core.data_in]
+if { $core_clock eq "NULL" } {
+  utl::error FLW 974 "No core clock net u_pad_clk_core.data_in for the spare flops."
 }
 
 set next      0
@@ -146,9 +155,10 @@ foreach bin $bin_order {
 
   # Each spare takes the place of one of the cells nearest the centre, every
   # fourth one, so that legalization has room around them.
-  set gates     {}
-  set gate_pins {}
-  set flop_pins {}
+  set gates      {}
+  set gate_pins  {}
+  set flop_pins  {}
+  set flop_reset {}
   for { set index 0 } { $index < $quota } { incr index } {
     set master [lindex $sequence $next]
     incr next
@@ -168,7 +178,13 @@ foreach bin $bin_order {
       }
     }
     if { [string match sg13g2_*df* $master] } {
-      lappend flop_pins {*}$inputs
+      foreach iterm $inputs {
+        switch [[$iterm getMTerm] getName] {
+          CLK     { $iterm connect $core_clock }
+          RESET_B { lappend flop_reset $iterm }
+          default { lappend flop_pins $iterm }
+        }
+      }
     } else {
       lappend gates $spare
       lappend gate_pins {*}$inputs
@@ -178,6 +194,7 @@ foreach bin $bin_order {
   set spot [lrange [lindex $nearest 0] 1 2]
   tie_inputs $block $gate_pins $spot 1
   tie_inputs $block $flop_pins $spot 0
+  tie_inputs $block $flop_reset $spot 0 sg13g2_tiehi L_HI
   foreach spare $gates {
     $spare setDoNotTouch 1
   }

@@ -505,10 +505,11 @@ proc clock_source { inst pin } {
   return [$cell getName]
 }
 
-# Spare flops stay off the chains, with every input tied low and Q open. A
-# spare that a metal-only change has put to use (SPARES_USED) has its output
-# on a net and at least one input driven by logic instead (an input may stay
-# tied low as a constant).
+# Spare gates have every input tied low and their outputs open. Spare flops
+# are scan flops on the chains, clocked from the core clock pad, with D tied
+# low and the reset tied high. A spare that a metal-only change has put to
+# use (SPARES_USED) has its output on a net and at least one input driven by
+# logic instead (an input may stay tied low as a constant).
 set spares_used [expr { [info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {} }]
 set spares_found {}
 set scan_flops 0
@@ -522,8 +523,10 @@ foreach inst [$block getInsts] {
     if { [string match sg13g2_tie* $master] } {
       continue
     }
-    if { [string match sg13g2_*df* $master] } {
+    set is_flop [string match sg13g2_*df* $master]
+    if { $is_flop } {
       incr spare_flops
+      incr scan_flops
     } else {
       incr spare_gates
     }
@@ -552,6 +555,18 @@ foreach inst [$block getInsts] {
         continue
       }
       set driver [driver_of [$iterm getNet]]
+      set pin    [[$iterm getMTerm] getName]
+      if { $is_flop } {
+        set tie [expr { $driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName] }]
+        if { $pin eq "CLK" && ![regexp {^u_pad_clk_core[./]} [clock_source $inst CLK]] } {
+          lappend spare_faults "[$inst getName]/CLK not on the core clock"
+        } elseif { $pin eq "RESET_B" && $tie ne "sg13g2_tiehi" } {
+          lappend spare_faults "[$inst getName]/RESET_B not tied high"
+        } elseif { $pin eq "D" && $tie ne "sg13g2_tielo" } {
+          lappend spare_faults "[$inst getName]/D not tied low"
+        }
+        continue
+      }
       if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
         lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a net"
       } elseif { [$iterm isInputSignal] && ($driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo") } {
@@ -573,7 +588,7 @@ foreach name $spares_used {
   }
 }
 check [expr { $spare_gates + $spare_flops > 0 && [llength $spare_faults] == 0 }] \
-  "$spare_gates spare gates and $spare_flops spare flops, [llength $spares_used] in use and the rest with inputs tied low and outputs open ([llength $spare_faults] not[expr { [llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : "" }])"
+  "$spare_gates spare gates and $spare_flops spare flops, [llength $spares_used] in use and the rest tied as spares ([llength $spare_faults] not[expr { [llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : "" }])"
 
 set lengths {}
 set chained 0
@@ -659,7 +674,7 @@ check [expr { $chained == $scan_flops }] "every scan flop is on a chain ($chaine
 # Scan enable reaches every scan flop from the scan_en pad through buffers.
 set unreached 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     if { ![regexp {^u_pad_scan_en[./]} [clock_source $inst SCE]] } {
       incr unreached
     }
