@@ -308,6 +308,8 @@ cs-race: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/adak_dle_$(corner).spef
 # The macros' Liberty times reads from the functional clock pin only, so the
 # bist mode's read paths are taken again from each BIST clock's arrival.
 BIST_CLOCK_MARGIN ?= 0
+# The core period as the constraints set it, for the capture edge of the BIST reads
+CORE_PERIOD       := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' $(FLOW_SDC))
 BIST_CLOCK_CORNERS := slow fast
 
 .PHONY: bist-clock
@@ -318,7 +320,7 @@ bist-clock: $(foreach corner,$(BIST_CLOCK_CORNERS),$(HANDOFF_DIR)/adak_dle_$(cor
 	    CORNERS=$$corner VIEW_SPEF=$(HANDOFF_DIR)/adak_dle_$$corner.spef VIEW_SDC=$(FLOW_SDC) VIEW_DB=$(FINAL_ODB) \
 	    REPORT_FILE=$(PROJECT_DIR)/build/checks/bist_clock_$$corner.rpt > /dev/null 2>&1 || exit 1; \
 	done
-	python3 $(PROJECT_DIR)/scripts/report_bist_clock.py --margin $(BIST_CLOCK_MARGIN) \
+	python3 $(PROJECT_DIR)/scripts/report_bist_clock.py --margin $(BIST_CLOCK_MARGIN) --period $(CORE_PERIOD) \
 	  $(foreach corner,$(BIST_CLOCK_CORNERS),$(PROJECT_DIR)/build/checks/bist_clock_$(corner).rpt)
 
 # ------------------------------------------------------------------------------

@@ -10,7 +10,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", type=Path, help="report of scripts/report_bist_clock.tcl, one a corner")
-parser.add_argument("--period", type=float, default=9.708, help="core clock period in ns")
+parser.add_argument("--period", type=float, required=True, help="core clock period in ns, as the constraints set it")
 parser.add_argument("--margin", type=float, default=0.0, help="least slack asked, in ns")
 parser.add_argument("--ports", type=int, default=19, help="macro ports with a BIST clock")
 options = parser.parse_args()
