@@ -102,6 +102,24 @@ foreach mode {func bist shift} {
       lappend hold_names [get_full_name $pin]
     }
   }
+
+  # Register inputs too. The flow repairs hold in the shift mode once, at
+  # the tree, and the later repairs see the functional mode alone, so a scan
+  # input from a pad can end a little short after routing.
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup ne "" && $setup < 1.0 } {
+      utl::warn FLW 968 [format "%s: hold %.3f ns, left alone for its setup slack of %.3f ns" \
+                           [get_full_name $pin] [get_property $path slack] $setup]
+      continue
+    }
+    lappend hold_names [get_full_name $pin]
+  }
 }
 set clock_pins {}
 foreach name [lsort -unique $clock_names] {
@@ -111,7 +129,7 @@ set hold_pins {}
 foreach name [lsort -unique $hold_names] {
   lappend hold_pins [get_pins $name]
 }
-utl::info FLW 965 "[llength $clock_pins] SRAM clock pins over the slew target, [llength $hold_pins] SRAM inputs under the hold margin"
+utl::info FLW 965 "[llength $clock_pins] SRAM clock pins over the slew target, [llength $hold_pins] inputs under the hold margin"
 
 report_clock_pins $clock_pins
 
