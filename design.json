@@ -78,18 +78,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=render +seed=1",
-      "+test=render +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=frames +seed=3",
-      "+test=underrun +seed=4",
-      "+test=spi_resets +seed=5",
-      "+test=resets +seed=6",
-      "+test=soft_resets +seed=7",
-      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=bist +seed=10",
-      "+test=registers +seed=11"
+      "+test=workload +period_ns=8.696",
+      "+test=render +seed=1 +period_ns=8.696",
+      "+test=render +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +period_ns=8.696",
+      "+test=frames +seed=3 +period_ns=8.696",
+      "+test=underrun +seed=4 +period_ns=8.696",
+      "+test=spi_resets +seed=5 +period_ns=8.696",
+      "+test=resets +seed=6 +period_ns=8.696",
+      "+test=soft_resets +seed=7 +period_ns=8.696",
+      "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=8.696",
+      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=8.696",
+      "+test=bist +seed=10 +period_ns=8.696",
+      "+test=registers +seed=11 +period_ns=8.696"
     ],
     "timescale": "1ns/1ps"
   },

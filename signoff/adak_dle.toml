@@ -18,8 +18,19 @@ def   = "$layout/adak_dle.def"
 gds   = "$layout/adak_dle.gds"
 
 # ---------------------------------------------------------------- goals
-# Release 1.1: 15% fewer cells than the 52,507 of release 1.0, and the
-# busiest line of the reference workload 10% under the line deadline.
+# Release 2.0, the 115 MHz grade: the core clock at 8.696 ns, read from the
+# design file and from the constraints.
+[[goal]]
+figure = "period_ns"
+max    = 8.696
+
+[[goal]]
+figure = "period_clk_core_ns"
+max    = 8.696
+
+# The size of the 2.0 plan (specification, section 2.5), the 1.1 goal of 15%
+# fewer cells than the 52,507 of release 1.0, and the busiest line of the
+# reference workload 10% under the line deadline.
 [[goal]]
 figure = "synth_cells"
 max    = 44600
@@ -116,20 +127,44 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # ---------------------------------------------------------------- benches
+# Sign-off adds the design file's period to each run, after the run's own
+# plusargs, and the benches take the first one given. The runs at 9.708 ns,
+# the 103 MHz grade of release 1.3, therefore name their period.
+
+# The locked testbench at 9.708 ns, beside the design bench's runs at 8.696
+[[extra_bench]]
+top       = "adak_dle_tb"
+files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_lists_pkg.sv", "tb/dle_spi_host.sv", "tb/dle_panel_monitor.sv", "tb/adak_dle_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +period_ns=9.708",
+             "+test=render +seed=1 +period_ns=9.708",
+             "+test=render +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +period_ns=9.708",
+             "+test=frames +seed=3 +period_ns=9.708",
+             "+test=underrun +seed=4 +period_ns=9.708",
+             "+test=spi_resets +seed=5 +period_ns=9.708",
+             "+test=resets +seed=6 +period_ns=9.708",
+             "+test=soft_resets +seed=7 +period_ns=9.708",
+             "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=9.708",
+             "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=9.708",
+             "+test=bist +seed=10 +period_ns=9.708",
+             "+test=registers +seed=11 +period_ns=9.708"]
+
 # Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
 # against exact relations between lists and the line bound, BIST with stuck
-# macro bits, reads with the core clock stopped, and engine resets near tokens
+# macro bits, reads with the core clock stopped, and engine resets near
+# tokens, at both periods
 [[extra_bench]]
 top       = "adak_dle_access_tb"
 files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_spi_host.sv", "tests/top/adak_dle_access_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21", "+test=line_cycles +seed=22",
-             "+test=bist_fault +seed=23", "+test=clock_stop +seed=24", "+test=engine_reset +seed=25",
-             "+test=reset_token +seed=26",
-             "+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=8.696",
+plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=8.696",
              "+test=line_cycles +seed=22 +period_ns=8.696", "+test=bist_fault +seed=23 +period_ns=8.696",
              "+test=clock_stop +seed=24 +period_ns=8.696", "+test=engine_reset +seed=25 +period_ns=8.696",
-             "+test=reset_token +seed=26 +period_ns=8.696"]
+             "+test=reset_token +seed=26 +period_ns=8.696",
+             "+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=9.708",
+             "+test=line_cycles +seed=22 +period_ns=9.708", "+test=bist_fault +seed=23 +period_ns=9.708",
+             "+test=clock_stop +seed=24 +period_ns=9.708", "+test=engine_reset +seed=25 +period_ns=9.708",
+             "+test=reset_token +seed=26 +period_ns=9.708"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -147,6 +182,14 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 [[timing.macro_pin]]
 name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_cell/pad"]
 reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
+
+# ---------------------------------------------------------------- clocks
+# The irq register is clocked about 0.8 ns ahead of the core registers by an
+# early branch of the tree, since its 20% output budget at 8.696 ns leaves
+# too little for the insertion of the full tree across the core.
+[[timing.offset]]
+name   = ["u_core.u_regs.irq$_DFF_PN0_"]
+reason = "irq output budget at 8.696 ns: early clock branch to the irq register (specification, section 2.5)"
 
 # ---------------------------------------------------------------- crossings
 # In test mode the reset synchronizers pass rst_n straight through and every
