@@ -598,8 +598,9 @@ leaves it 13.5 ns. At the reset values a line lasts 31.71 us and a frame
 ----------------------
 
 When DISPLAY_EN is written to 1, the core abandons any line the engine is
-drawing, clears both line buffers (CLEAR_BUSY is 1 for 200 core cycles) and
-sends the enable to the pixel side. The pixel side starts its counters at
+drawing, clears both line buffers and sends the enable to the pixel side.
+CLEAR_BUSY is 1 for 201 core cycles, one in which the pass is taken up and
+200 in which it writes. The pixel side starts its counters at
 h = 0, v = V_TOTAL - 2 and sets DISPLAY_ACTIVE. The first line token then
 starts the engine on line 0, which is the first line shown.
 

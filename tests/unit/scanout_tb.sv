@@ -368,6 +368,9 @@ module scanout_tb;
   int          token_base_next   = 0;
   bit          token_known       = 1'b0;
 
+  // CLEAR_BUSY of the clear pass of a display start (interface section 8.2)
+  localparam int START_PASS_CYCLES = 201;
+
   // From a stop to the end of the clear pass of the restart
   localparam int RESTART_NONE = 0;
   localparam int RESTART_WAIT = 1;
@@ -379,6 +382,7 @@ module scanout_tb;
   int          stop_starts       = 0;
   int          stop_draws        = 0;
   int          pass_draws        = 0;
+  int          start_passes      = 0;
 
   // Planned engine reset windows, in core cycles, inclusive
   int          plan_rise [2]     = '{-1, -1};
@@ -418,6 +422,11 @@ module scanout_tb;
     // restart after a stop
     if (restart_state == RESTART_PASS && last_clear_busy && !clear_busy) begin
       check_clean_buffers();
+      if (pass_end_cycle - pass_start_cycle != START_PASS_CYCLES) begin
+        fail($sformatf("CLEAR_BUSY high for %0d core cycles at a display start, expected %0d",
+                       pass_end_cycle - pass_start_cycle, START_PASS_CYCLES));
+      end
+      start_passes++;
       restart_state    = RESTART_NONE;
       restart_pass_end = core_cycle;
     end else if (restart_state == RESTART_WAIT && !scanout_stop && clear_busy && !last_clear_busy) begin
@@ -2158,8 +2167,8 @@ module scanout_tb;
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("frames %0d  starts %0d  underruns %0d  reset abandons %0d  cleared lines %0d",
-             frames_checked, starts, underrun_pulses, reset_abandons, lines_cleared);
+    $display("frames %0d  starts %0d  underruns %0d  reset abandons %0d  cleared lines %0d  start passes %0d",
+             frames_checked, starts, underrun_pulses, reset_abandons, lines_cleared, start_passes);
     if (frames_checked == 0 || starts == 0) begin
       fail("nothing was checked");
     end
