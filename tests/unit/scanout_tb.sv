@@ -721,6 +721,23 @@ module scanout_tb;
   bit last_hsync_on  = 1'b0;
   int background_moves = 0;
 
+  // A disable under check keeps the monitor on until the end of its line,
+  // which must be sent whole with DISPLAY_ACTIVE still 1.
+  bit      finish_armed   = 1'b0;
+  bit      finish_restart = 1'b0;
+  int      finish_line    = -1;
+  realtime finish_edge    = 0;
+  realtime pix_rise_time  = 0;
+  realtime active_fall    = 0;
+
+  always @(posedge clk_pix) begin
+    pix_rise_time = $realtime;
+  end
+
+  always @(negedge display_active) begin
+    active_fall = $realtime;
+  end
+
   // A finished line shows its buffer's clear colour where it was not drawn,
   // and any other line the colour sampled at the token that shows it.
   function automatic logic [23:0] background_of(int line);
@@ -836,10 +853,26 @@ module scanout_tb;
       if ({lcd_r, lcd_g, lcd_b} !== expect_rgb) begin
         fail($sformatf("pixel %h at h %0d v %0d, expected %h", {lcd_r, lcd_g, lcd_b}, ref_h, ref_v, expect_rgb));
       end
+      if (finish_armed && ref_h < int'(h_total) - 1 && !display_active) begin
+        fail($sformatf("DISPLAY_ACTIVE 0 at h %0d v %0d, before the end of the line", ref_h, ref_v));
+      end
+      if (finish_armed && ref_h == int'(h_total) - 1) begin
+        finish_edge = pix_rise_time;
+      end
 
       ref_h++;
       if (ref_h == int'(h_total)) begin
         ref_h = 0;
+        if (finish_armed) begin
+          finish_armed = 1'b0;
+          finish_line  = ref_v;
+          if (finish_restart) begin
+            monitor_restart();
+          end else begin
+            monitor_state = MON_IDLE;
+            expect_blank  = 1'b1;
+          end
+        end
         ref_v++;
         if (ref_v == int'(v_total)) begin
           ref_v = 0;
@@ -872,13 +905,17 @@ module scanout_tb;
     line_cycles  = int'(real'(total_h) * pix_period / core_period);
   endtask
 
+  // A start is seen within a few cycles, a stop only at the end of the line
+  // that the pixel side is sending.
   task automatic wait_active(bit level);
     int waited;
+    int limit;
     waited = 0;
+    limit  = level ? 200 : 2 * line_cycles + 200;
     while (display_active != level) begin
       core_cycles(1);
       waited++;
-      if (waited > 200) begin
+      if (waited > limit) begin
         fail($sformatf("display_active did not reach %0b", level));
         break;
       end
@@ -2057,6 +2094,139 @@ module scanout_tb;
   endtask
 
   // ==========================================================================
+  // Display disable
+  // ==========================================================================
+
+  // DISPLAY_EN falls to 0 once the panel reaches pixel h of line, with the
+  // monitor still on. The line must be sent whole, the panel must then be
+  // blank, and DISPLAY_ACTIVE must fall within three core cycles after the
+  // last pixel clock of the line starts. With back above 0, DISPLAY_EN is
+  // written back to 1 after back cycles, and the display must start again
+  // only after the stop, with a whole frame.
+  localparam real FINISH_ACTIVE_CYCLES = 3.0;
+
+  int disable_cases = 0;
+
+  task automatic disable_case(int line, int h, int back);
+    string label;
+    int    pulses;
+    int    waited;
+    real   delay;
+
+    label = $sformatf("DISPLAY_EN to 0 at h %0d of line %0d", h, line);
+    if (back > 0) begin
+      label = $sformatf("%s, back to 1 after %0d cycles", label, back);
+    end
+    waited = 0;
+    while (!(monitor_state == MON_CHECK && ref_v == line && ref_h >= h) && waited < 3 * int'(v_total) * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3 * int'(v_total) * line_cycles) begin
+      fail($sformatf("%s: panel never reached the pixel", label));
+      return;
+    end
+
+    pulses         = underrun_pulses;
+    active_fall    = 0;
+    finish_line    = -1;
+    finish_restart = back > 0;
+    finish_armed   = 1'b1;
+    display_en <= 1'b0;
+    if (back > 0) begin
+      core_cycles(back);
+      last_start = -1;
+      display_en <= 1'b1;
+    end
+
+    waited = 0;
+    while (finish_armed && waited < 2 * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(4);
+    delay = (active_fall - finish_edge) / core_period;
+    if (finish_armed) begin
+      fail($sformatf("%s: line not finished", label));
+      finish_armed = 1'b0;
+    end else if (finish_line != line) begin
+      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+    end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
+                     label, delay));
+    end
+    $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
+             label, finish_line, delay);
+
+    if (back > 0) begin
+      wait_active(1'b1);
+    end else begin
+      core_cycles(20);
+      check_engine_stopped("display disable");
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+    disable_cases++;
+  endtask
+
+  task automatic test_disable();
+    int passes;
+
+    set_timing(1056, 840, 968, 525, 493, 496);
+    enable_display();
+    wait_frames(1);
+
+    // early and late in the active part, either side of the token, in the
+    // horizontal blank and in a line of the vertical blank
+    disable_case(10, 4, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(200, 400, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(300, 780, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(301, 796, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(400, 900, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(500, 100, 0);
+    enable_display();
+    wait_frames(1);
+
+    // an enable written while the line is still being sent
+    disable_case(120, 20, 30);
+    wait_frames(1);
+
+    // A blank of six pixel clocks, near the shortest of three. The bench's
+    // panel position needs hsync to start three clocks before the line ends.
+    disable_case(50, 5, 0);
+    set_timing(806, 801, 804, 490, 482, 485);
+    enable_display();
+    wait_frames(1);
+    disable_case(50, 5, 0);
+    enable_display();
+    wait_frames(1);
+    disable_case(51, 795, 0);
+    enable_display();
+    wait_frames(1);
+
+    passes = start_passes;
+    $display("disable cases %0d, clear passes of a start %0d, each %0d cycles of CLEAR_BUSY", disable_cases, passes,
+             START_PASS_CYCLES);
+    if (disable_cases != 10 || passes != 11) begin
+      fail($sformatf("%0d disable cases and %0d start passes, expected 10 and 11", disable_cases, passes));
+    end
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2164,6 +2334,7 @@ module scanout_tb;
       "engine_late":    test_engine_late();
       "engine_edge":    test_engine_edge();
       "engine_stop":    test_engine_stop();
+      "disable":        test_disable();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
