@@ -10,6 +10,7 @@ module panel_timing
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scanout_rst_n,
+  input  logic                  finish,
 
   input  logic                  hsync_pol,
   input  logic                  vsync_pol,
@@ -64,25 +65,40 @@ module panel_timing
   logic [9:0]  v;
   logic        line_end;
   logic [9:0]  v_following;
+  logic        finish_seen;
+  logic        finished;
 
   assign line_end    = h == h_total - 11'd1;
   assign v_following = (v == v_total - 10'd1) ? 10'd0 : v + 10'd1;
 
+  dle_sync u_sync_finish (
+    .clk   (clk),
+    .rst_n (scanout_rst_n),
+    .d     (finish),
+    .q     (finish_seen)
+  );
+
   // The first cycle out of reset loads v = V_TOTAL-2. The first token then
   // carries V_TOTAL-1 and starts the engine on line 0 a line ahead.
+  // A disable takes effect at the end of a line, and the counters then stay
+  // stopped until the scanout reset that follows, even if the request is
+  // withdrawn first.
   always_ff @(posedge clk or negedge scanout_rst_n) begin
     if (!scanout_rst_n) begin
-      running <= 1'b0;
-      h       <= '0;
-      v       <= '0;
-    end else if (!running) begin
-      running <= 1'b1;
-      v       <= v_total - 10'd2;
-    end else if (line_end) begin
-      h       <= '0;
-      v       <= v_following;
-    end else begin
-      h       <= h + 11'd1;
+      running  <= 1'b0;
+      finished <= 1'b0;
+      h        <= '0;
+      v        <= '0;
+    end else if (!running && !finished) begin
+      running  <= 1'b1;
+      v        <= v_total - 10'd2;
+    end else if (running && line_end) begin
+      running  <= ~finish_seen;
+      finished <= finish_seen;
+      h        <= '0;
+      v        <= v_following;
+    end else if (running) begin
+      h        <= h + 11'd1;
     end
   end
 

@@ -57,6 +57,7 @@ module scanout
   localparam int FIFO_DEPTH_LOG2 = 2;
 
   logic                  pix_hold_n;
+  logic                  pix_finish;
   logic                  pix_reset_request_n;
   logic                  pix_reset_n;
   logic                  core_run;
@@ -103,6 +104,7 @@ module scanout
     .clear_color    (clear_color),
     .v_total        (v_total),
     .pix_hold_n     (pix_hold_n),
+    .pix_finish     (pix_finish),
     .pix_running    (pix_running),
     .line_toggle    (line_toggle),
     .line_next      (line_next),
@@ -159,6 +161,7 @@ module scanout
     .clk           (clk_pix),
     .rst_n         (rst_pix_n),
     .scanout_rst_n (pix_reset_n),
+    .finish        (pix_finish),
     .hsync_pol     (hsync_pol),
     .vsync_pol     (vsync_pol),
     .h_total       (h_total),

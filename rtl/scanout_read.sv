@@ -18,6 +18,7 @@ module scanout_read
   input  logic [9:0]                  v_total,
 
   output logic                        pix_hold_n,
+  output logic                        pix_finish,
   input  logic                        pix_running,
   input  logic                        line_toggle,
   input  logic [9:0]                  line_next,
@@ -62,6 +63,7 @@ module scanout_read
   } seq_state_t;
 
   seq_state_t seq_state;
+  logic       halt;
   logic       stop;
   logic       pix_seen_running;
   logic       stopping;
@@ -73,8 +75,12 @@ module scanout_read
     .q     (pix_seen_running)
   );
 
-  assign stop     = scanout_reset | ~display_en | bist_stop_req;
-  assign stopping = (seq_state == SEQ_RUN) & stop;
+  // A disable lets the pixel side finish its line, and the core side keeps
+  // feeding that line until the pixel side is seen stopped. SCANOUT_RESET
+  // and BIST stop both sides at once.
+  assign halt     = scanout_reset | bist_stop_req;
+  assign stop     = halt | ~display_en | pix_finish;
+  assign stopping = (seq_state == SEQ_RUN) & stop & ~pix_finish;
 
   // The core side runs only after the pixel side has been seen in reset and
   // then out of it. Both FIFO pointers are therefore held at zero together
@@ -83,6 +89,7 @@ module scanout_read
     if (!rst_n) begin
       seq_state  <= SEQ_HOLD;
       pix_hold_n <= 1'b0;
+      pix_finish <= 1'b0;
       run        <= 1'b0;
     end else begin
       case (seq_state)
@@ -102,10 +109,13 @@ module scanout_read
           end
         end
         default: begin
-          if (stop) begin
+          if (halt || (pix_finish && !pix_seen_running)) begin
             seq_state  <= SEQ_HOLD;
             pix_hold_n <= 1'b0;
+            pix_finish <= 1'b0;
             run        <= 1'b0;
+          end else if (!display_en) begin
+            pix_finish <= 1'b1;
           end
         end
       endcase
@@ -130,6 +140,7 @@ module scanout_read
   logic       token_seen;
   logic       token_event;
   logic       token_next;
+  logic       token_take;
   logic [9:0] next_line;
 
   dle_sync u_sync_token (
@@ -140,6 +151,10 @@ module scanout_read
   );
 
   assign token_next = token_sync ^ token_seen;
+
+  // No token is taken once the scanout stops, so a disable starts no line
+  // and raises no UNDERRUN while the pixel side finishes its own.
+  assign token_take = token_next & ~stop;
 
   // line_next is held for a whole line, so it is safe to take on the edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,8 +167,8 @@ module scanout_read
       token_event <= 1'b0;
     end else begin
       token_seen  <= token_sync;
-      token_event <= token_sync ^ token_seen;
-      if (token_sync ^ token_seen) begin
+      token_event <= token_take;
+      if (token_take) begin
         next_line <= line_next;
       end
     end
