@@ -604,12 +604,22 @@ CLEAR_BUSY is 1 for 201 core cycles, one in which the pass is taken up and
 h = 0, v = V_TOTAL - 2 and sets DISPLAY_ACTIVE. The first line token then
 starts the engine on line 0, which is the first line shown.
 
-When DISPLAY_EN is written to 0, the pixel side finishes the current line and
+When DISPLAY_EN is written to 0, the engine abandons its line and the core
+takes no further line token, so no line is started and UNDERRUN is not set.
+The pixel side finishes the current line, pixels and syncs included, and
 then holds its counters at h = 0, v = V_TOTAL - 2 with ``lcd_de`` and the
-colour outputs at 0 and the syncs inactive. DISPLAY_ACTIVE falls once the
-scanout has stopped and its pixel FIFO is empty. An enable written while
-DISPLAY_ACTIVE is still 1 waits until it has fallen, so every enable starts a
-full frame from the same state.
+colour outputs at 0 and the syncs inactive. A write that takes effect in the
+last 4 pixel clocks of a line can let the pixel side send the next line in
+full before it stops. DISPLAY_ACTIVE stays 1 until the last pixel clock of
+that line starts and falls within 3 core cycles after it, as the scanout
+stops and its pixel FIFO is emptied. The stop needs ``clk_pix`` running, and
+SCANOUT_RESET stops the scanout without it (section 10.5). An enable written
+while DISPLAY_ACTIVE is still 1 waits until it has fallen, so every enable
+starts a full frame from the same state.
+
+Releases 1.0 to 1.3 stopped the pixel side as soon as DISPLAY_EN was 0, so
+the panel saw the current line cut short and DISPLAY_ACTIVE fell within a
+few core cycles of the write.
 
 8.3 Line Token
 --------------
@@ -796,8 +806,9 @@ of the following hold, and the engine takes it in the next cycle:
 
 * ENGINE_RESET is 0.
 * No clear pass over the render buffer is pending or running.
-* The scanout is not stopping: SCANOUT_RESET is 0, DISPLAY_EN is 1 and no
-  BIST is starting (sections 8.2, 9 and 10.5).
+* The scanout is not stopping: SCANOUT_RESET is 0, DISPLAY_EN is 1, no
+  BIST is starting and no line is being finished after DISPLAY_EN went to 0
+  (sections 8.2, 9 and 10.5).
 * The next token is not taken in the next cycle, so that a start is never
   taken in a token's own cycle.
 
