@@ -2252,6 +2252,7 @@ module scanout_tb;
 
     // random phases, and a pixel clock a fraction of a percent off nominal
     core_period = 9.708;
+    void'($value$plusargs("core_period=%f", core_period));
     pix_period  = 30.03 * (1.0 + real'(random_range(-300, 300)) / 100000.0);
     core_phase  = real'(random_range(0, 9708)) / 1000.0;
     pix_phase   = real'(random_range(0, 30030)) / 1000.0;
@@ -2261,7 +2262,7 @@ module scanout_tb;
       pix_period = 3.0 * core_period;
       pix_phase  = core_phase + real'(random_range(1000, 3800)) / 1000.0;
     end
-    $display("test %s seed %0d pixel period %.4f ns", test_name, seed, pix_period);
+    $display("test %s seed %0d core period %.3f ns pixel period %.4f ns", test_name, seed, core_period, pix_period);
 
     for (int b = 0; b < 2; b++) begin
       for (int l = 0; l < LANES; l++) begin
