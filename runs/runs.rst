@@ -87,6 +87,8 @@ E6     49acd85     sign-off 1.3,   +0.313 SO        0        +0.054 SO   -      
 W9     a7620ad     release 1.2,    +0.313 SO        0        +0.054 SO   -         0 SO   0.918        release_1_3
                    1.3
 X3     d2fc36e-    extra DRC, 1.3  -                -        -           -         -      0 SO   -            release_1_3
+B3     1a0b879     scanout bench,  -                -        -           -         -      -            display_enable
+                   top benches
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -105,7 +107,9 @@ the 1.3 views. Q1 and Q2 are the
 proofs of control mutants against their units and against the whole core.
 U4 ran at 09b2963, whose RTL and synthesis settings are those of 64715c3.
 S4 synthesized each commit of step A10 from c7a5a31 to the named one.
-B2 ran the line-bound unit bench on the RTL of 64715c3. E4 developed the
+B2 ran the line-bound unit bench on the RTL of 64715c3. B3 ran the scanout
+unit bench on the RTL of 80a20d5 and of 28fc02d, and the unit benches, the
+top testbench and the access bench on the RTL of the named commit. E4 developed the
 release 1.3 change on the 1.2 final database and was checked with ``--only``
 and the timing, logic and layout checks of the revision's configuration.
 E5 ran ``make eco-signoff`` on E4's layout under the release bars, E6 the
