@@ -53,6 +53,13 @@ for report in options.reports:
         if label.startswith("bist") and len(arrivals) != 1:
             fail(f"{corner}: {macro} {port} {label}: no single capture clock read from the report")
             continue
+        # The setup reports' capture edge must be the period given, or every
+        # figure below is off by the difference.
+        if label in ("read_setup", "bist_early"):
+            edges = [float(value) for value in re.findall(r"^\s*([\d.]+)\s+[\d.]+\s+clock \S+ \(rise edge\)", body, flags=re.M)]
+            if len(edges) != 2 or abs(edges[1] - options.period) > 0.0005:
+                fail(f"{corner}: {macro} {port} {label}: capture edge {edges[1:]} ns, not the period {options.period} ns")
+                continue
         entry = found.setdefault((macro, port), {})
         entry[label] = float(arrivals[0])
         if label.startswith("read"):
