@@ -17,7 +17,9 @@ chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
 estimate of about 31,000 and a corrected plan of about 44,000 (section 2),
 and it contains memory BIST and four scan chains. Release 1.3 is the 1.2
 layout with 11 spare cells put to use in its metal layers (section 2.4), and
-its RTL synthesizes to 44,069 cells (run W9).
+its RTL synthesizes to 44,069 cells (run W9). Release 2.0 is a faster grade
+of the same design on new masks, with the core clock at 115 MHz in place of
+103 MHz (section 2.5).
 
 In normal operation the host writes the display list and the bitmaps over
 quad SPI, sets the panel timing and enables the display. From then on the
@@ -410,6 +412,10 @@ therefore Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5,
 the top metals and every layer below Metal1, with their fill, equal those of
 release 1.2. The figures of the change are given in ``runs/release_1_3.rst``.
 
+Release 2.0 holds the same rule in the RTL of ``scanout_read``, where
+``start_held`` is an ordinary register that the scan swap puts on a chain
+like every other, and no spare cell is in use.
+
 2.5 Plan of Release 2.0
 -----------------------
 
@@ -560,10 +566,12 @@ the issue stage issues no bitmap group.
 -------------
 
 At the reset timing a line lasts 1,056 pixel clocks. At 33.3 MHz that is
-31.71 us, or 3,266 core cycles at 103 MHz. The engine must finish each line
-within 3,260 core cycles, from the cycle in which it starts the line to its
-last line-buffer write. The 6 cycles left cover the token's synchronization
-and its one-cycle jitter.
+31.71 us, or 3,646 core cycles at 115 MHz and 3,266 at 103 MHz. The engine
+must finish each line within 3,260 core cycles, from the cycle in which it
+starts the line to its last line-buffer write. The bound is set for 103 MHz,
+where the 6 cycles left cover the token's synchronization and its one-cycle
+jitter, so that a 2.0 part also keeps the deadline at the clock of release
+1.3. At 115 MHz the bound leaves 386 cycles.
 
 5.2 Bound
 ---------
@@ -597,13 +605,16 @@ issue stage opens it, so words fetched while the only span is drawn count in
 F as well. That overstates their cost and keeps the bound safe. A stall
 counts only where the
 issue stage does not fill it with a group of another span. One host word
-takes 8 SPI clocks, or 27.5 core cycles at 30 MHz, so host accesses are at
-least 27 cycles apart and at most 121 fall into 3,260 cycles. The RTL must
-keep P at 25 cycles or fewer.
+takes 8 SPI clocks, 266.7 ns at 30 MHz. That is 30.7 core cycles at 115 MHz,
+so at most 107 host accesses fall into 3,260 cycles, and 27.5 core cycles at
+103 MHz, where accesses are at least 27 cycles apart and at most 121 fall
+into the bound. Term W takes the 121 of 103 MHz, so that the bound holds at
+either clock. The RTL must keep P at 25 cycles or fewer.
 
 A list that is safe for every line counts all its words in F. For a full list
 that leaves 3,260 - 1,024 - 25 - 121 = 2,090 cycles for groups and stalls,
-or 8,360 pixel writes without stalls. A list that breaks the bound can fail.
+or 8,360 pixel writes without stalls (2,104 cycles with the 107 host accesses
+of 115 MHz). A list that breaks the bound can fail.
 For example, a line whose list holds 900 words that miss it ahead of 15
 full-width rectangles needs about 900 + 15 x 200 + 25 = 3,925 cycles and
 underruns, although its drawing alone would fit.
@@ -616,7 +627,8 @@ section 1. The testbench runs it, reads LINE_CYCLES over SPI and prints
 ``FIGURE line_cycles N`` for the busiest line. Sign-off holds
 ``bench_line_cycles`` to 3,260. The same run gives the switching activity
 for power analysis. In releases 1.2 and 1.3 the busiest line takes 2,038
-cycles (runs W8 and W9).
+cycles (runs W8 and W9). The RTL of release 2.0 at commit 2212a16 gave 2,034
+cycles at 8.696 ns and 2,038 at 9.708 ns (run B3).
 
 A line that is not finished at its token is handled as an underrun, as
 defined in the Adak-DLE Interface Specification, section 8.3.
@@ -628,12 +640,15 @@ defined in the Adak-DLE Interface Specification, section 8.3.
 --------------------
 
 The clocks are given in the following table by mode, as periods in ns. The
-three pad clocks are mutually asynchronous.
+three pad clocks are mutually asynchronous. The design is timed with clk_core
+at 8.696 ns (115 MHz), and a 2.0 part also runs at the 9.708 ns (103 MHz) of
+release 1.3, where every setup check inside clk_core gains 1.012 ns and no
+hold check changes.
 
 ===========  =================  =====  =====  =============  =============
 Clock        Source             func   bist   shift          capture
 ===========  =================  =====  =====  =============  =============
-clk_core     pad ``clk_core``   9.708  9.708  40             40
+clk_core     pad ``clk_core``   8.696  8.696  40             40
 clk_pix      pad ``clk_pix``    30.03  30.03  from clk_core  from clk_core
 clk_spi      pad ``spi_sclk``   33.33  33.33  from clk_core  from clk_core
 clk_pix_fwd  port ``lcd_pclk``  30.03  30.03  not used       not used
@@ -645,7 +660,7 @@ The modes are selected as in the following table.
 Mode     test_mode  scan_en  BIST     Timing
 =======  =========  =======  =======  ==============================================
 func     0          0        idle     all clocks, crossing exceptions
-bist     0          0        running  as func, march at 103 MHz
+bist     0          0        running  as func, march at 115 MHz
 shift    1          1        idle     one clock at 25 MHz, scan paths
 capture  1          0        idle     one clock at 25 MHz, every path, no exceptions
 =======  =========  =======  =======  ==============================================
@@ -659,8 +674,12 @@ crossing exceptions do not apply. The timing mode ``shift`` leaves
 at 25 MHz, and capture needs no timing mode of its own. The test modes are described in
 Adak-DLE Test Modes.
 
-The SRAM clock pins are driven from a branch that arrives about 0.5 ns ahead
-of the register tree. Clock gates with a test enable (``dle_clock_gate``) gate
+The functional SRAM clock pins are driven from branches that arrive about
+0.5 ns ahead of the register tree, at 8.696 ns as at 9.708 ns (section 9.3).
+Each BIST clock pin aims at the arrival of its port's functional clock pin,
+because the BIST reads are timed from the functional pin (section 9.2). The
+``irq`` register takes its clock from an early branch of its own (section
+9.7). Clock gates with a test enable (``dle_clock_gate``) gate
 each lane, the scanout read side and the BIST logic as in the following table.
 
 ==============  ===============================================  ====================================
@@ -693,7 +712,7 @@ are forced off and the clock gates are opened by their test enable.
 -------------
 
 The clock-domain crossings are listed in the following table. Each is bounded
-in the functional modes by a maximum delay of one core period (9.708 ns) that
+in the functional modes by a maximum delay of one core period (8.696 ns) that
 ignores clock latency, with a false path for hold. No clock groups are used.
 A frame start is not a crossing of its own, because the core takes it from the
 line number that travels with the line token.
@@ -861,7 +880,10 @@ check). Derived again by the same rule, it needs a core of 4.622 mm2, whose
 side of 2,149.8 um rounds up to the same 2,177.28 um (72 steps). The
 die-area goal of the locked sign-off limits now holds the 1.1 outline
 (8,287,606 um2), which the 1.2 die meets (8.2876e+06 um2 in run W8).
-Release 1.3 keeps the 1.2 layout, cells and outline (run W9).
+Release 1.3 keeps the 1.2 layout, cells and outline (run W9). Release 2.0
+keeps the outline as well. The trial at 8.696 ns held 923,595 um2 of cells at
+global route (run T1), so cells and macros take 50.8% of the core less the
+keep-out there.
 
 8.2 Macro Placement
 -------------------
@@ -960,21 +982,27 @@ tree, not a measured lead, so the last line is an estimate.
 =========================================  =====  ======  ===========
 Item (ns)                                  List   Bitmap  Line buffer
 =========================================  =====  ======  ===========
-Period                                     9.708  9.708   9.708
+Period                                     8.696  8.696   8.696
 Early SRAM clock                           +0.50  +0.50   +0.50
 Setup uncertainty                          -0.30  -0.30   -0.30
 Access time, slow corner                   -7.32  -7.35   -5.32
 Late derate on the access                  -0.37  -0.37   -0.27
 Capture register setup                     -0.36  -0.36   -0.36
-Left for the output wire and clock derate  1.86   1.83    3.96
+Left for the output wire and clock derate  0.85   0.82    2.95
 =========================================  =====  ======  ===========
 
-At the largest transition and load in the Liberty tables the access grows by
-0.23 ns, which still leaves 1.6 ns. No logic may sit between ``A_DOUT`` and
-the capture register. The lead as built was 0.21 to 1.26 ns on layout R9,
-before the freeze of 1.0, and no later record gives it. Sign-off times the
-read paths with the clocks as built. In release 1.2 the worst setup slack
-inside the core, which bounds every read path, is +0.558 ns (runs R13 and W8).
+At 9.708 ns (103 MHz) the last line is 1.86, 1.83 and 3.96 ns. At the
+largest transition and load in the Liberty tables the access grows by
+0.23 ns, which still leaves 0.59 ns for the bitmap macros at 8.696 ns. No
+logic may sit between ``A_DOUT`` and the capture register. The lead as built
+was 0.21 to 1.26 ns on layout R9, before the freeze of 1.0. At the bitmap
+banks it was 0.46 and 0.25 ns on the 1.3 layout after the ECO (run W9), and
+0.532 ns at the worst bitmap read of the trial at 8.696 ns (run T1), as the
+Adak-DLE Design Review, section 5, gives them. Sign-off times the read paths
+with the clocks as built. In release 1.2 the worst setup slack inside the
+core at 9.708 ns, which bounds every read path, is +0.558 ns (runs R13 and
+W8). The trial at 8.696 ns left +0.797 ns on the worst bitmap read at global
+route (run T1).
 
 9.3 SRAM Inputs
 ---------------
@@ -994,11 +1022,13 @@ MEN, WEN, REN  0.41, 0.49  0.41, 0.49  0.41, 0.49
 Because the SRAM clock arrives 0.5 ns early, the path from a launching
 register to an SRAM input needs at least 1.01 - 0.50 + 0.05 = 0.56 ns at the
 slow corner. The register's clock-to-output covers most of it, and hold repair
-adds the rest. At the fast corner the requirement falls to 0.38 ns for ADDR
+adds the rest. The requirement does not depend on the period, so the lead
+stays 0.5 ns at 8.696 ns, while the read budget of section 9.2 still closes
+with it. At the fast corner the requirement falls to 0.38 ns for ADDR
 (the kit's fast SRAM Liberty, characterized at -55 C), and the timer checks it
 there with the early branch as built. The early clock costs setup at the SRAM
-inputs, which leaves 9.708 - 0.50 - 0.30 - 0.45 = 8.46 ns from a launching
-register to ``MEN``.
+inputs, which leaves 8.696 - 0.50 - 0.30 - 0.45 = 7.45 ns from a launching
+register to ``MEN`` (8.46 ns at 9.708 ns).
 
 9.4 Host Port
 -------------
@@ -1046,13 +1076,14 @@ FIFO write side, read-request toggle and held read address), at each corner::
    >= t(spi_sclk to that register's clock), maximum with late derate
    + that register's hold requirement + 0.05 ns
 
-The layout meets it with a delay in the chip-select reset path, and a script
-measures both sides on the routed design at every corner. The margins of the
-1.2 layout are 1.352, 0.791 and 0.477 ns at the slow, typical and fast corners
-(runs R13 and W8). The delay must still release ``spi_io`` within the limit of
-the Adak-DLE Interface Specification, section 3.2, and release the reset
-before edge 1, which the chip-select setup time in that table bounds through
-the recovery check.
+The requirement holds no clk_core term, so it is the same for both core
+clocks. The layout meets it with a delay in the chip-select reset path, and a
+script measures both sides on the routed design at every corner. The margins
+of the 1.2 layout are 1.352, 0.791 and 0.477 ns at the slow, typical and fast
+corners (runs R13 and W8). The delay must still release ``spi_io`` within the
+limit of the Adak-DLE Interface Specification, section 3.2, and release the
+reset before edge 1, which the chip-select setup time in that table bounds
+through the recovery check.
 
 9.6 Panel
 ---------
@@ -1082,11 +1113,19 @@ and hold repair adds the rest.
 ---------------
 
 The remaining ports use 20% of the period of the clock they are timed
-against. ``irq`` leaves 9.708 - 0.30 - 1.94 - 4.51 = 2.96 ns for the
-clk_core insertion and the register's clock-to-output. It holds the worst
-setup slack of releases 1.2 and 1.3, +0.313 ns at the slow corner (runs W8
-and W9).
-``rst_n`` is bounded to one core period with no hold check.
+against. ``irq`` leaves 8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns for the
+clk_core insertion, the register's clock-to-output and the wire to its pad,
+against 9.708 - 0.30 - 1.94 - 4.51 = 2.96 ns at 103 MHz. At 9.708 ns it held
+the worst setup slack of releases 1.2 and 1.3, +0.313 ns at the slow corner
+(runs W8 and W9), with the full clock tree. At 8.696 ns the ``irq``
+register (``sg13g2_sdfrbpq_2``, twice the drive) is therefore clocked from
+the clock pad's net by a branch of its own, with ``sg13g2_buf_16`` repeaters
+every 450 um on wires of twice the width and spacing, which the flow aims
+1.2 ns ahead of the mean of the core registers. Sign-off lists it as a
+register clocked apart for pin timing, with that reason. The scan enable
+takes 20% of the period as input delay as well, 1.74 ns in the functional
+modes and 8 ns in shift. ``rst_n`` is bounded to one core period (8.696 ns)
+with no hold check.
 
 10 Sign-off Targets
 ===================
@@ -1102,7 +1141,7 @@ command does not measure are checked by the project's own scripts.
      - Value
      - Checked by
    * - Core clock, func and bist
-     - 103 MHz (9.708 ns)
+     - 115 MHz (8.696 ns), within the locked 103 MHz (9.708 ns)
      - sign-off
    * - Clock uncertainty
      - 0.3 ns setup, 0.05 ns hold
@@ -1120,7 +1159,7 @@ command does not measure are checked by the project's own scripts.
      - 25 MHz, capture without crossing exceptions
      - sign-off
    * - BIST mode
-     - closed at 103 MHz
+     - closed at 115 MHz
      - sign-off
    * - Chip-select reset race
      - section 9.5 at every corner
