@@ -44,7 +44,8 @@ and trace. The core supply is 1.2 V (1.08 V to
      - in
      - sg13g2_IOPadIn
      - north
-     - Core clock, 103 MHz. Scan clock at 25 MHz in test mode.
+     - Core clock, 115 MHz, or 103 MHz (section 2.1). Scan clock at
+       25 MHz in test mode.
    * - ``clk_pix``
      - in
      - sg13g2_IOPadIn
@@ -127,6 +128,15 @@ While ``rst_n`` is low, ``spi_io`` is not driven, ``irq``, ``lcd_de`` and the
 colour outputs are 0, the syncs are high (inactive at the reset polarity) and
 ``lcd_pclk`` follows ``clk_pix``. The board ties ``test_mode`` and
 ``scan_en`` low.
+
+2.1 Core Clock
+--------------
+
+Release 2.0 is specified with ``clk_core`` at 115 MHz (8.696 ns). It also
+runs at the 103 MHz (9.708 ns) of release 1.3, for example on a board made
+for 1.3. Every figure in ``clk_core`` cycles holds at both frequencies, and
+where such a figure is also given as a time, the times at 115 MHz and at
+103 MHz are given together. The pixel and SPI clocks are the same for both.
 
 3 Host Port
 ===========
@@ -247,10 +257,10 @@ edge that completes the address (for word 0) or launches the previous word's
 first nibble (for later words) and the launch of its own first nibble. The
 target reads one word ahead, so a READ may read one word beyond the last word
 it sends. If a word is not back from the core by its launch, which happens
-only with ``clk_core`` below its specified frequency, that word and the rest
-of the transfer read as zero. Writes pass a queue of four words, and with
-``clk_core`` that slow or stopped, words of a longer write that find the
-queue full are lost without HOST_ERR. Reads have no side effect except the HOST_ERR status of section 5.
+only with ``clk_core`` below 103 MHz, that word and the rest of the transfer
+read as zero. Writes pass a queue of four words, and with ``clk_core`` that
+slow or stopped, words of a longer write that find the queue full are lost
+without HOST_ERR. Reads have no side effect except the HOST_ERR status of section 5.
 
 4 Registers
 ===========
@@ -680,7 +690,8 @@ two-port macro, at the core clock. The host runs it as follows:
 1. Optionally set IRQ_ENABLE.BIST_DONE.
 2. Write 1 to BIST_CTRL.START. BIST_DONE clears and BIST_BUSY rises.
 3. Wait until BIST_DONE is 1, by polling STATUS or by the interrupt. BIST
-   finishes within 80,000 core cycles (777 us) of the write.
+   finishes within 80,000 core cycles of the write, 696 us at 115 MHz and
+   777 us at 103 MHz.
 4. Read BIST_RESULT. Each set FAIL bit names a failing macro.
 
 The FAIL bits are assigned as in the following table.
@@ -700,9 +711,10 @@ operations on each word, and BIST performs one operation per core cycle. All
 macros march in parallel over one sequence of 1,024 word addresses, which the
 list and bitmap macros fill. The line-buffer macros hold 256 words, and their
 test through port A and port B ends within that sequence. The march therefore
-lasts 10 x 1,024 = 10,240 core cycles (99.4 us), and BIST_DONE does not rise
-earlier than 10,240 core cycles after the START write takes effect. Entry and
-exit add to that time, within the limit of step 3.
+lasts 10 x 1,024 = 10,240 core cycles (89.0 us at 115 MHz, 99.4 us at
+103 MHz), and BIST_DONE does not rise earlier than 10,240 core cycles after
+the START write takes effect. Entry and exit add to that time, within the
+limit of step 3.
 
 A START written while BIST_BUSY is 1 is ignored. BIST stops the engine and the
 scanout at once, in mid-line if need be, and the panel is blank for the whole
@@ -760,15 +772,17 @@ register. The terms are given in the following table, at the slow corner.
 ==============================================================  =======
 Term                                                            Time
 ==============================================================  =======
-Reset path from the pin to every register, bound by constraint  9.7 ns
+Reset path from the pin to every register, bound by constraint  8.7 ns
 Input pad, fall delay above rise delay                          1.0 ns
 Minimum reset pulse width of a register                         0.9 ns
-Sum                                                             11.6 ns
+Sum                                                             10.6 ns
 ==============================================================  =======
 
-The minimum is set at 20 ns (two core clock periods) to keep a margin above
-the sum. A register that needs a reset must be reset asynchronously, through
-``rst_n`` directly or through its domain's synchronized reset.
+The constraint bounds the reset path to one core period of 8.696 ns, which
+the layout meets whatever clock the part runs at. The minimum is set at 20 ns
+(2.3 core clock periods at 115 MHz, about two at 103 MHz) to keep a margin
+above the sum. A register that needs a reset must be reset asynchronously,
+through ``rst_n`` directly or through its domain's synchronized reset.
 
 After ``rst_n`` rises, the core domain leaves reset within 3 ``clk_core``
 cycles and the pixel domain within 3 ``clk_pix`` cycles. The first transfer
@@ -776,8 +790,8 @@ is accepted as section 3.3 gives: the core is ready three ``clk_core`` cycles
 after the rise if ``spi_cs_n`` is high then, and a transfer whose edge 1
 comes at least four ``clk_core`` cycles after that point is accepted. A host
 that keeps ``spi_cs_n`` high for 3 ``clk_core`` cycles after the rise and
-starts edge 1 at least 7 ``clk_core`` cycles (68 ns) after it is always
-accepted. After ``rst_n`` the
+starts edge 1 at least 7 ``clk_core`` cycles after it (60.9 ns at 115 MHz,
+68 ns at 103 MHz) is always accepted. After ``rst_n`` the
 display is disabled, and the first enable clears both line buffers.
 
 10.3 Chip-Select Reset
@@ -815,8 +829,8 @@ of the following hold, and the engine takes it in the next cycle:
 Without a reset or a clear, the start is issued in cycle T + 1 and taken in
 cycle T + 2. The outcome of an engine reset for the line m of that start is
 given in the following table, by the cycles in which the bit is 1. T' is the
-cycle in which the core takes the token of line m itself. Release 1.3
-behaves as the table gives.
+cycle in which the core takes the token of line m itself. Releases 1.3 and
+2.0 behave as the table gives.
 
 .. list-table::
    :header-rows: 1
