@@ -27,8 +27,8 @@ table.
    * - func
      - 0
      - 0
-     - ``clk_core`` 103 MHz, ``clk_pix`` 33.3 MHz, ``spi_sclk`` up to
-       30 MHz
+     - ``clk_core`` 115 MHz or 103 MHz, ``clk_pix`` 33.3 MHz,
+       ``spi_sclk`` up to 30 MHz
      - normal use
    * - bist
      - 0
@@ -58,9 +58,10 @@ gate is opened by its test enable.
 =============
 
 The chains are listed in the following table, with their lengths in the
-final layout of release 1.2 (run W8; 1.1 had 1,918 to 1,921 flops a chain,
-1.0 2,441 to 2,444). Scan flops are swapped in after the floorplan and the
-chains are stitched in placement order.
+final layout of release 1.2 (run W8), which release 1.3 keeps. Release 1.1
+had 1,918 to 1,921 flops a chain and 1.0 had 2,441 to 2,444. Scan flops are
+swapped in after the floorplan and the chains are stitched in placement
+order.
 
 =====  =============  ============  =====================  =====  =======
 Chain  Scan input     Scan output   Output mux             Flops  Lockups
@@ -72,19 +73,37 @@ Chain  Scan input     Scan output   Output mux             Flops  Lockups
 Total                                                      7,478  8
 =====  =============  ============  =====================  =====  =======
 
-Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1``), and the
+Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1``, and
+``sg13g2_sdfrbpq_2`` for the ``irq`` register of release 2.0), and the
 lockup latches are ``sg13g2_dllrq_1`` cells with their reset tied inactive.
-The 32 spare flops of the integration notes, 8 of them scan flops, stand
-outside the chains with their inputs tied low. Release 1.3 puts one plain
-spare flop (``spare_dfrbpq_1_10``) to use as the scanout register
-``start_held``. It is clocked by the core clock tree and reset with the core,
-but it is on no chain, so a scan pattern can neither load nor observe it, and
-the faults of its own input and output logic are covered only by the
-functional tests. Its output reaches a scan flop (``underrun_set``) through an
-OR gate, and its inputs come from scan flops. The longest chain sets the
-shift length of a pattern, 1,871 clocks or 74.8 us at 25 MHz. Repair put buffers, delay cells and inverter pairs on
-some scan nets; each chain passes an even number of inverters, so no chain
-inverts its data.
+Repair put buffers, delay cells and inverter pairs on some scan nets, and
+each chain passes an even number of inverters, so no chain inverts its data.
+The ECO stage of release 2.0 also repairs hold at every register input in
+every mode, scan inputs included, where the input has at least 1 ns of setup
+slack.
+
+In release 2.0 the 32 spare flops of the integration notes are all scan flops
+(``sg13g2_sdfrbpq_1``) on the chains. Each is clocked from the ``clk_core``
+pad through the core clock tree, with ``D`` tied low and ``RESET_B`` tied
+high, and the stitching puts it on a chain like any other flop. Scan
+therefore loads and observes every spare flop, also one that a later change
+in the metal layers puts to use. The scanout register ``start_held`` is an
+ordinary flop of the 2.0 RTL and stands on a chain as well. The 1.3 RTL has
+7,479 registers at synthesis (run T1), and with the 32 spare flops its chains
+hold 7,511 flops, 1,876 to 1,879 a chain. The display-disable change of
+release 2.0 adds four flops (``pix_finish``, ``finished`` and the two stages
+of ``u_sync_finish``), which join the chains too. The longest chain sets the
+shift length of a pattern, 1,879 clocks or 75.2 us at 25 MHz for those
+chains, against 1,871 clocks or 74.8 us in release 1.2.
+
+In release 1.3 the spare flops (24 plain ``sg13g2_dfrbpq_1`` and 8
+``sg13g2_sdfrbpq_1``) stood outside the chains with every input tied low, and
+one plain spare flop (``spare_dfrbpq_1_10``) was put to use as
+``start_held``. It was clocked by a leaf of the core clock tree and reset with
+the core, but it was on no chain, so a scan pattern could neither load nor
+observe it, and the faults of its own input and output logic were covered
+only by the functional tests. Its output reached a scan flop
+(``underrun_set``) through an OR gate, and its inputs came from scan flops.
 
 The chains are balanced, so the longest is at most 2% longer than the
 shortest. A chain gets a lockup latch, transparent while the launching clock
@@ -97,7 +116,10 @@ are lost in test mode.
 Shift and capture are both timed at 25 MHz with 8 ns of external delay on
 the scan inputs and outputs. Capture is timed for setup and hold on every
 path, including those between the clock trees, without the crossing
-exceptions of functional mode.
+exceptions of functional mode. Because capture uses the test clock, scan does
+not test the logic at the 115 MHz of the functional modes. Those paths rest
+on static timing, as those of 103 MHz did, and only BIST runs at the
+functional clock.
 
 3 Running Scan
 ==============
@@ -165,12 +187,15 @@ the transfers of section 4.1, the display disabled. The simulation is
 zero-delay. The kit's cell models run without their specify blocks, the
 SRAMs use the kit's functional models, and no SDF is read, so no cell, wire
 or clock tree carries a delay. The run checks the BIST logic, its wiring to
-each macro and the result path over SPI, and leaves the timing at 103 MHz
+each macro and the result path over SPI, and leaves the timing at 115 MHz
 to static timing in the bist mode. The BIST was also run once on the 1.2
 netlist with the SDF of each corner and the cell models' timing checks, a
 clean run and two stuck bits at 103 MHz (run D2), and all passed. The
 macros' Liberty times BIST reads from the functional clock pin, so an own
-check takes them again from the BIST clock pins (worst slack +0.703 ns).
+check takes them again from the BIST clock pins, with the core period of the
+constraints (worst slack +0.703 ns at 9.708 ns on the 1.2 layout, run D2). In
+release 2.0 each BIST clock pin aims at the arrival of its port's functional
+clock pin (Adak-DLE Specification, section 6.1).
 
 Beside a run without a fault, each further run forces one data output bit
 of one macro model to a constant, on port A of every macro and on port B of
@@ -197,7 +222,7 @@ Flag  Macro                 Clean  Port A stuck    Result      Port B stuck    R
 
 In every run of M1 (1.0) and of the march check of W5 (1.1) and W8 (1.2),
 BIST_DONE rose
-10,256 core cycles (99.6 us) after the
+10,256 core cycles (99.6 us at 9.708 ns) after the
 last SCLK edge of the START write. The march takes 10,240 of them, as an
 RTL run showed, and the rest carry the write into the core and the entry
 and exit.
@@ -217,8 +242,8 @@ Inputs that a mode ignores may be held at either level.
      - bist
      - shift and capture
    * - ``clk_core``
-     - core clock, 103 MHz
-     - core clock, 103 MHz
+     - core clock, 115 MHz or 103 MHz
+     - core clock, as func
      - test clock, 25 MHz, for every tree
    * - ``clk_pix``
      - pixel clock, 33.3 MHz
