@@ -103,7 +103,7 @@ CHECK_GDS     ?= $(FINAL_GDS)
 # Cases of the march test, every one unless named (clean, stuck_9a, ...)
 MARCH_CASES   ?=
 
-.PHONY: xprop xprop-netlist march march-netlist scan-shift check-floorplan-final pad-list tm2-spacing em own-checks
+.PHONY: xprop xprop-netlist march march-netlist scan-shift check-floorplan-final pad-list tm2-spacing em sram-capture own-checks
 
 xprop:
 	python3 scripts/xprop_check.py
@@ -126,6 +126,11 @@ check-floorplan-final: $(CHECK_DEF)
 	python3 scripts/check_pad_order.py $(CHECK_DEF)
 
 # The pad list is written from the final layout and committed.
+# Every functional SRAM read goes into its capture register through buffers
+# at most.
+sram-capture: $(CHECK_DEF)
+	python3 scripts/check_sram_capture.py $(CHECK_DEF)
+
 pad-list: $(FINAL_DEF)
 	python3 scripts/write_pad_list.py $(FINAL_DEF) --out doc/pad_list.rst
 
@@ -137,7 +142,8 @@ em: $(CHECK_DEF)
 
 # Each check runs even where one before it failed, and the target fails if
 # any did.
-OWN_CHECKS := xprop-netlist march-netlist scan-shift check-floorplan-final tm2-spacing em cs-race bist-clock
+OWN_CHECKS := xprop-netlist march-netlist scan-shift check-floorplan-final tm2-spacing em cs-race bist-clock \
+              sram-capture
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -451,25 +451,50 @@ u_fetch              reg2reg   +1.510        +1.303       0 of 977
 
 No stage is added to the pipeline, so the line-buffer loop of section 3, the
 forwarding, the memory read paths and the line bound keep their cycles. The
-plan changes the layout alone, in three places.
+plan changes the layout alone, in three places. Each was worked through by
+the review of the plan (Adak-DLE Design Review, section 5), which changed the
+first.
 
-1. The ``irq`` register takes its clock from an early branch of the
-   clk_core tree, leading the core registers by about 1.2 ns. Its output
-   budget of 20% of the period leaves 8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns
-   for the tree and the register, where the 1.3 layout used 2.65 ns. The
-   paths into the register lose the lead, and they have about 3 ns to spare.
-2. The SRAM clock pins keep their lead of 0.5 ns (section 9.2). At 8.696 ns
-   the read budget of the list and bitmap macros falls to about 0.85 ns, and
-   the trial left +0.797 ns on the worst read.
-3. The macros' BIST clock pins aim at the arrival of their functional clock
-   pin, not 0.5 ns ahead of the registers behind the BIST clock gate. The
-   BIST reads are timed from the functional pin (section 9.2), and the BIST
-   pin of the list macro arrived 1.13 ns after it in release 1.3, which gives
-   about -0.3 ns at 8.696 ns.
+1. The ``irq`` register takes its clock from a branch of its own, tapped from
+   the net of the ``clk_core`` pad. Its output budget of 20% of the period
+   leaves 8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns from the ``clk_core`` pin to
+   the ``irq`` pad, for the clock, the register and the wire, where the 1.3
+   layout used 2.65 ns. The two pads stand on opposite sides of the core,
+   about 3.3 mm apart, so the lead that the tree can give is set by that
+   wire. The branch has ``sg13g2_buf_16`` repeaters every 450 um on wires of
+   twice the width and spacing, and the register is a flop of twice the
+   drive. With ``sg13g2_buf_8`` repeaters on plain wires the extracted output
+   still missed by 0.065 ns. The paths into the register have over 5 ns to
+   spare, and the register is listed in the sign-off configuration as one
+   clocked apart for its pin.
+2. The SRAM clock pins keep their lead of 0.5 ns (section 9.2). The lead
+   covers the hold of the SRAM inputs, which does not follow the period. At
+   8.696 ns the read budget of the list and bitmap macros falls to about
+   0.85 ns, and the trial left +0.797 ns on the worst read.
+3. The macros' BIST clock pins aim at the arrival of their port's
+   functional clock pin, not 0.5 ns ahead of the registers behind the BIST
+   clock gate. The BIST reads are timed from the functional pin (section
+   9.2), and the BIST pin of the list macro arrived 1.13 ns after it in
+   release 1.3, which gives about -0.3 ns at 8.696 ns. The BIST inputs then
+   lead their launching registers by more, which costs their setup up to
+   0.56 ns of the more than 3 ns they have.
 
 The spare cells of section 8 of the integration notes are placed again, and
-the spare flip-flops go onto the scan chains, which stay within 2% of each
-other.
+the 32 spare flip-flops, all scan flops now, go onto the scan chains, which
+stay within 2% of each other. The rules of the design that the faster clock
+must not break are unchanged. The blend loop of section 3 closes within 6
+cycles with its forwarding, which the blend path unit bench checks. No logic
+sits between ``A_DOUT`` and its capture register, which the own check
+``make sram-capture`` reads from the final DEF for all 416 port A read bits
+of the 11 macros. BIST adds no logic to a functional SRAM path, because the
+collars drive the macros' own BIST pins (section 4); no check reads that
+from the layout. The line bound holds with no added latency, which the line
+bound unit bench and the access bench's line_cycles run check, the latter at
+both periods.
+
+The size of the 2.0 plan is that of the 1.1 goal, at most 44,600 cells at
+synthesis, since the trial gave 44,328 and the RTL of 2.0 adds four
+registers to it.
 
 3 Line-Buffer Read-Modify-Write Loop
 ====================================

@@ -122,7 +122,7 @@ gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=8.696"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
@@ -246,6 +246,12 @@ from   = ["u_core.u_scanout.u_timing.running", "u_core.u_regs.hsync_pol", "u_cor
 reason = "display active, sync polarity bits and core ready, each a level with its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_scanout.u_read.pix_finish"]
+to     = ["u_core.u_scanout.u_timing.u_sync_finish.sync_q1"]
+reason = "request to finish the line after a display disable, a level held until the scanout stops, with its own two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_bridge.u_write_fifo.storage", "u_core.u_scanout.u_fifo.storage"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
@@ -315,6 +321,13 @@ name    = "open_array_supply"
 build   = "python3 tests/faults/drop_array_supply.py build/flow/final/adak_dle.def build/flow/final/adak_dle.def"
 command = "make check-floorplan-final CHECK_DEF=build/flow/final/adak_dle.def"
 says    = "FAIL  every supply pin is on a supply net"
+needs   = ["build/flow/final/adak_dle.def"]
+
+[[fault]]
+name    = "gated_sram_read"
+build   = "python3 tests/faults/gate_sram_read.py build/flow/final/adak_dle.def build/flow/final/adak_dle.def"
+command = "make sram-capture CHECK_DEF=build/flow/final/adak_dle.def"
+says    = "u_core.u_list_ram.u_macro/A_DOUT[0]: no flop D reached through buffers alone"
 needs   = ["build/flow/final/adak_dle.def"]
 
 # The hand-off parasitics are held as built (make -o), since their rule would
