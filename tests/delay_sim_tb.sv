@@ -6,7 +6,7 @@
 
 module delay_sim_tb;
 
-  localparam realtime CORE_PERIOD   = 9.708;
+  localparam realtime CORE_PERIOD   = 8.696;
   localparam realtime PIX_PERIOD    = 30.03;
   localparam realtime PIX_PHASE     = 7.31;
   localparam realtime SPI_PERIOD    = 33.33;
@@ -97,10 +97,16 @@ module delay_sim_tb;
 
   // The clocks start only after every net has settled from its unknown start,
   // so that the first edges meet known data and no timing check fires on the
-  // start of the simulation itself.
+  // start of the simulation itself. The core clock runs at +period_ns, the
+  // 115 MHz grade unless given.
+  realtime core_period = CORE_PERIOD;
+
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period) && core_period <= 0.0)
+      $fatal(1, "delay: +period_ns=%0.3f, expected a period above 0 ns", core_period);
+    $display("delay: clk_core period %0.3f ns", core_period);
     #(SETTLE);
-    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+    forever #(core_period / 2.0) clk_core = !clk_core;
   end
 
   initial begin
@@ -425,7 +431,7 @@ module delay_sim_tb;
       read_word(REG_STATUS, status);
       if ($isunknown(status))
         $fatal(1, "delay: STATUS read 0x%08h at %0.1f us", status, $realtime / 1000.0);
-    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_CYCLES * CORE_PERIOD + POLL_GAP);
+    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_CYCLES * core_period + POLL_GAP);
     if (!status[STATUS_BIST_DONE])
       $fatal(1, "delay: BIST_DONE still 0 after %0.1f us", ($realtime - started) / 1000.0);
 
@@ -527,8 +533,9 @@ module delay_sim_tb;
   // ==========================================================================
 
   // The shortest legal line and frame keep the run short. A line of 803
-  // pixel clocks lasts 2,484 core cycles, below the 3,260 of the line
-  // deadline, and the one-line vsync pulse falls just ahead of line 0.
+  // pixel clocks lasts 2,773 core cycles at 115 MHz (2,484 at 103 MHz),
+  // below the 3,260 of the line deadline, and the one-line vsync pulse falls
+  // just ahead of line 0.
   localparam int WORKLOAD_H_TOTAL      = 803;
   localparam int WORKLOAD_H_SYNC_START = 801;
   localparam int WORKLOAD_H_SYNC_END   = 803;
@@ -802,7 +809,7 @@ module delay_sim_tb;
   localparam int      TOKEN_H          = 792;
   localparam int      TOKEN_NOTICE     = 8;
   localparam realtime RELEASE_STEP     = 400.0;
-  localparam realtime RESET_LEAD       = 30.0 * CORE_PERIOD;
+  localparam int      RESET_LEAD       = 30;
   localparam realtime RELEASE_ERROR    = 1.0;
   localparam realtime WRITE_LAST_EDGE  = CS_SETUP + 15.0 * SPI_PERIOD;
   localparam realtime RESET_LIMIT      = 450000.0;
@@ -928,7 +935,7 @@ module delay_sim_tb;
 
       $display("delay: engine reset %0d set %0.1f ns ahead of the token of line %0d, cleared %0.1f ns after it",
                index, token_edge[line] - set_edge, line, release_edge - token_edge[line]);
-      if (token_edge[line] - set_edge < RESET_LEAD)
+      if (token_edge[line] - set_edge < RESET_LEAD * core_period)
         fault($sformatf("engine reset %0d set only %0.1f ns ahead of the token", index, token_edge[line] - set_edge));
       if (release_edge - token_edge[line] < release_after - RELEASE_ERROR ||
           release_edge - token_edge[line] > release_after + RELEASE_ERROR)

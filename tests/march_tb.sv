@@ -6,12 +6,11 @@
 
 module march_tb;
 
-  localparam realtime CORE_PERIOD  = 9.708;
+  localparam realtime CORE_PERIOD  = 8.696;
   localparam realtime PIX_PERIOD   = 30.03;
   localparam realtime POLL_GAP     = 20000.0;
   localparam int      MARCH_CYCLES = 10240;
   localparam int      BIST_CYCLES  = 80000;
-  localparam realtime BIST_LIMIT   = BIST_CYCLES * CORE_PERIOD;
 
   localparam bit [23:0] REG_STATUS      = 24'h020008;
   localparam bit [23:0] REG_IRQ_ENABLE  = 24'h02000C;
@@ -70,8 +69,17 @@ module march_tb;
     .spi_io   (spi_io)
   );
 
-  always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
-  always #(PIX_PERIOD / 2.0)  clk_pix  = !clk_pix;
+  // Core clock at +period_ns, the 115 MHz grade unless given
+  realtime core_period = CORE_PERIOD;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period) && core_period <= 0.0)
+      $fatal(1, "march: +period_ns=%0.3f, expected a period above 0 ns", core_period);
+    $display("march: clk_core period %0.3f ns", core_period);
+    forever #(core_period / 2.0) clk_core = !clk_core;
+  end
+
+  always #(PIX_PERIOD / 2.0) clk_pix = !clk_pix;
 
   // ==========================================================================
   // Stuck bit
@@ -188,7 +196,7 @@ module march_tb;
 
     #(100.0);
     rst_n = 1;
-    #(10 * CORE_PERIOD);
+    #(10 * core_period);
     expected = stuck_macro < 0 ? '0 : 11'(1) << stuck_macro;
 
     host.write_word(REG_IRQ_ENABLE, 32'h00000004);
@@ -205,7 +213,7 @@ module march_tb;
       host.read_word(REG_STATUS, status);
       if ($isunknown(status))
         $fatal(1, "march: STATUS read 0x%08h at %0.1f us", status, $realtime / 1000.0);
-    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_LIMIT + POLL_GAP);
+    end while (!status[STATUS_BIST_DONE] && $realtime - started < BIST_CYCLES * core_period + POLL_GAP);
     if (!status[STATUS_BIST_DONE])
       $fatal(1, "march: BIST_DONE still 0 after %0.1f us", ($realtime - started) / 1000.0);
     $display("march: BIST_DONE seen %0.1f us after the start", ($realtime - started) / 1000.0);

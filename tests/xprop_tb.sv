@@ -6,7 +6,7 @@
 
 module xprop_tb;
 
-  localparam realtime CORE_PERIOD    = 9.708;
+  localparam realtime CORE_PERIOD    = 8.696;
   localparam realtime PIX_PERIOD     = 30.03;
   localparam realtime RESET_MIN      = 20.0;
   localparam realtime STOPPED_ASSERT = 5.0;
@@ -67,12 +67,17 @@ module xprop_tb;
     .spi_io   (spi_io)
   );
 
-  // Both clocks stay low until the reset has been checked without them
-  bit clocks_on = 0;
+  // Both clocks stay low until the reset has been checked without them. The
+  // core clock runs at +period_ns, the 115 MHz grade unless given.
+  bit      clocks_on   = 0;
+  realtime core_period = CORE_PERIOD;
 
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period) && core_period <= 0.0)
+      $fatal(1, "xprop: +period_ns=%0.3f, expected a period above 0 ns", core_period);
+    $display("xprop: clk_core period %0.3f ns", core_period);
     wait (clocks_on);
-    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+    forever #(core_period / 2.0) clk_core = !clk_core;
   end
 
   initial begin
@@ -170,7 +175,7 @@ module xprop_tb;
 
     // The list is undefined at power-up, so word 0 gets DISPLAY before the
     // display is enabled. Otherwise the engine replays unknown commands.
-    #(10 * CORE_PERIOD);
+    #(10 * core_period);
     host.read_word(REG_ID, id);
     if (id !== ID_VALUE) begin
       $display("xprop: ID read 0x%08h, expected 0x%08h", id, ID_VALUE);

@@ -11,7 +11,7 @@ module engine_front_tb;
   // Clock, reset and run options
   // ==========================================================================
 
-  localparam real PERIOD   = 9.708;
+  localparam real PERIOD   = 8.696;
   localparam int  DEADLINE = 3260;
 
   // ---------------------------------------------------------------- list encoding
@@ -42,7 +42,14 @@ module engine_front_tb;
   int    errors = 0;
   int    cycle  = 0;
 
-  always #(PERIOD / 2.0) clk = ~clk;
+  // The bench counts cycles alone, so +period_ns changes only the clock
+  real period = PERIOD;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period) && period <= 0.0)
+      $fatal(1, "+period_ns=%0.3f, expected a period above 0 ns", period);
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1025,7 +1032,7 @@ module engine_front_tb;
   end
 
   initial begin
-    #(PERIOD * 2000000);
+    repeat (2000000) @(posedge clk);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -11,7 +11,7 @@ module line_bound_tb;
   // Clock, reset and bound figures
   // ==========================================================================
 
-  localparam real PERIOD = 9.708;
+  localparam real PERIOD = 8.696;
   localparam int  FILL   = 25;      // term P
   localparam int  HOST   = 0;       // term W, no host access here
 
@@ -46,7 +46,14 @@ module line_bound_tb;
   int   errors = 0;
   int   cycle  = 0;
 
-  always #(PERIOD / 2.0) clk = ~clk;
+  // The bench counts cycles alone, so +period_ns changes only the clock
+  real period = PERIOD;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period) && period <= 0.0)
+      $fatal(1, "+period_ns=%0.3f, expected a period above 0 ns", period);
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1056,7 +1063,7 @@ module line_bound_tb;
   end
 
   initial begin
-    #(PERIOD * 400000);
+    repeat (400000) @(posedge clk);
     $display("BENCH FAIL watchdog");
     $finish;
   end
