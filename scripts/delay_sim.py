@@ -14,7 +14,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from simulation import CHECKS, ROOT, SCAN_CHAINS, fail, kit_models, scan_chain_lengths
+from simulation import (CHECKS, ROOT, SCAN_CHAINS, bench_period, fail, kit_models, period_label, period_plusargs,
+                        scan_chain_lengths)
 
 # ------------------------------------------------------------------------------
 # Corners and cases
@@ -234,9 +235,12 @@ def compare_response(captured, reference):
     return figures, wrong
 
 
-def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, reference=None, seed=1, checks=CHECKS):
+def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, reference=None, seed=1, checks=CHECKS,
+             period=None):
     # The corner "zero" runs without SDF, specify blocks or timing checks and
-    # gives the capture response that the corners are compared with.
+    # gives the capture response that the corners are compared with. The scan
+    # cases clock clk_core at the scan period, so the core period goes to the
+    # functional bench alone.
     test, stuck = parse_case(case)
     scan = case in SCAN_CASES
     bench = "scan_delay_tb" if scan else "delay_sim_tb"
@@ -264,6 +268,7 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
         plusargs += [f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)]
     else:
         plusargs += [f"+spi_input_delay={CORNERS[corner][1]}"]
+        plusargs += [f"+{plusarg}" for plusarg in period_plusargs(period)]
     if stuck:
         plusargs += [f"+stuck_macro={stuck[0]}", f"+stuck_port={stuck[1]}"]
 
@@ -297,6 +302,11 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
         faults.append(f"simulation exited with {status}")
     if not any(line.startswith(f"delay: PASS test={test}") for line in text):
         faults.append("the bench printed no pass line")
+    reported = None
+    if not scan:
+        reported, fault = bench_period(text, "delay", period)
+        if fault:
+            faults.append(fault)
 
     rows = []
     if corner != "zero":
@@ -366,6 +376,7 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
                 faults.append(f"{len(wrong)} captured bits differ from the netlist without delays")
 
     return {"corner": corner, "case": case, "faults": faults, "text": text, "log": log, "response": response,
+            "period": reported,
             "violations": len(rows), "unexpected": unexpected, "wrong": wrong, "figures": figures,
             "seconds": time.monotonic() - started}
 
@@ -462,6 +473,8 @@ def main():
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS), help="repeatable; slow and fast when left out")
     parser.add_argument("--case", action="append", help=f"repeatable; {', '.join(DEFAULT_CASES)} when left out")
     parser.add_argument("--seed", type=int, default=1, help="seed of the scan data")
+    parser.add_argument("--period", type=float, help="core clock period in ns of the functional cases; "
+                                                     "the bench's 8.696 when left out")
     parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--checks", default=str(CHECKS), help="folder of the runs")
@@ -503,7 +516,7 @@ def main():
     # copy does not overwrite the results of the hand-off views. The scan
     # cases read the test mode's SDF whole, scan pin and lockup latch checks
     # included.
-    label = f"delay_{sdf_dir.resolve().name}"
+    label = f"delay_{sdf_dir.resolve().name}{period_label(options.period)}"
     checks = Path(options.checks)
     started = time.monotonic()
     inputs = {}
@@ -537,7 +550,7 @@ def main():
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(run_case, label, corner, case, options.netlist,
                                inputs[corner]["scan" if case in SCAN_CASES else "func"], options.timeout,
-                               lengths, reference, options.seed, checks)
+                               lengths, reference, options.seed, checks, options.period)
                    for corner, case in runs]
         outcomes += [future.result() for future in futures]
     wall = time.monotonic() - started
@@ -557,6 +570,10 @@ def main():
     if scan:
         print_scan_table([outcome for outcome in outcomes if outcome["case"] in SCAN_CASES])
         print()
+    periods = sorted({outcome["period"] for outcome in outcomes if outcome["period"] is not None})
+    clock = f"clk_core period {', '.join(f'{period:.3f}' for period in periods) or 'not reported'} ns"
+    if functional:
+        print(f"  {clock} in the functional cases")
     print(f"  {len(outcomes)} runs, {options.jobs} at a time: wall time {wall:.0f} s")
     print()
 
@@ -566,7 +583,8 @@ def main():
                   ([] if ordered else ["corner delays out of order"])
         print(f"FAIL  delay_sim: {'; '.join(reasons)}")
         sys.exit(1)
-    print(f"PASS  delay_sim: {', '.join(cases)} at {', '.join(corners)} ({len(outcomes)} runs)")
+    print(f"PASS  delay_sim: {', '.join(cases)} at {', '.join(corners)} ({len(outcomes)} runs"
+          f"{', ' + clock if functional else ''})")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ import time
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
-from simulation import ROOT, design_files, simulate
+from simulation import ROOT, bench_period, design_files, period_label, period_plusargs, simulate
 
 # ------------------------------------------------------------------------------
 # Macros in fail-flag order
@@ -30,8 +30,9 @@ CASES += [(f"stuck_{macro}b", macro, "b") for macro in TWO_PORT]
 # One run
 # ------------------------------------------------------------------------------
 
-def run_case(case, macro, port, design, files, defines, netlist, timeout):
+def run_case(case, macro, port, design, files, defines, netlist, timeout, period):
     plusargs = () if macro is None else (f"stuck_macro={macro}", f"stuck_port={port}")
+    plusargs += period_plusargs(period)
     faults = []
     output = io.StringIO()
     started = time.monotonic()
@@ -63,12 +64,15 @@ def run_case(case, macro, port, design, files, defines, netlist, timeout):
         faults.append(f"failing macros {sorted(failing)}, expected {sorted(expected)}")
     if log and cycles is None:
         faults.append("no BIST run time in the log")
+    reported, fault = bench_period(log, "march", period) if log else (None, None)
+    if fault:
+        faults.append(fault)
     stuck = "none" if macro is None else f"{macro}{port}"
     if log and not any(line.startswith(f"march: PASS with stuck={stuck},") for line in log):
         faults.append(f"the pass line names another case than {stuck}")
 
     return {"case": case, "macro": macro, "port": port, "faults": faults, "cycles": cycles,
-            "failing": failing, "seconds": time.monotonic() - started,
+            "period": reported, "failing": failing, "seconds": time.monotonic() - started,
             "output": output.getvalue()}
 
 # ------------------------------------------------------------------------------
@@ -109,6 +113,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     parser.add_argument("--case", action="append", help="run only this case (repeatable), e.g. stuck_9a")
+    parser.add_argument("--period", type=float, help="core clock period in ns; the bench's 8.696 when left out")
     options = parser.parse_args()
 
     names = [case for case, _, _ in CASES]
@@ -123,13 +128,14 @@ def main():
         design  = f"{netlist.resolve().parent.name}_{netlist.stem}"
     else:
         design  = "rtl"
+    design += period_label(options.period)
     files   = design_files(options.netlist) + [ROOT / "tests/quad_spi_host.sv", ROOT / "tests/march_tb.sv"]
     defines = ("NETLIST",) if options.netlist else ()
 
     started = time.monotonic()
     with ProcessPoolExecutor(max_workers=options.jobs) as pool:
         futures = [pool.submit(run_case, case, macro, port, design, files, defines,
-                               bool(options.netlist), options.timeout)
+                               bool(options.netlist), options.timeout, options.period)
                    for case, macro, port in cases]
         outcomes = {}
         for future in futures:
@@ -146,6 +152,8 @@ def main():
 
     cycles = sorted({outcome["cycles"] for outcome in outcomes.values() if outcome["cycles"] is not None})
     longest = max(outcome["seconds"] for outcome in outcomes.values())
+    periods = sorted({outcome["period"] for outcome in outcomes.values() if outcome["period"] is not None})
+    print(f"  clk_core period: {', '.join(f'{period:.3f}' for period in periods) or 'not reported'} ns")
     print(f"  BIST_DONE after the START write: {', '.join(map(str, cycles)) or 'not measured'} core cycles")
     print(f"  {len(cases)} runs, {options.jobs} at a time: wall time {wall:.0f} s, longest run {longest:.0f} s")
 
@@ -153,11 +161,12 @@ def main():
     if wrong:
         print(f"FAIL  march_{design}: {len(wrong)} of {len(cases)} runs wrong ({', '.join(wrong)})")
         sys.exit(1)
+    clock = f"clk_core period {periods[0]:.3f} ns"
     if options.case:
-        print(f"PASS  march_{design}: {', '.join(options.case)} as expected")
+        print(f"PASS  march_{design}: {', '.join(options.case)} as expected, {clock}")
         return
     print(f"PASS  march_{design}: every macro passes clean, and a stuck bit fails its own macro alone "
-          f"on each of its ports ({len(cases)} runs)")
+          f"on each of its ports ({len(cases)} runs, {clock})")
 
 
 if __name__ == "__main__":

@@ -94,6 +94,31 @@ def scan_chain_lengths(report, netlist):
 
 
 # ------------------------------------------------------------------------------
+# Core clock period
+# ------------------------------------------------------------------------------
+
+def period_plusargs(period):
+    """The plusarg for a run at another core period, none for the bench's own."""
+    return () if period is None else (f"period_ns={period}",)
+
+
+def bench_period(text, prefix, period):
+    """The core period that the bench reports, with a fault where it printed none
+    or one other than the period asked for."""
+    for line in text:
+        if match := re.match(rf"\s*{prefix}: clk_core period ([\d.]+) ns", line):
+            reported = float(match.group(1))
+            if period is not None and abs(reported - period) > 0.0005:
+                return reported, f"the bench ran at {reported:.3f} ns, asked for {period:.3f} ns"
+            return reported, None
+    return None, "the bench printed no clk_core period"
+
+
+def period_label(period):
+    return "" if period is None else f"_{period:g}ns"
+
+
+# ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
 
