@@ -86,8 +86,8 @@ def scan_chain_lengths(report, netlist):
     if total != sum(lengths.values()):
         fail(f"{report}: chain lengths add up to {sum(lengths.values())}, the report's total is {total}")
 
-    # Spare scan flops stand apart from the chains, inputs tied
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)", Path(netlist).read_text(), re.MULTILINE))
+    # The spare flops are scan flops on the chains too
+    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+", Path(netlist).read_text(), re.MULTILINE))
     if scan_flops != total:
         fail(f"{Path(netlist).name} has {scan_flops} scan flops, the report {total}; they are from different runs")
     return [lengths[chain] for chain in range(SCAN_CHAINS)]
