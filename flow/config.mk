@@ -17,6 +17,10 @@ export OR_SEED              = 1
 # Netlist and constraints
 # ------------------------------------------------------------------------------
 
+# Release 2.0 runs clk_core at 8.696 ns, which the constraints set. Synthesis
+# reads the same constraints and met 8.696 ns by its own estimate (runs T1
+# and S1), so no stage below needs a period of its own.
+
 export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD_DIR)/synth/adak_dle.v
 export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            ?= $(FLOW_DIR)/constraints/adak_dle.sdc
@@ -104,6 +108,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
+# At 8.696 ns the placed design met every path with ideal clocks (worst
+# +0.30 ns at a bitmap read, run T1), so density and the timing-driven
+# placement stay as set for 9.708 ns.
 export PLACE_DENSITY        = 0.50
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -121,6 +128,8 @@ export SKIP_REPORT_METRICS  = 1
 # distance of 160 um made every tree about 1 ns longer. CTS_ARGS replaces the
 # flow's own options, and clock_tree.tcl adds the tree roots to it.
 export CTS_CLUSTER_SIZE     = 8
+# A skew bound of 0.25 ns is 2.9% of 8.696 ns. The port paths that need more
+# take early branches in post_cts.tcl, so the bound stays.
 export CTS_MAX_SKEW         = 0.25
 export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
 
@@ -131,15 +140,24 @@ export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC     ?= $(FLOW_DIR)/constraints/adak_dle.sdc
 
-# The SRAM inputs hold for about 1 ns at the slow corner, more than their early
-# clock branch covers.
+# No setup margin at 8.696 ns either. Extraction reads better than the
+# estimates of the tree and global route stages (the irq output of one
+# layout read -0.126 ns at global route and -0.065 ns extracted), and a
+# margin would only grow the repair.
 export SETUP_SLACK_MARGIN   = 0.0
+
+# The SRAM inputs hold for about 1 ns at the slow corner, more than their early
+# clock branch covers. Hold does not follow the period.
 export HOLD_SLACK_MARGIN    = 0.1
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
+# Routing follows congestion, not the period. At 8.696 ns the layer
+# adjustments of fastroute.tcl left 23 gcell edges over their adjusted
+# capacity, all with free tracks, and detailed routing ended with 0
+# violations (run S1), so they stay as set for 9.708 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
