@@ -19,7 +19,7 @@ export OR_SEED              = 1
 
 # Release 2.0 runs clk_core at 8.696 ns, which the constraints set. Synthesis
 # reads the same constraints and met 8.696 ns by its own estimate (runs T1
-# and S1), so no stage below needs a period of its own.
+# and R15), so no stage below needs a period of its own.
 
 export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD_DIR)/synth/adak_dle.v
 export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
@@ -157,7 +157,7 @@ export HOLD_SLACK_MARGIN    = 0.1
 # Routing follows congestion, not the period. At 8.696 ns the layer
 # adjustments of fastroute.tcl left 23 gcell edges over their adjusted
 # capacity, all with free tracks, and detailed routing ended with 0
-# violations (run S1), so they stay as set for 9.708 ns.
+# violations (run R15), so they stay as set for 9.708 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
