@@ -629,3 +629,45 @@ The cases that held are the following.
   from 24.5% to about 27% of its limit.
 * Targets. The locked period of clk_core (9.708 ns) is the longest allowed,
   and the design's target of 8.696 ns is held by sign-off's target check.
+
+The findings were acted on as given in the following table, before the
+layout of run R15 and, for RV-5, after it. The runs are recorded in
+``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Id
+     - Action
+     - Result
+   * - RV-1
+     - Repeated branch for the ``irq`` register, first of buf_8 on plain wires, then of buf_16 on wires of twice the width and spacing, with a flop of twice the drive. The 30 mA pad was not needed.
+     - output slack -0.065 ns, then +0.170 ns (R15)
+   * - RV-2
+     - The ``irq`` register listed under ``[[timing.offset]]`` in the sign-off configuration.
+     - clocks check passes (R15)
+   * - RV-3
+     - The ECO on the routed database repairs hold at every register input in every mode.
+     - worst hold +0.052 ns at fast, shift included (R15)
+   * - RV-4
+     - Design bench at 8.696 ns, the locked testbench again at 9.708 ns and the access bench at both. The own benches take ``+period_ns`` with 8.696 ns as their default.
+     - power check at 8.696 ns passes (R16)
+   * - RV-5
+     - ``make bist-clock`` passes the constraints' period, and the check fails where a report's capture edge differs from it.
+     - fails on the 1.3 reports with 8.696 ns; +0.092 ns on R15
+   * - RV-6
+     - None, as found.
+     - BIST read +0.092 ns (R15)
+   * - RV-7
+     - Spares made before the stitching, and the spare flops made scan flops on the chains.
+     - 7,515 flops in chains of 1,877 to 1,880 (R15)
+   * - RV-8
+     - Specification, interface, test-mode note and integration notes brought to 8.696 ns, with the 103 MHz figures kept beside them.
+     - documents
+   * - RV-9
+     - None.
+     - 44,034 cells at synthesis (R15), goal 44,600
+   * - RV-10
+     - None.
+     - none

@@ -91,6 +91,10 @@ B3     2212a16     bench, 9.708    -                -        -           -      
                    and 8.696 ns
 B4     1a0b879     scanout bench,  -                -        -           -         -      -            display_enable
                    top benches
+T1     80a20d5     global route    -0.819           -0.819   -           -         -      0.924        trial_2_0
+R15    4997c66     sign-off        +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
+R16    472e60f     sign-off,       -                -        -           -         -      0.922        release_2_0
+                   partial
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -118,7 +122,11 @@ E5 ran ``make eco-signoff`` on E4's layout under the release bars, E6 the
 revision's configuration with ``--record`` on the same layout, and W9
 is the release run of 1.3, ``make signoff`` from a clean checkout of the
 named commit, which signed off 1.2 and then 1.3. X3 ran the kit's extra
-DRC rules on E5's GDS of 1.3, which equals W9's. B3 ran both top-level
+DRC rules on E5's GDS of 1.3, which equals W9's. T1 took the 1.3 RTL with the core clock at 8.696 ns to global route, and
+its figures are estimates from the routes. R15 is ``make signoff`` on the
+working build of the named commit, the first layout of release 2.0, and R16
+repeated seven of its checks with ``--only`` on R15's layout at the named
+commit. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``

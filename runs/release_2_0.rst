@@ -1,0 +1,140 @@
+.. ============================================================================
+.. release_2_0.rst  Layout and sign-off of the 115 MHz grade
+.. ============================================================================
+
+======================================================
+Release 2.0: Layout and Sign-off at 8.696 ns (R15-R16)
+======================================================
+
+Release 2.0 runs clk_core at 8.696 ns. After the trial T1
+(``runs/trial_2_0.rst``) the plan of specification section 2.5 was reviewed
+(design review, section 5) and carried out in the layout scripts. Run R15
+is ``make signoff`` on the working build at commit 4997c66, which holds the
+RTL of 2.0 (the 1.3 line-start rule and the display-disable fix of
+``runs/display_enable.rst``), the early clock of the ``irq`` register, the
+BIST clock aim, the spare flops on the chains and the ECO's hold repair in
+every mode. Its pictures were committed as "run S1". Run R16 repeated the
+checks that R15's configuration had left wrong (crossings, power, ir,
+coverage, mutants, gatesim, faults) at commit 472e60f on R15's layout,
+with ``--only`` and an output folder of its own. Neither run is a release
+run: R15 and R16 ran without ``--record`` and ``--release``.
+
+1 The irq Output
+================
+
+At 8.696 ns the output budget of ``irq`` (20% of the period) leaves
+8.696 - 0.30 - 1.74 - 4.51 = 2.15 ns from the ``clk_core`` pin to the core
+side of the ``irq`` pad. The two pads stand about 3.3 mm apart, so the
+clock or the data must cross the core inside that time. Three layouts of
+the branch were measured, each at sign-off's extraction and the slow
+corner.
+
+=================================================  ==============  ===========
+Branch to the ``irq`` register                     Register clock  Output slack
+=================================================  ==============  ===========
+Clock tree alone (T1, global route estimate)       about 2.5 ns    -0.819 ns
+buf_8 repeaters every 450 um, plain wires          1.712 ns        -0.065 ns
+buf_16 repeaters, double width and spacing, and a
+flop of twice the drive (R15)                      1.444 ns        +0.170 ns
+=================================================  ==============  ===========
+
+In the second layout the seven repeaters took 0.15 to 0.22 ns each, and the
+clock reached the register 1.2 ns after the pad. In the third the branch
+leaves the tree at a net that the tree reaches at 1.181 ns and takes two
+buf_16 stages (0.138 and 0.121 ns), and the flop drives the pad without
+the inverters that repair had put there (clock to pad input 0.404 ns). Its
+path, as sign-off reports it, is::
+
+   output_setup/func/slow_1p08V_125C 0.17021 ns (at least 0),
+   u_core.u_regs.irq$_DFF_PN0_/Q to irq
+
+The register is listed under ``[[timing.offset]]`` in the sign-off
+configuration, since it is clocked apart from the core registers for its
+pin. The paths into it have over 5 ns to spare.
+
+2 Other Causes and Fixes
+========================
+
+* The BIST clock pins aim at their port's functional clock pin. The worst
+  BIST read from the BIST clock is +0.092 ns at the slow corner, at the list
+  macro, whose BIST pin still arrives 0.82 ns after its functional pin
+  (``make bist-clock``). At 9.708 ns on the 1.3 layout it was +0.703 ns.
+* A scan input from a pad (``spi_io[3]`` into the write FIFO) missed shift
+  hold by 0.197 ns at sign-off on the first routed layout, since the flow
+  repairs shift hold only at the tree. The ECO on the routed database now
+  buffers every register input under its hold margin in every mode (49
+  inputs on R15's layout), and the worst hold is +0.052 ns at the fast
+  corner.
+* The spare flops are on the chains: 7,515 scan flops in four chains of
+  1,877 to 1,880, flushed with 0 wrong bits. The flush's own count had left
+  the spares out and first failed on R15 (fixed at dad918e).
+* The line-finish request of the display disable is a new crossing into
+  clk_pix, which R15's crossings check found unlisted; it is listed with its
+  synchronizer, and R16's crossings check passes.
+* R15's power check did not start, because its workload named a run that
+  the design bench no longer has; R16 names the run at 8.696 ns.
+
+3 Results
+=========
+
+The following table compares the 1.3 layout at 9.708 ns (run E6, whose
+figures equal W9's) with the 2.0 layout at 8.696 ns (R15, and R16 for
+power and drop). Slack is at sign-off, setup at the slow corner and hold at
+the fast one.
+
+===========================================  ==================  ==================
+Figure                                       1.3 at 9.708 ns     2.0 at 8.696 ns
+===========================================  ==================  ==================
+Worst setup slack                            +0.313 ns (irq)     +0.170 ns (irq)
+Worst setup slack inside the core            +0.558 ns           +0.326 ns
+Total negative slack                         0                   0
+Worst hold slack                             +0.054 ns           +0.052 ns
+Cells at synthesis                           44,069              44,034
+Registers                                    7,479               7,483
+Placed cells                                 54,748              54,752
+Cell area                                    918,349 um2         921,996 um2
+Utilization (sign-off; own check)            49.7%; 50.7%        49.8%; 50.8%
+Power, reference workload, typical           63.2 mW at 103 MHz  68.2 mW at 115 MHz
+Clock tree power                             14.0 mW             16.1 mW
+Wire length                                  3,811,049 um        3,871,417 um
+Vias                                         397,619             398,521
+DRC markers (release deck), LVS              0, 25 of 25         0, 25 of 25
+Static IR drop, worst rail                   0.46%               0.53%
+Worst grid piece against its current limit   24.5%               28.1%
+Chip-select race margin, fast corner         0.491 ns            0.688 ns
+BIST read from the BIST clock, worst         +0.703 ns           +0.092 ns
+===========================================  ==================  ==================
+
+Every other check of R15 and R16 passed: lock, design, size, structure,
+placement, equivalence, antenna, grid, parasitics, electrical, slack (60
+of 60), corners, exceptions, constraints, clocks, SDC, macros, routing,
+RTL, DRC, LVS, goals (7 of 7, among them the core clock at 8.696 ns),
+crossings (18 of 18), power, IR and faults (10 of 10). The own checks on
+R15's layout passed: four-state netlist check, march test on the final
+netlist at 8.696 ns (20 runs), scan flush, floorplan check, TM2.bR spacing
+(0 violations), electromigration (with R16's currents), chip-select race,
+BIST clock and SRAM read capture (416 bits). The pad list written from
+R15's DEF equals that of the 1.3 layout in every row.
+
+4 Open
+======
+
+One check stays open, with three that follow from it. The locked
+testbench's ``soft_resets`` run asks for a line shown as CLEAR_COLOR after
+a 40 us engine reset. Since release 1.3 a line start waits for the reset
+and is drawn after it (Adak-DLE Interface Specification, section 10.4), so
+the check fails on the seed of the design bench (seed 7) at both periods::
+
+   BENCH FAIL a line that came due during a long engine reset shows the
+   clear colour
+
+The 1.3 bench had lengthened that reset to 70 us. Coverage and mutants are
+judged only where every run passes, and the same check fails on the
+synthesized and final netlists, so coverage, mutants and gatesim stand
+open on the pending list with it, and release 2.0 has no coverage or
+mutant figure. The access bench's ``reset_token`` and ``engine_reset`` runs
+cover the rule at both periods (``runs/bench_2_0.rst``).
+
+R15's record check failed on the recorded 1.3 figures (the period among
+them), as it must before a 2.0 record exists. The delay simulation, the
+hand-off views and the kit's extra DRC rules were not run on R15.
