@@ -81,8 +81,10 @@ corner, which leaves 2.15 ns at 8.696 ns from the ``clk_core`` pin to the
 9.7). The register, a scan flop of twice the drive (``sg13g2_sdfrbpq_2``),
 takes its clock from the clock pad's net through ``sg13g2_buf_16`` repeaters
 every 450 um on wires of twice the width and spacing, aimed 1.2 ns ahead of
-the mean of the core registers. Sign-off lists it as a register clocked apart
-for pin timing.
+the mean of the core registers. As built it arrives at 1.444 ns at the slow
+corner against a mean of 1.916 ns, 0.47 ns ahead, since the tree nets near
+the pad are too far from it, and the output meets its budget with +0.170 ns
+(run R15). Sign-off lists it as a register clocked apart for pin timing.
 
 3 Reset and Power-Up
 ====================

@@ -12,14 +12,14 @@ Adak-DLE Specification
 Adak-DLE is a display-list graphics controller for MCU panels that have no
 frame buffer. It drives an 800x480 panel over an 18-bit RGB interface and
 renders every scanline afresh from a list of up to 1,024 commands held on
-chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros and
-44,089 standard cells at synthesis in release 1.2 (run W8), against a first
-estimate of about 31,000 and a corrected plan of about 44,000 (section 2),
-and it contains memory BIST and four scan chains. Release 1.3 is the 1.2
-layout with 11 spare cells put to use in its metal layers (section 2.4), and
-its RTL synthesizes to 44,069 cells (run W9). Release 2.0 is a faster grade
-of the same design on new masks, with the core clock at 115 MHz in place of
-103 MHz (section 2.5).
+chip. The chip is built in IHP SG13G2 with a 56-pad ring, 11 SRAM macros,
+memory BIST and four scan chains. Release 2.0 runs its core clock at 115 MHz
+(8.696 ns), a faster grade of the 103 MHz design of release 1.3 on new masks
+(section 2.5), and synthesizes to 44,034 standard cells (run R15), against a
+first estimate of about 31,000 and a corrected plan of about 44,000
+(section 2). Release 1.2 synthesized to 44,089 cells (run W8), and release
+1.3, the 1.2 layout with 11 spare cells put to use in its metal layers
+(section 2.4), to 44,069 (run W9). A 2.0 part also runs at 103 MHz.
 
 In normal operation the host writes the display list and the bitmaps over
 quad SPI, sets the panel timing and enables the display. From then on the
@@ -494,7 +494,13 @@ both periods.
 
 The size of the 2.0 plan is that of the 1.1 goal, at most 44,600 cells at
 synthesis, since the trial gave 44,328 and the RTL of 2.0 adds four
-registers to it.
+registers to it. The RTL of 2.0 gave 44,034 (run R15).
+
+The RTL of release 2.0 is frozen at commit 4997c66: the 1.3 line-start rule
+folded into ``scanout_read`` (Adak-DLE Interface Specification, section
+10.4) and the display disable that lets the pixel side finish its line
+(section 8.2 there, four registers). No later commit changes ``rtl/``, and
+the layout of every later run is built from it.
 
 3 Line-Buffer Read-Modify-Write Loop
 ====================================
@@ -1146,8 +1152,10 @@ the worst setup slack of releases 1.2 and 1.3, +0.313 ns at the slow corner
 register (``sg13g2_sdfrbpq_2``, twice the drive) is therefore clocked from
 the clock pad's net by a branch of its own, with ``sg13g2_buf_16`` repeaters
 every 450 um on wires of twice the width and spacing, which the flow aims
-1.2 ns ahead of the mean of the core registers. Sign-off lists it as a
-register clocked apart for pin timing, with that reason. The scan enable
+1.2 ns ahead of the mean of the core registers. As built it arrives at
+1.444 ns at the slow corner, 0.47 ns ahead of the mean of 1.916 ns, and
+the output has +0.170 ns (run R15). Sign-off lists it as a register
+clocked apart for pin timing, with that reason. The scan enable
 takes 20% of the period as input delay as well, 1.74 ns in the functional
 modes and 8 ns in shift. ``rst_n`` is bounded to one core period (8.696 ns)
 with no hold check.

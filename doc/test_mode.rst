@@ -57,8 +57,8 @@ gate is opened by its test enable.
 2 Scan Chains
 =============
 
-The chains are listed in the following table, with their lengths in the
-final layout of release 1.2 (run W8), which release 1.3 keeps. Release 1.1
+The chains of release 1.2 are listed in the following table, with their
+lengths in its final layout (run W8), which release 1.3 keeps. Release 1.1
 had 1,918 to 1,921 flops a chain and 1.0 had 2,441 to 2,444. Scan flops are
 swapped in after the floorplan and the chains are stitched in placement
 order.
@@ -88,13 +88,25 @@ pad through the core clock tree, with ``D`` tied low and ``RESET_B`` tied
 high, and the stitching puts it on a chain like any other flop. Scan
 therefore loads and observes every spare flop, also one that a later change
 in the metal layers puts to use. The scanout register ``start_held`` is an
-ordinary flop of the 2.0 RTL and stands on a chain as well. The 1.3 RTL has
-7,479 registers at synthesis (run T1), and with the 32 spare flops its chains
-hold 7,511 flops, 1,876 to 1,879 a chain. The display-disable change of
-release 2.0 adds four flops (``pix_finish``, ``finished`` and the two stages
-of ``u_sync_finish``), which join the chains too. The longest chain sets the
-shift length of a pattern, 1,879 clocks or 75.2 us at 25 MHz for those
-chains, against 1,871 clocks or 74.8 us in release 1.2.
+ordinary flop of the 2.0 RTL and stands on a chain as well. The display
+disable of release 2.0 adds four flops (``pix_finish``, ``finished`` and the
+two stages of ``u_sync_finish``), so the 2.0 RTL has 7,483 registers at
+synthesis, and with the 32 spare flops its chains hold 7,515 flops (run
+R15), which the flush shifts through with 0 wrong bits. The chains of 2.0
+are given in the following table.
+
+=====  =====  =======
+Chain  Flops  Lockups
+=====  =====  =======
+0      1,877  2
+1      1,880  2
+2      1,878  2
+3      1,880  2
+Total  7,515  8
+=====  =====  =======
+
+The longest chain sets the shift length of a pattern, 1,880 clocks or
+75.2 us at 25 MHz, against 1,871 clocks or 74.8 us in release 1.2.
 
 In release 1.3 the spare flops (24 plain ``sg13g2_dfrbpq_1`` and 8
 ``sg13g2_sdfrbpq_1``) stood outside the chains with every input tied low, and

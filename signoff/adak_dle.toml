@@ -184,7 +184,7 @@ name   = ["u_pad_lcd_*.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_spi_io_*.u_ce
 reason = "the 10 pF board load is past the pads' 2.1 pF max_capacitance, and their tables reach 10 pF (inout) and 15 pF (output)"
 
 # ---------------------------------------------------------------- clocks
-# The irq register is clocked about 0.8 ns ahead of the core registers by an
+# The irq register is clocked about 0.5 ns ahead of the core registers by an
 # early branch of the tree, since its 20% output budget at 8.696 ns leaves
 # too little for the insertion of the full tree across the core.
 [[timing.offset]]
