@@ -6,98 +6,152 @@ scanline afresh from a list of up to 1,024 commands held on chip: four pixel
 lanes compute antialiased coverage for points, lines and rectangles, unpack
 bitmap texels and blend into a pair of line buffers, while a quad-SPI host
 writes the list, the bitmaps and the registers. The chip is built in IHP
-SG13G2 with a 56-pad ring, 11 SRAM macros, memory BIST and four scan chains,
-at a 103 MHz core clock.
+SG13G2 with a 56-pad ring, 11 SRAM macros, memory BIST and four scan chains.
+Release 1.3 runs its core clock at 103 MHz; release 2.0, a faster grade of
+the same design on new masks, at 115 MHz.
 
-<img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle">
+<img src="doc/images/adak_dle_layout.png" width="400" alt="Layout of adak_dle, release 2.0 (run R15)">
 
-**Release 1.3. The design is signed off.** Release 1.3 is a change of
-release 1.2 in seven metal and via masks alone, made on the 1.2 final
-database with 11 of its spare gates and flip-flops. The scanout no longer
-issues a line start while CTRL.ENGINE_RESET is 1, so a short engine reset
-between a line token and its start leaves the line drawn, where 1.2 showed
-it as CLEAR_COLOR (interface specification, section 10.4). The release run,
-W9, was made by `make signoff` from a clean checkout of commit a7620ad with
-an empty `build/`: it rebuilt release 1.2 from synthesis to its final GDS
-and signed it off with W8's figures, then made the revision on that
-database and signed it off, both under the release bars (`signoff run
---release`). Both ended **SIGNOFF PASS** with nothing pending, and every
-own check passed on each layout. The frozen check holds every layer from
-Via4 up, the cells, their places, the pins and the clock tree equal to 1.2,
-and an own check compares the two GDS files, fill included, on every layer
-outside the masks. The netlist of the revision is proved equal to the
-synthesis of the 1.3 RTL.
+**Release 1.3 is the signed-off release.** It was signed off by run W9,
+`make signoff` from a clean checkout of commit a7620ad under the release
+bars, with nothing pending (`runs/release_1_3.rst`).
 
-The figures below come from run W9 at commit a7620ad unless a row names
-another run. `runs/runs.rst` lists every run, and `runs/release_1_3.rst`
-gives the runs of 1.3.
+**Release 2.0 (115 MHz, clk_core 8.696 ns) is not signed off.** Its layout
+meets every timing, layout and deck check of the sign-off command at
+8.696 ns (run R15 at commit 4997c66, with R16 for the checks that R15's
+configuration had set wrong): the worst setup slack is +0.170 ns at the
+`irq` output and +0.326 ns inside the core, hold +0.052 ns, DRC 0 markers,
+LVS 25 of 25, and every own check and fault passes. One check stays open:
+the locked testbench's `soft_resets` run asks for a line shown as
+CLEAR_COLOR after a 40 us engine reset, which the line-start rule of
+release 1.3 (interface specification, section 10.4) no longer gives on its
+seed, and because coverage, mutants and the gate-level runs need every run
+to pass, those three stand open with it. The verdict is therefore SIGNOFF
+OPEN, and no release run under `--release` can pass. The run that rebuilds
+2.0 from a clean checkout is W10 (`runs/release_2_0.rst`).
+
+The figures below come from run R15 (and R16 for power) unless a row names
+another run. `runs/runs.rst` lists every run.
 
 ## Releases
 
 The releases are compared in the following table. Each is rebuilt by
-`make signoff` from a clean checkout of its commit (for example
-`git checkout 64dd032` for 1.1), and `build/` must start empty. At a7620ad
-and later, `make signoff` signs off 1.2 and then 1.3, and `make eco` builds
-the 1.2 layout alone. The cells of 1.3 are those of the synthesis of its
-RTL, which equivalence compares with the revised layout. Its layout holds
-the 1.2 cells, of which the spares now used were placed in 1.1.
+`make signoff` from a clean checkout of its commit with an empty `build/`:
+1.0 at 0c49ff2, 1.1 at 64dd032 and 1.2 at 64715c3. Release 1.3 is rebuilt at
+a7620ad, where `make signoff` signs off 1.2 and then the 1.3 revision made
+on its final database (the revision's flow left the tree with the 2.0
+work). At 4997c66 and later, `make signoff` builds and judges release 2.0
+alone.
 
-| Release | Commit | Run | Synthesized cells | Die | Power | Setup slack | Hold slack | Masks changed |
-|---|---|---|---|---|---|---|---|---|
-| 1.0 | 0c49ff2 | W4 | 52,507 | 2,969.54 um, 8.818 mm2 | 79.1 mW | +0.145 ns | +0.034 ns | all (first release) |
-| 1.1 | 64dd032 | W7 | 44,436 | 2,878.82 um, 8.288 mm2 | 63.6 mW | +0.519 ns | +0.070 ns | all |
-| 1.2 | 64715c3 | W8 | 44,089 | 2,878.82 um, 8.288 mm2 | 63.2 mW | +0.313 ns | +0.054 ns | all |
-| 1.3 | a7620ad | W9 | 44,069 (1.2 layout, 11 spares used) | 2,878.82 um, 8.288 mm2 | 63.2 mW | +0.313 ns | +0.054 ns | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
+| Release | Commit | Run | Core clock | Synthesized cells | Die | Power | Setup slack | Hold slack | Masks changed |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | 0c49ff2 | W4 | 103 MHz | 52,507 | 2,969.54 um, 8.818 mm2 | 79.1 mW | +0.145 ns | +0.034 ns | all (first release) |
+| 1.1 | 64dd032 | W7 | 103 MHz | 44,436 | 2,878.82 um, 8.288 mm2 | 63.6 mW | +0.519 ns | +0.070 ns | all |
+| 1.2 | 64715c3 | W8 | 103 MHz | 44,089 | 2,878.82 um, 8.288 mm2 | 63.2 mW | +0.313 ns | +0.054 ns | all |
+| 1.3 | a7620ad | W9 | 103 MHz | 44,069 (1.2 layout, 11 spares used) | 2,878.82 um, 8.288 mm2 | 63.2 mW | +0.313 ns | +0.054 ns | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
+| 2.0 (open) | 4997c66 | R15, R16 | 115 MHz | 44,034 | 2,878.82 um, 8.288 mm2 | 68.2 mW at 115 MHz | +0.170 ns | +0.052 ns | all |
 
 Release 1.1 recovered area and power from 1.0 without removing any
 function (specification, section 2.1). Release 1.2 corrects the background
-colour, which 1.0 and 1.1 took live from the register, so that a write while
-the display ran gave one line two backgrounds. It keeps the 1.1 outline
-(specification, sections 2.3 and 8.1). Release 1.3 changes Metal1 to
-Metal4 and Via1 to Via3 of 1.2, and nothing else (specification, section
-2.4, integration notes, section 9).
+colour, which 1.0 and 1.1 took live from the register. Release 1.3 changes
+Metal1 to Metal4 and Via1 to Via3 of 1.2 so that a line start waits for an
+engine reset (specification, section 2.4). Release 2.0 carries that rule
+and a display disable that lets the panel's line finish in its RTL, and
+runs the core clock 12% faster on the same outline (specification, section
+2.5). Each power figure is at the core clock of its row.
 
 Power on the reference workload at the typical corner splits as follows
-(sign-off's power check; pads draw the same in all four):
+(sign-off's power check; 1.0 to 1.3 at 103 MHz, 2.0 at 115 MHz):
 
-| Part | 1.0 (W4) | 1.1 (W7) | 1.2 (W8) | 1.3 (W9) |
-|---|---|---|---|---|
-| Clock tree | 21.2 mW | 14.1 mW | 14.0 mW | 14.0 mW |
-| Registers | 36.2 mW | 27.8 mW | 27.7 mW | 27.7 mW |
-| Combinational | 2.7 mW | 2.6 mW | 2.5 mW | 2.5 mW |
-| Macros | 3.6 mW | 3.6 mW | 3.6 mW | 3.6 mW |
-| Pads | 15.4 mW | 15.4 mW | 15.4 mW | 15.4 mW |
+| Part | 1.0 (W4) | 1.1 (W7) | 1.2 (W8) | 1.3 (W9) | 2.0 (R16) |
+|---|---|---|---|---|---|
+| Clock tree | 21.2 mW | 14.1 mW | 14.0 mW | 14.0 mW | 16.1 mW |
+| Registers | 36.2 mW | 27.8 mW | 27.7 mW | 27.7 mW | 30.8 mW |
+| Combinational | 2.7 mW | 2.6 mW | 2.5 mW | 2.5 mW | 2.6 mW |
+| Macros | 3.6 mW | 3.6 mW | 3.6 mW | 3.6 mW | 3.3 mW |
+| Pads | 15.4 mW | 15.4 mW | 15.4 mW | 15.4 mW | 15.4 mW |
 
 ## Targets and results
 
-The measured column is that of release 1.3, from run W9 unless named.
+The requirements' targets are set beside the grade of release 2.0 in the
+following table. The 1.3 column is run W9 at 103 MHz, the 2.0 column runs
+R15 and R16 at 115 MHz, unless a cell names another run.
 
-| Target (requirements) | Required | Measured | Run |
+| Target (requirements) | Required | 1.3 at 103 MHz (W9) | 2.0 at 115 MHz (R15) |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 9.708 ns, 0.3 ns uncertainty | worst setup slack +0.313 ns at the `irq` output; inside the core +0.558 ns (func and bist; `u_issue.group_cov` into the coverage share's product) | W9 |
-| Hold, slow and fast | 0.05 ns uncertainty | worst hold slack +0.054 ns at fast (BIST sequencer, `ctl_read` into the shared two-port read register); SRAM inputs at least +0.097 ns | W9 |
-| Line deadline, reference workload | at most 3,260 core cycles; goal 2,934 | 2,038 cycles on the busiest line (2,032 at 1.0) | W9 (bench test=workload) |
-| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met in every mode and corner | W9 |
-| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met in every corner | W9 |
-| Standard cells | about 31,000 (first estimate); corrected plan about 44,000 at synthesis, 46,400 by unit (specification, section 2); goal 44,600 | 44,069 at synthesis of the 1.3 RTL (44,089 for 1.2), 46,454 by unit (1.2) | W9, U4 |
-| Utilization over core less keep-out | 52% | 50.7% in the final layout (1.1 outline, core rounded up to whole rows and sites) | W9 own check |
-| Core and die | square, fixed at RTL freeze | core 2,177.28 um, die 2,878.82 um (8.288 mm2; locked bound 8.288, the 1.1 outline) | W9 |
-| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | W9 own check |
-| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | W9 own check, routing |
-| Static IR drop | 3% per rail | VDD 0.46%, VSS 0.35% | W9 |
-| DC electromigration, grid and supply pads | within limits | worst grid piece at 24.5% of its limit; pads at most 16.3 mA | W9 own check |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations, 243 wide parts | W9 own check |
-| BIST closed at 103 MHz | bist mode | met; March C- on all 11 macros over SPI in 10,256 core cycles | W9 |
-| Scan chains balanced | within 2% | 1,868 to 1,871 flops (0.16%), flushed with 0 wrong bits | W9 own checks |
-| Seal ring and fill | included | included | W9 |
-| DRC and LVS | clean, no waiver | DRC deck 0 markers; LVS 25 of 25; the kit's extra rules 0 violations on the 1.1, 1.2 and 1.3 GDS | W9, X1, X2, X3 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches (1.3 testbench copy, as a release counts) | W9 |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 with the top testbench alone, as a release counts; 30 of 30, 17 of 20 with the access bench's five runs as well (1.2) | W9, M3 |
-| Metal-only revision (1.3) | no cell added, removed, moved or resized; base layers, placement, pins and clock tree of 1.2 | 0 added, removed, moved, resized; 43 nets rerouted (goal 43); layers from Via4 up and every layer outside the masks equal to 1.2, fill included | W9 (frozen, own check mask-xor) |
-| Touched paths (1.3) | no slack below 1.2's worst (+0.313 / +0.054 ns) | lowest on a touched net +1.418 ns setup at slow, +0.212 ns hold at fast | W9 (`make eco-paths`) |
-| Line start after an engine reset (1.3) | interface section 10.4 | every case of the scanout bench, the top bench and the access bench, and the delay simulation at three corners, pass on 1.3 and fail on 1.2 | W9, D5 |
+| Core clock, setup at slow with 5% OCV and 0.3 ns uncertainty | 9.708 ns (103 MHz); grade goal 8.696 ns (115 MHz) | 9.708 ns: worst +0.313 ns at `irq`, +0.558 ns inside the core | 8.696 ns: worst +0.170 ns at `irq` (early clock branch), +0.326 ns inside the core (`u_share` into a coverage lane) |
+| Hold, slow and fast, 0.05 ns uncertainty | met | +0.054 ns at fast | +0.052 ns at fast (blend lane into a line buffer's B_DIN) |
+| Line deadline, reference workload | at most 3,260 core cycles; goal 2,934 | 2,038 cycles | 2,034 cycles at 8.696 ns (bench test=workload), of 3,646 in a line |
+| SPI input / output delay against SCLK | 13 ns / 15 ns, 5 pF on `spi_io` | met | met in every mode and corner |
+| RGB and syncs against `lcd_pclk` | 13.5 ns, 10 pF | met | met in every corner |
+| `irq` output | 20% of the period, 10 pF | +0.313 ns | +0.170 ns |
+| Standard cells | about 31,000 (first estimate); corrected plan about 44,000 (specification, section 2); goal 44,600 | 44,069 | 44,034 |
+| Utilization over core less keep-out | 52% | 50.7% | 50.8% (own check) |
+| Core and die | square, the 1.1 outline | core 2,177.28 um, die 2,878.82 um (8.288 mm2) | the same outline |
+| Keep-out 300 x 300 um, southwest | placement and Metal1-Metal5 blockage | held | held (own check) |
+| Signal and power layers | Metal1-Metal5; Metal5, TopMetal1-2 | held | held (own check, routing) |
+| Static IR drop | 3% per rail | 0.46% | 0.53% (R16) |
+| DC electromigration, grid and supply pads | within limits | worst piece at 24.5% | worst piece at 28.1%, pads at most 18.0 mA (own check) |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 0 violations | 0 violations, 243 wide parts |
+| BIST at speed | bist mode closed | 103 MHz: met; March C- over SPI on all 11 macros | 115 MHz: met; march test over SPI on the final netlist at 8.696 ns, every macro clean and each stuck bit caught on its own macro (20 runs); BIST read from the BIST clock +0.092 ns |
+| Scan chains balanced | within 2% | 1,868 to 1,871 flops | 1,877 to 1,880 flops (0.16%), the 32 spare flops included, flushed with 0 wrong bits |
+| Seal ring and fill | included | included | included |
+| DRC and LVS | clean, no waiver | 0 markers; LVS 25 of 25; extra rules 0 (X3) | 0 markers (release deck); LVS 25 of 25; the kit's extra rules not run on 2.0 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | not measured: open with the locked `soft_resets` run |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 | not measured: open with the locked `soft_resets` run |
+| Chip-select reset race | margin at every corner | 0.491 ns at fast | 0.688 ns at fast (own check) |
 
 ## Closed and open
+
+Closed in 2.0:
+
+- The 1.3 line-start rule is part of the RTL (`scanout_read`), and its
+  register `start_held` is an ordinary flop on a chain. The nine engine
+  tests of the scanout unit bench run in `make unit`, and the pin-level
+  case that 1.3 had put into the top testbench is a run of the access
+  bench, `reset_token`, which fails on the 1.2 RTL and passes on 2.0 at
+  both periods (run B3, `runs/bench_2_0.rst`).
+- Interface section 8.2: a DISPLAY_EN write of 0 let DISPLAY_ACTIVE fall
+  within the line, so the panel saw a cut-off line. The RTL was wrong, and
+  the pixel side now finishes its line through a new synchronized request;
+  the scanout bench's `disable` test fails on the old RTL and passes now.
+  CLEAR_BUSY of a display start is 201 cycles, one to take the pass up and
+  200 to write; the text was wrong and now says 201, and the bench holds
+  every start pass to 201 (run B4, `runs/display_enable.rst`).
+- A trial at 8.696 ns (run T1, `runs/trial_2_0.rst`) gave the worst path
+  of every unit and path group beside the 1.3 layout: every path inside the
+  core met, and only `irq` missed, by 0.819 ns. No RTL change was needed
+  for timing. The plan (specification, section 2.5) was reviewed before
+  its layout work by one fresh review (design review, section 5, RV-1 to
+  RV-10), which changed the `irq` fix and added the spare-flop chains, the
+  bench periods and the BIST clock check's period.
+- The `irq` register takes its clock from a branch of its own, tapped
+  near the clock pad, with buf_16 repeaters on wires of twice the width and
+  spacing, and is a flop of twice the drive: +0.170 ns at the output. It
+  is listed in the sign-off configuration as a register clocked apart for
+  its pin.
+- The macros' BIST clock pins aim at their functional clock pins, and the
+  own check `make bist-clock` takes the period from the constraints and
+  fails where a report's capture edge differs from it.
+- The 328 spare cells are placed again, and the 32 spare flops, all scan
+  flops, are on the chains (integration notes, section 8).
+- The ECO on the routed database repairs hold at every register input in
+  every mode, which cleared a shift-mode miss at a scan input from a pad.
+- A new own check, `make sram-capture`, holds each of the 416 port A read
+  bits to a capture register reached through buffers alone, with a fault
+  that puts a gate in one.
+- The locked testbench runs at 8.696 ns (design bench) and at 9.708 ns
+  (an extra bench), and the access bench at both; the own benches take
+  `+period_ns` with 8.696 ns by default. Power is measured on the
+  workload at 8.696 ns: 68.2 mW (R16).
+- The flow's settings say for each stage why they stand at 8.696 ns
+  (`flow/config.mk`), and the specification, the interface specification,
+  the test-mode note and the integration notes are brought to the 2.0
+  grade with the 103 MHz figures beside them. The pad list of R15 equals
+  that of 1.3 in every row.
+
+Release 1.3's own targets (`make eco-*`, `signoff/adak_dle_rev13.toml`,
+the mask comparison) stand at a7620ad and left the tree with the 2.0 work.
 
 Closed in 1.3:
 
@@ -201,67 +255,57 @@ the supply grid (`doc/images/adak_dle_routed.png`).
 
 Open, and listed with their reasons:
 
-- **Size**: 44,069 cells at synthesis of the 1.3 RTL (44,089 for 1.2)
-  against the requirements' estimate of about 31,000, 1.42 times it. The
-  plan corrected from the synthesis by unit (specification, section 2) is
-  about 44,000 at flat synthesis, which the design meets, and the goal of
-  44,600 (15% under 1.0) is met by 531 cells. The fetch unit and the blend
-  lanes hold most of the difference from the first estimate, which left out
-  their queues, pipeline registers and exact rounding products.
+- **Release 2.0 sign-off**: SIGNOFF OPEN, not PASS. The locked
+  testbench's `soft_resets` run (`tb/adak_dle_tb.sv`, its engine reset of
+  40 us) asks for a line shown as CLEAR_COLOR, which the 1.3 rule of
+  interface section 10.4 no longer gives where the reset spans a start
+  token alone; it fails on seed 7 at 8.696 and 9.708 ns, and on 5 of 9
+  seeds tried. It stays in and is listed in `signoff/pending`, with the
+  coverage, mutant and gate-level rows that follow from it. The 1.3
+  release judged the same rule with its own copy of the testbench, whose
+  reset was 70 us. As long as the row stands, 2.0 has no coverage or
+  mutant figure and cannot pass `--release`.
+- **Release 2.0 hand-off**: the delay simulation at 8.696 ns (BIST, scan
+  shift and capture, workload lines), the hand-off views of the release
+  commit and the kit's extra DRC rules on the 2.0 GDS (over five hours on
+  one core) have not been run on the 2.0 layout.
+- **BIST clock margin**: the list macro's BIST clock pin still arrives
+  0.82 ns after its functional pin, which leaves the BIST read from the
+  BIST clock +0.092 ns at the slow corner (`make bist-clock`).
+- **Size**: 44,034 cells at synthesis of the 2.0 RTL against the
+  requirements' estimate of about 31,000, 1.42 times it. The plan corrected
+  from the synthesis by unit (specification, section 2) is about 44,000,
+  and the goal of 44,600 is met by 566 cells.
 - **Mutants**: the release runs of 1.2 (W8) and 1.3 (W9) kill 28 of 30
-  general and 15 of 20 control mutants, above the check's bars but below
-  1.0's 30 and 16 and 1.1's 29 and 15, because a release counts the top
-  testbench alone. With the
-  access bench's five runs, the check kills 30 of 30 and 17 of 20 (run M3):
-  the list collar's fail flag held at 0 and a host list write that captures
-  a read answer are now caught at the pins, by a BIST run with stuck macro
-  bits and by reads with the core clock stopped. Of the three survivors,
-  93 is proved equal to the RTL at its unit (`make mutant-proofs`, run
-  Q1). Mutants 95 and 106 differ at their units' outputs, and the blend
-  path unit bench catches both (95 as it stood, 106 since its port A hold
-  check). Whether either can change the pins is not decided: a proof
-  around the whole core reached only 24 core clocks from reset in an hour
-  and was stopped undecided (run Q2, `runs/mutant_survivors.rst`).
+  general and 15 of 20 control mutants, below 1.0's 30 and 16; with the
+  access bench the check killed 30 of 30 and 17 of 20 (run M3). Of the
+  three survivors, 93 is proved equal to the RTL at its unit (run Q1), and
+  95 and 106, caught by the blend path unit bench, are undecided at the
+  pins (run Q2, `runs/mutant_survivors.rst`). 2.0 has no figure of its own
+  (see above).
 - **Host path bench**: its first-access case fails on 7 of 40 seeds (not
-  on seed 1, which `make unit` runs), on 1.0, 1.1 and 1.2 alike. It was
-  written to a sentence of the interface (section 10.2) that contradicted
-  the core-ready rule of its section 3.3, which the RTL follows. The
-  sentence is corrected and a case for the corrected text passes on all 40
-  seeds; the old case stays as written.
+  on seed 1, which `make unit` runs), on 1.0 to 1.2 alike. It was written to
+  a sentence of the interface (section 10.2) that contradicted the
+  core-ready rule of its section 3.3, which the RTL follows; the sentence
+  is corrected and a case for the corrected text passes on all 40 seeds.
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
-  line primitive holds the hit test 30 cycles against 18 at 1.0. A list of
-  300 one-pixel lines on one row takes 9,026 cycles against 5,433; the
-  bound of section 5.2 covers it.
-- **Delay simulation**: the BIST, a short display case, a scan shift
-  through every chain and one capture pulse run on the final netlist with
-  each corner's SDF and the cell models' timing checks (`make delay-sim`,
-  runs D2 and D3, all corners pass). The reference workload, with
-  blending, bitmap texels and antialiased coverage, runs on lines 0 to 7
-  at the shortest panel timing (H_TOTAL 803) and matches the reference
-  model at every pixel and corner (run D4). The workload at the reset
-  panel timing, reset and at-speed patterns in test mode were not
-  simulated with delays, and a macro clock several nanoseconds late is
-  seen by neither the BIST nor the timing checks (`runs/delay_sim.rst`).
+  list of 300 one-pixel lines on one row takes 9,026 cycles against 5,433
+  at 1.0; the bound of section 5.2 covers it.
+- **Display disable**: a disable now completes only while `clk_pix` runs
+  (SCANOUT_RESET still stops at once without it), a write in the last 4
+  pixel clocks of a line may let the next line be sent, which is documented
+  and not tested, and the scanout bench's panel tracker cannot follow the
+  shortest legal line of 803 clocks, so its short-line cases use 806
+  (`runs/display_enable.rst`).
+- **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
+  8.696 ns some of them wait longer than they say; they check the same
+  outcomes (`runs/bench_2_0.rst`).
 - **Hand-off views of 1.2's release commit**: `make handoff` at 64715c3
-  extracts with the kit's open-source rules, so the 1.2 views of that
-  commit are wrong for timing. The views of 1.3 are written at its own
-  commit with sign-off's rules. Neither set of rules was compared with a
-  field solver.
-- **Spare flop off the chains**: the register of the 1.3 change is a plain
-  spare flip-flop on no scan chain, so scan cannot load or observe it, and
-  its logic is covered by the functional tests alone (doc/test_mode.rst,
-  section 2).
-- **Masks**: the new wiring of 1.3 keeps to Metal1 to Metal3, but the
-  router moves the wires of 13 neighbouring nets to make way, and Metal4
-  changes on 5 nets (four neighbours, and the stop net, whose kept wire
-  lost one Via3), so the revision changes seven masks rather than five. A route that held the
-  other nets' wires in place was not found with the router's commands.
-- **DISPLAY_EN going to 0**: the scanout unit bench saw DISPLAY_ACTIVE fall
-  within 200 core cycles of a write early in a line, where interface
-  section 8.2 says that the pixel side finishes the current line. This was
-  seen on 1.2 as on 1.3 and has not been examined. The same bench measures
-  CLEAR_BUSY high for 201 core cycles after an enable, where section 8.2
-  gives 200, on both releases.
+  extracts with the kit's open-source rules, so those views are wrong for
+  timing. Neither set of rules was compared with a field solver.
+- **Masks of 1.3**: the 1.3 revision changed seven masks rather than five,
+  because the router moved wires of 13 neighbouring nets.
+
 ## Repository
 
 | Path | Content |
@@ -272,7 +316,6 @@ Open, and listed with their reasons:
 | `tb/` | Self-checking top-level testbench (twelve runs) |
 | `tests/` | Unit benches, a second top-level bench (`tests/top`) and the benches of the project's own checks |
 | `flow/` | Constraints, layout flow settings and hook scripts |
-| `eco/` | Release 1.3: the RTL and test patches, the change on spare cells, the revised GDS, its make include and design file |
 | `scripts/` | The project's own checks and the pad-list writer |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -288,39 +331,26 @@ design and is not part of this repository.
 
 The test command is `.ci/run`. It installs the plain packages it needs and
 runs `make ci` from an empty home folder: the function checks of `signoff`
-(design, bench, coverage, mutants), the unit benches, synthesis and
-placement with the floorplan and scan check, the equivalence proof of the
-placed netlist against the RTL, the early sign-off of the placed design,
-the lock, design and bench checks of release 1.3 on its patched sources
-with its scanout bench on the 1.3 and the 1.2 RTL (`make eco-ci`), and
+(design, bench, coverage, mutants, which end OPEN on the listed
+`soft_resets` row), the unit benches, synthesis and placement at 8.696 ns
+with the floorplan and scan check, the equivalence proof of the placed
+netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails). It passed at 49acd85 in 22 minutes, beside the release
-run; the commits after it change only the sign-off record and the
-documents.
+undecided proof fails).
 
-`make signoff` rebuilds everything from the checkout. For release 1.2:
-synthesis, the layout to a routed database, the ECO stage, the final DEF
-and GDS with seal ring and fill, then every check of the sign-off command
-on that layout (`signoff/adak_dle.toml`), then the project's own checks on
-the same layout and its netlist. For release 1.3: the patched sources
-(`make eco-src`, a copy of `rtl/`, `tb/`, `model/`, `tests/` and `scripts/`
-under `build/eco/src` with every `eco/*.patch` applied), their synthesis
-(`make eco-synth`), the change on the 1.2 final database
-(`make eco-layout`), its hand-off views (`make eco-handoff`), the sign-off
-command under the release bars (`signoff/adak_dle_rev13.toml`) and the own
-checks on the revised layout, with the comparison of the two GDS files
-outside the masks (`make eco-own-checks`). It fails if any part fails. To
-sign off 1.2 alone, run `make signoff` at 64715c3. At a7620ad, `make eco`
-builds the 1.2 layout and `make eco-layout` the 1.3 one. Other targets: `make eco` (the layout up to the final GDS),
-`make handoff` (GDS, LEF, Liberty, SPEF and an SDF for the functional and
-the test mode per corner, netlists, one SDC a mode), `make own-checks`, `make delay-sim` (the final netlist with each corner's
-SDF, functional, workload and scan cases), `make pad-list`, `make drc-extra` (the kit's extra
-DRC rules alone, over five hours on one core for the longest part), `make synth-units`
-(the synthesis by unit), and for 1.3 `make eco-unit` and `make
-eco-unit-base` (the patched scanout bench on the 1.3 and the 1.2 RTL),
-`make eco-delay-sim` (the engine reset case with each corner's SDF),
-`make eco-paths` (slack of the touched nets, 1.2 beside 1.3), `make
-mask-xor` and `make eco-drc-extra`. `build/` holds every result and
-is never committed.
+`make signoff` rebuilds release 2.0 from the checkout: synthesis, the
+layout to a routed database, the ECO stage, the final DEF and GDS with seal
+ring and fill, the hand-off parasitics, then every check of the sign-off
+command on that layout (`signoff/adak_dle.toml`), then the project's own
+checks on the same layout and its netlist. It fails if either part fails.
+Other targets: `make eco` (the layout up to the final GDS), `make handoff`
+(GDS, LEF, Liberty, SPEF and an SDF for the functional and the test mode
+per corner, netlists, one SDC a mode), `make own-checks`, `make delay-sim`
+(the final netlist with each corner's SDF, functional, workload and scan
+cases), `make pad-list`, `make drc-extra` (the kit's extra DRC rules alone,
+over five hours on one core), `make synth-units` (the synthesis by unit)
+and `make layout_images`. `scripts/report_path_groups.tcl` and
+`scripts/path_groups.py` give the worst slack by unit and path group of a
+layout. `build/` holds every result and is never committed.
