@@ -138,3 +138,21 @@ cover the rule at both periods (``runs/bench_2_0.rst``).
 R15's record check failed on the recorded 1.3 figures (the period among
 them), as it must before a 2.0 record exists. The delay simulation, the
 hand-off views and the kit's extra DRC rules were not run on R15.
+
+5 Run W10 from a Clean Checkout
+===============================
+
+Run W10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit a9965db with an empty ``build/``, in 74 minutes of wall time. Its
+final DEF equals R15's byte for byte (MD5 061c4a99...), and its GDS differs
+in its bytes, which was not looked into further. The command ended::
+
+   SIGNOFF OPEN adak_dle (not signed off): 25 passed; open: bench, coverage,
+   mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, record
+
+Every check passed with R15's and R16's figures, faults 10 of 10 and goals
+7 of 7 among them, and the four open checks are those of section 4. Its 17
+figures are written to ``runs/signoff.csv``. The lock was not applicable in
+the clone, which holds no lock to compare; in the working checkout ``signoff
+lock`` passes. Every own check passed on W10's layout. The run was not made
+under ``--release``, which nothing open may pass.

@@ -95,6 +95,7 @@ T1     80a20d5     global route    -0.819           -0.819   -           -      
 R15    4997c66     sign-off        +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
 R16    472e60f     sign-off,       -                -        -           -         -      0.922        release_2_0
                    partial
+W10    a9965db     sign-off        +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -126,7 +127,8 @@ DRC rules on E5's GDS of 1.3, which equals W9's. T1 took the 1.3 RTL with the co
 its figures are estimates from the routes. R15 is ``make signoff`` on the
 working build of the named commit, the first layout of release 2.0, and R16
 repeated seven of its checks with ``--only`` on R15's layout at the named
-commit. B3 ran both top-level
+commit. W10 is ``make signoff`` with ``--record`` from a clean checkout of
+the named commit, which rebuilt R15's final DEF byte for byte. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
