@@ -27,11 +27,14 @@ CLEAR_COLOR after a 40 us engine reset, which the line-start rule of
 release 1.3 (interface specification, section 10.4) no longer gives on its
 seed, and because coverage, mutants and the gate-level runs need every run
 to pass, those three stand open with it. The verdict is therefore SIGNOFF
-OPEN, and no release run under `--release` can pass. The run that rebuilds
-2.0 from a clean checkout is W10 (`runs/release_2_0.rst`).
+OPEN, and no release run under `--release` can pass. Run W10, `make
+signoff --record` from a clean checkout of commit a9965db with an empty
+`build/`, rebuilt R15's final DEF byte for byte and ended SIGNOFF OPEN with
+25 checks passed, the same four open, and every own check passed
+(`runs/release_2_0.rst`).
 
-The figures below come from run R15 (and R16 for power) unless a row names
-another run. `runs/runs.rst` lists every run.
+The figures below come from runs R15 and R16, which W10 repeated, unless a
+row names another run. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -338,7 +341,9 @@ netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails).
+undecided proof fails). It passed at 01370da in 21 minutes; the commits
+after it change comments of the flow settings, a comment of the sign-off
+configuration, the documents and the run records.
 
 `make signoff` rebuilds release 2.0 from the checkout: synthesis, the
 layout to a routed database, the ECO stage, the final DEF and GDS with seal
