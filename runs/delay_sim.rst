@@ -787,3 +787,51 @@ Replayed log whole                        pass    as the slow 1.3 run
   joins the copied trees there.
 * The items of section 6 that still apply, among them on-chip variation and
   crosstalk, which the SDF does not hold.
+
+12 Release 2.0 at 8.696 ns (D6)
+===============================
+
+Run D6 is ``make delay-sim DELAY_CORNERS="slow typ fast"`` in the build of
+run W10 (commit a9965db), on the final netlist and the hand-off SDF of each
+corner written there, with every case of the script. The benches take the
+release's core clock of 8.696 ns by default, and every functional case
+reported that period. The scan cases clock ``clk_core`` at the 40 ns test
+period. All 25 runs passed in 537 s of wall time, three at a time. The
+tables below are the script's own summary, cut to the columns that decide.
+
+.. code-block:: text
+
+   Corner  Case         Result  BIST cycles Violations By design   SPI out (ns)
+   slow    clean        pass          10256          0         0    2.473-6.508
+   slow    stuck_2a     pass          10256          0         0    2.473-6.508
+   slow    stuck_9b     pass          10256          0         0    2.473-6.508
+   slow    display      pass              -          0        15    2.473-6.508
+   slow    workload     pass              -          0       475    2.473-6.508
+   slow    engine_reset pass              -          0        73    2.473-6.508
+   typ     (all six)    pass          10256          0    0 to 236  1.539-3.932
+   fast    (all six)    pass          10256          0    0 to 130  0.997-2.616
+
+   Corner  Result  Pixels  Wrong Line cycles
+   slow    pass      6400      0        2033
+   typ     pass      6400      0        2033
+   fast    pass      6400      0        2033
+
+   Corner  Case     Result  Cycles Compared  Wrong Violations
+   slow    shift    pass      7601    22857      0          0
+   slow    capture  pass      3769     6967      0          0
+   typ     shift    pass      7601    22857      0          0
+   typ     capture  pass      3769     6967      0          0
+   fast    shift    pass      7601    22857      0          0
+   fast    capture  pass      3769     6967      0          0
+
+The BIST (March C- on all 11 macros, clean and with a stuck bit in bitmap
+bank 1 and in line buffer 1 lane 2) finished in 10,256 core cycles at every
+corner, as at 9.708 ns, and the stuck bits were reported on their own
+macros. The workload's lines 0 to 7 matched the reference model at every
+pixel, with a longest line of 2,033 core cycles; the engine-reset case held
+its three lines and drew them as the model gives. Every shift flushed all
+four chains, the 32 spare flops included, with 0 wrong bits, and the capture
+pulse compared 6,967 bits with 0 wrong. The violations by design are of the
+kinds of section 1 (synchronizer first stages and the head register of the
+host write FIFO). The workload at the reset panel timing and at-speed scan
+patterns were not simulated, as for 1.2.

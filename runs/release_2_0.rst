@@ -156,3 +156,11 @@ figures are written to ``runs/signoff.csv``. The lock was not applicable in
 the clone, which holds no lock to compare; in the working checkout ``signoff
 lock`` passes. Every own check passed on W10's layout. The run was not made
 under ``--release``, which nothing open may pass.
+
+The hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDF of each
+corner, and one SDC a mode with clk_core at 8.696 ns) were written by ``make
+handoff`` in W10's build at a9965db. On them run D6 simulated the final
+netlist with each corner's SDF at 8.696 ns: the BIST clean and with stuck
+bits, a display case, the workload's first eight lines, the engine reset
+across a token, and scan shift and capture, all 25 runs passing
+(``runs/delay_sim.rst``, section 12).

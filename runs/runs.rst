@@ -96,6 +96,7 @@ R15    4997c66     sign-off        +0.170 SO        0        +0.052 SO   -      
 R16    472e60f     sign-off,       -                -        -           -         -      0.922        release_2_0
                    partial
 W10    a9965db     sign-off        +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
+D6     a9965db     delay sim       -                -        -           -         -      -            delay_sim
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -128,7 +129,8 @@ its figures are estimates from the routes. R15 is ``make signoff`` on the
 working build of the named commit, the first layout of release 2.0, and R16
 repeated seven of its checks with ``--only`` on R15's layout at the named
 commit. W10 is ``make signoff`` with ``--record`` from a clean checkout of
-the named commit, which rebuilt R15's final DEF byte for byte. B3 ran both top-level
+the named commit, which rebuilt R15's final DEF byte for byte. D6 ran ``make delay-sim`` at three
+corners in W10's build, on the hand-off netlist and SDF written there. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``

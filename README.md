@@ -147,6 +147,12 @@ Closed in 2.0:
   (an extra bench), and the access bench at both; the own benches take
   `+period_ns` with 8.696 ns by default. Power is measured on the
   workload at 8.696 ns: 68.2 mW (R16).
+- The hand-off views are written at a9965db in W10's build, the SDC of
+  each mode with clk_core at 8.696 ns, and the delay simulation of the
+  final netlist with each corner's SDF passed all 25 runs at 8.696 ns at
+  slow, typical and fast: the BIST clean and with stuck bits, a display
+  case, the workload's first eight lines, the engine reset across a token,
+  and scan shift and capture through every chain (run D6).
 - The flow's settings say for each stage why they stand at 8.696 ns
   (`flow/config.mk`), and the specification, the interface specification,
   the test-mode note and the integration notes are brought to the 2.0
@@ -268,10 +274,9 @@ Open, and listed with their reasons:
   release judged the same rule with its own copy of the testbench, whose
   reset was 70 us. As long as the row stands, 2.0 has no coverage or
   mutant figure and cannot pass `--release`.
-- **Release 2.0 hand-off**: the delay simulation at 8.696 ns (BIST, scan
-  shift and capture, workload lines), the hand-off views of the release
-  commit and the kit's extra DRC rules on the 2.0 GDS (over five hours on
-  one core) have not been run on the 2.0 layout.
+- **Extra DRC rules on 2.0**: the kit's extra DRC rules (over five hours on
+  one core) were started on R15's GDS and had not ended when these records
+  were written, so they have no result on the 2.0 layout.
 - **BIST clock margin**: the list macro's BIST clock pin still arrives
   0.82 ns after its functional pin, which leaves the BIST read from the
   BIST clock +0.092 ns at the slow corner (`make bist-clock`).
