@@ -671,3 +671,171 @@ layout of run R15 and, for RV-5, after it. The runs are recorded in
    * - RV-10
      - None.
      - none
+
+6 Review of the Release 2.0 Display Disable
+===========================================
+
+The display disable of release 2.0 (Adak-DLE Interface Specification,
+section 8.2) was reviewed after the 2.0 layout, against the frozen RTL. The
+reviewer had the requirements, the interface sections on the registers, the
+panel timing and the resets, the specification sections on the scanout and
+the crossings, the scanout RTL with the change, the scanout unit bench and
+the record of the change, and worked each case in core and pixel cycles. The
+only simulations were of a scratch copy of the scanout unit bench, built with
+Verilator 5.046 as ``make unit`` builds it (two threads), at a core period of
+8.696 ns, seed 1 and a pixel period of 30.1135 ns. Three observation tests
+were added to the copy and print what they see, with the panel monitor off.
+The first wrote DISPLAY_EN to 0 at 35 points in the last 7 pixel clocks of a
+line of 1,056 clocks (five phases each) and at 14 points in the last 14
+pixel clocks of a line of 806. The second stopped ``clk_pix`` during the
+finishing line. The third wrote the bit 0 to 15 core cycles after the core
+side released the pixel side. The bench's own tests, the top testbench, the
+register block, synthesis and timing were not run.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DD-1
+     - ``clk_pix`` stops during the finishing line, or right after the
+       disable write. The integration notes ask for ``clk_pix`` only while
+       the display is enabled and during BIST, so a board may stop it as
+       soon as DISPLAY_EN is 0. The pixel side then never reaches its line
+       end. In the scratch bench, after 10 line periods without
+       ``clk_pix`` DISPLAY_ACTIVE was still 1, the core side stayed in
+       SEQ_RUN with ``pix_finish`` at 1, and an enable written then had no
+       effect after 1,000 core cycles. While DISPLAY_ACTIVE is 1 every
+       timing register write is refused with HOST_ERR. BIST and a
+       SCANOUT_RESET pulse still stop the scanout (2 cycles of reset gave
+       DISPLAY_ACTIVE 0 within 10 cycles, and an enable after ``clk_pix``
+       restarted worked). Release 1.3 completed a disable without
+       ``clk_pix``.
+     - moderate
+     - None in the RTL. Interface section 8.2 states the need, but the
+       clock rule of the integration notes must say that ``clk_pix`` runs
+       until DISPLAY_ACTIVE is 0 after a disable, and that a host which
+       stops it first writes SCANOUT_RESET.
+     - integration notes (clocks), a scanout bench case with ``clk_pix``
+       stopped
+   * - DD-2
+     - The timing registers stay locked until DISPLAY_ACTIVE falls
+       (``timing_locked = display_en | display_active`` in the register
+       block), which is now up to one line after the disable write,
+       31.71 us at the reset timing and 63.4 us when the write falls in the
+       last 4 pixel clocks. In release 1.3 DISPLAY_ACTIVE fell within a few
+       core cycles, so a host that wrote DISPLAY_EN to 0 and then H_TOTAL,
+       H_SYNC, V_TOTAL and V_SYNC in the next transfers (the first at least
+       about 554 ns later) had every write accepted. In 2.0 the writes are dropped and
+       HOST_ERR is set (with its interrupt if enabled), and the next enable
+       runs the old timing. Derived from the RTL, not simulated.
+     - moderate
+     - Interface section 4.3 must tell the host to wait for DISPLAY_ACTIVE
+       at 0 before a timing write, and the note on releases 1.0 to 1.3 in
+       section 8.2 must name the longer wait.
+     - interface sections 4.3 and 8.2, a top-level case of a timing write
+       right after a disable (refused) and after the fall (accepted)
+   * - DD-3
+     - The crossing table of specification section 6.3 has no row for the
+       finish request (``pix_finish`` to ``u_sync_finish``, clk_core to
+       clk_pix), which the sign-off configuration lists. The gate table of
+       section 6.1 lists ``u_cg_scan_rd`` for the scanout read side with
+       the enable "display enabled or BIST". No such gate is in the RTL,
+       and one with that enable would stop the core side that feeds the
+       finishing line.
+     - minor
+     - Add the row (two-flop synchronizer, a level held until the scanout
+       stops) and remove the gate row.
+     - specification sections 6.1 and 6.3
+   * - DD-4
+     - Section 8.2 says that the stopped pixel side holds its counters at
+       h = 0, v = V_TOTAL - 2. The counters stop at h = 0 and the line after
+       the finished one, and 2 to 3 core cycles later the scanout reset
+       sets them to 0. V_TOTAL - 2 is loaded only in the first pixel clock
+       of the next start. Every output is gated by ``running``, so the pins
+       do not show it.
+     - note
+     - Say that the outputs are blank and that the next start begins at
+       h = 0, v = V_TOTAL - 2.
+     - interface section 8.2
+   * - DD-5
+     - The bench's ``disable`` test writes the bit no later than 11 pixel
+       clocks before a line end, so the next-line case of section 8.2, a
+       stopped ``clk_pix`` and a disable at the start of the core side are
+       not checked. A disable 11 core cycles after the release (the core
+       side just in SEQ_RUN) made the bench's start model report 200 times
+       "clear write before the first clear pass". The model takes every
+       cycle with DISPLAY_EN at 0 as a stop, while the RTL runs the
+       start's clear pass of 201 cycles to its end during the finishing
+       line, which lasts at least 24 us.
+     - minor
+     - None in the RTL. The bench model and these cases are added after
+       the freeze.
+     - scanout unit bench, ``disable`` test
+
+The cases that held are the following.
+
+* Disable near the line end. Where ``pix_finish`` rose by the counter's
+  h = H_TOTAL - 3 the line was the last sent, and from H_TOTAL - 2 on the
+  next line was sent as well, at both line lengths. The outputs lag the counters by one pixel
+  clock, so the window is 3 pixel clocks at the pins plus the cycle that
+  sets ``pix_finish``, inside the 4 of section 8.2. No case raised
+  UNDERRUN.
+* DISPLAY_ACTIVE fall. In the 49 cases it was seen 2.03 to 2.96 core cycles
+  after ``running`` fell, sampled at the next core edge, so the fall itself
+  lies up to a cycle earlier. The record's bench measure gives 1.01 to 1.97
+  cycles against the 3 of section 8.2.
+* Next line fed. The token of that line leaves at h = 793 and is taken
+  within about 3 core cycles and one pixel clock, by h = 795. That is 4
+  pixel clocks before the window opens at the shortest line of 803, so the
+  line is read and sent. Its own token is dropped, so no start follows.
+* Disable then enable before the fall. ``pix_finish`` holds ``stop`` at 1
+  whatever DISPLAY_EN is. At the fall ``pix_hold_n`` is low for exactly one
+  core cycle (8.696 ns), since ``pix_seen_running`` is already 0. The pixel
+  reset asserts at once, as for a SCANOUT_RESET pulse of one cycle
+  (section 10.5), and both FIFO pointers are at zero together. The bench's
+  case at h 20 of line 120 shows the whole frame that follows.
+* DISPLAY_EN at 0 with SCANOUT_RESET in one write. ``halt`` wins, the core
+  side leaves SEQ_RUN in the next cycle, ``pix_finish`` is never set and the
+  line is cut as section 10.5 gives. ``eng_abandon`` pulses once.
+* DISPLAY_EN at 0 with ENGINE_RESET in one write. ``eng_abandon`` pulses in
+  the first cycle, and ``start_go`` needs ``stop`` at 0, so no start goes
+  out, as the last row of section 10.4 gives.
+* BIST start or SCANOUT_RESET during the finishing line. ``halt`` takes the
+  core side to SEQ_HOLD at once, and ``pix_finish`` and ``pix_hold_n`` fall
+  on the same edge. The line is cut in mid-line as sections 9 and 10.5
+  allow, and with DISPLAY_EN at 0 no display starts after BIST.
+* Disable before the core side has seen the pixel side start. Written 0 to
+  10 core cycles into SEQ_RELEASE, the core side went back to SEQ_HOLD and
+  the panel showed no vsync clock, with V_SYNC set over line V_TOTAL - 2
+  (520 to 525). From 11 cycles on the core side was in SEQ_RUN and line 523
+  was sent whole with its vsync.
+* UNDERRUN and ``irq``. No token is taken while ``stop`` is 1, including a
+  token in the cycle of the write, so no underrun can be set. 0 UNDERRUN
+  pulses were seen in 49 cases. The engine is abandoned once and started
+  no more, so LINE_CYCLES does not change.
+* Timing write at the fall. The lock opens in the cycle in which
+  DISPLAY_ACTIVE falls, one cycle before ``pix_hold_n`` falls, while the
+  counters are stopped by ``finished`` rather than held in reset. Every use
+  of the timing registers in ``panel_timing`` is gated by ``running``, so
+  no pixel flop takes a changing value.
+* Crossing of ``pix_finish``. It is a register, so it cannot glitch. It
+  rises only in SEQ_RUN and falls only on the edge that drives
+  ``pix_hold_n`` low, or with ``rst_n``, so its fall arrives with the
+  asynchronous reset of ``u_sync_finish`` and is never sampled. That reset
+  is released through the pixel reset synchronizer while ``pix_finish`` is
+  0. The path is bounded at 8.696 ns with the other clk_core to clk_pix
+  paths, and the sign-off configuration names it. The request takes 2 to 3
+  pixel clocks.
+* Scan and test mode. The four new flops are on the chains (7,483 registers
+  and 7,515 chain flops, run R15) and each is reset by ``rst_n`` or by the
+  pixel reset, which the tester drives in test mode. With ``test_mode`` at
+  1 a disable leaves the counters stopped until ``rst_pix_n``, where 1.3
+  left them running, and in both releases the scanout cannot start again.
+  Test mode uses only ``clk_core``, so neither is a fault.
