@@ -839,3 +839,11 @@ The cases that held are the following.
   1 a disable leaves the counters stopped until ``rst_pix_n``, where 1.3
   left them running, and in both releases the scanout cannot start again.
   Test mode uses only ``clk_core``, so neither is a fault.
+
+The text findings DD-1 to DD-4 were fixed in the documents after the review:
+the clock rule of the integration notes (section 2) and the host's wait for
+DISPLAY_ACTIVE before a timing write (interface specification, sections 4.3
+and 8.2), the stopped state of the pixel side (section 8.2 there), and the
+crossing and clock-gate tables of the specification (sections 6.1 and 6.3).
+No RTL changed. The bench cases of DD-1, DD-2 and DD-5 were not written and
+stay open.

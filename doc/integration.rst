@@ -59,8 +59,11 @@ board. The times that follow from core cycles, such as the BIST run time and
 the first transfer after a reset, are given for both frequencies in the
 Adak-DLE Interface Specification, sections 9 and 10.2.
 
-``clk_core`` and ``clk_pix`` must run whenever the display is enabled and
-during BIST. In test mode only ``clk_core`` is used, at 25 MHz for scan shift
+``clk_core`` and ``clk_pix`` must run whenever the display is enabled, after
+a disable until STATUS.DISPLAY_ACTIVE is 0, and during BIST. A disable
+completes only with ``clk_pix`` running, since the pixel side finishes its
+line first; a host that stops ``clk_pix`` sooner writes SCANOUT_RESET
+first (Adak-DLE Interface Specification, sections 8.2 and 10.5). In test mode only ``clk_core`` is used, at 25 MHz for scan shift
 and capture.
 
 Two groups of clock pins inside the core are driven ahead of the register tree

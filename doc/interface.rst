@@ -345,7 +345,10 @@ does not update it. A line of more than 4,095 cycles reads as 4,095.
 
 The timing registers (H_TOTAL, H_SYNC, V_TOTAL, V_SYNC) accept a write only
 while CTRL.DISPLAY_EN and STATUS.DISPLAY_ACTIVE are both 0. Otherwise the
-write is dropped and HOST_ERR is set. The values must satisfy
+write is dropped and HOST_ERR is set. After writing DISPLAY_EN to 0 the host
+must therefore wait for DISPLAY_ACTIVE to read 0, up to one line, or two
+where the write lands in the last 4 pixel clocks of a line (section 8.2),
+before it writes a timing register. The values must satisfy
 800 < H_SYNC.START < H_SYNC.END <= H_TOTAL and
 480 < V_SYNC.START < V_SYNC.END <= V_TOTAL. Other values give an undefined
 panel timing but never stop the chip, and a legal value written later
@@ -617,8 +620,8 @@ starts the engine on line 0, which is the first line shown.
 When DISPLAY_EN is written to 0, the engine abandons its line and the core
 takes no further line token, so no line is started and UNDERRUN is not set.
 The pixel side finishes the current line, pixels and syncs included, and
-then holds its counters at h = 0, v = V_TOTAL - 2 with ``lcd_de`` and the
-colour outputs at 0 and the syncs inactive. A write that takes effect in the
+then stops with ``lcd_de`` and the colour outputs at 0 and the syncs
+inactive. The next enable starts it at h = 0, v = V_TOTAL - 2. A write that takes effect in the
 last 4 pixel clocks of a line can let the pixel side send the next line in
 full before it stops. DISPLAY_ACTIVE stays 1 until the last pixel clock of
 that line starts and falls within 3 core cycles after it, as the scanout
@@ -629,7 +632,9 @@ starts a full frame from the same state.
 
 Releases 1.0 to 1.3 stopped the pixel side as soon as DISPLAY_EN was 0, so
 the panel saw the current line cut short and DISPLAY_ACTIVE fell within a
-few core cycles of the write.
+few core cycles of the write. A host written for them that writes the
+timing registers right after a disable must wait for DISPLAY_ACTIVE on
+release 2.0.
 
 8.3 Line Token
 --------------

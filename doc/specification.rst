@@ -711,14 +711,13 @@ Each BIST clock pin aims at the arrival of its port's functional clock pin,
 because the BIST reads are timed from the functional pin (section 9.2). The
 ``irq`` register takes its clock from an early branch of its own (section
 9.7). Clock gates with a test enable (``dle_clock_gate``) gate
-each lane, the scanout read side and the BIST logic as in the following table.
+each lane and the BIST logic as in the following table.
 
 ==============  ===============================================  ====================================
 Gate            Clock of                                         Enable
 ==============  ===============================================  ====================================
 u_cg_lane_0..3  coverage lane, blend lane, capture registers of  engine running, ENGINE_RESET or BIST
                 the lane's two line-buffer macros
-u_cg_scan_rd    scanout read side                                display enabled or BIST
 u_cg_bist       BIST sequencer and collars                       BIST requested or running
 ==============  ===============================================  ====================================
 
@@ -784,6 +783,11 @@ line number that travels with the line token.
      - clk_pix
      - Display enable and panel timing
      - Synchronized enable, timing registers static while enabled or active
+   * - clk_core
+     - clk_pix
+     - Request to finish the line after a display disable (``pix_finish``)
+     - Level held until the scanout stops, two-flop synchronizer
+       ``u_sync_finish``
    * - clk_pix
      - clk_core
      - Display active

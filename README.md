@@ -300,11 +300,15 @@ Open, and listed with their reasons:
   list of 300 one-pixel lines on one row takes 9,026 cycles against 5,433
   at 1.0; the bound of section 5.2 covers it.
 - **Display disable**: a disable now completes only while `clk_pix` runs
-  (SCANOUT_RESET still stops at once without it), a write in the last 4
-  pixel clocks of a line may let the next line be sent, which is documented
-  and not tested, and the scanout bench's panel tracker cannot follow the
-  shortest legal line of 803 clocks, so its short-line cases use 806
-  (`runs/display_enable.rst`).
+  (SCANOUT_RESET still stops at once without it), and the timing registers
+  stay locked until DISPLAY_ACTIVE falls, up to one line (two near a line
+  end) after the write, where 1.3 let a host write them at once; both are
+  now in the interface specification and the integration notes (design
+  review, section 6, DD-1 and DD-2). No bench case covers a stopped
+  `clk_pix`, a timing write right after a disable, a write in the last 4
+  pixel clocks of a line or a disable as the core side starts (DD-5), and
+  the scanout bench's panel tracker cannot follow the shortest legal line
+  of 803 clocks, so its short-line cases use 806 (`runs/display_enable.rst`).
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
