@@ -14,7 +14,9 @@ the same design on new masks, at 115 MHz.
 
 **Release 1.3 is the signed-off release.** It was signed off by run W9,
 `make signoff` from a clean checkout of commit a7620ad under the release
-bars, with nothing pending (`runs/release_1_3.rst`).
+bars, with nothing pending (`runs/release_1_3.rst`). Its locked files, the
+limits, the testbench and the reference model, are byte for byte those of
+the lock today (compared file by file at the 2.0 landing).
 
 **Release 2.0 (115 MHz, clk_core 8.696 ns) is not signed off.** Its layout
 meets every timing, layout and deck check of the sign-off command at
