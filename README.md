@@ -352,9 +352,8 @@ netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails). It passed at 01370da in 21 minutes; the commits
-after it change comments of the flow settings, a comment of the sign-off
-configuration, the documents and the run records.
+undecided proof fails). It passed at 23597ff in 20 minutes; the commits
+after it change the documents alone.
 
 `make signoff` rebuilds release 2.0 from the checkout: synthesis, the
 layout to a routed database, the ECO stage, the final DEF and GDS with seal
