@@ -106,10 +106,12 @@ module scanout_tb;
   logic        display_en_in;
   logic        scanout_reset_in;
   logic        scanout_stop;
+  logic        scanout_halt;
 
   assign display_en_in    = display_en & ~(stop_planned & stop_disables);
   assign scanout_reset_in = scanout_reset | (stop_planned & ~stop_disables);
   assign scanout_stop     = scanout_reset_in | ~display_en_in | bist_stop_req;
+  assign scanout_halt     = scanout_reset_in | bist_stop_req;
 
   logic        display_active;
   logic        clear_busy;
@@ -217,6 +219,8 @@ module scanout_tb;
   int          run_count       = 0;
   int          last_token_next = -1;
   bit          start_due       = 1'b1;
+  bit          start_open      = 1'b1;
+  bit          start_rise;
   int          start_settle    = 0;
   int          start_samples   = 0;
   bit          stop_seen       = 1'b0;
@@ -269,7 +273,12 @@ module scanout_tb;
         track_v = (track_v == int'(v_total) - 1) ? 0 : track_v + 1;
       end
 
+      // An early estimate can wrap the line before its hsync at the shortest
+      // blank, so a count far below the hsync start goes back a line.
       if (hsync_on && !track_hsync) begin
+        if (track_h < int'(hsync_start) - int'(h_total) / 2) begin
+          track_v = (track_v == 0) ? int'(v_total) - 1 : track_v - 1;
+        end
         if (track_exact && track_h != int'(hsync_start)) begin
           fail($sformatf("hsync at followed h %0d, expected %0d", track_h, hsync_start));
         end
@@ -396,11 +405,15 @@ module scanout_tb;
 
     // start sample
     // A start follows every stop, and its clear pass over both buffers takes
-    // CLEAR_COLOR one cycle before CLEAR_BUSY rises.
-    if (scanout_stop) begin
+    // CLEAR_COLOR one cycle before CLEAR_BUSY rises. The pass of a start is
+    // the first rise after DISPLAY_ACTIVE was 0. A disable lets that pass
+    // run to its end during the finishing line, so only SCANOUT_RESET and
+    // BIST keep the rise from giving the sample.
+    start_rise = start_open && !scanout_halt && clear_busy && !last_clear_busy;
+    if (scanout_halt) begin
       start_due = 1'b1;
       stop_seen = 1'b1;
-    end else if (start_due && clear_busy && !last_clear_busy) begin
+    end else if (start_due && start_rise) begin
       period_color = clear_color;
       period_known = 1'b1;
       start_due    = 1'b0;
@@ -408,6 +421,10 @@ module scanout_tb;
       start_samples++;
     end else if (start_settle > 0) begin
       start_settle--;
+    end
+    if (!display_en_in) begin
+      start_due = 1'b1;
+      stop_seen = 1'b1;
     end
     if (!last_clear_busy && clear_busy) begin
       pass_start_cycle = core_cycle;
@@ -429,7 +446,7 @@ module scanout_tb;
       start_passes++;
       restart_state    = RESTART_NONE;
       restart_pass_end = core_cycle;
-    end else if (restart_state == RESTART_WAIT && !scanout_stop && clear_busy && !last_clear_busy) begin
+    end else if (restart_state == RESTART_WAIT && start_rise) begin
       restart_state = RESTART_PASS;
       if (engine_busy) begin
         fail($sformatf("engine busy on line %0d as the clear pass of the restart starts", engine_line));
@@ -437,6 +454,12 @@ module scanout_tb;
     end
     last_clear_busy = clear_busy;
     last_guard      = token_guard;
+    if (start_rise) begin
+      start_open = 1'b0;
+    end
+    if (!display_active) begin
+      start_open = 1'b1;
+    end
 
     // port A read, capture register one cycle later on the gated clock
     for (int b = 0; b < 2; b++) begin
@@ -657,12 +680,14 @@ module scanout_tb;
     if (engine_reset) begin
       reset_last = core_cycle;
     end
-    if (scanout_stop) begin
+    if (scanout_halt || (scanout_stop && restart_state != RESTART_PASS)) begin
       if (restart_state != RESTART_WAIT) begin
         stop_cycle = core_cycle;
       end
       restart_state = RESTART_WAIT;
-      token_known   = 1'b0;
+    end
+    if (scanout_stop) begin
+      token_known = 1'b0;
     end
   end
 
