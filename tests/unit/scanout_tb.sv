@@ -733,6 +733,7 @@ module scanout_tb;
   localparam int MON_WAIT_BLANK = 1;
   localparam int MON_WAIT_FIRST = 2;
   localparam int MON_CHECK      = 3;
+  localparam int MON_START_LINE = 4;
 
   int monitor_state  = MON_IDLE;
   int monitor_settle = 0;
@@ -747,13 +748,18 @@ module scanout_tb;
   int background_moves = 0;
 
   // A disable under check keeps the monitor on until the end of its line,
-  // which must be sent whole with DISPLAY_ACTIVE still 1.
-  bit      finish_armed   = 1'b0;
-  bit      finish_restart = 1'b0;
-  int      finish_line    = -1;
-  realtime finish_edge    = 0;
-  realtime pix_rise_time  = 0;
-  realtime active_fall    = 0;
+  // which must be sent whole with DISPLAY_ACTIVE still 1. With finish_next
+  // the next line may be sent as well, and the monitor decides at its first
+  // pixel, by which DISPLAY_ACTIVE has fallen if the line before was the
+  // last.
+  bit      finish_armed    = 1'b0;
+  bit      finish_restart  = 1'b0;
+  bit      finish_next     = 1'b0;
+  bit      finish_deciding = 1'b0;
+  int      finish_line     = -1;
+  realtime finish_edge     = 0;
+  realtime pix_rise_time   = 0;
+  realtime active_fall     = 0;
 
   always @(posedge clk_pix) begin
     pix_rise_time = $realtime;
@@ -788,6 +794,16 @@ module scanout_tb;
     blank_run      = 0;
   endtask
 
+  task automatic finish_stop();
+    finish_armed = 1'b0;
+    if (finish_restart) begin
+      monitor_restart();
+    end else begin
+      monitor_state = MON_IDLE;
+      expect_blank  = 1'b1;
+    end
+  endtask
+
   always @(negedge clk_pix) begin
     bit hsync_on;
     bit vsync_on;
@@ -799,6 +815,12 @@ module scanout_tb;
 
     if (out_of_reset && $isunknown({lcd_de, lcd_hsync, lcd_vsync, lcd_r, lcd_g, lcd_b})) begin
       fail("unknown panel output");
+    end
+    if (finish_deciding) begin
+      finish_deciding = 1'b0;
+      if (!display_active) begin
+        finish_stop();
+      end
     end
     if (expect_blank && !blank) begin
       fail("panel not blank while scanout is off");
@@ -827,6 +849,15 @@ module scanout_tb;
           monitor_state = MON_CHECK;
           ref_h         = 0;
           ref_v         = 0;
+        end
+      end
+      MON_START_LINE: begin
+        if (hsync_on && !last_hsync_on) begin
+          monitor_state = MON_CHECK;
+          ref_h         = int'(hsync_start);
+          ref_v         = int'(v_total) - 2;
+        end else if (!blank) begin
+          fail($sformatf("panel not blank ahead of the hsync of line %0d", int'(v_total) - 2));
         end
       end
       default: begin
@@ -889,13 +920,12 @@ module scanout_tb;
       if (ref_h == int'(h_total)) begin
         ref_h = 0;
         if (finish_armed) begin
-          finish_armed = 1'b0;
-          finish_line  = ref_v;
-          if (finish_restart) begin
-            monitor_restart();
+          finish_line = ref_v;
+          if (finish_next) begin
+            finish_next     = 1'b0;
+            finish_deciding = 1'b1;
           end else begin
-            monitor_state = MON_IDLE;
-            expect_blank  = 1'b1;
+            finish_stop();
           end
         end
         ref_v++;
@@ -2127,15 +2157,18 @@ module scanout_tb;
   // blank, and DISPLAY_ACTIVE must fall within three core cycles after the
   // last pixel clock of the line starts. With back above 0, DISPLAY_EN is
   // written back to 1 after back cycles, and the display must start again
-  // only after the stop, with a whole frame.
+  // only after the stop, with a whole frame. In the last 4 pixel clocks of
+  // a line (next set) the next line may be sent whole as well.
   localparam real FINISH_ACTIVE_CYCLES = 3.0;
 
   int disable_cases = 0;
+  int next_lines    = 0;
 
-  task automatic disable_case(int line, int h, int back);
+  task automatic disable_case(int line, int h, int back, bit next = 1'b0);
     string label;
     int    pulses;
     int    waited;
+    int    following;
     real   delay;
 
     label = $sformatf("DISPLAY_EN to 0 at h %0d of line %0d", h, line);
@@ -2153,9 +2186,11 @@ module scanout_tb;
     end
 
     pulses         = underrun_pulses;
+    following      = (line + 1) % int'(v_total);
     active_fall    = 0;
     finish_line    = -1;
     finish_restart = back > 0;
+    finish_next    = next;
     finish_armed   = 1'b1;
     display_en <= 1'b0;
     if (back > 0) begin
@@ -2165,7 +2200,7 @@ module scanout_tb;
     end
 
     waited = 0;
-    while (finish_armed && waited < 2 * line_cycles) begin
+    while (finish_armed && waited < 3 * line_cycles) begin
       core_cycles(1);
       waited++;
     end
@@ -2174,14 +2209,28 @@ module scanout_tb;
     if (finish_armed) begin
       fail($sformatf("%s: line not finished", label));
       finish_armed = 1'b0;
-    end else if (finish_line != line) begin
-      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+    end else if (finish_line != line && !(next && finish_line == following)) begin
+      if (next) begin
+        fail($sformatf("%s: panel stopped after line %0d, expected %0d or %0d", label, finish_line, line, following));
+      end else begin
+        fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+      end
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 after the last pixel clock of line %0d", label, finish_line));
     end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
       fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
                      label, delay));
     end
-    $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
-             label, finish_line, delay);
+    finish_next     = 1'b0;
+    finish_deciding = 1'b0;
+    if (finish_line == following) begin
+      next_lines++;
+      $display("%s: lines %0d and %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of %0d started",
+               label, line, finish_line, delay, finish_line);
+    end else begin
+      $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
+               label, finish_line, delay);
+    end
 
     if (back > 0) begin
       wait_active(1'b1);
@@ -2195,8 +2244,78 @@ module scanout_tb;
     disable_cases++;
   endtask
 
+  // DISPLAY_EN falls offset core cycles after DISPLAY_ACTIVE is seen at 1,
+  // when the core side has started and the clear pass of the start is under
+  // way. The pixel side must finish line V_TOTAL - 2, which the monitor
+  // follows from its hsync, the pass must still run to its end, and no line
+  // may start.
+  int start_cases = 0;
+
+  task automatic start_disable_case(int offset);
+    string label;
+    int    pulses;
+    int    seen_starts;
+    int    passes;
+    int    waited;
+    real   delay;
+
+    label = $sformatf("DISPLAY_EN to 0 in cycle %0d after DISPLAY_ACTIVE rose", offset);
+    pulses        = underrun_pulses;
+    seen_starts   = starts;
+    passes        = start_passes;
+    expect_blank  = 1'b0;
+    last_start    = -1;
+    monitor_state = MON_START_LINE;
+    @(posedge clk_core);
+    display_en <= 1'b1;
+    wait_active(1'b1);
+    core_cycles(offset);
+
+    active_fall    = 0;
+    finish_line    = -1;
+    finish_restart = 1'b0;
+    finish_armed   = 1'b1;
+    display_en <= 1'b0;
+
+    waited = 0;
+    while (finish_armed && waited < 2 * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(4);
+    delay = (active_fall - finish_edge) / core_period;
+    if (finish_armed) begin
+      fail($sformatf("%s: line %0d not finished", label, int'(v_total) - 2));
+      finish_armed  = 1'b0;
+      monitor_state = MON_IDLE;
+    end else if (finish_line != int'(v_total) - 2) begin
+      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, int'(v_total) - 2));
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 after the last pixel clock of line %0d", label, finish_line));
+    end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
+                     label, delay));
+    end
+    $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
+             label, finish_line, delay);
+
+    core_cycles(20);
+    check_engine_stopped(label);
+    if (start_passes != passes + 1) begin
+      fail($sformatf("%s: %0d clear passes of the start ended, expected 1", label, start_passes - passes));
+    end
+    if (starts != seen_starts) begin
+      fail($sformatf("%s: %0d lines started, expected none", label, starts - seen_starts));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+    start_cases++;
+  endtask
+
   task automatic test_disable();
     int passes;
+    int last;
 
     set_timing(1056, 840, 968, 525, 493, 496);
     enable_display();
@@ -2227,24 +2346,51 @@ module scanout_tb;
     disable_case(120, 20, 30);
     wait_frames(1);
 
-    // A blank of six pixel clocks, near the shortest of three. The bench's
-    // panel position needs hsync to start three clocks before the line ends.
+    // Just ahead of the last 4 pixel clocks and in each of them. The monitor
+    // checks every pixel from the restart up to the next case.
+    last = int'(h_total) - 1;
+    disable_case(210, last - 7, 0);
+    enable_display();
+    disable_case(220, last - 3, 0, 1'b1);
+    enable_display();
+    disable_case(230, last - 2, 0, 1'b1);
+    enable_display();
+    disable_case(240, last - 1, 0, 1'b1);
+    enable_display();
+    disable_case(250, last, 0, 1'b1);
+    enable_display();
+    disable_case(ACTIVE_H - 1, last - 1, 0, 1'b1);
+
+    // as the core side starts
+    start_disable_case(0);
+    start_disable_case(1);
+    start_disable_case(3);
+    enable_display();
+    wait_frames(1);
+
+    // shortest legal line, a blank of three pixel clocks
     disable_case(50, 5, 0);
-    set_timing(806, 801, 804, 490, 482, 485);
+    set_timing(803, 801, 803, 490, 482, 485);
+    last = 802;
     enable_display();
     wait_frames(1);
     disable_case(50, 5, 0);
     enable_display();
-    wait_frames(1);
-    disable_case(51, 795, 0);
+    disable_case(51, last - 7, 0);
+    enable_display();
+    disable_case(52, last - 3, 0, 1'b1);
+    enable_display();
+    disable_case(53, last, 0, 1'b1);
+    start_disable_case(0);
     enable_display();
     wait_frames(1);
 
     passes = start_passes;
-    $display("disable cases %0d, clear passes of a start %0d, each %0d cycles of CLEAR_BUSY", disable_cases, passes,
-             START_PASS_CYCLES);
-    if (disable_cases != 10 || passes != 11) begin
-      fail($sformatf("%0d disable cases and %0d start passes, expected 10 and 11", disable_cases, passes));
+    $display("disable cases %0d, %0d of them sending the next line, start cases %0d, clear passes of a start %0d, each %0d cycles of CLEAR_BUSY",
+             disable_cases, next_lines, start_cases, passes, START_PASS_CYCLES);
+    if (disable_cases != 18 || start_cases != 4 || passes != 23) begin
+      fail($sformatf("%0d disable cases, %0d start cases and %0d start passes, expected 18, 4 and 23", disable_cases,
+                     start_cases, passes));
     end
     if (underrun_pulses != 0) begin
       fail($sformatf("%0d underruns without a slow line", underrun_pulses));
