@@ -73,6 +73,7 @@ module scanout_tb;
   real  pix_period;
   logic clk_core   = 1'b0;
   logic clk_pix    = 1'b0;
+  bit   pix_stopped = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_pix_n  = 1'b0;
   logic test_mode  = 1'b0;
@@ -2398,6 +2399,175 @@ module scanout_tb;
   endtask
 
   // ==========================================================================
+  // Pixel clock stopped during a disable
+  // ==========================================================================
+
+  // DISPLAY_EN falls at pixel h of line, and clk_pix stops run pixel clocks
+  // later, or one core cycle after the write with run at 0. Without clk_pix
+  // the line never ends, so DISPLAY_ACTIVE stays 1 and an enable written
+  // meanwhile waits. A SCANOUT_RESET pulse of length cycles must still clear
+  // DISPLAY_ACTIVE, at the latest 4 core cycles after the bit clears, the
+  // end of the whole reset. Once clk_pix runs again the panel stays blank
+  // until an enable, and the frame that follows must be whole.
+  localparam int STOPPED_LINES      = 10;
+  localparam int STOPPED_ENABLE     = 1000;
+  localparam int RESET_CLEAR_CYCLES = 4;
+
+  int pix_stop_cases = 0;
+
+  task automatic pix_stop_case(int line, int h, int run, int length);
+    string   label;
+    int      pulses;
+    int      seen_starts;
+    int      passes;
+    int      waited;
+    int      active_low;
+    int      active_high;
+    int      busy_high;
+    realtime cleared;
+    real     delay;
+
+    label = $sformatf("DISPLAY_EN to 0 at h %0d of line %0d, clk_pix stopped ", h, line);
+    label = (run > 0) ? $sformatf("%s%0d pixel clocks later", label, run) : $sformatf("%sone core cycle later", label);
+    waited = 0;
+    while (!(monitor_state == MON_CHECK && ref_v == line && ref_h >= h) && waited < 3 * int'(v_total) * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3 * int'(v_total) * line_cycles) begin
+      fail($sformatf("%s: panel never reached the pixel", label));
+      return;
+    end
+
+    pulses         = underrun_pulses;
+    seen_starts    = starts;
+    passes         = start_passes;
+    finish_line    = -1;
+    finish_restart = 1'b0;
+    finish_next    = 1'b0;
+    finish_armed   = 1'b1;
+    display_en <= 1'b0;
+    if (run > 0) begin
+      waited = 0;
+      while (!(ref_v == line && ref_h >= h + run) && waited < line_cycles) begin
+        core_cycles(1);
+        waited++;
+      end
+    end else begin
+      core_cycles(1);
+    end
+    pix_stopped = 1'b1;
+
+    // the line never ends
+    active_low = 0;
+    for (int i = 0; i < STOPPED_LINES * line_cycles; i++) begin
+      core_cycles(1);
+      if (!display_active) begin
+        active_low++;
+      end
+    end
+    if (active_low > 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 0 in %0d of %0d core cycles without clk_pix, expected 1", label, active_low,
+                     STOPPED_LINES * line_cycles));
+    end
+    check_engine_stopped(label);
+
+    // an enable waits for DISPLAY_ACTIVE to fall
+    active_low = 0;
+    busy_high  = 0;
+    display_en <= 1'b1;
+    for (int i = 0; i < STOPPED_ENABLE; i++) begin
+      core_cycles(1);
+      if (!display_active) begin
+        active_low++;
+      end
+      if (clear_busy) begin
+        busy_high++;
+      end
+    end
+    if (active_low > 0 || busy_high > 0) begin
+      fail($sformatf("%s: enable without clk_pix gave DISPLAY_ACTIVE 0 in %0d and CLEAR_BUSY 1 in %0d of %0d core cycles, expected none",
+                     label, active_low, busy_high, STOPPED_ENABLE));
+    end
+    display_en <= 1'b0;
+    core_cycles(2);
+
+    // scanout reset without clk_pix
+    active_fall = 0;
+    scanout_reset <= 1'b1;
+    core_cycles(length);
+    scanout_reset <= 1'b0;
+    cleared = $realtime;
+    core_cycles(RESET_CLEAR_CYCLES + 2);
+    delay = (active_fall - cleared) / core_period;
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 %0d core cycles after a %0d-cycle SCANOUT_RESET cleared", label,
+                     RESET_CLEAR_CYCLES + 2, length));
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE already 0 before a %0d-cycle SCANOUT_RESET", label, length));
+    end else if (delay > RESET_CLEAR_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after a %0d-cycle SCANOUT_RESET cleared, expected at most %0d",
+                     label, delay, length, RESET_CLEAR_CYCLES));
+    end
+    $display("%s: DISPLAY_ACTIVE 1 for %0d line periods, fell %.2f core cycles after a %0d-cycle SCANOUT_RESET cleared",
+             label, STOPPED_LINES, delay, length);
+    core_cycles(200);
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 1 without clk_pix 200 core cycles after the scanout reset", label));
+    end
+
+    // clk_pix again, display still disabled
+    monitor_stop();
+    finish_armed = 1'b0;
+    expect_blank = 1'b1;
+    pix_stopped  = 1'b0;
+    active_high  = 0;
+    busy_high    = 0;
+    for (int i = 0; i < 2 * line_cycles; i++) begin
+      core_cycles(1);
+      if (display_active) begin
+        active_high++;
+      end
+      if (clear_busy) begin
+        busy_high++;
+      end
+    end
+    if (active_high > 0 || busy_high > 0) begin
+      fail($sformatf("%s: with clk_pix again and DISPLAY_EN at 0, DISPLAY_ACTIVE 1 in %0d and CLEAR_BUSY 1 in %0d core cycles",
+                     label, active_high, busy_high));
+    end
+    if (starts != seen_starts || start_passes != passes) begin
+      fail($sformatf("%s: %0d lines and %0d clear passes started with the display stopped", label,
+                     starts - seen_starts, start_passes - passes));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+
+    enable_display();
+    pix_stop_cases++;
+  endtask
+
+  task automatic test_pix_stop();
+    set_timing(1056, 840, 968, 525, 493, 496);
+    enable_display();
+    wait_frames(1);
+
+    pix_stop_case(200, 100, 400, 2);
+    wait_frames(1);
+    pix_stop_case(300, 600, 0, 1);
+    wait_frames(1);
+
+    $display("clk_pix stop cases %0d, clear passes of a start %0d", pix_stop_cases, start_passes);
+    if (pix_stop_cases != 2 || start_passes != 3) begin
+      fail($sformatf("%0d clk_pix stop cases and %0d start passes, expected 2 and 3", pix_stop_cases, start_passes));
+    end
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2469,7 +2639,12 @@ module scanout_tb;
       end
       begin
         #(pix_phase);
-        forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+        forever begin
+          #(pix_period / 2.0);
+          if (clk_pix || !pix_stopped) begin
+            clk_pix = ~clk_pix;
+          end
+        end
       end
     join_none
 
@@ -2507,6 +2682,7 @@ module scanout_tb;
       "engine_edge":    test_engine_edge();
       "engine_stop":    test_engine_stop();
       "disable":        test_disable();
+      "pix_stop":       test_pix_stop();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
