@@ -151,8 +151,8 @@ plusargs  = ["+test=workload +period_ns=9.708",
 
 # Memory read-back over SPI, also below the rated core clock, LINE_CYCLES
 # against exact relations between lists and the line bound, BIST with stuck
-# macro bits, reads with the core clock stopped, and engine resets near
-# tokens, at both periods
+# macro bits, reads with the core clock stopped, engine resets near tokens,
+# and timing writes right after a disable, at both periods
 [[extra_bench]]
 top       = "adak_dle_access_tb"
 files     = ["model/dle_model_pkg.sv", "tb/dle_check_pkg.sv", "tb/dle_spi_host.sv", "tests/top/adak_dle_access_tb.sv"]
@@ -160,11 +160,11 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=8.696",
              "+test=line_cycles +seed=22 +period_ns=8.696", "+test=bist_fault +seed=23 +period_ns=8.696",
              "+test=clock_stop +seed=24 +period_ns=8.696", "+test=engine_reset +seed=25 +period_ns=8.696",
-             "+test=reset_token +seed=26 +period_ns=8.696",
+             "+test=reset_token +seed=26 +period_ns=8.696", "+test=timing_lock +seed=27 +period_ns=8.696",
              "+test=memories +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=9.708",
              "+test=line_cycles +seed=22 +period_ns=9.708", "+test=bist_fault +seed=23 +period_ns=9.708",
              "+test=clock_stop +seed=24 +period_ns=9.708", "+test=engine_reset +seed=25 +period_ns=9.708",
-             "+test=reset_token +seed=26 +period_ns=9.708"]
+             "+test=reset_token +seed=26 +period_ns=9.708", "+test=timing_lock +seed=27 +period_ns=9.708"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

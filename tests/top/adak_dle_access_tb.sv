@@ -1,5 +1,5 @@
 // ============================================================================
-// adak_dle_access_tb.sv  Host access, BIST faults, clock stops and engine resets
+// adak_dle_access_tb.sv  Host access, BIST faults, clock stops, resets and timing lock
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -1749,6 +1749,118 @@ module adak_dle_access_tb;
   endtask
 
   // ==========================================================================
+  // Timing registers after a disable
+  // ==========================================================================
+
+  // Line and hsync lengths in lcd_pclk clocks, from one hsync start to the
+  // next. The syncs keep their reset polarity, active low.
+  int hsync_starts = 0;
+  int line_clocks  = 0;
+  int sync_clocks  = 0;
+  int hsync_since  = -1;
+  bit hsync_before = 1;
+
+  always @(negedge lcd_pclk) begin
+    if (hsync_since >= 0)
+      hsync_since++;
+    if (!lcd_hsync && hsync_before) begin
+      if (hsync_since > 0)
+        line_clocks = hsync_since;
+      hsync_since = 0;
+      hsync_starts++;
+    end
+    if (lcd_hsync && !hsync_before && hsync_since >= 0)
+      sync_clocks = hsync_since;
+    hsync_before = lcd_hsync;
+  end
+
+  task automatic measure_line(int starts);
+    int first;
+    hsync_since = -1;
+    line_clocks = 0;
+    sync_clocks = 0;
+    first = hsync_starts;
+    while (hsync_starts < first + starts)
+      @(negedge lcd_pclk);
+  endtask
+
+  localparam bit [31:0] LOCK_H_TOTAL = 32'd1000;
+  localparam bit [31:0] LOCK_H_SYNC  = (32'd900 << 16) | 32'd850;
+
+  // A disable written as an active line starts, so that the whole line is
+  // left to run, and then at once a new H_TOTAL and H_SYNC. Both writes must
+  // be refused with HOST_ERR while DISPLAY_ACTIVE is 1, and the same writes
+  // accepted once it has fallen, after which the next enable runs the new
+  // line at the pins.
+  task automatic run_timing_lock();
+    bit [31:0] status;
+    realtime   disabled;
+    realtime   fell;
+
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_HOST_ERR);
+    list_image[0] = cmd_display();
+    write_list(0, 1);
+    display_on();
+    measure_line(3);
+    expect_equal("line at the reset timing, lcd_pclk clocks", line_clocks, H_TOTAL_RESET);
+    expect_equal("hsync at the reset timing, lcd_pclk clocks", sync_clocks, 128);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.HOST_ERR with the display on", status[STATUS_HOST_ERR], 0);
+
+    // refused while the line runs
+    @(posedge lcd_de);
+    reg_write(REG_CTRL, 0);
+    disabled = last_sclk_rise;
+    reg_write(REG_H_TOTAL, LOCK_H_TOTAL);
+    reg_write(REG_H_SYNC, LOCK_H_SYNC);
+    reg_read(REG_STATUS, status);
+    note($sformatf("timing writes %0.2f us after the disable, STATUS 0x%08h", (last_sclk_rise - disabled) / 1000.0,
+                   status));
+    expect_equal("STATUS.DISPLAY_ACTIVE in the line that a disable lets finish", status[STATUS_DISPLAY_ACTIVE], 1);
+    expect_equal("STATUS.HOST_ERR after timing writes while DISPLAY_ACTIVE is 1", status[STATUS_HOST_ERR], 1);
+    expect_equal("irq with HOST_ERR enabled after the refused timing writes", irq, 1);
+    expect_reg("H_TOTAL after a refused write", REG_H_TOTAL, H_TOTAL_RESET);
+    expect_reg("H_SYNC after a refused write", REG_H_SYNC, H_SYNC_RESET);
+
+    // DISPLAY_ACTIVE falls at the end of that line. A read every 2 us or so
+    // sees the fall up to 4 us late.
+    fell = 0;
+    for (int i = 0; i < 40 && fell == 0; i++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_DISPLAY_ACTIVE])
+        fell = $realtime;
+      else
+        #(2000.0);
+    end
+    expect_true($sformatf("DISPLAY_ACTIVE 0 within a line of a disable at the start of a line (read 0 after %0.2f us)",
+                          (fell - disabled) / 1000.0), fell > 0 && fell - disabled < H_TOTAL_RESET * PIX_PERIOD + 4000.0);
+
+    note($sformatf("DISPLAY_ACTIVE read 0 %0.2f us after the disable", (fell - disabled) / 1000.0));
+
+    // accepted after the fall
+    reg_write(REG_STATUS, 1 << STATUS_HOST_ERR);
+    expect_equal("irq after HOST_ERR is cleared", irq, 0);
+    reg_write(REG_H_TOTAL, LOCK_H_TOTAL);
+    reg_write(REG_H_SYNC, LOCK_H_SYNC);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.HOST_ERR after timing writes with DISPLAY_ACTIVE at 0", status[STATUS_HOST_ERR], 0);
+    expect_equal("irq after the accepted timing writes", irq, 0);
+    expect_reg("H_TOTAL after a write with the display stopped", REG_H_TOTAL, LOCK_H_TOTAL);
+    expect_reg("H_SYNC after a write with the display stopped", REG_H_SYNC, LOCK_H_SYNC);
+
+    // the next enable runs the new line
+    display_on();
+    measure_line(3);
+    expect_equal("line after the accepted H_TOTAL, lcd_pclk clocks", line_clocks, LOCK_H_TOTAL);
+    expect_equal("hsync after the accepted H_SYNC, lcd_pclk clocks", sync_clocks, 50);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.HOST_ERR at the end", status[STATUS_HOST_ERR], 0);
+    expect_equal("STATUS.UNDERRUN at the end", status[STATUS_UNDERRUN], 0);
+    note($sformatf("line %0d and hsync %0d lcd_pclk clocks after the enable", line_clocks, sync_clocks));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1804,6 +1916,14 @@ module adak_dle_access_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "timing_lock") begin
+      run_timing_lock();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
     realtime period_ns;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1826,7 +1946,8 @@ module adak_dle_access_tb;
     clocks_ready = 1;
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
 
-    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop", "engine_reset", "reset_token"}))
+    if (!(test_name inside {"memories", "line_cycles", "bist_fault", "clock_stop", "engine_reset", "reset_token",
+                            "timing_lock"}))
       fail($sformatf("unknown run %s", test_name));
     else begin
       run_started = 1;
