@@ -10,9 +10,10 @@ Interface Specification were left open at release 1.3. A write of 0 to
 DISPLAY_EN early in a line let DISPLAY_ACTIVE fall within 200 core cycles,
 where the section says the pixel side finishes the current line, and
 CLEAR_BUSY was high for 201 core cycles after an enable, where the section
-gave 200. The runs below (B4 in the table of runs) are of the scanout unit
-bench, built with Verilator 5.046 as ``make unit`` builds it, at seed 1
-and at the bench's core clock of 9.708 ns unless stated.
+gave 200. The runs of sections 1 to 3 (B4 in the table of runs) are of the
+scanout unit bench, built with Verilator 5.046 as ``make unit`` builds it,
+at seed 1 and at the bench's core clock of 9.708 ns unless stated. Section
+4 records run B5, the bench cases that the review of the disable asked for.
 
 1 Disable Cut the Line Short
 ----------------------------
@@ -124,3 +125,234 @@ equivalence, the scan flow on the new flops, and sign-off's bench, mutant
 and coverage checks. The four new flops (``pix_finish``, ``finished`` and
 the two of ``u_sync_finish``) may change the mutants that sign-off draws
 from these files.
+
+4 Bench Cases of the Disable Review (B5)
+----------------------------------------
+
+The review of the release 2.0 disable (Adak-DLE Design Review, section 6)
+left findings DD-1, DD-2 and DD-5 without a bench case. Run B5 adds them to
+the scanout unit bench and the access bench. They are written from
+sections 4.3, 8.2, 8.3 and 10.5 of the Adak-DLE Interface Specification and
+the clock rule of the Adak-DLE Integration Notes, section 2. The RTL is
+unchanged. The scanout bench is that of 086ca9d and the access bench that
+of 4ab6335.
+
+4.1 Start Model and Panel Tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the scanout bench had to be mended first. The start model
+took every core cycle with DISPLAY_EN at 0 as a stop, so a disable just
+after the core side started missed the clear pass of the start, which
+section 8.2 lets run its 201 cycles during the finishing line. Only
+SCANOUT_RESET and BIST now keep a CLEAR_BUSY rise from giving the start
+sample. The pass of a start is the first rise after DISPLAY_ACTIVE was 0,
+and a disable leaves a running start pass in its check of 201 cycles and
+clean buffers. With the old model every start case fails::
+
+    244964374.8 ns  ERROR  DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: 0 clear passes of the start ended, expected 1
+
+The panel tracker starts from an early estimate of h when DISPLAY_ACTIVE
+rises. At the shortest legal line of 803 clocks, with hsync from 801, that
+estimate can reach the line end before the first hsync corrects it, and the
+tracker then counted one line too many. The bench failed on correct tokens::
+
+    276588747.8 ns  ERROR  engine started line 1 after the token for line 1
+    276589042.4 ns  ERROR  line 0 shown without a token in this run
+
+At an hsync start the tracker now steps back a line when its count lies
+more than half a line below H_SYNC.START. The short-line cases run at 803
+clocks (H_SYNC from 801 to 803) in place of 806.
+
+4.2 Cases
+~~~~~~~~~
+
+The new cases are listed in the following table. Section 8.2 lets a
+disable in the last 4 pixel clocks of a line send the next line as well,
+so those cases accept either outcome and hold the last line sent to the
+rules of the line itself. Section 10.5 gives no time for DISPLAY_ACTIVE
+alone, so the bench takes the end of the whole reset, 4 core cycles after
+the bit clears, as the bound of its fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 36 42
+
+   * - Finding
+     - Test or run
+     - Stimulus
+     - Checked
+   * - DD-5
+     - scanout ``disable``
+     - DISPLAY_EN to 0 seven pixel clocks before the line end, at h 1,048
+       of 1,056 and at h 795 of 803.
+     - The line is sent whole and is the last. DISPLAY_ACTIVE falls
+       within 3 core cycles after its last pixel clock starts.
+   * - DD-5
+     - scanout ``disable``
+     - DISPLAY_EN to 0 at h 1,052 to 1,055 of lines 220 to 250, at
+       h 1,054 of line 479 and at h 799 and 802 of the 803-clock line.
+     - The line, or the line and the next, are sent whole, every pixel
+       and sync checked. DISPLAY_ACTIVE falls as above after the last
+       line sent.
+   * - DD-5
+     - scanout ``disable``
+     - DISPLAY_EN to 0 in the core cycle in which DISPLAY_ACTIVE is first
+       seen at 1, and 1 and 3 cycles later, at 1,056 clocks, and once at
+       803.
+     - Line V_TOTAL - 2 is blank up to its hsync and sent whole from it,
+       and DISPLAY_ACTIVE falls as above. The clear pass of the start ends
+       after 201 cycles with both buffers clean. No line starts and
+       UNDERRUN stays 0.
+   * - DD-1
+     - scanout ``pix_stop``
+     - ``clk_pix`` stopped 400 pixel clocks after DISPLAY_EN to 0 at h 100
+       of line 200, and one core cycle after the write at h 600 of line
+       300.
+     - DISPLAY_ACTIVE stays 1 for 10 line periods. An enable written then
+       waits 1,000 core cycles with DISPLAY_ACTIVE 1 and CLEAR_BUSY 0.
+       After SCANOUT_RESET of 2 and of 1 core cycles DISPLAY_ACTIVE is 0
+       within 4 core cycles of the clear and stays 0. With ``clk_pix``
+       running again and DISPLAY_EN at 0 the panel is blank and no pass or
+       line starts. The enable that follows shows a whole frame.
+   * - DD-2
+     - access ``timing_lock``
+     - DISPLAY_EN to 0 as ``lcd_de`` rises, then at once H_TOTAL 1,000 and
+       H_SYNC 850 to 900 over SPI. The same writes again once
+       DISPLAY_ACTIVE reads 0.
+     - The first writes are refused. HOST_ERR and ``irq`` are 1, both
+       registers keep their reset values and DISPLAY_ACTIVE is still 1.
+       DISPLAY_ACTIVE reads 0 within a line of the disable, with 4 us for
+       the polling. The second writes are accepted with HOST_ERR and
+       ``irq`` at 0. The next enable sends lines of 1,000 ``lcd_pclk``
+       clocks with an hsync of 50, where the reset timing gave 1,056 and
+       128.
+
+4.3 Runs and Results
+~~~~~~~~~~~~~~~~~~~~
+
+The runs are listed in the following table. The scanout bench was built as
+``make unit`` builds it, and the access bench as sign-off builds an extra
+bench (``--binary --timing --assert``, unique initial values, the kit's
+cell, pad and SRAM models, timescale 1ns/1ps), each with two build jobs.
+The scanout bench takes its period as ``+core_period``, 9.708 ns by
+default. The access runs name their period ahead of the 8.696 ns that
+sign-off adds, as the configuration does.
+
+==========================================  =======  ==============  ==========================================
+Run                                         Seed     Core clock      Result
+==========================================  =======  ==============  ==========================================
+scanout ``disable``                         1        9.708, 8.696    pass, 18 disable and 4 start cases
+scanout ``pix_stop``                        1        9.708, 8.696    pass, 2 cases
+scanout ``disable`` and ``pix_stop``        2 to 5   9.708           pass
+the 14 other scanout tests                  1        9.708, 8.696    pass
+``make unit``, every unit bench             1        default         passes
+access ``timing_lock``                      27       8.696, 9.708    pass, 18 checks
+access ``engine_reset``                     25       8.696           pass, 875 checks
+access ``reset_token``                      26       8.696           pass, 162 checks
+==========================================  =======  ==============  ==========================================
+
+In the window cases at seed 1 the next line went out for the writes at
+h 1,054 and 1,055 and at h 802 of the short line, and at 8.696 ns also for
+the write at h 1,053. Over every disable case of these runs DISPLAY_ACTIVE
+fell 1.01 to 2.00 core cycles after the last pixel clock of the last line
+started. A few lines of the logs at 9.708 ns follow::
+
+    DISPLAY_EN to 0 at h 1054 of line 240: lines 240 and 241 sent whole, DISPLAY_ACTIVE fell 1.28 core cycles after the last pixel clock of 241 started
+    DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: line 523 sent whole, DISPLAY_ACTIVE fell 1.49 core cycles after its last pixel clock started
+    DISPLAY_EN to 0 at h 600 of line 300, clk_pix stopped one core cycle later: DISPLAY_ACTIVE 1 for 10 line periods, fell 2.00 core cycles after a 1-cycle SCANOUT_RESET cleared
+    [101042166] timing writes 2.11 us after the disable, STATUS 0x00020042
+    [132435990] DISPLAY_ACTIVE read 0 33.58 us after the disable
+    [224059472] line 1000 and hsync 50 lcd_pclk clocks after the enable
+
+4.4 Bad Inputs
+~~~~~~~~~~~~~~
+
+Each new check was seen to fail at seed 1 on a scratch copy of the bench
+or of ``rtl/``, kept outside the repository, the scanout copies at
+9.708 ns and the access copies at 8.696 ns. The
+copies are listed in the following table. Where older checks of the bench
+would have ended the run first, the copy ran the new cases first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Bench
+     - Bad input
+     - Failing check
+   * - scanout
+     - Start model that takes every cycle with DISPLAY_EN at 0 as a stop
+     - Clear pass of a start case
+   * - scanout
+     - Window cases held to the current line
+     - DISPLAY_ACTIVE fall in a window case
+   * - scanout
+     - Tracker without the step back, at 803 clocks
+     - Tokens of the short-line cases
+   * - scanout
+     - No SCANOUT_RESET pulse while ``clk_pix`` is stopped
+     - DISPLAY_ACTIVE after the reset
+   * - scanout
+     - DISPLAY_EN left at 1 after the enable written without ``clk_pix``
+     - Scanout stopped once ``clk_pix`` runs again
+   * - scanout
+     - ``scanout_read`` of 1.3 behaviour, a disable in SEQ_RUN going
+       straight to SEQ_HOLD
+     - Start case line and pass, every ``pix_stop`` check with ``clk_pix``
+       stopped
+   * - scanout
+     - ``scanout_read`` whose clear pass is held off by DISPLAY_EN at 0
+     - Clear pass of a start case
+   * - scanout
+     - ``scanout_read`` that takes tokens and issues starts while a line
+       is finished
+     - No line start in a start case
+   * - access
+     - ``regs`` whose lock ignores DISPLAY_ACTIVE
+     - Refused writes
+   * - access
+     - ``regs`` whose lock never opens
+     - Accepted writes and the new line at the pins
+   * - access
+     - ``scanout_read`` of 1.3 behaviour
+     - DISPLAY_ACTIVE in the finishing line
+   * - access
+     - Fall bound of 20 us, and an expected line of 1,001 clocks
+     - Fall within a line, line at the pins
+
+The first lines of the new checks in these runs are the following, in the
+order of the table (the tracker's are given in section 4.1)::
+
+    244964374.8 ns  ERROR  DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: 0 clear passes of the start ended, expected 1
+    221462520.3 ns  ERROR  DISPLAY_EN to 0 at h 1054 of line 240: DISPLAY_ACTIVE still 1 after the last pixel clock of line 240
+    23463064.5 ns  ERROR  DISPLAY_EN to 0 at h 100 of line 200, clk_pix stopped 400 pixel clocks later: DISPLAY_ACTIVE still 1 6 core cycles after a 2-cycle SCANOUT_RESET cleared
+    23528612.9 ns  ERROR  DISPLAY_EN to 0 at h 100 of line 200, clk_pix stopped 400 pixel clocks later: with clk_pix again and DISPLAY_EN at 0, DISPLAY_ACTIVE 1 in 6543 and CLEAR_BUSY 1 in 201 core cycles
+    23528612.9 ns  ERROR  DISPLAY_EN to 0 at h 100 of line 200, clk_pix stopped 400 pixel clocks later: 2 lines and 1 clear passes started with the display stopped
+    1323.5 ns  ERROR  CLEAR_BUSY high for 1 core cycles at a display start, expected 201
+    64940.0 ns  ERROR  DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: line 523 not finished
+    26636318.5 ns  ERROR  DISPLAY_EN to 0 at h 600 of line 300, clk_pix stopped one core cycle later: DISPLAY_ACTIVE 0 in 32758 of 32760 core cycles without clk_pix, expected 1
+    26646026.5 ns  ERROR  DISPLAY_EN to 0 at h 600 of line 300, clk_pix stopped one core cycle later: enable without clk_pix gave DISPLAY_ACTIVE 0 in 1000 and CLEAR_BUSY 1 in 0 of 1000 core cycles, expected none
+    26646113.8 ns  ERROR  DISPLAY_EN to 0 at h 600 of line 300, clk_pix stopped one core cycle later: DISPLAY_ACTIVE already 0 before a 1-cycle SCANOUT_RESET
+    33330.7 ns  ERROR  DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: 0 clear passes of the start ended, expected 1
+    33330.7 ns  ERROR  DISPLAY_EN to 0 in cycle 0 after DISPLAY_ACTIVE rose: 1 lines started, expected none
+    [101042166] BENCH FAIL STATUS.HOST_ERR after timing writes while DISPLAY_ACTIVE is 1: expected 0x1, seen 0x0
+    [101910263] BENCH FAIL H_TOTAL after a refused write (0x020020): expected 0x420, seen 0x3e8
+    [135122609] BENCH FAIL STATUS.HOST_ERR after timing writes with DISPLAY_ACTIVE at 0: expected 0x0, seen 0x1
+    [226250809] BENCH FAIL line after the accepted H_TOTAL, lcd_pclk clocks: expected 0x3e8, seen 0x420
+    [101042166] BENCH FAIL STATUS.DISPLAY_ACTIVE in the line that a disable lets finish: expected 0x1, seen 0x0
+    [132435990] BENCH FAIL DISPLAY_ACTIVE 0 within a line of a disable at the start of a line (read 0 after 33.58 us)
+    [223187749] BENCH FAIL line after the accepted H_TOTAL, lcd_pclk clocks: expected 0x3e9, seen 0x3e8
+
+The copy whose lock ignores DISPLAY_ACTIVE also gave ``irq`` 0 and a
+changed H_SYNC, and the copy whose lock never opens gave the hsync of 128
+and HOST_ERR still 1 at the end.
+
+4.5 Not Run
+~~~~~~~~~~~
+
+Not run or not covered: ``signoff run`` with the new ``timing_lock`` runs,
+so their mutant and coverage share is unmeasured, the runs on a netlist, a
+BIST start with ``clk_pix`` stopped, a disable before the core side starts
+(in SEQ_RELEASE), writes to V_TOTAL and V_SYNC after a disable, a timing
+write after a disable in the last 4 pixel clocks, where the lock can last
+two lines, and seeds other than 1 for the 14 other scanout tests.
