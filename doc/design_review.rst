@@ -722,8 +722,8 @@ The findings are listed in the following table.
        clock rule of the integration notes must say that ``clk_pix`` runs
        until DISPLAY_ACTIVE is 0 after a disable, and that a host which
        stops it first writes SCANOUT_RESET.
-     - integration notes (clocks), a scanout bench case with ``clk_pix``
-       stopped
+     - integration notes (clocks), scanout bench test ``pix_stop``
+       (run B5), with no BIST start while ``clk_pix`` is stopped
    * - DD-2
      - The timing registers stay locked until DISPLAY_ACTIVE falls
        (``timing_locked = display_en | display_active`` in the register
@@ -739,8 +739,9 @@ The findings are listed in the following table.
      - Interface section 4.3 must tell the host to wait for DISPLAY_ACTIVE
        at 0 before a timing write, and the note on releases 1.0 to 1.3 in
        section 8.2 must name the longer wait.
-     - interface sections 4.3 and 8.2, a top-level case of a timing write
-       right after a disable (refused) and after the fall (accepted)
+     - interface sections 4.3 and 8.2, access bench run ``timing_lock``
+       (run B5), with H_TOTAL and H_SYNC written right after a disable
+       (refused) and after the fall (accepted)
    * - DD-3
      - The crossing table of specification section 6.3 has no row for the
        finish request (``pix_finish`` to ``u_sync_finish``, clk_core to
@@ -777,7 +778,9 @@ The findings are listed in the following table.
      - minor
      - None in the RTL. The bench model and these cases are added after
        the freeze.
-     - scanout unit bench, ``disable`` test
+     - scanout unit bench, ``disable`` test with the last 4 pixel clocks,
+       the start of the core side and the 803-clock line, and ``pix_stop``
+       test (run B5)
 
 The cases that held are the following.
 
@@ -845,5 +848,6 @@ the clock rule of the integration notes (section 2) and the host's wait for
 DISPLAY_ACTIVE before a timing write (interface specification, sections 4.3
 and 8.2), the stopped state of the pixel side (section 8.2 there), and the
 crossing and clock-gate tables of the specification (sections 6.1 and 6.3).
-No RTL changed. The bench cases of DD-1, DD-2 and DD-5 were not written and
-stay open.
+No RTL changed. The bench cases of DD-1, DD-2 and DD-5 were added after the
+freeze, together with a start model and a panel tracker in the scanout bench
+that follow the text, and they pass on the RTL as it stands (run B5).

@@ -306,11 +306,18 @@ Open, and listed with their reasons:
   stay locked until DISPLAY_ACTIVE falls, up to one line (two near a line
   end) after the write, where 1.3 let a host write them at once; both are
   now in the interface specification and the integration notes (design
-  review, section 6, DD-1 and DD-2). No bench case covers a stopped
-  `clk_pix`, a timing write right after a disable, a write in the last 4
-  pixel clocks of a line or a disable as the core side starts (DD-5), and
-  the scanout bench's panel tracker cannot follow the shortest legal line
-  of 803 clocks, so its short-line cases use 806 (`runs/display_enable.rst`).
+  review, section 6, DD-1 and DD-2). The bench cases of the review now
+  exist and pass on the RTL as it stands (run B5,
+  `runs/display_enable.rst`). The scanout bench's `pix_stop` test stops
+  `clk_pix` during the finishing line and right after the write, and its
+  `disable` test writes in the last 4 pixel clocks of a line and as the
+  core side starts (DD-5), with a start model that lets the start's clear
+  pass run through a disable and a panel tracker that follows the shortest
+  legal line of 803 clocks. The access bench's `timing_lock` run writes
+  H_TOTAL and H_SYNC right after a disable and again after DISPLAY_ACTIVE
+  falls. Sign-off has not run `timing_lock` yet, and a BIST start with
+  `clk_pix` stopped, V_TOTAL and V_SYNC writes and a timing write after a
+  disable near a line end have no case.
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
