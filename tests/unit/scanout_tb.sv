@@ -73,6 +73,7 @@ module scanout_tb;
   real  pix_period;
   logic clk_core   = 1'b0;
   logic clk_pix    = 1'b0;
+  bit   pix_stopped = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_pix_n  = 1'b0;
   logic test_mode  = 1'b0;
@@ -106,10 +107,12 @@ module scanout_tb;
   logic        display_en_in;
   logic        scanout_reset_in;
   logic        scanout_stop;
+  logic        scanout_halt;
 
   assign display_en_in    = display_en & ~(stop_planned & stop_disables);
   assign scanout_reset_in = scanout_reset | (stop_planned & ~stop_disables);
   assign scanout_stop     = scanout_reset_in | ~display_en_in | bist_stop_req;
+  assign scanout_halt     = scanout_reset_in | bist_stop_req;
 
   logic        display_active;
   logic        clear_busy;
@@ -217,6 +220,8 @@ module scanout_tb;
   int          run_count       = 0;
   int          last_token_next = -1;
   bit          start_due       = 1'b1;
+  bit          start_open      = 1'b1;
+  bit          start_rise;
   int          start_settle    = 0;
   int          start_samples   = 0;
   bit          stop_seen       = 1'b0;
@@ -269,7 +274,12 @@ module scanout_tb;
         track_v = (track_v == int'(v_total) - 1) ? 0 : track_v + 1;
       end
 
+      // An early estimate can wrap the line before its hsync at the shortest
+      // blank, so a count far below the hsync start goes back a line.
       if (hsync_on && !track_hsync) begin
+        if (track_h < int'(hsync_start) - int'(h_total) / 2) begin
+          track_v = (track_v == 0) ? int'(v_total) - 1 : track_v - 1;
+        end
         if (track_exact && track_h != int'(hsync_start)) begin
           fail($sformatf("hsync at followed h %0d, expected %0d", track_h, hsync_start));
         end
@@ -396,11 +406,15 @@ module scanout_tb;
 
     // start sample
     // A start follows every stop, and its clear pass over both buffers takes
-    // CLEAR_COLOR one cycle before CLEAR_BUSY rises.
-    if (scanout_stop) begin
+    // CLEAR_COLOR one cycle before CLEAR_BUSY rises. The pass of a start is
+    // the first rise after DISPLAY_ACTIVE was 0. A disable lets that pass
+    // run to its end during the finishing line, so only SCANOUT_RESET and
+    // BIST keep the rise from giving the sample.
+    start_rise = start_open && !scanout_halt && clear_busy && !last_clear_busy;
+    if (scanout_halt) begin
       start_due = 1'b1;
       stop_seen = 1'b1;
-    end else if (start_due && clear_busy && !last_clear_busy) begin
+    end else if (start_due && start_rise) begin
       period_color = clear_color;
       period_known = 1'b1;
       start_due    = 1'b0;
@@ -408,6 +422,10 @@ module scanout_tb;
       start_samples++;
     end else if (start_settle > 0) begin
       start_settle--;
+    end
+    if (!display_en_in) begin
+      start_due = 1'b1;
+      stop_seen = 1'b1;
     end
     if (!last_clear_busy && clear_busy) begin
       pass_start_cycle = core_cycle;
@@ -429,7 +447,7 @@ module scanout_tb;
       start_passes++;
       restart_state    = RESTART_NONE;
       restart_pass_end = core_cycle;
-    end else if (restart_state == RESTART_WAIT && !scanout_stop && clear_busy && !last_clear_busy) begin
+    end else if (restart_state == RESTART_WAIT && start_rise) begin
       restart_state = RESTART_PASS;
       if (engine_busy) begin
         fail($sformatf("engine busy on line %0d as the clear pass of the restart starts", engine_line));
@@ -437,6 +455,12 @@ module scanout_tb;
     end
     last_clear_busy = clear_busy;
     last_guard      = token_guard;
+    if (start_rise) begin
+      start_open = 1'b0;
+    end
+    if (!display_active) begin
+      start_open = 1'b1;
+    end
 
     // port A read, capture register one cycle later on the gated clock
     for (int b = 0; b < 2; b++) begin
@@ -657,12 +681,14 @@ module scanout_tb;
     if (engine_reset) begin
       reset_last = core_cycle;
     end
-    if (scanout_stop) begin
+    if (scanout_halt || (scanout_stop && restart_state != RESTART_PASS)) begin
       if (restart_state != RESTART_WAIT) begin
         stop_cycle = core_cycle;
       end
       restart_state = RESTART_WAIT;
-      token_known   = 1'b0;
+    end
+    if (scanout_stop) begin
+      token_known = 1'b0;
     end
   end
 
@@ -708,6 +734,7 @@ module scanout_tb;
   localparam int MON_WAIT_BLANK = 1;
   localparam int MON_WAIT_FIRST = 2;
   localparam int MON_CHECK      = 3;
+  localparam int MON_START_LINE = 4;
 
   int monitor_state  = MON_IDLE;
   int monitor_settle = 0;
@@ -722,13 +749,18 @@ module scanout_tb;
   int background_moves = 0;
 
   // A disable under check keeps the monitor on until the end of its line,
-  // which must be sent whole with DISPLAY_ACTIVE still 1.
-  bit      finish_armed   = 1'b0;
-  bit      finish_restart = 1'b0;
-  int      finish_line    = -1;
-  realtime finish_edge    = 0;
-  realtime pix_rise_time  = 0;
-  realtime active_fall    = 0;
+  // which must be sent whole with DISPLAY_ACTIVE still 1. With finish_next
+  // the next line may be sent as well, and the monitor decides at its first
+  // pixel, by which DISPLAY_ACTIVE has fallen if the line before was the
+  // last.
+  bit      finish_armed    = 1'b0;
+  bit      finish_restart  = 1'b0;
+  bit      finish_next     = 1'b0;
+  bit      finish_deciding = 1'b0;
+  int      finish_line     = -1;
+  realtime finish_edge     = 0;
+  realtime pix_rise_time   = 0;
+  realtime active_fall     = 0;
 
   always @(posedge clk_pix) begin
     pix_rise_time = $realtime;
@@ -763,6 +795,16 @@ module scanout_tb;
     blank_run      = 0;
   endtask
 
+  task automatic finish_stop();
+    finish_armed = 1'b0;
+    if (finish_restart) begin
+      monitor_restart();
+    end else begin
+      monitor_state = MON_IDLE;
+      expect_blank  = 1'b1;
+    end
+  endtask
+
   always @(negedge clk_pix) begin
     bit hsync_on;
     bit vsync_on;
@@ -774,6 +816,12 @@ module scanout_tb;
 
     if (out_of_reset && $isunknown({lcd_de, lcd_hsync, lcd_vsync, lcd_r, lcd_g, lcd_b})) begin
       fail("unknown panel output");
+    end
+    if (finish_deciding) begin
+      finish_deciding = 1'b0;
+      if (!display_active) begin
+        finish_stop();
+      end
     end
     if (expect_blank && !blank) begin
       fail("panel not blank while scanout is off");
@@ -802,6 +850,15 @@ module scanout_tb;
           monitor_state = MON_CHECK;
           ref_h         = 0;
           ref_v         = 0;
+        end
+      end
+      MON_START_LINE: begin
+        if (hsync_on && !last_hsync_on) begin
+          monitor_state = MON_CHECK;
+          ref_h         = int'(hsync_start);
+          ref_v         = int'(v_total) - 2;
+        end else if (!blank) begin
+          fail($sformatf("panel not blank ahead of the hsync of line %0d", int'(v_total) - 2));
         end
       end
       default: begin
@@ -864,13 +921,12 @@ module scanout_tb;
       if (ref_h == int'(h_total)) begin
         ref_h = 0;
         if (finish_armed) begin
-          finish_armed = 1'b0;
-          finish_line  = ref_v;
-          if (finish_restart) begin
-            monitor_restart();
+          finish_line = ref_v;
+          if (finish_next) begin
+            finish_next     = 1'b0;
+            finish_deciding = 1'b1;
           end else begin
-            monitor_state = MON_IDLE;
-            expect_blank  = 1'b1;
+            finish_stop();
           end
         end
         ref_v++;
@@ -2102,15 +2158,18 @@ module scanout_tb;
   // blank, and DISPLAY_ACTIVE must fall within three core cycles after the
   // last pixel clock of the line starts. With back above 0, DISPLAY_EN is
   // written back to 1 after back cycles, and the display must start again
-  // only after the stop, with a whole frame.
+  // only after the stop, with a whole frame. In the last 4 pixel clocks of
+  // a line (next set) the next line may be sent whole as well.
   localparam real FINISH_ACTIVE_CYCLES = 3.0;
 
   int disable_cases = 0;
+  int next_lines    = 0;
 
-  task automatic disable_case(int line, int h, int back);
+  task automatic disable_case(int line, int h, int back, bit next = 1'b0);
     string label;
     int    pulses;
     int    waited;
+    int    following;
     real   delay;
 
     label = $sformatf("DISPLAY_EN to 0 at h %0d of line %0d", h, line);
@@ -2128,9 +2187,11 @@ module scanout_tb;
     end
 
     pulses         = underrun_pulses;
+    following      = (line + 1) % int'(v_total);
     active_fall    = 0;
     finish_line    = -1;
     finish_restart = back > 0;
+    finish_next    = next;
     finish_armed   = 1'b1;
     display_en <= 1'b0;
     if (back > 0) begin
@@ -2140,7 +2201,7 @@ module scanout_tb;
     end
 
     waited = 0;
-    while (finish_armed && waited < 2 * line_cycles) begin
+    while (finish_armed && waited < 3 * line_cycles) begin
       core_cycles(1);
       waited++;
     end
@@ -2149,14 +2210,28 @@ module scanout_tb;
     if (finish_armed) begin
       fail($sformatf("%s: line not finished", label));
       finish_armed = 1'b0;
-    end else if (finish_line != line) begin
-      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+    end else if (finish_line != line && !(next && finish_line == following)) begin
+      if (next) begin
+        fail($sformatf("%s: panel stopped after line %0d, expected %0d or %0d", label, finish_line, line, following));
+      end else begin
+        fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+      end
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 after the last pixel clock of line %0d", label, finish_line));
     end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
       fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
                      label, delay));
     end
-    $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
-             label, finish_line, delay);
+    finish_next     = 1'b0;
+    finish_deciding = 1'b0;
+    if (finish_line == following) begin
+      next_lines++;
+      $display("%s: lines %0d and %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of %0d started",
+               label, line, finish_line, delay, finish_line);
+    end else begin
+      $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
+               label, finish_line, delay);
+    end
 
     if (back > 0) begin
       wait_active(1'b1);
@@ -2170,8 +2245,78 @@ module scanout_tb;
     disable_cases++;
   endtask
 
+  // DISPLAY_EN falls offset core cycles after DISPLAY_ACTIVE is seen at 1,
+  // when the core side has started and the clear pass of the start is under
+  // way. The pixel side must finish line V_TOTAL - 2, which the monitor
+  // follows from its hsync, the pass must still run to its end, and no line
+  // may start.
+  int start_cases = 0;
+
+  task automatic start_disable_case(int offset);
+    string label;
+    int    pulses;
+    int    seen_starts;
+    int    passes;
+    int    waited;
+    real   delay;
+
+    label = $sformatf("DISPLAY_EN to 0 in cycle %0d after DISPLAY_ACTIVE rose", offset);
+    pulses        = underrun_pulses;
+    seen_starts   = starts;
+    passes        = start_passes;
+    expect_blank  = 1'b0;
+    last_start    = -1;
+    monitor_state = MON_START_LINE;
+    @(posedge clk_core);
+    display_en <= 1'b1;
+    wait_active(1'b1);
+    core_cycles(offset);
+
+    active_fall    = 0;
+    finish_line    = -1;
+    finish_restart = 1'b0;
+    finish_armed   = 1'b1;
+    display_en <= 1'b0;
+
+    waited = 0;
+    while (finish_armed && waited < 2 * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(4);
+    delay = (active_fall - finish_edge) / core_period;
+    if (finish_armed) begin
+      fail($sformatf("%s: line %0d not finished", label, int'(v_total) - 2));
+      finish_armed  = 1'b0;
+      monitor_state = MON_IDLE;
+    end else if (finish_line != int'(v_total) - 2) begin
+      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, int'(v_total) - 2));
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 after the last pixel clock of line %0d", label, finish_line));
+    end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
+                     label, delay));
+    end
+    $display("%s: line %0d sent whole, DISPLAY_ACTIVE fell %.2f core cycles after its last pixel clock started",
+             label, finish_line, delay);
+
+    core_cycles(20);
+    check_engine_stopped(label);
+    if (start_passes != passes + 1) begin
+      fail($sformatf("%s: %0d clear passes of the start ended, expected 1", label, start_passes - passes));
+    end
+    if (starts != seen_starts) begin
+      fail($sformatf("%s: %0d lines started, expected none", label, starts - seen_starts));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+    start_cases++;
+  endtask
+
   task automatic test_disable();
     int passes;
+    int last;
 
     set_timing(1056, 840, 968, 525, 493, 496);
     enable_display();
@@ -2202,24 +2347,220 @@ module scanout_tb;
     disable_case(120, 20, 30);
     wait_frames(1);
 
-    // A blank of six pixel clocks, near the shortest of three. The bench's
-    // panel position needs hsync to start three clocks before the line ends.
+    // Just ahead of the last 4 pixel clocks and in each of them. The monitor
+    // checks every pixel from the restart up to the next case.
+    last = int'(h_total) - 1;
+    disable_case(210, last - 7, 0);
+    enable_display();
+    disable_case(220, last - 3, 0, 1'b1);
+    enable_display();
+    disable_case(230, last - 2, 0, 1'b1);
+    enable_display();
+    disable_case(240, last - 1, 0, 1'b1);
+    enable_display();
+    disable_case(250, last, 0, 1'b1);
+    enable_display();
+    disable_case(ACTIVE_H - 1, last - 1, 0, 1'b1);
+
+    // as the core side starts
+    start_disable_case(0);
+    start_disable_case(1);
+    start_disable_case(3);
+    enable_display();
+    wait_frames(1);
+
+    // shortest legal line, a blank of three pixel clocks
     disable_case(50, 5, 0);
-    set_timing(806, 801, 804, 490, 482, 485);
+    set_timing(803, 801, 803, 490, 482, 485);
+    last = 802;
     enable_display();
     wait_frames(1);
     disable_case(50, 5, 0);
     enable_display();
-    wait_frames(1);
-    disable_case(51, 795, 0);
+    disable_case(51, last - 7, 0);
+    enable_display();
+    disable_case(52, last - 3, 0, 1'b1);
+    enable_display();
+    disable_case(53, last, 0, 1'b1);
+    start_disable_case(0);
     enable_display();
     wait_frames(1);
 
     passes = start_passes;
-    $display("disable cases %0d, clear passes of a start %0d, each %0d cycles of CLEAR_BUSY", disable_cases, passes,
-             START_PASS_CYCLES);
-    if (disable_cases != 10 || passes != 11) begin
-      fail($sformatf("%0d disable cases and %0d start passes, expected 10 and 11", disable_cases, passes));
+    $display("disable cases %0d, %0d of them sending the next line, start cases %0d, clear passes of a start %0d, each %0d cycles of CLEAR_BUSY",
+             disable_cases, next_lines, start_cases, passes, START_PASS_CYCLES);
+    if (disable_cases != 18 || start_cases != 4 || passes != 23) begin
+      fail($sformatf("%0d disable cases, %0d start cases and %0d start passes, expected 18, 4 and 23", disable_cases,
+                     start_cases, passes));
+    end
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+  endtask
+
+  // ==========================================================================
+  // Pixel clock stopped during a disable
+  // ==========================================================================
+
+  // DISPLAY_EN falls at pixel h of line, and clk_pix stops run pixel clocks
+  // later, or one core cycle after the write with run at 0. Without clk_pix
+  // the line never ends, so DISPLAY_ACTIVE stays 1 and an enable written
+  // meanwhile waits. A SCANOUT_RESET pulse of length cycles must still clear
+  // DISPLAY_ACTIVE, at the latest 4 core cycles after the bit clears, the
+  // end of the whole reset. Once clk_pix runs again the panel stays blank
+  // until an enable, and the frame that follows must be whole.
+  localparam int STOPPED_LINES      = 10;
+  localparam int STOPPED_ENABLE     = 1000;
+  localparam int RESET_CLEAR_CYCLES = 4;
+
+  int pix_stop_cases = 0;
+
+  task automatic pix_stop_case(int line, int h, int run, int length);
+    string   label;
+    int      pulses;
+    int      seen_starts;
+    int      passes;
+    int      waited;
+    int      active_low;
+    int      active_high;
+    int      busy_high;
+    realtime cleared;
+    real     delay;
+
+    label = $sformatf("DISPLAY_EN to 0 at h %0d of line %0d, clk_pix stopped ", h, line);
+    label = (run > 0) ? $sformatf("%s%0d pixel clocks later", label, run) : $sformatf("%sone core cycle later", label);
+    waited = 0;
+    while (!(monitor_state == MON_CHECK && ref_v == line && ref_h >= h) && waited < 3 * int'(v_total) * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3 * int'(v_total) * line_cycles) begin
+      fail($sformatf("%s: panel never reached the pixel", label));
+      return;
+    end
+
+    pulses         = underrun_pulses;
+    seen_starts    = starts;
+    passes         = start_passes;
+    finish_line    = -1;
+    finish_restart = 1'b0;
+    finish_next    = 1'b0;
+    finish_armed   = 1'b1;
+    display_en <= 1'b0;
+    if (run > 0) begin
+      waited = 0;
+      while (!(ref_v == line && ref_h >= h + run) && waited < line_cycles) begin
+        core_cycles(1);
+        waited++;
+      end
+    end else begin
+      core_cycles(1);
+    end
+    pix_stopped = 1'b1;
+
+    // the line never ends
+    active_low = 0;
+    for (int i = 0; i < STOPPED_LINES * line_cycles; i++) begin
+      core_cycles(1);
+      if (!display_active) begin
+        active_low++;
+      end
+    end
+    if (active_low > 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 0 in %0d of %0d core cycles without clk_pix, expected 1", label, active_low,
+                     STOPPED_LINES * line_cycles));
+    end
+    check_engine_stopped(label);
+
+    // an enable waits for DISPLAY_ACTIVE to fall
+    active_low = 0;
+    busy_high  = 0;
+    display_en <= 1'b1;
+    for (int i = 0; i < STOPPED_ENABLE; i++) begin
+      core_cycles(1);
+      if (!display_active) begin
+        active_low++;
+      end
+      if (clear_busy) begin
+        busy_high++;
+      end
+    end
+    if (active_low > 0 || busy_high > 0) begin
+      fail($sformatf("%s: enable without clk_pix gave DISPLAY_ACTIVE 0 in %0d and CLEAR_BUSY 1 in %0d of %0d core cycles, expected none",
+                     label, active_low, busy_high, STOPPED_ENABLE));
+    end
+    display_en <= 1'b0;
+    core_cycles(2);
+
+    // scanout reset without clk_pix
+    active_fall = 0;
+    scanout_reset <= 1'b1;
+    core_cycles(length);
+    scanout_reset <= 1'b0;
+    cleared = $realtime;
+    core_cycles(RESET_CLEAR_CYCLES + 2);
+    delay = (active_fall - cleared) / core_period;
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 %0d core cycles after a %0d-cycle SCANOUT_RESET cleared", label,
+                     RESET_CLEAR_CYCLES + 2, length));
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE already 0 before a %0d-cycle SCANOUT_RESET", label, length));
+    end else if (delay > RESET_CLEAR_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after a %0d-cycle SCANOUT_RESET cleared, expected at most %0d",
+                     label, delay, length, RESET_CLEAR_CYCLES));
+    end
+    $display("%s: DISPLAY_ACTIVE 1 for %0d line periods, fell %.2f core cycles after a %0d-cycle SCANOUT_RESET cleared",
+             label, STOPPED_LINES, delay, length);
+    core_cycles(200);
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 1 without clk_pix 200 core cycles after the scanout reset", label));
+    end
+
+    // clk_pix again, display still disabled
+    monitor_stop();
+    finish_armed = 1'b0;
+    expect_blank = 1'b1;
+    pix_stopped  = 1'b0;
+    active_high  = 0;
+    busy_high    = 0;
+    for (int i = 0; i < 2 * line_cycles; i++) begin
+      core_cycles(1);
+      if (display_active) begin
+        active_high++;
+      end
+      if (clear_busy) begin
+        busy_high++;
+      end
+    end
+    if (active_high > 0 || busy_high > 0) begin
+      fail($sformatf("%s: with clk_pix again and DISPLAY_EN at 0, DISPLAY_ACTIVE 1 in %0d and CLEAR_BUSY 1 in %0d core cycles",
+                     label, active_high, busy_high));
+    end
+    if (starts != seen_starts || start_passes != passes) begin
+      fail($sformatf("%s: %0d lines and %0d clear passes started with the display stopped", label,
+                     starts - seen_starts, start_passes - passes));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+
+    enable_display();
+    pix_stop_cases++;
+  endtask
+
+  task automatic test_pix_stop();
+    set_timing(1056, 840, 968, 525, 493, 496);
+    enable_display();
+    wait_frames(1);
+
+    pix_stop_case(200, 100, 400, 2);
+    wait_frames(1);
+    pix_stop_case(300, 600, 0, 1);
+    wait_frames(1);
+
+    $display("clk_pix stop cases %0d, clear passes of a start %0d", pix_stop_cases, start_passes);
+    if (pix_stop_cases != 2 || start_passes != 3) begin
+      fail($sformatf("%0d clk_pix stop cases and %0d start passes, expected 2 and 3", pix_stop_cases, start_passes));
     end
     if (underrun_pulses != 0) begin
       fail($sformatf("%0d underruns without a slow line", underrun_pulses));
@@ -2298,7 +2639,12 @@ module scanout_tb;
       end
       begin
         #(pix_phase);
-        forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+        forever begin
+          #(pix_period / 2.0);
+          if (clk_pix || !pix_stopped) begin
+            clk_pix = ~clk_pix;
+          end
+        end
       end
     join_none
 
@@ -2336,6 +2682,7 @@ module scanout_tb;
       "engine_edge":    test_engine_edge();
       "engine_stop":    test_engine_stop();
       "disable":        test_disable();
+      "pix_stop":       test_pix_stop();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
