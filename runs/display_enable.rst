@@ -350,8 +350,13 @@ and HOST_ERR still 1 at the end.
 4.5 Not Run
 ~~~~~~~~~~~
 
-Not run or not covered: ``signoff run`` with the new ``timing_lock`` runs,
-so their mutant and coverage share is unmeasured, the runs on a netlist, a
+Run B6, ``signoff run --only lock,coverage`` at commit 7c46673, built the
+access bench as the sign-off builds it and ran ``timing_lock`` at both
+periods with the other extra-bench runs: all passed. Its coverage check
+still stopped open on the locked ``soft_resets`` run, so no coverage figure
+came of it, and the mutant share of the new runs is unmeasured.
+
+Not run or not covered: the runs on a netlist, a
 BIST start with ``clk_pix`` stopped, a disable before the core side starts
 (in SEQ_RELEASE), writes to V_TOTAL and V_SYNC after a disable, a timing
 write after a disable in the last 4 pixel clocks, where the lock can last

@@ -164,3 +164,26 @@ netlist with each corner's SDF at 8.696 ns: the BIST clean and with stuck
 bits, a display case, the workload's first eight lines, the engine reset
 across a token, and scan shift and capture, all 25 runs passing
 (``runs/delay_sim.rst``, section 12).
+
+6 Run W11 under the Release Bars
+================================
+
+Run W11 applied the command's release bars to W10's layout:
+``signoff run signoff/adak_dle.toml -j 8 --release`` with an output folder
+of its own, in W10's build, with the checkout moved to commit f67e6a5,
+whose changes after a9965db are documents and one comment of the sign-off
+configuration. It took 60 minutes of wall time. Under ``--release`` a
+pending row no longer holds a check open, so the verdict is FAIL::
+
+   SIGNOFF FAIL adak_dle (not signed off): 26 passed; failed: bench,
+   coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels
+
+The four failed checks are exactly the pending rows of section 4, with the
+same message from the ``soft_resets`` run at 8.696 ns. Every other check
+passed its release bar with W10's figures (setup +0.170 ns, hold +0.052
+ns, 44,034 cells at synthesis, 68.2 mW, DRC 0, LVS 25 of 25, goals 7 of 7,
+faults 10 of 10, record 19 of 19). At a release of over 10,000 cells the
+drc check leaves out the kit's extra rules, which run X4 takes on the same
+GDS. The lock was not applicable in the clone, as in W10. W11 shows that
+the release bars find nothing beyond the pending rows, so the release
+waits only on the locked ``soft_resets`` run.

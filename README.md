@@ -315,9 +315,9 @@ Open, and listed with their reasons:
   pass run through a disable and a panel tracker that follows the shortest
   legal line of 803 clocks. The access bench's `timing_lock` run writes
   H_TOTAL and H_SYNC right after a disable and again after DISPLAY_ACTIVE
-  falls. Sign-off has not run `timing_lock` yet, and a BIST start with
-  `clk_pix` stopped, V_TOTAL and V_SYNC writes and a timing write after a
-  disable near a line end have no case.
+  falls. Sign-off's coverage check ran `timing_lock` at both periods and it
+  passed (run B6). A BIST start with `clk_pix` stopped, V_TOTAL and V_SYNC
+  writes and a timing write after a disable near a line end have no case.
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
