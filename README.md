@@ -33,7 +33,10 @@ OPEN, and no release run under `--release` can pass. Run W10, `make
 signoff --record` from a clean checkout of commit a9965db with an empty
 `build/`, rebuilt R15's final DEF byte for byte and ended SIGNOFF OPEN with
 25 checks passed, the same four open, and every own check passed
-(`runs/release_2_0.rst`).
+(`runs/release_2_0.rst`). Run W11 applied the release bars to W10's layout
+at commit f67e6a5: it failed on exactly those four checks and passed the
+other 26, so nothing but the `soft_resets` row stands between 2.0 and its
+release.
 
 The figures below come from runs R15 and R16, which W10 repeated, unless a
 row names another run. `runs/runs.rst` lists every run.
