@@ -153,3 +153,186 @@ check allows twelve runs of the design bench, and with the twelve runs at
 B3 ran the RTL only. Coverage, mutants, the netlist runs and the delay
 simulation were not run with the new runs, each run had one seed, and
 nothing was synthesized or timed at 8.696 ns.
+
+6 An Alternative Reading of the Line-Start Rule
+===============================================
+
+The table of section 10.4 of the Adak-DLE Interface Specification shows a
+line drawn when the engine finished it before ENGINE_RESET rose (third row),
+and when a start that waited for the bit is finished by its token (first
+row). The locked ``soft_resets`` run holds the bit for 40 us, which spans
+one token, and then requires a line shown as CLEAR_COLOR, so on many seeds
+it fails. Run B7 tried a literal reading of the rule that a line which comes
+due while the bit is 1 is shown as CLEAR_COLOR. At a token taken while the
+bit is 1, the line that the token makes due is shown as CLEAR_COLOR even
+where the engine had finished it before the bit rose, and it is handled as a
+line that the reset abandoned, with its buffer cleared and UNDERRUN left 0.
+The other rows of the table are kept. The reading was tried on a scratch
+copy of ``rtl/`` kept outside the repository, and ``rtl/`` and ``tb/`` are
+unchanged.
+
+6.1 The Scratch Copy
+--------------------
+
+The copy adds ENGINE_RESET to the two terms of ``scanout_read`` that decide
+at the token whether the line is read or replaced. The first raises the
+internal underrun, which abandons the engine and queues the clear pass of
+the buffer, and which the ``~engine_reset`` term of ``underrun_set`` already
+keeps off UNDERRUN. The second sends CLEAR_COLOR words in place of the
+buffer. The diff against ``rtl/`` of 57db5cc is the following.
+
+.. code-block:: diff
+
+   --- rtl/scanout_read.sv
+   +++ rtl_alt/scanout_read.sv
+   @@ -202,7 +202,7 @@
+
+      // eng_busy may lag a start by a cycle or two, so a fresh start counts too
+      assign engine_owes = eng_busy | start_pending | (|start_shadow);
+   -  assign underrun    = run & token_event & render_valid & (engine_owes | render_lost);
+   +  assign underrun    = run & token_event & render_valid & (engine_owes | render_lost | engine_reset);
+
+      assign start_allowed = ~clear_pending[~display_buf] & ~clear_mask[~display_buf];
+
+   @@ -317,7 +317,7 @@
+        end else begin
+          if (token_event) begin
+            sending      <= line_shown;
+   -        send_read    <= render_valid & ~engine_owes & ~render_lost;
+   +        send_read    <= render_valid & ~engine_owes & ~render_lost & ~engine_reset;
+            scan_rd_addr <= '0;
+          end else begin
+            if (issue && scan_rd_addr == LAST_WORD) begin
+
+Both top-level benches were built with Verilator 5.046 by the command of
+sign-off's coverage build, without ``--coverage-line`` and with two build
+jobs, once on ``rtl/`` of 57db5cc and once on the copy. Each run took
+sign-off's plusargs (``+verilator+seed+1``, then the run's own with
+``+period_ns=8.696``) without the coverage file. The scanout unit bench was
+built as ``make unit`` builds it, from a copy of its source list that names
+the scratch RTL, and ran at seed 1 and its own core clock of 9.708 ns.
+
+6.2 The soft_resets Run
+-----------------------
+
+The ``soft_resets`` run at 8.696 ns on seeds 1 to 9 gave the results in the
+following table. The count is the one that the run notes at the end of its
+three engine resets (``N lines shown as the clear colour around engine
+resets``).
+
+====  ================  ===========  ================  ===========
+Seed  ``rtl/`` result   Clear lines  Copy result       Clear lines
+====  ================  ===========  ================  ===========
+1     FAIL              0            pass              1
+2     FAIL              0            pass              1
+3     FAIL              0            pass              1
+4     pass              1            pass              2
+5     FAIL              0            pass              1
+6     pass              1            pass              2
+7     FAIL              0            pass              1
+8     pass              1            pass              2
+9     FAIL              0            pass              1
+====  ================  ===========  ================  ===========
+
+On ``rtl/`` the run fails on six of the nine seeds at 8.696 ns, each time on
+the one check of the long reset. Seed 9 fails there as well, which B3 did
+not run. The logs of seed 7 on ``rtl/`` and on the copy read as follows.
+
+.. code-block:: text
+
+   [1025176046] BENCH FAIL a line that came due during a long engine reset shows the clear colour
+   [1025176046] 0 lines shown as the clear colour around engine resets
+   BENCH FAIL 1 failures in run soft_resets
+
+   [1025176046] 1 lines shown as the clear colour around engine resets
+   [2075397343] 14 checks, 44 lines checked, 9 lines skipped, 31 SPI transfers
+   BENCH PASS
+
+6.3 What Else Fails on the Copy
+-------------------------------
+
+The other runs on the copy gave the results in the following table. The
+access runs and all 16 scanout tests also ran on ``rtl/`` of 57db5cc, where
+every one passed. The eleven other locked runs ran on the copy only.
+
+=============================================  ====  ==========  ===========================================
+Run                                            Seed  Core clock  Result on the copy
+=============================================  ====  ==========  ===========================================
+``workload``                                   -     8.696       pass
+``render``                                     1, 2  8.696       pass
+``frames``                                     3     8.696       pass
+``underrun``                                   4     8.696       pass
+``spi_resets``                                 5     8.696       pass
+``resets``                                     6     8.696       pass
+``reset_sweep``                                8, 9  8.696       pass
+``bist``                                       10    8.696       pass
+``registers``                                  11    8.696       pass
+access ``engine_reset``                        25    8.696       pass, 64 rows CLEAR_COLOR (35 on ``rtl/``)
+access ``reset_token``                         26    8.696       FAIL, 6 failures
+scanout ``engine_sweep``                       1     9.708       FAIL, 9 of 36 cases
+scanout ``engine_token``                       1     9.708       FAIL, 20 of 28 cases
+scanout ``engine_take``, ``engine_clear``      1     9.708       pass, 9 and 9 cases
+scanout ``engine_scanout``, ``engine_enable``  1     9.708       pass, 6 and 6 cases
+scanout ``engine_late``, ``engine_edge``       1     9.708       pass, 11 and 6 cases
+scanout ``engine_stop``                        1     9.708       FAIL, cases 1 and 3 of 7
+the 7 other scanout tests                      1     9.708       pass
+=============================================  ====  ==========  ===========================================
+
+Every failure is a line that the engine had finished before the bit rose,
+shown as CLEAR_COLOR at a token taken while the bit was 1, where the table
+of section 10.4 gives it drawn. In ``reset_token`` this is row v + 1 of each
+of the six trials, and LINE_CYCLES.MAX (271 of 2,773 core cycles) shows that
+the row was finished before the earliest set. Its checks of STATUS.LINE,
+UNDERRUN and ``irq`` pass on the copy. The first failures read as follows.
+
+.. code-block:: text
+
+   [265266609] BENCH FAIL row 4 around an engine reset across the token of row 3 is CLEAR_COLOR, expected drawn
+   [409951149] BENCH FAIL row 10 around an engine reset across the token of row 9 is CLEAR_COLOR, expected drawn
+   BENCH FAIL 6 failures in run reset_token
+
+The scanout bench ends a test after 20 errors, and a line shown wrongly
+gives that many pixel errors, so each failing test stops in its first
+failing case. The first messages of the three tests are these.
+
+.. code-block:: text
+
+   engine_sweep   13002273.9 ns  ERROR  pixel 31a4b at h 0 v 4, expected 08a81
+   engine_token   13133331.9 ns  ERROR  pixel 31a4b at h 0 v 9, expected 17779
+   engine_stop    13182784.5 ns  ERROR  pixel 31a4b at h 0 v 5, expected 0d07b
+
+The case counts in the table come from two further runs. ``engine_stop``
+ran each case alone with ``+case=N``, and cases 1 and 3 (the bit set at
+T - 40 and cleared by a SCANOUT_RESET or a disable at T + 400) fail while
+the other five pass. ``engine_sweep`` and ``engine_token`` have no case
+selection, so they ran from a scratch copy of the bench that prints each
+case label and does not stop at 20 errors, on both RTLs. On ``rtl/`` both
+pass. On the copy ``engine_sweep`` fails in the nine cases whose reset rises
+in cycle T, and ``engine_token`` in the 20 cases whose reset lasts into
+cycle T, while the cases that end in T - 1 and the four slow-line cases
+pass. Every failing case shows exactly line n as CLEAR_COLOR, which the
+bench's engine had drawn in 300 cycles, and no other check fails.
+
+The access ``engine_reset`` run passes on the copy even though 29 of its
+trials showed one more row as CLEAR_COLOR than on ``rtl/`` (6 of the sets
+near a token, 19 of the clears near a token and 4 of the holds over several
+lines). That run binds a row to drawn only where the bit is surely 0 from
+the token that starts it to the token that shows it, or where the bit held
+its start and cleared half a line ahead of the show token. A row that the
+engine finished before the bit rose, with the bit still 1 at its show
+token, is bound to neither outcome, so the run cannot tell the two readings
+apart.
+
+6.4 Outcome
+-----------
+
+The copy is not the design. The function of release 2.0 is that of release
+1.3 (Adak-DLE Specification, section 2.5), and the copy loses a line that
+the engine finished. The locked ``soft_resets`` run passes on the copy on
+all nine seeds only because of that loss, and the benches written from
+section 10.4 fail on it wherever a finished line meets a token inside the
+bit. ``rtl/`` keeps the rule of section 10.4, and the run stays pending.
+
+B7 did not run the copy at 9.708 ns, on other seeds, under coverage or
+mutants, or as a netlist, and did not run the access runs other than
+``engine_reset`` and ``reset_token``. Nothing was synthesized.

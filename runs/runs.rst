@@ -102,6 +102,8 @@ B5     4ab6335     scanout and     -                -        -           -      
 B6     7c46673     coverage runs   -                -        -           -         -      -            display_enable
 W11    f67e6a5     release,        +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
                    W10 layout
+B7     57db5cc     bench, scratch  -                -        -           -         -      -            bench_2_0
+                   RTL
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -138,7 +140,10 @@ the named commit, which rebuilt R15's final DEF byte for byte. D6 ran ``make del
 corners in W10's build, on the hand-off netlist and SDF written there. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. W11 applied the release bars to W10's layout, in W10's build. B6 ran the
-benches of the coverage check, the new ``timing_lock`` runs among them. B5 ran the
+benches of the coverage check, the new ``timing_lock`` runs among them. B7
+ran the ``soft_resets`` run on seeds 1 to 9 at 8.696 ns on the RTL of the
+named commit and on a scratch copy that shows the line due at a token taken
+during an engine reset as CLEAR_COLOR, and the other benches on that copy. B5 ran the
 scanout unit bench and the access bench's ``timing_lock``, ``engine_reset`` and
 ``reset_token`` runs on the RTL of the named commit, outside sign-off, and the
 new checks on scratch copies of the bench and the RTL. Overflow is not given for R12 and later, whose router reports it
