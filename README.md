@@ -273,12 +273,21 @@ Open, and listed with their reasons:
   testbench's `soft_resets` run (`tb/adak_dle_tb.sv`, its engine reset of
   40 us) asks for a line shown as CLEAR_COLOR, which the 1.3 rule of
   interface section 10.4 no longer gives where the reset spans a start
-  token alone; it fails on seed 7 at 8.696 and 9.708 ns, and on 5 of 9
-  seeds tried. It stays in and is listed in `signoff/pending`, with the
+  token alone; it fails on seed 7 at 8.696 and 9.708 ns, on five of nine
+  seeds tried at 9.708 ns (run B3) and on six of seeds 1 to 9 at 8.696 ns
+  (run B7). It stays in and is listed in `signoff/pending`, with the
   coverage, mutant and gate-level rows that follow from it. The 1.3
   release judged the same rule with its own copy of the testbench, whose
   reset was 70 us. As long as the row stands, 2.0 has no coverage or
-  mutant figure and cannot pass `--release`.
+  mutant figure and cannot pass `--release`. A scratch copy of the RTL
+  that shows a line as CLEAR_COLOR at any token taken while ENGINE_RESET
+  is 1 passes the run on all nine seeds, but only by losing lines that the
+  engine had finished, and it fails the access bench's `reset_token` run
+  and three scanout bench tests written from section 10.4 (run B7,
+  `runs/bench_2_0.rst`, section 6). The design keeps the rule of 1.3. B7
+  also found that the access bench's `engine_reset` run binds no outcome
+  for a finished line whose token comes while the bit is 1; `reset_token`
+  and the scanout bench cover that case.
 - **Extra DRC rules on 2.0**: the kit's extra DRC rules (over five hours on
   one core) were started on R15's GDS and had not ended when these records
   were written, so they have no result on the 2.0 layout.
