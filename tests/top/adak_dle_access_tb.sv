@@ -1380,8 +1380,17 @@ module adak_dle_access_tb;
     ROW_NEITHER
   } row_kind_t;
 
+  // Terms of the line bound of specification section 5.2 for one row of the
+  // scene: every word fetched, the fill, each group with two hazard stalls,
+  // and a hit-test hold and a paint entry for every primitive that hits the
+  // row. The host touches no memory during the trials, so W is 0.
+  localparam int GROUP_CYCLES     = 3;
+  localparam int PRIMITIVE_CYCLES = 34;
+
   bit        check_rows = 0;
   bit [17:0] expected_rows [ACTIVE_HEIGHT][ACTIVE_WIDTH];
+  int        line_bound [ACTIVE_HEIGHT];
+  int        bound_most = 0;
   bit [17:0] row_pixels [ACTIVE_WIDTH];
   realtime   token_time [ACTIVE_HEIGHT];
   row_kind_t row_kind [ACTIVE_HEIGHT];
@@ -1393,6 +1402,8 @@ module adak_dle_access_tb;
   int        rows_drawn = 0;
   int        rows_clear = 0;
   int        rows_bound = 0;
+  int        rows_finished = 0;
+  bit        row_finished [ACTIVE_HEIGHT];
 
   // last edges of the writes that set and clear ENGINE_RESET
   realtime reset_set[$];
@@ -1414,18 +1425,31 @@ module adak_dle_access_tb;
   // starts. It must be drawn when the bit is surely 0 from its start token
   // until its show token, or when the bit surely held its start and surely
   // cleared half a line ahead of its show token, which leaves the engine
-  // the time that this scene needs.
-  function automatic row_kind_t needed_kind(int r, realtime token);
+  // the time that this scene needs. It must also be drawn when no reset
+  // comes near its start and the bit rises only after the row is surely
+  // finished, by its line bound from a start two cycles after the token is
+  // taken, whatever the bit is at the show token (interface section 10.4,
+  // third row).
+  function automatic row_kind_t needed_kind(int r, realtime token, output bit finished_first);
     realtime start;
     realtime shown;
+    realtime finished;
+    bit      undisturbed;
     bit      free;
 
+    finished_first = 0;
     if (r < 2)
       return ROW_EITHER;
     start = token_time[r - 2];
     shown = token_time[r - 1];
     if (shown - start < LINE_NS - 1.0 || shown - start > LINE_NS + 1.0 || token - shown > LINE_NS + 1.0)
       return ROW_EITHER;
+
+    finished = start + (TOKEN_CYCLES + 2 + line_bound[r]) * core_period;
+    undisturbed = 1;
+    foreach (reset_set[i])
+      if (reset_set[i] <= finished && reset_clear[i] + WRITE_CYCLES * core_period >= start)
+        undisturbed = 0;
 
     free = 1;
     foreach (reset_set[i]) begin
@@ -1436,9 +1460,15 @@ module adak_dle_access_tb;
           && reset_clear[i] + WRITE_CYCLES * core_period <= shown - LINE_NS / 2.0)
         continue;
       if (reset_set[i] <= shown + TOKEN_CYCLES * core_period
-          && reset_clear[i] + WRITE_CYCLES * core_period >= start)
-        free = 0;
+          && reset_clear[i] + WRITE_CYCLES * core_period >= start) begin
+        if (undisturbed && reset_set[i] > finished)
+          finished_first = 1;
+        else
+          free = 0;
+      end
     end
+    if (!free)
+      finished_first = 0;
     return free ? ROW_DRAWN : ROW_EITHER;
   endfunction
 
@@ -1468,13 +1498,15 @@ module adak_dle_access_tb;
     kind = drawn ? ROW_DRAWN : clear ? ROW_CLEAR : ROW_NEITHER;
     token_time[r] = token;
     row_kind[r] = kind;
-    row_needed[r] = needed_kind(r, token);
+    row_needed[r] = needed_kind(r, token, row_finished[r]);
     if (kind == ROW_DRAWN)
       rows_drawn++;
     if (kind == ROW_CLEAR)
       rows_clear++;
     if (row_needed[r] != ROW_EITHER)
       rows_bound++;
+    if (row_finished[r])
+      rows_finished++;
 
     expect_equal($sformatf("pixels in row %0d", r), pixel_count, ACTIVE_WIDTH);
     if (first_wrong < 0)
@@ -1579,7 +1611,9 @@ module adak_dle_access_tb;
     rows = "";
     for (int r = v + 1; r <= v + lines + 3; r++) begin
       rows = {rows, $sformatf(" %0d %s", r, kind_name(row_kind[r]))};
-      if (row_needed[r] != ROW_EITHER)
+      if (row_finished[r])
+        rows = {rows, " (bound, finished before the set)"};
+      else if (row_needed[r] != ROW_EITHER)
         rows = {rows, " (bound)"};
       if (r < v + lines + 3)
         rows = {rows, ","};
@@ -1607,6 +1641,10 @@ module adak_dle_access_tb;
       model.render_line(r);
       for (int x = 0; x < ACTIVE_WIDTH; x++)
         expected_rows[r][x] = model.pixel666(x);
+      line_bound[r] = model.words_fetched + FILL_CYCLES + GROUP_CYCLES * model.groups
+                      + PRIMITIVE_CYCLES * model.primitives_hit;
+      if (line_bound[r] > bound_most)
+        bound_most = line_bound[r];
     end
 
     // Chip select falls at once, so the last edge of a write follows its
@@ -1628,6 +1666,8 @@ module adak_dle_access_tb;
 
   task automatic run_engine_reset();
     bit [31:0] status;
+    int        last;
+    int        largest;
     int        offsets[$] = '{-40, -20, -10, -6, -4, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 20, 25, 30, 40,
                               50, 60};
 
@@ -1655,6 +1695,14 @@ module adak_dle_access_tb;
     reg_read(REG_STATUS, status);
     expect_equal("STATUS.UNDERRUN after the engine resets", status[STATUS_UNDERRUN], 0);
     expect_equal("irq with UNDERRUN enabled after the engine resets", irq, 0);
+
+    // finished ahead of the set
+    read_line_cycles(last, largest);
+    note($sformatf("%0d rows bound to drawn as finished before the bit rose, line bound at most %0d, LINE_CYCLES.MAX %0d",
+                   rows_finished, bound_most, largest));
+    expect_true("a row finished before the bit rose was bound to drawn", rows_finished > 0);
+    expect_true($sformatf("LINE_CYCLES.MAX %0d of the scene within its largest line bound, %0d cycles", largest,
+                          bound_most), largest > 0 && largest <= bound_most);
   endtask
 
   // --------------------------------------------------------------------------
