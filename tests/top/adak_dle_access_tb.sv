@@ -1802,11 +1802,12 @@ module adak_dle_access_tb;
 
   // Line and hsync lengths in lcd_pclk clocks, from one hsync start to the
   // next. The syncs keep their reset polarity, active low.
-  int hsync_starts = 0;
-  int line_clocks  = 0;
-  int sync_clocks  = 0;
-  int hsync_since  = -1;
-  bit hsync_before = 1;
+  int      hsync_starts = 0;
+  int      line_clocks  = 0;
+  int      sync_clocks  = 0;
+  int      hsync_since  = -1;
+  bit      hsync_before = 1;
+  realtime hsync_time   = 0;
 
   always @(negedge lcd_pclk) begin
     if (hsync_since >= 0)
@@ -1816,6 +1817,7 @@ module adak_dle_access_tb;
         line_clocks = hsync_since;
       hsync_since = 0;
       hsync_starts++;
+      hsync_time = $realtime - PIX_PERIOD / 2.0;
     end
     if (lcd_hsync && !hsync_before && hsync_since >= 0)
       sync_clocks = hsync_since;
@@ -1832,18 +1834,167 @@ module adak_dle_access_tb;
       @(negedge lcd_pclk);
   endtask
 
+  // Frame length in lcd_pclk clocks, from the first lcd_de of a frame to
+  // that of the next, and the vsync start and length within it. A frame
+  // starts at the first lcd_de after a vsync.
+  int frame_starts  = 0;
+  int frame_clocks  = 0;
+  int frame_since   = -1;
+  int vsync_offset  = 0;
+  int vsync_clocks  = 0;
+  int vsync_since   = -1;
+  bit vsync_seen    = 0;
+  bit vsync_before  = 1;
+  bit frame_de      = 0;
+  int de_pixels     = 0;
+
+  always @(negedge lcd_pclk) begin
+    if (frame_since >= 0)
+      frame_since++;
+    if (vsync_since >= 0)
+      vsync_since++;
+    if (!lcd_vsync && vsync_before) begin
+      vsync_seen = 1;
+      if (frame_since >= 0)
+        vsync_offset = frame_since;
+      vsync_since = 0;
+    end
+    if (lcd_vsync && !vsync_before && vsync_since >= 0)
+      vsync_clocks = vsync_since;
+    if (lcd_de && !frame_de && vsync_seen) begin
+      if (frame_since > 0)
+        frame_clocks = frame_since;
+      frame_since = 0;
+      frame_starts++;
+      vsync_seen = 0;
+    end
+    if (lcd_de)
+      de_pixels++;
+    vsync_before = lcd_vsync;
+    frame_de = lcd_de;
+  end
+
   localparam bit [31:0] LOCK_H_TOTAL = 32'd1000;
   localparam bit [31:0] LOCK_H_SYNC  = (32'd900 << 16) | 32'd850;
 
+  // The shortest frame that the rules of interface section 4.3 allow
+  localparam bit [31:0] LOCK_V_TOTAL = 32'd482;
+  localparam bit [31:0] LOCK_V_SYNC  = (32'd482 << 16) | 32'd481;
+
+  // A read every 2 us or so sees the fall of DISPLAY_ACTIVE up to 4 us late
+  localparam realtime POLL_NS = 4000.0;
+
+  task automatic wait_inactive(output realtime fell);
+    bit [31:0] status;
+    fell = 0;
+    for (int i = 0; i < 40 && fell == 0; i++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_DISPLAY_ACTIVE])
+        fell = $realtime;
+      else
+        #(2000.0);
+    end
+  endtask
+
+  // One disable whose last SCLK edge comes edge_clocks pixel clocks into
+  // line 1 of the new timing, followed at once by a V_TOTAL write. The
+  // write must be refused exactly when the pixel side sends line 2, since
+  // DISPLAY_ACTIVE stays 1 through that line and falls within a few core
+  // cycles of the end of line 1 otherwise, long before the write lands. A
+  // line sent shows as its hsync and 800 lcd_de pixels. With early set the
+  // disable takes effect ahead of the last 4 pixel clocks, so line 2 must
+  // not be sent.
+  int window_trials = 0;
+  int next_lines    = 0;
+
+  task automatic window_trial(real edge_clocks, bit [31:0] value, bit early);
+    bit [31:0] status;
+    bit [31:0] previous;
+    realtime   line_start;
+    realtime   disabled;
+    realtime   fell;
+    realtime   last_clock;
+    int        first;
+    int        pixels;
+    int        syncs;
+    bit        sent;
+    bit        refused;
+    string     what;
+    string     outcome;
+    string     line_sent;
+
+    what = $sformatf("disable at h %0.2f of %0d, then V_TOTAL %0d", edge_clocks, LOCK_H_TOTAL, value);
+    reg_read(REG_V_TOTAL, previous);
+    reg_write(REG_STATUS, 1 << STATUS_HOST_ERR);
+    display_on();
+
+    // line 1, the fourth after the enable
+    first = hsync_starts;
+    while (hsync_starts < first + 4)
+      @(negedge lcd_pclk);
+    line_start = hsync_time - 850 * PIX_PERIOD;
+    pixels = de_pixels;
+    syncs = hsync_starts;
+    write_at(line_start + edge_clocks * PIX_PERIOD, 0);
+    disabled = last_sclk_rise;
+    reg_write(REG_V_TOTAL, value);
+    reg_read(REG_STATUS, status);
+    refused = status[STATUS_HOST_ERR];
+    expect_equal($sformatf("%s: irq with HOST_ERR enabled", what), irq, refused);
+
+    // DISPLAY_ACTIVE falls within 3 core cycles after the last pixel clock
+    // of the last line sent starts
+    wait_inactive(fell);
+    sent = hsync_starts > syncs;
+    line_sent = sent ? "sent" : "not sent";
+    last_clock = line_start + (LOCK_H_TOTAL - 1 + (sent ? LOCK_H_TOTAL : 0)) * PIX_PERIOD;
+    expect_true($sformatf("%s: DISPLAY_ACTIVE read 0 %0.2f us after the last pixel clock of the last line started",
+                          what, (fell - last_clock) / 1000.0),
+                fell > last_clock && fell < last_clock + 3 * core_period + POLL_NS);
+    expect_true($sformatf("%s: %0d hsync starts after the disable, expected at most one", what, hsync_starts - syncs),
+                hsync_starts - syncs <= 1);
+    expect_equal($sformatf("%s: lcd_de pixels after the disable, line 2 %s", what, line_sent), de_pixels - pixels,
+                 sent ? ACTIVE_WIDTH : 0);
+    if (early)
+      expect_equal($sformatf("%s: line 2 sent after a disable ahead of the last 4 pixel clocks", what), sent, 0);
+    expect_equal($sformatf("%s: HOST_ERR, against line 2 sent", what), refused, sent);
+    if (sent)
+      expect_equal($sformatf("%s: DISPLAY_ACTIVE after the write, line 2 sent", what), status[STATUS_DISPLAY_ACTIVE],
+                   1);
+    expect_reg($sformatf("%s: V_TOTAL after the write", what), REG_V_TOTAL, refused ? previous : value);
+
+    // again once DISPLAY_ACTIVE has fallen
+    if (refused) begin
+      reg_write(REG_STATUS, 1 << STATUS_HOST_ERR);
+      reg_write(REG_V_TOTAL, value);
+      reg_read(REG_STATUS, status);
+      expect_equal($sformatf("%s: HOST_ERR after the write again with DISPLAY_ACTIVE at 0", what),
+                   status[STATUS_HOST_ERR], 0);
+      expect_reg($sformatf("%s: V_TOTAL after the write again", what), REG_V_TOTAL, value);
+    end
+    expect_equal($sformatf("%s: lcd_de pixels up to the next enable", what), de_pixels - pixels,
+                 sent ? ACTIVE_WIDTH : 0);
+    expect_equal($sformatf("%s: hsync starts up to the next enable", what), hsync_starts - syncs, sent);
+    if (sent)
+      next_lines++;
+    window_trials++;
+    outcome = refused ? "refused" : "accepted";
+    note($sformatf("%s: disable's last edge at h %0.2f, %s, line 2 %s, DISPLAY_ACTIVE read 0 %0.2f us later",
+                   what, (disabled - line_start) / PIX_PERIOD, outcome, line_sent, (fell - disabled) / 1000.0));
+  endtask
+
   // A disable written as an active line starts, so that the whole line is
-  // left to run, and then at once a new H_TOTAL and H_SYNC. Both writes must
-  // be refused with HOST_ERR while DISPLAY_ACTIVE is 1, and the same writes
-  // accepted once it has fallen, after which the next enable runs the new
-  // line at the pins.
+  // left to run, and then at once new values for all four timing
+  // registers. The writes must be refused with HOST_ERR while
+  // DISPLAY_ACTIVE is 1, and the same writes accepted once it has fallen,
+  // after which the next enable runs the new line and frame at the pins.
+  // Then disables near the end of a line of the new timing.
   task automatic run_timing_lock();
     bit [31:0] status;
     realtime   disabled;
     realtime   fell;
+    realtime   called;
+    int        first;
 
     bring_up();
     reg_write(REG_IRQ_ENABLE, 1 << IRQ_HOST_ERR);
@@ -1862,6 +2013,8 @@ module adak_dle_access_tb;
     disabled = last_sclk_rise;
     reg_write(REG_H_TOTAL, LOCK_H_TOTAL);
     reg_write(REG_H_SYNC, LOCK_H_SYNC);
+    reg_write(REG_V_TOTAL, LOCK_V_TOTAL);
+    reg_write(REG_V_SYNC, LOCK_V_SYNC);
     reg_read(REG_STATUS, status);
     note($sformatf("timing writes %0.2f us after the disable, STATUS 0x%08h", (last_sclk_rise - disabled) / 1000.0,
                    status));
@@ -1870,19 +2023,13 @@ module adak_dle_access_tb;
     expect_equal("irq with HOST_ERR enabled after the refused timing writes", irq, 1);
     expect_reg("H_TOTAL after a refused write", REG_H_TOTAL, H_TOTAL_RESET);
     expect_reg("H_SYNC after a refused write", REG_H_SYNC, H_SYNC_RESET);
+    expect_reg("V_TOTAL after a refused write", REG_V_TOTAL, V_TOTAL_RESET);
+    expect_reg("V_SYNC after a refused write", REG_V_SYNC, V_SYNC_RESET);
 
-    // DISPLAY_ACTIVE falls at the end of that line. A read every 2 us or so
-    // sees the fall up to 4 us late.
-    fell = 0;
-    for (int i = 0; i < 40 && fell == 0; i++) begin
-      reg_read(REG_STATUS, status);
-      if (!status[STATUS_DISPLAY_ACTIVE])
-        fell = $realtime;
-      else
-        #(2000.0);
-    end
+    // DISPLAY_ACTIVE falls at the end of that line
+    wait_inactive(fell);
     expect_true($sformatf("DISPLAY_ACTIVE 0 within a line of a disable at the start of a line (read 0 after %0.2f us)",
-                          (fell - disabled) / 1000.0), fell > 0 && fell - disabled < H_TOTAL_RESET * PIX_PERIOD + 4000.0);
+                          (fell - disabled) / 1000.0), fell > 0 && fell - disabled < H_TOTAL_RESET * PIX_PERIOD + POLL_NS);
 
     note($sformatf("DISPLAY_ACTIVE read 0 %0.2f us after the disable", (fell - disabled) / 1000.0));
 
@@ -1891,21 +2038,58 @@ module adak_dle_access_tb;
     expect_equal("irq after HOST_ERR is cleared", irq, 0);
     reg_write(REG_H_TOTAL, LOCK_H_TOTAL);
     reg_write(REG_H_SYNC, LOCK_H_SYNC);
+    reg_write(REG_V_TOTAL, LOCK_V_TOTAL);
+    reg_write(REG_V_SYNC, LOCK_V_SYNC);
     reg_read(REG_STATUS, status);
     expect_equal("STATUS.HOST_ERR after timing writes with DISPLAY_ACTIVE at 0", status[STATUS_HOST_ERR], 0);
     expect_equal("irq after the accepted timing writes", irq, 0);
     expect_reg("H_TOTAL after a write with the display stopped", REG_H_TOTAL, LOCK_H_TOTAL);
     expect_reg("H_SYNC after a write with the display stopped", REG_H_SYNC, LOCK_H_SYNC);
+    expect_reg("V_TOTAL after a write with the display stopped", REG_V_TOTAL, LOCK_V_TOTAL);
+    expect_reg("V_SYNC after a write with the display stopped", REG_V_SYNC, LOCK_V_SYNC);
 
-    // the next enable runs the new line
+    // the next enable runs the new line and frame
+    frame_since = -1;
+    vsync_since = -1;
+    vsync_seen = 0;
+    first = frame_starts;
     display_on();
     measure_line(3);
     expect_equal("line after the accepted H_TOTAL, lcd_pclk clocks", line_clocks, LOCK_H_TOTAL);
     expect_equal("hsync after the accepted H_SYNC, lcd_pclk clocks", sync_clocks, 50);
     reg_read(REG_STATUS, status);
-    expect_equal("STATUS.HOST_ERR at the end", status[STATUS_HOST_ERR], 0);
-    expect_equal("STATUS.UNDERRUN at the end", status[STATUS_UNDERRUN], 0);
+    expect_equal("STATUS.HOST_ERR with the new timing", status[STATUS_HOST_ERR], 0);
+    expect_equal("STATUS.UNDERRUN with the new timing", status[STATUS_UNDERRUN], 0);
     note($sformatf("line %0d and hsync %0d lcd_pclk clocks after the enable", line_clocks, sync_clocks));
+    while (frame_starts < first + 2)
+      @(negedge lcd_pclk);
+    expect_equal("frame after the accepted V_TOTAL, lcd_pclk clocks", frame_clocks, LOCK_V_TOTAL * LOCK_H_TOTAL);
+    expect_equal("vsync start after the accepted V_SYNC, lcd_pclk clocks from the first lcd_de of the frame",
+                 vsync_offset, 481 * LOCK_H_TOTAL);
+    expect_equal("vsync after the accepted V_SYNC, lcd_pclk clocks", vsync_clocks, LOCK_H_TOTAL);
+    note($sformatf("frame %0d lcd_pclk clocks, vsync %0d clocks from %0d clocks into the frame", frame_clocks,
+                   vsync_clocks, vsync_offset));
+    display_off();
+
+    // Disables near a line end, each followed at once by a timing write.
+    // The last SCLK edge of a CTRL write follows its call by a fixed time,
+    // and the write takes effect within WRITE_CYCLES of that edge, so a
+    // disable at h 992 lands ahead of the last 4 pixel clocks and the others
+    // from h 996 on in or just after them.
+    host.random_gaps = 0;
+    called = $realtime;
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_HOST_ERR);
+    write_lead = last_sclk_rise - called;
+    window_trial(LOCK_H_TOTAL - 8, LOCK_V_TOTAL + 1, 1);
+    for (int i = 0; i < 4; i++)
+      window_trial(LOCK_H_TOTAL - 4 + 2 * i * core_period / PIX_PERIOD, LOCK_V_TOTAL + 2 + i, 0);
+    note($sformatf("%0d disables near a line end, %0d of them sending the next line", window_trials, next_lines));
+    expect_true("a disable in the last 4 pixel clocks let the next line out, so a write met the lock of two lines",
+                next_lines > 0);
+
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.HOST_ERR after the disables near a line end", status[STATUS_HOST_ERR], 0);
+    expect_equal("STATUS.UNDERRUN after the disables near a line end", status[STATUS_UNDERRUN], 0);
   endtask
 
   // ==========================================================================
@@ -1978,6 +2162,8 @@ module adak_dle_access_tb;
       test_name = "memories";
     if (test_name == "engine_reset")
       watchdog_us = 12000.0;
+    if (test_name == "timing_lock")
+      watchdog_us = 20000.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
