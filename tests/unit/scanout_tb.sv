@@ -2568,6 +2568,213 @@ module scanout_tb;
   endtask
 
   // ==========================================================================
+  // BIST with the pixel clock stopped
+  // ==========================================================================
+
+  // clk_pix stops at pixel h of line, one core cycle after a DISPLAY_EN
+  // write of 0 or with the display left on, and BIST then starts. BIST stops
+  // the scanout at once, and a stop by reset needs no clk_pix, so
+  // DISPLAY_ACTIVE must fall within the 4 core cycles in which a scanout
+  // reset ends, and stay 0 for a march of 10,240 core cycles, with no
+  // UNDERRUN, no line start and no clear pass. With resume set clk_pix runs
+  // again halfway through the march and the panel must be blank from its
+  // first edge. BIST then ends. With DISPLAY_EN at 1 the display starts as
+  // on an enable once clk_pix runs, and before that DISPLAY_ACTIVE stays 0.
+  // With DISPLAY_EN at 0 it stays stopped until an enable. Either way the
+  // frame that follows must be whole, every line drawn.
+  localparam int MARCH_CYCLES = 10240;
+
+  int bist_stop_cases = 0;
+
+  task automatic bist_stop_case(int line, int h, bit disabling, bit resume);
+    string   label;
+    int      pulses;
+    int      seen_starts;
+    int      passes;
+    int      cleared;
+    int      waited;
+    int      active_high;
+    int      busy_high;
+    realtime requested;
+    real     delay;
+
+    label = $sformatf("clk_pix stopped at h %0d of line %0d", h, line);
+    if (disabling) begin
+      label = {label, " one core cycle after DISPLAY_EN to 0"};
+    end else begin
+      label = {label, " with the display on"};
+    end
+    label = {label, ", BIST started"};
+    if (resume) begin
+      label = {label, ", clk_pix back during the march"};
+    end
+    waited = 0;
+    while (!(monitor_state == MON_CHECK && ref_v == line && ref_h >= h) && waited < 3 * int'(v_total) * line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3 * int'(v_total) * line_cycles) begin
+      fail($sformatf("%s: panel never reached the pixel", label));
+      return;
+    end
+
+    pulses      = underrun_pulses;
+    seen_starts = starts;
+    passes      = start_passes;
+    if (disabling) begin
+      finish_line    = -1;
+      finish_restart = 1'b0;
+      finish_next    = 1'b0;
+      finish_armed   = 1'b1;
+      display_en <= 1'b0;
+    end
+    core_cycles(1);
+    pix_stopped = 1'b1;
+    core_cycles(2 * line_cycles);
+    if (!display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 0 without clk_pix before BIST", label));
+    end
+
+    // BIST start
+    active_fall = 0;
+    @(posedge clk_core);
+    bist_stop_req <= 1'b1;
+    requested = $realtime;
+    monitor_stop();
+    finish_armed = 1'b0;
+    waited = 0;
+    while (!scanout_idle && waited <= 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!scanout_idle) begin
+      fail($sformatf("%s: scanout_idle not reported without clk_pix", label));
+    end
+    delay = (active_fall - requested) / core_period;
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 %0d core cycles after the BIST start", label, waited));
+    end else if (active_fall == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE already 0 before the BIST start", label));
+    end else if (delay > RESET_CLEAR_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the BIST start, expected at most %0d", label,
+                     delay, RESET_CLEAR_CYCLES));
+    end
+    core_cycles(4);
+    check_engine_stopped(label);
+
+    // the march leaves both buffers dirty
+    for (int b = 0; b < 2; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int w = 0; w < 256; w++) begin
+          lb_mem[b][l][w] = next_random();
+        end
+      end
+    end
+    active_high = 0;
+    busy_high   = 0;
+    for (int i = 0; i < MARCH_CYCLES; i++) begin
+      if (resume && i == MARCH_CYCLES / 2) begin
+        expect_blank = 1'b1;
+        pix_stopped  = 1'b0;
+      end
+      core_cycles(1);
+      if (display_active) begin
+        active_high++;
+      end
+      if (clear_busy) begin
+        busy_high++;
+      end
+    end
+    if (active_high > 0 || busy_high > 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 1 in %0d and CLEAR_BUSY 1 in %0d of %0d core cycles of the march", label,
+                     active_high, busy_high, MARCH_CYCLES));
+    end
+    if (starts != seen_starts) begin
+      fail($sformatf("%s: %0d lines started during BIST", label, starts - seen_starts));
+    end
+
+    // BIST end
+    cleared = lines_cleared;
+    @(posedge clk_core);
+    bist_stop_req <= 1'b0;
+    last_start = -1;
+    if (pix_stopped) begin
+      active_high = 0;
+      busy_high   = 0;
+      for (int i = 0; i < 2 * line_cycles; i++) begin
+        core_cycles(1);
+        if (display_active) begin
+          active_high++;
+        end
+        if (clear_busy) begin
+          busy_high++;
+        end
+      end
+      if (active_high > 0 || busy_high > 0 || starts != seen_starts) begin
+        fail($sformatf("%s: after BIST without clk_pix, DISPLAY_ACTIVE 1 in %0d and CLEAR_BUSY 1 in %0d core cycles, %0d lines started",
+                       label, active_high, busy_high, starts - seen_starts));
+      end
+      expect_blank = 1'b1;
+      pix_stopped  = 1'b0;
+    end
+    if (display_en) begin
+      expect_blank = 1'b0;
+      monitor_restart();
+      wait_active(1'b1);
+    end else begin
+      active_high = 0;
+      for (int i = 0; i < 2 * line_cycles; i++) begin
+        core_cycles(1);
+        if (display_active || clear_busy) begin
+          active_high++;
+        end
+      end
+      if (active_high > 0 || starts != seen_starts || start_passes != passes) begin
+        fail($sformatf("%s: with clk_pix again and DISPLAY_EN at 0, DISPLAY_ACTIVE or CLEAR_BUSY 1 in %0d core cycles, %0d lines and %0d clear passes started",
+                       label, active_high, starts - seen_starts, start_passes - passes));
+      end
+      enable_display();
+    end
+
+    // a whole frame
+    wait_frames(1);
+    if (start_passes != passes + 1) begin
+      fail($sformatf("%s: %0d clear passes of a start, expected 1", label, start_passes - passes));
+    end
+    if (lines_cleared != cleared) begin
+      fail($sformatf("%s: %0d lines shown as CLEAR_COLOR in the frame after BIST", label, lines_cleared - cleared));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+    $display("%s: DISPLAY_ACTIVE fell %.2f core cycles after the BIST start, then a whole frame", label, delay);
+    bist_stop_cases++;
+  endtask
+
+  task automatic test_pix_stop_bist();
+    int frames;
+
+    set_timing(900, 820, 860, 490, 482, 485);
+    enable_display();
+    wait_frames(1);
+
+    frames = frames_checked;
+    bist_stop_case(100, 300, 1'b1, 1'b0);
+    bist_stop_case(200, 500, 1'b0, 1'b1);
+    bist_stop_case(300, 850, 1'b0, 1'b0);
+
+    $display("BIST cases without clk_pix %0d, frames checked after them %0d, clear passes of a start %0d",
+             bist_stop_cases, frames_checked - frames, start_passes);
+    if (bist_stop_cases != 3 || start_passes != 4) begin
+      fail($sformatf("%0d BIST cases without clk_pix and %0d start passes, expected 3 and 4", bist_stop_cases,
+                     start_passes));
+    end
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2683,6 +2890,7 @@ module scanout_tb;
       "engine_stop":    test_engine_stop();
       "disable":        test_disable();
       "pix_stop":       test_pix_stop();
+      "pix_stop_bist":  test_pix_stop_bist();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
