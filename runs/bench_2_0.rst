@@ -336,3 +336,107 @@ bit. ``rtl/`` keeps the rule of section 10.4, and the run stays pending.
 B7 did not run the copy at 9.708 ns, on other seeds, under coverage or
 mutants, or as a netlist, and did not run the access runs other than
 ``engine_reset`` and ``reset_token``. Nothing was synthesized.
+
+7 Finished Lines in the engine_reset Run (B8)
+=============================================
+
+Run B7 found that the access bench's ``engine_reset`` run bound no outcome
+for a row that the engine finished before ENGINE_RESET rose and whose show
+token came while the bit was still 1. The third row of the table in section
+10.4 of the Adak-DLE Interface Specification shows such a row drawn, and
+the scratch copy of B7 shows it as CLEAR_COLOR, yet the run passed on both.
+Run B8 made the run bind that row where the bench can tell it surely. The
+RTL is unchanged. The new bench is that of 885368b, whose ``engine_reset``
+run is that of 0e8fa95.
+
+7.1 The Rule
+------------
+
+A row is bound to drawn when no engine reset comes near its start and the
+last SCLK edge of the write that sets the bit comes after the row is surely
+finished. The row is finished no later than its start token plus 6 core
+cycles for the token's synchronization and the clock phase, 2 cycles in
+which the start is issued and taken, and its line bound. The bound is the sum
+of the terms of the Adak-DLE Specification, section 5.2, for that row of the
+scene, taken from the reference model: every word fetched (F), 25 cycles of
+fill (P), three cycles a group for the group and its two hazard stalls (G
+and H), and 34 cycles for every primitive that hits the row, a hit-test
+hold and a paint entry (L and K). W is 0, because the host touches no
+memory during the trials. Over the 480 rows of the scene the bound is at
+most 974 cycles, against a line of 2,773 core cycles at 8.696 ns and 2,484
+at 9.708 ns at the shortest timing.
+
+"Near its start" means a reset whose set comes before the end of the bound
+and whose clear, with 9 cycles for the write to take effect, comes after
+the start token. For such a row the rule is not applied, and the row keeps
+the outcome that the run gave it before. The rule turns only unbound rows
+into rows bound to drawn, so no earlier binding is weakened. The run also
+requires that at least one row was bound by the rule, and that
+LINE_CYCLES.MAX at the end lies within the largest bound. The rows are
+judged by the same code in ``reset_token``, where the rule binds six more
+rows (168 checks in place of 162).
+
+7.2 Runs
+--------
+
+The access bench was built by the Verilator command of sign-off's coverage
+build, without ``--coverage-line``, with the top and files of its
+``[[extra_bench]]`` entry, the kit's cell, pad and SRAM models of that build
+and two build jobs. Each run took ``+verilator+seed+1``, its own plusargs
+and then the ``+period_ns=8.696`` that sign-off adds. The old bench is that
+of 0a82a12. The results are given in the following table.
+
+===========  =====  ==========  ======  ======  ==========  ====================================
+RTL          Bench  Core clock  Result  Checks  Rows bound  Rows shown as CLEAR_COLOR
+===========  =====  ==========  ======  ======  ==========  ====================================
+``rtl/``     old    8.696       pass    875     241         35
+``rtl/``     old    9.708       pass    875     241         35
+``rtl/``     new    8.696       pass    921     284         35
+``rtl/``     new    9.708       pass    921     284         35
+B7's copy    old    8.696       pass    875     241         64
+B7's copy    old    9.708       pass    875     241         64
+B7's copy    new    8.696       FAIL    921     284         64, 29 of them bound to drawn
+B7's copy    new    9.708       FAIL    921     284         64, 29 of them bound to drawn
+===========  =====  ==========  ======  ======  ==========  ====================================
+
+On ``rtl/`` the rule binds 43 rows to drawn at both periods, and each was
+drawn. They are row v + 1 of the 14 sets near a token up to 6 cycles after
+it, of the 25 clears near a token and of 4 of the holds over several lines.
+LINE_CYCLES.MAX read 271. On the copy the run fails in exactly the 29 trials
+in which B7 saw one more row as CLEAR_COLOR (6 sets near a token, 19 clears
+near a token and 4 holds). The logs at 8.696 ns read as follows, ``rtl/``
+first.
+
+.. code-block:: text
+
+   [241177099] set near a token: set -40.0, clear 29.0 core cycles from the token of row 3, rows 4 drawn (bound, finished before the set), 5 drawn (bound), 6 drawn (bound)
+   [7694152749] 43 rows bound to drawn as finished before the bit rose, line bound at most 974, LINE_CYCLES.MAX 271
+   BENCH PASS
+
+   [192948919] BENCH FAIL row 4 is CLEAR_COLOR, expected drawn
+   [313519369] BENCH FAIL row 9 is CLEAR_COLOR, expected drawn
+   BENCH FAIL 29 failures in run engine_reset
+
+7.3 Bad Inputs
+--------------
+
+The two checks of the rule were seen to fail at 8.696 ns on ``rtl/``, each
+in a scratch copy of the bench. With the group and primitive terms set to 0
+the largest bound is 93 cycles. Row 255, which a set 150 cycles after its
+start token abandons, is then bound to drawn, and LINE_CYCLES.MAX exceeds
+the bound. With a bound of 3,000 cycles and more no row is bound.
+
+.. code-block:: text
+
+   [6245585509] BENCH FAIL row 255 is CLEAR_COLOR, expected drawn
+   [7694152749] BENCH FAIL LINE_CYCLES.MAX 271 of the scene within its largest line bound, 93 cycles
+
+   [7694152749] BENCH FAIL a row finished before the bit rose was bound to drawn
+
+7.4 Not Run
+-----------
+
+B8 ran ``engine_reset`` at seed 25 only and the other access runs at
+8.696 ns alone. It did not run sign-off's bench, coverage or mutant checks,
+the locked testbench, or a netlist. The ``soft_resets`` row stays pending,
+since the bench change does not touch it.

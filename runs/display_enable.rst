@@ -13,7 +13,8 @@ CLEAR_BUSY was high for 201 core cycles after an enable, where the section
 gave 200. The runs of sections 1 to 3 (B4 in the table of runs) are of the
 scanout unit bench, built with Verilator 5.046 as ``make unit`` builds it,
 at seed 1 and at the bench's core clock of 9.708 ns unless stated. Section
-4 records run B5, the bench cases that the review of the disable asked for.
+4 records run B5, the bench cases that the review of the disable asked for,
+and section 5 run B8, the cases that B5 left.
 
 1 Disable Cut the Line Short
 ----------------------------
@@ -361,3 +362,235 @@ BIST start with ``clk_pix`` stopped, a disable before the core side starts
 (in SEQ_RELEASE), writes to V_TOTAL and V_SYNC after a disable, a timing
 write after a disable in the last 4 pixel clocks, where the lock can last
 two lines, and seeds other than 1 for the 14 other scanout tests.
+
+5 Timing Lock and BIST Cases (B8)
+---------------------------------
+
+Run B5 left three cases of the disable without a bench case: writes to
+V_TOTAL and V_SYNC after a disable, a timing write after a disable in the
+last 4 pixel clocks of a line, where the lock can last two lines, and a BIST
+start with ``clk_pix`` stopped. Run B8 adds them to the access bench's
+``timing_lock`` run and to a new scanout bench test, ``pix_stop_bist``,
+written from sections 4.3, 8.1, 8.2, 8.3, 9 and 10.5 of the Adak-DLE
+Interface Specification. The RTL is unchanged. The access bench is that of
+885368b and the scanout bench that of 58268b3.
+
+5.1 Vertical Timing Registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writes that ``timing_lock`` makes as a line starts, right after the
+disable, now include V_TOTAL 482 and V_SYNC 481 to 482 beside H_TOTAL 1,000
+and H_SYNC 850 to 900. All four must be refused and keep their reset values,
+and all four must be accepted once DISPLAY_ACTIVE reads 0. A V_TOTAL of 482
+is the smallest that the rule of section 4.3 allows (480 < V_SYNC.START <
+V_SYNC.END <= V_TOTAL), which keeps the new frame at 14.5 ms. After the next
+enable the bench counts ``lcd_pclk`` clocks from the first ``lcd_de`` of a
+frame to that of the next, a frame starting at the first ``lcd_de`` after a
+vsync. It must be V_TOTAL x H_TOTAL = 482,000 clocks, with the vsync
+starting 481,000 clocks into the frame and lasting 1,000.
+
+5.2 Disable in the Last Pixel Clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run then makes five disables in line 1 of the new timing, each
+followed at once by a V_TOTAL write (483 to 487). The last SCLK edge of the
+CTRL write is placed at h 992, and at h 996 plus 0, 2, 4 and 6 core cycles.
+A write takes effect within 9 core cycles of its last edge, so the disable
+at h 992 lands ahead of the last 4 pixel clocks and the others in them or
+just after them. The V_TOTAL write lands about 0.6 us after the disable.
+Where the pixel side sends line 2, DISPLAY_ACTIVE stays 1 until the last
+pixel clock of line 2 starts, so the write must be refused. Where it does
+not, DISPLAY_ACTIVE falls within 3 core cycles after the last pixel clock of
+line 1 starts, at most about 0.25 us after the disable, so the write must
+be accepted. The checks are the following:
+
+* HOST_ERR and ``irq`` are 1 exactly when line 2 is sent, which shows at the
+  pins as one hsync and 800 ``lcd_de`` pixels after the disable, against
+  none of either.
+* V_TOTAL reads its old value after a refused write and the new one after
+  an accepted write. STATUS read after a refused write shows DISPLAY_ACTIVE
+  at 1.
+* The first read of DISPLAY_ACTIVE at 0 comes after the last pixel clock of
+  the last line sent starts, and within 3 core cycles and 4 us of polling
+  after it.
+* Line 2 is not sent after the disable at h 992.
+* A refused value is accepted when written again once DISPLAY_ACTIVE is 0.
+* At least one disable sends line 2, so that a write meets the lock of two
+  lines.
+
+5.3 BIST with clk_pix Stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section 9 gives that BIST stops the engine and the scanout at once, that
+DISPLAY_ACTIVE is 0 during the run and that the display starts as on an
+enable when BIST ends with DISPLAY_EN set. Section 8.3 gives that UNDERRUN
+is never set during BIST, and section 8.2 that a stop by reset needs no
+``clk_pix``. The text gives no time for the fall of DISPLAY_ACTIVE at a BIST
+start, so the test holds it to the 4 core cycles in which a scanout reset
+ends (section 10.5). The panel must be blank during BIST with ``lcd_pclk``
+running. Without ``clk_pix`` the output registers cannot change, so the test
+checks the blank panel from the first pixel clock after ``clk_pix`` runs
+again. The three cases of the test, at a line of 900 clocks and a frame of
+490 lines, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 24 24 22
+
+   * - Case
+     - ``clk_pix`` stops
+     - Before the stop
+     - During the march
+     - After BIST
+   * - 1
+     - h 300 of line 100
+     - DISPLAY_EN to 0 one core cycle earlier
+     - stopped
+     - DISPLAY_EN 0, ``clk_pix`` runs, then an enable
+   * - 2
+     - h 500 of line 200
+     - display on
+     - runs again from cycle 5,120
+     - DISPLAY_EN 1, restart
+   * - 3
+     - h 850 of line 300
+     - display on
+     - stopped
+     - DISPLAY_EN 1, restart once ``clk_pix`` runs
+
+In each case DISPLAY_ACTIVE must be 1 after two line periods without
+``clk_pix``. After the BIST request it must fall within 4 core cycles, and
+``scanout_idle`` must be reported within 100 cycles. For a march of 10,240
+core cycles DISPLAY_ACTIVE and CLEAR_BUSY must stay 0 and no line may
+start. With ``clk_pix`` still stopped after BIST, DISPLAY_ACTIVE and
+CLEAR_BUSY must stay 0 for two line periods, and in case 1 also for two
+line periods once ``clk_pix`` runs, with the panel blank. The frame that
+follows the enable or the restart must be whole, every pixel and sync as
+the monitor gives, with one clear pass of 201 cycles that leaves both
+buffers clean, no line shown as CLEAR_COLOR and no UNDERRUN over the case.
+
+5.4 Runs and Results
+~~~~~~~~~~~~~~~~~~~~
+
+The access bench was built by the Verilator command of sign-off's coverage
+build, without ``--coverage-line``, with the files of its
+``[[extra_bench]]`` entry, and each run took ``+verilator+seed+1``, its own
+plusargs and then ``+period_ns=8.696``. The scanout bench was built as
+``make unit`` builds it, with two threads. The runs are listed in the
+following table. Seconds are CPU time on one thread.
+
+==========================================  ====  ============  =======================================  =======
+Run                                         Seed  Core clock    Result                                   s
+==========================================  ====  ============  =======================================  =======
+access ``timing_lock``, bench of 0a82a12    27    8.696, 9.708  pass, 18 checks, 0.22 ms simulated       0.2
+access ``timing_lock``                      27    8.696         pass, 81 checks, 15.46 ms simulated      11.5
+access ``timing_lock``                      27    9.708         pass, 81 checks                          13.8
+access ``engine_reset``                     25    8.696, 9.708  pass, 921 checks                         7.4, 7.1
+access ``reset_token``                      26    8.696         pass, 168 checks                         1.1
+access ``memories``                         21    8.696         pass, 4,209 checks                       2.0
+access ``line_cycles``                      22    8.696         pass, 270 checks                         2.0
+access ``bist_fault``                       23    8.696         pass, 113 checks                         0.5
+access ``clock_stop``                       24    8.696         pass, 2,717 checks                       0.8
+scanout ``pix_stop_bist``                   1     9.708, 8.696  pass, 3 cases                            10.1, 13.8
+scanout ``pix_stop_bist``                   2-5   9.708         pass                                     -
+``make unit``, every unit bench             1     default       passes, 17 scanout tests                 -
+==========================================  ====  ============  =======================================  =======
+
+In every run of ``timing_lock`` the disable at h 992 stopped the panel after
+line 1 and its write was accepted, and the four disables from h 996 on sent
+line 2 and their writes were refused. In every case of ``pix_stop_bist``
+DISPLAY_ACTIVE fell 3.00 core cycles after the BIST request. ``make unit``
+took 6 min 48 s. The logs read as follows, the access bench at 8.696 ns and
+the scanout bench at 9.708 ns::
+
+    [14675125249] frame 482000 lcd_pclk clocks, vsync 1000 clocks from 481000 clocks into the frame
+    [14831753844] disable at h 992.00 of 1000, then V_TOTAL 483: disable's last edge at h 992.00, accepted, line 2 not sent, DISPLAY_ACTIVE read 0 2.39 us later
+    [14988648694] disable at h 996.00 of 1000, then V_TOTAL 484: disable's last edge at h 996.00, refused, line 2 sent, DISPLAY_ACTIVE read 0 31.00 us later
+    [15459451150] 5 disables near a line end, 4 of them sending the next line
+    clk_pix stopped at h 500 of line 200 with the display on, BIST started, clk_pix back during the march: DISPLAY_ACTIVE fell 3.00 core cycles after the BIST start, then a whole frame
+
+5.5 Bad Inputs
+~~~~~~~~~~~~~~
+
+Each new check was seen to fail at seed 1 (scanout) or seed 27 (access) on
+a scratch copy of the bench or of ``rtl/``, kept outside the repository, the
+access copies at 8.696 ns and the scanout copies at 9.708 ns. The copies are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Bench
+     - Bad input
+     - Failing check
+   * - access
+     - ``regs`` whose lock ignores DISPLAY_ACTIVE for V_TOTAL and V_SYNC
+     - Refused vertical writes, HOST_ERR against line 2 in the four
+       disables that send it
+   * - access
+     - ``regs`` whose lock never opens for V_TOTAL and V_SYNC
+     - Accepted vertical writes (HOST_ERR, ``irq``, read-back). The run
+       then ends at its watchdog, since the frame of the reset timing
+       is not counted in time.
+   * - access
+     - ``panel_timing`` whose v count wraps at 525 whatever V_TOTAL
+     - Frame at the pins (525,000 clocks), line 2 pixels
+   * - access
+     - ``panel_timing`` whose vsync starts a line early
+     - Vsync start and length at the pins
+   * - access
+     - Fall bound without line 2
+     - Fall of DISPLAY_ACTIVE in the four disables that send line 2
+   * - access
+     - The four later disables 8 pixel clocks earlier
+     - At least one disable sending line 2
+   * - access
+     - The first disable at h 996, still held to the early outcome
+     - Line 2 not sent after the early disable
+   * - scanout
+     - ``scanout_read`` in which BIST stops the scanout as a disable does,
+       waiting for ``clk_pix``
+     - ``scanout_idle``, DISPLAY_ACTIVE after the request, during the
+       march and after BIST, blank panel
+   * - scanout
+     - ``scanout_read`` that sets UNDERRUN when BIST stops a running
+       display
+     - UNDERRUN over the case (cases 2 and 3)
+   * - scanout
+     - ``scanout_read`` that takes no clear pass at the restart after BIST
+     - The frame after BIST (the bench's start, clear and pixel checks
+       end the test at 20 errors before the count of passes is printed)
+   * - scanout
+     - Fall bound of 2 core cycles
+     - Fall of DISPLAY_ACTIVE after the request (3.00 cycles)
+
+The first lines of the failing checks are the following, in the order of
+the table::
+
+    [104860438] BENCH FAIL V_TOTAL after a refused write (0x020028): expected 0x20d, seen 0x1e2
+    [14984877374] BENCH FAIL disable at h 996.00 of 1000, then V_TOTAL 484: HOST_ERR, against line 2 sent: expected 0x1, seen 0x0
+    [139022035] BENCH FAIL V_TOTAL after a write with the display stopped (0x020028): expected 0x1e2, seen 0x20d
+    [17257705249] BENCH FAIL frame after the accepted V_TOTAL, lcd_pclk clocks: expected 0x75ad0, seen 0x802c8
+    [14675125249] BENCH FAIL vsync start after the accepted V_SYNC, lcd_pclk clocks from the first lcd_de of the frame: expected 0x756e8, seen 0x75300
+    [14984877374] BENCH FAIL disable at h 996.00 of 1000, then V_TOTAL 484: DISPLAY_ACTIVE read 0 30.91 us after the last pixel clock of the last line started
+    [15332406120] BENCH FAIL a disable in the last 4 pixel clocks let the next line out, so a write met the lock of two lines
+    [14859622244] BENCH FAIL disable at h 996.00 of 1000, then V_TOTAL 483: line 2 sent after a disable ahead of the last 4 pixel clocks: expected 0x0, seen 0x1
+    16110273.8 ns  ERROR  clk_pix stopped at h 300 of line 100 one core cycle after DISPLAY_EN to 0, BIST started: scanout_idle not reported without clk_pix
+    16110273.8 ns  ERROR  clk_pix stopped at h 300 of line 100 one core cycle after DISPLAY_EN to 0, BIST started: DISPLAY_ACTIVE still 1 101 core cycles after the BIST start
+    48580029.3 ns  ERROR  clk_pix stopped at h 500 of line 200 with the display on, BIST started, clk_pix back during the march: 1 UNDERRUN pulses, expected 0
+    16341246.6 ns  ERROR  line 0 starts in buffer 0 with word 0 lane 0 uncleared (8d6978ba, expected 00638cd0)
+    16109341.9 ns  ERROR  clk_pix stopped at h 300 of line 100 one core cycle after DISPLAY_EN to 0, BIST started: DISPLAY_ACTIVE fell 3.00 core cycles after the BIST start, expected at most 2
+
+5.6 Not Run
+~~~~~~~~~~~
+
+B8 ran ``timing_lock`` at seed 27 only and the other access runs at
+8.696 ns alone. The check of the lock of two lines depends on where the
+disable lands, and every disable from h 996 on sent line 2, so no disable in
+the last 4 pixel clocks stopped the panel after line 1. Not run: sign-off's
+bench, coverage and mutant checks with the new cases, the runs on a
+netlist, the locked testbench, a disable before the core side starts (in
+SEQ_RELEASE), a BIST that ends while ``clk_pix`` is stopped after a
+disable with DISPLAY_EN written back to 1, and seeds other than 1 to 5 for
+``pix_stop_bist``.

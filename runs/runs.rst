@@ -104,6 +104,8 @@ W11    f67e6a5     release,        +0.170 SO        0        +0.052 SO   -      
                    W10 layout
 B7     57db5cc     bench, scratch  -                -        -           -         -      -            bench_2_0
                    RTL
+B8     58268b3     access and      -                -        -           -         -      -            bench_2_0, display_enable
+                   scanout bench
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -143,7 +145,12 @@ bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. W11 applied 
 benches of the coverage check, the new ``timing_lock`` runs among them. B7
 ran the ``soft_resets`` run on seeds 1 to 9 at 8.696 ns on the RTL of the
 named commit and on a scratch copy that shows the line due at a token taken
-during an engine reset as CLEAR_COLOR, and the other benches on that copy. B5 ran the
+during an engine reset as CLEAR_COLOR, and the other benches on that copy.
+B8 ran the access bench's changed ``engine_reset`` and ``timing_lock`` runs
+at both periods and its other runs at 8.696 ns, the scanout bench's new
+``pix_stop_bist`` test and ``make unit``, on the RTL of the named commit,
+outside sign-off, and the new checks on scratch copies of the benches and
+the RTL, B7's copy among them. B5 ran the
 scanout unit bench and the access bench's ``timing_lock``, ``engine_reset`` and
 ``reset_token`` runs on the RTL of the named commit, outside sign-off, and the
 new checks on scratch copies of the bench and the RTL. Overflow is not given for R12 and later, whose router reports it
