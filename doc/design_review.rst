@@ -722,8 +722,9 @@ The findings are listed in the following table.
        clock rule of the integration notes must say that ``clk_pix`` runs
        until DISPLAY_ACTIVE is 0 after a disable, and that a host which
        stops it first writes SCANOUT_RESET.
-     - integration notes (clocks), scanout bench test ``pix_stop``
-       (run B5), with no BIST start while ``clk_pix`` is stopped
+     - integration notes (clocks), scanout bench tests ``pix_stop``
+       (run B5) and ``pix_stop_bist``, a BIST start while ``clk_pix`` is
+       stopped (run B8)
    * - DD-2
      - The timing registers stay locked until DISPLAY_ACTIVE falls
        (``timing_locked = display_en | display_active`` in the register
@@ -740,8 +741,11 @@ The findings are listed in the following table.
        at 0 before a timing write, and the note on releases 1.0 to 1.3 in
        section 8.2 must name the longer wait.
      - interface sections 4.3 and 8.2, access bench run ``timing_lock``
-       (run B5), with H_TOTAL and H_SYNC written right after a disable
-       (refused) and after the fall (accepted)
+       (runs B5 and B8), with all four timing registers written right
+       after a disable (refused) and after the fall (accepted), the new
+       line and frame at the pins, and V_TOTAL written right after
+       disables in the last 4 pixel clocks (refused where the next line
+       is sent)
    * - DD-3
      - The crossing table of specification section 6.3 has no row for the
        finish request (``pix_finish`` to ``u_sync_finish``, clk_core to
@@ -850,4 +854,7 @@ and 8.2), the stopped state of the pixel side (section 8.2 there), and the
 crossing and clock-gate tables of the specification (sections 6.1 and 6.3).
 No RTL changed. The bench cases of DD-1, DD-2 and DD-5 were added after the
 freeze, together with a start model and a panel tracker in the scanout bench
-that follow the text, and they pass on the RTL as it stands (run B5).
+that follow the text, and they pass on the RTL as it stands (run B5). The
+vertical timing registers, the lock of two lines after a disable near a line
+end and a BIST start while ``clk_pix`` is stopped were added later and pass
+as well (run B8).

@@ -284,10 +284,10 @@ Open, and listed with their reasons:
   is 1 passes the run on all nine seeds, but only by losing lines that the
   engine had finished, and it fails the access bench's `reset_token` run
   and three scanout bench tests written from section 10.4 (run B7,
-  `runs/bench_2_0.rst`, section 6). The design keeps the rule of 1.3. B7
-  also found that the access bench's `engine_reset` run binds no outcome
-  for a finished line whose token comes while the bit is 1; `reset_token`
-  and the scanout bench cover that case.
+  `runs/bench_2_0.rst`, section 6). The design keeps the rule of 1.3. The
+  access bench's `engine_reset` run now binds a line that the engine
+  finished before the bit rose to drawn, and fails on that copy too (run
+  B8, section 7 of the same record).
 - **Extra DRC rules on 2.0**: the kit's extra DRC rules (over five hours on
   one core) were started on R15's GDS and had not ended when these records
   were written, so they have no result on the 2.0 layout.
@@ -326,10 +326,14 @@ Open, and listed with their reasons:
   core side starts (DD-5), with a start model that lets the start's clear
   pass run through a disable and a panel tracker that follows the shortest
   legal line of 803 clocks. The access bench's `timing_lock` run writes
-  H_TOTAL and H_SYNC right after a disable and again after DISPLAY_ACTIVE
-  falls. Sign-off's coverage check ran `timing_lock` at both periods and it
-  passed (run B6). A BIST start with `clk_pix` stopped, V_TOTAL and V_SYNC
-  writes and a timing write after a disable near a line end have no case.
+  all four timing registers right after a disable and again after
+  DISPLAY_ACTIVE falls, counts the new line and frame at the pins, and
+  writes V_TOTAL right after disables near a line end, where the write
+  must be refused exactly when the next line is sent. The scanout bench's
+  `pix_stop_bist` test starts BIST with `clk_pix` stopped (run B8,
+  `runs/display_enable.rst`, section 5). Sign-off's coverage check ran the
+  earlier `timing_lock` at both periods and it passed (run B6). The run as
+  B8 left it has not been run by sign-off.
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
