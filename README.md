@@ -332,8 +332,9 @@ Open, and listed with their reasons:
   must be refused exactly when the next line is sent. The scanout bench's
   `pix_stop_bist` test starts BIST with `clk_pix` stopped (run B8,
   `runs/display_enable.rst`, section 5). Sign-off's coverage check ran the
-  earlier `timing_lock` at both periods and it passed (run B6). The run as
-  B8 left it has not been run by sign-off.
+  earlier `timing_lock` at both periods and it passed (run B6), and in the
+  CI run at ec872e0 it ran every access bench run as B8 left them, at both
+  periods, and each passed.
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
@@ -375,8 +376,9 @@ netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails). It passed at 23597ff in 20 minutes; the commits
-after it change the documents alone.
+undecided proof fails). It passed at ec872e0 in 18 minutes, with the
+bench cases of runs B5 and B8; the commits after it change the documents
+alone.
 
 `make signoff` rebuilds release 2.0 from the checkout: synthesis, the
 layout to a routed database, the ECO stage, the final DEF and GDS with seal
