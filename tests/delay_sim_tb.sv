@@ -50,6 +50,10 @@ module delay_sim_tb;
   localparam int H_TOTAL      = 1056;
   localparam int H_SYNC_START = 840;
   localparam int H_SYNC_END   = 968;
+  localparam int V_ACTIVE     = 480;
+  localparam int V_TOTAL      = 525;
+  localparam int V_SYNC_START = 493;
+  localparam int V_SYNC_END   = 496;
 
   // ==========================================================================
   // Chip
@@ -471,13 +475,10 @@ module delay_sim_tb;
     return {color[23:18], color[15:10], color[7:2]};
   endfunction
 
-  task automatic run_display();
+  task automatic load_display();
     logic [31:0] list[$];
     logic [31:0] bitmap[$];
     logic [31:0] words[$];
-    logic [31:0] status;
-    logic [31:0] cycles;
-    realtime     started;
 
     list = '{{8'h01, RECT_COLOR}, 32'h0D000004, vertex(RECT_X0, 0), vertex(RECT_X1, RECT_Y1),
              32'h0E000000, 32'h00000000};
@@ -494,8 +495,22 @@ module delay_sim_tb;
       if (words[index] !== bitmap[index])
         fault($sformatf("bitmap word %0d read 0x%08h, written 0x%08h", index, words[index], bitmap[index]));
     $display("delay: %0d list and %0d bitmap words written and read back", list.size(), bitmap.size());
-
     write_word(REG_CLEAR_COLOR, {8'h00, CLEAR_COLOR});
+  endtask
+
+  // The rectangle covers lines 0 to 3 alone
+  function automatic logic [17:0] display_pixel(int line, int x);
+    if (x >= RECT_X0 && x < RECT_X1 && line < RECT_Y1)
+      return pin_color(RECT_COLOR);
+    return pin_color(CLEAR_COLOR);
+  endfunction
+
+  task automatic run_display();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    realtime     started;
+
+    load_display();
     write_word(REG_CTRL, 32'h00000001);
     started = $realtime;
 
@@ -514,7 +529,7 @@ module delay_sim_tb;
     for (int line = 0; line < 2; line++)
       for (int x = 0; x < H_ACTIVE; x++) begin
         logic [17:0] expected;
-        expected = (x >= RECT_X0 && x < RECT_X1 && line < RECT_Y1) ? pin_color(RECT_COLOR) : pin_color(CLEAR_COLOR);
+        expected = display_pixel(line, x);
         if (line_pixels[line][x] !== expected) begin
           fault($sformatf("line %0d pixel %0d is 0x%05h, expected 0x%05h", line, x, line_pixels[line][x], expected));
           break;
@@ -1032,6 +1047,297 @@ module delay_sim_tb;
   endtask
 
   // ==========================================================================
+  // Display disable
+  // ==========================================================================
+
+  // Two enables at the reset panel timing, each followed by a disable, then
+  // an enable whose first lines are checked. The first write ends in the
+  // middle of line 1, which is then the last line sent.
+  //
+  // The second write ends 3.5 pixel clocks before the end of line 0. The
+  // request crosses into clk_pix through a two-flop synchronizer and the
+  // pixel side decides at its line end, so it arrives too late for line 0
+  // and line 1 must be sent in full as well.
+  localparam int      DISABLES        = 2;
+  localparam int      DISABLE_RUNS    = DISABLES + 1;
+  localparam int      DISABLE_LINE[DISABLES] = '{1, 0};
+  localparam real     DISABLE_H[DISABLES]    = '{400.5, 1052.5};
+  localparam int      DISABLE_LAST[DISABLES] = '{1, 1};
+  localparam int      DISABLE_NOTICE  = 24;
+  localparam int      SHOWN_LINES     = 2;
+  localparam int      FALL_CYCLES     = 3;
+  localparam realtime WRITE_ERROR     = 1.0;
+  localparam realtime LINE_TIME       = H_TOTAL * PIX_PERIOD;
+  localparam realtime POLL_LIMIT      = 3.0 * LINE_TIME;
+  localparam realtime BLANK_HOLD      = 1.25 * LINE_TIME;
+
+  // Pins at every rising edge of lcd_pclk as {irq, de, hsync, vsync, r, g, b},
+  // and the pixel clocks and lines since line 0 of the current enable
+  bit          tracking     = 0;
+  logic [21:0] track_pins[$];
+  realtime     track_times[$];
+  int          run_clocks   = -1;
+  int          run_lines    = 0;
+  logic        tracked_de   = 0;
+
+  always @(posedge lcd_pclk)
+    if (tracking) begin
+      track_pins.push_back({irq, lcd_de, lcd_hsync, lcd_vsync, lcd_r, lcd_g, lcd_b});
+      track_times.push_back($realtime);
+      if (run_clocks >= 0)
+        run_clocks++;
+      else if (lcd_de === 1'b1)
+        run_clocks = 0;
+      if (lcd_de !== 1'b1 && tracked_de === 1'b1)
+        run_lines++;
+      tracked_de = lcd_de;
+    end
+
+  // STATUS reads after each disable
+  realtime     poll_start[$];
+  realtime     poll_end[$];
+  logic [31:0] poll_status[$];
+  int          poll_disable[$];
+
+  task automatic run_disable();
+    logic [31:0] status;
+    int          enable_index[DISABLE_RUNS];
+    int          run_start[DISABLE_RUNS];
+    int          run_periods[DISABLE_RUNS];
+    int          write_index[DISABLES];
+    realtime     write_edge[DISABLES];
+    realtime     write_h[DISABLES];
+    realtime     last_clock[DISABLES];
+    int          notice;
+    int          first;
+    int          run;
+    int          position;
+    int          h;
+    int          v;
+    int          compared;
+    int          wrong_pixels;
+    int          wrong_timing;
+    int          irq_high;
+    int          pixels_in_line;
+    int          run_lines_seen;
+    int          sent_lines;
+    int          sent_hsyncs;
+    int          blank_clocks;
+    int          active_reads;
+    realtime     zero_read;
+    realtime     notice_time;
+    realtime     intended;
+    realtime     started;
+    logic [2:0]  expected_pins;
+    logic [21:0] pins;
+    logic [21:0] previous;
+
+    load_display();
+    write_word(REG_IRQ_ENABLE, 32'h00000001);
+    write_word(REG_STATUS, 32'h00000003);
+    reset_panel_timing = 0;
+    tracking = 1;
+
+    for (int index = 0; index < DISABLE_RUNS; index++) begin
+      run_clocks = -1;
+      run_lines = 0;
+      write_word(REG_CTRL, 32'h00000001);
+      enable_index[index] = track_pins.size();
+      started = $realtime;
+      if (index == DISABLES)
+        break;
+
+      // The write starts from a pixel clock DISABLE_NOTICE clocks ahead, so
+      // that its last SCLK edge falls at the intended position.
+      notice = DISABLE_LINE[index] * H_TOTAL + $rtoi($floor(DISABLE_H[index])) - DISABLE_NOTICE;
+      fork
+        wait (run_clocks >= notice);
+        #(DISPLAY_LIMIT);
+      join_any
+      disable fork;
+      if (run_clocks < notice)
+        $fatal(1, "delay: line %0d not shown %0.1f us after the enable", DISABLE_LINE[index],
+               ($realtime - started) / 1000.0);
+      notice_time = $realtime;
+      intended = notice_time + (DISABLE_LINE[index] * H_TOTAL + DISABLE_H[index] - notice) * PIX_PERIOD;
+      #(intended - notice_time - WRITE_LAST_EDGE);
+      write_word(REG_CTRL, 32'h00000000);
+      write_edge[index] = sclk_rise;
+      write_index[index] = track_pins.size();
+      if (write_edge[index] < intended - WRITE_ERROR || write_edge[index] > intended + WRITE_ERROR)
+        fault($sformatf("disable %0d: last SCLK edge %0.3f ns from its intended time", index,
+                        write_edge[index] - intended));
+
+      // STATUS until DISPLAY_ACTIVE reads 0, then a blank stretch of more
+      // than a line
+      do begin
+        poll_start.push_back($realtime);
+        read_word(REG_STATUS, status);
+        poll_end.push_back($realtime);
+        poll_status.push_back(status);
+        poll_disable.push_back(index);
+      end while (status[STATUS_DISPLAY_ACTIVE] !== 1'b0 && $realtime - write_edge[index] < POLL_LIMIT);
+      if (status[STATUS_DISPLAY_ACTIVE] !== 1'b0)
+        fault($sformatf("disable %0d: DISPLAY_ACTIVE still %b %0.1f us after the write", index,
+                        status[STATUS_DISPLAY_ACTIVE], ($realtime - write_edge[index]) / 1000.0));
+      #(BLANK_HOLD);
+      read_word(REG_STATUS, status);
+      $display("delay: STATUS 0x%08h %0.1f us after disable %0d", status, ($realtime - write_edge[index]) / 1000.0,
+               index);
+      if (status[STATUS_DISPLAY_ACTIVE] !== 1'b0 || status[STATUS_UNDERRUN] !== 1'b0 ||
+          status[STATUS_HOST_ERR] !== 1'b0)
+        fault($sformatf("STATUS 0x%08h after disable %0d, expected DISPLAY_ACTIVE, UNDERRUN and HOST_ERR 0",
+                        status, index));
+    end
+
+    // A frame after the last enable
+    fork
+      wait (run_lines >= SHOWN_LINES);
+      #(DISPLAY_LIMIT);
+    join_any
+    disable fork;
+    if (run_lines < SHOWN_LINES)
+      $fatal(1, "delay: %0d active lines %0.1f us after the last enable", run_lines, ($realtime - started) / 1000.0);
+    repeat (TRAILING_CLOCKS)
+      @(posedge lcd_pclk);
+    tracking = 0;
+    read_word(REG_STATUS, status);
+    $display("delay: STATUS 0x%08h after the last enable", status);
+    if (status[STATUS_DISPLAY_ACTIVE] !== 1'b1 || status[STATUS_UNDERRUN] !== 1'b0 ||
+        status[STATUS_HOST_ERR] !== 1'b0)
+      fault($sformatf("STATUS 0x%08h with the display running again", status));
+
+    // Each enable starts the pixel side at h = 0 of line V_TOTAL - 2, two
+    // lines ahead of its first lcd_de. A run ends with the last line that
+    // its disable lets out, and the last run with the record.
+    for (int index = 0; index < DISABLE_RUNS; index++) begin
+      first = -1;
+      for (int sample = enable_index[index]; sample < track_pins.size(); sample++)
+        if (track_pins[sample][20] === 1'b1) begin
+          first = sample;
+          break;
+        end
+      if (first < 0)
+        $fatal(1, "delay: no lcd_de after enable %0d", index);
+      run_start[index] = first - 2 * H_TOTAL;
+      if (run_start[index] < enable_index[index])
+        fault($sformatf("lcd_de rose %0d pixel clocks after enable %0d was written", first - enable_index[index],
+                        index));
+      run_periods[index] = index < DISABLES ? 2 + DISABLE_LAST[index] + 1 : -1;
+    end
+
+    // Sync, data enable, pixels and irq at every recorded clock
+    compared = 0;
+    wrong_pixels = 0;
+    wrong_timing = 0;
+    irq_high = 0;
+    foreach (track_pins[sample]) begin
+      pins = track_pins[sample];
+      run = -1;
+      for (int index = 0; index < DISABLE_RUNS; index++)
+        if (sample >= run_start[index])
+          run = index;
+      position = run < 0 ? -1 : sample - run_start[run];
+      if (run >= 0 && (run_periods[run] < 0 || position < run_periods[run] * H_TOTAL)) begin
+        h = position % H_TOTAL;
+        v = (V_TOTAL - 2 + position / H_TOTAL) % V_TOTAL;
+        expected_pins = {h < H_ACTIVE && v < V_ACTIVE, !(h >= H_SYNC_START && h < H_SYNC_END),
+                         !(v >= V_SYNC_START && v < V_SYNC_END)};
+      end else begin
+        h = -1;
+        v = -1;
+        expected_pins = 3'b011;
+      end
+      if (pins[21] !== 1'b0)
+        irq_high++;
+      if (pins[20:18] !== expected_pins) begin
+        if (wrong_timing++ < PRINT_LIMIT)
+          fault($sformatf("pixel clock %0d (run %0d, h %0d, v %0d): de, hsync, vsync %b, expected %b", sample, run,
+                          h, v, pins[20:18], expected_pins));
+      end else if (expected_pins[2]) begin
+        compared++;
+        if (pins[17:0] !== display_pixel(v, h) && wrong_pixels++ < PRINT_LIMIT)
+          fault($sformatf("run %0d line %0d pixel %0d is 0x%05h, expected 0x%05h", run, v, h, pins[17:0],
+                          display_pixel(v, h)));
+      end else if (pins[17:0] !== 18'h00000) begin
+        if (wrong_pixels++ < PRINT_LIMIT)
+          fault($sformatf("pixel clock %0d: rgb 0x%05h outside the active area", sample, pins[17:0]));
+      end
+    end
+    if (irq_high != 0)
+      fault($sformatf("irq not low at %0d pixel clocks with the underrun interrupt enabled", irq_high));
+    if (compared != DISABLE_RUNS * SHOWN_LINES * H_ACTIVE)
+      fault($sformatf("%0d pixels compared, expected %0d", compared, DISABLE_RUNS * SHOWN_LINES * H_ACTIVE));
+
+    // Lines at the pins after each write, and DISPLAY_ACTIVE against the
+    // start of the last pixel clock, the edge at which the panel takes
+    // pixel H_TOTAL - 2 of the last line
+    for (int index = 0; index < DISABLES; index++) begin
+      run_lines_seen = 0;
+      sent_lines = 0;
+      sent_hsyncs = 0;
+      blank_clocks = 0;
+      pixels_in_line = 0;
+      previous = track_pins[run_start[index]];
+      for (int sample = run_start[index]; sample < run_start[index + 1]; sample++) begin
+        pins = track_pins[sample];
+        if (pins[20] === 1'b1)
+          pixels_in_line++;
+        else if (previous[20] === 1'b1) begin
+          if (pixels_in_line == H_ACTIVE) begin
+            run_lines_seen++;
+            if (sample >= write_index[index])
+              sent_lines++;
+          end
+          pixels_in_line = 0;
+        end
+        if (sample >= write_index[index] && pins[19] === 1'b0 && previous[19] === 1'b1)
+          sent_hsyncs++;
+        if (sample >= run_start[index] + run_periods[index] * H_TOTAL)
+          blank_clocks++;
+        previous = pins;
+      end
+      if (run_lines_seen != DISABLE_LAST[index] + 1)
+        fault($sformatf("disable %0d: %0d whole lines after the enable, expected lines 0 to %0d", index,
+                        run_lines_seen, DISABLE_LAST[index]));
+
+      last_clock[index] = track_times[run_start[index] + run_periods[index] * H_TOTAL - 2];
+      active_reads = 0;
+      zero_read = -1.0;
+      foreach (poll_status[read])
+        if (poll_disable[read] == index) begin
+          if ($isunknown(poll_status[read]) || poll_status[read][STATUS_UNDERRUN] !== 1'b0 ||
+              poll_status[read][STATUS_HOST_ERR] !== 1'b0)
+            fault($sformatf("disable %0d: STATUS read 0x%08h", index, poll_status[read]));
+          if (poll_end[read] <= last_clock[index]) begin
+            active_reads++;
+            if (poll_status[read][STATUS_DISPLAY_ACTIVE] !== 1'b1)
+              fault($sformatf("disable %0d: DISPLAY_ACTIVE 0 in a read ended %0.1f ns before the last pixel clock",
+                              index, last_clock[index] - poll_end[read]));
+          end else if (poll_start[read] >= last_clock[index] + FALL_CYCLES * core_period) begin
+            if (poll_status[read][STATUS_DISPLAY_ACTIVE] !== 1'b0)
+              fault($sformatf("disable %0d: DISPLAY_ACTIVE 1 in a read started %0.1f ns after the last pixel clock",
+                              index, poll_start[read] - last_clock[index]));
+          end
+          if (poll_status[read][STATUS_DISPLAY_ACTIVE] === 1'b0 && zero_read < 0.0)
+            zero_read = poll_start[read] - last_clock[index];
+        end
+      if (active_reads == 0)
+        fault($sformatf("disable %0d: no STATUS read ended before the last pixel clock started", index));
+
+      write_h[index] = (write_edge[index] -
+                        track_times[run_start[index] + (2 + DISABLE_LINE[index]) * H_TOTAL]) / PIX_PERIOD;
+      $display("delay: disable %0d at h %0.2f of line %0d: last line %0d, %0d whole lines and %0d hsync pulses after the write",
+               index, write_h[index], DISABLE_LINE[index], run_lines_seen - 1, sent_lines, sent_hsyncs);
+      $display("delay: disable %0d: %0d blank pixel clocks, DISPLAY_ACTIVE 1 in %0d reads before the last pixel clock, read 0 %0.1f ns after it",
+               index, blank_clocks, active_reads, zero_read);
+    end
+    $display("delay: %0d pixel clocks recorded, %0d with wrong syncs or lcd_de", track_pins.size(), wrong_timing);
+    $display("delay: %0d pixels of lines 0 and 1 after %0d enables compared, %0d wrong", compared, DISABLE_RUNS,
+             wrong_pixels);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1062,6 +1368,7 @@ module delay_sim_tb;
       "display": run_display();
       "workload": run_workload();
       "engine_reset": run_engine_reset();
+      "disable": run_disable();
       default:   $fatal(1, "delay: no test %s", test);
     endcase
 
