@@ -31,8 +31,9 @@ CORNERS = {
 }
 
 SCAN_CASES = ["shift", "capture"]
-DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display", "workload", "engine_reset"] + SCAN_CASES
+DEFAULT_CASES = ["clean", "stuck_2a", "stuck_9b", "display", "workload", "engine_reset", "disable"] + SCAN_CASES
 MACROS = 11
+DISABLES = 2
 TWO_PORT = range(3, 11)
 
 # External delay of the scan inputs in the test mode, latest at the slow
@@ -61,13 +62,13 @@ def parse_case(case):
         return case, None
     if case == "clean":
         return "bist", None
-    if case in ("display", "workload", "engine_reset"):
+    if case in ("display", "workload", "engine_reset", "disable"):
         return case, None
     if match := re.fullmatch(r"stuck_(\d+)([ab])", case):
         macro, port = int(match.group(1)), match.group(2)
         if macro < MACROS and (port == "a" or macro in TWO_PORT):
             return "bist", (macro, port)
-    fail(f"unknown case {case}; the cases are clean, display, workload, engine_reset, shift, capture and "
+    fail(f"unknown case {case}; the cases are clean, display, workload, engine_reset, disable, shift, capture and "
          "stuck_<macro><port>, e.g. stuck_9b")
 
 
@@ -356,6 +357,21 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
         if len(figures["released"]) != 3 or len(figures["held"]) != 3:
             faults.append(f"the bench reported {len(figures['released'])} engine resets and "
                           f"{len(figures['held'])} held lines, expected 3 of each")
+    elif test == "disable":
+        figures["disables"] = []
+        for line in text:
+            if match := re.match(r"delay: (\d+) pixels of lines 0 and 1 after \d+ enables compared, (\d+) wrong", line):
+                figures["compared"], figures["wrong"] = int(match.group(1)), int(match.group(2))
+            elif match := re.match(r"delay: disable \d+ at h (\S+) of line (\d+): last line (\d+),", line):
+                figures["disables"].append({"h": float(match.group(1)), "line": int(match.group(2)),
+                                            "last": int(match.group(3))})
+            elif match := re.match(r"delay: disable (\d+): \d+ blank pixel clocks, .* read 0 (\S+) ns after it", line):
+                if int(match.group(1)) < len(figures["disables"]):
+                    figures["disables"][int(match.group(1))]["fall"] = float(match.group(2))
+        if "compared" not in figures:
+            faults.append("the bench printed no pixel count")
+        if len(figures["disables"]) != DISABLES or any("fall" not in row for row in figures["disables"]):
+            faults.append(f"the bench reported {len(figures['disables'])} disables in full, expected {DISABLES}")
     elif test == "shift":
         for line in text:
             if match := re.match(r"delay: chain \d+ .* (\d+) bits compared, (\d+) wrong", line):
@@ -443,6 +459,23 @@ def print_engine_reset_table(outcomes):
         by_design = outcome["violations"] - len(outcome["unexpected"])
         print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {held:>16} {released:>14} "
+              f"{len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} {outcome['seconds']:>8.0f}")
+
+
+def print_disable_table(outcomes):
+    print(f"  {'Corner':<7} {'Result':<7} {'Pixels':>6} {'Wrong':>6} {'Written at (line, h)':>22} "
+          f"{'Last line':>9} {'Read 0 after (ns)':>17} {'Violations':>10} {'By design':>9} {'Panel out (ns)':>15} "
+          f"{'Time (s)':>8}")
+    for outcome in outcomes:
+        figures = outcome["figures"]
+        rows = figures.get("disables", [])
+        written = "/".join(f"{row['line']},{row['h']:.2f}" for row in rows) or "-"
+        last = "/".join(str(row["last"]) for row in rows) or "-"
+        fall = "/".join(f"{row['fall']:.0f}" for row in rows if "fall" in row) or "-"
+        panel = figure(outcome["text"], r"changes (\S+ to \S+) ns").replace(" to ", "-")
+        by_design = outcome["violations"] - len(outcome["unexpected"])
+        print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
+              f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {written:>22} {last:>9} {fall:>17} "
               f"{len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} {outcome['seconds']:>8.0f}")
 
 
@@ -566,6 +599,9 @@ def main():
         print()
     if "engine_reset" in cases:
         print_engine_reset_table([outcome for outcome in outcomes if outcome["case"] == "engine_reset"])
+        print()
+    if "disable" in cases:
+        print_disable_table([outcome for outcome in outcomes if outcome["case"] == "disable"])
         print()
     if scan:
         print_scan_table([outcome for outcome in outcomes if outcome["case"] in SCAN_CASES])
