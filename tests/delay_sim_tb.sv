@@ -1160,6 +1160,9 @@ module delay_sim_tb;
                ($realtime - started) / 1000.0);
       notice_time = $realtime;
       intended = notice_time + (DISABLE_LINE[index] * H_TOTAL + DISABLE_H[index] - notice) * PIX_PERIOD;
+      if (intended - notice_time < WRITE_LAST_EDGE)
+        $fatal(1, "delay: disable %0d: a write of %0.1f ns does not fit into the notice of %0.1f ns", index,
+               WRITE_LAST_EDGE, intended - notice_time);
       #(intended - notice_time - WRITE_LAST_EDGE);
       write_word(REG_CTRL, 32'h00000000);
       write_edge[index] = sclk_rise;
