@@ -106,6 +106,8 @@ B7     57db5cc     bench, scratch  -                -        -           -      
                    RTL
 B8     58268b3     access and      -                -        -           -         -      -            bench_2_0, display_enable
                    scanout bench
+D7     f19de00     disable delay   -                -        -           -         -      -            delay_sim
+                   sim
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -139,7 +141,10 @@ working build of the named commit, the first layout of release 2.0, and R16
 repeated seven of its checks with ``--only`` on R15's layout at the named
 commit. W10 is ``make signoff`` with ``--record`` from a clean checkout of
 the named commit, which rebuilt R15's final DEF byte for byte. D6 ran ``make delay-sim`` at three
-corners in W10's build, on the hand-off netlist and SDF written there. B3 ran both top-level
+corners in W10's build, on the hand-off netlist and SDF written there, and D7
+the new display disable case at three corners and the display case at slow
+on the same views, with the script called directly; the disable case
+failed at slow on one timing check at a flop held in reset. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. W11 applied the release bars to W10's layout, in W10's build. B6 ran the
 benches of the coverage check, the new ``timing_lock`` runs among them. B7
