@@ -157,7 +157,13 @@ Closed in 2.0:
   final netlist with each corner's SDF passed all 25 runs at 8.696 ns at
   slow, typical and fast: the BIST clean and with stuck bits, a display
   case, the workload's first eight lines, the engine reset across a token,
-  and scan shift and capture through every chain (run D6).
+  and scan shift and capture through every chain (run D6). A display
+  disable case added after it (run D7), with writes in mid-line and 3.5
+  pixel clocks before a line end, sends exactly the lines that interface
+  section 8.2 gives at every corner, with every pixel right; it passes at
+  typical and fast, and fails at slow on one setup check at a panel counter
+  flop whose reset was already asserted at that clock edge
+  (`runs/delay_sim.rst`, section 13), which stays a listed failure.
 - The flow's settings say for each stage why they stand at 8.696 ns
   (`flow/config.mk`), and the specification, the interface specification,
   the test-mode note and the integration notes are brought to the 2.0
