@@ -341,6 +341,13 @@ Open, and listed with their reasons:
   earlier `timing_lock` at both periods and it passed (run B6), and in the
   CI run at ec872e0 it ran every access bench run as B8 left them, at both
   periods, and each passed.
+- **Delay simulation of the disable at slow**: run D7's `disable` case
+  fails at the slow corner on one setup check, 10 ps short, at the panel
+  counter flop `u_timing.v[1]` in a `clk_pix` edge at which the scanout
+  reset already held the flop's RESET_B low. The kit's flop model checks D
+  whatever the reset level, so the check has no effect on the flop, but no
+  rule of the script tells such a check from a real miss, and `make
+  delay-sim` fails at slow (`runs/delay_sim.rst`, section 13.3).
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
