@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import functools
 import os
 import re
 import shlex
@@ -55,6 +56,16 @@ EXPECTED = [
 # pad there, so the synchronizers and FIFO heads are timed like any other
 # flop, and rst_n is held high past the bypassed reset synchronizers.
 SCAN_EXPECTED = []
+
+# Setup and hold checks at a flop with an asynchronous reset or set are
+# judged by the level of that pin, since the kit's models check D at every
+# clock edge, also while the pin holds the output. A check counts as one in
+# reset only where the pin was asserted from before its window opened until
+# the clock edge plus the flop's removal limit, or this margin (ps) where the
+# SDF gives none. A negative removal limit is taken as 0.
+DATA_CHECK = re.compile(r"\$(setup|hold|setuphold)$")
+REMOVAL_MARGIN = 500
+PROBE_MODULE = "delay_reset_probe"
 
 
 def parse_case(case):
@@ -204,6 +215,109 @@ def violations(report):
 def expected(row, exceptions):
     return any(name.search(row["instance"]) and check.search(row["check"]) for name, check in exceptions)
 
+# ------------------------------------------------------------------------------
+# Checks at flops held in reset
+# ------------------------------------------------------------------------------
+
+@functools.cache
+def asynchronous_pins(cell):
+    """The pins of a kit cell with a recovery or removal check, each with the
+    level that asserts it, read from the cell's Verilog model."""
+    for model in kit_models():
+        source = model.read_text(errors="replace")
+        if match := re.search(rf"^module\s+{re.escape(cell)}\s*\((.*?)^endmodule", source, re.MULTILINE | re.DOTALL):
+            pins = {}
+            for check in re.finditer(r"\$(?:recrem|recovery|removal)\s*\(\s*(posedge|negedge)\s+(\w+)", match.group(1)):
+                pins[check.group(2)] = "0" if check.group(1) == "posedge" else "1"
+            return pins
+    return None
+
+
+def sdf_limits(sdf, instances, delays):
+    """REMOVAL limits by pin and the setup and hold limits of each instance,
+    in ps, from the min or max value of the SDF triple."""
+    limits = {}
+    names = {re.sub(r"([.\[\]$])", r"\\\1", instance): instance for instance in instances}
+    instance = None
+    with open(sdf) as stream:
+        for line in stream:
+            if match := re.match(r"\s*\(INSTANCE\s*(\S*)\)", line):
+                instance = names.get(match.group(1))
+                if instance:
+                    limits[instance] = {"removal": {}, "data": set()}
+            elif instance and (match := re.match(r"\s*\((REMOVAL|SETUP|HOLD) \((?:posedge|negedge) (\w+)\) "
+                                                 r"\(\S+ \S+\) \(([-\d.]*):[-\d.]*:([-\d.]*)\)", line)):
+                value = round(float(match.group(3) if delays == "min" else match.group(4)) * 1000)
+                if match.group(1) == "REMOVAL":
+                    limits[instance]["removal"][match.group(2)] = value
+                else:
+                    limits[instance]["data"].add(value)
+    return limits
+
+
+def write_probe(path, trace, bench, pins):
+    # Bound into the bench, so that the run needs no other top. Every pin is
+    # written at time 0 and at each change, and the final line shows that the
+    # file is complete.
+    references = [f"{bench}.dut.\\{instance} .{pin}" for instance, pin in pins]
+    lines = ["`timescale 1ps/1ps", "", f"module {PROBE_MODULE};", "", "  integer trace;", "", "  initial begin",
+             f'    trace = $fopen("{trace}", "w");']
+    lines += [f'    $fdisplay(trace, "pin {index} %0d %b", $time, {reference});'
+              for index, reference in enumerate(references)]
+    lines.append("    fork")
+    lines += [f'      forever @({reference}) $fdisplay(trace, "pin {index} %0d %b", $time, {reference});'
+              for index, reference in enumerate(references)]
+    lines += ["    join", "  end", "", "  final begin", '    $fdisplay(trace, "end %0d", $time);',
+              "    $fclose(trace);", "  end", "", "endmodule", "", f"bind {bench} {PROBE_MODULE} reset_probe ();", ""]
+    path.write_text("\n".join(lines))
+
+
+def read_probe(trace, count):
+    """Changes of each probed pin as (time, value), and the end time, or a fault."""
+    if not trace.is_file():
+        return None, None, f"no probe file {trace}"
+    changes = {index: [] for index in range(count)}
+    end = None
+    for line in trace.read_text().splitlines():
+        if match := re.fullmatch(r"pin (\d+) (\d+) ([01xz])", line.strip()):
+            if int(match.group(1)) in changes:
+                changes[int(match.group(1))].append((int(match.group(2)), match.group(3)))
+                continue
+        elif match := re.fullmatch(r"end (\d+)", line.strip()):
+            end = int(match.group(1))
+            continue
+        return None, None, f"unparsed probe line '{line}'"
+    missing = [index for index, rows in changes.items() if not rows or rows[0][0] != 0]
+    if missing:
+        return None, None, f"the probe file has no start value of pin {missing[0]}"
+    if end is None:
+        return None, None, "the probe file has no end line"
+    return changes, end, None
+
+
+def check_window(row, removal):
+    """The span in ps over which the pin must stay asserted, or a fault."""
+    clock, event, limit = int(row["reference"]), int(row["event"]), int(row["limit"])
+    setup = row["check"] == "$setup" or (row["check"] == "$setuphold" and event <= clock)
+    if row["check"] == "$setup" and event > clock or row["check"] == "$hold" and event < clock:
+        return None, f"{row['check']} at {row['time']} has its data event on the wrong side of the clock"
+    start = min(event, clock, clock - limit if setup else clock)
+    end = max(event, clock, clock if setup else clock + limit, clock + max(removal, 0))
+    return (start, end), None
+
+
+def judge_in_reset(row, pin, level, changes, end, window):
+    """Whether the pin was asserted over the whole window, with a line that
+    gives the pin's last change before the window."""
+    before = [change for change in changes if change[0] < window[0]]
+    inside = [change for change in changes if window[0] <= change[0] <= window[1]]
+    last = f"{pin} {before[-1][1]} since {before[-1][0]} ps" if before else f"{pin} not recorded before"
+    held = bool(before) and before[-1][1] == level and not inside and end > window[1]
+    note = (f"{row['check']} at {row['time']} in {row['instance']}: {last}, window {window[0]} to {window[1]} ps"
+            + (f", {pin} {inside[0][1]} at {inside[0][0]} ps" if inside else "")
+            + ("" if end > window[1] else f", probe ended at {end} ps"))
+    return held, note
+
 
 def read_response(path):
     """Captured bits of each chain, output end first, as the bench wrote them."""
@@ -234,6 +348,82 @@ def compare_response(captured, reference):
                 figures["wrong"] += 1
                 wrong.append(f"chain {chain} flop {position} from the output captured {got}, without delays {want}")
     return figures, wrong
+
+
+def probe_resets(work, bench, files, rows, unexpected, sdf, delays, simulate):
+    """Runs the case again with a probe on the reset and set pins of the flops
+    whose setup or hold checks fired, and returns the rows of those checks
+    that were taken while the flop was held, a line for each row judged, and
+    the faults."""
+    scope = f"{bench}.dut."
+    faults = []
+    candidates = []
+    pins = {}
+    for row in unexpected:
+        if not DATA_CHECK.match(row["check"]):
+            continue
+        levels = asynchronous_pins(row["cell"])
+        if levels is None:
+            faults.append(f"no Verilog model of cell {row['cell']} in the kit")
+        elif not row["instance"].startswith(scope):
+            faults.append(f"instance {row['instance']} is not under {scope}")
+        elif levels:
+            candidates.append(row)
+            for pin in levels:
+                pins.setdefault((row["instance"].removeprefix(scope), pin), len(pins))
+    if not candidates or faults:
+        return [], [], faults
+
+    instances = {instance for instance, _ in pins}
+    limits = sdf_limits(sdf, instances, delays)
+    for instance in sorted(instances - set(limits)):
+        faults.append(f"{instance} is not in {sdf}")
+    for row in candidates:
+        data = limits.get(row["instance"].removeprefix(scope), {}).get("data", set())
+        if data and not any(abs(int(row["limit"]) - value) <= 1 for value in data):
+            faults.append(f"the limit {row['limit']} of {row['check']} at {row['time']} is none of the SDF's "
+                          f"setup and hold limits of {row['instance']} in ps")
+    if faults:
+        return [], [], faults
+
+    # A second run of the same case with the probe bound into the bench. The
+    # run is deterministic, so its violations must equal the first run's.
+    trace = work / "reset_pins.txt"
+    probe = work / "reset_probe.sv"
+    trace.unlink(missing_ok=True)
+    write_probe(probe, trace, bench, list(pins))
+    (work / "files_probe.f").write_text("\n".join(files + [str(probe)]) + "\n")
+    report = work / "violations_probe.tsv"
+    report.unlink(missing_ok=True)
+    _, probe_faults = simulate(report, work / "files_probe.f", work / "sim_probe.log", work / "command_probe")
+    faults += [f"probe run: {fault}" for fault in probe_faults]
+    again = violations(report)
+    if again is None:
+        faults.append("probe run: no timing check report")
+    elif again != rows:
+        faults.append(f"probe run: {len(again)} violation rows, the first run {len(rows)}, or rows that differ")
+    changes, end, fault = read_probe(trace, len(pins))
+    if fault:
+        faults.append(f"probe run: {fault}")
+    if faults:
+        return [], [], faults
+
+    in_reset, notes = [], []
+    for row in candidates:
+        instance = row["instance"].removeprefix(scope)
+        judged = []
+        for pin, level in asynchronous_pins(row["cell"]).items():
+            removal = limits[instance]["removal"].get(pin, REMOVAL_MARGIN)
+            window, fault = check_window(row, removal)
+            if fault:
+                faults.append(fault)
+                continue
+            judged.append((pin, judge_in_reset(row, pin, level, changes[pins[(instance, pin)]], end, window)))
+        held = any(pin_held for _, (pin_held, _) in judged)
+        if held:
+            in_reset.append(row)
+        notes += [f"{'in reset' if pin_held else 'not in reset'}: {line}" for _, (pin_held, line) in judged]
+    return in_reset, notes, faults
 
 
 def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, reference=None, seed=1, checks=CHECKS,
@@ -273,36 +463,38 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
     if stuck:
         plusargs += [f"+stuck_macro={stuck[0]}", f"+stuck_port={stuck[1]}"]
 
-    arguments = shlex.split(tool_setting("SIM_CMD")) + shlex.split(os.environ.get("SIM_OPTIONS", ""))
-    if corner == "zero":
-        arguments += shlex.split(os.environ.get("SIM_NETLIST_OPTIONS", ""))
-    else:
-        sdf_args = tool_setting("SIM_SDF_ARGS")
-        for sdf in sdfs:
-            arguments += shlex.split(sdf_args.format(delays=CORNERS[corner][0], scope=scope, sdf=sdf))
-        arguments += shlex.split(tool_setting("SIM_CHECK_ARGS").format(report=report))
-    arguments += ["-f", str(work / "files.f"), "--top-module", bench] + plusargs
+    def simulate(report, file_list, log, command):
+        arguments = shlex.split(tool_setting("SIM_CMD")) + shlex.split(os.environ.get("SIM_OPTIONS", ""))
+        if corner == "zero":
+            arguments += shlex.split(os.environ.get("SIM_NETLIST_OPTIONS", ""))
+        else:
+            sdf_args = tool_setting("SIM_SDF_ARGS")
+            for sdf in sdfs:
+                arguments += shlex.split(sdf_args.format(delays=CORNERS[corner][0], scope=scope, sdf=sdf))
+            arguments += shlex.split(tool_setting("SIM_CHECK_ARGS").format(report=report))
+        arguments += ["-f", str(file_list), "--top-module", bench] + plusargs
+        command.write_text(" ".join(shlex.quote(argument) for argument in arguments) + "\n")
+        with open(log, "w") as stream:
+            process = subprocess.Popen(arguments, cwd=work, stdout=stream, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+            try:
+                status = process.wait(timeout=timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                status = None
+        text = log.read_text(errors="replace").splitlines()
+        faults = []
+        if status is None:
+            faults.append(f"no result after {timeout} s")
+        elif status != 0:
+            faults.append(f"simulation exited with {status}")
+        if not any(line.startswith(f"delay: PASS test={test}") for line in text):
+            faults.append("the bench printed no pass line")
+        return text, faults
 
     log = work / "sim.log"
-    (work / "command").write_text(" ".join(shlex.quote(argument) for argument in arguments) + "\n")
-    with open(log, "w") as stream:
-        process = subprocess.Popen(arguments, cwd=work, stdout=stream, stderr=subprocess.STDOUT,
-                                   start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            status = None
-
-    text = log.read_text(errors="replace").splitlines()
-    faults = []
-    if status is None:
-        faults.append(f"no result after {timeout} s")
-    elif status != 0:
-        faults.append(f"simulation exited with {status}")
-    if not any(line.startswith(f"delay: PASS test={test}") for line in text):
-        faults.append("the bench printed no pass line")
+    text, faults = simulate(report, work / "files.f", log, work / "command")
     reported = None
     if not scan:
         reported, fault = bench_period(text, "delay", period)
@@ -325,6 +517,12 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
             faults.append("no timing check report")
             rows = []
     unexpected = [row for row in rows if not expected(row, SCAN_EXPECTED if scan else EXPECTED)]
+    in_reset, notes = [], []
+    if any(DATA_CHECK.match(row["check"]) for row in unexpected):
+        in_reset, notes, probe_faults = probe_resets(work, bench, files, rows, unexpected, sdfs[0],
+                                                     CORNERS[corner][0], simulate)
+        faults += probe_faults
+        unexpected = [row for row in unexpected if row not in in_reset]
     if unexpected:
         faults.append(f"{len(unexpected)} timing check violations beyond those expected by design")
 
@@ -393,7 +591,8 @@ def run_case(label, corner, case, netlist, sdfs, timeout, lengths=None, referenc
 
     return {"corner": corner, "case": case, "faults": faults, "text": text, "log": log, "response": response,
             "period": reported,
-            "violations": len(rows), "unexpected": unexpected, "wrong": wrong, "figures": figures,
+            "violations": len(rows), "unexpected": unexpected, "in_reset": in_reset, "notes": notes,
+            "wrong": wrong, "figures": figures,
             "seconds": time.monotonic() - started}
 
 # ------------------------------------------------------------------------------
@@ -413,6 +612,8 @@ def print_outcome(outcome):
     for line in outcome["text"]:
         if line.startswith("delay:") and not re.match(r"delay: macro .* pass$", line):
             print(f"  {line}")
+    for line in outcome["notes"]:
+        print(f"  {line}")
     for row in outcome["unexpected"][:10]:
         print(f"  violation {row['check']} at {row['time']} in {row['instance']}")
     for line in outcome["wrong"][:10]:
@@ -423,49 +624,50 @@ def print_outcome(outcome):
 
 def print_table(outcomes):
     print(f"  {'Corner':<7} {'Case':<12} {'Result':<7} {'BIST cycles':>11} {'Violations':>10} {'By design':>9} "
-          f"{'SPI out (ns)':>14} {'Panel out (ns)':>15} {'Time (s)':>8}")
+          f"{'In reset':>8} {'SPI out (ns)':>14} {'Panel out (ns)':>15} {'Time (s)':>8}")
     for outcome in outcomes:
         text = outcome["text"]
         spi = figure(text, r"read data (\S+ to \S+) ns")
         panel = figure(text, r"changes (\S+ to \S+) ns")
         cycles = figure(text, r"BIST_DONE rose (\d+) core cycles")
-        by_design = outcome["violations"] - len(outcome["unexpected"])
+        by_design = outcome["violations"] - len(outcome["unexpected"]) - len(outcome["in_reset"])
         print(f"  {outcome['corner']:<7} {outcome['case']:<12} {'FAIL' if outcome['faults'] else 'pass':<7} "
-              f"{cycles:>11} {len(outcome['unexpected']):>10} {by_design:>9} {spi.replace(' to ', '-'):>14} "
-              f"{panel.replace(' to ', '-'):>15} {outcome['seconds']:>8.0f}")
+              f"{cycles:>11} {len(outcome['unexpected']):>10} {by_design:>9} {len(outcome['in_reset']):>8} "
+              f"{spi.replace(' to ', '-'):>14} {panel.replace(' to ', '-'):>15} {outcome['seconds']:>8.0f}")
 
 
 def print_workload_table(outcomes):
     print(f"  {'Corner':<7} {'Result':<7} {'Pixels':>6} {'Wrong':>6} {'Line cycles':>11} {'Bursts':>6} "
-          f"{'Violations':>10} {'By design':>9} {'Panel out (ns)':>15} {'Time (s)':>8}")
+          f"{'Violations':>10} {'By design':>9} {'In reset':>8} {'Panel out (ns)':>15} {'Time (s)':>8}")
     for outcome in outcomes:
         figures = outcome["figures"]
         panel = figure(outcome["text"], r"changes (\S+ to \S+) ns").replace(" to ", "-")
-        by_design = outcome["violations"] - len(outcome["unexpected"])
+        by_design = outcome["violations"] - len(outcome["unexpected"]) - len(outcome["in_reset"])
         print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {figures.get('cycles', '-'):>11} "
-              f"{figures.get('bursts', '-'):>6} {len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} "
-              f"{outcome['seconds']:>8.0f}")
+              f"{figures.get('bursts', '-'):>6} {len(outcome['unexpected']):>10} {by_design:>9} "
+              f"{len(outcome['in_reset']):>8} {panel:>15} {outcome['seconds']:>8.0f}")
 
 
 def print_engine_reset_table(outcomes):
     print(f"  {'Corner':<7} {'Result':<7} {'Pixels':>6} {'Wrong':>6} {'Held lines wrong':>16} {'Cleared (ns)':>14} "
-          f"{'Violations':>10} {'By design':>9} {'Panel out (ns)':>15} {'Time (s)':>8}")
+          f"{'Violations':>10} {'By design':>9} {'In reset':>8} {'Panel out (ns)':>15} {'Time (s)':>8}")
     for outcome in outcomes:
         figures = outcome["figures"]
         held = "/".join(str(count) for count in figures.get("held", [])) or "-"
         released = "/".join(f"{value:.0f}" for value in figures.get("released", [])) or "-"
         panel = figure(outcome["text"], r"changes (\S+ to \S+) ns").replace(" to ", "-")
-        by_design = outcome["violations"] - len(outcome["unexpected"])
+        by_design = outcome["violations"] - len(outcome["unexpected"]) - len(outcome["in_reset"])
         print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {held:>16} {released:>14} "
-              f"{len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} {outcome['seconds']:>8.0f}")
+              f"{len(outcome['unexpected']):>10} {by_design:>9} {len(outcome['in_reset']):>8} {panel:>15} "
+              f"{outcome['seconds']:>8.0f}")
 
 
 def print_disable_table(outcomes):
     print(f"  {'Corner':<7} {'Result':<7} {'Pixels':>6} {'Wrong':>6} {'Written at (line, h)':>22} "
-          f"{'Last line':>9} {'Read 0 after (ns)':>17} {'Violations':>10} {'By design':>9} {'Panel out (ns)':>15} "
-          f"{'Time (s)':>8}")
+          f"{'Last line':>9} {'Read 0 after (ns)':>17} {'Violations':>10} {'By design':>9} {'In reset':>8} "
+          f"{'Panel out (ns)':>15} {'Time (s)':>8}")
     for outcome in outcomes:
         figures = outcome["figures"]
         rows = figures.get("disables", [])
@@ -473,25 +675,26 @@ def print_disable_table(outcomes):
         last = "/".join(str(row["last"]) for row in rows) or "-"
         fall = "/".join(f"{row['fall']:.0f}" for row in rows if "fall" in row) or "-"
         panel = figure(outcome["text"], r"changes (\S+ to \S+) ns").replace(" to ", "-")
-        by_design = outcome["violations"] - len(outcome["unexpected"])
+        by_design = outcome["violations"] - len(outcome["unexpected"]) - len(outcome["in_reset"])
         print(f"  {outcome['corner']:<7} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{figures.get('compared', '-'):>6} {figures.get('wrong', '-'):>6} {written:>22} {last:>9} {fall:>17} "
-              f"{len(outcome['unexpected']):>10} {by_design:>9} {panel:>15} {outcome['seconds']:>8.0f}")
+              f"{len(outcome['unexpected']):>10} {by_design:>9} {len(outcome['in_reset']):>8} {panel:>15} "
+              f"{outcome['seconds']:>8.0f}")
 
 
 def print_scan_table(outcomes):
     print(f"  {'Corner':<7} {'Case':<8} {'Result':<7} {'Cycles':>6} {'Compared':>8} {'Wrong':>6} {'Unknown':>7} "
-          f"{'Violations':>10} {'By design':>9} {'Scan out (ns)':>15} {'Time (s)':>8}")
+          f"{'Violations':>10} {'By design':>9} {'In reset':>8} {'Scan out (ns)':>15} {'Time (s)':>8}")
     for outcome in outcomes:
         text = outcome["text"]
         figures = outcome["figures"]
         cycles = figure(text, r"delay: clock stopped after (\d+) cycles")
         scan_out = figure(text, r"scan output changes (\S+ to \S+) ns").replace(" to ", "-")
-        by_design = outcome["violations"] - len(outcome["unexpected"])
+        by_design = outcome["violations"] - len(outcome["unexpected"]) - len(outcome["in_reset"])
         print(f"  {outcome['corner']:<7} {outcome['case']:<8} {'FAIL' if outcome['faults'] else 'pass':<7} "
               f"{cycles:>6} {figures.get('compared', '-'):>8} {figures.get('wrong', '-'):>6} "
               f"{figures.get('unknown', '-'):>7} {len(outcome['unexpected']):>10} {by_design:>9} "
-              f"{scan_out:>15} {outcome['seconds']:>8.0f}")
+              f"{len(outcome['in_reset']):>8} {scan_out:>15} {outcome['seconds']:>8.0f}")
 
 # ------------------------------------------------------------------------------
 # Main
