@@ -108,6 +108,8 @@ B8     58268b3     access and      -                -        -           -      
                    scanout bench
 D7     f19de00     disable delay   -                -        -           -         -      -            delay_sim
                    sim
+D8     cdff23a     disable delay   -                -        -           -         -      -            delay_sim
+                   sim
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -144,7 +146,11 @@ the named commit, which rebuilt R15's final DEF byte for byte. D6 ran ``make del
 corners in W10's build, on the hand-off netlist and SDF written there, and D7
 the new display disable case at three corners and the display case at slow
 on the same views, with the script called directly; the disable case
-failed at slow on one timing check at a flop held in reset. B3 ran both top-level
+failed at slow on one timing check at a flop held in reset. D8 ran the
+disable case at three corners and the display case at slow, typical and
+fast on the same views, with the script judging such checks by a probe of
+the reset pin in a second run. The slow disable case passed with one check
+counted in reset. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. W11 applied the release bars to W10's layout, in W10's build. B6 ran the
 benches of the coverage check, the new ``timing_lock`` runs among them. B7
