@@ -110,6 +110,8 @@ D7     f19de00     disable delay   -                -        -           -      
                    sim
 D8     cdff23a     disable delay   -                -        -           -         -      -            delay_sim
                    sim
+D9     af6e665     delay sim, all  -                -        -           -         -      -            delay_sim
+                   cases
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -150,7 +152,8 @@ failed at slow on one timing check at a flop held in reset. D8 ran the
 disable case at three corners and the display case at slow, typical and
 fast on the same views, with the script judging such checks by a probe of
 the reset pin in a second run. The slow disable case passed with one check
-counted in reset. B3 ran both top-level
+counted in reset. D9 ran ``make delay-sim`` with every case at three
+corners on the same views, and all 28 runs passed. B3 ran both top-level
 benches on the RTL at the 1.3 and the 2.0 core clock, and the access
 bench's ``reset_token`` run on the 1.2 ``scanout_read.sv`` as well. W11 applied the release bars to W10's layout, in W10's build. B6 ran the
 benches of the coverage check, the new ``timing_lock`` runs among them. B7

@@ -161,9 +161,15 @@ Closed in 2.0:
   disable case added after it (run D7), with writes in mid-line and 3.5
   pixel clocks before a line end, sends exactly the lines that interface
   section 8.2 gives at every corner, with every pixel right; it passes at
-  typical and fast, and fails at slow on one setup check at a panel counter
-  flop whose reset was already asserted at that clock edge
-  (`runs/delay_sim.rst`, section 13), which stays a listed failure.
+  typical and fast, and failed at slow on one setup check at a panel
+  counter flop whose reset was already asserted at that clock edge
+  (`runs/delay_sim.rst`, section 13). The kit's flop model checks D
+  whatever the reset level. The script now runs such a case again with a
+  probe on the reset pins and counts a setup or hold check as held in
+  reset only where the pin was asserted over the whole check window and
+  the removal time (run D8, section 14); the slow case then passes with
+  that one check so counted. With that rule `make delay-sim` passed all 28
+  runs, every case at slow, typical and fast (run D9, section 15).
 - The flow's settings say for each stage why they stand at 8.696 ns
   (`flow/config.mk`), and the specification, the interface specification,
   the test-mode note and the integration notes are brought to the 2.0
@@ -341,13 +347,6 @@ Open, and listed with their reasons:
   earlier `timing_lock` at both periods and it passed (run B6), and in the
   CI run at ec872e0 it ran every access bench run as B8 left them, at both
   periods, and each passed.
-- **Delay simulation of the disable at slow**: run D7's `disable` case
-  fails at the slow corner on one setup check, 10 ps short, at the panel
-  counter flop `u_timing.v[1]` in a `clk_pix` edge at which the scanout
-  reset already held the flop's RESET_B low. The kit's flop model checks D
-  whatever the reset level, so the check has no effect on the flop, but no
-  rule of the script tells such a check from a real miss, and `make
-  delay-sim` fails at slow (`runs/delay_sim.rst`, section 13.3).
 - **Locked testbench at 8.696 ns**: its waits are 9.708 ns constants, so at
   8.696 ns some of them wait longer than they say; they check the same
   outcomes (`runs/bench_2_0.rst`).
