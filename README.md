@@ -388,7 +388,7 @@ netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails). It passed at 03a0b0b in 20 minutes, with the
+undecided proof fails). It passed at 03a0b0b in 21 minutes, with the
 bench cases of runs B5 and B8 and the delay simulation script of run D8;
 the commits after it change the documents alone.
 
