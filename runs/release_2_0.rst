@@ -187,3 +187,16 @@ drc check leaves out the kit's extra rules, which run X4 takes on the same
 GDS. The lock was not applicable in the clone, as in W10. W11 shows that
 the release bars find nothing beyond the pending rows, so the release
 waits only on the locked ``soft_resets`` run.
+
+7 Run X4: The Kit's Extra DRC Rules, Not Finished
+=================================================
+
+X4 ran ``make drc-extra`` in W10's clone at a9965db, on W10's GDS, the 2.0
+GDS, with an output folder of its own, beside runs W11, B5 to B8, D7 to D9
+and three CI runs. The deck ran in parts on one core each. After 5 h 45 min
+of wall time one part, the first of the extra rule sets, was still running
+at 100% of a core, and the command had given no verdict when these records
+were written. The run was then stopped with the machine's other work, so
+the extra rules have no result on the 2.0 layout. On the 1.3 GDS the same
+rules took 5 h 31 min (X3), beside less other work, so the run must start
+well over six hours before its result is needed.

@@ -112,6 +112,8 @@ D8     cdff23a     disable delay   -                -        -           -      
                    sim
 D9     af6e665     delay sim, all  -                -        -           -         -      -            delay_sim
                    cases
+X4     a9965db     extra DRC, 2.0  -                -        -           -         -      -            release_2_0
+                   (unfinished)
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check

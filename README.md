@@ -104,7 +104,7 @@ R15 and R16 at 115 MHz, unless a cell names another run.
 | BIST at speed | bist mode closed | 103 MHz: met; March C- over SPI on all 11 macros | 115 MHz: met; march test over SPI on the final netlist at 8.696 ns, every macro clean and each stuck bit caught on its own macro (20 runs); BIST read from the BIST clock +0.092 ns |
 | Scan chains balanced | within 2% | 1,868 to 1,871 flops | 1,877 to 1,880 flops (0.16%), the 32 spare flops included, flushed with 0 wrong bits |
 | Seal ring and fill | included | included | included |
-| DRC and LVS | clean, no waiver | 0 markers; LVS 25 of 25; extra rules 0 (X3) | 0 markers (release deck); LVS 25 of 25; the kit's extra rules not run on 2.0 |
+| DRC and LVS | clean, no waiver | 0 markers; LVS 25 of 25; extra rules 0 (X3) | 0 markers (release deck); LVS 25 of 25; the kit's extra rules without a result on 2.0 (X4 unfinished) |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | not measured: open with the locked `soft_resets` run |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 | not measured: open with the locked `soft_resets` run |
 | Chip-select reset race | margin at every corner | 0.491 ns at fast | 0.688 ns at fast (own check) |
@@ -300,9 +300,11 @@ Open, and listed with their reasons:
   access bench's `engine_reset` run now binds a line that the engine
   finished before the bit rose to drawn, and fails on that copy too (run
   B8, section 7 of the same record).
-- **Extra DRC rules on 2.0**: the kit's extra DRC rules (over five hours on
-  one core) were started on R15's GDS and had not ended when these records
-  were written, so they have no result on the 2.0 layout.
+- **Extra DRC rules on 2.0**: the kit's extra DRC rules have no result on
+  the 2.0 layout. Run X4 (`make drc-extra` in W10's build, on its GDS,
+  beside the other runs) still had one part running after 5 h 45 min and
+  was stopped without a verdict when these records were written. The 1.3
+  GDS took 5 h 31 min with the same rules (X3).
 - **BIST clock margin**: the list macro's BIST clock pin still arrives
   0.82 ns after its functional pin, which leaves the BIST read from the
   BIST clock +0.092 ns at the slow corner (`make bist-clock`).
