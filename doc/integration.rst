@@ -45,13 +45,13 @@ pads' own current is not in these figures.
 Three clocks enter on their own pads on the north side and are mutually
 asynchronous. The board must supply them as in the following table.
 
-============  ==========  ===========================================
-Pad           Frequency   Use
-============  ==========  ===========================================
-``clk_core``  115 MHz     engine, registers, BIST, scanout read side
-``clk_pix``   33.3 MHz    panel timing, forwarded on ``lcd_pclk``
-``spi_sclk``  30 MHz max  quad-SPI host port, runs only during a transfer
-============  ==========  ===========================================
+============  ================  ===========================================
+Pad           Frequency         Use
+============  ================  ===========================================
+``clk_core``  115 MHz           engine, registers, BIST, scanout read side
+``clk_pix``   at most 33.3 MHz  panel timing, forwarded on ``lcd_pclk``
+``spi_sclk``  at most 30 MHz    quad-SPI host port, runs only during a transfer
+============  ================  ===========================================
 
 Release 2.0 is specified with ``clk_core`` at 115 MHz and also runs at the
 103 MHz of release 1.3, so a 2.0 part can take the place of a 1.3 part on its

@@ -50,7 +50,7 @@ and trace. The core supply is 1.2 V (1.08 V to
      - in
      - sg13g2_IOPadIn
      - north
-     - Pixel clock, 33.3 MHz.
+     - Pixel clock, at most 33.3 MHz.
    * - ``spi_sclk``
      - in
      - sg13g2_IOPadIn
@@ -227,8 +227,8 @@ After ``rst_n`` rises, the SPI target ignores every transfer until
 ended is ignored to its end. The chip watches ``spi_cs_n`` through a
 synchronizer on ``clk_core`` and includes it in the core-ready level, so
 the core is ready three ``clk_core`` cycles after ``rst_n`` rises when
-``spi_cs_n`` stays high for those three cycles, and otherwise three cycles
-after ``spi_cs_n`` next rises. A transfer whose edge 1 comes at least four ``clk_core`` cycles
+``spi_cs_n`` is high at the first ``clk_core`` edge after the rise, and
+otherwise three cycles after ``spi_cs_n`` next rises. A transfer whose edge 1 comes at least four ``clk_core`` cycles
 after that point is accepted.
 
 3.4 Address Map
@@ -382,7 +382,8 @@ contents are undefined.
 
 From the core cycle in which the BIST start is executed until STATUS.BIST_BUSY
 falls, a host write to the list or bitmap memory is dropped, a read of them
-returns 0, and both set HOST_ERR. Register accesses are served throughout.
+returns 0, and both set HOST_ERR, the word read ahead (section 3.5)
+included. Register accesses are served throughout.
 
 6 Display List
 ==============
@@ -614,7 +615,11 @@ When DISPLAY_EN is written to 1, the core abandons any line the engine is
 drawing, clears both line buffers and sends the enable to the pixel side.
 CLEAR_BUSY is 1 for 201 core cycles, one in which the pass is taken up and
 200 in which it writes. The pixel side starts its counters at
-h = 0, v = V_TOTAL - 2 and sets DISPLAY_ACTIVE. The first line token then
+h = 0, v = V_TOTAL - 2 and sets DISPLAY_ACTIVE. The pins start that count
+within 2 ``clk_core`` and 4 ``clk_pix`` cycles after the enable takes effect,
+or after DISPLAY_ACTIVE falls for an enable that waits, and DISPLAY_ACTIVE
+rises 1 to 3 ``clk_core`` cycles after the ``clk_pix`` edge before that one.
+The first line token then
 starts the engine on line 0, which is the first line shown.
 
 When DISPLAY_EN is written to 0, the engine abandons its line and the core
@@ -628,7 +633,8 @@ that line starts and falls within 3 core cycles after it, as the scanout
 stops and its pixel FIFO is emptied. The stop needs ``clk_pix`` running, and
 SCANOUT_RESET stops the scanout without it (section 10.5). An enable written
 while DISPLAY_ACTIVE is still 1 waits until it has fallen, so every enable
-starts a full frame from the same state.
+starts a full frame from the same state. A disable that takes effect before
+DISPLAY_ACTIVE rises cancels the start, and the panel stays blank.
 
 Releases 1.0 to 1.3 stopped the pixel side as soon as DISPLAY_EN was 0, so
 the panel saw the current line cut short and DISPLAY_ACTIVE fell within a
@@ -650,7 +656,8 @@ core does the following, in this order:
 1. If the line in the render buffer was started by the engine, is active
    (below 480) and is not finished, the line is an underrun. The engine
    abandons it, UNDERRUN is set, the line is shown as CLEAR_COLOR and its
-   buffer is cleared by a clear-only pass.
+   buffer is cleared by a clear-only pass, during which CLEAR_BUSY is 1 for
+   205 core cycles.
 2. The render and display buffers swap.
 3. If next < 480, the scanout reads line next from the display buffer, or
    sends CLEAR_COLOR for a line that was not finished.
@@ -670,7 +677,8 @@ and UNDERRUN is never set.
 The scanout clears each display-buffer word after reading it, so the buffer
 is clean when it becomes the render buffer at the next token. CLEAR_COLOR is
 sampled at every line token, and the sampled value is written by every clear
-of that line period and sent for an underrun line. A clear-only pass after an
+of that line period and sent for an underrun line and for a line that the
+engine did not start. A clear-only pass after an
 underrun uses the value sampled at that token. The background of line m is
 therefore the value sampled at the token at which the scanout reads line
 m - 2. Lines 0 and 1 follow lines that are not read, so each keeps the value
@@ -682,8 +690,8 @@ used by the clear-only pass over both buffers at a display start (section
 8.2) and until the first token.
 
 The token reaches the core through a two-flop synchronizer, so the sample
-is taken within 5 core cycles after the ``clk_pix`` edge that starts
-h = 792. A write that lands in that window, or between the write of
+is taken within 5 core cycles after the ``clk_pix`` edge at which the pins
+start h = 792. A write that lands in that window, or between the write of
 DISPLAY_EN and the start of the core side, may take either value.
 
 9 BIST over SPI
@@ -792,7 +800,8 @@ through ``rst_n`` directly or through its domain's synchronized reset.
 After ``rst_n`` rises, the core domain leaves reset within 3 ``clk_core``
 cycles and the pixel domain within 3 ``clk_pix`` cycles. The first transfer
 is accepted as section 3.3 gives: the core is ready three ``clk_core`` cycles
-after the rise if ``spi_cs_n`` is high then, and a transfer whose edge 1
+after the rise if ``spi_cs_n`` is high at the first ``clk_core`` edge after
+it, and a transfer whose edge 1
 comes at least four ``clk_core`` cycles after that point is accepted. A host
 that keeps ``spi_cs_n`` high for 3 ``clk_core`` cycles after the rise and
 starts edge 1 at least 7 ``clk_core`` cycles after it (60.9 ns at 115 MHz,

@@ -607,8 +607,9 @@ jitter, so that a 2.0 part also keeps the deadline at the clock of release
 5.2 Bound
 ---------
 
-A line is finished in time if the sum of the terms in the following table is
-at most 3,260.
+The sum of the terms in the following table bounds the cycles of a line
+(LINE_CYCLES.LAST), and a line is finished in time if the sum is at most
+3,260.
 
 ====  ===============================================================  =======================
 Term  Content                                                          Cycles

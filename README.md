@@ -320,10 +320,15 @@ Open, and listed with their reasons:
   pins (run Q2, `runs/mutant_survivors.rst`). 2.0 has no figure of its own
   (see above).
 - **Host path bench**: its first-access case fails on 7 of 40 seeds (not
-  on seed 1, which `make unit` runs), on 1.0 to 1.2 alike. It was written to
-  a sentence of the interface (section 10.2) that contradicted the
-  core-ready rule of its section 3.3, which the RTL follows; the sentence
-  is corrected and a case for the corrected text passes on all 40 seeds.
+  on seed 1, which `make unit` runs), on 1.0 to 1.2 alike. The case lowers
+  chip select 9 ns after `rst_n` rises and expects the transfer to be
+  accepted. The chip is ready three `clk_core` cycles after the rise only
+  when `spi_cs_n` is high at the first `clk_core` edge after it
+  (interface, sections 3.3 and 10.2), so at 9.708 ns the phases whose first
+  edge comes after the fall refuse the transfer. Where it comes before the
+  fall, the case's edge 1 at 29.7 ns lies within one SCLK period of the
+  ready point, where section 3.3 allows either outcome. The case expects
+  more than the interface gives; a case for the rule passes on all 40 seeds.
 - **Line-heavy lists**: one divider serves the three jobs of a line, so a
   list of 300 one-pixel lines on one row takes 9,026 cycles against 5,433
   at 1.0; the bound of section 5.2 covers it.
