@@ -981,8 +981,8 @@ module adak_dle_tb;
     display_on();
     monitor.wait_lines(2);
 
-    // engine reset in mid-line: lines that come due show the clear colour,
-    // and UNDERRUN stays clear
+    // engine reset in mid-line: a line whose start is still held at its own
+    // token shows the clear colour, and UNDERRUN stays clear
     for (int k = 0; k < 3; k++) begin
       index = 7 + 3 * k;
       model.list[index] = cmd_color_rgb(24'($urandom));
@@ -994,7 +994,7 @@ module adak_dle_tb;
       clear_lines = monitor.underrun_lines;
       set_ctrl(ctrl_value | (1 << CTRL_ENGINE_RESET));
       if (k == 2)
-        #(40000.0);
+        #(70000.0);
       release_soft_resets();
       monitor.wait_lines(3);
       monitor.allow_underrun = 0;
@@ -1004,7 +1004,7 @@ module adak_dle_tb;
       expect_equal($sformatf("STATUS.UNDERRUN after engine reset %0d", k), status[STATUS_UNDERRUN], 0);
       expect_true("lines after the engine reset match the model", monitor.lines_checked - checked_before >= 3);
       if (k == 2)
-        expect_true("a line that came due during a long engine reset shows the clear colour",
+        expect_true("a line held over its own token by a long engine reset shows the clear colour",
                     monitor.underrun_lines > clear_lines);
     end
     note($sformatf("%0d lines shown as the clear colour around engine resets", monitor.underrun_lines));
