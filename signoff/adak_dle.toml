@@ -200,20 +200,45 @@ modes  = ["shift"]
 from   = ["rst_n"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds rst_n steady around shift and capture clocks"
 
-# The SPI side is released at once, since SCLK runs only inside a transfer.
-# It accepts a transfer only after spi_cs_n has been high and the core is ready.
+# The SPI-side reset is the pin itself, with no synchronizer, and the
+# interface (sections 3.3 and 10.2) lets a transfer run while rst_n rises, so
+# these SCLK flops can be released inside an SCLK period. On the first SCLK
+# edge after the release only count[0], command_high and shift of the SPI
+# target can take a value other than their reset value: no word is complete,
+# so nothing is written or requested, and drive stays 0. The three SCLK
+# synchronizers sample core-domain levels that are still at their reset
+# value then (the core domain leaves reset two to three clk_core cycles after
+# rst_n, and a request or a FIFO word needs the SPI side first). The
+# core-ready level seen on SCLK stays 0 while chip select stays low, so the
+# target drops the command at count 2. The argument covers these flops only;
+# an SCLK flop added outside these names is unlisted.
 [[crossing]]
 scheme = "other"
 modes  = ["func", "bist"]
 from   = ["rst_n"]
-to     = ["u_core.u_spi.*", "u_core.u_bridge.request_*", "u_core.u_bridge.u_write_fifo.wr_*"]
-reason = "the SPI-side reset is the pin itself, released while SCLK is stopped"
+to     = ["u_core.u_spi.*", "u_core.u_bridge.request_*", "u_core.u_bridge.u_write_fifo.wr_*",
+          "u_core.u_bridge.u_sync_answer.*", "u_core.u_bridge.u_write_fifo.u_sync_rd_ptr.*",
+          "u_core.u_clkrst.u_sync_core_ready.*"]
+reason = "SPI-side reset, the pin itself, may rise inside an SCLK period during a transfer (interface, sections 3.3 and 10.2); on the first SCLK edge after it only count[0], command_high and shift of the SPI target can leave their reset values, the synchronizers u_bridge.u_sync_answer, u_bridge.u_write_fifo.u_sync_rd_ptr and u_clkrst.u_sync_core_ready sample levels still at their reset value, core ready on SCLK stays 0 while chip select stays low and the target drops the command at count 2, so nothing is written, requested or driven"
+
+# The chip-select synchronizer takes the pin reset so that it samples while
+# the core reset is released. Its second stage samples the first stage's
+# reset value at the first clk_core edge after the release, so only the
+# first stage can be caught by the release, and its output is taken only by
+# cs_seen, which the core reset holds until after that edge.
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_core.u_clkrst.u_sync_cs.*"]
+reason = "chip-select synchronizer on the pin reset: a release inside a clk_core period can catch only its first stage, whose level the second stage resolves as for any change of spi_cs_n, and cs_seen, which it feeds, is held by the synchronized core reset until after that edge"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["rst_n"]
-reason = "chip reset, asserted at once and released through two-flop reset synchronizers"
+to     = ["u_core.u_clkrst.u_sync_rst_core.*", "u_core.u_clkrst.u_sync_rst_pix.*"]
+reason = "chip reset into the core and pixel domains, asserted at once and released through their two-flop reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
