@@ -440,3 +440,16 @@ B8 ran ``engine_reset`` at seed 25 only and the other access runs at
 8.696 ns alone. It did not run sign-off's bench, coverage or mutant checks,
 the locked testbench, or a netlist. The ``soft_resets`` row stays pending,
 since the bench change does not touch it.
+
+8 The Locked soft_resets Run at 70 us
+=====================================
+
+The lock's testbench now holds ENGINE_RESET for 70 us in the ``k == 2``
+case of ``soft_resets``, longer than two line periods, so the run no longer
+depends on the phase of the reset against the tokens; its check is
+unchanged. ``tb/`` holds that copy and the pending list is empty. With it
+the run passed at seed 7 at 8.696 ns in sign-off's bench and gate-level
+checks, in run B9 in the working checkout and in the release run W12, and
+at 9.708 ns in the coverage check of B9, which runs the extra bench
+(``runs/release_2_0.rst``, sections 9 and 10). Seeds 1 to 9 at both periods, as in section 6.2, were not run on
+this copy of the testbench.

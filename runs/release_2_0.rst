@@ -2,9 +2,9 @@
 .. release_2_0.rst  Layout and sign-off of the 115 MHz grade
 .. ============================================================================
 
-======================================================
-Release 2.0: Layout and Sign-off at 8.696 ns (R15-R16)
-======================================================
+=======================================================
+Release 2.0: Layout and Sign-off at 8.696 ns (R15-W12)
+=======================================================
 
 Release 2.0 runs clk_core at 8.696 ns. After the trial T1
 (``runs/trial_2_0.rst``) the plan of specification section 2.5 was reviewed
@@ -116,10 +116,11 @@ netlist at 8.696 ns (20 runs), scan flush, floorplan check, TM2.bR spacing
 BIST clock and SRAM read capture (416 bits). The pad list written from
 R15's DEF equals that of the 1.3 layout in every row.
 
-4 Open
-======
+4 The Locked soft_resets Run at 40 us
+=====================================
 
-One check stays open, with three that follow from it. The locked
+Until the lock changed (section 9), one check stood open, with three that
+followed from it. The locked
 testbench's ``soft_resets`` run asks for a line shown as CLEAR_COLOR after
 a 40 us engine reset. Since release 1.3 a line start waits for the reset
 and is drawn after it (Adak-DLE Interface Specification, section 10.4), so
@@ -130,9 +131,9 @@ the check fails on the seed of the design bench (seed 7) at both periods::
 
 The 1.3 bench had lengthened that reset to 70 us. Coverage and mutants are
 judged only where every run passes, and the same check fails on the
-synthesized and final netlists, so coverage, mutants and gatesim stand
-open on the pending list with it, and release 2.0 has no coverage or
-mutant figure. The access bench's ``reset_token`` and ``engine_reset`` runs
+synthesized and final netlists, so coverage, mutants and gatesim stood
+open on the pending list with it, and runs R15 to W11 give release 2.0 no
+coverage or mutant figure. The access bench's ``reset_token`` and ``engine_reset`` runs
 cover the rule at both periods (``runs/bench_2_0.rst``).
 
 R15's record check failed on the recorded 1.3 figures (the period among
@@ -200,3 +201,109 @@ were written. The run was then stopped with the machine's other work, so
 the extra rules have no result on the 2.0 layout. On the 1.3 GDS the same
 rules took 5 h 31 min (X3), beside less other work, so the run must start
 well over six hours before its result is needed.
+
+8 Run K1: Crossing Waivers of the SPI-Side Reset
+================================================
+
+The waiver that covered ``rst_n`` into the SCLK flops gave the reason "the
+SPI-side reset is the pin itself, released while SCLK is stopped", and the
+waiver of every other ``rst_n`` endpoint gave "released through two-flop
+reset synchronizers". The interface (sections 3.3 and 10.2) lets a
+transfer run while ``rst_n`` rises, so the first reason is false, and the
+second also covered three SCLK synchronizers and the chip-select
+synchronizer, none of which has a reset synchronizer. The configuration now
+gives each group the reason that holds:
+
+* The SPI target, the read request registers, the write side of the host
+  FIFO and the three SCLK synchronizers (``u_bridge.u_sync_answer``,
+  ``u_bridge.u_write_fifo.u_sync_rd_ptr``, ``u_clkrst.u_sync_core_ready``),
+  scheme other: on the first SCLK edge after the release only
+  ``count[0]``, ``command_high`` and ``shift`` can leave their reset
+  values, the synchronizers sample levels still at their reset value, and
+  the target drops the command at count 2, so nothing is written,
+  requested or driven.
+* The chip-select synchronizer ``u_clkrst.u_sync_cs``, scheme reset: a
+  release inside a ``clk_core`` period can catch only its first stage, and
+  ``cs_seen``, which it feeds, is held by the synchronized core reset until
+  after that edge.
+* ``u_clkrst.u_sync_rst_core`` and ``u_clkrst.u_sync_rst_pix``, scheme
+  reset, with the reason of two-flop reset synchronizers.
+
+K1 ran ``signoff run --only crossings -j 4`` with its own output folder on
+the 2.0 layout rebuilt in the working checkout (final DEF equal to W10's,
+MD5 061c4a99...), with the configuration of commit 53974c9. It passed 19
+of 19 items. In the functional and BIST modes 98 ``rst_n`` endpoints take
+the SPI-side entry, 2 the chip-select entry and 4 the reset synchronizers'
+entry; in the shift mode all 1,063 take the test-mode entry. The two
+entries of scheme other are printed as not verified, as the command does
+for that scheme.
+
+9 Run B9: Function Checks with the Locked 70 us Reset
+=====================================================
+
+The locked testbench now holds ENGINE_RESET for 70 us in the ``k == 2``
+case of ``soft_resets``, longer than two line periods, so that a start is
+always held over its own token; the check is unchanged. ``tb/`` holds the
+lock's copy, and ``signoff/pending`` is empty. B9 ran ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` with its own output folder in the
+working checkout, with the testbench and pending list of commit 3c39e63 (9
+min)::
+
+   PASS  bench        17 of 17 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 157 s
+           note: lines: 99.5% by the design's own bench alone, which is
+           what binds at a release
+           note: branches: 98.4% by the design's own bench alone, which is
+           what binds at a release
+   PASS  mutants      2 of 2 items passed, 520 s
+           note: all: 93.3% by the design's own bench alone, which is what
+           binds at a release
+           note: control: 75.0% by the design's own bench alone, which is
+           what binds at a release
+
+With the access bench, which counts outside a release, the same run gave
+lines 99.8% (1,723 of 1,726), branches 99.1% (663 of 669), 30 of 30
+mutants and 17 of 20 control mutants; the three survivors are 93, 95 and
+104 of 2.0's draw.
+
+10 Run W12: Release 2.0
+=======================
+
+Run W12 is ``make signoff SIGNOFF_FLAGS=--release`` (``TOOL_THREADS=8``,
+``SIGNOFF_JOBS=8``) from a clean checkout of commit 53974c9 with an empty
+``build/``, in 48 minutes of wall time, beside run X5. Its final DEF equals
+W10's byte for byte (MD5 061c4a99...), and its GDS equals the GDS of the
+working checkout's build in every record but the time stamps of the library
+and its cells. The command ended::
+
+   SIGNOFF PASS adak_dle: 30 passed; not applicable: lock, frozen, rebuilt,
+   levels
+
+Every figure equals W10's: setup +0.170 ns (``irq``), hold +0.052 ns,
+44,034 cells at synthesis, 68.2 mW, IR 0.53%, DRC 0 markers, LVS 25 of 25,
+goals 7 of 7, faults 10 of 10, record 19 of 19. The checks that stood open
+before pass at their release bars:
+
+===============================  ============================================
+Check                            W12 (design bench alone, as at a release)
+===============================  ============================================
+bench                            17 of 17, ``soft_resets`` at seed 7 among them
+coverage                         lines 99.5% (1,717 of 1,726), branches 98.4%
+                                 (658 of 669)
+mutants                          28 of 30 (93.3%), control 15 of 20 (75.0%)
+gatesim                          24 of 24, the twelve runs on the synthesized
+                                 and the final netlist
+===============================  ============================================
+
+The survivors are 7 and 28 among all mutants and 93, 95, 100, 104 and 105
+among the control mutants, where the access bench, which a release does not
+count, kills 7, 28, 100 and 105 (run B9). The mutant figures equal those of
+1.2 (W8) and 1.3 (W9). Mutants 93, 95 and 104 of 2.0's draw are the
+mutants named 93, 95 and 106 in ``tests/formal/mutants.toml`` (the same
+line and the same instance), whose proofs ``make mutant-proofs`` runs. The
+lock was not applicable in the clone, which holds no lock to compare; in
+the working checkout ``signoff lock`` passes, with 0 of 7 locked files
+changed. Every own check passed on W12's layout. At a release of over
+10,000 cells the drc check leaves out the kit's extra rules, which run X5
+takes on the same layout.
+

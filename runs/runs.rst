@@ -114,6 +114,11 @@ D9     af6e665     delay sim, all  -                -        -           -      
                    cases
 X4     a9965db     extra DRC, 2.0  -                -        -           -         -      -            release_2_0
                    (unfinished)
+K1     53974c9-    crossings       -                -        -           -         -      -            release_2_0
+B9     3c39e63-    bench,          -                -        -           -         -      -            release_2_0
+                   coverage,
+                   mutants
+W12    53974c9     release 2.0     +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -169,7 +174,13 @@ outside sign-off, and the new checks on scratch copies of the benches and
 the RTL, B7's copy among them. B5 ran the
 scanout unit bench and the access bench's ``timing_lock``, ``engine_reset`` and
 ``reset_token`` runs on the RTL of the named commit, outside sign-off, and the
-new checks on scratch copies of the bench and the RTL. Overflow is not given for R12 and later, whose router reports it
+new checks on scratch copies of the bench and the RTL. K1 ran the
+crossings check with the named commit's configuration on the 2.0 layout
+rebuilt in the working checkout, whose final DEF equals W10's. B9 ran the
+function checks (lock, design, bench, coverage, mutants) in the working
+checkout with the locked testbench and the empty pending list of the named
+commit. W12 is the release run of 2.0, ``make signoff`` under the release
+bars from a clean checkout of the named commit. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and
