@@ -451,5 +451,24 @@ unchanged. ``tb/`` holds that copy and the pending list is empty. With it
 the run passed at seed 7 at 8.696 ns in sign-off's bench and gate-level
 checks, in run B9 in the working checkout and in the release run W12, and
 at 9.708 ns in the coverage check of B9, which runs the extra bench
-(``runs/release_2_0.rst``, sections 9 and 10). Seeds 1 to 9 at both periods, as in section 6.2, were not run on
-this copy of the testbench.
+(``runs/release_2_0.rst``, sections 9 and 10). Run B10 ran the binary that B9's bench check built from the RTL and this
+testbench (commit 3c39e63), with sign-off's plusargs (``+verilator+seed+1
++test=soft_resets +seed=N +period_ns=P``), on seeds 1 to 9 at both periods.
+All 18 runs pass; the count is the run's own note at its end, as in section
+6.2.
+
+====  =================  ===========  =================  ===========
+Seed  8.696 ns           Clear lines  9.708 ns           Clear lines
+====  =================  ===========  =================  ===========
+1     pass               1            pass               1
+2     pass               1            pass               1
+3     pass               1            pass               1
+4     pass               2            pass               2
+5     pass               1            pass               1
+6     pass               2            pass               2
+7     pass               1            pass               1
+8     pass               2            pass               3
+9     pass               1            pass               1
+====  =================  ===========  =================  ===========
+
+No netlist was simulated at seeds other than 7.
