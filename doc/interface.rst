@@ -619,8 +619,8 @@ h = 0, v = V_TOTAL - 2 and sets DISPLAY_ACTIVE. The pins start that count
 within 2 ``clk_core`` and 4 ``clk_pix`` cycles after the enable takes effect,
 or after DISPLAY_ACTIVE falls for an enable that waits, and DISPLAY_ACTIVE
 rises 1 to 3 ``clk_core`` cycles after the ``clk_pix`` edge before that one.
-The first line token then
-starts the engine on line 0, which is the first line shown.
+The first line token then starts the engine on line 0, which is the first
+line shown.
 
 When DISPLAY_EN is written to 0, the engine abandons its line and the core
 takes no further line token, so no line is started and UNDERRUN is not set.
