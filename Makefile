@@ -66,7 +66,8 @@ UNIT_BENCHES := blend_path:blend_path_tb engine_front:engine_front_tb \
 
 # The scanout bench runs each of its tests, the others their default test.
 SCANOUT_TESTS := frames underrun reset bist color engine_sweep engine_token engine_take engine_clear \
-                 engine_scanout engine_enable engine_late engine_edge engine_stop disable pix_stop pix_stop_bist
+                 engine_scanout engine_enable engine_late engine_edge engine_stop disable pix_stop pix_stop_bist \
+                 enable_cancel pix_stop_bist_end
 
 unit:
 	@mkdir -p $(BUILD)/unit

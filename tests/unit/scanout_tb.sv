@@ -735,6 +735,7 @@ module scanout_tb;
   localparam int MON_WAIT_FIRST = 2;
   localparam int MON_CHECK      = 3;
   localparam int MON_START_LINE = 4;
+  localparam int MON_START_EDGE = 5;
 
   int monitor_state  = MON_IDLE;
   int monitor_settle = 0;
@@ -762,12 +763,26 @@ module scanout_tb;
   realtime pix_rise_time   = 0;
   realtime active_fall     = 0;
 
+  // Pixel edges and DISPLAY_ACTIVE edges of a display start
+  realtime pix_prev_rise = 0;
+  int      pix_edges     = 0;
+  realtime active_rise   = 0;
+  realtime start_edge    = 0;
+  realtime start_before  = 0;
+  int      start_count   = 0;
+
   always @(posedge clk_pix) begin
+    pix_prev_rise = pix_rise_time;
     pix_rise_time = $realtime;
+    pix_edges++;
   end
 
   always @(negedge display_active) begin
     active_fall = $realtime;
+  end
+
+  always @(posedge display_active) begin
+    active_rise = $realtime;
   end
 
   // A finished line shows its buffer's clear colour where it was not drawn,
@@ -850,6 +865,18 @@ module scanout_tb;
           monitor_state = MON_CHECK;
           ref_h         = 0;
           ref_v         = 0;
+        end
+      end
+      // With V_SYNC.START at V_TOTAL - 2 the pins leave blank at h = 0 of
+      // that line, so the first sample that is not blank marks the start.
+      MON_START_EDGE: begin
+        if (!blank) begin
+          monitor_state = MON_CHECK;
+          ref_h         = 0;
+          ref_v         = int'(v_total) - 2;
+          start_edge    = pix_rise_time;
+          start_before  = pix_prev_rise;
+          start_count   = pix_edges;
         end
       end
       MON_START_LINE: begin
@@ -2775,6 +2802,437 @@ module scanout_tb;
   endtask
 
   // ==========================================================================
+  // Display start met by a disable
+  // ==========================================================================
+
+  // Every case writes DISPLAY_EN to 1 in one quarter of the clk_pix period
+  // after a pixel edge and back to 0 delay core cycles later. V_SYNC.START
+  // is V_TOTAL - 2, so the pins leave blank exactly at h = 0 of the line
+  // that a start sends first. A disable that takes effect before
+  // DISPLAY_ACTIVE rises must keep the panel blank for over two lines, with
+  // DISPLAY_ACTIVE at 0 from a line after the disable on. A short pulse of
+  // DISPLAY_ACTIVE after the disable is counted, not failed. Where
+  // DISPLAY_ACTIVE rose first, that line must be sent whole from h = 0 and
+  // the pixel side must then stop as for any disable. A rise in the very
+  // cycle of the disable may go either way.
+  localparam int  CANCEL_PHASES     = 4;
+  localparam int  CANCEL_DELAYS     = 28;
+  localparam real START_CORE_CYCLES = 2.0;
+  localparam real START_PIX_CYCLES  = 4.0;
+  localparam real RISE_EARLY_CYCLES = 1.0;
+  localparam real RISE_LATE_CYCLES  = 3.0;
+  localparam real TIME_SLACK        = 0.01;
+
+  int  cancelled_cases [CANCEL_PHASES];
+  int  finished_cases [CANCEL_PHASES];
+  int  same_cycle_cases [CANCEL_PHASES];
+  int  cancel_passes = 0;
+  int  cancel_pulses = 0;
+  real rise_first    = 1000.0;
+  real rise_last     = 0.0;
+  real start_latest  = 0.0;
+
+  function automatic int pix_phase_bin(int parts);
+    real phase;
+    int  part;
+    phase = ($realtime - pix_rise_time) / pix_period;
+    part  = int'($floor(phase * real'(parts)));
+    return (part < 0) ? 0 : (part >= parts) ? parts - 1 : part;
+  endfunction
+
+  function automatic bit pins_blank();
+    bit hsync_on;
+    bit vsync_on;
+    hsync_on = hsync_pol ? lcd_hsync : !lcd_hsync;
+    vsync_on = vsync_pol ? lcd_vsync : !lcd_vsync;
+    return !lcd_de && {lcd_r, lcd_g, lcd_b} == 18'd0 && !hsync_on && !vsync_on;
+  endfunction
+
+  // Start bound after the enable and the rise of DISPLAY_ACTIVE against the
+  // pixel edge before the start
+  task automatic check_start_edge(string label, realtime enabled, bit bounded);
+    real bound;
+    real lead;
+    if (start_edge == 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE rose but the pins did not start", label));
+      return;
+    end
+    bound = START_CORE_CYCLES * core_period + START_PIX_CYCLES * pix_period;
+    if (bounded && (start_edge <= enabled || start_edge - enabled > bound + TIME_SLACK)) begin
+      fail($sformatf("%s: pins started h 0 v %0d %.2f ns after the enable, expected within %.2f ns", label,
+                     int'(v_total) - 2, start_edge - enabled, bound));
+    end
+    if (bounded && start_edge - enabled > start_latest) begin
+      start_latest = start_edge - enabled;
+    end
+    lead = (active_rise - start_before) / core_period;
+    if (lead < RISE_EARLY_CYCLES - TIME_SLACK || lead > RISE_LATE_CYCLES + TIME_SLACK) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE rose %.2f core cycles after the clk_pix edge before the start, expected 1 to 3",
+                     label, lead));
+    end
+  endtask
+
+  // The line in progress must have been sent whole and DISPLAY_ACTIVE must
+  // have fallen within 3 core cycles after its last pixel clock started.
+  task automatic check_finished(string label, int line);
+    real delay;
+    delay = (active_fall - finish_edge) / core_period;
+    if (finish_armed) begin
+      fail($sformatf("%s: line %0d not finished", label, line));
+    end else if (finish_line != line) begin
+      fail($sformatf("%s: panel stopped after line %0d, expected %0d", label, finish_line, line));
+    end else if (display_active || active_fall < active_rise) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 1 after the last pixel clock of line %0d", label, line));
+    end else if (active_fall < finish_edge || delay > FINISH_ACTIVE_CYCLES) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE fell %.2f core cycles after the last pixel clock of the line started",
+                     label, delay));
+    end
+  endtask
+
+  task automatic enable_cancel_case(int phase, int delay);
+    string   label;
+    int      pulses;
+    int      seen_starts;
+    int      passes;
+    int      waited;
+    realtime enabled;
+    realtime disabled;
+    realtime rose;
+    real     rise;
+    bit      earlier;
+    bit      same;
+    bit      cancelled;
+
+    label = $sformatf("DISPLAY_EN to 1 at clk_pix phase %0d/%0d, to 0 %0d core cycles later", phase, CANCEL_PHASES,
+                      delay);
+    pulses         = underrun_pulses;
+    seen_starts    = starts;
+    passes         = start_passes;
+    active_rise    = 0;
+    active_fall    = 0;
+    start_edge     = 0;
+    finish_line    = -1;
+    finish_restart = 1'b0;
+    finish_next    = 1'b0;
+    finish_armed   = 1'b1;
+    expect_blank   = 1'b0;
+    last_start     = -1;
+    monitor_state  = MON_START_EDGE;
+
+    // enable in the wanted phase, disable delay cycles later
+    waited = 0;
+    @(posedge clk_core);
+    while (pix_phase_bin(CANCEL_PHASES) != phase && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    display_en <= 1'b1;
+    enabled = $realtime;
+    core_cycles(delay);
+    display_en <= 1'b0;
+    disabled = $realtime;
+    core_cycles(line_cycles + 200);
+
+    // The rise decides the kind of case. Where DISPLAY_ACTIVE rose after the
+    // disable it must be back at 0, with the panel blank.
+    rise      = (active_rise == 0) ? 0.0 : (active_rise - enabled) / core_period;
+    rose      = active_rise;
+    earlier   = active_rise == 0 || active_rise > disabled + TIME_SLACK;
+    same      = !earlier && active_rise > disabled - TIME_SLACK;
+    cancelled = earlier || (same && monitor_state == MON_START_EDGE);
+    if (cancelled) begin
+      if (monitor_state != MON_START_EDGE) begin
+        fail($sformatf("%s: panel left blank after a disable that took effect before DISPLAY_ACTIVE rose", label));
+      end
+      if (display_active) begin
+        fail($sformatf("%s: DISPLAY_ACTIVE 1 a line period after a disable that took effect before it rose", label));
+      end
+      monitor_state = MON_IDLE;
+      finish_armed  = 1'b0;
+      expect_blank  = 1'b1;
+      core_cycles(line_cycles);
+      if (active_rise != rose || display_active) begin
+        fail($sformatf("%s: DISPLAY_ACTIVE rose %.2f core cycles after a disable that cancelled the start", label,
+                       (active_rise - disabled) / core_period));
+      end
+      if (start_passes != passes) begin
+        cancel_passes++;
+      end
+      if (same) begin
+        same_cycle_cases[phase]++;
+        $display("%s: DISPLAY_ACTIVE rose in the cycle of the disable and fell %.2f core cycles later, panel blank",
+                 label, (active_fall - rose) / core_period);
+      end else if (rose != 0) begin
+        cancelled_cases[phase]++;
+        cancel_pulses++;
+        $display("%s: start cancelled, DISPLAY_ACTIVE rose %.2f core cycles after the disable and fell %.2f core cycles later, panel blank",
+                 label, (rose - disabled) / core_period, (active_fall - rose) / core_period);
+      end else begin
+        cancelled_cases[phase]++;
+        $display("%s: start cancelled, DISPLAY_ACTIVE 0, panel blank", label);
+      end
+    end else begin
+      if (rise < rise_first) begin
+        rise_first = rise;
+      end
+      if (rise > rise_last) begin
+        rise_last = rise;
+      end
+      if (same) begin
+        same_cycle_cases[phase]++;
+      end else begin
+        finished_cases[phase]++;
+      end
+      check_start_edge(label, enabled, 1'b1);
+      check_finished(label, int'(v_total) - 2);
+      $display("%s: DISPLAY_ACTIVE rose %.2f core cycles after the enable, pins started %.2f ns after it, line %0d sent whole",
+               label, rise, start_edge - enabled, finish_line);
+      monitor_state = MON_IDLE;
+      finish_armed  = 1'b0;
+      expect_blank  = 1'b1;
+      core_cycles(line_cycles + 100);
+    end
+
+    check_engine_stopped(label);
+    if (starts != seen_starts) begin
+      fail($sformatf("%s: %0d lines started, expected none", label, starts - seen_starts));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+  endtask
+
+  task automatic test_enable_cancel();
+    int cancelled;
+    int finished;
+    int same_cycle;
+
+    set_timing(1056, 840, 968, 525, 523, 524);
+    core_cycles(100);
+    for (int phase = 0; phase < CANCEL_PHASES; phase++) begin
+      for (int delay = 1; delay <= CANCEL_DELAYS; delay++) begin
+        enable_cancel_case(phase, delay);
+      end
+    end
+
+    cancelled  = 0;
+    finished   = 0;
+    same_cycle = 0;
+    for (int phase = 0; phase < CANCEL_PHASES; phase++) begin
+      $display("phase %0d/%0d: cancelled %0d, finished %0d, DISPLAY_ACTIVE rising in the cycle of the disable %0d",
+               phase, CANCEL_PHASES, cancelled_cases[phase], finished_cases[phase], same_cycle_cases[phase]);
+      if (cancelled_cases[phase] == 0 || finished_cases[phase] == 0) begin
+        fail($sformatf("phase %0d/%0d gave %0d cancelled and %0d finished starts, expected some of each", phase,
+                       CANCEL_PHASES, cancelled_cases[phase], finished_cases[phase]));
+      end
+      cancelled  += cancelled_cases[phase];
+      finished   += finished_cases[phase];
+      same_cycle += same_cycle_cases[phase];
+    end
+    $display("enable cancel cases %0d: cancelled %0d (%0d with a pulse of DISPLAY_ACTIVE), finished %0d, same cycle %0d, clear passes in cancelled starts %0d",
+             CANCEL_PHASES * CANCEL_DELAYS, cancelled, cancel_pulses, finished, same_cycle, cancel_passes);
+    $display("finished starts: DISPLAY_ACTIVE rose %.2f to %.2f core cycles after the enable, pins started at most %.2f ns after it, bound %.2f ns",
+             rise_first, rise_last, start_latest,
+             START_CORE_CYCLES * core_period + START_PIX_CYCLES * pix_period);
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+
+    // the display still starts in full afterwards
+    enable_marked("enable after the cases");
+    wait_frames(2);
+  endtask
+
+  // ==========================================================================
+  // BIST ending with the pixel clock stopped
+  // ==========================================================================
+
+  // Enable with the start followed from its first pixel. V_SYNC.START must
+  // be V_TOTAL - 2.
+  task automatic enable_marked(string label);
+    realtime enabled;
+    expect_blank  = 1'b0;
+    last_start    = -1;
+    active_rise   = 0;
+    start_edge    = 0;
+    monitor_state = MON_START_EDGE;
+    @(posedge clk_core);
+    display_en <= 1'b1;
+    enabled = $realtime;
+    wait_active(1'b1);
+    core_cycles(4 * int'(pix_period / core_period) + 4);
+    check_start_edge(label, enabled, 1'b1);
+  endtask
+
+  // Core cycles with clk_pix stopped. Pins change only on a clk_pix edge
+  // and DISPLAY_ACTIVE rises only after one, so the panel stays blank and
+  // DISPLAY_ACTIVE 0, and without tokens no line starts.
+  int stopped_busy = 0;
+
+  task automatic stopped_cycles(string label, string part, int count, int seen_starts, int pulses, int edges);
+    int not_blank;
+    int active;
+    not_blank = 0;
+    active    = 0;
+    for (int i = 0; i < count; i++) begin
+      core_cycles(1);
+      if (!pins_blank()) begin
+        not_blank++;
+      end
+      if (display_active) begin
+        active++;
+      end
+      if (clear_busy) begin
+        stopped_busy++;
+      end
+    end
+    if (pix_edges != edges) begin
+      fail($sformatf("%s: %0d clk_pix edges while it is stopped", label, pix_edges - edges));
+    end
+    if (not_blank > 0) begin
+      fail($sformatf("%s: panel not blank in %0d of %0d core cycles %s", label, not_blank, count, part));
+    end
+    if (active > 0) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 1 in %0d of %0d core cycles %s", label, active, count, part));
+    end
+    if (starts != seen_starts) begin
+      fail($sformatf("%s: %0d lines started %s", label, starts - seen_starts, part));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses %s", label, underrun_pulses - pulses, part));
+    end
+  endtask
+
+  // The display is disabled at pixel h of line and finishes its line. Then
+  // clk_pix stops, DISPLAY_EN is written back to 1 enable_wait cycles later,
+  // BIST starts march_wait cycles after that and ends, and clk_pix runs
+  // again end_wait cycles after the end. BIST ends with DISPLAY_EN set, so
+  // the display must start as on an enable once clk_pix runs, from h = 0 of
+  // line V_TOTAL - 2, and show a whole frame with every line drawn and no
+  // UNDERRUN. A clear pass of the start must end after BIST. How soon the
+  // pins start after clk_pix returns is printed, not checked.
+  int bist_end_cases = 0;
+
+  task automatic bist_end_case(int line, int h, int enable_wait, int march_wait, int end_wait);
+    string label;
+    int    pulses;
+    int    seen_starts;
+    int    cleared;
+    int    waited;
+    int    edges;
+    int    busy_stop;
+    int    bist_end;
+    real   delay;
+
+    label = $sformatf("disable at h %0d of line %0d, clk_pix stopped, enable after %0d, BIST after %0d, clk_pix back %0d after its end",
+                      h, line, enable_wait, march_wait, end_wait);
+    disable_case(line, h, 0);
+    core_cycles(random_range(10, 300));
+    if (display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE 1 when clk_pix stops", label));
+    end
+
+    // clk_pix stops low
+    pix_stopped = 1'b1;
+    core_cycles(2 * int'(pix_period / core_period) + 2);
+    pulses       = underrun_pulses;
+    seen_starts  = starts;
+    edges        = pix_edges;
+    stopped_busy = 0;
+    stopped_cycles(label, "before the enable", 20, seen_starts, pulses, edges);
+
+    // enable without clk_pix
+    @(posedge clk_core);
+    display_en <= 1'b1;
+    stopped_cycles(label, "after the enable", enable_wait, seen_starts, pulses, edges);
+    busy_stop = stopped_busy;
+
+    // BIST, and the march leaves both buffers dirty
+    @(posedge clk_core);
+    bist_stop_req <= 1'b1;
+    waited = 0;
+    while (!scanout_idle && waited <= 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!scanout_idle) begin
+      fail($sformatf("%s: scanout_idle not reported", label));
+    end
+    check_engine_stopped(label);
+    for (int b = 0; b < 2; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int w = 0; w < 256; w++) begin
+          lb_mem[b][l][w] = next_random();
+        end
+      end
+    end
+    stopped_cycles(label, "in the march", march_wait + MARCH_CYCLES, seen_starts, pulses, edges);
+
+    // BIST end with DISPLAY_EN set
+    @(posedge clk_core);
+    bist_stop_req <= 1'b0;
+    bist_end = core_cycle;
+    stopped_cycles(label, "after BIST", end_wait, seen_starts, pulses, edges);
+
+    // clk_pix again
+    cleared       = lines_cleared;
+    expect_blank  = 1'b0;
+    last_start    = -1;
+    active_rise   = 0;
+    start_edge    = 0;
+    monitor_state = MON_START_EDGE;
+    pix_stopped   = 1'b0;
+    waited = 0;
+    while (!display_active && waited < line_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!display_active) begin
+      fail($sformatf("%s: DISPLAY_ACTIVE still 0 a line period after clk_pix returned", label));
+      return;
+    end
+    core_cycles(4 * int'(pix_period / core_period) + 4);
+    check_start_edge(label, 0, 1'b0);
+    wait_frames(2);
+
+    if (lines_cleared != cleared) begin
+      fail($sformatf("%s: %0d lines shown as CLEAR_COLOR in the frame after BIST", label, lines_cleared - cleared));
+    end
+    if (underrun_pulses != pulses) begin
+      fail($sformatf("%s: %0d UNDERRUN pulses, expected 0", label, underrun_pulses - pulses));
+    end
+    if (restart_pass_end <= bist_end) begin
+      fail($sformatf("%s: no clear pass of a start ended after BIST", label));
+    end
+    $display("%s: pins started on clk_pix edge %0d after it returned, CLEAR_BUSY 1 in %0d core cycles before BIST and %0d in the rest of the stop, then a whole frame",
+             label, start_count - edges, busy_stop, stopped_busy - busy_stop);
+    bist_end_cases++;
+  endtask
+
+  task automatic test_pix_stop_bist_end();
+    int frames;
+
+    set_timing(1056, 840, 968, 525, 523, 524);
+    enable_marked("first enable");
+    wait_frames(2);
+
+    frames = frames_checked;
+    bist_end_case(random_range(5, 470), random_range(0, 1040), 50, 20, 1);
+    bist_end_case(random_range(5, 470), random_range(0, 1040), 1, 1000, 2 * line_cycles);
+    bist_end_case(random_range(5, 470), random_range(0, 1040), random_range(1, 3000), random_range(1, 3000),
+                  random_range(1, 3000));
+
+    $display("BIST end cases without clk_pix %0d, frames checked after them %0d, clear passes of a start %0d",
+             bist_end_cases, frames_checked - frames, start_passes);
+    if (bist_end_cases != 3) begin
+      fail($sformatf("%0d BIST end cases without clk_pix, expected 3", bist_end_cases));
+    end
+    if (underrun_pulses != 0) begin
+      fail($sformatf("%0d underruns without a slow line", underrun_pulses));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2891,6 +3349,8 @@ module scanout_tb;
       "disable":        test_disable();
       "pix_stop":       test_pix_stop();
       "pix_stop_bist":  test_pix_stop_bist();
+      "enable_cancel":  test_enable_cancel();
+      "pix_stop_bist_end": test_pix_stop_bist_end();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
