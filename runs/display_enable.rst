@@ -594,3 +594,70 @@ netlist, the locked testbench, a disable before the core side starts (in
 SEQ_RELEASE), a BIST that ends while ``clk_pix`` is stopped after a
 disable with DISPLAY_EN written back to 1, and seeds other than 1 to 5 for
 ``pix_stop_bist``.
+
+6 A Disable that Meets the Start, and BIST Ending without clk_pix (B11)
+------------------------------------------------------------------------
+
+Two cases that B5 and B8 left without a bench case are new tests of the
+scanout bench, written from sections 8.2 and 9 of the Adak-DLE Interface
+Specification. The RTL is unchanged.
+
+* ``enable_cancel`` writes DISPLAY_EN to 1 in each quarter of the
+  ``clk_pix`` period and back to 0 after 1 to 28 core cycles, 112 cases a
+  run. V_SYNC.START is V_TOTAL - 2, so the first pixel that leaves blank
+  marks h = 0 of the line that a start sends first. A disable that takes
+  effect before DISPLAY_ACTIVE rises must leave the panel blank for over two
+  lines and DISPLAY_ACTIVE at 0. Where DISPLAY_ACTIVE rose first, the pins
+  must start within 2 core and 4 pixel clocks of the enable, DISPLAY_ACTIVE
+  must rise 1 to 3 core cycles after the pixel edge before the start, and
+  line V_TOTAL - 2 must be sent whole before the pixel side stops. No line
+  may start and UNDERRUN must stay 0, and each phase must give cases of
+  both kinds. A rise in the cycle of the disable may go either way.
+* ``pix_stop_bist_end`` lets a disable finish, stops ``clk_pix``, writes
+  DISPLAY_EN back to 1 and runs BIST to its end with ``clk_pix`` stopped,
+  which it then starts 1 to about 6,500 core cycles later, 3 cases a run.
+  While ``clk_pix`` is stopped the pins must stay blank, DISPLAY_ACTIVE 0,
+  no line may start and UNDERRUN must stay 0. Once it runs, DISPLAY_ACTIVE
+  must rise as on an enable, the pins must start at h = 0 of line
+  V_TOTAL - 2, and a whole frame with every line drawn must follow a clear
+  pass that ends after BIST.
+
+B11 ran ``make unit`` at commit 6dac7b3 (every unit bench, 19 scanout tests
+at seed 1, 4 min 48 s) and the two tests with its scanout binary at seeds 1
+to 5, at the bench's 9.708 ns and with ``+core_period=8.696``. Every run
+passed. The cases of ``enable_cancel`` split as follows.
+
+====  ==================================  ==================================
+Seed  9.708 ns: cancelled, finished,      8.696 ns: cancelled, finished,
+      same cycle                          same cycle
+====  ==================================  ==================================
+1     39, 71, 2                           41, 68, 3
+2     37, 70, 5                           40, 67, 5
+3     38, 70, 4                           43, 65, 4
+4     36, 72, 4                           39, 68, 5
+5     38, 70, 4                           40, 67, 5
+====  ==================================  ==================================
+
+The pins started at most 129.9 ns after the enable, against a bound of
+137 to 140 ns. In 80 of the 391 cancelled cases DISPLAY_ACTIVE still rose,
+1 or 2 core cycles after the disable, and was 0 again 3 core cycles after
+it, with the panel blank; in the 41 cases of a rise in the cycle of the
+disable the start was cancelled as well, with DISPLAY_ACTIVE 1 for 3 core
+cycles. Section 8.2 does not mention such a pulse, and the test counts it
+and does not fail it. No cancelled start ran a clear pass. In every case of
+``pix_stop_bist_end`` the pins started on the fourth ``clk_pix`` edge after
+the clock returned, which the text does not bound, so it is printed and not
+checked.
+
+Each new check was seen to fail on a scratch copy of the bench with a
+fault chosen by a plusarg: a disable or an enable reaching the chip late,
+DISPLAY_ACTIVE seen late or held at 1, the cancel expectation inverted, a
+sweep of five delays, an UNDERRUN or line start at each enable, the vsync
+lines shifted by one, ``clk_pix`` not stopping, no restart after BIST, the
+clear pass after BIST hidden, and a slow line after BIST. The copy was not
+committed.
+
+Not covered: other panel timings than 1,056 clocks and 525 lines, exact
+phases (the phases are quarter-period bins of free-running clocks), the
+length of the DISPLAY_ACTIVE pulse (only its end within a line is
+checked), CLEAR_BUSY while ``clk_pix`` is stopped, and the netlist.

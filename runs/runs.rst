@@ -121,6 +121,8 @@ B9     3c39e63-    bench,          -                -        -           -      
 W12    53974c9     release 2.0     +0.170 SO        0        +0.052 SO   -         0 SO   0.922        release_2_0
 B10    3c39e63-    soft_resets,    -                -        -           -         -      -            bench_2_0
                    seeds 1-9
+B11    6dac7b3     unit benches,   -                -        -           -         -      -            display_enable
+                   start cases
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -184,7 +186,9 @@ checkout with the locked testbench and the empty pending list of the named
 commit. W12 is the release run of 2.0, ``make signoff`` under the release
 bars from a clean checkout of the named commit. B10 ran the ``soft_resets`` run of
 the locked testbench on seeds 1 to 9 at both periods, with the binary that
-B9 built. Overflow is not given for R12 and later, whose router reports it
+B9 built. B11 ran ``make unit`` and the scanout bench's
+``enable_cancel`` and ``pix_stop_bist_end`` tests on seeds 1 to 5 at both
+periods. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and

@@ -356,7 +356,17 @@ Open, and listed with their reasons:
   writes V_TOTAL right after disables near a line end, where the write
   must be refused exactly when the next line is sent. The scanout bench's
   `pix_stop_bist` test starts BIST with `clk_pix` stopped (run B8,
-  `runs/display_enable.rst`, section 5). Sign-off's coverage check ran the
+  `runs/display_enable.rst`, section 5). Its `enable_cancel` test writes a
+  disable 1 to 28 core cycles after an enable, at four phases of
+  `clk_pix`, and holds each case to section 8.2 (the start cancelled and
+  the panel blank, or the start within its bound and the first line sent
+  whole), and its `pix_stop_bist_end` test ends a BIST with `clk_pix`
+  stopped and DISPLAY_EN written back to 1, then wants a full frame once
+  the clock returns; both pass at seeds 1 to 5 at both periods (run B11,
+  section 6). In 80 of 391 cancelled starts DISPLAY_ACTIVE still rose 1
+  or 2 core cycles after the disable and was 0 again 3 cycles after it,
+  with the panel blank. The interface text does not mention this pulse,
+  and the test counts it without failing it. Sign-off's coverage check ran the
   earlier `timing_lock` at both periods and it passed (run B6), and in the
   CI run at ec872e0 it ran every access bench run as B8 left them, at both
   periods, and each passed.
