@@ -410,9 +410,10 @@ netlist against the RTL, the early sign-off of the placed design, and
 `make mutant-proofs`, which builds a miter of each of seven control mutants
 against its unit and fails unless each proof ends as
 `tests/formal/mutants.toml` expects (proved equal or a counterexample; an
-undecided proof fails). It passed at 03a0b0b in 21 minutes, with the
-bench cases of runs B5 and B8 and the delay simulation script of run D8;
-the commits after it change the documents alone.
+undecided proof fails). It passed at be2e603 in 19 minutes from a clean
+clone with an empty home folder, with the locked testbench, the empty
+pending list and the scanout bench's tests of run B11; the commits after
+it change the documents alone.
 
 `make signoff` rebuilds release 2.0 from the checkout: synthesis, the
 layout to a routed database, the ECO stage, the final DEF and GDS with seal
