@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================================
-Release 2.0: Layout and Sign-off at 8.696 ns (R15-W12)
+Release 2.0: Layout and Sign-off at 8.696 ns (R15-X5)
 =======================================================
 
 Release 2.0 runs clk_core at 8.696 ns. After the trial T1
@@ -271,7 +271,7 @@ mutants and 17 of 20 control mutants; the three survivors are 93, 95 and
 
 Run W12 is ``make signoff SIGNOFF_FLAGS=--release`` (``TOOL_THREADS=8``,
 ``SIGNOFF_JOBS=8``) from a clean checkout of commit 53974c9 with an empty
-``build/``, in 48 minutes of wall time, beside run X5. Its final DEF equals
+``build/``, in 48 minutes of wall time, beside run X5 and CI. Its final DEF equals
 W10's byte for byte (MD5 061c4a99...), and its GDS equals the GDS of the
 working checkout's build in every record but the time stamps of the library
 and its cells. The command ended::
@@ -306,4 +306,24 @@ the working checkout ``signoff lock`` passes, with 0 of 7 locked files
 changed. Every own check passed on W12's layout. At a release of over
 10,000 cells the drc check leaves out the kit's extra rules, which run X5
 takes on the same layout.
+
+11 Run X5: The Kit's Extra DRC Rules on 2.0
+===========================================
+
+X5 ran ``make drc-extra`` in the working checkout, on the 2.0 layout built
+there (final DEF equal to W10's and W12's, MD5 061c4a99...), with an output
+folder of its own. Its GDS equals W12's in every record but the time
+stamps of the library and its cells. The deck ran in parts on one core
+each, beside W12, B9 to B11 and two CI runs, and the longest part took
+about 4 h 10 min. The command ended::
+
+   PASS  drc          3 of 3 items passed, 15428 s
+           note: not counted: 804 markers inside black boxes, where a bond
+           pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4,
+           Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+It ran 863 rules and density and found 0 violations in 4 h 17 min. The 804
+Pad.fR markers are those of every release, where each bond pad meets its
+I/O cell, which the command notes and does not count. X4, the first try on
+W10's GDS, had been stopped after 5 h 45 min without a verdict (section 7).
 

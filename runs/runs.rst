@@ -123,6 +123,7 @@ B10    3c39e63-    soft_resets,    -                -        -           -      
                    seeds 1-9
 B11    6dac7b3     unit benches,   -                -        -           -         -      -            display_enable
                    start cases
+X5     efb1cf3-    extra DRC, 2.0  -                -        -           -         -      0 SO   -            release_2_0
 =====  ==========  ==============  ===============  =======  ==========  ========  =====  ===========  ==========================
 
 W1 to W8 are whole sign-off runs; W5 was stopped after its crossings check
@@ -188,7 +189,8 @@ bars from a clean checkout of the named commit. B10 ran the ``soft_resets`` run 
 the locked testbench on seeds 1 to 9 at both periods, with the binary that
 B9 built. B11 ran ``make unit`` and the scanout bench's
 ``enable_cancel`` and ``pix_stop_bist_end`` tests on seeds 1 to 5 at both
-periods. Overflow is not given for R12 and later, whose router reports it
+periods. X5 ran the kit's extra DRC rules on the 2.0 GDS built in the
+working checkout, whose final DEF equals W12's. Overflow is not given for R12 and later, whose router reports it
 in other terms. W3 and W4 were made by ``make signoff``
 from a clean checkout, which rebuilt the layout (the same as R10) with its
 ECO, and W4, the release run, applied the command's release bars. E1 was checked with ``--only slack,electrical,routing``, and R10 and

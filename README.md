@@ -26,9 +26,10 @@ model) equal the lock, and `signoff lock` passes.
 a clean checkout of commit a7620ad under the release bars
 (`runs/release_1_3.rst`). A 2.0 part also runs at 103 MHz on a 1.3 board.
 
-Open on 2.0, among the items under "Closed and open": the kit's extra DRC
-rules, which a release of this size leaves out, have no 2.0 result yet,
-and the BIST clock margin of the list macro is thin (+0.092 ns).
+The kit's extra DRC rules, which a release of this size leaves out, found 0
+violations on the same layout (run X5). Open on 2.0, among the items under
+"Closed and open": the BIST clock margin of the list macro is thin
+(+0.092 ns).
 
 The figures below come from runs R15 and R16, which W10 and W12 repeated,
 unless a row names another run. `runs/runs.rst` lists every run.
@@ -96,7 +97,7 @@ R15 and R16 at 115 MHz, which W12 repeated, unless a cell names another run.
 | BIST at speed | bist mode closed | 103 MHz: met; March C- over SPI on all 11 macros | 115 MHz: met; march test over SPI on the final netlist at 8.696 ns, every macro clean and each stuck bit caught on its own macro (20 runs); BIST read from the BIST clock +0.092 ns |
 | Scan chains balanced | within 2% | 1,868 to 1,871 flops | 1,877 to 1,880 flops (0.16%), the 32 spare flops included, flushed with 0 wrong bits |
 | Seal ring and fill | included | included | included |
-| DRC and LVS | clean, no waiver | 0 markers; LVS 25 of 25; extra rules 0 (X3) | 0 markers (release deck); LVS 25 of 25; the kit's extra rules without a result on 2.0 (X4 unfinished) |
+| DRC and LVS | clean, no waiver | 0 markers; LVS 25 of 25; extra rules 0 (X3) | 0 markers (release deck); LVS 25 of 25; extra rules 0 (X5) |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.5% lines, 98.4% branches (W12, design bench alone) |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 (W12, design bench alone) |
 | Chip-select reset race | margin at every corner | 0.491 ns at fast | 0.688 ns at fast (own check) |
@@ -134,6 +135,11 @@ Closed in 2.0:
   (5), the pixel clock of at most 33.3 MHz (2, and the integration notes,
   section 2), and the line-bound sum as a bound of LINE_CYCLES.LAST
   (specification, section 5.2).
+- The kit's extra DRC rules on the 2.0 GDS (run X5, `make drc-extra` on
+  the layout built in the working checkout, whose GDS equals W12's in every
+  record but the time stamps): 863 rules and density, 0 violations, in
+  4 h 17 min, with the 804 Pad.fR markers of every release noted and not
+  counted (`runs/release_2_0.rst`, section 11).
 - The 1.3 line-start rule is part of the RTL (`scanout_read`), and its
   register `start_held` is an ordinary flop on a chain. The nine engine
   tests of the scanout unit bench run in `make unit`, and the pin-level
@@ -302,17 +308,10 @@ the supply grid (`doc/images/adak_dle_routed.png`).
 
 Open, and listed with their reasons:
 
-- **Extra DRC rules on 2.0**: the kit's extra DRC rules have no result on
-  the 2.0 layout, since a release of over 10,000 cells leaves them out of
-  its drc check. Run X4 (`make drc-extra` in W10's build, on its GDS)
-  still had one part running after 5 h 45 min and was stopped without a
-  verdict. Run X5 (`make drc-extra` on the same layout, whose GDS equals
-  W12's in every record but the time stamps) was still running when these
-  records were written. The 1.3 GDS took 5 h 31 min with the same rules
-  (X3).
 - **BIST clock margin**: the list macro's BIST clock pin still arrives
   0.82 ns after its functional pin, which leaves the BIST read from the
-  BIST clock +0.092 ns at the slow corner (`make bist-clock`).
+  BIST clock +0.092 ns at the slow corner (`make bist-clock`). It is met,
+  and a change would be a new layout of 2.0, so it is left as it stands.
 - **Size**: 44,034 cells at synthesis of the 2.0 RTL against the
   requirements' estimate of about 31,000, 1.42 times it. The plan corrected
   from the synthesis by unit (specification, section 2) is about 44,000,
@@ -425,7 +424,7 @@ Other targets: `make eco` (the layout up to the final GDS), `make handoff`
 per corner, netlists, one SDC a mode), `make own-checks`, `make delay-sim`
 (the final netlist with each corner's SDF, functional, workload and scan
 cases), `make pad-list`, `make drc-extra` (the kit's extra DRC rules alone,
-over five hours on one core), `make synth-units` (the synthesis by unit)
+four to six hours, in parts of one core each), `make synth-units` (the synthesis by unit)
 and `make layout_images`. `scripts/report_path_groups.tcl` and
 `scripts/path_groups.py` give the worst slack by unit and path group of a
 layout. `build/` holds every result and is never committed.
